@@ -1,0 +1,375 @@
+Chitwan-DFU interface
+=====================
+
+Chitwan-DFU (top level ``chitwan_dfu``) takes descriptor requests from four shader cores, returns
+validated 256-bit descriptors, and reads descriptors and region tags from memory over one AXI4 read
+master. This note gives every port and register, the packet formats, and the outcome wherever two
+requests meet on one address or resource. A verification engineer should be able to build a
+checking model from it without reading the RTL. Sizes, latencies and the reasons behind them are in
+the specification.
+
+Every handshake is valid/ready: a transfer happens at a rising edge of ``clk`` where both are 1. A
+sender keeps valid and its data stable until the transfer. All ports of the ``clk`` domain are
+sampled and driven on the rising edge of ``clk``.
+
+Top-level ports
+---------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====== ==============================================================
+port           width dir    description
+============== ===== ====== ==============================================================
+``clk``        1     in     main clock, 943 ps (1.06 GHz), 10 ns in scan shift
+``rst_n``      1     in     reset of the ``clk`` domain, active low, asynchronous assertion
+``tck``        1     in     TAP clock, 20 ns, asynchronous to ``clk``
+``trst_n``     1     in     TAP reset, active low, asynchronous
+``tms``        1     in     TAP mode select
+``tdi``        1     in     TAP data in
+``tdo``        1     out    TAP data out, changes on the falling edge of ``tck``
+``scan_en``    1     in     scan shift enable
+``scan_mode``  1     in     test mode: bypasses the reset synchronizer
+``scan_in``    36    in     chain inputs, chain ``8p+c`` is chain c of partition p, 32 to 35 are the top's
+``scan_out``   36    out    chain outputs, numbered as ``scan_in``
+============== ===== ====== ==============================================================
+
+Core ports
+~~~~~~~~~~
+
+Each core N (0 to 3) has its own port, served by partition N.
+
+====================== ===== ====== ==================================================
+port                   width dir    description
+====================== ===== ====== ==================================================
+``coreN_req_valid``    1     in     request valid
+``coreN_req_ready``    1     out    request accepted when valid and ready
+``coreN_req_data``     64    in     request, fields below
+``coreN_rsp_valid``    1     out    response valid
+``coreN_rsp_ready``    1     in     response taken when valid and ready
+``coreN_rsp_data``     256   out    descriptor, all zeros when null
+``coreN_rsp_id``       16    out    requester ID of the request answered
+``coreN_rsp_null``     1     out    1 when the request failed a check
+====================== ===== ====== ==================================================
+
+Request fields:
+
+========== ===== ===========================================================
+field      bits  meaning
+========== ===== ===========================================================
+index      31:0  heap index of the descriptor
+context    35:32 context table entry, entries at or above ``N_CTX`` give null
+reserved   47:36 ignored
+requester  63:48 returned unchanged on ``coreN_rsp_id``
+========== ===== ===========================================================
+
+Descriptor fields read by the block:
+
+======= ====== ===================================
+field   bits   meaning
+======= ====== ===================================
+base    47:0   base address of the resource (bytes)
+size    95:64  size of the resource in bytes
+======= ====== ===================================
+
+All other descriptor bits are carried unread.
+
+Responses leave in any order, and the requester ID identifies them. The block does not check that
+requester IDs in flight are different.
+
+Command link
+~~~~~~~~~~~~
+
+============== ===== ====== ====================================
+port           width dir    description
+============== ===== ====== ====================================
+``cmd_valid``  1     in     beat valid
+``cmd_ready``  1     out    beat accepted
+``cmd_data``   64    in     header or payload beat
+============== ===== ====== ====================================
+
+AXI4 read master
+~~~~~~~~~~~~~~~~
+
+=============== ===== ====== =========================================================
+port            width dir    description
+=============== ===== ====== =========================================================
+``axi_arvalid`` 1     out    read address valid
+``axi_arready`` 1     in     read address accepted
+``axi_araddr``  48    out    byte address, 32-byte aligned
+``axi_arid``    8     out    {source, slot}, see below
+``axi_rvalid``  1     in     read data valid
+``axi_rready``  1     out    1 whenever the block is out of reset
+``axi_rdata``   256   in     read data
+``axi_rresp``   2     in     OKAY (00) or an error
+``axi_rid``     8     in     ID of the read answered
+=============== ===== ====== =========================================================
+
+Every read is a single 32-byte beat (ARLEN 0, ARSIZE 5, ARBURST INCR). These signals, ARLOCK,
+ARCACHE, ARPROT, ARQOS and RLAST are not ports, and the interconnect uses the AXI4 default values for
+them. Each R beat is the last of its read.
+
+The ID is ``{source[2:0], slot[4:0]}``. Sources 0 to 3 are the partitions' descriptor reads, with
+slot 0 to 23 being the miss-tracker entry. Sources 4 and 5 are the tag-line reads of tag banks 0 and
+1, with slot 0 to 7 being the miss-queue entry. At most 112 reads are in flight, and read data may
+return in any order.
+
+Request processing
+------------------
+
+A request is looked up in its partition's descriptor cache. A hit returns the cached descriptor. A
+miss goes through these steps, and any failure returns the null descriptor (``rsp_data`` all zeros,
+``rsp_null`` 1) and caches nothing:
+
+#. The context entry must be valid and the context below ``N_CTX``.
+#. Bounds: index below the entry's heap count, and heap base + 32 x index below 2^48.
+#. The descriptor is read at heap base + 32 x index. An error response fails.
+#. Aperture: size is not zero, end = base + size - 1 is below 2^48, base[47:12] is at least the
+   entry's aperture base and end[47:12] is at most its aperture limit (limits are 4 KiB granule
+   numbers, the limit inclusive).
+#. Region tag: the tag of page base[47:12] is read from the tag table through the tag cache. A
+   failed tag-line read fails the descriptor. The tag must equal the entry's key ID.
+
+The tag table holds 64 four-bit tags in each 32-byte line. Page P has its tag in the line at tag base
++ 32 x (P / 64), bits 4 x (P mod 64) + 3 down to 4 x (P mod 64).
+
+A descriptor is cached only when every check passes. Requests that fail steps 1 or 2 are answered
+without a read, on the hit path's timing.
+
+Configuration packets
+---------------------
+
+A packet is a header beat followed by ``length`` payload beats.
+
+============= ====== ==============================================================
+header field  bits   meaning
+============= ====== ==============================================================
+target        63:56  8'h1D for this block, any other value is another unit's packet
+opcode        55:48  operation, table below
+length        47:40  payload beats that follow (0 to 255)
+partitions    39:36  bit p names partition p
+context       35:32  context entry
+all           31     invalidate every context
+reserved      30:0   ignored
+============= ====== ==============================================================
+
+======= ========================= ====== ==========================================================
+opcode  name                      length effect
+======= ========================= ====== ==========================================================
+8'h01   context write             4      writes entry ``context`` in every named partition and
+                                         invalidates that context's cached descriptors there
+8'h02   invalidate descriptors    0      invalidates the cached descriptors of ``context`` (or of
+                                         every context when ``all`` is 1) in the named partitions
+8'h03   invalidate tags           0      every partition clears its descriptor cache and both tag
+                                         banks clear their directories
+8'h04   set tag base              1      as invalidate tags, and loads the tag base register
+======= ========================= ====== ==========================================================
+
+Context write payload:
+
+===== ====== ======================================================
+beat  bits   field
+===== ====== ======================================================
+1     47:5   heap base (bits 4:0 are ignored and taken as zero)
+1     51:48  key ID
+1     63     entry valid
+2     31:0   heap count
+3     35:0   aperture base, 4 KiB granule number
+4     35:0   aperture limit, 4 KiB granule number, inclusive
+===== ====== ======================================================
+
+Set tag base payload: beat 1 bits 47:5 hold the tag table base. Unlisted payload bits are ignored.
+
+Packets whose target is not 8'h1D are accepted beat by beat and dropped, as are packets for this
+block with an unknown opcode or a length that differs from the table. A context write to a context
+at or above ``N_CTX``, or any packet that names no partition where the opcode needs one, is dropped
+in the same way.
+
+Acknowledgement. The last beat of a packet that is applied (the header itself when the length is 0)
+is the acknowledgement: ``cmd_ready`` stays low on that beat until every named partition, and for
+opcodes 8'h03 and 8'h04 every partition and both tag banks, has applied the change. Other beats are
+accepted in the cycle they are presented, unless a memory BIST run holds the link closed. The
+sender must keep the last beat valid and stable while it waits. When the last beat transfers, every
+request accepted afterwards sees the new values.
+
+Reset framing. The command link has no start-of-packet signal. The sender shares ``rst_n`` with the
+block and starts again with a header after every reset, and the block takes the first beat after a
+reset as a header.
+
+Test access port
+----------------
+
+The TAP follows the state diagram of IEEE 1149.1 ("Picture set for lectures Diagnostic of Digital
+Systems II", section 16). It has no boundary-scan register, because the block's ports are on-chip
+nets, so EXTEST and SAMPLE/PRELOAD are not implemented and their codes select BYPASS.
+
+============== ====== ========= ========================================================
+instruction    code   length    data register
+============== ====== ========= ========================================================
+IDCODE         0001   32        32'h1DF0_0001, selected in Test-Logic-Reset
+MBIST_CTRL     1000   1         run bit, written in Update-DR, cleared by ``trst_n``
+MBIST_STATUS   1001   273       read only, captured in Capture-DR
+BYPASS         1111   1         every other code too
+============== ====== ========= ========================================================
+
+The instruction register is 4 bits long and captures 0001 in Capture-IR.
+
+MBIST_STATUS layout. Bit 0 is done, bits 16:1 are the sticky fail flags of macros 0 to 15, and
+bits 17 + 16k + 15 down to 17 + 16k hold the signature of macro k. The register captures all zeros
+while done is 0, so a signature is read only once done has been seen.
+
+========= =============================================
+macro     memory
+========= =============================================
+3p        partition p, data macro, descriptor bits 127:0
+3p + 1    partition p, data macro, descriptor bits 255:128
+3p + 2    partition p, tag macro
+12        tag bank 0, line macro
+13        tag bank 0, directory
+14        tag bank 1, line macro
+15        tag bank 1, directory
+========= =============================================
+
+Running the BIST. Write 1 to MBIST_CTRL. On the rising edge of the run bit, seen in the ``clk``
+domain after its synchronizer, the block closes every core port and the command link, lets
+everything in flight complete, and runs the March test on all 16 macros. Then it clears every valid
+bit of both levels and sets done. The ports stay closed until software writes 0 to MBIST_CTRL. Done
+clears when run falls, and the ports reopen once the engines have stopped and every valid bit is
+clear. A run bit that falls in mid-run aborts the run in the same way. A new run needs a new rising
+edge of the run bit after the block has reopened.
+
+Partition ports
+---------------
+
+``dfu_partition`` is the hardened block of which the top has four copies (``u_part0`` to
+``u_part3``). Its ports are the core port of its core, plus these ports to the spine. Every spine
+port is driven from a register and received into a register.
+
+====================== ===== ====== ================================================================
+port                   width dir    description
+====================== ===== ====== ================================================================
+``clk``                1     in     main clock
+``rst_n``              1     in     the top's synchronized reset
+``core_req_*``                      as ``coreN_req_*``
+``core_rsp_*``                      as ``coreN_rsp_*``
+``fetch_valid``        1     out    descriptor read request
+``fetch_ready``        1     in     taken by the AXI master
+``fetch_addr``         48    out    byte address, 32-byte aligned
+``fetch_slot``         5     out    miss-tracker entry, becomes ARID bits 4:0
+``fill_valid``         1     in     R beat for this partition, one cycle, never stalled
+``fill_slot``          5     in     RID bits 4:0
+``fill_data``          256   in     R data
+``fill_error``         1     in     RRESP was not OKAY
+``tagq_valid``         1     out    region-tag lookup
+``tagq_ready``         1     in     taken by the crossbar
+``tagq_page``          36    out    page number, base[47:12]
+``tagq_slot``          5     out    miss-tracker entry
+``tagq_resend``        1     out    1 for a lookup sent again after a retry answer
+``tagr_valid``         2     in     bit b: a result from tag bank b
+``tagr_slot``          10    in     bits 5b+4:5b, the entry answered by bank b
+``tagr_status``        4     in     bits 2b+1:2b, result code of bank b
+``tagr_tag``           8     in     bits 4b+3:4b, the region tag (with status 0)
+``tagr_room``          2     in     bit b: bank b's miss queue can take a lookup
+``cfg_valid``          1     in     configuration request, a level
+``cfg_ack``            1     out    request applied, a level
+``cfg_op``             2     in     0 context write, 1 invalidate one context, 2 invalidate all
+``cfg_ctx``            4     in     context entry
+``cfg_entry_valid``    1     in     new entry: valid
+``cfg_heap_base``      43    in     new entry: heap base bits 47:5
+``cfg_heap_count``     32    in     new entry: heap count
+``cfg_aperture_base``  36    in     new entry: aperture base granule
+``cfg_aperture_limit`` 36    in     new entry: aperture limit granule
+``cfg_key``            4     in     new entry: key ID
+``bist_req``           1     in     memory BIST request, a level
+``bist_ack``           1     out    drained and closed, a level
+``bist_done``          1     out    engine finished and valid bits cleared
+``bist_fail``          3     out    sticky fail flags of macros 3p to 3p + 2
+``bist_signature``     48    out    signatures, macro 3p + k at bits 16k + 15:16k
+``scan_en``            1     in     scan shift enable
+``scan_mode``          1     in     test mode
+``scan_in``            8     in     chain inputs
+``scan_out``           8     out    chain outputs
+====================== ===== ====== ================================================================
+
+Tag result codes: 0 hit (``tagr_tag`` is valid), 1 miss (the line is being read and a second result
+for the same entry follows on the same lane), 2 retry (the bank's miss queue had no room, so the
+partition sends the lookup again with ``tagq_resend`` set once ``tagr_room`` is 1), 3 error (the
+line read failed, and the descriptor is null).
+
+Configuration handshake. The decoder raises ``cfg_valid`` with the operation and holds it and its
+fields until it drops it. The partition stops accepting requests, waits until nothing is in flight,
+applies the operation (an entry write and a walk of the 128 sets, or a clear of every valid bit),
+and raises ``cfg_ack``. It stays closed while ``cfg_valid`` is 1. The decoder drops ``cfg_valid``
+once every unit it named has acknowledged, and the partition then drops ``cfg_ack`` and accepts
+again. All named partitions therefore reopen in the same cycle.
+
+BIST handshake. The same four phases apply to ``bist_req`` and ``bist_ack``. After raising
+``bist_ack`` the partition runs its engine and raises ``bist_done`` once the engine has finished and
+every valid bit is clear. When ``bist_req`` falls the partition stops the engine if it is still
+running, clears every valid bit, then drops ``bist_done`` and ``bist_ack`` and accepts again.
+
+Where requests meet
+-------------------
+
+================================================= ===================================================
+case                                              outcome
+================================================= ===================================================
+two requests for one descriptor, fetch in flight  one AXI read; both are answered from the fill, in
+                                                  acceptance order
+five or more requests for one descriptor          an entry holds four requesters; the fifth is held
+                                                  at the input (``req_ready`` low) until the fill
+                                                  completes
+request for a descriptor whose fill is being      the request misses and joins the entry or reads
+written                                           again; either way it gets the same descriptor,
+                                                  and whether a second read is issued is free
+fill and hit on one set                           the hit returns the whole old line or misses,
+                                                  never data of another descriptor
+two or three fills on one set                     each writes the tag word from its own updated
+                                                  copy; a tag write cancels an earlier fill's
+                                                  pending valid-bit write to the same way; one
+                                                  descriptor never stands in both ways
+parity error on a hit                             treated as a miss; the refill replaces the failing
+                                                  way
+configuration packet and misses in flight         requests accepted before the acknowledgement see
+                                                  the old values, requests after it the new ones;
+                                                  every miss in flight completes with the old values
+invalidate tags or set tag base, cached lines     all partitions and both banks drain and clear;
+                                                  all partitions reopen together after both banks
+                                                  are clear, then the packet is acknowledged
+BIST start and traffic                            every port closes, traffic in flight completes,
+                                                  then the macros are tested
+BIST start and a packet in progress               the packet completes first
+command beat during a BIST run                    held until the ports reopen
+R beat with an ID that has nothing in flight      accepted and dropped
+AXI error on a descriptor read                    null for every requester of that entry
+AXI error on a tag-line read                      null for every descriptor waiting on the line; the
+                                                  line is not cached
+two partitions' lookups to one bank               round robin; a first lookup goes ahead of a resent
+                                                  one
+full tag-bank miss queue                          a missing lookup is answered with retry, so hits
+                                                  behind it pass
+two responses ready in one partition              order is free; the requester ID tells them apart
+================================================= ===================================================
+
+Resets
+------
+
+========== ============= ====================================================================
+reset      minimum       effect
+========== ============= ====================================================================
+``rst_n``  4 ``clk``     clears the ``clk`` domain: every valid bit, tracker, fill slot,
+           cycles        context entry, the tag base, both banks, the AXI master (reads in
+                         flight are forgotten, the AXI slave shares ``rst_n``), the command
+                         decoder (the next beat is a header) and the BIST control (a run in
+                         progress is abandoned and done clears). The TAP keeps its state, and
+                         a run bit held across the reset starts no run.
+``trst_n`` 1 ``tck``     resets the TAP to Test-Logic-Reset with IDCODE selected and the run
+           cycle         bit cleared. A BIST run in progress is aborted as if software had
+                         written 0.
+========== ============= ====================================================================
+
+``rst_n`` asserts asynchronously and is released through a two-stage synchronizer, so the last
+reset edge is the second rising edge of ``clk`` after ``rst_n`` rises. Every ready and valid output
+(``coreN_req_ready``, ``coreN_rsp_valid``, ``cmd_ready``, ``axi_arvalid``, ``axi_rready``) is 0 from
+the moment ``rst_n`` falls until the synchronizer releases, so no port transfers while the logic
+behind it is in reset. A port may accept a transfer in the first cycle after release.
