@@ -1,0 +1,316 @@
+Chitwan-DFU specification
+=========================
+
+Chitwan-DFU is the secure descriptor fetch unit of one GPU shader cluster. It fetches resource
+descriptors for four shader cores, checks each one against its context's heap bounds, aperture and
+region key, and caches only descriptors that passed. It is built in ASAP7 at 1.06 GHz (943 ps) as a
+top level, ``chitwan_dfu``, around four copies of one hardened partition, ``dfu_partition``. Ports,
+packets, registers and the outcome of colliding requests are in the interface note. This document
+gives the design, its timing and sizing, and the reasons behind them.
+
+Targets
+-------
+
+========================================= ===========================================================
+target                                    value
+========================================= ===========================================================
+clock                                     ``clk`` 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+clock uncertainty                         28 ps setup, 8 ps hold
+test clock                                ``tck`` 20 ns, asynchronous to ``clk``
+scan shift                                100 MHz on ``clk``, eight chains a partition, four at the top
+modes                                     ``func``, ``mbist``, ``shift``
+port budgets                              core ports 380 ps, command link 420 ps, AXI4 470 ps
+hit latency                               at most 8 edges
+fill latency                              at most 13 edges from the AXI4 R beat
+sustained throughput                      3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency
+SLVT share                                at most 28% of cells
+partition utilization                     56% at the final route
+top channels                              at most 8 um wide
+static IR drop                            3% per rail at 1.25 times peak power, levels added
+cell estimates                            26,000 a partition, 16,000 at the top
+========================================= ===========================================================
+
+Data flow
+---------
+
+A core sends a 64-bit request (context, heap index, requester ID) to its own partition and gets a
+256-bit descriptor back, in any order, tagged with the requester ID. A request that hits in the
+partition's descriptor cache returns in six edges. A miss is checked against the context's heap
+bounds, read from memory over AXI4, checked against the context's aperture, and then the region tag
+of the page that holds the descriptor's base address is looked up in the top's tag cache. A
+descriptor is cached only when the tag equals the context's key ID. Any failure returns the null
+descriptor.
+
+Partition
+~~~~~~~~~
+
+- Request input register and field decode.
+- Context table of ``N_CTX`` entries (8, within the accepted 6 to 12). An entry holds valid, heap
+  base, heap count, aperture base and limit in 4 KiB granules, and a 4-bit key ID.
+- Descriptor cache of two ways and 128 sets. The set is index bits 6:0. One 64-bit word of the tag
+  macro (``fakeram7_128x64``) holds both ways, each with a 29-bit tag (context and index bits 31:7)
+  and the even parity of the two 128-bit data halves. The two data macros (``fakeram_256x128``) hold
+  descriptor bits 127:0 and 255:128 at address {way, set}. Valid and LRU bits are flip-flops, so a
+  reset or a flush clears them in one cycle.
+- Miss tracker of 24 entries, matched on (context, index). A request for a descriptor already in
+  flight joins its entry, up to four requesters. A fifth is held at the input until the fill
+  completes.
+- Fill buffer of 24 slots of 256 bits, one per tracker entry, reserved when the read is issued so
+  that the AXI R channel is never stalled.
+- Tag-word copy. The macros have no write mask, so a fill rewrites both ways of its set. Each tracker
+  entry keeps its set's tag word from the lookup, and every later tag write to that set updates the
+  copy, so a fill never writes back a stale way.
+- Validation: bounds at miss time, the aperture and the key at fill time. The fill reads the context
+  table at fill time, which is safe because a context never changes under an in-flight miss.
+- Configuration port and memory BIST engine for the three macros.
+
+Top
+~~~
+
+- Two tag-cache banks, chosen by bit 0 of the tag-line number (page bit 6). Each holds a 256x256
+  line macro (``fakeram7_256x256``) and a 128x64 directory (``fakeram7_128x64``) of two ways of 128
+  sets, with valid and LRU bits in flip-flops. The directory read, compare and way select take one
+  cycle and drive the line macro's address directly. This is the hardest path of the design.
+- An 8-entry miss queue in each bank merges lookups for one line. The line read answers every lookup
+  waiting on the line, one a cycle, from the registered R beat.
+- A crossbar for lookups from four partitions to two banks, with round-robin arbitration, and results
+  back on one lane per bank. It also carries the R data to the partitions.
+- The AXI4 read master: round robin over four descriptor sources and two tag-line sources, one AR a
+  cycle, single 32-byte beats, IDs that route R beats without a table.
+- The command-link decoder, the TAP with the MBIST registers, the top's MBIST engine for its four
+  macros, and the reset synchronizer.
+
+Latency
+-------
+
+Latency is counted in clock edges, from the edge that accepts the request to the edge that transfers
+the response, with ``coreN_rsp_ready`` high.
+
+Hit path
+~~~~~~~~
+
+==== ===============================================================
+edge hit path
+==== ===============================================================
+0    request in the input register
+1    context entry read, set index latched in the tag macro
+2    tag word registered
+3    way compare, data address latched in the data macros
+4    data words registered
+5    parity check, response register
+6    transfer
+==== ===============================================================
+
+A hit takes 6 edges against the limit of 8. Requests that fail the context or bounds check answer
+null on the same timing.
+
+Fill path
+~~~~~~~~~
+
+==== ================================================================================
+edge fill path, from the AXI R beat
+==== ================================================================================
+0    R beat in the AXI input register at the east edge
+1    routed by RID, registered in the spine centre
+2    written into the partition's fill slot, input slot at edge 5 emptied
+3    aperture check registered, tag lookup sent
+4    crossbar, bank input register
+5    directory read, compare, way select, line address latched
+6    line word registered; the fill's tag word written with the victim invalid
+7    4-bit tag selected into the bank's return register
+8    tag result in the partition, fill data written
+9    key compare, valid bit set if every check passes
+10   response register
+11   transfer
+==== ================================================================================
+
+A fill takes 11 edges against the limit of 13. Its R beat empties one input slot: ``req_ready`` is
+low in the cycle whose request would have used the tag macro at edge 6, the data macros at edge 8
+and the response register at edge 10. The fill uses exactly those cycles, so an accepted hit never
+waits and a fill never waits for a hit.
+
+A first lookup is never delayed in the crossbar. R beats arrive one a cycle, and every partition
+sends its lookup three edges after its beat, so at most one first lookup reaches the crossbar in a
+cycle. Resent lookups go behind first lookups.
+
+On a tag miss the bank reads the tag line. The fill's tag word and data are written with the valid
+bit clear in its first slot. When the line's R beat arrives, the bank answers every lookup waiting
+on it, and each answered fill takes a new empty input slot and writes again. The 13 edges then count
+from the tag line's beat.
+
+Completion rule. One R beat can complete several responses: the requesters merged on one entry, or
+the fills waiting on one tag line. These are transferred one a cycle, in acceptance order within a
+partition. The k-th response of such a group (k from 0) is transferred at most 13 + k edges after
+the beat that completed it. The beat that completes a response is the later of its descriptor's beat
+and its tag line's beat.
+
+Throughput and sizing
+---------------------
+
+Each fill costs one empty input slot, so a partition with miss rate m accepts at most
+1 / (1 + m) requests a cycle. At m = 0.2 that is 0.833, or 3.33 for four partitions, against the
+3.2 required. The margin of 4% must cover every other stall, which is mainly a full miss tracker.
+
+A miss holds its tracker entry and fill slot for about 83 cycles when its tag line is cached (64 in
+memory and about 19 in our own pipes) and about 75 cycles more on a tag miss. At 0.16 misses a cycle
+and the stated tag-miss rate of 5%, the mean occupancy is 0.16 x (83 + 0.05 x 75) = 13.9 entries.
+Taking occupancy as Poisson, 24 entries are all in use 0.85% of the time (3.0% at a 20% tag-miss
+rate), so the tracker costs less than the margin. The sustained workload in the bench runs at 5%
+tag misses.
+
+The AXI master carries about 0.64 descriptor reads a cycle plus tag-line reads, with at most 112
+reads in flight (24 a partition and 8 a bank). The peak workload offers four requests a cycle with a
+quarter missing. A partition then accepts at most 1 / 1.25 = 0.8 a cycle, so the AR channel carries
+about 0.8 reads a cycle, and peak power is taken at the rate the design sustains under that load.
+
+The plan estimates 26,000 cells for a partition and 16,000 at the top. ``N_CTX`` is the sizing
+parameter, set at the first synthesis to the value within 6 to 12 that comes nearest 26,000.
+
+Configuration and ordering
+--------------------------
+
+A configuration change is a barrier. Each named partition stops accepting requests, waits until
+nothing is in flight, applies the change, invalidates the affected lines and acknowledges. A context
+write or a context invalidate walks the 128 sets through the tag macro and clears the valid bits of
+ways whose tag holds that context. An invalidate of every context clears every valid bit at once.
+
+Invalidate tags and set tag base are barriers in all four partitions and both banks, because every
+cached descriptor was validated against the old tags. Each partition drains and clears every valid
+bit, each bank then clears its directory, and only then does the decoder release the partitions and
+accept the packet's last beat. All four partitions reopen in the same cycle. A partition that
+reopened before the banks were clear could validate a new fill against a line of the old tag table.
+
+The last beat of a packet is its acknowledgement, held by ``cmd_ready`` until the change is applied.
+A request accepted before the acknowledgement sees the old values and a request accepted after it
+sees the new ones.
+
+Memory BIST start is a barrier too. The run bit is taken on its rising edge, seen after the
+synchronizer, and the edge detector's previous value resets to 1, so a run bit held across
+``rst_n`` does not start a run. The core ports and the command link close, a packet in progress
+completes first, and every tracker, bank and the AXI master drain before the engines take the
+macros. When the run ends every valid bit is cleared, because the March passes leave patterns in
+every macro. The ports stay closed until run falls, and done is cleared only then. A run bit that
+falls in mid-run (software or ``trst_n``) aborts the engines; the ports reopen and done clears only
+once the engines have stopped and every valid bit is clear, and no new run starts until then.
+
+Clocks, resets and modes
+------------------------
+
+================ ========================= =================================================
+clock            period                    note
+================ ========================= =================================================
+``clk``          943 ps (func, mbist)      SS 0.63 V 100 C setup, FF hold, 5% OCV
+``clk``          10 ns (shift)             scan shift at 100 MHz
+``tck``          20 ns                     asynchronous to ``clk``
+================ ========================= =================================================
+
+========= =====================================================================================
+mode      description
+========= =====================================================================================
+func      normal operation, ``scan_en`` and ``scan_mode`` at 0
+mbist     the BIST engines running at speed from the TAP, ``scan_en`` and ``scan_mode`` at 0
+shift     scan shift on ``clk`` at 10 ns, ``scan_en`` and ``scan_mode`` at 1
+========= =====================================================================================
+
+``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is released through a two-stage
+synchronizer at the top, and the partitions take the synchronized reset on their own ``rst_n``.
+Every ready and valid output is gated by the synchronizer's output, which asserts at once, so no
+port transfers in the edge after ``rst_n`` falls. The AXI slave and the command-link sender share
+``rst_n``. Since the command link has no start-of-packet signal, the sender restarts with a header
+after a reset, and the decoder takes the first beat after a reset as a header. An R beat whose ID
+has nothing in flight is accepted and dropped.
+
+``trst_n`` resets the TAP alone.
+
+Reset of one domain alone:
+
+- ``rst_n`` alone clears every valid bit, tracker, fill slot, context entry, the tag base, both banks,
+  the AXI master, the decoder and the BIST control. The TAP keeps its instruction and its run bit. A
+  run in progress is abandoned and done reads 0. A run bit still set starts nothing until it falls
+  and rises again.
+- ``trst_n`` alone clears the run bit. The ``clk`` domain sees run fall and aborts a run in progress.
+  Traffic is not affected otherwise.
+
+Minimum lengths. ``rst_n`` must stay low for 4 ``clk`` cycles. The synchronizer asserts at once, and
+the synchronous resets act on the first edge, so two edges would do; four leave margin for the
+distribution of the synchronized reset. ``trst_n`` must stay low for one ``tck`` cycle, the recovery
+and removal window of the TAP's asynchronous reset. Neither reset needs to outlast a transfer between
+the clocks, because both sides of the run and done handshake hold levels: the run bit after a
+``trst_n`` stays 0 until it is written again, and done after a ``rst_n`` stays 0 until a new run
+ends.
+
+The TAP drives the BIST with levels. The run bit crosses to ``clk`` through a two-flop synchronizer
+and done returns the same way. The fail flags and signatures are held while done is 1, and the TAP
+captures them only when its synchronized done is 1.
+
+Memory BIST
+-----------
+
+There are five engines, one in each partition and one at the top, with a sequencer per macro, all
+started together. Each sequencer runs, for each of three backgrounds in turn, the March passes of
+"Picture set for lectures Diagnostic of Digital Systems II", section 8.8:
+
+#. write the background at every address, ascending;
+#. at every address, ascending, read the background and write its inverse;
+#. at every address, descending, read the inverse and write the background.
+
+The backgrounds are all zeros, all ones and a checkerboard. In the checkerboard, bit i of the word at
+address a is bit 0 of i XOR bit 0 of a, so neighbouring bits and neighbouring words differ. A pass
+costs N cycles for the writes and 2N for each read-and-write element, so a macro of N words takes 15N
+cycles (3,840 for 256 words, 3.6 us at 943 ps).
+
+Every read is compared with its expected value, and a mismatch sets the macro's sticky fail flag.
+Every read also feeds one 16-bit slice of the word, slice number a mod (W/16) for a word of W bits,
+into the macro's 16-bit signature register. The register divides by the generator polynomial of
+section 13.3 of the same document, g(x) = x^16 + x^9 + x^7 + x^4 + 1, in its internal-XOR form: with
+slice d, the next value is (s << 1) XOR d, XORed with 16'h0291 when bit 15 of s is 1. It starts at
+zero at the start of a run. Reads enter in the order they are issued. An XOR fold of the whole word
+is not used because, in every background, bit positions that are equal modulo 16 hold equal values
+in even numbers, so every good read would fold to zero and a macro with stuck outputs would give the
+good signature.
+
+Scan
+----
+
+Full scan with clock gating. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with the test
+enable tied to ``scan_en``. Flops are swapped to ``SDFHx1_ASAP7_75t_R`` after the floorplan and
+stitched by location after global placement. ASAP7 has no scan flop with an asynchronous reset, so
+the RTL resets synchronously except in the synchronizers. There are eight chains in each partition
+and four at the top, 36 in all. ``scan_mode`` bypasses the reset synchronizer. Flops clocked by
+``tck`` and the reset synchronizer's flops are left out of the chains, and no chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The top is a rectangle. The partitions form a 2x2 array, ``u_part0`` north-west, ``u_part1``
+north-east, ``u_part2`` south-west and ``u_part3`` south-east. The north pair is mirrored about the x
+axis, so every partition has its core port on the die edge and its spine port facing the spine. A
+horizontal spine runs from the west edge to the east edge between the rows. The command link and TAP
+enter at its west end and AXI4 at its east end. The line macros sit in the spine, bank 0 west of the
+centre and bank 1 east of it, each with its directory beside it and pins facing the crossbar in the
+centre. Every channel between blocks, and from a block to the die edge, is at most 8 um wide.
+
+In a partition the two data macros stand on the west and east edges with their pins facing the
+centre (the west one mirrored), and the tag macro stands beside the west data macro. The fill buffer
+and the response datapath lie between them, request and response registers along the core edge and
+spine-port registers along the spine edge. Macros sit flush with the core edge so that no short rows
+form.
+
+Partitions route signals on M2 to M5, put straps on M5 and M6, and have their supply pins on M6. The
+top routes signals up to M7. Its grid is M8 and M9, fed from a 50 um bump array over the whole
+outline with VDD and VSS in a checkerboard, and it drops to the partitions' M6 pins and its own
+rails.
+
+The outlines follow from the first synthesis and are recorded in the run records. The outline that
+gives 56% utilization becomes a die-area goal at RTL freeze.
+
+Power grid and IR drop
+----------------------
+
+The limit is 3% of the supply per rail at 1.25 times peak power, counted over both levels because
+their drops add. Static drop scales with current, so this is 2.4% at peak. Most of the drop is in
+the top's M9 between bumps, so we give 2.0% to the top and 0.4% to a partition, each at peak power.
+Each bump is modelled as feed points on the straps under its pad. The IR analysis adds the estimated
+macro powers: 2.4 mW for each 256x128, 0.9 mW for each 128x64 and 4.5 mW for each 256x256. Figures
+that rest on these estimates are marked as estimates.
