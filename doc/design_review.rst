@@ -1,0 +1,151 @@
+Chitwan-DFU design review
+=========================
+
+The plan was checked against the requirements by working concrete cases through it. Each row gives
+the failing case, its severity, the fix now in the specification and the interface note, and the
+test or run that covers it. A row whose cover has not run yet says so.
+
+The bench runs are named as in ``designs/chitwan_dfu.json`` (for example ``test=hazards``). The
+Murphi models are the message model and the pipeline model that ``make model`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Set 5 holds X and Y. Misses A and B to set 5 both read {X, Y}. A writes {A, Y}, then B writes
+       {X, B} from its own copy, so way 0 tags X over A's data.
+     - high
+     - Each tracker entry keeps its set's tag word and every tag write to the set updates it. Bank
+       line fills do the same for the directory word. Valid bits are flip-flops.
+     - ``test=hazards`` (two and three misses to one set, every return order); pipeline model
+   * - DR-2
+     - A hit reads set 5's tag word at edge 2. A fill to set 5 then writes way 0 before the hit
+       latches {0, 5} at edge 3, and the hit returns the fill's data under its own ID.
+     - high
+     - A fill writes only in the macro cycles of the input slot it emptied, and clears the victim's
+       valid bit with the tag write.
+     - ``test=hazards`` (hits at every offset from a fill); pipeline model
+   * - DR-3
+     - Three fills take the response port at T+10 to T+12, so a hit accepted at T+4 waits three
+       cycles and takes 9 edges. Hit priority breaks the fill bound instead.
+     - high
+     - A fill's R beat empties one input slot, which gives it its own macro and port cycles.
+     - ``test=hazards`` (back-to-back fills under full hit traffic); latency check in every run
+   * - DR-4
+     - Two empty slots per fill give 1 / (1 + 2 x 0.2) = 0.71 a partition, 2.86 in all.
+     - high
+     - One empty slot per fill: 0.83 a partition, 3.33 in all.
+     - ``test=workload``, figure ``descriptors_per_cycle``
+   * - DR-5
+     - Four merged requesters answer at edges 11 to 14; eight fills on one tag line answer up to
+       about edge 18.
+     - medium
+     - The completion rule: the k-th response of a group takes at most 13 + k edges, in acceptance
+       order. An entry holds four requesters and a fifth is held at the input.
+     - ``test=hazards`` (merges of one to five, many fills on one missing line)
+   * - DR-6
+     - 16 tracker entries held 83 cycles accept 0.78 a cycle at 15% tag misses.
+     - medium
+     - 24 entries and slots, 8-bit ARID, 112 reads in flight; the workload states 5% tag misses.
+     - ``test=workload``; ``test=tags`` reports the rate after a tag invalidate
+   * - DR-7
+     - After "set tag base" the banks clear but a partition still holds D, validated with the old
+       tag, and returns it after the acknowledgement.
+     - high
+     - Both tag packets are barriers in all partitions and both banks.
+     - ``test=tags``; message model
+   * - DR-8
+     - ``rst_n`` during a run leaves run set, so the engines restart while the ports open; a start
+       under traffic lets fills land in macros under test.
+     - high
+     - Start on the synchronized rising edge only, with the detector's previous value reset to 1;
+       the start is a barrier; the end clears every valid bit.
+     - ``test=bist``
+   * - DR-9
+     - ``rst_n`` falls 300 ps after edge k; ``req_ready`` is still 1 at edge k+1 and a request is lost.
+     - medium
+     - Every ready and valid output is gated by the synchronizer's output.
+     - ``test=resets`` (random reset phases, no transfer while ``rst_n`` is low)
+   * - DR-10
+     - The plan's 1.6% for the top left the top's M9 drop without margin.
+     - medium
+     - 2.0% for the top and 0.4% for a partition at peak, 3% at 1.25 times peak.
+     - sign-off ``ir`` at each level and the sum of both drops (not run yet)
+   * - DR-11
+     - An XOR fold of a word is zero for every good read in every background, so a macro with
+       stuck outputs gives the good signature.
+     - medium
+     - Each read feeds one 16-bit slice chosen by the address.
+     - ``test=bist`` (signatures against the model, a stuck output changes the signature)
+   * - DR-12
+     - A parity refill into the LRU way leaves the line in both ways, and a priority way select
+       reads the bad copy.
+     - low
+     - The refill replaces the failing way.
+     - ``test=errors`` (parity fault through the memory model)
+   * - DR-13
+     - At 25% misses a partition accepts 0.8 a cycle, so the AR channel cannot be saturated.
+     - low
+     - Peak power is taken at the rate the design sustains under the peak load.
+     - ``test=workload`` peak phase, figures ``peak_start_ns`` and ``peak_end_ns``
+   * - DR-14
+     - Descriptors A, B and C map to one set with beats at edges 0, 1, 2. A takes way 0, C takes way
+       0 later. C's tag write lands at edge 8, A sets way 0 valid at edge 9, and C's failed key
+       check no longer matters. The next request for C hits a rejected descriptor.
+     - high
+     - A tag write to a set and way cancels every earlier fill's pending valid-bit write to it.
+     - ``test=hazards`` (three close fills, the middle one rejected); pipeline model
+   * - DR-15
+     - After a tag invalidate, an idle partition drains at once and reopens while a bank is still
+       busy with another partition's line read; a new fill validates against an old line, and the
+       bank clears only afterwards.
+     - high
+     - Named partitions stay closed until every unit has applied the change; the decoder then
+       releases them together (four-phase handshake).
+     - ``test=tags``; message model
+   * - DR-16
+     - ``rst_n`` pulses after a header was accepted; the sender continues with payload, which the
+       decoder takes as a header.
+     - medium
+     - The command-link sender shares ``rst_n`` and restarts with a header; the decoder takes the
+       first beat after reset as a header.
+     - ``test=config`` (reset in mid-packet, then a full packet)
+   * - DR-17
+     - ``trst_n`` alone during a run drops run. Done and the ports either hang on a missed edge or
+       reopen while the engines still write the macros.
+     - medium
+     - A low run level aborts the engines; the ports reopen and done clears only after the engines
+       stopped and every valid bit is clear; a new start waits until then.
+     - ``test=bist`` (``trst_n`` in mid-run, then a full run); message model
+   * - DR-18
+     - The link has no acknowledgement port, so the sender takes the last beat's transfer as
+       completion while a partition still applies the old context.
+     - medium
+     - The last beat is the acknowledgement, held by ``cmd_ready`` until every named unit applied it.
+     - ``test=config`` (requests in the cycle after the last beat see the new values)
+   * - DR-19
+     - Eight missing lookups fill a bank's queue; a ninth waits in the input register and blocks a
+       hit behind it for a whole line read, about 60 edges.
+     - medium
+     - A lookup that finds no queue room is answered with retry, and the partition resends it when
+       the bank signals room, behind first lookups.
+     - ``test=tags`` (full queue after a tag invalidate); message model
+   * - DR-20
+     - The plan's port table gives a 7-bit AXI ID, but 24 tracker entries need 5 slot bits beside 3
+       source bits.
+     - low
+     - ``axi_arid`` and ``axi_rid`` are 8 bits.
+     - ``test=workload`` (24 misses in flight in one partition)
+   * - DR-21
+     - A bank line fill reads the directory before writing it, but under full lookup traffic the
+       bank has no idle cycle for the second access.
+     - medium
+     - The miss-queue entry keeps the directory word and updates it on every directory write to its
+       set, so the fill needs one macro cycle, the one its own R beat frees.
+     - ``test=tags`` (line fills under full lookup traffic); message model
