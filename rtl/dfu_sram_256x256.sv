@@ -1,0 +1,36 @@
+// Tag-line macro with the BIST port muxed in front of it.
+module dfu_sram_256x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         bist_en,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [255:0] bist_wdata
+);
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [255:0] macro_wdata;
+
+  // PORT SELECT
+  assign macro_ce = bist_en ? bist_ce : ce;
+  assign macro_we = bist_en ? bist_we : we;
+  assign macro_addr = bist_en ? bist_addr : addr;
+  assign macro_wdata = bist_en ? bist_wdata : wdata;
+
+  fakeram7_256x256 u_macro (
+    .rd_out  (rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+endmodule
