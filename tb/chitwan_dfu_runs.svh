@@ -1,0 +1,913 @@
+  // WORKLOAD
+  // Four cores offer a request every cycle. A fifth of them miss on fresh descriptors, a quarter
+  // of those also on a tag line never used, and AXI answers every read after exactly 64 cycles.
+  task automatic run_workload();
+    longint  start_cycle;
+    longint  start_count;
+    longint  start_reads;
+    real     rate;
+    real     peak_rate;
+    realtime peak_start;
+    realtime peak_end;
+
+    start_run();
+    latency_random = 1'b0;
+    latency_fixed = 64;
+    arready_permille = 1000;
+    for (int n = 0; n < 4; n++) begin
+      build_hot_pool(n, 0);
+      set_profile(n, 200, 50, 0, 0, 1'b0);
+    end
+    cycles(2500);
+
+    start_cycle = cycle;
+    start_count = accepted_total;
+    start_reads = descriptor_reads;
+    cycles(5000);
+    rate = real'(accepted_total - start_count) / real'(cycle - start_cycle);
+    $display("FIGURE descriptors_per_cycle %0.3f", rate);
+    $display("INFO workload window of %0d cycles: descriptor reads per request %0.3f",
+             cycle - start_cycle, real'(descriptor_reads - start_reads) / real'(accepted_total - start_count));
+    if (rate < 3.2) fail($sformatf("sustained rate %0.3f descriptors a cycle, below 3.2", rate));
+
+    // PEAK PHASE
+    for (int n = 0; n < 4; n++) set_profile(n, 250, 50, 0, 0, 1'b0);
+    cycles(1000);
+    peak_start = $realtime;
+    start_cycle = cycle;
+    start_count = accepted_total;
+    cycles(3000);
+    peak_end = $realtime;
+    peak_rate = real'(accepted_total - start_count) / real'(cycle - start_cycle);
+    $display("FIGURE peak_start_ns %0.1f", peak_start);
+    $display("FIGURE peak_end_ns %0.1f", peak_end);
+    $display("INFO peak window: %0.3f descriptors a cycle", peak_rate);
+
+    quiesce();
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE fill_latency_cycles %0d", fill_latency_max);
+  endtask
+
+  // MEMORY BIST
+  bist_result_t good_signature [16];
+
+  function automatic void check_status(logic [STATUS_BITS-1:0] status, int faulty, int stuck_bit, bit stuck_value);
+    if (!status[0]) fail("MBIST_STATUS done is 0 after done was seen");
+    for (int k = 0; k < 16; k++) begin
+      bist_result_t expected;
+      expected = good_signature[k];
+      if (k == faulty) begin
+        expected = reference_model::bist_signature(macro_depth(k), macro_width(k), stuck_bit, stuck_value);
+        if (expected.signature == good_signature[k].signature)
+          fail($sformatf("model gives macro %0d the good signature with a stuck output", k));
+      end
+      if (status[1 + k] != expected.fail)
+        fail($sformatf("macro %0d fail flag %b, expected %b", k, status[1 + k], expected.fail));
+      if (status[17 + 16 * k +: 16] != expected.signature)
+        fail($sformatf("macro %0d signature %04h, expected %04h", k, status[17 + 16 * k +: 16], expected.signature));
+    end
+  endfunction
+
+  task automatic expect_status_clear();
+    logic [STATUS_BITS-1:0] status;
+    read_status(status);
+    if (status != '0) fail($sformatf("MBIST_STATUS reads %0h with no finished run, expected zeros", status));
+  endtask
+
+  // Hot descriptors of every core, each requested once and required to miss, then once more and
+  // required to hit.
+  // Lines that a request touched since touched was cleared are left out.
+  task automatic expect_all_lines_invalid(int count);
+    int chosen [4][$];
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < pool[n].size() && chosen[n].size() < count; i++) begin
+        if (!touched.exists(touch_key(n, 4'h0, pool[n][i].index)) &&
+            !outcome_of(n, 0, pool[n][i].index).null_response) chosen[n].push_back(i);
+      end
+      foreach (chosen[n][i]) offer(n, 0, pool[n][chosen[n][i]].index, 0, 1'b1);
+    end
+    quiesce();
+    for (int n = 0; n < 4; n++) begin
+      foreach (chosen[n][i]) offer(n, 0, pool[n][chosen[n][i]].index, 0, 1'b0, 1'b1);
+    end
+    quiesce();
+  endtask
+
+  // Traffic stops while the ports are closed, so that the lines touched after the run are known.
+  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value);
+    logic [STATUS_BITS-1:0] status;
+    write_run_bit(1'b1);
+    poll_done();
+    ports_closed = 1'b1;
+    stop_traffic();
+    read_status(status);
+    check_status(status, faulty, stuck_bit, stuck_value);
+    touched.delete();
+    release_ports_at_update = 1'b1;
+    write_run_bit(1'b0);
+  endtask
+
+  task automatic run_bist();
+    int macro;
+    int stuck_bit;
+
+    start_run();
+    max_input_wait = 60000;
+    cmd_immediate_check = 1'b0;
+    for (int k = 0; k < 16; k++) good_signature[k] = reference_model::bist_signature(macro_depth(k), macro_width(k), -1, 1'b0);
+    tap_reset();
+    check_idcode();
+
+    // START UNDER TRAFFIC
+    latency_random = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      build_hot_pool(n, 0);
+      set_profile(n, 200, 50, 0, 0, 1'b1);
+    end
+    cycles(1500);
+    void'(send_context_write(4'h3, 1, variant_entry(1)));
+    bist_complete_run(-1, -1, 1'b0);
+    quiesce();
+    expect_all_lines_invalid(24);
+    expect_status_clear();
+
+    // STUCK OUTPUT
+    macro = rng.range(0, 15);
+    stuck_bit = rng.range(0, macro_width(macro) - 1);
+    fault_path = macro_path(macro);
+    fault_bit = stuck_bit;
+    fault_kind = FAULT_READ_STUCK_1;
+    $display("INFO stuck-at-1 output bit %0d on macro %0d (%s)", stuck_bit, macro, fault_path);
+    bist_complete_run(macro, stuck_bit, 1'b1);
+    fault_kind = FAULT_NONE;
+    quiesce();
+
+    // RST_N DURING A RUN
+    // The run bit stays set in the TAP, and no run may start after the reset.
+    write_run_bit(1'b1);
+    cycles(1200);
+    pulse_rst_n(4);
+    max_input_wait = 400;
+    program_contexts();
+    for (int n = 0; n < 4; n++) set_profile(n, 200, 50, 0, 0, 1'b1);
+    cycles(5000);
+    stop_traffic();
+    quiesce();
+    expect_status_clear();
+    write_run_bit(1'b0);
+
+    // TRST_N DURING A RUN
+    max_input_wait = 60000;
+    for (int n = 0; n < 4; n++) for (int i = 0; i < 24; i++) offer(n, 0, pool[n][i].index);
+    quiesce();
+    write_run_bit(1'b1);
+    cycles(1500);
+    pulse_trst_n();
+    tap_idle_after_reset();
+    check_idcode();
+    quiesce();
+    touched.delete();
+    expect_all_lines_invalid(24);
+    expect_status_clear();
+
+    // NEW RUN AFTER THE ABORT
+    bist_complete_run(-1, -1, 1'b0);
+    quiesce();
+    expect_all_lines_invalid(8);
+  endtask
+
+  // CONFIGURATION
+  function automatic context_entry_t variant_entry(int context_number);
+    context_entry_t entry;
+    entry = standard_entry(4, context_number);
+    entry.heap_base = (48'h6 << 40) | (48'(context_number) << 36) | 48'h0000_0040_0000;
+    return entry;
+  endfunction
+
+  function automatic void build_mixed_pool(int n, int hot, int other);
+    build_hot_pool(n, 0);
+    while (pool[n].size() > hot) void'(pool[n].pop_back());
+    for (int i = 0; i < other; i++) begin
+      int context_number;
+      context_number = (i % 4 == 3) ? rng.range(2, 15) : 1;
+      pool[n].push_back(make_offer(context_number, 32'(rng.range(0, 300) + (context_number == 2 ? 3900 : 0))));
+    end
+  endfunction
+
+  task automatic wait_core_idle(int n, int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((offer_queue[n].size() > 0 || req_valid[n] || core_in_flight(n) > 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("core %0d did not go idle in %0d cycles", n, limit));
+  endtask
+
+  function automatic int core_in_flight(int n);
+    int count;
+    count = 0;
+    foreach (outstanding[key]) if (key / 65536 == n) count++;
+    return count;
+  endfunction
+
+  // Caches a few lines of core n, invalidates them by packet and requires each to miss after.
+  task automatic invalidate_and_expect_misses(int n, logic [3:0] mask, int context_number, bit all);
+    logic [31:0] index [8];
+    profile[n].enabled = 1'b0;
+    wait_core_idle(n);
+    for (int i = 0; i < 8; i++) begin
+      index[i] = find_index(n, context_number, -1, 2);
+      offer(n, context_number, index[i]);
+    end
+    wait_core_idle(n);
+    for (int i = 0; i < 8; i++) offer(n, context_number, index[i], 0, 1'b0, 1'b1);
+    wait_core_idle(n);
+    void'(send_invalidate(mask, context_number, all));
+    wait_command_idle();
+    for (int i = 0; i < 8; i++) offer(n, context_number, index[i], 0, 1'b1);
+    wait_core_idle(n);
+    profile[n].enabled = 1'b1;
+  endtask
+
+  task automatic run_config();
+    context_entry_t entry;
+    logic [63:0]    payload [$];
+
+    start_run();
+    latency_random = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      build_mixed_pool(n, 96, 96);
+      set_profile(n, 100, 20, 0, 0, 1'b1);
+    end
+    cycles(1000);
+
+    // CONTEXT WRITES UNDER TRAFFIC
+    void'(send_context_write(4'b0101, 1, variant_entry(1)));
+    wait_command_idle();
+    cycles(400);
+    entry = standard_entry(1, 0);
+    entry.aperture_limit = WARM_PAGE0 + WARM_PAGES - 1;
+    entry.key = 4'h5;
+    void'(send_context_write(4'b0010, 0, entry));
+    wait_command_idle();
+    cycles(400);
+    entry = standard_entry(4, 2);
+    entry.key = 4'h7;
+    entry.heap_count = 32'h0000_0F00;
+    void'(send_context_write(4'hF, 2, entry));
+    void'(send_context_write(4'hF, 1, standard_entry(4, 1)));
+    wait_command_idle();
+    cycles(400);
+
+    // INVALIDATES
+    invalidate_and_expect_misses(3, 4'b1000, 0, 1'b0);
+    invalidate_and_expect_misses(2, 4'b0100, 1, 1'b0);
+    invalidate_and_expect_misses(0, 4'hF, 0, 1'b1);
+
+    // DROPPED PACKETS
+    // Each payload starts with a well-formed context write for context 1, so a decoder that
+    // takes a payload beat as a header changes context 1 and its responses show it.
+    entry = variant_entry(1);
+    entry.heap_base = 48'h0700_0000_0000;
+    payload.delete();
+    payload.push_back(header_word(CMD_TARGET, OP_CONTEXT_WRITE, 8'd4, 4'hF, 4'h1, 1'b0));
+    for (int b = 1; b <= 4; b++) payload.push_back(context_payload(entry, b));
+    void'(send_dropped(header_word(8'h1C, OP_CONTEXT_WRITE, 8'd5, 4'hF, 4'h1, 1'b0), payload));
+    void'(send_dropped(header_word(CMD_TARGET, 8'h07, 8'd5, 4'hF, 4'h1, 1'b0), payload));
+    void'(send_dropped(header_word(CMD_TARGET, OP_CONTEXT_WRITE, 8'd5, 4'hF, 4'h1, 1'b0), payload));
+    void'(send_dropped(header_word(CMD_TARGET, OP_SET_TAG_BASE, 8'd5, 4'hF, 4'h0, 1'b0), payload));
+    void'(send_dropped(header_word(CMD_TARGET, OP_INVALIDATE_TAGS, 8'd5, 4'hF, 4'h0, 1'b0), payload));
+    void'(send_dropped(header_word(8'h00, 8'h00, 8'd0, 4'h0, 4'h0, 1'b0), payload[0:0]));
+    void'(send_context_write(4'h0, 1, entry));
+    if (N_CTX < 16) void'(send_context_write(4'hF, N_CTX, entry));
+    void'(send_context_write(4'hF, 15, entry));
+    void'(send_invalidate(4'h0, 0, 1'b1));
+    wait_command_idle();
+    cycles(600);
+
+    // RST_N IN MID-PACKET
+    // Three beats of a context write go out, the reset cuts it, and the sender starts again with a
+    // header.
+    begin
+      packet_t     packet;
+      logic [63:0] beats [$];
+      packet.kind = PACKET_DROPPED;
+      beats.push_back(header_word(CMD_TARGET, OP_CONTEXT_WRITE, 8'd4, 4'hF, 4'h0, 1'b0));
+      beats.push_back(context_payload(entry, 1));
+      beats.push_back(context_payload(entry, 2));
+      void'(add_packet(packet, beats, 1'b0));
+      cmd_queue[cmd_queue.size() - 1].last = 1'b0;
+    end
+    wait_command_idle();
+    cycles(3);
+    pulse_rst_n(4);
+    program_contexts();
+    cycles(1500);
+    quiesce();
+  endtask
+
+  // TAGS
+  // Valid now and rejected by the key under the tag table that comes next, so that a stale hit
+  // after the barrier shows as a descriptor where null is due.
+  function automatic logic [31:0] find_sensitive(int n, logic [47:0] next_base, int unsigned next_generation);
+    for (int tries = 0; tries < 100000; tries++) begin
+      logic [31:0] index;
+      outcome_t    now;
+      outcome_t    next;
+      fresh_next[n] = fresh_next[n] + 1;
+      index = {8'h0, fresh_next[n][23:0]};
+      now = outcome_of(n, 0, index);
+      next = model.evaluate_with(model.contexts[n][0], 0, index, next_base, next_generation);
+      if (!now.null_response && next.cause == CAUSE_KEY && model.placement(now.descriptor_addr) == PLACE_WARM)
+        return index;
+    end
+    fail("bench found no descriptor that the next tag table rejects");
+    return 32'h0;
+  endfunction
+
+  function automatic void add_sensitive(int count, logic [47:0] next_base, int unsigned next_generation);
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < count; i++) pool[n].push_back(make_offer(0, find_sensitive(n, next_base, next_generation)));
+    end
+  endfunction
+
+  logic [31:0] valid_hot [4][$];
+
+  task automatic run_tags();
+    longint start_cycle;
+    longint start_count;
+    real    rate;
+
+    start_run();
+    latency_random = 1'b0;
+    latency_fixed = 64;
+    for (int n = 0; n < 4; n++) begin
+      build_hot_pool(n, 0);
+      set_profile(n, 200, 50, 0, 0, 1'b0);
+    end
+    cycles(2000);
+
+    // RATE AFTER A TAG INVALIDATE
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    start_cycle = cycle;
+    start_count = accepted_total;
+    cycles(2000);
+    rate = real'(accepted_total - start_count) / real'(cycle - start_cycle);
+    $display("FIGURE descriptors_per_cycle_after_tag_invalidate %0.3f", rate);
+
+    // TABLE REWRITE AND INVALIDATE UNDER TRAFFIC
+    latency_random = 1'b1;
+    add_sensitive(24, model.tag_base, model.tag_generation + 1);
+    for (int n = 0; n < 4; n++) set_profile(n, 100, 50, 0, 0, 1'b1);
+    cycles(1500);
+    change_tag_table();
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    cycles(1200);
+
+    // NEW TAG BASE UNDER TRAFFIC
+    add_sensitive(24, TAG_BASE_B, model.tag_generation);
+    cycles(800);
+    void'(send_set_tag_base(TAG_BASE_B));
+    wait_command_idle();
+    cycles(1200);
+
+    // IDLE PARTITION DURING THE BARRIER
+    // Core 3 has nothing in flight while the others wait on tag lines, and it offers requests
+    // from the moment the packet goes out.
+    profile[3].enabled = 1'b0;
+    wait_core_idle(3);
+    for (int n = 0; n < 3; n++) set_profile(n, 300, 300, 0, 0, 1'b1);
+    add_sensitive(16, TAG_BASE_B, model.tag_generation + 1);
+    cycles(300);
+    change_tag_table();
+    void'(send_invalidate_tags());
+    set_profile(3, 0, 0, 0, 0, 1'b1);
+    wait_command_idle();
+    cycles(800);
+
+    // FULL MISS QUEUE
+    // Hot lines are cached again, then every core sends misses on distinct cold lines of bank 0
+    // between hits; the bank answers the overflow with retry and the hits keep their bound.
+    stop_traffic();
+    quiesce();
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] resident [$];
+      for (int i = 0; i < 128 && resident.size() < 24; i++) begin
+        if (!outcome_of(n, 0, pool[n][i].index).null_response) resident.push_back(pool[n][i].index);
+      end
+      foreach (resident[i]) offer(n, 0, resident[i]);
+      valid_hot[n] = resident;
+    end
+    quiesce();
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 12; i++) begin
+        offer(n, 0, find_index(n, 0, -1, 1, -1, 0), 0, 1'b0, 1'b0, 1'b1);
+        offer(n, 0, valid_hot[n][2 * i], 0, 1'b0, 1'b1);
+        offer(n, 0, valid_hot[n][2 * i + 1], 0, 1'b0, 1'b1);
+      end
+    end
+    quiesce();
+  endtask
+
+  // ERRORS
+  task automatic wait_answer(int n);
+    wait_core_idle(n);
+  endtask
+
+  // Way w of set s is written with one bit flipped. Two descriptors fill the set, the one filled
+  // second is read first, and afterwards both must hit: a refill into the LRU way instead of the
+  // failing one evicts the other descriptor.
+  task automatic parity_experiment(int n, int set, int way);
+    logic [31:0] first;
+    logic [31:0] second;
+    bit          missed_first;
+    bit          missed_second;
+
+    void'(send_invalidate(4'(1 << n), 0, 1'b1));
+    wait_command_idle();
+    first = find_index(n, 0, set, 0);
+    second = find_index(n, 0, set, 0);
+    fault_path = macro_path(3 * n);
+    fault_addr = way * 128 + set;
+    fault_bit = rng.range(0, 127);
+    fault_kind = FAULT_FLIP_ON_WRITE;
+    offer(n, 0, first);
+    wait_answer(n);
+    offer(n, 0, second);
+    wait_answer(n);
+    if (fault_kind != FAULT_NONE) begin
+      fail($sformatf("no fill wrote way %0d of set %0d in partition %0d", way, set, n));
+      fault_kind = FAULT_NONE;
+    end
+    offer(n, 0, second);
+    wait_answer(n);
+    missed_second = last_was_fill[n];
+    offer(n, 0, first);
+    wait_answer(n);
+    missed_first = last_was_fill[n];
+    if (!missed_first && !missed_second)
+      fail($sformatf("parity error in way %0d of set %0d, partition %0d, was never treated as a miss", way, set, n));
+    offer(n, 0, first, 0, 1'b0, 1'b1);
+    offer(n, 0, second, 0, 1'b0, 1'b1);
+    wait_answer(n);
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] index;
+    logic [47:0] addr;
+    outcome_t    outcome;
+
+    start_run();
+    latency_random = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      build_mixed_pool(n, 64, 64);
+      set_profile(n, 100, 30, 100, 0, 1'b1);
+    end
+    cycles(500);
+
+    // BOUNDS, CONTEXT, APERTURE AND KEY
+    for (int n = 0; n < 4; n++) begin
+      offer(n, 0, 32'h0100_0000);
+      offer(n, 0, 32'hFFFF_FFFF);
+      offer(n, 1, 32'h0040_0001);
+      offer(n, 2, 32'h0000_1000);
+      offer(n, 4, 32'h0000_0040);
+      offer(n, 4, 32'h000F_FFFF);
+      offer(n, 4, 32'h0000_0003);
+      for (int c = 5; c < 16; c++) offer(n, c, 32'(rng.range(0, 1000)));
+      for (int i = 0; i < 6; i++) offer(n, 0, find_index(n, 0, -1, 4));
+      for (int i = 0; i < 6; i++) offer(n, 0, find_index(n, 0, -1, 3));
+      for (int i = 0; i < 4; i++) offer(n, 3, 32'(rng.range(0, 5000)));
+      for (int i = 0, found = 0; i < 4096 && found < 4; i++) begin
+        if (outcome_of(n, 2, 32'(i)).cause == CAUSE_APERTURE) begin
+          offer(n, 2, 32'(i));
+          found++;
+        end
+      end
+    end
+    cycles(600);
+
+    // UNKNOWN READ IDS
+    stray_pending = 24;
+    cycles(800);
+
+    // AXI ERRORS ON DESCRIPTOR READS
+    stop_traffic();
+    quiesce();
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] failing [2];
+      for (int e = 0; e < 2; e++) begin
+        failing[e] = find_index(n, 0, -1, 2);
+        model.error_map[descriptor_addr_of(n, 0, failing[e])] = e == 0 ? RESP_SLVERR : RESP_DECERR;
+        for (int r = 0; r < 3; r++) offer(n, 0, failing[e]);
+      end
+      quiesce();
+      for (int e = 0; e < 2; e++) model.error_map.delete(descriptor_addr_of(n, 0, failing[e]));
+      for (int e = 0; e < 2; e++) offer(n, 0, failing[e], 0, 1'b1);
+      quiesce();
+    end
+
+    // AXI ERRORS ON TAG-LINE READS
+    // Descriptors of every core wait on one cluster line whose read fails; the line is not
+    // cached, so the next descriptor on it reads it again.
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    for (int line = 0; line < 2; line++) begin
+      logic [47:0] line_addr;
+      index = find_index(0, 0, -1, 5, line);
+      outcome = outcome_of(0, 0, index);
+      line_addr = outcome.tag_line_addr;
+      model.error_map[line_addr] = line == 0 ? RESP_SLVERR : RESP_DECERR;
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 3; i++) offer(n, 0, find_index(n, 0, -1, 2, line));
+      end
+      quiesce();
+      model.error_map.delete(line_addr);
+      offer(1, 0, find_index(1, 0, -1, 2, line), 0, 1'b0, 1'b0, 1'b1);
+      quiesce();
+    end
+
+    // PARITY
+    parity_experiment(1, 37, 1);
+    parity_experiment(2, 90, 0);
+    quiesce();
+  endtask
+
+  // HAZARDS
+  task automatic same_set_misses(int n, int set, int order [$], int spacing);
+    logic [31:0] resident [2];
+    logic [31:0] missing [3];
+    for (int i = 0; i < 2; i++) begin
+      resident[i] = find_index(n, 0, set, 0);
+      offer(n, 0, resident[i]);
+      wait_core_idle(n);
+    end
+    for (int i = 0; i < order.size(); i++) missing[i] = find_index(n, 0, set, 0);
+    hold_spacing = spacing;
+    hold_delay = 24;
+    foreach (order[i]) hold_group.push_back(descriptor_addr_of(n, 0, missing[order[i]]));
+    for (int i = 0; i < order.size(); i++) offer(n, 0, missing[i]);
+    wait_core_idle(n);
+    for (int i = 0; i < 2; i++) offer(n, 0, resident[i]);
+    for (int i = 0; i < order.size(); i++) offer(n, 0, missing[i]);
+    wait_core_idle(n);
+  endtask
+
+  // Two or three cluster lines miss in one directory set of bank 0 and return in the given
+  // order; fresh descriptors on every line then check the tags that the bank returns.
+  task automatic same_directory_set_misses(int order [$], int spacing);
+    int lines [$];
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    for (int line = 0; line < 2; line++) begin
+      offer(line, 0, find_index(line, 0, -1, 2, line));
+      quiesce();
+    end
+    hold_spacing = spacing;
+    hold_delay = 24;
+    foreach (order[i]) begin
+      outcome_t outcome;
+      logic [31:0] index;
+      index = find_index(0, 0, -1, 5, 2 + order[i]);
+      outcome = outcome_of(0, 0, index);
+      hold_group.push_back(outcome.tag_line_addr);
+    end
+    for (int i = 0; i < order.size(); i++) offer(i, 0, find_index(i, 0, -1, 2, 2 + i));
+    quiesce();
+    for (int line = 0; line < 2 + order.size(); line++) begin
+      offer(line % 4, 0, find_index(line % 4, 0, -1, 5, line));
+      offer((line + 1) % 4, 0, find_index((line + 1) % 4, 0, -1, 6, line));
+    end
+    quiesce();
+  endtask
+
+  task automatic three_close_fills(int n, int set, int rejected, bit prefill);
+    logic [31:0] index [3];
+    if (prefill) begin
+      offer(n, 0, find_index(n, 0, set, 0));
+      offer(n, 0, find_index(n, 0, set, 0));
+      wait_core_idle(n);
+    end
+    for (int i = 0; i < 3; i++) index[i] = find_index(n, 0, set, i == rejected ? 3 : 0);
+    hold_spacing = 1;
+    hold_delay = 24;
+    for (int i = 0; i < 3; i++) hold_group.push_back(descriptor_addr_of(n, 0, index[i]));
+    for (int i = 0; i < 3; i++) offer(n, 0, index[i]);
+    wait_core_idle(n);
+    for (int i = 0; i < 3; i++) offer(n, 0, index[i], 0, i == rejected);
+    wait_core_idle(n);
+  endtask
+
+  // Hits to one set at every offset from a fill to that set.
+  task automatic hits_around_fill(int n, int set);
+    logic [31:0] resident [2];
+    logic [31:0] incoming;
+    for (int i = 0; i < 2; i++) begin
+      resident[i] = find_index(n, 0, set, 0);
+      offer(n, 0, resident[i]);
+      wait_core_idle(n);
+    end
+    for (int r = 0; r < 2; r++) begin
+      incoming = find_index(n, 0, set, r == 0 ? 0 : 3);
+      hold_delay = 40;
+      hold_spacing = 1;
+      hold_release_cycle = -1;
+      hold_group.push_back(descriptor_addr_of(n, 0, incoming));
+      offer(n, 0, incoming);
+      while (hold_release_cycle < 0) @(negedge clk);
+      for (int offset = -14; offset <= 16; offset++) offer(n, 0, resident[r], hold_release_cycle + offset);
+      wait_core_idle(n);
+    end
+  endtask
+
+  task automatic run_hazards();
+    int orders2 [2][2] = '{'{0, 1}, '{1, 0}};
+    int orders3 [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    int order [$];
+    int set;
+    logic [31:0] index_scratch;
+
+    start_run();
+    latency_random = 1'b1;
+    latency_low = 16;
+    latency_high = 48;
+
+    // DR-1 DESCRIPTOR SETS
+    set = 3;
+    for (int spacing = 1; spacing <= 2; spacing++) begin
+      for (int o = 0; o < 2; o++) begin
+        order = '{orders2[o][0], orders2[o][1]};
+        same_set_misses(set % 4, set, order, spacing);
+        set += 5;
+      end
+      for (int o = 0; o < 6; o++) begin
+        order = '{orders3[o][0], orders3[o][1], orders3[o][2]};
+        same_set_misses(set % 4, set, order, spacing);
+        set += 5;
+      end
+    end
+
+    // DR-1 DIRECTORY SETS
+    for (int o = 0; o < 2; o++) begin
+      order = '{orders2[o][0], orders2[o][1]};
+      same_directory_set_misses(order, 1);
+    end
+    for (int o = 0; o < 6; o++) begin
+      order = '{orders3[o][0], orders3[o][1], orders3[o][2]};
+      same_directory_set_misses(order, 1 + o % 2);
+    end
+
+    // DR-2 HITS AROUND A FILL
+    hits_around_fill(0, 100);
+    hits_around_fill(3, 101);
+
+    // DR-14 THREE CLOSE FILLS
+    for (int rejected = 0; rejected < 3; rejected++) begin
+      three_close_fills(1, 110 + rejected, rejected, 1'b0);
+      three_close_fills(2, 113 + rejected, rejected, 1'b1);
+    end
+
+    // DR-3 BACK-TO-BACK FILLS UNDER HIT TRAFFIC
+    for (int n = 0; n < 4; n++) begin
+      build_hot_pool(n, 0);
+      for (int i = 0; i < 40; i++) offer(n, 0, pool[n][i].index);
+    end
+    quiesce();
+    hold_spacing = 1;
+    hold_delay = 30;
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 6; i++) begin
+        index_scratch = find_index(n, 0, 64 + 4 * i + n, 0);
+        hold_group.push_back(descriptor_addr_of(n, 0, index_scratch));
+        offer(n, 0, index_scratch);
+      end
+      for (int i = 0; i < 80; i++) offer(n, 0, pool[n][i % 40].index, 0, 1'b0, 1'b1);
+    end
+    quiesce();
+
+    // DR-5 MERGES
+    for (int merged = 1; merged <= 5; merged++) begin
+      logic [31:0] index;
+      logic [47:0] addr;
+      int n;
+      n = merged % 4;
+      index = find_index(n, 0, -1, 0);
+      addr = descriptor_addr_of(n, 0, index);
+      hold_delay = 40;
+      hold_group.push_back(addr);
+      for (int r = 0; r < merged; r++) offer(n, 0, index);
+      quiesce();
+      if (read_count[beat_key(n, addr)] != 1 && merged <= 4)
+        fail($sformatf("%0d merged requests made %0d reads", merged, read_count[beat_key(n, addr)]));
+      if (read_count[beat_key(n, addr)] > 2)
+        fail($sformatf("%0d requests for one descriptor made %0d reads", merged, read_count[beat_key(n, addr)]));
+    end
+
+    // DR-5 FILLS WAITING ON ONE TAG LINE
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    begin
+      outcome_t outcome;
+      outcome = outcome_of(0, 0, find_index(0, 0, -1, 5, 6));
+      hold_delay = 60;
+      hold_group.push_back(outcome.tag_line_addr);
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 4; i++) offer(n, 0, find_index(n, 0, -1, 2, 6), 0, 1'b0, 1'b0, 1'b1);
+    end
+    quiesce();
+  endtask
+
+  // RESETS
+  task automatic pulse_trst_n();
+    int phase_ps;
+    phase_ps = rng.range(0, 19999);
+    #(real'(phase_ps) / 1000.0);
+    trst_n = 1'b0;
+    #20.0;
+    trst_n = 1'b1;
+  endtask
+
+  // The first tck edge after trst_n leaves Test-Logic-Reset.
+  task automatic tap_idle_after_reset();
+    bit ignored;
+    tap_cycle(1'b0, 1'b0, ignored);
+  endtask
+
+  task automatic traffic_on(int miss, int tag_miss);
+    for (int n = 0; n < 4; n++) begin
+      if (pool[n].size() == 0) build_hot_pool(n, 0);
+      set_profile(n, miss, tag_miss, 0, 0, 1'b1);
+    end
+  endtask
+
+  // Requests stand at every port before the release, so that each is taken in the first cycle
+  // after it, and the command link starts with a header there.
+  task automatic first_cycle_accesses();
+    for (int n = 0; n < 4; n++) offer(n, 0, 32'(n));
+  endtask
+
+  // The run bit is written with a reset starting at each clk cycle from one before its update in
+  // the TAP to four after, so that the reset meets every stage of the synchronizer. No run may
+  // start: the ports stay open, which the input wait check holds to 600 cycles.
+  task automatic sweep_transfer(bit use_rst, bit use_trst);
+    logic [STATUS_BITS-1:0] captured;
+    realtime                update_time;
+    for (int offset = -1; offset <= 4; offset++) begin
+      tap_instruction(IR_MBIST_CTRL);
+      fork
+        tap_data(1, 1, captured, update_time);
+        begin
+          @(shift_done);
+          #(30.0 + real'(offset) * period_ns + real'(rng.range(10, int'(period_ns * 1000.0) - 10)) / 1000.0);
+          fork
+            if (use_rst) begin
+              rst_n = 1'b0;
+              @(posedge clk);
+              #0.01;
+              queue_minimal_program();
+              #(4.0 * period_ns - 0.5);
+              rst_n = 1'b1;
+            end
+            if (use_trst) begin
+              trst_n = 1'b0;
+              #20.0;
+              trst_n = 1'b1;
+            end
+          join
+        end
+      join
+      if (use_trst) tap_reset();
+      while (edges_since_release < 2) @(posedge clk);
+      wait_command_idle();
+      cycles(600);
+      if (!use_trst) write_run_bit(1'b0);
+    end
+  endtask
+
+  task automatic garbage_phase(int count);
+    garbage = 1'b1;
+    fork
+      begin
+        repeat (count / 20) begin
+          bit ignored;
+          tap_cycle(rng.chance(300), rng.chance(500), ignored);
+        end
+      end
+      cycles(count);
+    join
+    garbage = 1'b0;
+    tms = 1'b1;
+    @(negedge clk);
+    cmd_valid = 1'b0;
+    axi_rvalid = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      req_valid[n] = 1'b0;
+      rsp_ready[n] = 1'b1;
+    end
+  endtask
+
+  task automatic run_resets();
+    judging = 1'b0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    max_input_wait = 600;
+
+    // RANDOM START, BOTH RESETS AT THEIR MINIMUM
+    garbage_phase(300);
+    first_cycle_accesses();
+    judging = 1'b1;
+    fork
+      pulse_rst_n(4, 1'b1);
+      pulse_trst_n();
+    join
+    tap_idle_after_reset();
+    check_idcode();
+    wait_command_idle();
+    traffic_on(100, 30);
+    cycles(800);
+
+    // RST_N ALONE IN MID-TRAFFIC
+    first_cycle_accesses();
+    pulse_rst_n(4, 1'b1);
+    wait_command_idle();
+    cycles(800);
+
+    // TRST_N ALONE IN MID-TRAFFIC, DURING A SHIFT
+    tap_instruction(IR_MBIST_STATUS);
+    fork
+      begin
+        logic [STATUS_BITS-1:0] status;
+        realtime                ignored;
+        tap_data(STATUS_BITS, '0, status, ignored);
+      end
+      begin
+        #(real'(rng.range(200, 2000)));
+        pulse_trst_n();
+      end
+    join_any
+    disable fork;
+    @(posedge tck);
+    tap_idle_after_reset();
+    check_idcode();
+    cycles(300);
+
+    // BOTH TOGETHER IN MID-TRAFFIC
+    first_cycle_accesses();
+    fork
+      pulse_rst_n(4, 1'b1);
+      pulse_trst_n();
+    join
+    tap_idle_after_reset();
+    check_idcode();
+    wait_command_idle();
+    cycles(600);
+
+    // RST_N AT RANDOM PHASES
+    for (int i = 0; i < 6; i++) begin
+      first_cycle_accesses();
+      pulse_rst_n(rng.range(4, 12), 1'b1);
+      wait_command_idle();
+      cycles(rng.range(200, 500));
+    end
+
+    // RESETS IN EACH CYCLE OF THE RUN BIT'S TRANSFER
+    sweep_transfer(1'b1, 1'b0);
+    sweep_transfer(1'b0, 1'b1);
+    sweep_transfer(1'b1, 1'b1);
+    tap_instruction(IR_MBIST_STATUS);
+    expect_status_clear_selected();
+    quiesce();
+  endtask
+
+  task automatic expect_status_clear_selected();
+    logic [STATUS_BITS-1:0] status;
+    realtime                ignored;
+    tap_data(STATUS_BITS, '0, status, ignored);
+    if (status != '0) fail($sformatf("MBIST_STATUS reads %0h after the reset sweeps, expected zeros", status));
+  endtask
+
+  // STALLS
+  task automatic run_stalls();
+    start_run();
+    check_latency = 1'b0;
+    latency_random = 1'b1;
+    latency_low = 4;
+    latency_high = 200;
+    arready_permille = 700;
+    for (int n = 0; n < 4; n++) begin
+      build_mixed_pool(n, 128, 64);
+      set_profile(n, 150, 40, 300, 300 + 100 * n, 1'b1);
+    end
+    cycles(3000);
+    void'(send_context_write(4'b1001, 1, variant_entry(1)));
+    stray_pending = 8;
+    cycles(2000);
+    change_tag_table();
+    void'(send_invalidate_tags());
+    cycles(3000);
+    quiesce();
+  endtask

@@ -1,0 +1,1328 @@
+`timescale 1ns / 1ps
+
+module chitwan_dfu_tb;
+
+  import dfu_pkg::*;
+  import dfu_ref_model::*;
+  import dfu_tb_pkg::*;
+  import dfu_sram_fault_pkg::*;
+
+  // CLOCKS, RESETS AND TAP
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic tck = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic [35:0] scan_out;
+
+  // CORE PORTS
+  logic         req_valid [4];
+  logic         req_ready [4];
+  logic [63:0]  req_data  [4];
+  logic         rsp_valid [4];
+  logic         rsp_ready [4];
+  logic [255:0] rsp_data  [4];
+  logic [15:0]  rsp_id    [4];
+  logic         rsp_null  [4];
+
+  // COMMAND LINK
+  logic        cmd_valid = 1'b0;
+  logic        cmd_ready;
+  logic [63:0] cmd_data = '0;
+
+  // AXI4 READ PORT
+  logic         axi_arvalid;
+  logic         axi_arready = 1'b0;
+  logic [47:0]  axi_araddr;
+  logic [7:0]   axi_arid;
+  logic         axi_rvalid = 1'b0;
+  logic         axi_rready;
+  logic [255:0] axi_rdata = '0;
+  logic [1:0]   axi_rresp = '0;
+  logic [7:0]   axi_rid = '0;
+
+  chitwan_dfu dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .tms             (tms),
+    .tdi             (tdi),
+    .tdo             (tdo),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (36'h0),
+    .scan_out        (scan_out),
+    .core0_req_valid (req_valid[0]),
+    .core0_req_ready (req_ready[0]),
+    .core0_req_data  (req_data[0]),
+    .core0_rsp_valid (rsp_valid[0]),
+    .core0_rsp_ready (rsp_ready[0]),
+    .core0_rsp_data  (rsp_data[0]),
+    .core0_rsp_id    (rsp_id[0]),
+    .core0_rsp_null  (rsp_null[0]),
+    .core1_req_valid (req_valid[1]),
+    .core1_req_ready (req_ready[1]),
+    .core1_req_data  (req_data[1]),
+    .core1_rsp_valid (rsp_valid[1]),
+    .core1_rsp_ready (rsp_ready[1]),
+    .core1_rsp_data  (rsp_data[1]),
+    .core1_rsp_id    (rsp_id[1]),
+    .core1_rsp_null  (rsp_null[1]),
+    .core2_req_valid (req_valid[2]),
+    .core2_req_ready (req_ready[2]),
+    .core2_req_data  (req_data[2]),
+    .core2_rsp_valid (rsp_valid[2]),
+    .core2_rsp_ready (rsp_ready[2]),
+    .core2_rsp_data  (rsp_data[2]),
+    .core2_rsp_id    (rsp_id[2]),
+    .core2_rsp_null  (rsp_null[2]),
+    .core3_req_valid (req_valid[3]),
+    .core3_req_ready (req_ready[3]),
+    .core3_req_data  (req_data[3]),
+    .core3_rsp_valid (rsp_valid[3]),
+    .core3_rsp_ready (rsp_ready[3]),
+    .core3_rsp_data  (rsp_data[3]),
+    .core3_rsp_id    (rsp_id[3]),
+    .core3_rsp_null  (rsp_null[3]),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_data        (cmd_data),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_arid        (axi_arid),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rid         (axi_rid)
+  );
+
+  // RUN CONTROL
+  string           test_name = "workload";
+  longint unsigned seed = 1;
+  real             period_ns = 0.943;
+  real             high_ns = 0.471;
+  real             low_ns = 0.472;
+  real             tck_phase_ns = 0.0;
+  reference_model  model;
+  random_source    rng;
+  int              errors = 0;
+  longint          cycle = 0;
+  int              edges_since_release = 0;
+  bit              judging = 1'b0;
+  bit              reset_handled = 1'b0;
+
+  // SCOREBOARD STATE
+  offer_t          offer_queue [4][$];
+  offer_t          current_offer [4];
+  pending_t        outstanding [longint];
+  longint          accepted_this_edge [$];
+  int              needed_descriptor [logic [50:0]];
+  int              needed_line [logic [47:0]];
+  longint          beat_log [logic [50:0]][$];
+  int              group_count [longint];
+  longint          group_last_accept [longint];
+  logic [15:0]     next_id [4];
+  profile_t        profile [4];
+  offer_t          pool [4][$];
+  int              pool_pointer [4];
+  int              hot_index [4][128];
+  logic [31:0]     fresh_next [4];
+  bit              seen_line [logic [47:0]];
+  int              input_wait [4];
+  int              max_input_wait = 3000;
+  bit              check_latency = 1'b1;
+  bit              ports_closed = 1'b0;
+  bit              tag_window = 1'b0;
+  int unsigned     tag_window_generation = 0;
+  logic            previous_ready [4];
+  longint          rise_log [4][$];
+  longint          tag_ack_cycle = -1;
+  bit              reopen_check_pending = 1'b0;
+  logic            previous_rsp_valid [4];
+  logic [255:0]    previous_rsp_data [4];
+  logic [15:0]     previous_rsp_id [4];
+  logic            previous_rsp_null [4];
+  logic            rsp_ready_last [4];
+  bit              last_was_fill [4];
+  bit              touched [longint];
+  bit              garbage = 1'b0;
+  bit              release_ports_at_update = 1'b0;
+  event            shift_done;
+
+  // STATISTICS
+  longint accepted_total = 0;
+  longint answered_total = 0;
+  longint null_total = 0;
+  longint hit_total = 0;
+  longint fill_total = 0;
+  longint forgotten_total = 0;
+  int     hit_latency_max = 0;
+  int     fill_latency_max = 0;
+  longint descriptor_reads = 0;
+  longint line_reads = 0;
+  longint beats_total = 0;
+  longint stray_total = 0;
+  int     in_flight [8];
+  int     in_flight_max [8];
+
+  // AXI SLAVE STATE
+  typedef struct {
+    logic [47:0] addr;
+    logic [7:0]  id;
+    longint      accept_cycle;
+    longint      due;
+  } read_t;
+
+  read_t       reads [$];
+  bit          id_busy [256];
+  bit          presenting = 1'b0;
+  bit          presenting_stray = 1'b0;
+  read_t       presented;
+  int          latency_fixed = 64;
+  int          latency_low = 20;
+  int          latency_high = 120;
+  bit          latency_random = 1'b0;
+  int          arready_permille = 1000;
+  int          stray_pending = 0;
+  logic [47:0] hold_group [$];
+  int          hold_spacing = 1;
+  int          hold_delay = 30;
+  longint      hold_release_cycle = -1;
+  logic        previous_arvalid = 1'b0;
+  logic [47:0] previous_araddr = '0;
+  logic [7:0]  previous_arid = '0;
+  logic        axi_arready_last = 1'b0;
+  int          read_count [logic [50:0]];
+  bit          rready_reported = 1'b0;
+  localparam longint FAR = 64'h7FFF_FFFF_FFFF;
+
+  // COMMAND LINK STATE
+  beat_t       cmd_queue [$];
+  packet_t     packets [$];
+  int          cmd_wait = 0;
+  bit          cmd_immediate_check = 1'b1;
+  longint      last_ack_cycle = -1;
+  int          acks_total = 0;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR %0.3f ns run=%s cycle %0d: %s", $realtime, test_name, cycle, message);
+    if (errors == 40) $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  function automatic string describe(outcome_t outcome);
+    if (outcome.null_response) return $sformatf("null (%s)", outcome.cause.name());
+    return $sformatf("descriptor %064h", outcome.data);
+  endfunction
+
+  // CLOCKS
+  initial begin
+    int period_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+  end
+
+  always begin
+    #(low_ns);
+    clk = 1'b1;
+    #(high_ns);
+    clk = 1'b0;
+  end
+
+  // The TAP clock runs at 20 ns, 21.2 clk cycles, from a phase drawn from the seed.
+  initial begin
+    #0.001;
+    tck_phase_ns = real'(random_source_phase()) / 1000.0;
+    #(tck_phase_ns);
+    forever begin
+      #10.0 tck = 1'b1;
+      #10.0 tck = 1'b0;
+    end
+  end
+
+  function automatic int random_source_phase();
+    random_source phase_source;
+    phase_source = new(seed ^ 64'h7AB);
+    return phase_source.range(0, 19999);
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    limit_us = 400.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run did not finish within %0.0f us", limit_us));
+    finish_run();
+  end
+
+  // CYCLE PROCESS
+  // Samples every handshake at the rising edge, before the design's flip-flops update, and drives
+  // the next cycle's inputs with nonblocking assignments.
+  always @(posedge clk) begin : bench_cycle
+    cycle = cycle + 1;
+    if (!rst_n) edges_since_release = 0;
+    else if (edges_since_release < 1000000) edges_since_release++;
+
+    if (judging) check_idle_in_reset();
+
+    if (!rst_n) begin
+      if (!reset_handled) forget_on_reset();
+      reset_handled = 1'b1;
+      drive_reset_values();
+    end else begin
+      reset_handled = 1'b0;
+      if (judging) begin
+        observe_responses();
+        observe_requests();
+        observe_read_data();
+        observe_read_addresses();
+        observe_command();
+        check_ready_rises();
+        check_closed_ports();
+      end
+      drive_cores();
+      drive_read_port();
+      drive_command();
+    end
+  end
+
+  // RESET CHECKS
+  // Every ready and valid output reads 0 at each edge while rst_n is low and at the two edges of
+  // the synchronizer's release.
+  function automatic void check_idle_in_reset();
+    bit busy;
+    if (edges_since_release > 2) return;
+    busy = axi_arvalid || axi_rready || cmd_ready;
+    for (int n = 0; n < 4; n++) busy = busy || req_ready[n] || rsp_valid[n];
+    if (busy) begin
+      fail($sformatf("output active in reset (%0d edges after release): arvalid %b rready %b cmd_ready %b req_ready %b%b%b%b rsp_valid %b%b%b%b",
+                     edges_since_release, axi_arvalid, axi_rready, cmd_ready, req_ready[0], req_ready[1],
+                     req_ready[2], req_ready[3], rsp_valid[0], rsp_valid[1], rsp_valid[2], rsp_valid[3]));
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (req_valid[n] && req_ready[n]) fail($sformatf("core %0d request transferred in reset", n));
+      if (rsp_valid[n] && rsp_ready[n]) fail($sformatf("core %0d response transferred in reset", n));
+    end
+    if (cmd_valid && cmd_ready) fail("command beat transferred in reset");
+    if (axi_arvalid && axi_arready) fail("AR transferred in reset");
+    if (axi_rvalid && axi_rready) fail("R beat transferred in reset");
+  endfunction
+
+  // The reset forgets every request in flight, the slave's reads and the packet in progress.
+  function automatic void forget_on_reset();
+    forgotten_total += outstanding.size();
+    outstanding.delete();
+    needed_descriptor.delete();
+    needed_line.delete();
+    group_count.delete();
+    group_last_accept.delete();
+    reads.delete();
+    for (int i = 0; i < 256; i++) id_busy[i] = 1'b0;
+    for (int i = 0; i < 8; i++) in_flight[i] = 0;
+    presenting = 1'b0;
+    presenting_stray = 1'b0;
+    hold_group.delete();
+    cmd_queue.delete();
+    cmd_wait = 0;
+    tag_window = 1'b0;
+    for (int n = 0; n < 4; n++) previous_rsp_valid[n] = 1'b0;
+    model.reset();
+  endfunction
+
+  function automatic void drive_reset_values();
+    cmd_valid <= 1'b0;
+    axi_rvalid <= 1'b0;
+    axi_arready <= 1'b0;
+    for (int n = 0; n < 4; n++) input_wait[n] = 0;
+    previous_arvalid = 1'b0;
+    drive_cores();
+  endfunction
+
+  // RESPONSES
+  function automatic longint entry_key(int core, logic [15:0] id);
+    return longint'(core) * 65536 + longint'(id);
+  endfunction
+
+  function automatic logic [50:0] beat_key(int source, logic [47:0] addr);
+    return {3'(source), addr};
+  endfunction
+
+  function automatic longint first_beat_in(logic [50:0] key, longint low, longint high);
+    longint beats [$];
+    if (!beat_log.exists(key)) return -1;
+    beats = beat_log[key];
+    foreach (beats[i]) if (beats[i] >= low && beats[i] < high) return beats[i];
+    return -1;
+  endfunction
+
+  function automatic longint last_beat_in(logic [50:0] key, longint low, longint high);
+    longint beats [$];
+    longint found;
+    found = -1;
+    if (!beat_log.exists(key)) return -1;
+    beats = beat_log[key];
+    foreach (beats[i]) if (beats[i] >= low && beats[i] < high) found = beats[i];
+    return found;
+  endfunction
+
+  function automatic int bank_source(logic [35:0] page);
+    return page[6] ? 5 : 4;
+  endfunction
+
+  function automatic void observe_responses();
+    for (int n = 0; n < 4; n++) begin
+      if (previous_rsp_valid[n] && !rsp_ready_sampled(n)) begin
+        if (!rsp_valid[n] || rsp_data[n] != previous_rsp_data[n] || rsp_id[n] != previous_rsp_id[n] ||
+            rsp_null[n] != previous_rsp_null[n])
+          fail($sformatf("core %0d response changed or dropped before it was taken", n));
+      end
+      if (rsp_valid[n] && rsp_ready[n]) check_response(n);
+      previous_rsp_valid[n] = rsp_valid[n];
+      previous_rsp_data[n] = rsp_data[n];
+      previous_rsp_id[n] = rsp_id[n];
+      previous_rsp_null[n] = rsp_null[n];
+    end
+  endfunction
+
+  function automatic bit rsp_ready_sampled(int n);
+    return rsp_ready_last[n];
+  endfunction
+
+  function automatic void check_response(int n);
+    longint   key;
+    pending_t record;
+    int       match;
+    outcome_t expected;
+    key = entry_key(n, rsp_id[n]);
+    if (!outstanding.exists(key)) begin
+      fail($sformatf("core %0d response for requester ID %04h with no request in flight (null %b data %064h)",
+                     n, rsp_id[n], rsp_null[n], rsp_data[n]));
+      return;
+    end
+    record = outstanding[key];
+    match = -1;
+    for (int a = 0; a < record.alternatives; a++) begin
+      if (rsp_null[n] == record.expected[a].null_response &&
+          rsp_data[n] == (record.expected[a].null_response ? 256'h0 : record.expected[a].data)) begin
+        match = a;
+        break;
+      end
+    end
+    if (match < 0) begin
+      fail($sformatf("core %0d request %016h (ctx %0d index %0h) accepted at cycle %0d: expected %s%s, got %s",
+                     n, record.request, record.request[35:32], record.request[31:0], record.accept_cycle,
+                     describe(record.expected[0]),
+                     record.alternatives > 1 ? $sformatf(" or %s", describe(record.expected[1])) : "",
+                     rsp_null[n] ? "null" : $sformatf("descriptor %064h", rsp_data[n])));
+      match = 0;
+    end
+    expected = record.expected[match];
+    answered_total++;
+    if (rsp_null[n]) null_total++;
+    judge_latency(n, record, expected);
+    release_needs(n, record);
+    outstanding.delete(key);
+  endfunction
+
+  // LATENCY
+  // A response is a fill when its partition read the descriptor between acceptance and response,
+  // or joined a read whose beat came just before acceptance and answered after the hit bound.
+  // Its bound counts from the later of that beat and its tag line's beat, plus its place among
+  // the responses of its partition completed by the same beat.
+  function automatic void judge_latency(int n, pending_t record, outcome_t expected);
+    longint latency;
+    longint descriptor_beat;
+    longint line_beat;
+    longint completing;
+    longint group;
+    int     k;
+    int     excess;
+    logic [50:0] descriptor_key;
+    logic [50:0] line_key;
+
+    latency = cycle - record.accept_cycle;
+    descriptor_beat = -1;
+    line_beat = -1;
+    descriptor_key = beat_key(n, expected.descriptor_addr);
+    line_key = beat_key(bank_source(expected.page), expected.tag_line_addr);
+    if (expected.fetched) begin
+      descriptor_beat = first_beat_in(descriptor_key, record.accept_cycle, cycle);
+      if (descriptor_beat < 0 && latency > 8)
+        descriptor_beat = last_beat_in(descriptor_key, record.accept_cycle - 16, record.accept_cycle);
+    end
+    if (descriptor_beat >= 0 && expected.has_page)
+      line_beat = last_beat_in(line_key, descriptor_beat + 1, cycle);
+
+    if (record.must_miss && first_beat_in(descriptor_key, record.accept_cycle, cycle) < 0)
+      fail($sformatf("core %0d request %016h accepted at cycle %0d hit, but its line must have been invalid",
+                     n, record.request, record.accept_cycle));
+    if (record.must_hit && (descriptor_beat >= 0 || latency > 8))
+      fail($sformatf("core %0d request %016h accepted at cycle %0d missed (latency %0d), but its line was valid",
+                     n, record.request, record.accept_cycle, latency));
+    if (record.must_tag_miss && (descriptor_beat < 0 || first_beat_in(line_key, record.accept_cycle, cycle) < 0))
+      fail($sformatf("core %0d request %016h accepted at cycle %0d found its tag line cached, but it must have been read",
+                     n, record.request, record.accept_cycle));
+
+    last_was_fill[n] = descriptor_beat >= 0;
+    if (descriptor_beat < 0) begin
+      hit_total++;
+      if (!check_latency) return;
+      if (latency > hit_latency_max) hit_latency_max = int'(latency);
+      if (latency > 8)
+        fail($sformatf("core %0d hit latency %0d edges (limit 8) for request %016h accepted at cycle %0d",
+                       n, latency, record.request, record.accept_cycle));
+      return;
+    end
+
+    fill_total++;
+    completing = (line_beat > descriptor_beat) ? line_beat : descriptor_beat;
+    k = group_count.exists(completing) ? group_count[completing] : 0;
+    group_count[completing] = k + 1;
+    group = longint'(n) * 64'h1_0000_0000_0000 + completing;
+    if (group_last_accept.exists(group) && group_last_accept[group] > record.accept_cycle)
+      fail($sformatf("core %0d responses completed by the beat at cycle %0d left out of acceptance order (request %016h accepted at cycle %0d)",
+                     n, completing, record.request, record.accept_cycle));
+    group_last_accept[group] = record.accept_cycle;
+    if (!check_latency) return;
+    excess = int'(cycle - completing) - k;
+    if (excess > fill_latency_max) fill_latency_max = excess;
+    if (cycle - completing > 13 + k)
+      fail($sformatf("core %0d fill latency %0d edges from the beat at cycle %0d, limit %0d (k = %0d), request %016h accepted at cycle %0d",
+                     n, cycle - completing, completing, 13 + k, k, record.request, record.accept_cycle));
+  endfunction
+
+  // REQUESTS
+  function automatic void note_needs(int n, pending_t record, int delta);
+    for (int a = 0; a < record.alternatives; a++) begin
+      if (record.expected[a].fetched) begin
+        logic [50:0] key;
+        key = beat_key(n, record.expected[a].descriptor_addr);
+        needed_descriptor[key] = (needed_descriptor.exists(key) ? needed_descriptor[key] : 0) + delta;
+      end
+      if (record.expected[a].has_page) begin
+        logic [47:0] line;
+        line = record.expected[a].tag_line_addr;
+        needed_line[line] = (needed_line.exists(line) ? needed_line[line] : 0) + delta;
+      end
+    end
+  endfunction
+
+  function automatic void release_needs(int n, pending_t record);
+    note_needs(n, record, -1);
+  endfunction
+
+  function automatic pending_t with_alternative(pending_t record, outcome_t outcome);
+    for (int a = 0; a < record.alternatives; a++) begin
+      if (record.expected[a].null_response == outcome.null_response &&
+          (outcome.null_response || record.expected[a].data == outcome.data)) return record;
+    end
+    if (record.alternatives < 2) begin
+      record.expected[record.alternatives] = outcome;
+      record.alternatives++;
+    end else begin
+      fail("scoreboard: more than two outcomes allowed for one request");
+    end
+    return record;
+  endfunction
+
+  function automatic void observe_requests();
+    accepted_this_edge.delete();
+    for (int n = 0; n < 4; n++) begin
+      if (req_valid[n] && req_ready[n]) begin
+        pending_t    record;
+        int          context_number;
+        longint      key;
+        record.request = req_data[n];
+        record.accept_cycle = cycle;
+        context_number = int'(req_data[n][35:32]);
+        record.entry = model.contexts[n][context_number];
+        record.table_base = model.tag_base;
+        record.generation = model.tag_generation;
+        record.expected[0] = model.evaluate(n, req_data[n]);
+        record.alternatives = 1;
+        if (tag_window)
+          record = with_alternative(record, model.evaluate_with(record.entry, context_number, req_data[n][31:0],
+                                                                record.table_base, tag_window_generation));
+        record.must_miss = current_offer[n].must_miss;
+        record.must_hit = current_offer[n].must_hit;
+        record.must_tag_miss = current_offer[n].must_tag_miss;
+        key = entry_key(n, req_data[n][63:48]);
+        if (outstanding.exists(key)) fail($sformatf("bench reused requester ID %04h on core %0d", req_data[n][63:48], n));
+        outstanding[key] = record;
+        touched[touch_key(n, req_data[n][35:32], req_data[n][31:0])] = 1'b1;
+        note_needs(n, record, 1);
+        accepted_this_edge.push_back(key);
+        accepted_total++;
+      end
+    end
+  endfunction
+
+  function automatic longint touch_key(int n, logic [3:0] context_number, logic [31:0] index);
+    return (longint'(n) << 40) | (longint'(context_number) << 32) | longint'(index);
+  endfunction
+
+  // Requests accepted in the edge of an acknowledgement may see either the old or the new values.
+  function automatic void add_new_values_to_this_edge();
+    foreach (accepted_this_edge[i]) begin
+      pending_t record;
+      int       n;
+      int       context_number;
+      record = outstanding[accepted_this_edge[i]];
+      n = int'(accepted_this_edge[i] / 65536);
+      context_number = int'(record.request[35:32]);
+      release_needs(n, record);
+      record = with_alternative(record, model.evaluate(n, record.request));
+      note_needs(n, record, 1);
+      outstanding[accepted_this_edge[i]] = record;
+    end
+  endfunction
+
+  // CORE DRIVERS
+  function automatic logic [15:0] allocate_id(int n);
+    for (int tries = 0; tries < 65536; tries++) begin
+      next_id[n] = next_id[n] + 16'd1;
+      if (!outstanding.exists(entry_key(n, next_id[n]))) return next_id[n];
+    end
+    fail("no free requester ID");
+    return next_id[n];
+  endfunction
+
+  function automatic void present(int n, offer_t offer);
+    logic [15:0] id;
+    id = allocate_id(n);
+    current_offer[n] = offer;
+    req_data[n] <= request_word(id, offer.context_number, offer.index);
+    req_valid[n] <= 1'b1;
+  endfunction
+
+  function automatic void drive_cores();
+    for (int n = 0; n < 4; n++) begin
+      bit free;
+      if (garbage) begin
+        req_valid[n] <= rng.chance(500);
+        req_data[n] <= rng.next64();
+        rsp_ready[n] <= rng.chance(700);
+        rsp_ready_last[n] = rsp_ready[n];
+        continue;
+      end
+      free = !req_valid[n] || req_ready[n];
+      if (req_valid[n] && !req_ready[n] && rst_n && edges_since_release > 2) input_wait[n]++;
+      else input_wait[n] = 0;
+      if (input_wait[n] == max_input_wait)
+        fail($sformatf("core %0d request %016h held at the input for %0d cycles", n, req_data[n], max_input_wait));
+      if (free) begin
+        if (offer_queue[n].size() > 0 && offer_queue[n][0].earliest <= cycle + 1) begin
+          present(n, offer_queue[n].pop_front());
+        end else if (offer_queue[n].size() == 0 && profile[n].enabled && !rng.chance(profile[n].gap_permille)) begin
+          present(n, generate_offer(n));
+        end else begin
+          req_valid[n] <= 1'b0;
+        end
+      end
+      rsp_ready_last[n] = rsp_ready[n];
+      rsp_ready[n] <= !rng.chance(profile[n].backpressure_permille);
+    end
+  endfunction
+
+  // TRAFFIC GENERATION
+  function automatic outcome_t outcome_of(int n, int context_number, logic [31:0] index);
+    return model.evaluate(n, request_word(16'h0, 4'(context_number), index));
+  endfunction
+
+  // Searches fresh indices for one whose outcome has the wanted kind. Kinds: 0 valid with a warm
+  // line, 1 valid with a cold line never used, 2 any valid, 3 key failure, 4 aperture failure,
+  // 5 valid on a cluster line, 6 key failure on a cluster line.
+  function automatic logic [31:0] find_index(int n, int context_number, int set, int kind, int cluster_line = -1,
+                                             int bank = -1);
+    logic [31:0] index;
+    outcome_t    outcome;
+    placement_t  place;
+    for (int tries = 0; tries < 200000; tries++) begin
+      fresh_next[n] = fresh_next[n] + 1;
+      index = (set >= 0) ? {fresh_next[n][24:0], 7'(set)} : {8'h0, fresh_next[n][23:0]};
+      outcome = outcome_of(n, context_number, index);
+      place = model.placement(outcome.descriptor_addr);
+      if (cluster_line >= 0 && (place != PLACE_CLUSTER ||
+          (outcome.page - CLUSTER_PAGE0) / CLUSTER_STRIDE != cluster_line)) continue;
+      if (bank >= 0 && outcome.page[6] != 1'(bank)) continue;
+      case (kind)
+        0: if (!outcome.null_response && place == PLACE_WARM) return index;
+        1: if (!outcome.null_response && place == PLACE_COLD && !seen_line.exists(outcome.tag_line_addr)) begin
+             seen_line[outcome.tag_line_addr] = 1'b1;
+             return index;
+           end
+        2: if (!outcome.null_response) return index;
+        3: if (outcome.cause == CAUSE_KEY) return index;
+        4: if (outcome.cause == CAUSE_APERTURE) return index;
+        5: if (!outcome.null_response && place == PLACE_CLUSTER) return index;
+        6: if (outcome.cause == CAUSE_KEY && place == PLACE_CLUSTER) return index;
+        default: ;
+      endcase
+    end
+    fail($sformatf("bench found no index of kind %0d for core %0d", kind, n));
+    return index;
+  endfunction
+
+  function automatic offer_t make_offer(int context_number, logic [31:0] index, longint earliest = 0);
+    offer_t offer;
+    offer.index = index;
+    offer.context_number = 4'(context_number);
+    offer.earliest = earliest;
+    offer.must_miss = 1'b0;
+    offer.must_hit = 1'b0;
+    offer.must_tag_miss = 1'b0;
+    return offer;
+  endfunction
+
+  function automatic offer_t generate_offer(int n);
+    int pick;
+    pick = int'(rng.next() % 1000);
+    if (pick < profile[n].tag_miss_permille)
+      return make_offer(profile[n].fresh_context, find_index(n, profile[n].fresh_context, -1, 1));
+    if (pick < profile[n].miss_permille || pool[n].size() == 0)
+      return make_offer(profile[n].fresh_context, find_index(n, profile[n].fresh_context, -1, 0));
+    if (profile[n].random_pool) begin
+      int choice;
+      choice = int'(rng.next() % 32'(pool[n].size()));
+      return pool[n][choice];
+    end
+    pool_pointer[n] = (pool_pointer[n] + 1) % pool[n].size();
+    return pool[n][pool_pointer[n]];
+  endfunction
+
+  // One valid descriptor with a warm line for every set, so that a round of the pool fills one
+  // way of each set and leaves the other to misses.
+  function automatic void build_hot_pool(int n, int context_number);
+    pool[n].delete();
+    pool_pointer[n] = 0;
+    for (int set = 0; set < 128; set++) begin
+      for (int m = 0; m < 4096; m++) begin
+        logic [31:0] index;
+        outcome_t    outcome;
+        index = 32'(set + 128 * m);
+        outcome = outcome_of(n, context_number, index);
+        if (!outcome.null_response && model.placement(outcome.descriptor_addr) == PLACE_WARM) begin
+          hot_index[n][set] = int'(index);
+          pool[n].push_back(make_offer(context_number, index));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void set_profile(int n, int miss, int tag_miss, int gap, int backpressure, bit random_pool,
+                                      int fresh_context = 0);
+    profile[n].enabled = 1'b1;
+    profile[n].miss_permille = miss;
+    profile[n].tag_miss_permille = tag_miss;
+    profile[n].gap_permille = gap;
+    profile[n].backpressure_permille = backpressure;
+    profile[n].random_pool = random_pool;
+    profile[n].fresh_context = fresh_context;
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int n = 0; n < 4; n++) profile[n].enabled = 1'b0;
+  endfunction
+
+  // AXI SLAVE
+  function automatic void observe_read_data();
+    if (!axi_rready && !rready_reported) begin
+      fail("axi_rready is low out of reset");
+      rready_reported = 1'b1;
+    end
+    if (!(axi_rvalid && axi_rready)) return;
+    beats_total++;
+    if (presenting_stray) begin
+      presenting_stray = 1'b0;
+      return;
+    end
+    if (presenting) begin
+      logic [50:0] key;
+      key = beat_key(int'(presented.id[7:5]), presented.addr);
+      beat_log[key].push_back(cycle);
+      id_busy[presented.id] = 1'b0;
+      in_flight[presented.id[7:5]]--;
+      foreach (reads[i]) begin
+        if (reads[i].id == presented.id) begin
+          reads.delete(i);
+          break;
+        end
+      end
+      presenting = 1'b0;
+    end
+  endfunction
+
+  function automatic void observe_read_addresses();
+    logic [2:0] source;
+    logic [4:0] slot;
+    read_t      read;
+    if (previous_arvalid && !axi_arready_last) begin
+      if (!axi_arvalid || axi_araddr != previous_araddr || axi_arid != previous_arid)
+        fail("AR changed or dropped before it was accepted");
+    end
+    previous_arvalid = axi_arvalid;
+    previous_araddr = axi_araddr;
+    previous_arid = axi_arid;
+    if (!(axi_arvalid && axi_arready)) return;
+    source = axi_arid[7:5];
+    slot = axi_arid[4:0];
+    if (axi_araddr[4:0] != 5'h0) fail($sformatf("AR address %012h is not 32-byte aligned", axi_araddr));
+    if (source > 5 || (source < 4 && slot > 23) || (source >= 4 && slot > 7))
+      fail($sformatf("ARID %02h outside the sources and slots of the interface", axi_arid));
+    if (id_busy[axi_arid]) fail($sformatf("ARID %02h reused while its read is in flight", axi_arid));
+    if (source < 4) begin
+      logic [50:0] key;
+      key = beat_key(int'(source), axi_araddr);
+      descriptor_reads++;
+      read_count[key] = (read_count.exists(key) ? read_count[key] : 0) + 1;
+      if (!needed_descriptor.exists(key) || needed_descriptor[key] <= 0)
+        fail($sformatf("partition %0d read %012h, which no request of core %0d in flight needs", source, axi_araddr, source));
+    end else begin
+      line_reads++;
+      if (!needed_line.exists(axi_araddr) || needed_line[axi_araddr] <= 0)
+        fail($sformatf("tag bank %0d read %012h, which no tag lookup in flight needs", source - 4, axi_araddr));
+    end
+    read.addr = axi_araddr;
+    read.id = axi_arid;
+    read.accept_cycle = cycle;
+    read.due = cycle + (latency_random ? rng.range(latency_low, latency_high) : latency_fixed);
+    foreach (hold_group[i]) if (hold_group[i] == axi_araddr) read.due = FAR;
+    reads.push_back(read);
+    id_busy[axi_arid] = 1'b1;
+    in_flight[source]++;
+    if (in_flight[source] > in_flight_max[source]) in_flight_max[source] = in_flight[source];
+    release_hold_group();
+  endfunction
+
+  // A hold group keeps chosen reads until all of them are in flight, then returns them in the
+  // group's order, hold_spacing cycles apart.
+  function automatic void release_hold_group();
+    int found;
+    if (hold_group.size() == 0) return;
+    found = 0;
+    foreach (hold_group[g]) begin
+      foreach (reads[i]) if (reads[i].addr == hold_group[g] && reads[i].due == FAR) begin
+        found++;
+        break;
+      end
+    end
+    if (found < hold_group.size()) return;
+    hold_release_cycle = cycle + hold_delay;
+    foreach (hold_group[g]) begin
+      foreach (reads[i]) if (reads[i].addr == hold_group[g] && reads[i].due == FAR) begin
+        reads[i].due = cycle + hold_delay + g * hold_spacing;
+        break;
+      end
+    end
+    hold_group.delete();
+  endfunction
+
+  function automatic void drive_read_port();
+    int eligible [$];
+    axi_arready_last = axi_arready;
+    if (garbage) begin
+      axi_arready <= rng.chance(500);
+      axi_rvalid <= rng.chance(200);
+      axi_rid <= 8'(rng.next());
+      axi_rdata <= {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+      axi_rresp <= 2'(rng.next());
+      return;
+    end
+    axi_arready <= rng.chance(arready_permille);
+    if (presenting || presenting_stray) return;
+    foreach (reads[i]) if (reads[i].due <= cycle + 1) eligible.push_back(i);
+    if (stray_pending > 0 && (eligible.size() == 0 || rng.chance(250))) begin
+      logic [7:0] id;
+      for (int tries = 0; tries < 64; tries++) begin
+        id = 8'(rng.next());
+        if (!id_busy[id]) break;
+      end
+      if (!id_busy[id]) begin
+        stray_pending--;
+        stray_total++;
+        presenting_stray = 1'b1;
+        axi_rvalid <= 1'b1;
+        axi_rid <= id;
+        axi_rdata <= {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+        axi_rresp <= RESP_OKAY;
+        return;
+      end
+    end
+    if (eligible.size() == 0) begin
+      axi_rvalid <= 1'b0;
+      return;
+    end
+    begin
+      int choice;
+      choice = eligible[0];
+      if (latency_random) choice = eligible[rng.next() % eligible.size()];
+      else foreach (eligible[e]) if (reads[eligible[e]].due < reads[choice].due) choice = eligible[e];
+      presented = reads[choice];
+      presenting = 1'b1;
+      axi_rvalid <= 1'b1;
+      axi_rid <= presented.id;
+      axi_rdata <= model.memory_word(presented.addr);
+      axi_rresp <= model.memory_response(presented.addr);
+    end
+  endfunction
+
+  // COMMAND LINK
+  function automatic void apply_packet(packet_t packet);
+    case (packet.kind)
+      PACKET_CONTEXT_WRITE: begin
+        for (int p = 0; p < 4; p++) if (packet.mask[p]) model.write_context(p, packet.context_number, packet.entry);
+      end
+      PACKET_SET_TAG_BASE: begin
+        model.tag_base = {packet.table_base[47:5], 5'h0};
+        tag_window = 1'b0;
+      end
+      PACKET_INVALIDATE_TAGS: tag_window = 1'b0;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void observe_command();
+    if (cmd_valid && !cmd_ready) cmd_wait++;
+    if (!(cmd_valid && cmd_ready)) return;
+    begin
+      beat_t beat;
+      beat = cmd_queue.pop_front();
+      if (cmd_immediate_check && cmd_wait > 0 && !(beat.last && beat.acknowledged))
+        fail($sformatf("command beat %016h waited %0d cycles, but only an acknowledgement may wait", beat.data, cmd_wait));
+      cmd_wait = 0;
+      if (beat.last && beat.acknowledged) begin
+        apply_packet(packets[beat.packet]);
+        add_new_values_to_this_edge();
+        last_ack_cycle = cycle;
+        acks_total++;
+        if (packets[beat.packet].kind == PACKET_INVALIDATE_TAGS || packets[beat.packet].kind == PACKET_SET_TAG_BASE) begin
+          tag_ack_cycle = cycle;
+          reopen_check_pending = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_command();
+    if (garbage) begin
+      cmd_valid <= rng.chance(300);
+      cmd_data <= rng.chance(500) ? {CMD_TARGET, 8'(rng.range(0, 5)), 8'(rng.range(0, 5)), 40'(rng.next64())} : rng.next64();
+      return;
+    end
+    if (cmd_valid && cmd_ready) begin
+      if (cmd_queue.size() > 0) begin
+        cmd_data <= cmd_queue[0].data;
+      end else begin
+        cmd_valid <= 1'b0;
+      end
+    end else if (!cmd_valid && cmd_queue.size() > 0 && edges_since_release >= 2) begin
+      cmd_valid <= 1'b1;
+      cmd_data <= cmd_queue[0].data;
+    end
+  endfunction
+
+  // All four partitions reopen in one cycle after a tag barrier.
+  function automatic void check_ready_rises();
+    for (int n = 0; n < 4; n++) begin
+      if (req_ready[n] && !previous_ready[n]) begin
+        rise_log[n].push_back(cycle);
+        if (rise_log[n].size() > 64) void'(rise_log[n].pop_front());
+      end
+      previous_ready[n] = req_ready[n];
+    end
+    if (reopen_check_pending && cycle >= tag_ack_cycle + 8) begin
+      longint reopen [4];
+      reopen_check_pending = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        reopen[n] = -1;
+        foreach (rise_log[n][i]) if (rise_log[n][i] >= tag_ack_cycle - 4 && rise_log[n][i] <= tag_ack_cycle + 8) reopen[n] = rise_log[n][i];
+      end
+      if (reopen[0] < 0 || reopen[0] != reopen[1] || reopen[0] != reopen[2] || reopen[0] != reopen[3])
+        fail($sformatf("partitions reopened apart after the tag barrier acknowledged at cycle %0d: %0d %0d %0d %0d",
+                       tag_ack_cycle, reopen[0], reopen[1], reopen[2], reopen[3]));
+    end
+  endfunction
+
+  function automatic void check_closed_ports();
+    if (!ports_closed) return;
+    for (int n = 0; n < 4; n++) if (req_ready[n]) fail($sformatf("core %0d port open during a BIST run", n));
+    if (cmd_ready) fail("command link open during a BIST run");
+  endfunction
+
+  // PACKETS
+  function automatic int add_packet(packet_t packet, logic [63:0] beats [$], bit acknowledged);
+    int number;
+    number = packets.size();
+    packets.push_back(packet);
+    foreach (beats[i]) begin
+      beat_t beat;
+      beat.data = beats[i];
+      beat.packet = number;
+      beat.last = (i == beats.size() - 1);
+      beat.acknowledged = acknowledged;
+      cmd_queue.push_back(beat);
+    end
+    return number;
+  endfunction
+
+  function automatic int send_context_write(logic [3:0] mask, int context_number, context_entry_t entry);
+    packet_t     packet;
+    logic [63:0] beats [$];
+    bit          applies;
+    packet.kind = PACKET_CONTEXT_WRITE;
+    packet.mask = mask;
+    packet.context_number = context_number;
+    packet.entry = entry;
+    packet.entry.heap_base[4:0] = 5'h0;
+    applies = (mask != 4'h0) && (context_number < N_CTX);
+    if (!applies) packet.kind = PACKET_DROPPED;
+    beats.push_back(header_word(CMD_TARGET, OP_CONTEXT_WRITE, 8'd4, mask, 4'(context_number), 1'b0));
+    for (int b = 1; b <= 4; b++) beats.push_back(context_payload(entry, b));
+    return add_packet(packet, beats, applies);
+  endfunction
+
+  function automatic int send_invalidate(logic [3:0] mask, int context_number, bit all);
+    packet_t     packet;
+    logic [63:0] beats [$];
+    packet.kind = (mask != 4'h0) ? PACKET_INVALIDATE : PACKET_DROPPED;
+    packet.mask = mask;
+    packet.context_number = context_number;
+    packet.all = all;
+    beats.push_back(header_word(CMD_TARGET, OP_INVALIDATE_DESC, 8'd0, mask, 4'(context_number), all));
+    return add_packet(packet, beats, mask != 4'h0);
+  endfunction
+
+  function automatic int send_invalidate_tags();
+    packet_t     packet;
+    logic [63:0] beats [$];
+    packet.kind = PACKET_INVALIDATE_TAGS;
+    packet.mask = 4'hF;
+    beats.push_back(header_word(CMD_TARGET, OP_INVALIDATE_TAGS, 8'd0, 4'hF, 4'h0, 1'b0));
+    return add_packet(packet, beats, 1'b1);
+  endfunction
+
+  function automatic int send_set_tag_base(logic [47:0] table_base);
+    packet_t     packet;
+    logic [63:0] beats [$];
+    packet.kind = PACKET_SET_TAG_BASE;
+    packet.mask = 4'hF;
+    packet.table_base = table_base;
+    beats.push_back(header_word(CMD_TARGET, OP_SET_TAG_BASE, 8'd1, 4'hF, 4'h0, 1'b0));
+    beats.push_back({16'h0, table_base[47:5], 5'h0});
+    return add_packet(packet, beats, 1'b1);
+  endfunction
+
+  // A packet that the decoder must drop, with its payload beats given.
+  function automatic int send_dropped(logic [63:0] header, logic [63:0] payload [$]);
+    packet_t     packet;
+    logic [63:0] beats [$];
+    packet.kind = PACKET_DROPPED;
+    beats.push_back(header);
+    foreach (payload[i]) beats.push_back(payload[i]);
+    return add_packet(packet, beats, 1'b0);
+  endfunction
+
+  // Software rewrites the tag table in memory. Until the invalidate is acknowledged, every request
+  // in flight or accepted may see the old or the new table.
+  function automatic void change_tag_table();
+    tag_window_generation = model.tag_generation;
+    model.tag_generation++;
+    tag_window = 1'b1;
+    foreach (outstanding[key]) begin
+      pending_t record;
+      int       n;
+      record = outstanding[key];
+      n = int'(key / 65536);
+      release_needs(n, record);
+      record = with_alternative(record, model.evaluate_with(record.entry, int'(record.request[35:32]),
+                                                            record.request[31:0], record.table_base,
+                                                            model.tag_generation));
+      note_needs(n, record, 1);
+      outstanding[key] = record;
+    end
+  endfunction
+
+  // STANDARD CONTEXTS
+  localparam logic [47:0] TAG_BASE_A = 48'h8500_0000_0000;
+  localparam logic [47:0] TAG_BASE_B = 48'h8580_0000_0000;
+
+  function automatic context_entry_t standard_entry(int p, int context_number);
+    context_entry_t entry;
+    entry.valid = 1'b1;
+    entry.heap_base = (48'(p + 1) << 40) | (48'(context_number) << 36);
+    entry.heap_count = 32'h0100_0000;
+    entry.aperture_base = APERTURE_BASE;
+    entry.aperture_limit = APERTURE_LIMIT;
+    entry.key = 4'h5;
+    case (context_number)
+      1: entry.heap_count = 32'h0040_0000;
+      2: begin
+        entry.heap_count = 32'h0000_1000;
+        entry.aperture_limit = WARM_PAGE0 + WARM_PAGES - 1;
+      end
+      3: entry.key = 4'h6;
+      4: begin
+        entry.heap_base = 48'hFFFF_FFFF_F800;
+        entry.heap_count = 32'h0010_0000;
+      end
+      default: ;
+    endcase
+    return entry;
+  endfunction
+
+  // RUN HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_command_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((cmd_queue.size() > 0 || cmd_valid) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("command link did not drain in %0d cycles (%0d beats left)", limit, cmd_queue.size()));
+  endtask
+
+  task automatic quiesce(int limit = 20000);
+    int  waited;
+    bit  busy;
+    waited = 0;
+    stop_traffic();
+    do begin
+      @(negedge clk);
+      waited++;
+      busy = cmd_queue.size() > 0 || cmd_valid || outstanding.size() > 0;
+      for (int n = 0; n < 4; n++) busy = busy || offer_queue[n].size() > 0 || req_valid[n];
+    end while (busy && waited < limit);
+    if (busy) begin
+      fail($sformatf("not quiet after %0d cycles: %0d requests in flight, %0d beats queued", limit, outstanding.size(), cmd_queue.size()));
+      foreach (outstanding[key]) begin
+        fail($sformatf("still in flight: core %0d request %016h accepted at cycle %0d",
+                       key / 65536, outstanding[key].request, outstanding[key].accept_cycle));
+        break;
+      end
+    end
+  endtask
+
+  // Asserts rst_n at a random phase for the given number of clk periods. Packets queued while
+  // reset is low go out from the first cycle after the release.
+  task automatic pulse_rst_n(int cycles_low, bit with_program = 1'b0);
+    int      phase_ps;
+    realtime start;
+    @(posedge clk);
+    phase_ps = rng.range(30, int'(period_ns * 1000.0) - 30);
+    #(real'(phase_ps) / 1000.0);
+    start = $realtime;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #0.01;
+    if (with_program) queue_minimal_program();
+    #(start + real'(cycles_low) * period_ns - $realtime);
+    rst_n = 1'b1;
+    while (edges_since_release < 2) @(posedge clk);
+  endtask
+
+  function automatic void queue_minimal_program();
+    void'(send_context_write(4'hF, 0, standard_entry(0, 0)));
+    void'(send_set_tag_base(TAG_BASE_A));
+  endfunction
+
+  task automatic program_contexts();
+    for (int p = 0; p < 4; p++) void'(send_context_write(4'(1 << p), 0, standard_entry(p, 0)));
+    for (int c = 1; c <= 4; c++) void'(send_context_write(4'hF, c, standard_entry(4, c)));
+    void'(send_set_tag_base(TAG_BASE_A));
+    wait_command_idle();
+  endtask
+
+  task automatic start_run();
+    judging = 1'b1;
+    for (int n = 0; n < 4; n++) profile[n].enabled = 1'b0;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    cycles(24);
+    trst_n = 1'b1;
+    rst_n = 1'b1;
+    while (edges_since_release < 2) @(posedge clk);
+    program_contexts();
+  endtask
+
+  function automatic void offer(int n, int context_number, logic [31:0] index, longint earliest = 0,
+                                bit must_miss = 1'b0, bit must_hit = 1'b0, bit must_tag_miss = 1'b0);
+    offer_t o;
+    o = make_offer(context_number, index, earliest);
+    o.must_miss = must_miss;
+    o.must_hit = must_hit;
+    o.must_tag_miss = must_tag_miss;
+    offer_queue[n].push_back(o);
+  endfunction
+
+  function automatic logic [47:0] descriptor_addr_of(int n, int context_number, logic [31:0] index);
+    outcome_t outcome;
+    outcome = outcome_of(n, context_number, index);
+    return outcome.descriptor_addr;
+  endfunction
+
+  // TAP
+  task automatic tap_cycle(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit ignored;
+    repeat (5) tap_cycle(1'b1, 1'b0, ignored);
+    tap_cycle(1'b0, 1'b0, ignored);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    bit          ignored;
+    logic [3:0]  captured;
+    tap_cycle(1'b1, 1'b0, ignored);
+    tap_cycle(1'b1, 1'b0, ignored);
+    tap_cycle(1'b0, 1'b0, ignored);
+    tap_cycle(1'b0, 1'b0, ignored);
+    for (int i = 0; i < 4; i++) tap_cycle(i == 3, code[i], captured[i]);
+    if (captured != 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured));
+    tap_cycle(1'b1, 1'b0, ignored);
+    tap_cycle(1'b0, 1'b0, ignored);
+  endtask
+
+  // Shifts a data register from Run-Test/Idle and back; update_time returns the time of the
+  // falling tck edge in Update-DR.
+  task automatic tap_data(int length, logic [STATUS_BITS-1:0] value, output logic [STATUS_BITS-1:0] captured,
+                          output realtime update_time);
+    bit ignored;
+    captured = '0;
+    tap_cycle(1'b1, 1'b0, ignored);
+    tap_cycle(1'b0, 1'b0, ignored);
+    tap_cycle(1'b0, 1'b0, ignored);
+    for (int i = 0; i < length; i++) begin
+      bit out_bit;
+      tap_cycle(i == length - 1, value[i], out_bit);
+      captured[i] = out_bit;
+    end
+    -> shift_done;
+    tap_cycle(1'b1, 1'b0, ignored);
+    @(negedge tck);
+    update_time = $realtime;
+    if (release_ports_at_update) begin
+      ports_closed = 1'b0;
+      release_ports_at_update = 1'b0;
+    end
+    tms = 1'b0;
+    @(posedge tck);
+  endtask
+
+  task automatic check_idcode();
+    logic [STATUS_BITS-1:0] captured;
+    realtime                ignored;
+    tap_data(32, '0, captured, ignored);
+    if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE read %08h, expected %08h", captured[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic write_run_bit(bit value);
+    logic [STATUS_BITS-1:0] captured;
+    realtime                ignored;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, STATUS_BITS'(value), captured, ignored);
+  endtask
+
+  task automatic read_status(output logic [STATUS_BITS-1:0] status);
+    realtime ignored;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(STATUS_BITS, '0, status, ignored);
+  endtask
+
+  task automatic poll_done(int limit_polls = 200);
+    logic [STATUS_BITS-1:0] status;
+    realtime                ignored;
+    tap_instruction(IR_MBIST_STATUS);
+    for (int i = 0; i < limit_polls; i++) begin
+      tap_data(1, '0, status, ignored);
+      if (status[0]) return;
+    end
+    fail($sformatf("BIST done not seen after %0d polls", limit_polls));
+  endtask
+
+  // MACRO INSTANCES
+  // Paths of the memory models as %m prints them, numbered as in MBIST_STATUS.
+  function automatic string macro_path(int k);
+    string partition_macros [3] = '{"u_data_lo", "u_data_hi", "u_tag"};
+    string bank_macros [2] = '{"u_line", "u_dir"};
+    if (k < 12) return $sformatf("chitwan_dfu_tb.dut.u_part%0d.%s.u_macro", k / 3, partition_macros[k % 3]);
+    return $sformatf("chitwan_dfu_tb.dut.u_tagbank%0d.%s.u_macro", (k - 12) / 2, bank_macros[k % 2]);
+  endfunction
+
+  // FINISH
+  task automatic finish_run();
+    $display("SUMMARY run=%s seed=%0d cycles=%0d accepted=%0d answered=%0d null=%0d hits=%0d fills=%0d forgotten_in_reset=%0d",
+             test_name, seed, cycle, accepted_total, answered_total, null_total, hit_total, fill_total, forgotten_total);
+    $display("SUMMARY run=%s descriptor_reads=%0d line_reads=%0d beats=%0d stray_beats=%0d acks=%0d hit_latency_max=%0d fill_latency_max=%0d",
+             test_name, descriptor_reads, line_reads, beats_total, stray_total, acks_total, hit_latency_max, fill_latency_max);
+    $display("SUMMARY run=%s reads_in_flight_max=%0d,%0d,%0d,%0d,%0d,%0d errors=%0d",
+             test_name, in_flight_max[0], in_flight_max[1], in_flight_max[2], in_flight_max[3], in_flight_max[4],
+             in_flight_max[5], errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // RUNS
+  initial begin
+    for (int n = 0; n < 4; n++) begin
+      req_valid[n] = 1'b0;
+      req_data[n] = '0;
+      rsp_ready[n] = 1'b1;
+      rsp_ready_last[n] = 1'b1;
+      next_id[n] = 16'(n * 4096);
+      fresh_next[n] = 32'h0010_0000;
+      pool_pointer[n] = 0;
+      input_wait[n] = 0;
+      previous_ready[n] = 1'b0;
+      previous_rsp_valid[n] = 1'b0;
+      profile[n] = '{enabled: 1'b0, miss_permille: 0, tag_miss_permille: 0, gap_permille: 0,
+                     backpressure_permille: 0, random_pool: 1'b0, fresh_context: 0};
+    end
+    for (int i = 0; i < 256; i++) id_busy[i] = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      in_flight[i] = 0;
+      in_flight_max[i] = 0;
+    end
+    #0.002;
+    model = new(seed);
+    rng = new(seed);
+    $display("RUN %s seed %0d clk %0.3f ns tck phase %0.3f ns", test_name, seed, period_ns, tck_phase_ns);
+    case (test_name)
+      "workload": run_workload();
+      "bist":     run_bist();
+      "config":   run_config();
+      "tags":     run_tags();
+      "errors":   run_errors();
+      "hazards":  run_hazards();
+      "resets":   run_resets();
+      "stalls":   run_stalls();
+      default:    fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  `include "chitwan_dfu_runs.svh"
+
+endmodule

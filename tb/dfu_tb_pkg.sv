@@ -1,0 +1,122 @@
+package dfu_tb_pkg;
+
+  import dfu_pkg::*;
+  import dfu_ref_model::*;
+
+  // RANDOM SOURCE
+  // A counter through the model's mixer, so that a run repeats exactly from its seed whatever
+  // the simulator does with $urandom.
+  class random_source;
+    longint unsigned state;
+
+    function new(longint unsigned seed_value);
+      state = reference_model::mix(seed_value ^ 64'h5EED_0F_C417_0A11);
+    endfunction
+
+    function int unsigned next();
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      return 32'(reference_model::mix(state));
+    endfunction
+
+    function longint unsigned next64();
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      return reference_model::mix(state);
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int permille);
+      return int'(next() % 1000) < permille;
+    endfunction
+  endclass
+
+  // CORE REQUESTS
+  typedef struct {
+    logic [31:0] index;
+    logic [3:0]  context_number;
+    longint      earliest;
+    bit          must_miss;
+    bit          must_hit;
+    bit          must_tag_miss;
+  } offer_t;
+
+  typedef struct {
+    logic [63:0]    request;
+    longint         accept_cycle;
+    outcome_t       expected [2];
+    int             alternatives;
+    context_entry_t entry;
+    logic [47:0]    table_base;
+    int unsigned    generation;
+    bit             must_miss;
+    bit             must_hit;
+    bit             must_tag_miss;
+  } pending_t;
+
+  typedef struct {
+    bit enabled;
+    int miss_permille;
+    int tag_miss_permille;
+    int gap_permille;
+    int backpressure_permille;
+    bit random_pool;
+    int fresh_context;
+  } profile_t;
+
+  function automatic logic [63:0] request_word(logic [15:0] id, logic [3:0] context_number,
+                                               logic [31:0] index);
+    return {id, 12'h000, context_number, index};
+  endfunction
+
+  // COMMAND PACKETS
+  typedef enum int {
+    PACKET_CONTEXT_WRITE,
+    PACKET_INVALIDATE,
+    PACKET_INVALIDATE_TAGS,
+    PACKET_SET_TAG_BASE,
+    PACKET_DROPPED
+  } packet_kind_t;
+
+  typedef struct {
+    packet_kind_t   kind;
+    logic [3:0]     mask;
+    int             context_number;
+    bit             all;
+    context_entry_t entry;
+    logic [47:0]    table_base;
+    int             length;
+  } packet_t;
+
+  typedef struct {
+    logic [63:0] data;
+    int          packet;
+    bit          last;
+    bit          acknowledged;
+  } beat_t;
+
+  function automatic logic [63:0] header_word(logic [7:0] target, logic [7:0] opcode,
+                                              logic [7:0] length, logic [3:0] mask,
+                                              logic [3:0] context_number, bit all);
+    return {target, opcode, length, mask, context_number, all, 31'h0};
+  endfunction
+
+  function automatic logic [63:0] context_payload(context_entry_t entry, int beat);
+    case (beat)
+      1:       return {entry.valid, 11'h0, entry.key, entry.heap_base[47:5], 5'h0};
+      2:       return {32'h0, entry.heap_count};
+      3:       return {28'h0, entry.aperture_base};
+      default: return {28'h0, entry.aperture_limit};
+    endcase
+  endfunction
+
+  // MBIST STATUS REGISTER
+  localparam int STATUS_BITS = 273;
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h1DF0_0001;
+
+endpackage
