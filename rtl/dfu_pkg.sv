@@ -7,6 +7,12 @@ package dfu_pkg;
   localparam int TRACKER_DEPTH  = 24;  // miss-tracker entries and fill slots
   localparam int MAX_REQUESTERS = 4;   // requesters merged on one tracker entry
   localparam int BANK_QUEUE     = 8;   // tag-bank miss-queue entries
+  localparam int BANK_WAITERS   = 4;   // lookups waiting on one miss-queue entry
+
+  // TAG LINE FIELDS OF A PAGE NUMBER
+  localparam int LINE_OFFSET_W  = 6;   // page bits 5:0, tag within the line
+  localparam int BANK_SET_W     = 7;   // page bits 13:7, bank set
+  localparam int BANK_TAG_W     = 22;  // page bits 35:14, directory way tag
 
   // WIDTHS
   localparam int ADDR_W  = 48;

@@ -1,0 +1,221 @@
+// Spine crossbar between the four partitions, the two tag banks and the R beat from the AXI master.
+module dfu_crossbar
+  import dfu_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  // LOOKUPS FROM THE PARTITIONS
+  input  logic [N_PARTITIONS-1:0]                tagq_valid,
+  output logic [N_PARTITIONS-1:0]                tagq_ready,
+  input  logic [N_PARTITIONS-1:0][PAGE_W-1:0]    tagq_page,
+  input  logic [N_PARTITIONS-1:0][SLOT_W-1:0]    tagq_slot,
+  input  logic [N_PARTITIONS-1:0]                tagq_resend,
+
+  // RESULTS TO THE PARTITIONS, LANE B FROM BANK B
+  output logic [N_PARTITIONS-1:0][1:0]           tagr_valid,
+  output logic [N_PARTITIONS-1:0][2*SLOT_W-1:0]  tagr_slot,
+  output logic [N_PARTITIONS-1:0][3:0]           tagr_status,
+  output logic [N_PARTITIONS-1:0][2*KEY_W-1:0]   tagr_tag,
+  output logic [N_PARTITIONS-1:0][1:0]           tagr_room,
+
+  // LOOKUPS TO THE BANKS
+  output logic [1:0]                             lookup_valid,
+  output logic [1:0][1:0]                        lookup_partition,
+  output logic [1:0][SLOT_W-1:0]                 lookup_slot,
+  output logic [1:0][LINE_OFFSET_W-1:0]          lookup_offset,
+  output logic [1:0][BANK_SET_W-1:0]             lookup_set,
+  output logic [1:0][BANK_TAG_W-1:0]             lookup_tag,
+  input  logic [1:0]                             lookup_block,
+  input  logic [1:0]                             bank_room,
+
+  // RESULTS FROM THE BANKS
+  input  logic [1:0][N_PARTITIONS-1:0]           result_valid,
+  input  logic [1:0][N_PARTITIONS-1:0][SLOT_W-1:0] result_slot,
+  input  logic [1:0][N_PARTITIONS-1:0][1:0]      result_status,
+  input  logic [1:0][N_PARTITIONS-1:0][KEY_W-1:0]  result_tag,
+
+  // R BEAT FROM THE EAST EDGE
+  input  logic                                   east_valid,
+  input  logic [ARID_W-1:0]                      east_id,
+  input  logic                                   east_error,
+  input  logic [DESC_W-1:0]                      east_data,
+
+  // R BEAT AT THE SPINE CENTRE
+  output logic [N_PARTITIONS-1:0]                fill_valid,
+  output logic [1:0]                             line_fill_valid,
+  output logic [SLOT_W-1:0]                      fill_slot,
+  output logic                                   fill_error,
+  output logic [DESC_W-1:0]                      fill_data
+);
+
+  localparam int BANK_BIT = LINE_OFFSET_W;   // page bit 6, bit 0 of the tag-line number
+
+  // ---------------------------------------------------------------------------------------------
+  // LOOKUP CANDIDATES
+
+  // tagq_ready comes from a register, so a lookup that loses arbitration has already been taken and
+  // waits in its partition's hold register. Only resent lookups and lookups held back for a fill
+  // ever lose.
+  logic [N_PARTITIONS-1:0]             hold_valid;
+  logic [N_PARTITIONS-1:0][PAGE_W-1:0] hold_page;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0] hold_slot;
+  logic [N_PARTITIONS-1:0]             hold_resend;
+
+  logic [N_PARTITIONS-1:0]             candidate_valid;
+  logic [N_PARTITIONS-1:0][PAGE_W-1:0] candidate_page;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0] candidate_slot;
+  logic [N_PARTITIONS-1:0]             candidate_first;
+
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      candidate_valid[p] = hold_valid[p] | (tagq_valid[p] & tagq_ready[p]);
+      candidate_page[p] = hold_valid[p] ? hold_page[p] : tagq_page[p];
+      candidate_slot[p] = hold_valid[p] ? hold_slot[p] : tagq_slot[p];
+      candidate_first[p] = hold_valid[p] ? ~hold_resend[p] : ~tagq_resend[p];
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // ARBITRATION, FIRST LOOKUPS AHEAD OF RESENT ONES, ROUND ROBIN WITHIN EACH
+
+  logic [1:0][N_PARTITIONS-1:0] request;
+  logic [1:0][N_PARTITIONS-1:0] eligible;
+  logic [1:0][N_PARTITIONS-1:0] grant;
+  logic [1:0][1:0]              last_grant;
+  logic [N_PARTITIONS-1:0]      granted;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        request[b][p] = candidate_valid[p] & (candidate_page[p][BANK_BIT] == 1'(b)) & ~lookup_block[b];
+      end
+      eligible[b] = |(request[b] & candidate_first) ? (request[b] & candidate_first) : request[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      grant[b] = '0;
+      for (int k = N_PARTITIONS; k >= 1; k--) begin
+        if (eligible[b][2'(last_grant[b] + 2'(k))]) begin
+          grant[b] = '0;
+          grant[b][2'(last_grant[b] + 2'(k))] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign granted = grant[0] | grant[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        for (int p = 0; p < N_PARTITIONS; p++) begin
+          if (grant[b][p]) begin
+            last_grant[b] <= 2'(p);
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // HOLD REGISTERS AND READY
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+      tagq_ready <= '1;
+    end else begin
+      hold_valid <= candidate_valid & ~granted;
+      tagq_ready <= ~(candidate_valid & ~granted);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      if (!hold_valid[p]) begin
+        hold_page[p] <= tagq_page[p];
+        hold_slot[p] <= tagq_slot[p];
+        hold_resend[p] <= tagq_resend[p];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // LOOKUP TO EACH BANK
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lookup_valid[b] = |grant[b];
+      lookup_partition[b] = '0;
+      lookup_slot[b] = '0;
+      lookup_offset[b] = '0;
+      lookup_set[b] = '0;
+      lookup_tag[b] = '0;
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        if (grant[b][p]) begin
+          lookup_partition[b] = 2'(p);
+          lookup_slot[b] = candidate_slot[p];
+          lookup_offset[b] = candidate_page[p][LINE_OFFSET_W-1:0];
+          lookup_set[b] = candidate_page[p][BANK_BIT+1 +: BANK_SET_W];
+          lookup_tag[b] = candidate_page[p][PAGE_W-1 -: BANK_TAG_W];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // RESULT LANES
+
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        tagr_valid[p][b] = result_valid[b][p];
+        tagr_slot[p][b*SLOT_W +: SLOT_W] = result_slot[b][p];
+        tagr_status[p][b*2 +: 2] = result_status[b][p];
+        tagr_tag[p][b*KEY_W +: KEY_W] = result_tag[b][p];
+        tagr_room[p][b] = bank_room[b];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // R BEAT ROUTED BY ID INTO THE CENTRE REGISTER
+
+  logic [2:0] east_source;
+  logic       centre_clk;
+
+  assign east_source = east_id[ARID_W-1 -: 3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+      line_fill_valid <= '0;
+    end else begin
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        fill_valid[p] <= east_valid & (east_source == 3'(p));
+      end
+      line_fill_valid[0] <= east_valid & (east_source == SOURCE_BANK0);
+      line_fill_valid[1] <= east_valid & (east_source == SOURCE_BANK1);
+    end
+  end
+
+  dfu_clock_gate u_centre_gate (
+    .clk         (clk),
+    .enable      (east_valid),
+    .test_enable (scan_en),
+    .gated_clk   (centre_clk)
+  );
+
+  always_ff @(posedge centre_clk) begin
+    fill_slot <= east_id[SLOT_W-1:0];
+    fill_error <= east_error;
+    fill_data <= east_data;
+  end
+
+endmodule

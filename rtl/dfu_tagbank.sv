@@ -1,0 +1,620 @@
+// Tag-cache bank with its directory, line macro, valid and LRU flops and miss queue.
+module dfu_tagbank
+  import dfu_pkg::*;
+#(
+  parameter bit BANK = 1'b0
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  // LOOKUP
+  input  logic                           lookup_valid,
+  input  logic [1:0]                     lookup_partition,
+  input  logic [SLOT_W-1:0]              lookup_slot,
+  input  logic [LINE_OFFSET_W-1:0]       lookup_offset,
+  input  logic [BANK_SET_W-1:0]          lookup_set,
+  input  logic [BANK_TAG_W-1:0]          lookup_tag,
+  output logic                           lookup_block,    // the directory belongs to a fill at the next edge
+  output logic                           room,
+
+  // RESULTS, ONE LANE PER PARTITION
+  output logic [N_PARTITIONS-1:0]        result_valid,
+  output logic [N_PARTITIONS-1:0][SLOT_W-1:0] result_slot,
+  output logic [N_PARTITIONS-1:0][1:0]   result_status,
+  output logic [N_PARTITIONS-1:0][KEY_W-1:0]  result_tag,
+
+  // LINE READ
+  output logic                           read_valid,
+  input  logic                           read_ready,
+  output logic [2:0]                     read_slot,
+  output logic [ADDR_W-1:5]              read_addr,
+  input  logic [ADDR_W-1:5]              tag_base,
+
+  // LINE FILL
+  input  logic                           fill_valid,
+  input  logic [SLOT_W-1:0]              fill_slot,
+  input  logic                           fill_error,
+  input  logic [DESC_W-1:0]              fill_data,
+
+  // BARRIER
+  input  logic                           clear,
+  output logic                           idle,
+
+  // MEMORY BIST, BIT 0 LINE MACRO, BIT 1 DIRECTORY
+  input  logic                           bist_en,
+  input  logic                           bist_start,
+  input  logic                           bist_abort,
+  output logic [1:0]                     bist_busy,
+  output logic [1:0]                     bist_done,
+  output logic [1:0]                     bist_fail,
+  output logic [1:0][15:0]               bist_signature
+);
+
+  localparam int QUEUE_W  = $clog2(BANK_QUEUE);
+  localparam int WAITER_W = $clog2(BANK_WAITERS);
+  localparam int COUNT_W  = $clog2(BANK_WAITERS + 1);
+  localparam int SETS     = 1 << BANK_SET_W;
+  localparam int LINE_W   = DESC_W;
+  localparam int DIR_W    = 64;
+  localparam int WAY_BASE = DIR_W / 2;   // way w tag at directory bits 32w + 21 : 32w
+
+  typedef struct packed {
+    logic [1:0]               partition;
+    logic [SLOT_W-1:0]        slot;
+    logic [LINE_OFFSET_W-1:0] offset;
+  } waiter_t;
+
+  typedef enum logic [1:0] {
+    ENTRY_ISSUE,   // line read not yet handed to the AXI master
+    ENTRY_WAIT,    // line read in flight
+    ENTRY_FILL     // R beat taken, waiters being answered
+  } entry_state_t;
+
+  // MACRO PORTS
+  logic                  dir_ce;
+  logic                  dir_we;
+  logic [BANK_SET_W-1:0] dir_addr;
+  logic [DIR_W-1:0]      dir_wdata;
+  logic [DIR_W-1:0]      dir_rdata;
+  logic                  line_ce;
+  logic                  line_we;
+  logic [7:0]            line_addr;
+  logic [LINE_W-1:0]     line_rdata;
+
+  // VALID AND LRU FLOPS
+  logic [SETS-1:0][1:0]  way_valid;
+  logic [SETS-1:0]       lru;              // way replaced next
+
+  // MISS QUEUE
+  logic [BANK_QUEUE-1:0]      entry_valid;
+  entry_state_t               entry_state  [BANK_QUEUE];
+  logic [BANK_SET_W-1:0]      entry_set    [BANK_QUEUE];
+  logic [BANK_TAG_W-1:0]      entry_tag    [BANK_QUEUE];
+  logic [1:0][BANK_TAG_W-1:0] entry_word   [BANK_QUEUE];   // directory word of the set, kept current
+  logic [COUNT_W-1:0]         entry_count  [BANK_QUEUE];
+  waiter_t                    entry_waiter [BANK_QUEUE][BANK_WAITERS];
+
+  // FILL IN PROGRESS
+  logic                  fill_active;
+  logic [QUEUE_W-1:0]    fill_entry;
+  logic                  fill_failed;
+  logic [1:0]            fill_step;
+  logic                  fill_way;
+  logic [COUNT_W-1:0]    fill_answer;
+  logic [LINE_W-1:0]     line_buffer;
+  logic                  line_buffer_clk;
+
+  // PIPELINE REGISTERS
+  logic                     in_valid;
+  logic [1:0]               in_partition;
+  logic [SLOT_W-1:0]        in_slot;
+  logic [LINE_OFFSET_W-1:0] in_offset;
+  logic [BANK_SET_W-1:0]    in_set;
+  logic [BANK_TAG_W-1:0]    in_tag;
+
+  logic                       s1_valid;
+  logic [1:0]                 s1_partition;
+  logic [SLOT_W-1:0]          s1_slot;
+  logic [LINE_OFFSET_W-1:0]   s1_offset;
+  logic [BANK_SET_W-1:0]      s1_set;
+  logic [BANK_TAG_W-1:0]      s1_tag;
+  logic                       s1_hit;
+  logic                       s1_way;
+  logic [1:0][BANK_TAG_W-1:0] s1_word;
+
+  logic                     s2_valid;
+  logic [1:0]               s2_partition;
+  logic [SLOT_W-1:0]        s2_slot;
+  logic [LINE_OFFSET_W-1:0] s2_offset;
+  logic [1:0]               s2_status;
+  logic [LINE_W-1:0]        line_word;
+  logic                     line_word_clk;
+
+  // ---------------------------------------------------------------------------------------------
+  // FILL CONTROL
+
+  logic [1:0][BANK_TAG_W-1:0] fill_tags;
+  logic [BANK_SET_W-1:0]      fill_set;
+  logic [1:0]                 fill_set_valid;
+  logic                       victim;
+  logic                       dir_write;
+  logic                       line_write;
+  logic [QUEUE_W-1:0]         fill_index;
+  logic                       fill_known;
+  logic                       fill_start;
+  logic                       fill_reissue;
+
+  assign fill_set = entry_set[fill_entry];
+  assign fill_set_valid = way_valid[fill_set];
+
+  // An invalid way is taken first, so that two fills to an empty set use both ways.
+  always_comb begin
+    if (!fill_set_valid[0]) begin
+      victim = 1'b0;
+    end else if (!fill_set_valid[1]) begin
+      victim = 1'b1;
+    end else begin
+      victim = lru[fill_set];
+    end
+  end
+
+  always_comb begin
+    fill_tags = entry_word[fill_entry];
+    fill_tags[victim] = entry_tag[fill_entry];
+  end
+
+  // The R beat's own cycle carried no descriptor beat, so no first lookup reaches this bank at the
+  // directory-write edge, and the crossbar holds back every other lookup for that edge.
+  assign lookup_block = fill_active & (fill_step == 2'd1);
+  assign dir_write = lookup_block & ~fill_failed;
+  assign line_write = fill_active & (fill_step == 2'd2) & ~fill_failed;
+
+  assign fill_index = fill_slot[QUEUE_W-1:0];
+  assign fill_known = fill_valid
+                    & (fill_slot[SLOT_W-1:QUEUE_W] == '0)
+                    & entry_valid[fill_index]
+                    & (entry_state[fill_index] == ENTRY_WAIT);
+
+  // One fill at a time. A beat that finds the line buffer busy is dropped and its line read again.
+  assign fill_start = fill_known & ~fill_active;
+  assign fill_reissue = fill_known & fill_active;
+
+  // ---------------------------------------------------------------------------------------------
+  // DIRECTORY READ AND WAY SELECT
+
+  logic [1:0] in_set_valid;
+  logic       way0_hit;
+  logic       way1_hit;
+
+  assign dir_ce = lookup_valid | dir_write;
+  assign dir_we = dir_write;
+  assign dir_addr = dir_write ? fill_set : lookup_set;
+  assign dir_wdata = {{(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[1],
+                      {(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_partition <= lookup_partition;
+    in_slot <= lookup_slot;
+    in_offset <= lookup_offset;
+    in_set <= lookup_set;
+    in_tag <= lookup_tag;
+  end
+
+  // Critical path: directory macro output, tag compare, way bit into the line macro address.
+  assign in_set_valid = way_valid[in_set];
+  assign way0_hit = in_set_valid[0] & (dir_rdata[BANK_TAG_W-1:0] == in_tag);
+  assign way1_hit = in_set_valid[1] & (dir_rdata[WAY_BASE +: BANK_TAG_W] == in_tag);
+
+  assign line_ce = in_valid | line_write;
+  assign line_we = line_write;
+  assign line_addr = line_write ? {fill_way, fill_set} : {way1_hit, in_set};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_hit <= 1'b0;
+    end else begin
+      s1_valid <= in_valid;
+      s1_hit <= in_valid & (way0_hit | way1_hit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_partition <= in_partition;
+    s1_slot <= in_slot;
+    s1_offset <= in_offset;
+    s1_set <= in_set;
+    s1_tag <= in_tag;
+    s1_way <= way1_hit;
+    if (dir_write && fill_set == in_set) begin
+      s1_word <= fill_tags;
+    end else begin
+      s1_word[0] <= dir_rdata[BANK_TAG_W-1:0];
+      s1_word[1] <= dir_rdata[WAY_BASE +: BANK_TAG_W];
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // MISS QUEUE MATCH
+
+  logic [BANK_QUEUE-1:0] entry_match;
+  logic [BANK_QUEUE-1:0] entry_full;
+  logic                  any_match;
+  logic                  match_full;
+  logic [QUEUE_W-1:0]    match_index;
+  logic                  free_found;
+  logic [QUEUE_W-1:0]    free_index;
+  logic                  lookup_miss;
+  logic                  join_entry;
+  logic                  allocate;
+  logic                  join_fill;
+  logic [1:0]            s1_status;
+  waiter_t               s1_waiter;
+  logic [1:0][BANK_TAG_W-1:0] allocate_word;
+
+  always_comb begin
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      entry_match[e] = entry_valid[e] & (entry_set[e] == s1_set) & (entry_tag[e] == s1_tag);
+      entry_full[e] = entry_count[e] == COUNT_W'(BANK_WAITERS);
+    end
+  end
+
+  always_comb begin
+    match_index = '0;
+    for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
+      if (entry_match[e]) begin
+        match_index = QUEUE_W'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    free_index = '0;
+    for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        free_index = QUEUE_W'(e);
+      end
+    end
+  end
+
+  assign any_match = |entry_match;
+  assign match_full = |(entry_match & entry_full);
+  assign free_found = ~&entry_valid;
+
+  assign lookup_miss = s1_valid & ~s1_hit;
+  assign join_entry = lookup_miss & any_match & ~match_full;
+  assign allocate = lookup_miss & ~any_match & free_found;
+  assign join_fill = join_entry & fill_active & (match_index == fill_entry);
+
+  always_comb begin
+    if (s1_hit) begin
+      s1_status = TAG_HIT;
+    end else if (join_entry || allocate) begin
+      s1_status = TAG_MISS;
+    end else begin
+      s1_status = TAG_RETRY;
+    end
+  end
+
+  assign s1_waiter = '{partition: s1_partition, slot: s1_slot, offset: s1_offset};
+  assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
+
+  // ---------------------------------------------------------------------------------------------
+  // LINE READS
+
+  logic [BANK_QUEUE-1:0] issue_pending;
+  logic [QUEUE_W-1:0]    issue_index;
+  logic                  read_load;
+
+  always_comb begin
+    issue_index = '0;
+    for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
+      issue_pending[e] = entry_valid[e] & (entry_state[e] == ENTRY_ISSUE);
+      if (issue_pending[e]) begin
+        issue_index = QUEUE_W'(e);
+      end
+    end
+  end
+
+  assign read_load = (~read_valid | read_ready) & (|issue_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (read_load) begin
+      read_valid <= 1'b1;
+    end else if (read_ready) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_slot <= 3'(issue_index);
+      read_addr <= tag_base + (ADDR_W - 5)'({entry_tag[issue_index], entry_set[issue_index], BANK});
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // ANSWERS FROM THE LINE BUFFER
+
+  waiter_t              answer_waiter;
+  logic                 answer_pending;
+  logic                 answer;
+  logic [KEY_W-1:0]     answer_tag;
+  logic                 fill_finish;
+
+  assign answer_waiter = entry_waiter[fill_entry][fill_answer[WAITER_W-1:0]];
+  assign answer_pending = fill_active & (fill_answer != entry_count[fill_entry]);
+
+  // The pipeline's result keeps its lane, and a waiter for another partition goes out beside it.
+  assign answer = answer_pending & ~(s2_valid & (s2_partition == answer_waiter.partition));
+  assign answer_tag = fill_failed ? '0 : line_buffer[answer_waiter.offset * KEY_W +: KEY_W];
+
+  // Lookups that read the directory before the fill's write join until the edge after the line
+  // write, so the entry stays open until then.
+  assign fill_finish = fill_active & (fill_step == 2'd3) & ~answer_pending & ~join_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_active <= 1'b0;
+    end else if (fill_start) begin
+      fill_active <= 1'b1;
+    end else if (fill_finish) begin
+      fill_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_start) begin
+      fill_entry <= fill_index;
+      fill_failed <= fill_error;
+      fill_step <= 2'd0;
+      fill_answer <= '0;
+    end else begin
+      if (fill_step != 2'd3) begin
+        fill_step <= fill_step + 2'd1;
+      end
+      if (answer) begin
+        fill_answer <= fill_answer + COUNT_W'(1);
+      end
+    end
+    if (dir_write) begin
+      fill_way <= victim;
+    end
+  end
+
+  dfu_clock_gate u_line_buffer_gate (
+    .clk         (clk),
+    .enable      (fill_start),
+    .test_enable (scan_en),
+    .gated_clk   (line_buffer_clk)
+  );
+
+  always_ff @(posedge line_buffer_clk) begin
+    line_buffer <= fill_data;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // QUEUE UPDATE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      if (fill_finish) begin
+        entry_valid[fill_entry] <= 1'b0;
+      end
+      if (allocate) begin
+        entry_valid[free_index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // Every directory write updates the copies of its set.
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      if (dir_write && entry_set[e] == fill_set) begin
+        entry_word[e] <= fill_tags;
+      end
+    end
+
+    if (read_load) begin
+      entry_state[issue_index] <= ENTRY_WAIT;
+    end
+    if (fill_start) begin
+      entry_state[fill_index] <= ENTRY_FILL;
+    end
+    if (fill_reissue) begin
+      entry_state[fill_index] <= ENTRY_ISSUE;
+    end
+
+    if (join_entry) begin
+      entry_waiter[match_index][entry_count[match_index][WAITER_W-1:0]] <= s1_waiter;
+      entry_count[match_index] <= entry_count[match_index] + COUNT_W'(1);
+    end
+
+    if (allocate) begin
+      entry_state[free_index] <= ENTRY_ISSUE;
+      entry_set[free_index] <= s1_set;
+      entry_tag[free_index] <= s1_tag;
+      entry_word[free_index] <= allocate_word;
+      entry_count[free_index] <= COUNT_W'(1);
+      entry_waiter[free_index][0] <= s1_waiter;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= free_found & ~|(entry_valid & entry_full);
+    end
+  end
+
+  assign idle = ~|entry_valid & ~fill_active & ~in_valid & ~s1_valid & ~s2_valid & ~read_valid;
+
+  // ---------------------------------------------------------------------------------------------
+  // VALID AND LRU
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      way_valid <= '0;
+      lru <= '0;
+    end else begin
+      if (s1_valid && s1_hit) begin
+        lru[s1_set] <= ~s1_way;
+      end
+      if (dir_write) begin
+        way_valid[fill_set][victim] <= 1'b1;
+        lru[fill_set] <= ~victim;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // LINE WORD AND RESULT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_partition <= s1_partition;
+    s2_slot <= s1_slot;
+    s2_offset <= s1_offset;
+    s2_status <= s1_status;
+  end
+
+  dfu_clock_gate u_line_word_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (line_word_clk)
+  );
+
+  always_ff @(posedge line_word_clk) begin
+    line_word <= line_rdata;
+  end
+
+  logic [KEY_W-1:0] lookup_tag_selected;
+
+  assign lookup_tag_selected = (s2_status == TAG_HIT) ? line_word[s2_offset * KEY_W +: KEY_W] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+      result_slot <= '0;
+      result_status <= '0;
+      result_tag <= '0;
+    end else begin
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        if (s2_valid && s2_partition == 2'(p)) begin
+          result_valid[p] <= 1'b1;
+          result_slot[p] <= s2_slot;
+          result_status[p] <= s2_status;
+          result_tag[p] <= lookup_tag_selected;
+        end else if (answer && answer_waiter.partition == 2'(p)) begin
+          result_valid[p] <= 1'b1;
+          result_slot[p] <= answer_waiter.slot;
+          result_status[p] <= fill_failed ? TAG_ERROR : TAG_HIT;
+          result_tag[p] <= answer_tag;
+        end else begin
+          result_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // MACROS AND THEIR BIST ENGINES
+
+  logic               line_bist_ce;
+  logic               line_bist_we;
+  logic [7:0]         line_bist_addr;
+  logic [LINE_W-1:0]  line_bist_wdata;
+  logic               dir_bist_ce;
+  logic               dir_bist_we;
+  logic [6:0]         dir_bist_addr;
+  logic [DIR_W-1:0]   dir_bist_wdata;
+
+  dfu_sram_256x256 u_line (
+    .clk        (clk),
+    .ce         (line_ce),
+    .we         (line_we),
+    .addr       (line_addr),
+    .wdata      (line_buffer),
+    .rdata      (line_rdata),
+    .bist_en    (bist_en),
+    .bist_ce    (line_bist_ce),
+    .bist_we    (line_bist_we),
+    .bist_addr  (line_bist_addr),
+    .bist_wdata (line_bist_wdata)
+  );
+
+  dfu_sram_128x64 u_dir (
+    .clk        (clk),
+    .ce         (dir_ce),
+    .we         (dir_we),
+    .addr       (dir_addr),
+    .wdata      (dir_wdata),
+    .rdata      (dir_rdata),
+    .bist_en    (bist_en),
+    .bist_ce    (dir_bist_ce),
+    .bist_we    (dir_bist_we),
+    .bist_addr  (dir_bist_addr),
+    .bist_wdata (dir_bist_wdata)
+  );
+
+  dfu_mbist_macro #(
+    .ADDR_W (8),
+    .DATA_W (LINE_W)
+  ) u_line_bist (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (bist_start),
+    .abort     (bist_abort),
+    .busy      (bist_busy[0]),
+    .done      (bist_done[0]),
+    .fail      (bist_fail[0]),
+    .signature (bist_signature[0]),
+    .mem_ce    (line_bist_ce),
+    .mem_we    (line_bist_we),
+    .mem_addr  (line_bist_addr),
+    .mem_wdata (line_bist_wdata),
+    .mem_rdata (line_rdata)
+  );
+
+  dfu_mbist_macro #(
+    .ADDR_W (7),
+    .DATA_W (DIR_W)
+  ) u_dir_bist (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (bist_start),
+    .abort     (bist_abort),
+    .busy      (bist_busy[1]),
+    .done      (bist_done[1]),
+    .fail      (bist_fail[1]),
+    .signature (bist_signature[1]),
+    .mem_ce    (dir_bist_ce),
+    .mem_we    (dir_bist_we),
+    .mem_addr  (dir_bist_addr),
+    .mem_wdata (dir_bist_wdata),
+    .mem_rdata (dir_rdata)
+  );
+
+endmodule
