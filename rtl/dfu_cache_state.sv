@@ -1,0 +1,66 @@
+// Valid and LRU flip-flops of the two-way descriptor cache.
+module dfu_cache_state (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // UPDATES
+  input  logic       clear_all,
+  input  logic       fill_clear,       // fill tag write, victim way invalid
+  input  logic [6:0] fill_clear_set,
+  input  logic       fill_clear_way,
+  input  logic       fill_set,         // fill passed every check
+  input  logic [6:0] fill_set_set,
+  input  logic       fill_set_way,
+  input  logic       hit_touch,
+  input  logic [6:0] hit_touch_set,
+  input  logic       hit_touch_way,
+  input  logic       walk_clear,
+  input  logic [6:0] walk_clear_set,
+  input  logic [1:0] walk_clear_ways,
+
+  // READ PORTS
+  input  logic [6:0] lookup_set,
+  output logic [1:0] lookup_valid,
+  input  logic [6:0] victim_set,
+  output logic [1:0] victim_valid,
+  output logic       victim_lru
+);
+
+  logic [127:0][1:0] valid;
+  logic [127:0]      lru;              // way to replace next
+
+  // VALID BITS
+  for (genvar s = 0; s < 128; s++) begin : g_set
+    for (genvar w = 0; w < 2; w++) begin : g_way
+      logic cleared;
+      logic filled;
+
+      assign cleared = (fill_clear && fill_clear_set == 7'(s) && fill_clear_way == 1'(w))
+                    || (walk_clear && walk_clear_set == 7'(s) && walk_clear_ways[w]);
+      assign filled = fill_set && fill_set_set == 7'(s) && fill_set_way == 1'(w);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear_all || cleared) begin
+          valid[s][w] <= 1'b0;
+        end else if (filled) begin
+          valid[s][w] <= 1'b1;
+        end
+      end
+    end
+
+    // LRU
+    always_ff @(posedge clk) begin
+      if (fill_set && fill_set_set == 7'(s)) begin
+        lru[s] <= !fill_set_way;
+      end else if (hit_touch && hit_touch_set == 7'(s)) begin
+        lru[s] <= !hit_touch_way;
+      end
+    end
+  end
+
+  // READS
+  assign lookup_valid = valid[lookup_set];
+  assign victim_valid = valid[victim_set];
+  assign victim_lru = lru[victim_set];
+
+endmodule

@@ -1,0 +1,57 @@
+// Fill buffer: one 256-bit slot for each miss-tracker entry, written straight from the R beat.
+module dfu_fill_buffer
+  import dfu_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     scan_en,
+
+  // WRITE
+  input  logic [TRACKER_DEPTH-1:0] write_en,
+  input  logic [DESC_W-1:0]        write_data,
+
+  // DESCRIPTOR READ
+  input  logic [SLOT_W-1:0]        read_slot,
+  output logic [DESC_W-1:0]        read_data,
+
+  // PAGE READ
+  input  logic [SLOT_W-1:0]        page_slot,
+  output logic [PAGE_W-1:0]        page_data
+);
+
+  logic [TRACKER_DEPTH-1:0][DESC_W-1:0] slot_data;
+
+  // SLOTS
+  for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_slot
+    logic gated_clk;
+
+    dfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_en[e]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [DESC_W-1:0] data_q;
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= write_data;
+    end
+
+    assign slot_data[e] = data_q;
+  end
+
+  // READ MULTIPLEXERS
+  always_comb begin
+    read_data = '0;
+    page_data = '0;
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      if (read_slot == SLOT_W'(e)) begin
+        read_data = slot_data[e];
+      end
+      if (page_slot == SLOT_W'(e)) begin
+        page_data = slot_data[e][ADDR_W-1:12];
+      end
+    end
+  end
+
+endmodule

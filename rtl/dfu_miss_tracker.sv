@@ -1,0 +1,562 @@
+// Miss tracker: merges misses on one descriptor, keeps each entry's tag-word copy and follows its fill to the responses.
+module dfu_miss_tracker
+  import dfu_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic                           advance,          // the lookup pipeline moves at this edge
+
+  // CONTEXT TABLE
+  input  logic [N_CTX-1:0][42:0]         heap_base,
+  input  logic [N_CTX-1:0][KEY_W-1:0]    context_key,
+
+  // MATCH FOR SLOT 0
+  input  logic [35:0]                    match_key,
+  output logic [TRACKER_DEPTH-1:0]       match_vector,
+  output logic [2:0]                     match_count,
+
+  // MISS LEAVING SLOT 4
+  input  logic                           miss_valid,       // strobe, gated by advance
+  input  logic [35:0]                    miss_key,
+  input  logic [ID_W-1:0]                miss_id,
+  input  logic [TRACKER_DEPTH-1:0]       miss_match,
+  input  logic [61:0]                    miss_word,
+  output logic [TRACKER_DEPTH-1:0]       miss_entry,
+  output logic [TRACKER_DEPTH-1:0]       free_vector,
+  output logic [4:0]                     free_count,
+  output logic                           busy_any,
+
+  // TAG WRITE
+  input  logic                           tag_write,        // strobe, gated by advance
+  input  logic [6:0]                     tag_write_set,
+  input  logic [61:0]                    tag_write_word,
+
+  // TOKEN PLANNING
+  output logic                           token_valid,
+  output logic [SLOT_W-1:0]              token_entry,
+  output logic                           token_write,
+  input  logic                           token_take,       // strobe, the token is planned at this edge
+  input  logic [SLOT_W-1:0]              plan_entry,
+  output logic [35:0]                    plan_key,
+
+  // TOKEN IN SLOT 0
+  input  logic [SLOT_W-1:0]              slot0_entry,
+  output logic [61:0]                    slot0_copy,
+  output logic [1:0]                     slot0_parity,
+  output logic                           slot0_skip,
+
+  // TOKEN IN SLOT 3
+  input  logic [SLOT_W-1:0]              slot3_entry,
+  input  logic                           slot3_done,       // strobe, the token enters slot 4
+  input  logic                           slot3_write,
+  output logic                           slot3_final,
+  output logic                           slot3_good,
+  output logic                           slot3_respond,
+  output logic [1:0]                     slot3_index,
+
+  // TOKEN IN SLOT 4
+  input  logic [SLOT_W-1:0]              slot4_entry,
+  input  logic [1:0]                     slot4_index,
+  output logic [ID_W-1:0]                slot4_id,
+
+  // R BEAT
+  input  logic                           fill_valid,
+  input  logic [SLOT_W-1:0]              fill_slot,
+  output logic                           fill_accept,
+  input  logic [SLOT_W-1:0]              staged_slot,
+  output logic [CTX_W-1:0]               staged_ctx,
+  input  logic                           check_valid,
+  input  logic [SLOT_W-1:0]              check_slot,
+  input  logic                           check_null,
+  input  logic [1:0]                     check_parity,
+  input  logic [PAGE_W-1:0]              check_page,
+
+  // DESCRIPTOR READ
+  output logic                           fetch_valid,
+  input  logic                           fetch_ready,
+  output logic [ADDR_W-1:0]              fetch_addr,
+  output logic [SLOT_W-1:0]              fetch_slot,
+
+  // TAG LOOKUP
+  output logic                           tagq_valid,
+  input  logic                           tagq_ready,
+  output logic [PAGE_W-1:0]              tagq_page,
+  output logic [SLOT_W-1:0]              tagq_slot,
+  output logic                           tagq_resend,
+  output logic [SLOT_W-1:0]              page_slot,
+  input  logic [PAGE_W-1:0]              page_data,
+
+  // TAG RESULT
+  input  logic [1:0]                     tagr_valid,
+  input  logic [2*SLOT_W-1:0]            tagr_slot,
+  input  logic [3:0]                     tagr_status,
+  input  logic [2*KEY_W-1:0]             tagr_tag,
+  input  logic [1:0]                     tagr_room
+);
+
+  localparam int N = TRACKER_DEPTH;
+
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] request);
+    lowest = request & (~request + N'(1));
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] encode(input logic [N-1:0] one_hot);
+    encode = '0;
+    for (int e = 0; e < N; e++) begin
+      if (one_hot[e]) begin
+        encode = encode | SLOT_W'(e);
+      end
+    end
+  endfunction
+
+  // ENTRY STATE
+  logic [N-1:0]                busy;
+  logic [N-1:0]                fetch_pending;
+  logic [N-1:0]                issued;
+  logic [N-1:0]                arrived;
+  logic [N-1:0]                fill_null;
+  logic [N-1:0]                first_pending;
+  logic [N-1:0][1:0]           first_wait;       // cycles the first fill slot has waited
+  logic [N-1:0]                look_pending;
+  logic [N-1:0]                look_resend;
+  logic [N-1:0]                result_final;
+  logic [N-1:0]                result_good;
+  logic [N-1:0]                settled;
+  logic [N-1:0]                write_out;
+  logic [N-1:0]                bank;
+  logic [N-1:0][2:0]           count;
+  logic [N-1:0][2:0]           answered;
+  logic [N-1:0][2:0]           tokens_out;
+  logic [N-1:0][1:0]           parity;
+  logic [N-1:0][35:0]          key;
+  logic [N-1:0][3:0][ID_W-1:0] requester;
+  logic [N-1:0][61:0]          copy;
+
+  // MATCH
+  always_comb begin
+    match_vector = '0;
+    match_count = '0;
+    for (int e = 0; e < N; e++) begin
+      match_vector[e] = busy[e] && key[e] == match_key;
+      if (match_vector[e]) begin
+        match_count = match_count | count[e];
+      end
+    end
+  end
+
+  // JOIN OR ALLOCATE
+  logic [N-1:0] join_entry;
+  logic [N-1:0] alloc_entry;
+  logic         joining;
+  logic [61:0]  alloc_word;
+
+  assign joining = |miss_match;
+  assign join_entry = miss_valid ? miss_match : '0;
+  assign alloc_entry = (miss_valid && !joining) ? lowest(~busy) : '0;
+  assign miss_entry = join_entry | alloc_entry;
+  assign alloc_word = (tag_write && tag_write_set == miss_key[6:0]) ? tag_write_word : miss_word;
+
+  // TAG RESULT REGISTER
+  logic [1:0]              result_valid;
+  logic [1:0][SLOT_W-1:0]  result_slot;
+  logic [1:0][1:0]         result_status;
+  logic [1:0][KEY_W-1:0]   result_tag;
+  logic [1:0]              room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+      room <= '0;
+    end else begin
+      result_valid <= tagr_valid;
+      room <= tagr_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      result_slot[b] <= tagr_slot[SLOT_W*b +: SLOT_W];
+      result_status[b] <= tagr_status[2*b +: 2];
+      result_tag[b] <= tagr_tag[KEY_W*b +: KEY_W];
+    end
+  end
+
+  // A result is final on hit or error, and good when the region tag equals the context's key ID.
+  logic [1:0]        lane_final;
+  logic [1:0]        lane_good;
+  logic [1:0]        lane_retry;
+  logic [1:0][N-1:0] lane_entry;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [CTX_W-1:0] lane_ctx;
+      logic [KEY_W-1:0] lane_key;
+
+      lane_ctx = '0;
+      lane_key = '0;
+      for (int e = 0; e < N; e++) begin
+        lane_entry[b][e] = result_valid[b] && result_slot[b] == SLOT_W'(e) && busy[e] && arrived[e];
+        if (result_slot[b] == SLOT_W'(e)) begin
+          lane_ctx = key[e][35:32];
+        end
+      end
+      for (int c = 0; c < N_CTX; c++) begin
+        if (lane_ctx == CTX_W'(c)) begin
+          lane_key = context_key[c];
+        end
+      end
+      lane_final[b] = result_status[b] == TAG_HIT || result_status[b] == TAG_ERROR;
+      lane_good[b] = result_status[b] == TAG_HIT && result_tag[b] == lane_key;
+      lane_retry[b] = result_status[b] == TAG_RETRY;
+    end
+  end
+
+  // TOKEN CANDIDATES
+  logic [N-1:0] now_final;
+  logic [N-1:0] now_good;
+  logic [N-1:0] open_answers;
+  logic [N-1:0] want_write;
+  logic [N-1:0] want_response;
+  logic [N-1:0] first_ready;
+  logic [N-1:0] first_pick;
+  logic [N-1:0] more_pick;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      now_final[e] = (lane_entry[0][e] && lane_final[0]) || (lane_entry[1][e] && lane_final[1]);
+      now_good[e] = (lane_entry[0][e] && lane_good[0]) || (lane_entry[1][e] && lane_good[1]);
+      open_answers[e] = 4'(answered[e]) + 4'(tokens_out[e]) < 4'(count[e]);
+      want_write[e] = busy[e] && arrived[e] && !first_pending[e] && !settled[e] && !write_out[e]
+                   && ((result_final[e] && result_good[e]) || now_good[e]);
+      want_response[e] = busy[e] && arrived[e] && !first_pending[e] && open_answers[e]
+                      && (fill_null[e] || result_final[e] || write_out[e] || now_final[e]);
+    end
+  end
+
+  // A first fill slot may wait two cycles and still meet the fill latency, so later slots of
+  // other fills go ahead of it until then.
+  logic [N-1:0] first_urgent;
+  logic         take_first;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      first_urgent[e] = first_pending[e] && first_wait[e] == 2'd2;
+    end
+  end
+
+  assign first_ready = |first_urgent ? first_urgent : first_pending;
+  assign first_pick = lowest(first_ready);
+  assign more_pick = lowest(want_write | want_response);
+  assign take_first = |first_urgent || (|first_pending && !(|(want_write | want_response)));
+  assign token_valid = |first_pending || |(want_write | want_response);
+  assign token_entry = take_first ? encode(first_pick) : encode(more_pick);
+  assign token_write = take_first || |(more_pick & want_write);
+
+  // TOKEN READS
+  assign plan_key = key[plan_entry];
+  assign slot0_copy = copy[slot0_entry];
+  assign slot0_parity = parity[slot0_entry];
+  assign slot0_skip = settled[slot0_entry] || fill_null[slot0_entry];
+
+  // The result that reaches the partition in this very cycle is taken from the result register.
+  logic slot3_bypass_final;
+  logic slot3_bypass_good;
+
+  always_comb begin
+    slot3_bypass_final = 1'b0;
+    slot3_bypass_good = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      if (result_valid[b] && result_slot[b] == slot3_entry && lane_final[b]) begin
+        slot3_bypass_final = 1'b1;
+        slot3_bypass_good = lane_good[b];
+      end
+    end
+  end
+
+  assign slot3_final = fill_null[slot3_entry] || result_final[slot3_entry] || slot3_bypass_final;
+  assign slot3_good = !fill_null[slot3_entry]
+                   && (result_final[slot3_entry] ? result_good[slot3_entry] : slot3_bypass_good);
+  assign slot3_respond = slot3_final && answered[slot3_entry] < count[slot3_entry];
+  assign slot3_index = answered[slot3_entry][1:0];
+  assign slot4_id = requester[slot4_entry][slot4_index];
+
+  // R BEAT
+  logic [N-1:0] expecting;
+
+  assign expecting = busy & issued & ~arrived;
+  assign fill_accept = fill_slot < SLOT_W'(N) && expecting[fill_slot];
+  assign staged_ctx = key[staged_slot][35:32];
+
+  // DESCRIPTOR READ
+  logic                fetch_pick_valid;
+  logic [SLOT_W-1:0]   fetch_pick_entry;
+  logic                fetch_move;
+  logic                fetch_pick_load;
+  logic [N-1:0]        fetch_pick;
+  logic [35:0]         fetch_key;
+  logic [42:0]         fetch_heap_base;
+
+  assign fetch_move = fetch_pick_valid && (!fetch_valid || fetch_ready);
+  assign fetch_pick_load = !fetch_pick_valid || fetch_move;
+  assign fetch_pick = fetch_pick_load ? lowest(fetch_pending) : '0;
+  assign fetch_key = key[fetch_pick_entry];
+
+  always_comb begin
+    fetch_heap_base = '0;
+    for (int c = 0; c < N_CTX; c++) begin
+      if (fetch_key[35:32] == CTX_W'(c)) begin
+        fetch_heap_base = heap_base[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_pick_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      if (fetch_pick_load) begin
+        fetch_pick_valid <= |fetch_pick;
+      end
+      if (fetch_move) begin
+        fetch_valid <= 1'b1;
+      end else if (fetch_ready) begin
+        fetch_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_pick_load) begin
+      fetch_pick_entry <= encode(fetch_pick);
+    end
+    if (fetch_move) begin
+      fetch_addr <= {fetch_heap_base + 43'(fetch_key[31:0]), 5'd0};
+      fetch_slot <= fetch_pick_entry;
+    end
+  end
+
+  // TAG LOOKUP
+  logic          tagq_free;
+  logic          first_lookup;
+  logic [N-1:0]  lookup_ready;
+  logic [N-1:0]  lookup_pick;
+  logic          pending_lookup;
+
+  assign tagq_free = !tagq_valid || tagq_ready;
+  assign first_lookup = check_valid && !check_null;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      lookup_ready[e] = look_pending[e] && (!look_resend[e] || room[bank[e]]);
+    end
+  end
+
+  assign lookup_pick = (tagq_free && !first_lookup) ? lowest(lookup_ready) : '0;
+  assign pending_lookup = |lookup_pick;
+  assign page_slot = encode(lookup_pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tagq_valid <= 1'b0;
+    end else if (tagq_free) begin
+      tagq_valid <= first_lookup || pending_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tagq_free && first_lookup) begin
+      tagq_page <= check_page;
+      tagq_slot <= check_slot;
+      tagq_resend <= 1'b0;
+    end else if (tagq_free && pending_lookup) begin
+      tagq_page <= page_data;
+      tagq_slot <= page_slot;
+      tagq_resend <= look_resend[page_slot];
+    end
+  end
+
+  // FREE ENTRIES
+  logic [N-1:0] finished;
+
+  always_comb begin
+    free_count = '0;
+    for (int e = 0; e < N; e++) begin
+      finished[e] = busy[e] && settled[e] && !write_out[e] && tokens_out[e] == 3'd0
+                 && answered[e] == count[e] && !join_entry[e];
+      free_count = free_count + 5'(!busy[e]);
+    end
+  end
+
+  assign free_vector = advance ? finished : '0;
+  assign busy_any = |busy;
+
+  // ENTRY CONTROL
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      logic take;
+      logic done;
+      logic checked;
+      logic result_now;
+
+      take = token_take && token_entry == SLOT_W'(e);
+      done = slot3_done && slot3_entry == SLOT_W'(e);
+      checked = check_valid && check_slot == SLOT_W'(e);
+      result_now = lane_entry[0][e] || lane_entry[1][e];
+
+      if (!rst_n || free_vector[e]) begin
+        busy[e] <= 1'b0;
+        fetch_pending[e] <= 1'b0;
+        issued[e] <= 1'b0;
+        arrived[e] <= 1'b0;
+        first_pending[e] <= 1'b0;
+        look_pending[e] <= 1'b0;
+        write_out[e] <= 1'b0;
+        tokens_out[e] <= '0;
+      end else if (alloc_entry[e]) begin
+        busy[e] <= 1'b1;
+        fetch_pending[e] <= 1'b1;
+        issued[e] <= 1'b0;
+        arrived[e] <= 1'b0;
+        fill_null[e] <= 1'b0;
+        first_pending[e] <= 1'b0;
+        look_pending[e] <= 1'b0;
+        look_resend[e] <= 1'b0;
+        result_final[e] <= 1'b0;
+        result_good[e] <= 1'b0;
+        settled[e] <= 1'b0;
+        write_out[e] <= 1'b0;
+        count[e] <= 3'd1;
+        answered[e] <= '0;
+        tokens_out[e] <= '0;
+      end else begin
+        // Descriptor read
+        if (fetch_pick[e]) begin
+          fetch_pending[e] <= 1'b0;
+        end
+        if (fetch_valid && fetch_ready && fetch_slot == SLOT_W'(e)) begin
+          issued[e] <= 1'b1;
+        end
+        if (fill_valid && fill_accept && fill_slot == SLOT_W'(e)) begin
+          arrived[e] <= 1'b1;
+        end
+
+        // Fill checks
+        if (checked) begin
+          first_wait[e] <= '0;
+          fill_null[e] <= check_null;
+          parity[e] <= check_parity;
+          bank[e] <= check_page[6];
+          first_pending[e] <= 1'b1;
+          settled[e] <= check_null;
+        end
+
+        // Tag lookup
+        if (checked && first_lookup && !tagq_free) begin
+          look_pending[e] <= 1'b1;
+          look_resend[e] <= 1'b0;
+        end else if (lookup_pick[e]) begin
+          look_pending[e] <= 1'b0;
+        end else if (result_now && (lane_entry[0][e] ? lane_retry[0] : lane_retry[1])) begin
+          look_pending[e] <= 1'b1;
+          look_resend[e] <= 1'b1;
+        end
+
+        // Tag result
+        if (result_now && now_final[e]) begin
+          result_final[e] <= 1'b1;
+          result_good[e] <= now_good[e];
+        end
+
+        // Tokens
+        if (join_entry[e]) begin
+          count[e] <= count[e] + 3'd1;
+        end
+        if (take && take_first) begin
+          first_pending[e] <= 1'b0;
+        end
+        if (first_pending[e] && first_wait[e] != 2'd2) begin
+          first_wait[e] <= first_wait[e] + 2'd1;
+        end
+        if (take && token_write) begin
+          write_out[e] <= 1'b1;
+        end else if (done && slot3_write) begin
+          write_out[e] <= 1'b0;
+        end
+        tokens_out[e] <= tokens_out[e] + 3'(take) - 3'(done);
+        if (done && slot3_respond) begin
+          answered[e] <= answered[e] + 3'd1;
+        end
+        if ((done && slot3_write && slot3_final) || (result_now && now_final[e] && !now_good[e])) begin
+          settled[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // KEY, REQUESTERS AND TAG-WORD COPY
+  // These are written rarely, so each sits behind a clock gate and takes its bus without a hold multiplexer.
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    logic key_clk;
+    logic copy_clk;
+    logic copy_load;
+
+    assign copy_load = alloc_entry[e] || (busy[e] && tag_write && key[e][6:0] == tag_write_set);
+
+    dfu_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (alloc_entry[e]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    dfu_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (copy_load),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    logic [35:0] key_q;
+    logic [61:0] copy_q;
+
+    always_ff @(posedge key_clk) begin
+      key_q <= miss_key;
+    end
+
+    always_ff @(posedge copy_clk) begin
+      copy_q <= alloc_entry[e] ? alloc_word : tag_write_word;
+    end
+
+    assign key[e] = key_q;
+    assign copy[e] = copy_q;
+
+    for (genvar r = 0; r < 4; r++) begin : g_requester
+      logic requester_clk;
+      logic requester_load;
+
+      if (r == 0) begin : g_first
+        assign requester_load = alloc_entry[e];
+      end else begin : g_joined
+        assign requester_load = join_entry[e] && count[e] == 3'(r);
+      end
+
+      dfu_clock_gate u_requester_gate (
+        .clk         (clk),
+        .enable      (requester_load),
+        .test_enable (scan_en),
+        .gated_clk   (requester_clk)
+      );
+
+      logic [ID_W-1:0] id_q;
+
+      always_ff @(posedge requester_clk) begin
+        id_q <= miss_id;
+      end
+
+      assign requester[e][r] = id_q;
+    end
+  end
+
+endmodule

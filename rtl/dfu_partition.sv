@@ -1,0 +1,551 @@
+// Descriptor fetch partition serving one shader core.
+module dfu_partition
+  import dfu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // CORE
+  input  logic                    core_req_valid,
+  output logic                    core_req_ready,
+  input  logic [63:0]             core_req_data,
+  output logic                    core_rsp_valid,
+  input  logic                    core_rsp_ready,
+  output logic [DESC_W-1:0]       core_rsp_data,
+  output logic [ID_W-1:0]         core_rsp_id,
+  output logic                    core_rsp_null,
+
+  // DESCRIPTOR READ
+  output logic                    fetch_valid,
+  input  logic                    fetch_ready,
+  output logic [ADDR_W-1:0]       fetch_addr,
+  output logic [SLOT_W-1:0]       fetch_slot,
+
+  // R DATA
+  input  logic                    fill_valid,
+  input  logic [SLOT_W-1:0]       fill_slot,
+  input  logic [DESC_W-1:0]       fill_data,
+  input  logic                    fill_error,
+
+  // TAG LOOKUP
+  output logic                    tagq_valid,
+  input  logic                    tagq_ready,
+  output logic [PAGE_W-1:0]       tagq_page,
+  output logic [SLOT_W-1:0]       tagq_slot,
+  output logic                    tagq_resend,
+  input  logic [1:0]              tagr_valid,
+  input  logic [2*SLOT_W-1:0]     tagr_slot,
+  input  logic [3:0]              tagr_status,
+  input  logic [2*KEY_W-1:0]      tagr_tag,
+  input  logic [1:0]              tagr_room,
+
+  // CONFIGURATION
+  input  logic                    cfg_valid,
+  output logic                    cfg_ack,
+  input  logic [1:0]              cfg_op,
+  input  logic [CTX_W-1:0]        cfg_ctx,
+  input  logic                    cfg_entry_valid,
+  input  logic [42:0]             cfg_heap_base,
+  input  logic [31:0]             cfg_heap_count,
+  input  logic [PAGE_W-1:0]       cfg_aperture_base,
+  input  logic [PAGE_W-1:0]       cfg_aperture_limit,
+  input  logic [KEY_W-1:0]        cfg_key,
+
+  // MEMORY BIST
+  input  logic                    bist_req,
+  output logic                    bist_ack,
+  output logic                    bist_done,
+  output logic [2:0]              bist_fail,
+  output logic [47:0]             bist_signature,
+
+  // SCAN
+  input  logic                    scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                    scan_mode,        // chains are stitched in the netlist
+  input  logic [7:0]              scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [7:0]              scan_out
+);
+
+  localparam int N = TRACKER_DEPTH;
+
+  assign scan_out = '0;
+
+  // CONTEXT TABLE
+  logic [N_CTX-1:0]              context_valid;
+  logic [N_CTX-1:0][42:0]        heap_base;
+  logic [N_CTX-1:0][31:0]        heap_count;
+  logic [N_CTX-1:0][PAGE_W-1:0]  aperture_base;
+  logic [N_CTX-1:0][PAGE_W-1:0]  aperture_limit;
+  logic [N_CTX-1:0][KEY_W-1:0]   context_key;
+  logic                          context_write;
+
+  dfu_context_table u_context_table (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .write_en             (context_write),
+    .write_ctx            (cfg_ctx),
+    .write_valid          (cfg_entry_valid),
+    .write_heap_base      (cfg_heap_base),
+    .write_heap_count     (cfg_heap_count),
+    .write_aperture_base  (cfg_aperture_base),
+    .write_aperture_limit (cfg_aperture_limit),
+    .write_key            (cfg_key),
+    .entry_valid          (context_valid),
+    .heap_base            (heap_base),
+    .heap_count           (heap_count),
+    .aperture_base        (aperture_base),
+    .aperture_limit       (aperture_limit),
+    .key                  (context_key)
+  );
+
+  // CONTROL
+  logic lookup_idle;
+  logic tracker_busy;
+  logic idle;
+  logic open;
+  logic cfg_active;
+  logic bist_active;
+  logic cfg_clear_all;
+  logic bist_clear_all;
+
+  assign idle = lookup_idle && !tracker_busy;
+  assign open = !cfg_active && !bist_active;
+
+  // LOOKUP PIPELINE
+  logic                 advance;
+  logic                 advance_next;
+  logic [35:0]          match_key;
+  logic [N-1:0]         match_vector;
+  logic [2:0]           match_count;
+  logic                 miss_valid;
+  logic [35:0]          miss_key;
+  logic [ID_W-1:0]      miss_id;
+  logic [N-1:0]         miss_match;
+  logic [61:0]          miss_word;
+  logic [N-1:0]         miss_entry;
+  logic [N-1:0]         free_vector;
+  logic [4:0]           free_count;
+  logic                 tag_write;
+  logic [6:0]           tag_write_set;
+  logic [61:0]          tag_write_word;
+  logic                 token_valid;
+  logic [SLOT_W-1:0]    token_entry;
+  logic                 token_write;
+  logic                 token_take;
+  logic [SLOT_W-1:0]    plan_entry;
+  logic [35:0]          plan_key;
+  logic [SLOT_W-1:0]    slot0_entry;
+  logic [61:0]          slot0_copy;
+  logic [1:0]           slot0_parity;
+  logic                 slot0_skip;
+  logic [SLOT_W-1:0]    slot3_entry;
+  logic                 slot3_done;
+  logic                 slot3_write;
+  logic                 slot3_final;
+  logic                 slot3_good;
+  logic                 slot3_respond;
+  logic [1:0]           slot3_index;
+  logic [SLOT_W-1:0]    slot4_entry;
+  logic [1:0]           slot4_index;
+  logic [ID_W-1:0]      slot4_id;
+  logic                 fill_clear;
+  logic [6:0]           fill_clear_set;
+  logic                 fill_clear_way;
+  logic                 fill_set;
+  logic [6:0]           fill_set_set;
+  logic                 fill_set_way;
+  logic                 hit_touch;
+  logic [6:0]           hit_touch_set;
+  logic                 hit_touch_way;
+  logic [6:0]           lookup_set;
+  logic [1:0]           lookup_valid;
+  logic [6:0]           victim_set;
+  logic [1:0]           victim_valid;
+  logic                 victim_lru;
+  logic [SLOT_W-1:0]    fill_read_slot;
+  logic [DESC_W-1:0]    fill_read_data;
+  logic                 lookup_tag_ce;
+  logic                 lookup_tag_we;
+  logic [6:0]           lookup_tag_addr;
+  logic [63:0]          lookup_tag_wdata;
+  logic [63:0]          tag_rdata;
+  logic                 data_ce;
+  logic                 data_we;
+  logic [7:0]           data_addr;
+  logic [DESC_W-1:0]    data_wdata;
+  logic [DESC_W-1:0]    data_rdata;
+  logic                 response_valid;
+  logic [DESC_W-1:0]    response_data;
+  logic [ID_W-1:0]      response_id;
+  logic                 response_null;
+
+  dfu_lookup u_lookup (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .open             (open),
+    .advance          (advance),
+    .advance_next     (advance_next),
+    .idle             (lookup_idle),
+    .core_req_valid   (core_req_valid),
+    .core_req_ready   (core_req_ready),
+    .core_req_data    (core_req_data),
+    .context_valid    (context_valid),
+    .heap_base        (heap_base),
+    .heap_count       (heap_count),
+    .match_key        (match_key),
+    .match_vector     (match_vector),
+    .match_count      (match_count),
+    .miss_valid       (miss_valid),
+    .miss_key         (miss_key),
+    .miss_id          (miss_id),
+    .miss_match       (miss_match),
+    .miss_word        (miss_word),
+    .miss_entry       (miss_entry),
+    .free_vector      (free_vector),
+    .free_count       (free_count),
+    .tag_write        (tag_write),
+    .tag_write_set    (tag_write_set),
+    .tag_write_word   (tag_write_word),
+    .token_valid      (token_valid),
+    .token_entry      (token_entry),
+    .token_write      (token_write),
+    .token_take       (token_take),
+    .plan_entry       (plan_entry),
+    .plan_key         (plan_key),
+    .slot0_entry      (slot0_entry),
+    .slot0_copy       (slot0_copy),
+    .slot0_parity     (slot0_parity),
+    .slot0_skip       (slot0_skip),
+    .slot3_entry      (slot3_entry),
+    .slot3_done       (slot3_done),
+    .slot3_write      (slot3_write),
+    .slot3_final      (slot3_final),
+    .slot3_good       (slot3_good),
+    .slot3_respond    (slot3_respond),
+    .slot3_index      (slot3_index),
+    .slot4_entry      (slot4_entry),
+    .slot4_index      (slot4_index),
+    .slot4_id         (slot4_id),
+    .fill_clear       (fill_clear),
+    .fill_clear_set   (fill_clear_set),
+    .fill_clear_way   (fill_clear_way),
+    .fill_set         (fill_set),
+    .fill_set_set     (fill_set_set),
+    .fill_set_way     (fill_set_way),
+    .hit_touch        (hit_touch),
+    .hit_touch_set    (hit_touch_set),
+    .hit_touch_way    (hit_touch_way),
+    .lookup_set       (lookup_set),
+    .lookup_valid     (lookup_valid),
+    .victim_set       (victim_set),
+    .victim_valid     (victim_valid),
+    .victim_lru       (victim_lru),
+    .fill_read_slot   (fill_read_slot),
+    .fill_read_data   (fill_read_data),
+    .tag_ce           (lookup_tag_ce),
+    .tag_we           (lookup_tag_we),
+    .tag_addr         (lookup_tag_addr),
+    .tag_wdata        (lookup_tag_wdata),
+    .tag_rdata        (tag_rdata),
+    .data_ce          (data_ce),
+    .data_we          (data_we),
+    .data_addr        (data_addr),
+    .data_wdata       (data_wdata),
+    .data_rdata       (data_rdata),
+    .response_valid   (response_valid),
+    .response_data    (response_data),
+    .response_id      (response_id),
+    .response_null    (response_null)
+  );
+
+  // MISS TRACKER
+  logic [SLOT_W-1:0]  staged_slot;
+  logic [CTX_W-1:0]   staged_ctx;
+  logic               fill_accept;
+  logic               check_valid;
+  logic [SLOT_W-1:0]  check_slot;
+  logic               check_null;
+  logic [1:0]         check_parity;
+  logic [PAGE_W-1:0]  check_page;
+  logic [SLOT_W-1:0]  page_slot;
+  logic [PAGE_W-1:0]  page_data;
+
+  dfu_miss_tracker u_miss_tracker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .advance        (advance),
+    .heap_base      (heap_base),
+    .context_key    (context_key),
+    .match_key      (match_key),
+    .match_vector   (match_vector),
+    .match_count    (match_count),
+    .miss_valid     (miss_valid),
+    .miss_key       (miss_key),
+    .miss_id        (miss_id),
+    .miss_match     (miss_match),
+    .miss_word      (miss_word),
+    .miss_entry     (miss_entry),
+    .free_vector    (free_vector),
+    .free_count     (free_count),
+    .busy_any       (tracker_busy),
+    .tag_write      (tag_write),
+    .tag_write_set  (tag_write_set),
+    .tag_write_word (tag_write_word),
+    .token_valid    (token_valid),
+    .token_entry    (token_entry),
+    .token_write    (token_write),
+    .token_take     (token_take),
+    .plan_entry     (plan_entry),
+    .plan_key       (plan_key),
+    .slot0_entry    (slot0_entry),
+    .slot0_copy     (slot0_copy),
+    .slot0_parity   (slot0_parity),
+    .slot0_skip     (slot0_skip),
+    .slot3_entry    (slot3_entry),
+    .slot3_done     (slot3_done),
+    .slot3_write    (slot3_write),
+    .slot3_final    (slot3_final),
+    .slot3_good     (slot3_good),
+    .slot3_respond  (slot3_respond),
+    .slot3_index    (slot3_index),
+    .slot4_entry    (slot4_entry),
+    .slot4_index    (slot4_index),
+    .slot4_id       (slot4_id),
+    .fill_valid     (fill_valid),
+    .fill_slot      (fill_slot),
+    .fill_accept    (fill_accept),
+    .staged_slot    (staged_slot),
+    .staged_ctx     (staged_ctx),
+    .check_valid    (check_valid),
+    .check_slot     (check_slot),
+    .check_null     (check_null),
+    .check_parity   (check_parity),
+    .check_page     (check_page),
+    .fetch_valid    (fetch_valid),
+    .fetch_ready    (fetch_ready),
+    .fetch_addr     (fetch_addr),
+    .fetch_slot     (fetch_slot),
+    .tagq_valid     (tagq_valid),
+    .tagq_ready     (tagq_ready),
+    .tagq_page      (tagq_page),
+    .tagq_slot      (tagq_slot),
+    .tagq_resend    (tagq_resend),
+    .page_slot      (page_slot),
+    .page_data      (page_data),
+    .tagr_valid     (tagr_valid),
+    .tagr_slot      (tagr_slot),
+    .tagr_status    (tagr_status),
+    .tagr_tag       (tagr_tag),
+    .tagr_room      (tagr_room)
+  );
+
+  // FILL BUFFER
+  logic [N-1:0] fill_write;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      fill_write[e] = fill_valid && fill_accept && fill_slot == SLOT_W'(e);
+    end
+  end
+
+  dfu_fill_buffer u_fill_buffer (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .write_en   (fill_write),
+    .write_data (fill_data),
+    .read_slot  (fill_read_slot),
+    .read_data  (fill_read_data),
+    .page_slot  (page_slot),
+    .page_data  (page_data)
+  );
+
+  dfu_validate u_validate (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fill_valid     (fill_valid),
+    .fill_slot      (fill_slot),
+    .fill_data      (fill_data),
+    .fill_error     (fill_error),
+    .fill_accept    (fill_accept),
+    .staged_slot    (staged_slot),
+    .staged_ctx     (staged_ctx),
+    .aperture_base  (aperture_base),
+    .aperture_limit (aperture_limit),
+    .check_valid    (check_valid),
+    .check_slot     (check_slot),
+    .check_null     (check_null),
+    .check_parity   (check_parity),
+    .check_page     (check_page)
+  );
+
+  // RESPONSE
+  dfu_response u_response (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .new_valid      (response_valid),
+    .new_data       (response_data),
+    .new_id         (response_id),
+    .new_null       (response_null),
+    .advance        (advance),
+    .advance_next   (advance_next),
+    .core_rsp_valid (core_rsp_valid),
+    .core_rsp_ready (core_rsp_ready),
+    .core_rsp_data  (core_rsp_data),
+    .core_rsp_id    (core_rsp_id),
+    .core_rsp_null  (core_rsp_null)
+  );
+
+  // VALID AND LRU
+  logic       walk_clear;
+  logic [6:0] walk_clear_set;
+  logic [1:0] walk_clear_ways;
+
+  dfu_cache_state u_cache_state (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear_all       (cfg_clear_all || bist_clear_all),
+    .fill_clear      (fill_clear),
+    .fill_clear_set  (fill_clear_set),
+    .fill_clear_way  (fill_clear_way),
+    .fill_set        (fill_set),
+    .fill_set_set    (fill_set_set),
+    .fill_set_way    (fill_set_way),
+    .hit_touch       (hit_touch),
+    .hit_touch_set   (hit_touch_set),
+    .hit_touch_way   (hit_touch_way),
+    .walk_clear      (walk_clear),
+    .walk_clear_set  (walk_clear_set),
+    .walk_clear_ways (walk_clear_ways),
+    .lookup_set      (lookup_set),
+    .lookup_valid    (lookup_valid),
+    .victim_set      (victim_set),
+    .victim_valid    (victim_valid),
+    .victim_lru      (victim_lru)
+  );
+
+  // CONFIGURATION PORT
+  logic       walk_read;
+  logic [6:0] walk_set;
+
+  dfu_cfg_port u_cfg_port (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_valid       (cfg_valid),
+    .cfg_ack         (cfg_ack),
+    .cfg_op          (cfg_op),
+    .cfg_ctx         (cfg_ctx),
+    .idle            (idle),
+    .bist_active     (bist_active),
+    .active          (cfg_active),
+    .context_write   (context_write),
+    .clear_all       (cfg_clear_all),
+    .walk_read       (walk_read),
+    .walk_set        (walk_set),
+    .tag_rdata       (tag_rdata),
+    .walk_clear      (walk_clear),
+    .walk_clear_set  (walk_clear_set),
+    .walk_clear_ways (walk_clear_ways)
+  );
+
+  // MEMORY BIST
+  logic           bist_en;
+  logic           bist_lo_ce;
+  logic           bist_lo_we;
+  logic [7:0]     bist_lo_addr;
+  logic [127:0]   bist_lo_wdata;
+  logic           bist_hi_ce;
+  logic           bist_hi_we;
+  logic [7:0]     bist_hi_addr;
+  logic [127:0]   bist_hi_wdata;
+  logic           bist_tag_ce;
+  logic           bist_tag_we;
+  logic [6:0]     bist_tag_addr;
+  logic [63:0]    bist_tag_wdata;
+
+  dfu_partition_bist u_bist (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .bist_req       (bist_req),
+    .bist_ack       (bist_ack),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail),
+    .bist_signature (bist_signature),
+    .idle           (idle),
+    .cfg_valid      (cfg_valid),
+    .cfg_active     (cfg_active),
+    .active         (bist_active),
+    .clear_all      (bist_clear_all),
+    .bist_en        (bist_en),
+    .lo_ce          (bist_lo_ce),
+    .lo_we          (bist_lo_we),
+    .lo_addr        (bist_lo_addr),
+    .lo_wdata       (bist_lo_wdata),
+    .lo_rdata       (data_rdata[127:0]),
+    .hi_ce          (bist_hi_ce),
+    .hi_we          (bist_hi_we),
+    .hi_addr        (bist_hi_addr),
+    .hi_wdata       (bist_hi_wdata),
+    .hi_rdata       (data_rdata[255:128]),
+    .tag_ce         (bist_tag_ce),
+    .tag_we         (bist_tag_we),
+    .tag_addr       (bist_tag_addr),
+    .tag_wdata      (bist_tag_wdata),
+    .tag_rdata      (tag_rdata)
+  );
+
+  // MACROS
+  // The set walk of a configuration change has the tag macro to itself, since the pipeline is drained.
+  logic       tag_ce;
+  logic [6:0] tag_addr;
+
+  assign tag_ce = lookup_tag_ce || walk_read;
+  assign tag_addr = walk_read ? walk_set : lookup_tag_addr;
+
+  dfu_sram_256x128 u_data_lo (
+    .clk        (clk),
+    .ce         (data_ce),
+    .we         (data_we),
+    .addr       (data_addr),
+    .wdata      (data_wdata[127:0]),
+    .rdata      (data_rdata[127:0]),
+    .bist_en    (bist_en),
+    .bist_ce    (bist_lo_ce),
+    .bist_we    (bist_lo_we),
+    .bist_addr  (bist_lo_addr),
+    .bist_wdata (bist_lo_wdata)
+  );
+
+  dfu_sram_256x128 u_data_hi (
+    .clk        (clk),
+    .ce         (data_ce),
+    .we         (data_we),
+    .addr       (data_addr),
+    .wdata      (data_wdata[255:128]),
+    .rdata      (data_rdata[255:128]),
+    .bist_en    (bist_en),
+    .bist_ce    (bist_hi_ce),
+    .bist_we    (bist_hi_we),
+    .bist_addr  (bist_hi_addr),
+    .bist_wdata (bist_hi_wdata)
+  );
+
+  dfu_sram_128x64 u_tag (
+    .clk        (clk),
+    .ce         (tag_ce),
+    .we         (lookup_tag_we),
+    .addr       (tag_addr),
+    .wdata      (lookup_tag_wdata),
+    .rdata      (tag_rdata),
+    .bist_en    (bist_en),
+    .bist_ce    (bist_tag_ce),
+    .bist_we    (bist_tag_we),
+    .bist_addr  (bist_tag_addr),
+    .bist_wdata (bist_tag_wdata)
+  );
+
+endmodule
