@@ -1,0 +1,123 @@
+LEVEL   ?= dfu_partition
+THREADS ?= 4
+
+LEVELS        = dfu_partition chitwan_dfu
+BLOCKS_dfu_partition =
+BLOCKS_chitwan_dfu   = dfu_partition
+
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+FLOW_DIR      = flow
+PLATFORM_LIBS = build/platform/lib
+
+.DEFAULT_GOAL := help
+.PHONY: help synth floorplan pdn place views place-partition FORCE
+.DELETE_ON_ERROR:
+
+help:
+	@echo "make synth|floorplan|pdn|place LEVEL=dfu_partition|chitwan_dfu   one stage and the ones before it ($(LEVEL) now)"
+	@echo "make views                     LEF abstract and Liberty models of the placed dfu_partition"
+	@echo "make place-partition           dfu_partition from synthesis through global placement (CI)"
+	@echo "variables: THREADS=$(THREADS) RTL_FILES=... (default: rtl/*.sv)"
+
+# RTL
+RTL_FILES ?= rtl/dfu_pkg.sv $(filter-out rtl/dfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# LIBRARIES
+# Synthesis maps logic to LVT and RVT. SLVT enters only through repair, since the specification caps it at 28% of cells.
+MAP_VT    ?= RVT LVT
+ALL_VT     = RVT LVT SLVT
+VT_TAG     = $(patsubst %VT,%,$(1))
+CELL_LIBS  = $(foreach vt,$(2),$(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
+               OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(PLATFORM_LIBS)/asap7sc7p5t_$(group).lib) \
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+MACROS     = fakeram_256x128 fakeram7_128x64 fakeram7_256x256
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+$(PLATFORM_LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+export PLATFORM_DIR FLOW_DIR THREADS DONT_USE LEFS MACRO_LIBS
+export STD_LIBS  = $(call CELL_LIBS,SS,$(ALL_VT))
+export MAP_LIBS  = $(call CELL_LIBS,SS,$(MAP_VT))
+export DFF_LIB   = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export SLOW_LIBS = $(STD_LIBS) $(MACRO_LIBS)
+export FAST_LIBS = $(call CELL_LIBS,FF,$(ALL_VT)) $(MACRO_LIBS)
+export TYPICAL_LIBS = $(call CELL_LIBS,TT,$(ALL_VT)) $(MACRO_LIBS)
+export CLOCK_PERIOD_PS = 943
+export TMPDIR = /tmp
+
+# CONTENT STAMPS
+# The checkout is laid anew each session, so a stage reruns when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+
+# STAGES OF ONE LEVEL
+# $(1) is the level. Each stage restarts from the checkpoint of the stage before it.
+define level_rules
+build/$(1)/synth.md5: FORCE | $(STD_LIBS)
+	$$(call stamp,$(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(RTL_FILES),$(RTL_FILES) $(MAP_VT) $(DONT_USE) $(BLOCKS_$(1)))
+
+build/$(1)/1_synth.v: build/$(1)/synth.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" RTL_FILES="$(RTL_FILES)" \
+	  yosys -q -l build/$(1)/1_synth.log -c $(FLOW_DIR)/synth.tcl
+
+build/$(1)/floorplan.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl constraints/$(1)/func.sdc,)
+
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/floorplan.md5 $(foreach block,$(BLOCKS_$(1)),build/$(block)/views.done) \
+                            | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" \
+	  $(OPENROAD) -log build/$(1)/2_floorplan.log $(FLOW_DIR)/$(1)/floorplan.tcl
+
+build/$(1)/pdn.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/$(1)/pdn.tcl,)
+
+build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb build/$(1)/pdn.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" \
+	  $(OPENROAD) -log build/$(1)/3_pdn.log $(FLOW_DIR)/$(1)/pdn.tcl
+
+build/$(1)/place.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl constraints/$(1)/func.sdc,)
+
+build/$(1)/4_place.odb: build/$(1)/3_pdn.odb build/$(1)/place.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" \
+	  $(OPENROAD) -log build/$(1)/4_place.log $(FLOW_DIR)/place.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth:     build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+pdn:       build/$(LEVEL)/3_pdn.odb
+place:     build/$(LEVEL)/4_place.odb
+
+place-partition:
+	$(MAKE) place LEVEL=dfu_partition
+
+# PARTITION VIEWS
+# One OpenROAD session for each corner: with several corners loaded, every model gets the slow clock-to-output.
+build/dfu_partition/views.md5: FORCE
+	$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/views.tcl constraints/dfu_partition/views.sdc,)
+
+build/dfu_partition/views.done: build/dfu_partition/4_place.odb build/dfu_partition/views.md5
+	for corner in slow fast typical; do \
+	  LEVEL=dfu_partition LEVEL_DIR=build/dfu_partition CORNER=$$corner VIEW_SOURCE=$< \
+	    $(OPENROAD) -log build/dfu_partition/views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
+	done
+	touch $@
+
+views: build/dfu_partition/views.done
+
+FORCE:
+
+-include model/model.mk
+-include tb/tb.mk

@@ -1,0 +1,52 @@
+# CLOCK
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# TEST CONTROLS
+# Scan is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizer at the top is in use.
+set_case_analysis 0 [get_ports scan_mode]
+
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+
+# CORE PORT
+# 380 ps lie outside the die, and 20 ps go to the top's port buffer and its channel of at most 8 um.
+set core_inputs [get_ports {core_req_valid core_req_data* core_rsp_ready}]
+set core_outputs [get_ports {core_req_ready core_rsp_valid core_rsp_data* core_rsp_id* core_rsp_null}]
+set_input_delay {*}$clk_edge -max 400 $core_inputs
+set_input_delay {*}$clk_edge -min 0 $core_inputs
+set_output_delay {*}$clk_edge -max 400 $core_outputs
+set_output_delay {*}$clk_edge -min 0 $core_outputs
+
+# SPINE PORTS
+# Every spine port is registered on both sides. Of the 915 ps left after uncertainty, the partition keeps
+# 315 ps for clock-to-output or setup and the wire to its north edge, and the top gets 600 ps to cross
+# the spine (up to about 250 um from the centre for the fill and tag paths) and its crossbar.
+set spine_inputs [get_ports {fetch_ready fill_* tagq_ready tagr_* cfg_valid cfg_op* cfg_ctx* cfg_entry_valid
+  cfg_heap_* cfg_aperture_* cfg_key* bist_req scan_in*}]
+set spine_outputs [get_ports {fetch_valid fetch_addr* fetch_slot* tagq_valid tagq_page* tagq_slot* tagq_resend
+  cfg_ack bist_ack bist_done bist_fail* bist_signature* scan_out*}]
+set_input_delay {*}$clk_edge -max 600 $spine_inputs
+set_input_delay {*}$clk_edge -min 0 $spine_inputs
+set_output_delay {*}$clk_edge -max 600 $spine_outputs
+set_output_delay {*}$clk_edge -min 0 $spine_outputs
+
+# RESET AND TEST INPUTS
+# These come from the west end of the spine. 300 ps leave time to spread the synchronized reset over the
+# partition and to gate its ready and valid outputs within the core-port budget.
+set distributed_inputs [get_ports {rst_n scan_en scan_mode}]
+set_input_delay {*}$clk_edge -max 300 $distributed_inputs
+set_input_delay {*}$clk_edge -min 0 $distributed_inputs

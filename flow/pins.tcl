@@ -1,0 +1,105 @@
+# Pins stand on the die edge, on M5 tracks along the north and south edges and on M4 tracks along the
+# west and east edges, with at least one free track between two pins.
+set placed_pins {}
+set used_tracks {}
+
+proc edge_length {edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$edge in {north south}} {
+    return [expr {[$die dx] / double($dbu)}]
+  }
+  return [expr {[$die dy] / double($dbu)}]
+}
+
+# Places one pin on the free track nearest to position, in um along the edge from its west or south end.
+proc place_on_track {name edge position} {
+  global placed_pins used_tracks
+  set pitch 0.048
+  set offset 0.012
+  set last [expr {int(([edge_length $edge] - $offset) / $pitch)}]
+  set wanted [expr {round(($position - $offset) / $pitch)}]
+  set track ""
+  for {set step 0} {$step <= $last && $track eq ""} {incr step} {
+    foreach candidate [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
+      if {$candidate < 1 || $candidate >= $last} {
+        continue
+      }
+      if {![dict exists $used_tracks $edge [expr {$candidate - 1}]] &&
+          ![dict exists $used_tracks $edge $candidate] &&
+          ![dict exists $used_tracks $edge [expr {$candidate + 1}]]} {
+        set track $candidate
+        break
+      }
+    }
+  }
+  if {$track eq ""} {
+    error "no free track for $name on the $edge edge"
+  }
+  dict set used_tracks $edge $track 1
+  set along [expr {$offset + $pitch * $track}]
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set top [expr {[$die yMax] / double($dbu)}]
+  set right [expr {[$die xMax] / double($dbu)}]
+  switch $edge {
+    north { place_pin -pin_name $name -layer M5 -location [list $along $top] -pin_size {0.024 0.192} -force_to_die_boundary }
+    south { place_pin -pin_name $name -layer M5 -location [list $along 0] -pin_size {0.024 0.192} -force_to_die_boundary }
+    west { place_pin -pin_name $name -layer M4 -location [list 0 $along] -pin_size {0.192 0.024} -force_to_die_boundary }
+    east { place_pin -pin_name $name -layer M4 -location [list $right $along] -pin_size {0.192 0.024} -force_to_die_boundary }
+  }
+  lappend placed_pins $name
+}
+
+# Spreads the ports that match patterns, in bus order, between two fractions of the edge. low and high
+# select a range of bus bits.
+proc place_pin_group {edge patterns from to {low ""} {high ""}} {
+  global placed_pins
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name in $placed_pins} {
+      continue
+    }
+    if {$low ne "" && [regexp {\[(\d+)\]$} $name -> bit] && ($bit < $low || $bit > $high)} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "no port matches $patterns"
+  }
+  set length [edge_length $edge]
+  set count [llength $names]
+  set index 0
+  foreach name [lsort -dictionary $names] {
+    place_on_track $name $edge [expr {($from + ($to - $from) * ($index + 0.5) / $count) * $length}]
+    incr index
+  }
+}
+
+# One scan_in and scan_out pair above each equal share of the edge, chains in index order.
+proc place_scan_pins {edge chains} {
+  set length [edge_length $edge]
+  set count [llength $chains]
+  set index 0
+  foreach chain $chains {
+    set centre [expr {($index + 0.5) / $count * $length}]
+    place_on_track "scan_in\[$chain\]" $edge [expr {$centre - 0.5}]
+    place_on_track "scan_out\[$chain\]" $edge [expr {$centre + 0.5}]
+    incr index
+  }
+}
+
+proc check_pins_placed {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "port [$bterm getName] has no pin"
+    }
+  }
+}

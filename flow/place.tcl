@@ -1,0 +1,125 @@
+source $::env(FLOW_DIR)/platform.tcl
+load_checkpoint 3_pdn
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report $level_dir/4_place.rpt
+
+# Cells that the placer and repair may not choose. SLVT is kept for timing repair after the tree.
+set_dont_use [get_lib_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]]
+
+# GLOBAL PLACEMENT
+# The target density leaves the standard cells a tenth more room than an even spread over the free core.
+set core_area [[$block getCoreArea] area]
+set macro_area 0
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getArea]}]
+  } else {
+    set cell_area [expr {$cell_area + [$master getArea]}]
+  }
+}
+set density [expr {min(0.95, double($cell_area) / ($core_area - $macro_area) + 0.10)}]
+global_placement -timing_driven -density $density
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design -buffer_gain 4.0
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CHECKS
+# Every endpoint is constrained.
+utl::redirectStringBegin
+check_setup -unconstrained_endpoints
+set unconstrained [string trim [utl::redirectStringEnd]]
+if {$unconstrained ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints after placement"
+}
+
+# Every macro lies in the core, on the manufacturing grid, and overlaps no other.
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] leaves the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    error "macro [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# Every supply pin is on its net.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+# REPORTS
+set cells 0
+set flops 0
+set slvt 0
+set taps 0
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getArea]}]
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[$master isSequential]} {
+    incr flops
+  }
+}
+set file [open $report w]
+puts $file [format "cells %d (taps %d apart), sequential %d, SLVT %d (%.1f%%)" $cells $taps $flops $slvt \
+  [expr {100.0 * $slvt / $cells}]]
+puts $file [format "utilization %.1f%% (cells with taps %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area / double($dbu * $dbu)}] \
+  [expr {$macro_area / double($dbu * $dbu)}] [expr {$core_area / double($dbu * $dbu)}]]
+puts $file [format "setup at %s with ideal clocks: WNS %.1f ps, TNS %.1f ps" $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $file
+puts [read [open $report]]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 > $level_dir/4_place_paths.rpt
+
+save_checkpoint 4_place
