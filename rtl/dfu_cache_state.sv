@@ -5,18 +5,15 @@ module dfu_cache_state (
 
   // UPDATES
   input  logic       clear_all,
-  input  logic       fill_clear,       // fill tag write, victim way invalid
-  input  logic [6:0] fill_clear_set,
-  input  logic       fill_clear_way,
+  input  logic       clear,            // fill tag write or set walk
+  input  logic [6:0] clear_set,
+  input  logic [1:0] clear_ways,
   input  logic       fill_set,         // fill passed every check
   input  logic [6:0] fill_set_set,
   input  logic       fill_set_way,
   input  logic       hit_touch,
   input  logic [6:0] hit_touch_set,
   input  logic       hit_touch_way,
-  input  logic       walk_clear,
-  input  logic [6:0] walk_clear_set,
-  input  logic [1:0] walk_clear_ways,
 
   // READ PORTS
   input  logic [6:0] lookup_set,
@@ -35,8 +32,7 @@ module dfu_cache_state (
       logic cleared;
       logic filled;
 
-      assign cleared = (fill_clear && fill_clear_set == 7'(s) && fill_clear_way == 1'(w))
-                    || (walk_clear && walk_clear_set == 7'(s) && walk_clear_ways[w]);
+      assign cleared = clear && clear_set == 7'(s) && clear_ways[w];
       assign filled = fill_set && fill_set_set == 7'(s) && fill_set_way == 1'(w);
 
       always_ff @(posedge clk) begin
@@ -59,8 +55,15 @@ module dfu_cache_state (
   end
 
   // READS
-  assign lookup_valid = valid[lookup_set];
-  assign victim_valid = valid[victim_set];
-  assign victim_lru = lru[victim_set];
+  always_comb begin
+    lookup_valid = '0;
+    victim_valid = '0;
+    victim_lru = 1'b0;
+    for (int s = 0; s < 128; s++) begin
+      lookup_valid = lookup_valid | (valid[s] & {2{lookup_set == 7'(s)}});
+      victim_valid = victim_valid | (valid[s] & {2{victim_set == 7'(s)}});
+      victim_lru = victim_lru | (lru[s] && victim_set == 7'(s));
+    end
+  end
 
 endmodule

@@ -76,6 +76,7 @@ module dfu_lookup
 
   // FILL BUFFER
   output logic [SLOT_W-1:0]              fill_read_slot,
+  output logic                           fill_read_busy,
   input  logic [DESC_W-1:0]              fill_read_data,
 
   // TAG MACRO
@@ -330,6 +331,7 @@ module dfu_lookup
   end
 
   assign fill_read_slot = stage_entry[2];
+  assign fill_read_busy = stage_valid[2] && stage_token[2];
 
   always_comb begin
     data_ce = 1'b0;
@@ -586,7 +588,7 @@ module dfu_lookup
     s4_data <= s3_token ? s3_fill_data : data_rdata;
   end
 
-  assign idle = !plan_valid && !s0_valid && !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
+  assign idle = !core_req_ready_q && !plan_valid && !s0_valid && !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
              && !stage_valid[4] && held_valid == 2'b00;
 
 endmodule

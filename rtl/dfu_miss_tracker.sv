@@ -84,6 +84,7 @@ module dfu_miss_tracker
   output logic [PAGE_W-1:0]              tagq_page,
   output logic [SLOT_W-1:0]              tagq_slot,
   output logic                           tagq_resend,
+  input  logic                           page_port_free,
   output logic [SLOT_W-1:0]              page_slot,
   input  logic [PAGE_W-1:0]              page_data,
 
@@ -99,6 +100,13 @@ module dfu_miss_tracker
 
   function automatic logic [N-1:0] lowest(input logic [N-1:0] request);
     lowest = request & (~request + N'(1));
+  endfunction
+
+  function automatic logic [N-1:0] decode(input logic [SLOT_W-1:0] entry);
+    decode = '0;
+    for (int e = 0; e < N; e++) begin
+      decode[e] = entry == SLOT_W'(e);
+    end
   endfunction
 
   function automatic logic [SLOT_W-1:0] encode(input logic [N-1:0] one_hot);
@@ -197,9 +205,7 @@ module dfu_miss_tracker
       lane_key = '0;
       for (int e = 0; e < N; e++) begin
         lane_entry[b][e] = result_valid[b] && result_slot[b] == SLOT_W'(e) && busy[e] && arrived[e];
-        if (result_slot[b] == SLOT_W'(e)) begin
-          lane_ctx = key[e][35:32];
-        end
+        lane_ctx = lane_ctx | (key[e][35:32] & {CTX_W{result_slot[b] == SLOT_W'(e)}});
       end
       for (int c = 0; c < N_CTX; c++) begin
         if (lane_ctx == CTX_W'(c)) begin
@@ -254,10 +260,48 @@ module dfu_miss_tracker
   assign token_write = take_first || |(more_pick & want_write);
 
   // TOKEN READS
-  assign plan_key = key[plan_entry];
-  assign slot0_copy = copy[slot0_entry];
-  assign slot0_parity = parity[slot0_entry];
-  assign slot0_skip = settled[slot0_entry] || fill_null[slot0_entry];
+  // Entry reads are AND-OR multiplexers on a decoded entry number.
+  logic [N-1:0] plan_select;
+  logic [N-1:0] slot0_select;
+  logic [N-1:0] slot3_select;
+  logic [N-1:0] slot4_select;
+  logic         slot3_null;
+  logic         slot3_result_final;
+  logic         slot3_result_good;
+  logic [2:0]   slot3_answered;
+  logic [2:0]   slot3_count;
+
+  assign plan_select = decode(plan_entry);
+  assign slot0_select = decode(slot0_entry);
+  assign slot3_select = decode(slot3_entry);
+  assign slot4_select = decode(slot4_entry);
+
+  always_comb begin
+    plan_key = '0;
+    slot0_copy = '0;
+    slot0_parity = '0;
+    slot0_skip = 1'b0;
+    slot3_null = 1'b0;
+    slot3_result_final = 1'b0;
+    slot3_result_good = 1'b0;
+    slot3_answered = '0;
+    slot3_count = '0;
+    slot4_id = '0;
+    for (int e = 0; e < N; e++) begin
+      plan_key = plan_key | (key[e] & {36{plan_select[e]}});
+      slot0_copy = slot0_copy | (copy[e] & {62{slot0_select[e]}});
+      slot0_parity = slot0_parity | (parity[e] & {2{slot0_select[e]}});
+      slot0_skip = slot0_skip | ((settled[e] || fill_null[e]) && slot0_select[e]);
+      slot3_null = slot3_null | (fill_null[e] && slot3_select[e]);
+      slot3_result_final = slot3_result_final | (result_final[e] && slot3_select[e]);
+      slot3_result_good = slot3_result_good | (result_good[e] && slot3_select[e]);
+      slot3_answered = slot3_answered | (answered[e] & {3{slot3_select[e]}});
+      slot3_count = slot3_count | (count[e] & {3{slot3_select[e]}});
+      for (int r = 0; r < 4; r++) begin
+        slot4_id = slot4_id | (requester[e][r] & {ID_W{slot4_select[e] && slot4_index == 2'(r)}});
+      end
+    end
+  end
 
   // The result that reaches the partition in this very cycle is taken from the result register.
   logic slot3_bypass_final;
@@ -274,21 +318,29 @@ module dfu_miss_tracker
     end
   end
 
-  assign slot3_final = fill_null[slot3_entry] || result_final[slot3_entry] || slot3_bypass_final;
-  assign slot3_good = !fill_null[slot3_entry]
-                   && (result_final[slot3_entry] ? result_good[slot3_entry] : slot3_bypass_good);
-  assign slot3_respond = slot3_final && answered[slot3_entry] < count[slot3_entry];
-  assign slot3_index = answered[slot3_entry][1:0];
-  assign slot4_id = requester[slot4_entry][slot4_index];
+  assign slot3_final = slot3_null || slot3_result_final || slot3_bypass_final;
+  assign slot3_good = !slot3_null && (slot3_result_final ? slot3_result_good : slot3_bypass_good);
+  assign slot3_respond = slot3_final && slot3_answered < slot3_count;
+  assign slot3_index = slot3_answered[1:0];
 
   // R BEAT
   logic [N-1:0] expecting;
 
   assign expecting = busy & issued & ~arrived;
-  assign fill_accept = fill_slot < SLOT_W'(N) && expecting[fill_slot];
-  assign staged_ctx = key[staged_slot][35:32];
+  logic [N-1:0] staged_select;
+
+  assign fill_accept = |(expecting & decode(fill_slot));
+  assign staged_select = decode(staged_slot);
+
+  always_comb begin
+    staged_ctx = '0;
+    for (int e = 0; e < N; e++) begin
+      staged_ctx = staged_ctx | (key[e][35:32] & {CTX_W{staged_select[e]}});
+    end
+  end
 
   // DESCRIPTOR READ
+  logic                fetch_out_valid;
   logic                fetch_pick_valid;
   logic [SLOT_W-1:0]   fetch_pick_entry;
   logic                fetch_move;
@@ -297,10 +349,18 @@ module dfu_miss_tracker
   logic [35:0]         fetch_key;
   logic [42:0]         fetch_heap_base;
 
-  assign fetch_move = fetch_pick_valid && (!fetch_valid || fetch_ready);
+  assign fetch_move = fetch_pick_valid && (!fetch_out_valid || fetch_ready);
   assign fetch_pick_load = !fetch_pick_valid || fetch_move;
   assign fetch_pick = fetch_pick_load ? lowest(fetch_pending) : '0;
-  assign fetch_key = key[fetch_pick_entry];
+  always_comb begin
+    logic [N-1:0] fetch_select;
+
+    fetch_select = decode(fetch_pick_entry);
+    fetch_key = '0;
+    for (int e = 0; e < N; e++) begin
+      fetch_key = fetch_key | (key[e] & {36{fetch_select[e]}});
+    end
+  end
 
   always_comb begin
     fetch_heap_base = '0;
@@ -314,15 +374,15 @@ module dfu_miss_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pick_valid <= 1'b0;
-      fetch_valid <= 1'b0;
+      fetch_out_valid <= 1'b0;
     end else begin
       if (fetch_pick_load) begin
         fetch_pick_valid <= |fetch_pick;
       end
       if (fetch_move) begin
-        fetch_valid <= 1'b1;
+        fetch_out_valid <= 1'b1;
       end else if (fetch_ready) begin
-        fetch_valid <= 1'b0;
+        fetch_out_valid <= 1'b0;
       end
     end
   end
@@ -338,13 +398,14 @@ module dfu_miss_tracker
   end
 
   // TAG LOOKUP
+  logic          lookup_out_valid;
   logic          tagq_free;
   logic          first_lookup;
   logic [N-1:0]  lookup_ready;
   logic [N-1:0]  lookup_pick;
   logic          pending_lookup;
 
-  assign tagq_free = !tagq_valid || tagq_ready;
+  assign tagq_free = !lookup_out_valid || tagq_ready;
   assign first_lookup = check_valid && !check_null;
 
   always_comb begin
@@ -353,15 +414,15 @@ module dfu_miss_tracker
     end
   end
 
-  assign lookup_pick = (tagq_free && !first_lookup) ? lowest(lookup_ready) : '0;
+  assign lookup_pick = (tagq_free && !first_lookup && page_port_free) ? lowest(lookup_ready) : '0;
   assign pending_lookup = |lookup_pick;
   assign page_slot = encode(lookup_pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tagq_valid <= 1'b0;
+      lookup_out_valid <= 1'b0;
     end else if (tagq_free) begin
-      tagq_valid <= first_lookup || pending_lookup;
+      lookup_out_valid <= first_lookup || pending_lookup;
     end
   end
 
@@ -373,9 +434,13 @@ module dfu_miss_tracker
     end else if (tagq_free && pending_lookup) begin
       tagq_page <= page_data;
       tagq_slot <= page_slot;
-      tagq_resend <= look_resend[page_slot];
+      tagq_resend <= |(look_resend & lookup_pick);
     end
   end
+
+  // Both request outputs drop at once when rst_n falls
+  assign fetch_valid = fetch_out_valid && rst_n;
+  assign tagq_valid = lookup_out_valid && rst_n;
 
   // FREE ENTRIES
   logic [N-1:0] finished;
@@ -435,7 +500,7 @@ module dfu_miss_tracker
         if (fetch_pick[e]) begin
           fetch_pending[e] <= 1'b0;
         end
-        if (fetch_valid && fetch_ready && fetch_slot == SLOT_W'(e)) begin
+        if (fetch_out_valid && fetch_ready && fetch_slot == SLOT_W'(e)) begin
           issued[e] <= 1'b1;
         end
         if (fill_valid && fill_accept && fill_slot == SLOT_W'(e)) begin

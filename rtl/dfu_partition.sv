@@ -165,6 +165,7 @@ module dfu_partition
   logic [1:0]           victim_valid;
   logic                 victim_lru;
   logic [SLOT_W-1:0]    fill_read_slot;
+  logic                 fill_read_busy;
   logic [DESC_W-1:0]    fill_read_data;
   logic                 lookup_tag_ce;
   logic                 lookup_tag_we;
@@ -244,6 +245,7 @@ module dfu_partition
     .victim_valid     (victim_valid),
     .victim_lru       (victim_lru),
     .fill_read_slot   (fill_read_slot),
+    .fill_read_busy   (fill_read_busy),
     .fill_read_data   (fill_read_data),
     .tag_ce           (lookup_tag_ce),
     .tag_we           (lookup_tag_we),
@@ -271,7 +273,6 @@ module dfu_partition
   logic [1:0]         check_parity;
   logic [PAGE_W-1:0]  check_page;
   logic [SLOT_W-1:0]  page_slot;
-  logic [PAGE_W-1:0]  page_data;
 
   dfu_miss_tracker u_miss_tracker (
     .clk            (clk),
@@ -334,8 +335,9 @@ module dfu_partition
     .tagq_page      (tagq_page),
     .tagq_slot      (tagq_slot),
     .tagq_resend    (tagq_resend),
+    .page_port_free (!fill_read_busy),
     .page_slot      (page_slot),
-    .page_data      (page_data),
+    .page_data      (fill_read_data[ADDR_W-1:12]),
     .tagr_valid     (tagr_valid),
     .tagr_slot      (tagr_slot),
     .tagr_status    (tagr_status),
@@ -344,6 +346,7 @@ module dfu_partition
   );
 
   // FILL BUFFER
+  // The read port serves a resent tag lookup's page whenever no fill slot is in slot 2.
   logic [N-1:0] fill_write;
 
   always_comb begin
@@ -357,10 +360,8 @@ module dfu_partition
     .scan_en    (scan_en),
     .write_en   (fill_write),
     .write_data (fill_data),
-    .read_slot  (fill_read_slot),
-    .read_data  (fill_read_data),
-    .page_slot  (page_slot),
-    .page_data  (page_data)
+    .read_slot  (fill_read_busy ? fill_read_slot : page_slot),
+    .read_data  (fill_read_data)
   );
 
   dfu_validate u_validate (
@@ -409,18 +410,15 @@ module dfu_partition
     .clk             (clk),
     .rst_n           (rst_n),
     .clear_all       (cfg_clear_all || bist_clear_all),
-    .fill_clear      (fill_clear),
-    .fill_clear_set  (fill_clear_set),
-    .fill_clear_way  (fill_clear_way),
+    .clear           (fill_clear || walk_clear),
+    .clear_set       (walk_clear ? walk_clear_set : fill_clear_set),
+    .clear_ways      (walk_clear ? walk_clear_ways : {fill_clear_way, !fill_clear_way}),
     .fill_set        (fill_set),
     .fill_set_set    (fill_set_set),
     .fill_set_way    (fill_set_way),
     .hit_touch       (hit_touch),
     .hit_touch_set   (hit_touch_set),
     .hit_touch_way   (hit_touch_way),
-    .walk_clear      (walk_clear),
-    .walk_clear_set  (walk_clear_set),
-    .walk_clear_ways (walk_clear_ways),
     .lookup_set      (lookup_set),
     .lookup_valid    (lookup_valid),
     .victim_set      (victim_set),
