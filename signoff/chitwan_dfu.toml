@@ -1,0 +1,79 @@
+include = "signoff/chitwan_dfu.limits.toml"
+design = "designs/chitwan_dfu.json"
+
+[files]
+synth = "build/chitwan_dfu/1_synth.v"
+odb = "build/chitwan_dfu/6_final.odb"
+gds = "build/chitwan_dfu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chitwan_dfu/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chitwan_dfu/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chitwan_dfu/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/dfu_sram_fault_pkg.sv", "tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/sram/dfu_sram_fault_pkg.sv", "tb/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/sram/dfu_sram_fault_pkg.sv", "tb/sram/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "dfu_partition"
+lef = "build/dfu_partition/dfu_partition.lef"
+gds = "build/dfu_partition/6_final.gds"
+lib = { slow = "build/dfu_partition/dfu_partition_slow.lib", typical = "build/dfu_partition/dfu_partition_typical.lib", fast = "build/dfu_partition/dfu_partition_fast.lib" }
+report = "build/signoff/dfu_partition/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "outside reset, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode passes the reset pin straight to the clk domain for the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.*"]
+to = ["u_mbist_ctrl.*"]
+reason = "the TAP's run bit is a level that crosses to clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.*"]
+to = ["u_tap.*"]
+reason = "done is a level that crosses to tck through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_part*", "u_mbist_*"]
+to = ["u_tap.*"]
+reason = "fail flags and signatures are held while done is 1, and the TAP captures them only when its synchronized done is 1"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+reason = "the TAP's own asynchronous reset; the clk domain sees its effect only through the run synchronizer"
