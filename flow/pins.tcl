@@ -83,16 +83,49 @@ proc place_pin_group {edge patterns from to {low ""} {high ""}} {
   }
 }
 
-# One scan_in and scan_out pair above each equal share of the edge, chains in index order.
-proc place_scan_pins {edge chains} {
+# One scan_in and scan_out pair at the middle of each equal share of the edge, or of the part between
+# two fractions of it, chains in index order.
+proc place_scan_pins {edge chains {from 0.0} {to 1.0}} {
   set length [edge_length $edge]
   set count [llength $chains]
   set index 0
   foreach chain $chains {
-    set centre [expr {($index + 0.5) / $count * $length}]
+    set centre [expr {($from + ($to - $from) * ($index + 0.5) / $count) * $length}]
     place_on_track "scan_in\[$chain\]" $edge [expr {$centre - 0.5}]
     place_on_track "scan_out\[$chain\]" $edge [expr {$centre + 0.5}]
     incr index
+  }
+}
+
+# Places each port that matches patterns on the north or south edge, whichever is nearer to the pin of
+# the block that its net reaches, level with that pin.
+proc place_pins_by_block {patterns} {
+  global placed_pins
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in $placed_pins || ![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set edge ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set edge [expr {[$box yMin] > $middle ? "north" : "south"}]
+        set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+    if {$edge eq ""} {
+      error "port $name reaches no block pin"
+    }
+    place_on_track $name $edge $position
+    incr placed
+  }
+  if {!$placed} {
+    error "no port matches $patterns"
   }
 }
 

@@ -22,15 +22,18 @@ foreach inst [$block getInsts] {
   }
 }
 set density [expr {min(0.95, double($cell_area) / ($core_area - $macro_area) + 0.10)}]
-global_placement -timing_driven -density $density
+# Timing-driven placement would keep its trial buffers, which chain the loads of wide nets; the trees
+# below replace them.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # ELECTRICAL REPAIR
-estimate_parasitics -placement
 buffer_ports
-repair_design -buffer_gain 4.0
+source $::env(FLOW_DIR)/fanout_trees.tcl
+estimate_parasitics -placement
+repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 
@@ -121,5 +124,7 @@ close $file
 puts [read [open $report]]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 > $level_dir/4_place_paths.rpt
+
+save_image -web -width 1200 $level_dir/4_place.png
 
 save_checkpoint 4_place

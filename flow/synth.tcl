@@ -69,3 +69,15 @@ tee -o $out_dir/synth_stat.rpt stat -top $level {*}$stat_libs
 check -assert -mapped
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
+
+# A blackboxed block keeps slang's copies of its local parameters on its instances, which the netlist
+# readers of OpenROAD and OpenSTA refuse, so they are dropped from the netlist.
+set file [open $out_dir/1_synth.v r]
+set netlist [read $file]
+close $file
+foreach block $::env(BLOCKS) {
+  regsub -all "(\n  $block) #\\(\n.*?\n  \\)" $netlist {\1} netlist
+}
+set file [open $out_dir/1_synth.v w]
+puts -nonewline $file $netlist
+close $file

@@ -44,9 +44,14 @@ set_input_delay {*}$clk_edge -min 0 $spine_inputs
 set_output_delay {*}$clk_edge -max 600 $spine_outputs
 set_output_delay {*}$clk_edge -min 0 $spine_outputs
 
-# RESET AND TEST INPUTS
-# These come from the west end of the spine. 300 ps leave time to spread the synchronized reset over the
-# partition and to gate its ready and valid outputs within the core-port budget.
-set distributed_inputs [get_ports {rst_n scan_en scan_mode}]
-set_input_delay {*}$clk_edge -max 300 $distributed_inputs
-set_input_delay {*}$clk_edge -min 0 $distributed_inputs
+# RESET
+# The synchronized reset comes from the west end of the spine. 300 ps leave time to spread it over the
+# partition and to gate the ready and valid outputs within their budgets.
+set_input_delay {*}$clk_edge -max 300 [get_ports rst_n]
+set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
+
+# TEST CONTROLS
+# Case analysis holds them in this mode. The flow frees them to repair hold on the shift paths, and
+# their setup then gets the whole cycle, since they change only with the clock at its shift period.
+set_input_delay {*}$clk_edge -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {scan_en scan_mode}]

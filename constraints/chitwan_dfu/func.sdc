@@ -1,0 +1,84 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# TEST CONTROLS
+# Scan is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizer is in use.
+set_case_analysis 0 [get_ports scan_mode]
+
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set tck_edge [at_mean_arrival tck]
+
+# CORE PORTS
+set core_inputs [get_ports {core*_req_valid core*_req_data* core*_rsp_ready}]
+set core_outputs [get_ports {core*_req_ready core*_rsp_valid core*_rsp_data* core*_rsp_id* core*_rsp_null}]
+set_input_delay {*}$clk_edge -max 380 $core_inputs
+set_input_delay {*}$clk_edge -min 0 $core_inputs
+set_output_delay {*}$clk_edge -max 380 $core_outputs
+set_output_delay {*}$clk_edge -min 0 $core_outputs
+
+# COMMAND LINK
+set_input_delay {*}$clk_edge -max 420 [get_ports {cmd_valid cmd_data*}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {cmd_valid cmd_data*}]
+set_output_delay {*}$clk_edge -max 420 [get_ports cmd_ready]
+set_output_delay {*}$clk_edge -min 0 [get_ports cmd_ready]
+
+# AXI4 READ MASTER
+set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata* axi_rresp* axi_rid*}]
+set axi_outputs [get_ports {axi_arvalid axi_araddr* axi_arid* axi_rready}]
+set_input_delay {*}$clk_edge -max 470 $axi_inputs
+set_input_delay {*}$clk_edge -min 0 $axi_inputs
+set_output_delay {*}$clk_edge -max 470 $axi_outputs
+set_output_delay {*}$clk_edge -min 0 $axi_outputs
+
+# SCAN CHAINS
+# Their pins carry no function here. They keep the core ports' figure, and the flow times the shift
+# paths with it while scan_en is free.
+set_input_delay {*}$clk_edge -max 380 [get_ports scan_in*]
+set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$clk_edge -max 380 [get_ports scan_out*]
+set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
+
+# TEST CONTROLS
+# Case analysis holds them in this mode. The flow frees them to repair hold on the shift paths, and
+# their setup then gets the whole cycle, since they change only with the clock at its shift period.
+set_input_delay {*}$clk_edge -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {scan_en scan_mode}]
+
+# TEST ACCESS PORT
+# tdo leaves on the falling edge of tck, so it has half a period less the 5 ns outside.
+set_input_delay {*}$tck_edge -max 5000 [get_ports {tms tdi}]
+set_input_delay {*}$tck_edge -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tck_edge -max 5000 [get_ports tdo]
+set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
+
+# ASYNCHRONOUS RESETS
+# rst_n asserts the clk domain at once through the synchronizer's clear and the output gating, and
+# trst_n clears the TAP. Both are bounded to one clk cycle from the pin, and their release is timed by
+# the synchronizers, so hold is not checked from the pins.
+set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n trst_n}]
+
+# CLOCK CROSSINGS
+# tck and clk are asynchronous. The run bit and the done flag cross through two-flop synchronizers,
+# and the status words are captured only once done is seen. Each crossing is bounded to one clk cycle
+# of data delay, so the status words settle long before the capture; hold does not apply across.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

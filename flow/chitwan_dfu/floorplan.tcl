@@ -1,0 +1,123 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/pins.tcl
+load_netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+lassign [instances_of dfu_partition] part0 part1 part2 part3
+lassign [instances_of fakeram7_256x256] line0 line1
+lassign [instances_of fakeram7_128x64] dir0 dir1
+set part_width [micron [[$part0 getMaster] getWidth]]
+set part_height [micron [[$part0 getMaster] getHeight]]
+set line_width [micron [[$line0 getMaster] getWidth]]
+set line_height [micron [[$line0 getMaster] getHeight]]
+set dir_height [micron [[$dir0 getMaster] getHeight]]
+
+# OUTLINE
+# Two columns of partitions with 6 um channels between them and to the die edges, and the spine
+# between the rows. Each bank's line macro and directory stand in one column in the spine, 6 um from
+# the partitions above and below, so the spine is that column's height unless the top's own cells
+# need more room at 60%.
+set channel 6.0
+set utilization 0.60
+set placement_growth 1.05
+set cell_area 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set cell_area [expr {$cell_area + [micron [micron [[$inst getMaster] getArea]]]}]
+  }
+}
+set width [expr {2 * $part_width + 3 * $channel}]
+set column_height [expr {$line_height + $dir_height}]
+set macro_area [expr {2 * $line_width * $line_height + 2 * [micron [micron [[$dir0 getMaster] getArea]]]}]
+set spine_height [expr {max($column_height + 2 * $channel,
+                            ($cell_area * $placement_growth / $utilization + $macro_area) / $width)}]
+set row 0.27
+set spine_height [expr {ceil($spine_height / $row) * $row}]
+set height [expr {2 * $part_height + $spine_height + 2 * $channel}]
+set width [expr {ceil($width / 0.054) * 0.054}]
+set height [expr {ceil($height / $row) * $row}]
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "outline: die %.2f x %.2f um, spine %.2f um, cells %.0f um2" $width $height $spine_height $cell_area]
+
+# PARTITIONS
+# Origins on the 0.048 um grid keep the partitions' M5 pins on the top's tracks. The north pair is
+# mirrored about the x axis, so that every partition's core port faces the die edge and its spine
+# port the spine.
+proc place_block {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid 0.048
+  $inst setOrient $orientation
+  $inst setLocation [expr {round(round($x / $grid) * $grid * $dbu)}] [expr {round(round($y / $grid) * $grid * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+set west_x $channel
+set east_x [expr {2 * $channel + $part_width}]
+set south_y $channel
+set north_y [expr {$channel + $part_height + $spine_height}]
+place_block $part0 $west_x $north_y MX
+place_block $part1 $east_x $north_y MX
+place_block $part2 $west_x $south_y R0
+place_block $part3 $east_x $south_y R0
+
+# TAG BANKS
+# Bank 0 stands west of the centre and bank 1 east of it, pins facing the crossbar between them. The
+# directory stands on its line macro, its read data next to the line macro's address pins, so the
+# directory read, compare and way select stay short.
+set centre [expr {$width / 2}]
+set crossbar_half_width 25.0
+set column_y [expr {$channel + $part_height + ($spine_height - $column_height) / 2}]
+set bank0_x [expr {$centre - $crossbar_half_width - $line_width}]
+set bank1_x [expr {$centre + $crossbar_half_width}]
+place_block $line0 $bank0_x $column_y MY
+place_block $line1 $bank1_x $column_y R0
+set dir_y [micron [[$line0 getBBox] yMax]]
+place_block $dir0 [expr {[micron [[$line0 getBBox] xMax]] - [micron [[$dir0 getMaster] getWidth]]}] $dir_y MY
+place_block $dir1 [micron [[$line1 getBBox] xMin]] $dir_y R0
+foreach inst [list $part0 $part1 $part2 $part3 $line0 $dir0 $line1 $dir1] {
+  set box [$inst getBBox]
+  puts [format "block %s %s at %.3f %.3f %.3f %.3f" [$inst getName] [$inst getOrient] \
+    [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+}
+
+# PINS
+# Core ports and the partitions' chains cross the die edge level with the partition pins they feed.
+# AXI4 enters the east end of the spine, the command link, TAP, clock, resets and test controls its
+# west end, with the top's own chains spread over the west end.
+set spine_from [expr {($channel + $part_height) / $height}]
+set spine_to [expr {($channel + $part_height + $spine_height) / $height}]
+set spine_span [expr {$spine_to - $spine_from}]
+place_pin_group east {axi_*} [expr {$spine_from + 0.05 * $spine_span}] [expr {$spine_to - 0.05 * $spine_span}]
+place_scan_pins west {32 33 34 35} $spine_from $spine_to
+place_pins_by_block {core* scan_in* scan_out*}
+place_pin_group west {cmd_*} [expr {$spine_from + 0.05 * $spine_span}] [expr {$spine_from + 0.55 * $spine_span}]
+place_pin_group west {clk rst_n scan_en scan_mode} [expr {$spine_from + 0.55 * $spine_span}] \
+  [expr {$spine_from + 0.70 * $spine_span}]
+place_pin_group west {tck trst_n tms tdi tdo} [expr {$spine_from + 0.70 * $spine_span}] \
+  [expr {$spine_from + 0.95 * $spine_span}]
+check_pins_placed
+
+# ROWS AND TAPS
+# Rows stop 1 um from the partitions and the macros' backs, and 2 um from a macro's pin side.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 -halo_width_y 1.0
+
+# SCAN FLOPS
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+save_checkpoint 2_floorplan
