@@ -171,6 +171,14 @@ package dfu_ref_model;
       return word;
     endfunction
 
+    // A tag as the block reads it, from whatever the tag base points at.
+    function logic [3:0] memory_tag(logic [47:0] line_addr, int position, int unsigned generation);
+      logic [255:0] word;
+      if (line_addr[47]) return table_tag(line_addr, position, generation);
+      word = descriptor_word(line_addr);
+      return word[4*position +: 4];
+    endfunction
+
     // AXI SLAVE CONTENT
     function logic [255:0] memory_word(logic [47:0] addr);
       if (addr[47]) return tag_line_word(addr);
@@ -240,7 +248,7 @@ package dfu_ref_model;
         return result;
       end
 
-      tag = table_tag(result.tag_line_addr, int'(base[17:12]), generation);
+      tag = memory_tag(result.tag_line_addr, int'(base[17:12]), generation);
       if (tag != entry.key) begin
         result.cause = CAUSE_KEY;
         return result;

@@ -31,6 +31,7 @@
     if (rate < 3.2) fail($sformatf("sustained rate %0.3f descriptors a cycle, below 3.2", rate));
 
     // PEAK PHASE
+    phase("peak phase");
     for (int n = 0; n < 4; n++) set_profile(n, 250, 50, 0, 0, 1'b0);
     cycles(1000);
     peak_start = $realtime;
@@ -119,6 +120,7 @@
     check_idcode();
 
     // START UNDER TRAFFIC
+    phase("start under traffic");
     latency_random = 1'b1;
     for (int n = 0; n < 4; n++) begin
       build_hot_pool(n, 0);
@@ -132,6 +134,7 @@
     expect_status_clear();
 
     // STUCK OUTPUT
+    phase("stuck output");
     macro = rng.range(0, 15);
     stuck_bit = rng.range(0, macro_width(macro) - 1);
     fault_path = macro_path(macro);
@@ -143,6 +146,7 @@
     quiesce();
 
     // RST_N DURING A RUN
+    phase("rst_n during a run");
     // The run bit stays set in the TAP, and no run may start after the reset.
     write_run_bit(1'b1);
     cycles(1200);
@@ -157,6 +161,7 @@
     write_run_bit(1'b0);
 
     // TRST_N DURING A RUN
+    phase("trst_n during a run");
     max_input_wait = 60000;
     for (int n = 0; n < 4; n++) for (int i = 0; i < 24; i++) offer(n, 0, pool[n][i].index);
     quiesce();
@@ -171,6 +176,7 @@
     expect_status_clear();
 
     // NEW RUN AFTER THE ABORT
+    phase("new run after the abort");
     bist_complete_run(-1, -1, 1'b0);
     quiesce();
     expect_all_lines_invalid(8);
@@ -243,6 +249,7 @@
     cycles(1000);
 
     // CONTEXT WRITES UNDER TRAFFIC
+    phase("context writes under traffic");
     void'(send_context_write(4'b0101, 1, variant_entry(1)));
     wait_command_idle();
     cycles(400);
@@ -261,11 +268,13 @@
     cycles(400);
 
     // INVALIDATES
+    phase("invalidates");
     invalidate_and_expect_misses(3, 4'b1000, 0, 1'b0);
     invalidate_and_expect_misses(2, 4'b0100, 1, 1'b0);
     invalidate_and_expect_misses(0, 4'hF, 0, 1'b1);
 
     // DROPPED PACKETS
+    phase("dropped packets");
     // Each payload starts with a well-formed context write for context 1, so a decoder that
     // takes a payload beat as a header changes context 1 and its responses show it.
     entry = variant_entry(1);
@@ -278,7 +287,8 @@
     void'(send_dropped(header_word(CMD_TARGET, OP_CONTEXT_WRITE, 8'd5, 4'hF, 4'h1, 1'b0), payload));
     void'(send_dropped(header_word(CMD_TARGET, OP_SET_TAG_BASE, 8'd5, 4'hF, 4'h0, 1'b0), payload));
     void'(send_dropped(header_word(CMD_TARGET, OP_INVALIDATE_TAGS, 8'd5, 4'hF, 4'h0, 1'b0), payload));
-    void'(send_dropped(header_word(8'h00, 8'h00, 8'd0, 4'h0, 4'h0, 1'b0), payload[0:0]));
+    payload.delete();
+    void'(send_dropped(header_word(8'h00, 8'h00, 8'd0, 4'h0, 4'h0, 1'b0), payload));
     void'(send_context_write(4'h0, 1, entry));
     if (N_CTX < 16) void'(send_context_write(4'hF, N_CTX, entry));
     void'(send_context_write(4'hF, 15, entry));
@@ -287,6 +297,7 @@
     cycles(600);
 
     // RST_N IN MID-PACKET
+    phase("rst_n in mid-packet");
     // Three beats of a context write go out, the reset cuts it, and the sender starts again with a
     // header.
     begin
@@ -349,6 +360,7 @@
     cycles(2000);
 
     // RATE AFTER A TAG INVALIDATE
+    phase("rate after a tag invalidate");
     void'(send_invalidate_tags());
     wait_command_idle();
     start_cycle = cycle;
@@ -358,6 +370,7 @@
     $display("FIGURE descriptors_per_cycle_after_tag_invalidate %0.3f", rate);
 
     // TABLE REWRITE AND INVALIDATE UNDER TRAFFIC
+    phase("table rewrite and invalidate under traffic");
     latency_random = 1'b1;
     add_sensitive(24, model.tag_base, model.tag_generation + 1);
     for (int n = 0; n < 4; n++) set_profile(n, 100, 50, 0, 0, 1'b1);
@@ -368,6 +381,7 @@
     cycles(1200);
 
     // NEW TAG BASE UNDER TRAFFIC
+    phase("new tag base under traffic");
     add_sensitive(24, TAG_BASE_B, model.tag_generation);
     cycles(800);
     void'(send_set_tag_base(TAG_BASE_B));
@@ -375,6 +389,7 @@
     cycles(1200);
 
     // IDLE PARTITION DURING THE BARRIER
+    phase("idle partition during the barrier");
     // Core 3 has nothing in flight while the others wait on tag lines, and it offers requests
     // from the moment the packet goes out.
     profile[3].enabled = 1'b0;
@@ -389,6 +404,7 @@
     cycles(800);
 
     // FULL MISS QUEUE
+    phase("full miss queue");
     // Hot lines are cached again, then every core sends misses on distinct cold lines of bank 0
     // between hits; the bank answers the overflow with retry and the hits keep their bound.
     stop_traffic();
@@ -469,6 +485,7 @@
     cycles(500);
 
     // BOUNDS, CONTEXT, APERTURE AND KEY
+    phase("bounds, context, aperture and key");
     for (int n = 0; n < 4; n++) begin
       offer(n, 0, 32'h0100_0000);
       offer(n, 0, 32'hFFFF_FFFF);
@@ -491,10 +508,12 @@
     cycles(600);
 
     // UNKNOWN READ IDS
+    phase("unknown read ids");
     stray_pending = 24;
     cycles(800);
 
     // AXI ERRORS ON DESCRIPTOR READS
+    phase("axi errors on descriptor reads");
     stop_traffic();
     quiesce();
     for (int n = 0; n < 4; n++) begin
@@ -511,18 +530,21 @@
     end
 
     // AXI ERRORS ON TAG-LINE READS
+    phase("axi errors on tag-line reads");
     // Descriptors of every core wait on one cluster line whose read fails; the line is not
     // cached, so the next descriptor on it reads it again.
     void'(send_invalidate_tags());
     wait_command_idle();
     for (int line = 0; line < 2; line++) begin
       logic [47:0] line_addr;
+      logic [31:0] waiting [4][3];
       index = find_index(0, 0, -1, 5, line);
       outcome = outcome_of(0, 0, index);
       line_addr = outcome.tag_line_addr;
+      for (int n = 0; n < 4; n++) for (int i = 0; i < 3; i++) waiting[n][i] = find_index(n, 0, -1, 2, line);
       model.error_map[line_addr] = line == 0 ? RESP_SLVERR : RESP_DECERR;
       for (int n = 0; n < 4; n++) begin
-        for (int i = 0; i < 3; i++) offer(n, 0, find_index(n, 0, -1, 2, line));
+        for (int i = 0; i < 3; i++) offer(n, 0, waiting[n][i]);
       end
       quiesce();
       model.error_map.delete(line_addr);
@@ -531,6 +553,7 @@
     end
 
     // PARITY
+    phase("parity");
     parity_experiment(1, 37, 1);
     parity_experiment(2, 90, 0);
     quiesce();
@@ -636,6 +659,7 @@
     latency_high = 48;
 
     // DR-1 DESCRIPTOR SETS
+    phase("dr-1 descriptor sets");
     set = 3;
     for (int spacing = 1; spacing <= 2; spacing++) begin
       for (int o = 0; o < 2; o++) begin
@@ -651,6 +675,7 @@
     end
 
     // DR-1 DIRECTORY SETS
+    phase("dr-1 directory sets");
     for (int o = 0; o < 2; o++) begin
       order = '{orders2[o][0], orders2[o][1]};
       same_directory_set_misses(order, 1);
@@ -661,16 +686,19 @@
     end
 
     // DR-2 HITS AROUND A FILL
+    phase("dr-2 hits around a fill");
     hits_around_fill(0, 100);
     hits_around_fill(3, 101);
 
     // DR-14 THREE CLOSE FILLS
+    phase("dr-14 three close fills");
     for (int rejected = 0; rejected < 3; rejected++) begin
       three_close_fills(1, 110 + rejected, rejected, 1'b0);
       three_close_fills(2, 113 + rejected, rejected, 1'b1);
     end
 
     // DR-3 BACK-TO-BACK FILLS UNDER HIT TRAFFIC
+    phase("dr-3 back-to-back fills under hit traffic");
     for (int n = 0; n < 4; n++) begin
       build_hot_pool(n, 0);
       for (int i = 0; i < 40; i++) offer(n, 0, pool[n][i].index);
@@ -689,6 +717,7 @@
     quiesce();
 
     // DR-5 MERGES
+    phase("dr-5 merges");
     for (int merged = 1; merged <= 5; merged++) begin
       logic [31:0] index;
       logic [47:0] addr;
@@ -707,6 +736,7 @@
     end
 
     // DR-5 FILLS WAITING ON ONE TAG LINE
+    phase("dr-5 fills waiting on one tag line");
     void'(send_invalidate_tags());
     wait_command_idle();
     begin
@@ -782,9 +812,9 @@
       join
       if (use_trst) tap_reset();
       while (edges_since_release < 2) @(posedge clk);
-      wait_command_idle();
-      cycles(600);
+      cycles(700);
       if (!use_trst) write_run_bit(1'b0);
+      wait_command_idle(6000);
     end
   endtask
 
@@ -817,6 +847,7 @@
     max_input_wait = 600;
 
     // RANDOM START, BOTH RESETS AT THEIR MINIMUM
+    phase("random start, both resets at their minimum");
     garbage_phase(300);
     first_cycle_accesses();
     judging = 1'b1;
@@ -831,12 +862,14 @@
     cycles(800);
 
     // RST_N ALONE IN MID-TRAFFIC
+    phase("rst_n alone in mid-traffic");
     first_cycle_accesses();
     pulse_rst_n(4, 1'b1);
     wait_command_idle();
     cycles(800);
 
     // TRST_N ALONE IN MID-TRAFFIC, DURING A SHIFT
+    phase("trst_n alone in mid-traffic, during a shift");
     tap_instruction(IR_MBIST_STATUS);
     fork
       begin
@@ -856,6 +889,7 @@
     cycles(300);
 
     // BOTH TOGETHER IN MID-TRAFFIC
+    phase("both together in mid-traffic");
     first_cycle_accesses();
     fork
       pulse_rst_n(4, 1'b1);
@@ -867,6 +901,7 @@
     cycles(600);
 
     // RST_N AT RANDOM PHASES
+    phase("rst_n at random phases");
     for (int i = 0; i < 6; i++) begin
       first_cycle_accesses();
       pulse_rst_n(rng.range(4, 12), 1'b1);
@@ -875,6 +910,7 @@
     end
 
     // RESETS IN EACH CYCLE OF THE RUN BIT'S TRANSFER
+    phase("resets in each cycle of the run bit's transfer");
     sweep_transfer(1'b1, 1'b0);
     sweep_transfer(1'b0, 1'b1);
     sweep_transfer(1'b1, 1'b1);

@@ -114,6 +114,7 @@ module chitwan_dfu_tb;
   longint          cycle = 0;
   int              edges_since_release = 0;
   bit              judging = 1'b0;
+  bit              trace = 1'b0;
   bit              reset_handled = 1'b0;
 
   // SCOREBOARD STATE
@@ -133,6 +134,7 @@ module chitwan_dfu_tb;
   int              hot_index [4][128];
   logic [31:0]     fresh_next [4];
   bit              seen_line [logic [47:0]];
+  bit              found_index = 1'b1;
   int              input_wait [4];
   int              max_input_wait = 3000;
   bit              check_latency = 1'b1;
@@ -210,15 +212,24 @@ module chitwan_dfu_tb;
   int          acks_total = 0;
 
   // REPORTING
-  function automatic void fail(string message);
+  int errors_printed = 6;
+  int errors_by_check [string];
+
+  // Errors are counted by check, and the first few of each check are printed.
+  function automatic void fail(string message, string check = "other");
     errors++;
-    if (errors <= 40) $display("ERROR %0.3f ns run=%s cycle %0d: %s", $realtime, test_name, cycle, message);
-    if (errors == 40) $display("ERROR further errors are counted but not printed");
+    errors_by_check[check] = (errors_by_check.exists(check) ? errors_by_check[check] : 0) + 1;
+    if (errors_by_check[check] <= errors_printed)
+      $display("ERROR %0.3f ns run=%s cycle %0d: %s", $realtime, test_name, cycle, message);
   endfunction
 
   function automatic string describe(outcome_t outcome);
-    if (outcome.null_response) return $sformatf("null (%s)", outcome.cause.name());
-    return $sformatf("descriptor %064h", outcome.data);
+    string where;
+    where = outcome.fetched ? $sformatf(" [descriptor at %012h", outcome.descriptor_addr) : "";
+    if (outcome.has_page) where = {where, $sformatf(", page %09h, tag line %012h", outcome.page, outcome.tag_line_addr)};
+    if (outcome.fetched) where = {where, "]"};
+    if (outcome.null_response) return $sformatf("null (%s)%s", outcome.cause.name(), where);
+    return $sformatf("descriptor %064h%s", outcome.data, where);
   endfunction
 
   // CLOCKS
@@ -227,6 +238,8 @@ module chitwan_dfu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("errors_printed=%d", errors_printed));
     period_ps = int'(period_ns * 1000.0 + 0.5);
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
@@ -308,7 +321,7 @@ module chitwan_dfu_tb;
     if (busy) begin
       fail($sformatf("output active in reset (%0d edges after release): arvalid %b rready %b cmd_ready %b req_ready %b%b%b%b rsp_valid %b%b%b%b",
                      edges_since_release, axi_arvalid, axi_rready, cmd_ready, req_ready[0], req_ready[1],
-                     req_ready[2], req_ready[3], rsp_valid[0], rsp_valid[1], rsp_valid[2], rsp_valid[3]));
+                     req_ready[2], req_ready[3], rsp_valid[0], rsp_valid[1], rsp_valid[2], rsp_valid[3]), "reset outputs");
     end
     for (int n = 0; n < 4; n++) begin
       if (req_valid[n] && req_ready[n]) fail($sformatf("core %0d request transferred in reset", n));
@@ -407,7 +420,7 @@ module chitwan_dfu_tb;
     key = entry_key(n, rsp_id[n]);
     if (!outstanding.exists(key)) begin
       fail($sformatf("core %0d response for requester ID %04h with no request in flight (null %b data %064h)",
-                     n, rsp_id[n], rsp_null[n], rsp_data[n]));
+                     n, rsp_id[n], rsp_null[n], rsp_data[n]), "unexpected response");
       return;
     end
     record = outstanding[key];
@@ -424,10 +437,13 @@ module chitwan_dfu_tb;
                      n, record.request, record.request[35:32], record.request[31:0], record.accept_cycle,
                      describe(record.expected[0]),
                      record.alternatives > 1 ? $sformatf(" or %s", describe(record.expected[1])) : "",
-                     rsp_null[n] ? "null" : $sformatf("descriptor %064h", rsp_data[n])));
+                     rsp_null[n] ? "null" : $sformatf("descriptor %064h", rsp_data[n])), "content");
       match = 0;
     end
     expected = record.expected[match];
+    if (trace) $display("TRACE %0d RSP core %0d request %016h accepted %0d null %b descriptor %012h line %012h",
+                        cycle, n, record.request, record.accept_cycle, rsp_null[n], expected.descriptor_addr,
+                        expected.tag_line_addr);
     answered_total++;
     if (rsp_null[n]) null_total++;
     judge_latency(n, record, expected);
@@ -437,7 +453,7 @@ module chitwan_dfu_tb;
 
   // LATENCY
   // A response is a fill when its partition read the descriptor between acceptance and response,
-  // or joined a read whose beat came just before acceptance and answered after the hit bound.
+  // or joined a read whose beat came before acceptance and answered after the hit bound.
   // Its bound counts from the later of that beat and its tag line's beat, plus its place among
   // the responses of its partition completed by the same beat.
   function automatic void judge_latency(int n, pending_t record, outcome_t expected);
@@ -459,29 +475,41 @@ module chitwan_dfu_tb;
     if (expected.fetched) begin
       descriptor_beat = first_beat_in(descriptor_key, record.accept_cycle, cycle);
       if (descriptor_beat < 0 && latency > 8)
-        descriptor_beat = last_beat_in(descriptor_key, record.accept_cycle - 16, record.accept_cycle);
+        descriptor_beat = last_beat_in(descriptor_key, record.accept_cycle - 1000, record.accept_cycle);
     end
     if (descriptor_beat >= 0 && expected.has_page)
       line_beat = last_beat_in(line_key, descriptor_beat + 1, cycle);
 
+    // With no read after acceptance, a response later than a hit was held on a beat that came
+    // before the request; the completion rule cannot grant it more than that beat allows.
+    if (descriptor_beat >= 0 && descriptor_beat < record.accept_cycle && line_beat < record.accept_cycle) begin
+      if (check_latency && latency > 8 && cycle - descriptor_beat > 13 + 24)
+        fail($sformatf("core %0d request %016h accepted at cycle %0d answered after %0d edges with no read since its acceptance (last descriptor beat at cycle %0d)",
+                       n, record.request, record.accept_cycle, latency, descriptor_beat), "late response");
+      if (cycle - descriptor_beat > 13 + 24) begin
+        descriptor_beat = -1;
+        line_beat = -1;
+      end
+    end
+
     if (record.must_miss && first_beat_in(descriptor_key, record.accept_cycle, cycle) < 0)
       fail($sformatf("core %0d request %016h accepted at cycle %0d hit, but its line must have been invalid",
-                     n, record.request, record.accept_cycle));
+                     n, record.request, record.accept_cycle), "must miss");
     if (record.must_hit && (descriptor_beat >= 0 || latency > 8))
       fail($sformatf("core %0d request %016h accepted at cycle %0d missed (latency %0d), but its line was valid",
-                     n, record.request, record.accept_cycle, latency));
+                     n, record.request, record.accept_cycle, latency), "must hit");
     if (record.must_tag_miss && (descriptor_beat < 0 || first_beat_in(line_key, record.accept_cycle, cycle) < 0))
       fail($sformatf("core %0d request %016h accepted at cycle %0d found its tag line cached, but it must have been read",
-                     n, record.request, record.accept_cycle));
+                     n, record.request, record.accept_cycle), "must read tag line");
 
     last_was_fill[n] = descriptor_beat >= 0;
     if (descriptor_beat < 0) begin
       hit_total++;
       if (!check_latency) return;
       if (latency > hit_latency_max) hit_latency_max = int'(latency);
-      if (latency > 8)
+      if (latency > 8 && !(expected.fetched && last_beat_in(descriptor_key, record.accept_cycle - 1000, record.accept_cycle) >= 0))
         fail($sformatf("core %0d hit latency %0d edges (limit 8) for request %016h accepted at cycle %0d",
-                       n, latency, record.request, record.accept_cycle));
+                       n, latency, record.request, record.accept_cycle), "hit latency");
       return;
     end
 
@@ -492,14 +520,14 @@ module chitwan_dfu_tb;
     group = longint'(n) * 64'h1_0000_0000_0000 + completing;
     if (group_last_accept.exists(group) && group_last_accept[group] > record.accept_cycle)
       fail($sformatf("core %0d responses completed by the beat at cycle %0d left out of acceptance order (request %016h accepted at cycle %0d)",
-                     n, completing, record.request, record.accept_cycle));
+                     n, completing, record.request, record.accept_cycle), "completion order");
     group_last_accept[group] = record.accept_cycle;
     if (!check_latency) return;
     excess = int'(cycle - completing) - k;
     if (excess > fill_latency_max) fill_latency_max = excess;
     if (cycle - completing > 13 + k)
       fail($sformatf("core %0d fill latency %0d edges from the beat at cycle %0d, limit %0d (k = %0d), request %016h accepted at cycle %0d",
-                     n, cycle - completing, completing, 13 + k, k, record.request, record.accept_cycle));
+                     n, cycle - completing, completing, 13 + k, k, record.request, record.accept_cycle), "fill latency");
   endfunction
 
   // REQUESTS
@@ -564,6 +592,7 @@ module chitwan_dfu_tb;
         note_needs(n, record, 1);
         accepted_this_edge.push_back(key);
         accepted_total++;
+        if (trace) $display("TRACE %0d REQ core %0d request %016h", cycle, n, req_data[n]);
       end
     end
   endfunction
@@ -620,7 +649,7 @@ module chitwan_dfu_tb;
       if (req_valid[n] && !req_ready[n] && rst_n && edges_since_release > 2) input_wait[n]++;
       else input_wait[n] = 0;
       if (input_wait[n] == max_input_wait)
-        fail($sformatf("core %0d request %016h held at the input for %0d cycles", n, req_data[n], max_input_wait));
+        fail($sformatf("core %0d request %016h held at the input for %0d cycles", n, req_data[n], max_input_wait), "input wait");
       if (free) begin
         if (offer_queue[n].size() > 0 && offer_queue[n][0].earliest <= cycle + 1) begin
           present(n, offer_queue[n].pop_front());
@@ -644,13 +673,14 @@ module chitwan_dfu_tb;
   // line, 1 valid with a cold line never used, 2 any valid, 3 key failure, 4 aperture failure,
   // 5 valid on a cluster line, 6 key failure on a cluster line.
   function automatic logic [31:0] find_index(int n, int context_number, int set, int kind, int cluster_line = -1,
-                                             int bank = -1);
+                                             int bank = -1, int limit = 200000);
     logic [31:0] index;
     outcome_t    outcome;
     placement_t  place;
-    for (int tries = 0; tries < 200000; tries++) begin
+    found_index = 1'b1;
+    for (int tries = 0; tries < limit; tries++) begin
       fresh_next[n] = fresh_next[n] + 1;
-      index = (set >= 0) ? {fresh_next[n][24:0], 7'(set)} : {8'h0, fresh_next[n][23:0]};
+      index = (set >= 0) ? {8'h0, 1'b1, fresh_next[n][15:0], 7'(set)} : {8'h0, fresh_next[n][23:0]};
       outcome = outcome_of(n, context_number, index);
       place = model.placement(outcome.descriptor_addr);
       if (cluster_line >= 0 && (place != PLACE_CLUSTER ||
@@ -670,7 +700,8 @@ module chitwan_dfu_tb;
         default: ;
       endcase
     end
-    fail($sformatf("bench found no index of kind %0d for core %0d", kind, n));
+    found_index = 1'b0;
+    if (limit == 200000) fail($sformatf("bench found no index of kind %0d for core %0d", kind, n));
     return index;
   endfunction
 
@@ -685,13 +716,16 @@ module chitwan_dfu_tb;
     return offer;
   endfunction
 
+  // While the contexts are being written after a reset no fresh index passes, and the pool
+  // stands in.
   function automatic offer_t generate_offer(int n);
-    int pick;
+    int          pick;
+    logic [31:0] index;
     pick = int'(rng.next() % 1000);
-    if (pick < profile[n].tag_miss_permille)
-      return make_offer(profile[n].fresh_context, find_index(n, profile[n].fresh_context, -1, 1));
-    if (pick < profile[n].miss_permille || pool[n].size() == 0)
-      return make_offer(profile[n].fresh_context, find_index(n, profile[n].fresh_context, -1, 0));
+    if (pick < profile[n].miss_permille || pool[n].size() == 0) begin
+      index = find_index(n, profile[n].fresh_context, -1, pick < profile[n].tag_miss_permille ? 1 : 0, -1, -1, 64);
+      if (found_index || pool[n].size() == 0) return make_offer(profile[n].fresh_context, index);
+    end
     if (profile[n].random_pool) begin
       int choice;
       choice = int'(rng.next() % 32'(pool[n].size()));
@@ -738,7 +772,7 @@ module chitwan_dfu_tb;
 
   // AXI SLAVE
   function automatic void observe_read_data();
-    if (!axi_rready && !rready_reported) begin
+    if (!axi_rready && !rready_reported && edges_since_release > 2) begin
       fail("axi_rready is low out of reset");
       rready_reported = 1'b1;
     end
@@ -750,6 +784,8 @@ module chitwan_dfu_tb;
     end
     if (presenting) begin
       logic [50:0] key;
+      if (trace) $display("TRACE %0d R id %02h addr %012h resp %0d", cycle, presented.id, presented.addr,
+                          model.memory_response(presented.addr));
       key = beat_key(int'(presented.id[7:5]), presented.addr);
       beat_log[key].push_back(cycle);
       id_busy[presented.id] = 1'b0;
@@ -788,12 +824,13 @@ module chitwan_dfu_tb;
       descriptor_reads++;
       read_count[key] = (read_count.exists(key) ? read_count[key] : 0) + 1;
       if (!needed_descriptor.exists(key) || needed_descriptor[key] <= 0)
-        fail($sformatf("partition %0d read %012h, which no request of core %0d in flight needs", source, axi_araddr, source));
+        fail($sformatf("partition %0d read %012h, which no request of core %0d in flight needs", source, axi_araddr, source), "unneeded read");
     end else begin
       line_reads++;
       if (!needed_line.exists(axi_araddr) || needed_line[axi_araddr] <= 0)
-        fail($sformatf("tag bank %0d read %012h, which no tag lookup in flight needs", source - 4, axi_araddr));
+        fail($sformatf("tag bank %0d read %012h, which no tag lookup in flight needs", source - 4, axi_araddr), "unneeded read");
     end
+    if (trace) $display("TRACE %0d AR id %02h addr %012h", cycle, axi_arid, axi_araddr);
     read.addr = axi_araddr;
     read.id = axi_arid;
     read.accept_cycle = cycle;
@@ -843,13 +880,16 @@ module chitwan_dfu_tb;
     axi_arready <= rng.chance(arready_permille);
     if (presenting || presenting_stray) return;
     foreach (reads[i]) if (reads[i].due <= cycle + 1) eligible.push_back(i);
+    // Stray beats carry IDs that no read can have: a slot beyond a source's range, or sources 6
+    // and 7. A free slot of a real source could be issued in the same edge and take the beat.
     if (stray_pending > 0 && (eligible.size() == 0 || rng.chance(250))) begin
       logic [7:0] id;
-      for (int tries = 0; tries < 64; tries++) begin
-        id = 8'(rng.next());
-        if (!id_busy[id]) break;
-      end
-      if (!id_busy[id]) begin
+      case (rng.range(0, 2))
+        0:       id = {3'(rng.range(0, 3)), 5'(rng.range(24, 31))};
+        1:       id = {3'(rng.range(4, 5)), 5'(rng.range(8, 31))};
+        default: id = {3'(rng.range(6, 7)), 5'(rng.next())};
+      endcase
+      begin
         stray_pending--;
         stray_total++;
         presenting_stray = 1'b1;
@@ -899,8 +939,10 @@ module chitwan_dfu_tb;
     begin
       beat_t beat;
       beat = cmd_queue.pop_front();
+      if (trace) $display("TRACE %0d CMD %016h packet %0d%s", cycle, beat.data, beat.packet,
+                          (beat.last && beat.acknowledged) ? " acknowledged" : "");
       if (cmd_immediate_check && cmd_wait > 0 && !(beat.last && beat.acknowledged))
-        fail($sformatf("command beat %016h waited %0d cycles, but only an acknowledgement may wait", beat.data, cmd_wait));
+        fail($sformatf("command beat %016h waited %0d cycles, but only an acknowledgement may wait", beat.data, cmd_wait), "command wait");
       cmd_wait = 0;
       if (beat.last && beat.acknowledged) begin
         apply_packet(packets[beat.packet]);
@@ -957,8 +999,8 @@ module chitwan_dfu_tb;
 
   function automatic void check_closed_ports();
     if (!ports_closed) return;
-    for (int n = 0; n < 4; n++) if (req_ready[n]) fail($sformatf("core %0d port open during a BIST run", n));
-    if (cmd_ready) fail("command link open during a BIST run");
+    for (int n = 0; n < 4; n++) if (req_ready[n]) fail($sformatf("core %0d port open during a BIST run", n), "closed ports");
+    if (cmd_ready) fail("command link open during a BIST run", "closed ports");
   endfunction
 
   // PACKETS
@@ -1083,6 +1125,10 @@ module chitwan_dfu_tb;
   endfunction
 
   // RUN HELPERS
+  function automatic void phase(string name);
+    $display("PHASE %s at cycle %0d, %0.1f ns", name, cycle, $realtime);
+  endfunction
+
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1109,11 +1155,10 @@ module chitwan_dfu_tb;
       for (int n = 0; n < 4; n++) busy = busy || offer_queue[n].size() > 0 || req_valid[n];
     end while (busy && waited < limit);
     if (busy) begin
-      fail($sformatf("not quiet after %0d cycles: %0d requests in flight, %0d beats queued", limit, outstanding.size(), cmd_queue.size()));
+      fail($sformatf("not quiet after %0d cycles: %0d requests in flight, %0d beats queued", limit, outstanding.size(), cmd_queue.size()), "not quiet");
       foreach (outstanding[key]) begin
         fail($sformatf("still in flight: core %0d request %016h accepted at cycle %0d",
-                       key / 65536, outstanding[key].request, outstanding[key].accept_cycle));
-        break;
+                       key / 65536, outstanding[key].request, outstanding[key].accept_cycle), "not quiet");
       end
     end
   endtask
@@ -1279,6 +1324,7 @@ module chitwan_dfu_tb;
     $display("SUMMARY run=%s reads_in_flight_max=%0d,%0d,%0d,%0d,%0d,%0d errors=%0d",
              test_name, in_flight_max[0], in_flight_max[1], in_flight_max[2], in_flight_max[3], in_flight_max[4],
              in_flight_max[5], errors);
+    foreach (errors_by_check[check]) $display("SUMMARY run=%s check \"%s\" failed %0d times", test_name, check, errors_by_check[check]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

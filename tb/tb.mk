@@ -8,7 +8,8 @@ BENCH_CLOCK := 0.943
 BENCH_RUNS  := workload bist config tags errors hazards resets stalls
 
 ICG_MODEL   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_RTL   := rtl/dfu_pkg.sv $(filter-out rtl/dfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL   := $(BENCH_RTL_DIR)/dfu_pkg.sv $(filter-out %/dfu_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 BENCH_SRC   := tb/sram/dfu_sram_fault_pkg.sv $(sort $(wildcard tb/sram/fake*.sv)) \
                model/dfu_ref_model.sv tb/dfu_tb_pkg.sv tb/chitwan_dfu_tb.sv
 BENCH_INC   := tb/chitwan_dfu_runs.svh
