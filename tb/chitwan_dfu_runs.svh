@@ -435,17 +435,21 @@
 
   // Way w of set s is written with one bit flipped. Two descriptors fill the set, the one filled
   // second is read first, and afterwards both must hit: a refill into the LRU way instead of the
-  // failing one evicts the other descriptor.
+  // failing one evicts the other descriptor. Their tag lines are read beforehand, because a fill
+  // that misses its tag line writes its data twice and the flip would land on the first write.
   task automatic parity_experiment(int n, int set, int way);
     logic [31:0] first;
     logic [31:0] second;
     bit          missed_first;
     bit          missed_second;
 
-    void'(send_invalidate(4'(1 << n), 0, 1'b1));
-    wait_command_idle();
     first = find_index(n, 0, set, 0);
     second = find_index(n, 0, set, 0);
+    offer(n, 0, first);
+    offer(n, 0, second);
+    wait_answer(n);
+    void'(send_invalidate(4'(1 << n), 0, 1'b1));
+    wait_command_idle();
     fault_path = macro_path(3 * n);
     fault_addr = way * 128 + set;
     fault_bit = rng.range(0, 127);
@@ -787,6 +791,9 @@
     logic [STATUS_BITS-1:0] captured;
     realtime                update_time;
     for (int offset = -1; offset <= 4; offset++) begin
+      string resets;
+      resets = use_rst ? (use_trst ? "rst_n and trst_n" : "rst_n") : "trst_n";
+      phase($sformatf("run bit written with %s at offset %0d", resets, offset));
       tap_instruction(IR_MBIST_CTRL);
       fork
         tap_data(1, 1, captured, update_time);

@@ -126,6 +126,7 @@ module chitwan_dfu_tb;
   int              needed_line [logic [47:0]];
   longint          beat_log [logic [50:0]][$];
   int              group_count [longint];
+  longint          first_delivery [longint];
   longint          group_last_accept [longint];
   logic [15:0]     next_id [4];
   profile_t        profile [4];
@@ -340,6 +341,7 @@ module chitwan_dfu_tb;
     needed_line.delete();
     group_count.delete();
     group_last_accept.delete();
+    first_delivery.delete();
     reads.delete();
     for (int i = 0; i < 256; i++) id_busy[i] = 1'b0;
     for (int i = 0; i < 8; i++) in_flight[i] = 0;
@@ -453,9 +455,14 @@ module chitwan_dfu_tb;
 
   // LATENCY
   // A response is a fill when its partition read the descriptor between acceptance and response,
-  // or joined a read whose beat came before acceptance and answered after the hit bound.
+  // or joined a read whose beat came before acceptance and whose first response had not gone out
+  // when the request was accepted.
   // Its bound counts from the later of that beat and its tag line's beat, plus its place among
   // the responses of its partition completed by the same beat.
+  function automatic longint delivery_key(int n, longint beat);
+    return longint'(n) * 64'h1_0000_0000_0000 + beat;
+  endfunction
+
   function automatic void judge_latency(int n, pending_t record, outcome_t expected);
     longint latency;
     longint descriptor_beat;
@@ -474,23 +481,18 @@ module chitwan_dfu_tb;
     line_key = beat_key(bank_source(expected.page), expected.tag_line_addr);
     if (expected.fetched) begin
       descriptor_beat = first_beat_in(descriptor_key, record.accept_cycle, cycle);
-      if (descriptor_beat < 0 && latency > 8)
-        descriptor_beat = last_beat_in(descriptor_key, record.accept_cycle - 1000, record.accept_cycle);
+      if (descriptor_beat < 0 && latency > 8) begin
+        longint earlier;
+        earlier = last_beat_in(descriptor_key, record.accept_cycle - 1000, record.accept_cycle);
+        if (earlier >= 0 && !(first_delivery.exists(delivery_key(n, earlier)) &&
+                              first_delivery[delivery_key(n, earlier)] < record.accept_cycle))
+          descriptor_beat = earlier;
+      end
     end
     if (descriptor_beat >= 0 && expected.has_page)
       line_beat = last_beat_in(line_key, descriptor_beat + 1, cycle);
-
-    // With no read after acceptance, a response later than a hit was held on a beat that came
-    // before the request; the completion rule cannot grant it more than that beat allows.
-    if (descriptor_beat >= 0 && descriptor_beat < record.accept_cycle && line_beat < record.accept_cycle) begin
-      if (check_latency && latency > 8 && cycle - descriptor_beat > 13 + 24)
-        fail($sformatf("core %0d request %016h accepted at cycle %0d answered after %0d edges with no read since its acceptance (last descriptor beat at cycle %0d)",
-                       n, record.request, record.accept_cycle, latency, descriptor_beat), "late response");
-      if (cycle - descriptor_beat > 13 + 24) begin
-        descriptor_beat = -1;
-        line_beat = -1;
-      end
-    end
+    if (descriptor_beat >= 0 && !first_delivery.exists(delivery_key(n, descriptor_beat)))
+      first_delivery[delivery_key(n, descriptor_beat)] = cycle;
 
     if (record.must_miss && first_beat_in(descriptor_key, record.accept_cycle, cycle) < 0)
       fail($sformatf("core %0d request %016h accepted at cycle %0d hit, but its line must have been invalid",
@@ -507,9 +509,9 @@ module chitwan_dfu_tb;
       hit_total++;
       if (!check_latency) return;
       if (latency > hit_latency_max) hit_latency_max = int'(latency);
-      if (latency > 8 && !(expected.fetched && last_beat_in(descriptor_key, record.accept_cycle - 1000, record.accept_cycle) >= 0))
-        fail($sformatf("core %0d hit latency %0d edges (limit 8) for request %016h accepted at cycle %0d",
-                       n, latency, record.request, record.accept_cycle), "hit latency");
+      if (latency > 8)
+        fail($sformatf("core %0d request %016h accepted at cycle %0d answered after %0d edges with no read since its acceptance, limit 8 for a hit",
+                       n, record.request, record.accept_cycle, latency), "hit latency");
       return;
     end
 
