@@ -148,4 +148,21 @@ Murphi models are the message model and the pipeline model that ``make model`` r
      - medium
      - The miss-queue entry keeps the directory word and updates it on every directory write to its
        set, so the fill needs one macro cycle, the one its own R beat frees.
-     - ``test=tags`` (line fills under full lookup traffic); message model
+     - ``test=tags`` (line fills under full lookup traffic); not in the models, which leave out
+       the directory-word copy
+   * - DR-22
+     - A request accepted two edges after A's R beat reads its set's tag word at edge 3. A's tag
+       write lands at edge 6, before the request's tracker entry exists, so the request's copy is
+       stale and its fill later writes A's way back as empty.
+     - high
+     - The copy is taken with the tag read and updated by every tag write from accept + 2 on, in the
+       hit pipeline as well as in the tracker.
+     - pipeline model (found there); ``test=hazards``
+   * - DR-23
+     - A request accepted at a fill's edge 6 compares at edge 9, one edge before the valid bit is
+       visible, and misses. If the fill's tracker entry is already free, it starts a second fill
+       that puts the same descriptor in the other way.
+     - medium
+     - A fill's entry stays matchable until its response edge, or the victim is the way that
+       already holds the fill's own tag.
+     - pipeline model (found there); ``test=hazards``

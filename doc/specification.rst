@@ -144,6 +144,28 @@ partition. The k-th response of such a group (k from 0) is transferred at most 1
 the beat that completed it. The beat that completes a response is the later of its descriptor's beat
 and its tag line's beat.
 
+Pipeline rules
+~~~~~~~~~~~~~~
+
+These rules close the hazards between hits and fills on one set. The pipeline model that ``make
+model`` runs checks them cycle by cycle for one set, three descriptors and three fills in flight.
+
+- The way compare at accept + 3 sees the valid and LRU flip-flops as they stand after the previous
+  edge.
+- A request's copy of its tag word is taken with the tag read and updated by every tag write to the
+  set from accept + 2 on, in the hit pipeline as well as in the tracker.
+- A fill always writes its tag word and data. Only its valid-bit write depends on its checks.
+- A tag write cancels every earlier fill's pending valid-bit write to the same set and way. A tag
+  write and an older fill's valid write to one way at the same edge leave the way invalid.
+- A fill's tag write wins over a hit's LRU update at the same edge.
+- The victim is the way that already holds the fill's own tag, else an invalid way, else the LRU
+  way. A parity refill replaces the failing way.
+
+The message model checks the barriers with two partitions and one bank. The bank keeps answering
+lookups through a barrier, since a draining partition may be waiting for a tag, and clears its
+directory once no line read is in flight. Only the partitions stay closed until the release. What
+the models leave out is listed in the model notes (``model/findings.rst``).
+
 Throughput and sizing
 ---------------------
 
