@@ -164,7 +164,7 @@ model`` runs checks them cycle by cycle for one set, three descriptors and three
 The message model checks the barriers with two partitions and one bank. The bank keeps answering
 lookups through a barrier, since a draining partition may be waiting for a tag, and clears its
 directory once no line read is in flight. Only the partitions stay closed until the release. What
-the models leave out is listed in the model notes (``model/findings.rst``).
+the models leave out is listed in the notes kept beside the models.
 
 Throughput and sizing
 ---------------------
