@@ -157,13 +157,98 @@ module dfu_miss_tracker
   logic [N-1:0] join_entry;
   logic [N-1:0] alloc_entry;
   logic         joining;
-  logic [61:0]  alloc_word;
 
   assign joining = |miss_match;
   assign join_entry = miss_valid ? miss_match : '0;
   assign alloc_entry = (miss_valid && !joining) ? lowest(~busy) : '0;
   assign miss_entry = join_entry | alloc_entry;
-  assign alloc_word = (tag_write && tag_write_set == miss_key[6:0]) ? tag_write_word : miss_word;
+
+  // COPY BUS
+  // Every entry loads its tag-word copy from one bus. A tag write takes the bus, and a new
+  // entry of another set waits in a parking register that drops when its set is written,
+  // since the entry then takes the written word itself. Each slot makes at most one bus
+  // event, at edge +1 for a tag write or +5 for an allocation, so four registers suffice.
+  localparam int PARK = 4;
+
+  logic [PARK-1:0]              park_valid;
+  logic [PARK-1:0][N-1:0]       park_entry;
+  logic [PARK-1:0][6:0]         park_set;
+  logic [PARK-1:0][61:0]        park_word;
+  logic [PARK-1:0]              park_pop;
+  logic [PARK-1:0]              park_push;
+  logic                         allocating;
+  logic                         park_new;
+  logic [61:0]                  bus_word;
+  logic [N-1:0]                 bus_load;
+  logic [N-1:0]                 copy_ready;
+
+  assign allocating = |alloc_entry;
+  assign park_pop = tag_write ? '0 : (park_valid & (~park_valid + PARK'(1)));
+  assign park_new = allocating && (tag_write ? tag_write_set != miss_key[6:0] : |park_valid);
+
+  always_comb begin
+    logic [PARK-1:0] park_free;
+
+    park_free = ~park_valid | park_pop;
+    park_push = park_new ? (park_free & (~park_free + PARK'(1))) : '0;
+    bus_word = miss_word;
+    bus_load = (allocating && !park_new) ? alloc_entry : '0;
+    if (tag_write) begin
+      bus_word = tag_write_word;
+    end
+    for (int p = 0; p < PARK; p++) begin
+      if (park_pop[p]) begin
+        bus_word = park_word[p];
+        bus_load = park_entry[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (alloc_entry[e]) begin
+        copy_ready[e] <= !park_new;
+      end else if (bus_load[e] || (tag_write && key[e][6:0] == tag_write_set)) begin
+        copy_ready[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARK; p++) begin
+      if (!rst_n) begin
+        park_valid[p] <= 1'b0;
+      end else if (park_push[p]) begin
+        park_valid[p] <= 1'b1;
+      end else if (park_pop[p] || (tag_write && park_set[p] == tag_write_set)) begin
+        park_valid[p] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PARK; p++) begin : g_park
+    logic              park_clk;
+    logic [N-1:0]      entry_q;
+    logic [6:0]        set_q;
+    logic [61:0]       word_q;
+
+    dfu_clock_gate u_park_gate (
+      .clk         (clk),
+      .enable      (park_push[p]),
+      .test_enable (scan_en),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      entry_q <= alloc_entry;
+      set_q <= miss_key[6:0];
+      word_q <= miss_word;
+    end
+
+    assign park_entry[p] = entry_q;
+    assign park_set[p] = set_q;
+    assign park_word[p] = word_q;
+  end
 
   // TAG RESULT REGISTER
   logic [1:0]              result_valid;
@@ -351,7 +436,8 @@ module dfu_miss_tracker
 
   assign fetch_move = fetch_pick_valid && (!fetch_out_valid || fetch_ready);
   assign fetch_pick_load = !fetch_pick_valid || fetch_move;
-  assign fetch_pick = fetch_pick_load ? lowest(fetch_pending) : '0;
+  // An entry reads its descriptor only once its tag-word copy is loaded
+  assign fetch_pick = fetch_pick_load ? lowest(fetch_pending & copy_ready) : '0;
   always_comb begin
     logic [N-1:0] fetch_select;
 
@@ -442,6 +528,20 @@ module dfu_miss_tracker
   assign fetch_valid = fetch_out_valid && rst_n;
   assign tagq_valid = lookup_out_valid && rst_n;
 
+  // CHECKS
+  logic [N-1:0] entry_full;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!park_new || |park_push)
+        else $error("copy parking registers full");
+      assert (!(miss_valid && !joining) || |alloc_entry)
+        else $error("miss with no free tracker entry");
+      assert (!(|(join_entry & entry_full)))
+        else $error("fifth requester joined a tracker entry");
+    end
+  end
+
   // FREE ENTRIES
   logic [N-1:0] finished;
 
@@ -451,6 +551,7 @@ module dfu_miss_tracker
       finished[e] = busy[e] && settled[e] && !write_out[e] && tokens_out[e] == 3'd0
                  && answered[e] == count[e] && !join_entry[e];
       free_count = free_count + 5'(!busy[e]);
+      entry_full[e] = count[e] == 3'd4;
     end
   end
 
@@ -567,7 +668,7 @@ module dfu_miss_tracker
     logic copy_clk;
     logic copy_load;
 
-    assign copy_load = alloc_entry[e] || (busy[e] && tag_write && key[e][6:0] == tag_write_set);
+    assign copy_load = bus_load[e] || (busy[e] && tag_write && key[e][6:0] == tag_write_set);
 
     dfu_clock_gate u_key_gate (
       .clk         (clk),
@@ -591,7 +692,7 @@ module dfu_miss_tracker
     end
 
     always_ff @(posedge copy_clk) begin
-      copy_q <= alloc_entry[e] ? alloc_word : tag_write_word;
+      copy_q <= bus_word;
     end
 
     assign key[e] = key_q;
