@@ -56,8 +56,8 @@ module dfu_crossbar
   // LOOKUP CANDIDATES
 
   // tagq_ready comes from a register, so a lookup that loses arbitration has already been taken and
-  // waits in its partition's hold register. Only resent lookups and lookups held back for a fill
-  // ever lose.
+  // waits in its partition's hold register. Only resent lookups and lookups held back for a line
+  // install ever lose.
   logic [N_PARTITIONS-1:0]             hold_valid;
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] hold_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] hold_slot;
@@ -67,6 +67,7 @@ module dfu_crossbar
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] candidate_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] candidate_slot;
   logic [N_PARTITIONS-1:0]             candidate_first;
+  logic [N_PARTITIONS-1:0]             candidate_held;
 
   always_comb begin
     for (int p = 0; p < N_PARTITIONS; p++) begin
@@ -74,11 +75,12 @@ module dfu_crossbar
       candidate_page[p] = hold_valid[p] ? hold_page[p] : tagq_page[p];
       candidate_slot[p] = hold_valid[p] ? hold_slot[p] : tagq_slot[p];
       candidate_first[p] = hold_valid[p] ? ~hold_resend[p] : ~tagq_resend[p];
+      candidate_held[p] = hold_valid[p];
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // ARBITRATION, FIRST LOOKUPS AHEAD OF RESENT ONES, ROUND ROBIN WITHIN EACH
+  // ARBITRATION, HELD FIRST LOOKUPS, THEN NEW FIRST LOOKUPS, THEN RESENT ONES, ROUND ROBIN WITHIN
 
   logic [1:0][N_PARTITIONS-1:0] request;
   logic [1:0][N_PARTITIONS-1:0] eligible;
@@ -91,7 +93,13 @@ module dfu_crossbar
       for (int p = 0; p < N_PARTITIONS; p++) begin
         request[b][p] = candidate_valid[p] & (candidate_page[p][BANK_BIT] == 1'(b)) & ~lookup_block[b];
       end
-      eligible[b] = |(request[b] & candidate_first) ? (request[b] & candidate_first) : request[b];
+      if (|(request[b] & candidate_first & candidate_held)) begin
+        eligible[b] = request[b] & candidate_first & candidate_held;
+      end else if (|(request[b] & candidate_first)) begin
+        eligible[b] = request[b] & candidate_first;
+      end else begin
+        eligible[b] = request[b];
+      end
     end
   end
 

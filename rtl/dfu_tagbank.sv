@@ -15,7 +15,7 @@ module dfu_tagbank
   input  logic [LINE_OFFSET_W-1:0]       lookup_offset,
   input  logic [BANK_SET_W-1:0]          lookup_set,
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
-  output logic                           lookup_block,    // the directory belongs to a fill at the next edge
+  output logic                           lookup_block,    // the directory belongs to an install at the next edge
   output logic                           room,
 
   // RESULTS, ONE LANE PER PARTITION
@@ -31,7 +31,7 @@ module dfu_tagbank
   output logic [ADDR_W-1:5]              read_addr,
   input  logic [ADDR_W-1:5]              tag_base,
 
-  // LINE FILL
+  // LINE FILL FROM THE CENTRE REGISTER
   input  logic                           fill_valid,
   input  logic [SLOT_W-1:0]              fill_slot,
   input  logic                           fill_error,
@@ -88,20 +88,21 @@ module dfu_tagbank
 
   // MISS QUEUE
   logic [BANK_QUEUE-1:0]      entry_valid;
-  entry_state_t               entry_state  [BANK_QUEUE];
-  logic [BANK_SET_W-1:0]      entry_set    [BANK_QUEUE];
-  logic [BANK_TAG_W-1:0]      entry_tag    [BANK_QUEUE];
-  logic [1:0][BANK_TAG_W-1:0] entry_word   [BANK_QUEUE];   // directory word of the set, kept current
-  logic [COUNT_W-1:0]         entry_count  [BANK_QUEUE];
-  waiter_t                    entry_waiter [BANK_QUEUE][BANK_WAITERS];
+  entry_state_t               entry_state    [BANK_QUEUE];
+  logic [BANK_QUEUE-1:0]      entry_error;
+  logic [BANK_SET_W-1:0]      entry_set      [BANK_QUEUE];
+  logic [BANK_TAG_W-1:0]      entry_tag      [BANK_QUEUE];
+  logic [1:0][BANK_TAG_W-1:0] entry_word     [BANK_QUEUE];   // directory word of the set, kept current
+  logic [COUNT_W-1:0]         entry_count    [BANK_QUEUE];
+  logic [COUNT_W-1:0]         entry_answered [BANK_QUEUE];
+  waiter_t                    entry_waiter   [BANK_QUEUE][BANK_WAITERS];
+  logic [KEY_W-1:0]           entry_result   [BANK_QUEUE][BANK_WAITERS];   // each waiter's region tag
 
-  // FILL IN PROGRESS
-  logic                  fill_active;
-  logic [QUEUE_W-1:0]    fill_entry;
-  logic                  fill_failed;
-  logic [1:0]            fill_step;
-  logic                  fill_way;
-  logic [COUNT_W-1:0]    fill_answer;
+  // LINE INSTALL
+  logic                  install_active;
+  logic [1:0]            install_step;
+  logic [QUEUE_W-1:0]    install_entry;
+  logic                  install_way;
   logic [LINE_W-1:0]     line_buffer;
   logic                  line_buffer_clk;
 
@@ -132,20 +133,39 @@ module dfu_tagbank
   logic                     line_word_clk;
 
   // ---------------------------------------------------------------------------------------------
-  // FILL CONTROL
+  // R BEAT IN THE CENTRE REGISTER
 
-  logic [1:0][BANK_TAG_W-1:0] fill_tags;
+  logic [QUEUE_W-1:0] fill_index;
+  logic               fill_known;
+  logic               install_start;
+
+  assign fill_index = fill_slot[QUEUE_W-1:0];
+  assign fill_known = fill_valid
+                    & (fill_slot[SLOT_W-1:QUEUE_W] == '0)
+                    & entry_valid[fill_index]
+                    & (entry_state[fill_index] == ENTRY_WAIT);
+
+  // The line buffer is free again in the cycle of its line write. A line that arrives while it is
+  // still busy answers its waiters all the same and is not cached.
+  assign install_start = fill_known & ~fill_error & (~install_active | (install_step == 2'd2));
+
+  // ---------------------------------------------------------------------------------------------
+  // LINE INSTALL
+
+  // The beat's own R cycle carried no descriptor beat, so no first lookup reaches this bank at the
+  // directory-write edge, and the crossbar holds back every other lookup for that edge.
+  logic                       dir_write;
+  logic                       line_write;
   logic [BANK_SET_W-1:0]      fill_set;
   logic [1:0]                 fill_set_valid;
   logic                       victim;
-  logic                       dir_write;
-  logic                       line_write;
-  logic [QUEUE_W-1:0]         fill_index;
-  logic                       fill_known;
-  logic                       fill_start;
-  logic                       fill_reissue;
+  logic [1:0][BANK_TAG_W-1:0] fill_tags;
 
-  assign fill_set = entry_set[fill_entry];
+  assign lookup_block = install_active & (install_step == 2'd1);
+  assign dir_write = lookup_block;
+  assign line_write = install_active & (install_step == 2'd2);
+
+  assign fill_set = entry_set[install_entry];
   assign fill_set_valid = way_valid[fill_set];
 
   // An invalid way is taken first, so that two fills to an empty set use both ways.
@@ -160,25 +180,42 @@ module dfu_tagbank
   end
 
   always_comb begin
-    fill_tags = entry_word[fill_entry];
-    fill_tags[victim] = entry_tag[fill_entry];
+    fill_tags = entry_word[install_entry];
+    fill_tags[victim] = entry_tag[install_entry];
   end
 
-  // The R beat's own cycle carried no descriptor beat, so no first lookup reaches this bank at the
-  // directory-write edge, and the crossbar holds back every other lookup for that edge.
-  assign lookup_block = fill_active & (fill_step == 2'd1);
-  assign dir_write = lookup_block & ~fill_failed;
-  assign line_write = fill_active & (fill_step == 2'd2) & ~fill_failed;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_active <= 1'b0;
+    end else if (install_start) begin
+      install_active <= 1'b1;
+    end else if (line_write) begin
+      install_active <= 1'b0;
+    end
+  end
 
-  assign fill_index = fill_slot[QUEUE_W-1:0];
-  assign fill_known = fill_valid
-                    & (fill_slot[SLOT_W-1:QUEUE_W] == '0)
-                    & entry_valid[fill_index]
-                    & (entry_state[fill_index] == ENTRY_WAIT);
+  always_ff @(posedge clk) begin
+    if (install_start) begin
+      install_entry <= fill_index;
+      install_step <= 2'd0;
+    end else begin
+      install_step <= install_step + 2'd1;
+    end
+    if (dir_write) begin
+      install_way <= victim;
+    end
+  end
 
-  // One fill at a time. A beat that finds the line buffer busy is dropped and its line read again.
-  assign fill_start = fill_known & ~fill_active;
-  assign fill_reissue = fill_known & fill_active;
+  dfu_clock_gate u_line_buffer_gate (
+    .clk         (clk),
+    .enable      (install_start),
+    .test_enable (scan_en),
+    .gated_clk   (line_buffer_clk)
+  );
+
+  always_ff @(posedge line_buffer_clk) begin
+    line_buffer <= fill_data;
+  end
 
   // ---------------------------------------------------------------------------------------------
   // DIRECTORY READ AND WAY SELECT
@@ -216,7 +253,7 @@ module dfu_tagbank
 
   assign line_ce = in_valid | line_write;
   assign line_we = line_write;
-  assign line_addr = line_write ? {fill_way, fill_set} : {way1_hit, in_set};
+  assign line_addr = line_write ? {install_way, fill_set} : {way1_hit, in_set};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,6 +283,10 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // MISS QUEUE MATCH
 
+  // An entry takes new waiters until its line is installed, since a waiter's tag comes from the
+  // centre register or the line buffer. A lookup that misses a line after that, or a line that
+  // was not cached, reads it again in a new entry.
+  logic [BANK_QUEUE-1:0] entry_joinable;
   logic [BANK_QUEUE-1:0] entry_match;
   logic [BANK_QUEUE-1:0] entry_full;
   logic                  any_match;
@@ -256,14 +297,17 @@ module dfu_tagbank
   logic                  lookup_miss;
   logic                  join_entry;
   logic                  allocate;
-  logic                  join_fill;
+  logic                  join_fresh;
+  logic                  join_install;
   logic [1:0]            s1_status;
   waiter_t               s1_waiter;
   logic [1:0][BANK_TAG_W-1:0] allocate_word;
 
   always_comb begin
     for (int e = 0; e < BANK_QUEUE; e++) begin
-      entry_match[e] = entry_valid[e] & (entry_set[e] == s1_set) & (entry_tag[e] == s1_tag);
+      entry_joinable[e] = entry_valid[e]
+                        & ((entry_state[e] != ENTRY_FILL) | (install_active & (install_entry == QUEUE_W'(e))));
+      entry_match[e] = entry_joinable[e] & (entry_set[e] == s1_set) & (entry_tag[e] == s1_tag);
       entry_full[e] = entry_count[e] == COUNT_W'(BANK_WAITERS);
     end
   end
@@ -293,7 +337,8 @@ module dfu_tagbank
   assign lookup_miss = s1_valid & ~s1_hit;
   assign join_entry = lookup_miss & any_match & ~match_full;
   assign allocate = lookup_miss & ~any_match & free_found;
-  assign join_fill = join_entry & fill_active & (match_index == fill_entry);
+  assign join_fresh = join_entry & fill_known & (match_index == fill_index);
+  assign join_install = join_entry & install_active & (match_index == install_entry);
 
   always_comb begin
     if (s1_hit) begin
@@ -307,6 +352,29 @@ module dfu_tagbank
 
   assign s1_waiter = '{partition: s1_partition, slot: s1_slot, offset: s1_offset};
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
+
+  // ---------------------------------------------------------------------------------------------
+  // REGION TAGS OF THE WAITERS
+
+  // Every waiter's tag is taken from the centre register in the one cycle that it holds the line,
+  // including a lookup that joins in that cycle, and a lookup that joins during the install takes
+  // its tag from the line buffer. The answers then need no copy of the line.
+  logic [BANK_WAITERS-1:0][KEY_W-1:0] fresh_result;
+  logic [KEY_W-1:0]                   install_result;
+
+  always_comb begin
+    for (int w = 0; w < BANK_WAITERS; w++) begin
+      logic [LINE_OFFSET_W-1:0] offset;
+
+      offset = entry_waiter[fill_index][w].offset;
+      if (join_fresh && entry_count[fill_index] == COUNT_W'(w)) begin
+        offset = s1_offset;
+      end
+      fresh_result[w] = fill_data[offset * KEY_W +: KEY_W];
+    end
+  end
+
+  assign install_result = line_buffer[s1_offset * KEY_W +: KEY_W];
 
   // ---------------------------------------------------------------------------------------------
   // LINE READS
@@ -345,64 +413,38 @@ module dfu_tagbank
   end
 
   // ---------------------------------------------------------------------------------------------
-  // ANSWERS FROM THE LINE BUFFER
+  // ANSWERS
 
-  waiter_t              answer_waiter;
-  logic                 answer_pending;
-  logic                 answer;
-  logic [KEY_W-1:0]     answer_tag;
-  logic                 fill_finish;
+  logic [BANK_QUEUE-1:0] answer_ready;
+  logic [BANK_QUEUE-1:0] entry_done;
+  logic [QUEUE_W-1:0]    answer_entry;
+  logic [WAITER_W-1:0]   answer_index;
+  logic [1:0]            answer_partition;
+  logic [SLOT_W-1:0]     answer_slot;
+  logic                  answer_failed;
+  logic                  answer;
 
-  assign answer_waiter = entry_waiter[fill_entry][fill_answer[WAITER_W-1:0]];
-  assign answer_pending = fill_active & (fill_answer != entry_count[fill_entry]);
+  always_comb begin
+    answer_entry = '0;
+    for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
+      logic filled;
+
+      filled = entry_valid[e] & (entry_state[e] == ENTRY_FILL);
+      answer_ready[e] = filled & (entry_answered[e] != entry_count[e]);
+      entry_done[e] = filled & ~entry_joinable[e] & (entry_answered[e] == entry_count[e]);
+      if (answer_ready[e]) begin
+        answer_entry = QUEUE_W'(e);
+      end
+    end
+  end
+
+  assign answer_index = entry_answered[answer_entry][WAITER_W-1:0];
+  assign answer_partition = entry_waiter[answer_entry][answer_index].partition;
+  assign answer_slot = entry_waiter[answer_entry][answer_index].slot;
+  assign answer_failed = entry_error[answer_entry];
 
   // The pipeline's result keeps its lane, and a waiter for another partition goes out beside it.
-  assign answer = answer_pending & ~(s2_valid & (s2_partition == answer_waiter.partition));
-  assign answer_tag = fill_failed ? '0 : line_buffer[answer_waiter.offset * KEY_W +: KEY_W];
-
-  // Lookups that read the directory before the fill's write join until the edge after the line
-  // write, so the entry stays open until then.
-  assign fill_finish = fill_active & (fill_step == 2'd3) & ~answer_pending & ~join_fill;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_active <= 1'b0;
-    end else if (fill_start) begin
-      fill_active <= 1'b1;
-    end else if (fill_finish) begin
-      fill_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fill_start) begin
-      fill_entry <= fill_index;
-      fill_failed <= fill_error;
-      fill_step <= 2'd0;
-      fill_answer <= '0;
-    end else begin
-      if (fill_step != 2'd3) begin
-        fill_step <= fill_step + 2'd1;
-      end
-      if (answer) begin
-        fill_answer <= fill_answer + COUNT_W'(1);
-      end
-    end
-    if (dir_write) begin
-      fill_way <= victim;
-    end
-  end
-
-  dfu_clock_gate u_line_buffer_gate (
-    .clk         (clk),
-    .enable      (fill_start),
-    .test_enable (scan_en),
-    .gated_clk   (line_buffer_clk)
-  );
-
-  always_ff @(posedge line_buffer_clk) begin
-    line_buffer <= fill_data;
-  end
+  assign answer = (|answer_ready) & ~(s2_valid & (s2_partition == answer_partition));
 
   // ---------------------------------------------------------------------------------------------
   // QUEUE UPDATE
@@ -411,12 +453,7 @@ module dfu_tagbank
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
-      if (fill_finish) begin
-        entry_valid[fill_entry] <= 1'b0;
-      end
-      if (allocate) begin
-        entry_valid[free_index] <= 1'b1;
-      end
+      entry_valid <= (entry_valid & ~entry_done) | ({{(BANK_QUEUE-1){1'b0}}, allocate} << free_index);
     end
   end
 
@@ -431,16 +468,26 @@ module dfu_tagbank
     if (read_load) begin
       entry_state[issue_index] <= ENTRY_WAIT;
     end
-    if (fill_start) begin
+
+    if (fill_known) begin
       entry_state[fill_index] <= ENTRY_FILL;
+      entry_error[fill_index] <= fill_error;
+      entry_answered[fill_index] <= '0;
+      for (int w = 0; w < BANK_WAITERS; w++) begin
+        entry_result[fill_index][w] <= fresh_result[w];
+      end
     end
-    if (fill_reissue) begin
-      entry_state[fill_index] <= ENTRY_ISSUE;
+
+    if (answer) begin
+      entry_answered[answer_entry] <= entry_answered[answer_entry] + COUNT_W'(1);
     end
 
     if (join_entry) begin
       entry_waiter[match_index][entry_count[match_index][WAITER_W-1:0]] <= s1_waiter;
       entry_count[match_index] <= entry_count[match_index] + COUNT_W'(1);
+    end
+    if (join_install) begin
+      entry_result[match_index][entry_count[match_index][WAITER_W-1:0]] <= install_result;
     end
 
     if (allocate) begin
@@ -457,11 +504,11 @@ module dfu_tagbank
     if (!rst_n) begin
       room <= 1'b1;
     end else begin
-      room <= free_found & ~|(entry_valid & entry_full);
+      room <= free_found & ~|(entry_joinable & entry_full);
     end
   end
 
-  assign idle = ~|entry_valid & ~fill_active & ~in_valid & ~s1_valid & ~s2_valid & ~read_valid;
+  assign idle = ~|entry_valid & ~install_active & ~in_valid & ~s1_valid & ~s2_valid & ~read_valid;
 
   // ---------------------------------------------------------------------------------------------
   // VALID AND LRU
@@ -511,8 +558,10 @@ module dfu_tagbank
   end
 
   logic [KEY_W-1:0] lookup_tag_selected;
+  logic [KEY_W-1:0] answer_tag;
 
   assign lookup_tag_selected = (s2_status == TAG_HIT) ? line_word[s2_offset * KEY_W +: KEY_W] : '0;
+  assign answer_tag = answer_failed ? '0 : entry_result[answer_entry][answer_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -527,10 +576,10 @@ module dfu_tagbank
           result_slot[p] <= s2_slot;
           result_status[p] <= s2_status;
           result_tag[p] <= lookup_tag_selected;
-        end else if (answer && answer_waiter.partition == 2'(p)) begin
+        end else if (answer && answer_partition == 2'(p)) begin
           result_valid[p] <= 1'b1;
-          result_slot[p] <= answer_waiter.slot;
-          result_status[p] <= fill_failed ? TAG_ERROR : TAG_HIT;
+          result_slot[p] <= answer_slot;
+          result_status[p] <= answer_failed ? TAG_ERROR : TAG_HIT;
           result_tag[p] <= answer_tag;
         end else begin
           result_valid[p] <= 1'b0;
