@@ -1,0 +1,36 @@
+read_db $::env(GOOD_DATABASE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# WEST DATA MACRO AT R0
+# Still on the west core edge, but its pins now face the die edge.
+set data_lo [$block findInst u_data_lo/u_macro]
+$data_lo setPlacementStatus PLACED
+$data_lo setOrient R0
+$data_lo setLocation [$core xMin] [$core yMin]
+$data_lo setPlacementStatus FIRM
+
+# CORE PIN ON THE NORTH EDGE
+set die [$block getDieArea]
+place_pin -pin_name core_req_valid -layer M5 -location [list [expr {[$die xMax] / 2.0 / $dbu + 0.012}] [expr {[$die yMax] / double($dbu)}]] \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+
+# CELL IN THE TAG MACRO'S KEEP-OUT
+set tag_box [[$block findInst u_tag/u_macro] getBBox]
+foreach inst [$block getInsts] {
+  if {[string match BUFx2_* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[$tag_box xMax] + $dbu / 2}] [expr {[$tag_box yMin] + 10 * $dbu}]
+    break
+  }
+}
+
+# BROKEN CHAIN
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}
+
+write_db $::env(BAD_DATABASE)
