@@ -299,7 +299,7 @@ enable tied to ``scan_en``. Flops are swapped to ``SDFHx1_ASAP7_75t_R`` after th
 stitched by location after global placement. ASAP7 has no scan flop with an asynchronous reset, so
 the RTL resets synchronously except in the synchronizers. There are eight chains in each partition
 and four at the top, 36 in all. ``scan_mode`` bypasses the reset synchronizer. Flops clocked by
-``tck`` and the reset synchronizer's flops are left out of the chains, and no chain ends on a
+``tck`` and the synchronizers' flops, which reset asynchronously, are left out of the chains, and no chain ends on a
 synchronizer's first stage.
 
 Floorplan

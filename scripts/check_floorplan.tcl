@@ -582,7 +582,7 @@ if {$not_stitched} {
     return $root
   }
 
-  # The reset synchronizer's flops have an asynchronous reset, which no ASAP7 scan flop offers.
+  # Synchronizer flops have an asynchronous reset, which no ASAP7 scan flop offers.
   set unscanned {}
   set chained_tck {}
   set untraced {}
@@ -595,7 +595,7 @@ if {$not_stitched} {
     set name [$inst getName]
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {$root eq "clk"} {
-      if {[string match u_reset_sync/* $name]} {
+      if {[string match u_reset_sync/* $name] || [string match */sync_stage* $name]} {
         continue
       }
       incr clk_flops
