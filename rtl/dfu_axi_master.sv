@@ -51,7 +51,7 @@ module dfu_axi_master
   always_comb begin
     for (int s = 0; s < N_PARTITIONS; s++) begin
       request_valid[s] = fetch_valid[s];
-      request_addr[s] = fetch_addr[s][ADDR_W-1:5];
+      request_addr[s] = (ADDR_W - 5)'(fetch_addr[s] >> 5);
       request_id[s] = {3'(s), fetch_slot[s]};
     end
     for (int b = 0; b < 2; b++) begin

@@ -117,8 +117,10 @@ module dfu_cmd_decoder
     state_next = state;
     unique case (state)
       HEADER: begin
-        if (peek) begin
-          state_next = (header_apply && header_length == 8'd0) ? START : HEADER_TAKE;
+        if (peek && header_apply && header_length == 8'd0) begin
+          state_next = START;
+        end else if (peek) begin
+          state_next = HEADER_TAKE;
         end
       end
       HEADER_TAKE: begin
@@ -150,8 +152,10 @@ module dfu_cmd_decoder
         end
       end
       APPLY: begin
-        if (acknowledged) begin
-          state_next = tag_barrier ? CLEAR : RELEASE;
+        if (acknowledged && tag_barrier) begin
+          state_next = CLEAR;
+        end else if (acknowledged) begin
+          state_next = RELEASE;
         end
       end
       CLEAR: begin

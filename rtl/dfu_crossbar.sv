@@ -69,10 +69,16 @@ module dfu_crossbar
   logic [N_PARTITIONS-1:0]             candidate_first;
   logic [N_PARTITIONS-1:0]             candidate_held;
 
+  logic [N_PARTITIONS-1:0]             candidate_bank;
+
   always_comb begin
     for (int p = 0; p < N_PARTITIONS; p++) begin
+      logic [PAGE_W-1:0] page;
+
+      page = hold_valid[p] ? hold_page[p] : tagq_page[p];
       candidate_valid[p] = hold_valid[p] | (tagq_valid[p] & tagq_ready[p]);
-      candidate_page[p] = hold_valid[p] ? hold_page[p] : tagq_page[p];
+      candidate_page[p] = page;
+      candidate_bank[p] = page[BANK_BIT];
       candidate_slot[p] = hold_valid[p] ? hold_slot[p] : tagq_slot[p];
       candidate_first[p] = hold_valid[p] ? ~hold_resend[p] : ~tagq_resend[p];
       candidate_held[p] = hold_valid[p];
@@ -90,9 +96,7 @@ module dfu_crossbar
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      for (int p = 0; p < N_PARTITIONS; p++) begin
-        request[b][p] = candidate_valid[p] & (candidate_page[p][BANK_BIT] == 1'(b)) & ~lookup_block[b];
-      end
+      request[b] = candidate_valid & (b == 1 ? candidate_bank : ~candidate_bank) & {N_PARTITIONS{~lookup_block[b]}};
       if (|(request[b] & candidate_first & candidate_held)) begin
         eligible[b] = request[b] & candidate_first & candidate_held;
       end else if (|(request[b] & candidate_first)) begin
@@ -105,13 +109,18 @@ module dfu_crossbar
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      grant[b] = '0;
+      logic [N_PARTITIONS-1:0] bank_eligible;
+      logic [N_PARTITIONS-1:0] bank_grant;
+
+      bank_eligible = eligible[b];
+      bank_grant = '0;
       for (int k = N_PARTITIONS; k >= 1; k--) begin
-        if (eligible[b][2'(last_grant[b] + 2'(k))]) begin
-          grant[b] = '0;
-          grant[b][2'(last_grant[b] + 2'(k))] = 1'b1;
+        if (bank_eligible[2'(last_grant[b] + 2'(k))]) begin
+          bank_grant = '0;
+          bank_grant[2'(last_grant[b] + 2'(k))] = 1'b1;
         end
       end
+      grant[b] = bank_grant;
     end
   end
 
@@ -122,8 +131,11 @@ module dfu_crossbar
       last_grant <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
+        logic [N_PARTITIONS-1:0] bank_grant;
+
+        bank_grant = grant[b];
         for (int p = 0; p < N_PARTITIONS; p++) begin
-          if (grant[b][p]) begin
+          if (bank_grant[p]) begin
             last_grant[b] <= 2'(p);
           end
         end
@@ -159,19 +171,22 @@ module dfu_crossbar
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      lookup_valid[b] = |grant[b];
+      logic [N_PARTITIONS-1:0] bank_grant;
+
+      bank_grant = grant[b];
+      lookup_valid[b] = |bank_grant;
       lookup_partition[b] = '0;
       lookup_slot[b] = '0;
       lookup_offset[b] = '0;
       lookup_set[b] = '0;
       lookup_tag[b] = '0;
       for (int p = 0; p < N_PARTITIONS; p++) begin
-        if (grant[b][p]) begin
+        if (bank_grant[p]) begin
           lookup_partition[b] = 2'(p);
           lookup_slot[b] = candidate_slot[p];
-          lookup_offset[b] = candidate_page[p][LINE_OFFSET_W-1:0];
-          lookup_set[b] = candidate_page[p][BANK_BIT+1 +: BANK_SET_W];
-          lookup_tag[b] = candidate_page[p][PAGE_W-1 -: BANK_TAG_W];
+          lookup_offset[b] = LINE_OFFSET_W'(candidate_page[p]);
+          lookup_set[b] = BANK_SET_W'(candidate_page[p] >> (BANK_BIT + 1));
+          lookup_tag[b] = BANK_TAG_W'(candidate_page[p] >> (PAGE_W - BANK_TAG_W));
         end
       end
     end
@@ -182,13 +197,31 @@ module dfu_crossbar
 
   always_comb begin
     for (int p = 0; p < N_PARTITIONS; p++) begin
+      logic [1:0]          lane_valid;
+      logic [2*SLOT_W-1:0] lane_slot;
+      logic [3:0]          lane_status;
+      logic [2*KEY_W-1:0]  lane_tag;
+
       for (int b = 0; b < 2; b++) begin
-        tagr_valid[p][b] = result_valid[b][p];
-        tagr_slot[p][b*SLOT_W +: SLOT_W] = result_slot[b][p];
-        tagr_status[p][b*2 +: 2] = result_status[b][p];
-        tagr_tag[p][b*KEY_W +: KEY_W] = result_tag[b][p];
-        tagr_room[p][b] = bank_room[b];
+        logic [N_PARTITIONS-1:0]             bank_valid;
+        logic [N_PARTITIONS-1:0][SLOT_W-1:0] bank_slot;
+        logic [N_PARTITIONS-1:0][1:0]        bank_status;
+        logic [N_PARTITIONS-1:0][KEY_W-1:0]  bank_tag;
+
+        bank_valid = result_valid[b];
+        bank_slot = result_slot[b];
+        bank_status = result_status[b];
+        bank_tag = result_tag[b];
+        lane_valid[b] = bank_valid[p];
+        lane_slot[b*SLOT_W +: SLOT_W] = bank_slot[p];
+        lane_status[b*2 +: 2] = bank_status[p];
+        lane_tag[b*KEY_W +: KEY_W] = bank_tag[p];
       end
+      tagr_valid[p] = lane_valid;
+      tagr_slot[p] = lane_slot;
+      tagr_status[p] = lane_status;
+      tagr_tag[p] = lane_tag;
+      tagr_room[p] = bank_room;
     end
   end
 

@@ -60,9 +60,8 @@ module dfu_tagbank
   localparam int WAY_BASE = DIR_W / 2;   // way w tag at directory bits 32w + 21 : 32w
 
   typedef struct packed {
-    logic [1:0]               partition;
-    logic [SLOT_W-1:0]        slot;
-    logic [LINE_OFFSET_W-1:0] offset;
+    logic [1:0]        partition;
+    logic [SLOT_W-1:0] slot;
   } waiter_t;
 
   typedef enum logic [1:0] {
@@ -96,6 +95,7 @@ module dfu_tagbank
   logic [COUNT_W-1:0]         entry_count    [BANK_QUEUE];
   logic [COUNT_W-1:0]         entry_answered [BANK_QUEUE];
   waiter_t                    entry_waiter   [BANK_QUEUE][BANK_WAITERS];
+  logic [LINE_OFFSET_W-1:0]   entry_offset   [BANK_QUEUE][BANK_WAITERS];   // each waiter's tag in the line
   logic [KEY_W-1:0]           entry_result   [BANK_QUEUE][BANK_WAITERS];   // each waiter's region tag
 
   // LINE INSTALL
@@ -350,7 +350,7 @@ module dfu_tagbank
     end
   end
 
-  assign s1_waiter = '{partition: s1_partition, slot: s1_slot, offset: s1_offset};
+  assign s1_waiter = {s1_partition, s1_slot};
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
 
   // ---------------------------------------------------------------------------------------------
@@ -366,7 +366,7 @@ module dfu_tagbank
     for (int w = 0; w < BANK_WAITERS; w++) begin
       logic [LINE_OFFSET_W-1:0] offset;
 
-      offset = entry_waiter[fill_index][w].offset;
+      offset = entry_offset[fill_index][w];
       if (join_fresh && entry_count[fill_index] == COUNT_W'(w)) begin
         offset = s1_offset;
       end
@@ -419,6 +419,7 @@ module dfu_tagbank
   logic [BANK_QUEUE-1:0] entry_done;
   logic [QUEUE_W-1:0]    answer_entry;
   logic [WAITER_W-1:0]   answer_index;
+  waiter_t               answer_waiter;
   logic [1:0]            answer_partition;
   logic [SLOT_W-1:0]     answer_slot;
   logic                  answer_failed;
@@ -439,8 +440,9 @@ module dfu_tagbank
   end
 
   assign answer_index = entry_answered[answer_entry][WAITER_W-1:0];
-  assign answer_partition = entry_waiter[answer_entry][answer_index].partition;
-  assign answer_slot = entry_waiter[answer_entry][answer_index].slot;
+  assign answer_waiter = entry_waiter[answer_entry][answer_index];
+  assign answer_partition = answer_waiter.partition;
+  assign answer_slot = answer_waiter.slot;
   assign answer_failed = entry_error[answer_entry];
 
   // The pipeline's result keeps its lane, and a waiter for another partition goes out beside it.
@@ -484,6 +486,7 @@ module dfu_tagbank
 
     if (join_entry) begin
       entry_waiter[match_index][entry_count[match_index][WAITER_W-1:0]] <= s1_waiter;
+      entry_offset[match_index][entry_count[match_index][WAITER_W-1:0]] <= s1_offset;
       entry_count[match_index] <= entry_count[match_index] + COUNT_W'(1);
     end
     if (join_install) begin
@@ -497,6 +500,7 @@ module dfu_tagbank
       entry_word[free_index] <= allocate_word;
       entry_count[free_index] <= COUNT_W'(1);
       entry_waiter[free_index][0] <= s1_waiter;
+      entry_offset[free_index][0] <= s1_offset;
     end
   end
 
@@ -522,7 +526,7 @@ module dfu_tagbank
         lru[s1_set] <= ~s1_way;
       end
       if (dir_write) begin
-        way_valid[fill_set][victim] <= 1'b1;
+        way_valid[fill_set] <= fill_set_valid | (2'b01 << victim);
         lru[fill_set] <= ~victim;
       end
     end
