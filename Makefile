@@ -110,7 +110,7 @@ build/dfu_partition/views.md5: FORCE
 
 build/dfu_partition/views.done: build/dfu_partition/4_place.odb build/dfu_partition/views.md5
 	for corner in slow fast typical; do \
-	  LEVEL=dfu_partition LEVEL_DIR=build/dfu_partition CORNER=$$corner VIEW_SOURCE=$< \
+	  LEVEL=dfu_partition LEVEL_DIR=build/dfu_partition BLOCKS= CORNER=$$corner VIEW_SOURCE=$< \
 	    $(OPENROAD) -log build/dfu_partition/views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
 	done
 	touch $@
