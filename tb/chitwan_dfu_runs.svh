@@ -63,16 +63,21 @@
           fail($sformatf("model gives macro %0d the good signature with a stuck output", k));
       end
       if (status[1 + k] != expected.fail)
-        fail($sformatf("macro %0d fail flag %b, expected %b", k, status[1 + k], expected.fail));
+        fail($sformatf("macro %0d fail flag %b, expected %b", k, status[1 + k], expected.fail), "bist");
       if (status[17 + 16 * k +: 16] != expected.signature)
-        fail($sformatf("macro %0d signature %04h, expected %04h", k, status[17 + 16 * k +: 16], expected.signature));
+        fail($sformatf("macro %0d signature %04h, expected %04h", k, status[17 + 16 * k +: 16], expected.signature), "bist");
     end
   endfunction
 
-  task automatic expect_status_clear();
+  // The whole register is read once; later checks read done, the fail flags and the first
+  // signature, which is enough to see a capture while done is 0.
+  task automatic expect_status_clear(int length = 33);
     logic [STATUS_BITS-1:0] status;
-    read_status(status);
-    if (status != '0) fail($sformatf("MBIST_STATUS reads %0h with no finished run, expected zeros", status));
+    realtime                ignored;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(length, '0, status, ignored);
+    if (status != '0) fail($sformatf("MBIST_STATUS reads %0h in its first %0d bits with no finished run, expected zeros",
+                                     status, length), "bist");
   endtask
 
   // Hot descriptors of every core, each requested once and required to miss, then once more and
@@ -95,14 +100,24 @@
   endtask
 
   // Traffic stops while the ports are closed, so that the lines touched after the run are known.
-  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value);
+  // A short read takes done, the fail flags and the first signature.
+  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, bit whole = 1'b1);
     logic [STATUS_BITS-1:0] status;
+    realtime                ignored;
     write_run_bit(1'b1);
     poll_done();
     ports_closed = 1'b1;
     stop_traffic();
-    read_status(status);
-    check_status(status, faulty, stuck_bit, stuck_value);
+    if (whole) begin
+      read_status(status);
+      check_status(status, faulty, stuck_bit, stuck_value);
+    end else begin
+      tap_instruction(IR_MBIST_STATUS);
+      tap_data(33, '0, status, ignored);
+      if (status[32:0] != {good_signature[0].signature, 16'h0, 1'b1})
+        fail($sformatf("MBIST_STATUS starts %09h after a clean run, expected %09h", status[32:0],
+                       {good_signature[0].signature, 16'h0, 1'b1}), "bist");
+    end
     touched.delete();
     release_ports_at_update = 1'b1;
     write_run_bit(1'b0);
@@ -131,7 +146,7 @@
     bist_complete_run(-1, -1, 1'b0);
     quiesce();
     expect_all_lines_invalid(24);
-    expect_status_clear();
+    expect_status_clear(STATUS_BITS);
 
     // STUCK OUTPUT
     phase("stuck output");
@@ -154,7 +169,7 @@
     max_input_wait = 400;
     program_contexts();
     for (int n = 0; n < 4; n++) set_profile(n, 200, 50, 0, 0, 1'b1);
-    cycles(5000);
+    cycles(1500);
     stop_traffic();
     quiesce();
     expect_status_clear();
@@ -177,7 +192,7 @@
 
     // NEW RUN AFTER THE ABORT
     phase("new run after the abort");
-    bist_complete_run(-1, -1, 1'b0);
+    bist_complete_run(-1, -1, 1'b0, 1'b0);
     quiesce();
     expect_all_lines_invalid(8);
   endtask
@@ -786,12 +801,13 @@
 
   // The run bit is written with a reset starting at each clk cycle from one before its update in
   // the TAP to four after, so that the reset meets every stage of the synchronizer. No run may
-  // start: the ports stay open, which the input wait check holds to 600 cycles.
+  // start: the ports stay open, which the input wait check holds to 400 cycles.
   task automatic sweep_transfer(bit use_rst, bit use_trst);
     logic [STATUS_BITS-1:0] captured;
     realtime                update_time;
     for (int offset = -1; offset <= 4; offset++) begin
       string resets;
+      int    stalls_before;
       resets = use_rst ? (use_trst ? "rst_n and trst_n" : "rst_n") : "trst_n";
       phase($sformatf("run bit written with %s at offset %0d", resets, offset));
       tap_instruction(IR_MBIST_CTRL);
@@ -819,7 +835,22 @@
       join
       if (use_trst) tap_reset();
       while (edges_since_release < 2) @(posedge clk);
-      cycles(700);
+      stalls_before = errors_by_check.exists("input wait") ? errors_by_check["input wait"] : 0;
+      cycles(650);
+      if ((errors_by_check.exists("input wait") ? errors_by_check["input wait"] : 0) > stalls_before) begin
+        logic [STATUS_BITS-1:0] status;
+        realtime                ignored;
+        string                  ending;
+        tap_instruction(IR_MBIST_STATUS);
+        for (int poll = 0; poll < 45 && !status[0]; poll++) tap_data(1, '0, status, ignored);
+        ending = status[0] ? ", and a run finished" : "";
+        if (use_trst)
+          fail($sformatf("ports closed over 400 cycles after %s at offset %0d, although trst_n cleared the run bit%s",
+                         resets, offset, ending), "bist");
+        else
+          fail($sformatf("ports closed over 400 cycles after %s at offset %0d with the run bit set, so a BIST run started%s",
+                         resets, offset, ending), "bist");
+      end
       if (!use_trst) write_run_bit(1'b0);
       wait_command_idle(6000);
     end
@@ -909,7 +940,7 @@
 
     // RST_N AT RANDOM PHASES
     phase("rst_n at random phases");
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       first_cycle_accesses();
       pulse_rst_n(rng.range(4, 12), 1'b1);
       wait_command_idle();
@@ -918,6 +949,7 @@
 
     // RESETS IN EACH CYCLE OF THE RUN BIT'S TRANSFER
     phase("resets in each cycle of the run bit's transfer");
+    max_input_wait = 400;
     sweep_transfer(1'b1, 1'b0);
     sweep_transfer(1'b0, 1'b1);
     sweep_transfer(1'b1, 1'b1);

@@ -208,6 +208,8 @@ module chitwan_dfu_tb;
   beat_t       cmd_queue [$];
   packet_t     packets [$];
   int          cmd_wait = 0;
+  int          ack_wait = 0;
+  int          ack_wait_max = 0;
   bit          cmd_immediate_check = 1'b1;
   longint      last_ack_cycle = -1;
   int          acks_total = 0;
@@ -273,7 +275,13 @@ module chitwan_dfu_tb;
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = 400.0;
+    #0.001;
+    case (test_name)
+      "workload": limit_us = 40.0;
+      "bist":     limit_us = 120.0;
+      "resets":   limit_us = 80.0;
+      default:    limit_us = 40.0;
+    endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run did not finish within %0.0f us", limit_us));
@@ -945,7 +953,15 @@ module chitwan_dfu_tb;
                           (beat.last && beat.acknowledged) ? " acknowledged" : "");
       if (cmd_immediate_check && cmd_wait > 0 && !(beat.last && beat.acknowledged))
         fail($sformatf("command beat %016h waited %0d cycles, but only an acknowledgement may wait", beat.data, cmd_wait), "command wait");
+      ack_wait = cmd_wait;
       cmd_wait = 0;
+      // A context write or a one-context invalidate walks the 128 sets before its acknowledgement.
+      if (beat.last && beat.acknowledged && cmd_immediate_check &&
+          (packets[beat.packet].kind == PACKET_CONTEXT_WRITE ||
+           (packets[beat.packet].kind == PACKET_INVALIDATE && !packets[beat.packet].all)) && ack_wait < 128)
+        fail($sformatf("packet %0d acknowledged %0d cycles after its last beat came, before a walk of 128 sets",
+                       beat.packet, ack_wait), "acknowledgement");
+      if (beat.last && beat.acknowledged && ack_wait > ack_wait_max) ack_wait_max = ack_wait;
       if (beat.last && beat.acknowledged) begin
         apply_packet(packets[beat.packet]);
         add_new_values_to_this_edge();
@@ -1321,8 +1337,9 @@ module chitwan_dfu_tb;
   task automatic finish_run();
     $display("SUMMARY run=%s seed=%0d cycles=%0d accepted=%0d answered=%0d null=%0d hits=%0d fills=%0d forgotten_in_reset=%0d",
              test_name, seed, cycle, accepted_total, answered_total, null_total, hit_total, fill_total, forgotten_total);
-    $display("SUMMARY run=%s descriptor_reads=%0d line_reads=%0d beats=%0d stray_beats=%0d acks=%0d hit_latency_max=%0d fill_latency_max=%0d",
-             test_name, descriptor_reads, line_reads, beats_total, stray_total, acks_total, hit_latency_max, fill_latency_max);
+    $display("SUMMARY run=%s descriptor_reads=%0d line_reads=%0d beats=%0d stray_beats=%0d acks=%0d hit_latency_max=%0d fill_latency_max=%0d acknowledgement_wait_max=%0d",
+             test_name, descriptor_reads, line_reads, beats_total, stray_total, acks_total, hit_latency_max, fill_latency_max,
+             ack_wait_max);
     $display("SUMMARY run=%s reads_in_flight_max=%0d,%0d,%0d,%0d,%0d,%0d errors=%0d",
              test_name, in_flight_max[0], in_flight_max[1], in_flight_max[2], in_flight_max[3], in_flight_max[4],
              in_flight_max[5], errors);
