@@ -121,3 +121,37 @@ FORCE:
 
 -include model/model.mk
 -include tb/tb.mk
+-include scripts/check.mk
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when one before it failed, and the last line counts them.
+CI_STEPS = ci-function-partition ci-function-top ci-place-partition ci-floorplan-partition \
+           ci-early-partition ci-early-top
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-partition:
+	signoff run signoff/dfu_partition.toml --only lock,design,bench -j $(THREADS) --out build/ci/dfu_partition-function
+
+ci-function-top:
+	signoff run signoff/chitwan_dfu.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/chitwan_dfu-function
+
+ci-place-partition: place-partition
+
+ci-floorplan-partition: ci-place-partition
+	$(MAKE) --no-print-directory check-floorplan LEVEL=dfu_partition
+
+ci-early-partition: ci-place-partition
+	signoff run signoff/dfu_partition.toml --early build/dfu_partition/4_place.odb -j $(THREADS) --out build/ci/dfu_partition-early
+
+ci-early-top:
+	$(MAKE) --no-print-directory synth LEVEL=chitwan_dfu
+	signoff run signoff/chitwan_dfu.toml --early build/chitwan_dfu/1_synth.v -j $(THREADS) --out build/ci/chitwan_dfu-early

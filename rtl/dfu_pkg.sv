@@ -2,7 +2,7 @@
 package dfu_pkg;
 
   // SIZING
-  localparam int N_CTX          = 8;   // context-table entries, 6 to 12 accepted
+  localparam int N_CTX          = 6;   // context-table entries, 6 to 12 accepted
   localparam int N_PARTITIONS   = 4;
   localparam int TRACKER_DEPTH  = 24;  // miss-tracker entries and fill slots
   localparam int MAX_REQUESTERS = 4;   // requesters merged on one tracker entry
