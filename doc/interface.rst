@@ -187,9 +187,11 @@ in the same way.
 
 Acknowledgement. The last beat of a packet that is applied (the header itself when the length is 0)
 is the acknowledgement: ``cmd_ready`` stays low on that beat until every named partition, and for
-opcodes 8'h03 and 8'h04 every partition and both tag banks, has applied the change. Other beats are
-accepted in the cycle they are presented, unless a memory BIST run holds the link closed. The
-sender must keep the last beat valid and stable while it waits. When the last beat transfers, every
+opcodes 8'h03 and 8'h04 every partition and both tag banks, has applied the change. A header is
+taken one cycle after it is presented, because ``cmd_ready`` comes from a register and a header of
+length 0 may itself be the acknowledgement. Every other beat is accepted in the cycle it is
+presented. A memory BIST run holds the link closed. The sender must keep every beat valid and stable
+while it waits. When the last beat transfers, every
 request accepted afterwards sees the new values.
 
 Reset framing. The command link has no start-of-packet signal. The sender shares ``rst_n`` with the
