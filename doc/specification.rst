@@ -139,10 +139,14 @@ on it, and each answered fill takes a new empty input slot and writes again. The
 from the tag line's beat.
 
 Completion rule. One R beat can complete several responses: the requesters merged on one entry, or
-the fills waiting on one tag line. These are transferred one a cycle, in acceptance order within a
-partition. The k-th response of such a group (k from 0) is transferred at most 13 + k edges after
+the fills waiting on one tag line. These are transferred one a cycle. Requesters merged on one entry
+leave in acceptance order. Fills released by one tag line leave in the order in which the bank
+answers them, which is the order in which their lookups reached it. The k-th response of such a group (k from 0) is transferred at most 13 + k edges after
 the beat that completed it. The beat that completes a response is the later of its descriptor's beat
-and its tag line's beat.
+and its tag line's beat, and k counts the group's responses over all four partitions, since a bank
+answers one lookup a cycle. A lookup that found the bank's miss queue full waits for room and is
+sent again. Its fill then meets the bound only if its tag line is read after the resend, so such
+fills are counted and reported apart. The sustained workload must cause none.
 
 Pipeline rules
 ~~~~~~~~~~~~~~
