@@ -11,6 +11,9 @@ module dfu_cache_state (
   input  logic       fill_set,         // fill passed every check
   input  logic [6:0] fill_set_set,
   input  logic       fill_set_way,
+  input  logic       tag_write,        // fill tag write, the victim becomes most recent
+  input  logic [6:0] tag_write_set,
+  input  logic       tag_write_way,
   input  logic       hit_touch,
   input  logic [6:0] hit_touch_set,
   input  logic       hit_touch_way,
@@ -46,8 +49,8 @@ module dfu_cache_state (
 
     // LRU
     always_ff @(posedge clk) begin
-      if (fill_set && fill_set_set == 7'(s)) begin
-        lru[s] <= !fill_set_way;
+      if (tag_write && tag_write_set == 7'(s)) begin
+        lru[s] <= !tag_write_way;
       end else if (hit_touch && hit_touch_set == 7'(s)) begin
         lru[s] <= !hit_touch_way;
       end

@@ -46,7 +46,6 @@ module dfu_lookup
   output logic [SLOT_W-1:0]              slot0_entry,
   input  logic [61:0]                    slot0_copy,
   input  logic [1:0]                     slot0_parity,
-  input  logic                           slot0_skip,
   output logic [SLOT_W-1:0]              slot3_entry,
   output logic                           slot3_done,
   output logic                           slot3_write,
@@ -65,7 +64,7 @@ module dfu_lookup
   output logic                           fill_set,
   output logic [6:0]                     fill_set_set,
   output logic                           fill_set_way,
-  output logic                           hit_touch,
+  output logic                           hit_touch,       // loses to a tag write of the same set
   output logic [6:0]                     hit_touch_set,
   output logic                           hit_touch_way,
   output logic [6:0]                     lookup_set,
@@ -154,6 +153,9 @@ module dfu_lookup
 
   logic ready;
   logic accept;
+  logic s4_request;
+  logic s4_token;
+  logic s4_hit_ok;
   logic core_req_ready_q;
 
   assign accept = core_req_valid && core_req_ready;
@@ -196,11 +198,13 @@ module dfu_lookup
     for (int d = 1; d <= 4; d++) begin
       s0_equal[d] = stage_valid[d] && !stage_token[d] && !stage_null[d]
                  && stage_ctx[d] == s0_ctx && stage_index[d] == s0_index;
-      s0_waiting = s0_waiting + 3'(s0_equal[d]);
+      s0_waiting = s0_waiting + 3'(s0_equal[d] && (d != 4 || !s4_hit_ok));
     end
   end
 
-  // An entry holds four requesters, so a request that could be a fifth is set aside until the fill completes.
+  // An entry holds four waiting requesters, so a request that could be a fifth is set aside until
+  // the fill has answered one of them. Requests ahead with the same key count as joiners unless
+  // slot 4 already knows that its request hits.
   assign s0_full = 4'(match_count) + 4'(s0_waiting) >= 4'd4;
   assign s0_held_key = !s0_replay
                     && ((held_valid[0] && held_ctx[0] == s0_ctx && held_index[0] == s0_index)
@@ -241,7 +245,7 @@ module dfu_lookup
 
   assign fill_way_word = {slot0_parity[1], slot0_parity[0], s0_tag};
   assign fill_word = victim ? {fill_way_word, slot0_copy[30:0]} : {slot0_copy[61:31], fill_way_word};
-  assign write_now = advance && s0_valid && s0_token && s0_write && !slot0_skip;
+  assign write_now = advance && s0_valid && s0_token && s0_write;
 
   assign tag_write = write_now;
   assign tag_write_set = s0_set;
@@ -292,14 +296,9 @@ module dfu_lookup
   assign hit_touch_way = s2_way;
 
   // SLOT 4 ANSWER OR MISS
-  // A request whose descriptor has an entry joins it even on a hit, so requesters are answered in acceptance order.
-  logic s4_request;
-  logic s4_token;
-  logic s4_hit_ok;
-
   assign s4_request = stage_valid[4] && !stage_token[4];
   assign s4_token = stage_valid[4] && stage_token[4];
-  assign s4_hit_ok = s4_hit && s4_parity_ok && stage_match[4] == '0;
+  assign s4_hit_ok = s4_hit && s4_parity_ok;
 
   assign miss_valid = advance && s4_request && !stage_null[4] && !s4_hit_ok;
   assign miss_key = {stage_ctx[4], stage_index[4]};

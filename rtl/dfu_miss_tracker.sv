@@ -14,7 +14,7 @@ module dfu_miss_tracker
   // MATCH FOR SLOT 0
   input  logic [35:0]                    match_key,
   output logic [TRACKER_DEPTH-1:0]       match_vector,
-  output logic [2:0]                     match_count,
+  output logic [2:0]                     match_count,      // requesters still waiting on the match
 
   // MISS LEAVING SLOT 4
   input  logic                           miss_valid,       // strobe, gated by advance
@@ -44,7 +44,6 @@ module dfu_miss_tracker
   input  logic [SLOT_W-1:0]              slot0_entry,
   output logic [61:0]                    slot0_copy,
   output logic [1:0]                     slot0_parity,
-  output logic                           slot0_skip,
 
   // TOKEN IN SLOT 3
   input  logic [SLOT_W-1:0]              slot3_entry,
@@ -137,9 +136,19 @@ module dfu_miss_tracker
   logic [N-1:0][2:0]           answered;
   logic [N-1:0][2:0]           tokens_out;
   logic [N-1:0][1:0]           parity;
-  logic [N-1:0][35:0]          key;
-  logic [N-1:0][3:0][ID_W-1:0] requester;
-  logic [N-1:0][61:0]          copy;
+  logic [35:0]                 key [N];
+  logic [ID_W-1:0]             requester [N][4];
+  logic [61:0]                 copy [N];
+
+  // Requesters sit in a ring of four slots: the count of joins and of answers run modulo 8,
+  // and at most four requesters wait at any time.
+  logic [N-1:0][2:0] waiting;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      waiting[e] = count[e] - answered[e];
+    end
+  end
 
   // MATCH
   always_comb begin
@@ -148,7 +157,7 @@ module dfu_miss_tracker
     for (int e = 0; e < N; e++) begin
       match_vector[e] = busy[e] && key[e] == match_key;
       if (match_vector[e]) begin
-        match_count = match_count | count[e];
+        match_count = match_count | waiting[e];
       end
     end
   end
@@ -279,7 +288,7 @@ module dfu_miss_tracker
   logic [1:0]        lane_final;
   logic [1:0]        lane_good;
   logic [1:0]        lane_retry;
-  logic [1:0][N-1:0] lane_entry;
+  logic [N-1:0]      lane_entry [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -317,9 +326,9 @@ module dfu_miss_tracker
     for (int e = 0; e < N; e++) begin
       now_final[e] = (lane_entry[0][e] && lane_final[0]) || (lane_entry[1][e] && lane_final[1]);
       now_good[e] = (lane_entry[0][e] && lane_good[0]) || (lane_entry[1][e] && lane_good[1]);
-      open_answers[e] = 4'(answered[e]) + 4'(tokens_out[e]) < 4'(count[e]);
+      open_answers[e] = tokens_out[e] < waiting[e];
       want_write[e] = busy[e] && arrived[e] && !first_pending[e] && !settled[e] && !write_out[e]
-                   && ((result_final[e] && result_good[e]) || now_good[e]);
+                   && (result_final[e] || now_final[e]);
       want_response[e] = busy[e] && arrived[e] && !first_pending[e] && open_answers[e]
                       && (fill_null[e] || result_final[e] || write_out[e] || now_final[e]);
     end
@@ -365,7 +374,6 @@ module dfu_miss_tracker
     plan_key = '0;
     slot0_copy = '0;
     slot0_parity = '0;
-    slot0_skip = 1'b0;
     slot3_null = 1'b0;
     slot3_result_final = 1'b0;
     slot3_result_good = 1'b0;
@@ -376,7 +384,6 @@ module dfu_miss_tracker
       plan_key = plan_key | (key[e] & {36{plan_select[e]}});
       slot0_copy = slot0_copy | (copy[e] & {62{slot0_select[e]}});
       slot0_parity = slot0_parity | (parity[e] & {2{slot0_select[e]}});
-      slot0_skip = slot0_skip | ((settled[e] || fill_null[e]) && slot0_select[e]);
       slot3_null = slot3_null | (fill_null[e] && slot3_select[e]);
       slot3_result_final = slot3_result_final | (result_final[e] && slot3_select[e]);
       slot3_result_good = slot3_result_good | (result_good[e] && slot3_select[e]);
@@ -405,7 +412,7 @@ module dfu_miss_tracker
 
   assign slot3_final = slot3_null || slot3_result_final || slot3_bypass_final;
   assign slot3_good = !slot3_null && (slot3_result_final ? slot3_result_good : slot3_bypass_good);
-  assign slot3_respond = slot3_final && slot3_answered < slot3_count;
+  assign slot3_respond = slot3_final && slot3_answered != slot3_count;
   assign slot3_index = slot3_answered[1:0];
 
   // R BEAT
@@ -533,12 +540,9 @@ module dfu_miss_tracker
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!park_new || |park_push)
-        else $error("copy parking registers full");
-      assert (!(miss_valid && !joining) || |alloc_entry)
-        else $error("miss with no free tracker entry");
-      assert (!(|(join_entry & entry_full)))
-        else $error("fifth requester joined a tracker entry");
+      assert (!park_new || |park_push);                      // parking registers never overflow
+      assert (!(miss_valid && !joining) || |alloc_entry);    // a miss always finds a free entry
+      assert (!(|(join_entry & entry_full)));                // no fifth requester joins
     end
   end
 
@@ -551,7 +555,7 @@ module dfu_miss_tracker
       finished[e] = busy[e] && settled[e] && !write_out[e] && tokens_out[e] == 3'd0
                  && answered[e] == count[e] && !join_entry[e];
       free_count = free_count + 5'(!busy[e]);
-      entry_full[e] = count[e] == 3'd4;
+      entry_full[e] = waiting[e] == 3'd4;
     end
   end
 
@@ -615,7 +619,6 @@ module dfu_miss_tracker
           parity[e] <= check_parity;
           bank[e] <= check_page[6];
           first_pending[e] <= 1'b1;
-          settled[e] <= check_null;
         end
 
         // Tag lookup
@@ -654,7 +657,7 @@ module dfu_miss_tracker
         if (done && slot3_respond) begin
           answered[e] <= answered[e] + 3'd1;
         end
-        if ((done && slot3_write && slot3_final) || (result_now && now_final[e] && !now_good[e])) begin
+        if (done && slot3_write && slot3_final) begin
           settled[e] <= 1'b1;
         end
       end
@@ -702,11 +705,7 @@ module dfu_miss_tracker
       logic requester_clk;
       logic requester_load;
 
-      if (r == 0) begin : g_first
-        assign requester_load = alloc_entry[e];
-      end else begin : g_joined
-        assign requester_load = join_entry[e] && count[e] == 3'(r);
-      end
+      assign requester_load = (r == 0 && alloc_entry[e]) || (join_entry[e] && count[e][1:0] == 2'(r));
 
       dfu_clock_gate u_requester_gate (
         .clk         (clk),

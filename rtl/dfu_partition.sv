@@ -139,7 +139,6 @@ module dfu_partition
   logic [SLOT_W-1:0]    slot0_entry;
   logic [61:0]          slot0_copy;
   logic [1:0]           slot0_parity;
-  logic                 slot0_skip;
   logic [SLOT_W-1:0]    slot3_entry;
   logic                 slot3_done;
   logic                 slot3_write;
@@ -219,7 +218,6 @@ module dfu_partition
     .slot0_entry      (slot0_entry),
     .slot0_copy       (slot0_copy),
     .slot0_parity     (slot0_parity),
-    .slot0_skip       (slot0_skip),
     .slot3_entry      (slot3_entry),
     .slot3_done       (slot3_done),
     .slot3_write      (slot3_write),
@@ -305,7 +303,6 @@ module dfu_partition
     .slot0_entry    (slot0_entry),
     .slot0_copy     (slot0_copy),
     .slot0_parity   (slot0_parity),
-    .slot0_skip     (slot0_skip),
     .slot3_entry    (slot3_entry),
     .slot3_done     (slot3_done),
     .slot3_write    (slot3_write),
@@ -416,6 +413,9 @@ module dfu_partition
     .fill_set        (fill_set),
     .fill_set_set    (fill_set_set),
     .fill_set_way    (fill_set_way),
+    .tag_write       (fill_clear),
+    .tag_write_set   (fill_clear_set),
+    .tag_write_way   (fill_clear_way),
     .hit_touch       (hit_touch),
     .hit_touch_set   (hit_touch_set),
     .hit_touch_way   (hit_touch_way),
