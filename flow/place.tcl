@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 }
 set density [expr {min(0.95, double($cell_area) / ($core_area - $macro_area) + 0.10)}]
 # Timing-driven placement would keep its trial buffers, which chain the loads of wide nets; the trees
-# below replace them.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
+# below replace them. The congestion estimate counts the tracks of the signal layers set at the floorplan.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $density
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -53,6 +53,7 @@ set margin 1.08
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
 puts [format "outline: die %.2f x %.2f um, spine %.2f um, cells %.0f um2" $width $height $spine_height $cell_area]
 
 # PARTITIONS

@@ -44,6 +44,7 @@ set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $
 set die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M5 -clock M2-M5
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height {*}[lrange $die 2 3]]
 
 # MACROS
