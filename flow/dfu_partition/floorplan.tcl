@@ -10,10 +10,12 @@ set data_hi [$block findInst u_data_hi/u_macro]
 set tag [$block findInst u_tag/u_macro]
 
 # OUTLINE
-# The core holds the standard cells, their scan flops, the placement's buffers and the macros at 56%.
+# The core is sized for 57% after placement, one point over the specification's 56% to cover how much
+# placement adds to a changed netlist. Buffers, repair and taps grew the scan netlist's cells by 4.0%
+# (10,340 to 10,755 um2). The clock tree and timing repair add to the 57% later.
 # It is square unless the west column of data and tag macros needs more height.
-set utilization 0.56
-set placement_growth 1.05
+set utilization 0.57
+set placement_growth 1.04
 set scan_growth [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getArea] -
                        [[[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] getArea]}]
 set cell_area 0
