@@ -127,7 +127,7 @@ module chitwan_dfu_tb;
   longint          beat_log [logic [50:0]][$];
   int              group_count [longint];
   longint          first_delivery [longint];
-  longint          group_last_accept [longint];
+  order_mark_t     group_last [longint];
   logic [15:0]     next_id [4];
   profile_t        profile [4];
   offer_t          pool [4][$];
@@ -172,6 +172,11 @@ module chitwan_dfu_tb;
   longint stray_total = 0;
   int     in_flight [8];
   int     in_flight_max [8];
+  longint queue_full_fills = 0;
+  longint window_lookups = 0;
+  longint window_tag_misses = 0;
+  longint measure_start = -1;
+  longint measure_end = -1;
 
   // AXI SLAVE STATE
   typedef struct {
@@ -202,7 +207,15 @@ module chitwan_dfu_tb;
   logic        axi_arready_last = 1'b0;
   int          read_count [logic [50:0]];
   bit          rready_reported = 1'b0;
+  line_read_t  line_history [2][$];
   localparam longint FAR = 64'h7FFF_FFFF_FFFF;
+
+  // A first lookup reads the bank's directory five edges after its descriptor's beat, and a
+  // missing one takes a miss-queue entry then. Its line read shows at the port five or more edges
+  // later, behind the other sources, and the entry is freed a few edges after the line's beat.
+  localparam int LOOKUP_EDGE = 5;
+  localparam int ISSUE_LAG   = 10;
+  localparam int ANSWER_LAG  = 4;
 
   // COMMAND LINK STATE
   beat_t       cmd_queue [$];
@@ -348,8 +361,9 @@ module chitwan_dfu_tb;
     needed_descriptor.delete();
     needed_line.delete();
     group_count.delete();
-    group_last_accept.delete();
+    group_last.delete();
     first_delivery.delete();
+    for (int b = 0; b < 2; b++) line_history[b].delete();
     reads.delete();
     for (int i = 0; i < 256; i++) id_busy[i] = 1'b0;
     for (int i = 0; i < 8; i++) in_flight[i] = 0;
@@ -466,9 +480,39 @@ module chitwan_dfu_tb;
   // or joined a read whose beat came before acceptance and whose first response had not gone out
   // when the request was accepted.
   // Its bound counts from the later of that beat and its tag line's beat, plus its place among
-  // the responses of its partition completed by the same beat.
+  // the responses of all partitions completed by the same beat. Within a partition a group leaves
+  // in the order of its descriptors' beats, which is the order in which the bank answers their
+  // lookups, and requesters merged on one entry in acceptance order.
   function automatic longint delivery_key(int n, longint beat);
     return longint'(n) * 64'h1_0000_0000_0000 + beat;
+  endfunction
+
+  function automatic bit in_window(longint at);
+    return measure_start >= 0 && at >= measure_start && (measure_end < 0 || at < measure_end);
+  endfunction
+
+  // Entries of a bank held by reads of other lines when a lookup reached it.
+  function automatic int entries_held(int bank, logic [47:0] line, longint lookup);
+    bit occupied [8];
+    int count;
+    foreach (occupied[s]) occupied[s] = 1'b0;
+    foreach (line_history[bank][i]) begin
+      if (line_history[bank][i].addr == line || line_history[bank][i].allocation_cycle >= lookup ||
+          line_history[bank][i].beat_cycle + ANSWER_LAG < lookup) continue;
+      occupied[line_history[bank][i].slot] = 1'b1;
+    end
+    count = 0;
+    foreach (occupied[s]) count += int'(occupied[s]);
+    return count;
+  endfunction
+
+  // A lookup found the queue full when no entry held its line and the other lines held all eight.
+  function automatic bit queue_was_full(int bank, logic [47:0] line, longint lookup);
+    foreach (line_history[bank][i]) begin
+      if (line_history[bank][i].addr == line && line_history[bank][i].allocation_cycle < lookup &&
+          line_history[bank][i].beat_cycle + ANSWER_LAG >= lookup) return 1'b0;
+    end
+    return entries_held(bank, line, lookup) == 8;
   endfunction
 
   function automatic void judge_latency(int n, pending_t record, outcome_t expected);
@@ -479,6 +523,9 @@ module chitwan_dfu_tb;
     longint group;
     int     k;
     int     excess;
+    bit     first_of_read;
+    bit     queue_full;
+    order_mark_t mark;
     logic [50:0] descriptor_key;
     logic [50:0] line_key;
 
@@ -499,8 +546,8 @@ module chitwan_dfu_tb;
     end
     if (descriptor_beat >= 0 && expected.has_page)
       line_beat = last_beat_in(line_key, descriptor_beat + 1, cycle);
-    if (descriptor_beat >= 0 && !first_delivery.exists(delivery_key(n, descriptor_beat)))
-      first_delivery[delivery_key(n, descriptor_beat)] = cycle;
+    first_of_read = descriptor_beat >= 0 && !first_delivery.exists(delivery_key(n, descriptor_beat));
+    if (first_of_read) first_delivery[delivery_key(n, descriptor_beat)] = cycle;
 
     if (record.must_miss && first_beat_in(descriptor_key, record.accept_cycle, cycle) < 0)
       fail($sformatf("core %0d request %016h accepted at cycle %0d hit, but its line must have been invalid",
@@ -524,14 +571,41 @@ module chitwan_dfu_tb;
     end
 
     fill_total++;
+    if (first_of_read && expected.has_page && expected.cause != CAUSE_APERTURE && in_window(descriptor_beat)) begin
+      window_lookups++;
+      if (line_beat >= 0) window_tag_misses++;
+    end
     completing = (line_beat > descriptor_beat) ? line_beat : descriptor_beat;
     k = group_count.exists(completing) ? group_count[completing] : 0;
     group_count[completing] = k + 1;
+
+    // Queue-full fills are counted apart and judged by neither the order nor the bound.
+    queue_full = line_beat >= 0 && queue_was_full(bank_source(expected.page) - 4, expected.tag_line_addr,
+                                                   descriptor_beat + LOOKUP_EDGE);
+    if (queue_full) begin
+      queue_full_fills++;
+      if (trace) $display("TRACE %0d QUEUE FULL core %0d request %016h descriptor beat %0d", cycle, n, record.request,
+                          descriptor_beat);
+      if (in_window(descriptor_beat))
+        fail($sformatf("core %0d request %016h accepted at cycle %0d: its lookup at cycle %0d found tag bank %0d's miss queue full in the measured window",
+                       n, record.request, record.accept_cycle, descriptor_beat + LOOKUP_EDGE,
+                       bank_source(expected.page) - 4), "queue full");
+      return;
+    end
+
     group = longint'(n) * 64'h1_0000_0000_0000 + completing;
-    if (group_last_accept.exists(group) && group_last_accept[group] > record.accept_cycle)
-      fail($sformatf("core %0d responses completed by the beat at cycle %0d left out of acceptance order (request %016h accepted at cycle %0d)",
-                     n, completing, record.request, record.accept_cycle), "completion order");
-    group_last_accept[group] = record.accept_cycle;
+    if (group_last.exists(group)) begin
+      mark = group_last[group];
+      if (mark.descriptor_beat > descriptor_beat ||
+          (mark.descriptor_beat == descriptor_beat && mark.accept_cycle > record.accept_cycle))
+        fail($sformatf("core %0d responses completed by the beat at cycle %0d left out of order: request %016h (descriptor beat %0d, accepted at cycle %0d) expected before %016h (descriptor beat %0d, accepted at cycle %0d), got after",
+                       n, completing, record.request, descriptor_beat, record.accept_cycle, mark.request,
+                       mark.descriptor_beat, mark.accept_cycle), "completion order");
+    end
+    mark.descriptor_beat = descriptor_beat;
+    mark.accept_cycle = record.accept_cycle;
+    mark.request = record.request;
+    group_last[group] = mark;
     if (!check_latency) return;
     excess = int'(cycle - completing) - k;
     if (excess > fill_latency_max) fill_latency_max = excess;
@@ -798,6 +872,16 @@ module chitwan_dfu_tb;
                           model.memory_response(presented.addr));
       key = beat_key(int'(presented.id[7:5]), presented.addr);
       beat_log[key].push_back(cycle);
+      if (presented.id[7:5] >= 3'd4) begin
+        int bank;
+        bank = int'(presented.id[7:5]) - 4;
+        foreach (line_history[bank][i]) begin
+          if (line_history[bank][i].slot == int'(presented.id[4:0]) && line_history[bank][i].beat_cycle == FAR) begin
+            line_history[bank][i].beat_cycle = cycle;
+            break;
+          end
+        end
+      end
       id_busy[presented.id] = 1'b0;
       in_flight[presented.id[7:5]]--;
       foreach (reads[i]) begin
@@ -836,9 +920,17 @@ module chitwan_dfu_tb;
       if (!needed_descriptor.exists(key) || needed_descriptor[key] <= 0)
         fail($sformatf("partition %0d read %012h, which no request of core %0d in flight needs", source, axi_araddr, source), "unneeded read");
     end else begin
+      line_read_t line_read;
       line_reads++;
       if (!needed_line.exists(axi_araddr) || needed_line[axi_araddr] <= 0)
         fail($sformatf("tag bank %0d read %012h, which no tag lookup in flight needs", source - 4, axi_araddr), "unneeded read");
+      line_read.addr = axi_araddr;
+      line_read.slot = int'(slot);
+      line_read.allocation_cycle = allocation_of(int'(source), axi_araddr);
+      line_read.beat_cycle = FAR;
+      while (line_history[source - 4].size() > 0 && line_history[source - 4][0].beat_cycle < cycle - 4000)
+        void'(line_history[source - 4].pop_front());
+      line_history[source - 4].push_back(line_read);
     end
     if (trace) $display("TRACE %0d AR id %02h addr %012h", cycle, axi_arid, axi_araddr);
     read.addr = axi_araddr;
@@ -851,6 +943,28 @@ module chitwan_dfu_tb;
     in_flight[source]++;
     if (in_flight[source] > in_flight_max[source]) in_flight_max[source] = in_flight[source];
     release_hold_group();
+  endfunction
+
+  // The entry of a line read was taken by the earliest lookup for the line since its previous
+  // beat that found room, among the requests in flight that wait on it; with none found,
+  // ISSUE_LAG before the AR.
+  function automatic longint allocation_of(int source, logic [47:0] line);
+    longint allocation;
+    longint previous;
+    allocation = cycle - ISSUE_LAG;
+    previous = last_beat_in(beat_key(source, line), 0, cycle);
+    foreach (outstanding[key]) begin
+      for (int a = 0; a < outstanding[key].alternatives; a++) begin
+        outcome_t expected;
+        longint   beat;
+        expected = outstanding[key].expected[a];
+        if (!expected.has_page || expected.tag_line_addr != line) continue;
+        beat = last_beat_in(beat_key(int'(key / 65536), expected.descriptor_addr), outstanding[key].accept_cycle - 1000, cycle);
+        if (beat >= 0 && beat + LOOKUP_EDGE > previous && beat + LOOKUP_EDGE < allocation &&
+            entries_held(source - 4, line, beat + LOOKUP_EDGE) < 8) allocation = beat + LOOKUP_EDGE;
+      end
+    end
+    return allocation;
   endfunction
 
   // A hold group keeps chosen reads until all of them are in flight, then returns them in the
@@ -951,8 +1065,18 @@ module chitwan_dfu_tb;
       beat = cmd_queue.pop_front();
       if (trace) $display("TRACE %0d CMD %016h packet %0d%s", cycle, beat.data, beat.packet,
                           (beat.last && beat.acknowledged) ? " acknowledged" : "");
-      if (cmd_immediate_check && cmd_wait > 0 && !(beat.last && beat.acknowledged))
-        fail($sformatf("command beat %016h waited %0d cycles, but only an acknowledgement may wait", beat.data, cmd_wait), "command wait");
+      // A header is taken one cycle after it is presented, every other beat at once; an
+      // acknowledgement may wait longer.
+      if (cmd_immediate_check) begin
+        if (beat.header && cmd_wait == 0)
+          fail($sformatf("command header %016h taken in the cycle it was presented, expected one cycle later", beat.data),
+               "command wait");
+        else if (beat.header && cmd_wait > 1 && !(beat.last && beat.acknowledged))
+          fail($sformatf("command header %016h waited %0d cycles, expected 1", beat.data, cmd_wait), "command wait");
+        else if (!beat.header && cmd_wait > 0 && !(beat.last && beat.acknowledged))
+          fail($sformatf("command beat %016h waited %0d cycles, but only a header or an acknowledgement may wait",
+                         beat.data, cmd_wait), "command wait");
+      end
       ack_wait = cmd_wait;
       cmd_wait = 0;
       // A context write or a one-context invalidate walks the 128 sets before its acknowledgement.
@@ -1030,6 +1154,7 @@ module chitwan_dfu_tb;
       beat_t beat;
       beat.data = beats[i];
       beat.packet = number;
+      beat.header = (i == 0);
       beat.last = (i == beats.size() - 1);
       beat.acknowledged = acknowledged;
       cmd_queue.push_back(beat);
@@ -1340,6 +1465,7 @@ module chitwan_dfu_tb;
     $display("SUMMARY run=%s descriptor_reads=%0d line_reads=%0d beats=%0d stray_beats=%0d acks=%0d hit_latency_max=%0d fill_latency_max=%0d acknowledgement_wait_max=%0d",
              test_name, descriptor_reads, line_reads, beats_total, stray_total, acks_total, hit_latency_max, fill_latency_max,
              ack_wait_max);
+    $display("FIGURE queue_full_fills %0d", queue_full_fills);
     $display("SUMMARY run=%s reads_in_flight_max=%0d,%0d,%0d,%0d,%0d,%0d errors=%0d",
              test_name, in_flight_max[0], in_flight_max[1], in_flight_max[2], in_flight_max[3], in_flight_max[4],
              in_flight_max[5], errors);

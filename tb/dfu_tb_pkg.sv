@@ -55,6 +55,22 @@ package dfu_tb_pkg;
     bit             must_tag_miss;
   } pending_t;
 
+  // Last response of a completion group in one partition, for the order check.
+  typedef struct {
+    longint      descriptor_beat;
+    longint      accept_cycle;
+    logic [63:0] request;
+  } order_mark_t;
+
+  // A tag-line read as the AXI port saw it; the slot names the bank's miss-queue entry, taken by
+  // the lookup at the allocation cycle.
+  typedef struct {
+    logic [47:0] addr;
+    int          slot;
+    longint      allocation_cycle;
+    longint      beat_cycle;
+  } line_read_t;
+
   typedef struct {
     bit enabled;
     int miss_permille;
@@ -92,6 +108,7 @@ package dfu_tb_pkg;
   typedef struct {
     logic [63:0] data;
     int          packet;
+    bit          header;
     bit          last;
     bit          acknowledged;
   } beat_t;
