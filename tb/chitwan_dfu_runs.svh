@@ -1,14 +1,16 @@
   // WORKLOAD
-  // Four cores offer a request every cycle. A fifth of them miss on fresh descriptors, a quarter
-  // of those also on a tag line never used, and AXI answers every read after exactly 64 cycles.
+  // Four cores offer a request every cycle. A fifth of them miss on fresh descriptors, one miss in
+  // twenty also on a tag line never used, and AXI answers every read after exactly 64 cycles.
   task automatic run_workload();
     longint  start_cycle;
     longint  start_count;
     longint  start_reads;
     real     rate;
     real     peak_rate;
+    real     tag_miss_rate;
     realtime peak_start;
     realtime peak_end;
+    int      misses_in_flight;
 
     start_run();
     latency_random = 1'b0;
@@ -16,14 +18,16 @@
     arready_permille = 1000;
     for (int n = 0; n < 4; n++) begin
       build_hot_pool(n, 0);
-      set_profile(n, 200, 50, 0, 0, 1'b0);
+      set_profile(n, 200, 10, 0, 0, 1'b0);
     end
     cycles(2500);
 
     start_cycle = cycle;
     start_count = accepted_total;
     start_reads = descriptor_reads;
+    measure_start = cycle;
     cycles(5000);
+    measure_end = cycle;
     rate = real'(accepted_total - start_count) / real'(cycle - start_cycle);
     $display("FIGURE descriptors_per_cycle %0.3f", rate);
     $display("INFO workload window of %0d cycles: descriptor reads per request %0.3f",
@@ -32,7 +36,7 @@
 
     // PEAK PHASE
     phase("peak phase");
-    for (int n = 0; n < 4; n++) set_profile(n, 250, 50, 0, 0, 1'b0);
+    for (int n = 0; n < 4; n++) set_profile(n, 250, 12, 0, 0, 1'b0);
     cycles(1000);
     peak_start = $realtime;
     start_cycle = cycle;
@@ -44,7 +48,27 @@
     $display("FIGURE peak_end_ns %0.1f", peak_end);
     $display("INFO peak window: %0.3f descriptors a cycle", peak_rate);
 
+    // TRACKER DEPTH
+    phase("tracker depth");
+    // Each core alone offers 28 fresh misses on cached tag lines, so that the AR channel issues
+    // all 24 tracker entries' reads well within the 64-cycle latency.
     quiesce();
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 28; i++) offer(n, 0, find_index(n, 0, -1, 0));
+      wait_core_idle(n);
+    end
+    quiesce();
+
+    tag_miss_rate = window_lookups > 0 ? 100.0 * real'(window_tag_misses) / real'(window_lookups) : 0.0;
+    $display("FIGURE tag_miss_percent %0.2f", tag_miss_rate);
+    $display("INFO workload window: %0d of %0d tag lookups waited on a tag-line read", window_tag_misses, window_lookups);
+    if (tag_miss_rate < 4.0 || tag_miss_rate > 6.0)
+      fail($sformatf("tag-miss rate %0.2f%% in the measured window, the workload is specified at 5%%", tag_miss_rate));
+    misses_in_flight = 0;
+    for (int n = 0; n < 4; n++) if (in_flight_max[n] > misses_in_flight) misses_in_flight = in_flight_max[n];
+    $display("FIGURE misses_in_flight_max %0d", misses_in_flight);
+    if (misses_in_flight < 24)
+      fail($sformatf("at most %0d descriptor reads in flight in one partition, expected the tracker's 24", misses_in_flight));
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("FIGURE fill_latency_cycles %0d", fill_latency_max);
   endtask
