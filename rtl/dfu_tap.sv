@@ -86,7 +86,10 @@ module dfu_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and the run bit change on the falling edge of tck in their Update state, as
+  // IEEE 1149.1 requires. A run bit that changed half a tck cycle later could rise after an rst_n
+  // that software started behind its write had ended, and so start a run.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -132,7 +135,7 @@ module dfu_tap #(
   end
 
   // RUN BIT
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       run <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
