@@ -72,7 +72,7 @@ build/$(1)/1_synth.v: build/$(1)/synth.md5
 	  yosys -q -l build/$(1)/1_synth.log -c $(FLOW_DIR)/synth.tcl
 
 build/$(1)/floorplan.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl constraints/$(1)/func.sdc,)
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,)
 
 build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/floorplan.md5 $(foreach block,$(BLOCKS_$(1)),build/$(block)/views.done) \
                             | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
@@ -87,7 +87,7 @@ build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb build/$(1)/pdn.md5
 	  $(OPENROAD) -log build/$(1)/3_pdn.log $(FLOW_DIR)/$(1)/pdn.tcl
 
 build/$(1)/place.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/fanout_trees.tcl constraints/$(1)/func.sdc,)
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/fanout_trees.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,)
 
 build/$(1)/4_place.odb: build/$(1)/3_pdn.odb build/$(1)/place.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" \

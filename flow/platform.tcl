@@ -28,16 +28,21 @@ foreach block $blocks {
 }
 
 # Reads the level's functional constraints and fails on any warning, such as a name that matches nothing.
-# scan_en and scan_mode are then freed, so that the flow also times and repairs the shift paths.
+# scan_en and scan_mode are then freed, so that the flow also times and repairs the shift paths, and
+# the flow's own constraints for that are added.
 proc read_constraints {} {
   global level
-  utl::teeStringBegin
-  read_sdc constraints/$level/func.sdc
-  set messages [utl::teeStringEnd]
-  if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
-    error "constraints/$level/func.sdc: $line"
+  foreach name {func flow} {
+    utl::teeStringBegin
+    read_sdc constraints/$level/$name.sdc
+    set messages [utl::teeStringEnd]
+    if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
+      error "constraints/$level/$name.sdc: $line"
+    }
+    if {$name eq "func"} {
+      unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
   }
-  unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 
 # Parasitic estimates and constraints need a linked design.

@@ -9,6 +9,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view alone, so their delays get 10% each way.
+set macros [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -47,12 +51,10 @@ set_output_delay {*}$clk_edge -max 470 $axi_outputs
 set_output_delay {*}$clk_edge -min 0 $axi_outputs
 
 # SCAN CHAINS
-# Their pins carry no function here. They keep the core ports' figure, and the flow times the shift
-# paths with it while scan_en is free.
-set_input_delay {*}$clk_edge -max 380 [get_ports scan_in*]
-set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_edge -max 380 [get_ports scan_out*]
-set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
+# With scan_en held at 0 the chains carry nothing, and the specification budgets their ports in shift
+# alone. A bound of one cycle keeps them timed here.
+set_max_delay 943 -from [get_ports scan_in*]
+set_max_delay 943 -to [get_ports scan_out*]
 
 # TEST CONTROLS
 # Case analysis holds them in this mode. The flow frees them to repair hold on the shift paths, and
