@@ -334,6 +334,38 @@ module dfu_miss_tracker
     end
   end
 
+  // ALLOCATION ORDER
+  // Responses released together leave in acceptance order, and entries are allocated in that
+  // order, so bit (i, j) of the upper triangle records that entry i was allocated before j.
+  logic [N-1:0] earlier [N];
+  logic [N-1:0] more_want;
+  logic [N-1:0] more_oldest;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < N; j++) begin
+        if (j > i && (alloc_entry[i] || alloc_entry[j])) begin
+          earlier[i][j] <= alloc_entry[j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    more_want = want_write | want_response;
+    more_oldest = more_want;
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < N; j++) begin
+        if (i < j && more_want[i] && earlier[i][j]) begin
+          more_oldest[j] = 1'b0;
+        end
+        if (i > j && more_want[i] && !earlier[j][i]) begin
+          more_oldest[j] = 1'b0;
+        end
+      end
+    end
+  end
+
   // A first fill slot may wait two cycles and still meet the fill latency, so later slots of
   // other fills go ahead of it until then.
   logic [N-1:0] first_urgent;
@@ -347,7 +379,7 @@ module dfu_miss_tracker
 
   assign first_ready = |first_urgent ? first_urgent : first_pending;
   assign first_pick = lowest(first_ready);
-  assign more_pick = lowest(want_write | want_response);
+  assign more_pick = lowest(more_oldest);
   assign take_first = |first_urgent || (|first_pending && !(|(want_write | want_response)));
   assign token_valid = |first_pending || |(want_write | want_response);
   assign token_entry = take_first ? encode(first_pick) : encode(more_pick);
