@@ -190,7 +190,12 @@ quarter missing. A partition then accepts at most 1 / 1.25 = 0.8 a cycle, so the
 about 0.8 reads a cycle, and peak power is taken at the rate the design sustains under that load.
 
 The plan estimates 26,000 cells for a partition and 16,000 at the top. ``N_CTX`` is the sizing
-parameter, set at the first synthesis to the value within 6 to 12 that comes nearest 26,000.
+parameter, set at the first synthesis to the value within 6 to 12 that comes nearest 26,000, which
+is 6. The first synthesis gives about 63,600 cells for a partition and 41,400 for the top's own
+logic, so the planned sizes are corrected to these counts. The gap is the flop storage that the
+plan fixes (6,144 fill-buffer bits, 1,536 requester IDs and 1,488 tag-word bits a partition) and the
+24-way read multiplexers behind it. The context table is about 1,200 cells, so ``N_CTX`` cannot
+close it.
 
 Configuration and ordering
 --------------------------
