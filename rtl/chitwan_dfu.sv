@@ -405,6 +405,7 @@ module chitwan_dfu
   dfu_cmd_decoder u_cmd_decoder (
     .clk                (clk),
     .rst_n              (rst_n_sync),
+    .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_data           (cmd_data),

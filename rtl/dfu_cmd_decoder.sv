@@ -4,6 +4,7 @@ module dfu_cmd_decoder
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // COMMAND LINK
   input  logic                     cmd_valid,
@@ -226,30 +227,41 @@ module dfu_cmd_decoder
   end
 
   // Payload beat k fills its fields. The set-tag-base beat uses the heap base field, which the
-  // partitions ignore for an invalidate.
-  logic capture;
+  // partitions ignore for an invalidate. Each beat's fields sit behind their own clock gate, since
+  // they change only once a packet.
+  logic       capture;
+  logic [3:0] beat_capture;
+  logic [3:0] beat_clk;
 
   assign capture = apply & ((transfer & (state == PAYLOAD)) | (peek & (state == LAST)));
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      unique case (beat)
-        2'd0: begin
-          cfg_heap_base <= cmd_data[ADDR_W-1:5];
-          cfg_key <= cmd_data[51:48];
-          cfg_entry_valid <= cmd_data[63];
-        end
-        2'd1: begin
-          cfg_heap_count <= cmd_data[31:0];
-        end
-        2'd2: begin
-          cfg_aperture_base <= cmd_data[PAGE_W-1:0];
-        end
-        default: begin
-          cfg_aperture_limit <= cmd_data[PAGE_W-1:0];
-        end
-      endcase
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_beat
+    assign beat_capture[k] = capture & (beat == 2'(k));
+
+    dfu_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (beat_capture[k]),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk[k])
+    );
+  end
+
+  always_ff @(posedge beat_clk[0]) begin
+    cfg_heap_base <= cmd_data[ADDR_W-1:5];
+    cfg_key <= cmd_data[51:48];
+    cfg_entry_valid <= cmd_data[63];
+  end
+
+  always_ff @(posedge beat_clk[1]) begin
+    cfg_heap_count <= cmd_data[31:0];
+  end
+
+  always_ff @(posedge beat_clk[2]) begin
+    cfg_aperture_base <= cmd_data[PAGE_W-1:0];
+  end
+
+  always_ff @(posedge beat_clk[3]) begin
+    cfg_aperture_limit <= cmd_data[PAGE_W-1:0];
   end
 
   // ---------------------------------------------------------------------------------------------

@@ -88,39 +88,49 @@ module dfu_crossbar
   // ---------------------------------------------------------------------------------------------
   // ARBITRATION, HELD FIRST LOOKUPS, THEN NEW FIRST LOOKUPS, THEN RESENT ONES, ROUND ROBIN WITHIN
 
+  // The three classes are arbitrated side by side and the class is picked last, so that the late
+  // partition inputs pass one round robin, not three in a row. An install's block masks the grant.
   logic [1:0][N_PARTITIONS-1:0] request;
-  logic [1:0][N_PARTITIONS-1:0] eligible;
+  logic [1:0][N_PARTITIONS-1:0] held_first;
+  logic [1:0][N_PARTITIONS-1:0] first;
   logic [1:0][N_PARTITIONS-1:0] grant;
   logic [1:0][1:0]              last_grant;
   logic [N_PARTITIONS-1:0]      granted;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      request[b] = candidate_valid & (b == 1 ? candidate_bank : ~candidate_bank) & {N_PARTITIONS{~lookup_block[b]}};
-      if (|(request[b] & candidate_first & candidate_held)) begin
-        eligible[b] = request[b] & candidate_first & candidate_held;
-      end else if (|(request[b] & candidate_first)) begin
-        eligible[b] = request[b] & candidate_first;
-      end else begin
-        eligible[b] = request[b];
+  function automatic logic [N_PARTITIONS-1:0] round_robin(logic [N_PARTITIONS-1:0] eligible,
+                                                          logic [1:0] last);
+    logic [N_PARTITIONS-1:0] winner;
+    winner = '0;
+    for (int k = N_PARTITIONS; k >= 1; k--) begin
+      if (eligible[2'(last + 2'(k))]) begin
+        winner = '0;
+        winner[2'(last + 2'(k))] = 1'b1;
       end
     end
-  end
+    return winner;
+  endfunction
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [N_PARTITIONS-1:0] bank_eligible;
-      logic [N_PARTITIONS-1:0] bank_grant;
+      logic [N_PARTITIONS-1:0] held_grant;
+      logic [N_PARTITIONS-1:0] first_grant;
+      logic [N_PARTITIONS-1:0] any_grant;
 
-      bank_eligible = eligible[b];
-      bank_grant = '0;
-      for (int k = N_PARTITIONS; k >= 1; k--) begin
-        if (bank_eligible[2'(last_grant[b] + 2'(k))]) begin
-          bank_grant = '0;
-          bank_grant[2'(last_grant[b] + 2'(k))] = 1'b1;
-        end
+      request[b] = candidate_valid & (b == 1 ? candidate_bank : ~candidate_bank);
+      held_first[b] = request[b] & candidate_first & candidate_held;
+      first[b] = request[b] & candidate_first;
+      held_grant = round_robin(held_first[b], last_grant[b]);
+      first_grant = round_robin(first[b], last_grant[b]);
+      any_grant = round_robin(request[b], last_grant[b]);
+      if (lookup_block[b]) begin
+        grant[b] = '0;
+      end else if (|held_first[b]) begin
+        grant[b] = held_grant;
+      end else if (|first[b]) begin
+        grant[b] = first_grant;
+      end else begin
+        grant[b] = any_grant;
       end
-      grant[b] = bank_grant;
     end
   end
 

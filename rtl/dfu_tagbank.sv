@@ -15,7 +15,7 @@ module dfu_tagbank
   input  logic [LINE_OFFSET_W-1:0]       lookup_offset,
   input  logic [BANK_SET_W-1:0]          lookup_set,
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
-  output logic                           lookup_block,    // the directory belongs to an install at the next edge
+  output logic                           lookup_block,    // no grant at the next edge, the directory belongs to an install after it
   output logic                           room,
 
   // RESULTS, ONE LANE PER PARTITION
@@ -66,7 +66,7 @@ module dfu_tagbank
 
   typedef enum logic [1:0] {
     ENTRY_ISSUE,   // line read not yet handed to the AXI master
-    ENTRY_WAIT,    // line read in flight
+    ENTRY_WAIT,    // line read chosen or in flight
     ENTRY_FILL     // R beat taken, waiters being answered
   } entry_state_t;
 
@@ -107,14 +107,21 @@ module dfu_tagbank
   logic                  line_buffer_clk;
 
   // PIPELINE REGISTERS
-  logic                     in_valid;
+  logic                     in_valid;        // bank input register
   logic [1:0]               in_partition;
   logic [SLOT_W-1:0]        in_slot;
   logic [LINE_OFFSET_W-1:0] in_offset;
   logic [BANK_SET_W-1:0]    in_set;
   logic [BANK_TAG_W-1:0]    in_tag;
 
-  logic                       s1_valid;
+  logic                     probe_valid;     // directory being read
+  logic [1:0]               probe_partition;
+  logic [SLOT_W-1:0]        probe_slot;
+  logic [LINE_OFFSET_W-1:0] probe_offset;
+  logic [BANK_SET_W-1:0]    probe_set;
+  logic [BANK_TAG_W-1:0]    probe_tag;
+
+  logic                       s1_valid;      // line being read
   logic [1:0]                 s1_partition;
   logic [SLOT_W-1:0]          s1_slot;
   logic [LINE_OFFSET_W-1:0]   s1_offset;
@@ -124,13 +131,19 @@ module dfu_tagbank
   logic                       s1_way;
   logic [1:0][BANK_TAG_W-1:0] s1_word;
 
-  logic                     s2_valid;
-  logic [1:0]               s2_partition;
-  logic [SLOT_W-1:0]        s2_slot;
-  logic [LINE_OFFSET_W-1:0] s2_offset;
-  logic [1:0]               s2_status;
-  logic [LINE_W-1:0]        line_word;
-  logic                     line_word_clk;
+  // TAG SELECT FROM A LINE
+  // A tree of 2:1 selects, halving the line from the offset's top bit down, so that each select
+  // costs 252 multiplexers rather than a shifter over the whole line.
+  function automatic logic [KEY_W-1:0] line_tag(logic [LINE_W-1:0] line, logic [LINE_OFFSET_W-1:0] offset);
+    logic [LINE_W-1:0] part;
+    part = line;
+    for (int level = LINE_OFFSET_W - 1; level >= 0; level--) begin
+      for (int i = 0; i < (KEY_W << level); i++) begin
+        part[i] = offset[level] ? part[i + (KEY_W << level)] : part[i];
+      end
+    end
+    return part[KEY_W-1:0];
+  endfunction
 
   // ---------------------------------------------------------------------------------------------
   // R BEAT IN THE CENTRE REGISTER
@@ -147,13 +160,14 @@ module dfu_tagbank
 
   // The line buffer is free again in the cycle of its line write. A line that arrives while it is
   // still busy answers its waiters all the same and is not cached.
-  assign install_start = fill_known & ~fill_error & (~install_active | (install_step == 2'd2));
+  assign install_start = fill_known & ~fill_error & (~install_active | (install_step == 2'd3));
 
   // ---------------------------------------------------------------------------------------------
   // LINE INSTALL
 
-  // The beat's own R cycle carried no descriptor beat, so no first lookup reaches this bank at the
-  // directory-write edge, and the crossbar holds back every other lookup for that edge.
+  // The beat's own R cycle carried no descriptor beat, so no first lookup enters the bank input
+  // register at the edge before the directory write, and the crossbar holds back every other
+  // lookup for that edge. The block is a register so that no bank state reaches the grant.
   logic                       dir_write;
   logic                       line_write;
   logic [BANK_SET_W-1:0]      fill_set;
@@ -161,11 +175,9 @@ module dfu_tagbank
   logic                       victim;
   logic [1:0][BANK_TAG_W-1:0] fill_tags;
 
-  assign lookup_block = install_active & (install_step == 2'd1);
-  assign dir_write = lookup_block;
-  assign line_write = install_active & (install_step == 2'd2);
+  assign dir_write = install_active & (install_step == 2'd2);
+  assign line_write = install_active & (install_step == 2'd3);
 
-  assign fill_set = entry_set[install_entry];
   assign fill_set_valid = way_valid[fill_set];
 
   // An invalid way is taken first, so that two fills to an empty set use both ways.
@@ -195,8 +207,17 @@ module dfu_tagbank
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_block <= 1'b0;
+    end else begin
+      lookup_block <= install_active & (install_step == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (install_start) begin
       install_entry <= fill_index;
+      fill_set <= entry_set[fill_index];
       install_step <= 2'd0;
     end else begin
       install_step <= install_step + 2'd1;
@@ -218,15 +239,15 @@ module dfu_tagbank
   end
 
   // ---------------------------------------------------------------------------------------------
-  // DIRECTORY READ AND WAY SELECT
+  // BANK INPUT REGISTER AND DIRECTORY READ
 
-  logic [1:0] in_set_valid;
+  logic [1:0] probe_set_valid;
   logic       way0_hit;
   logic       way1_hit;
 
-  assign dir_ce = lookup_valid | dir_write;
+  assign dir_ce = in_valid | dir_write;
   assign dir_we = dir_write;
-  assign dir_addr = dir_write ? fill_set : lookup_set;
+  assign dir_addr = dir_write ? fill_set : in_set;
   assign dir_wdata = {{(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[1],
                       {(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[0]};
 
@@ -246,33 +267,52 @@ module dfu_tagbank
     in_tag <= lookup_tag;
   end
 
-  // Critical path: directory macro output, tag compare, way bit into the line macro address.
-  assign in_set_valid = way_valid[in_set];
-  assign way0_hit = in_set_valid[0] & (dir_rdata[BANK_TAG_W-1:0] == in_tag);
-  assign way1_hit = in_set_valid[1] & (dir_rdata[WAY_BASE +: BANK_TAG_W] == in_tag);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_valid <= 1'b0;
+    end else begin
+      probe_valid <= in_valid;
+    end
+  end
 
-  assign line_ce = in_valid | line_write;
+  always_ff @(posedge clk) begin
+    probe_partition <= in_partition;
+    probe_slot <= in_slot;
+    probe_offset <= in_offset;
+    probe_set <= in_set;
+    probe_tag <= in_tag;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // COMPARE AND WAY SELECT
+
+  // Critical path: directory macro output, tag compare, way bit into the line macro address.
+  assign probe_set_valid = way_valid[probe_set];
+  assign way0_hit = probe_set_valid[0] & (dir_rdata[BANK_TAG_W-1:0] == probe_tag);
+  assign way1_hit = probe_set_valid[1] & (dir_rdata[WAY_BASE +: BANK_TAG_W] == probe_tag);
+
+  assign line_ce = probe_valid | line_write;
   assign line_we = line_write;
-  assign line_addr = line_write ? {install_way, fill_set} : {way1_hit, in_set};
+  assign line_addr = line_write ? {install_way, fill_set} : {way1_hit, probe_set};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_hit <= 1'b0;
     end else begin
-      s1_valid <= in_valid;
-      s1_hit <= in_valid & (way0_hit | way1_hit);
+      s1_valid <= probe_valid;
+      s1_hit <= probe_valid & (way0_hit | way1_hit);
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_partition <= in_partition;
-    s1_slot <= in_slot;
-    s1_offset <= in_offset;
-    s1_set <= in_set;
-    s1_tag <= in_tag;
+    s1_partition <= probe_partition;
+    s1_slot <= probe_slot;
+    s1_offset <= probe_offset;
+    s1_set <= probe_set;
+    s1_tag <= probe_tag;
     s1_way <= way1_hit;
-    if (dir_write && fill_set == in_set) begin
+    if (dir_write && fill_set == probe_set) begin
       s1_word <= fill_tags;
     end else begin
       s1_word[0] <= dir_rdata[BANK_TAG_W-1:0];
@@ -370,18 +410,26 @@ module dfu_tagbank
       if (join_fresh && entry_count[fill_index] == COUNT_W'(w)) begin
         offset = s1_offset;
       end
-      fresh_result[w] = fill_data[offset * KEY_W +: KEY_W];
+      fresh_result[w] = line_tag(fill_data, offset);
     end
   end
 
-  assign install_result = line_buffer[s1_offset * KEY_W +: KEY_W];
+  assign install_result = line_tag(line_buffer, s1_offset);
 
   // ---------------------------------------------------------------------------------------------
   // LINE READS
 
-  logic [BANK_QUEUE-1:0] issue_pending;
-  logic [QUEUE_W-1:0]    issue_index;
-  logic                  read_load;
+  // An entry is chosen into the issue register first and its address is added to the tag base in
+  // the next cycle, so that the choice and the 43-bit add do not share one cycle.
+  logic [BANK_QUEUE-1:0]           issue_pending;
+  logic [QUEUE_W-1:0]              issue_index;
+  logic                            issue_load;
+  logic                            issue_valid;
+  logic [2:0]                      issue_slot;
+  logic [BANK_TAG_W+BANK_SET_W:0]  issue_line;
+  logic                            issue_clk;
+  logic                            read_load;
+  logic                            read_clk;
 
   always_comb begin
     issue_index = '0;
@@ -393,7 +441,30 @@ module dfu_tagbank
     end
   end
 
-  assign read_load = (~read_valid | read_ready) & (|issue_pending);
+  assign read_load = issue_valid & (~read_valid | read_ready);
+  assign issue_load = (|issue_pending) & (~issue_valid | read_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else if (issue_load) begin
+      issue_valid <= 1'b1;
+    end else if (read_load) begin
+      issue_valid <= 1'b0;
+    end
+  end
+
+  dfu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_slot <= 3'(issue_index);
+    issue_line <= {entry_tag[issue_index], entry_set[issue_index], BANK};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -405,28 +476,43 @@ module dfu_tagbank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      read_slot <= 3'(issue_index);
-      read_addr <= tag_base + (ADDR_W - 5)'({entry_tag[issue_index], entry_set[issue_index], BANK});
-    end
+  dfu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_slot <= issue_slot;
+    read_addr <= tag_base + (ADDR_W - 5)'(issue_line);
   end
 
   // ---------------------------------------------------------------------------------------------
   // ANSWERS
 
+  // A waiter is picked into the answer register one cycle before it takes its lane, so that the
+  // choice among the entries and the lane multiplexers do not share one cycle. While no picked
+  // entry has waiters left, the first waiter of the line in the centre register is picked from the
+  // beat itself, so the answer register adds no cycle to the first answer of a line.
   logic [BANK_QUEUE-1:0] answer_ready;
   logic [BANK_QUEUE-1:0] entry_done;
-  logic [QUEUE_W-1:0]    answer_entry;
-  logic [WAITER_W-1:0]   answer_index;
-  waiter_t               answer_waiter;
+  logic [QUEUE_W-1:0]    pick_entry;
+  logic [WAITER_W-1:0]   pick_index;
+  logic                  pick_fresh;
+  logic                  pick;
+  waiter_t               pick_waiter;
+  logic                  pick_failed;
+  logic [KEY_W-1:0]      pick_tag;
+  logic                  answer_valid;       // answer register
   logic [1:0]            answer_partition;
   logic [SLOT_W-1:0]     answer_slot;
   logic                  answer_failed;
+  logic [KEY_W-1:0]      answer_tag;
   logic                  answer;
 
   always_comb begin
-    answer_entry = '0;
+    pick_entry = '0;
     for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
       logic filled;
 
@@ -434,19 +520,39 @@ module dfu_tagbank
       answer_ready[e] = filled & (entry_answered[e] != entry_count[e]);
       entry_done[e] = filled & ~entry_joinable[e] & (entry_answered[e] == entry_count[e]);
       if (answer_ready[e]) begin
-        answer_entry = QUEUE_W'(e);
+        pick_entry = QUEUE_W'(e);
       end
     end
   end
 
-  assign answer_index = entry_answered[answer_entry][WAITER_W-1:0];
-  assign answer_waiter = entry_waiter[answer_entry][answer_index];
-  assign answer_partition = answer_waiter.partition;
-  assign answer_slot = answer_waiter.slot;
-  assign answer_failed = entry_error[answer_entry];
-
   // The pipeline's result keeps its lane, and a waiter for another partition goes out beside it.
-  assign answer = (|answer_ready) & ~(s2_valid & (s2_partition == answer_partition));
+  assign answer = answer_valid & ~(s1_valid & (s1_partition == answer_partition));
+
+  assign pick_fresh = ~|answer_ready & fill_known;
+  assign pick = (|answer_ready | fill_known) & (~answer_valid | answer);
+  assign pick_index = pick_fresh ? '0 : entry_answered[pick_entry][WAITER_W-1:0];
+  assign pick_waiter = pick_fresh ? entry_waiter[fill_index][0] : entry_waiter[pick_entry][pick_index];
+  assign pick_failed = pick_fresh ? fill_error : entry_error[pick_entry];
+  assign pick_tag = pick_fresh ? fresh_result[0] : entry_result[pick_entry][pick_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else if (pick) begin
+      answer_valid <= 1'b1;
+    end else if (answer) begin
+      answer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      answer_partition <= pick_waiter.partition;
+      answer_slot <= pick_waiter.slot;
+      answer_failed <= pick_failed;
+      answer_tag <= pick_failed ? '0 : pick_tag;
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // QUEUE UPDATE
@@ -460,47 +566,127 @@ module dfu_tagbank
   end
 
   always_ff @(posedge clk) begin
-    // Every directory write updates the copies of its set.
-    for (int e = 0; e < BANK_QUEUE; e++) begin
-      if (dir_write && entry_set[e] == fill_set) begin
-        entry_word[e] <= fill_tags;
-      end
-    end
-
-    if (read_load) begin
+    if (issue_load) begin
       entry_state[issue_index] <= ENTRY_WAIT;
     end
 
     if (fill_known) begin
       entry_state[fill_index] <= ENTRY_FILL;
       entry_error[fill_index] <= fill_error;
-      entry_answered[fill_index] <= '0;
-      for (int w = 0; w < BANK_WAITERS; w++) begin
-        entry_result[fill_index][w] <= fresh_result[w];
-      end
+      entry_answered[fill_index] <= COUNT_W'(pick_fresh & pick);
     end
 
-    if (answer) begin
-      entry_answered[answer_entry] <= entry_answered[answer_entry] + COUNT_W'(1);
+    if (pick && !pick_fresh) begin
+      entry_answered[pick_entry] <= entry_answered[pick_entry] + COUNT_W'(1);
     end
 
     if (join_entry) begin
-      entry_waiter[match_index][entry_count[match_index][WAITER_W-1:0]] <= s1_waiter;
-      entry_offset[match_index][entry_count[match_index][WAITER_W-1:0]] <= s1_offset;
       entry_count[match_index] <= entry_count[match_index] + COUNT_W'(1);
-    end
-    if (join_install) begin
-      entry_result[match_index][entry_count[match_index][WAITER_W-1:0]] <= install_result;
     end
 
     if (allocate) begin
       entry_state[free_index] <= ENTRY_ISSUE;
-      entry_set[free_index] <= s1_set;
-      entry_tag[free_index] <= s1_tag;
-      entry_word[free_index] <= allocate_word;
       entry_count[free_index] <= COUNT_W'(1);
-      entry_waiter[free_index][0] <= s1_waiter;
-      entry_offset[free_index][0] <= s1_offset;
+    end
+  end
+
+  // GATED QUEUE REGISTERS
+  // These are written a few times in an entry's life, so each group gets its own clock gate in
+  // place of a hold multiplexer on every bit.
+  for (genvar e = 0; e < BANK_QUEUE; e++) begin : g_entry
+    logic                       entry_allocate;
+    logic                       entry_snoop;
+    logic                       entry_fresh;
+    logic                       allocate_clk;
+    logic                       word_clk;
+    logic [BANK_SET_W-1:0]      set_q;
+    logic [BANK_TAG_W-1:0]      tag_q;
+    logic [1:0][BANK_TAG_W-1:0] word_q;
+
+    assign entry_allocate = allocate & (free_index == QUEUE_W'(e));
+    assign entry_fresh = fill_known & (fill_index == QUEUE_W'(e));
+
+    // Every directory write updates the copies of its set.
+    assign entry_snoop = dir_write & (entry_set[e] == fill_set);
+
+    dfu_clock_gate u_allocate_gate (
+      .clk         (clk),
+      .enable      (entry_allocate),
+      .test_enable (scan_en),
+      .gated_clk   (allocate_clk)
+    );
+
+    always_ff @(posedge allocate_clk) begin
+      set_q <= s1_set;
+      tag_q <= s1_tag;
+    end
+
+    assign entry_set[e] = set_q;
+    assign entry_tag[e] = tag_q;
+
+    dfu_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (entry_allocate | entry_snoop),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (entry_allocate) begin
+        word_q <= allocate_word;
+      end else begin
+        word_q <= fill_tags;
+      end
+    end
+
+    assign entry_word[e] = word_q;
+
+    for (genvar w = 0; w < BANK_WAITERS; w++) begin : g_waiter
+      logic                     waiter_write;
+      logic                     result_install;
+      logic                     waiter_clk;
+      logic                     result_clk;
+      waiter_t                  waiter_q;
+      logic [LINE_OFFSET_W-1:0] offset_q;
+      logic [KEY_W-1:0]         result_q;
+
+      assign waiter_write = (join_entry & (match_index == QUEUE_W'(e))
+                             & (entry_count[e] == COUNT_W'(w)))
+                          | (entry_allocate & (w == 0));
+      assign result_install = join_install & (match_index == QUEUE_W'(e))
+                            & (entry_count[e] == COUNT_W'(w));
+
+      dfu_clock_gate u_waiter_gate (
+        .clk         (clk),
+        .enable      (waiter_write),
+        .test_enable (scan_en),
+        .gated_clk   (waiter_clk)
+      );
+
+      always_ff @(posedge waiter_clk) begin
+        waiter_q <= s1_waiter;
+        offset_q <= s1_offset;
+      end
+
+      assign entry_waiter[e][w] = waiter_q;
+      assign entry_offset[e][w] = offset_q;
+
+      dfu_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (entry_fresh | result_install),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+      );
+
+      always_ff @(posedge result_clk) begin
+        if (result_install) begin
+          result_q <= install_result;
+        end else begin
+          result_q <= fresh_result[w];
+        end
+      end
+
+      assign entry_result[e][w] = result_q;
     end
   end
 
@@ -512,7 +698,8 @@ module dfu_tagbank
     end
   end
 
-  assign idle = ~|entry_valid & ~install_active & ~in_valid & ~s1_valid & ~s2_valid & ~read_valid;
+  assign idle = ~|entry_valid & ~install_active & ~in_valid & ~probe_valid & ~s1_valid & ~issue_valid & ~read_valid
+              & ~answer_valid;
 
   // ---------------------------------------------------------------------------------------------
   // VALID AND LRU
@@ -533,39 +720,13 @@ module dfu_tagbank
   end
 
   // ---------------------------------------------------------------------------------------------
-  // LINE WORD AND RESULT
+  // TAG SELECT AND RESULT
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s2_partition <= s1_partition;
-    s2_slot <= s1_slot;
-    s2_offset <= s1_offset;
-    s2_status <= s1_status;
-  end
-
-  dfu_clock_gate u_line_word_gate (
-    .clk         (clk),
-    .enable      (s1_valid),
-    .test_enable (scan_en),
-    .gated_clk   (line_word_clk)
-  );
-
-  always_ff @(posedge line_word_clk) begin
-    line_word <= line_rdata;
-  end
-
+  // The 4-bit tag is taken from the line macro's output straight into the return register, so the
+  // line word itself is never registered.
   logic [KEY_W-1:0] lookup_tag_selected;
-  logic [KEY_W-1:0] answer_tag;
 
-  assign lookup_tag_selected = (s2_status == TAG_HIT) ? line_word[s2_offset * KEY_W +: KEY_W] : '0;
-  assign answer_tag = answer_failed ? '0 : entry_result[answer_entry][answer_index];
+  assign lookup_tag_selected = s1_hit ? line_tag(line_rdata, s1_offset) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -575,10 +736,10 @@ module dfu_tagbank
       result_tag <= '0;
     end else begin
       for (int p = 0; p < N_PARTITIONS; p++) begin
-        if (s2_valid && s2_partition == 2'(p)) begin
+        if (s1_valid && s1_partition == 2'(p)) begin
           result_valid[p] <= 1'b1;
-          result_slot[p] <= s2_slot;
-          result_status[p] <= s2_status;
+          result_slot[p] <= s1_slot;
+          result_status[p] <= s1_status;
           result_tag[p] <= lookup_tag_selected;
         end else if (answer && answer_partition == 2'(p)) begin
           result_valid[p] <= 1'b1;
