@@ -72,7 +72,10 @@ Top
   sets, with valid and LRU bits in flip-flops. The directory read, compare and way select take one
   cycle and drive the line macro's address directly. This is the hardest path of the design.
 - An 8-entry miss queue in each bank merges lookups for one line. The line read answers every lookup
-  waiting on the line, one a cycle, from the registered R beat.
+  waiting on the line, one a cycle, from the registered R beat. A tag line whose R beat reaches a
+  bank within three cycles of the previous line's beat for that bank is returned to every lookup
+  waiting on it but is not cached, because the bank's one line buffer still holds the previous
+  line. A later lookup for that line misses and reads it again.
 - A crossbar for lookups from four partitions to two banks, with round-robin arbitration, and results
   back on one lane per bank. It also carries the R data to the partitions.
 - The AXI4 read master: round robin over four descriptor sources and two tag-line sources, one AR a
@@ -115,9 +118,10 @@ edge fill path, from the AXI R beat
 2    written into the partition's fill slot, input slot at edge 5 emptied
 3    aperture check registered, tag lookup sent
 4    crossbar, bank input register
-5    directory read, compare, way select, line address latched
-6    line word registered; the fill's tag word written with the victim invalid
-7    4-bit tag selected into the bank's return register
+5    directory address latched from the bank input register
+6    directory word compared, way selected, line address latched; the fill's tag word
+     written with the victim invalid
+7    line word read, its 4-bit tag selected into the bank's return register
 8    tag result in the partition, fill data written
 9    key compare, valid bit set if every check passes
 10   response register
