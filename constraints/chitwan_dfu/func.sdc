@@ -70,10 +70,13 @@ set_output_delay {*}$tck_edge -max 5000 [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
-# rst_n asserts the clk domain at once through the synchronizer's clear and the output gating, and
-# trst_n clears the TAP. Both are bounded to one clk cycle from the pin, and their release is timed by
-# the synchronizers, so hold is not checked from the pins.
-set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n trst_n}]
+# rst_n asserts the clk domain through the synchronizer's clear and the output gating, and trst_n clears
+# the TAP. Their release is timed by the synchronizers, so hold is not checked from the pins.
+# The flops, the partitions' included, take the reset at an edge. rst_n stays low for at least four
+# cycles, so two cycles from the pin still leave every flop two edges in reset.
+set_max_delay -ignore_clock_latency 1886 -from [get_ports rst_n]
+# trst_n keeps one cycle, which its short path into the TAP meets with room.
+set_max_delay -ignore_clock_latency 943 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # CLOCK CROSSINGS

@@ -46,9 +46,12 @@ set_output_delay {*}$tck_edge -max 5000 [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
-# As in func: both reset pins are bounded to 943 ps from the pin, and hold is not checked from them.
-# With scan_mode at 1, rst_n also reaches the flops' synchronous resets past the synchronizer.
-set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n trst_n}]
+# As in func, and hold is not checked from the pins. With scan_mode at 1, rst_n reaches the flops'
+# synchronous resets past the synchronizer, and the ports carry no transfers, so every flop gets the
+# two cycles of the functional clock that func gives them.
+set_max_delay -ignore_clock_latency 1886 -from [get_ports rst_n]
+# As in func for trst_n.
+set_max_delay -ignore_clock_latency 943 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # CLOCK CROSSINGS

@@ -113,6 +113,24 @@ place_pin_group west {tck trst_n tms tdi tdo} [expr {$spine_from + 0.70 * $spine
   [expr {$spine_from + 0.95 * $spine_span}]
 check_pins_placed
 
+# RESET SYNCHRONIZER
+# A fence of four rows beside the rst_n pin holds the synchronizer, so that the asserting path starts
+# at the west edge. Left free, global placement put it 70 um into the spine.
+set pin_box [[$block findBTerm rst_n] getBBox]
+set row_height [expr {round($row * $dbu)}]
+set fence_y [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 / $row_height - 2) * $row_height}]
+set fence_x [[$block getCoreArea] xMin]
+set region [odb::dbRegion_create $block reset_sync]
+odb::dbBox_create $region $fence_x $fence_y [expr {$fence_x + round(6.48 * $dbu)}] [expr {$fence_y + 4 * $row_height}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region reset_sync]
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync/* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts "reset synchronizer: [llength [$group getInsts]] cells in [micron $fence_x] [micron $fence_y]"
+
 # ROWS AND TAPS
 # Rows stop 1 um from the partitions and the macros' backs, and 2 um from a macro's pin side.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
