@@ -31,3 +31,41 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+# PORT BUDGETS
+# The core port keeps the specification's 380 ps outside the partition. Every spine port is
+# registered on both sides, and the top takes 600 ps of the period to cross the spine.
+[[timing.port]]
+name = ["scan_en", "scan_mode"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+
+# The synchronized reset leaves 300 ps inside the partition, so that the gated core outputs still
+# fall within the cycle in which rst_n asserts.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["core*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
