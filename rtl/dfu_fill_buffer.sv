@@ -11,7 +11,11 @@ module dfu_fill_buffer
 
   // DESCRIPTOR READ
   input  logic [SLOT_W-1:0]        read_slot,
-  output logic [DESC_W-1:0]        read_data
+  output logic [DESC_W-1:0]        read_data,
+
+  // PAGE READ
+  input  logic [TRACKER_DEPTH-1:0] page_select,
+  output logic [PAGE_W-1:0]        page_data
 );
 
   logic [TRACKER_DEPTH-1:0][DESC_W-1:0] slot_data;
@@ -36,11 +40,13 @@ module dfu_fill_buffer
     assign slot_data[e] = data_q;
   end
 
-  // READ MULTIPLEXER
+  // READ MULTIPLEXERS
   always_comb begin
     read_data = '0;
+    page_data = '0;
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       read_data = read_data | (slot_data[e] & {DESC_W{read_slot == SLOT_W'(e)}});
+      page_data = page_data | (slot_data[e][ADDR_W-1:12] & {PAGE_W{page_select[e]}});
     end
   end
 

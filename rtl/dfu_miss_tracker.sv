@@ -63,8 +63,7 @@ module dfu_miss_tracker
   input  logic                           fill_valid,
   input  logic [SLOT_W-1:0]              fill_slot,
   output logic                           fill_accept,
-  input  logic [SLOT_W-1:0]              staged_slot,
-  output logic [CTX_W-1:0]               staged_ctx,
+  output logic [CTX_W-1:0]               fill_ctx,
   input  logic                           check_valid,
   input  logic [SLOT_W-1:0]              check_slot,
   input  logic                           check_null,
@@ -83,8 +82,8 @@ module dfu_miss_tracker
   output logic [PAGE_W-1:0]              tagq_page,
   output logic [SLOT_W-1:0]              tagq_slot,
   output logic                           tagq_resend,
-  input  logic                           page_port_free,
-  output logic [SLOT_W-1:0]              page_slot,
+  input  logic                           resend_hold,      // a fill slot is in slot 2
+  output logic [TRACKER_DEPTH-1:0]       page_select,
   input  logic [PAGE_W-1:0]              page_data,
 
   // TAG RESULT
@@ -451,15 +450,15 @@ module dfu_miss_tracker
   logic [N-1:0] expecting;
 
   assign expecting = busy & issued & ~arrived;
-  logic [N-1:0] staged_select;
+  logic [N-1:0] fill_select;
 
-  assign fill_accept = |(expecting & decode(fill_slot));
-  assign staged_select = decode(staged_slot);
+  assign fill_select = decode(fill_slot);
+  assign fill_accept = |(expecting & fill_select);
 
   always_comb begin
-    staged_ctx = '0;
+    fill_ctx = '0;
     for (int e = 0; e < N; e++) begin
-      staged_ctx = staged_ctx | (key[e][35:32] & {CTX_W{staged_select[e]}});
+      fill_ctx = fill_ctx | (key[e][35:32] & {CTX_W{fill_select[e]}});
     end
   end
 
@@ -539,9 +538,12 @@ module dfu_miss_tracker
     end
   end
 
-  assign lookup_pick = (tagq_free && !first_lookup && page_port_free) ? lowest(lookup_ready) : '0;
+  // The page is read for the lowest ready entry whatever the fill check decides, so that the
+  // aperture check does not reach the fill-buffer read. Resends still wait while a fill slot is
+  // in slot 2, since letting them pass reorders the responses released together.
+  assign page_select = lowest(lookup_ready);
+  assign lookup_pick = (tagq_free && !first_lookup && !resend_hold) ? page_select : '0;
   assign pending_lookup = |lookup_pick;
-  assign page_slot = encode(lookup_pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -558,7 +560,7 @@ module dfu_miss_tracker
       tagq_resend <= 1'b0;
     end else if (tagq_free && pending_lookup) begin
       tagq_page <= page_data;
-      tagq_slot <= page_slot;
+      tagq_slot <= encode(page_select);
       tagq_resend <= |(look_resend & lookup_pick);
     end
   end

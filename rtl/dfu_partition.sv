@@ -262,15 +262,15 @@ module dfu_partition
   );
 
   // MISS TRACKER
-  logic [SLOT_W-1:0]  staged_slot;
-  logic [CTX_W-1:0]   staged_ctx;
+  logic [CTX_W-1:0]   fill_ctx;
   logic               fill_accept;
   logic               check_valid;
   logic [SLOT_W-1:0]  check_slot;
   logic               check_null;
   logic [1:0]         check_parity;
   logic [PAGE_W-1:0]  check_page;
-  logic [SLOT_W-1:0]  page_slot;
+  logic [N-1:0]       page_select;
+  logic [PAGE_W-1:0]  page_data;
 
   dfu_miss_tracker u_miss_tracker (
     .clk            (clk),
@@ -316,8 +316,7 @@ module dfu_partition
     .fill_valid     (fill_valid),
     .fill_slot      (fill_slot),
     .fill_accept    (fill_accept),
-    .staged_slot    (staged_slot),
-    .staged_ctx     (staged_ctx),
+    .fill_ctx       (fill_ctx),
     .check_valid    (check_valid),
     .check_slot     (check_slot),
     .check_null     (check_null),
@@ -332,9 +331,9 @@ module dfu_partition
     .tagq_page      (tagq_page),
     .tagq_slot      (tagq_slot),
     .tagq_resend    (tagq_resend),
-    .page_port_free (!fill_read_busy),
-    .page_slot      (page_slot),
-    .page_data      (fill_read_data[ADDR_W-1:12]),
+    .resend_hold    (fill_read_busy),
+    .page_select    (page_select),
+    .page_data      (page_data),
     .tagr_valid     (tagr_valid),
     .tagr_slot      (tagr_slot),
     .tagr_status    (tagr_status),
@@ -343,7 +342,8 @@ module dfu_partition
   );
 
   // FILL BUFFER
-  // The read port serves a resent tag lookup's page whenever no fill slot is in slot 2.
+  // The descriptor port serves the fill slot in slot 2 and the page port a resent tag lookup, so
+  // the slot number of the descriptor read comes straight from a flop.
   logic [N-1:0] fill_write;
 
   always_comb begin
@@ -353,12 +353,14 @@ module dfu_partition
   end
 
   dfu_fill_buffer u_fill_buffer (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .write_en   (fill_write),
-    .write_data (fill_data),
-    .read_slot  (fill_read_busy ? fill_read_slot : page_slot),
-    .read_data  (fill_read_data)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write_en    (fill_write),
+    .write_data  (fill_data),
+    .read_slot   (fill_read_slot),
+    .read_data   (fill_read_data),
+    .page_select (page_select),
+    .page_data   (page_data)
   );
 
   dfu_validate u_validate (
@@ -369,8 +371,7 @@ module dfu_partition
     .fill_data      (fill_data),
     .fill_error     (fill_error),
     .fill_accept    (fill_accept),
-    .staged_slot    (staged_slot),
-    .staged_ctx     (staged_ctx),
+    .fill_ctx       (fill_ctx),
     .aperture_base  (aperture_base),
     .aperture_limit (aperture_limit),
     .check_valid    (check_valid),

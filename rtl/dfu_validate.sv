@@ -12,9 +12,8 @@ module dfu_validate
   input  logic                           fill_error,
   input  logic                           fill_accept,
 
-  // CONTEXT OF THE STAGED SLOT
-  output logic [SLOT_W-1:0]              staged_slot,
-  input  logic [CTX_W-1:0]               staged_ctx,
+  // CONTEXT OF THE BEAT'S SLOT
+  input  logic [CTX_W-1:0]               fill_ctx,
   input  logic [N_CTX-1:0][PAGE_W-1:0]   aperture_base,
   input  logic [N_CTX-1:0][PAGE_W-1:0]   aperture_limit,
 
@@ -27,13 +26,17 @@ module dfu_validate
 );
 
   logic                staged_valid;
+  logic [SLOT_W-1:0]   staged_slot;
   logic                staged_error;
   logic [ADDR_W-1:0]   staged_base;
   logic [31:0]         staged_size;
   logic [1:0]          staged_parity;
+  logic [PAGE_W-1:0]   window_base;
+  logic [PAGE_W-1:0]   window_limit;
 
   // STAGE
-  // Even parity of each half is taken here from the beat, so the slot itself is never read for it.
+  // Even parity of each half and the context's aperture are taken here with the beat, so the
+  // check after the stage starts from flops and never reads the slot or the context table.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
@@ -49,25 +52,20 @@ module dfu_validate
     staged_size <= fill_data[95:64];
     staged_parity[0] <= ^fill_data[127:0];
     staged_parity[1] <= ^fill_data[255:128];
-  end
-
-  // APERTURE
-  logic [PAGE_W-1:0] window_base;
-  logic [PAGE_W-1:0] window_limit;
-  logic [31:0]       size_less_one;
-  logic [ADDR_W:0]   last_byte;
-  logic              extent_bad;
-
-  always_comb begin
-    window_base = '0;
-    window_limit = '0;
+    window_base <= '0;
+    window_limit <= '0;
     for (int c = 0; c < N_CTX; c++) begin
-      if (staged_ctx == CTX_W'(c)) begin
-        window_base = aperture_base[c];
-        window_limit = aperture_limit[c];
+      if (fill_ctx == CTX_W'(c)) begin
+        window_base <= aperture_base[c];
+        window_limit <= aperture_limit[c];
       end
     end
   end
+
+  // APERTURE
+  logic [31:0]       size_less_one;
+  logic [ADDR_W:0]   last_byte;
+  logic              extent_bad;
 
   assign size_less_one = staged_size - 32'd1;
   assign last_byte = {1'b0, staged_base} + {17'd0, size_less_one};
