@@ -1,0 +1,65 @@
+# Chitwan-DFU
+
+Chitwan-DFU is the secure descriptor fetch unit of a GPU shader cluster. It takes descriptor requests
+from four shader cores, checks each descriptor against its context's heap bounds, aperture and region
+key, caches only descriptors that pass, and reads descriptors and region tags over one 256-bit AXI4
+read master. It is built in ASAP7 at 1.06 GHz as the top level `chitwan_dfu` around four copies of the
+hardened partition `dfu_partition`, with 16 SRAM macros, full scan, and memory BIST started from an
+IEEE 1149.1 TAP.
+
+![Placed top level](runs/chitwan_dfu_place.png)
+
+The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
+power grids, scan-stitched and placed. No level has a clock tree or routing yet, and no full
+`signoff run` has been made. Every open item is listed in `signoff/pending`.
+
+## Targets
+
+Figures come from the runs named, which are recorded in `runs/index.rst`. The bench figures come from
+the `workload` run of `make bench` on commit c7fda5b.
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | partition WNS -1078 ps, top -944 ps, placed, ideal clocks | P5, T3 | open |
+| hold at FF | 8 ps uncertainty | not measured | none | open |
+| hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
+| fill latency | at most 13 edges from the R beat | 23 edges during warm-up; the measured window passes | bench `workload` | open |
+| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.26 | bench `workload` | met in the bench |
+| partition utilization | at least 56% | 57.1% after placement | P4 | met at placement |
+| top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
+| SLVT share | at most 28% of cells | 0% (placement uses none) | P4 | met at placement |
+| scan chains | 8 a partition, 4 at the top | 8 of 1,821 or 1,822 flops, 4 of 1,437 | P4, T1, floorplan check | stitched, shift not simulated |
+| static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
+| cell estimates | 26,000 a partition, 16,000 at the top | 63,600 and 41,400 at synthesis | P4, T3 | planned sizes corrected |
+| MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL | bench `bist` | gate level not run |
+
+## Building
+
+The flow is our own Yosys and OpenROAD Tcl, one script per stage with a checkpoint after each, driven
+by make. `make help` lists the targets.
+
+- `make place LEVEL=dfu_partition` and `make place LEVEL=chitwan_dfu` run synthesis, floorplan, power
+  grid and placement. A stage reruns when the content of its inputs changes.
+- `make bench` builds the top-level bench with Verilator and runs its eight runs.
+- `make model` runs the two Murphi models (Debian package `rumur`), outside CI.
+- `make check-floorplan LEVEL=...` holds a placed database to the floorplan and scan targets.
+- `make ci` is the test command that CI runs. It runs the sign-off function checks of both levels,
+  the partition through placement with the floorplan check, and the early sign-off of both levels.
+
+Clock tree, routing, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and `make signoff`
+are not written yet.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS counts as
+signed off. It also needs OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
+KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, whose files are read in
+place and never copied. `make model` needs Debian's `rumur`.
+
+## Documents
+
+- `doc/specification.rst`: the design, its latency, throughput, ordering, resets, BIST and floorplan.
+- `doc/interface.rst`: every port and register, the packets, and the outcome where requests meet.
+- `doc/design_review.rst`: the faults found in the plan, their fixes and their covers.
+- `model/findings.rst`: what the protocol models check and leave out.
+- `runs/index.rst`: the runs, their figures and what each decided.
