@@ -8,6 +8,14 @@ test or run that covers it. A row whose cover has not run yet says so.
 The bench runs are named as in ``designs/chitwan_dfu.json`` (for example ``test=hazards``). The
 Murphi models are the message model and the pipeline model that ``make model`` runs.
 
+State of the covers. Every bench run named below exists and runs in CI. Their content checks pass,
+including the DR-11 stuck-output signature, the DR-12 parity refill and the DR-7 common reopening,
+and the hit bound and the sustained rate of DR-3 and DR-4 are met. Every run but ``test=stalls``
+still fails on the fill bound or the order of tag-line groups, and ``test=resets`` also answers two
+requests taken before a reset from a random start; each is listed in ``signoff/pending``. Both
+Murphi models pass, and each rule they cover fails its model when switched off. DR-10 has not run,
+since no level has been routed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 30 16
