@@ -1,56 +1,12 @@
-# RESULTS
-set passed 0
-set failed 0
-
-proc report {name ok detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name $detail"
-  } else {
-    incr failed
-    puts "FAIL $name $detail"
-  }
-}
-
-proc finish {} {
-  global passed failed
-  puts "$passed passed, $failed failed"
-  exit [expr {$failed > 0 || $passed == 0}]
-}
-
-# Lists at most five names, then the count of the rest.
-proc some {names} {
-  set shown [join [lrange $names 0 4] ", "]
-  if {[llength $names] > 5} {
-    append shown " and [expr {[llength $names] - 5}] more"
-  }
-  return $shown
-}
+source [file join [file dirname [info script]] results.tcl]
 
 # LEVEL AND DATABASE
-set level ""
-if {[info exists ::env(LEVEL)]} {
-  set level $::env(LEVEL)
-}
-if {$level ni {dfu_partition chitwan_dfu}} {
-  report level 0 "LEVEL is '$level', not dfu_partition or chitwan_dfu"
-  finish
-}
+set level [setting LEVEL]
 set database build/$level/4_place.odb
-if {[info exists ::env(DATABASE)] && $::env(DATABASE) ne ""} {
-  set database $::env(DATABASE)
+if {[setting DATABASE] ne ""} {
+  set database [setting DATABASE]
 }
-if {![file readable $database]} {
-  report database 0 "$database is missing"
-  finish
-}
-read_db $database
-set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne $level} {
-  report database 0 "$database does not hold $level"
-  finish
-}
+set block [read_level database $level $database]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -123,6 +79,35 @@ if {$level eq "dfu_partition"} {
   report utilization [expr {$utilization >= 56.0}] [format "%.2f%% (cells with taps %.0f um2, macros %.0f um2, core %.0f um2), target at least 56%%" \
     $utilization [expr {$cell_area / double($dbu * $dbu)}] [expr {$macro_area / double($dbu * $dbu)}] \
     [expr {[$core area] / double($dbu * $dbu)}]]
+}
+
+# SLVT SHARE
+# Logic cells are those with a signal pin, so taps, fill and decap are left out.
+set logic_masters {}
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$master getName]
+  if {![dict exists $logic_masters $name]} {
+    dict set logic_masters $name [expr {"SIGNAL" in [lmap mterm [$master getMTerms] {$mterm getSigType}]}]
+  }
+  if {[dict get $logic_masters $name]} {
+    incr logic_cells
+    if {[string match *_SL $name]} {
+      incr slvt_cells
+    }
+  }
+}
+if {$logic_cells} {
+  set share [expr {100.0 * $slvt_cells / $logic_cells}]
+  report slvt_share [expr {$share <= 28.0}] [format "%d of %d logic cells in SLVT (%.2f%%), target at most 28%%" \
+    $slvt_cells $logic_cells $share]
+} else {
+  report slvt_share 0 "no logic cell in $database"
 }
 
 # MACRO PLACEMENT

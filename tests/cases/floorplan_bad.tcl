@@ -33,4 +33,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# HALF THE RVT CELLS IN SLVT
+# Each flavour has the same cells, so every second RVT cell with an SLVT twin is swapped.
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)_R$} $name -> cell] && ![string match TAPCELL* $name]} {
+    set twin [[ord::get_db] findMaster ${cell}_SL]
+    if {$twin ne "NULL" && [incr count] % 2 == 0} {
+      $inst swapMaster $twin
+    }
+  }
+}
+
 write_db $::env(BAD_DATABASE)
