@@ -1,7 +1,7 @@
 CHECK_DIR   = build/check
 CHECK_LINES = ^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-flat-timing check-floorplan-bad check-flat-timing-bad
 
 # VERDICTS
 # Each follows the command that wrote the log $(1), with $(2) naming the check. A log without the
@@ -48,3 +48,64 @@ check-floorplan-bad:
 	@LEVEL=dfu_partition DATABASE=$(CHECK_DIR)/dfu_partition_bad.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CHECK_DIR)/dfu_partition_bad.log 2>&1; \
 	  $(call check_fails,$(CHECK_DIR)/dfu_partition_bad.log,check-floorplan-bad,$(CHECK_BAD_ITEMS))
+
+# FLAT TIMING
+# The final netlists and parasitics of both levels, as a full sign-off run of each leaves them; % in
+# a SPEF path stands for the corner. With both SPEF variables empty the run is a dry run, which fails.
+FLAT_DIR               = $(CHECK_DIR)/flat_timing
+FLAT_MODES             = func mbist shift
+FLAT_CORNERS           = slow fast
+FLAT_TOP_NETLIST      ?= build/signoff/chitwan_dfu/layout/final.v
+FLAT_PARTITION_NETLIST ?= build/signoff/dfu_partition/layout/final.v
+FLAT_TOP_SPEF         ?= build/signoff/chitwan_dfu/parasitics/%.spef
+FLAT_PARTITION_SPEF   ?= build/signoff/dfu_partition/parasitics/%.spef
+FLAT_LIBS_slow         = $(SLOW_LIBS)
+FLAT_LIBS_fast         = $(FAST_LIBS)
+
+# One session for each mode and corner, since several corners in one session mix their latencies.
+# $(1) is the log, $(2) the partition netlist and $(3) the modes.
+define flat_timing
+status=0; \
+for mode in $(3); do \
+  for corner in $(FLAT_CORNERS); do \
+    libs="$(FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(FLAT_LIBS_fast)"; \
+    MODE=$$mode CORNER=$$corner LIBERTY="$$libs" SDC=constraints/chitwan_dfu/$$mode.sdc \
+      TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(2) \
+      TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) PARTITION_SPEF=$(subst %,$$corner,$(FLAT_PARTITION_SPEF)) \
+      sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+    tail -n 1 $(FLAT_DIR)/$${mode}_$$corner.log | grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' || \
+      echo "FAIL session/$$mode/$$corner the session did not finish (log $(FLAT_DIR)/$${mode}_$$corner.log)"; \
+    grep -E '^(PASS|FAIL) ' $(FLAT_DIR)/$${mode}_$$corner.log; \
+  done; \
+done > $(1); \
+echo "$$(grep -c '^PASS ' $(1)) passed, $$(grep -c '^FAIL ' $(1)) failed" >> $(1); \
+test $$status -eq 0
+endef
+
+check-flat-timing: | $(SLOW_LIBS) $(FAST_LIBS)
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_timing,$(FLAT_DIR)/flat_timing.log,$(FLAT_PARTITION_NETLIST),$(FLAT_MODES)); \
+	  $(call check_passes,$(FLAT_DIR)/flat_timing.log,check-flat-timing)
+
+# The bad partition netlist, made from the synthesized one, has 80 buffers added between a register
+# and a spine output. Flat timing of it with the synthesized top, a dry run, must fail setup on the
+# path from that register in a partition copy, and a missing SPEF must fail the parasitics.
+FLAT_BAD_DIR = $(CHECK_DIR)/flat_timing_bad
+
+check-flat-timing-bad: | $(SLOW_LIBS) $(FAST_LIBS)
+	@mkdir -p $(FLAT_BAD_DIR)
+	@LIBERTY="$(SLOW_LIBS)" NETLIST=build/dfu_partition/1_synth.v BAD_NETLIST=$(FLAT_BAD_DIR)/dfu_partition.v \
+	  sta -no_init -exit tests/cases/flat_timing_bad.tcl > $(FLAT_BAD_DIR)/make.log 2>&1 && \
+	  grep -q '^delayed register ' $(FLAT_BAD_DIR)/make.log || \
+	  { tail -n 5 $(FLAT_BAD_DIR)/make.log; echo "check-flat-timing-bad: the bad netlist was not written"; exit 1; }
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(FLAT_BAD_DIR) FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_TOP_NETLIST=build/chitwan_dfu/1_synth.v FLAT_PARTITION_NETLIST=$(FLAT_BAD_DIR)/dfu_partition.v \
+	  FLAT_TOP_SPEF= FLAT_PARTITION_SPEF= > /dev/null 2>&1; \
+	  $(call check_fails,$(FLAT_BAD_DIR)/flat_timing.log,check-flat-timing-bad,setup/func/slow); \
+	  register=$$(sed -n 's/^delayed register //p' $(FLAT_BAD_DIR)/make.log); \
+	  grep '^FAIL setup/func/slow ' $(FLAT_BAD_DIR)/flat_timing.log | grep -qF " worst from u_part" && \
+	  grep '^FAIL setup/func/slow ' $(FLAT_BAD_DIR)/flat_timing.log | grep -qF "/$$register/" || \
+	    { echo "check-flat-timing-bad: the worst setup path does not start at $$register in a partition"; exit 1; }
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/missing FLAT_MODES=func FLAT_CORNERS=fast \
+	  FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/none.spef > /dev/null 2>&1; \
+	  $(call check_fails,$(FLAT_BAD_DIR)/missing/flat_timing.log,check-flat-timing-bad,parasitics/func/fast)
