@@ -1,7 +1,7 @@
 CHECK_DIR   = build/check
 CHECK_LINES = ^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: check-floorplan check-flat-timing check-floorplan-bad check-flat-timing-bad
+.PHONY: check-floorplan check-flat-timing check-scan-shift check-floorplan-bad check-flat-timing-bad check-scan-shift-bad
 
 # VERDICTS
 # Each follows the command that wrote the log $(1), with $(2) naming the check. A log without the
@@ -109,3 +109,40 @@ check-flat-timing-bad: | $(SLOW_LIBS) $(FAST_LIBS)
 	@$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/missing FLAT_MODES=func FLAT_CORNERS=fast \
 	  FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/none.spef > /dev/null 2>&1; \
 	  $(call check_fails,$(FLAT_BAD_DIR)/missing/flat_timing.log,check-flat-timing-bad,parasitics/func/fast)
+
+# SCAN SHIFT SIMULATION
+# Icarus reads the ASAP7 cell models in place and the bench's SRAM models. The netlists are written
+# from the placed databases, where the chains are stitched.
+SCAN_DIR                 = $(CHECK_DIR)/scan
+SCAN_PARTITION_DATABASE ?= build/dfu_partition/4_place.odb
+SCAN_TOP_DATABASE       ?= build/chitwan_dfu/4_place.odb
+SCAN_MODELS = $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020, \
+                $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SCAN_SRAMS  = tb/sram/dfu_sram_fault_pkg.sv $(sort $(wildcard tb/sram/fake*.sv))
+
+# $(1) is the level and $(2) its database.
+define scan_netlist
+LEVEL=$(1) DATABASE=$(2) SCAN_DIR=$(SCAN_DIR) $(OPENROAD) scripts/scan_netlist.tcl > $(SCAN_DIR)/$(1)_netlist.log 2>&1; \
+  $(call check_passes,$(SCAN_DIR)/$(1)_netlist.log,check-scan-shift: the netlist of $(1))
+endef
+
+check-scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	@$(call scan_netlist,dfu_partition,$(SCAN_PARTITION_DATABASE))
+	@if [ $(LEVEL) = chitwan_dfu ]; then $(call scan_netlist,chitwan_dfu,$(SCAN_TOP_DATABASE)); fi
+	@iverilog -g2012 -o $(SCAN_DIR)/$(LEVEL).vvp -I $(SCAN_DIR) -s scan_shift_tb $(if $(filter chitwan_dfu,$(LEVEL)),-DTOP_LEVEL) \
+	  scripts/scan_shift_cells.v $(SCAN_MODELS) $(SCAN_SRAMS) $(SCAN_DIR)/dfu_partition_sim.v \
+	  $(if $(filter chitwan_dfu,$(LEVEL)),$(SCAN_DIR)/chitwan_dfu_sim.v) scripts/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/$(LEVEL)_compile.log 2>&1 || \
+	  { grep -v 'sorry: ifnone' $(SCAN_DIR)/$(LEVEL)_compile.log | tail -n 5; echo "check-scan-shift: the bench does not compile"; exit 1; }
+	@vvp -n $(SCAN_DIR)/$(LEVEL).vvp > $(SCAN_DIR)/$(LEVEL).log 2>&1; \
+	  $(call check_passes,$(SCAN_DIR)/$(LEVEL).log,check-scan-shift: $(LEVEL))
+
+# The bad partition skips one flop of chain 2 and ties a flop of chain 5 to 0 in mid-chain.
+check-scan-shift-bad:
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	GOOD_DATABASE=$(SCAN_PARTITION_DATABASE) BAD_DATABASE=$(CHECK_DIR)/scan_bad/dfu_partition.odb \
+	  $(OPENROAD) -log $(CHECK_DIR)/scan_bad/make.log tests/cases/scan_shift_bad.tcl > /dev/null
+	@$(MAKE) --no-print-directory check-scan-shift LEVEL=dfu_partition SCAN_DIR=$(CHECK_DIR)/scan_bad \
+	  SCAN_PARTITION_DATABASE=$(CHECK_DIR)/scan_bad/dfu_partition.odb > /dev/null 2>&1; \
+	  $(call check_fails,$(CHECK_DIR)/scan_bad/dfu_partition.log,check-scan-shift-bad,chain/5 flops/dfu_partition)
