@@ -1,7 +1,7 @@
 CHECK_DIR   = build/check
 CHECK_LINES = ^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: check-floorplan check-flat-timing check-scan-shift check-floorplan-bad check-flat-timing-bad check-scan-shift-bad
+.PHONY: check-floorplan check-flat-timing check-scan-shift check-ir-sum check-floorplan-bad check-flat-timing-bad check-scan-shift-bad check-ir-sum-bad
 
 # VERDICTS
 # Each follows the command that wrote the log $(1), with $(2) naming the check. A log without the
@@ -146,3 +146,26 @@ check-scan-shift-bad:
 	@$(MAKE) --no-print-directory check-scan-shift LEVEL=dfu_partition SCAN_DIR=$(CHECK_DIR)/scan_bad \
 	  SCAN_PARTITION_DATABASE=$(CHECK_DIR)/scan_bad/dfu_partition.odb > /dev/null 2>&1; \
 	  $(call check_fails,$(CHECK_DIR)/scan_bad/dfu_partition.log,check-scan-shift-bad,chain/5 flops/dfu_partition)
+
+# IR DROP OVER BOTH LEVELS
+# Each report is the report.json of a sign-off run at that level, or an analyze_power_grid log, at
+# peak power.
+TOP_IR_REPORT       ?= build/signoff/chitwan_dfu/report.json
+PARTITION_IR_REPORT ?= build/signoff/dfu_partition/report.json
+
+check-ir-sum:
+	@mkdir -p $(CHECK_DIR)
+	@TOP_IR_REPORT=$(TOP_IR_REPORT) PARTITION_IR_REPORT=$(PARTITION_IR_REPORT) tclsh scripts/ir_drop_sum.tcl \
+	  > $(CHECK_DIR)/ir_sum.log 2>&1; \
+	  $(call check_passes,$(CHECK_DIR)/ir_sum.log,check-ir-sum)
+
+# The bad top drops 2.0% on VDD, which with the partition's 0.5% gives 3.125% at 1.25 times peak. The
+# unparsed partition log has a report without its percentage.
+check-ir-sum-bad:
+	@mkdir -p $(CHECK_DIR)
+	@TOP_IR_REPORT=tests/cases/ir_drop_bad_top.json PARTITION_IR_REPORT=tests/cases/ir_drop_bad_partition.log \
+	  tclsh scripts/ir_drop_sum.tcl > $(CHECK_DIR)/ir_sum_bad.log 2>&1; \
+	  $(call check_fails,$(CHECK_DIR)/ir_sum_bad.log,check-ir-sum-bad,ir_sum/VDD)
+	@TOP_IR_REPORT=tests/cases/ir_drop_bad_top.json PARTITION_IR_REPORT=tests/cases/ir_drop_unparsed.log \
+	  tclsh scripts/ir_drop_sum.tcl > $(CHECK_DIR)/ir_sum_unparsed.log 2>&1; \
+	  $(call check_fails,$(CHECK_DIR)/ir_sum_unparsed.log,check-ir-sum-bad,reports)
