@@ -1,7 +1,8 @@
 CHECK_DIR   = build/check
 CHECK_LINES = ^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: check-floorplan check-flat-timing check-scan-shift check-ir-sum check-floorplan-bad check-flat-timing-bad check-scan-shift-bad check-ir-sum-bad
+.PHONY: check-floorplan check-flat-timing check-scan-shift check-ir-sum check-selftest \
+        check-floorplan-bad check-flat-timing-bad check-scan-shift-bad check-ir-sum-bad
 
 # VERDICTS
 # Each follows the command that wrote the log $(1), with $(2) naming the check. A log without the
@@ -169,3 +170,14 @@ check-ir-sum-bad:
 	@TOP_IR_REPORT=tests/cases/ir_drop_bad_top.json PARTITION_IR_REPORT=tests/cases/ir_drop_unparsed.log \
 	  tclsh scripts/ir_drop_sum.tcl > $(CHECK_DIR)/ir_sum_unparsed.log 2>&1; \
 	  $(call check_fails,$(CHECK_DIR)/ir_sum_unparsed.log,check-ir-sum-bad,reports)
+
+# SELF-TEST
+# Every check of this file, each on its bad input.
+check-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for step in check-floorplan-bad check-flat-timing-bad check-scan-shift-bad check-ir-sum-bad; do \
+	  $(MAKE) --no-print-directory $$step > $(CHECK_DIR)/$$step.log 2>&1 || status=1; \
+	  tail -n 1 $(CHECK_DIR)/$$step.log; \
+	done; \
+	exit $$status
