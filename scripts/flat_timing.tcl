@@ -58,7 +58,7 @@ if {$dry_run} {
   foreach copy $copies {
     read_spef -path $copy $partition_spef
   }
-  set annotation [with_output_to_variable text {report_parasitic_annotation}]
+  with_output_to_variable text {report_parasitic_annotation}
   if {[regexp {Found (\d+) unannotated drivers\.} $text -> unannotated] &&
       [regexp {Found (\d+) partially unannotated drivers\.} $text -> partial]} {
     report parasitics/$label [expr {$unannotated == 0 && $partial == 0}] \
