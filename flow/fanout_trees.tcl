@@ -59,7 +59,8 @@ foreach net [$block getNets] {
       set xs [lmap entry $group {lindex $entry 1}]
       set ys [lmap entry $group {lindex $entry 2}]
       set name "[$net getName]_tree${level}_[llength $inputs]"
-      set buffer [odb::dbInst_create $block $master $name]
+      # The buffer takes a name of its own, since a netlist refuses an instance named as a net.
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       $buffer setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
         [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
       $buffer setPlacementStatus PLACED
