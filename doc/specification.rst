@@ -16,6 +16,7 @@ target                                    value
 ========================================= ===========================================================
 clock                                     ``clk`` 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
 clock uncertainty                         28 ps setup, 8 ps hold
+clock skew                                at most 30 ps over each level's own registers
 test clock                                ``tck`` 20 ns, asynchronous to ``clk``
 scan shift                                100 MHz on ``clk``, eight chains a partition, four at the top
 modes                                     ``func``, ``mbist``, ``shift``

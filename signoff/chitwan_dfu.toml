@@ -77,3 +77,8 @@ reason = "fail flags and signatures are held while done is 1, and the TAP captur
 scheme = "reset"
 from = ["trst_n"]
 reason = "the TAP's own asynchronous reset; the clk domain sees its effect only through the run synchronizer"
+
+# Clock skew over the level's own registers
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.030

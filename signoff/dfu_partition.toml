@@ -69,3 +69,12 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock skew over the level's own registers
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.030
+
+[[goal]]
+figure = "utilisation_pct"
+min = 56
