@@ -50,6 +50,9 @@ set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 # synchronous resets past the synchronizer, and the ports carry no transfers, so every flop gets the
 # two cycles of the functional clock that func gives them.
 set_max_delay -ignore_clock_latency 1886 -from [get_ports rst_n]
+# The output gating takes the rest of the shift cycle, since 1886 ps lie under the outputs' 2 ns budget
+# and the tester strobes no ready or valid output while rst_n is low.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to $clk_outputs
 # As in func for trst_n.
 set_max_delay -ignore_clock_latency 943 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
