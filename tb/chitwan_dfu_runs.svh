@@ -910,12 +910,17 @@
 
     // RANDOM START, BOTH RESETS AT THEIR MINIMUM
     phase("random start, both resets at their minimum");
+    // Judging starts when rst_n falls. A transfer at the edge before that still belongs to the
+    // random traffic, whose requests the bench never recorded.
     garbage_phase(300);
     first_cycle_accesses();
-    judging = 1'b1;
     fork
       pulse_rst_n(4, 1'b1);
       pulse_trst_n();
+      begin
+        @(negedge rst_n);
+        judging = 1'b1;
+      end
     join
     tap_idle_after_reset();
     check_idcode();
