@@ -69,6 +69,7 @@
     $display("FIGURE misses_in_flight_max %0d", misses_in_flight);
     if (misses_in_flight < 24)
       fail($sformatf("at most %0d descriptor reads in flight in one partition, expected the tracker's 24", misses_in_flight));
+    judge_groups(1'b1);
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("FIGURE fill_latency_cycles %0d", fill_latency_max);
   endtask

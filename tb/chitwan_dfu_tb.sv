@@ -125,9 +125,11 @@ module chitwan_dfu_tb;
   int              needed_descriptor [logic [50:0]];
   int              needed_line [logic [47:0]];
   longint          beat_log [logic [50:0]][$];
-  int              group_count [longint];
+  member_t         group_members [longint][$];
+  longint          groups_open [$];
+  longint          groups_judged [$];
+  bit              group_judged [longint];
   longint          first_delivery [longint];
-  order_mark_t     group_last [longint];
   logic [15:0]     next_id [4];
   profile_t        profile [4];
   offer_t          pool [4][$];
@@ -319,6 +321,7 @@ module chitwan_dfu_tb;
       reset_handled = 1'b0;
       if (judging) begin
         observe_responses();
+        judge_groups();
         observe_requests();
         observe_read_data();
         observe_read_addresses();
@@ -360,8 +363,11 @@ module chitwan_dfu_tb;
     outstanding.delete();
     needed_descriptor.delete();
     needed_line.delete();
-    group_count.delete();
-    group_last.delete();
+    judge_groups(1'b1);
+    group_members.delete();
+    groups_open.delete();
+    groups_judged.delete();
+    group_judged.delete();
     first_delivery.delete();
     for (int b = 0; b < 2; b++) line_history[b].delete();
     reads.delete();
@@ -479,10 +485,11 @@ module chitwan_dfu_tb;
   // A response is a fill when its partition read the descriptor between acceptance and response,
   // or joined a read whose beat came before acceptance and whose first response had not gone out
   // when the request was accepted.
-  // Its bound counts from the later of that beat and its tag line's beat, plus its place among
-  // the responses of all partitions completed by the same beat. Within a partition a group leaves
-  // in the order of its descriptors' beats, which is the order in which the bank answers their
-  // lookups, and requesters merged on one entry in acceptance order.
+  // Its bound counts from the later of that beat and its tag line's beat. The responses that one
+  // beat completes form a group over all partitions, ranked by descriptor beat and then by
+  // acceptance, and the response of rank k must leave within 13 + k edges and after every
+  // response ranked before it. A group is judged once it is GROUP_HORIZON edges old, so that a
+  // response that leaves early still takes its own rank.
   function automatic longint delivery_key(int n, longint beat);
     return longint'(n) * 64'h1_0000_0000_0000 + beat;
   endfunction
@@ -520,12 +527,9 @@ module chitwan_dfu_tb;
     longint descriptor_beat;
     longint line_beat;
     longint completing;
-    longint group;
-    int     k;
-    int     excess;
     bit     first_of_read;
     bit     queue_full;
-    order_mark_t mark;
+    member_t member;
     logic [50:0] descriptor_key;
     logic [50:0] line_key;
 
@@ -544,8 +548,12 @@ module chitwan_dfu_tb;
           descriptor_beat = earlier;
       end
     end
-    if (descriptor_beat >= 0 && expected.has_page)
-      line_beat = last_beat_in(line_key, descriptor_beat + 1, cycle);
+    // The tag line's beat is the first one after the lookup reached the bank. A beat a few edges
+    // before that may still have answered it.
+    if (descriptor_beat >= 0 && expected.has_page) begin
+      line_beat = first_beat_in(line_key, descriptor_beat + LOOKUP_EDGE - 1, cycle);
+      if (line_beat < 0) line_beat = last_beat_in(line_key, descriptor_beat + 1, descriptor_beat + LOOKUP_EDGE - 1);
+    end
     first_of_read = descriptor_beat >= 0 && !first_delivery.exists(delivery_key(n, descriptor_beat));
     if (first_of_read) first_delivery[delivery_key(n, descriptor_beat)] = cycle;
 
@@ -576,10 +584,9 @@ module chitwan_dfu_tb;
       if (line_beat >= 0) window_tag_misses++;
     end
     completing = (line_beat > descriptor_beat) ? line_beat : descriptor_beat;
-    k = group_count.exists(completing) ? group_count[completing] : 0;
-    group_count[completing] = k + 1;
 
-    // Queue-full fills are counted apart and judged by neither the order nor the bound.
+    // Queue-full fills are counted apart and judged by neither the order nor the bound, but they
+    // keep their rank in the group.
     queue_full = line_beat >= 0 && queue_was_full(bank_source(expected.page) - 4, expected.tag_line_addr,
                                                    descriptor_beat + LOOKUP_EDGE);
     if (queue_full) begin
@@ -590,28 +597,91 @@ module chitwan_dfu_tb;
         fail($sformatf("core %0d request %016h accepted at cycle %0d: its lookup at cycle %0d found tag bank %0d's miss queue full in the measured window",
                        n, record.request, record.accept_cycle, descriptor_beat + LOOKUP_EDGE,
                        bank_source(expected.page) - 4), "queue full");
-      return;
     end
 
-    group = longint'(n) * 64'h1_0000_0000_0000 + completing;
-    if (group_last.exists(group)) begin
-      mark = group_last[group];
-      if (mark.descriptor_beat > descriptor_beat ||
-          (mark.descriptor_beat == descriptor_beat && mark.accept_cycle > record.accept_cycle))
-        fail($sformatf("core %0d responses completed by the beat at cycle %0d left out of order: request %016h (descriptor beat %0d, accepted at cycle %0d) expected before %016h (descriptor beat %0d, accepted at cycle %0d), got after",
-                       n, completing, record.request, descriptor_beat, record.accept_cycle, mark.request,
-                       mark.descriptor_beat, mark.accept_cycle), "completion order");
+    member.core = n;
+    member.descriptor_beat = descriptor_beat;
+    member.accept_cycle = record.accept_cycle;
+    member.transfer_cycle = cycle;
+    member.request = record.request;
+    member.queue_full = queue_full;
+    member.bounded = check_latency;
+    if (!group_members.exists(completing)) groups_open.push_back(completing);
+    group_members[completing].push_back(member);
+    if (group_judged.exists(completing)) judge_group(completing, group_members[completing].size() - 1);
+  endfunction
+
+  // GROUPS
+  localparam longint GROUP_HORIZON = 256;
+  localparam longint GROUP_KEEP = 4096;
+
+  function automatic bit ranks_before(member_t a, member_t b);
+    return a.descriptor_beat < b.descriptor_beat ||
+           (a.descriptor_beat == b.descriptor_beat && a.accept_cycle < b.accept_cycle);
+  endfunction
+
+  // Two responses are held to the group's order when they are in one partition, or when both are
+  // bounded: with backpressure the cores take their responses apart. Responses in different
+  // partitions may leave in the same cycle.
+  function automatic bit out_of_order(member_t first, member_t second);
+    if (first.queue_full || second.queue_full) return 1'b0;
+    if (first.core != second.core && !(first.bounded && second.bounded)) return 1'b0;
+    return first.transfer_cycle > second.transfer_cycle;
+  endfunction
+
+  // Judges every member of a group, or only the one that came after the group was judged. Each
+  // response that left ahead of one ranked before it counts once.
+  function automatic void judge_group(longint completing, int only = -1);
+    member_t members [$];
+    members = group_members[completing];
+    foreach (members[i]) begin
+      int k;
+      int excess;
+      int passed;
+      if (only >= 0 && i != only) continue;
+      k = 0;
+      passed = -1;
+      foreach (members[j]) begin
+        if (j == i) continue;
+        if (ranks_before(members[j], members[i])) begin
+          k++;
+          if (out_of_order(members[j], members[i])) passed = j;
+        end else if (only >= 0 && out_of_order(members[i], members[j])) begin
+          passed = j;
+        end
+      end
+      if (passed >= 0)
+        fail($sformatf("responses completed by the beat at cycle %0d left out of order: core %0d request %016h (descriptor beat %0d, accepted at cycle %0d) at cycle %0d, core %0d request %016h (descriptor beat %0d, accepted at cycle %0d) at cycle %0d",
+                       completing, members[i].core, members[i].request, members[i].descriptor_beat,
+                       members[i].accept_cycle, members[i].transfer_cycle, members[passed].core,
+                       members[passed].request, members[passed].descriptor_beat, members[passed].accept_cycle,
+                       members[passed].transfer_cycle), "completion order");
+      if (members[i].queue_full) continue;
+      if (!members[i].bounded) continue;
+      excess = int'(members[i].transfer_cycle - completing) - k;
+      if (excess > fill_latency_max) fill_latency_max = excess;
+      if (members[i].transfer_cycle - completing > 13 + k)
+        fail($sformatf("core %0d fill latency %0d edges from the beat at cycle %0d, limit %0d (k = %0d of %0d), request %016h accepted at cycle %0d",
+                       members[i].core, members[i].transfer_cycle - completing, completing, 13 + k, k,
+                       members.size(), members[i].request, members[i].accept_cycle), "fill latency");
     end
-    mark.descriptor_beat = descriptor_beat;
-    mark.accept_cycle = record.accept_cycle;
-    mark.request = record.request;
-    group_last[group] = mark;
-    if (!check_latency) return;
-    excess = int'(cycle - completing) - k;
-    if (excess > fill_latency_max) fill_latency_max = excess;
-    if (cycle - completing > 13 + k)
-      fail($sformatf("core %0d fill latency %0d edges from the beat at cycle %0d, limit %0d (k = %0d), request %016h accepted at cycle %0d",
-                     n, cycle - completing, completing, 13 + k, k, record.request, record.accept_cycle), "fill latency");
+  endfunction
+
+  // Judges the groups that are old enough, or all of them, and forgets those long judged.
+  function automatic void judge_groups(bit all = 1'b0);
+    while (groups_open.size() > 0 && (all || groups_open[0] + GROUP_HORIZON < cycle)) begin
+      longint completing;
+      completing = groups_open.pop_front();
+      judge_group(completing);
+      group_judged[completing] = 1'b1;
+      groups_judged.push_back(completing);
+    end
+    while (groups_judged.size() > 0 && groups_judged[0] + GROUP_KEEP < cycle) begin
+      longint completing;
+      completing = groups_judged.pop_front();
+      group_members.delete(completing);
+      group_judged.delete(completing);
+    end
   endfunction
 
   // REQUESTS
@@ -1460,6 +1530,7 @@ module chitwan_dfu_tb;
 
   // FINISH
   task automatic finish_run();
+    judge_groups(1'b1);
     $display("SUMMARY run=%s seed=%0d cycles=%0d accepted=%0d answered=%0d null=%0d hits=%0d fills=%0d forgotten_in_reset=%0d",
              test_name, seed, cycle, accepted_total, answered_total, null_total, hit_total, fill_total, forgotten_total);
     $display("SUMMARY run=%s descriptor_reads=%0d line_reads=%0d beats=%0d stray_beats=%0d acks=%0d hit_latency_max=%0d fill_latency_max=%0d acknowledgement_wait_max=%0d",

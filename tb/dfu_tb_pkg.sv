@@ -55,12 +55,17 @@ package dfu_tb_pkg;
     bit             must_tag_miss;
   } pending_t;
 
-  // Last response of a completion group in one partition, for the order check.
+  // One response of a completion group. The group's order is that of the descriptor beats, which
+  // is the order in which the first lookups reached the bank, then acceptance within one entry.
   typedef struct {
+    int          core;
     longint      descriptor_beat;
     longint      accept_cycle;
+    longint      transfer_cycle;
     logic [63:0] request;
-  } order_mark_t;
+    bit          queue_full;
+    bit          bounded;
+  } member_t;
 
   // A tag-line read as the AXI port saw it; the slot names the bank's miss-queue entry, taken by
   // the lookup at the allocation cycle.
