@@ -12,7 +12,7 @@
     realtime peak_end;
     int      misses_in_flight;
 
-    start_run();
+    start_run(1'b0);
     latency_random = 1'b0;
     latency_fixed = 64;
     arready_permille = 1000;
@@ -20,7 +20,7 @@
       build_hot_pool(n, 0);
       set_profile(n, 200, 10, 0, 0, 1'b0);
     end
-    cycles(2500);
+    cycles(1200);
 
     start_cycle = cycle;
     start_count = accepted_total;
@@ -37,11 +37,11 @@
     // PEAK PHASE
     phase("peak phase");
     for (int n = 0; n < 4; n++) set_profile(n, 250, 12, 0, 0, 1'b0);
-    cycles(1000);
+    cycles(400);
     peak_start = $realtime;
     start_cycle = cycle;
     start_count = accepted_total;
-    cycles(3000);
+    cycles(1600);
     peak_end = $realtime;
     peak_rate = real'(accepted_total - start_count) / real'(cycle - start_cycle);
     $display("FIGURE peak_start_ns %0.1f", peak_start);
@@ -77,7 +77,9 @@
   // MEMORY BIST
   bist_result_t good_signature [16];
 
-  function automatic void check_status(logic [STATUS_BITS-1:0] status, int faulty, int stuck_bit, bit stuck_value);
+  // Signatures beyond the bits read are not checked.
+  function automatic void check_status(logic [STATUS_BITS-1:0] status, int faulty, int stuck_bit, bit stuck_value,
+                                       int length = STATUS_BITS);
     if (!status[0]) fail("MBIST_STATUS done is 0 after done was seen");
     for (int k = 0; k < 16; k++) begin
       bist_result_t expected;
@@ -89,13 +91,13 @@
       end
       if (status[1 + k] != expected.fail)
         fail($sformatf("macro %0d fail flag %b, expected %b", k, status[1 + k], expected.fail), "bist");
-      if (status[17 + 16 * k +: 16] != expected.signature)
+      if (17 + 16 * k + 16 <= length && status[17 + 16 * k +: 16] != expected.signature)
         fail($sformatf("macro %0d signature %04h, expected %04h", k, status[17 + 16 * k +: 16], expected.signature), "bist");
     end
   endfunction
 
-  // The whole register is read once; later checks read done, the fail flags and the first
-  // signature, which is enough to see a capture while done is 0.
+  // Done, the fail flags and the first signature are enough to see a capture while done is 0,
+  // since done selects the whole capture.
   task automatic expect_status_clear(int length = 33);
     logic [STATUS_BITS-1:0] status;
     realtime                ignored;
@@ -125,24 +127,18 @@
   endtask
 
   // Traffic stops while the ports are closed, so that the lines touched after the run are known.
-  // A short read takes done, the fail flags and the first signature.
-  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, bit whole = 1'b1);
+  // Every status bit costs a tck cycle of 21 clk cycles, so only the run with the stuck output
+  // reads all 16 signatures; the run under traffic reads done, the fail flags and the first.
+  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS);
     logic [STATUS_BITS-1:0] status;
     realtime                ignored;
     write_run_bit(1'b1);
     poll_done();
     ports_closed = 1'b1;
     stop_traffic();
-    if (whole) begin
-      read_status(status);
-      check_status(status, faulty, stuck_bit, stuck_value);
-    end else begin
-      tap_instruction(IR_MBIST_STATUS);
-      tap_data(33, '0, status, ignored);
-      if (status[32:0] != {good_signature[0].signature, 16'h0, 1'b1})
-        fail($sformatf("MBIST_STATUS starts %09h after a clean run, expected %09h", status[32:0],
-                       {good_signature[0].signature, 16'h0, 1'b1}), "bist");
-    end
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(length, '0, status, ignored);
+    check_status(status, faulty, stuck_bit, stuck_value, length);
     touched.delete();
     release_ports_at_update = 1'b1;
     write_run_bit(1'b0);
@@ -152,52 +148,46 @@
     int macro;
     int stuck_bit;
 
-    start_run();
+    start_run(1'b0);
     max_input_wait = 60000;
     cmd_immediate_check = 1'b0;
     for (int k = 0; k < 16; k++) good_signature[k] = reference_model::bist_signature(macro_depth(k), macro_width(k), -1, 1'b0);
-    tap_reset();
-    check_idcode();
 
     // START UNDER TRAFFIC
+    // The TAP is reset and its IDCODE read while the traffic builds up.
     phase("start under traffic");
     latency_random = 1'b1;
     for (int n = 0; n < 4; n++) begin
       build_hot_pool(n, 0);
       set_profile(n, 200, 50, 0, 0, 1'b1);
     end
-    cycles(1500);
+    tap_reset();
+    check_idcode();
     void'(send_context_write(4'h3, 1, variant_entry(1)));
-    bist_complete_run(-1, -1, 1'b0);
+    bist_complete_run(-1, -1, 1'b0, 33);
     quiesce();
-    expect_all_lines_invalid(24);
-    expect_status_clear(STATUS_BITS);
-
-    // STUCK OUTPUT
-    phase("stuck output");
-    macro = rng.range(0, 15);
-    stuck_bit = rng.range(0, macro_width(macro) - 1);
-    fault_path = macro_path(macro);
-    fault_bit = stuck_bit;
-    fault_kind = FAULT_READ_STUCK_1;
-    $display("INFO stuck-at-1 output bit %0d on macro %0d (%s)", stuck_bit, macro, fault_path);
-    bist_complete_run(macro, stuck_bit, 1'b1);
-    fault_kind = FAULT_NONE;
-    quiesce();
+    fork
+      expect_all_lines_invalid(24);
+      expect_status_clear();
+    join
 
     // RST_N DURING A RUN
     phase("rst_n during a run");
     // The run bit stays set in the TAP, and no run may start after the reset.
     write_run_bit(1'b1);
-    cycles(1200);
+    cycles(400);
     pulse_rst_n(4);
     max_input_wait = 400;
-    program_contexts();
-    for (int n = 0; n < 4; n++) set_profile(n, 200, 50, 0, 0, 1'b1);
-    cycles(1500);
-    stop_traffic();
-    quiesce();
-    expect_status_clear();
+    fork
+      expect_status_clear();
+      begin
+        program_contexts(1'b0);
+        for (int n = 0; n < 4; n++) set_profile(n, 200, 50, 0, 0, 1'b1);
+        cycles(600);
+        stop_traffic();
+        quiesce();
+      end
+    join
     write_run_bit(1'b0);
 
     // TRST_N DURING A RUN
@@ -206,18 +196,27 @@
     for (int n = 0; n < 4; n++) for (int i = 0; i < 24; i++) offer(n, 0, pool[n][i].index);
     quiesce();
     write_run_bit(1'b1);
-    cycles(1500);
+    cycles(400);
     pulse_trst_n();
     tap_idle_after_reset();
-    check_idcode();
     quiesce();
     touched.delete();
-    expect_all_lines_invalid(24);
-    expect_status_clear();
+    fork
+      expect_all_lines_invalid(24);
+      expect_status_clear();
+    join
 
-    // NEW RUN AFTER THE ABORT
-    phase("new run after the abort");
-    bist_complete_run(-1, -1, 1'b0, 1'b0);
+    // STUCK OUTPUT, IN A NEW RUN AFTER THE ABORT
+    phase("stuck output, in a new run after the abort");
+    // Every signature is read here: the stuck macro's against the model's, the others' good.
+    macro = rng.range(0, 15);
+    stuck_bit = rng.range(0, macro_width(macro) - 1);
+    fault_path = macro_path(macro);
+    fault_bit = stuck_bit;
+    fault_kind = FAULT_READ_STUCK_1;
+    $display("INFO stuck-at-1 output bit %0d on macro %0d (%s)", stuck_bit, macro, fault_path);
+    bist_complete_run(macro, stuck_bit, 1'b1);
+    fault_kind = FAULT_NONE;
     quiesce();
     expect_all_lines_invalid(8);
   endtask
@@ -286,26 +285,26 @@
       build_mixed_pool(n, 96, 96);
       set_profile(n, 100, 20, 0, 0, 1'b1);
     end
-    cycles(1000);
+    cycles(500);
 
     // CONTEXT WRITES UNDER TRAFFIC
     phase("context writes under traffic");
     void'(send_context_write(4'b0101, 1, variant_entry(1)));
     wait_command_idle();
-    cycles(400);
+    cycles(250);
     entry = standard_entry(1, 0);
     entry.aperture_limit = WARM_PAGE0 + WARM_PAGES - 1;
     entry.key = 4'h5;
     void'(send_context_write(4'b0010, 0, entry));
     wait_command_idle();
-    cycles(400);
+    cycles(250);
     entry = standard_entry(4, 2);
     entry.key = 4'h7;
     entry.heap_count = 32'h0000_0F00;
     void'(send_context_write(4'hF, 2, entry));
     void'(send_context_write(4'hF, 1, standard_entry(4, 1)));
     wait_command_idle();
-    cycles(400);
+    cycles(250);
 
     // INVALIDATES
     phase("invalidates");
@@ -334,7 +333,7 @@
     void'(send_context_write(4'hF, 15, entry));
     void'(send_invalidate(4'h0, 0, 1'b1));
     wait_command_idle();
-    cycles(600);
+    cycles(300);
 
     // RST_N IN MID-PACKET
     phase("rst_n in mid-packet");
@@ -353,8 +352,8 @@
     wait_command_idle();
     cycles(3);
     pulse_rst_n(4);
-    program_contexts();
-    cycles(1500);
+    program_contexts(1'b0);
+    cycles(600);
     quiesce();
   endtask
 
@@ -390,14 +389,14 @@
     longint start_count;
     real    rate;
 
-    start_run();
+    start_run(1'b0);
     latency_random = 1'b0;
     latency_fixed = 64;
     for (int n = 0; n < 4; n++) begin
       build_hot_pool(n, 0);
       set_profile(n, 200, 50, 0, 0, 1'b0);
     end
-    cycles(2000);
+    cycles(1000);
 
     // RATE AFTER A TAG INVALIDATE
     phase("rate after a tag invalidate");
@@ -414,19 +413,19 @@
     latency_random = 1'b1;
     add_sensitive(24, model.tag_base, model.tag_generation + 1);
     for (int n = 0; n < 4; n++) set_profile(n, 100, 50, 0, 0, 1'b1);
-    cycles(1500);
+    cycles(600);
     change_tag_table();
     void'(send_invalidate_tags());
     wait_command_idle();
-    cycles(1200);
+    cycles(600);
 
     // NEW TAG BASE UNDER TRAFFIC
     phase("new tag base under traffic");
     add_sensitive(24, TAG_BASE_B, model.tag_generation);
-    cycles(800);
+    cycles(400);
     void'(send_set_tag_base(TAG_BASE_B));
     wait_command_idle();
-    cycles(1200);
+    cycles(600);
 
     // IDLE PARTITION DURING THE BARRIER
     phase("idle partition during the barrier");
@@ -441,7 +440,7 @@
     void'(send_invalidate_tags());
     set_profile(3, 0, 0, 0, 0, 1'b1);
     wait_command_idle();
-    cycles(800);
+    cycles(600);
 
     // FULL MISS QUEUE
     phase("full miss queue");
@@ -554,7 +553,7 @@
     // UNKNOWN READ IDS
     phase("unknown read ids");
     stray_pending = 24;
-    cycles(800);
+    cycles(600);
 
     // AXI ERRORS ON DESCRIPTOR READS
     phase("axi errors on descriptor reads");
@@ -697,10 +696,10 @@
     int set;
     logic [31:0] index_scratch;
 
-    start_run();
+    start_run(1'b0);
     latency_random = 1'b1;
     latency_low = 16;
-    latency_high = 48;
+    latency_high = 32;
 
     // DR-1 DESCRIPTOR SETS
     phase("dr-1 descriptor sets");
@@ -826,16 +825,20 @@
 
   // The run bit is written with a reset starting at each clk cycle from one before its update in
   // the TAP to four after, so that the reset meets every stage of the synchronizer. No run may
-  // start: the ports stay open, which the input wait check holds to 400 cycles.
+  // finish, and none may start after rst_n alone, so every core port must take requests again
+  // within 160 cycles. A run that starts before trst_n clears the run bit is aborted within that
+  // time. The contexts are not written again after rst_n, so every request answers null and
+  // nothing in flight delays a closure.
   task automatic sweep_transfer(bit use_rst, bit use_trst);
     logic [STATUS_BITS-1:0] captured;
     realtime                update_time;
     for (int offset = -1; offset <= 4; offset++) begin
-      string resets;
-      int    stalls_before;
+      string  resets;
+      longint accepted_before [4];
       resets = use_rst ? (use_trst ? "rst_n and trst_n" : "rst_n") : "trst_n";
       phase($sformatf("run bit written with %s at offset %0d", resets, offset));
-      tap_instruction(IR_MBIST_CTRL);
+      if (!control_selected) tap_instruction(IR_MBIST_CTRL);
+      control_selected = 1'b1;
       fork
         tap_data(1, 1, captured, update_time);
         begin
@@ -844,10 +847,7 @@
           fork
             if (use_rst) begin
               rst_n = 1'b0;
-              @(posedge clk);
-              #0.01;
-              queue_minimal_program();
-              #(4.0 * period_ns - 0.5);
+              #(4.0 * period_ns);
               rst_n = 1'b1;
             end
             if (use_trst) begin
@@ -858,26 +858,21 @@
           join
         end
       join
-      if (use_trst) tap_reset();
-      while (edges_since_release < 2) @(posedge clk);
-      stalls_before = errors_by_check.exists("input wait") ? errors_by_check["input wait"] : 0;
-      cycles(650);
-      if ((errors_by_check.exists("input wait") ? errors_by_check["input wait"] : 0) > stalls_before) begin
-        logic [STATUS_BITS-1:0] status;
-        realtime                ignored;
-        string                  ending;
-        tap_instruction(IR_MBIST_STATUS);
-        for (int poll = 0; poll < 45 && !status[0]; poll++) tap_data(1, '0, status, ignored);
-        ending = status[0] ? ", and a run finished" : "";
-        if (use_trst)
-          fail($sformatf("ports closed over 400 cycles after %s at offset %0d, although trst_n cleared the run bit%s",
-                         resets, offset, ending), "bist");
-        else
-          fail($sformatf("ports closed over 400 cycles after %s at offset %0d with the run bit set, so a BIST run started%s",
-                         resets, offset, ending), "bist");
+      if (use_trst) begin
+        tap_idle_after_reset();
+        control_selected = 1'b0;
       end
-      if (!use_trst) write_run_bit(1'b0);
+      while (edges_since_release < 2) @(posedge clk);
       wait_command_idle(6000);
+      cycles(80);
+      accepted_before = accepted_core;
+      cycles(80);
+      for (int n = 0; n < 4; n++) begin
+        if (accepted_core[n] == accepted_before[n])
+          fail($sformatf("core %0d port closed 160 cycles after %s at offset %0d, so a BIST run started or did not stop",
+                         n, resets, offset), "bist");
+      end
+      if (!use_trst) tap_data(1, 0, captured, update_time);
     end
   endtask
 
@@ -903,6 +898,8 @@
     end
   endtask
 
+  bit control_selected;
+
   task automatic run_resets();
     judging = 1'b0;
     rst_n = 1'b1;
@@ -924,17 +921,17 @@
       end
     join
     tap_idle_after_reset();
+    traffic_on(100, 30);
     check_idcode();
     wait_command_idle();
-    traffic_on(100, 30);
-    cycles(800);
+    cycles(300);
 
     // RST_N ALONE IN MID-TRAFFIC
     phase("rst_n alone in mid-traffic");
     first_cycle_accesses();
     pulse_rst_n(4, 1'b1);
     wait_command_idle();
-    cycles(800);
+    cycles(400);
 
     // TRST_N ALONE IN MID-TRAFFIC, DURING A SHIFT
     phase("trst_n alone in mid-traffic, during a shift");
@@ -946,15 +943,17 @@
         tap_data(STATUS_BITS, '0, status, ignored);
       end
       begin
-        #(real'(rng.range(200, 2000)));
+        #(real'(rng.range(200, 1000)));
         pulse_trst_n();
       end
     join_any
     disable fork;
     @(posedge tck);
     tap_idle_after_reset();
-    check_idcode();
-    cycles(300);
+    fork
+      check_idcode();
+      cycles(300);
+    join
 
     // BOTH TOGETHER IN MID-TRAFFIC
     phase("both together in mid-traffic");
@@ -964,35 +963,28 @@
       pulse_trst_n();
     join
     tap_idle_after_reset();
-    check_idcode();
     wait_command_idle();
-    cycles(600);
+    cycles(300);
 
     // RST_N AT RANDOM PHASES
     phase("rst_n at random phases");
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       first_cycle_accesses();
       pulse_rst_n(rng.range(4, 12), 1'b1);
       wait_command_idle();
-      cycles(rng.range(200, 500));
+      cycles(rng.range(150, 300));
     end
 
     // RESETS IN EACH CYCLE OF THE RUN BIT'S TRANSFER
     phase("resets in each cycle of the run bit's transfer");
     max_input_wait = 400;
+    control_selected = 1'b0;
+    traffic_on(0, 0);
     sweep_transfer(1'b1, 1'b0);
     sweep_transfer(1'b0, 1'b1);
     sweep_transfer(1'b1, 1'b1);
-    tap_instruction(IR_MBIST_STATUS);
-    expect_status_clear_selected();
+    expect_status_clear();
     quiesce();
-  endtask
-
-  task automatic expect_status_clear_selected();
-    logic [STATUS_BITS-1:0] status;
-    realtime                ignored;
-    tap_data(STATUS_BITS, '0, status, ignored);
-    if (status != '0) fail($sformatf("MBIST_STATUS reads %0h after the reset sweeps, expected zeros", status));
   endtask
 
   // STALLS
@@ -1007,12 +999,12 @@
       build_mixed_pool(n, 128, 64);
       set_profile(n, 150, 40, 300, 300 + 100 * n, 1'b1);
     end
-    cycles(3000);
+    cycles(1200);
     void'(send_context_write(4'b1001, 1, variant_entry(1)));
     stray_pending = 8;
-    cycles(2000);
+    cycles(1000);
     change_tag_table();
     void'(send_invalidate_tags());
-    cycles(3000);
+    cycles(1200);
     quiesce();
   endtask

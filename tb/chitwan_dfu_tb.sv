@@ -161,6 +161,7 @@ module chitwan_dfu_tb;
 
   // STATISTICS
   longint accepted_total = 0;
+  longint accepted_core [4] = '{0, 0, 0, 0};
   longint answered_total = 0;
   longint null_total = 0;
   longint hit_total = 0;
@@ -746,6 +747,7 @@ module chitwan_dfu_tb;
         note_needs(n, record, 1);
         accepted_this_edge.push_back(key);
         accepted_total++;
+        accepted_core[n]++;
         if (trace) $display("TRACE %0d REQ core %0d request %016h", cycle, n, req_data[n]);
       end
     end
@@ -1399,14 +1401,15 @@ module chitwan_dfu_tb;
     void'(send_set_tag_base(TAG_BASE_A));
   endfunction
 
-  task automatic program_contexts();
+  // Runs that use context 0 alone skip the other four walks.
+  task automatic program_contexts(bit all_contexts = 1'b1);
     for (int p = 0; p < 4; p++) void'(send_context_write(4'(1 << p), 0, standard_entry(p, 0)));
-    for (int c = 1; c <= 4; c++) void'(send_context_write(4'hF, c, standard_entry(4, c)));
+    if (all_contexts) for (int c = 1; c <= 4; c++) void'(send_context_write(4'hF, c, standard_entry(4, c)));
     void'(send_set_tag_base(TAG_BASE_A));
     wait_command_idle();
   endtask
 
-  task automatic start_run();
+  task automatic start_run(bit all_contexts = 1'b1);
     judging = 1'b1;
     for (int n = 0; n < 4; n++) profile[n].enabled = 1'b0;
     rst_n = 1'b0;
@@ -1415,7 +1418,7 @@ module chitwan_dfu_tb;
     trst_n = 1'b1;
     rst_n = 1'b1;
     while (edges_since_release < 2) @(posedge clk);
-    program_contexts();
+    program_contexts(all_contexts);
   endtask
 
   function automatic void offer(int n, int context_number, logic [31:0] index, longint earliest = 0,
