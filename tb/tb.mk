@@ -50,3 +50,52 @@ bench-one: $(BENCH_BIN)
 	@test=$$(echo $(RUN) | cut -d: -f1); seed=$$(echo $(RUN) | cut -s -d: -f2); \
 	args="+test=$$test"; if [ -n "$$seed" ]; then args="$$args +seed=$$seed"; fi; \
 	$(BENCH_BIN) $$args +period_ns=$(BENCH_CLOCK)
+
+# FOUR-STATE RESET SIMULATION
+# Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since
+# Icarus cannot read it; FOUR_STATE_NETLIST="TOP PARTITION" simulates netlists with the kit's cell
+# models instead, and FOUR_STATE_PATCH applies an RTL patch to a copy first.
+FOUR_STATE_DIR     := build/four_state
+FOUR_STATE_NETLIST ?=
+FOUR_STATE_PATCH   ?=
+CELL_MODEL_DIR     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS        := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+                      OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+FOUR_STATE_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+                      $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+SRAM_MODELS        := tb/sram/dfu_sram_fault_pkg.sv $(sort $(wildcard tb/sram/fake*.sv))
+
+.PHONY: four-state
+
+# The kit gives Verilog models for its R cells only. The L and SL cells have the same function, so
+# run-time copies renamed to their suffixes, without the shared primitives, stand in for them.
+$(FOUR_STATE_DIR)/cells/%.done: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	for model in $(CELL_MODELS); do \
+	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$model > $(@D)/$*_$$(basename $$model); \
+	done
+	touch $@
+
+four-state: $(if $(FOUR_STATE_NETLIST),$(FOUR_STATE_DIR)/cells/L.done $(FOUR_STATE_DIR)/cells/SL.done)
+	@set -e; mkdir -p $(FOUR_STATE_DIR); \
+	rtl_dir=rtl; \
+	if [ -n "$(FOUR_STATE_PATCH)" ]; then \
+	  rm -rf $(FOUR_STATE_DIR)/rtl; cp -r rtl $(FOUR_STATE_DIR)/rtl; \
+	  patch -s -d $(FOUR_STATE_DIR) -p1 < "$(FOUR_STATE_PATCH)"; rtl_dir=$(FOUR_STATE_DIR)/rtl; \
+	fi; \
+	if [ -n "$(FOUR_STATE_NETLIST)" ]; then \
+	  models="$(FOUR_STATE_NETLIST) $(CELL_MODELS) $(FOUR_STATE_DIR)/cells/L_* $(FOUR_STATE_DIR)/cells/SL_*"; \
+	else \
+	  rtl_files="$$rtl_dir/dfu_pkg.sv $$(ls $$rtl_dir/*.sv | grep -v '/dfu_pkg.sv$$' | tr '\n' ' ')"; \
+	  for level in chitwan_dfu dfu_partition; do \
+	    blocks=; if [ $$level = chitwan_dfu ]; then blocks=dfu_partition; fi; \
+	    LEVEL=$$level BLOCKS=$$blocks OUT=$(FOUR_STATE_DIR)/$$level.v RTL_FILES="$$rtl_files" CELL_LIBS="$(FOUR_STATE_LIBS)" \
+	      yosys -q -l $(FOUR_STATE_DIR)/$$level.log -c tb/four_state_rtl.tcl; \
+	  done; \
+	  models="$(FOUR_STATE_DIR)/chitwan_dfu.v $(FOUR_STATE_DIR)/dfu_partition.v $(CELL_MODELS)"; \
+	fi; \
+	iverilog -g2012 -o $(FOUR_STATE_DIR)/sim.vvp -s chitwan_dfu_four_state_tb $$models $(SRAM_MODELS) \
+	  tb/chitwan_dfu_four_state_tb.sv > $(FOUR_STATE_DIR)/compile.log 2>&1 || { tail -n 20 $(FOUR_STATE_DIR)/compile.log; exit 1; }; \
+	vvp -n $(FOUR_STATE_DIR)/sim.vvp > $(FOUR_STATE_DIR)/sim.log 2>&1 || true; \
+	grep '^FOUR-STATE' $(FOUR_STATE_DIR)/sim.log || true; \
+	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/sim.log && ! grep -q -e '^FOUR-STATE FAIL' -e '^FOUR-STATE unknown' $(FOUR_STATE_DIR)/sim.log
