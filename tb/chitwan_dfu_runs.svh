@@ -171,24 +171,34 @@
       expect_status_clear();
     join
 
-    // RST_N DURING A RUN
-    phase("rst_n during a run");
-    // The run bit stays set in the TAP, and no run may start after the reset.
-    write_run_bit(1'b1);
-    cycles(400);
-    pulse_rst_n(4);
-    max_input_wait = 400;
-    fork
-      expect_status_clear();
-      begin
-        program_contexts(1'b0);
+    // RST_N DURING THE DRAIN AND DURING THE TEST
+    // The run bit stays set in the TAP, and no run may start after the reset. The first reset
+    // comes while misses are still draining, the second 400 cycles into the March passes.
+    for (int step = 0; step < 2; step++) begin
+      phase(step == 0 ? "rst_n during the drain" : "rst_n during the test");
+      if (step == 0) begin
         for (int n = 0; n < 4; n++) set_profile(n, 200, 50, 0, 0, 1'b1);
-        cycles(600);
-        stop_traffic();
-        quiesce();
+        cycles(300);
       end
-    join
-    write_run_bit(1'b0);
+      write_run_bit(1'b1);
+      if (step == 1) cycles(400);
+      else if (outstanding.size() == 0) fail("no request in flight when rst_n came in the drain", "bist");
+      stop_traffic();
+      pulse_rst_n(4);
+      max_input_wait = 400;
+      fork
+        expect_status_clear();
+        begin
+          program_contexts(1'b0);
+          for (int n = 0; n < 4; n++) set_profile(n, 200, 50, 0, 0, 1'b1);
+          cycles(600);
+          stop_traffic();
+          quiesce();
+        end
+      join
+      write_run_bit(1'b0);
+      max_input_wait = 60000;
+    end
 
     // TRST_N DURING A RUN
     phase("trst_n during a run");
@@ -215,10 +225,34 @@
     fault_bit = stuck_bit;
     fault_kind = FAULT_READ_STUCK_1;
     $display("INFO stuck-at-1 output bit %0d on macro %0d (%s)", stuck_bit, macro, fault_path);
-    bist_complete_run(macro, stuck_bit, 1'b1);
+    write_run_bit(1'b1);
+    poll_done();
+    ports_closed = 1'b1;
+    stop_traffic();
+    begin
+      logic [STATUS_BITS-1:0] status;
+      realtime                ignored;
+      tap_instruction(IR_MBIST_STATUS);
+      tap_data(STATUS_BITS, '0, status, ignored);
+      check_status(status, macro, stuck_bit, 1'b1);
+    end
     fault_kind = FAULT_NONE;
-    quiesce();
-    expect_all_lines_invalid(8);
+
+    // RST_N WITH DONE SET
+    // The reset clears done and opens the ports with the run bit still set, and no run follows.
+    phase("rst_n with done set");
+    ports_closed = 1'b0;
+    max_input_wait = 400;
+    pulse_rst_n(4);
+    fork
+      expect_status_clear();
+      begin
+        program_contexts(1'b0);
+        for (int n = 0; n < 4; n++) for (int i = 0; i < 8; i++) offer(n, 0, pool[n][i].index);
+        quiesce();
+      end
+    join
+    write_run_bit(1'b0);
   endtask
 
   // CONFIGURATION
