@@ -8,10 +8,12 @@ module chitwan_dfu_tb;
   import dfu_sram_fault_pkg::*;
 
   // CLOCKS, RESETS AND TAP
+  // Both resets start high and fall at the start of the run, since an asynchronous reset in a
+  // netlist acts only on an edge.
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic tck = 1'b0;
-  logic trst_n = 1'b0;
+  logic trst_n = 1'b1;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;

@@ -69,14 +69,18 @@ SRAM_MODELS        := tb/sram/dfu_sram_fault_pkg.sv $(sort $(wildcard tb/sram/fa
 
 # The kit gives Verilog models for its R cells only. The L and SL cells have the same function, so
 # run-time copies renamed to their suffixes, without the shared primitives, stand in for them.
-$(FOUR_STATE_DIR)/cells/%.done: $(CELL_MODELS)
+CELL_COPY_DIR   := build/cells
+CELL_COPIES     := $(CELL_COPY_DIR)/L.done $(CELL_COPY_DIR)/SL.done
+SEQUENTIAL_CELLS := tb/cells/asap7_sequential.sv
+
+$(CELL_COPY_DIR)/%.done: $(CELL_MODELS) $(SEQUENTIAL_CELLS)
 	@mkdir -p $(@D)
-	for model in $(CELL_MODELS); do \
+	for model in $(CELL_MODELS) $(SEQUENTIAL_CELLS); do \
 	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$model > $(@D)/$*_$$(basename $$model); \
 	done
 	touch $@
 
-four-state: $(if $(FOUR_STATE_NETLIST),$(FOUR_STATE_DIR)/cells/L.done $(FOUR_STATE_DIR)/cells/SL.done)
+four-state: $(if $(FOUR_STATE_NETLIST),$(CELL_COPIES))
 	@set -e; mkdir -p $(FOUR_STATE_DIR); \
 	rtl_dir=rtl; \
 	if [ -n "$(FOUR_STATE_PATCH)" ]; then \
@@ -84,7 +88,7 @@ four-state: $(if $(FOUR_STATE_NETLIST),$(FOUR_STATE_DIR)/cells/L.done $(FOUR_STA
 	  patch -s -d $(FOUR_STATE_DIR) -p1 < "$(FOUR_STATE_PATCH)"; rtl_dir=$(FOUR_STATE_DIR)/rtl; \
 	fi; \
 	if [ -n "$(FOUR_STATE_NETLIST)" ]; then \
-	  models="$(FOUR_STATE_NETLIST) $(CELL_MODELS) $(FOUR_STATE_DIR)/cells/L_* $(FOUR_STATE_DIR)/cells/SL_*"; \
+	  models="$(FOUR_STATE_NETLIST) $(CELL_MODELS) $(foreach vt,L SL,$(addprefix $(CELL_COPY_DIR)/$(vt)_,$(notdir $(CELL_MODELS))))"; \
 	else \
 	  rtl_files="$$rtl_dir/dfu_pkg.sv $$(ls $$rtl_dir/*.sv | grep -v '/dfu_pkg.sv$$' | tr '\n' ' ')"; \
 	  for level in chitwan_dfu dfu_partition; do \
@@ -99,3 +103,36 @@ four-state: $(if $(FOUR_STATE_NETLIST),$(FOUR_STATE_DIR)/cells/L.done $(FOUR_STA
 	vvp -n $(FOUR_STATE_DIR)/sim.vvp > $(FOUR_STATE_DIR)/sim.log 2>&1 || true; \
 	grep '^FOUR-STATE' $(FOUR_STATE_DIR)/sim.log || true; \
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/sim.log && ! grep -q -e '^FOUR-STATE FAIL' -e '^FOUR-STATE unknown' $(FOUR_STATE_DIR)/sim.log
+
+# GATE-LEVEL BENCH
+# One bench run, by default the BIST run, on the netlists of both levels with the kit's models of
+# its combinational cells, our models of its sequential cells and the bench's SRAM models. The
+# partition netlist supplies the module that the top instantiates.
+GATE_MODELS    := $(filter-out %/asap7sc7p5t_SEQ_RVT_TT_220101.v,$(CELL_MODELS)) $(SEQUENTIAL_CELLS)
+GATE_DIR       := build/bench_gate
+GATE_TOP       ?= build/chitwan_dfu/1_synth.v
+GATE_PARTITION ?= build/dfu_partition/1_synth.v
+GATE_RUN       ?= bist
+GATE_BIN       := $(GATE_DIR)/V$(BENCH_TOP)
+
+.PHONY: bench-gate
+
+$(GATE_BIN): $(GATE_TOP) $(GATE_PARTITION) $(GATE_MODELS) $(BENCH_SRC) $(BENCH_INC) rtl/dfu_pkg.sv | $(CELL_COPIES)
+	@mkdir -p $(GATE_DIR)
+	$(VERILATOR_BENCH) --Mdir $(GATE_DIR)/obj_dir -o ../V$(BENCH_TOP) \
+	  rtl/dfu_pkg.sv $(GATE_TOP) $(GATE_PARTITION) $(GATE_MODELS) \
+	  $(foreach vt,L SL,$(addprefix $(CELL_COPY_DIR)/$(vt)_,$(notdir $(GATE_MODELS)))) \
+	  $(BENCH_SRC) > $(GATE_DIR)/build.log 2>&1 || { tail -n 20 $(GATE_DIR)/build.log; exit 1; }
+
+bench-gate: $(GATE_BIN)
+	@mkdir -p $(BENCH_LOGS)
+	@args="+test=$(firstword $(subst :, ,$(GATE_RUN)))"; \
+	seed=$(word 2,$(subst :, ,$(GATE_RUN))); if [ -n "$$seed" ]; then args="$$args +seed=$$seed"; fi; \
+	start=$$(date +%s.%N); \
+	$(GATE_BIN) $$args +period_ns=$(BENCH_CLOCK) > $(GATE_DIR)/$(GATE_RUN).log 2>&1; \
+	end=$$(date +%s.%N); \
+	if grep -v '^- ' $(GATE_DIR)/$(GATE_RUN).log | tail -n 1 | grep -qx 'BENCH PASS' && \
+	   ! grep -q -e 'BENCH FAIL' -e '^%Error' $(GATE_DIR)/$(GATE_RUN).log; then verdict=PASS; else verdict=FAIL; fi; \
+	printf 'gate %-8s %-4s %6.6s s  %s\n' "$(GATE_RUN)" "$$verdict" "$$(awk -v a=$$start -v b=$$end 'BEGIN { print b - a }')" \
+	  "$$(grep '^SUMMARY.*check' $(GATE_DIR)/$(GATE_RUN).log | sed 's/^SUMMARY run=[a-z]* //' | tr '\n' ' ')"; \
+	test $$verdict = PASS
