@@ -181,7 +181,7 @@
         cycles(300);
       end
       write_run_bit(1'b1);
-      if (step == 1) cycles(400);
+      if (step == 1) cycles(300);
       else if (outstanding.size() == 0) fail("no request in flight when rst_n came in the drain", "bist");
       stop_traffic();
       pulse_rst_n(4);
@@ -736,18 +736,24 @@
     latency_high = 32;
 
     // DR-1 DESCRIPTOR SETS
+    // Two cases run at once on neighbouring cores. Their held reads may form one group, which
+    // keeps each case's own return order.
     phase("dr-1 descriptor sets");
     set = 3;
     for (int spacing = 1; spacing <= 2; spacing++) begin
-      for (int o = 0; o < 2; o++) begin
-        order = '{orders2[o][0], orders2[o][1]};
-        same_set_misses(set % 4, set, order, spacing);
+      int case_set [8];
+      int case_order [8][$];
+      for (int o = 0; o < 2; o++) case_order[o] = '{orders2[o][0], orders2[o][1]};
+      for (int o = 0; o < 6; o++) case_order[2 + o] = '{orders3[o][0], orders3[o][1], orders3[o][2]};
+      for (int c = 0; c < 8; c++) begin
+        case_set[c] = set;
         set += 5;
       end
-      for (int o = 0; o < 6; o++) begin
-        order = '{orders3[o][0], orders3[o][1], orders3[o][2]};
-        same_set_misses(set % 4, set, order, spacing);
-        set += 5;
+      for (int c = 0; c < 8; c += 2) begin
+        fork
+          same_set_misses(case_set[c] % 4, case_set[c], case_order[c], spacing);
+          same_set_misses(case_set[c + 1] % 4, case_set[c + 1], case_order[c + 1], spacing);
+        join
       end
     end
 
