@@ -485,7 +485,8 @@ module chitwan_dfu_tb;
   endfunction
 
   // LATENCY
-  // A response is a fill when its partition read the descriptor between acceptance and response,
+  // A response is a fill when its partition read the descriptor between acceptance and the eighth
+  // edge before the response,
   // or joined a read whose beat came before acceptance and whose first response had not gone out
   // when the request was accepted.
   // Its bound counts from the later of that beat and its tag line's beat. The responses that one
@@ -541,8 +542,10 @@ module chitwan_dfu_tb;
     line_beat = -1;
     descriptor_key = beat_key(n, expected.descriptor_addr);
     line_key = beat_key(bank_source(expected.page), expected.tag_line_addr);
+    // A beat in the last eight edges before the response cannot have filled it, since the fill
+    // path takes eleven, so a hit that a read of its descriptor overtakes stays a hit.
     if (expected.fetched) begin
-      descriptor_beat = first_beat_in(descriptor_key, record.accept_cycle, cycle);
+      descriptor_beat = first_beat_in(descriptor_key, record.accept_cycle, cycle - 7);
       if (descriptor_beat < 0 && latency > 8) begin
         longint earlier;
         earlier = last_beat_in(descriptor_key, record.accept_cycle - 1000, record.accept_cycle);
