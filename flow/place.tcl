@@ -37,6 +37,11 @@ repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 
+# TIMING REPAIR
+# Synthesis maps to small drives, so setup is repaired here on the placed wires, with RVT and LVT
+# only. The 20 ps margin is kept for the clock tree and routing, which placement does not see.
+repair_timing -setup -setup_margin 20 -max_buffer_percent 10
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
