@@ -14,8 +14,10 @@ module dfu_cfg_port
   // PARTITION
   input  logic             idle,
   input  logic             bist_active,
+  output logic             request,             // cfg_valid, registered
   output logic             active,
   output logic             context_write,
+  output logic [CTX_W-1:0] context_entry,       // cfg_ctx, registered
   output logic             clear_all,
 
   // SET WALK
@@ -37,14 +39,33 @@ module dfu_cfg_port
     CFG_ACK
   } cfg_state_t;
 
-  cfg_state_t state;
-  logic       walk_last;
-  logic       compare_valid;
-  logic [7:0] walk_count;
+  cfg_state_t       state;
+  logic [1:0]       op;
+  logic [CTX_W-1:0] ctx;
+  logic             walk_last;
+  logic             compare_valid;
+  logic [7:0]       walk_count;
 
+  // PORT REGISTERS
+  // The request and its operation are registered at the spine edge. The entry payload goes straight
+  // to the context table, since it is held with cfg_valid until the acknowledgement.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op <= cfg_op;
+    ctx <= cfg_ctx;
+  end
+
+  assign context_entry = ctx;
   assign active = state != CFG_IDLE;
-  assign context_write = state == CFG_APPLY && cfg_op == CFG_CONTEXT_WRITE;
-  assign clear_all = state == CFG_APPLY && cfg_op == CFG_INVALIDATE_ALL;
+  assign context_write = state == CFG_APPLY && op == CFG_CONTEXT_WRITE;
+  assign clear_all = state == CFG_APPLY && op == CFG_INVALIDATE_ALL;
   assign walk_read = state == CFG_WALK && !walk_count[7];
   assign walk_last = walk_count[7] && compare_valid;
 
@@ -56,7 +77,7 @@ module dfu_cfg_port
     end else begin
       case (state)
         CFG_IDLE: begin
-          if (cfg_valid && !bist_active) begin
+          if (request && !bist_active) begin
             state <= CFG_DRAIN;
           end
         end
@@ -66,7 +87,7 @@ module dfu_cfg_port
           end
         end
         CFG_APPLY: begin
-          if (cfg_op == CFG_INVALIDATE_ALL) begin
+          if (op == CFG_INVALIDATE_ALL) begin
             state <= CFG_ACK;
             cfg_ack <= 1'b1;
           end else begin
@@ -80,7 +101,7 @@ module dfu_cfg_port
           end
         end
         default: begin
-          if (!cfg_valid) begin
+          if (!request) begin
             state <= CFG_IDLE;
             cfg_ack <= 1'b0;
           end
@@ -110,7 +131,7 @@ module dfu_cfg_port
   end
 
   assign walk_clear = state == CFG_WALK && compare_valid;
-  assign walk_clear_ways[0] = tag_rdata[28:25] == cfg_ctx;
-  assign walk_clear_ways[1] = tag_rdata[60:57] == cfg_ctx;
+  assign walk_clear_ways[0] = tag_rdata[28:25] == ctx;
+  assign walk_clear_ways[1] = tag_rdata[60:57] == ctx;
 
 endmodule

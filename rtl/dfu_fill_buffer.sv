@@ -10,7 +10,7 @@ module dfu_fill_buffer
   input  logic [DESC_W-1:0]        write_data,
 
   // DESCRIPTOR READ
-  input  logic [SLOT_W-1:0]        read_slot,
+  input  logic [TRACKER_DEPTH-1:0] read_select,       // one-hot
   output logic [DESC_W-1:0]        read_data,
 
   // PAGE READ
@@ -45,7 +45,7 @@ module dfu_fill_buffer
     read_data = '0;
     page_data = '0;
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      read_data = read_data | (slot_data[e] & {DESC_W{read_slot == SLOT_W'(e)}});
+      read_data = read_data | (slot_data[e] & {DESC_W{read_select[e]}});
       page_data = page_data | (slot_data[e][ADDR_W-1:12] & {PAGE_W{page_select[e]}});
     end
   end

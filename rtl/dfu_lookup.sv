@@ -25,6 +25,7 @@ module dfu_lookup
   // MISS TRACKER
   output logic [35:0]                    match_key,
   input  logic [TRACKER_DEPTH-1:0]       match_vector,
+  output logic [TRACKER_DEPTH-1:0]       count_select,     // entries matched by slot 1
   input  logic [2:0]                     match_count,
   output logic                           miss_valid,
   output logic [35:0]                    miss_key,
@@ -39,23 +40,20 @@ module dfu_lookup
   output logic [61:0]                    tag_write_word,
   input  logic                           token_valid,
   input  logic [SLOT_W-1:0]              token_entry,
+  input  logic [TRACKER_DEPTH-1:0]       token_pick,
   input  logic                           token_write,
   output logic                           token_take,
-  output logic [SLOT_W-1:0]              plan_entry,
+  output logic [TRACKER_DEPTH-1:0]       plan_pick,
   input  logic [35:0]                    plan_key,
-  output logic [SLOT_W-1:0]              slot0_entry,
-  input  logic [61:0]                    slot0_copy,
-  input  logic [1:0]                     slot0_parity,
+  input  logic [61:0]                    plan_copy,
+  input  logic [1:0]                     plan_parity,
   output logic [SLOT_W-1:0]              slot3_entry,
   output logic                           slot3_done,
   output logic                           slot3_write,
   input  logic                           slot3_final,
   input  logic                           slot3_good,
   input  logic                           slot3_respond,
-  input  logic [1:0]                     slot3_index,
-  output logic [SLOT_W-1:0]              slot4_entry,
-  output logic [1:0]                     slot4_index,
-  input  logic [ID_W-1:0]                slot4_id,
+  input  logic [ID_W-1:0]                slot3_id,
 
   // VALID AND LRU
   output logic                           fill_clear,
@@ -74,7 +72,7 @@ module dfu_lookup
   input  logic                           victim_lru,
 
   // FILL BUFFER
-  output logic [SLOT_W-1:0]              fill_read_slot,
+  output logic [TRACKER_DEPTH-1:0]       fill_read_select, // one-hot
   output logic                           fill_read_busy,
   input  logic [DESC_W-1:0]              fill_read_data,
 
@@ -107,7 +105,8 @@ module dfu_lookup
   logic              plan_valid;
   logic              plan_token;
   logic              plan_write;
-  logic [SLOT_W-1:0] plan_entry_q;
+  logic [SLOT_W-1:0] plan_entry;
+  logic [N-1:0]      plan_pick_q;
 
   // SLOT 0
   logic              s0_valid;
@@ -118,10 +117,14 @@ module dfu_lookup
   logic [CTX_W-1:0]  s0_ctx;
   logic [31:0]       s0_index;
   logic [ID_W-1:0]   s0_id;
+  logic [61:0]       s0_copy;            // tag-word copy of the token's entry
+  logic [1:0]        s0_parity;
 
   // SLOTS 1 TO 4
   logic              stage_valid [1:4];
   logic              stage_token [1:4];
+  logic              s1_replay;
+  logic              s1_held_key;         // a held request has the same key
   logic              stage_write [1:4];   // write token
   logic              stage_wrote [1:4];   // the token wrote the tag word
   logic              stage_cancel [1:4];  // a later tag write took its way
@@ -142,14 +145,22 @@ module dfu_lookup
   logic              s4_parity_ok;
   logic              s4_respond;
   logic              s4_good;
-  logic [1:0]        s4_index;
+  logic [ID_W-1:0]   s4_id;
   logic [DESC_W-1:0] s4_data;
+  logic [N-1:0]      s2_fill_select;
 
   // HELD REQUESTS
-  logic [1:0]             held_valid;
-  logic [1:0][CTX_W-1:0]  held_ctx;
-  logic [1:0][31:0]       held_index;
-  logic [1:0][ID_W-1:0]   held_id;
+  // A ring of three, so that a diverted request is written into the free place at the tail whatever
+  // the divert decides, and a replay leaves by moving the head. Three requests can divert before
+  // the input closes, since the decision is taken in slot 1.
+  localparam int HELD = 3;
+
+  logic [HELD-1:0]             held_valid;
+  logic [HELD-1:0]             held_head;   // one-hot
+  logic [HELD-1:0]             held_tail;   // one-hot
+  logic [HELD-1:0][CTX_W-1:0]  held_ctx;
+  logic [HELD-1:0][31:0]       held_index;
+  logic [HELD-1:0][ID_W-1:0]   held_id;
 
   logic ready;
   logic accept;
@@ -158,7 +169,9 @@ module dfu_lookup
   logic s4_hit_ok;
   logic core_req_ready_q;
 
-  assign accept = core_req_valid && core_req_ready;
+  // The flop, not the gated port, decides the accept, since every register behind it is in reset
+  // whenever rst_n is low.
+  assign accept = core_req_valid && core_req_ready_q;
 
   // SLOT 0 REQUEST CHECKS
   logic              s0_request;
@@ -168,10 +181,14 @@ module dfu_lookup
   logic              s0_beyond;
   logic              s0_null;
   logic [4:1]        s0_equal;
-  logic [2:0]        s0_waiting;
-  logic              s0_full;
+  logic [HELD-1:0]   s0_held_equal;
   logic              s0_held_key;
+  logic              s1_request;
+  logic [2:0]        s1_waiting;
+  logic              s1_full;
   logic              divert;
+  logic              held_push;
+  logic              held_pop;
 
   assign s0_request = s0_valid && !s0_token;
 
@@ -194,22 +211,32 @@ module dfu_lookup
   assign match_key = {s0_ctx, s0_index};
 
   always_comb begin
-    s0_waiting = '0;
     for (int d = 1; d <= 4; d++) begin
       s0_equal[d] = stage_valid[d] && !stage_token[d] && !stage_null[d]
                  && stage_ctx[d] == s0_ctx && stage_index[d] == s0_index;
-      s0_waiting = s0_waiting + 3'(s0_equal[d] && (d != 4 || !s4_hit_ok));
+    end
+    for (int h = 0; h < HELD; h++) begin
+      s0_held_equal[h] = held_valid[h] && held_ctx[h] == s0_ctx && held_index[h] == s0_index;
     end
   end
 
+  // The key compares are made in slot 0 and registered, and the divert is decided in slot 1 from
+  // flops. A held request keeps the key held unless its replay leaves the ring at this edge, and
+  // the request in slot 1 holds it if it is diverted now.
+  assign s0_held_key = !s0_replay
+                    && (|(s0_held_equal & ~(held_pop ? held_head : '0)) || (s0_equal[1] && held_push));
+
   // An entry holds four waiting requesters, so a request that could be a fifth is set aside until
   // the fill has answered one of them. Requests ahead with the same key count as joiners unless
-  // slot 4 already knows that its request hits.
-  assign s0_full = 4'(match_count) + 4'(s0_waiting) >= 4'd4;
-  assign s0_held_key = !s0_replay
-                    && ((held_valid[0] && held_ctx[0] == s0_ctx && held_index[0] == s0_index)
-                     || (held_valid[1] && held_ctx[1] == s0_ctx && held_index[1] == s0_index));
-  assign divert = s0_request && !s0_null && (s0_full || s0_held_key);
+  // slot 4 already knows that its request hits. The one that was in slot 4 at the compare has
+  // joined its entry since, and one that was in slot 1 counts only if it was not diverted.
+  assign s1_request = stage_valid[1] && !stage_token[1];
+  assign count_select = stage_match[1];
+  assign s1_waiting = 3'(stage_equal[1][1] && stage_valid[2])
+                    + 3'(stage_equal[1][2])
+                    + 3'(stage_equal[1][3] && !s4_hit_ok);
+  assign s1_full = 4'(match_count) + 4'(s1_waiting) >= 4'd4;
+  assign divert = s1_request && !stage_null[1] && (s1_full || s1_held_key);
 
   // SLOT 0 FILL TOKEN
   logic [28:0] s0_tag;
@@ -223,10 +250,9 @@ module dfu_lookup
 
   assign s0_tag = {s0_ctx, s0_index[31:7]};
   assign s0_set = s0_index[6:0];
-  assign slot0_entry = s0_entry;
   assign victim_set = s0_set;
-  assign own_way0 = slot0_copy[28:0] == s0_tag;
-  assign own_way1 = slot0_copy[59:31] == s0_tag;
+  assign own_way0 = s0_copy[28:0] == s0_tag;
+  assign own_way1 = s0_copy[59:31] == s0_tag;
 
   // A refill of a descriptor whose tag is already in the set replaces that way, which keeps one line in one way.
   always_comb begin
@@ -243,8 +269,8 @@ module dfu_lookup
     end
   end
 
-  assign fill_way_word = {slot0_parity[1], slot0_parity[0], s0_tag};
-  assign fill_word = victim ? {fill_way_word, slot0_copy[30:0]} : {slot0_copy[61:31], fill_way_word};
+  assign fill_way_word = {s0_parity[1], s0_parity[0], s0_tag};
+  assign fill_word = victim ? {fill_way_word, s0_copy[30:0]} : {s0_copy[61:31], fill_way_word};
   assign write_now = advance && s0_valid && s0_token && s0_write;
 
   assign tag_write = write_now;
@@ -305,12 +331,10 @@ module dfu_lookup
   assign miss_id = stage_id[4];
   assign miss_match = stage_match[4];
   assign miss_word = stage_word[4];
-  assign slot4_entry = stage_entry[4];
-  assign slot4_index = s4_index;
 
   assign response_valid = (s4_request && (stage_null[4] || s4_hit_ok)) || (s4_token && s4_respond);
   assign response_null = s4_request ? stage_null[4] : !s4_good;
-  assign response_id = s4_request ? stage_id[4] : slot4_id;
+  assign response_id = s4_request ? stage_id[4] : s4_id;
   assign response_data = response_null ? '0 : s4_data;
 
   // MACRO PORTS
@@ -329,7 +353,7 @@ module dfu_lookup
     end
   end
 
-  assign fill_read_slot = stage_entry[2];
+  assign fill_read_select = s2_fill_select;
   assign fill_read_busy = stage_valid[2] && stage_token[2];
 
   always_comb begin
@@ -360,18 +384,20 @@ module dfu_lookup
   logic       room;
 
   always_comb begin
-    claims = 3'(s0_request) + 3'(accept) + 3'(plan_valid && !plan_token);
+    claims = 3'(s0_request) + 3'(plan_valid && !plan_token);
     for (int k = 1; k <= 4; k++) begin
       claims = claims + 3'(stage_valid[k] && !stage_token[k] && !stage_null[k] && stage_match[k] == '0);
     end
   end
 
   // Every request in flight may still need a new entry, so each one keeps a free entry in reserve.
-  assign room = 5'(claims) < free_count;
-  assign replay_busy = (plan_valid && !plan_token) || (s0_valid && s0_replay);
+  // A request accepted at this edge counts too; it selects between two compares made without it,
+  // so the core input reaches only the last gate.
+  assign room = accept ? 5'(claims) + 5'd1 < free_count : 5'(claims) < free_count;
+  assign replay_busy = (plan_valid && !plan_token) || (s0_valid && s0_replay) || (stage_valid[1] && s1_replay);
   assign token_take = advance && token_valid;
-  assign plan_replay = advance && !token_valid && held_valid[0] && !replay_busy && room;
-  assign plan_entry = plan_entry_q;
+  assign plan_replay = advance && !token_valid && |held_valid && !replay_busy && room;
+  assign plan_pick = plan_pick_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,40 +411,59 @@ module dfu_lookup
     if (advance) begin
       plan_token <= token_take;
       plan_write <= token_write;
-      plan_entry_q <= token_entry;
+      plan_entry <= token_entry;
+      plan_pick_q <= token_pick;
     end
   end
 
-  // HELD REQUEST QUEUE
-  logic held_push;
-  logic held_pop;
-
-  assign held_push = advance && divert && !s0_replay;
-  assign held_pop = advance && s0_valid && s0_replay && !divert;
+  // HELD REQUEST RING
+  assign held_push = advance && divert && !s1_replay;
+  assign held_pop = advance && stage_valid[1] && s1_replay && !divert;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= '0;
-    end else if (held_pop) begin
-      held_valid <= {1'b0, held_valid[1]};
-    end else if (held_push) begin
-      held_valid <= {held_valid[0], 1'b1};
+      held_head <= HELD'(1);
+      held_tail <= HELD'(1);
+    end else begin
+      held_valid <= (held_valid & ~(held_pop ? held_head : '0)) | (held_push ? held_tail : '0);
+      if (held_pop) begin
+        held_head <= {held_head[HELD-2:0], held_head[HELD-1]};
+      end
+      if (held_push) begin
+        held_tail <= {held_tail[HELD-2:0], held_tail[HELD-1]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_pop) begin
-      held_ctx[0] <= held_ctx[1];
-      held_index[0] <= held_index[1];
-      held_id[0] <= held_id[1];
-    end else if (held_push && !held_valid[0]) begin
-      held_ctx[0] <= s0_ctx;
-      held_index[0] <= s0_index;
-      held_id[0] <= s0_id;
-    end else if (held_push) begin
-      held_ctx[1] <= s0_ctx;
-      held_index[1] <= s0_index;
-      held_id[1] <= s0_id;
+    for (int h = 0; h < HELD; h++) begin
+      if (advance && held_tail[h] && !held_valid[h]) begin
+        held_ctx[h] <= stage_ctx[1];
+        held_index[h] <= stage_index[1];
+        held_id[h] <= stage_id[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!held_push || !(|(held_valid & held_tail)));   // the ring never overflows
+    end
+  end
+
+  logic [CTX_W-1:0] replay_ctx;
+  logic [31:0]      replay_index;
+  logic [ID_W-1:0]  replay_id;
+
+  always_comb begin
+    replay_ctx = '0;
+    replay_index = '0;
+    replay_id = '0;
+    for (int h = 0; h < HELD; h++) begin
+      replay_ctx = replay_ctx | (held_ctx[h] & {CTX_W{held_head[h]}});
+      replay_index = replay_index | (held_index[h] & {32{held_head[h]}});
+      replay_id = replay_id | (held_id[h] & {ID_W{held_head[h]}});
     end
   end
 
@@ -427,7 +472,7 @@ module dfu_lookup
   logic held_after;
 
   assign plan_after = advance ? (token_take || plan_replay) : plan_valid;
-  assign held_after = held_push || (held_valid[1]) || (held_valid[0] && !held_pop);
+  assign held_after = held_push || |(held_valid & ~(held_pop ? held_head : '0));
   assign ready = open && advance_next && !plan_after && !held_after && room;
 
   always_ff @(posedge clk) begin
@@ -454,14 +499,21 @@ module dfu_lookup
       s0_token <= plan_valid && plan_token;
       s0_replay <= plan_valid && !plan_token;
       s0_write <= plan_write;
-      s0_entry <= plan_entry_q;
+      s0_entry <= plan_entry;
       if (plan_valid && plan_token) begin
         s0_ctx <= plan_key[35:32];
         s0_index <= plan_key[31:0];
+        s0_parity <= plan_parity;
+        // The entry's copy takes this edge's tag write to its set, so the slot-0 register does too
+        if (tag_write && tag_write_set == plan_key[6:0]) begin
+          s0_copy <= tag_write_word;
+        end else begin
+          s0_copy <= plan_copy;
+        end
       end else if (plan_valid) begin
-        s0_ctx <= held_ctx[0];
-        s0_index <= held_index[0];
-        s0_id <= held_id[0];
+        s0_ctx <= replay_ctx;
+        s0_index <= replay_index;
+        s0_id <= replay_id;
       end else begin
         s0_ctx <= core_req_data[35:32];
         s0_index <= core_req_data[31:0];
@@ -477,8 +529,9 @@ module dfu_lookup
         stage_valid[k] <= 1'b0;
       end
     end else if (advance) begin
-      stage_valid[1] <= s0_valid && !divert;
-      for (int k = 2; k <= 4; k++) begin
+      stage_valid[1] <= s0_valid;
+      stage_valid[2] <= stage_valid[1] && !divert;
+      for (int k = 3; k <= 4; k++) begin
         stage_valid[k] <= stage_valid[k-1];
       end
     end
@@ -507,6 +560,8 @@ module dfu_lookup
     stage_null[1] <= s0_null;
     stage_match[1] <= (match_vector | (s0_equal[4] ? miss_entry : '0)) & ~free_vector;
     stage_equal[1] <= s0_equal[3:1];
+    s1_replay <= s0_replay;
+    s1_held_key <= s0_held_key;
 
     for (int k = 2; k <= 4; k++) begin
       stage_token[k] <= stage_token[k-1];
@@ -546,6 +601,10 @@ module dfu_lookup
       end
     end
 
+    for (int e = 0; e < N; e++) begin
+      s2_fill_select[e] <= stage_entry[1] == SLOT_W'(e);
+    end
+
     // Slot 2 to 3
     s3_hit <= s2_hit;
     stage_way[2] <= stage_way[1];
@@ -558,7 +617,7 @@ module dfu_lookup
     s4_parity_ok <= s3_parity_ok;
     s4_respond <= slot3_respond;
     s4_good <= slot3_good;
-    s4_index <= slot3_index;
+    s4_id <= slot3_id;
   end
 
   // DATA REGISTERS
@@ -588,6 +647,6 @@ module dfu_lookup
   end
 
   assign idle = !core_req_ready_q && !plan_valid && !s0_valid && !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
-             && !stage_valid[4] && held_valid == 2'b00;
+             && !stage_valid[4] && held_valid == '0;
 
 endmodule

@@ -11,10 +11,11 @@ module dfu_miss_tracker
   input  logic [N_CTX-1:0][42:0]         heap_base,
   input  logic [N_CTX-1:0][KEY_W-1:0]    context_key,
 
-  // MATCH FOR SLOT 0
+  // MATCH FOR SLOT 0, COUNT FOR SLOT 1
   input  logic [35:0]                    match_key,
   output logic [TRACKER_DEPTH-1:0]       match_vector,
-  output logic [2:0]                     match_count,      // requesters still waiting on the match
+  input  logic [TRACKER_DEPTH-1:0]       count_select,     // slot 1's registered match
+  output logic [2:0]                     match_count,      // requesters still waiting on it
 
   // MISS LEAVING SLOT 4
   input  logic                           miss_valid,       // strobe, gated by advance
@@ -35,15 +36,13 @@ module dfu_miss_tracker
   // TOKEN PLANNING
   output logic                           token_valid,
   output logic [SLOT_W-1:0]              token_entry,
+  output logic [TRACKER_DEPTH-1:0]       token_pick,       // token_entry, one-hot
   output logic                           token_write,
   input  logic                           token_take,       // strobe, the token is planned at this edge
-  input  logic [SLOT_W-1:0]              plan_entry,
+  input  logic [TRACKER_DEPTH-1:0]       plan_pick,        // entry of the planned token, one-hot
   output logic [35:0]                    plan_key,
-
-  // TOKEN IN SLOT 0
-  input  logic [SLOT_W-1:0]              slot0_entry,
-  output logic [61:0]                    slot0_copy,
-  output logic [1:0]                     slot0_parity,
+  output logic [61:0]                    plan_copy,
+  output logic [1:0]                     plan_parity,
 
   // TOKEN IN SLOT 3
   input  logic [SLOT_W-1:0]              slot3_entry,
@@ -52,18 +51,14 @@ module dfu_miss_tracker
   output logic                           slot3_final,
   output logic                           slot3_good,
   output logic                           slot3_respond,
-  output logic [1:0]                     slot3_index,
-
-  // TOKEN IN SLOT 4
-  input  logic [SLOT_W-1:0]              slot4_entry,
-  input  logic [1:0]                     slot4_index,
-  output logic [ID_W-1:0]                slot4_id,
+  output logic [ID_W-1:0]                slot3_id,         // requester that slot 3 answers
 
   // R BEAT
   input  logic                           fill_valid,
   input  logic [SLOT_W-1:0]              fill_slot,
-  output logic                           fill_accept,
-  output logic [CTX_W-1:0]               fill_ctx,
+  output logic [TRACKER_DEPTH-1:0]       fill_landing,     // the beat's slot is written at this edge
+  output logic                           fill_landed,      // a beat was taken at the last edge
+  output logic [CTX_W-1:0]               check_ctx,        // context of that beat's entry
   input  logic                           check_valid,
   input  logic [SLOT_W-1:0]              check_slot,
   input  logic                           check_null,
@@ -136,6 +131,7 @@ module dfu_miss_tracker
   logic [N-1:0][2:0]           tokens_out;
   logic [N-1:0][1:0]           parity;
   logic [35:0]                 key [N];
+  logic [KEY_W-1:0]            key_id [N];       // the context's key ID, fixed while the entry is busy
   logic [ID_W-1:0]             requester [N][4];
   logic [61:0]                 copy [N];
 
@@ -155,9 +151,7 @@ module dfu_miss_tracker
     match_count = '0;
     for (int e = 0; e < N; e++) begin
       match_vector[e] = busy[e] && key[e] == match_key;
-      if (match_vector[e]) begin
-        match_count = match_count | waiting[e];
-      end
+      match_count = match_count | (waiting[e] & {3{count_select[e]}});
     end
   end
 
@@ -291,19 +285,12 @@ module dfu_miss_tracker
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [CTX_W-1:0] lane_ctx;
       logic [KEY_W-1:0] lane_key;
 
-      lane_ctx = '0;
       lane_key = '0;
       for (int e = 0; e < N; e++) begin
         lane_entry[b][e] = result_valid[b] && result_slot[b] == SLOT_W'(e) && busy[e] && arrived[e];
-        lane_ctx = lane_ctx | (key[e][35:32] & {CTX_W{result_slot[b] == SLOT_W'(e)}});
-      end
-      for (int c = 0; c < N_CTX; c++) begin
-        if (lane_ctx == CTX_W'(c)) begin
-          lane_key = context_key[c];
-        end
+        lane_key = lane_key | (key_id[e] & {KEY_W{result_slot[b] == SLOT_W'(e)}});
       end
       lane_final[b] = result_status[b] == TAG_HIT || result_status[b] == TAG_ERROR;
       lane_good[b] = result_status[b] == TAG_HIT && result_tag[b] == lane_key;
@@ -376,55 +363,61 @@ module dfu_miss_tracker
     end
   end
 
+  // Allocation order is total over busy entries, so at most one wanting entry is the oldest and
+  // more_oldest needs no priority pick.
   assign first_ready = |first_urgent ? first_urgent : first_pending;
   assign first_pick = lowest(first_ready);
-  assign more_pick = lowest(more_oldest);
+  assign more_pick = more_oldest;
   assign take_first = |first_urgent || (|first_pending && !(|(want_write | want_response)));
   assign token_valid = |first_pending || |(want_write | want_response);
-  assign token_entry = take_first ? encode(first_pick) : encode(more_pick);
+  assign token_pick = take_first ? first_pick : more_pick;
+  assign token_entry = encode(token_pick);
   assign token_write = take_first || |(more_pick & want_write);
 
   // TOKEN READS
-  // Entry reads are AND-OR multiplexers on a decoded entry number.
-  logic [N-1:0] plan_select;
-  logic [N-1:0] slot0_select;
-  logic [N-1:0] slot3_select;
-  logic [N-1:0] slot4_select;
-  logic         slot3_null;
-  logic         slot3_result_final;
-  logic         slot3_result_good;
-  logic [2:0]   slot3_answered;
-  logic [2:0]   slot3_count;
+  // Entry reads are AND-OR multiplexers on a one-hot or decoded entry number. The planned token
+  // reads its key and tag-word copy here, so that the copy is registered into slot 0.
+  logic [N-1:0]        slot3_select;
+  logic                slot3_null;
+  logic                slot3_result_final;
+  logic                slot3_result_good;
+  logic [2:0]          slot3_answered;
+  logic [2:0]          slot3_count;
+  logic [KEY_W-1:0]    slot3_key_id;
+  logic [3:0][ID_W-1:0] slot3_ids;
 
-  assign plan_select = decode(plan_entry);
-  assign slot0_select = decode(slot0_entry);
   assign slot3_select = decode(slot3_entry);
-  assign slot4_select = decode(slot4_entry);
 
   always_comb begin
     plan_key = '0;
-    slot0_copy = '0;
-    slot0_parity = '0;
+    plan_copy = '0;
+    plan_parity = '0;
     slot3_null = 1'b0;
     slot3_result_final = 1'b0;
     slot3_result_good = 1'b0;
     slot3_answered = '0;
     slot3_count = '0;
-    slot4_id = '0;
+    slot3_key_id = '0;
+    slot3_ids = '0;
     for (int e = 0; e < N; e++) begin
-      plan_key = plan_key | (key[e] & {36{plan_select[e]}});
-      slot0_copy = slot0_copy | (copy[e] & {62{slot0_select[e]}});
-      slot0_parity = slot0_parity | (parity[e] & {2{slot0_select[e]}});
+      plan_key = plan_key | (key[e] & {36{plan_pick[e]}});
+      plan_copy = plan_copy | (copy[e] & {62{plan_pick[e]}});
+      plan_parity = plan_parity | (parity[e] & {2{plan_pick[e]}});
       slot3_null = slot3_null | (fill_null[e] && slot3_select[e]);
       slot3_result_final = slot3_result_final | (result_final[e] && slot3_select[e]);
       slot3_result_good = slot3_result_good | (result_good[e] && slot3_select[e]);
       slot3_answered = slot3_answered | (answered[e] & {3{slot3_select[e]}});
       slot3_count = slot3_count | (count[e] & {3{slot3_select[e]}});
+      slot3_key_id = slot3_key_id | (key_id[e] & {KEY_W{slot3_select[e]}});
       for (int r = 0; r < 4; r++) begin
-        slot4_id = slot4_id | (requester[e][r] & {ID_W{slot4_select[e] && slot4_index == 2'(r)}});
+        slot3_ids[r] = slot3_ids[r] | (requester[e][r] & {ID_W{slot3_select[e]}});
       end
     end
   end
+
+  // The requester is read in slot 3 and registered with the token, since a join never writes the
+  // ring place that is being answered.
+  assign slot3_id = slot3_ids[slot3_answered[1:0]];
 
   // The result that reaches the partition in this very cycle is taken from the result register.
   logic slot3_bypass_final;
@@ -436,7 +429,7 @@ module dfu_miss_tracker
     for (int b = 0; b < 2; b++) begin
       if (result_valid[b] && result_slot[b] == slot3_entry && lane_final[b]) begin
         slot3_bypass_final = 1'b1;
-        slot3_bypass_good = lane_good[b];
+        slot3_bypass_good = result_status[b] == TAG_HIT && result_tag[b] == slot3_key_id;
       end
     end
   end
@@ -444,45 +437,60 @@ module dfu_miss_tracker
   assign slot3_final = slot3_null || slot3_result_final || slot3_bypass_final;
   assign slot3_good = !slot3_null && (slot3_result_final ? slot3_result_good : slot3_bypass_good);
   assign slot3_respond = slot3_final && slot3_answered != slot3_count;
-  assign slot3_index = slot3_answered[1:0];
 
   // R BEAT
+  // Each entry decodes the beat's slot for itself, and the beat's context is read only from the
+  // registered landing vector, so the R inputs reach flops and clock gates through little logic.
   logic [N-1:0] expecting;
+  logic [N-1:0] landed;
 
   assign expecting = busy & issued & ~arrived;
-  logic [N-1:0] fill_select;
+  assign fill_landing = fill_valid ? (decode(fill_slot) & expecting) : '0;
 
-  assign fill_select = decode(fill_slot);
-  assign fill_accept = |(expecting & fill_select);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed <= '0;
+    end else begin
+      landed <= fill_landing;
+    end
+  end
+
+  assign fill_landed = |landed;
 
   always_comb begin
-    fill_ctx = '0;
+    check_ctx = '0;
     for (int e = 0; e < N; e++) begin
-      fill_ctx = fill_ctx | (key[e][35:32] & {CTX_W{fill_select[e]}});
+      check_ctx = check_ctx | (key[e][35:32] & {CTX_W{landed[e]}});
     end
   end
 
   // DESCRIPTOR READ
+  // A read goes to the output register, or to a skid register while the output waits, so
+  // fetch_ready drives only the output's load and the issue flags.
   logic                fetch_out_valid;
+  logic                fetch_skid_valid;
+  logic [42:0]         fetch_skid_addr;      // granule of 32 bytes
+  logic [SLOT_W-1:0]   fetch_skid_slot;
+  logic                fetch_free;
+  logic [42:0]         fetch_next_addr;
   logic                fetch_pick_valid;
   logic [SLOT_W-1:0]   fetch_pick_entry;
+  logic [N-1:0]        fetch_pick_select;
   logic                fetch_move;
   logic                fetch_pick_load;
   logic [N-1:0]        fetch_pick;
   logic [35:0]         fetch_key;
   logic [42:0]         fetch_heap_base;
 
-  assign fetch_move = fetch_pick_valid && (!fetch_out_valid || fetch_ready);
+  assign fetch_free = !fetch_out_valid || fetch_ready;
+  assign fetch_move = fetch_pick_valid && !fetch_skid_valid;
   assign fetch_pick_load = !fetch_pick_valid || fetch_move;
   // An entry reads its descriptor only once its tag-word copy is loaded
   assign fetch_pick = fetch_pick_load ? lowest(fetch_pending & copy_ready) : '0;
   always_comb begin
-    logic [N-1:0] fetch_select;
-
-    fetch_select = decode(fetch_pick_entry);
     fetch_key = '0;
     for (int e = 0; e < N; e++) begin
-      fetch_key = fetch_key | (key[e] & {36{fetch_select[e]}});
+      fetch_key = fetch_key | (key[e] & {36{fetch_pick_select[e]}});
     end
   end
 
@@ -495,18 +503,22 @@ module dfu_miss_tracker
     end
   end
 
+  assign fetch_next_addr = fetch_heap_base + 43'(fetch_key[31:0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pick_valid <= 1'b0;
       fetch_out_valid <= 1'b0;
+      fetch_skid_valid <= 1'b0;
     end else begin
       if (fetch_pick_load) begin
         fetch_pick_valid <= |fetch_pick;
       end
-      if (fetch_move) begin
-        fetch_out_valid <= 1'b1;
-      end else if (fetch_ready) begin
-        fetch_out_valid <= 1'b0;
+      if (fetch_free) begin
+        fetch_out_valid <= fetch_skid_valid || fetch_move;
+        fetch_skid_valid <= 1'b0;
+      end else if (fetch_move) begin
+        fetch_skid_valid <= 1'b1;
       end
     end
   end
@@ -514,20 +526,36 @@ module dfu_miss_tracker
   always_ff @(posedge clk) begin
     if (fetch_pick_load) begin
       fetch_pick_entry <= encode(fetch_pick);
+      fetch_pick_select <= fetch_pick;
     end
-    if (fetch_move) begin
-      fetch_addr <= {fetch_heap_base + 43'(fetch_key[31:0]), 5'd0};
-      fetch_slot <= fetch_pick_entry;
+    if (fetch_free) begin
+      fetch_addr <= {fetch_skid_valid ? fetch_skid_addr : fetch_next_addr, 5'd0};
+      fetch_slot <= fetch_skid_valid ? fetch_skid_slot : fetch_pick_entry;
+    end
+    if (!fetch_free && fetch_move) begin
+      fetch_skid_addr <= fetch_next_addr;
+      fetch_skid_slot <= fetch_pick_entry;
     end
   end
 
   // TAG LOOKUP
-  logic          lookup_out_valid;
-  logic          tagq_free;
-  logic          first_lookup;
-  logic [N-1:0]  lookup_ready;
-  logic [N-1:0]  lookup_pick;
-  logic          pending_lookup;
+  // A first lookup goes to the output register, or to a skid register while the output waits, so
+  // that tagq_ready does not reach the aperture check. Lookups waiting in the entries go only
+  // straight to a free output, which keeps them behind first lookups.
+  logic                lookup_out_valid;
+  logic                skid_valid;
+  logic [PAGE_W-1:0]   skid_page;
+  logic [SLOT_W-1:0]   skid_slot;
+  logic                skid_resend;
+  logic                tagq_free;
+  logic                first_lookup;
+  logic [N-1:0]        lookup_ready;
+  logic [N-1:0]        lookup_pick;
+  logic                pending_lookup;
+  logic                lookup_send;
+  logic [PAGE_W-1:0]   send_page;
+  logic [SLOT_W-1:0]   send_slot;
+  logic                send_resend;
 
   assign tagq_free = !lookup_out_valid || tagq_ready;
   assign first_lookup = check_valid && !check_null;
@@ -539,35 +567,45 @@ module dfu_miss_tracker
   end
 
   // The page is read for the lowest ready entry whatever the fill check decides, so that the
-  // aperture check does not reach the fill-buffer read. Resends still wait while a fill slot is
-  // in slot 2, since letting them pass reorders the responses released together.
+  // aperture check reaches only the final select. Resends still wait while a fill slot is in
+  // slot 2, since letting them pass reorders the responses released together.
   assign page_select = lowest(lookup_ready);
-  assign lookup_pick = (tagq_free && !first_lookup && !resend_hold) ? page_select : '0;
-  assign pending_lookup = |lookup_pick;
+  assign pending_lookup = tagq_free && !skid_valid && !resend_hold && |lookup_ready;
+  assign lookup_pick = (pending_lookup && !first_lookup) ? page_select : '0;
+  assign lookup_send = !skid_valid && (first_lookup || pending_lookup);
+  assign send_page = first_lookup ? check_page : page_data;
+  assign send_slot = first_lookup ? check_slot : encode(page_select);
+  assign send_resend = !first_lookup && |(look_resend & page_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_out_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else if (tagq_free) begin
-      lookup_out_valid <= first_lookup || pending_lookup;
+      lookup_out_valid <= skid_valid || lookup_send;
+      skid_valid <= 1'b0;
+    end else if (lookup_send) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tagq_free && first_lookup) begin
-      tagq_page <= check_page;
-      tagq_slot <= check_slot;
-      tagq_resend <= 1'b0;
-    end else if (tagq_free && pending_lookup) begin
-      tagq_page <= page_data;
-      tagq_slot <= encode(page_select);
-      tagq_resend <= |(look_resend & lookup_pick);
+    if (tagq_free) begin
+      tagq_page <= skid_valid ? skid_page : send_page;
+      tagq_slot <= skid_valid ? skid_slot : send_slot;
+      tagq_resend <= skid_valid ? skid_resend : send_resend;
+    end
+    if (!tagq_free && lookup_send) begin
+      skid_page <= send_page;
+      skid_slot <= send_slot;
+      skid_resend <= send_resend;
     end
   end
 
-  // Both request outputs drop at once when rst_n falls
-  assign fetch_valid = fetch_out_valid && rst_n;
-  assign tagq_valid = lookup_out_valid && rst_n;
+  // The spine side registers both requests and is reset with the partition, so the outputs come
+  // straight from their flops.
+  assign fetch_valid = fetch_out_valid;
+  assign tagq_valid = lookup_out_valid;
 
   // CHECKS
   logic [N-1:0] entry_full;
@@ -577,6 +615,7 @@ module dfu_miss_tracker
       assert (!park_new || |park_push);                      // parking registers never overflow
       assert (!(miss_valid && !joining) || |alloc_entry);    // a miss always finds a free entry
       assert (!(|(join_entry & entry_full)));                // no fifth requester joins
+      assert ($onehot0(more_oldest));                        // one oldest among the wanting entries
     end
   end
 
@@ -604,9 +643,9 @@ module dfu_miss_tracker
       logic checked;
       logic result_now;
 
-      take = token_take && token_entry == SLOT_W'(e);
+      take = token_take && token_pick[e];
       done = slot3_done && slot3_entry == SLOT_W'(e);
-      checked = check_valid && check_slot == SLOT_W'(e);
+      checked = landed[e];
       result_now = lane_entry[0][e] || lane_entry[1][e];
 
       if (!rst_n || free_vector[e]) begin
@@ -642,7 +681,7 @@ module dfu_miss_tracker
         if (fetch_out_valid && fetch_ready && fetch_slot == SLOT_W'(e)) begin
           issued[e] <= 1'b1;
         end
-        if (fill_valid && fill_accept && fill_slot == SLOT_W'(e)) begin
+        if (fill_landing[e]) begin
           arrived[e] <= 1'b1;
         end
 
@@ -656,7 +695,7 @@ module dfu_miss_tracker
         end
 
         // Tag lookup
-        if (checked && first_lookup && !tagq_free) begin
+        if (checked && first_lookup && skid_valid) begin
           look_pending[e] <= 1'b1;
           look_resend[e] <= 1'b0;
         end else if (lookup_pick[e]) begin
@@ -699,6 +738,18 @@ module dfu_miss_tracker
   end
 
   // KEY, REQUESTERS AND TAG-WORD COPY
+  // A context never changes under an entry in flight, so its key ID is taken with the key.
+  logic [KEY_W-1:0] miss_key_id;
+
+  always_comb begin
+    miss_key_id = '0;
+    for (int c = 0; c < N_CTX; c++) begin
+      if (miss_key[35:32] == CTX_W'(c)) begin
+        miss_key_id = context_key[c];
+      end
+    end
+  end
+
   // These are written rarely, so each sits behind a clock gate and takes its bus without a hold multiplexer.
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic key_clk;
@@ -721,11 +772,13 @@ module dfu_miss_tracker
       .gated_clk   (copy_clk)
     );
 
-    logic [35:0] key_q;
-    logic [61:0] copy_q;
+    logic [35:0]      key_q;
+    logic [KEY_W-1:0] key_id_q;
+    logic [61:0]      copy_q;
 
     always_ff @(posedge key_clk) begin
       key_q <= miss_key;
+      key_id_q <= miss_key_id;
     end
 
     always_ff @(posedge copy_clk) begin
@@ -733,6 +786,7 @@ module dfu_miss_tracker
     end
 
     assign key[e] = key_q;
+    assign key_id[e] = key_id_q;
     assign copy[e] = copy_q;
 
     for (genvar r = 0; r < 4; r++) begin : g_requester

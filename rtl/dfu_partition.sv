@@ -79,13 +79,14 @@ module dfu_partition
   logic [N_CTX-1:0][PAGE_W-1:0]  aperture_limit;
   logic [N_CTX-1:0][KEY_W-1:0]   context_key;
   logic                          context_write;
+  logic [CTX_W-1:0]              context_entry;
 
   dfu_context_table u_context_table (
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .write_en             (context_write),
-    .write_ctx            (cfg_ctx),
+    .write_ctx            (context_entry),
     .write_valid          (cfg_entry_valid),
     .write_heap_base      (cfg_heap_base),
     .write_heap_count     (cfg_heap_count),
@@ -105,6 +106,7 @@ module dfu_partition
   logic tracker_busy;
   logic idle;
   logic open;
+  logic cfg_request;
   logic cfg_active;
   logic bist_active;
   logic cfg_clear_all;
@@ -118,6 +120,7 @@ module dfu_partition
   logic                 advance_next;
   logic [35:0]          match_key;
   logic [N-1:0]         match_vector;
+  logic [N-1:0]         count_select;
   logic [2:0]           match_count;
   logic                 miss_valid;
   logic [35:0]          miss_key;
@@ -132,23 +135,20 @@ module dfu_partition
   logic [61:0]          tag_write_word;
   logic                 token_valid;
   logic [SLOT_W-1:0]    token_entry;
+  logic [N-1:0]         token_pick;
   logic                 token_write;
   logic                 token_take;
-  logic [SLOT_W-1:0]    plan_entry;
+  logic [N-1:0]         plan_pick;
   logic [35:0]          plan_key;
-  logic [SLOT_W-1:0]    slot0_entry;
-  logic [61:0]          slot0_copy;
-  logic [1:0]           slot0_parity;
+  logic [61:0]          plan_copy;
+  logic [1:0]           plan_parity;
   logic [SLOT_W-1:0]    slot3_entry;
   logic                 slot3_done;
   logic                 slot3_write;
   logic                 slot3_final;
   logic                 slot3_good;
   logic                 slot3_respond;
-  logic [1:0]           slot3_index;
-  logic [SLOT_W-1:0]    slot4_entry;
-  logic [1:0]           slot4_index;
-  logic [ID_W-1:0]      slot4_id;
+  logic [ID_W-1:0]      slot3_id;
   logic                 fill_clear;
   logic [6:0]           fill_clear_set;
   logic                 fill_clear_way;
@@ -163,7 +163,7 @@ module dfu_partition
   logic [6:0]           victim_set;
   logic [1:0]           victim_valid;
   logic                 victim_lru;
-  logic [SLOT_W-1:0]    fill_read_slot;
+  logic [N-1:0]         fill_read_select;
   logic                 fill_read_busy;
   logic [DESC_W-1:0]    fill_read_data;
   logic                 lookup_tag_ce;
@@ -197,6 +197,7 @@ module dfu_partition
     .heap_count       (heap_count),
     .match_key        (match_key),
     .match_vector     (match_vector),
+    .count_select     (count_select),
     .match_count      (match_count),
     .miss_valid       (miss_valid),
     .miss_key         (miss_key),
@@ -211,23 +212,20 @@ module dfu_partition
     .tag_write_word   (tag_write_word),
     .token_valid      (token_valid),
     .token_entry      (token_entry),
+    .token_pick       (token_pick),
     .token_write      (token_write),
     .token_take       (token_take),
-    .plan_entry       (plan_entry),
+    .plan_pick        (plan_pick),
     .plan_key         (plan_key),
-    .slot0_entry      (slot0_entry),
-    .slot0_copy       (slot0_copy),
-    .slot0_parity     (slot0_parity),
+    .plan_copy        (plan_copy),
+    .plan_parity      (plan_parity),
     .slot3_entry      (slot3_entry),
     .slot3_done       (slot3_done),
     .slot3_write      (slot3_write),
     .slot3_final      (slot3_final),
     .slot3_good       (slot3_good),
     .slot3_respond    (slot3_respond),
-    .slot3_index      (slot3_index),
-    .slot4_entry      (slot4_entry),
-    .slot4_index      (slot4_index),
-    .slot4_id         (slot4_id),
+    .slot3_id         (slot3_id),
     .fill_clear       (fill_clear),
     .fill_clear_set   (fill_clear_set),
     .fill_clear_way   (fill_clear_way),
@@ -242,7 +240,7 @@ module dfu_partition
     .victim_set       (victim_set),
     .victim_valid     (victim_valid),
     .victim_lru       (victim_lru),
-    .fill_read_slot   (fill_read_slot),
+    .fill_read_select (fill_read_select),
     .fill_read_busy   (fill_read_busy),
     .fill_read_data   (fill_read_data),
     .tag_ce           (lookup_tag_ce),
@@ -262,8 +260,9 @@ module dfu_partition
   );
 
   // MISS TRACKER
-  logic [CTX_W-1:0]   fill_ctx;
-  logic               fill_accept;
+  logic [N-1:0]       fill_landing;
+  logic               fill_landed;
+  logic [CTX_W-1:0]   check_ctx;
   logic               check_valid;
   logic [SLOT_W-1:0]  check_slot;
   logic               check_null;
@@ -281,6 +280,7 @@ module dfu_partition
     .context_key    (context_key),
     .match_key      (match_key),
     .match_vector   (match_vector),
+    .count_select   (count_select),
     .match_count    (match_count),
     .miss_valid     (miss_valid),
     .miss_key       (miss_key),
@@ -296,27 +296,25 @@ module dfu_partition
     .tag_write_word (tag_write_word),
     .token_valid    (token_valid),
     .token_entry    (token_entry),
+    .token_pick     (token_pick),
     .token_write    (token_write),
     .token_take     (token_take),
-    .plan_entry     (plan_entry),
+    .plan_pick      (plan_pick),
     .plan_key       (plan_key),
-    .slot0_entry    (slot0_entry),
-    .slot0_copy     (slot0_copy),
-    .slot0_parity   (slot0_parity),
+    .plan_copy      (plan_copy),
+    .plan_parity    (plan_parity),
     .slot3_entry    (slot3_entry),
     .slot3_done     (slot3_done),
     .slot3_write    (slot3_write),
     .slot3_final    (slot3_final),
     .slot3_good     (slot3_good),
     .slot3_respond  (slot3_respond),
-    .slot3_index    (slot3_index),
-    .slot4_entry    (slot4_entry),
-    .slot4_index    (slot4_index),
-    .slot4_id       (slot4_id),
+    .slot3_id       (slot3_id),
     .fill_valid     (fill_valid),
     .fill_slot      (fill_slot),
-    .fill_accept    (fill_accept),
-    .fill_ctx       (fill_ctx),
+    .fill_landing   (fill_landing),
+    .fill_landed    (fill_landed),
+    .check_ctx      (check_ctx),
     .check_valid    (check_valid),
     .check_slot     (check_slot),
     .check_null     (check_null),
@@ -343,21 +341,13 @@ module dfu_partition
 
   // FILL BUFFER
   // The descriptor port serves the fill slot in slot 2 and the page port a resent tag lookup, so
-  // the slot number of the descriptor read comes straight from a flop.
-  logic [N-1:0] fill_write;
-
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      fill_write[e] = fill_valid && fill_accept && fill_slot == SLOT_W'(e);
-    end
-  end
-
+  // the select of the descriptor read comes straight from flops.
   dfu_fill_buffer u_fill_buffer (
     .clk         (clk),
     .scan_en     (scan_en),
-    .write_en    (fill_write),
+    .write_en    (fill_landing),
     .write_data  (fill_data),
-    .read_slot   (fill_read_slot),
+    .read_select (fill_read_select),
     .read_data   (fill_read_data),
     .page_select (page_select),
     .page_data   (page_data)
@@ -365,13 +355,11 @@ module dfu_partition
 
   dfu_validate u_validate (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .fill_valid     (fill_valid),
     .fill_slot      (fill_slot),
     .fill_data      (fill_data),
     .fill_error     (fill_error),
-    .fill_accept    (fill_accept),
-    .fill_ctx       (fill_ctx),
+    .fill_landed    (fill_landed),
+    .check_ctx      (check_ctx),
     .aperture_base  (aperture_base),
     .aperture_limit (aperture_limit),
     .check_valid    (check_valid),
@@ -440,8 +428,10 @@ module dfu_partition
     .cfg_ctx         (cfg_ctx),
     .idle            (idle),
     .bist_active     (bist_active),
+    .request         (cfg_request),
     .active          (cfg_active),
     .context_write   (context_write),
+    .context_entry   (context_entry),
     .clear_all       (cfg_clear_all),
     .walk_read       (walk_read),
     .walk_set        (walk_set),
@@ -475,7 +465,7 @@ module dfu_partition
     .bist_fail      (bist_fail),
     .bist_signature (bist_signature),
     .idle           (idle),
-    .cfg_valid      (cfg_valid),
+    .cfg_request    (cfg_request),
     .cfg_active     (cfg_active),
     .active         (bist_active),
     .clear_all      (bist_clear_all),

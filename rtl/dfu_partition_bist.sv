@@ -12,7 +12,7 @@ module dfu_partition_bist (
 
   // PARTITION
   input  logic          idle,
-  input  logic          cfg_valid,
+  input  logic          cfg_request,      // cfg_valid as registered by the configuration port
   input  logic          cfg_active,
   output logic          active,
   output logic          clear_all,
@@ -47,17 +47,37 @@ module dfu_partition_bist (
   } bist_state_t;
 
   bist_state_t state;
+  logic        request;
   logic        start;
   logic        abort;
   logic [2:0]  engine_busy;
   logic [2:0]  engine_done;
   logic [2:0]  finished;
+  logic [2:0]  engine_fail;
+  logic [47:0] engine_signature;
 
   assign active = state != BIST_IDLE;
-  assign start = state == BIST_DRAIN && idle && bist_req;
+  assign start = state == BIST_DRAIN && idle && request;
   assign abort = state == BIST_ABORT;
   assign bist_en = state == BIST_RUN || state == BIST_ABORT;
   assign clear_all = state == BIST_FINISH || state == BIST_STOP;
+
+  // PORT REGISTERS
+  // The request level is registered at the spine edge, and the results leave from registers, since
+  // the spine ports have little of the cycle inside the partition. Done rises at least two edges
+  // after the last signature update, so the results are settled when it is seen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= bist_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_fail <= engine_fail;
+    bist_signature <= engine_signature;
+  end
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -68,12 +88,12 @@ module dfu_partition_bist (
     end else begin
       case (state)
         BIST_IDLE: begin
-          if (bist_req && !cfg_valid && !cfg_active) begin
+          if (request && !cfg_request && !cfg_active) begin
             state <= BIST_DRAIN;
           end
         end
         BIST_DRAIN: begin
-          if (!bist_req) begin
+          if (!request) begin
             state <= BIST_IDLE;
           end else if (idle) begin
             state <= BIST_RUN;
@@ -81,7 +101,7 @@ module dfu_partition_bist (
           end
         end
         BIST_RUN: begin
-          if (!bist_req) begin
+          if (!request) begin
             state <= BIST_ABORT;
           end else if (&finished) begin
             state <= BIST_FINISH;
@@ -92,7 +112,7 @@ module dfu_partition_bist (
           bist_done <= 1'b1;
         end
         BIST_DONE: begin
-          if (!bist_req) begin
+          if (!request) begin
             state <= BIST_STOP;
           end
         end
@@ -130,8 +150,8 @@ module dfu_partition_bist (
     .abort     (abort),
     .busy      (engine_busy[0]),
     .done      (engine_done[0]),
-    .fail      (bist_fail[0]),
-    .signature (bist_signature[15:0]),
+    .fail      (engine_fail[0]),
+    .signature (engine_signature[15:0]),
     .mem_ce    (lo_ce),
     .mem_we    (lo_we),
     .mem_addr  (lo_addr),
@@ -149,8 +169,8 @@ module dfu_partition_bist (
     .abort     (abort),
     .busy      (engine_busy[1]),
     .done      (engine_done[1]),
-    .fail      (bist_fail[1]),
-    .signature (bist_signature[31:16]),
+    .fail      (engine_fail[1]),
+    .signature (engine_signature[31:16]),
     .mem_ce    (hi_ce),
     .mem_we    (hi_we),
     .mem_addr  (hi_addr),
@@ -168,8 +188,8 @@ module dfu_partition_bist (
     .abort     (abort),
     .busy      (engine_busy[2]),
     .done      (engine_done[2]),
-    .fail      (bist_fail[2]),
-    .signature (bist_signature[47:32]),
+    .fail      (engine_fail[2]),
+    .signature (engine_signature[47:32]),
     .mem_ce    (tag_ce),
     .mem_we    (tag_we),
     .mem_addr  (tag_addr),
