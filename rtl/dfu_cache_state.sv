@@ -21,7 +21,8 @@ module dfu_cache_state (
   // READ PORTS
   input  logic [6:0] lookup_set,
   output logic [1:0] lookup_valid,
-  input  logic [6:0] victim_set,
+  input  logic [15:0] victim_high,     // set bits 6:3, one-hot
+  input  logic [7:0] victim_low,       // set bits 2:0, one-hot
   output logic [1:0] victim_valid,
   output logic       victim_lru
 );
@@ -64,8 +65,8 @@ module dfu_cache_state (
     victim_lru = 1'b0;
     for (int s = 0; s < 128; s++) begin
       lookup_valid = lookup_valid | (valid[s] & {2{lookup_set == 7'(s)}});
-      victim_valid = victim_valid | (valid[s] & {2{victim_set == 7'(s)}});
-      victim_lru = victim_lru | (lru[s] && victim_set == 7'(s));
+      victim_valid = victim_valid | (valid[s] & {2{victim_high[s / 8] && victim_low[s % 8]}});
+      victim_lru = victim_lru | (lru[s] && victim_high[s / 8] && victim_low[s % 8]);
     end
   end
 

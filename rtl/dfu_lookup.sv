@@ -6,8 +6,7 @@ module dfu_lookup
   input  logic                           rst_n,
   input  logic                           scan_en,
   input  logic                           open,             // configuration and BIST leave the input open
-  input  logic                           advance,          // the pipeline moves at the next edge
-  input  logic                           advance_next,
+  input  logic                           advance_next,     // next value of advance
   output logic                           idle,
 
   // CORE REQUEST
@@ -23,7 +22,7 @@ module dfu_lookup
   input  logic [N_CTX-1:0][31:0]         heap_count,
 
   // MISS TRACKER
-  output logic [35:0]                    match_key,
+  output logic [35:0]                    match_key_next,   // slot 0 key at the next advancing edge
   input  logic [TRACKER_DEPTH-1:0]       match_vector,
   output logic [TRACKER_DEPTH-1:0]       count_select,     // entries matched by slot 1
   input  logic [2:0]                     match_count,
@@ -47,7 +46,8 @@ module dfu_lookup
   input  logic [35:0]                    plan_key,
   input  logic [61:0]                    plan_copy,
   input  logic [1:0]                     plan_parity,
-  output logic [SLOT_W-1:0]              slot3_entry,
+  input  logic                           plan_same_set,
+  output logic [TRACKER_DEPTH-1:0]       slot3_pick,       // one-hot
   output logic                           slot3_done,
   output logic                           slot3_write,
   input  logic                           slot3_final,
@@ -67,7 +67,8 @@ module dfu_lookup
   output logic                           hit_touch_way,
   output logic [6:0]                     lookup_set,
   input  logic [1:0]                     lookup_valid,
-  output logic [6:0]                     victim_set,
+  output logic [15:0]                    victim_high,      // slot 0 set, predecoded
+  output logic [7:0]                     victim_low,
   input  logic [1:0]                     victim_valid,
   input  logic                           victim_lru,
 
@@ -101,6 +102,19 @@ module dfu_lookup
 
   localparam int N = TRACKER_DEPTH;
 
+  // PIPELINE ADVANCE
+  // The response register's advance flop is repeated here and in the tracker, since it reaches
+  // every slot register.
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b1;
+    end else begin
+      advance <= advance_next;
+    end
+  end
+
   // SLOT PLAN
   logic              plan_valid;
   logic              plan_token;
@@ -119,6 +133,8 @@ module dfu_lookup
   logic [ID_W-1:0]   s0_id;
   logic [61:0]       s0_copy;            // tag-word copy of the token's entry
   logic [1:0]        s0_parity;
+  logic [15:0]       s0_victim_high;     // the token's set, predecoded for the victim read
+  logic [7:0]        s0_victim_low;
 
   // SLOTS 1 TO 4
   logic              stage_valid [1:4];
@@ -147,7 +163,8 @@ module dfu_lookup
   logic              s4_good;
   logic [ID_W-1:0]   s4_id;
   logic [DESC_W-1:0] s4_data;
-  logic [N-1:0]      s2_fill_select;
+  logic [N-1:0]      s2_fill_select;     // stage_entry[2], one-hot
+  logic [N-1:0]      s3_pick;            // stage_entry[3], one-hot
 
   // HELD REQUESTS
   // A ring of three, so that a diverted request is written into the free place at the tail whatever
@@ -208,7 +225,6 @@ module dfu_lookup
   // Heap base + index reaches 2^43 granules of 32 bytes exactly when index exceeds the base's complement.
   assign s0_beyond = {11'd0, s0_index} > ~s0_heap_base;
   assign s0_null = !context_ok || s0_index >= s0_heap_count || s0_beyond;
-  assign match_key = {s0_ctx, s0_index};
 
   always_comb begin
     for (int d = 1; d <= 4; d++) begin
@@ -250,7 +266,8 @@ module dfu_lookup
 
   assign s0_tag = {s0_ctx, s0_index[31:7]};
   assign s0_set = s0_index[6:0];
-  assign victim_set = s0_set;
+  assign victim_high = s0_victim_high;
+  assign victim_low = s0_victim_low;
   assign own_way0 = s0_copy[28:0] == s0_tag;
   assign own_way1 = s0_copy[59:31] == s0_tag;
 
@@ -308,7 +325,7 @@ module dfu_lookup
   logic s3_parity_ok;
 
   assign s3_token = stage_valid[3] && stage_token[3];
-  assign slot3_entry = stage_entry[3];
+  assign slot3_pick = s3_pick;
   assign slot3_done = advance && s3_token;
   assign slot3_write = stage_write[3];
   assign s3_parity_ok = (^data_rdata[127:0] == s3_parity[0]) && (^data_rdata[255:128] == s3_parity[1]);
@@ -467,6 +484,17 @@ module dfu_lookup
     end
   end
 
+  // The tracker keeps its own copy of the slot-0 key for its 24 compares
+  always_comb begin
+    if (plan_valid && plan_token) begin
+      match_key_next = plan_key;
+    end else if (plan_valid) begin
+      match_key_next = {replay_ctx, replay_index};
+    end else begin
+      match_key_next = core_req_data[35:0];
+    end
+  end
+
   // INPUT READY
   logic plan_after;
   logic held_after;
@@ -504,8 +532,14 @@ module dfu_lookup
         s0_ctx <= plan_key[35:32];
         s0_index <= plan_key[31:0];
         s0_parity <= plan_parity;
+        for (int h = 0; h < 16; h++) begin
+          s0_victim_high[h] <= plan_key[6:3] == 4'(h);
+        end
+        for (int l = 0; l < 8; l++) begin
+          s0_victim_low[l] <= plan_key[2:0] == 3'(l);
+        end
         // The entry's copy takes this edge's tag write to its set, so the slot-0 register does too
-        if (tag_write && tag_write_set == plan_key[6:0]) begin
+        if (tag_write && plan_same_set) begin
           s0_copy <= tag_write_word;
         end else begin
           s0_copy <= plan_copy;
@@ -606,6 +640,7 @@ module dfu_lookup
     end
 
     // Slot 2 to 3
+    s3_pick <= s2_fill_select;
     s3_hit <= s2_hit;
     stage_way[2] <= stage_way[1];
     stage_way[3] <= stage_token[2] ? stage_way[2] : s2_way;

@@ -5,14 +5,14 @@ module dfu_miss_tracker
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
-  input  logic                           advance,          // the lookup pipeline moves at this edge
+  input  logic                           advance_next,     // next value of the lookup pipeline's advance
 
   // CONTEXT TABLE
   input  logic [N_CTX-1:0][42:0]         heap_base,
   input  logic [N_CTX-1:0][KEY_W-1:0]    context_key,
 
   // MATCH FOR SLOT 0, COUNT FOR SLOT 1
-  input  logic [35:0]                    match_key,
+  input  logic [35:0]                    match_key_next,   // loaded as slot 0 is
   output logic [TRACKER_DEPTH-1:0]       match_vector,
   input  logic [TRACKER_DEPTH-1:0]       count_select,     // slot 1's registered match
   output logic [2:0]                     match_count,      // requesters still waiting on it
@@ -43,9 +43,10 @@ module dfu_miss_tracker
   output logic [35:0]                    plan_key,
   output logic [61:0]                    plan_copy,
   output logic [1:0]                     plan_parity,
+  output logic                           plan_same_set,    // the planned entry's set is tag_write_set
 
   // TOKEN IN SLOT 3
-  input  logic [SLOT_W-1:0]              slot3_entry,
+  input  logic [TRACKER_DEPTH-1:0]       slot3_pick,       // entry of the token in slot 3, one-hot
   input  logic                           slot3_done,       // strobe, the token enters slot 4
   input  logic                           slot3_write,
   output logic                           slot3_final,
@@ -56,9 +57,9 @@ module dfu_miss_tracker
   // R BEAT
   input  logic                           fill_valid,
   input  logic [SLOT_W-1:0]              fill_slot,
-  output logic [TRACKER_DEPTH-1:0]       fill_landing,     // the beat's slot is written at this edge
+  output logic [TRACKER_DEPTH-1:0]       fill_write,       // the staged beat's slot, written at this edge
   output logic                           fill_landed,      // a beat was taken at the last edge
-  output logic [CTX_W-1:0]               check_ctx,        // context of that beat's entry
+  output logic [N_CTX-1:0]               check_ctx,        // context of that beat's entry, one-hot
   input  logic                           check_valid,
   input  logic [SLOT_W-1:0]              check_slot,
   input  logic                           check_null,
@@ -90,6 +91,17 @@ module dfu_miss_tracker
 );
 
   localparam int N = TRACKER_DEPTH;
+
+  // The lookup pipeline's advance flop, repeated near the entries
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b1;
+    end else begin
+      advance <= advance_next;
+    end
+  end
 
   function automatic logic [N-1:0] lowest(input logic [N-1:0] request);
     lowest = request & (~request + N'(1));
@@ -146,6 +158,15 @@ module dfu_miss_tracker
   end
 
   // MATCH
+  // The slot-0 key is registered here beside its compares, apart from the lookup's own copy.
+  logic [35:0] match_key;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      match_key <= match_key_next;
+    end
+  end
+
   always_comb begin
     match_vector = '0;
     match_count = '0;
@@ -253,25 +274,28 @@ module dfu_miss_tracker
   end
 
   // TAG RESULT REGISTER
-  logic [1:0]              result_valid;
-  logic [1:0][SLOT_W-1:0]  result_slot;
+  // The answered entry is registered one-hot, which costs one decode gate at the input and takes
+  // the decode out of the token pick.
+  logic [N-1:0]            result_hit [2];
   logic [1:0][1:0]         result_status;
   logic [1:0][KEY_W-1:0]   result_tag;
   logic [1:0]              room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid <= '0;
+      result_hit[0] <= '0;
+      result_hit[1] <= '0;
       room <= '0;
     end else begin
-      result_valid <= tagr_valid;
+      for (int b = 0; b < 2; b++) begin
+        result_hit[b] <= tagr_valid[b] ? decode(tagr_slot[SLOT_W*b +: SLOT_W]) : '0;
+      end
       room <= tagr_room;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      result_slot[b] <= tagr_slot[SLOT_W*b +: SLOT_W];
       result_status[b] <= tagr_status[2*b +: 2];
       result_tag[b] <= tagr_tag[KEY_W*b +: KEY_W];
     end
@@ -289,8 +313,8 @@ module dfu_miss_tracker
 
       lane_key = '0;
       for (int e = 0; e < N; e++) begin
-        lane_entry[b][e] = result_valid[b] && result_slot[b] == SLOT_W'(e) && busy[e] && arrived[e];
-        lane_key = lane_key | (key_id[e] & {KEY_W{result_slot[b] == SLOT_W'(e)}});
+        lane_entry[b][e] = result_hit[b][e] && busy[e] && arrived[e];
+        lane_key = lane_key | (key_id[e] & {KEY_W{result_hit[b][e]}});
       end
       lane_final[b] = result_status[b] == TAG_HIT || result_status[b] == TAG_ERROR;
       lane_good[b] = result_status[b] == TAG_HIT && result_tag[b] == lane_key;
@@ -308,15 +332,29 @@ module dfu_miss_tracker
   logic [N-1:0] first_pick;
   logic [N-1:0] more_pick;
 
+  // A picked token changes its entry's state one edge later, from the planned registers below, so
+  // that the pick ends in flops. Until then the planned entry is counted here.
+  logic         planned_valid;
+  logic [N-1:0] planned_pick;
+  logic         planned_first;
+  logic         planned_write;
+  logic [N-1:0] planned;
+  logic [N-1:0] first_open;           // first_pending less a planned first slot
+  logic [N-1:0] write_busy;           // write_out or a planned write
+
+  assign planned = planned_valid ? planned_pick : '0;
+  assign first_open = first_pending & ~(planned_first ? planned : '0);
+  assign write_busy = write_out | (planned_write ? planned : '0);
+
   always_comb begin
     for (int e = 0; e < N; e++) begin
       now_final[e] = (lane_entry[0][e] && lane_final[0]) || (lane_entry[1][e] && lane_final[1]);
       now_good[e] = (lane_entry[0][e] && lane_good[0]) || (lane_entry[1][e] && lane_good[1]);
-      open_answers[e] = tokens_out[e] < waiting[e];
-      want_write[e] = busy[e] && arrived[e] && !first_pending[e] && !settled[e] && !write_out[e]
+      open_answers[e] = planned[e] ? tokens_out[e] + 3'd1 < waiting[e] : tokens_out[e] < waiting[e];
+      want_write[e] = busy[e] && arrived[e] && !first_open[e] && !settled[e] && !write_busy[e]
                    && (result_final[e] || now_final[e]);
-      want_response[e] = busy[e] && arrived[e] && !first_pending[e] && open_answers[e]
-                      && (fill_null[e] || result_final[e] || write_out[e] || now_final[e]);
+      want_response[e] = busy[e] && arrived[e] && !first_open[e] && open_answers[e]
+                      && (fill_null[e] || result_final[e] || write_busy[e] || now_final[e]);
     end
   end
 
@@ -359,25 +397,38 @@ module dfu_miss_tracker
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      first_urgent[e] = first_pending[e] && first_wait[e] == 2'd2;
+      first_urgent[e] = first_open[e] && first_wait[e] == 2'd2;
     end
   end
 
   // Allocation order is total over busy entries, so at most one wanting entry is the oldest and
   // more_oldest needs no priority pick.
-  assign first_ready = |first_urgent ? first_urgent : first_pending;
+  assign first_ready = |first_urgent ? first_urgent : first_open;
   assign first_pick = lowest(first_ready);
   assign more_pick = more_oldest;
-  assign take_first = |first_urgent || (|first_pending && !(|(want_write | want_response)));
-  assign token_valid = |first_pending || |(want_write | want_response);
+  assign take_first = |first_urgent || (|first_open && !(|(want_write | want_response)));
+  assign token_valid = |first_open || |(want_write | want_response);
   assign token_pick = take_first ? first_pick : more_pick;
   assign token_entry = encode(token_pick);
   assign token_write = take_first || |(more_pick & want_write);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      planned_valid <= 1'b0;
+    end else begin
+      planned_valid <= token_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    planned_pick <= token_pick;
+    planned_first <= take_first;
+    planned_write <= token_write;
+  end
+
   // TOKEN READS
   // Entry reads are AND-OR multiplexers on a one-hot or decoded entry number. The planned token
   // reads its key and tag-word copy here, so that the copy is registered into slot 0.
-  logic [N-1:0]        slot3_select;
   logic                slot3_null;
   logic                slot3_result_final;
   logic                slot3_result_good;
@@ -386,12 +437,12 @@ module dfu_miss_tracker
   logic [KEY_W-1:0]    slot3_key_id;
   logic [3:0][ID_W-1:0] slot3_ids;
 
-  assign slot3_select = decode(slot3_entry);
 
   always_comb begin
     plan_key = '0;
     plan_copy = '0;
     plan_parity = '0;
+    plan_same_set = 1'b0;
     slot3_null = 1'b0;
     slot3_result_final = 1'b0;
     slot3_result_good = 1'b0;
@@ -403,14 +454,15 @@ module dfu_miss_tracker
       plan_key = plan_key | (key[e] & {36{plan_pick[e]}});
       plan_copy = plan_copy | (copy[e] & {62{plan_pick[e]}});
       plan_parity = plan_parity | (parity[e] & {2{plan_pick[e]}});
-      slot3_null = slot3_null | (fill_null[e] && slot3_select[e]);
-      slot3_result_final = slot3_result_final | (result_final[e] && slot3_select[e]);
-      slot3_result_good = slot3_result_good | (result_good[e] && slot3_select[e]);
-      slot3_answered = slot3_answered | (answered[e] & {3{slot3_select[e]}});
-      slot3_count = slot3_count | (count[e] & {3{slot3_select[e]}});
-      slot3_key_id = slot3_key_id | (key_id[e] & {KEY_W{slot3_select[e]}});
+      plan_same_set = plan_same_set | (plan_pick[e] && key[e][6:0] == tag_write_set);
+      slot3_null = slot3_null | (fill_null[e] && slot3_pick[e]);
+      slot3_result_final = slot3_result_final | (result_final[e] && slot3_pick[e]);
+      slot3_result_good = slot3_result_good | (result_good[e] && slot3_pick[e]);
+      slot3_answered = slot3_answered | (answered[e] & {3{slot3_pick[e]}});
+      slot3_count = slot3_count | (count[e] & {3{slot3_pick[e]}});
+      slot3_key_id = slot3_key_id | (key_id[e] & {KEY_W{slot3_pick[e]}});
       for (int r = 0; r < 4; r++) begin
-        slot3_ids[r] = slot3_ids[r] | (requester[e][r] & {ID_W{slot3_select[e]}});
+        slot3_ids[r] = slot3_ids[r] | (requester[e][r] & {ID_W{slot3_pick[e]}});
       end
     end
   end
@@ -427,7 +479,7 @@ module dfu_miss_tracker
     slot3_bypass_final = 1'b0;
     slot3_bypass_good = 1'b0;
     for (int b = 0; b < 2; b++) begin
-      if (result_valid[b] && result_slot[b] == slot3_entry && lane_final[b]) begin
+      if (|(result_hit[b] & slot3_pick) && lane_final[b]) begin
         slot3_bypass_final = 1'b1;
         slot3_bypass_good = result_status[b] == TAG_HIT && result_tag[b] == slot3_key_id;
       end
@@ -439,13 +491,16 @@ module dfu_miss_tracker
   assign slot3_respond = slot3_final && slot3_answered != slot3_count;
 
   // R BEAT
-  // Each entry decodes the beat's slot for itself, and the beat's context is read only from the
-  // registered landing vector, so the R inputs reach flops and clock gates through little logic.
+  // Each entry decodes the beat's slot for itself into the landing flops, which then write the
+  // staged beat into its fill slot and select its context. An entry that has just landed is not
+  // expecting any more, so that a stray beat on its ID in the next cycle is dropped.
   logic [N-1:0] expecting;
+  logic [N-1:0] fill_landing;
   logic [N-1:0] landed;
 
-  assign expecting = busy & issued & ~arrived;
+  assign expecting = busy & issued & ~arrived & ~landed;
   assign fill_landing = fill_valid ? (decode(fill_slot) & expecting) : '0;
+  assign fill_write = landed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -460,7 +515,9 @@ module dfu_miss_tracker
   always_comb begin
     check_ctx = '0;
     for (int e = 0; e < N; e++) begin
-      check_ctx = check_ctx | (key[e][35:32] & {CTX_W{landed[e]}});
+      for (int c = 0; c < N_CTX; c++) begin
+        check_ctx[c] = check_ctx[c] | (landed[e] && key[e][35:32] == CTX_W'(c));
+      end
     end
   end
 
@@ -475,7 +532,7 @@ module dfu_miss_tracker
   logic [42:0]         fetch_next_addr;
   logic                fetch_pick_valid;
   logic [SLOT_W-1:0]   fetch_pick_entry;
-  logic [N-1:0]        fetch_pick_select;
+  logic [35:0]         fetch_pick_key;
   logic                fetch_move;
   logic                fetch_pick_load;
   logic [N-1:0]        fetch_pick;
@@ -487,23 +544,24 @@ module dfu_miss_tracker
   assign fetch_pick_load = !fetch_pick_valid || fetch_move;
   // An entry reads its descriptor only once its tag-word copy is loaded
   assign fetch_pick = fetch_pick_load ? lowest(fetch_pending & copy_ready) : '0;
+  // The key is read in the pick cycle, and the heap base is added in the next.
   always_comb begin
     fetch_key = '0;
     for (int e = 0; e < N; e++) begin
-      fetch_key = fetch_key | (key[e] & {36{fetch_pick_select[e]}});
+      fetch_key = fetch_key | (key[e] & {36{fetch_pick[e]}});
     end
   end
 
   always_comb begin
     fetch_heap_base = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      if (fetch_key[35:32] == CTX_W'(c)) begin
+      if (fetch_pick_key[35:32] == CTX_W'(c)) begin
         fetch_heap_base = heap_base[c];
       end
     end
   end
 
-  assign fetch_next_addr = fetch_heap_base + 43'(fetch_key[31:0]);
+  assign fetch_next_addr = fetch_heap_base + 43'(fetch_pick_key[31:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -526,13 +584,13 @@ module dfu_miss_tracker
   always_ff @(posedge clk) begin
     if (fetch_pick_load) begin
       fetch_pick_entry <= encode(fetch_pick);
-      fetch_pick_select <= fetch_pick;
+      fetch_pick_key <= fetch_key;
     end
     if (fetch_free) begin
       fetch_addr <= {fetch_skid_valid ? fetch_skid_addr : fetch_next_addr, 5'd0};
       fetch_slot <= fetch_skid_valid ? fetch_skid_slot : fetch_pick_entry;
     end
-    if (!fetch_free && fetch_move) begin
+    if (!fetch_skid_valid) begin
       fetch_skid_addr <= fetch_next_addr;
       fetch_skid_slot <= fetch_pick_entry;
     end
@@ -570,12 +628,14 @@ module dfu_miss_tracker
   // aperture check reaches only the final select. Resends still wait while a fill slot is in
   // slot 2, since letting them pass reorders the responses released together.
   assign page_select = lowest(lookup_ready);
-  assign pending_lookup = tagq_free && !skid_valid && !resend_hold && |lookup_ready;
-  assign lookup_pick = (pending_lookup && !first_lookup) ? page_select : '0;
+  // A staged beat takes the output data whatever its check gives, so the check reaches only the
+  // valid flops. A null beat then leaves this cycle to the waiting lookups unused.
+  assign pending_lookup = tagq_free && !skid_valid && !resend_hold && !check_valid && |lookup_ready;
+  assign lookup_pick = pending_lookup ? page_select : '0;
   assign lookup_send = !skid_valid && (first_lookup || pending_lookup);
-  assign send_page = first_lookup ? check_page : page_data;
-  assign send_slot = first_lookup ? check_slot : encode(page_select);
-  assign send_resend = !first_lookup && |(look_resend & page_select);
+  assign send_page = check_valid ? check_page : page_data;
+  assign send_slot = check_valid ? check_slot : encode(page_select);
+  assign send_resend = !check_valid && |(look_resend & page_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -595,7 +655,7 @@ module dfu_miss_tracker
       tagq_slot <= skid_valid ? skid_slot : send_slot;
       tagq_resend <= skid_valid ? skid_resend : send_resend;
     end
-    if (!tagq_free && lookup_send) begin
+    if (!skid_valid) begin
       skid_page <= send_page;
       skid_slot <= send_slot;
       skid_resend <= send_resend;
@@ -625,7 +685,7 @@ module dfu_miss_tracker
   always_comb begin
     free_count = '0;
     for (int e = 0; e < N; e++) begin
-      finished[e] = busy[e] && settled[e] && !write_out[e] && tokens_out[e] == 3'd0
+      finished[e] = busy[e] && settled[e] && !write_busy[e] && !planned[e] && tokens_out[e] == 3'd0
                  && answered[e] == count[e] && !join_entry[e];
       free_count = free_count + 5'(!busy[e]);
       entry_full[e] = waiting[e] == 3'd4;
@@ -636,18 +696,26 @@ module dfu_miss_tracker
   assign busy_any = |busy;
 
   // ENTRY CONTROL
+  // Flags that a free or a reset clears are kept apart from the counts that only an allocation
+  // sets, and from the check results, so that neither rst_n nor the free reaches the latter.
+  logic [N-1:0] take;
+  logic [N-1:0] done;
+  logic [N-1:0] checked;
+  logic [N-1:0] result_now;
+  logic [N-1:0] retry_now;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      take[e] = planned[e];
+      done[e] = slot3_done && slot3_pick[e];
+      checked[e] = landed[e];
+      result_now[e] = lane_entry[0][e] || lane_entry[1][e];
+      retry_now[e] = (lane_entry[0][e] && lane_retry[0]) || (lane_entry[1][e] && lane_retry[1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
-      logic take;
-      logic done;
-      logic checked;
-      logic result_now;
-
-      take = token_take && token_pick[e];
-      done = slot3_done && slot3_entry == SLOT_W'(e);
-      checked = landed[e];
-      result_now = lane_entry[0][e] || lane_entry[1][e];
-
       if (!rst_n || free_vector[e]) begin
         busy[e] <= 1'b0;
         fetch_pending[e] <= 1'b0;
@@ -662,16 +730,10 @@ module dfu_miss_tracker
         fetch_pending[e] <= 1'b1;
         issued[e] <= 1'b0;
         arrived[e] <= 1'b0;
-        fill_null[e] <= 1'b0;
         first_pending[e] <= 1'b0;
         look_pending[e] <= 1'b0;
         look_resend[e] <= 1'b0;
-        result_final[e] <= 1'b0;
-        result_good[e] <= 1'b0;
-        settled[e] <= 1'b0;
         write_out[e] <= 1'b0;
-        count[e] <= 3'd1;
-        answered[e] <= '0;
         tokens_out[e] <= '0;
       end else begin
         // Descriptor read
@@ -681,58 +743,78 @@ module dfu_miss_tracker
         if (fetch_out_valid && fetch_ready && fetch_slot == SLOT_W'(e)) begin
           issued[e] <= 1'b1;
         end
-        if (fill_landing[e]) begin
+        if (landed[e]) begin
           arrived[e] <= 1'b1;
         end
 
-        // Fill checks
-        if (checked) begin
-          first_wait[e] <= '0;
-          fill_null[e] <= check_null;
-          parity[e] <= check_parity;
-          bank[e] <= check_page[6];
-          first_pending[e] <= 1'b1;
-        end
-
         // Tag lookup
-        if (checked && first_lookup && skid_valid) begin
+        if (checked[e] && first_lookup && skid_valid) begin
           look_pending[e] <= 1'b1;
           look_resend[e] <= 1'b0;
         end else if (lookup_pick[e]) begin
           look_pending[e] <= 1'b0;
-        end else if (result_now && (lane_entry[0][e] ? lane_retry[0] : lane_retry[1])) begin
+        end else if (retry_now[e]) begin
           look_pending[e] <= 1'b1;
           look_resend[e] <= 1'b1;
         end
 
-        // Tag result
-        if (result_now && now_final[e]) begin
+        // Tokens
+        if (checked[e]) begin
+          first_pending[e] <= 1'b1;
+        end
+        if (take[e] && planned_first) begin
+          first_pending[e] <= 1'b0;
+        end
+        if (take[e] && planned_write) begin
+          write_out[e] <= 1'b1;
+        end else if (done[e] && slot3_write) begin
+          write_out[e] <= 1'b0;
+        end
+        tokens_out[e] <= tokens_out[e] + 3'(take[e]) - 3'(done[e]);
+      end
+    end
+  end
+
+  // RESULTS AND COUNTS
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (alloc_entry[e]) begin
+        fill_null[e] <= 1'b0;
+        result_final[e] <= 1'b0;
+        result_good[e] <= 1'b0;
+        settled[e] <= 1'b0;
+        count[e] <= 3'd1;
+        answered[e] <= '0;
+      end else begin
+        if (checked[e]) begin
+          fill_null[e] <= check_null;
+        end
+        if (result_now[e] && now_final[e]) begin
           result_final[e] <= 1'b1;
           result_good[e] <= now_good[e];
         end
-
-        // Tokens
         if (join_entry[e]) begin
           count[e] <= count[e] + 3'd1;
         end
-        if (take && take_first) begin
-          first_pending[e] <= 1'b0;
-        end
-        if (first_pending[e] && first_wait[e] != 2'd2) begin
-          first_wait[e] <= first_wait[e] + 2'd1;
-        end
-        if (take && token_write) begin
-          write_out[e] <= 1'b1;
-        end else if (done && slot3_write) begin
-          write_out[e] <= 1'b0;
-        end
-        tokens_out[e] <= tokens_out[e] + 3'(take) - 3'(done);
-        if (done && slot3_respond) begin
+        if (done[e] && slot3_respond) begin
           answered[e] <= answered[e] + 3'd1;
         end
-        if (done && slot3_write && slot3_final) begin
+        if (done[e] && slot3_write && slot3_final) begin
           settled[e] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // CHECK RESULTS
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (checked[e]) begin
+        first_wait[e] <= '0;
+        parity[e] <= check_parity;
+        bank[e] <= check_page[6];
+      end else if (first_pending[e] && first_wait[e] != 2'd2) begin
+        first_wait[e] <= first_wait[e] + 2'd1;
       end
     end
   end

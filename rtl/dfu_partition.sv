@@ -116,9 +116,8 @@ module dfu_partition
   assign open = !cfg_active && !bist_active;
 
   // LOOKUP PIPELINE
-  logic                 advance;
   logic                 advance_next;
-  logic [35:0]          match_key;
+  logic [35:0]          match_key_next;
   logic [N-1:0]         match_vector;
   logic [N-1:0]         count_select;
   logic [2:0]           match_count;
@@ -142,7 +141,8 @@ module dfu_partition
   logic [35:0]          plan_key;
   logic [61:0]          plan_copy;
   logic [1:0]           plan_parity;
-  logic [SLOT_W-1:0]    slot3_entry;
+  logic                 plan_same_set;
+  logic [N-1:0]         slot3_pick;
   logic                 slot3_done;
   logic                 slot3_write;
   logic                 slot3_final;
@@ -160,7 +160,8 @@ module dfu_partition
   logic                 hit_touch_way;
   logic [6:0]           lookup_set;
   logic [1:0]           lookup_valid;
-  logic [6:0]           victim_set;
+  logic [15:0]          victim_high;
+  logic [7:0]           victim_low;
   logic [1:0]           victim_valid;
   logic                 victim_lru;
   logic [N-1:0]         fill_read_select;
@@ -186,7 +187,6 @@ module dfu_partition
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .open             (open),
-    .advance          (advance),
     .advance_next     (advance_next),
     .idle             (lookup_idle),
     .core_req_valid   (core_req_valid),
@@ -195,7 +195,7 @@ module dfu_partition
     .context_valid    (context_valid),
     .heap_base        (heap_base),
     .heap_count       (heap_count),
-    .match_key        (match_key),
+    .match_key_next   (match_key_next),
     .match_vector     (match_vector),
     .count_select     (count_select),
     .match_count      (match_count),
@@ -219,7 +219,8 @@ module dfu_partition
     .plan_key         (plan_key),
     .plan_copy        (plan_copy),
     .plan_parity      (plan_parity),
-    .slot3_entry      (slot3_entry),
+    .plan_same_set    (plan_same_set),
+    .slot3_pick       (slot3_pick),
     .slot3_done       (slot3_done),
     .slot3_write      (slot3_write),
     .slot3_final      (slot3_final),
@@ -237,7 +238,8 @@ module dfu_partition
     .hit_touch_way    (hit_touch_way),
     .lookup_set       (lookup_set),
     .lookup_valid     (lookup_valid),
-    .victim_set       (victim_set),
+    .victim_high      (victim_high),
+    .victim_low       (victim_low),
     .victim_valid     (victim_valid),
     .victim_lru       (victim_lru),
     .fill_read_select (fill_read_select),
@@ -260,9 +262,10 @@ module dfu_partition
   );
 
   // MISS TRACKER
-  logic [N-1:0]       fill_landing;
+  logic [N-1:0]       fill_write;
+  logic [DESC_W-1:0]  staged_data;
   logic               fill_landed;
-  logic [CTX_W-1:0]   check_ctx;
+  logic [N_CTX-1:0]   check_ctx;
   logic               check_valid;
   logic [SLOT_W-1:0]  check_slot;
   logic               check_null;
@@ -275,10 +278,10 @@ module dfu_partition
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .advance        (advance),
+    .advance_next   (advance_next),
     .heap_base      (heap_base),
     .context_key    (context_key),
-    .match_key      (match_key),
+    .match_key_next (match_key_next),
     .match_vector   (match_vector),
     .count_select   (count_select),
     .match_count    (match_count),
@@ -303,7 +306,8 @@ module dfu_partition
     .plan_key       (plan_key),
     .plan_copy      (plan_copy),
     .plan_parity    (plan_parity),
-    .slot3_entry    (slot3_entry),
+    .plan_same_set  (plan_same_set),
+    .slot3_pick     (slot3_pick),
     .slot3_done     (slot3_done),
     .slot3_write    (slot3_write),
     .slot3_final    (slot3_final),
@@ -312,7 +316,7 @@ module dfu_partition
     .slot3_id       (slot3_id),
     .fill_valid     (fill_valid),
     .fill_slot      (fill_slot),
-    .fill_landing   (fill_landing),
+    .fill_write     (fill_write),
     .fill_landed    (fill_landed),
     .check_ctx      (check_ctx),
     .check_valid    (check_valid),
@@ -345,8 +349,8 @@ module dfu_partition
   dfu_fill_buffer u_fill_buffer (
     .clk         (clk),
     .scan_en     (scan_en),
-    .write_en    (fill_landing),
-    .write_data  (fill_data),
+    .write_en    (fill_write),
+    .write_data  (staged_data),
     .read_select (fill_read_select),
     .read_data   (fill_read_data),
     .page_select (page_select),
@@ -366,7 +370,8 @@ module dfu_partition
     .check_slot     (check_slot),
     .check_null     (check_null),
     .check_parity   (check_parity),
-    .check_page     (check_page)
+    .check_page     (check_page),
+    .staged_data    (staged_data)
   );
 
   // RESPONSE
@@ -378,7 +383,6 @@ module dfu_partition
     .new_data       (response_data),
     .new_id         (response_id),
     .new_null       (response_null),
-    .advance        (advance),
     .advance_next   (advance_next),
     .core_rsp_valid (core_rsp_valid),
     .core_rsp_ready (core_rsp_ready),
@@ -410,7 +414,8 @@ module dfu_partition
     .hit_touch_way   (hit_touch_way),
     .lookup_set      (lookup_set),
     .lookup_valid    (lookup_valid),
-    .victim_set      (victim_set),
+    .victim_high     (victim_high),
+    .victim_low      (victim_low),
     .victim_valid    (victim_valid),
     .victim_lru      (victim_lru)
   );

@@ -13,8 +13,7 @@ module dfu_response
   input  logic              new_null,
 
   // PIPELINE
-  output logic              advance,
-  output logic              advance_next,
+  output logic              advance_next,  // the pipeline moves at the edge after it is registered
 
   // CORE
   output logic              core_rsp_valid,
@@ -24,6 +23,7 @@ module dfu_response
   output logic              core_rsp_null
 );
 
+  logic              advance;
   logic              output_valid;
   logic              skid_valid;
   logic [DESC_W-1:0] skid_data;

@@ -11,7 +11,7 @@ module dfu_validate
 
   // TRACKER ENTRY OF THE STAGED BEAT
   input  logic                           fill_landed,      // the staged beat was taken
-  input  logic [CTX_W-1:0]               check_ctx,
+  input  logic [N_CTX-1:0]               check_ctx,        // one-hot
   input  logic [N_CTX-1:0][PAGE_W-1:0]   aperture_base,
   input  logic [N_CTX-1:0][PAGE_W-1:0]   aperture_limit,
 
@@ -20,29 +20,27 @@ module dfu_validate
   output logic [SLOT_W-1:0]              check_slot,
   output logic                           check_null,
   output logic [1:0]                     check_parity,
-  output logic [PAGE_W-1:0]              check_page
+  output logic [PAGE_W-1:0]              check_page,
+  output logic [DESC_W-1:0]              staged_data       // the beat, written into its fill slot
 );
-
-  localparam int PARTS = 8;            // parity slices of each 128-bit half
 
   logic [SLOT_W-1:0]      staged_slot;
   logic                   staged_error;
   logic [ADDR_W-1:0]      staged_base;
   logic [31:0]            staged_size;
-  logic [2*PARTS-1:0]     staged_parity;
 
   // STAGE
-  // The beat goes to flops with no more logic than the parity of 16-bit slices. The context and its
-  // aperture are picked after the stage from the tracker's registered landing vector.
+  // The whole beat goes to flops at the spine edge, and its fill slot is written from here at the
+  // next edge, so each R input drives one flop. The context and its aperture are picked after the
+  // stage from the tracker's registered landing vector.
   always_ff @(posedge clk) begin
     staged_slot <= fill_slot;
     staged_error <= fill_error;
-    staged_base <= fill_data[ADDR_W-1:0];
-    staged_size <= fill_data[95:64];
-    for (int p = 0; p < 2 * PARTS; p++) begin
-      staged_parity[p] <= ^fill_data[16*p +: 16];
-    end
+    staged_data <= fill_data;
   end
+
+  assign staged_base = staged_data[ADDR_W-1:0];
+  assign staged_size = staged_data[95:64];
 
   // APERTURE
   logic [PAGE_W-1:0] window_base;
@@ -55,10 +53,8 @@ module dfu_validate
     window_base = '0;
     window_limit = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      if (check_ctx == CTX_W'(c)) begin
-        window_base = aperture_base[c];
-        window_limit = aperture_limit[c];
-      end
+      window_base = window_base | (aperture_base[c] & {PAGE_W{check_ctx[c]}});
+      window_limit = window_limit | (aperture_limit[c] & {PAGE_W{check_ctx[c]}});
     end
   end
 
@@ -74,8 +70,8 @@ module dfu_validate
   assign check_valid = fill_landed;
   assign check_slot = staged_slot;
   assign check_null = staged_error || extent_bad;
-  assign check_parity[0] = ^staged_parity[PARTS-1:0];
-  assign check_parity[1] = ^staged_parity[2*PARTS-1:PARTS];
+  assign check_parity[0] = ^staged_data[127:0];
+  assign check_parity[1] = ^staged_data[255:128];
   assign check_page = staged_base[ADDR_W-1:12];
 
 endmodule
