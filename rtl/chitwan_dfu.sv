@@ -85,7 +85,6 @@ module chitwan_dfu
   logic                                 east_error;
   logic [DESC_W-1:0]                    east_data;
   logic [N_PARTITIONS-1:0]              fill_valid;
-  logic [1:0]                           line_fill_valid;
   logic [SLOT_W-1:0]                    fill_slot;
   logic                                 fill_error;
   logic [DESC_W-1:0]                    fill_data;
@@ -484,7 +483,6 @@ module chitwan_dfu
     .east_error       (east_error),
     .east_data        (east_data),
     .fill_valid       (fill_valid),
-    .line_fill_valid  (line_fill_valid),
     .fill_slot        (fill_slot),
     .fill_error       (fill_error),
     .fill_data        (fill_data)
@@ -515,8 +513,8 @@ module chitwan_dfu
     .read_slot        (read_slot[0]),
     .read_addr        (read_addr[0]),
     .tag_base         (tag_base),
-    .fill_valid       (line_fill_valid[0]),
-    .fill_slot        (fill_slot),
+    .east_valid       (east_valid),
+    .east_id          (east_id),
     .fill_error       (fill_error),
     .fill_data        (fill_data),
     .clear            (bank_clear),
@@ -553,8 +551,8 @@ module chitwan_dfu
     .read_slot        (read_slot[1]),
     .read_addr        (read_addr[1]),
     .tag_base         (tag_base),
-    .fill_valid       (line_fill_valid[1]),
-    .fill_slot        (fill_slot),
+    .east_valid       (east_valid),
+    .east_id          (east_id),
     .fill_error       (fill_error),
     .fill_data        (fill_data),
     .clear            (bank_clear),

@@ -20,7 +20,7 @@ module dfu_crossbar
   output logic [N_PARTITIONS-1:0][2*KEY_W-1:0]   tagr_tag,
   output logic [N_PARTITIONS-1:0][1:0]           tagr_room,
 
-  // LOOKUPS TO THE BANKS
+  // LOOKUPS TO THE BANKS, READ BY THE DIRECTORY IN THE SAME CYCLE
   output logic [1:0]                             lookup_valid,
   output logic [1:0][1:0]                        lookup_partition,
   output logic [1:0][SLOT_W-1:0]                 lookup_slot,
@@ -44,7 +44,6 @@ module dfu_crossbar
 
   // R BEAT AT THE SPINE CENTRE
   output logic [N_PARTITIONS-1:0]                fill_valid,
-  output logic [1:0]                             line_fill_valid,
   output logic [SLOT_W-1:0]                      fill_slot,
   output logic                                   fill_error,
   output logic [DESC_W-1:0]                      fill_data
@@ -53,49 +52,40 @@ module dfu_crossbar
   localparam int BANK_BIT = LINE_OFFSET_W;   // page bit 6, bit 0 of the tag-line number
 
   // ---------------------------------------------------------------------------------------------
-  // LOOKUP CANDIDATES
+  // LOOKUP REGISTERS
 
-  // tagq_ready comes from a register, so a lookup that loses arbitration has already been taken and
-  // waits in its partition's hold register. Only resent lookups and lookups held back for a line
-  // install ever lose.
-  logic [N_PARTITIONS-1:0]             hold_valid;
-  logic [N_PARTITIONS-1:0][PAGE_W-1:0] hold_page;
-  logic [N_PARTITIONS-1:0][SLOT_W-1:0] hold_slot;
-  logic [N_PARTITIONS-1:0]             hold_resend;
+  // tagq_valid leaves the partition through its reset gating, so every lookup is first taken into
+  // its partition's input register and arbitrated from there. A lookup that loses moves to a hold
+  // register of its own kind, so that a resent lookup waiting for its bank never holds back the
+  // first lookup behind it.
+  logic [N_PARTITIONS-1:0]             input_valid;
+  logic [N_PARTITIONS-1:0][PAGE_W-1:0] input_page;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0] input_slot;
+  logic [N_PARTITIONS-1:0]             input_resend;
 
-  logic [N_PARTITIONS-1:0]             candidate_valid;
-  logic [N_PARTITIONS-1:0][PAGE_W-1:0] candidate_page;
-  logic [N_PARTITIONS-1:0][SLOT_W-1:0] candidate_slot;
-  logic [N_PARTITIONS-1:0]             candidate_first;
-  logic [N_PARTITIONS-1:0]             candidate_held;
+  logic [N_PARTITIONS-1:0]             first_valid;    // held first lookups
+  logic [N_PARTITIONS-1:0][PAGE_W-1:0] first_page;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0] first_slot;
 
-  logic [N_PARTITIONS-1:0]             candidate_bank;
+  logic [N_PARTITIONS-1:0]             resend_valid;   // held resent lookups
+  logic [N_PARTITIONS-1:0][PAGE_W-1:0] resend_page;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0] resend_slot;
 
-  always_comb begin
-    for (int p = 0; p < N_PARTITIONS; p++) begin
-      logic [PAGE_W-1:0] page;
+  logic [N_PARTITIONS-1:0]             taken;
 
-      page = hold_valid[p] ? hold_page[p] : tagq_page[p];
-      candidate_valid[p] = hold_valid[p] | (tagq_valid[p] & tagq_ready[p]);
-      candidate_page[p] = page;
-      candidate_bank[p] = page[BANK_BIT];
-      candidate_slot[p] = hold_valid[p] ? hold_slot[p] : tagq_slot[p];
-      candidate_first[p] = hold_valid[p] ? ~hold_resend[p] : ~tagq_resend[p];
-      candidate_held[p] = hold_valid[p];
-    end
-  end
+  assign taken = tagq_valid & tagq_ready;
 
   // ---------------------------------------------------------------------------------------------
   // ARBITRATION, HELD FIRST LOOKUPS, THEN NEW FIRST LOOKUPS, THEN RESENT ONES, ROUND ROBIN WITHIN
 
-  // The three classes are arbitrated side by side and the class is picked last, so that the late
-  // partition inputs pass one round robin, not three in a row. An install's block masks the grant.
-  logic [1:0][N_PARTITIONS-1:0] request;
-  logic [1:0][N_PARTITIONS-1:0] held_first;
-  logic [1:0][N_PARTITIONS-1:0] first;
-  logic [1:0][N_PARTITIONS-1:0] grant;
+  // An install's block masks the grant in the cycle of its directory write.
+  logic [1:0][N_PARTITIONS-1:0] held_request;
+  logic [1:0][N_PARTITIONS-1:0] first_request;
+  logic [1:0][N_PARTITIONS-1:0] resend_request;
+  logic [1:0][N_PARTITIONS-1:0] grant_held;
+  logic [1:0][N_PARTITIONS-1:0] grant_first;
+  logic [1:0][N_PARTITIONS-1:0] grant_resend;
   logic [1:0][1:0]              last_grant;
-  logic [N_PARTITIONS-1:0]      granted;
 
   function automatic logic [N_PARTITIONS-1:0] round_robin(logic [N_PARTITIONS-1:0] eligible,
                                                           logic [1:0] last);
@@ -112,29 +102,36 @@ module dfu_crossbar
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [N_PARTITIONS-1:0] held_grant;
-      logic [N_PARTITIONS-1:0] first_grant;
-      logic [N_PARTITIONS-1:0] any_grant;
+      logic [N_PARTITIONS-1:0] held_win;
+      logic [N_PARTITIONS-1:0] first_win;
+      logic [N_PARTITIONS-1:0] resend_win;
+      logic [N_PARTITIONS-1:0] resend_in_hold;
 
-      request[b] = candidate_valid & (b == 1 ? candidate_bank : ~candidate_bank);
-      held_first[b] = request[b] & candidate_first & candidate_held;
-      first[b] = request[b] & candidate_first;
-      held_grant = round_robin(held_first[b], last_grant[b]);
-      first_grant = round_robin(first[b], last_grant[b]);
-      any_grant = round_robin(request[b], last_grant[b]);
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        held_request[b][p] = first_valid[p] & (first_page[p][BANK_BIT] == 1'(b));
+        first_request[b][p] = input_valid[p] & ~input_resend[p] & (input_page[p][BANK_BIT] == 1'(b));
+        resend_in_hold[p] = resend_valid[p] & (resend_page[p][BANK_BIT] == 1'(b));
+        resend_request[b][p] = resend_in_hold[p]
+                             | (input_valid[p] & input_resend[p] & ~resend_valid[p]
+                                & (input_page[p][BANK_BIT] == 1'(b)));
+      end
+      held_win = round_robin(held_request[b], last_grant[b]);
+      first_win = round_robin(first_request[b], last_grant[b]);
+      resend_win = round_robin(resend_request[b], last_grant[b]);
+      grant_held[b] = '0;
+      grant_first[b] = '0;
+      grant_resend[b] = '0;
       if (lookup_block[b]) begin
-        grant[b] = '0;
-      end else if (|held_first[b]) begin
-        grant[b] = held_grant;
-      end else if (|first[b]) begin
-        grant[b] = first_grant;
+        grant_held[b] = '0;
+      end else if (|held_request[b]) begin
+        grant_held[b] = held_win;
+      end else if (|first_request[b]) begin
+        grant_first[b] = first_win;
       end else begin
-        grant[b] = any_grant;
+        grant_resend[b] = resend_win;
       end
     end
   end
-
-  assign granted = grant[0] | grant[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,7 +140,7 @@ module dfu_crossbar
       for (int b = 0; b < 2; b++) begin
         logic [N_PARTITIONS-1:0] bank_grant;
 
-        bank_grant = grant[b];
+        bank_grant = grant_held[b] | grant_first[b] | grant_resend[b];
         for (int p = 0; p < N_PARTITIONS; p++) begin
           if (bank_grant[p]) begin
             last_grant[b] <= 2'(p);
@@ -154,50 +151,123 @@ module dfu_crossbar
   end
 
   // ---------------------------------------------------------------------------------------------
+  // LOOKUP TO EACH BANK
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [PAGE_W-1:0] page;
+
+      lookup_valid[b] = |(grant_held[b] | grant_first[b] | grant_resend[b]);
+      lookup_partition[b] = '0;
+      lookup_slot[b] = '0;
+      page = '0;
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        logic from_input;
+        logic from_resend;
+
+        from_input = grant_first[b][p] | (grant_resend[b][p] & ~resend_valid[p]);
+        from_resend = grant_resend[b][p] & resend_valid[p];
+        if (grant_held[b][p] | grant_first[b][p] | grant_resend[b][p]) begin
+          lookup_partition[b] = lookup_partition[b] | 2'(p);
+        end
+        page = page | ({PAGE_W{grant_held[b][p]}} & first_page[p])
+                    | ({PAGE_W{from_input}} & input_page[p])
+                    | ({PAGE_W{from_resend}} & resend_page[p]);
+        lookup_slot[b] = lookup_slot[b] | ({SLOT_W{grant_held[b][p]}} & first_slot[p])
+                                        | ({SLOT_W{from_input}} & input_slot[p])
+                                        | ({SLOT_W{from_resend}} & resend_slot[p]);
+      end
+      lookup_offset[b] = LINE_OFFSET_W'(page);
+      lookup_set[b] = BANK_SET_W'(page >> (BANK_BIT + 1));
+      lookup_tag[b] = BANK_TAG_W'(page >> (PAGE_W - BANK_TAG_W));
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // HOLD REGISTERS AND READY
+
+  // tagq_ready is low only while a first lookup is held, or while the input register keeps a lookup
+  // that found its hold register full. The input register can then always pass its loser on, since
+  // the resend throttle below keeps at most one resent lookup of a partition in the crossbar.
+  logic [N_PARTITIONS-1:0] input_granted;
+  logic [N_PARTITIONS-1:0] first_granted;
+  logic [N_PARTITIONS-1:0] resend_granted;
+  logic [N_PARTITIONS-1:0] input_to_first;
+  logic [N_PARTITIONS-1:0] input_to_resend;
+  logic [N_PARTITIONS-1:0] input_keep;
+  logic [N_PARTITIONS-1:0] first_next;
+  logic [N_PARTITIONS-1:0] resend_next;
+
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      logic input_lost;
+
+      first_granted[p] = grant_held[0][p] | grant_held[1][p];
+      resend_granted[p] = (grant_resend[0][p] | grant_resend[1][p]) & resend_valid[p];
+      input_granted[p] = grant_first[0][p] | grant_first[1][p]
+                       | ((grant_resend[0][p] | grant_resend[1][p]) & ~resend_valid[p]);
+      input_lost = input_valid[p] & ~input_granted[p];
+      input_to_first[p] = input_lost & ~input_resend[p] & (~first_valid[p] | first_granted[p]);
+      input_to_resend[p] = input_lost & input_resend[p] & (~resend_valid[p] | resend_granted[p]);
+      input_keep[p] = input_lost & ~input_to_first[p] & ~input_to_resend[p];
+      first_next[p] = (first_valid[p] & ~first_granted[p]) | input_to_first[p];
+      resend_next[p] = (resend_valid[p] & ~resend_granted[p]) | input_to_resend[p];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= '0;
+      input_valid <= '0;
+      first_valid <= '0;
+      resend_valid <= '0;
       tagq_ready <= '1;
     end else begin
-      hold_valid <= candidate_valid & ~granted;
-      tagq_ready <= ~(candidate_valid & ~granted);
+      input_valid <= taken | input_keep;
+      first_valid <= first_next;
+      resend_valid <= resend_next;
+      tagq_ready <= ~first_next & ~input_keep;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < N_PARTITIONS; p++) begin
-      if (!hold_valid[p]) begin
-        hold_page[p] <= tagq_page[p];
-        hold_slot[p] <= tagq_slot[p];
-        hold_resend[p] <= tagq_resend[p];
+      if (!input_keep[p]) begin
+        input_page[p] <= tagq_page[p];
+        input_slot[p] <= tagq_slot[p];
+        input_resend[p] <= tagq_resend[p];
+      end
+      if (input_to_first[p]) begin
+        first_page[p] <= input_page[p];
+        first_slot[p] <= input_slot[p];
+      end
+      if (input_to_resend[p]) begin
+        resend_page[p] <= input_page[p];
+        resend_slot[p] <= input_slot[p];
       end
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // LOOKUP TO EACH BANK
+  // RESEND THROTTLE
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic [N_PARTITIONS-1:0] bank_grant;
+  // A partition reads tagr_room two edges before its resend reaches the input register, so each
+  // partition sees room in one cycle of three at most, and never while a resend of its own is in
+  // the crossbar. A second resend then never arrives before the first has left its hold register.
+  logic [1:0]                   room_phase;
+  logic [N_PARTITIONS-1:0][1:0] room_q;
 
-      bank_grant = grant[b];
-      lookup_valid[b] = |bank_grant;
-      lookup_partition[b] = '0;
-      lookup_slot[b] = '0;
-      lookup_offset[b] = '0;
-      lookup_set[b] = '0;
-      lookup_tag[b] = '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_phase <= '0;
+      room_q <= '0;
+    end else begin
+      room_phase <= (room_phase == 2'd2) ? 2'd0 : room_phase + 2'd1;
       for (int p = 0; p < N_PARTITIONS; p++) begin
-        if (bank_grant[p]) begin
-          lookup_partition[b] = 2'(p);
-          lookup_slot[b] = candidate_slot[p];
-          lookup_offset[b] = LINE_OFFSET_W'(candidate_page[p]);
-          lookup_set[b] = BANK_SET_W'(candidate_page[p] >> (BANK_BIT + 1));
-          lookup_tag[b] = BANK_TAG_W'(candidate_page[p] >> (PAGE_W - BANK_TAG_W));
-        end
+        logic resend_inside;
+
+        resend_inside = resend_next[p] | (input_keep[p] & input_resend[p])
+                      | (taken[p] & tagq_resend[p]);
+        room_q[p] <= bank_room & {2{(room_phase == 2'(p % 3)) & ~resend_inside}};
       end
     end
   end
@@ -231,7 +301,7 @@ module dfu_crossbar
       tagr_slot[p] = lane_slot;
       tagr_status[p] = lane_status;
       tagr_tag[p] = lane_tag;
-      tagr_room[p] = bank_room;
+      tagr_room[p] = room_q[p];
     end
   end
 
@@ -246,13 +316,10 @@ module dfu_crossbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= '0;
-      line_fill_valid <= '0;
     end else begin
       for (int p = 0; p < N_PARTITIONS; p++) begin
         fill_valid[p] <= east_valid & (east_source == 3'(p));
       end
-      line_fill_valid[0] <= east_valid & (east_source == SOURCE_BANK0);
-      line_fill_valid[1] <= east_valid & (east_source == SOURCE_BANK1);
     end
   end
 
@@ -267,6 +334,13 @@ module dfu_crossbar
     fill_slot <= east_id[SLOT_W-1:0];
     fill_error <= east_error;
     fill_data <= east_data;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(input_keep & taken)));   // a kept lookup is never overwritten
+    end
   end
 
 endmodule

@@ -15,7 +15,7 @@ module dfu_tagbank
   input  logic [LINE_OFFSET_W-1:0]       lookup_offset,
   input  logic [BANK_SET_W-1:0]          lookup_set,
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
-  output logic                           lookup_block,    // no grant at the next edge, the directory belongs to an install after it
+  output logic                           lookup_block,    // no grant in this cycle, the directory is being written
   output logic                           room,
 
   // RESULTS, ONE LANE PER PARTITION
@@ -31,9 +31,9 @@ module dfu_tagbank
   output logic [ADDR_W-1:5]              read_addr,
   input  logic [ADDR_W-1:5]              tag_base,
 
-  // LINE FILL FROM THE CENTRE REGISTER
-  input  logic                           fill_valid,
-  input  logic [SLOT_W-1:0]              fill_slot,
+  // R BEAT IN THE EAST REGISTER, THEN IN THE CENTRE REGISTER
+  input  logic                           east_valid,
+  input  logic [ARID_W-1:0]              east_id,
   input  logic                           fill_error,
   input  logic [DESC_W-1:0]              fill_data,
 
@@ -52,7 +52,6 @@ module dfu_tagbank
 );
 
   localparam int QUEUE_W  = $clog2(BANK_QUEUE);
-  localparam int WAITER_W = $clog2(BANK_WAITERS);
   localparam int COUNT_W  = $clog2(BANK_WAITERS + 1);
   localparam int SETS     = 1 << BANK_SET_W;
   localparam int LINE_W   = DESC_W;
@@ -93,7 +92,6 @@ module dfu_tagbank
   logic [BANK_TAG_W-1:0]      entry_tag      [BANK_QUEUE];
   logic [1:0][BANK_TAG_W-1:0] entry_word     [BANK_QUEUE];   // directory word of the set, kept current
   logic [COUNT_W-1:0]         entry_count    [BANK_QUEUE];
-  logic [COUNT_W-1:0]         entry_answered [BANK_QUEUE];
   waiter_t                    entry_waiter   [BANK_QUEUE][BANK_WAITERS];
   logic [LINE_OFFSET_W-1:0]   entry_offset   [BANK_QUEUE][BANK_WAITERS];   // each waiter's tag in the line
   logic [KEY_W-1:0]           entry_result   [BANK_QUEUE][BANK_WAITERS];   // each waiter's region tag
@@ -107,14 +105,7 @@ module dfu_tagbank
   logic                  line_buffer_clk;
 
   // PIPELINE REGISTERS
-  logic                     in_valid;        // bank input register
-  logic [1:0]               in_partition;
-  logic [SLOT_W-1:0]        in_slot;
-  logic [LINE_OFFSET_W-1:0] in_offset;
-  logic [BANK_SET_W-1:0]    in_set;
-  logic [BANK_TAG_W-1:0]    in_tag;
-
-  logic                     probe_valid;     // directory being read
+  logic                     probe_valid;     // directory word out
   logic [1:0]               probe_partition;
   logic [SLOT_W-1:0]        probe_slot;
   logic [LINE_OFFSET_W-1:0] probe_offset;
@@ -146,17 +137,37 @@ module dfu_tagbank
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // R BEAT IN THE CENTRE REGISTER
+  // R BEAT IN THE EAST REGISTER
 
-  logic [QUEUE_W-1:0] fill_index;
-  logic               fill_known;
-  logic               install_start;
+  // The beat's ID stands in the east register one edge before the centre register holds the line,
+  // so its entry and waiters are read then and registered beside the line. A lookup that joins the
+  // entry in that cycle is taken in as well. Every tag select on the line then starts from registers.
+  localparam logic [2:0] SOURCE = BANK ? SOURCE_BANK1 : SOURCE_BANK0;
 
-  assign fill_index = fill_slot[QUEUE_W-1:0];
-  assign fill_known = fill_valid
-                    & (fill_slot[SLOT_W-1:QUEUE_W] == '0)
-                    & entry_valid[fill_index]
-                    & (entry_state[fill_index] == ENTRY_WAIT);
+  logic [QUEUE_W-1:0]       early_index;
+  logic                     early_known;
+  logic                     early_join;
+  logic [COUNT_W-1:0]       early_count;
+  waiter_t                  early_waiter [BANK_WAITERS];
+  logic [LINE_OFFSET_W-1:0] early_offset [BANK_WAITERS];
+  logic [N_PARTITIONS-1:0][BANK_WAITERS-1:0] early_first;
+  logic                     fresh_clk;
+
+  // LINE IN THE CENTRE REGISTER
+  logic                     fill_known;
+  logic [QUEUE_W-1:0]       fill_index;
+  logic [COUNT_W-1:0]       fresh_count;
+  waiter_t                  fresh_waiter [BANK_WAITERS];
+  logic [LINE_OFFSET_W-1:0] fresh_offset [BANK_WAITERS];
+  logic [N_PARTITIONS-1:0][BANK_WAITERS-1:0] fresh_first;   // first waiter of each partition
+  logic                     install_start;
+
+  assign early_index = east_id[QUEUE_W-1:0];
+  assign early_known = east_valid
+                     & (east_id[ARID_W-1 -: 3] == SOURCE)
+                     & (east_id[SLOT_W-1:QUEUE_W] == '0)
+                     & entry_valid[early_index]
+                     & (entry_state[early_index] == ENTRY_WAIT);
 
   // The line buffer is free again in the cycle of its line write. A line that arrives while it is
   // still busy answers its waiters all the same and is not cached.
@@ -165,9 +176,9 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // LINE INSTALL
 
-  // The beat's own R cycle carried no descriptor beat, so no first lookup enters the bank input
-  // register at the edge before the directory write, and the crossbar holds back every other
-  // lookup for that edge. The block is a register so that no bank state reaches the grant.
+  // The beat's own R cycle carried no descriptor beat, so no first lookup reaches the crossbar's
+  // input register at the edge before the directory write, and the crossbar holds back every other
+  // lookup in that cycle. The block is a register so that no bank state reaches the grant.
   logic                       dir_write;
   logic                       line_write;
   logic [BANK_SET_W-1:0]      fill_set;
@@ -180,9 +191,14 @@ module dfu_tagbank
 
   assign fill_set_valid = way_valid[fill_set];
 
-  // An invalid way is taken first, so that two fills to an empty set use both ways.
+  // A line read twice replaces its own way. Otherwise an invalid way is taken first, so that two
+  // fills to an empty set use both ways.
   always_comb begin
-    if (!fill_set_valid[0]) begin
+    if (fill_set_valid[0] && entry_word[install_entry][0] == entry_tag[install_entry]) begin
+      victim = 1'b0;
+    end else if (fill_set_valid[1] && entry_word[install_entry][1] == entry_tag[install_entry]) begin
+      victim = 1'b1;
+    end else if (!fill_set_valid[0]) begin
       victim = 1'b0;
     end else if (!fill_set_valid[1]) begin
       victim = 1'b1;
@@ -210,7 +226,7 @@ module dfu_tagbank
     if (!rst_n) begin
       lookup_block <= 1'b0;
     end else begin
-      lookup_block <= install_active & (install_step == 2'd0);
+      lookup_block <= install_active & (install_step == 2'd1);
     end
   end
 
@@ -239,48 +255,32 @@ module dfu_tagbank
   end
 
   // ---------------------------------------------------------------------------------------------
-  // BANK INPUT REGISTER AND DIRECTORY READ
+  // DIRECTORY READ FROM THE CROSSBAR'S GRANT
 
   logic [1:0] probe_set_valid;
   logic       way0_hit;
   logic       way1_hit;
 
-  assign dir_ce = in_valid | dir_write;
+  assign dir_ce = lookup_valid | dir_write;
   assign dir_we = dir_write;
-  assign dir_addr = dir_write ? fill_set : in_set;
+  assign dir_addr = dir_write ? fill_set : lookup_set;
   assign dir_wdata = {{(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[1],
                       {(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= lookup_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_partition <= lookup_partition;
-    in_slot <= lookup_slot;
-    in_offset <= lookup_offset;
-    in_set <= lookup_set;
-    in_tag <= lookup_tag;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       probe_valid <= 1'b0;
     end else begin
-      probe_valid <= in_valid;
+      probe_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    probe_partition <= in_partition;
-    probe_slot <= in_slot;
-    probe_offset <= in_offset;
-    probe_set <= in_set;
-    probe_tag <= in_tag;
+    probe_partition <= lookup_partition;
+    probe_slot <= lookup_slot;
+    probe_offset <= lookup_offset;
+    probe_set <= lookup_set;
+    probe_tag <= lookup_tag;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -323,22 +323,25 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // MISS QUEUE MATCH
 
-  // An entry takes new waiters until its line is installed, since a waiter's tag comes from the
-  // centre register or the line buffer. A lookup that misses a line after that, or a line that
-  // was not cached, reads it again in a new entry.
+  // An entry takes new waiters until its line beat arrives. A lookup that misses the directory
+  // while its line stands in the centre register or in the line buffer is answered from there at
+  // once, on the timing of a directory hit. A lookup that finds every entry of its line full, that
+  // misses a line after the install, or that misses a line that was not cached, reads the line
+  // again in a new entry.
   logic [BANK_QUEUE-1:0] entry_joinable;
   logic [BANK_QUEUE-1:0] entry_match;
   logic [BANK_QUEUE-1:0] entry_full;
-  logic                  any_match;
-  logic                  match_full;
+  logic [BANK_QUEUE-1:0] entry_open;
+  logic                  any_open;
   logic [QUEUE_W-1:0]    match_index;
   logic                  free_found;
   logic [QUEUE_W-1:0]    free_index;
   logic                  lookup_miss;
   logic                  join_entry;
   logic                  allocate;
-  logic                  join_fresh;
-  logic                  join_install;
+  logic                  direct_fresh;
+  logic                  direct_install;
+  logic                  direct;
   logic [1:0]            s1_status;
   waiter_t               s1_waiter;
   logic [1:0][BANK_TAG_W-1:0] allocate_word;
@@ -349,13 +352,14 @@ module dfu_tagbank
                         & ((entry_state[e] != ENTRY_FILL) | (install_active & (install_entry == QUEUE_W'(e))));
       entry_match[e] = entry_joinable[e] & (entry_set[e] == s1_set) & (entry_tag[e] == s1_tag);
       entry_full[e] = entry_count[e] == COUNT_W'(BANK_WAITERS);
+      entry_open[e] = entry_match[e] & ~entry_full[e];
     end
   end
 
   always_comb begin
     match_index = '0;
     for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
-      if (entry_match[e]) begin
+      if (entry_open[e]) begin
         match_index = QUEUE_W'(e);
       end
     end
@@ -370,19 +374,21 @@ module dfu_tagbank
     end
   end
 
-  assign any_match = |entry_match;
-  assign match_full = |(entry_match & entry_full);
+  assign any_open = |entry_open;
   assign free_found = ~&entry_valid;
 
   assign lookup_miss = s1_valid & ~s1_hit;
-  assign join_entry = lookup_miss & any_match & ~match_full;
-  assign allocate = lookup_miss & ~any_match & free_found;
-  assign join_fresh = join_entry & fill_known & (match_index == fill_index);
-  assign join_install = join_entry & install_active & (match_index == install_entry);
+  assign direct_fresh = lookup_miss & fill_known & entry_match[fill_index];
+  assign direct_install = lookup_miss & install_active & entry_match[install_entry];
+  assign direct = direct_fresh | direct_install;
+  assign join_entry = lookup_miss & any_open & ~direct;
+  assign allocate = lookup_miss & ~any_open & ~direct & free_found;
 
   always_comb begin
     if (s1_hit) begin
       s1_status = TAG_HIT;
+    end else if (direct) begin
+      s1_status = (direct_fresh && fill_error) ? TAG_ERROR : TAG_HIT;
     end else if (join_entry || allocate) begin
       s1_status = TAG_MISS;
     end else begin
@@ -393,28 +399,78 @@ module dfu_tagbank
   assign s1_waiter = {s1_partition, s1_slot};
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
 
+  // WAITERS OF THE LINE IN THE EAST REGISTER
+  assign early_join = join_entry & (match_index == early_index);
+  assign early_count = entry_count[early_index] + COUNT_W'(early_join);
+
+  always_comb begin
+    for (int w = 0; w < BANK_WAITERS; w++) begin
+      if (early_join && entry_count[early_index] == COUNT_W'(w)) begin
+        early_waiter[w] = s1_waiter;
+        early_offset[w] = s1_offset;
+      end else begin
+        early_waiter[w] = entry_waiter[early_index][w];
+        early_offset[w] = entry_offset[early_index][w];
+      end
+    end
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      early_first[p] = '0;
+      for (int w = BANK_WAITERS - 1; w >= 0; w--) begin
+        if (COUNT_W'(w) < early_count && early_waiter[w].partition == 2'(p)) begin
+          early_first[p] = '0;
+          early_first[p][w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_known <= 1'b0;
+    end else begin
+      fill_known <= early_known;
+    end
+  end
+
+  dfu_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (early_known),
+    .test_enable (scan_en),
+    .gated_clk   (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    fill_index <= early_index;
+    fresh_count <= early_count;
+    fresh_waiter <= early_waiter;
+    fresh_offset <= early_offset;
+    fresh_first <= early_first;
+  end
+
   // ---------------------------------------------------------------------------------------------
   // REGION TAGS OF THE WAITERS
 
   // Every waiter's tag is taken from the centre register in the one cycle that it holds the line,
-  // including a lookup that joins in that cycle, and a lookup that joins during the install takes
-  // its tag from the line buffer. The answers then need no copy of the line.
-  logic [BANK_WAITERS-1:0][KEY_W-1:0] fresh_result;
-  logic [KEY_W-1:0]                   install_result;
+  // so the answers need no copy of the line. A direct answer takes its tag from the centre
+  // register or the line buffer.
+  logic [BANK_WAITERS-1:0][KEY_W-1:0] fresh_tag;
+  logic [KEY_W-1:0]                   direct_tag;
 
   always_comb begin
     for (int w = 0; w < BANK_WAITERS; w++) begin
-      logic [LINE_OFFSET_W-1:0] offset;
-
-      offset = entry_offset[fill_index][w];
-      if (join_fresh && entry_count[fill_index] == COUNT_W'(w)) begin
-        offset = s1_offset;
-      end
-      fresh_result[w] = line_tag(fill_data, offset);
+      fresh_tag[w] = line_tag(fill_data, fresh_offset[w]);
     end
   end
 
-  assign install_result = line_tag(line_buffer, s1_offset);
+  always_comb begin
+    if (direct_fresh) begin
+      direct_tag = fill_error ? '0 : line_tag(fill_data, s1_offset);
+    end else if (direct_install) begin
+      direct_tag = line_tag(line_buffer, s1_offset);
+    end else begin
+      direct_tag = '0;
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // LINE READS
@@ -491,66 +547,164 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // ANSWERS
 
-  // A waiter is picked into the answer register one cycle before it takes its lane, so that the
-  // choice among the entries and the lane multiplexers do not share one cycle. While no picked
-  // entry has waiters left, the first waiter of the line in the centre register is picked from the
-  // beat itself, so the answer register adds no cycle to the first answer of a line.
-  logic [BANK_QUEUE-1:0] answer_ready;
-  logic [BANK_QUEUE-1:0] entry_done;
-  logic [QUEUE_W-1:0]    pick_entry;
-  logic [WAITER_W-1:0]   pick_index;
-  logic                  pick_fresh;
-  logic                  pick;
-  waiter_t               pick_waiter;
-  logic                  pick_failed;
-  logic [KEY_W-1:0]      pick_tag;
-  logic                  answer_valid;       // answer register
-  logic [1:0]            answer_partition;
-  logic [SLOT_W-1:0]     answer_slot;
-  logic                  answer_failed;
-  logic [KEY_W-1:0]      answer_tag;
-  logic                  answer;
+  // Each partition has its own answer register, so one line answers up to four partitions in a
+  // cycle. A waiter is picked into it one cycle before it takes its lane, oldest line first and in
+  // joining order within a line. The first waiter of each partition on the line in the centre
+  // register is picked from the beat itself, so the answer register adds no cycle to it.
+  logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] pending;        // tag stored, answer not yet picked
+  logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0]   earlier;        // bit (i, j), i < j: line i arrived first
+  logic [BANK_QUEUE-1:0]                   entry_done;
+  logic [N_PARTITIONS-1:0]                 answer_valid;   // answer registers
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0]     answer_slot;
+  logic [N_PARTITIONS-1:0]                 answer_failed;
+  logic [N_PARTITIONS-1:0][KEY_W-1:0]      answer_tag;
+  logic [N_PARTITIONS-1:0]                 answer_sent;
+  logic [N_PARTITIONS-1:0]                 answer_load;
+  logic [N_PARTITIONS-1:0]                 stored_any;
+  logic [N_PARTITIONS-1:0]                 fresh_pick;
+  logic [BANK_WAITERS-1:0]                 fresh_taken;
+  logic [N_PARTITIONS-1:0][BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored_pick;
 
+  function automatic logic arrived_before(logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0] order, int i, int j);
+    if (i < j) begin
+      return order[i][j];
+    end else begin
+      return ~order[j][i];
+    end
+  endfunction
+
+  // The pipeline's result keeps its lane, and an answer waits for the next cycle.
   always_comb begin
-    pick_entry = '0;
-    for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
-      logic filled;
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      answer_sent[p] = answer_valid[p] & ~(s1_valid & (s1_partition == 2'(p)));
+    end
+  end
 
-      filled = entry_valid[e] & (entry_state[e] == ENTRY_FILL);
-      answer_ready[e] = filled & (entry_answered[e] != entry_count[e]);
-      entry_done[e] = filled & ~entry_joinable[e] & (entry_answered[e] == entry_count[e]);
-      if (answer_ready[e]) begin
-        pick_entry = QUEUE_W'(e);
+  // STORED WAITERS
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] mine;
+      logic [BANK_QUEUE-1:0]                   holds;
+      logic [BANK_QUEUE-1:0]                   oldest;
+
+      for (int e = 0; e < BANK_QUEUE; e++) begin
+        for (int w = 0; w < BANK_WAITERS; w++) begin
+          mine[e][w] = pending[e][w] & (entry_waiter[e][w].partition == 2'(p));
+        end
+        holds[e] = |mine[e];
+      end
+      for (int e = 0; e < BANK_QUEUE; e++) begin
+        oldest[e] = holds[e];
+        for (int j = 0; j < BANK_QUEUE; j++) begin
+          if (j != e && holds[j] && arrived_before(earlier, j, e)) begin
+            oldest[e] = 1'b0;
+          end
+        end
+      end
+      stored_any[p] = |holds;
+      for (int e = 0; e < BANK_QUEUE; e++) begin
+        stored_pick[p][e] = '0;
+        for (int w = BANK_WAITERS - 1; w >= 0; w--) begin
+          if (oldest[e] && mine[e][w]) begin
+            stored_pick[p][e] = '0;
+            stored_pick[p][e][w] = 1'b1;
+          end
+        end
       end
     end
   end
 
-  // The pipeline's result keeps its lane, and a waiter for another partition goes out beside it.
-  assign answer = answer_valid & ~(s1_valid & (s1_partition == answer_partition));
-
-  assign pick_fresh = ~|answer_ready & fill_known;
-  assign pick = (|answer_ready | fill_known) & (~answer_valid | answer);
-  assign pick_index = pick_fresh ? '0 : entry_answered[pick_entry][WAITER_W-1:0];
-  assign pick_waiter = pick_fresh ? entry_waiter[fill_index][0] : entry_waiter[pick_entry][pick_index];
-  assign pick_failed = pick_fresh ? fill_error : entry_error[pick_entry];
-  assign pick_tag = pick_fresh ? fresh_result[0] : entry_result[pick_entry][pick_index];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      answer_valid <= 1'b0;
-    end else if (pick) begin
-      answer_valid <= 1'b1;
-    end else if (answer) begin
-      answer_valid <= 1'b0;
+  // FIRST WAITERS OF THE LINE IN THE CENTRE REGISTER
+  always_comb begin
+    fresh_taken = '0;
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      fresh_pick[p] = fill_known & (|fresh_first[p]) & ~stored_any[p] & (~answer_valid[p] | answer_sent[p]);
+      if (fresh_pick[p]) begin
+        fresh_taken = fresh_taken | fresh_first[p];
+      end
+      answer_load[p] = (~answer_valid[p] | answer_sent[p]) & (stored_any[p] | fresh_pick[p]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick) begin
-      answer_partition <= pick_waiter.partition;
-      answer_slot <= pick_waiter.slot;
-      answer_failed <= pick_failed;
-      answer_tag <= pick_failed ? '0 : pick_tag;
+    if (!rst_n) begin
+      answer_valid <= '0;
+    end else begin
+      answer_valid <= answer_load | (answer_valid & ~answer_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      logic [SLOT_W-1:0] slot;
+      logic              failed;
+      logic [KEY_W-1:0]  tag;
+
+      slot = '0;
+      failed = 1'b0;
+      tag = '0;
+      if (stored_any[p]) begin
+        for (int e = 0; e < BANK_QUEUE; e++) begin
+          for (int w = 0; w < BANK_WAITERS; w++) begin
+            slot = slot | ({SLOT_W{stored_pick[p][e][w]}} & entry_waiter[e][w].slot);
+            failed = failed | (stored_pick[p][e][w] & entry_error[e]);
+            tag = tag | ({KEY_W{stored_pick[p][e][w]}} & entry_result[e][w]);
+          end
+        end
+      end else begin
+        for (int w = 0; w < BANK_WAITERS; w++) begin
+          slot = slot | ({SLOT_W{fresh_first[p][w]}} & fresh_waiter[w].slot);
+          tag = tag | ({KEY_W{fresh_first[p][w]}} & fresh_tag[w]);
+        end
+        failed = fill_error;
+      end
+      if (answer_load[p]) begin
+        answer_slot[p] <= slot;
+        answer_failed[p] <= failed;
+        answer_tag[p] <= failed ? '0 : tag;
+      end
+    end
+  end
+
+  // WAITERS STILL TO ANSWER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int e = 0; e < BANK_QUEUE; e++) begin
+        for (int w = 0; w < BANK_WAITERS; w++) begin
+          logic picked;
+          logic fresh;
+
+          picked = 1'b0;
+          for (int p = 0; p < N_PARTITIONS; p++) begin
+            picked = picked | (answer_load[p] & stored_any[p] & stored_pick[p][e][w]);
+          end
+          fresh = fill_known & (fill_index == QUEUE_W'(e)) & ~fresh_taken[w] & (COUNT_W'(w) < fresh_count);
+          pending[e][w] <= (pending[e][w] & ~picked) | fresh;
+        end
+      end
+    end
+  end
+
+  // ARRIVAL ORDER OF THE LINES
+  always_ff @(posedge clk) begin
+    if (fill_known) begin
+      for (int i = 0; i < BANK_QUEUE; i++) begin
+        for (int j = i + 1; j < BANK_QUEUE; j++) begin
+          if (fill_index == QUEUE_W'(i)) begin
+            earlier[i][j] <= 1'b0;
+          end else if (fill_index == QUEUE_W'(j)) begin
+            earlier[i][j] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      entry_done[e] = entry_valid[e] & (entry_state[e] == ENTRY_FILL) & ~entry_joinable[e] & ~|pending[e];
     end
   end
 
@@ -573,11 +727,6 @@ module dfu_tagbank
     if (fill_known) begin
       entry_state[fill_index] <= ENTRY_FILL;
       entry_error[fill_index] <= fill_error;
-      entry_answered[fill_index] <= COUNT_W'(pick_fresh & pick);
-    end
-
-    if (pick && !pick_fresh) begin
-      entry_answered[pick_entry] <= entry_answered[pick_entry] + COUNT_W'(1);
     end
 
     if (join_entry) begin
@@ -643,7 +792,6 @@ module dfu_tagbank
 
     for (genvar w = 0; w < BANK_WAITERS; w++) begin : g_waiter
       logic                     waiter_write;
-      logic                     result_install;
       logic                     waiter_clk;
       logic                     result_clk;
       waiter_t                  waiter_q;
@@ -653,8 +801,6 @@ module dfu_tagbank
       assign waiter_write = (join_entry & (match_index == QUEUE_W'(e))
                              & (entry_count[e] == COUNT_W'(w)))
                           | (entry_allocate & (w == 0));
-      assign result_install = join_install & (match_index == QUEUE_W'(e))
-                            & (entry_count[e] == COUNT_W'(w));
 
       dfu_clock_gate u_waiter_gate (
         .clk         (clk),
@@ -673,17 +819,13 @@ module dfu_tagbank
 
       dfu_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (entry_fresh | result_install),
+        .enable      (entry_fresh),
         .test_enable (scan_en),
         .gated_clk   (result_clk)
       );
 
       always_ff @(posedge result_clk) begin
-        if (result_install) begin
-          result_q <= install_result;
-        end else begin
-          result_q <= fresh_result[w];
-        end
+        result_q <= fresh_tag[w];
       end
 
       assign entry_result[e][w] = result_q;
@@ -694,12 +836,12 @@ module dfu_tagbank
     if (!rst_n) begin
       room <= 1'b1;
     end else begin
-      room <= free_found & ~|(entry_joinable & entry_full);
+      room <= free_found;
     end
   end
 
-  assign idle = ~|entry_valid & ~install_active & ~in_valid & ~probe_valid & ~s1_valid & ~issue_valid & ~read_valid
-              & ~answer_valid;
+  assign idle = ~|entry_valid & ~install_active & ~probe_valid & ~s1_valid & ~issue_valid & ~read_valid
+              & ~|answer_valid;
 
   // ---------------------------------------------------------------------------------------------
   // VALID AND LRU
@@ -726,7 +868,7 @@ module dfu_tagbank
   // line word itself is never registered.
   logic [KEY_W-1:0] lookup_tag_selected;
 
-  assign lookup_tag_selected = s1_hit ? line_tag(line_rdata, s1_offset) : '0;
+  assign lookup_tag_selected = s1_hit ? line_tag(line_rdata, s1_offset) : direct_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -741,11 +883,11 @@ module dfu_tagbank
           result_slot[p] <= s1_slot;
           result_status[p] <= s1_status;
           result_tag[p] <= lookup_tag_selected;
-        end else if (answer && answer_partition == 2'(p)) begin
+        end else if (answer_valid[p]) begin
           result_valid[p] <= 1'b1;
-          result_slot[p] <= answer_slot;
-          result_status[p] <= answer_failed ? TAG_ERROR : TAG_HIT;
-          result_tag[p] <= answer_tag;
+          result_slot[p] <= answer_slot[p];
+          result_status[p] <= answer_failed[p] ? TAG_ERROR : TAG_HIT;
+          result_tag[p] <= answer_tag[p];
         end else begin
           result_valid[p] <= 1'b0;
         end
