@@ -325,14 +325,17 @@ module dfu_tagbank
 
   // An entry takes new waiters until its line beat arrives. A lookup that misses the directory
   // while its line stands in the centre register or in the line buffer is answered from there at
-  // once, on the timing of a directory hit. A lookup that finds every entry of its line full, that
-  // misses a line after the install, or that misses a line that was not cached, reads the line
-  // again in a new entry.
+  // once, on the timing of a directory hit, unless a second read of the line has waiters, which it
+  // then joins so that the line's answers keep their order. A lookup that finds every entry of its
+  // line full, that misses a line after the install, or that misses a line that was not cached,
+  // reads the line again in a new entry.
   logic [BANK_QUEUE-1:0] entry_joinable;
   logic [BANK_QUEUE-1:0] entry_match;
   logic [BANK_QUEUE-1:0] entry_full;
+  logic [BANK_QUEUE-1:0] entry_live;       // line in the centre register or the line buffer
   logic [BANK_QUEUE-1:0] entry_open;
   logic                  any_open;
+  logic                  live_match;
   logic [QUEUE_W-1:0]    match_index;
   logic                  free_found;
   logic [QUEUE_W-1:0]    free_index;
@@ -352,7 +355,8 @@ module dfu_tagbank
                         & ((entry_state[e] != ENTRY_FILL) | (install_active & (install_entry == QUEUE_W'(e))));
       entry_match[e] = entry_joinable[e] & (entry_set[e] == s1_set) & (entry_tag[e] == s1_tag);
       entry_full[e] = entry_count[e] == COUNT_W'(BANK_WAITERS);
-      entry_open[e] = entry_match[e] & ~entry_full[e];
+      entry_live[e] = (fill_known & (fill_index == QUEUE_W'(e))) | (install_active & (install_entry == QUEUE_W'(e)));
+      entry_open[e] = entry_match[e] & ~entry_full[e] & ~entry_live[e];
     end
   end
 
@@ -375,14 +379,15 @@ module dfu_tagbank
   end
 
   assign any_open = |entry_open;
+  assign live_match = |(entry_match & entry_live);
   assign free_found = ~&entry_valid;
 
   assign lookup_miss = s1_valid & ~s1_hit;
-  assign direct_fresh = lookup_miss & fill_known & entry_match[fill_index];
-  assign direct_install = lookup_miss & install_active & entry_match[install_entry];
-  assign direct = direct_fresh | direct_install;
-  assign join_entry = lookup_miss & any_open & ~direct;
-  assign allocate = lookup_miss & ~any_open & ~direct & free_found;
+  assign direct = lookup_miss & live_match & ~any_open;
+  assign direct_fresh = direct & fill_known & entry_match[fill_index];
+  assign direct_install = direct & ~direct_fresh;
+  assign join_entry = lookup_miss & any_open;
+  assign allocate = lookup_miss & ~any_open & ~live_match & free_found;
 
   always_comb begin
     if (s1_hit) begin
@@ -573,10 +578,16 @@ module dfu_tagbank
     end
   endfunction
 
-  // The pipeline's result keeps its lane, and an answer waits for the next cycle.
+  // A hit, error or retry from the pipeline keeps its lane, and an answer waits for the next cycle.
+  // A miss result gives way to an answer and is dropped, because the partition acts only on the
+  // final result of its entry, which follows anyway.
+  logic s1_keeps_lane;
+
+  assign s1_keeps_lane = s1_valid & (s1_status != TAG_MISS);
+
   always_comb begin
     for (int p = 0; p < N_PARTITIONS; p++) begin
-      answer_sent[p] = answer_valid[p] & ~(s1_valid & (s1_partition == 2'(p)));
+      answer_sent[p] = answer_valid[p] & ~(s1_keeps_lane & (s1_partition == 2'(p)));
     end
   end
 
@@ -878,16 +889,16 @@ module dfu_tagbank
       result_tag <= '0;
     end else begin
       for (int p = 0; p < N_PARTITIONS; p++) begin
-        if (s1_valid && s1_partition == 2'(p)) begin
-          result_valid[p] <= 1'b1;
-          result_slot[p] <= s1_slot;
-          result_status[p] <= s1_status;
-          result_tag[p] <= lookup_tag_selected;
-        end else if (answer_valid[p]) begin
+        if (answer_sent[p]) begin
           result_valid[p] <= 1'b1;
           result_slot[p] <= answer_slot[p];
           result_status[p] <= answer_failed[p] ? TAG_ERROR : TAG_HIT;
           result_tag[p] <= answer_tag[p];
+        end else if (s1_valid && s1_partition == 2'(p)) begin
+          result_valid[p] <= 1'b1;
+          result_slot[p] <= s1_slot;
+          result_status[p] <= s1_status;
+          result_tag[p] <= lookup_tag_selected;
         end else begin
           result_valid[p] <= 1'b0;
         end
