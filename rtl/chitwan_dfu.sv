@@ -85,7 +85,7 @@ module chitwan_dfu
   logic                                 east_error;
   logic [DESC_W-1:0]                    east_data;
   logic [N_PARTITIONS-1:0]              fill_valid;
-  logic [SLOT_W-1:0]                    fill_slot;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0]  fill_slot;
   logic                                 fill_error;
   logic [DESC_W-1:0]                    fill_data;
 
@@ -214,7 +214,7 @@ module chitwan_dfu
     .fetch_addr         (fetch_addr[0]),
     .fetch_slot         (fetch_slot[0]),
     .fill_valid         (fill_valid[0]),
-    .fill_slot          (fill_slot),
+    .fill_slot          (fill_slot[0]),
     .fill_data          (fill_data),
     .fill_error         (fill_error),
     .tagq_valid         (tagq_valid[0]),
@@ -264,7 +264,7 @@ module chitwan_dfu
     .fetch_addr         (fetch_addr[1]),
     .fetch_slot         (fetch_slot[1]),
     .fill_valid         (fill_valid[1]),
-    .fill_slot          (fill_slot),
+    .fill_slot          (fill_slot[1]),
     .fill_data          (fill_data),
     .fill_error         (fill_error),
     .tagq_valid         (tagq_valid[1]),
@@ -314,7 +314,7 @@ module chitwan_dfu
     .fetch_addr         (fetch_addr[2]),
     .fetch_slot         (fetch_slot[2]),
     .fill_valid         (fill_valid[2]),
-    .fill_slot          (fill_slot),
+    .fill_slot          (fill_slot[2]),
     .fill_data          (fill_data),
     .fill_error         (fill_error),
     .tagq_valid         (tagq_valid[2]),
@@ -364,7 +364,7 @@ module chitwan_dfu
     .fetch_addr         (fetch_addr[3]),
     .fetch_slot         (fetch_slot[3]),
     .fill_valid         (fill_valid[3]),
-    .fill_slot          (fill_slot),
+    .fill_slot          (fill_slot[3]),
     .fill_data          (fill_data),
     .fill_error         (fill_error),
     .tagq_valid         (tagq_valid[3]),
@@ -515,8 +515,8 @@ module chitwan_dfu
     .tag_base         (tag_base),
     .east_valid       (east_valid),
     .east_id          (east_id),
-    .fill_error       (fill_error),
-    .fill_data        (fill_data),
+    .east_error       (east_error),
+    .east_data        (east_data),
     .clear            (bank_clear),
     .idle             (bank_idle[0]),
     .bist_en          (bank_bist),
@@ -553,8 +553,8 @@ module chitwan_dfu
     .tag_base         (tag_base),
     .east_valid       (east_valid),
     .east_id          (east_id),
-    .fill_error       (fill_error),
-    .fill_data        (fill_data),
+    .east_error       (east_error),
+    .east_data        (east_data),
     .clear            (bank_clear),
     .idle             (bank_idle[1]),
     .bist_en          (bank_bist),

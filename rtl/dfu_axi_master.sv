@@ -42,6 +42,29 @@ module dfu_axi_master
   localparam int SOURCE_W = $clog2(SOURCES);
 
   // ---------------------------------------------------------------------------------------------
+  // DESCRIPTOR READ INPUTS
+
+  // fetch_valid leaves the partition through its reset gating, so every descriptor read is first
+  // taken into an input register. fetch_ready is low in the cycle after a read is taken while that
+  // read still waits, so a partition issues at most one read every second cycle.
+  logic [N_PARTITIONS-1:0]              input_valid;
+  logic [N_PARTITIONS-1:0][ADDR_W-1:5]  input_addr;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0]  input_slot;
+  logic [N_PARTITIONS-1:0]              taken;
+  logic [N_PARTITIONS-1:0]              input_next;
+
+  assign taken = fetch_valid & fetch_ready;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      if (fetch_ready[p]) begin
+        input_addr[p] <= (ADDR_W - 5)'(fetch_addr[p] >> 5);
+        input_slot[p] <= fetch_slot[p];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // SOURCES
 
   logic [SOURCES-1:0]                request_valid;
@@ -50,9 +73,9 @@ module dfu_axi_master
 
   always_comb begin
     for (int s = 0; s < N_PARTITIONS; s++) begin
-      request_valid[s] = fetch_valid[s];
-      request_addr[s] = (ADDR_W - 5)'(fetch_addr[s] >> 5);
-      request_id[s] = {3'(s), fetch_slot[s]};
+      request_valid[s] = input_valid[s];
+      request_addr[s] = input_addr[s];
+      request_id[s] = {3'(s), input_slot[s]};
     end
     for (int b = 0; b < 2; b++) begin
       request_valid[N_PARTITIONS+b] = read_valid[b];
@@ -64,12 +87,10 @@ module dfu_axi_master
   // ---------------------------------------------------------------------------------------------
   // GRANT
 
-  // The ready of every source is a register, so the grant for the next cycle is chosen now from the
-  // sources still waiting. A granted source keeps its valid, so every grant transfers, and the AR
-  // buffer is granted into only while one of its two places is sure to be free.
+  // Every source is a register, so one is granted in the cycle that it waits, round robin, and
+  // moves into the AR buffer at the edge. The buffer is granted into only while one of its two
+  // places is sure to be free.
   logic [SOURCES-1:0]  grant;
-  logic [SOURCES-1:0]  waiting;
-  logic [SOURCES-1:0]  grant_next;
   logic [SOURCE_W-1:0] last_grant;
   logic                incoming;
   logic                pop;
@@ -77,43 +98,42 @@ module dfu_axi_master
   logic                skid_valid;
   logic                space;
 
-  assign waiting = request_valid & ~grant;
-  assign incoming = |(grant & request_valid);
   assign pop = main_valid & axi_arready;
-
-  // Occupancy after this edge is at most one.
-  assign space = ~((main_valid & skid_valid & ~pop)
-                 | ((main_valid ^ skid_valid) & incoming & ~pop)
-                 | (main_valid & skid_valid & incoming));
+  assign space = ~(main_valid & skid_valid);
+  assign incoming = |grant;
 
   always_comb begin
-    grant_next = '0;
+    grant = '0;
     for (int k = SOURCES; k >= 1; k--) begin
-      if (waiting[(int'(last_grant) + k) % SOURCES]) begin
-        grant_next = '0;
-        grant_next[(int'(last_grant) + k) % SOURCES] = 1'b1;
+      if (request_valid[(int'(last_grant) + k) % SOURCES]) begin
+        grant = '0;
+        grant[(int'(last_grant) + k) % SOURCES] = 1'b1;
       end
     end
     if (!space) begin
-      grant_next = '0;
+      grant = '0;
+    end
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      input_next[p] = (input_valid[p] & ~grant[p]) | taken[p];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant <= '0;
+      input_valid <= '0;
+      fetch_ready <= '1;
       last_grant <= '0;
     end else begin
-      grant <= grant_next;
+      input_valid <= input_next;
+      fetch_ready <= ~input_next;
       for (int s = 0; s < SOURCES; s++) begin
-        if (grant_next[s]) begin
+        if (grant[s]) begin
           last_grant <= SOURCE_W'(s);
         end
       end
     end
   end
 
-  assign fetch_ready = grant[N_PARTITIONS-1:0];
   assign read_ready = grant[SOURCES-1:N_PARTITIONS];
 
   // ---------------------------------------------------------------------------------------------

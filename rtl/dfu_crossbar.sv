@@ -44,7 +44,7 @@ module dfu_crossbar
 
   // R BEAT AT THE SPINE CENTRE
   output logic [N_PARTITIONS-1:0]                fill_valid,
-  output logic [SLOT_W-1:0]                      fill_slot,
+  output logic [N_PARTITIONS-1:0][SLOT_W-1:0]    fill_slot,        // one copy for each partition
   output logic                                   fill_error,
   output logic [DESC_W-1:0]                      fill_data
 );
@@ -76,9 +76,11 @@ module dfu_crossbar
   assign taken = tagq_valid & tagq_ready;
 
   // ---------------------------------------------------------------------------------------------
-  // ARBITRATION, HELD FIRST LOOKUPS, THEN NEW FIRST LOOKUPS, THEN RESENT ONES, ROUND ROBIN WITHIN
+  // ARBITRATION, HELD FIRST LOOKUPS, THEN NEW FIRST LOOKUPS, THEN RESENT ONES
 
-  // An install's block masks the grant in the cycle of its directory write.
+  // The grant drives the directory address in the same cycle. First lookups take fixed priority,
+  // since at most one arrives in a cycle, and resent ones take turns. An install's block masks the
+  // grant in the cycle of its directory write.
   logic [1:0][N_PARTITIONS-1:0] held_request;
   logic [1:0][N_PARTITIONS-1:0] first_request;
   logic [1:0][N_PARTITIONS-1:0] resend_request;
@@ -86,6 +88,10 @@ module dfu_crossbar
   logic [1:0][N_PARTITIONS-1:0] grant_first;
   logic [1:0][N_PARTITIONS-1:0] grant_resend;
   logic [1:0][1:0]              last_grant;
+
+  function automatic logic [N_PARTITIONS-1:0] lowest(logic [N_PARTITIONS-1:0] eligible);
+    return eligible & (~eligible + N_PARTITIONS'(1));
+  endfunction
 
   function automatic logic [N_PARTITIONS-1:0] round_robin(logic [N_PARTITIONS-1:0] eligible,
                                                           logic [1:0] last);
@@ -115,8 +121,8 @@ module dfu_crossbar
                              | (input_valid[p] & input_resend[p] & ~resend_valid[p]
                                 & (input_page[p][BANK_BIT] == 1'(b)));
       end
-      held_win = round_robin(held_request[b], last_grant[b]);
-      first_win = round_robin(first_request[b], last_grant[b]);
+      held_win = lowest(held_request[b]);
+      first_win = lowest(first_request[b]);
       resend_win = round_robin(resend_request[b], last_grant[b]);
       grant_held[b] = '0;
       grant_first[b] = '0;
@@ -140,7 +146,7 @@ module dfu_crossbar
       for (int b = 0; b < 2; b++) begin
         logic [N_PARTITIONS-1:0] bank_grant;
 
-        bank_grant = grant_held[b] | grant_first[b] | grant_resend[b];
+        bank_grant = grant_resend[b];
         for (int p = 0; p < N_PARTITIONS; p++) begin
           if (bank_grant[p]) begin
             last_grant[b] <= 2'(p);
@@ -331,9 +337,25 @@ module dfu_crossbar
   );
 
   always_ff @(posedge centre_clk) begin
-    fill_slot <= east_id[SLOT_W-1:0];
     fill_error <= east_error;
     fill_data <= east_data;
+  end
+
+  // Each partition has its own copy of the slot, written by its own beats, so that each copy can
+  // stand near its partition.
+  for (genvar p = 0; p < N_PARTITIONS; p++) begin : g_slot
+    logic slot_clk;
+
+    dfu_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (east_valid & (east_source == 3'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      fill_slot[p] <= east_id[SLOT_W-1:0];
+    end
   end
 
   // CHECKS

@@ -31,11 +31,11 @@ module dfu_tagbank
   output logic [ADDR_W-1:5]              read_addr,
   input  logic [ADDR_W-1:5]              tag_base,
 
-  // R BEAT IN THE EAST REGISTER, THEN IN THE CENTRE REGISTER
+  // R BEAT IN THE EAST REGISTER
   input  logic                           east_valid,
   input  logic [ARID_W-1:0]              east_id,
-  input  logic                           fill_error,
-  input  logic [DESC_W-1:0]              fill_data,
+  input  logic                           east_error,
+  input  logic [DESC_W-1:0]              east_data,
 
   // BARRIER
   input  logic                           clear,
@@ -99,8 +99,7 @@ module dfu_tagbank
   // LINE INSTALL
   logic                  install_active;
   logic [1:0]            install_step;
-  logic [QUEUE_W-1:0]    install_entry;
-  logic                  install_way;
+  logic                  install_way;    // victim of the install
   logic [LINE_W-1:0]     line_buffer;
   logic                  line_buffer_clk;
 
@@ -139,12 +138,14 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // R BEAT IN THE EAST REGISTER
 
-  // The beat's ID stands in the east register one edge before the centre register holds the line,
-  // so its entry and waiters are read then and registered beside the line. A lookup that joins the
-  // entry in that cycle is taken in as well. Every tag select on the line then starts from registers.
+  // The beat's ID stands in the east register one edge before the bank's own beat register takes
+  // the line, so its entry and waiters are read then and registered beside the line. A lookup that
+  // joins the entry in that cycle is taken in as well. Every tag select on the line then starts
+  // from registers, and the beat register stands in the bank rather than at the spine centre.
   localparam logic [2:0] SOURCE = BANK ? SOURCE_BANK1 : SOURCE_BANK0;
 
   logic [QUEUE_W-1:0]       early_index;
+  logic [BANK_QUEUE-1:0]    early_select;
   logic                     early_known;
   logic                     early_join;
   logic [COUNT_W-1:0]       early_count;
@@ -153,7 +154,9 @@ module dfu_tagbank
   logic [N_PARTITIONS-1:0][BANK_WAITERS-1:0] early_first;
   logic                     fresh_clk;
 
-  // LINE IN THE CENTRE REGISTER
+  // LINE IN THE BEAT REGISTER
+  logic [LINE_W-1:0]        fill_data;
+  logic                     fill_error;
   logic                     fill_known;
   logic [QUEUE_W-1:0]       fill_index;
   logic [COUNT_W-1:0]       fresh_count;
@@ -163,11 +166,17 @@ module dfu_tagbank
   logic                     install_start;
 
   assign early_index = east_id[QUEUE_W-1:0];
-  assign early_known = east_valid
-                     & (east_id[ARID_W-1 -: 3] == SOURCE)
-                     & (east_id[SLOT_W-1:QUEUE_W] == '0)
-                     & entry_valid[early_index]
-                     & (entry_state[early_index] == ENTRY_WAIT);
+
+  always_comb begin
+    logic waiting;
+
+    waiting = 1'b0;
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      early_select[e] = early_index == QUEUE_W'(e);
+      waiting = waiting | (early_select[e] & entry_valid[e] & (entry_state[e] == ENTRY_WAIT));
+    end
+    early_known = east_valid & (east_id[ARID_W-1 -: 3] == SOURCE) & (east_id[SLOT_W-1:QUEUE_W] == '0) & waiting;
+  end
 
   // The line buffer is free again in the cycle of its line write. A line that arrives while it is
   // still busy answers its waiters all the same and is not cached.
@@ -179,9 +188,15 @@ module dfu_tagbank
   // The beat's own R cycle carried no descriptor beat, so no first lookup reaches the crossbar's
   // input register at the edge before the directory write, and the crossbar holds back every other
   // lookup in that cycle. The block is a register so that no bank state reaches the grant.
+  //
+  // The install copies its entry's set, tag and directory word at its start, so the entry is free
+  // once its waiters are answered. No other install writes the directory before this one does, so
+  // the copy stays current. The victim and the new word are registered a cycle before the write.
   logic                       dir_write;
   logic                       line_write;
   logic [BANK_SET_W-1:0]      fill_set;
+  logic [BANK_TAG_W-1:0]      install_tag;
+  logic [1:0][BANK_TAG_W-1:0] install_word;
   logic [1:0]                 fill_set_valid;
   logic                       victim;
   logic [1:0][BANK_TAG_W-1:0] fill_tags;
@@ -194,9 +209,9 @@ module dfu_tagbank
   // A line read twice replaces its own way. Otherwise an invalid way is taken first, so that two
   // fills to an empty set use both ways.
   always_comb begin
-    if (fill_set_valid[0] && entry_word[install_entry][0] == entry_tag[install_entry]) begin
+    if (fill_set_valid[0] && install_word[0] == install_tag) begin
       victim = 1'b0;
-    end else if (fill_set_valid[1] && entry_word[install_entry][1] == entry_tag[install_entry]) begin
+    end else if (fill_set_valid[1] && install_word[1] == install_tag) begin
       victim = 1'b1;
     end else if (!fill_set_valid[0]) begin
       victim = 1'b0;
@@ -205,11 +220,6 @@ module dfu_tagbank
     end else begin
       victim = lru[fill_set];
     end
-  end
-
-  always_comb begin
-    fill_tags = entry_word[install_entry];
-    fill_tags[victim] = entry_tag[install_entry];
   end
 
   always_ff @(posedge clk) begin
@@ -232,14 +242,17 @@ module dfu_tagbank
 
   always_ff @(posedge clk) begin
     if (install_start) begin
-      install_entry <= fill_index;
       fill_set <= entry_set[fill_index];
+      install_tag <= entry_tag[fill_index];
+      install_word <= entry_word[fill_index];
       install_step <= 2'd0;
     end else begin
       install_step <= install_step + 2'd1;
     end
-    if (dir_write) begin
+    if (install_active && install_step == 2'd1) begin
       install_way <= victim;
+      fill_tags <= install_word;
+      fill_tags[victim] <= install_tag;
     end
   end
 
@@ -324,7 +337,7 @@ module dfu_tagbank
   // MISS QUEUE MATCH
 
   // An entry takes new waiters until its line beat arrives. A lookup that misses the directory
-  // while its line stands in the centre register or in the line buffer is answered from there at
+  // while its line stands in the beat register or in the line buffer is answered from there at
   // once, on the timing of a directory hit, unless a second read of the line has waiters, which it
   // then joins so that the line's answers keep their order. A lookup that finds every entry of its
   // line full, that misses a line after the install, or that misses a line that was not cached,
@@ -332,9 +345,10 @@ module dfu_tagbank
   logic [BANK_QUEUE-1:0] entry_joinable;
   logic [BANK_QUEUE-1:0] entry_match;
   logic [BANK_QUEUE-1:0] entry_full;
-  logic [BANK_QUEUE-1:0] entry_live;       // line in the centre register or the line buffer
+  logic [BANK_QUEUE-1:0] entry_fresh_now;  // line in the beat register
   logic [BANK_QUEUE-1:0] entry_open;
   logic                  any_open;
+  logic                  install_match;    // line in the line buffer
   logic                  live_match;
   logic [QUEUE_W-1:0]    match_index;
   logic                  free_found;
@@ -351,12 +365,11 @@ module dfu_tagbank
 
   always_comb begin
     for (int e = 0; e < BANK_QUEUE; e++) begin
-      entry_joinable[e] = entry_valid[e]
-                        & ((entry_state[e] != ENTRY_FILL) | (install_active & (install_entry == QUEUE_W'(e))));
+      entry_joinable[e] = entry_valid[e] & (entry_state[e] != ENTRY_FILL);
       entry_match[e] = entry_joinable[e] & (entry_set[e] == s1_set) & (entry_tag[e] == s1_tag);
       entry_full[e] = entry_count[e] == COUNT_W'(BANK_WAITERS);
-      entry_live[e] = (fill_known & (fill_index == QUEUE_W'(e))) | (install_active & (install_entry == QUEUE_W'(e)));
-      entry_open[e] = entry_match[e] & ~entry_full[e] & ~entry_live[e];
+      entry_fresh_now[e] = fill_known & (fill_index == QUEUE_W'(e));
+      entry_open[e] = entry_match[e] & ~entry_full[e] & ~entry_fresh_now[e];
     end
   end
 
@@ -379,7 +392,8 @@ module dfu_tagbank
   end
 
   assign any_open = |entry_open;
-  assign live_match = |(entry_match & entry_live);
+  assign install_match = install_active & (fill_set == s1_set) & (install_tag == s1_tag);
+  assign live_match = |(entry_match & entry_fresh_now) | install_match;
   assign free_found = ~&entry_valid;
 
   assign lookup_miss = s1_valid & ~s1_hit;
@@ -405,17 +419,33 @@ module dfu_tagbank
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
 
   // WAITERS OF THE LINE IN THE EAST REGISTER
+  // Entry reads are AND-OR multiplexers on the decoded entry number.
+  logic [COUNT_W-1:0] early_stored;
+
   assign early_join = join_entry & (match_index == early_index);
-  assign early_count = entry_count[early_index] + COUNT_W'(early_join);
 
   always_comb begin
+    early_stored = '0;
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      early_stored = early_stored | ({COUNT_W{early_select[e]}} & entry_count[e]);
+    end
+    early_count = early_stored + COUNT_W'(early_join);
     for (int w = 0; w < BANK_WAITERS; w++) begin
-      if (early_join && entry_count[early_index] == COUNT_W'(w)) begin
+      waiter_t                  waiter;
+      logic [LINE_OFFSET_W-1:0] offset;
+
+      waiter = '0;
+      offset = '0;
+      for (int e = 0; e < BANK_QUEUE; e++) begin
+        waiter = waiter | ({$bits(waiter_t){early_select[e]}} & entry_waiter[e][w]);
+        offset = offset | ({LINE_OFFSET_W{early_select[e]}} & entry_offset[e][w]);
+      end
+      if (early_join && early_stored == COUNT_W'(w)) begin
         early_waiter[w] = s1_waiter;
         early_offset[w] = s1_offset;
       end else begin
-        early_waiter[w] = entry_waiter[early_index][w];
-        early_offset[w] = entry_offset[early_index][w];
+        early_waiter[w] = waiter;
+        early_offset[w] = offset;
       end
     end
     for (int p = 0; p < N_PARTITIONS; p++) begin
@@ -446,6 +476,8 @@ module dfu_tagbank
 
   always_ff @(posedge fresh_clk) begin
     fill_index <= early_index;
+    fill_data <= east_data;
+    fill_error <= east_error;
     fresh_count <= early_count;
     fresh_waiter <= early_waiter;
     fresh_offset <= early_offset;
@@ -455,7 +487,7 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // REGION TAGS OF THE WAITERS
 
-  // Every waiter's tag is taken from the centre register in the one cycle that it holds the line,
+  // Every waiter's tag is taken from the beat register in the one cycle that it holds the line,
   // so the answers need no copy of the line. A direct answer takes its tag from the centre
   // register or the line buffer.
   logic [BANK_WAITERS-1:0][KEY_W-1:0] fresh_tag;
@@ -556,7 +588,7 @@ module dfu_tagbank
   // cycle. A waiter is picked into it one cycle before it takes its lane, oldest line first and in
   // joining order within a line. The first waiter of each partition on the line in the centre
   // register is picked from the beat itself, so the answer register adds no cycle to it.
-  logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] pending;        // tag stored, answer not yet picked
+  logic [N_PARTITIONS-1:0][BANK_QUEUE-1:0][BANK_WAITERS-1:0] pending;   // by partition, tag stored, not yet picked
   logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0]   earlier;        // bit (i, j), i < j: line i arrived first
   logic [BANK_QUEUE-1:0]                   entry_done;
   logic [N_PARTITIONS-1:0]                 answer_valid;   // answer registers
@@ -598,10 +630,8 @@ module dfu_tagbank
       logic [BANK_QUEUE-1:0]                   holds;
       logic [BANK_QUEUE-1:0]                   oldest;
 
+      mine = pending[p];
       for (int e = 0; e < BANK_QUEUE; e++) begin
-        for (int w = 0; w < BANK_WAITERS; w++) begin
-          mine[e][w] = pending[e][w] & (entry_waiter[e][w].partition == 2'(p));
-        end
         holds[e] = |mine[e];
       end
       for (int e = 0; e < BANK_QUEUE; e++) begin
@@ -682,17 +712,17 @@ module dfu_tagbank
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      for (int e = 0; e < BANK_QUEUE; e++) begin
-        for (int w = 0; w < BANK_WAITERS; w++) begin
-          logic picked;
-          logic fresh;
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        for (int e = 0; e < BANK_QUEUE; e++) begin
+          for (int w = 0; w < BANK_WAITERS; w++) begin
+            logic picked;
+            logic fresh;
 
-          picked = 1'b0;
-          for (int p = 0; p < N_PARTITIONS; p++) begin
-            picked = picked | (answer_load[p] & stored_any[p] & stored_pick[p][e][w]);
+            picked = answer_load[p] & stored_any[p] & stored_pick[p][e][w];
+            fresh = fill_known & (fill_index == QUEUE_W'(e)) & ~fresh_taken[w] & (COUNT_W'(w) < fresh_count)
+                  & (fresh_waiter[w].partition == 2'(p));
+            pending[p][e][w] <= (pending[p][e][w] & ~picked) | fresh;
           end
-          fresh = fill_known & (fill_index == QUEUE_W'(e)) & ~fresh_taken[w] & (COUNT_W'(w) < fresh_count);
-          pending[e][w] <= (pending[e][w] & ~picked) | fresh;
         end
       end
     end
@@ -715,7 +745,13 @@ module dfu_tagbank
 
   always_comb begin
     for (int e = 0; e < BANK_QUEUE; e++) begin
-      entry_done[e] = entry_valid[e] & (entry_state[e] == ENTRY_FILL) & ~entry_joinable[e] & ~|pending[e];
+      logic waiting;
+
+      waiting = 1'b0;
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        waiting = waiting | (|pending[p][e]);
+      end
+      entry_done[e] = entry_valid[e] & (entry_state[e] == ENTRY_FILL) & ~waiting;
     end
   end
 
@@ -866,8 +902,8 @@ module dfu_tagbank
         lru[s1_set] <= ~s1_way;
       end
       if (dir_write) begin
-        way_valid[fill_set] <= fill_set_valid | (2'b01 << victim);
-        lru[fill_set] <= ~victim;
+        way_valid[fill_set] <= fill_set_valid | (2'b01 << install_way);
+        lru[fill_set] <= ~install_way;
       end
     end
   end
