@@ -45,8 +45,9 @@ module dfu_axi_master
   // DESCRIPTOR READ INPUTS
 
   // fetch_valid leaves the partition through its reset gating, so every descriptor read is first
-  // taken into an input register. fetch_ready is low in the cycle after a read is taken while that
-  // read still waits, so a partition issues at most one read every second cycle.
+  // taken into an input register, and only that register's valid reads it. fetch_ready is low in
+  // every cycle after a ready one and while the input register waits, so a partition issues at
+  // most one read every second cycle.
   logic [N_PARTITIONS-1:0]              input_valid;
   logic [N_PARTITIONS-1:0][ADDR_W-1:5]  input_addr;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0]  input_slot;
@@ -125,7 +126,7 @@ module dfu_axi_master
       last_grant <= '0;
     end else begin
       input_valid <= input_next;
-      fetch_ready <= ~input_next;
+      fetch_ready <= ~fetch_ready & ~(input_valid & ~grant[N_PARTITIONS-1:0]);
       for (int s = 0; s < SOURCES; s++) begin
         if (grant[s]) begin
           last_grant <= SOURCE_W'(s);

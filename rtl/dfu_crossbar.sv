@@ -257,8 +257,9 @@ module dfu_crossbar
   // RESEND THROTTLE
 
   // A partition reads tagr_room two edges before its resend reaches the input register, so each
-  // partition sees room in one cycle of three at most, and never while a resend of its own is in
-  // the crossbar. A second resend then never arrives before the first has left its hold register.
+  // partition sees room in one cycle of four at most, and never while a resend of its own is in
+  // the crossbar. A second resend then never arrives before the first has left its hold register,
+  // and the throttle reads only the crossbar's own registers.
   logic [1:0]                   room_phase;
   logic [N_PARTITIONS-1:0][1:0] room_q;
 
@@ -267,13 +268,12 @@ module dfu_crossbar
       room_phase <= '0;
       room_q <= '0;
     end else begin
-      room_phase <= (room_phase == 2'd2) ? 2'd0 : room_phase + 2'd1;
+      room_phase <= room_phase + 2'd1;
       for (int p = 0; p < N_PARTITIONS; p++) begin
         logic resend_inside;
 
-        resend_inside = resend_next[p] | (input_keep[p] & input_resend[p])
-                      | (taken[p] & tagq_resend[p]);
-        room_q[p] <= bank_room & {2{(room_phase == 2'(p % 3)) & ~resend_inside}};
+        resend_inside = resend_next[p] | (input_valid[p] & input_resend[p]);
+        room_q[p] <= bank_room & {2{(room_phase == 2'(p)) & ~resend_inside}};
       end
     end
   end

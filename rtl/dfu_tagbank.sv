@@ -191,20 +191,20 @@ module dfu_tagbank
   //
   // The install copies its entry's set, tag and directory word at its start, so the entry is free
   // once its waiters are answered. No other install writes the directory before this one does, so
-  // the copy stays current. The victim and the new word are registered a cycle before the write.
+  // the copy stays current. The set's valid and LRU bits are read in the first step, and the victim
+  // and the new word are registered a cycle before the write.
   logic                       dir_write;
   logic                       line_write;
   logic [BANK_SET_W-1:0]      fill_set;
   logic [BANK_TAG_W-1:0]      install_tag;
   logic [1:0][BANK_TAG_W-1:0] install_word;
   logic [1:0]                 fill_set_valid;
+  logic                       fill_set_lru;
   logic                       victim;
   logic [1:0][BANK_TAG_W-1:0] fill_tags;
 
   assign dir_write = install_active & (install_step == 2'd2);
   assign line_write = install_active & (install_step == 2'd3);
-
-  assign fill_set_valid = way_valid[fill_set];
 
   // A line read twice replaces its own way. Otherwise an invalid way is taken first, so that two
   // fills to an empty set use both ways.
@@ -218,7 +218,7 @@ module dfu_tagbank
     end else if (!fill_set_valid[1]) begin
       victim = 1'b1;
     end else begin
-      victim = lru[fill_set];
+      victim = fill_set_lru;
     end
   end
 
@@ -248,6 +248,10 @@ module dfu_tagbank
       install_step <= 2'd0;
     end else begin
       install_step <= install_step + 2'd1;
+    end
+    if (install_active && install_step == 2'd0) begin
+      fill_set_valid <= way_valid[fill_set];
+      fill_set_lru <= lru[fill_set];
     end
     if (install_active && install_step == 2'd1) begin
       install_way <= victim;
@@ -280,11 +284,15 @@ module dfu_tagbank
   assign dir_wdata = {{(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[1],
                       {(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[0]};
 
+  // The set's valid bits are read beside the directory. The crossbar grants no lookup in the cycle
+  // of a directory write, so they stand unchanged until the compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_valid <= 1'b0;
+      probe_set_valid <= '0;
     end else begin
       probe_valid <= lookup_valid;
+      probe_set_valid <= clear ? 2'b00 : way_valid[lookup_set];
     end
   end
 
@@ -300,7 +308,6 @@ module dfu_tagbank
   // COMPARE AND WAY SELECT
 
   // Critical path: directory macro output, tag compare, way bit into the line macro address.
-  assign probe_set_valid = way_valid[probe_set];
   assign way0_hit = probe_set_valid[0] & (dir_rdata[BANK_TAG_W-1:0] == probe_tag);
   assign way1_hit = probe_set_valid[1] & (dir_rdata[WAY_BASE +: BANK_TAG_W] == probe_tag);
 
