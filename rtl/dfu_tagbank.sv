@@ -346,7 +346,9 @@ module dfu_tagbank
   // An entry takes new waiters until its line beat arrives. A lookup that misses the directory
   // while its line stands in the beat register or in the line buffer is answered from there at
   // once, on the timing of a directory hit, unless a second read of the line has waiters, which it
-  // then joins so that the line's answers keep their order. A lookup that finds every entry of its
+  // then joins so that the line's answers keep their order. For the same reason a lookup that meets
+  // its line in the beat register joins it as a waiter when its partition already waits on the
+  // line; its first slot is then missed, so it leaves behind them. A lookup that finds every entry of its
   // line full, that misses a line after the install, or that misses a line that was not cached,
   // reads the line again in a new entry.
   logic [BANK_QUEUE-1:0] entry_joinable;
@@ -358,6 +360,8 @@ module dfu_tagbank
   logic                  install_match;    // line in the line buffer
   logic                  live_match;
   logic [QUEUE_W-1:0]    match_index;
+  logic [QUEUE_W-1:0]    join_index;
+  logic                  join_fresh;
   logic                  free_found;
   logic [QUEUE_W-1:0]    free_index;
   logic                  lookup_miss;
@@ -404,10 +408,13 @@ module dfu_tagbank
   assign free_found = ~&entry_valid;
 
   assign lookup_miss = s1_valid & ~s1_hit;
-  assign direct = lookup_miss & live_match & ~any_open;
+  assign join_fresh = lookup_miss & ~any_open & fill_known & entry_match[fill_index]
+                    & (|fresh_first[s1_partition]) & (fresh_count != COUNT_W'(BANK_WAITERS));
+  assign direct = lookup_miss & live_match & ~any_open & ~join_fresh;
   assign direct_fresh = direct & fill_known & entry_match[fill_index];
   assign direct_install = direct & ~direct_fresh;
-  assign join_entry = lookup_miss & any_open;
+  assign join_entry = lookup_miss & (any_open | join_fresh);
+  assign join_index = any_open ? match_index : fill_index;
   assign allocate = lookup_miss & ~any_open & ~live_match & free_found;
 
   always_comb begin
@@ -429,7 +436,7 @@ module dfu_tagbank
   // Entry reads are AND-OR multiplexers on the decoded entry number.
   logic [COUNT_W-1:0] early_stored;
 
-  assign early_join = join_entry & (match_index == early_index);
+  assign early_join = join_entry & (join_index == early_index);
 
   always_comb begin
     early_stored = '0;
@@ -498,7 +505,10 @@ module dfu_tagbank
   // so the answers need no copy of the line. A direct answer takes its tag from the centre
   // register or the line buffer.
   logic [BANK_WAITERS-1:0][KEY_W-1:0] fresh_tag;
+  logic [KEY_W-1:0]                   join_tag;
   logic [KEY_W-1:0]                   direct_tag;
+
+  assign join_tag = line_tag(fill_data, s1_offset);
 
   always_comb begin
     for (int w = 0; w < BANK_WAITERS; w++) begin
@@ -508,7 +518,7 @@ module dfu_tagbank
 
   always_comb begin
     if (direct_fresh) begin
-      direct_tag = fill_error ? '0 : line_tag(fill_data, s1_offset);
+      direct_tag = fill_error ? '0 : join_tag;
     end else if (direct_install) begin
       direct_tag = line_tag(line_buffer, s1_offset);
     end else begin
@@ -726,8 +736,9 @@ module dfu_tagbank
             logic fresh;
 
             picked = answer_load[p] & stored_any[p] & stored_pick[p][e][w];
-            fresh = fill_known & (fill_index == QUEUE_W'(e)) & ~fresh_taken[w] & (COUNT_W'(w) < fresh_count)
-                  & (fresh_waiter[w].partition == 2'(p));
+            fresh = fill_known & (fill_index == QUEUE_W'(e))
+                  & ((~fresh_taken[w] & (COUNT_W'(w) < fresh_count) & (fresh_waiter[w].partition == 2'(p)))
+                     | (join_fresh & (fresh_count == COUNT_W'(w)) & (s1_partition == 2'(p))));
             pending[p][e][w] <= (pending[p][e][w] & ~picked) | fresh;
           end
         end
@@ -784,7 +795,7 @@ module dfu_tagbank
     end
 
     if (join_entry) begin
-      entry_count[match_index] <= entry_count[match_index] + COUNT_W'(1);
+      entry_count[join_index] <= entry_count[join_index] + COUNT_W'(1);
     end
 
     if (allocate) begin
@@ -852,7 +863,7 @@ module dfu_tagbank
       logic [LINE_OFFSET_W-1:0] offset_q;
       logic [KEY_W-1:0]         result_q;
 
-      assign waiter_write = (join_entry & (match_index == QUEUE_W'(e))
+      assign waiter_write = (join_entry & (join_index == QUEUE_W'(e))
                              & (entry_count[e] == COUNT_W'(w)))
                           | (entry_allocate & (w == 0));
 
@@ -879,7 +890,11 @@ module dfu_tagbank
       );
 
       always_ff @(posedge result_clk) begin
-        result_q <= fresh_tag[w];
+        if (join_fresh && fresh_count == COUNT_W'(w)) begin
+          result_q <= join_tag;
+        end else begin
+          result_q <= fresh_tag[w];
+        end
       end
 
       assign entry_result[e][w] = result_q;
