@@ -39,7 +39,6 @@ module dfu_axi_master
 );
 
   localparam int SOURCES = N_PARTITIONS + 2;
-  localparam int SOURCE_W = $clog2(SOURCES);
 
   // ---------------------------------------------------------------------------------------------
   // DESCRIPTOR READ INPUTS
@@ -90,9 +89,10 @@ module dfu_axi_master
 
   // Every source is a register, so one is granted in the cycle that it waits, round robin, and
   // moves into the AR buffer at the edge. The buffer is granted into only while one of its two
-  // places is sure to be free.
+  // places is sure to be free. The sources after the last grant are kept as a mask, so that the
+  // turn is two short priority picks.
   logic [SOURCES-1:0]  grant;
-  logic [SOURCE_W-1:0] last_grant;
+  logic [SOURCES-1:0]  after_last;
   logic                incoming;
   logic                pop;
   logic                main_valid;
@@ -104,12 +104,13 @@ module dfu_axi_master
   assign incoming = |grant;
 
   always_comb begin
-    grant = '0;
-    for (int k = SOURCES; k >= 1; k--) begin
-      if (request_valid[(int'(last_grant) + k) % SOURCES]) begin
-        grant = '0;
-        grant[(int'(last_grant) + k) % SOURCES] = 1'b1;
-      end
+    logic [SOURCES-1:0] later;
+
+    later = request_valid & after_last;
+    if (|later) begin
+      grant = later & (~later + SOURCES'(1));
+    end else begin
+      grant = request_valid & (~request_valid + SOURCES'(1));
     end
     if (!space) begin
       grant = '0;
@@ -123,14 +124,12 @@ module dfu_axi_master
     if (!rst_n) begin
       input_valid <= '0;
       fetch_ready <= '1;
-      last_grant <= '0;
+      after_last <= '0;
     end else begin
       input_valid <= input_next;
       fetch_ready <= ~fetch_ready & ~(input_valid & ~grant[N_PARTITIONS-1:0]);
-      for (int s = 0; s < SOURCES; s++) begin
-        if (grant[s]) begin
-          last_grant <= SOURCE_W'(s);
-        end
+      if (incoming) begin
+        after_last <= ~((grant << 1) - SOURCES'(1));
       end
     end
   end

@@ -81,8 +81,31 @@ module dfu_tagbank
   logic [LINE_W-1:0]     line_rdata;
 
   // VALID AND LRU FLOPS
+  // A set number is carried beside its own decode in two parts, bits 6:3 and bits 2:0, so that
+  // every read and write of these 384 flops is a short AND-OR.
+  localparam int SET_HIGH = SETS / 8;
+
   logic [SETS-1:0][1:0]  way_valid;
   logic [SETS-1:0]       lru;              // way replaced next
+  logic                  valid_clear;      // reset or barrier, registered
+
+  function automatic logic [SET_HIGH-1:0] set_high(logic [BANK_SET_W-1:0] set);
+    return SET_HIGH'(1) << set[BANK_SET_W-1:3];
+  endfunction
+
+  function automatic logic [7:0] set_low(logic [BANK_SET_W-1:0] set);
+    return 8'(1) << set[2:0];
+  endfunction
+
+  function automatic logic [2:0] set_bits(logic [SETS-1:0][1:0] valid, logic [SETS-1:0] order,
+                                          logic [SET_HIGH-1:0] high, logic [7:0] low);
+    logic [2:0] bits;
+    bits = '0;
+    for (int i = 0; i < SETS; i++) begin
+      bits = bits | ({3{high[i / 8] & low[i % 8]}} & {order[i], valid[i]});
+    end
+    return bits;
+  endfunction
 
   // MISS QUEUE
   logic [BANK_QUEUE-1:0]      entry_valid;
@@ -198,6 +221,8 @@ module dfu_tagbank
   logic [BANK_SET_W-1:0]      fill_set;
   logic [BANK_TAG_W-1:0]      install_tag;
   logic [1:0][BANK_TAG_W-1:0] install_word;
+  logic [SET_HIGH-1:0]        fill_set_high;
+  logic [7:0]                 fill_set_low;
   logic [1:0]                 fill_set_valid;
   logic                       fill_set_lru;
   logic                       victim;
@@ -243,6 +268,8 @@ module dfu_tagbank
   always_ff @(posedge clk) begin
     if (install_start) begin
       fill_set <= entry_set[fill_index];
+      fill_set_high <= set_high(entry_set[fill_index]);
+      fill_set_low <= set_low(entry_set[fill_index]);
       install_tag <= entry_tag[fill_index];
       install_word <= entry_word[fill_index];
       install_step <= 2'd0;
@@ -250,8 +277,7 @@ module dfu_tagbank
       install_step <= install_step + 2'd1;
     end
     if (install_active && install_step == 2'd0) begin
-      fill_set_valid <= way_valid[fill_set];
-      fill_set_lru <= lru[fill_set];
+      {fill_set_lru, fill_set_valid} <= set_bits(way_valid, lru, fill_set_high, fill_set_low);
     end
     if (install_active && install_step == 2'd1) begin
       install_way <= victim;
@@ -274,7 +300,11 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // DIRECTORY READ FROM THE CROSSBAR'S GRANT
 
-  logic [1:0] probe_set_valid;
+  logic [1:0]          probe_set_valid;
+  logic [SET_HIGH-1:0] probe_set_high;
+  logic [7:0]          probe_set_low;
+  logic [SET_HIGH-1:0] s1_set_high;
+  logic [7:0]          s1_set_low;
   logic       way0_hit;
   logic       way1_hit;
 
@@ -284,15 +314,11 @@ module dfu_tagbank
   assign dir_wdata = {{(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[1],
                       {(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[0]};
 
-  // The set's valid bits are read beside the directory. The crossbar grants no lookup in the cycle
-  // of a directory write, so they stand unchanged until the compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_valid <= 1'b0;
-      probe_set_valid <= '0;
     end else begin
       probe_valid <= lookup_valid;
-      probe_set_valid <= clear ? 2'b00 : way_valid[lookup_set];
     end
   end
 
@@ -301,6 +327,8 @@ module dfu_tagbank
     probe_slot <= lookup_slot;
     probe_offset <= lookup_offset;
     probe_set <= lookup_set;
+    probe_set_high <= set_high(lookup_set);
+    probe_set_low <= set_low(lookup_set);
     probe_tag <= lookup_tag;
   end
 
@@ -308,6 +336,13 @@ module dfu_tagbank
   // COMPARE AND WAY SELECT
 
   // Critical path: directory macro output, tag compare, way bit into the line macro address.
+  always_comb begin
+    logic [2:0] bits;
+
+    bits = set_bits(way_valid, lru, probe_set_high, probe_set_low);
+    probe_set_valid = bits[1:0];
+  end
+
   assign way0_hit = probe_set_valid[0] & (dir_rdata[BANK_TAG_W-1:0] == probe_tag);
   assign way1_hit = probe_set_valid[1] & (dir_rdata[WAY_BASE +: BANK_TAG_W] == probe_tag);
 
@@ -330,6 +365,8 @@ module dfu_tagbank
     s1_slot <= probe_slot;
     s1_offset <= probe_offset;
     s1_set <= probe_set;
+    s1_set_high <= probe_set_high;
+    s1_set_low <= probe_set_low;
     s1_tag <= probe_tag;
     s1_way <= way1_hit;
     if (dir_write && fill_set == probe_set) begin
@@ -347,10 +384,10 @@ module dfu_tagbank
   // while its line stands in the beat register or in the line buffer is answered from there at
   // once, on the timing of a directory hit, unless a second read of the line has waiters, which it
   // then joins so that the line's answers keep their order. For the same reason a lookup that meets
-  // its line in the beat register joins it as a waiter when its partition already waits on the
-  // line; its first slot is then missed, so it leaves behind them. A lookup that finds every entry of its
-  // line full, that misses a line after the install, or that misses a line that was not cached,
-  // reads the line again in a new entry.
+  // its line in the beat register joins it as its last waiter; its first slot is then missed, so it
+  // leaves behind the line's other waiters. A lookup that finds every entry of its line full, that
+  // misses a line after the install, or that misses a line that was not cached, reads the line
+  // again in a new entry.
   logic [BANK_QUEUE-1:0] entry_joinable;
   logic [BANK_QUEUE-1:0] entry_match;
   logic [BANK_QUEUE-1:0] entry_full;
@@ -409,7 +446,7 @@ module dfu_tagbank
 
   assign lookup_miss = s1_valid & ~s1_hit;
   assign join_fresh = lookup_miss & ~any_open & fill_known & entry_match[fill_index]
-                    & (|fresh_first[s1_partition]) & (fresh_count != COUNT_W'(BANK_WAITERS));
+                    & (fresh_count != COUNT_W'(BANK_WAITERS));
   assign direct = lookup_miss & live_match & ~any_open & ~join_fresh;
   assign direct_fresh = direct & fill_known & entry_match[fill_index];
   assign direct_install = direct & ~direct_fresh;
@@ -915,17 +952,25 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // VALID AND LRU
 
+  // The clear takes one edge more than the reset and the barrier that cause it. No lookup reaches
+  // the directory that soon after either.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      way_valid <= '0;
-      lru <= '0;
-    end else begin
-      if (s1_valid && s1_hit) begin
-        lru[s1_set] <= ~s1_way;
-      end
-      if (dir_write) begin
-        way_valid[fill_set] <= fill_set_valid | (2'b01 << install_way);
-        lru[fill_set] <= ~install_way;
+    valid_clear <= ~rst_n | clear;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SETS; i++) begin
+      if (valid_clear) begin
+        way_valid[i] <= '0;
+        lru[i] <= 1'b0;
+      end else begin
+        if (s1_valid && s1_hit && s1_set_high[i / 8] && s1_set_low[i % 8]) begin
+          lru[i] <= ~s1_way;
+        end
+        if (dir_write && fill_set_high[i / 8] && fill_set_low[i % 8]) begin
+          way_valid[i] <= fill_set_valid | (2'b01 << install_way);
+          lru[i] <= ~install_way;
+        end
       end
     end
   end
