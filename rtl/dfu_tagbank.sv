@@ -174,7 +174,6 @@ module dfu_tagbank
   logic [COUNT_W-1:0]       early_count;
   waiter_t                  early_waiter [BANK_WAITERS];
   logic [LINE_OFFSET_W-1:0] early_offset [BANK_WAITERS];
-  logic [N_PARTITIONS-1:0][BANK_WAITERS-1:0] early_first;
   logic                     fresh_clk;
 
   // LINE IN THE BEAT REGISTER
@@ -185,7 +184,6 @@ module dfu_tagbank
   logic [COUNT_W-1:0]       fresh_count;
   waiter_t                  fresh_waiter [BANK_WAITERS];
   logic [LINE_OFFSET_W-1:0] fresh_offset [BANK_WAITERS];
-  logic [N_PARTITIONS-1:0][BANK_WAITERS-1:0] fresh_first;   // first waiter of each partition
   logic                     install_start;
 
   assign early_index = east_id[QUEUE_W-1:0];
@@ -499,15 +497,6 @@ module dfu_tagbank
         early_offset[w] = offset;
       end
     end
-    for (int p = 0; p < N_PARTITIONS; p++) begin
-      early_first[p] = '0;
-      for (int w = BANK_WAITERS - 1; w >= 0; w--) begin
-        if (COUNT_W'(w) < early_count && early_waiter[w].partition == 2'(p)) begin
-          early_first[p] = '0;
-          early_first[p][w] = 1'b1;
-        end
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -532,7 +521,6 @@ module dfu_tagbank
     fresh_count <= early_count;
     fresh_waiter <= early_waiter;
     fresh_offset <= early_offset;
-    fresh_first <= early_first;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -638,9 +626,10 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // ANSWERS
 
-  // Each partition has its own answer register, so one line answers up to four partitions in a
-  // cycle. A waiter is picked into it one cycle before it takes its lane, oldest line first and in
-  // joining order within a line. The first waiter of each partition on the line in the centre
+  // The bank answers one waiter a cycle, oldest line first and in joining order within a line, so a
+  // line's fills leave in the order in which their lookups reached the bank. The waiter is picked
+  // into its partition's answer register one cycle before it takes its lane, and the order waits
+  // while that register is held by a pipeline result. The first waiter of the line in the beat
   // register is picked from the beat itself, so the answer register adds no cycle to it.
   logic [N_PARTITIONS-1:0][BANK_QUEUE-1:0][BANK_WAITERS-1:0] pending;   // by partition, tag stored, not yet picked
   logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0]   earlier;        // bit (i, j), i < j: line i arrived first
@@ -650,11 +639,13 @@ module dfu_tagbank
   logic [N_PARTITIONS-1:0]                 answer_failed;
   logic [N_PARTITIONS-1:0][KEY_W-1:0]      answer_tag;
   logic [N_PARTITIONS-1:0]                 answer_sent;
+  logic [N_PARTITIONS-1:0]                 answer_free;
   logic [N_PARTITIONS-1:0]                 answer_load;
-  logic [N_PARTITIONS-1:0]                 stored_any;
-  logic [N_PARTITIONS-1:0]                 fresh_pick;
-  logic [BANK_WAITERS-1:0]                 fresh_taken;
-  logic [N_PARTITIONS-1:0][BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored_pick;
+  logic                                    stored_any;
+  logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored_pick;
+  logic [N_PARTITIONS-1:0]                 stored_target;
+  logic                                    fresh_pick;
+  logic [N_PARTITIONS-1:0]                 fresh_target;
 
   function automatic logic arrived_before(logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0] order, int i, int j);
     if (i < j) begin
@@ -674,50 +665,54 @@ module dfu_tagbank
   always_comb begin
     for (int p = 0; p < N_PARTITIONS; p++) begin
       answer_sent[p] = answer_valid[p] & ~(s1_keeps_lane & (s1_partition == 2'(p)));
+      answer_free[p] = ~answer_valid[p] | answer_sent[p];
     end
   end
 
   // STORED WAITERS
   always_comb begin
-    for (int p = 0; p < N_PARTITIONS; p++) begin
-      logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] mine;
-      logic [BANK_QUEUE-1:0]                   holds;
-      logic [BANK_QUEUE-1:0]                   oldest;
+    logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] waiting;
+    logic [BANK_QUEUE-1:0]                   holds;
+    logic [BANK_QUEUE-1:0]                   oldest;
 
-      mine = pending[p];
-      for (int e = 0; e < BANK_QUEUE; e++) begin
-        holds[e] = |mine[e];
-      end
-      for (int e = 0; e < BANK_QUEUE; e++) begin
-        oldest[e] = holds[e];
-        for (int j = 0; j < BANK_QUEUE; j++) begin
-          if (j != e && holds[j] && arrived_before(earlier, j, e)) begin
-            oldest[e] = 1'b0;
-          end
-        end
-      end
-      stored_any[p] = |holds;
-      for (int e = 0; e < BANK_QUEUE; e++) begin
-        stored_pick[p][e] = '0;
-        for (int w = BANK_WAITERS - 1; w >= 0; w--) begin
-          if (oldest[e] && mine[e][w]) begin
-            stored_pick[p][e] = '0;
-            stored_pick[p][e][w] = 1'b1;
-          end
+    waiting = '0;
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      waiting = waiting | pending[p];
+    end
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      holds[e] = |waiting[e];
+    end
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      oldest[e] = holds[e];
+      for (int j = 0; j < BANK_QUEUE; j++) begin
+        if (j != e && holds[j] && arrived_before(earlier, j, e)) begin
+          oldest[e] = 1'b0;
         end
       end
     end
+    stored_any = |holds;
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      stored_pick[e] = '0;
+      for (int w = BANK_WAITERS - 1; w >= 0; w--) begin
+        if (oldest[e] && waiting[e][w]) begin
+          stored_pick[e] = '0;
+          stored_pick[e][w] = 1'b1;
+        end
+      end
+    end
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      stored_target[p] = |(stored_pick & pending[p]);
+    end
   end
 
-  // FIRST WAITERS OF THE LINE IN THE CENTRE REGISTER
+  // FIRST WAITER OF THE LINE IN THE BEAT REGISTER
   always_comb begin
-    fresh_taken = '0;
     for (int p = 0; p < N_PARTITIONS; p++) begin
-      fresh_pick[p] = fill_known & (|fresh_first[p]) & ~stored_any[p] & (~answer_valid[p] | answer_sent[p]);
-      if (fresh_pick[p]) begin
-        fresh_taken = fresh_taken | fresh_first[p];
-      end
-      answer_load[p] = (~answer_valid[p] | answer_sent[p]) & (stored_any[p] | fresh_pick[p]);
+      fresh_target[p] = fresh_waiter[0].partition == 2'(p);
+    end
+    fresh_pick = fill_known & ~stored_any & (|(fresh_target & answer_free));
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      answer_load[p] = stored_any ? (stored_target[p] & answer_free[p]) : (fresh_pick & fresh_target[p]);
     end
   end
 
@@ -730,29 +725,27 @@ module dfu_tagbank
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < N_PARTITIONS; p++) begin
-      logic [SLOT_W-1:0] slot;
-      logic              failed;
-      logic [KEY_W-1:0]  tag;
+    logic [SLOT_W-1:0] slot;
+    logic              failed;
+    logic [KEY_W-1:0]  tag;
 
-      slot = '0;
-      failed = 1'b0;
-      tag = '0;
-      if (stored_any[p]) begin
-        for (int e = 0; e < BANK_QUEUE; e++) begin
-          for (int w = 0; w < BANK_WAITERS; w++) begin
-            slot = slot | ({SLOT_W{stored_pick[p][e][w]}} & entry_waiter[e][w].slot);
-            failed = failed | (stored_pick[p][e][w] & entry_error[e]);
-            tag = tag | ({KEY_W{stored_pick[p][e][w]}} & entry_result[e][w]);
-          end
-        end
-      end else begin
+    slot = '0;
+    failed = 1'b0;
+    tag = '0;
+    if (stored_any) begin
+      for (int e = 0; e < BANK_QUEUE; e++) begin
         for (int w = 0; w < BANK_WAITERS; w++) begin
-          slot = slot | ({SLOT_W{fresh_first[p][w]}} & fresh_waiter[w].slot);
-          tag = tag | ({KEY_W{fresh_first[p][w]}} & fresh_tag[w]);
+          slot = slot | ({SLOT_W{stored_pick[e][w]}} & entry_waiter[e][w].slot);
+          failed = failed | (stored_pick[e][w] & entry_error[e]);
+          tag = tag | ({KEY_W{stored_pick[e][w]}} & entry_result[e][w]);
         end
-        failed = fill_error;
       end
+    end else begin
+      slot = fresh_waiter[0].slot;
+      tag = fresh_tag[0];
+      failed = fill_error;
+    end
+    for (int p = 0; p < N_PARTITIONS; p++) begin
       if (answer_load[p]) begin
         answer_slot[p] <= slot;
         answer_failed[p] <= failed;
@@ -772,9 +765,9 @@ module dfu_tagbank
             logic picked;
             logic fresh;
 
-            picked = answer_load[p] & stored_any[p] & stored_pick[p][e][w];
+            picked = answer_load[p] & stored_any & stored_pick[e][w];
             fresh = fill_known & (fill_index == QUEUE_W'(e))
-                  & ((~fresh_taken[w] & (COUNT_W'(w) < fresh_count) & (fresh_waiter[w].partition == 2'(p)))
+                  & ((~(fresh_pick & (w == 0)) & (COUNT_W'(w) < fresh_count) & (fresh_waiter[w].partition == 2'(p)))
                      | (join_fresh & (fresh_count == COUNT_W'(w)) & (s1_partition == 2'(p))));
             pending[p][e][w] <= (pending[p][e][w] & ~picked) | fresh;
           end
