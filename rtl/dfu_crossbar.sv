@@ -27,7 +27,7 @@ module dfu_crossbar
   output logic [1:0][LINE_OFFSET_W-1:0]          lookup_offset,
   output logic [1:0][BANK_SET_W-1:0]             lookup_set,
   output logic [1:0][BANK_TAG_W-1:0]             lookup_tag,
-  input  logic [1:0]                             lookup_block,
+  input  logic [1:0]                             lookup_block,     // no grant in the next cycle
   input  logic [1:0]                             bank_room,
 
   // RESULTS FROM THE BANKS
@@ -88,6 +88,15 @@ module dfu_crossbar
   logic [1:0][N_PARTITIONS-1:0] grant_first;
   logic [1:0][N_PARTITIONS-1:0] grant_resend;
   logic [1:0][1:0]              last_grant;
+  logic [1:0]                   block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block <= '0;
+    end else begin
+      block <= lookup_block;
+    end
+  end
 
   function automatic logic [N_PARTITIONS-1:0] lowest(logic [N_PARTITIONS-1:0] eligible);
     return eligible & (~eligible + N_PARTITIONS'(1));
@@ -127,7 +136,7 @@ module dfu_crossbar
       grant_held[b] = '0;
       grant_first[b] = '0;
       grant_resend[b] = '0;
-      if (lookup_block[b]) begin
+      if (block[b]) begin
         grant_held[b] = '0;
       end else if (|held_request[b]) begin
         grant_held[b] = held_win;

@@ -15,7 +15,7 @@ module dfu_tagbank
   input  logic [LINE_OFFSET_W-1:0]       lookup_offset,
   input  logic [BANK_SET_W-1:0]          lookup_set,
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
-  output logic                           lookup_block,    // no grant in this cycle, the directory is being written
+  output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
   output logic                           room,
 
   // RESULTS, ONE LANE PER PARTITION
@@ -208,7 +208,8 @@ module dfu_tagbank
 
   // The beat's own R cycle carried no descriptor beat, so no first lookup reaches the crossbar's
   // input register at the edge before the directory write, and the crossbar holds back every other
-  // lookup in that cycle. The block is a register so that no bank state reaches the grant.
+  // lookup in that cycle. The crossbar registers the block beside its arbiter, so that no bank state
+  // reaches the grant.
   //
   // The install copies its entry's set, tag and directory word at its start, so the entry is free
   // once its waiters are answered. No other install writes the directory before this one does, so
@@ -255,13 +256,7 @@ module dfu_tagbank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_block <= 1'b0;
-    end else begin
-      lookup_block <= install_active & (install_step == 2'd1);
-    end
-  end
+  assign lookup_block = install_active & (install_step == 2'd1);
 
   always_ff @(posedge clk) begin
     if (install_start) begin
