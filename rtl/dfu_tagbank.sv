@@ -624,8 +624,9 @@ module dfu_tagbank
   // The bank answers one waiter a cycle, oldest line first and in joining order within a line, so a
   // line's fills leave in the order in which their lookups reached the bank. The waiter is picked
   // into its partition's answer register one cycle before it takes its lane, and the order waits
-  // while that register is held by a pipeline result. The first waiter of the line in the beat
-  // register is picked from the beat itself, so the answer register adds no cycle to it.
+  // while that register is held by a pipeline result. When no older answer is waiting, the first
+  // waiter of the line in the beat register goes from the beat straight into its result register
+  // and the second into its answer register, so the line's answers start a cycle earlier.
   logic [N_PARTITIONS-1:0][BANK_QUEUE-1:0][BANK_WAITERS-1:0] pending;   // by partition, tag stored, not yet picked
   logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0]   earlier;        // bit (i, j), i < j: line i arrived first
   logic [BANK_QUEUE-1:0]                   entry_done;
@@ -639,7 +640,10 @@ module dfu_tagbank
   logic                                    stored_any;
   logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored_pick;
   logic [N_PARTITIONS-1:0]                 stored_target;
-  logic                                    fresh_pick;
+  logic                                    fresh_pick;     // first waiter into its answer register
+  logic                                    fresh_direct;   // first waiter into its result register
+  logic                                    fresh_second;   // then the second into its answer register
+  logic [N_PARTITIONS-1:0]                 fresh_first_lane;
   logic [N_PARTITIONS-1:0]                 fresh_target;
 
   function automatic logic arrived_before(logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0] order, int i, int j);
@@ -703,11 +707,18 @@ module dfu_tagbank
   // FIRST WAITER OF THE LINE IN THE BEAT REGISTER
   always_comb begin
     for (int p = 0; p < N_PARTITIONS; p++) begin
-      fresh_target[p] = fresh_waiter[0].partition == 2'(p);
+      fresh_first_lane[p] = fresh_waiter[0].partition == 2'(p);
     end
-    fresh_pick = fill_known & ~stored_any & (|(fresh_target & answer_free));
+    fresh_direct = fill_known & ~stored_any & ~|answer_valid
+                 & ~(s1_keeps_lane & (s1_partition == fresh_waiter[0].partition));
+    fresh_second = fresh_direct & (fresh_count > COUNT_W'(1));
     for (int p = 0; p < N_PARTITIONS; p++) begin
-      answer_load[p] = stored_any ? (stored_target[p] & answer_free[p]) : (fresh_pick & fresh_target[p]);
+      fresh_target[p] = fresh_direct ? (fresh_waiter[1].partition == 2'(p)) : fresh_first_lane[p];
+    end
+    fresh_pick = fill_known & ~stored_any & ~fresh_direct & (|(fresh_first_lane & answer_free));
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      answer_load[p] = stored_any ? (stored_target[p] & answer_free[p])
+                                  : ((fresh_pick | fresh_second) & fresh_target[p]);
     end
   end
 
@@ -735,6 +746,10 @@ module dfu_tagbank
           tag = tag | ({KEY_W{stored_pick[e][w]}} & entry_result[e][w]);
         end
       end
+    end else if (fresh_direct) begin
+      slot = fresh_waiter[1].slot;
+      tag = fresh_tag[1];
+      failed = fill_error;
     end else begin
       slot = fresh_waiter[0].slot;
       tag = fresh_tag[0];
@@ -762,7 +777,8 @@ module dfu_tagbank
 
             picked = answer_load[p] & stored_any & stored_pick[e][w];
             fresh = fill_known & (fill_index == QUEUE_W'(e))
-                  & ((~(fresh_pick & (w == 0)) & (COUNT_W'(w) < fresh_count) & (fresh_waiter[w].partition == 2'(p)))
+                  & ((~((fresh_pick | fresh_direct) & (w == 0)) & ~(fresh_second & (w == 1))
+                      & (COUNT_W'(w) < fresh_count) & (fresh_waiter[w].partition == 2'(p)))
                      | (join_fresh & (fresh_count == COUNT_W'(w)) & (s1_partition == 2'(p))));
             pending[p][e][w] <= (pending[p][e][w] & ~picked) | fresh;
           end
@@ -985,6 +1001,11 @@ module dfu_tagbank
           result_slot[p] <= answer_slot[p];
           result_status[p] <= answer_failed[p] ? TAG_ERROR : TAG_HIT;
           result_tag[p] <= answer_tag[p];
+        end else if (fresh_direct && fresh_first_lane[p]) begin
+          result_valid[p] <= 1'b1;
+          result_slot[p] <= fresh_waiter[0].slot;
+          result_status[p] <= fill_error ? TAG_ERROR : TAG_HIT;
+          result_tag[p] <= fill_error ? '0 : fresh_tag[0];
         end else if (s1_valid && s1_partition == 2'(p)) begin
           result_valid[p] <= 1'b1;
           result_slot[p] <= s1_slot;
