@@ -930,8 +930,10 @@ module dfu_tagbank
         .gated_clk   (result_clk)
       );
 
+      // The waiter after the line's last one takes the joining lookup's tag, whether a lookup joins
+      // or not, so the write does not wait for the queue match.
       always_ff @(posedge result_clk) begin
-        if (join_fresh && fresh_count == COUNT_W'(w)) begin
+        if (fresh_count == COUNT_W'(w)) begin
           result_q <= join_tag;
         end else begin
           result_q <= fresh_tag[w];
