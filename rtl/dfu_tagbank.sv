@@ -15,7 +15,7 @@ module dfu_tagbank
   input  logic [LINE_OFFSET_W-1:0]       lookup_offset,
   input  logic [BANK_SET_W-1:0]          lookup_set,
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
-  output logic                           lookup_block,    // no grant at the next edge, the directory belongs to an install after it
+  output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
   output logic                           room,
 
   // RESULTS, ONE LANE PER PARTITION
@@ -31,11 +31,11 @@ module dfu_tagbank
   output logic [ADDR_W-1:5]              read_addr,
   input  logic [ADDR_W-1:5]              tag_base,
 
-  // LINE FILL FROM THE CENTRE REGISTER
-  input  logic                           fill_valid,
-  input  logic [SLOT_W-1:0]              fill_slot,
-  input  logic                           fill_error,
-  input  logic [DESC_W-1:0]              fill_data,
+  // R BEAT IN THE EAST REGISTER
+  input  logic                           east_valid,
+  input  logic [ARID_W-1:0]              east_id,
+  input  logic                           east_error,
+  input  logic [DESC_W-1:0]              east_data,
 
   // BARRIER
   input  logic                           clear,
@@ -52,7 +52,6 @@ module dfu_tagbank
 );
 
   localparam int QUEUE_W  = $clog2(BANK_QUEUE);
-  localparam int WAITER_W = $clog2(BANK_WAITERS);
   localparam int COUNT_W  = $clog2(BANK_WAITERS + 1);
   localparam int SETS     = 1 << BANK_SET_W;
   localparam int LINE_W   = DESC_W;
@@ -82,8 +81,31 @@ module dfu_tagbank
   logic [LINE_W-1:0]     line_rdata;
 
   // VALID AND LRU FLOPS
+  // A set number is carried beside its own decode in two parts, bits 6:3 and bits 2:0, so that
+  // every read and write of these 384 flops is a short AND-OR.
+  localparam int SET_HIGH = SETS / 8;
+
   logic [SETS-1:0][1:0]  way_valid;
   logic [SETS-1:0]       lru;              // way replaced next
+  logic                  valid_clear;      // reset or barrier, registered
+
+  function automatic logic [SET_HIGH-1:0] set_high(logic [BANK_SET_W-1:0] set);
+    return SET_HIGH'(1) << set[BANK_SET_W-1:3];
+  endfunction
+
+  function automatic logic [7:0] set_low(logic [BANK_SET_W-1:0] set);
+    return 8'(1) << set[2:0];
+  endfunction
+
+  function automatic logic [2:0] set_bits(logic [SETS-1:0][1:0] valid, logic [SETS-1:0] order,
+                                          logic [SET_HIGH-1:0] high, logic [7:0] low);
+    logic [2:0] bits;
+    bits = '0;
+    for (int i = 0; i < SETS; i++) begin
+      bits = bits | ({3{high[i / 8] & low[i % 8]}} & {order[i], valid[i]});
+    end
+    return bits;
+  endfunction
 
   // MISS QUEUE
   logic [BANK_QUEUE-1:0]      entry_valid;
@@ -93,7 +115,6 @@ module dfu_tagbank
   logic [BANK_TAG_W-1:0]      entry_tag      [BANK_QUEUE];
   logic [1:0][BANK_TAG_W-1:0] entry_word     [BANK_QUEUE];   // directory word of the set, kept current
   logic [COUNT_W-1:0]         entry_count    [BANK_QUEUE];
-  logic [COUNT_W-1:0]         entry_answered [BANK_QUEUE];
   waiter_t                    entry_waiter   [BANK_QUEUE][BANK_WAITERS];
   logic [LINE_OFFSET_W-1:0]   entry_offset   [BANK_QUEUE][BANK_WAITERS];   // each waiter's tag in the line
   logic [KEY_W-1:0]           entry_result   [BANK_QUEUE][BANK_WAITERS];   // each waiter's region tag
@@ -101,20 +122,12 @@ module dfu_tagbank
   // LINE INSTALL
   logic                  install_active;
   logic [1:0]            install_step;
-  logic [QUEUE_W-1:0]    install_entry;
-  logic                  install_way;
+  logic                  install_way;    // victim of the install
   logic [LINE_W-1:0]     line_buffer;
   logic                  line_buffer_clk;
 
   // PIPELINE REGISTERS
-  logic                     in_valid;        // bank input register
-  logic [1:0]               in_partition;
-  logic [SLOT_W-1:0]        in_slot;
-  logic [LINE_OFFSET_W-1:0] in_offset;
-  logic [BANK_SET_W-1:0]    in_set;
-  logic [BANK_TAG_W-1:0]    in_tag;
-
-  logic                     probe_valid;     // directory being read
+  logic                     probe_valid;     // directory word out
   logic [1:0]               probe_partition;
   logic [SLOT_W-1:0]        probe_slot;
   logic [LINE_OFFSET_W-1:0] probe_offset;
@@ -146,17 +159,45 @@ module dfu_tagbank
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // R BEAT IN THE CENTRE REGISTER
+  // R BEAT IN THE EAST REGISTER
 
-  logic [QUEUE_W-1:0] fill_index;
-  logic               fill_known;
-  logic               install_start;
+  // The beat's ID stands in the east register one edge before the bank's own beat register takes
+  // the line, so its entry and waiters are read then and registered beside the line. A lookup that
+  // joins the entry in that cycle is taken in as well. Every tag select on the line then starts
+  // from registers, and the beat register stands in the bank rather than at the spine centre.
+  localparam logic [2:0] SOURCE = BANK ? SOURCE_BANK1 : SOURCE_BANK0;
 
-  assign fill_index = fill_slot[QUEUE_W-1:0];
-  assign fill_known = fill_valid
-                    & (fill_slot[SLOT_W-1:QUEUE_W] == '0)
-                    & entry_valid[fill_index]
-                    & (entry_state[fill_index] == ENTRY_WAIT);
+  logic [QUEUE_W-1:0]       early_index;
+  logic [BANK_QUEUE-1:0]    early_select;
+  logic                     early_known;
+  logic                     early_join;
+  logic [COUNT_W-1:0]       early_count;
+  waiter_t                  early_waiter [BANK_WAITERS];
+  logic [LINE_OFFSET_W-1:0] early_offset [BANK_WAITERS];
+  logic                     fresh_clk;
+
+  // LINE IN THE BEAT REGISTER
+  logic [LINE_W-1:0]        fill_data;
+  logic                     fill_error;
+  logic                     fill_known;
+  logic [QUEUE_W-1:0]       fill_index;
+  logic [COUNT_W-1:0]       fresh_count;
+  waiter_t                  fresh_waiter [BANK_WAITERS];
+  logic [LINE_OFFSET_W-1:0] fresh_offset [BANK_WAITERS];
+  logic                     install_start;
+
+  assign early_index = east_id[QUEUE_W-1:0];
+
+  always_comb begin
+    logic waiting;
+
+    waiting = 1'b0;
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      early_select[e] = early_index == QUEUE_W'(e);
+      waiting = waiting | (early_select[e] & entry_valid[e] & (entry_state[e] == ENTRY_WAIT));
+    end
+    early_known = east_valid & (east_id[ARID_W-1 -: 3] == SOURCE) & (east_id[SLOT_W-1:QUEUE_W] == '0) & waiting;
+  end
 
   // The line buffer is free again in the cycle of its line write. A line that arrives while it is
   // still busy answers its waiters all the same and is not cached.
@@ -165,35 +206,44 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // LINE INSTALL
 
-  // The beat's own R cycle carried no descriptor beat, so no first lookup enters the bank input
-  // register at the edge before the directory write, and the crossbar holds back every other
-  // lookup for that edge. The block is a register so that no bank state reaches the grant.
+  // The beat's own R cycle carried no descriptor beat, so no first lookup reaches the crossbar's
+  // input register at the edge before the directory write, and the crossbar holds back every other
+  // lookup in that cycle. The crossbar registers the block beside its arbiter, so that no bank state
+  // reaches the grant.
+  //
+  // The install copies its entry's set, tag and directory word at its start, so the entry is free
+  // once its waiters are answered. No other install writes the directory before this one does, so
+  // the copy stays current. The set's valid and LRU bits are read in the first step, and the victim
+  // and the new word are registered a cycle before the write.
   logic                       dir_write;
   logic                       line_write;
   logic [BANK_SET_W-1:0]      fill_set;
+  logic [BANK_TAG_W-1:0]      install_tag;
+  logic [1:0][BANK_TAG_W-1:0] install_word;
+  logic [SET_HIGH-1:0]        fill_set_high;
+  logic [7:0]                 fill_set_low;
   logic [1:0]                 fill_set_valid;
+  logic                       fill_set_lru;
   logic                       victim;
   logic [1:0][BANK_TAG_W-1:0] fill_tags;
 
   assign dir_write = install_active & (install_step == 2'd2);
   assign line_write = install_active & (install_step == 2'd3);
 
-  assign fill_set_valid = way_valid[fill_set];
-
-  // An invalid way is taken first, so that two fills to an empty set use both ways.
+  // A line read twice replaces its own way. Otherwise an invalid way is taken first, so that two
+  // fills to an empty set use both ways.
   always_comb begin
-    if (!fill_set_valid[0]) begin
+    if (fill_set_valid[0] && install_word[0] == install_tag) begin
+      victim = 1'b0;
+    end else if (fill_set_valid[1] && install_word[1] == install_tag) begin
+      victim = 1'b1;
+    end else if (!fill_set_valid[0]) begin
       victim = 1'b0;
     end else if (!fill_set_valid[1]) begin
       victim = 1'b1;
     end else begin
-      victim = lru[fill_set];
+      victim = fill_set_lru;
     end
-  end
-
-  always_comb begin
-    fill_tags = entry_word[install_entry];
-    fill_tags[victim] = entry_tag[install_entry];
   end
 
   always_ff @(posedge clk) begin
@@ -206,24 +256,26 @@ module dfu_tagbank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_block <= 1'b0;
-    end else begin
-      lookup_block <= install_active & (install_step == 2'd0);
-    end
-  end
+  assign lookup_block = install_active & (install_step == 2'd1);
 
   always_ff @(posedge clk) begin
     if (install_start) begin
-      install_entry <= fill_index;
       fill_set <= entry_set[fill_index];
+      fill_set_high <= set_high(entry_set[fill_index]);
+      fill_set_low <= set_low(entry_set[fill_index]);
+      install_tag <= entry_tag[fill_index];
+      install_word <= entry_word[fill_index];
       install_step <= 2'd0;
     end else begin
       install_step <= install_step + 2'd1;
     end
-    if (dir_write) begin
+    if (install_active && install_step == 2'd0) begin
+      {fill_set_lru, fill_set_valid} <= set_bits(way_valid, lru, fill_set_high, fill_set_low);
+    end
+    if (install_active && install_step == 2'd1) begin
       install_way <= victim;
+      fill_tags <= install_word;
+      fill_tags[victim] <= install_tag;
     end
   end
 
@@ -239,55 +291,51 @@ module dfu_tagbank
   end
 
   // ---------------------------------------------------------------------------------------------
-  // BANK INPUT REGISTER AND DIRECTORY READ
+  // DIRECTORY READ FROM THE CROSSBAR'S GRANT
 
-  logic [1:0] probe_set_valid;
+  logic [1:0]          probe_set_valid;
+  logic [SET_HIGH-1:0] probe_set_high;
+  logic [7:0]          probe_set_low;
+  logic [SET_HIGH-1:0] s1_set_high;
+  logic [7:0]          s1_set_low;
   logic       way0_hit;
   logic       way1_hit;
 
-  assign dir_ce = in_valid | dir_write;
+  assign dir_ce = lookup_valid | dir_write;
   assign dir_we = dir_write;
-  assign dir_addr = dir_write ? fill_set : in_set;
+  assign dir_addr = dir_write ? fill_set : lookup_set;
   assign dir_wdata = {{(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[1],
                       {(WAY_BASE - BANK_TAG_W){1'b0}}, fill_tags[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= lookup_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_partition <= lookup_partition;
-    in_slot <= lookup_slot;
-    in_offset <= lookup_offset;
-    in_set <= lookup_set;
-    in_tag <= lookup_tag;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       probe_valid <= 1'b0;
     end else begin
-      probe_valid <= in_valid;
+      probe_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    probe_partition <= in_partition;
-    probe_slot <= in_slot;
-    probe_offset <= in_offset;
-    probe_set <= in_set;
-    probe_tag <= in_tag;
+    probe_partition <= lookup_partition;
+    probe_slot <= lookup_slot;
+    probe_offset <= lookup_offset;
+    probe_set <= lookup_set;
+    probe_set_high <= set_high(lookup_set);
+    probe_set_low <= set_low(lookup_set);
+    probe_tag <= lookup_tag;
   end
 
   // ---------------------------------------------------------------------------------------------
   // COMPARE AND WAY SELECT
 
   // Critical path: directory macro output, tag compare, way bit into the line macro address.
-  assign probe_set_valid = way_valid[probe_set];
+  always_comb begin
+    logic [2:0] bits;
+
+    bits = set_bits(way_valid, lru, probe_set_high, probe_set_low);
+    probe_set_valid = bits[1:0];
+  end
+
   assign way0_hit = probe_set_valid[0] & (dir_rdata[BANK_TAG_W-1:0] == probe_tag);
   assign way1_hit = probe_set_valid[1] & (dir_rdata[WAY_BASE +: BANK_TAG_W] == probe_tag);
 
@@ -310,6 +358,8 @@ module dfu_tagbank
     s1_slot <= probe_slot;
     s1_offset <= probe_offset;
     s1_set <= probe_set;
+    s1_set_high <= probe_set_high;
+    s1_set_low <= probe_set_low;
     s1_tag <= probe_tag;
     s1_way <= way1_hit;
     if (dir_write && fill_set == probe_set) begin
@@ -323,39 +373,51 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // MISS QUEUE MATCH
 
-  // An entry takes new waiters until its line is installed, since a waiter's tag comes from the
-  // centre register or the line buffer. A lookup that misses a line after that, or a line that
-  // was not cached, reads it again in a new entry.
+  // An entry takes new waiters until its line beat arrives. A lookup that misses the directory
+  // while its line stands in the beat register or in the line buffer is answered from there at
+  // once, on the timing of a directory hit, unless a second read of the line has waiters, which it
+  // then joins so that the line's answers keep their order. For the same reason a lookup that meets
+  // its line in the beat register joins it as its last waiter; its first slot is then missed, so it
+  // leaves behind the line's other waiters. A lookup that finds every entry of its line full, that
+  // misses a line after the install, or that misses a line that was not cached, reads the line
+  // again in a new entry.
   logic [BANK_QUEUE-1:0] entry_joinable;
   logic [BANK_QUEUE-1:0] entry_match;
   logic [BANK_QUEUE-1:0] entry_full;
-  logic                  any_match;
-  logic                  match_full;
+  logic [BANK_QUEUE-1:0] entry_fresh_now;  // line in the beat register
+  logic [BANK_QUEUE-1:0] entry_open;
+  logic                  any_open;
+  logic                  install_match;    // line in the line buffer
+  logic                  live_match;
   logic [QUEUE_W-1:0]    match_index;
+  logic [QUEUE_W-1:0]    join_index;
+  logic                  join_fresh;
   logic                  free_found;
   logic [QUEUE_W-1:0]    free_index;
   logic                  lookup_miss;
   logic                  join_entry;
   logic                  allocate;
-  logic                  join_fresh;
-  logic                  join_install;
+  logic                  direct_fresh;
+  logic                  direct_install;
+  logic                  direct;
   logic [1:0]            s1_status;
   waiter_t               s1_waiter;
   logic [1:0][BANK_TAG_W-1:0] allocate_word;
 
   always_comb begin
     for (int e = 0; e < BANK_QUEUE; e++) begin
-      entry_joinable[e] = entry_valid[e]
-                        & ((entry_state[e] != ENTRY_FILL) | (install_active & (install_entry == QUEUE_W'(e))));
+      entry_joinable[e] = entry_valid[e] & (entry_state[e] != ENTRY_FILL);
       entry_match[e] = entry_joinable[e] & (entry_set[e] == s1_set) & (entry_tag[e] == s1_tag);
       entry_full[e] = entry_count[e] == COUNT_W'(BANK_WAITERS);
+      entry_fresh_now[e] = fill_known & (fill_index == QUEUE_W'(e));
+      entry_open[e] = entry_match[e] & ~entry_full[e] & ~entry_fresh_now[e];
     end
   end
 
   always_comb begin
     match_index = '0;
     for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
-      if (entry_match[e]) begin
+      if (entry_open[e]) begin
         match_index = QUEUE_W'(e);
       end
     end
@@ -370,19 +432,26 @@ module dfu_tagbank
     end
   end
 
-  assign any_match = |entry_match;
-  assign match_full = |(entry_match & entry_full);
+  assign any_open = |entry_open;
+  assign install_match = install_active & (fill_set == s1_set) & (install_tag == s1_tag);
+  assign live_match = |(entry_match & entry_fresh_now) | install_match;
   assign free_found = ~&entry_valid;
 
   assign lookup_miss = s1_valid & ~s1_hit;
-  assign join_entry = lookup_miss & any_match & ~match_full;
-  assign allocate = lookup_miss & ~any_match & free_found;
-  assign join_fresh = join_entry & fill_known & (match_index == fill_index);
-  assign join_install = join_entry & install_active & (match_index == install_entry);
+  assign join_fresh = lookup_miss & ~any_open & fill_known & entry_match[fill_index]
+                    & (fresh_count != COUNT_W'(BANK_WAITERS));
+  assign direct = lookup_miss & live_match & ~any_open & ~join_fresh;
+  assign direct_fresh = direct & fill_known & entry_match[fill_index];
+  assign direct_install = direct & ~direct_fresh;
+  assign join_entry = lookup_miss & (any_open | join_fresh);
+  assign join_index = any_open ? match_index : fill_index;
+  assign allocate = lookup_miss & ~any_open & ~live_match & free_found;
 
   always_comb begin
     if (s1_hit) begin
       s1_status = TAG_HIT;
+    end else if (direct) begin
+      s1_status = (direct_fresh && fill_error) ? TAG_ERROR : TAG_HIT;
     end else if (join_entry || allocate) begin
       s1_status = TAG_MISS;
     end else begin
@@ -393,28 +462,89 @@ module dfu_tagbank
   assign s1_waiter = {s1_partition, s1_slot};
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
 
-  // ---------------------------------------------------------------------------------------------
-  // REGION TAGS OF THE WAITERS
+  // WAITERS OF THE LINE IN THE EAST REGISTER
+  // Entry reads are AND-OR multiplexers on the decoded entry number.
+  logic [COUNT_W-1:0] early_stored;
 
-  // Every waiter's tag is taken from the centre register in the one cycle that it holds the line,
-  // including a lookup that joins in that cycle, and a lookup that joins during the install takes
-  // its tag from the line buffer. The answers then need no copy of the line.
-  logic [BANK_WAITERS-1:0][KEY_W-1:0] fresh_result;
-  logic [KEY_W-1:0]                   install_result;
+  assign early_join = join_entry & (join_index == early_index);
 
   always_comb begin
+    early_stored = '0;
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      early_stored = early_stored | ({COUNT_W{early_select[e]}} & entry_count[e]);
+    end
+    early_count = early_stored + COUNT_W'(early_join);
     for (int w = 0; w < BANK_WAITERS; w++) begin
+      waiter_t                  waiter;
       logic [LINE_OFFSET_W-1:0] offset;
 
-      offset = entry_offset[fill_index][w];
-      if (join_fresh && entry_count[fill_index] == COUNT_W'(w)) begin
-        offset = s1_offset;
+      waiter = '0;
+      offset = '0;
+      for (int e = 0; e < BANK_QUEUE; e++) begin
+        waiter = waiter | ({$bits(waiter_t){early_select[e]}} & entry_waiter[e][w]);
+        offset = offset | ({LINE_OFFSET_W{early_select[e]}} & entry_offset[e][w]);
       end
-      fresh_result[w] = line_tag(fill_data, offset);
+      if (early_join && early_stored == COUNT_W'(w)) begin
+        early_waiter[w] = s1_waiter;
+        early_offset[w] = s1_offset;
+      end else begin
+        early_waiter[w] = waiter;
+        early_offset[w] = offset;
+      end
     end
   end
 
-  assign install_result = line_tag(line_buffer, s1_offset);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_known <= 1'b0;
+    end else begin
+      fill_known <= early_known;
+    end
+  end
+
+  dfu_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (early_known),
+    .test_enable (scan_en),
+    .gated_clk   (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    fill_index <= early_index;
+    fill_data <= east_data;
+    fill_error <= east_error;
+    fresh_count <= early_count;
+    fresh_waiter <= early_waiter;
+    fresh_offset <= early_offset;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // REGION TAGS OF THE WAITERS
+
+  // Every waiter's tag is taken from the beat register in the one cycle that it holds the line,
+  // so the answers need no copy of the line. A direct answer takes its tag from the centre
+  // register or the line buffer.
+  logic [BANK_WAITERS-1:0][KEY_W-1:0] fresh_tag;
+  logic [KEY_W-1:0]                   join_tag;
+  logic [KEY_W-1:0]                   direct_tag;
+
+  assign join_tag = line_tag(fill_data, s1_offset);
+
+  always_comb begin
+    for (int w = 0; w < BANK_WAITERS; w++) begin
+      fresh_tag[w] = line_tag(fill_data, fresh_offset[w]);
+    end
+  end
+
+  always_comb begin
+    if (direct_fresh) begin
+      direct_tag = fill_error ? '0 : join_tag;
+    end else if (direct_install) begin
+      direct_tag = line_tag(line_buffer, s1_offset);
+    end else begin
+      direct_tag = '0;
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // LINE READS
@@ -491,66 +621,196 @@ module dfu_tagbank
   // ---------------------------------------------------------------------------------------------
   // ANSWERS
 
-  // A waiter is picked into the answer register one cycle before it takes its lane, so that the
-  // choice among the entries and the lane multiplexers do not share one cycle. While no picked
-  // entry has waiters left, the first waiter of the line in the centre register is picked from the
-  // beat itself, so the answer register adds no cycle to the first answer of a line.
-  logic [BANK_QUEUE-1:0] answer_ready;
-  logic [BANK_QUEUE-1:0] entry_done;
-  logic [QUEUE_W-1:0]    pick_entry;
-  logic [WAITER_W-1:0]   pick_index;
-  logic                  pick_fresh;
-  logic                  pick;
-  waiter_t               pick_waiter;
-  logic                  pick_failed;
-  logic [KEY_W-1:0]      pick_tag;
-  logic                  answer_valid;       // answer register
-  logic [1:0]            answer_partition;
-  logic [SLOT_W-1:0]     answer_slot;
-  logic                  answer_failed;
-  logic [KEY_W-1:0]      answer_tag;
-  logic                  answer;
+  // The bank answers one waiter a cycle, oldest line first and in joining order within a line, so a
+  // line's fills leave in the order in which their lookups reached the bank. The waiter is picked
+  // into its partition's answer register one cycle before it takes its lane, and the order waits
+  // while that register is held by a pipeline result. When no older answer is waiting, the first
+  // waiter of the line in the beat register goes from the beat straight into its result register
+  // and the second into its answer register, so the line's answers start a cycle earlier.
+  logic [N_PARTITIONS-1:0][BANK_QUEUE-1:0][BANK_WAITERS-1:0] pending;   // by partition, tag stored, not yet picked
+  logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0]   earlier;        // bit (i, j), i < j: line i arrived first
+  logic [BANK_QUEUE-1:0]                   entry_done;
+  logic [N_PARTITIONS-1:0]                 answer_valid;   // answer registers
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0]     answer_slot;
+  logic [N_PARTITIONS-1:0]                 answer_failed;
+  logic [N_PARTITIONS-1:0][KEY_W-1:0]      answer_tag;
+  logic [N_PARTITIONS-1:0]                 answer_sent;
+  logic [N_PARTITIONS-1:0]                 answer_free;
+  logic [N_PARTITIONS-1:0]                 answer_load;
+  logic                                    stored_any;
+  logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored_pick;
+  logic [N_PARTITIONS-1:0]                 stored_target;
+  logic                                    fresh_pick;     // first waiter into its answer register
+  logic                                    fresh_direct;   // first waiter into its result register
+  logic                                    fresh_second;   // then the second into its answer register
+  logic [N_PARTITIONS-1:0]                 fresh_first_lane;
+  logic [N_PARTITIONS-1:0]                 fresh_target;
+
+  function automatic logic arrived_before(logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0] order, int i, int j);
+    if (i < j) begin
+      return order[i][j];
+    end else begin
+      return ~order[j][i];
+    end
+  endfunction
+
+  // A hit, error or retry from the pipeline keeps its lane, and an answer waits for the next cycle.
+  // A miss result gives way to an answer and is dropped, because the partition acts only on the
+  // final result of its entry, which follows anyway.
+  logic s1_keeps_lane;
+
+  assign s1_keeps_lane = s1_valid & (s1_status != TAG_MISS);
 
   always_comb begin
-    pick_entry = '0;
-    for (int e = BANK_QUEUE - 1; e >= 0; e--) begin
-      logic filled;
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      answer_sent[p] = answer_valid[p] & ~(s1_keeps_lane & (s1_partition == 2'(p)));
+      answer_free[p] = ~answer_valid[p] | answer_sent[p];
+    end
+  end
 
-      filled = entry_valid[e] & (entry_state[e] == ENTRY_FILL);
-      answer_ready[e] = filled & (entry_answered[e] != entry_count[e]);
-      entry_done[e] = filled & ~entry_joinable[e] & (entry_answered[e] == entry_count[e]);
-      if (answer_ready[e]) begin
-        pick_entry = QUEUE_W'(e);
+  // STORED WAITERS
+  always_comb begin
+    logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] waiting;
+    logic [BANK_QUEUE-1:0]                   holds;
+    logic [BANK_QUEUE-1:0]                   oldest;
+
+    waiting = '0;
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      waiting = waiting | pending[p];
+    end
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      holds[e] = |waiting[e];
+    end
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      oldest[e] = holds[e];
+      for (int j = 0; j < BANK_QUEUE; j++) begin
+        if (j != e && holds[j] && arrived_before(earlier, j, e)) begin
+          oldest[e] = 1'b0;
+        end
+      end
+    end
+    stored_any = |holds;
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      stored_pick[e] = '0;
+      for (int w = BANK_WAITERS - 1; w >= 0; w--) begin
+        if (oldest[e] && waiting[e][w]) begin
+          stored_pick[e] = '0;
+          stored_pick[e][w] = 1'b1;
+        end
+      end
+    end
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      stored_target[p] = |(stored_pick & pending[p]);
+    end
+  end
+
+  // FIRST WAITER OF THE LINE IN THE BEAT REGISTER
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      fresh_first_lane[p] = fresh_waiter[0].partition == 2'(p);
+    end
+    fresh_direct = fill_known & ~stored_any & ~|answer_valid
+                 & ~(s1_keeps_lane & (s1_partition == fresh_waiter[0].partition));
+    fresh_second = fresh_direct & (fresh_count > COUNT_W'(1));
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      fresh_target[p] = fresh_direct ? (fresh_waiter[1].partition == 2'(p)) : fresh_first_lane[p];
+    end
+    fresh_pick = fill_known & ~stored_any & ~fresh_direct & (|(fresh_first_lane & answer_free));
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      answer_load[p] = stored_any ? (stored_target[p] & answer_free[p])
+                                  : ((fresh_pick | fresh_second) & fresh_target[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= '0;
+    end else begin
+      answer_valid <= answer_load | (answer_valid & ~answer_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [SLOT_W-1:0] slot;
+    logic              failed;
+    logic [KEY_W-1:0]  tag;
+
+    slot = '0;
+    failed = 1'b0;
+    tag = '0;
+    if (stored_any) begin
+      for (int e = 0; e < BANK_QUEUE; e++) begin
+        for (int w = 0; w < BANK_WAITERS; w++) begin
+          slot = slot | ({SLOT_W{stored_pick[e][w]}} & entry_waiter[e][w].slot);
+          failed = failed | (stored_pick[e][w] & entry_error[e]);
+          tag = tag | ({KEY_W{stored_pick[e][w]}} & entry_result[e][w]);
+        end
+      end
+    end else if (fresh_direct) begin
+      slot = fresh_waiter[1].slot;
+      tag = fresh_tag[1];
+      failed = fill_error;
+    end else begin
+      slot = fresh_waiter[0].slot;
+      tag = fresh_tag[0];
+      failed = fill_error;
+    end
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      if (answer_load[p]) begin
+        answer_slot[p] <= slot;
+        answer_failed[p] <= failed;
+        answer_tag[p] <= failed ? '0 : tag;
       end
     end
   end
 
-  // The pipeline's result keeps its lane, and a waiter for another partition goes out beside it.
-  assign answer = answer_valid & ~(s1_valid & (s1_partition == answer_partition));
-
-  assign pick_fresh = ~|answer_ready & fill_known;
-  assign pick = (|answer_ready | fill_known) & (~answer_valid | answer);
-  assign pick_index = pick_fresh ? '0 : entry_answered[pick_entry][WAITER_W-1:0];
-  assign pick_waiter = pick_fresh ? entry_waiter[fill_index][0] : entry_waiter[pick_entry][pick_index];
-  assign pick_failed = pick_fresh ? fill_error : entry_error[pick_entry];
-  assign pick_tag = pick_fresh ? fresh_result[0] : entry_result[pick_entry][pick_index];
-
+  // WAITERS STILL TO ANSWER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      answer_valid <= 1'b0;
-    end else if (pick) begin
-      answer_valid <= 1'b1;
-    end else if (answer) begin
-      answer_valid <= 1'b0;
+      pending <= '0;
+    end else begin
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        for (int e = 0; e < BANK_QUEUE; e++) begin
+          for (int w = 0; w < BANK_WAITERS; w++) begin
+            logic picked;
+            logic fresh;
+
+            picked = answer_load[p] & stored_any & stored_pick[e][w];
+            fresh = fill_known & (fill_index == QUEUE_W'(e))
+                  & ((~((fresh_pick | fresh_direct) & (w == 0)) & ~(fresh_second & (w == 1))
+                      & (COUNT_W'(w) < fresh_count) & (fresh_waiter[w].partition == 2'(p)))
+                     | (join_fresh & (fresh_count == COUNT_W'(w)) & (s1_partition == 2'(p))));
+            pending[p][e][w] <= (pending[p][e][w] & ~picked) | fresh;
+          end
+        end
+      end
     end
   end
 
+  // ARRIVAL ORDER OF THE LINES
   always_ff @(posedge clk) begin
-    if (pick) begin
-      answer_partition <= pick_waiter.partition;
-      answer_slot <= pick_waiter.slot;
-      answer_failed <= pick_failed;
-      answer_tag <= pick_failed ? '0 : pick_tag;
+    if (fill_known) begin
+      for (int i = 0; i < BANK_QUEUE; i++) begin
+        for (int j = i + 1; j < BANK_QUEUE; j++) begin
+          if (fill_index == QUEUE_W'(i)) begin
+            earlier[i][j] <= 1'b0;
+          end else if (fill_index == QUEUE_W'(j)) begin
+            earlier[i][j] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      logic waiting;
+
+      waiting = 1'b0;
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        waiting = waiting | (|pending[p][e]);
+      end
+      entry_done[e] = entry_valid[e] & (entry_state[e] == ENTRY_FILL) & ~waiting;
     end
   end
 
@@ -573,15 +833,10 @@ module dfu_tagbank
     if (fill_known) begin
       entry_state[fill_index] <= ENTRY_FILL;
       entry_error[fill_index] <= fill_error;
-      entry_answered[fill_index] <= COUNT_W'(pick_fresh & pick);
-    end
-
-    if (pick && !pick_fresh) begin
-      entry_answered[pick_entry] <= entry_answered[pick_entry] + COUNT_W'(1);
     end
 
     if (join_entry) begin
-      entry_count[match_index] <= entry_count[match_index] + COUNT_W'(1);
+      entry_count[join_index] <= entry_count[join_index] + COUNT_W'(1);
     end
 
     if (allocate) begin
@@ -643,18 +898,15 @@ module dfu_tagbank
 
     for (genvar w = 0; w < BANK_WAITERS; w++) begin : g_waiter
       logic                     waiter_write;
-      logic                     result_install;
       logic                     waiter_clk;
       logic                     result_clk;
       waiter_t                  waiter_q;
       logic [LINE_OFFSET_W-1:0] offset_q;
       logic [KEY_W-1:0]         result_q;
 
-      assign waiter_write = (join_entry & (match_index == QUEUE_W'(e))
+      assign waiter_write = (join_entry & (join_index == QUEUE_W'(e))
                              & (entry_count[e] == COUNT_W'(w)))
                           | (entry_allocate & (w == 0));
-      assign result_install = join_install & (match_index == QUEUE_W'(e))
-                            & (entry_count[e] == COUNT_W'(w));
 
       dfu_clock_gate u_waiter_gate (
         .clk         (clk),
@@ -673,16 +925,18 @@ module dfu_tagbank
 
       dfu_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (entry_fresh | result_install),
+        .enable      (entry_fresh),
         .test_enable (scan_en),
         .gated_clk   (result_clk)
       );
 
+      // The waiter after the line's last one takes the joining lookup's tag, whether a lookup joins
+      // or not, so the write does not wait for the queue match.
       always_ff @(posedge result_clk) begin
-        if (result_install) begin
-          result_q <= install_result;
+        if (fresh_count == COUNT_W'(w)) begin
+          result_q <= join_tag;
         end else begin
-          result_q <= fresh_result[w];
+          result_q <= fresh_tag[w];
         end
       end
 
@@ -694,27 +948,35 @@ module dfu_tagbank
     if (!rst_n) begin
       room <= 1'b1;
     end else begin
-      room <= free_found & ~|(entry_joinable & entry_full);
+      room <= free_found;
     end
   end
 
-  assign idle = ~|entry_valid & ~install_active & ~in_valid & ~probe_valid & ~s1_valid & ~issue_valid & ~read_valid
-              & ~answer_valid;
+  assign idle = ~|entry_valid & ~install_active & ~probe_valid & ~s1_valid & ~issue_valid & ~read_valid
+              & ~|answer_valid;
 
   // ---------------------------------------------------------------------------------------------
   // VALID AND LRU
 
+  // The clear takes one edge more than the reset and the barrier that cause it. No lookup reaches
+  // the directory that soon after either.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      way_valid <= '0;
-      lru <= '0;
-    end else begin
-      if (s1_valid && s1_hit) begin
-        lru[s1_set] <= ~s1_way;
-      end
-      if (dir_write) begin
-        way_valid[fill_set] <= fill_set_valid | (2'b01 << victim);
-        lru[fill_set] <= ~victim;
+    valid_clear <= ~rst_n | clear;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SETS; i++) begin
+      if (valid_clear) begin
+        way_valid[i] <= '0;
+        lru[i] <= 1'b0;
+      end else begin
+        if (s1_valid && s1_hit && s1_set_high[i / 8] && s1_set_low[i % 8]) begin
+          lru[i] <= ~s1_way;
+        end
+        if (dir_write && fill_set_high[i / 8] && fill_set_low[i % 8]) begin
+          way_valid[i] <= fill_set_valid | (2'b01 << install_way);
+          lru[i] <= ~install_way;
+        end
       end
     end
   end
@@ -726,7 +988,7 @@ module dfu_tagbank
   // line word itself is never registered.
   logic [KEY_W-1:0] lookup_tag_selected;
 
-  assign lookup_tag_selected = s1_hit ? line_tag(line_rdata, s1_offset) : '0;
+  assign lookup_tag_selected = s1_hit ? line_tag(line_rdata, s1_offset) : direct_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -736,16 +998,21 @@ module dfu_tagbank
       result_tag <= '0;
     end else begin
       for (int p = 0; p < N_PARTITIONS; p++) begin
-        if (s1_valid && s1_partition == 2'(p)) begin
+        if (answer_sent[p]) begin
+          result_valid[p] <= 1'b1;
+          result_slot[p] <= answer_slot[p];
+          result_status[p] <= answer_failed[p] ? TAG_ERROR : TAG_HIT;
+          result_tag[p] <= answer_tag[p];
+        end else if (fresh_direct && fresh_first_lane[p]) begin
+          result_valid[p] <= 1'b1;
+          result_slot[p] <= fresh_waiter[0].slot;
+          result_status[p] <= fill_error ? TAG_ERROR : TAG_HIT;
+          result_tag[p] <= fill_error ? '0 : fresh_tag[0];
+        end else if (s1_valid && s1_partition == 2'(p)) begin
           result_valid[p] <= 1'b1;
           result_slot[p] <= s1_slot;
           result_status[p] <= s1_status;
           result_tag[p] <= lookup_tag_selected;
-        end else if (answer && answer_partition == 2'(p)) begin
-          result_valid[p] <= 1'b1;
-          result_slot[p] <= answer_slot;
-          result_status[p] <= answer_failed ? TAG_ERROR : TAG_HIT;
-          result_tag[p] <= answer_tag;
         end else begin
           result_valid[p] <= 1'b0;
         end
