@@ -255,7 +255,8 @@ port                   width dir    description
 ``core_req_*``                      as ``coreN_req_*``
 ``core_rsp_*``                      as ``coreN_rsp_*``
 ``fetch_valid``        1     out    descriptor read request
-``fetch_ready``        1     in     taken by the AXI master
+``fetch_ready``        1     in     taken by the AXI master; low in the cycle after a ready cycle
+                                   and while the master's input register waits
 ``fetch_addr``         48    out    byte address, 32-byte aligned
 ``fetch_slot``         5     out    miss-tracker entry, becomes ARID bits 4:0
 ``fill_valid``         1     in     R beat for this partition, one cycle, never stalled
@@ -263,7 +264,8 @@ port                   width dir    description
 ``fill_data``          256   in     R data
 ``fill_error``         1     in     RRESP was not OKAY
 ``tagq_valid``         1     out    region-tag lookup
-``tagq_ready``         1     in     taken by the crossbar
+``tagq_ready``         1     in     taken by the crossbar; low only while a first lookup or a
+                                   second resend is held
 ``tagq_page``          36    out    page number, base[47:12]
 ``tagq_slot``          5     out    miss-tracker entry
 ``tagq_resend``        1     out    1 for a lookup sent again after a retry answer
@@ -271,7 +273,9 @@ port                   width dir    description
 ``tagr_slot``          10    in     bits 5b+4:5b, the entry answered by bank b
 ``tagr_status``        4     in     bits 2b+1:2b, result code of bank b
 ``tagr_tag``           8     in     bits 4b+3:4b, the region tag (with status 0)
-``tagr_room``          2     in     bit b: bank b's miss queue can take a lookup
+``tagr_room``          2     in     bit b: bank b's miss queue can take a resent lookup; high in
+                                   at most one cycle of four, and never while a resend of this
+                                   partition is in the crossbar
 ``cfg_valid``          1     in     configuration request, a level
 ``cfg_ack``            1     out    request applied, a level
 ``cfg_op``             2     in     0 context write, 1 invalidate one context, 2 invalidate all
@@ -294,7 +298,8 @@ port                   width dir    description
 ====================== ===== ====== ================================================================
 
 Tag result codes: 0 hit (``tagr_tag`` is valid), 1 miss (the line is being read and a second result
-for the same entry follows on the same lane), 2 retry (the bank's miss queue had no room, so the
+for the same entry follows on the same lane; a miss result gives way to an answer on its lane and is
+then not sent, since the partition acts only on the final result), 2 retry (the bank's miss queue had no room, so the
 partition sends the lookup again with ``tagq_resend`` set once ``tagr_room`` is 1), 3 error (the
 line read failed, and the descriptor is null).
 

@@ -72,8 +72,12 @@ Top
   line macro (``fakeram7_256x256``) and a 128x64 directory (``fakeram7_128x64``) of two ways of 128
   sets, with valid and LRU bits in flip-flops. The directory read, compare and way select take one
   cycle and drive the line macro's address directly. This is the hardest path of the design.
-- An 8-entry miss queue in each bank merges lookups for one line. The line read answers every lookup
-  waiting on the line, one a cycle, from the registered R beat. A tag line whose R beat reaches a
+- An 8-entry miss queue in each bank merges up to four lookups for one line in an entry. The line's
+  first waiter reaches the bank's result register two edges after the line's R beat, and the rest
+  follow one a cycle in the order in which they joined, over all four partitions. A lookup that
+  meets its line in the beat register joins as the last waiter, and one that meets it in the line
+  buffer is answered at once as a hit. A lookup that finds its line's entry full reads the line
+  again in a new entry. A tag line whose R beat reaches a
   bank within three cycles of the previous line's beat for that bank is returned to every lookup
   waiting on it but is not cached, because the bank's one line buffer still holds the previous
   line. A later lookup for that line misses and reads it again.
@@ -116,10 +120,10 @@ edge fill path, from the AXI R beat
 ==== ================================================================================
 0    R beat in the AXI input register at the east edge
 1    routed by RID, registered in the spine centre
-2    written into the partition's fill slot, input slot at edge 5 emptied
-3    aperture check registered, tag lookup sent
-4    crossbar, bank input register
-5    directory address latched from the bank input register
+2    R beat staged in the partition, input slot at edge 5 emptied
+3    written into the fill slot, aperture check registered, tag lookup sent
+4    crossbar input register
+5    directory address latched from the crossbar's grant
 6    directory word compared, way selected, line address latched; the fill's tag word
      written with the victim invalid
 7    line word read, its 4-bit tag selected into the bank's return register
