@@ -1,0 +1,120 @@
+source $::env(FLOW_DIR)/platform.tcl
+load_checkpoint 4_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use [get_lib_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]]
+
+# CLOCK WIRES
+# The tree runs on M4 and M5. The platform's clock estimate of 51 ohm/um is more than twice that of M5
+# (19 ohm/um), and would size the tree for insertion delay it does not have.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder puts the SRAMs on a macro tree of their own and clocks them well ahead of the flops,
+# which costs hold buffers on every SRAM input. Their clock pins leave the tree here and are joined to
+# the register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# The root is the clk port. LVT BUFx12 through the tree keeps the insertion delay near 300 ps.
+set tree_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets
+
+# Each SRAM takes the leaf net of the nearest tree buffer that clocks flops. Only buffers reached from
+# the clk port through other buffers count, since a leaf behind a clock gate would gate the SRAM too.
+proc ungated_leaves {block} {
+  set leaves {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set clocks_flops 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set clocks_flops 1
+      } elseif {[string match BUF* [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$clocks_flops} {
+      lappend leaves $net [[$net getFirstOutput] getAvgXY]
+    }
+  }
+  return $leaves
+}
+set leaves [ungated_leaves $block]
+set sram_lines {}
+foreach {iterm clock_net} $sram_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best_net NULL
+  set best_distance 0
+  foreach {net location} $leaves {
+    lassign $location found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_net eq "NULL" || $distance < $best_distance} {
+      set best_net $net
+      set best_distance $distance
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "no leaf of the clock tree for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best_net
+  lappend sram_lines [format "%s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [$best_net getName] [expr {$best_distance / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# LEGALIZATION OF THE TREE
+detailed_placement
+
+# TIMING REPAIR
+# The port budgets count from the mean clock arrival at the registers, so the constraints are read again
+# with the tree built, which gives every port delay a reference pin. SLVT is allowed from here on.
+set ::clock_tree_built 1
+read_constraints
+unset_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+repair_design
+
+# Setup is missed by about a nanosecond, and unbounded repair works through every failing endpoint for
+# hours without closing it. The WNS phase is held to 1,500 moves, and the TNS phase after it takes one
+# round for each of the worst tenth of the failing endpoints, about 25 minutes together here. The
+# last-gasp sweep over all failing endpoints is skipped for the same reason.
+repair_timing -setup -repair_tns 10 -max_iterations 1500 -skip_last_gasp -verbose
+
+# Hold is repaired at the fast corner with a 10 ps margin, since hold inside the block reads 4 to 6 ps
+# worse in flat timing with the top. Repair keeps setup from getting worse, so paths that miss both keep
+# their hold miss.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+utl::redirectStringBegin
+report_clock_skew -digits 1
+set skew [string trim [utl::redirectStringEnd]]
+write_stage_report 5_cts [concat $sram_lines [list $skew]]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 -scenes slow > $level_dir/5_cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 -scenes fast >> $level_dir/5_cts_paths.rpt
+
+save_checkpoint 5_cts
