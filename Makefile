@@ -10,15 +10,16 @@ FLOW_DIR      = flow
 PLATFORM_LIBS = build/platform/lib
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan pdn place views place-partition FORCE
+.PHONY: help synth floorplan pdn place cts route final views place-partition FORCE
 .DELETE_ON_ERROR:
 
 help:
-	@echo "make synth|floorplan|pdn|place LEVEL=dfu_partition|chitwan_dfu   one stage and the ones before it ($(LEVEL) now)"
-	@echo "make views                     LEF abstract and Liberty models of the placed dfu_partition"
+	@echo "make synth|floorplan|pdn|place|cts|route|final LEVEL=dfu_partition|chitwan_dfu"
+	@echo "                               one stage and the ones before it ($(LEVEL) now)"
+	@echo "make views                     LEF abstract and Liberty models of the routed dfu_partition"
 	@echo "make place-partition           dfu_partition from synthesis through global placement (CI)"
 	@echo "make runs/LEVEL_place.png      placed layout picture of a level"
-	@echo "variables: THREADS=$(THREADS) RTL_FILES=... (default: rtl/*.sv)"
+	@echo "variables: THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) RTL_FILES=... (default: rtl/*.sv)"
 
 # RTL
 RTL_FILES ?= rtl/dfu_pkg.sv $(filter-out rtl/dfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -50,6 +51,12 @@ export SLOW_LIBS = $(STD_LIBS) $(MACRO_LIBS)
 export FAST_LIBS = $(call CELL_LIBS,FF,$(ALL_VT)) $(MACRO_LIBS)
 export TYPICAL_LIBS = $(call CELL_LIBS,TT,$(ALL_VT)) $(MACRO_LIBS)
 export CLOCK_PERIOD_PS = 943
+PYTHON_EXE ?= python3
+# From the clock tree on, setup is repaired at the slow corner and hold at the fast one in one session.
+LATE_CORNERS = slow fast
+ROUTE_ITERATIONS ?= 64
+GDS_FILES  = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+export GDS_FILES
 export TMPDIR = /tmp
 
 # CONTENT STAMPS
@@ -93,6 +100,34 @@ build/$(1)/place.md5: FORCE
 build/$(1)/4_place.odb: build/$(1)/3_pdn.odb build/$(1)/place.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" \
 	  $(OPENROAD) -log build/$(1)/4_place.log $(FLOW_DIR)/place.tcl
+
+build/$(1)/cts.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/cts.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
+
+build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/cts.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
+	  $(OPENROAD) -log build/$(1)/5_cts.log $(FLOW_DIR)/cts.tcl
+
+build/$(1)/route.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/route.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTE_ITERATIONS))
+
+build/$(1)/6_route.odb: build/$(1)/5_cts.odb build/$(1)/route.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) -log build/$(1)/6_route.log $(FLOW_DIR)/route.tcl
+
+build/$(1)/final.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/final.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
+
+build/$(1)/7_final.odb: build/$(1)/6_route.odb build/$(1)/final.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
+	  $(OPENROAD) -log build/$(1)/7_final.log $(FLOW_DIR)/final.tcl
+
+build/$(1)/gds.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/gds.py,$(GDS_FILES) $(foreach block,$(BLOCKS_$(1)),build/$(block)/7_final.gds))
+
+build/$(1)/7_final.gds: build/$(1)/7_final.odb build/$(1)/gds.md5 $(foreach block,$(BLOCKS_$(1)),build/$(block)/7_final.gds)
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" \
+	  $(PYTHON_EXE) $(FLOW_DIR)/gds.py > build/$(1)/7_gds.log 2>&1 || { tail -20 build/$(1)/7_gds.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -100,6 +135,9 @@ synth:     build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
 pdn:       build/$(LEVEL)/3_pdn.odb
 place:     build/$(LEVEL)/4_place.odb
+cts:       build/$(LEVEL)/5_cts.odb
+route:     build/$(LEVEL)/6_route.odb
+final:     build/$(LEVEL)/7_final.odb build/$(LEVEL)/7_final.gds
 
 place-partition:
 	$(MAKE) place LEVEL=dfu_partition
@@ -109,9 +147,9 @@ place-partition:
 build/dfu_partition/views.md5: FORCE
 	$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/views.tcl constraints/dfu_partition/views.sdc,)
 
-build/dfu_partition/views.done: build/dfu_partition/4_place.odb build/dfu_partition/views.md5
+build/dfu_partition/views.done: build/dfu_partition/7_final.odb build/dfu_partition/views.md5
 	for corner in slow fast typical; do \
-	  LEVEL=dfu_partition LEVEL_DIR=build/dfu_partition BLOCKS= CORNER=$$corner VIEW_SOURCE=$< \
+	  LEVEL=dfu_partition LEVEL_DIR=build/dfu_partition BLOCKS= CORNER=$$corner \
 	    $(OPENROAD) -log build/dfu_partition/views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
 	done
 	touch $@

@@ -1,10 +1,11 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-# The placed database with ideal clocks stands in for the block until it is routed.
-read_db $::env(VIEW_SOURCE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The routed database with its extracted wires and the built tree. Each model then carries the clock
+# latency at its pins, which the top's tree allows for.
+read_db $level_dir/7_final.odb
+read_spef $level_dir/7_final.spef
 read_sdc constraints/$level/views.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib
 

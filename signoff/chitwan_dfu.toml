@@ -3,8 +3,8 @@ design = "designs/chitwan_dfu.json"
 
 [files]
 synth = "build/chitwan_dfu/1_synth.v"
-odb = "build/chitwan_dfu/6_final.odb"
-gds = "build/chitwan_dfu/6_final.gds"
+odb = "build/chitwan_dfu/7_final.odb"
+gds = "build/chitwan_dfu/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,7 +33,7 @@ model = ["tb/sram/dfu_sram_fault_pkg.sv", "tb/sram/fakeram7_256x256.sv"]
 [[macro]]
 name = "dfu_partition"
 lef = "build/dfu_partition/dfu_partition.lef"
-gds = "build/dfu_partition/6_final.gds"
+gds = "build/dfu_partition/7_final.gds"
 lib = { slow = "build/dfu_partition/dfu_partition_slow.lib", typical = "build/dfu_partition/dfu_partition_typical.lib", fast = "build/dfu_partition/dfu_partition_fast.lib" }
 report = "build/signoff/dfu_partition/report.json"
 

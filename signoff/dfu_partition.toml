@@ -3,8 +3,8 @@ design = "designs/dfu_partition.json"
 
 [files]
 synth = "build/dfu_partition/1_synth.v"
-odb = "build/dfu_partition/6_final.odb"
-gds = "build/dfu_partition/6_final.gds"
+odb = "build/dfu_partition/7_final.odb"
+gds = "build/dfu_partition/7_final.gds"
 
 [[mode]]
 name = "func"

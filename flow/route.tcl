@@ -1,0 +1,60 @@
+source $::env(FLOW_DIR)/platform.tcl
+set ::clock_tree_built 1
+load_checkpoint 5_cts
+
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+
+# GLOBAL ROUTE
+# Signals and clocks stay on the layers that the floorplan set, M2 to M5 in the partition, and the
+# database keeps. The M5 and M6 supply straps are obstructions to the router. With 0.25 on every
+# layer, M2 and M3 came out 55% used and M5 15%, and detailed routing left 34,800 markers after its
+# first round, three quarters of them on M2 and M3. The lower layers are therefore held back harder.
+set tech [ord::get_db_tech]
+foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  if {$level >= [$block getMinRoutingLayer] && $level <= [$block getMaxRoutingLayer]} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+pin_access
+global_route -congestion_report_file $level_dir/6_congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+
+# REPAIR ON GLOBAL ROUTES
+# The same caps as after the tree hold here, and for the same reason: with the clock missed by about a
+# nanosecond, setup repair would otherwise run for hours.
+repair_design
+repair_timing -setup -repair_tns 10 -max_iterations 500 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/6_congestion_repair.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so both commands find nothing here, and stay for the
+# top's partitions and any rule that is added.
+repair_antennas -iterations 5 -ratio_margin 10
+check_antennas
+
+write_stage_report 6_groute
+write_guides $level_dir/6_route.guide
+
+# DETAILED ROUTE
+# ROUTE_ITERATIONS bounds the rounds, 64 by default as in the router. A quick route of a changing
+# netlist may take fewer, and the markers it leaves are counted below.
+detailed_route -output_drc $level_dir/6_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# REPORTS
+write_stage_report 6_route [list "router violations $violations"]
+
+save_checkpoint 6_route
