@@ -26,7 +26,7 @@ module dfu_lookup
   input  logic [TRACKER_DEPTH-1:0]       match_vector,
   output logic [TRACKER_DEPTH-1:0]       count_select,     // entries matched by slot 1
   input  logic [2:0]                     match_count,
-  output logic                           miss_valid,
+  output logic                           miss_ready,       // slot 4 misses when it advances
   output logic [35:0]                    miss_key,
   output logic [ID_W-1:0]                miss_id,
   output logic [TRACKER_DEPTH-1:0]       miss_match,
@@ -34,11 +34,9 @@ module dfu_lookup
   input  logic [TRACKER_DEPTH-1:0]       miss_entry,
   input  logic [TRACKER_DEPTH-1:0]       free_vector,
   input  logic [4:0]                     free_count,
-  output logic                           tag_write,
-  output logic [6:0]                     tag_write_set,
+  output logic                           write_ready,      // slot 0 writes its tag word when it advances
   output logic [61:0]                    tag_write_word,
   input  logic                           token_valid,
-  input  logic [SLOT_W-1:0]              token_entry,
   input  logic [TRACKER_DEPTH-1:0]       token_pick,
   input  logic                           token_write,
   output logic                           token_take,
@@ -119,7 +117,6 @@ module dfu_lookup
   logic              plan_valid;
   logic              plan_token;
   logic              plan_write;
-  logic [SLOT_W-1:0] plan_entry;
   logic [N-1:0]      plan_pick_q;
 
   // SLOT 0
@@ -290,8 +287,7 @@ module dfu_lookup
   assign fill_word = victim ? {fill_way_word, s0_copy[30:0]} : {s0_copy[61:31], fill_way_word};
   assign write_now = advance && s0_valid && s0_token && s0_write;
 
-  assign tag_write = write_now;
-  assign tag_write_set = s0_set;
+  assign write_ready = s0_valid && s0_token && s0_write;
   assign tag_write_word = fill_word;
   assign fill_clear = write_now;
   assign fill_clear_set = s0_set;
@@ -343,7 +339,7 @@ module dfu_lookup
   assign s4_token = stage_valid[4] && stage_token[4];
   assign s4_hit_ok = s4_hit && s4_parity_ok;
 
-  assign miss_valid = advance && s4_request && !stage_null[4] && !s4_hit_ok;
+  assign miss_ready = s4_request && !stage_null[4] && !s4_hit_ok;
   assign miss_key = {stage_ctx[4], stage_index[4]};
   assign miss_id = stage_id[4];
   assign miss_match = stage_match[4];
@@ -416,6 +412,18 @@ module dfu_lookup
   assign plan_replay = advance && !token_valid && |held_valid && !replay_busy && room;
   assign plan_pick = plan_pick_q;
 
+  // The planned entry is encoded here from its one-hot register, off the token pick
+  logic [SLOT_W-1:0] plan_entry;
+
+  always_comb begin
+    plan_entry = '0;
+    for (int e = 0; e < N; e++) begin
+      if (plan_pick_q[e]) begin
+        plan_entry = plan_entry | SLOT_W'(e);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plan_valid <= 1'b0;
@@ -428,7 +436,6 @@ module dfu_lookup
     if (advance) begin
       plan_token <= token_take;
       plan_write <= token_write;
-      plan_entry <= token_entry;
       plan_pick_q <= token_pick;
     end
   end
@@ -539,7 +546,7 @@ module dfu_lookup
           s0_victim_low[l] <= plan_key[2:0] == 3'(l);
         end
         // The entry's copy takes this edge's tag write to its set, so the slot-0 register does too
-        if (tag_write && plan_same_set) begin
+        if (write_now && plan_same_set) begin
           s0_copy <= tag_write_word;
         end else begin
           s0_copy <= plan_copy;

@@ -18,7 +18,7 @@ module dfu_miss_tracker
   output logic [2:0]                     match_count,      // requesters still waiting on it
 
   // MISS LEAVING SLOT 4
-  input  logic                           miss_valid,       // strobe, gated by advance
+  input  logic                           miss_ready,       // slot 4 misses when it advances
   input  logic [35:0]                    miss_key,
   input  logic [ID_W-1:0]                miss_id,
   input  logic [TRACKER_DEPTH-1:0]       miss_match,
@@ -29,13 +29,11 @@ module dfu_miss_tracker
   output logic                           busy_any,
 
   // TAG WRITE
-  input  logic                           tag_write,        // strobe, gated by advance
-  input  logic [6:0]                     tag_write_set,
+  input  logic                           write_ready,      // slot 0 writes its tag word when it advances
   input  logic [61:0]                    tag_write_word,
 
   // TOKEN PLANNING
   output logic                           token_valid,
-  output logic [SLOT_W-1:0]              token_entry,
   output logic [TRACKER_DEPTH-1:0]       token_pick,       // token_entry, one-hot
   output logic                           token_write,
   input  logic                           token_take,       // strobe, the token is planned at this edge
@@ -43,7 +41,7 @@ module dfu_miss_tracker
   output logic [35:0]                    plan_key,
   output logic [61:0]                    plan_copy,
   output logic [1:0]                     plan_parity,
-  output logic                           plan_same_set,    // the planned entry's set is tag_write_set
+  output logic                           plan_same_set,    // the planned entry's set is slot 0's
 
   // TOKEN IN SLOT 3
   input  logic [TRACKER_DEPTH-1:0]       slot3_pick,       // entry of the token in slot 3, one-hot
@@ -166,6 +164,15 @@ module dfu_miss_tracker
       match_key <= match_key_next;
     end
   end
+
+  // Strobes of the lookup pipeline, gated by the advance flop kept here
+  logic       miss_valid;
+  logic       tag_write;
+  logic [6:0] tag_write_set;
+
+  assign miss_valid = advance && miss_ready;
+  assign tag_write = advance && write_ready;
+  assign tag_write_set = match_key[6:0];
 
   always_comb begin
     match_vector = '0;
@@ -409,7 +416,6 @@ module dfu_miss_tracker
   assign take_first = |first_urgent || (|first_open && !(|(want_write | want_response)));
   assign token_valid = |first_open || |(want_write | want_response);
   assign token_pick = take_first ? first_pick : more_pick;
-  assign token_entry = encode(token_pick);
   assign token_write = take_first || |(more_pick & want_write);
 
   always_ff @(posedge clk) begin
@@ -438,6 +444,16 @@ module dfu_miss_tracker
   logic [3:0][ID_W-1:0] slot3_ids;
 
 
+  // The key read has its own copy of the planned entry, loaded as the lookup's is, so that the
+  // copy read and the key read share no select.
+  logic [N-1:0] plan_key_pick;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      plan_key_pick <= token_pick;
+    end
+  end
+
   always_comb begin
     plan_key = '0;
     plan_copy = '0;
@@ -451,10 +467,10 @@ module dfu_miss_tracker
     slot3_key_id = '0;
     slot3_ids = '0;
     for (int e = 0; e < N; e++) begin
-      plan_key = plan_key | (key[e] & {36{plan_pick[e]}});
+      plan_key = plan_key | (key[e] & {36{plan_key_pick[e]}});
       plan_copy = plan_copy | (copy[e] & {62{plan_pick[e]}});
       plan_parity = plan_parity | (parity[e] & {2{plan_pick[e]}});
-      plan_same_set = plan_same_set | (plan_pick[e] && key[e][6:0] == tag_write_set);
+      plan_same_set = plan_same_set | (plan_key_pick[e] && key[e][6:0] == tag_write_set);
       slot3_null = slot3_null | (fill_null[e] && slot3_pick[e]);
       slot3_result_final = slot3_result_final | (result_final[e] && slot3_pick[e]);
       slot3_result_good = slot3_result_good | (result_good[e] && slot3_pick[e]);
@@ -522,8 +538,9 @@ module dfu_miss_tracker
   end
 
   // DESCRIPTOR READ
-  // A read goes to the output register, or to a skid register while the output waits, so
-  // fetch_ready drives only the output's load and the issue flags.
+  // A read is picked, then its key is read, then its heap base is added, each in its own cycle. It
+  // goes to the output register, or to a skid register while the output waits, so fetch_ready
+  // drives only the output's load and the transfer flop.
   logic                fetch_out_valid;
   logic                fetch_skid_valid;
   logic [42:0]         fetch_skid_addr;      // granule of 32 bytes
@@ -531,46 +548,58 @@ module dfu_miss_tracker
   logic                fetch_free;
   logic [42:0]         fetch_next_addr;
   logic                fetch_pick_valid;
+  logic [N-1:0]        fetch_pick_select;
   logic [SLOT_W-1:0]   fetch_pick_entry;
-  logic [35:0]         fetch_pick_key;
-  logic                fetch_move;
   logic                fetch_pick_load;
   logic [N-1:0]        fetch_pick;
+  logic                fetch_key_valid;
+  logic [35:0]         fetch_key_q;
+  logic [SLOT_W-1:0]   fetch_key_entry;
+  logic                fetch_key_load;
+  logic                fetch_move;
   logic [35:0]         fetch_key;
   logic [42:0]         fetch_heap_base;
+  logic                fetch_done;
+  logic [SLOT_W-1:0]   fetch_done_slot;
 
   assign fetch_free = !fetch_out_valid || fetch_ready;
-  assign fetch_move = fetch_pick_valid && !fetch_skid_valid;
-  assign fetch_pick_load = !fetch_pick_valid || fetch_move;
+  assign fetch_move = fetch_key_valid && !fetch_skid_valid;
+  assign fetch_key_load = !fetch_key_valid || fetch_move;
+  assign fetch_pick_load = !fetch_pick_valid || fetch_key_load;
   // An entry reads its descriptor only once its tag-word copy is loaded
   assign fetch_pick = fetch_pick_load ? lowest(fetch_pending & copy_ready) : '0;
-  // The key is read in the pick cycle, and the heap base is added in the next.
+
   always_comb begin
     fetch_key = '0;
     for (int e = 0; e < N; e++) begin
-      fetch_key = fetch_key | (key[e] & {36{fetch_pick[e]}});
+      fetch_key = fetch_key | (key[e] & {36{fetch_pick_select[e]}});
     end
   end
 
   always_comb begin
     fetch_heap_base = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      if (fetch_pick_key[35:32] == CTX_W'(c)) begin
+      if (fetch_key_q[35:32] == CTX_W'(c)) begin
         fetch_heap_base = heap_base[c];
       end
     end
   end
 
-  assign fetch_next_addr = fetch_heap_base + 43'(fetch_pick_key[31:0]);
+  assign fetch_next_addr = fetch_heap_base + 43'(fetch_key_q[31:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pick_valid <= 1'b0;
+      fetch_key_valid <= 1'b0;
       fetch_out_valid <= 1'b0;
       fetch_skid_valid <= 1'b0;
+      fetch_done <= 1'b0;
     end else begin
       if (fetch_pick_load) begin
         fetch_pick_valid <= |fetch_pick;
+      end
+      if (fetch_key_load) begin
+        fetch_key_valid <= fetch_pick_valid;
       end
       if (fetch_free) begin
         fetch_out_valid <= fetch_skid_valid || fetch_move;
@@ -578,22 +607,28 @@ module dfu_miss_tracker
       end else if (fetch_move) begin
         fetch_skid_valid <= 1'b1;
       end
+      fetch_done <= fetch_out_valid && fetch_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch_pick_load) begin
       fetch_pick_entry <= encode(fetch_pick);
-      fetch_pick_key <= fetch_key;
+      fetch_pick_select <= fetch_pick;
+    end
+    if (fetch_key_load) begin
+      fetch_key_q <= fetch_key;
+      fetch_key_entry <= fetch_pick_entry;
     end
     if (fetch_free) begin
       fetch_addr <= {fetch_skid_valid ? fetch_skid_addr : fetch_next_addr, 5'd0};
-      fetch_slot <= fetch_skid_valid ? fetch_skid_slot : fetch_pick_entry;
+      fetch_slot <= fetch_skid_valid ? fetch_skid_slot : fetch_key_entry;
     end
     if (!fetch_skid_valid) begin
       fetch_skid_addr <= fetch_next_addr;
-      fetch_skid_slot <= fetch_pick_entry;
+      fetch_skid_slot <= fetch_key_entry;
     end
+    fetch_done_slot <= fetch_slot;
   end
 
   // TAG LOOKUP
@@ -624,18 +659,34 @@ module dfu_miss_tracker
     end
   end
 
-  // The page is read for the lowest ready entry whatever the fill check decides, so that the
-  // aperture check reaches only the final select. Resends still wait while a fill slot is in
-  // slot 2, since letting them pass reorders the responses released together.
-  assign page_select = lowest(lookup_ready);
+  // The lowest ready waiting lookup is registered every cycle, and its one-hot entry reads the page
+  // from the fill buffer in the next. It is sent if that entry is still ready, the output is free
+  // and no staged beat takes the output. Resends still wait while a fill slot is in slot 2, since
+  // letting them pass reorders the responses released together.
+  logic [N-1:0]      page_pick;
+  logic [SLOT_W-1:0] page_slot;
+  logic              page_resend;
+  logic              page_valid;
+  logic [N-1:0]      page_next;
+
+  assign page_next = lowest(lookup_ready);
+  assign page_valid = |(page_pick & lookup_ready);
+  assign page_select = page_pick;
+  assign lookup_pick = pending_lookup ? page_pick : '0;
+
+  always_ff @(posedge clk) begin
+    page_pick <= page_next;
+    page_slot <= encode(page_next);
+    page_resend <= |(look_resend & page_next);
+  end
+
   // A staged beat takes the output data whatever its check gives, so the check reaches only the
   // valid flops. A null beat then leaves this cycle to the waiting lookups unused.
-  assign pending_lookup = tagq_free && !skid_valid && !resend_hold && !check_valid && |lookup_ready;
-  assign lookup_pick = pending_lookup ? page_select : '0;
+  assign pending_lookup = page_valid && tagq_free && !skid_valid && !resend_hold && !check_valid;
   assign lookup_send = !skid_valid && (first_lookup || pending_lookup);
   assign send_page = check_valid ? check_page : page_data;
-  assign send_slot = check_valid ? check_slot : encode(page_select);
-  assign send_resend = !check_valid && |(look_resend & page_select);
+  assign send_slot = check_valid ? check_slot : page_slot;
+  assign send_resend = !check_valid && page_resend;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -701,6 +752,9 @@ module dfu_miss_tracker
   logic [N-1:0] take;
   logic [N-1:0] done;
   logic [N-1:0] checked;
+  logic [N-1:0] checked_before;     // checked at the last edge
+  logic         null_before;        // its check result
+  logic         wait_before;        // its first lookup found the skid full
   logic [N-1:0] result_now;
   logic [N-1:0] retry_now;
 
@@ -712,6 +766,18 @@ module dfu_miss_tracker
       result_now[e] = lane_entry[0][e] || lane_entry[1][e];
       retry_now[e] = (lane_entry[0][e] && lane_retry[0]) || (lane_entry[1][e] && lane_retry[1]);
     end
+  end
+
+  // The null flag and a blocked first lookup are written an edge after the check, since nothing
+  // reads them sooner, so the aperture check reaches only the lookup's valid flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked_before <= '0;
+    end else begin
+      checked_before <= checked;
+    end
+    null_before <= check_null;
+    wait_before <= first_lookup && skid_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -740,7 +806,8 @@ module dfu_miss_tracker
         if (fetch_pick[e]) begin
           fetch_pending[e] <= 1'b0;
         end
-        if (fetch_out_valid && fetch_ready && fetch_slot == SLOT_W'(e)) begin
+        // An R beat cannot follow its read within a cycle, so the transfer is taken from a flop
+        if (fetch_done && fetch_done_slot == SLOT_W'(e)) begin
           issued[e] <= 1'b1;
         end
         if (landed[e]) begin
@@ -748,7 +815,7 @@ module dfu_miss_tracker
         end
 
         // Tag lookup
-        if (checked[e] && first_lookup && skid_valid) begin
+        if (checked_before[e] && wait_before) begin
           look_pending[e] <= 1'b1;
           look_resend[e] <= 1'b0;
         end else if (lookup_pick[e]) begin
@@ -786,8 +853,8 @@ module dfu_miss_tracker
         count[e] <= 3'd1;
         answered[e] <= '0;
       end else begin
-        if (checked[e]) begin
-          fill_null[e] <= check_null;
+        if (checked_before[e]) begin
+          fill_null[e] <= null_before;
         end
         if (result_now[e] && now_final[e]) begin
           result_final[e] <= 1'b1;

@@ -121,7 +121,7 @@ module dfu_partition
   logic [N-1:0]         match_vector;
   logic [N-1:0]         count_select;
   logic [2:0]           match_count;
-  logic                 miss_valid;
+  logic                 miss_ready;
   logic [35:0]          miss_key;
   logic [ID_W-1:0]      miss_id;
   logic [N-1:0]         miss_match;
@@ -129,11 +129,9 @@ module dfu_partition
   logic [N-1:0]         miss_entry;
   logic [N-1:0]         free_vector;
   logic [4:0]           free_count;
-  logic                 tag_write;
-  logic [6:0]           tag_write_set;
+  logic                 write_ready;
   logic [61:0]          tag_write_word;
   logic                 token_valid;
-  logic [SLOT_W-1:0]    token_entry;
   logic [N-1:0]         token_pick;
   logic                 token_write;
   logic                 token_take;
@@ -199,7 +197,7 @@ module dfu_partition
     .match_vector     (match_vector),
     .count_select     (count_select),
     .match_count      (match_count),
-    .miss_valid       (miss_valid),
+    .miss_ready       (miss_ready),
     .miss_key         (miss_key),
     .miss_id          (miss_id),
     .miss_match       (miss_match),
@@ -207,11 +205,9 @@ module dfu_partition
     .miss_entry       (miss_entry),
     .free_vector      (free_vector),
     .free_count       (free_count),
-    .tag_write        (tag_write),
-    .tag_write_set    (tag_write_set),
+    .write_ready      (write_ready),
     .tag_write_word   (tag_write_word),
     .token_valid      (token_valid),
-    .token_entry      (token_entry),
     .token_pick       (token_pick),
     .token_write      (token_write),
     .token_take       (token_take),
@@ -285,7 +281,7 @@ module dfu_partition
     .match_vector   (match_vector),
     .count_select   (count_select),
     .match_count    (match_count),
-    .miss_valid     (miss_valid),
+    .miss_ready     (miss_ready),
     .miss_key       (miss_key),
     .miss_id        (miss_id),
     .miss_match     (miss_match),
@@ -294,11 +290,9 @@ module dfu_partition
     .free_vector    (free_vector),
     .free_count     (free_count),
     .busy_any       (tracker_busy),
-    .tag_write      (tag_write),
-    .tag_write_set  (tag_write_set),
+    .write_ready    (write_ready),
     .tag_write_word (tag_write_word),
     .token_valid    (token_valid),
-    .token_entry    (token_entry),
     .token_pick     (token_pick),
     .token_write    (token_write),
     .token_take     (token_take),

@@ -55,6 +55,8 @@ module dfu_partition_bist (
   logic [2:0]  finished;
   logic [2:0]  engine_fail;
   logic [47:0] engine_signature;
+  logic        ack;
+  logic        done;
 
   assign active = state != BIST_IDLE;
   assign start = state == BIST_DRAIN && idle && request;
@@ -63,14 +65,25 @@ module dfu_partition_bist (
   assign clear_all = state == BIST_FINISH || state == BIST_STOP;
 
   // PORT REGISTERS
-  // The request level is registered at the spine edge, and the results leave from registers, since
-  // the spine ports have little of the cycle inside the partition. Done rises at least two edges
-  // after the last signature update, so the results are settled when it is seen.
+  // The request level is registered at the spine edge, and the handshake and results leave from
+  // registers of their own, since the spine ports have little of the cycle inside the partition.
+  // Done rises at least two edges after the last signature update, so the results are settled
+  // when it is seen.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
     end else begin
       request <= bist_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_ack <= 1'b0;
+      bist_done <= 1'b0;
+    end else begin
+      bist_ack <= ack;
+      bist_done <= done;
     end
   end
 
@@ -83,8 +96,8 @@ module dfu_partition_bist (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= BIST_IDLE;
-      bist_ack <= 1'b0;
-      bist_done <= 1'b0;
+      ack <= 1'b0;
+      done <= 1'b0;
     end else begin
       case (state)
         BIST_IDLE: begin
@@ -97,7 +110,7 @@ module dfu_partition_bist (
             state <= BIST_IDLE;
           end else if (idle) begin
             state <= BIST_RUN;
-            bist_ack <= 1'b1;
+            ack <= 1'b1;
           end
         end
         BIST_RUN: begin
@@ -109,7 +122,7 @@ module dfu_partition_bist (
         end
         BIST_FINISH: begin
           state <= BIST_DONE;
-          bist_done <= 1'b1;
+          done <= 1'b1;
         end
         BIST_DONE: begin
           if (!request) begin
@@ -123,8 +136,8 @@ module dfu_partition_bist (
         end
         default: begin
           state <= BIST_IDLE;
-          bist_ack <= 1'b0;
-          bist_done <= 1'b0;
+          ack <= 1'b0;
+          done <= 1'b0;
         end
       endcase
     end

@@ -43,28 +43,23 @@ module dfu_validate
   assign staged_size = staged_data[95:64];
 
   // APERTURE
-  logic [PAGE_W-1:0] window_base;
-  logic [PAGE_W-1:0] window_limit;
+  // The beat is compared with the aperture of every context at once, and the context picks a
+  // result, since the context is known only late in the cycle from the landing flops.
   logic [31:0]       size_less_one;
   logic [ADDR_W:0]   last_byte;
+  logic [N_CTX-1:0]  outside;
   logic              extent_bad;
-
-  always_comb begin
-    window_base = '0;
-    window_limit = '0;
-    for (int c = 0; c < N_CTX; c++) begin
-      window_base = window_base | (aperture_base[c] & {PAGE_W{check_ctx[c]}});
-      window_limit = window_limit | (aperture_limit[c] & {PAGE_W{check_ctx[c]}});
-    end
-  end
 
   assign size_less_one = staged_size - 32'd1;
   assign last_byte = {1'b0, staged_base} + {17'd0, size_less_one};
 
-  assign extent_bad = (staged_size == 32'd0)
-                   || last_byte[ADDR_W]
-                   || (staged_base[ADDR_W-1:12] < window_base)
-                   || (last_byte[ADDR_W-1:12] > window_limit);
+  always_comb begin
+    for (int c = 0; c < N_CTX; c++) begin
+      outside[c] = (staged_base[ADDR_W-1:12] < aperture_base[c]) || (last_byte[ADDR_W-1:12] > aperture_limit[c]);
+    end
+  end
+
+  assign extent_bad = (staged_size == 32'd0) || last_byte[ADDR_W] || |(outside & check_ctx);
 
   // RESULT
   assign check_valid = fill_landed;
