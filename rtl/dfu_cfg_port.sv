@@ -62,6 +62,14 @@ module dfu_cfg_port
     ctx <= cfg_ctx;
   end
 
+  // The drain is seen a cycle late from a flop. It is taken only while draining, when the input is
+  // closed and idle, which covers the ready flop, can only stay set.
+  logic drained;
+
+  always_ff @(posedge clk) begin
+    drained <= idle && state == CFG_DRAIN;
+  end
+
   assign context_entry = ctx;
   assign active = state != CFG_IDLE;
   assign context_write = state == CFG_APPLY && op == CFG_CONTEXT_WRITE;
@@ -82,7 +90,7 @@ module dfu_cfg_port
           end
         end
         CFG_DRAIN: begin
-          if (idle) begin
+          if (drained) begin
             state <= CFG_APPLY;
           end
         end

@@ -38,7 +38,7 @@ module dfu_lookup
   output logic [61:0]                    tag_write_word,
   input  logic                           token_valid,
   input  logic [TRACKER_DEPTH-1:0]       token_pick,
-  input  logic                           token_write,
+  input  logic                           planned_write,    // of the token planned at the last edge
   output logic                           token_take,
   output logic [TRACKER_DEPTH-1:0]       plan_pick,
   input  logic [35:0]                    plan_key,
@@ -116,6 +116,8 @@ module dfu_lookup
   // SLOT PLAN
   logic              plan_valid;
   logic              plan_token;
+  logic              plan_fresh;         // the planned token was taken at the last edge
+  logic              plan_write_q;
   logic              plan_write;
   logic [N-1:0]      plan_pick_q;
 
@@ -128,7 +130,10 @@ module dfu_lookup
   logic [CTX_W-1:0]  s0_ctx;
   logic [31:0]       s0_index;
   logic [ID_W-1:0]   s0_id;
-  logic [61:0]       s0_copy;            // tag-word copy of the token's entry
+  logic [61:0]       s0_copy_read;       // tag-word copy of the token's entry, as read
+  logic              s0_copy_stale;      // the tag write at the load edge went to its set
+  logic [61:0]       last_word;          // the word of the last tag write
+  logic [61:0]       s0_copy;
   logic [1:0]        s0_parity;
   logic [15:0]       s0_victim_high;     // the token's set, predecoded for the victim read
   logic [7:0]        s0_victim_low;
@@ -156,6 +161,7 @@ module dfu_lookup
   logic [DESC_W-1:0] s3_fill_data;
   logic              s4_hit;
   logic              s4_parity_ok;
+  logic              s4_miss;            // the request in slot 4 misses
   logic              s4_respond;
   logic              s4_good;
   logic [ID_W-1:0]   s4_id;
@@ -265,6 +271,16 @@ module dfu_lookup
   assign s0_set = s0_index[6:0];
   assign victim_high = s0_victim_high;
   assign victim_low = s0_victim_low;
+  // The entry's copy took the tag write of the load edge to its set, so slot 0 takes that word too.
+  // It is selected here from flops rather than at the end of the write's own cycle.
+  assign s0_copy = s0_copy_stale ? last_word : s0_copy_read;
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      last_word <= fill_word;
+    end
+  end
+
   assign own_way0 = s0_copy[28:0] == s0_tag;
   assign own_way1 = s0_copy[59:31] == s0_tag;
 
@@ -339,7 +355,7 @@ module dfu_lookup
   assign s4_token = stage_valid[4] && stage_token[4];
   assign s4_hit_ok = s4_hit && s4_parity_ok;
 
-  assign miss_ready = s4_request && !stage_null[4] && !s4_hit_ok;
+  assign miss_ready = stage_valid[4] && s4_miss;
   assign miss_key = {stage_ctx[4], stage_index[4]};
   assign miss_id = stage_id[4];
   assign miss_match = stage_match[4];
@@ -432,10 +448,27 @@ module dfu_lookup
     end
   end
 
+  // Whether the planned token writes is known from the tracker's flops in the cycle after the
+  // pick, and held here while the plan waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_fresh <= 1'b0;
+    end else begin
+      plan_fresh <= token_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_fresh) begin
+      plan_write_q <= planned_write;
+    end
+  end
+
+  assign plan_write = plan_fresh ? planned_write : plan_write_q;
+
   always_ff @(posedge clk) begin
     if (advance) begin
       plan_token <= token_take;
-      plan_write <= token_write;
       plan_pick_q <= token_pick;
     end
   end
@@ -545,12 +578,8 @@ module dfu_lookup
         for (int l = 0; l < 8; l++) begin
           s0_victim_low[l] <= plan_key[2:0] == 3'(l);
         end
-        // The entry's copy takes this edge's tag write to its set, so the slot-0 register does too
-        if (write_now && plan_same_set) begin
-          s0_copy <= tag_write_word;
-        end else begin
-          s0_copy <= plan_copy;
-        end
+        s0_copy_read <= plan_copy;
+        s0_copy_stale <= write_now && plan_same_set;
       end else if (plan_valid) begin
         s0_ctx <= replay_ctx;
         s0_index <= replay_index;
@@ -657,6 +686,7 @@ module dfu_lookup
     // Slot 3 to 4
     s4_hit <= s3_hit;
     s4_parity_ok <= s3_parity_ok;
+    s4_miss <= !stage_token[3] && !stage_null[3] && !(s3_hit && s3_parity_ok);
     s4_respond <= slot3_respond;
     s4_good <= slot3_good;
     s4_id <= slot3_id;

@@ -35,7 +35,7 @@ module dfu_miss_tracker
   // TOKEN PLANNING
   output logic                           token_valid,
   output logic [TRACKER_DEPTH-1:0]       token_pick,       // token_entry, one-hot
-  output logic                           token_write,
+  output logic                           planned_write,    // the token planned at the last edge writes
   input  logic                           token_take,       // strobe, the token is planned at this edge
   input  logic [TRACKER_DEPTH-1:0]       plan_pick,        // entry of the planned token, one-hot
   output logic [35:0]                    plan_key,
@@ -344,12 +344,15 @@ module dfu_miss_tracker
   logic         planned_valid;
   logic [N-1:0] planned_pick;
   logic         planned_first;
-  logic         planned_write;
+  logic [N-1:0] want_write_q;         // want_write at the last edge
   logic [N-1:0] planned;
   logic [N-1:0] first_open;           // first_pending less a planned first slot
   logic [N-1:0] write_busy;           // write_out or a planned write
 
+  // A token writes when it is a first slot or its entry wanted a write when it was picked, which
+  // is read here from flops rather than at the end of the pick.
   assign planned = planned_valid ? planned_pick : '0;
+  assign planned_write = planned_first || |(planned_pick & want_write_q);
   assign first_open = first_pending & ~(planned_first ? planned : '0);
   assign write_busy = write_out | (planned_write ? planned : '0);
 
@@ -416,7 +419,6 @@ module dfu_miss_tracker
   assign take_first = |first_urgent || (|first_open && !(|(want_write | want_response)));
   assign token_valid = |first_open || |(want_write | want_response);
   assign token_pick = take_first ? first_pick : more_pick;
-  assign token_write = take_first || |(more_pick & want_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -429,7 +431,7 @@ module dfu_miss_tracker
   always_ff @(posedge clk) begin
     planned_pick <= token_pick;
     planned_first <= take_first;
-    planned_write <= token_write;
+    want_write_q <= want_write;
   end
 
   // TOKEN READS
@@ -663,21 +665,36 @@ module dfu_miss_tracker
   // from the fill buffer in the next. It is sent if that entry is still ready, the output is free
   // and no staged beat takes the output. Resends still wait while a fill slot is in slot 2, since
   // letting them pass reorders the responses released together.
+  // The sent entry leaves the waiting set an edge later, from flops, so that tagq_ready reaches
+  // only the sent flag; until then it is masked here.
   logic [N-1:0]      page_pick;
   logic [SLOT_W-1:0] page_slot;
   logic              page_resend;
   logic              page_valid;
   logic [N-1:0]      page_next;
+  logic              sent_valid;
+  logic [N-1:0]      sent_pick;
+  logic [N-1:0]      waiting_ready;
 
-  assign page_next = lowest(lookup_ready);
-  assign page_valid = |(page_pick & lookup_ready);
+  assign lookup_pick = sent_valid ? sent_pick : '0;
+  assign waiting_ready = lookup_ready & ~lookup_pick;
+  assign page_next = lowest(waiting_ready);
+  assign page_valid = |(page_pick & waiting_ready);
   assign page_select = page_pick;
-  assign lookup_pick = pending_lookup ? page_pick : '0;
 
   always_ff @(posedge clk) begin
     page_pick <= page_next;
     page_slot <= encode(page_next);
     page_resend <= |(look_resend & page_next);
+    sent_pick <= page_pick;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= pending_lookup;
+    end
   end
 
   // A staged beat takes the output data whatever its check gives, so the check reaches only the
@@ -780,9 +797,19 @@ module dfu_miss_tracker
     wait_before <= first_lookup && skid_valid;
   end
 
+  // rst_n is a reset of its own, so that it reaches each flag through one gate
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
-      if (!rst_n || free_vector[e]) begin
+      if (!rst_n) begin
+        busy[e] <= 1'b0;
+        fetch_pending[e] <= 1'b0;
+        issued[e] <= 1'b0;
+        arrived[e] <= 1'b0;
+        first_pending[e] <= 1'b0;
+        look_pending[e] <= 1'b0;
+        write_out[e] <= 1'b0;
+        tokens_out[e] <= '0;
+      end else if (free_vector[e]) begin
         busy[e] <= 1'b0;
         fetch_pending[e] <= 1'b0;
         issued[e] <= 1'b0;

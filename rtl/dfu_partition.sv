@@ -133,7 +133,7 @@ module dfu_partition
   logic [61:0]          tag_write_word;
   logic                 token_valid;
   logic [N-1:0]         token_pick;
-  logic                 token_write;
+  logic                 planned_write;
   logic                 token_take;
   logic [N-1:0]         plan_pick;
   logic [35:0]          plan_key;
@@ -209,7 +209,7 @@ module dfu_partition
     .tag_write_word   (tag_write_word),
     .token_valid      (token_valid),
     .token_pick       (token_pick),
-    .token_write      (token_write),
+    .planned_write    (planned_write),
     .token_take       (token_take),
     .plan_pick        (plan_pick),
     .plan_key         (plan_key),
@@ -294,7 +294,7 @@ module dfu_partition
     .tag_write_word (tag_write_word),
     .token_valid    (token_valid),
     .token_pick     (token_pick),
-    .token_write    (token_write),
+    .planned_write  (planned_write),
     .token_take     (token_take),
     .plan_pick      (plan_pick),
     .plan_key       (plan_key),

@@ -57,9 +57,10 @@ module dfu_partition_bist (
   logic [47:0] engine_signature;
   logic        ack;
   logic        done;
+  logic        drained;
 
   assign active = state != BIST_IDLE;
-  assign start = state == BIST_DRAIN && idle && request;
+  assign start = state == BIST_DRAIN && drained && request;
   assign abort = state == BIST_ABORT;
   assign bist_en = state == BIST_RUN || state == BIST_ABORT;
   assign clear_all = state == BIST_FINISH || state == BIST_STOP;
@@ -92,6 +93,12 @@ module dfu_partition_bist (
     bist_signature <= engine_signature;
   end
 
+  // The drain is seen a cycle late from a flop. It is taken only while draining, when the input is
+  // closed and idle, which covers the ready flop, can only stay set.
+  always_ff @(posedge clk) begin
+    drained <= idle && state == BIST_DRAIN;
+  end
+
   // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,7 +115,7 @@ module dfu_partition_bist (
         BIST_DRAIN: begin
           if (!request) begin
             state <= BIST_IDLE;
-          end else if (idle) begin
+          end else if (drained) begin
             state <= BIST_RUN;
             ack <= 1'b1;
           end

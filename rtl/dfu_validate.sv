@@ -27,30 +27,30 @@ module dfu_validate
   logic [SLOT_W-1:0]      staged_slot;
   logic                   staged_error;
   logic [ADDR_W-1:0]      staged_base;
-  logic [31:0]            staged_size;
+  logic [31:0]            size_less_one;
+  logic                   size_zero;
 
   // STAGE
   // The whole beat goes to flops at the spine edge, and its fill slot is written from here at the
-  // next edge, so each R input drives one flop. The context and its aperture are picked after the
-  // stage from the tracker's registered landing vector.
+  // next edge, so each R input drives one flop; only the size is also decremented on the way in.
+  // The context and its aperture are picked after the stage from the tracker's landing flops.
   always_ff @(posedge clk) begin
     staged_slot <= fill_slot;
     staged_error <= fill_error;
     staged_data <= fill_data;
+    size_less_one <= fill_data[95:64] - 32'd1;
+    size_zero <= fill_data[95:64] == 32'd0;
   end
 
   assign staged_base = staged_data[ADDR_W-1:0];
-  assign staged_size = staged_data[95:64];
 
   // APERTURE
   // The beat is compared with the aperture of every context at once, and the context picks a
   // result, since the context is known only late in the cycle from the landing flops.
-  logic [31:0]       size_less_one;
   logic [ADDR_W:0]   last_byte;
   logic [N_CTX-1:0]  outside;
   logic              extent_bad;
 
-  assign size_less_one = staged_size - 32'd1;
   assign last_byte = {1'b0, staged_base} + {17'd0, size_less_one};
 
   always_comb begin
@@ -59,7 +59,7 @@ module dfu_validate
     end
   end
 
-  assign extent_bad = (staged_size == 32'd0) || last_byte[ADDR_W] || |(outside & check_ctx);
+  assign extent_bad = size_zero || last_byte[ADDR_W] || |(outside & check_ctx);
 
   // RESULT
   assign check_valid = fill_landed;
