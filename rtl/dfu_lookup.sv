@@ -33,7 +33,9 @@ module dfu_lookup
   output logic [61:0]                    miss_word,
   input  logic [TRACKER_DEPTH-1:0]       miss_entry,
   input  logic [TRACKER_DEPTH-1:0]       free_vector,
-  input  logic [4:0]                     free_count,
+  input  logic [4:0]                     free_count,       // free entries before the last edge
+  input  logic [4:0]                     freed,            // plus those freed at the last edge
+  input  logic                           allocated,        // less one if allocated at the last edge
   output logic                           write_ready,      // slot 0 writes its tag word when it advances
   output logic [61:0]                    tag_write_word,
   input  logic                           token_valid,
@@ -422,7 +424,8 @@ module dfu_lookup
   // Every request in flight may still need a new entry, so each one keeps a free entry in reserve.
   // A request accepted at this edge counts too; it selects between two compares made without it,
   // so the core input reaches only the last gate.
-  assign room = accept ? 5'(claims) + 5'd1 < free_count : 5'(claims) < free_count;
+  assign room = accept ? 6'(claims) + 6'(allocated) + 6'd1 < 6'(free_count) + 6'(freed)
+                       : 6'(claims) + 6'(allocated) < 6'(free_count) + 6'(freed);
   assign replay_busy = (plan_valid && !plan_token) || (s0_valid && s0_replay) || (stage_valid[1] && s1_replay);
   assign token_take = advance && token_valid;
   assign plan_replay = advance && !token_valid && |held_valid && !replay_busy && room;

@@ -25,7 +25,9 @@ module dfu_miss_tracker
   input  logic [61:0]                    miss_word,
   output logic [TRACKER_DEPTH-1:0]       miss_entry,
   output logic [TRACKER_DEPTH-1:0]       free_vector,
-  output logic [4:0]                     free_count,
+  output logic [4:0]                     free_count,       // free entries before the last edge
+  output logic [4:0]                     freed,            // entries freed at the last edge
+  output logic                           allocated,        // an entry was allocated at the last edge
   output logic                           busy_any,
 
   // TAG WRITE
@@ -44,6 +46,7 @@ module dfu_miss_tracker
   output logic                           plan_same_set,    // the planned entry's set is slot 0's
 
   // TOKEN IN SLOT 3
+  input  logic [TRACKER_DEPTH-1:0]       slot2_pick,       // entry of the token in slot 2, one-hot
   input  logic [TRACKER_DEPTH-1:0]       slot3_pick,       // entry of the token in slot 3, one-hot
   input  logic                           slot3_done,       // strobe, the token enters slot 4
   input  logic                           slot3_write,
@@ -354,7 +357,7 @@ module dfu_miss_tracker
   assign planned = planned_valid ? planned_pick : '0;
   assign planned_write = planned_first || |(planned_pick & want_write_q);
   assign first_open = first_pending & ~(planned_first ? planned : '0);
-  assign write_busy = write_out | (planned_write ? planned : '0);
+  assign write_busy = write_out | (planned & ({N{planned_first}} | want_write_q));
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -461,9 +464,6 @@ module dfu_miss_tracker
     plan_copy = '0;
     plan_parity = '0;
     plan_same_set = 1'b0;
-    slot3_null = 1'b0;
-    slot3_result_final = 1'b0;
-    slot3_result_good = 1'b0;
     slot3_answered = '0;
     slot3_count = '0;
     slot3_key_id = '0;
@@ -473,9 +473,6 @@ module dfu_miss_tracker
       plan_copy = plan_copy | (copy[e] & {62{plan_pick[e]}});
       plan_parity = plan_parity | (parity[e] & {2{plan_pick[e]}});
       plan_same_set = plan_same_set | (plan_key_pick[e] && key[e][6:0] == tag_write_set);
-      slot3_null = slot3_null | (fill_null[e] && slot3_pick[e]);
-      slot3_result_final = slot3_result_final | (result_final[e] && slot3_pick[e]);
-      slot3_result_good = slot3_result_good | (result_good[e] && slot3_pick[e]);
       slot3_answered = slot3_answered | (answered[e] & {3{slot3_pick[e]}});
       slot3_count = slot3_count | (count[e] & {3{slot3_pick[e]}});
       slot3_key_id = slot3_key_id | (key_id[e] & {KEY_W{slot3_pick[e]}});
@@ -502,6 +499,39 @@ module dfu_miss_tracker
         slot3_bypass_good = result_status[b] == TAG_HIT && result_tag[b] == slot3_key_id;
       end
     end
+  end
+
+  // The null flag and the final result of the token entering slot 3 are registered from slot 2,
+  // and those of a token held in slot 3 are registered again, with the result of this cycle in
+  // both, so that the valid-bit write starts from flops.
+  logic next2_null;
+  logic next2_final;
+  logic next2_good;
+  logic next3_null;
+  logic next3_final;
+  logic next3_good;
+
+  always_comb begin
+    next2_null = 1'b0;
+    next2_final = 1'b0;
+    next2_good = 1'b0;
+    next3_null = 1'b0;
+    next3_final = 1'b0;
+    next3_good = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      next2_null = next2_null | (fill_null[e] && slot2_pick[e]);
+      next2_final = next2_final | ((result_final[e] || now_final[e]) && slot2_pick[e]);
+      next2_good = next2_good | ((result_final[e] ? result_good[e] : now_good[e]) && slot2_pick[e]);
+      next3_null = next3_null | (fill_null[e] && slot3_pick[e]);
+      next3_final = next3_final | ((result_final[e] || now_final[e]) && slot3_pick[e]);
+      next3_good = next3_good | ((result_final[e] ? result_good[e] : now_good[e]) && slot3_pick[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot3_null <= advance ? next2_null : next3_null;
+    slot3_result_final <= advance ? next2_final : next3_final;
+    slot3_result_good <= advance ? next2_good : next3_good;
   end
 
   assign slot3_final = slot3_null || slot3_result_final || slot3_bypass_final;
@@ -748,15 +778,33 @@ module dfu_miss_tracker
   end
 
   // FREE ENTRIES
+  // The free count is registered with the frees and the allocation of the same edge, so the
+  // lookup has the present count from one small add rather than a count over the entries.
   logic [N-1:0] finished;
+  logic [4:0]   free_now;
+  logic [4:0]   finishing;
 
   always_comb begin
-    free_count = '0;
+    free_now = '0;
+    finishing = '0;
     for (int e = 0; e < N; e++) begin
       finished[e] = busy[e] && settled[e] && !write_busy[e] && !planned[e] && tokens_out[e] == 3'd0
                  && answered[e] == count[e] && !join_entry[e];
-      free_count = free_count + 5'(!busy[e]);
+      free_now = free_now + 5'(!busy[e]);
+      finishing = finishing + 5'(finished[e]);
       entry_full[e] = waiting[e] == 3'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 5'(N);
+      freed <= '0;
+      allocated <= 1'b0;
+    end else begin
+      free_count <= free_now;
+      freed <= advance ? finishing : '0;
+      allocated <= |alloc_entry;
     end
   end
 
@@ -859,7 +907,7 @@ module dfu_miss_tracker
         if (take[e] && planned_first) begin
           first_pending[e] <= 1'b0;
         end
-        if (take[e] && planned_write) begin
+        if (take[e] && (planned_first || want_write_q[e])) begin
           write_out[e] <= 1'b1;
         end else if (done[e] && slot3_write) begin
           write_out[e] <= 1'b0;

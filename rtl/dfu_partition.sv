@@ -129,6 +129,8 @@ module dfu_partition
   logic [N-1:0]         miss_entry;
   logic [N-1:0]         free_vector;
   logic [4:0]           free_count;
+  logic [4:0]           freed;
+  logic                 allocated;
   logic                 write_ready;
   logic [61:0]          tag_write_word;
   logic                 token_valid;
@@ -205,6 +207,8 @@ module dfu_partition
     .miss_entry       (miss_entry),
     .free_vector      (free_vector),
     .free_count       (free_count),
+    .freed            (freed),
+    .allocated        (allocated),
     .write_ready      (write_ready),
     .tag_write_word   (tag_write_word),
     .token_valid      (token_valid),
@@ -289,6 +293,8 @@ module dfu_partition
     .miss_entry     (miss_entry),
     .free_vector    (free_vector),
     .free_count     (free_count),
+    .freed          (freed),
+    .allocated      (allocated),
     .busy_any       (tracker_busy),
     .write_ready    (write_ready),
     .tag_write_word (tag_write_word),
@@ -301,6 +307,7 @@ module dfu_partition
     .plan_copy      (plan_copy),
     .plan_parity    (plan_parity),
     .plan_same_set  (plan_same_set),
+    .slot2_pick     (fill_read_select),
     .slot3_pick     (slot3_pick),
     .slot3_done     (slot3_done),
     .slot3_write    (slot3_write),

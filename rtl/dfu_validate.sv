@@ -27,39 +27,52 @@ module dfu_validate
   logic [SLOT_W-1:0]      staged_slot;
   logic                   staged_error;
   logic [ADDR_W-1:0]      staged_base;
-  logic [31:0]            size_less_one;
-  logic                   size_zero;
+  logic [31:0]            staged_size;
 
   // STAGE
   // The whole beat goes to flops at the spine edge, and its fill slot is written from here at the
-  // next edge, so each R input drives one flop; only the size is also decremented on the way in.
-  // The context and its aperture are picked after the stage from the tracker's landing flops.
+  // next edge, so each R input drives one flop. The context and its aperture are picked after the
+  // stage from the tracker's landing flops.
   always_ff @(posedge clk) begin
     staged_slot <= fill_slot;
     staged_error <= fill_error;
     staged_data <= fill_data;
-    size_less_one <= fill_data[95:64] - 32'd1;
-    size_zero <= fill_data[95:64] == 32'd0;
   end
 
   assign staged_base = staged_data[ADDR_W-1:0];
+  assign staged_size = staged_data[95:64];
 
   // APERTURE
   // The beat is compared with the aperture of every context at once, and the context picks a
-  // result, since the context is known only late in the cycle from the landing flops.
-  logic [ADDR_W:0]   last_byte;
+  // result, since the context is known only late in the cycle from the landing flops. The end of
+  // the extent is base + size, with no decrement: the last byte lies beyond the limit granule
+  // exactly when base + size exceeds the granule after it, whose number is taken from the
+  // context table's flops.
+  logic [ADDR_W:0]   extent_end;       // base + size, one past the last byte
+  logic [PAGE_W:0]   end_page;
+  logic              end_offset;       // extent_end is not on a granule boundary
   logic [N_CTX-1:0]  outside;
   logic              extent_bad;
 
-  assign last_byte = {1'b0, staged_base} + {17'd0, size_less_one};
+  assign extent_end = {1'b0, staged_base} + {17'd0, staged_size};
+  assign end_page = extent_end[ADDR_W:12];
+  assign end_offset = |extent_end[11:0];
 
   always_comb begin
     for (int c = 0; c < N_CTX; c++) begin
-      outside[c] = (staged_base[ADDR_W-1:12] < aperture_base[c]) || (last_byte[ADDR_W-1:12] > aperture_limit[c]);
+      logic [PAGE_W:0] after_limit;
+
+      after_limit = {1'b0, aperture_limit[c]} + 1'b1;
+      outside[c] = (staged_base[ADDR_W-1:12] < aperture_base[c])
+                || (end_page > after_limit)
+                || (end_page == after_limit && end_offset);
     end
   end
 
-  assign extent_bad = size_zero || last_byte[ADDR_W] || |(outside & check_ctx);
+  // A size of zero has no last byte, and a last byte at or past 2^48 wraps the address space.
+  assign extent_bad = (staged_size == 32'd0)
+                   || (extent_end[ADDR_W] && |extent_end[ADDR_W-1:0])
+                   || |(outside & check_ctx);
 
   // RESULT
   assign check_valid = fill_landed;
