@@ -697,6 +697,8 @@ module dfu_miss_tracker
   // letting them pass reorders the responses released together.
   // The sent entry leaves the waiting set an edge later, from flops, so that tagq_ready reaches
   // only the sent flag; until then it is masked here.
+  // A resend is picked in the one cycle that room is seen, so the send checks only that the pick
+  // still waits. The spine gives room one cycle in four, so checking room again never sends it.
   logic [N-1:0]      page_pick;
   logic [SLOT_W-1:0] page_slot;
   logic              page_resend;
@@ -709,7 +711,7 @@ module dfu_miss_tracker
   assign lookup_pick = sent_valid ? sent_pick : '0;
   assign waiting_ready = lookup_ready & ~lookup_pick;
   assign page_next = lowest(waiting_ready);
-  assign page_valid = |(page_pick & waiting_ready);
+  assign page_valid = |(page_pick & look_pending & ~lookup_pick);
   assign page_select = page_pick;
 
   always_ff @(posedge clk) begin
