@@ -201,9 +201,11 @@ module dfu_crossbar
   // ---------------------------------------------------------------------------------------------
   // HOLD REGISTERS AND READY
 
-  // tagq_ready is low only while a first lookup is held, or while the input register keeps a lookup
-  // that found its hold register full. The input register can then always pass its loser on, since
-  // the resend throttle below keeps at most one resent lookup of a partition in the crossbar.
+  // tagq_ready is low while a first lookup is held, while the input register keeps a lookup that
+  // found its hold register full, and for one cycle after a resend is taken while a resend of the
+  // same partition stays held. That resend may have to stay in the input register, so no lookup
+  // is taken behind it. The throttle below makes this rare, but it cannot see a resend on its way
+  // through the partition's pick and output registers.
   logic [N_PARTITIONS-1:0] input_granted;
   logic [N_PARTITIONS-1:0] first_granted;
   logic [N_PARTITIONS-1:0] resend_granted;
@@ -240,7 +242,7 @@ module dfu_crossbar
       input_valid <= taken | input_keep;
       first_valid <= first_next;
       resend_valid <= resend_next;
-      tagq_ready <= ~first_next & ~input_keep;
+      tagq_ready <= ~first_next & ~input_keep & ~(taken & tagq_resend & resend_next);
     end
   end
 
@@ -265,10 +267,9 @@ module dfu_crossbar
   // ---------------------------------------------------------------------------------------------
   // RESEND THROTTLE
 
-  // A partition reads tagr_room two edges before its resend reaches the input register, so each
-  // partition sees room in one cycle of four at most, and never while a resend of its own is in
-  // the crossbar. A second resend then never arrives before the first has left its hold register,
-  // and the throttle reads only the crossbar's own registers.
+  // Each partition sees room in one cycle of four at most, and never while a resend of its own is
+  // in the crossbar, so a second resend seldom finds the first still held. The throttle reads only
+  // the crossbar's own registers.
   logic [1:0]                   room_phase;
   logic [N_PARTITIONS-1:0][1:0] room_q;
 
