@@ -26,21 +26,21 @@ module dfu_lookup
   input  logic [TRACKER_DEPTH-1:0]       match_vector,
   output logic [TRACKER_DEPTH-1:0]       count_select,     // entries matched by slot 1
   input  logic [2:0]                     match_count,
-  output logic                           miss_valid,
+  output logic                           miss_ready,       // slot 4 misses when it advances
   output logic [35:0]                    miss_key,
   output logic [ID_W-1:0]                miss_id,
   output logic [TRACKER_DEPTH-1:0]       miss_match,
   output logic [61:0]                    miss_word,
   input  logic [TRACKER_DEPTH-1:0]       miss_entry,
   input  logic [TRACKER_DEPTH-1:0]       free_vector,
-  input  logic [4:0]                     free_count,
-  output logic                           tag_write,
-  output logic [6:0]                     tag_write_set,
+  input  logic [4:0]                     free_count,       // free entries before the last edge
+  input  logic [4:0]                     freed,            // plus those freed at the last edge
+  input  logic                           allocated,        // less one if allocated at the last edge
+  output logic                           write_ready,      // slot 0 writes its tag word when it advances
   output logic [61:0]                    tag_write_word,
   input  logic                           token_valid,
-  input  logic [SLOT_W-1:0]              token_entry,
   input  logic [TRACKER_DEPTH-1:0]       token_pick,
-  input  logic                           token_write,
+  input  logic                           planned_write,    // of the token planned at the last edge
   output logic                           token_take,
   output logic [TRACKER_DEPTH-1:0]       plan_pick,
   input  logic [35:0]                    plan_key,
@@ -118,8 +118,9 @@ module dfu_lookup
   // SLOT PLAN
   logic              plan_valid;
   logic              plan_token;
+  logic              plan_fresh;         // the planned token was taken at the last edge
+  logic              plan_write_q;
   logic              plan_write;
-  logic [SLOT_W-1:0] plan_entry;
   logic [N-1:0]      plan_pick_q;
 
   // SLOT 0
@@ -131,7 +132,10 @@ module dfu_lookup
   logic [CTX_W-1:0]  s0_ctx;
   logic [31:0]       s0_index;
   logic [ID_W-1:0]   s0_id;
-  logic [61:0]       s0_copy;            // tag-word copy of the token's entry
+  logic [61:0]       s0_copy_read;       // tag-word copy of the token's entry, as read
+  logic              s0_copy_stale;      // the tag write at the load edge went to its set
+  logic [61:0]       last_word;          // the word of the last tag write
+  logic [61:0]       s0_copy;
   logic [1:0]        s0_parity;
   logic [15:0]       s0_victim_high;     // the token's set, predecoded for the victim read
   logic [7:0]        s0_victim_low;
@@ -159,6 +163,7 @@ module dfu_lookup
   logic [DESC_W-1:0] s3_fill_data;
   logic              s4_hit;
   logic              s4_parity_ok;
+  logic              s4_miss;            // the request in slot 4 misses
   logic              s4_respond;
   logic              s4_good;
   logic [ID_W-1:0]   s4_id;
@@ -268,6 +273,16 @@ module dfu_lookup
   assign s0_set = s0_index[6:0];
   assign victim_high = s0_victim_high;
   assign victim_low = s0_victim_low;
+  // The entry's copy took the tag write of the load edge to its set, so slot 0 takes that word too.
+  // It is selected here from flops rather than at the end of the write's own cycle.
+  assign s0_copy = s0_copy_stale ? last_word : s0_copy_read;
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      last_word <= fill_word;
+    end
+  end
+
   assign own_way0 = s0_copy[28:0] == s0_tag;
   assign own_way1 = s0_copy[59:31] == s0_tag;
 
@@ -290,8 +305,7 @@ module dfu_lookup
   assign fill_word = victim ? {fill_way_word, s0_copy[30:0]} : {s0_copy[61:31], fill_way_word};
   assign write_now = advance && s0_valid && s0_token && s0_write;
 
-  assign tag_write = write_now;
-  assign tag_write_set = s0_set;
+  assign write_ready = s0_valid && s0_token && s0_write;
   assign tag_write_word = fill_word;
   assign fill_clear = write_now;
   assign fill_clear_set = s0_set;
@@ -343,7 +357,7 @@ module dfu_lookup
   assign s4_token = stage_valid[4] && stage_token[4];
   assign s4_hit_ok = s4_hit && s4_parity_ok;
 
-  assign miss_valid = advance && s4_request && !stage_null[4] && !s4_hit_ok;
+  assign miss_ready = stage_valid[4] && s4_miss;
   assign miss_key = {stage_ctx[4], stage_index[4]};
   assign miss_id = stage_id[4];
   assign miss_match = stage_match[4];
@@ -410,11 +424,24 @@ module dfu_lookup
   // Every request in flight may still need a new entry, so each one keeps a free entry in reserve.
   // A request accepted at this edge counts too; it selects between two compares made without it,
   // so the core input reaches only the last gate.
-  assign room = accept ? 5'(claims) + 5'd1 < free_count : 5'(claims) < free_count;
+  assign room = accept ? 6'(claims) + 6'(allocated) + 6'd1 < 6'(free_count) + 6'(freed)
+                       : 6'(claims) + 6'(allocated) < 6'(free_count) + 6'(freed);
   assign replay_busy = (plan_valid && !plan_token) || (s0_valid && s0_replay) || (stage_valid[1] && s1_replay);
   assign token_take = advance && token_valid;
   assign plan_replay = advance && !token_valid && |held_valid && !replay_busy && room;
   assign plan_pick = plan_pick_q;
+
+  // The planned entry is encoded here from its one-hot register, off the token pick
+  logic [SLOT_W-1:0] plan_entry;
+
+  always_comb begin
+    plan_entry = '0;
+    for (int e = 0; e < N; e++) begin
+      if (plan_pick_q[e]) begin
+        plan_entry = plan_entry | SLOT_W'(e);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,11 +451,27 @@ module dfu_lookup
     end
   end
 
+  // Whether the planned token writes is known from the tracker's flops in the cycle after the
+  // pick, and held here while the plan waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_fresh <= 1'b0;
+    end else begin
+      plan_fresh <= token_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_fresh) begin
+      plan_write_q <= planned_write;
+    end
+  end
+
+  assign plan_write = plan_fresh ? planned_write : plan_write_q;
+
   always_ff @(posedge clk) begin
     if (advance) begin
       plan_token <= token_take;
-      plan_write <= token_write;
-      plan_entry <= token_entry;
       plan_pick_q <= token_pick;
     end
   end
@@ -538,12 +581,8 @@ module dfu_lookup
         for (int l = 0; l < 8; l++) begin
           s0_victim_low[l] <= plan_key[2:0] == 3'(l);
         end
-        // The entry's copy takes this edge's tag write to its set, so the slot-0 register does too
-        if (tag_write && plan_same_set) begin
-          s0_copy <= tag_write_word;
-        end else begin
-          s0_copy <= plan_copy;
-        end
+        s0_copy_read <= plan_copy;
+        s0_copy_stale <= write_now && plan_same_set;
       end else if (plan_valid) begin
         s0_ctx <= replay_ctx;
         s0_index <= replay_index;
@@ -650,6 +689,7 @@ module dfu_lookup
     // Slot 3 to 4
     s4_hit <= s3_hit;
     s4_parity_ok <= s3_parity_ok;
+    s4_miss <= !stage_token[3] && !stage_null[3] && !(s3_hit && s3_parity_ok);
     s4_respond <= slot3_respond;
     s4_good <= slot3_good;
     s4_id <= slot3_id;
