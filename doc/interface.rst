@@ -264,8 +264,9 @@ port                   width dir    description
 ``fill_data``          256   in     R data
 ``fill_error``         1     in     RRESP was not OKAY
 ``tagq_valid``         1     out    region-tag lookup
-``tagq_ready``         1     in     taken by the crossbar; low only while a first lookup or a
-                                   second resend is held
+``tagq_ready``         1     in     taken by the crossbar; low while a first lookup is held, and
+                                   for a cycle after a resend is taken while another resend of
+                                   the partition is held
 ``tagq_page``          36    out    page number, base[47:12]
 ``tagq_slot``          5     out    miss-tracker entry
 ``tagq_resend``        1     out    1 for a lookup sent again after a retry answer
@@ -300,7 +301,8 @@ port                   width dir    description
 Tag result codes: 0 hit (``tagr_tag`` is valid), 1 miss (the line is being read and a second result
 for the same entry follows on the same lane; a miss result gives way to an answer on its lane and is
 then not sent, since the partition acts only on the final result), 2 retry (the bank's miss queue had no room, so the
-partition sends the lookup again with ``tagq_resend`` set once ``tagr_room`` is 1), 3 error (the
+partition picks the lookup in a cycle with ``tagr_room`` at 1 and sends it again, with
+``tagq_resend`` set, from its pick register in the next cycle), 3 error (the
 line read failed, and the descriptor is null).
 
 Configuration handshake. The decoder raises ``cfg_valid`` with the operation and holds it and its
