@@ -9,12 +9,13 @@ The bench runs are named as in ``designs/chitwan_dfu.json`` (for example ``test=
 Murphi models are the message model and the pipeline model that ``make model`` runs.
 
 State of the covers. Every bench run named below exists and runs in CI. Their content checks pass,
-including the DR-11 stuck-output signature, the DR-12 parity refill and the DR-7 common reopening,
-and the hit bound and the sustained rate of DR-3 and DR-4 are met. Every run but ``test=stalls``
-still fails on the fill bound or the order of tag-line groups, and ``test=resets`` also answers two
-requests taken before a reset from a random start; each is listed in ``signoff/pending``. Both
-Murphi models pass, and each rule they cover fails its model when switched off. DR-10 has not run,
-since no level has been routed.
+including the DR-11 stuck-output signature, the DR-12 parity refill, the DR-7 common reopening and
+every reset check of DR-8 and DR-9, and the hit bound and the sustained rate of DR-3 and DR-4 are
+met. Every run still fails on the fill bound or the order of tag-line groups, each listed in
+``signoff/pending``. Both Murphi models pass, and each rule they cover fails its model when switched
+off. The BIST checks also pass on the synthesized netlists (``make bench-gate``), and the four-state
+reset simulation passes on RTL and on the synthesized netlists. DR-10 has not run, since no level has
+been routed to the end.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ since no level has been routed.
      - The plan's 1.6% for the top left the top's M9 drop without margin.
      - medium
      - 2.0% for the top and 0.4% for a partition at peak, 3% at 1.25 times peak.
-     - sign-off ``ir`` at each level and the sum of both drops (not run yet)
+     - sign-off ``ir`` at each level and ``make check-ir-sum`` on both drops (the script runs; no level has a routed grid report yet)
    * - DR-11
      - An XOR fold of a word is zero for every good read in every background, so a macro with
        stuck outputs gives the good signature.

@@ -46,8 +46,21 @@ by make. `make help` lists the targets.
 - `make ci` is the test command that CI runs. It runs the sign-off function checks of both levels,
   the partition through placement with the floorplan check, and the early sign-off of both levels.
 
-Clock tree, routing, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and `make signoff`
-are not written yet.
+- `make cts`, `make route` and `make final LEVEL=dfu_partition` continue with the clock tree, global
+  and detailed routing with fill, and the final database with its GDS, netlist, SPEF and SDC. `make
+  views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
+  final database, and the top's placement reads them. These stages are written for both levels but
+  have been run on the partition alone.
+- `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
+  `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
+- The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers and SLVT share), `make check-flat-timing` (the whole hierarchy
+  in OpenSTA with each partition copy's SPEF), `make check-scan-shift` (a shift through all 36
+  chains) and `make check-ir-sum` (top and partition drops against 3% at 1.25 times peak). `make
+  check-selftest` shows each of them failing on its bad input in `tests/cases/`.
+
+`make signoff` is not written yet. Signoff's own measure of clock skew is held to the specification's
+30 ps by a goal in each sign-off configuration, so the project has no skew script of its own.
 
 ## Tools
 
