@@ -206,6 +206,9 @@ plan fixes (6,144 fill-buffer bits, 1,536 requester IDs and 1,488 tag-word bits 
 24-way read multiplexers behind it. The context table is about 1,200 cells, so ``N_CTX`` cannot
 close it.
 
+The registers added to meet 943 ps raise the synthesized counts to about 67,400 for a partition and
+48,300 for the top, which are the planned sizes from now on.
+
 Configuration and ordering
 --------------------------
 

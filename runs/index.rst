@@ -1,9 +1,11 @@
 Run records
 ===========
 
-Every run so far stops at global placement, on the RTL of the working tree at the time given. Timing is at the SS corner with ideal clocks, 28 ps of
-setup uncertainty and 5% derates. Hold, overflow and DRC have not been measured, because no run has
-reached the clock tree or routing.
+Runs P1 to P12 and T1 to T12 stop at global placement, on the RTL of the working tree at the time
+given. Their timing is at the SS corner with ideal clocks, 28 ps of setup uncertainty and 5%
+derates, and hold, overflow and DRC are not measured there. R1 takes the partition of commit 70dffdc
+on through the clock tree to global routing, with propagated clocks and hold at the FF corner. Times
+are UTC, month and day first.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +109,193 @@ reached the clock tree or routing.
      - not run
      - 46,041
      - 76.9%
+   * - P6
+     - ``dfu_partition``
+     - 12-23 23:08
+     - place
+     - -390
+     - -1006
+     - not run
+     - not run
+     - not run
+     - 69,046
+     - 57.1%
+   * - P7
+     - ``dfu_partition``
+     - 12-23 23:57
+     - place
+     - -219
+     - -199
+     - not run
+     - not run
+     - not run
+     - 68,430
+     - 57.0%
+   * - P8
+     - ``dfu_partition``
+     - 12-24 00:35
+     - place
+     - -158
+     - -200
+     - not run
+     - not run
+     - not run
+     - 69,923
+     - 57.0%
+   * - P9
+     - ``dfu_partition``
+     - 12-24 01:00
+     - place
+     - -107
+     - -7.7
+     - not run
+     - not run
+     - not run
+     - 70,138
+     - 57.0%
+   * - P10
+     - ``dfu_partition``
+     - 12-24 01:46
+     - place
+     - -52.6
+     - -46.6
+     - not run
+     - not run
+     - not run
+     - 71,415
+     - 57.0%
+   * - P11
+     - ``dfu_partition``
+     - 12-24 01:39
+     - place
+     - -86.9
+     - -95.0
+     - not run
+     - not run
+     - not run
+     - 70,210
+     - 56.9%
+   * - T4
+     - ``chitwan_dfu``
+     - 12-23 23:03
+     - place
+     - -872
+     - -484
+     - not run
+     - not run
+     - not run
+     - 54,838
+     - 77.4%
+   * - T5
+     - ``chitwan_dfu``
+     - 12-23 23:46
+     - place
+     - -908
+     - -571
+     - not run
+     - not run
+     - not run
+     - 57,558
+     - 77.7%
+   * - T6
+     - ``chitwan_dfu``
+     - 12-24 00:08
+     - place
+     - -992
+     - -487
+     - not run
+     - not run
+     - not run
+     - 56,966
+     - 77.7%
+   * - T7
+     - ``chitwan_dfu``
+     - 12-24 00:45
+     - place
+     - -834
+     - -345
+     - not run
+     - not run
+     - not run
+     - 55,475
+     - 77.6%
+   * - T8
+     - ``chitwan_dfu``
+     - 12-24 00:59
+     - place
+     - -803
+     - -239
+     - not run
+     - not run
+     - not run
+     - 52,134
+     - 77.4%
+   * - T9
+     - ``chitwan_dfu``
+     - 12-24 01:12
+     - place
+     - -874
+     - -506
+     - not run
+     - not run
+     - not run
+     - 52,910
+     - 77.4%
+   * - T10
+     - ``chitwan_dfu``
+     - 12-24 01:33
+     - place
+     - -780
+     - -314
+     - not run
+     - not run
+     - not run
+     - 52,711
+     - 77.4%
+   * - P12
+     - ``dfu_partition``
+     - 12-24 03:11
+     - place
+     - -54.0
+     - -61.6
+     - not run
+     - not run
+     - not run
+     - 70,443
+     - 57.0%
+   * - T11
+     - ``chitwan_dfu``
+     - 12-24 02:51
+     - place
+     - -196
+     - -1.8
+     - not run
+     - not run
+     - not run
+     - 53,219
+     - 77.4%
+   * - T12
+     - ``chitwan_dfu``
+     - 12-24 03:35
+     - stopped in global placement
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+     - not reached
+   * - R1
+     - ``dfu_partition``
+     - 12-24 02:59
+     - global route
+     - -541
+     - -1440
+     - -20.3 ps at FF
+     - 0
+     - not run
+     - 87,575
+     - 64.0%
 
 Cells count standard cells without taps. Utilization counts cells with taps and macros over the
 core, and at the top the partitions count as macros.
@@ -163,6 +352,120 @@ The ``rst_n`` bounds were split at the same time: two cycles into the partitions
 resets, which only have to see the reset on some edge of its four-cycle minimum, and one cycle to
 the gated ready and valid outputs. The outputs then missed by 28 to 141 ps, through the
 partition's 446 ps arc from ``rst_n`` to ``core_req_ready``.
+
+P6 to P11: the partition's pipeline
+-----------------------------------
+
+From P6 on, placement runs ``repair_timing`` at the slow corner with a 20 ps margin after electrical
+repair, on RVT and LVT only. Synthesis maps to small drives, and until then placement repaired only
+slew and capacitance. On the placed database of commit 70dffdc the step alone moved WNS from -1128 ps
+to -819 ps, with 1,669 cells resized and 179 buffers added. A second pass cut TNS by ten times in a
+trial but left WNS where it was, so the flow keeps one.
+
+The worst path of P5 ran from the slot-0 entry register through the tracker's copy multiplexer, the
+victim choice and a 24-way load into the tag-word copy flops::
+
+    Startpoint: u_lookup/s0_entry[0]$_DFFE_PP_
+    Endpoint: u_miss_tracker/g_entry[17].copy_q[17]$_DFF_P_
+                            -1119.1   slack (VIOLATED)
+
+The fixes keep every edge of the hit and fill paths and every pipeline rule. Each run below removed
+the worst family of the one before it.
+
+- P6: the planned token reads its tag-word copy, parity and key from a one-hot entry register, and
+  slot 0 registers the copy with the same edge's tag write folded in. The fifth-requester and
+  held-key decisions move to slot 1 from registered compares, and the held requests form a ring of
+  three. ``tagq_ready`` and ``fetch_ready`` drive only skid registers, and the spine inputs are
+  registered.
+- P7: token updates are applied one edge after the pick, masked until then. The whole R beat is
+  staged before it is written into its fill slot, and the victim set is predecoded.
+- P8 to P11: the aperture is compared against every context at once and the beat's context picks
+  the result, the fetch pick, key read and heap-base add take a cycle each, the extent end is
+  compared as base + size without a decrement, and slot 3's fill results are registered.
+
+P10 differs from P11 in one non-critical count that was taken an edge old. Its 35 ps gain is the
+spread that placement alone gives, so P11 is the figure of that RTL. P8 to P11 are not in the landed
+RTL as they stood. With the top's changes of T4 to T10, their resend pick never sent a lookup, because
+it read the one-cycle ``tagr_room`` a second time a cycle later, and the bench stopped with every
+tracker entry waiting (workload, partition 0: room at cycle 781, the pick at 782, no send). The
+landed RTL sends the picked lookup from the tracker's own flops, and the crossbar drops
+``tagq_ready`` for a cycle after a resend is taken while another of the partition's resends is held,
+so the input register is free whatever the partition's delay from room to resend.
+
+The paths left after P11 are spread over many families with fewer than 2,000 endpoints: token
+updates from the stage match, the victim into the 24 tag-word copies (about 1,500 endpoints), the
+aperture check into the lookup valid, the fill slot into the landing flops, and ``rst_n`` into
+``core_req_ready`` and ``core_rsp_valid`` (13 to 86 ps short). The ``rst_n`` pin sits on the spine
+edge and the core pins on the south edge, about 160 um apart, and the 300 ps budget of ``rst_n``
+leaves about 185 ps for that crossing.
+
+T4 to T11: the top
+------------------
+
+T4 to T10 ran with the timing views of the partition of commit 70dffdc. T4 took lookups into
+crossbar input registers, which replaced the bank input register without moving an edge. T5 put the
+descriptor reads into AXI input registers and gave each bank its own beat register. T7 carried every
+set number of the bank's valid and LRU flops as a registered two-part decode and kept the AXI round
+robin as a mask, and T8 registered the install block beside the crossbar's arbiter. T9 and T10 are
+the waiter-order changes, which cost and then regained some slack.
+
+At T10 the worst paths ended at partition pins, because the old views gave ``rst_n`` 1159 ps of
+setup and ``fill_slot`` 1150 ps. The worst path of the top's own logic ran from the crossbar input
+register through the grant into bank 1's directory address (-658 ps).
+
+T11 placed the top on the views of P7, with the top's RTL of T10. The partition's ports now start
+and end at flops, and WNS went from -780 ps to -196 ps. The worst paths are the asynchronous gating of the ready and
+valid outputs by ``rst_n``, bounded to one cycle less the output budget. ``rst_n`` enters the reset
+synchronizer at the west end and crosses the die in about 400 ps of buffered wire to the AXI
+outputs at the east end, or to the partitions' reset arc (about 390 ps) and their core outputs. The
+paths that start at ``scan_mode`` run through the synchronizer's bypass, which the flow's constraints
+leave free::
+
+    Startpoint: scan_mode (input port clocked by clk)
+    Endpoint: axi_arvalid (output port clocked by clk)
+                             -195.7   slack (VIOLATED)
+
+P12 and T12: the landed RTL
+---------------------------
+
+P12 is the partition of P11 with the resend fix, and T12 the top of T10 with the crossbar's ready
+fix, placed on P12's views. P12 reads -54.0 ps, 7 ps short of the 5% bound, and CI's own placement
+of the same commit gave the same figures to the last digit, so the run repeats at eight threads. Its
+worst paths are the stage-3 pick into the valid bits, the planned entry into the plan pick, and the
+victim into the tag-word copies::
+
+    Startpoint: u_lookup/s3_pick[16]$_DFF_P_
+    Endpoint: u_cache_state/valid[131]$_SDFFE_PP0P_
+                              -54.0   slack (VIOLATED)
+
+T12 did not finish. Its global placement came through the second timing-driven step at iteration
+2,375 (worst virtual slack -1.31 ns, as in T11) and then diverged: overflow stayed near 0.82 and the
+wirelength grew to 17 m against T11's 0.72 m, so it was stopped at iteration 7,370. T11 converged at
+iteration 3,501 with an overflow of 0.10. Its routability-driven step had reverted to its least
+congested state before the divergence. The landed top has therefore not been placed on the landed
+partition, and T11 is its latest figure.
+
+R1: clock tree and global route
+-------------------------------
+
+R1 runs the new stages on the partition of commit 70dffdc, whose placement read -1119 ps, so its
+timing figures show the stages rather than the design. The tree is built with BUFx12 cells on M5's
+wire RC, with the three macros' clock pins hung on the register tree's ungated leaves, and setup
+is repaired after the tree with the constraints sourced again. Setup repair is bounded in passes,
+since a missed clock can keep it running for hours.
+
+=================== ============ ============= ========= ======= ============
+stage               WNS setup    hold at FF    cells     SLVT    utilization
+=================== ============ ============= ========= ======= ============
+place (no repair)   -1119 ps     not run       69,543    0%      57.0%
+clock tree          -485 ps      -10.9 ps      80,623    2.0%    61.8%
+global route        -541 ps      -20.3 ps      87,575    3.6%    64.0%
+=================== ============ ============= ========= ======= ============
+
+The first global route, with a 0.25 adjustment on every layer, left 34,800 DRC markers after one
+detailed round of 42 minutes. With M2 and M3 held back, global routing ends with no overflow
+(M2 62.8%, M3 60.9%, M4 49.5%, M5 31.1% of resources used). Detailed routing of that run had not
+ended when this record was written, so the partition has no routed database, GDS or views yet.
 
 Sizes
 -----

@@ -10,28 +10,30 @@ IEEE 1149.1 TAP.
 ![Placed top level](runs/chitwan_dfu_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
-power grids, scan-stitched and placed. No level has a clock tree or routing yet, and no full
-`signoff run` has been made. Every open item is listed in `signoff/pending`.
+power grids, scan-stitched and placed. The clock tree and global routing have been run on an earlier
+partition, and no level has a detailed route, GDS or full `signoff run` yet. Every open item is
+listed in `signoff/pending`.
 
 ## Targets
 
 Figures come from the runs named, which are recorded in `runs/index.rst`. The bench figures come from
-the `workload` run of `make bench` on commit c7fda5b.
+`make bench` on the RTL that P12 placed.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | partition WNS -1078 ps, top -944 ps, placed, ideal clocks | P5, T3 | open |
-| hold at FF | 8 ps uncertainty | not measured | none | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | partition WNS -54 ps, top -196 ps, placed, ideal clocks | P12, T11 | open |
+| hold at FF | 8 ps uncertainty | -20 ps after global route of an earlier partition | R1 | open |
+| clock skew | at most 30 ps a level | not measured on the landed RTL | none | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
-| fill latency | at most 13 edges from the R beat | 23 edges during warm-up; the measured window passes | bench `workload` | open |
-| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.26 | bench `workload` | met in the bench |
-| partition utilization | at least 56% | 57.1% after placement | P4 | met at placement |
+| fill latency | at most 13 edges from the AXI4 R beat | 21 edges during warm-up; the measured window passes | bench `workload` | open |
+| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.229 | bench `workload` | met in the bench |
+| partition utilization | at least 56% | 57.0% after placement | P12 | met at placement |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
-| SLVT share | at most 28% of cells | 0% (placement uses none) | P4 | met at placement |
-| scan chains | 8 a partition, 4 at the top | 8 of 1,821 or 1,822 flops, 4 of 1,437 | P4, T1, floorplan check | stitched, shift not simulated |
+| SLVT share | at most 28% of cells | 0% after placement, 3.6% after global route | P12, R1 | met so far |
+| scan chains | 8 a partition, 4 at the top | 8 of 1,864 or 1,865 flops, 4 of 1,426; shift simulated through all 36 | earlier placed netlists, `make check-scan-shift` | met on placed netlists |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | 63,600 and 41,400 at synthesis | P4, T3 | planned sizes corrected |
-| MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL | bench `bist` | gate level not run |
+| cell estimates | 26,000 a partition, 16,000 at the top | 67,405 and 48,293 at synthesis, 70,443 and 53,219 after placement | P12, T11 | planned sizes corrected |
+| MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL and on the synthesized netlists | bench `bist`, `make bench-gate` | final netlist not run |
 
 ## Building
 
