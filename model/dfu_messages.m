@@ -111,7 +111,7 @@ var
   decoder: Decoder;
   bist: Bist;
 
--- HELPERS
+-- FUNCTIONS
 
 function older(a: Gen; b: Gen): Gen;
 begin

@@ -69,7 +69,7 @@ var
   pipe: array[0..4] of Stage;
   fill: array[Entry] of Fill;
 
--- HELPERS
+-- FUNCTIONS
 
 function other(w: Way): Way;
 begin

@@ -1344,7 +1344,7 @@ module chitwan_dfu_tb;
     return entry;
   endfunction
 
-  // RUN HELPERS
+  // RUN PROCEDURES
   function automatic void phase(string name);
     $display("PHASE %s at cycle %0d, %0.1f ns", name, cycle, $realtime);
   endfunction

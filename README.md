@@ -51,8 +51,8 @@ by make. `make help` lists the targets.
 - `make cts`, `make route` and `make final LEVEL=dfu_partition` continue with the clock tree, global
   and detailed routing with fill, and the final database with its GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
-  final database, and the top's placement reads them. These stages are written for both levels but
-  have been run on the partition alone.
+  final database, and the top's placement reads them. These stages have been run on the partition
+  alone, and only through global routing.
 - `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
   `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
