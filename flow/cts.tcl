@@ -93,7 +93,7 @@ repair_design
 
 # Setup is missed by about a nanosecond, and unbounded repair works through every failing endpoint for
 # hours without closing it. The WNS phase is held to 1,500 moves, and the TNS phase after it takes one
-# round for each of the worst tenth of the failing endpoints, about 25 minutes together here. The
+# round for each of the worst tenth of the failing endpoints, about a quarter of an hour together here. The
 # last-gasp sweep over all failing endpoints is skipped for the same reason.
 repair_timing -setup -repair_tns 10 -max_iterations 1500 -skip_last_gasp -verbose
 

@@ -23,8 +23,8 @@ estimate_parasitics -global_routing
 report_clock_skew -digits 1
 
 # REPAIR ON GLOBAL ROUTES
-# The same caps as after the tree hold here, and for the same reason: with the clock missed by about a
-# nanosecond, setup repair would otherwise run for hours.
+# Setup repair is capped as after the tree, and for the same reason: with the clock missed by about
+# half a nanosecond here, it would otherwise run for hours.
 repair_design
 repair_timing -setup -repair_tns 10 -max_iterations 500 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
@@ -44,13 +44,24 @@ write_stage_report 6_groute
 write_guides $level_dir/6_route.guide
 
 # DETAILED ROUTE
-# ROUTE_ITERATIONS bounds the rounds, 64 by default as in the router. A quick route of a changing
-# netlist may take fewer, and the markers it leaves are counted below.
+# ROUTE_ITERATIONS is the last round, counted from 0, and 64 by default as in the router. A quick route
+# of a changing netlist may stop earlier, and the markers it leaves are counted below. The routed
+# database is saved before fill, so that a failure after this point does not cost the route.
 detailed_route -output_drc $level_dir/6_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set violations [drt::detailed_route_num_drvs]
+write_db $level_dir/6_route_unfilled.odb
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage needs its own fillers, since a row takes the implant of the cells beside a gap.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^FILLER(xp5)?_ASAP7_75t_} [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
