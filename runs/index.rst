@@ -293,7 +293,7 @@ are UTC, month and day first.
      - -1440
      - -20.3 ps at FF
      - 0
-     - not run
+     - 4,635 after two detailed rounds
      - 87,575
      - 64.0%
 
@@ -463,9 +463,22 @@ global route        -541 ps      -20.3 ps      87,575    3.6%    64.0%
 =================== ============ ============= ========= ======= ============
 
 The first global route, with a 0.25 adjustment on every layer, left 34,800 DRC markers after one
-detailed round of 42 minutes. With M2 and M3 held back, global routing ends with no overflow
-(M2 62.8%, M3 60.9%, M4 49.5%, M5 31.1% of resources used). Detailed routing of that run had not
-ended when this record was written, so the partition has no routed database, GDS or views yet.
+detailed round of 42 minutes. With M2 at 0.5, M3 at 0.4, M4 at 0.25 and M5 at 0.15, global routing
+ends with no overflow (62.8%, 60.9%, 49.5% and 31.1% of the resources used), and two detailed
+rounds left 4,635 markers::
+
+    [INFO DRT-0199]   Number of violations = 4635.
+
+Most are end-of-line keep-outs on M2 to M4 (1,572), M3 spacing (838), shorts (490) and cut spacing
+on V3 and V4 (230). The run then stopped at the fill step, 100 minutes in, because repair had placed
+SLVT cells and the filler list held RVT cells alone::
+
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+The route stage now fills the rows of every threshold voltage and saves the routed database before
+fill, but the stage has not been run again. Hold repair after the tree added 6,820 buffers, mostly on
+scan-in paths, and about 4,000 more at global route. The partition therefore has no routed database,
+GDS or views yet.
 
 Sizes
 -----
