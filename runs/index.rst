@@ -4,7 +4,7 @@ Run records
 Runs P1 to P12 and T1 to T12 stop at global placement, on the RTL of the working tree at the time
 given. Their timing is at the SS corner with ideal clocks, 28 ps of setup uncertainty and 5%
 derates, and hold, overflow and DRC are not measured there. R1 takes the partition of commit 70dffdc
-on through the clock tree to global routing, with propagated clocks and hold at the FF corner. Times
+on through the clock tree and routing, with propagated clocks and hold at the FF corner. Times
 are UTC, month and day first.
 
 .. list-table::
@@ -287,8 +287,8 @@ are UTC, month and day first.
      - not reached
    * - R1
      - ``dfu_partition``
-     - 12-24 02:59
-     - global route
+     - 12-24 03:40
+     - detailed route, stopped at fill (figures from global route)
      - -541
      - -1440
      - -20.3 ps at FF

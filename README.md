@@ -10,8 +10,9 @@ IEEE 1149.1 TAP.
 ![Placed top level](runs/chitwan_dfu_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
-power grids, scan-stitched and placed. The clock tree and global routing have been run on an earlier
-partition, and no level has a detailed route, GDS or full `signoff run` yet. Every open item is
+power grids, scan-stitched and placed. The clock tree and routing have been run on an earlier partition,
+whose detailed route stopped at the fill step, and no level has a routed database, GDS or full
+`signoff run` yet. Every open item is
 listed in `signoff/pending`.
 
 ## Targets
@@ -52,7 +53,7 @@ by make. `make help` lists the targets.
   and detailed routing with fill, and the final database with its GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have been run on the partition
-  alone, and only through global routing.
+  alone, and the route stopped at its fill step.
 - `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
   `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
