@@ -109,6 +109,28 @@ are UTC, month and day first.
      - not run
      - 46,041
      - 76.9%
+   * - P5R
+     - ``dfu_partition``
+     - 12-23 22:10
+     - place
+     - -1119
+     - -2770
+     - not run
+     - not run
+     - not run
+     - 69,543
+     - 57.0%
+   * - T3R
+     - ``chitwan_dfu``
+     - 12-23 22:19
+     - place
+     - -1281
+     - -1255
+     - not run
+     - not run
+     - not run
+     - 46,748
+     - 76.9%
    * - P6
      - ``dfu_partition``
      - 12-23 23:08
@@ -355,6 +377,10 @@ partition's 446 ps arc from ``rst_n`` to ``core_req_ready``.
 
 P6 to P11: the partition's pipeline
 -----------------------------------
+
+P5R and T3R repeat P5 and T3 on the RTL of commit 70dffdc on a new machine, at eight and four
+threads, and are the starting point of the runs below. A placement of the RTL of commit f299fa3 at
+12-24 02:34 gave P7's figures to the last digit, and T11 placed the top on its views.
 
 From P6 on, placement runs ``repair_timing`` at the slow corner with a 20 ps margin after electrical
 repair, on RVT and LVT only. Synthesis maps to small drives, and until then placement repaired only

@@ -17,8 +17,8 @@ listed in `signoff/pending`.
 
 ## Targets
 
-Figures come from the runs named, which are recorded in `runs/index.rst`. The bench figures come from
-`make bench` on the RTL that P12 placed.
+Figures come from the runs named, which are recorded in `runs/index.rst`. P12 and the bench figures
+come from the RTL of commit 998b00b, T11 from that of commit f299fa3, and R1 from commit 70dffdc.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
