@@ -87,6 +87,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 unset_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells $::env(DONT_USE)]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_design

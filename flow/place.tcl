@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report $level_dir/4_place.rpt
 
-# Cells that the placer and repair may not choose. SLVT is kept for timing repair after the tree.
+# Cells that the placer and repair may not choose. SLVT is kept for timing repair.
 set_dont_use [get_lib_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]]
 
 # GLOBAL PLACEMENT
@@ -38,8 +38,11 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 
 # TIMING REPAIR
-# Synthesis maps to small drives, so setup is repaired here on the placed wires, with RVT and LVT
-# only. The 20 ps margin is kept for the clock tree and routing, which placement does not see.
+# Synthesis maps to small drives, so setup is repaired here on the placed wires. SLVT is allowed for
+# the paths that LVT cannot close, and the share is held to the specification's 28% by the floorplan
+# check. The 20 ps margin is kept for the clock tree and routing, which placement does not see.
+unset_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells $::env(DONT_USE)]
 repair_timing -setup -setup_margin 20 -max_buffer_percent 10
 
 # LEGALIZATION
