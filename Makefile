@@ -18,6 +18,7 @@ help:
 	@echo "                               one stage and the ones before it ($(LEVEL) now)"
 	@echo "make views                     LEF abstract and Liberty models of the routed dfu_partition"
 	@echo "make place-partition           dfu_partition from synthesis through global placement (CI)"
+	@echo "make signoff                   every level to GDS, sign-off of each level and the own checks"
 	@echo "make runs/LEVEL_place.png      placed layout picture of a level"
 	@echo "variables: THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) RTL_FILES=... (default: rtl/*.sv)"
 
@@ -202,3 +203,53 @@ ci-early-partition: ci-place-partition
 ci-early-top:
 	$(MAKE) --no-print-directory synth LEVEL=chitwan_dfu
 	signoff run signoff/chitwan_dfu.toml --early build/chitwan_dfu/1_synth.v -j $(THREADS) --out build/ci/chitwan_dfu-early
+
+# FULL SIGN-OFF
+# Every level from the checkout to GDS, its views, the sign-off command at each level and the project's
+# own checks on the final databases. It takes hours and runs outside CI. The partition's sign-off comes
+# first, since the top's configuration reads its report. Each step runs even when one before it failed,
+# and the last line counts them.
+FINAL_NETLISTS = build/chitwan_dfu/7_final.v build/dfu_partition/7_final.v
+SIGNOFF_STEPS  = signoff-dfu_partition signoff-chitwan_dfu final-floorplan-dfu_partition \
+                 final-floorplan-chitwan_dfu final-flat-timing final-scan-shift final-four-state \
+                 final-bench-gate final-ir-sum
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+
+signoff-build:
+	$(MAKE) final LEVEL=dfu_partition
+	$(MAKE) views
+	$(MAKE) final LEVEL=chitwan_dfu
+
+signoff: signoff-build
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+define signoff_rules
+signoff-$(1):
+	signoff run signoff/$(1).toml -j $$(THREADS)
+
+final-floorplan-$(1):
+	$$(MAKE) --no-print-directory check-floorplan LEVEL=$(1) CHECK_DATABASE=build/$(1)/7_final.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+final-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing
+
+final-scan-shift:
+	$(MAKE) --no-print-directory check-scan-shift LEVEL=chitwan_dfu \
+	  SCAN_PARTITION_DATABASE=build/dfu_partition/7_final.odb SCAN_TOP_DATABASE=build/chitwan_dfu/7_final.odb
+
+final-four-state:
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST="$(FINAL_NETLISTS)"
+
+final-bench-gate:
+	$(MAKE) --no-print-directory bench-gate GATE_TOP=build/chitwan_dfu/7_final.v GATE_PARTITION=build/dfu_partition/7_final.v
+
+final-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum
