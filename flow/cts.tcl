@@ -100,8 +100,9 @@ repair_timing -setup -repair_tns 10 -max_iterations 1500 -skip_last_gasp -verbos
 
 # Hold is repaired at the fast corner with a 10 ps margin, since hold inside the block reads 4 to 6 ps
 # worse in flat timing with the top. Repair keeps setup from getting worse, so paths that miss both keep
-# their hold miss.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+# their hold miss. The scan chains and the 256-bit fill inputs need most of the buffers: P13 stopped at
+# the cap of 10% of the cells (7,746 buffers) with 4.5 ps still missing, so the cap is 20%.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 
 # LEGALIZATION
 detailed_placement
