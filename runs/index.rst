@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Runs P1 to P12 and T1 to T12 stop at global placement, on the RTL of the working tree at the time
+Runs P1 to P13 and T1 to T12 stop at global placement, on the RTL of the working tree at the time
 given. Their timing is at the SS corner with ideal clocks, 28 ps of setup uncertainty and 5%
 derates, and hold, overflow and DRC are not measured there. R1 takes the partition of commit 70dffdc
 on through the clock tree and routing, with propagated clocks and hold at the FF corner. Times
@@ -307,6 +307,17 @@ are UTC, month and day first.
      - not run
      - not reached
      - not reached
+   * - P13
+     - ``dfu_partition``
+     - 12-24 05:00
+     - place
+     - -33.3
+     - -14.4
+     - not run
+     - not run
+     - not run
+     - 70,449
+     - 56.9%
    * - R1
      - ``dfu_partition``
      - 12-24 03:40
@@ -470,6 +481,20 @@ wirelength grew to 17 m against T11's 0.72 m, so it was stopped at iteration 7,3
 iteration 3,501 with an overflow of 0.10. Its routability-driven step had reverted to its least
 congested state before the divergence. The landed top has therefore not been placed on the landed
 partition, and T11 is its latest figure.
+
+P13: SLVT in placement's repair
+-------------------------------
+
+P13 is P12 with SLVT allowed in placement's ``repair_timing``, on the same RTL (commit e1a107b). The
+repair swapped 1,143 cells to SLVT (1.6% of the cells) and the worst path moved from the stage-3
+pick to the tracker's requester count, 21 ps better than P12::
+
+    setup at slow with ideal clocks: WNS -33.3 ps, TNS -14377.3 ps
+    Startpoint: u_miss_tracker/count[66]$_SDFFE_PP1P_
+
+The paths of P12 remain in the RTL and cost SLVT cells. Unbarring SLVT had also unbarred its scan,
+clock-gate and ``DFFHQx4`` cells in the clock-tree stage, so the barred list is now applied again after
+each unbar.
 
 R1: clock tree and global route
 -------------------------------

@@ -62,7 +62,9 @@ by make. `make help` lists the targets.
   chains) and `make check-ir-sum` (top and partition drops against 3% at 1.25 times peak). `make
   check-selftest` shows each of them failing on its bad input in `tests/cases/`.
 
-`make signoff` is not written yet. Signoff's own measure of clock skew is held to the specification's
+`make signoff` builds both levels to GDS and the partition's views, runs `signoff run` on the
+partition and then on the top, and then the project's own checks on the final databases and netlists.
+It takes hours and runs outside CI. Signoff's own measure of clock skew is held to the specification's
 30 ps by a goal in each sign-off configuration, so the project has no skew script of its own.
 
 ## Tools
