@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Runs P1 to P13 and T1 to T12 stop at global placement, on the RTL of the working tree at the time
+Runs P1 to P13 and T1 to T18 stop at global placement, on the RTL of the working tree at the time
 given. Their timing is at the SS corner with ideal clocks, 28 ps of setup uncertainty and 5%
 derates, and hold, overflow and DRC are not measured there. R1 takes the partition of commit 70dffdc
 on through the clock tree and routing, with propagated clocks and hold at the FF corner. Times
@@ -318,6 +318,72 @@ are UTC, month and day first.
      - not run
      - 70,449
      - 56.9%
+   * - T13
+     - ``chitwan_dfu``
+     - 12-24 before 05:35
+     - stopped at the legalization check
+     - -55.7 (repair's last figure)
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - T14
+     - ``chitwan_dfu``
+     - before 05:35
+     - place
+     - -27.3
+     - -0.1
+     - not run
+     - not run
+     - not run
+     - 53,419
+     - 77.4%
+   * - T15
+     - ``chitwan_dfu``
+     - before 06:35
+     - place
+     - -69.6
+     - -0.5
+     - not run
+     - not run
+     - not run
+     - 53,485
+     - 77.4%
+   * - T16
+     - ``chitwan_dfu``
+     - before 06:35
+     - place
+     - -12.0
+     - -0.02
+     - not run
+     - not run
+     - not run
+     - 51,842
+     - 77.3%
+   * - T17
+     - ``chitwan_dfu``
+     - before 06:35
+     - place (T16 repeated)
+     - -12.0
+     - -0.02
+     - not run
+     - not run
+     - not run
+     - 51,842
+     - 77.3%
+   * - T18
+     - ``chitwan_dfu``
+     - 12-24 06:57
+     - place
+     - -65.1
+     - -16.4
+     - not run
+     - not run
+     - not run
+     - 64,051
+     - 78.3%
    * - R1
      - ``dfu_partition``
      - 12-24 03:40
@@ -495,6 +561,52 @@ pick to the tracker's requester count, 21 ps better than P12::
 The paths of P12 remain in the RTL and cost SLVT cells. Unbarring SLVT had also unbarred its scan,
 clock-gate and ``DFFHQx4`` cells in the clock-tree stage, so the barred list is now applied again after
 each unbar.
+
+T13 to T18: the top on P12's views
+----------------------------------
+
+These runs place the top on the placement-level views of P12, so every figure is an estimate. The
+slack in the table above comes from wires estimated again on the legalized database, for T14 to T17
+in a separate session and for T18 by the placement report, which now does so. Repair's own figure before legalization, which the report
+gave until then, read 21 to 53 ps better (T14 +20.1 ps, T16 +9.0 ps).
+
+T12 had diverged because the reset synchronizer's ten-cell fence was a placement region of its own,
+whose overflow global placement averaged with the die's. The routability snapshot was then taken at
+iteration 3, and the timing and routability steps ran while the cells were still bunched. The
+synchronizer's cells are now fixed before global placement, one a row, level with the west
+partitions' ``rst_n`` pins. T13 put them in one row and failed the legalization check, since repair
+resized the fixed cells in place and they overlapped. From T14 on, global placement converges at
+iteration 738 to 1,047 with an overflow of 0.10 and 0.54 to 0.71 m of wirelength (T11: iteration
+3,501, 0.72 m).
+
+The synchronizer now drives the ready and valid gating and the partitions' ``rst_n`` on a net of its
+own, and the top's registers through a buffer. In T11 the Steiner path from the synchronizer to
+``axi_arvalid`` ran 660 um through the reset tree, against about 380 um straight. T15 moved the top's
+scan flops and clock gates behind a buffer of their own, which took the partitions' ``scan_en`` pins
+off a 7,655-load tree, and T16 floors the target density at 0.5, since the top's cells fill a fifth of
+its free core and at 0.26 the banks' logic spread across the spine in chains of wire buffers.
+
+================================= =========== ========== ========= =========
+path                              T11         T14        T16       T18
+================================= =========== ========== ========= =========
+worst (re-estimated)              -195.7 ps   -27.3 ps   -12.0 ps  -65.1 ps
+``rst_n`` to ``axi_arvalid``      -126.4 ps   +50.6 ps   +32 ps    +12.9 ps
+``rst_n`` to ``core1_req_ready``  -124.2 ps   +37.3 ps   +43 ps    +35.2 ps
+================================= =========== ========== ========= =========
+
+T16 repeated from the floorplan as T17, line for line, at four threads. A probe of T16 at global
+route, without repair, read -155 ps in tag bank 0's ``result_tag`` and -9.7 ps on ``axi_arvalid``.
+
+T18 adds a tag-bank change that answers more waiters of a line from one R beat, with two overflow
+blocks of 12 waiters and a line copy each a bank. It cut the bench's fill-bound misses from 200 to 81
+and its order misses from 139 to 64 over the eight runs, but took the top from 51,842 to 64,051
+cells, and its bank's line request into the AXI address register reads -65.1 ps::
+
+    Startpoint: u_tagbank0/read_valid$_SDFFE_PN0P_
+    Endpoint: u_axi_master/main_addr[6]$_DFFE_PP_
+                             -65.1   slack (VIOLATED)
+
+The change is therefore not in the landed RTL.
 
 R1: clock tree and global route
 -------------------------------
