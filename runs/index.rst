@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Runs P1 to P13 and T1 to T18 stop at global placement, on the RTL of the working tree at the time
+Runs P1 to P18 and T1 to T18 stop at global placement, on the RTL of the working tree at the time
 given. Their timing is at the SS corner with ideal clocks, 28 ps of setup uncertainty and 5%
 derates, and hold, overflow and DRC are not measured there. R1 takes the partition of commit 70dffdc
 on through the clock tree and routing, with propagated clocks and hold at the FF corner. Times
@@ -318,6 +318,61 @@ are UTC, month and day first.
      - not run
      - 70,449
      - 56.9%
+   * - P14
+     - ``dfu_partition``
+     - before 07:15
+     - place
+     - -65.6
+     - -0.26
+     - not run
+     - not run
+     - not run
+     - 69,566
+     - 56.9%
+   * - P15
+     - ``dfu_partition``
+     - before 07:15
+     - place
+     - -31.4
+     - -0.08
+     - not run
+     - not run
+     - not run
+     - 69,786
+     - 56.9%
+   * - P16
+     - ``dfu_partition``
+     - before 07:15
+     - place
+     - -42.5
+     - -1.2
+     - not run
+     - not run
+     - not run
+     - 69,773
+     - 56.9%
+   * - P17
+     - ``dfu_partition``
+     - before 07:15
+     - place
+     - -22.4
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 69,933
+     - 57.0%
+   * - P18
+     - ``dfu_partition``
+     - before 07:15
+     - place
+     - -0.1
+     - -0.0001
+     - not run
+     - not run
+     - not run
+     - 69,931
+     - 57.0%
    * - T13
      - ``chitwan_dfu``
      - 12-24 before 05:35
@@ -561,6 +616,34 @@ pick to the tracker's requester count, 21 ps better than P12::
 The paths of P12 remain in the RTL and cost SLVT cells. Unbarring SLVT had also unbarred its scan,
 clock-gate and ``DFFHQx4`` cells in the clock-tree stage, so the barred list is now applied again after
 each unbar.
+
+P14 to P18: the partition's worst paths in the RTL
+--------------------------------------------------
+
+P14 to P18 start from P13's flow, SLVT in repair included, and change the RTL behind P12's worst
+paths. Their slack is repair's own figure from before legalization, which the placement report gave
+until T18. Every port trace of the bench is the same, cycle for cycle, as before the changes, in all
+eight runs with seeds 1 to 3 and on the synthesized netlists, and the bench's miss counts are
+unchanged.
+
+- P14: slot 3 takes its key and its valid-bit write from flops registered in slot 2, the tag result's
+  entry is compared in encoded form, and the valid-bit set no longer waits for a cancel that the
+  victim's clear already wins. The copies take the tag-write word through one multiplexer. The
+  tracker keeps its planned flags per entry and a signed count of unplanned requesters, and the
+  aperture is selected first and checked with one carry-save compare. The tracker's key into the
+  aperture check became the worst path (-65.6 ps).
+- P15: each entry keeps its context one-hot for the aperture select, and the sums of unplanned
+  requesters are formed ahead of the late slot-3 answer. ``rst_n`` into ``core_req_ready`` led
+  (-31.4 ps).
+- P16 moved the ``rst_n`` pin to the core edge alone, and read -42.5 ps, since the gate stayed beside
+  the lookup's ready flop. It was not kept.
+- P17: ``core_req_ready`` is gated in the partition module, beside its pin, and the tag status is
+  decoded into a flop at the input. The token pick qualifies an entry by ``arrived`` alone, which an
+  assertion shows implies ``busy``. The worst path left is ``rst_n`` from the north pin into
+  ``core_req_ready`` (-22.4 ps); the next is -2.7 ps.
+- P18 also moved the ``rst_n`` pin to the core edge, between the ready and valid pins, and read
+  -0.1 ps. The top would then have to bring the partitions' reset round each partition to its die
+  edge, within the 8 um channels, so the pin move is not in the landed RTL and P17 is its figure.
 
 T13 to T18: the top on P12's views
 ----------------------------------
