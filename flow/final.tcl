@@ -22,13 +22,7 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
 }
-utl::redirectStringBegin
-check_setup -unconstrained_endpoints
-set unconstrained [string trim [utl::redirectStringEnd]]
-if {$unconstrained ne ""} {
-  puts $unconstrained
-  error "unconstrained endpoints in the routed design"
-}
+check_constrained "in the routed design"
 
 # DATABASE, DEF AND NETLIST
 # Both are written before extraction, which drops the router's patches from the database.

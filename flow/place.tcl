@@ -2,8 +2,6 @@ source $::env(FLOW_DIR)/platform.tcl
 load_checkpoint 3_pdn
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set report $level_dir/4_place.rpt
 
 # Cells that the placer and repair may not choose. SLVT is kept for timing repair.
 set_dont_use [get_lib_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]]
@@ -51,14 +49,7 @@ check_placement -verbose
 global_connect
 
 # CHECKS
-# Every endpoint is constrained.
-utl::redirectStringBegin
-check_setup -unconstrained_endpoints
-set unconstrained [string trim [utl::redirectStringEnd]]
-if {$unconstrained ne ""} {
-  puts $unconstrained
-  error "unconstrained endpoints after placement"
-}
+check_constrained "after placement"
 
 # Every macro lies in the core, on the manufacturing grid, and overlaps no other.
 set core [$block getCoreArea]
@@ -97,39 +88,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPORTS
-set cells 0
-set flops 0
-set slvt 0
-set taps 0
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + [$master getArea]}]
-  if {[string match TAPCELL* [$master getName]]} {
-    incr taps
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-  if {[$master isSequential]} {
-    incr flops
-  }
-}
-set file [open $report w]
-puts $file [format "cells %d (taps %d apart), sequential %d, SLVT %d (%.1f%%)" $cells $taps $flops $slvt \
-  [expr {100.0 * $slvt / $cells}]]
-puts $file [format "utilization %.1f%% (cells with taps %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area / double($dbu * $dbu)}] \
-  [expr {$macro_area / double($dbu * $dbu)}] [expr {$core_area / double($dbu * $dbu)}]]
-puts $file [format "setup at %s with ideal clocks: WNS %.1f ps, TNS %.1f ps" $corner \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-close $file
-puts [read [open $report]]
+write_stage_report 4_place
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 > $level_dir/4_place_paths.rpt
 

@@ -90,7 +90,8 @@ proc save_checkpoint {name} {
 }
 
 # Cells, utilization and slack of a stage, in LEVEL_DIR/NAME.rpt and the log, with the stage's own
-# lines after them. Fill and decap cells count neither as cells nor in the utilization.
+# lines after them. Fill and decap cells count neither as cells nor in the utilization. A session with
+# one corner reports its setup alone, as placement does with ideal clocks.
 proc write_stage_report {name {lines {}}} {
   global level_dir corners
   set block [ord::get_db_block]
@@ -131,16 +132,32 @@ proc write_stage_report {name {lines {}}} {
     [format "utilization %.1f%% (cells with taps %.0f um2, macros %.0f um2, core %.0f um2)" \
       [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area / double($dbu * $dbu)}] \
       [expr {$macro_area / double($dbu * $dbu)}] [expr {$core_area / double($dbu * $dbu)}]]]
-  foreach {check side corner} {setup max slow hold min fast} {
-    if {$corner in $corners} {
-      set scene [sta::find_scene $corner]
-      lappend text [format "%s at %s: WNS %.1f ps, TNS %.1f ps" $check $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  if {[llength $corners] == 1} {
+    lappend text [format "setup at %s with ideal clocks: WNS %.1f ps, TNS %.1f ps" [lindex $corners 0] \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  } else {
+    foreach {check side corner} {setup max slow hold min fast} {
+      if {$corner in $corners} {
+        set scene [sta::find_scene $corner]
+        lappend text [format "%s at %s: WNS %.1f ps, TNS %.1f ps" $check $corner \
+          [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+          [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+      }
     }
   }
   set file [open $level_dir/$name.rpt w]
   puts $file [join [concat $text $lines] \n]
   close $file
   puts [join [concat $text $lines] \n]
+}
+
+# Stops the stage on any endpoint that no constraint reaches.
+proc check_constrained {stage} {
+  utl::redirectStringBegin
+  check_setup -unconstrained_endpoints
+  set unconstrained [string trim [utl::redirectStringEnd]]
+  if {$unconstrained ne ""} {
+    puts $unconstrained
+    error "unconstrained endpoints $stage"
+  }
 }
