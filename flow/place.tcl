@@ -88,6 +88,8 @@ foreach inst [$block getInsts] {
 }
 
 # REPORTS
+# Repair's own figure predates legalization, so the wires are estimated again for the reports.
+estimate_parasitics -placement
 write_stage_report 4_place
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 > $level_dir/4_place_paths.rpt
