@@ -74,6 +74,7 @@ module chitwan_dfu
 
   // RESET
   logic rst_n_sync;
+  logic port_rst_n;
 
   // DESCRIPTOR READS AND R BEAT
   logic [N_PARTITIONS-1:0]              fetch_valid;
@@ -156,10 +157,11 @@ module chitwan_dfu
   // RESET AND TEST ACCESS
 
   dfu_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_n_sync)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (rst_n_sync),
+    .port_rst_n (port_rst_n)
   );
 
   dfu_tap u_tap (
@@ -200,7 +202,7 @@ module chitwan_dfu
 
   dfu_partition u_part0 (
     .clk                (clk),
-    .rst_n              (rst_n_sync),
+    .rst_n              (port_rst_n),
     .core_req_valid     (core0_req_valid),
     .core_req_ready     (core0_req_ready),
     .core_req_data      (core0_req_data),
@@ -250,7 +252,7 @@ module chitwan_dfu
 
   dfu_partition u_part1 (
     .clk                (clk),
-    .rst_n              (rst_n_sync),
+    .rst_n              (port_rst_n),
     .core_req_valid     (core1_req_valid),
     .core_req_ready     (core1_req_ready),
     .core_req_data      (core1_req_data),
@@ -300,7 +302,7 @@ module chitwan_dfu
 
   dfu_partition u_part2 (
     .clk                (clk),
-    .rst_n              (rst_n_sync),
+    .rst_n              (port_rst_n),
     .core_req_valid     (core2_req_valid),
     .core_req_ready     (core2_req_ready),
     .core_req_data      (core2_req_data),
@@ -350,7 +352,7 @@ module chitwan_dfu
 
   dfu_partition u_part3 (
     .clk                (clk),
-    .rst_n              (rst_n_sync),
+    .rst_n              (port_rst_n),
     .core_req_valid     (core3_req_valid),
     .core_req_ready     (core3_req_ready),
     .core_req_data      (core3_req_data),
@@ -404,6 +406,7 @@ module chitwan_dfu
   dfu_cmd_decoder u_cmd_decoder (
     .clk                (clk),
     .rst_n              (rst_n_sync),
+    .port_rst_n         (port_rst_n),
     .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
@@ -428,6 +431,7 @@ module chitwan_dfu
   dfu_axi_master u_axi_master (
     .clk         (clk),
     .rst_n       (rst_n_sync),
+    .port_rst_n  (port_rst_n),
     .scan_en     (scan_en),
     .fetch_valid (fetch_valid),
     .fetch_ready (fetch_ready),

@@ -4,6 +4,7 @@ module dfu_axi_master
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 port_rst_n,
   input  logic                                 scan_en,
 
   // DESCRIPTOR READS
@@ -188,7 +189,7 @@ module dfu_axi_master
     end
   end
 
-  assign axi_arvalid = main_valid & rst_n;
+  assign axi_arvalid = main_valid & port_rst_n;
   assign axi_araddr = {main_addr, 5'b0};
   assign axi_arid = main_id;
 
@@ -197,7 +198,7 @@ module dfu_axi_master
 
   logic east_clk;
 
-  assign axi_rready = rst_n;
+  assign axi_rready = port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module dfu_cmd_decoder
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     scan_en,
 
   // COMMAND LINK
@@ -185,7 +186,7 @@ module dfu_cmd_decoder
     end
   end
 
-  assign cmd_ready = ready_q & rst_n;
+  assign cmd_ready = ready_q & port_rst_n;
 
   // A held link is idle once no configuration handshake is open and no beat can transfer.
   assign cmd_idle = cmd_hold

@@ -113,28 +113,66 @@ place_pin_group west {tck trst_n tms tdi tdo} [expr {$spine_from + 0.70 * $spine
   [expr {$spine_from + 0.95 * $spine_span}]
 check_pins_placed
 
-# RESET SYNCHRONIZER
-# A fence of four rows beside the rst_n pin holds the synchronizer, so that the asserting path starts
-# at the west edge. Left free, global placement put it 70 um into the spine.
-set pin_box [[$block findBTerm rst_n] getBBox]
-set row_height [expr {round($row * $dbu)}]
-set fence_y [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 / $row_height - 2) * $row_height}]
-set fence_x [[$block getCoreArea] xMin]
-set region [odb::dbRegion_create $block reset_sync]
-odb::dbBox_create $region $fence_x $fence_y [expr {$fence_x + round(6.48 * $dbu)}] [expr {$fence_y + 4 * $row_height}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region reset_sync]
-foreach inst [$block getInsts] {
-  if {[string match u_reset_sync/* [$inst getName]]} {
-    $group addInst $inst
-  }
-}
-puts "reset synchronizer: [llength [$group getInsts]] cells in [micron $fence_x] [micron $fence_y]"
-
 # ROWS AND TAPS
 # Rows stop 1 um from the partitions and the macros' backs, and 2 um from a macro's pin side.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2.0 -halo_width_y 1.0
+
+# RESET SYNCHRONIZER
+# The synchronizer is fixed in the spine, level with the west partitions' rst_n pins, so that its
+# port net runs to the four partitions and the gated outputs without a detour. A fence is not used:
+# global placement averages the overflow of a fence's region with the die's, so a ten-cell fence set
+# off the routability and timing steps long before the die's cells had spread. Repair still resizes
+# fixed cells in place, so each cell gets a row of its own with 2 um free to its right.
+lassign [[$part0 findITerm rst_n] getAvgXY] found north_x north_y
+lassign [[$part2 findITerm rst_n] getAvgXY] found south_x south_y
+set sync_x [expr {($north_x + $south_x) / 2}]
+set sync_y [expr {($north_y + $south_y) / 2}]
+set sync_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync/* [$inst getName]] && ![string match TIE* [[$inst getMaster] getName]]} {
+    lappend sync_cells $inst
+  }
+}
+set sync_cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sync_cells]
+set row_height [expr {round($row * $dbu)}]
+set column_bottom [expr {$sync_y - [llength $sync_cells] / 2 * $row_height}]
+set column {}
+foreach sync_row [$block getRows] {
+  set box [$sync_row getBBox]
+  if {[$box xMin] <= $sync_x && $sync_x < [$box xMax] && [$box yMin] >= $column_bottom} {
+    lappend column [list [$box yMin] $sync_row]
+  }
+}
+set column [lrange [lsort -integer -index 0 $column] 0 [expr {[llength $sync_cells] - 1}]]
+if {[llength $column] < [llength $sync_cells]} {
+  error "[llength $column] rows at the reset synchronizer's place, [llength $sync_cells] wanted"
+}
+set room [expr {round(2.0 * $dbu)}]
+foreach inst $sync_cells entry $column {
+  set sync_row [lindex $entry 1]
+  set row_box [$sync_row getBBox]
+  set site_width [[$sync_row getSite] getWidth]
+  set taken {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$other isPlaced] && ![[$other getMaster] isBlock] && [$box yMin] == [$row_box yMin]} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x [expr {[$row_box xMin] + ($sync_x - [$row_box xMin]) / $site_width * $site_width}]
+  set width [[$inst getMaster] getWidth]
+  foreach span [lsort -integer -index 0 $taken] {
+    if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width + $room} {
+      set x [lindex $span 1]
+    }
+  }
+  $inst setOrient [$sync_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+}
+puts [format "reset synchronizer: %d cells fixed in rows from %.2f um at %.2f um" [llength $sync_cells] \
+  [micron [lindex $column 0 0]] [micron $sync_x]]
 
 # SCAN FLOPS
 source $::env(FLOW_DIR)/scan_swap.tcl
