@@ -177,4 +177,23 @@ puts [format "reset synchronizer: %d cells fixed in rows from %.2f um at %.2f um
 # SCAN FLOPS
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# SCAN ENABLE
+# The top's own scan flops and clock gates move behind a buffer of their own, which placement gives
+# its fanout tree, and the partitions' scan_en pins keep the port's net. Their 491 ps setup then
+# follows a short buffered path from the west edge instead of the leaves of a tree of 7,000 loads.
+set scan_net [[$block findBTerm scan_en] getNet]
+set tree_net [odb::dbNet_create $block scan_en_cells]
+set tree_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_en_cells_buffer]
+set moved 0
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+    $iterm disconnect
+    $iterm connect $tree_net
+    incr moved
+  }
+}
+[$tree_buffer findITerm A] connect $scan_net
+[$tree_buffer findITerm Y] connect $tree_net
+puts "scan enable: $moved cell pins behind scan_en_cells_buffer, [llength [$scan_net getITerms]] pins left on scan_en"
+
 save_checkpoint 2_floorplan
