@@ -9,7 +9,9 @@ set report $level_dir/4_place.rpt
 set_dont_use [get_lib_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]]
 
 # GLOBAL PLACEMENT
-# The target density leaves the standard cells a tenth more room than an even spread over the free core.
+# The target density leaves the standard cells a tenth more room than an even spread over the free core,
+# and is at least 0.5. The top's cells fill a fifth of its free core, and spread that thin, the tag
+# banks' logic ran across the spine in chains of wire buffers.
 set core_area [[$block getCoreArea] area]
 set macro_area 0
 set cell_area 0
@@ -21,7 +23,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getArea]}]
   }
 }
-set density [expr {min(0.95, double($cell_area) / ($core_area - $macro_area) + 0.10)}]
+set density [expr {min(0.95, max(0.5, double($cell_area) / ($core_area - $macro_area) + 0.10))}]
 # Timing-driven placement would keep its trial buffers, which chain the loads of wide nets; the trees
 # below replace them. The congestion estimate counts the tracks of the signal layers set at the floorplan.
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $density
