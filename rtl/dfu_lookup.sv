@@ -33,8 +33,7 @@ module dfu_lookup
   output logic [61:0]                    miss_word,
   input  logic [TRACKER_DEPTH-1:0]       miss_entry,
   input  logic [TRACKER_DEPTH-1:0]       free_vector,
-  input  logic [4:0]                     free_count,       // free entries before the last edge
-  input  logic [4:0]                     freed,            // plus those freed at the last edge
+  input  logic [4:0]                     free_entries,     // free after the frees of the last edge
   input  logic                           allocated,        // less one if allocated at the last edge
   output logic                           write_ready,      // slot 0 writes its tag word when it advances
   output logic [61:0]                    tag_write_word,
@@ -48,6 +47,7 @@ module dfu_lookup
   input  logic [1:0]                     plan_parity,
   input  logic                           plan_same_set,
   output logic [TRACKER_DEPTH-1:0]       slot3_pick,       // one-hot
+  output logic [SLOT_W-1:0]              slot3_entry,
   output logic                           slot3_done,
   output logic                           slot3_write,
   input  logic                           slot3_final,
@@ -147,7 +147,7 @@ module dfu_lookup
   logic              s1_held_key;         // a held request has the same key
   logic              stage_write [1:4];   // write token
   logic              stage_wrote [1:4];   // the token wrote the tag word
-  logic              stage_cancel [1:4];  // a later tag write took its way
+  logic              stage_cancel [1:3];  // a later tag write took its way
   logic              stage_way [1:4];
   logic [SLOT_W-1:0] stage_entry [1:4];
   logic [CTX_W-1:0]  stage_ctx [1:4];
@@ -312,10 +312,12 @@ module dfu_lookup
   assign fill_clear_way = victim;
 
   // CANCELLED VALID WRITES
-  logic [3:1] cancel_now;
+  // A tag write at the edge of slot 3's valid-bit write needs no cancel, since the clear of the
+  // victim wins over a set of the same way in the valid flops and in slot 2's copy of them.
+  logic [2:1] cancel_now;
 
   always_comb begin
-    for (int k = 1; k <= 3; k++) begin
+    for (int k = 1; k <= 2; k++) begin
       cancel_now[k] = write_now && stage_valid[k] && stage_token[k] && stage_wrote[k]
                    && stage_index[k][6:0] == s0_set && stage_way[k] == victim;
     end
@@ -340,12 +342,13 @@ module dfu_lookup
 
   assign s3_token = stage_valid[3] && stage_token[3];
   assign slot3_pick = s3_pick;
+  assign slot3_entry = stage_entry[3];
   assign slot3_done = advance && s3_token;
   assign slot3_write = stage_write[3];
   assign s3_parity_ok = (^data_rdata[127:0] == s3_parity[0]) && (^data_rdata[255:128] == s3_parity[1]);
 
   assign fill_set = advance && s3_token && stage_write[3] && stage_wrote[3] && slot3_final && slot3_good
-                 && !stage_cancel[3] && !cancel_now[3];
+                 && !stage_cancel[3];
   assign fill_set_set = stage_index[3][6:0];
   assign fill_set_way = stage_way[3];
   assign hit_touch = advance && s2_hit;
@@ -424,8 +427,8 @@ module dfu_lookup
   // Every request in flight may still need a new entry, so each one keeps a free entry in reserve.
   // A request accepted at this edge counts too; it selects between two compares made without it,
   // so the core input reaches only the last gate.
-  assign room = accept ? 6'(claims) + 6'(allocated) + 6'd1 < 6'(free_count) + 6'(freed)
-                       : 6'(claims) + 6'(allocated) < 6'(free_count) + 6'(freed);
+  assign room = accept ? 6'(claims) + 6'(allocated) + 6'd1 < 6'(free_entries)
+                       : 6'(claims) + 6'(allocated) < 6'(free_entries);
   assign replay_busy = (plan_valid && !plan_token) || (s0_valid && s0_replay) || (stage_valid[1] && s1_replay);
   assign token_take = advance && token_valid;
   assign plan_replay = advance && !token_valid && |held_valid && !replay_busy && room;
@@ -635,12 +638,14 @@ module dfu_lookup
     stage_equal[1] <= s0_equal[3:1];
     s1_replay <= s0_replay;
     s1_held_key <= s0_held_key;
+    for (int k = 2; k <= 3; k++) begin
+      stage_cancel[k] <= stage_cancel[k-1] || cancel_now[k-1];
+    end
 
     for (int k = 2; k <= 4; k++) begin
       stage_token[k] <= stage_token[k-1];
       stage_write[k] <= stage_write[k-1];
       stage_wrote[k] <= stage_wrote[k-1];
-      stage_cancel[k] <= stage_cancel[k-1] || cancel_now[k-1];
       stage_entry[k] <= stage_entry[k-1];
       stage_ctx[k] <= stage_ctx[k-1];
       stage_index[k] <= stage_index[k-1];

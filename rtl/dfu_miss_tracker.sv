@@ -25,8 +25,7 @@ module dfu_miss_tracker
   input  logic [61:0]                    miss_word,
   output logic [TRACKER_DEPTH-1:0]       miss_entry,
   output logic [TRACKER_DEPTH-1:0]       free_vector,
-  output logic [4:0]                     free_count,       // free entries before the last edge
-  output logic [4:0]                     freed,            // entries freed at the last edge
+  output logic [4:0]                     free_entries,     // free after the frees of the last edge
   output logic                           allocated,        // an entry was allocated at the last edge
   output logic                           busy_any,
 
@@ -48,6 +47,7 @@ module dfu_miss_tracker
   // TOKEN IN SLOT 3
   input  logic [TRACKER_DEPTH-1:0]       slot2_pick,       // entry of the token in slot 2, one-hot
   input  logic [TRACKER_DEPTH-1:0]       slot3_pick,       // entry of the token in slot 3, one-hot
+  input  logic [SLOT_W-1:0]              slot3_entry,      // the same entry, encoded
   input  logic                           slot3_done,       // strobe, the token enters slot 4
   input  logic                           slot3_write,
   output logic                           slot3_final,
@@ -158,6 +158,10 @@ module dfu_miss_tracker
     end
   end
 
+  // Waiting requesters less the tokens out, kept as a signed count of its own so that the token
+  // pick compares a flop with a constant. A write token can take it below zero.
+  logic [N-1:0][3:0] unplanned;
+
   // MATCH
   // The slot-0 key is registered here beside its compares, apart from the lookup's own copy.
   logic [35:0] match_key;
@@ -211,30 +215,32 @@ module dfu_miss_tracker
   logic [PARK-1:0]              park_push;
   logic                         allocating;
   logic                         park_new;
+  logic [61:0]                  queued_word;
   logic [61:0]                  bus_word;
   logic [N-1:0]                 bus_load;
   logic [N-1:0]                 copy_ready;
 
-  assign allocating = |alloc_entry;
+  // A miss always finds a free entry, so an allocation is known without the free-entry pick.
+  assign allocating = miss_valid && !joining;
   assign park_pop = tag_write ? '0 : (park_valid & (~park_valid + PARK'(1)));
   assign park_new = allocating && (tag_write ? tag_write_set != miss_key[6:0] : |park_valid);
 
+  // The tag write's word, which depends on the victim late in the cycle, passes one multiplexer
+  // to the copies, and a parked word never takes the bus while a tag write does.
   always_comb begin
     logic [PARK-1:0] park_free;
 
     park_free = ~park_valid | park_pop;
     park_push = park_new ? (park_free & (~park_free + PARK'(1))) : '0;
-    bus_word = miss_word;
+    queued_word = miss_word;
     bus_load = (allocating && !park_new) ? alloc_entry : '0;
-    if (tag_write) begin
-      bus_word = tag_write_word;
-    end
     for (int p = 0; p < PARK; p++) begin
       if (park_pop[p]) begin
-        bus_word = park_word[p];
+        queued_word = park_word[p];
         bus_load = park_entry[p];
       end
     end
+    bus_word = tag_write ? tag_write_word : queued_word;
   end
 
   always_ff @(posedge clk) begin
@@ -287,6 +293,8 @@ module dfu_miss_tracker
   // The answered entry is registered one-hot, which costs one decode gate at the input and takes
   // the decode out of the token pick.
   logic [N-1:0]            result_hit [2];
+  logic [1:0]              result_valid;
+  logic [1:0][SLOT_W-1:0]  result_slot;
   logic [1:0][1:0]         result_status;
   logic [1:0][KEY_W-1:0]   result_tag;
   logic [1:0]              room;
@@ -295,17 +303,20 @@ module dfu_miss_tracker
     if (!rst_n) begin
       result_hit[0] <= '0;
       result_hit[1] <= '0;
+      result_valid <= '0;
       room <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         result_hit[b] <= tagr_valid[b] ? decode(tagr_slot[SLOT_W*b +: SLOT_W]) : '0;
       end
+      result_valid <= tagr_valid;
       room <= tagr_room;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
+      result_slot[b] <= tagr_slot[SLOT_W*b +: SLOT_W];
       result_status[b] <= tagr_status[2*b +: 2];
       result_tag[b] <= tagr_tag[KEY_W*b +: KEY_W];
     end
@@ -343,27 +354,23 @@ module dfu_miss_tracker
   logic [N-1:0] more_pick;
 
   // A picked token changes its entry's state one edge later, from the planned registers below, so
-  // that the pick ends in flops. Until then the planned entry is counted here.
-  logic         planned_valid;
-  logic [N-1:0] planned_pick;
-  logic         planned_first;
-  logic [N-1:0] want_write_q;         // want_write at the last edge
-  logic [N-1:0] planned;
+  // that the pick ends in flops. Until then the planned entry is counted here. Each entry has its
+  // own planned flops, so that no single flop fans out to every entry.
+  logic [N-1:0] planned;              // picked at the last edge
+  logic [N-1:0] planned_first;        // picked as its first slot
+  logic [N-1:0] planned_writes;       // picked as a first slot or while its entry wanted a write
   logic [N-1:0] first_open;           // first_pending less a planned first slot
   logic [N-1:0] write_busy;           // write_out or a planned write
 
-  // A token writes when it is a first slot or its entry wanted a write when it was picked, which
-  // is read here from flops rather than at the end of the pick.
-  assign planned = planned_valid ? planned_pick : '0;
-  assign planned_write = planned_first || |(planned_pick & want_write_q);
-  assign first_open = first_pending & ~(planned_first ? planned : '0);
-  assign write_busy = write_out | (planned & ({N{planned_first}} | want_write_q));
+  assign planned_write = |planned_writes;
+  assign first_open = first_pending & ~planned_first;
+  assign write_busy = write_out | planned_writes;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
       now_final[e] = (lane_entry[0][e] && lane_final[0]) || (lane_entry[1][e] && lane_final[1]);
       now_good[e] = (lane_entry[0][e] && lane_good[0]) || (lane_entry[1][e] && lane_good[1]);
-      open_answers[e] = planned[e] ? tokens_out[e] + 3'd1 < waiting[e] : tokens_out[e] < waiting[e];
+      open_answers[e] = planned[e] ? $signed(unplanned[e]) > 4'sd1 : $signed(unplanned[e]) > 4'sd0;
       want_write[e] = busy[e] && arrived[e] && !first_open[e] && !settled[e] && !write_busy[e]
                    && (result_final[e] || now_final[e]);
       want_response[e] = busy[e] && arrived[e] && !first_open[e] && open_answers[e]
@@ -425,16 +432,18 @@ module dfu_miss_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      planned_valid <= 1'b0;
+      planned <= '0;
+      planned_first <= '0;
+      planned_writes <= '0;
+    end else if (token_take) begin
+      planned <= token_pick;
+      planned_first <= take_first ? first_pick : '0;
+      planned_writes <= take_first ? first_pick : (more_pick & want_write);
     end else begin
-      planned_valid <= token_take;
+      planned <= '0;
+      planned_first <= '0;
+      planned_writes <= '0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    planned_pick <= token_pick;
-    planned_first <= take_first;
-    want_write_q <= want_write;
   end
 
   // TOKEN READS
@@ -445,7 +454,6 @@ module dfu_miss_tracker
   logic                slot3_result_good;
   logic [2:0]          slot3_answered;
   logic [2:0]          slot3_count;
-  logic [KEY_W-1:0]    slot3_key_id;
   logic [3:0][ID_W-1:0] slot3_ids;
 
 
@@ -466,7 +474,6 @@ module dfu_miss_tracker
     plan_same_set = 1'b0;
     slot3_answered = '0;
     slot3_count = '0;
-    slot3_key_id = '0;
     slot3_ids = '0;
     for (int e = 0; e < N; e++) begin
       plan_key = plan_key | (key[e] & {36{plan_key_pick[e]}});
@@ -475,7 +482,6 @@ module dfu_miss_tracker
       plan_same_set = plan_same_set | (plan_key_pick[e] && key[e][6:0] == tag_write_set);
       slot3_answered = slot3_answered | (answered[e] & {3{slot3_pick[e]}});
       slot3_count = slot3_count | (count[e] & {3{slot3_pick[e]}});
-      slot3_key_id = slot3_key_id | (key_id[e] & {KEY_W{slot3_pick[e]}});
       for (int r = 0; r < 4; r++) begin
         slot3_ids[r] = slot3_ids[r] | (requester[e][r] & {ID_W{slot3_pick[e]}});
       end
@@ -487,14 +493,32 @@ module dfu_miss_tracker
   assign slot3_id = slot3_ids[slot3_answered[1:0]];
 
   // The result that reaches the partition in this very cycle is taken from the result register.
-  logic slot3_bypass_final;
-  logic slot3_bypass_good;
+  // Its entry is compared encoded, and the key ID of the token in slot 3 is registered as the
+  // token enters, so that the valid-bit write starts from flops. The key ID of a busy entry
+  // never changes.
+  logic [KEY_W-1:0] slot2_key_id;
+  logic [KEY_W-1:0] slot3_key_id;
+  logic             slot3_bypass_final;
+  logic             slot3_bypass_good;
+
+  always_comb begin
+    slot2_key_id = '0;
+    for (int e = 0; e < N; e++) begin
+      slot2_key_id = slot2_key_id | (key_id[e] & {KEY_W{slot2_pick[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      slot3_key_id <= slot2_key_id;
+    end
+  end
 
   always_comb begin
     slot3_bypass_final = 1'b0;
     slot3_bypass_good = 1'b0;
     for (int b = 0; b < 2; b++) begin
-      if (|(result_hit[b] & slot3_pick) && lane_final[b]) begin
+      if (result_valid[b] && result_slot[b] == slot3_entry && lane_final[b]) begin
         slot3_bypass_final = 1'b1;
         slot3_bypass_good = result_status[b] == TAG_HIT && result_tag[b] == slot3_key_id;
       end
@@ -570,7 +594,9 @@ module dfu_miss_tracker
   end
 
   // DESCRIPTOR READ
-  // A read is picked, then its key is read, then its heap base is added, each in its own cycle. It
+  // A read is picked, then its key and heap base are read, then the base is added, each in its own
+  // cycle. The heap base is read a cycle before the add, which is safe since a context never changes
+  // under an entry in flight. It
   // goes to the output register, or to a skid register while the output waits, so fetch_ready
   // drives only the output's load and the transfer flop.
   logic                fetch_out_valid;
@@ -585,12 +611,13 @@ module dfu_miss_tracker
   logic                fetch_pick_load;
   logic [N-1:0]        fetch_pick;
   logic                fetch_key_valid;
-  logic [35:0]         fetch_key_q;
+  logic [31:0]         fetch_index;
   logic [SLOT_W-1:0]   fetch_key_entry;
   logic                fetch_key_load;
   logic                fetch_move;
   logic [35:0]         fetch_key;
   logic [42:0]         fetch_heap_base;
+  logic [42:0]         fetch_base_q;
   logic                fetch_done;
   logic [SLOT_W-1:0]   fetch_done_slot;
 
@@ -611,13 +638,13 @@ module dfu_miss_tracker
   always_comb begin
     fetch_heap_base = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      if (fetch_key_q[35:32] == CTX_W'(c)) begin
+      if (fetch_key[35:32] == CTX_W'(c)) begin
         fetch_heap_base = heap_base[c];
       end
     end
   end
 
-  assign fetch_next_addr = fetch_heap_base + 43'(fetch_key_q[31:0]);
+  assign fetch_next_addr = fetch_base_q + 43'(fetch_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -649,7 +676,8 @@ module dfu_miss_tracker
       fetch_pick_select <= fetch_pick;
     end
     if (fetch_key_load) begin
-      fetch_key_q <= fetch_key;
+      fetch_index <= fetch_key[31:0];
+      fetch_base_q <= fetch_heap_base;
       fetch_key_entry <= fetch_pick_entry;
     end
     if (fetch_free) begin
@@ -776,37 +804,36 @@ module dfu_miss_tracker
       assert (!(miss_valid && !joining) || |alloc_entry);    // a miss always finds a free entry
       assert (!(|(join_entry & entry_full)));                // no fifth requester joins
       assert ($onehot0(more_oldest));                        // one oldest among the wanting entries
+      for (int e = 0; e < N; e++) begin
+        assert (!busy[e] || unplanned[e] == 4'(waiting[e]) - 4'(tokens_out[e]));
+      end
     end
   end
 
   // FREE ENTRIES
-  // The free count is registered with the frees and the allocation of the same edge, so the
-  // lookup has the present count from one small add rather than a count over the entries.
+  // The free count is registered with the frees of the same edge, and the allocation of that edge
+  // apart, so the lookup has the present count without a count over the entries. A freed entry was
+  // busy, so the frees and the idle entries are counted in one sum.
   logic [N-1:0] finished;
-  logic [4:0]   free_now;
-  logic [4:0]   finishing;
+  logic [4:0]   free_next;
 
   always_comb begin
-    free_now = '0;
-    finishing = '0;
+    free_next = '0;
     for (int e = 0; e < N; e++) begin
       finished[e] = busy[e] && settled[e] && !write_busy[e] && !planned[e] && tokens_out[e] == 3'd0
                  && answered[e] == count[e] && !join_entry[e];
-      free_now = free_now + 5'(!busy[e]);
-      finishing = finishing + 5'(finished[e]);
+      free_next = free_next + 5'(!busy[e] || free_vector[e]);
       entry_full[e] = waiting[e] == 3'd4;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_count <= 5'(N);
-      freed <= '0;
+      free_entries <= 5'(N);
       allocated <= 1'b0;
     end else begin
-      free_count <= free_now;
-      freed <= advance ? finishing : '0;
-      allocated <= |alloc_entry;
+      free_entries <= free_next;
+      allocated <= allocating;
     end
   end
 
@@ -859,6 +886,7 @@ module dfu_miss_tracker
         look_pending[e] <= 1'b0;
         write_out[e] <= 1'b0;
         tokens_out[e] <= '0;
+        unplanned[e] <= '0;
       end else if (free_vector[e]) begin
         busy[e] <= 1'b0;
         fetch_pending[e] <= 1'b0;
@@ -868,6 +896,7 @@ module dfu_miss_tracker
         look_pending[e] <= 1'b0;
         write_out[e] <= 1'b0;
         tokens_out[e] <= '0;
+        unplanned[e] <= '0;
       end else if (alloc_entry[e]) begin
         busy[e] <= 1'b1;
         fetch_pending[e] <= 1'b1;
@@ -878,6 +907,7 @@ module dfu_miss_tracker
         look_resend[e] <= 1'b0;
         write_out[e] <= 1'b0;
         tokens_out[e] <= '0;
+        unplanned[e] <= 4'd1;
       end else begin
         // Descriptor read
         if (fetch_pick[e]) begin
@@ -906,15 +936,16 @@ module dfu_miss_tracker
         if (checked[e]) begin
           first_pending[e] <= 1'b1;
         end
-        if (take[e] && planned_first) begin
+        if (planned_first[e]) begin
           first_pending[e] <= 1'b0;
         end
-        if (take[e] && (planned_first || want_write_q[e])) begin
+        if (planned_writes[e]) begin
           write_out[e] <= 1'b1;
         end else if (done[e] && slot3_write) begin
           write_out[e] <= 1'b0;
         end
         tokens_out[e] <= tokens_out[e] + 3'(take[e]) - 3'(done[e]);
+        unplanned[e] <= unplanned[e] + 4'(join_entry[e]) - 4'(take[e]) + 4'(done[e] && !slot3_respond);
       end
     end
   end

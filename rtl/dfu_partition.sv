@@ -128,8 +128,7 @@ module dfu_partition
   logic [61:0]          miss_word;
   logic [N-1:0]         miss_entry;
   logic [N-1:0]         free_vector;
-  logic [4:0]           free_count;
-  logic [4:0]           freed;
+  logic [4:0]           free_entries;
   logic                 allocated;
   logic                 write_ready;
   logic [61:0]          tag_write_word;
@@ -143,6 +142,7 @@ module dfu_partition
   logic [1:0]           plan_parity;
   logic                 plan_same_set;
   logic [N-1:0]         slot3_pick;
+  logic [SLOT_W-1:0]    slot3_entry;
   logic                 slot3_done;
   logic                 slot3_write;
   logic                 slot3_final;
@@ -206,8 +206,7 @@ module dfu_partition
     .miss_word        (miss_word),
     .miss_entry       (miss_entry),
     .free_vector      (free_vector),
-    .free_count       (free_count),
-    .freed            (freed),
+    .free_entries     (free_entries),
     .allocated        (allocated),
     .write_ready      (write_ready),
     .tag_write_word   (tag_write_word),
@@ -221,6 +220,7 @@ module dfu_partition
     .plan_parity      (plan_parity),
     .plan_same_set    (plan_same_set),
     .slot3_pick       (slot3_pick),
+    .slot3_entry      (slot3_entry),
     .slot3_done       (slot3_done),
     .slot3_write      (slot3_write),
     .slot3_final      (slot3_final),
@@ -292,8 +292,7 @@ module dfu_partition
     .miss_word      (miss_word),
     .miss_entry     (miss_entry),
     .free_vector    (free_vector),
-    .free_count     (free_count),
-    .freed          (freed),
+    .free_entries   (free_entries),
     .allocated      (allocated),
     .busy_any       (tracker_busy),
     .write_ready    (write_ready),
@@ -309,6 +308,7 @@ module dfu_partition
     .plan_same_set  (plan_same_set),
     .slot2_pick     (fill_read_select),
     .slot3_pick     (slot3_pick),
+    .slot3_entry    (slot3_entry),
     .slot3_done     (slot3_done),
     .slot3_write    (slot3_write),
     .slot3_final    (slot3_final),
@@ -420,6 +420,14 @@ module dfu_partition
     .victim_valid    (victim_valid),
     .victim_lru      (victim_lru)
   );
+
+  // A set walk runs only on a drained pipeline, so it never meets a fill's tag write, whose clear
+  // it would take the place of.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(walk_clear && fill_clear));
+    end
+  end
 
   // CONFIGURATION PORT
   logic       walk_read;

@@ -43,36 +43,45 @@ module dfu_validate
   assign staged_size = staged_data[95:64];
 
   // APERTURE
-  // The beat is compared with the aperture of every context at once, and the context picks a
-  // result, since the context is known only late in the cycle from the landing flops. The end of
-  // the extent is base + size, with no decrement: the last byte lies beyond the limit granule
-  // exactly when base + size exceeds the granule after it, whose number is taken from the
-  // context table's flops.
+  // The context is known only late in the cycle, from the landing flops, so its aperture is selected
+  // first and the extent is compared with it in one carry chain. The last byte lies beyond the limit
+  // granule exactly when base + size exceeds the first byte after it, which is when base + size and
+  // the complement of that byte, added in carry-save form, carry out of 49 bits.
   logic [ADDR_W:0]   extent_end;       // base + size, one past the last byte
-  logic [PAGE_W:0]   end_page;
-  logic              end_offset;       // extent_end is not on a granule boundary
-  logic [N_CTX-1:0]  outside;
+  logic [PAGE_W-1:0] check_base;
+  logic [PAGE_W:0]   check_after;      // the granule after the limit
+  logic [ADDR_W:0]   after_byte;
+  logic [ADDR_W:0]   sum_bits;
+  logic [ADDR_W+1:0] carry_bits;
+  logic [ADDR_W+2:0] total;
+  logic              known;            // a context was selected
+  logic              outside;
   logic              extent_bad;
 
   assign extent_end = {1'b0, staged_base} + {17'd0, staged_size};
-  assign end_page = extent_end[ADDR_W:12];
-  assign end_offset = |extent_end[11:0];
 
   always_comb begin
+    known = 1'b0;
+    check_base = '0;
+    check_after = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      logic [PAGE_W:0] after_limit;
-
-      after_limit = {1'b0, aperture_limit[c]} + 1'b1;
-      outside[c] = (staged_base[ADDR_W-1:12] < aperture_base[c])
-                || (end_page > after_limit)
-                || (end_page == after_limit && end_offset);
+      known = known | check_ctx[c];
+      check_base = check_base | (aperture_base[c] & {PAGE_W{check_ctx[c]}});
+      check_after = check_after | (({1'b0, aperture_limit[c]} + 1'b1) & {(PAGE_W + 1){check_ctx[c]}});
     end
   end
+
+  assign after_byte = {check_after, 12'd0};
+  assign sum_bits = {1'b0, staged_base} ^ {17'd0, staged_size} ^ ~after_byte;
+  assign carry_bits = {({1'b0, staged_base} & {17'd0, staged_size}) | ({1'b0, staged_base} & ~after_byte)
+                       | ({17'd0, staged_size} & ~after_byte), 1'b0};
+  assign total = {2'b00, sum_bits} + {1'b0, carry_bits};
+  assign outside = known && ((staged_base[ADDR_W-1:12] < check_base) || |total[ADDR_W+2:ADDR_W+1]);
 
   // A size of zero has no last byte, and a last byte at or past 2^48 wraps the address space.
   assign extent_bad = (staged_size == 32'd0)
                    || (extent_end[ADDR_W] && |extent_end[ADDR_W-1:0])
-                   || |(outside & check_ctx);
+                   || outside;
 
   // RESULT
   assign check_valid = fill_landed;
