@@ -145,6 +145,7 @@ module dfu_miss_tracker
   logic [N-1:0][1:0]           parity;
   logic [35:0]                 key [N];
   logic [KEY_W-1:0]            key_id [N];       // the context's key ID, fixed while the entry is busy
+  logic [N_CTX-1:0]            key_ctx [N];      // the key's context, one-hot
   logic [ID_W-1:0]             requester [N][4];
   logic [61:0]                 copy [N];
 
@@ -588,17 +589,15 @@ module dfu_miss_tracker
     check_ctx = '0;
     for (int e = 0; e < N; e++) begin
       for (int c = 0; c < N_CTX; c++) begin
-        check_ctx[c] = check_ctx[c] | (landed[e] && key[e][35:32] == CTX_W'(c));
+        check_ctx[c] = check_ctx[c] | (landed[e] && key_ctx[e][c]);
       end
     end
   end
 
   // DESCRIPTOR READ
   // A read is picked, then its key and heap base are read, then the base is added, each in its own
-  // cycle. The heap base is read a cycle before the add, which is safe since a context never changes
-  // under an entry in flight. It
-  // goes to the output register, or to a skid register while the output waits, so fetch_ready
-  // drives only the output's load and the transfer flop.
+  // cycle. It goes to the output register, or to a skid register while the output waits, so
+  // fetch_ready drives only the output's load and the transfer flop.
   logic                fetch_out_valid;
   logic                fetch_skid_valid;
   logic [42:0]         fetch_skid_addr;      // granule of 32 bytes
@@ -874,6 +873,18 @@ module dfu_miss_tracker
     wait_before <= first_lookup && skid_valid;
   end
 
+  // A token that leaves slot 3 without an answer gives its place back, which is known late, so
+  // both sums are made ahead.
+  logic [N-1:0][3:0] unplanned_kept;
+  logic [N-1:0][3:0] unplanned_returned;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      unplanned_kept[e] = unplanned[e] + 4'(join_entry[e]) - 4'(take[e]);
+      unplanned_returned[e] = unplanned_kept[e] + 4'd1;
+    end
+  end
+
   // rst_n is a reset of its own, so that it reaches each flag through one gate
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
@@ -945,7 +956,7 @@ module dfu_miss_tracker
           write_out[e] <= 1'b0;
         end
         tokens_out[e] <= tokens_out[e] + 3'(take[e]) - 3'(done[e]);
-        unplanned[e] <= unplanned[e] + 4'(join_entry[e]) - 4'(take[e]) + 4'(done[e] && !slot3_respond);
+        unplanned[e] <= (done[e] && !slot3_respond) ? unplanned_returned[e] : unplanned_kept[e];
       end
     end
   end
@@ -995,12 +1006,15 @@ module dfu_miss_tracker
   end
 
   // KEY, REQUESTERS AND TAG-WORD COPY
-  // A context never changes under an entry in flight, so its key ID is taken with the key.
+  // A context never changes under an entry in flight, so its key ID is taken with the key. The
+  // context is also kept decoded, since the aperture check selects by it late in its cycle.
   logic [KEY_W-1:0] miss_key_id;
+  logic [N_CTX-1:0] miss_ctx;
 
   always_comb begin
     miss_key_id = '0;
     for (int c = 0; c < N_CTX; c++) begin
+      miss_ctx[c] = miss_key[35:32] == CTX_W'(c);
       if (miss_key[35:32] == CTX_W'(c)) begin
         miss_key_id = context_key[c];
       end
@@ -1031,11 +1045,13 @@ module dfu_miss_tracker
 
     logic [35:0]      key_q;
     logic [KEY_W-1:0] key_id_q;
+    logic [N_CTX-1:0] key_ctx_q;
     logic [61:0]      copy_q;
 
     always_ff @(posedge key_clk) begin
       key_q <= miss_key;
       key_id_q <= miss_key_id;
+      key_ctx_q <= miss_ctx;
     end
 
     always_ff @(posedge copy_clk) begin
@@ -1044,6 +1060,7 @@ module dfu_miss_tracker
 
     assign key[e] = key_q;
     assign key_id[e] = key_id_q;
+    assign key_ctx[e] = key_ctx_q;
     assign copy[e] = copy_q;
 
     for (genvar r = 0; r < 4; r++) begin : g_requester
