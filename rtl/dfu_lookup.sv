@@ -11,7 +11,7 @@ module dfu_lookup
 
   // CORE REQUEST
   input  logic                           core_req_valid,
-  output logic                           core_req_ready,
+  output logic                           request_ready,    // the ready flop, which rst_n gates at the port
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]                    core_req_data,    // bits 47:36 are reserved
   /* verilator lint_on UNUSEDSIGNAL */
@@ -557,7 +557,7 @@ module dfu_lookup
     end
   end
 
-  assign core_req_ready = core_req_ready_q && rst_n;
+  assign request_ready = core_req_ready_q;
 
   // SLOT 0 LOAD
   always_ff @(posedge clk) begin

@@ -297,6 +297,7 @@ module dfu_miss_tracker
   logic [1:0]              result_valid;
   logic [1:0][SLOT_W-1:0]  result_slot;
   logic [1:0][1:0]         result_status;
+  logic [1:0]              status_final;     // hit or error
   logic [1:0][KEY_W-1:0]   result_tag;
   logic [1:0]              room;
 
@@ -319,11 +320,13 @@ module dfu_miss_tracker
     for (int b = 0; b < 2; b++) begin
       result_slot[b] <= tagr_slot[SLOT_W*b +: SLOT_W];
       result_status[b] <= tagr_status[2*b +: 2];
+      status_final[b] <= tagr_status[2*b +: 2] == TAG_HIT || tagr_status[2*b +: 2] == TAG_ERROR;
       result_tag[b] <= tagr_tag[KEY_W*b +: KEY_W];
     end
   end
 
   // A result is final on hit or error, and good when the region tag equals the context's key ID.
+  // An entry has arrived only while it is busy, so arrived alone qualifies it.
   logic [1:0]        lane_final;
   logic [1:0]        lane_good;
   logic [1:0]        lane_retry;
@@ -335,10 +338,10 @@ module dfu_miss_tracker
 
       lane_key = '0;
       for (int e = 0; e < N; e++) begin
-        lane_entry[b][e] = result_hit[b][e] && busy[e] && arrived[e];
+        lane_entry[b][e] = result_hit[b][e] && arrived[e];
         lane_key = lane_key | (key_id[e] & {KEY_W{result_hit[b][e]}});
       end
-      lane_final[b] = result_status[b] == TAG_HIT || result_status[b] == TAG_ERROR;
+      lane_final[b] = status_final[b];
       lane_good[b] = result_status[b] == TAG_HIT && result_tag[b] == lane_key;
       lane_retry[b] = result_status[b] == TAG_RETRY;
     end
@@ -372,9 +375,9 @@ module dfu_miss_tracker
       now_final[e] = (lane_entry[0][e] && lane_final[0]) || (lane_entry[1][e] && lane_final[1]);
       now_good[e] = (lane_entry[0][e] && lane_good[0]) || (lane_entry[1][e] && lane_good[1]);
       open_answers[e] = planned[e] ? $signed(unplanned[e]) > 4'sd1 : $signed(unplanned[e]) > 4'sd0;
-      want_write[e] = busy[e] && arrived[e] && !first_open[e] && !settled[e] && !write_busy[e]
+      want_write[e] = arrived[e] && !first_open[e] && !settled[e] && !write_busy[e]
                    && (result_final[e] || now_final[e]);
-      want_response[e] = busy[e] && arrived[e] && !first_open[e] && open_answers[e]
+      want_response[e] = arrived[e] && !first_open[e] && open_answers[e]
                       && (fill_null[e] || result_final[e] || write_busy[e] || now_final[e]);
     end
   end
@@ -805,6 +808,7 @@ module dfu_miss_tracker
       assert ($onehot0(more_oldest));                        // one oldest among the wanting entries
       for (int e = 0; e < N; e++) begin
         assert (!busy[e] || unplanned[e] == 4'(waiting[e]) - 4'(tokens_out[e]));
+        assert (busy[e] || !arrived[e]);
       end
     end
   end

@@ -116,6 +116,7 @@ module dfu_partition
   assign open = !cfg_active && !bist_active;
 
   // LOOKUP PIPELINE
+  logic                 request_ready;
   logic                 advance_next;
   logic [35:0]          match_key_next;
   logic [N-1:0]         match_vector;
@@ -190,7 +191,7 @@ module dfu_partition
     .advance_next     (advance_next),
     .idle             (lookup_idle),
     .core_req_valid   (core_req_valid),
-    .core_req_ready   (core_req_ready),
+    .request_ready    (request_ready),
     .core_req_data    (core_req_data),
     .context_valid    (context_valid),
     .heap_base        (heap_base),
@@ -260,6 +261,10 @@ module dfu_partition
     .response_id      (response_id),
     .response_null    (response_null)
   );
+
+  // The ready is gated here rather than in the lookup, so that rst_n reaches the port without
+  // passing the lookup's own reset buffers.
+  assign core_req_ready = request_ready && rst_n;
 
   // MISS TRACKER
   logic [N-1:0]       fill_write;
