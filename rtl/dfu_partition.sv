@@ -116,6 +116,7 @@ module dfu_partition
   assign open = !cfg_active && !bist_active;
 
   // LOOKUP PIPELINE
+  logic                 request_ready;
   logic                 advance_next;
   logic [35:0]          match_key_next;
   logic [N-1:0]         match_vector;
@@ -128,8 +129,7 @@ module dfu_partition
   logic [61:0]          miss_word;
   logic [N-1:0]         miss_entry;
   logic [N-1:0]         free_vector;
-  logic [4:0]           free_count;
-  logic [4:0]           freed;
+  logic [4:0]           free_entries;
   logic                 allocated;
   logic                 write_ready;
   logic [61:0]          tag_write_word;
@@ -143,6 +143,7 @@ module dfu_partition
   logic [1:0]           plan_parity;
   logic                 plan_same_set;
   logic [N-1:0]         slot3_pick;
+  logic [SLOT_W-1:0]    slot3_entry;
   logic                 slot3_done;
   logic                 slot3_write;
   logic                 slot3_final;
@@ -190,7 +191,7 @@ module dfu_partition
     .advance_next     (advance_next),
     .idle             (lookup_idle),
     .core_req_valid   (core_req_valid),
-    .core_req_ready   (core_req_ready),
+    .request_ready    (request_ready),
     .core_req_data    (core_req_data),
     .context_valid    (context_valid),
     .heap_base        (heap_base),
@@ -206,8 +207,7 @@ module dfu_partition
     .miss_word        (miss_word),
     .miss_entry       (miss_entry),
     .free_vector      (free_vector),
-    .free_count       (free_count),
-    .freed            (freed),
+    .free_entries     (free_entries),
     .allocated        (allocated),
     .write_ready      (write_ready),
     .tag_write_word   (tag_write_word),
@@ -221,6 +221,7 @@ module dfu_partition
     .plan_parity      (plan_parity),
     .plan_same_set    (plan_same_set),
     .slot3_pick       (slot3_pick),
+    .slot3_entry      (slot3_entry),
     .slot3_done       (slot3_done),
     .slot3_write      (slot3_write),
     .slot3_final      (slot3_final),
@@ -261,6 +262,10 @@ module dfu_partition
     .response_null    (response_null)
   );
 
+  // The ready is gated here rather than in the lookup, so that rst_n reaches the port without
+  // passing the lookup's own reset buffers.
+  assign core_req_ready = request_ready && rst_n;
+
   // MISS TRACKER
   logic [N-1:0]       fill_write;
   logic [DESC_W-1:0]  staged_data;
@@ -292,8 +297,7 @@ module dfu_partition
     .miss_word      (miss_word),
     .miss_entry     (miss_entry),
     .free_vector    (free_vector),
-    .free_count     (free_count),
-    .freed          (freed),
+    .free_entries   (free_entries),
     .allocated      (allocated),
     .busy_any       (tracker_busy),
     .write_ready    (write_ready),
@@ -309,6 +313,7 @@ module dfu_partition
     .plan_same_set  (plan_same_set),
     .slot2_pick     (fill_read_select),
     .slot3_pick     (slot3_pick),
+    .slot3_entry    (slot3_entry),
     .slot3_done     (slot3_done),
     .slot3_write    (slot3_write),
     .slot3_final    (slot3_final),
@@ -420,6 +425,14 @@ module dfu_partition
     .victim_valid    (victim_valid),
     .victim_lru      (victim_lru)
   );
+
+  // A set walk runs only on a drained pipeline, so it never meets a fill's tag write, whose clear
+  // it would take the place of.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(walk_clear && fill_clear));
+    end
+  end
 
   // CONFIGURATION PORT
   logic       walk_read;
