@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Runs P1 to P18 and T1 to T18 stop at global placement, on the RTL of the working tree at the time
+Runs P1 to P19 and T1 to T18 stop at global placement, on the RTL of the working tree at the time
 given. Their timing is at the SS corner with ideal clocks, 28 ps of setup uncertainty and 5%
 derates, and hold, overflow and DRC are not measured there. R1 takes the partition of commit 70dffdc
 on through the clock tree and routing, with propagated clocks and hold at the FF corner. Times
@@ -373,6 +373,17 @@ are UTC, month and day first.
      - not run
      - 69,931
      - 57.0%
+   * - P19
+     - ``dfu_partition``
+     - 12-24 07:43
+     - place
+     - -21.9
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 69,933
+     - 57.0%
    * - T13
      - ``chitwan_dfu``
      - 12-24 before 05:35
@@ -643,7 +654,11 @@ unchanged.
   ``core_req_ready`` (-22.4 ps); the next is -2.7 ps.
 - P18 also moved the ``rst_n`` pin to the core edge, between the ready and valid pins, and read
   -0.1 ps. The top would then have to bring the partitions' reset round each partition to its die
-  edge, within the 8 um channels, so the pin move is not in the landed RTL and P17 is its figure.
+  edge, within the 8 um channels, so the pin move is not in the landed RTL.
+- P19 places the landed RTL (P17's) with the placement report that estimates the wires again after
+  legalization: -21.9 ps, TNS -49.9 ps, 1.5% SLVT, and the floorplan check passes all 14 items. The
+  worst paths are ``rst_n`` into ``core_req_ready`` (-21.9 ps) and ``core_rsp_valid`` (-17.7 ps), then
+  the requester-ID read into ``s4_id`` (-6.0 ps).
 
 T13 to T18: the top on P12's views
 ----------------------------------
