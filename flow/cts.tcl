@@ -23,6 +23,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PARTITION CLOCK PINS
+# At the top the tree builder put the partitions and the 178 clock gates on one macro tree with
+# clusters 324 um wide, and read 3.1 ns of skew. The partitions leave the tree too, and since their
+# own tree already has about 380 ps of insertion delay, each is joined near the root afterwards.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend partition_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # CLOCK TREE
 # The root is the clk port. LVT BUFx12 through the tree keeps the insertion delay near 300 ps.
 set tree_buffer BUFx12_ASAP7_75t_L
@@ -71,6 +84,44 @@ foreach {iterm clock_net} $sram_pins {
   }
   if {$best_net eq "NULL"} {
     error "no leaf of the clock tree for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best_net
+  lappend sram_lines [format "%s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [$best_net getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Each partition takes the net of the nearest buffer on the tree's second level, two buffers from the
+# clk port.
+set nets [list [[$block findBTerm clk] getNet]]
+for {set depth 0} {$depth < 2} {incr depth} {
+  set next {}
+  foreach net $nets {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+  }
+  set nets $next
+}
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best_net NULL
+  set best_distance 0
+  foreach net $nets {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_net eq "NULL" || $distance < $best_distance} {
+      set best_net $net
+      set best_distance $distance
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "no second-level net of the clock tree for [[$iterm getInst] getName]"
   }
   $iterm connect $best_net
   lappend sram_lines [format "%s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] \
