@@ -179,6 +179,9 @@ module dfu_lookup
 
   logic [HELD-1:0]             held_valid;
   logic [HELD-1:0]             held_head;   // one-hot
+  logic [HELD-1:0]             held_next;   // next place to replay, one-hot
+  logic [HELD-1:0]             held_sent;   // replay in flight
+  logic [HELD-1:0]             held_plan;   // place of the planned replay, one-hot
   logic [HELD-1:0]             held_tail;   // one-hot
   logic [HELD-1:0][CTX_W-1:0]  held_ctx;
   logic [HELD-1:0][31:0]       held_index;
@@ -413,7 +416,7 @@ module dfu_lookup
 
   // PLANNING
   logic [2:0] claims;
-  logic       replay_busy;
+  logic       replay_cancel;
   logic       plan_replay;
   logic       room;
 
@@ -429,9 +432,11 @@ module dfu_lookup
   // so the core input reaches only the last gate.
   assign room = accept ? 6'(claims) + 6'(allocated) + 6'd1 < 6'(free_entries)
                        : 6'(claims) + 6'(allocated) < 6'(free_entries);
-  assign replay_busy = (plan_valid && !plan_token) || (s0_valid && s0_replay) || (stage_valid[1] && s1_replay);
+  // Replays follow one a cycle in ring order. A replay diverted again in slot 1 keeps the head, so
+  // the replays behind it in slot 0 and in the plan are dropped and start again from the head.
+  assign replay_cancel = advance && stage_valid[1] && s1_replay && divert;
   assign token_take = advance && token_valid;
-  assign plan_replay = advance && !token_valid && |held_valid && !replay_busy && room;
+  assign plan_replay = advance && !token_valid && |(held_valid & held_next & ~held_sent) && !replay_cancel && room;
   assign plan_pick = plan_pick_q;
 
   // The planned entry is encoded here from its one-hot register, off the token pick
@@ -488,6 +493,8 @@ module dfu_lookup
       held_valid <= '0;
       held_head <= HELD'(1);
       held_tail <= HELD'(1);
+      held_next <= HELD'(1);
+      held_sent <= '0;
     end else begin
       held_valid <= (held_valid & ~(held_pop ? held_head : '0)) | (held_push ? held_tail : '0);
       if (held_pop) begin
@@ -496,6 +503,21 @@ module dfu_lookup
       if (held_push) begin
         held_tail <= {held_tail[HELD-2:0], held_tail[HELD-1]};
       end
+      if (replay_cancel) begin
+        held_next <= held_head;
+        held_sent <= '0;
+      end else begin
+        if (plan_replay) begin
+          held_next <= {held_next[HELD-2:0], held_next[HELD-1]};
+        end
+        held_sent <= (held_sent & ~(held_pop ? held_head : '0)) | (plan_replay ? held_next : '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_replay) begin
+      held_plan <= held_next;
     end
   end
 
@@ -524,9 +546,9 @@ module dfu_lookup
     replay_index = '0;
     replay_id = '0;
     for (int h = 0; h < HELD; h++) begin
-      replay_ctx = replay_ctx | (held_ctx[h] & {CTX_W{held_head[h]}});
-      replay_index = replay_index | (held_index[h] & {32{held_head[h]}});
-      replay_id = replay_id | (held_id[h] & {ID_W{held_head[h]}});
+      replay_ctx = replay_ctx | (held_ctx[h] & {CTX_W{held_plan[h]}});
+      replay_index = replay_index | (held_index[h] & {32{held_plan[h]}});
+      replay_id = replay_id | (held_id[h] & {ID_W{held_plan[h]}});
     end
   end
 
@@ -564,7 +586,7 @@ module dfu_lookup
     if (!rst_n) begin
       s0_valid <= 1'b0;
     end else if (advance) begin
-      s0_valid <= plan_valid || accept;
+      s0_valid <= (plan_valid && !(replay_cancel && !plan_token)) || accept;
     end
   end
 
@@ -605,7 +627,7 @@ module dfu_lookup
         stage_valid[k] <= 1'b0;
       end
     end else if (advance) begin
-      stage_valid[1] <= s0_valid;
+      stage_valid[1] <= s0_valid && !(replay_cancel && s0_replay);
       stage_valid[2] <= stage_valid[1] && !divert;
       for (int k = 3; k <= 4; k++) begin
         stage_valid[k] <= stage_valid[k-1];

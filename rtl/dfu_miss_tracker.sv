@@ -387,6 +387,7 @@ module dfu_miss_tracker
   // order, so bit (i, j) of the upper triangle records that entry i was allocated before j.
   logic [N-1:0] earlier [N];
   logic [N-1:0] more_want;
+  logic [N-1:0] more_again;
   logic [N-1:0] more_oldest;
 
   always_ff @(posedge clk) begin
@@ -399,8 +400,11 @@ module dfu_miss_tracker
     end
   end
 
+  // An entry that answered at the last edge and still has requesters keeps the pick, so that its
+  // requesters leave one a cycle.
   always_comb begin
     more_want = want_write | want_response;
+    more_again = planned & ~planned_first & want_response;
     more_oldest = more_want;
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
@@ -411,6 +415,9 @@ module dfu_miss_tracker
           more_oldest[j] = 1'b0;
         end
       end
+    end
+    if (|more_again) begin
+      more_oldest = more_again;
     end
   end
 
