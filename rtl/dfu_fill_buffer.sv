@@ -15,7 +15,11 @@ module dfu_fill_buffer
 
   // PAGE READ
   input  logic [TRACKER_DEPTH-1:0] page_select,
-  output logic [PAGE_W-1:0]        page_data
+  output logic [PAGE_W-1:0]        page_data,
+
+  // TAG LINE COMPARE
+  input  logic [TRACKER_DEPTH-1:0] line_select,       // one-hot
+  output logic [TRACKER_DEPTH-1:0] same_line
 );
 
   logic [TRACKER_DEPTH-1:0][DESC_W-1:0] slot_data;
@@ -41,12 +45,23 @@ module dfu_fill_buffer
   end
 
   // READ MULTIPLEXERS
+  logic [ADDR_W-19:0] line_data;
+
   always_comb begin
     read_data = '0;
     page_data = '0;
+    line_data = '0;
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       read_data = read_data | (slot_data[e] & {DESC_W{read_select[e]}});
       page_data = page_data | (slot_data[e][ADDR_W-1:12] & {PAGE_W{page_select[e]}});
+      line_data = line_data | (slot_data[e][ADDR_W-1:18] & {(ADDR_W - 18){line_select[e]}});
+    end
+  end
+
+  // A tag line holds the tags of 64 pages, so descriptors on one line share base bits 47:18
+  always_comb begin
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      same_line[e] = slot_data[e][ADDR_W-1:18] == line_data;
     end
   end
 

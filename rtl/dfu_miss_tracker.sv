@@ -82,6 +82,8 @@ module dfu_miss_tracker
   input  logic                           resend_hold,      // a fill slot is in slot 2
   output logic [TRACKER_DEPTH-1:0]       page_select,
   input  logic [PAGE_W-1:0]              page_data,
+  output logic [TRACKER_DEPTH-1:0]       line_select,      // entry answered at the last edge
+  input  logic [TRACKER_DEPTH-1:0]       same_line,        // entries on its tag line
 
   // TAG RESULT
   input  logic [1:0]                     tagr_valid,
@@ -457,6 +459,36 @@ module dfu_miss_tracker
     end
   end
 
+  // ANSWER HOLD
+  // A token planned before its tag result may still answer in slot 3 from the result of that very
+  // cycle. When the answer of another entry on its tag line, with a final result, is planned behind
+  // it, its own result came later, so the tokens then in flight only write and give their answers
+  // back, and the entry answers again behind.
+  logic [N-1:0][2:0] hold_count;
+  logic [N-1:0]      answer_hold;
+  logic              answer_behind;
+
+  assign answer_behind = |(planned & ~planned_first & result_final);
+  assign line_select = planned;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (!rst_n || alloc_entry[e]) begin
+        hold_count[e] <= '0;
+      end else if (answer_behind && same_line[e] && !planned[e] && tokens_out[e] != 3'd0 && !result_final[e]) begin
+        hold_count[e] <= tokens_out[e] - 3'(slot3_done && slot3_pick[e]);
+      end else if (slot3_done && slot3_pick[e] && answer_hold[e]) begin
+        hold_count[e] <= hold_count[e] - 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      answer_hold[e] = hold_count[e] != 3'd0;
+    end
+  end
+
   // TOKEN READS
   // Entry reads are AND-OR multiplexers on a one-hot or decoded entry number. The planned token
   // reads its key and tag-word copy here, so that the copy is registered into slot 0.
@@ -571,7 +603,7 @@ module dfu_miss_tracker
 
   assign slot3_final = slot3_null || slot3_result_final || slot3_bypass_final;
   assign slot3_good = !slot3_null && (slot3_result_final ? slot3_result_good : slot3_bypass_good);
-  assign slot3_respond = slot3_final && slot3_answered != slot3_count;
+  assign slot3_respond = slot3_final && slot3_answered != slot3_count && !(|(answer_hold & slot3_pick));
 
   // R BEAT
   // Each entry decodes the beat's slot for itself into the landing flops, which then write the

@@ -278,6 +278,8 @@ module dfu_partition
   logic [PAGE_W-1:0]  check_page;
   logic [N-1:0]       page_select;
   logic [PAGE_W-1:0]  page_data;
+  logic [N-1:0]       line_select;
+  logic [N-1:0]       same_line;
 
   dfu_miss_tracker u_miss_tracker (
     .clk            (clk),
@@ -342,6 +344,8 @@ module dfu_partition
     .resend_hold    (fill_read_busy),
     .page_select    (page_select),
     .page_data      (page_data),
+    .line_select    (line_select),
+    .same_line      (same_line),
     .tagr_valid     (tagr_valid),
     .tagr_slot      (tagr_slot),
     .tagr_status    (tagr_status),
@@ -360,7 +364,9 @@ module dfu_partition
     .read_select (fill_read_select),
     .read_data   (fill_read_data),
     .page_select (page_select),
-    .page_data   (page_data)
+    .page_data   (page_data),
+    .line_select (line_select),
+    .same_line   (same_line)
   );
 
   dfu_validate u_validate (
