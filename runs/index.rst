@@ -1,7 +1,7 @@
 Run records
 ===========
 
-Runs P1 to P19 and T1 to T18 stop at global placement, on the RTL of the working tree at the time
+Runs P1 to P20 and T1 to T18 stop at global placement, on the RTL of the working tree at the time
 given. Their timing is at the SS corner with ideal clocks, 28 ps of setup uncertainty and 5%
 derates, and hold, overflow and DRC are not measured there. R1 takes the partition of commit 70dffdc
 on through the clock tree and routing, with propagated clocks and hold at the FF corner. Times
@@ -462,6 +462,39 @@ are UTC, month and day first.
      - 87,575
      - 64.0%
 
+   * - P20
+     - ``dfu_partition``
+     - 12-24 09:50
+     - place
+     - -18.0
+     - -0.24
+     - not run
+     - not run
+     - not run
+     - 70,402
+     - 57.2%
+   * - T19
+     - ``chitwan_dfu``
+     - 12-24 08:41
+     - clock tree, stopped
+     - -10,312 (after the tree)
+     - -17,633
+     - -12,006 ps at FF
+     - not run
+     - not run
+     - 59,567
+     - 77.8%
+   * - R2
+     - ``dfu_partition``
+     - 12-24 08:54
+     - final (GDS and views written)
+     - -128.7
+     - -6.2
+     - -1.9 ps at FF
+     - 0
+     - 1
+     - 87,254
+     - 63.6%
 Cells count standard cells without taps. Utilization counts cells with taps and macros over the
 core, and at the top the partitions count as macros.
 
@@ -659,6 +692,11 @@ unchanged.
   legalization: -21.9 ps, TNS -49.9 ps, 1.5% SLVT, and the floorplan check passes all 14 items. The
   worst paths are ``rst_n`` into ``core_req_ready`` (-21.9 ps) and ``core_rsp_valid`` (-17.7 ps), then
   the requester-ID read into ``s4_id`` (-6.0 ps).
+- P20 adds two changes for the completion order: held requesters replay one a cycle, the token pick
+  stays on the entry it just served while it has requesters, and a planned answer on a tag line makes
+  the other entries waiting on that line write without answering, to answer again afterwards. The
+  bench's misses fall from 339 to 307 over the eight runs. P20 reads -18.0 ps and TNS -237.3 ps, most
+  of it on the new path from the planned flags through the fill buffer's line compare (-13.5 ps).
 
 T13 to T18: the top on P12's views
 ----------------------------------
@@ -740,6 +778,60 @@ The route stage now fills the rows of every threshold voltage and saves the rout
 fill, but the stage has not been run again. Hold repair after the tree added 6,820 buffers, mostly on
 scan-in paths, and about 4,000 more at global route. The partition therefore has no routed database,
 GDS or views yet.
+
+R2: the partition to GDS
+------------------------
+
+R2 takes P13's placement (the RTL of commit e1a107b, before the changes of P14 to P20) through the
+tree, routing, the final stage, the GDS and the views, at eight threads, in about three hours.
+
+=================== ============= ============= ========= ======= ============
+stage               WNS setup     hold at FF    cells     SLVT    utilization
+=================== ============= ============= ========= ======= ============
+place (P13)         -33.3 ps      not run       70,449    1.6%    56.9%
+clock tree          -217.3 ps     +10.0 ps      84,389    2.8%    62.7%
+global route        -246.9 ps     +4.3 ps       87,254    3.8%    63.6%
+final, extracted    -128.7 ps     -1.9 ps       87,254    3.8%    63.6%
+=================== ============= ============= ========= ======= ============
+
+The first clock-tree run stopped with RSZ-0060 after 7,746 hold buffers, the cap of 10% of the cells,
+4.5 ps short; with a cap of 20% it placed 9,517. Most sit on scan-in paths and the 256-bit fill
+inputs. Until the final stage the worst paths ended at ``scan_out``: func.sdc's one-cycle bound on the
+chain ports counted the launch flop's 384 ps of clock latency against a required time without one.
+The flow's constraints now drop that bound and keep the port delays from the mean arrival, and the
+final stage already read them. The other paths after the tree were about -30 ps.
+
+Global routing ended with no overflow (M2 61%, M3 57%, M4 46%, M5 26% of the resources used). Detailed
+routing went from 25,092 markers after its first round to 4,081 and 3,067, and ended with one::
+
+    violation type: Metal Spacing
+        srcs: net:tag_rdata\[0\] inst:u_data_lo/u_macro
+        bbox = (18.8560, 86.1600) - (18.8800, 86.2080) on Layer M4
+
+The final database's worst path runs from the tracker's planned key into the slot-0 index, and its
+launch clock arrives 54 ps after the capture clock. The tree's skew is the main cause left. The
+report gives 225 ps of setup skew into the fill slots' clock gates (370.5 ps at a tracker flop against
+173.4 ps at a gate), against the specification's 30 ps; the tree builder balances the gated branches
+coarsely. Hold at the fast corner misses by 1.9 ps after extraction. The GDS was written with 193
+cells, the two SRAM abstracts empty, and the LEF and the three Liberty views from the final database,
+one corner a session. The sign-off run on it is recorded in ``runs/dfu_partition_signoff.rst``.
+
+T19: the top's clock tree
+-------------------------
+
+T19 placed the landed top (T16's RTL and flow) on P12's views: -12.0 ps, the same as T16 line for
+line at six threads. Its clock-tree stage put the four partitions and the top's 178 clock gates on one
+macro tree with clusters up to 324 um wide::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 182 sinks.
+    4545.2 source latency u_axi_master/east_valid$_SDFF_PN0_/CLK ^
+    3087.2 setup skew
+
+It was stopped. The partitions now leave the tree like the SRAMs and take a second-level net of it
+afterwards. The second attempt read -10.3 ns, because P12's placement-level view gives the partition's
+``clk`` pin 1,720 fF, every register of the partition lumped without a tree, which no buffer drives
+in time. The top's tree therefore needs the routed partition's views, which R2 has now written, and
+has not been built yet.
 
 Sizes
 -----
