@@ -10,30 +10,30 @@ IEEE 1149.1 TAP.
 ![Placed top level](runs/chitwan_dfu_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
-power grids, scan-stitched and placed. The clock tree and routing have been run on an earlier partition,
-whose detailed route stopped at the fill step, and no level has a routed database, GDS or full
-`signoff run` yet. Every open item is
-listed in `signoff/pending`.
+power grids, scan-stitched and placed within 5% of the period. The partition of an earlier commit has
+been routed to GDS and views and run through `signoff run` once (run R2, verdict FAIL); the top has
+no clock tree or routing yet. Every open item is listed in `signoff/pending` and the run records.
 
 ## Targets
 
-Figures come from the runs named, which are recorded in `runs/index.rst`. P12 and the bench figures
-come from the RTL of commit 998b00b, T11 from that of commit f299fa3, and R1 from commit 70dffdc.
+Figures come from the runs named, which are recorded in `runs/index.rst`. P20, T19 and the bench
+figures come from the landed RTL, and R2 from the partition RTL of commit e1a107b. T19 rests on
+placement-level partition views, so its figure is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | partition WNS -54 ps, top -196 ps, placed, ideal clocks | P12, T11 | open |
-| hold at FF | 8 ps uncertainty | -20 ps after global route of an earlier partition | R1 | open |
-| clock skew | at most 30 ps a level | not measured on the landed RTL | none | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -12.0 ps; routed partition -128.7 ps | P20, T19, R2 | open |
+| hold at FF | 8 ps uncertainty | -1.9 ps on the routed partition | R2 | open |
+| clock skew | at most 30 ps a level | 87.7 ps in the routed partition (sign-off) | R2 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat | 21 edges during warm-up; the measured window passes | bench `workload` | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.229 | bench `workload` | met in the bench |
-| partition utilization | at least 56% | 57.0% after placement | P12 | met at placement |
+| partition utilization | at least 56% | 57.2% after placement, 63.6% routed | P20, R2 | met |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
-| SLVT share | at most 28% of cells | 0% after placement, 3.6% after global route | P12, R1 | met so far |
+| SLVT share | at most 28% of cells | 2.3% after placement, 3.8% routed | P20, R2 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 1,864 or 1,865 flops, 4 of 1,426; shift simulated through all 36 | earlier placed netlists, `make check-scan-shift` | met on placed netlists |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | 67,405 and 48,293 at synthesis, 70,443 and 53,219 after placement | P12, T11 | planned sizes corrected |
+| cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 48,300 at synthesis, 70,402 and 51,842 after placement | P20, T19 | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL and on the synthesized netlists | bench `bist`, `make bench-gate` | final netlist not run |
 
 ## Building
