@@ -52,8 +52,8 @@ by make. `make help` lists the targets.
 - `make cts`, `make route` and `make final LEVEL=dfu_partition` continue with the clock tree, global
   and detailed routing with fill, and the final database with its GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
-  final database, and the top's placement reads them. These stages have been run on the partition
-  alone, and the route stopped at its fill step.
+  final database, and the top's placement reads them. These stages have run to the end on the partition
+  (run R2); the top's clock tree needs the routed partition's views and has not been built.
 - `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
   `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
