@@ -82,3 +82,9 @@ reason = "the TAP's own asynchronous reset; the clk domain sees its effect only 
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.030
+
+# PORTS THAT THE SPECIFICATION LEAVES CONSTANT
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "every read is of one 32-byte descriptor line at an aligned address, so the five low address bits are 0 (interface, AXI4 read port)"

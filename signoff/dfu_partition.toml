@@ -78,3 +78,19 @@ max = 0.030
 [[goal]]
 figure = "utilisation_pct"
 min = 56
+
+# PORTS THAT THE SPECIFICATION LEAVES CONSTANT OR UNREAD
+[[allow]]
+what = "constant_output"
+names = ["fetch_addr[0]", "fetch_addr[1]", "fetch_addr[2]", "fetch_addr[3]", "fetch_addr[4]"]
+reason = "fetch_addr is a byte address of a 32-byte descriptor line, so its five low bits are 0 (interface, partition ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["core_req_data[36]", "core_req_data[37]", "core_req_data[38]", "core_req_data[39]", "core_req_data[40]", "core_req_data[41]", "core_req_data[42]", "core_req_data[43]", "core_req_data[44]", "core_req_data[45]", "core_req_data[46]", "core_req_data[47]"]
+reason = "bits 47:36 of a request are reserved and ignored (interface, request fields)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's registers take rst_n synchronously from the top's synchronizer, which scan_mode bypasses, so nothing in the partition needs it; the port is in the planned port list"
