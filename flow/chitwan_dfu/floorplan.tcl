@@ -79,9 +79,11 @@ place_block $part3 $east_x $south_y R0
 # TAG BANKS
 # Bank 0 stands west of the centre and bank 1 east of it, pins facing the crossbar between them. The
 # directory stands on its line macro, its read data next to the line macro's address pins, so the
-# directory read, compare and way select stay short.
+# directory read, compare and way select stay short. With 50 um between the banks, a global route of
+# the placed top left 7,158 tracks over capacity after 5 rounds, most of them at bank 1's pins, and
+# 80 um left 5,442 (runs T21 and T22).
 set centre [expr {$width / 2}]
-set crossbar_half_width 25.0
+set crossbar_half_width 40.0
 set column_y [expr {$channel + $part_height + ($spine_height - $column_height) / 2}]
 set bank0_x [expr {$centre - $crossbar_half_width - $line_width}]
 set bank1_x [expr {$centre + $crossbar_half_width}]
