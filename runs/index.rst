@@ -495,6 +495,51 @@ are UTC, month and day first.
      - 1
      - 87,254
      - 63.6%
+   * - P21
+     - ``dfu_partition``
+     - 12-24 14:05
+     - final (views written)
+     - -114.4
+     - -3.40
+     - -14.9 ps at FF
+     - 0
+     - 1
+     - 87,915
+     - 63.9%
+   * - T20
+     - ``chitwan_dfu``
+     - stopped in global route
+     - route
+     - -29.7 (after the tree)
+     - -0.22
+     - -40.8 ps at FF
+     - 27 after 50 rounds
+     - not run
+     - 60,637
+     - 77.8%
+   * - T21
+     - ``chitwan_dfu``
+     - 12-24 15:05
+     - route, failed
+     - -91.5 (after the tree)
+     - -0.86
+     - -38.4 ps at FF
+     - 6,259 after 5 rounds
+     - not run
+     - 58,447
+     - 77.8%
+   * - T22
+     - ``chitwan_dfu``
+     - 12-24 15:31
+     - place
+     - -46.8
+     - -0.29
+     - not run
+     - 5,442 after 5 rounds (probe)
+     - not run
+     - 51,993
+     - 77.4%
+
 Cells count standard cells without taps. Utilization counts cells with taps and macros over the
 core, and at the top the partitions count as macros.
 
@@ -832,6 +877,83 @@ afterwards. The second attempt read -10.3 ns, because P12's placement-level view
 ``clk`` pin 1,720 fF, every register of the partition lumped without a tree, which no buffer drives
 in time. The top's tree therefore needs the routed partition's views, which R2 has now written, and
 has not been built yet.
+
+P21: the landed partition to GDS
+--------------------------------
+
+P21 takes the landed partition RTL (P20's) from synthesis through the tree, routing, the final stage,
+the GDS and the views, at eight threads, from 12-24 11:03 to 14:11. Placement repeated P20 to the last
+digit.
+
+=================== ============= ============= ========= ======= ============
+stage               WNS setup     hold at FF    cells     SLVT    utilization
+=================== ============= ============= ========= ======= ============
+place               -18.0 ps      not run       70,402    2.3%    57.2%
+clock tree          -18.0 ps      -5.6 ps       83,828    3.3%    62.7%
+global route        -128.5 ps     -10.9 ps      87,915    4.4%    63.9%
+final, extracted    -114.4 ps     -14.9 ps      87,915    4.4%    63.9%
+=================== ============= ============= ========= ======= ============
+
+The tree's stage ends at -18.0 ps, P20's own worst path (``rst_n`` into ``core_req_ready``), but it
+still gives 247 ps of setup skew into the fill slots' clock gates::
+
+    359.2 source latency u_miss_tracker/landed[4]$_SDFF_PN0_/CLK ^
+   -140.0 target latency u_fill_buffer/g_slot[4].u_gate/u_icg/CLK ^
+    247.1 setup skew
+
+Repair on the global routes ends at -11.5 ps, and hold repair then stops at -11.4 ps with 86 buffers
+(RSZ-0064). The stage's report, taken after legalization and the incremental route, reads -128.5 ps.
+The loss therefore comes after setup repair, in the hold buffers, the legalization or the rerouted
+nets. Which of them was not measured.
+Global routing had no overflow (M2 61%, M3 58%, M4 49%, M5 31% of the resources used). Detailed
+routing went from 27,990 markers to 4,826, 3,634, 302, 79 and 29, and ended with the same single M4
+spacing marker as R2, at the data macro's ``tag_rdata[0]`` pin.
+
+The final database's worst path is a slew fault, not logic depth. An INVx1 in the tracker drives
+33.4 fF towards the ``fetch_slot[0]`` output buffer, with 534 ps of slew::
+
+     3   33.4  533.8  203.6  652.0 ^ u_miss_tracker/_24500_/Y (INVx1_ASAP7_75t_R)
+                             -114.4   slack (VIOLATED)
+
+The flow has no repair after detailed routing, so such nets stay as they are. An ECO stage on the
+routed database (repair_design and repair_timing on the extracted parasitics, then an incremental
+route) is the next step. The views were written one corner a session, and the GDS has 195 cells. On
+the final database, ``make check-scan-shift LEVEL=dfu_partition`` passes on 8 chains of 2,036 or
+2,037 flops (16,293 scan flops), and ``make four-state`` on P21's netlist inside the synthesized top
+passes (66 control signals known 64 cycles after reset). The sign-off run on P21 is recorded in
+``runs/dfu_partition_signoff.rst``.
+
+T20 and T21: the top's first routes
+-----------------------------------
+
+T20 built the top's tree on R2's views with the partition hookup of T19. The tree's stage read
+-29.7 ps at SS and -40.8 ps hold at FF, so the partitions' routed views and the hookup work. Global
+routing then stopped after its 50 rip-up rounds with 27 gcells over capacity::
+
+    M4  ... 1 / 0 /  9
+    M6  ... 2 / 0 / 17
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The route stage now lets global routing end with up to 100 overflowing gcells and fails above that.
+T20 was restarted with it, but its 50 rounds take over an hour at the top, and the run was stopped
+when the partition's size changed (below). R2's partition is 161.8 x 162.0 um and P21's is
+163.2 x 163.6 um, so the top built on R2's views does not fit P21.
+
+T21 placed the top on P21's views (-46.8 ps with ideal clocks) and built its tree (-91.5 ps,
+hold -38.4 ps). As a trial, its global routing was held to 5 rip-up rounds, which left 6,259 tracks
+over capacity in 5,753 gcells, and the stage failed at the bound. The trial was not kept. The
+overflow sits in and beside tag bank 1 (x 180 to 230 um, y 180 to 290 um), mostly on M3, M4 and M6,
+where the AXI4 read data from the east edge and the line macro's pins meet the crossbar. A global
+route of T21's placed database alone, with the same 5 rounds, left 7,158. The top has no routed
+database yet.
+
+T22 widens the crossbar's column between the banks from 50 to 80 um and places the top again on P21's
+views: -46.8 ps with ideal clocks as in T21, with TNS -0.29 ns against -0.57 ns. The same 5-round
+global route of the placed database left 5,442 tracks over capacity, a quarter fewer. The worst
+gcells moved to bank 1's directory macro (x 220 to 240 um, y 260 to 280 um), and a column of about
+70 a bin stands over each east partition at x 260 to 280 um, as in T21. The change is kept, but the
+top will not route with it alone, and the next floorplan must open bank 1's directory pins.
+T22's layout picture is ``runs/chitwan_dfu_place.png``.
 
 Sizes
 -----

@@ -10,28 +10,30 @@ IEEE 1149.1 TAP.
 ![Placed top level](runs/chitwan_dfu_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
-power grids, scan-stitched and placed within 5% of the period. The partition of an earlier commit has
-been routed to GDS and views and run through `signoff run` once (run R2, verdict FAIL); the top has
-no clock tree or routing yet. Every open item is listed in `signoff/pending` and the run records.
+power grids, scan-stitched and placed within 5% of the period. The landed partition has been routed to
+GDS and views and run through `signoff run` in full (run P21, verdict FAIL). The top has a clock tree
+on the routed partition's views, but its global routing leaves too many gcells over capacity beside
+tag bank 1, so it has no routed database or GDS yet. Every open item is listed in `signoff/pending`
+and the run records.
 
 ## Targets
 
-Figures come from the runs named, which are recorded in `runs/index.rst`. P20, T19 and the bench
-figures come from the landed RTL, and R2 from the partition RTL of commit e1a107b. T19 rests on
-placement-level partition views, so its figure is an estimate.
+Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T19 and the
+bench figures come from the landed RTL. T19 rests on placement-level partition views, so its figure
+is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -12.0 ps; routed partition -128.7 ps | P20, T19, R2 | open |
-| hold at FF | 8 ps uncertainty | -1.9 ps on the routed partition | R2 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -12.0 ps; routed partition -100.7 ps (sign-off) | P20, T19, P21 | open |
+| hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition (sign-off) | P21 | open |
 | clock skew | at most 30 ps a level | 87.7 ps in the routed partition (sign-off) | R2 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat | 21 edges during warm-up; the measured window passes | bench `workload` | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.229 | bench `workload` | met in the bench |
-| partition utilization | at least 56% | 57.2% after placement, 63.6% routed | P20, R2 | met |
+| partition utilization | at least 56% | 57.2% after placement, 63.9% routed | P20, P21 | met |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
-| SLVT share | at most 28% of cells | 2.3% after placement, 3.8% routed | P20, R2 | met |
-| scan chains | 8 a partition, 4 at the top | 8 of 1,864 or 1,865 flops, 4 of 1,426; shift simulated through all 36 | earlier placed netlists, `make check-scan-shift` | met on placed netlists |
+| SLVT share | at most 28% of cells | 2.3% after placement, 4.4% routed | P20, P21 | met |
+| scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition, shift simulated; all 36 chains shifted on earlier placed netlists | P21, `make check-scan-shift` | top not routed |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
 | cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 48,300 at synthesis, 70,402 and 51,842 after placement | P20, T19 | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL and on the synthesized netlists | bench `bist`, `make bench-gate` | final netlist not run |
@@ -53,7 +55,8 @@ by make. `make help` lists the targets.
   and detailed routing with fill, and the final database with its GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have run to the end on the partition
-  (run R2); the top's clock tree needs the routed partition's views and has not been built.
+  (runs R2 and P21). On the top they have run through the clock tree (runs T20 and T21), and global
+  routing fails there.
 - `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
   `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
