@@ -14,4 +14,17 @@ package dfu_sram_fault_pkg;
   int    fault_bit;
   int    fault_addr;
 
+  // INSTANCE PATHS
+  // A final netlist is flat below the partition, so %m prints its macro as an escaped name such as
+  // "\u_data_lo/u_macro ". The models compare paths in the dotted form of the RTL.
+  function automatic string dotted_path(string path);
+    string dotted;
+    dotted = "";
+    foreach (path[index]) begin
+      if (path[index] == "/") dotted = {dotted, "."};
+      else if (path[index] != "\\" && path[index] != " ") dotted = {dotted, path.substr(index, index)};
+    end
+    return dotted;
+  endfunction
+
 endpackage

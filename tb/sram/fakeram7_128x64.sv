@@ -13,7 +13,7 @@ module fakeram7_128x64 (
   logic [63:0]  memory [128];
   string        instance_path;
 
-  initial instance_path = $sformatf("%m");
+  initial instance_path = dotted_path($sformatf("%m"));
 
   // FAULT HOOK
   function automatic logic flip_due();

@@ -13,7 +13,7 @@ module fakeram7_256x256 (
   logic [255:0] memory [256];
   string        instance_path;
 
-  initial instance_path = $sformatf("%m");
+  initial instance_path = dotted_path($sformatf("%m"));
 
   // FAULT HOOK
   function automatic logic flip_due();

@@ -13,7 +13,7 @@ module fakeram_256x128 (
   logic [127:0] memory [256];
   string        instance_path;
 
-  initial instance_path = $sformatf("%m");
+  initial instance_path = dotted_path($sformatf("%m"));
 
   // FAULT HOOK
   function automatic logic flip_due();
