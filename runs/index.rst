@@ -920,8 +920,11 @@ routed database (repair_design and repair_timing on the extracted parasitics, th
 route) is the next step. The views were written one corner a session, and the GDS has 195 cells. On
 the final database, ``make check-scan-shift LEVEL=dfu_partition`` passes on 8 chains of 2,036 or
 2,037 flops (16,293 scan flops), and ``make four-state`` on P21's netlist inside the synthesized top
-passes (66 control signals known 64 cycles after reset). The sign-off run on P21 is recorded in
-``runs/dfu_partition_signoff.rst``.
+passes (66 control signals known 64 cycles after reset). ``make bench-gate`` with P21's netlist inside
+the synthesized top passes every BIST check of the BIST run, once the SRAM models matched the flat
+netlist's escaped macro names (before that, the stuck-output fault was never injected, and macro 9's
+fail flag and signature were reported wrong). Its fill-bound and order misses equal the RTL's (30 and
+13). The sign-off run on P21 is recorded in ``runs/dfu_partition_signoff.rst``.
 
 T20 and T21: the top's first routes
 -----------------------------------
