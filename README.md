@@ -85,3 +85,5 @@ place and never copied. `make model` needs Debian's `rumur`.
 - `doc/design_review.rst`: the faults found in the plan, their fixes and their covers.
 - `model/findings.rst`: what the protocol models check and leave out.
 - `runs/index.rst`: the runs, their figures and what each decided.
+- `runs/dfu_partition_signoff.rst`: the partition's last full sign-off run. `runs/signoff.csv` holds
+  its figures, written by `signoff run signoff/dfu_partition.toml --record`.
