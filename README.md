@@ -12,20 +12,19 @@ IEEE 1149.1 TAP.
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
 power grids, scan-stitched and placed within 5% of the period. The landed partition has been routed to
 GDS and views and run through `signoff run` in full (run P21, verdict FAIL, recorded in
-`runs/dfu_partition_signoff.rst`). The top has a clock tree
-on the routed partition's views, but its global routing leaves too many gcells over capacity beside
-tag bank 1, so it has no routed database or GDS yet. Every open item is listed in `signoff/pending`
+`runs/dfu_partition_signoff.rst`). The top has a clock tree on the routed partition's views, but its
+global routing leaves too many gcells over capacity beside tag bank 1, so it has no routed database or
+GDS yet. Every open item is listed in `signoff/pending`
 and the run records.
 
 ## Targets
 
-Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T19 and the
-bench figures come from the landed RTL. T19 rests on placement-level partition views, so its figure
-is an estimate.
+Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and the
+bench figures come from the landed RTL, and T22 places the top on P21's routed views.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -12.0 ps; routed partition -100.7 ps (sign-off) | P20, T19, P21 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -46.8 ps; routed partition -100.7 ps (sign-off) | P20, T22, P21 | open |
 | hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition (sign-off) | P21 | open |
 | clock skew | at most 30 ps a level | 92.2 ps in the routed partition (sign-off) | P21 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
@@ -36,7 +35,7 @@ is an estimate.
 | SLVT share | at most 28% of cells | 2.3% after placement, 4.4% routed | P20, P21 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition, shift simulated; all 36 chains shifted on earlier placed netlists | P21, `make check-scan-shift` | top not routed |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 48,300 at synthesis, 70,402 and 51,842 after placement | P20, T19 | planned sizes corrected |
+| cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 48,300 at synthesis, 70,402 and 51,993 after placement | P20, T22 | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final partition netlist in the synthesized top | bench `bist`, `make bench-gate`, P21 | top's final netlist not run |
 
 ## Building
