@@ -22,7 +22,7 @@ pin_access
 # beside the tag banks' macro pins on M4 and M6, and stopped. Detailed routing has room to resolve a
 # handful of such gcells, so global routing may finish with congestion, but only up to a bound: more
 # than 100 overflowing gcells means the floorplan or placement is wrong, and the stage fails.
-proc overflow_gcells {report} {
+proc check_overflow {report what bound} {
   set count 0
   if {[file exists $report]} {
     set channel [open $report]
@@ -33,17 +33,16 @@ proc overflow_gcells {report} {
     }
     close $channel
   }
-  return $count
+  puts "$what: $count gcells over capacity (at most $bound)"
+  if {$count > $bound} {
+    error "$what left $count gcells over capacity, more than $bound"
+  }
 }
 set max_overflow_gcells 100
 file delete -force $level_dir/6_congestion.rpt $level_dir/6_congestion_repair.rpt
 global_route -congestion_report_file $level_dir/6_congestion.rpt -congestion_iterations 50 -allow_congestion \
   -verbose
-set overflow [overflow_gcells $level_dir/6_congestion.rpt]
-puts "global route: $overflow gcells over capacity (at most $max_overflow_gcells)"
-if {$overflow > $max_overflow_gcells} {
-  error "global route left $overflow gcells over capacity, more than $max_overflow_gcells"
-}
+check_overflow $level_dir/6_congestion.rpt "global route" $max_overflow_gcells
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
 
@@ -56,11 +55,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/6_congestion_repair.rpt -allow_congestion
-set overflow [overflow_gcells $level_dir/6_congestion_repair.rpt]
-puts "global route after repair: $overflow gcells over capacity (at most $max_overflow_gcells)"
-if {$overflow > $max_overflow_gcells} {
-  error "global route after repair left $overflow gcells over capacity, more than $max_overflow_gcells"
-}
+check_overflow $level_dir/6_congestion_repair.rpt "global route after repair" $max_overflow_gcells
 estimate_parasitics -global_routing
 check_placement -verbose
 
