@@ -883,7 +883,8 @@ P21: the landed partition to GDS
 
 P21 takes the landed partition RTL (P20's) from synthesis through the tree, routing, the final stage,
 the GDS and the views, at eight threads, from 12-24 11:03 to 14:11. Placement repeated P20 to the last
-digit.
+digit. Its route stage predates the overflow bound below, which would not have acted, since global
+routing had no overflow.
 
 =================== ============= ============= ========= ======= ============
 stage               WNS setup     hold at FF    cells     SLVT    utilization

@@ -20,7 +20,8 @@ and the run records.
 ## Targets
 
 Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and the
-bench figures come from the landed RTL, and T22 places the top on P21's routed views.
+bench figures come from the landed RTL, last changed in commit 0520593, and T22 places the top on
+P21's routed views.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
