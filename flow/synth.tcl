@@ -18,6 +18,14 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
+# REGISTER ARRAYS
+# Unpacked arrays of registers (the age matrix, the lookup slots) are mapped to flip-flops before
+# the memory passes. Those would widen each array to a few long words, and the flops would then
+# carry the word and bit of the widened array in place of the RTL element they hold.
+yosys proc
+memory_collect
+memory_map
+
 # COARSE SYNTHESIS
 # Every module keeps its hierarchy, so that cell names carry the instance path of their module.
 synth -top $level -run :fine
