@@ -959,6 +959,32 @@ gcells moved to bank 1's directory macro (x 220 to 240 um, y 260 to 280 um), and
 top will not route with it alone, and the next floorplan must open bank 1's directory pins.
 T22's layout picture is ``runs/chitwan_dfu_place.png``.
 
+T23: chain ports off the partitions
+-----------------------------------
+
+In T22's global route, 4,596 of the 5,442 tracks over capacity were vertical, in 16 straight columns
+over the four partitions, each one track over capacity along the partition's whole height. They
+were the partition chains' nets. ``place_pins_by_block`` had put each chain's port on the die edge
+level with the partition pin that it feeds, but a partition's chain pins stand on its spine edge, so
+every chain had to cross its partition from the die edge to the spine::
+
+    violation type: Vertical congestion
+        srcs: net:net13912
+        comment: capacity:0 usage:1 overflow:1
+
+Global routing gives M7 no capacity over a partition. The abstract blocks M1 to M6 only, and a probe
+of four of these nets alone, with every M7 strap of the top's grid removed, still found zero M7
+capacity there, so the crossing cannot be solved by the grid. T23 places each chain port on the edge
+that the plan gives it, at the centre of the channel nearest to its partition pin (the west, middle
+or east channel), so each chain runs down a channel and along the spine.
+
+The same 5-round probe of the placed database then left 921 tracks over capacity, with 5 vertical
+(M3 2, M5 3) and the rest on M4 (417), M6 (455) and M2 (42). All of it lies beside tag bank 1, at
+x 210 to 230 um and y 200 to 290 um, over the directory and along the line macro's pin face. Placement
+read -31.9 ps (TNS -0.10 ns) against T22's -46.8 ps. After the tree, setup repair ended at -47.8 ps
+with 38 failing endpoints, led by chain ports, which the flow times at the functional period, and
+hold repair at -18.1 ps at FF (T21: -91.5 ps and -38.4 ps).
+
 Sizes
 -----
 
