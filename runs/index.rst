@@ -539,6 +539,17 @@ are UTC, month and day first.
      - not run
      - 51,993
      - 77.4%
+   * - T23
+     - ``chitwan_dfu``
+     - stopped in global route, 12-24 20:09
+     - route
+     - -47.8 (after the tree)
+     - -1.49
+     - -18.1 ps at FF
+     - 921 after 5 rounds (probe); route stopped in round 25
+     - not run
+     - 60,633
+     - 77.9%
 
 Cells count standard cells without taps. Utilization counts cells with taps and macros over the
 core, and at the top the partitions count as macros.
@@ -984,6 +995,31 @@ x 210 to 230 um and y 200 to 290 um, over the directory and along the line macro
 read -31.9 ps (TNS -0.10 ns) against T22's -46.8 ps. After the tree, setup repair ended at -47.8 ps
 with 38 failing endpoints, led by chain ports, which the flow times at the functional period, and
 hold repair at -18.1 ps at FF (T21: -91.5 ps and -38.4 ps).
+
+The gcells left beside bank 1 are mostly crossed by the partitions' fill bus. Each ``fill_data`` bit
+is one net to all four partitions, whose fill pins stand at x 55 to 120 um in the west pair and
+224 to 289 um in the east pair, so its tree spans both banks. Near the partitions' edges it runs in
+the 6 um bands between the bank columns and the partitions, where the channel limit of 8 um allows
+little more, and over the macros only M6 is free. Of the 417 overflowing gcells over bank 1's
+directory, 564 entries name a ``fill_data`` net and 348 the directory's own nets. The north-east
+partition's fill pins stand right above bank 1.
+
+The route stage's global routing of T23 reached its 25th rip-up round within 25 minutes of the stage's start and then stayed
+in that round, in the maze router, for over an hour. The run was stopped there, with no overflow count,
+since the rounds print none. The top still has no routed database.
+
+To test the fill bus as the cause, the same 5-round probe of T23's placed database was run with every
+net except the 256 ``fill_data`` nets. It left 24 tracks over capacity, all on M4, against 921, and
+the total wirelength fell from 804,816 um to 520,704 um::
+
+    M4             1240135        127849           10.31%             1 /  0 / 24
+    Total          6742348        749082           11.11%             1 /  0 / 24
+
+A third of the top's wire is the fill bus. The next top floorplan therefore starts from the fill
+bus: a fill register for each column of partitions, loaded only for a beat to one of its two
+partitions and placed between their fill pins, would leave each bit one vertical net in the spine
+and one 256-bit path across the spine, from the AXI4 register to the west column's register. The
+fill path keeps its edges, since the column registers take the place of the one in the spine centre.
 
 Sizes
 -----
