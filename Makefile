@@ -10,11 +10,11 @@ FLOW_DIR      = flow
 PLATFORM_LIBS = build/platform/lib
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan pdn place cts route final views place-partition FORCE
+.PHONY: help synth floorplan pdn place cts route eco final views place-partition FORCE
 .DELETE_ON_ERROR:
 
 help:
-	@echo "make synth|floorplan|pdn|place|cts|route|final LEVEL=dfu_partition|chitwan_dfu"
+	@echo "make synth|floorplan|pdn|place|cts|route|eco|final LEVEL=dfu_partition|chitwan_dfu"
 	@echo "                               one stage and the ones before it ($(LEVEL) now)"
 	@echo "make views                     LEF abstract and Liberty models of the routed dfu_partition"
 	@echo "make place-partition           dfu_partition from synthesis through global placement (CI)"
@@ -55,6 +55,8 @@ export CLOCK_PERIOD_PS = 943
 PYTHON_EXE ?= python3
 # From the clock tree on, setup is repaired at the slow corner and hold at the fast one in one session.
 LATE_CORNERS = slow fast
+# The ECO after detailed routing also loads the typical corner, at which sign-off reads clock pin slew.
+ECO_CORNERS  = slow fast typical
 ROUTE_ITERATIONS ?= 64
 GDS_FILES  = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
 export GDS_FILES
@@ -116,10 +118,17 @@ build/$(1)/6_route.odb: build/$(1)/5_cts.odb build/$(1)/route.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -log build/$(1)/6_route.log $(FLOW_DIR)/route.tcl
 
+build/$(1)/eco.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(ECO_CORNERS) $(ROUTE_ITERATIONS))
+
+build/$(1)/6_eco.odb: build/$(1)/6_route.odb build/$(1)/eco.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(ECO_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) -log build/$(1)/6_eco.log $(FLOW_DIR)/eco.tcl
+
 build/$(1)/final.md5: FORCE
 	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/final.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
 
-build/$(1)/7_final.odb: build/$(1)/6_route.odb build/$(1)/final.md5
+build/$(1)/7_final.odb: build/$(1)/6_eco.odb build/$(1)/final.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
 	  $(OPENROAD) -log build/$(1)/7_final.log $(FLOW_DIR)/final.tcl
 
@@ -138,6 +147,7 @@ pdn:       build/$(LEVEL)/3_pdn.odb
 place:     build/$(LEVEL)/4_place.odb
 cts:       build/$(LEVEL)/5_cts.odb
 route:     build/$(LEVEL)/6_route.odb
+eco:       build/$(LEVEL)/6_eco.odb
 final:     build/$(LEVEL)/7_final.odb build/$(LEVEL)/7_final.gds
 
 place-partition:
