@@ -209,7 +209,32 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $iterm connect $net
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+  # The router can stop on a pin without an access point on a net that the ECO left alone (DRT-1231,
+  # seen in the third iteration of P21E). Those nets lose their wires too, and routing starts again once.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set stuck [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || ![llength $stuck]} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {match pin} $stuck {
+      set net [[$block findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental -allow_congestion
+    lappend lines "round $round: [expr {[llength $stuck] / 2}] pins without access points, routed again"
+    detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
   set violations [drt::detailed_route_num_drvs]
 
   # FILL AND CHECKS

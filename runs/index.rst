@@ -528,6 +528,17 @@ are UTC, month and day first.
      - not run
      - 58,447
      - 77.8%
+   * - P21E
+     - ``dfu_partition``
+     - 12-24 18:49
+     - ECO on P21's routed database, stopped in detailed routing (DRT-1231)
+     - +5.1 (inside repair, not routed)
+     - 0 (inside repair)
+     - +10 ps margin met inside repair
+     - not measured
+     - 931 when routing stopped
+     - about 88,413
+     - not measured
    * - T22
      - ``chitwan_dfu``
      - 12-24 15:31
