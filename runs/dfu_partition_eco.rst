@@ -83,6 +83,18 @@ detailed routing          67 min         34.5 GB        stopped in iteration 3
 whole session             75 min         34.5 GB        no database
 ========================= ============== ============== ============================
 
+A second session (P21E2, 19:13 to 20:14) ran the committed stage with ``ROUTE_ITERATIONS=1``, a quick
+route of two iterations, to get the round's extracted figures before a full route. Repair repeated
+P21E to the last digit, and the router again stood at 4,296 and then 982 markers. The stage then
+stopped at its own check, before saving, since 834 nets had no wires::
+
+    Error: eco.tcl, 267 834 nets have no wires, such as net28003
+
+P21E would have stopped at the same check. So the quick route gave no database or extracted figures
+either. A session that repeated the round up to the end of incremental global routing found that
+834 of the 2,007 nets that the round marked for routing had no guides, so the router never saw them.
+``net28003``, between two new hold buffers (``hold28012/Y`` to ``hold23992/A``), is one of them.
+
 Before and after
 ----------------
 
@@ -110,6 +122,9 @@ What failed or went unchecked
 - The clock buffer sizing ran, but its line is only written into the stage report, which the stopped
   session never wrote. Its effect on the clock pins is unmeasured.
 - The DRT-1231 branch and the second round have not run.
+- Incremental global routing gave 834 of the 2,007 changed nets no guides (P21E2), among them nets
+  between new hold buffers. The reconnection that marks nets for global routing does not reach
+  them, and the stage needs another way to route new nets globally before it can finish a round.
 - Detailed routing of the ECO costs about as much as the route stage's own first iterations (25
   minutes and 35 GB each at eight threads), because it works over the whole die. A round will take
   well over an hour on the partition. Why the router treats every net was not traced.

@@ -539,6 +539,17 @@ are UTC, month and day first.
      - 931 when routing stopped
      - about 88,413
      - not measured
+   * - P21E2
+     - ``dfu_partition``
+     - 12-24 20:14
+     - ECO as P21E with a two-iteration detailed route, stopped at its check (834 nets without wires)
+     - +5.1 (inside repair, not routed)
+     - 0 (inside repair)
+     - +10 ps margin met inside repair
+     - not measured
+     - 982 after the second iteration
+     - about 88,413
+     - not measured
    * - T22
      - ``chitwan_dfu``
      - 12-24 15:31
