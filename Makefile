@@ -118,6 +118,8 @@ build/$(1)/6_route.odb: build/$(1)/5_cts.odb build/$(1)/route.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -log build/$(1)/6_route.log $(FLOW_DIR)/route.tcl
 
+# The ECO stage stands outside the chain: its incremental global route leaves some changed nets
+# without guides (runs P21E and P21E2), so the final stage still loads the routed database.
 build/$(1)/eco.md5: FORCE
 	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(ECO_CORNERS) $(ROUTE_ITERATIONS))
 
@@ -128,7 +130,7 @@ build/$(1)/6_eco.odb: build/$(1)/6_route.odb build/$(1)/eco.md5
 build/$(1)/final.md5: FORCE
 	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/final.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
 
-build/$(1)/7_final.odb: build/$(1)/6_eco.odb build/$(1)/final.md5
+build/$(1)/7_final.odb: build/$(1)/6_route.odb build/$(1)/final.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
 	  $(OPENROAD) -log build/$(1)/7_final.log $(FLOW_DIR)/final.tcl
 

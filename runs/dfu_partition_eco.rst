@@ -16,7 +16,8 @@ pins miss 60 ps at the typical corner, repairs setup (5 ps margin) and hold (10 
 the new and resized cells with every other cell locked, removes the wires of every net whose pins
 changed or whose cells were added, resized or moved, routes those nets globally and in detail, fills,
 saves ``6_eco.odb``, and extracts again to judge the result. A second round runs only if the first
-leaves a miss. The final stage now loads ``6_eco``.
+leaves a miss. Until the stage routes every changed net, it stands outside the make chain, and the
+final stage loads ``6_route`` as before.
 
 Three tool behaviours shaped the script:
 
