@@ -119,7 +119,7 @@ Fill path
 edge fill path, from the AXI R beat
 ==== ================================================================================
 0    R beat in the AXI input register at the east edge
-1    routed by RID, registered in the spine centre
+1    routed by RID, registered in the fill register of the partition's column
 2    R beat staged in the partition, input slot at edge 5 emptied
 3    written into the fill slot, aperture check registered, tag lookup sent
 4    crossbar input register
@@ -339,6 +339,8 @@ horizontal spine runs from the west edge to the east edge between the rows. The 
 enter at its west end and AXI4 at its east end. The line macros sit in the spine, bank 0 west of the
 centre and bank 1 east of it, each with its directory beside it and pins facing the crossbar in the
 centre. Every channel between blocks, and from a block to the die edge, is at most 8 um wide.
+The R data has one fill register for each column of partitions, between the two partitions' fill
+pins, so the 256-bit fill bus never spans both tag banks.
 
 In a partition the two data macros stand on the west and east edges with their pins facing the
 centre (the west one mirrored), and the tag macro stands beside the west data macro. The fill buffer

@@ -87,8 +87,8 @@ module chitwan_dfu
   logic [DESC_W-1:0]                    east_data;
   logic [N_PARTITIONS-1:0]              fill_valid;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0]  fill_slot;
-  logic                                 fill_error;
-  logic [DESC_W-1:0]                    fill_data;
+  logic [1:0]                           fill_error;
+  logic [1:0][DESC_W-1:0]               fill_data;
 
   // TAG LOOKUPS
   logic [N_PARTITIONS-1:0]                tagq_valid;
@@ -217,8 +217,8 @@ module chitwan_dfu
     .fetch_slot         (fetch_slot[0]),
     .fill_valid         (fill_valid[0]),
     .fill_slot          (fill_slot[0]),
-    .fill_data          (fill_data),
-    .fill_error         (fill_error),
+    .fill_data          (fill_data[0]),
+    .fill_error         (fill_error[0]),
     .tagq_valid         (tagq_valid[0]),
     .tagq_ready         (tagq_ready[0]),
     .tagq_page          (tagq_page[0]),
@@ -267,8 +267,8 @@ module chitwan_dfu
     .fetch_slot         (fetch_slot[1]),
     .fill_valid         (fill_valid[1]),
     .fill_slot          (fill_slot[1]),
-    .fill_data          (fill_data),
-    .fill_error         (fill_error),
+    .fill_data          (fill_data[1]),
+    .fill_error         (fill_error[1]),
     .tagq_valid         (tagq_valid[1]),
     .tagq_ready         (tagq_ready[1]),
     .tagq_page          (tagq_page[1]),
@@ -317,8 +317,8 @@ module chitwan_dfu
     .fetch_slot         (fetch_slot[2]),
     .fill_valid         (fill_valid[2]),
     .fill_slot          (fill_slot[2]),
-    .fill_data          (fill_data),
-    .fill_error         (fill_error),
+    .fill_data          (fill_data[0]),
+    .fill_error         (fill_error[0]),
     .tagq_valid         (tagq_valid[2]),
     .tagq_ready         (tagq_ready[2]),
     .tagq_page          (tagq_page[2]),
@@ -367,8 +367,8 @@ module chitwan_dfu
     .fetch_slot         (fetch_slot[3]),
     .fill_valid         (fill_valid[3]),
     .fill_slot          (fill_slot[3]),
-    .fill_data          (fill_data),
-    .fill_error         (fill_error),
+    .fill_data          (fill_data[1]),
+    .fill_error         (fill_error[1]),
     .tagq_valid         (tagq_valid[3]),
     .tagq_ready         (tagq_ready[3]),
     .tagq_page          (tagq_page[3]),

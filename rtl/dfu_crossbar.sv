@@ -45,8 +45,8 @@ module dfu_crossbar
   // R BEAT AT THE SPINE CENTRE
   output logic [N_PARTITIONS-1:0]                fill_valid,
   output logic [N_PARTITIONS-1:0][SLOT_W-1:0]    fill_slot,        // one copy for each partition
-  output logic                                   fill_error,
-  output logic [DESC_W-1:0]                      fill_data
+  output logic [1:0]                             fill_error,       // one copy for each column
+  output logic [1:0][DESC_W-1:0]                 fill_data
 );
 
   localparam int BANK_BIT = LINE_OFFSET_W;   // page bit 6, bit 0 of the tag-line number
@@ -322,10 +322,9 @@ module dfu_crossbar
   end
 
   // ---------------------------------------------------------------------------------------------
-  // R BEAT ROUTED BY ID INTO THE CENTRE REGISTER
+  // R BEAT ROUTED BY ID INTO THE COLUMN REGISTERS
 
   logic [2:0] east_source;
-  logic       centre_clk;
 
   assign east_source = east_id[ARID_W-1 -: 3];
 
@@ -339,16 +338,22 @@ module dfu_crossbar
     end
   end
 
-  dfu_clock_gate u_centre_gate (
-    .clk         (clk),
-    .enable      (east_valid),
-    .test_enable (scan_en),
-    .gated_clk   (centre_clk)
-  );
+  // Column 0 feeds the west partitions (0 and 2) and column 1 the east ones (1 and 3). Each register
+  // stands between its two partitions' fill pins, so the 256-bit bus does not span both tag banks.
+  for (genvar c = 0; c < 2; c++) begin : g_column
+    logic column_clk;
 
-  always_ff @(posedge centre_clk) begin
-    fill_error <= east_error;
-    fill_data <= east_data;
+    dfu_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (east_valid & ((east_source == 3'(c)) | (east_source == 3'(c + 2)))),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      fill_error[c] <= east_error;
+      fill_data[c] <= east_data;
+    end
   end
 
   // Each partition has its own copy of the slot, written by its own beats, so that each copy can
