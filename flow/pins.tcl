@@ -98,8 +98,9 @@ proc place_scan_pins {edge chains {from 0.0} {to 1.0}} {
 }
 
 # Places each port that matches patterns on the north or south edge, whichever is nearer to the pin of
-# the block that its net reaches, level with that pin.
-proc place_pins_by_block {patterns} {
+# the block that its net reaches, level with that pin, or at the nearest of the channels given by their
+# centres in um.
+proc place_pins_by_block {patterns {channels {}}} {
   global placed_pins
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -117,6 +118,15 @@ proc place_pins_by_block {patterns} {
         set edge [expr {[$box yMin] > $middle ? "north" : "south"}]
         set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       }
+    }
+    if {[llength $channels]} {
+      set nearest [lindex $channels 0]
+      foreach channel $channels {
+        if {abs($channel - $position) < abs($nearest - $position)} {
+          set nearest $channel
+        }
+      }
+      set position $nearest
     }
     if {$edge eq ""} {
       error "port $name reaches no block pin"

@@ -107,7 +107,14 @@ set spine_to [expr {($channel + $part_height + $spine_height) / $height}]
 set spine_span [expr {$spine_to - $spine_from}]
 place_pin_group east {axi_*} [expr {$spine_from + 0.05 * $spine_span}] [expr {$spine_to - 0.05 * $spine_span}]
 place_scan_pins west {32 33 34 35} $spine_from $spine_to
-place_pins_by_block {core* scan_in* scan_out*}
+place_pins_by_block {core*}
+# A partition's chains leave its spine edge, and global routing gives M7 no capacity over a partition.
+# Ports level with those pins sent 16 chains straight across the partitions, each one track over
+# capacity along its whole length (run T22). Each chain's port therefore stands at the channel nearest
+# to its partition pin, so the chain runs down that channel and along the spine.
+set channels [list [expr {$west_x / 2}] [expr {($west_x + $part_width + $east_x) / 2}] \
+  [expr {($east_x + $part_width + $width) / 2}]]
+place_pins_by_block {scan_in* scan_out*} $channels
 place_pin_group west {cmd_*} [expr {$spine_from + 0.05 * $spine_span}] [expr {$spine_from + 0.55 * $spine_span}]
 place_pin_group west {clk rst_n scan_en scan_mode} [expr {$spine_from + 0.55 * $spine_span}] \
   [expr {$spine_from + 0.70 * $spine_span}]
