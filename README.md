@@ -10,23 +10,26 @@ IEEE 1149.1 TAP.
 ![Placed top level](runs/chitwan_dfu_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
-power grids, scan-stitched and placed within 5% of the period. The landed partition has been routed to
-GDS and views and run through `signoff run` in full (run P21, verdict FAIL, recorded in
-`runs/dfu_partition_signoff.rst`). The top has a clock tree on the routed partition's views, but its
-global routing leaves too many gcells over capacity beside tag bank 1, so it has no routed database or
-GDS yet. Every open item is listed in `signoff/pending`
-and the run records.
+power grids, scan-stitched and placed within 5% of the period. The partition has been routed to GDS
+and views and run through `signoff run` in full (run P21, verdict FAIL, recorded in
+`runs/dfu_partition_signoff.rst`). The top has a clock tree on the routed partition's views (T23),
+but no routed database or GDS yet: its global routing did not converge beside tag bank 1, where the
+partitions' fill bus crossed both tag banks. The R data is now registered once for each column of
+partitions, and a probe of that placement is recorded in `runs/index.rst`. Every open item is listed
+in `signoff/pending` and the run records.
 
 ## Targets
 
-Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and the
-bench figures come from the landed RTL, last changed in commit 0520593, and T22 places the top on
-P21's routed views.
+Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and T23 come
+from the RTL of commit 0520593 and the synthesis script of that time, and T22 and T23 place the top
+on P21's routed views. Since then the top's RTL registers the R data once for each column of
+partitions (bench logs unchanged), and synthesis maps register arrays to flops before the memory
+passes, so a new layout of both levels is needed before sign-off reads them together.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -46.8 ps; routed partition -100.7 ps (sign-off) | P20, T22, P21 | open |
-| hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition (sign-off) | P21 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -31.9 ps; top after its tree -47.8 ps; routed partition -100.7 ps (sign-off) | P20, T23, P21 | open |
+| hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition (sign-off), -18.1 ps at the top after its tree | P21, T23 | open |
 | clock skew | at most 30 ps a level | 92.2 ps in the routed partition (sign-off) | P21 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat | 21 edges during warm-up; the measured window passes | bench `workload` | open |
@@ -56,8 +59,11 @@ by make. `make help` lists the targets.
   and detailed routing with fill, and the final database with its GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have run to the end on the partition
-  (runs R2 and P21). On the top they have run through the clock tree (runs T20 and T21), and global
-  routing fails there.
+  (runs R2 and P21). On the top they have run through the clock tree (runs T20, T21 and T23), and
+  global routing has not finished there.
+- `make eco LEVEL=...` runs the ECO stage on the routed database (repair on extracted parasitics and
+  an incremental route). It stands outside the chain, since its incremental global route leaves some
+  changed nets without guides (runs P21E and P21E2).
 - `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
   `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
