@@ -572,6 +572,17 @@ are UTC, month and day first.
      - not run
      - 60,633
      - 77.9%
+   * - T24
+     - ``chitwan_dfu``
+     - 12-24 20:44
+     - place
+     - -46.8
+     - -0.30
+     - not run
+     - 4,676 after 5 rounds (probe), 84 horizontal
+     - not run
+     - 53,304
+     - 77.5%
 
 Cells count standard cells without taps. Utilization counts cells with taps and macros over the
 core, and at the top the partitions count as macros.
@@ -1042,6 +1053,23 @@ bus: a fill register for each column of partitions, loaded only for a beat to on
 partitions and placed between their fill pins, would leave each bit one vertical net in the spine
 and one 256-bit path across the spine, from the AXI4 register to the west column's register. The
 fill path keeps its edges, since the column registers take the place of the one in the spine centre.
+
+T24: a fill register for each column
+------------------------------------
+
+T24 synthesizes the top with the R data registered once for each column of partitions (256 more
+flops and one clock gate, 53,304 cells after placement) and places it on P21's views. It branched
+before T23's chain ports, so its chains still cross the partitions. Its bench logs equal those of the
+spine-centre register run for run, apart from the simulator's wall time, and ``make four-state``
+passes. The 5-round probe of the placed database left 4,676 tracks over capacity, 4,592 of them the
+16 chain columns over the partitions as in T22, and 84 horizontal, against about 850 in T22 and 916
+in T23::
+
+    M4             1241445        197109           15.88%             2 /  0 / 43
+    M6              995661        179154           17.99%             1 /  0 / 36
+    Total          6744884       1253770           18.59%             4 /  2 / 4676
+
+Placement read -46.8 ps with ideal clocks (TNS -0.30 ns).
 
 Sizes
 -----
