@@ -583,6 +583,17 @@ are UTC, month and day first.
      - not run
      - 53,304
      - 77.5%
+   * - T25
+     - ``chitwan_dfu``
+     - 12-24 20:59
+     - place
+     - -15.1
+     - -0.05
+     - not run
+     - 70 after 5 rounds (probe)
+     - not run
+     - 53,261
+     - 77.5%
 
 Cells count standard cells without taps. Utilization counts cells with taps and macros over the
 core, and at the top the partitions count as macros.
@@ -1001,7 +1012,7 @@ global route of the placed database left 5,442 tracks over capacity, a quarter f
 gcells moved to bank 1's directory macro (x 220 to 240 um, y 260 to 280 um), and a column of about
 70 a bin stands over each east partition at x 260 to 280 um, as in T21. The change is kept, but the
 top will not route with it alone, and the next floorplan must open bank 1's directory pins.
-T22's layout picture is ``runs/chitwan_dfu_place.png``.
+
 
 T23: chain ports off the partitions
 -----------------------------------
@@ -1070,6 +1081,21 @@ in T23::
     Total          6744884       1253770           18.59%             4 /  2 / 4676
 
 Placement read -46.8 ps with ideal clocks (TNS -0.30 ns).
+
+T25: both changes together
+--------------------------
+
+T25 places T24's netlist with T23's chain ports. Placement read -15.1 ps with ideal clocks
+(TNS -0.05 ns), 53,261 cells, and the 5-round probe of the placed database left 70 tracks over
+capacity, all horizontal, against 5,442 in T22::
+
+    M4             1241445        197920           15.94%             2 /  0 / 52
+    M6              995661        178335           17.91%             1 /  0 / 16
+    Total          6744865       1251775           18.56%             4 /  0 / 70
+
+That is within the route stage's bound of 100 gcells even at 5 rounds. Its tree and routing were
+started at 21:03 and had not ended when this record was written. T25's layout picture is
+``runs/chitwan_dfu_place.png``.
 
 Sizes
 -----
