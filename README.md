@@ -15,20 +15,21 @@ and views and run through `signoff run` in full (run P21, verdict FAIL, recorded
 `runs/dfu_partition_signoff.rst`). The top has a clock tree on the routed partition's views (T23),
 but no routed database or GDS yet: its global routing did not converge beside tag bank 1, where the
 partitions' fill bus crossed both tag banks. The R data is now registered once for each column of
-partitions, and a probe of that placement is recorded in `runs/index.rst`. Every open item is listed
+partitions and the chain ports stand in the channels, and a 5-round global route of that placement
+(T25) leaves 70 tracks over capacity, against 5,442 before (T22). Every open item is listed
 in `signoff/pending` and the run records.
 
 ## Targets
 
 Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and T23 come
-from the RTL of commit 0520593 and the synthesis script of that time, and T22 and T23 place the top
-on P21's routed views. Since then the top's RTL registers the R data once for each column of
+from the RTL of commit 0520593 and the synthesis script of that time, and T22 to T25 place the top on
+P21's routed views. T25 is the current top RTL and synthesis. Since then the top's RTL registers the R data once for each column of
 partitions (bench logs unchanged), and synthesis maps register arrays to flops before the memory
 passes, so a new layout of both levels is needed before sign-off reads them together.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -31.9 ps; top after its tree -47.8 ps; routed partition -100.7 ps (sign-off) | P20, T23, P21 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -15.1 ps; top after its tree -47.8 ps (T23); routed partition -100.7 ps (sign-off) | P20, T25, T23, P21 | open |
 | hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition (sign-off), -18.1 ps at the top after its tree | P21, T23 | open |
 | clock skew | at most 30 ps a level | 92.2 ps in the routed partition (sign-off) | P21 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
@@ -39,7 +40,7 @@ passes, so a new layout of both levels is needed before sign-off reads them toge
 | SLVT share | at most 28% of cells | 2.3% after placement, 4.4% routed | P20, P21 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition, shift simulated; all 36 chains shifted on earlier placed netlists | P21, `make check-scan-shift` | top not routed |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 48,300 at synthesis, 70,402 and 51,993 after placement | P20, T22 | planned sizes corrected |
+| cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 49,000 at synthesis, 70,402 and 53,261 after placement | P20, T25 | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final partition netlist in the synthesized top | bench `bist`, `make bench-gate`, P21 | top's final netlist not run |
 
 ## Building
