@@ -23,9 +23,10 @@ in `signoff/pending` and the run records.
 
 Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and T23 come
 from the RTL of commit 0520593 and the synthesis script of that time, and T22 to T25 place the top on
-P21's routed views. T25 is the current top RTL and synthesis. Since then the top's RTL registers the R data once for each column of
-partitions (bench logs unchanged), and synthesis maps register arrays to flops before the memory
-passes, so a new layout of both levels is needed before sign-off reads them together.
+P21's routed views. Since P21, the top's RTL registers the R data once for each column of partitions
+(bench logs unchanged), and synthesis maps register arrays to flops before the memory passes. T24
+and T25 come from those. The partition's RTL is unchanged, but its layout predates the synthesis
+change, so it must be laid out again before sign-off reads both levels together.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
