@@ -241,16 +241,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   filler_placement $fillers
   check_placement -verbose
   global_connect
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
-        [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  if {[llength $unrouted]} {
-    error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
-  }
+  check_routed
   save_checkpoint 6_eco
 
   # JUDGEMENT

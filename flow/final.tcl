@@ -12,16 +12,7 @@ check_antennas
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
-      [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
-}
+check_routed
 check_constrained "in the routed design"
 
 # DATABASE, DEF AND NETLIST

@@ -151,6 +151,20 @@ proc write_stage_report {name {lines {}}} {
   puts [join [concat $text $lines] \n]
 }
 
+# Fails on any signal net with two or more pins and no wires.
+proc check_routed {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
+  }
+}
+
 # Stops the stage on any endpoint that no constraint reaches.
 proc check_constrained {stage} {
   utl::redirectStringBegin
