@@ -585,15 +585,15 @@ are UTC, month and day first.
      - 77.5%
    * - T25
      - ``chitwan_dfu``
-     - 12-24 20:59
-     - place
-     - -15.1
-     - -0.05
-     - not run
+     - 12-24 21:30
+     - cts
+     - -15.1 (placed), -62.4 (after the tree)
+     - -0.05, -0.60
+     - -54.9 ps at FF
      - 70 after 5 rounds (probe)
      - not run
-     - 53,261
-     - 77.5%
+     - 53,261, 61,716
+     - 77.5%, 78.1%
 
 Cells count standard cells without taps. Utilization counts cells with taps and macros over the
 core, and at the top the partitions count as macros.
@@ -1093,8 +1093,16 @@ capacity, all horizontal, against 5,442 in T22::
     M6              995661        178335           17.91%             1 /  0 / 16
     Total          6744865       1251775           18.56%             4 /  0 / 70
 
-That is within the route stage's bound of 100 gcells even at 5 rounds. Its tree and routing were
-started at 21:03 and had not ended when this record was written. T25's layout picture is
+That is within the route stage's bound of 100 gcells even at 5 rounds. Its tree stage ended at
+-62.4 ps setup (TNS -0.60 ns, worst a functional path from ``cmd_data[51]``) and -54.9 ps hold at FF
+(TNS -1.22 ns), 61,716 cells. Hold repair stopped with RSZ-0064 after 338 buffers. The worst hold path
+is a chain link from a column fill register to the command decoder, whose clock arrives 128 ps later::
+
+    254.2  254.2   clock network delay (propagated)   u_crossbar/fill_data[1]$_DFF_P_/CLK
+    382.1  382.1   clock network delay (propagated)   u_cmd_decoder/cfg_valid[2]$_SDFF_PN0_/CLK
+                             -54.9   slack (VIOLATED)
+
+Its route stage was started at 21:31 and had not ended when this record was written. T25's layout picture is
 ``runs/chitwan_dfu_place.png``.
 
 Sizes
