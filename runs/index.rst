@@ -585,12 +585,12 @@ are UTC, month and day first.
      - 77.5%
    * - T25
      - ``chitwan_dfu``
-     - 12-24 21:30
-     - cts
+     - running at 12-24 22:00
+     - route (global routing done)
      - -15.1 (placed), -62.4 (after the tree)
      - -0.05, -0.60
      - -54.9 ps at FF
-     - 70 after 5 rounds (probe)
+     - 70 after 5 rounds (probe), 0 after the route stage's 50
      - not run
      - 53,261, 61,716
      - 77.5%, 78.1%
@@ -1102,7 +1102,14 @@ is a chain link from a column fill register to the command decoder, whose clock 
     382.1  382.1   clock network delay (propagated)   u_cmd_decoder/cfg_valid[2]$_SDFF_PN0_/CLK
                              -54.9   slack (VIOLATED)
 
-Its route stage was started at 21:31 and had not ended when this record was written. T25's layout picture is
+Its route stage was started at 21:31. Global routing ended in 9 minutes with no gcell over
+capacity, 873,311 um of wire on 64,049 nets, the first global route of the top to do so::
+
+    Total          6744870       1311429           19.44%             0 /  0 /  0
+    global route: 0 gcells over capacity (at most 100)
+
+Setup repair on the global routes began at -189.6 ps. The stage had not ended when this record was
+written, so T25 has no detailed route yet. T25's layout picture is
 ``runs/chitwan_dfu_place.png``.
 
 Sizes

@@ -16,7 +16,9 @@ and views and run through `signoff run` in full (run P21, verdict FAIL, recorded
 but no routed database or GDS yet: its global routing did not converge beside tag bank 1, where the
 partitions' fill bus crossed both tag banks. The R data is now registered once for each column of
 partitions and the chain ports stand in the channels, and a 5-round global route of that placement
-(T25) leaves 70 tracks over capacity, against 5,442 before (T22). Every open item is listed
+(T25) leaves 70 tracks over capacity, against 5,442 before (T22). T25's route stage then routed
+the top globally with no gcell over capacity, and its detailed route had not run at the time of
+writing. Every open item is listed
 in `signoff/pending` and the run records.
 
 ## Targets
