@@ -119,6 +119,9 @@ proc place_pins_by_block {patterns {channels {}}} {
         set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       }
     }
+    if {$edge eq ""} {
+      error "port $name reaches no block pin"
+    }
     if {[llength $channels]} {
       set nearest [lindex $channels 0]
       foreach channel $channels {
@@ -127,9 +130,6 @@ proc place_pins_by_block {patterns {channels {}}} {
         }
       }
       set position $nearest
-    }
-    if {$edge eq ""} {
-      error "port $name reaches no block pin"
     }
     place_on_track $name $edge $position
     incr placed

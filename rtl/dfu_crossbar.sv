@@ -42,7 +42,7 @@ module dfu_crossbar
   input  logic                                   east_error,
   input  logic [DESC_W-1:0]                      east_data,
 
-  // R BEAT AT THE SPINE CENTRE
+  // R BEAT TO THE PARTITIONS
   output logic [N_PARTITIONS-1:0]                fill_valid,
   output logic [N_PARTITIONS-1:0][SLOT_W-1:0]    fill_slot,        // one copy for each partition
   output logic [1:0]                             fill_error,       // one copy for each column
