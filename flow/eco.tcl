@@ -75,6 +75,11 @@ proc summary {} {
     [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::max_slew_violation_count] $clock_slew $clock_pin
 }
 
+# Master, location and orientation, to tell the cells that repair and legalization changed.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
 # EXTRACTED START
 define_process_corner -ext_model_index 0 X
 set spef $level_dir/6_eco.spef
@@ -82,14 +87,7 @@ read_extracted_parasitics $spef
 set lines [list "routed: [summary]"]
 puts [lindex $lines 0]
 
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^FILLER(xp5)?_ASAP7_75t_} [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
+set fillers [masters_matching {^FILLER(xp5)?_ASAP7_75t_}]
 
 # ROUNDS
 # A second round runs only if the first leaves a miss after extraction.
@@ -104,7 +102,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   set cells {}
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [cell_state $inst]
   }
   set pins {}
   foreach net [$block getNets] {
@@ -160,7 +158,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        [dict get $cells $name] eq [cell_state $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -184,7 +182,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {$touched || ![dict exists $cells [$inst getName]] ||
-          [dict get $cells [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+          [dict get $cells [$inst getName]] ne [cell_state $inst]} {
         set touched 1
         break
       }

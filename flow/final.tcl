@@ -19,15 +19,7 @@ check_constrained "in the routed design"
 # Both are written before extraction, which drops the router's patches from the database.
 save_checkpoint 7_final
 write_def $level_dir/7_final.def
-set physical [list]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $level_dir/7_final.v
+write_verilog -remove_cells [masters_matching {^(TAPCELL|FILLER|DECAP)}] $level_dir/7_final.v
 
 # PARASITICS
 # One set of extraction rules serves every corner, and each corner reads the SPEF on its own, so that

@@ -151,6 +151,19 @@ proc write_stage_report {name {lines {}}} {
   puts [join [concat $text $lines] \n]
 }
 
+# Names of the library cells that match a regular expression.
+proc masters_matching {expression} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp $expression [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
 # Fails on any signal net with two or more pins and no wires.
 proc check_routed {} {
   set unrouted {}

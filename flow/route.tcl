@@ -78,14 +78,7 @@ write_db $level_dir/6_route_unfilled.odb
 
 # FILL
 # Each threshold voltage needs its own fillers, since a row takes the implant of the cells beside a gap.
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^FILLER(xp5)?_ASAP7_75t_} [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
+set fillers [masters_matching {^FILLER(xp5)?_ASAP7_75t_}]
 filler_placement $fillers
 check_placement -verbose
 global_connect
