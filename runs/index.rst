@@ -585,10 +585,10 @@ are UTC, month and day first.
      - 77.5%
    * - T25
      - ``chitwan_dfu``
-     - running at 12-24 22:00
+     - stopped in route, 12-24 22:03
      - route (global routing done)
-     - -15.1 (placed), -62.4 (after the tree)
-     - -0.05, -0.60
+     - -15.1 (placed), -62.4 (after the tree), -151.0 (global routes)
+     - -0.05, -0.60, -4.37
      - -54.9 ps at FF
      - 70 after 5 rounds (probe), 0 after the route stage's 50
      - not run
@@ -1108,8 +1108,11 @@ capacity, 873,311 um of wire on 64,049 nets, the first global route of the top t
     Total          6744870       1311429           19.44%             0 /  0 /  0
     global route: 0 gcells over capacity (at most 100)
 
-Setup repair on the global routes began at -189.6 ps. The stage had not ended when this record was
-written, so T25 has no detailed route yet. T25's layout picture is
+Setup repair on the global routes went from -189.6 ps to -151.0 ps (847 failing endpoints, worst at
+``u_axi_master/skid_addr[45]``) and stopped at its bound (RSZ-0062). Hold repair started from 1,923
+failing endpoints and was at -140.8 ps on a chain input in tag bank 1 when the run was stopped at
+22:03, before detailed routing, to land. T25 has no detailed route. The setup loss from -62.4 ps
+after the tree to -189.6 ps on global routes has not been traced. T25's layout picture is
 ``runs/chitwan_dfu_place.png``.
 
 Sizes

@@ -17,8 +17,8 @@ but no routed database or GDS yet: its global routing did not converge beside ta
 partitions' fill bus crossed both tag banks. The R data is now registered once for each column of
 partitions and the chain ports stand in the channels, and a 5-round global route of that placement
 (T25) leaves 70 tracks over capacity, against 5,442 before (T22). T25's route stage then routed
-the top globally with no gcell over capacity, and its detailed route had not run at the time of
-writing. Every open item is listed
+the top globally with no gcell over capacity, but setup repair on those routes ended at -151.0 ps,
+and the run was stopped before detailed routing. Every open item is listed
 in `signoff/pending` and the run records.
 
 ## Targets
@@ -26,8 +26,8 @@ in `signoff/pending` and the run records.
 Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and T23 come
 from the RTL of commit 0520593 and the synthesis script of that time, and T22 to T25 place the top on
 P21's routed views. Since P21, the top's RTL registers the R data once for each column of partitions
-(bench logs unchanged), and synthesis maps register arrays to flops before the memory passes. T24
-and T25 come from those. The partition's RTL is unchanged, but its layout predates the synthesis
+(bench logs unchanged, commit 1adce5f), and synthesis maps register arrays to flops before the memory
+passes (commit 80fca99). T24 and T25 come from those. The partition's RTL is unchanged, but its layout predates the synthesis
 change, so it must be laid out again before sign-off reads both levels together.
 
 | target | specification | measured | run | state |
