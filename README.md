@@ -32,8 +32,8 @@ change, so it must be laid out again before sign-off reads both levels together.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -15.1 ps; top after its tree -47.8 ps (T23); routed partition -100.7 ps (sign-off) | P20, T25, T23, P21 | open |
-| hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition (sign-off), -18.1 ps at the top after its tree | P21, T23 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -15.1 ps; top after its tree -62.4 ps, on global routes -151.0 ps; routed partition -100.7 ps (sign-off) | P20, T25, P21 | open |
+| hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition (sign-off), -54.9 ps at the top after its tree | P21, T25 | open |
 | clock skew | at most 30 ps a level | 92.2 ps in the routed partition (sign-off) | P21 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat | 21 edges during warm-up; the measured window passes | bench `workload` | open |
