@@ -225,7 +225,7 @@ FINAL_NETLISTS = build/chitwan_dfu/7_final.v build/dfu_partition/7_final.v
 SIGNOFF_STEPS  = signoff-dfu_partition signoff-chitwan_dfu final-floorplan-dfu_partition \
                  final-floorplan-chitwan_dfu final-flat-timing final-scan-shift final-four-state \
                  final-bench-gate final-ir-sum
-.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-build bump-sources $(SIGNOFF_STEPS)
 
 signoff-build:
 	$(MAKE) final LEVEL=dfu_partition
@@ -240,6 +240,12 @@ signoff: signoff-build
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# BUMPS
+# The top's sign-off feeds its grid at the bumps, not over every M9 strap. The feed points follow from
+# the power grid, and the generated list is committed beside the configuration that includes it.
+bump-sources: build/chitwan_dfu/3_pdn.odb
+	DATABASE=$< OUTPUT=signoff/chitwan_dfu.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 
 define signoff_rules
 signoff-$(1):

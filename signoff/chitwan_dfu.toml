@@ -1,4 +1,4 @@
-include = "signoff/chitwan_dfu.limits.toml"
+include = ["signoff/chitwan_dfu.limits.toml", "signoff/chitwan_dfu.bumps.toml"]
 design = "designs/chitwan_dfu.json"
 
 [files]
