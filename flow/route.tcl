@@ -17,6 +17,12 @@ foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Clocks are routed on M4 and above, since the tree is sized for M5 wires. On the full layer range
+# the top's global routes put 83% of the clock wire on M1 to M3 (run T25's tree), and a hold path in
+# tag bank 1 went from +48.7 ps after the tree to -140.8 ps on those routes.
+set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -clock M4-$top_layer
 pin_access
 # The top's first route (run T20) ended with 27 gcells one track over capacity, scattered single gcells
 # beside the tag banks' macro pins on M4 and M6, and stopped. Detailed routing has room to resolve a
@@ -51,7 +57,9 @@ report_clock_skew -digits 1
 # half a nanosecond here, it would otherwise run for hours.
 repair_design
 repair_timing -setup -repair_tns 10 -max_iterations 500 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+# Hold repair is bounded too. In T25 and T26 its worst endpoint stayed at -140.8 ps for more than 50
+# rounds of about 12 s each while other endpoints took three or four buffers a round.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/6_congestion_repair.rpt -allow_congestion
