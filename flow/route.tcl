@@ -18,9 +18,9 @@ foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
   }
 }
 
-# Clocks are routed on M4 and above, since the tree is sized for M5 wires. On the full layer range
-# the top's global routes put 83% of the clock wire on M1 to M3 (run T25's tree), and a hold path in
-# tag bank 1 went from +48.7 ps after the tree to -140.8 ps on those routes.
+# Clocks are routed on M4 and above, since the tree is sized for M5 wires. On T25's tree, hold repair
+# on global routes stood at -140.8 ps for over 50 rounds with the full layer range (T26), and started
+# from -76.5 ps with this one (T27).
 set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -clock M4-$top_layer
 pin_access
@@ -57,8 +57,8 @@ report_clock_skew -digits 1
 # half a nanosecond here, it would otherwise run for hours.
 repair_design
 repair_timing -setup -repair_tns 10 -max_iterations 500 -skip_last_gasp -verbose
-# Hold repair is bounded too. In T25 and T26 its worst endpoint stayed at -140.8 ps for more than 50
-# rounds of about 12 s each while other endpoints took three or four buffers a round.
+# The iteration bound does not stop hold repair: in T27 it ran 1,550 rounds and ended at its buffer cap
+# (3,630 buffers, RSZ-0064), so the cap is its bound.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
