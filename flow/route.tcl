@@ -18,11 +18,14 @@ foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
   }
 }
 
-# Clocks are routed on M4 and above, since the tree is sized for M5 wires. On T25's tree, hold repair
-# on global routes stood at -140.8 ps for over 50 rounds with the full layer range (T26), and started
-# from -76.5 ps with this one (T27).
-set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -clock M4-$top_layer
+# CLOCK LAYERS
+# The top routes its clocks on M4 and above, since the tree is sized for M5 wires. On T25's tree, hold
+# repair on global routes stood at -140.8 ps for over 50 rounds with the full layer range (T26), and
+# started from -76.5 ps with M4 to M7 (T27). In the partition M4 and M5 are the busiest layers and
+# carry the straps, and the same limit raised the setup skew on global routes from 249.9 to 303.2 ps
+# and the hold to repair from -52.0 to -207.5 ps (P22, P22b), so the partition keeps M2 to M5.
+set clock_layers [dict create chitwan_dfu M4-M7 dfu_partition M2-M5]
+set_routing_layers -clock [dict get $clock_layers $level]
 pin_access
 # The top's first route (run T20) ended with 27 gcells one track over capacity, scattered single gcells
 # beside the tag banks' macro pins on M4 and M6, and stopped. Detailed routing has room to resolve a
