@@ -1,5 +1,8 @@
 include = ["signoff/chitwan_dfu.limits.toml", "signoff/chitwan_dfu.bumps.toml"]
 design = "designs/chitwan_dfu.json"
+# The top is read flat with its four partitions, about 420,000 cells, so every tool gets three times
+# its time-out.
+patience = 3
 
 [files]
 synth = "build/chitwan_dfu/1_synth.v"
