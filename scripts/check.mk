@@ -52,7 +52,8 @@ check-floorplan-bad:
 
 # FLAT TIMING
 # The final netlists and parasitics of both levels, as a full sign-off run of each leaves them; % in
-# a SPEF path stands for the corner. With both SPEF variables empty the run is a dry run, which fails.
+# a SPEF path stands for sign-off's name of the corner (SS for slow, FF for fast). With both SPEF
+# variables empty the run is a dry run, which fails.
 FLAT_DIR               = $(CHECK_DIR)/flat_timing
 FLAT_MODES             = func mbist shift
 FLAT_CORNERS           = slow fast
@@ -69,10 +70,10 @@ define flat_timing
 status=0; \
 for mode in $(3); do \
   for corner in $(FLAT_CORNERS); do \
-    libs="$(FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(FLAT_LIBS_fast)"; \
+    libs="$(FLAT_LIBS_slow)"; spef=SS; [ $$corner = fast ] && { libs="$(FLAT_LIBS_fast)"; spef=FF; }; \
     MODE=$$mode CORNER=$$corner LIBERTY="$$libs" SDC=constraints/chitwan_dfu/$$mode.sdc \
       TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(2) \
-      TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) PARTITION_SPEF=$(subst %,$$corner,$(FLAT_PARTITION_SPEF)) \
+      TOP_SPEF=$(subst %,$$spef,$(FLAT_TOP_SPEF)) PARTITION_SPEF=$(subst %,$$spef,$(FLAT_PARTITION_SPEF)) \
       sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
     tail -n 1 $(FLAT_DIR)/$${mode}_$$corner.log | grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' || \
       echo "FAIL session/$$mode/$$corner the session did not finish (log $(FLAT_DIR)/$${mode}_$$corner.log)"; \
