@@ -24,7 +24,7 @@ Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P
 from the RTL of commit 0520593 and the synthesis script of that time, and T22 to T27 place and route
 the top on P21's routed views. Since P21, the top's RTL registers the R data once for each column of
 partitions (bench logs unchanged, commit 1adce5f), and synthesis maps register arrays to flops before
-the memory passes (commit 80fca99). T24 to T27 come from those, and T27 routes T25's tree. The
+the memory passes (commit 80fca99). T24 to T27 come from those, and T27 routes T25's tree with the route stage of commit 029f98d. The
 partition's RTL is unchanged, but its layout predates the synthesis change, so it must be laid out
 again (P22 has reached global routing) before sign-off reads both levels together.
 
