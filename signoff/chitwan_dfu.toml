@@ -72,14 +72,20 @@ reason = "done is a level that crosses to tck through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_part*", "u_mbist_*"]
+from = ["u_part*", "u_tagbank*"]
 to = ["u_tap.*"]
-reason = "fail flags and signatures are held while done is 1, and the TAP captures them only when its synchronized done is 1"
+reason = "the partitions' and the tag banks' BIST fail flags and signatures are held while done is 1, and the TAP captures them only when its synchronized done is 1"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's own asynchronous reset; the clk domain sees its effect only through the run synchronizer"
+reason = "IEEE 1149.1's TRST* sets the TAP to Test-Logic-Reset at once, with tck possibly stopped (Picture set for lectures Diagnostic of Digital Systems II, section 16), so it clears the TAP's flops directly; the specification (Clocks, resets and modes) holds it low for one tck cycle, and func.sdc bounds the path by a 943 ps maximum delay; the clk domain sees its effect only through the run synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_in reaches only the scan muxes' test inputs inside the partitions, which scan_en = 0 deselects in func and mbist; the partitions' timing views do not carry that mux"
 
 # Clock skew over the level's own registers
 [[goal]]
