@@ -52,9 +52,10 @@ set_output_delay {*}$clk_edge -min 0 $axi_outputs
 
 # SCAN CHAINS
 # With scan_en held at 0 the chains carry nothing, and the specification budgets their ports in shift
-# alone. A bound of one cycle keeps them timed here.
+# alone. A bound of one cycle keeps them timed here. The output bound leaves out the launch clock's
+# latency, because the port has no capture clock whose latency would offset it.
 set_max_delay 943 -from [get_ports scan_in*]
-set_max_delay 943 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 943 -to [get_ports scan_out*]
 
 # TEST CONTROLS
 # Case analysis holds them in this mode. The flow frees them to repair hold on the shift paths, and
