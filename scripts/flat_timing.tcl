@@ -58,11 +58,27 @@ if {$dry_run} {
   foreach copy $copies {
     read_spef -path $copy $partition_spef
   }
-  with_output_to_variable text {report_parasitic_annotation}
-  if {[regexp {Found (\d+) unannotated drivers\.} $text -> unannotated] &&
-      [regexp {Found (\d+) partially unannotated drivers\.} $text -> partial]} {
-    report parasitics/$label [expr {$unannotated == 0 && $partial == 0}] \
-      "$top_spef at the top and $partition_spef in each copy: $unannotated drivers unannotated, $partial partly"
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {[regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $text -> \
+         unannotated names partial]} {
+    # A driver whose pin is on no net, such as a tree's dummy load (clkload*), needs no parasitics.
+    set loaded {}
+    set dangling 0
+    foreach line [split [string trim $names] "\n"] {
+      set name [string trim $line]
+      set pins [get_pins -quiet $name]
+      if {[llength $pins] && [get_nets -quiet -of_objects $pins] in {{} NULL}} {
+        incr dangling
+      } else {
+        lappend loaded $name
+      }
+    }
+    set detail "$top_spef at the top and $partition_spef in each copy: [llength $loaded] drivers on nets unannotated"
+    append detail ", $partial partly, $dangling more on no net"
+    if {[llength $loaded]} {
+      append detail ", such as [some $loaded]"
+    }
+    report parasitics/$label [expr {[llength $loaded] == 0 && $partial == 0}] $detail
   } else {
     report parasitics/$label 0 "report_parasitic_annotation gave no driver counts: [string trim $text]"
   }
