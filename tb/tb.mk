@@ -51,6 +51,36 @@ bench-one: $(BENCH_BIN)
 	args="+test=$$test"; if [ -n "$$seed" ]; then args="$$args +seed=$$seed"; fi; \
 	$(BENCH_BIN) $$args +period_ns=$(BENCH_CLOCK)
 
+# PROBED BENCH
+# A development copy of the bench that also reads the top's nets between the crossbar and the tag
+# banks, so each fill's retries and tag-line beat are taken from the bank's own answers. The bench
+# that sign-off reads must stay on the ports, so the probe is kept as a patch to tb/ and is applied
+# to a copy under build/. To change it, edit the copy and diff it against tb/ again.
+PROBE_DIR   := build/bench_probe
+PROBE_TB    := $(PROBE_DIR)/tb
+PROBE_PATCH := tb/probe/bench_probe.patch
+PROBE_SRC   := $(patsubst tb/%,$(PROBE_TB)/%,$(BENCH_SRC))
+PROBE_BENCH  = BENCH_SRC="$(PROBE_SRC)" BENCH_INC=$(PROBE_TB)/chitwan_dfu_runs.svh \
+               VERILATOR_BENCH="$(subst -Itb ,-I$(PROBE_TB) ,$(VERILATOR_BENCH))"
+
+.PHONY: bench-probe
+
+$(PROBE_DIR)/tb.done: $(wildcard tb/*.sv tb/*.svh tb/sram/*.sv) $(PROBE_PATCH)
+	@rm -rf $(PROBE_TB)
+	@mkdir -p $(PROBE_DIR)
+	@cp -r tb $(PROBE_TB)
+	@patch -s --fuzz=0 -d $(PROBE_DIR) -p1 < $(PROBE_PATCH) || { echo "bench-probe: $(PROBE_PATCH) does not apply to tb/"; exit 1; }
+	@touch $@
+
+# The table is the one of make bench, followed by the checks that failed in each run.
+bench-probe: $(PROBE_DIR)/tb.done
+	@status=0; \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_DIR) $(PROBE_BENCH) || status=1; \
+	for run in $(BENCH_RUNS); do \
+	  printf '%-12s %s\n' "$$run" "$$(grep '^SUMMARY.*check' $(PROBE_DIR)/logs/$$run.log | sed 's/^SUMMARY run=[a-z]* //' | tr '\n' ' ')"; \
+	done; \
+	exit $$status
+
 # FOUR-STATE RESET SIMULATION
 # Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since
 # Icarus cannot read it; FOUR_STATE_NETLIST="TOP PARTITION" simulates netlists with the kit's cell
