@@ -63,7 +63,7 @@ PROBE_SRC   := $(patsubst tb/%,$(PROBE_TB)/%,$(BENCH_SRC))
 PROBE_BENCH  = BENCH_SRC="$(PROBE_SRC)" BENCH_INC=$(PROBE_TB)/chitwan_dfu_runs.svh \
                VERILATOR_BENCH="$(subst -Itb ,-I$(PROBE_TB) ,$(VERILATOR_BENCH))"
 
-.PHONY: bench-probe
+.PHONY: bench-probe bench-probe-bad
 
 $(PROBE_DIR)/tb.done: $(wildcard tb/*.sv tb/*.svh tb/sram/*.sv) $(PROBE_PATCH)
 	@rm -rf $(PROBE_TB)
@@ -80,6 +80,35 @@ bench-probe: $(PROBE_DIR)/tb.done
 	  printf '%-12s %s\n' "$$run" "$$(grep '^SUMMARY.*check' $(PROBE_DIR)/logs/$$run.log | sed 's/^SUMMARY run=[a-z]* //' | tr '\n' ' ')"; \
 	done; \
 	exit $$status
+
+# Each bad input is an RTL patch applied to a copy of rtl/, with the run and the probe check that it
+# must fail. The bad tag bank finds room in only four of its eight miss-queue entries, one bad
+# crossbar flips the low bit of every granted slot, and the other grants resends ahead of first
+# lookups. The check must fail more often than on the checkout's RTL in the same run.
+PROBE_BAD_DIR := build/bench_probe_bad
+
+# $(1) is the case, $(2) the run and $(3) the check.
+define probe_fails
+rm -rf $(PROBE_BAD_DIR)/$(1); mkdir -p $(PROBE_BAD_DIR)/$(1); cp -r rtl $(PROBE_BAD_DIR)/$(1)/rtl; \
+patch -s --fuzz=0 -d $(PROBE_BAD_DIR)/$(1) -p1 < tests/cases/$(1).patch || { echo "bench-probe-bad: $(1) does not apply to rtl/"; exit 1; }; \
+$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_BAD_DIR)/$(1) BENCH_RTL_DIR=$(PROBE_BAD_DIR)/$(1)/rtl BENCH_RUNS=$(2) \
+  $(PROBE_BENCH) > $(PROBE_BAD_DIR)/$(1)/make.log 2>&1; \
+bad=$(PROBE_BAD_DIR)/$(1)/logs/$(2).log; \
+grep -q '^SUMMARY run=$(2) .*errors=' $$bad || { echo "bench-probe-bad: $(1): the $(2) run did not finish (log $$bad)"; exit 1; }; \
+grep '^SUMMARY.*check' $$bad | sed 's/^SUMMARY run=[a-z]* /$(1): /'; \
+count=$$(sed -n 's/^SUMMARY run=$(2) check "$(3)" failed \([0-9]*\) times$$/\1/p' $$bad); \
+good=$$(sed -n 's/^SUMMARY run=$(2) check "$(3)" failed \([0-9]*\) times$$/\1/p' $(PROBE_DIR)/logs/$(2).log); \
+[ $${count:-0} -gt $${good:-0} ] || { echo "bench-probe-bad: $(1): \"$(3)\" fails $${count:-0} times in $(2), $${good:-0} on the checkout's RTL"; exit 1; }; \
+echo "bench-probe-bad: $(1): \"$(3)\" fails $$count times in $(2) against $${good:-0} on the checkout's RTL, as it must"
+endef
+
+bench-probe-bad: $(PROBE_DIR)/tb.done
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_DIR) BENCH_RUNS=workload $(PROBE_BENCH) > /dev/null 2>&1; \
+	  grep -q '^SUMMARY run=workload .*errors=' $(PROBE_DIR)/logs/workload.log || \
+	  { echo "bench-probe-bad: the workload run on the checkout's RTL did not finish"; exit 1; }
+	@$(call probe_fails,bench_probe_bank_queue_four_entries,workload,queue full)
+	@$(call probe_fails,bench_probe_lookup_slot_flipped,workload,lookup grant)
+	@$(call probe_fails,bench_probe_resend_before_first_lookup,workload,first lookup delay)
 
 # FOUR-STATE RESET SIMULATION
 # Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since
