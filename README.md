@@ -67,6 +67,10 @@ by make. `make help` lists the targets.
   changed nets without guides (runs P21E and P21E2).
 - `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
   `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
+- `make bench-probe` runs the eight bench runs on a copy of the bench patched to read the nets
+  between the crossbar and the tag banks (`tb/probe/bench_probe.patch`). Each fill's retries and
+  tag-line beat then come from the bank's own answers, and every first lookup's grant is timed. It
+  is a development check that sign-off never runs, since sign-off's bench must stay on the ports.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers and SLVT share), `make check-flat-timing` (the whole hierarchy
   in OpenSTA with each partition copy's SPEF), `make check-scan-shift` (a shift through all 36
