@@ -91,7 +91,8 @@ check-flat-timing: | $(SLOW_LIBS) $(FAST_LIBS)
 
 # The bad partition netlist, made from the synthesized one, has 80 buffers added between a register
 # and a spine output. Flat timing of it with the synthesized top, a dry run, must fail setup on the
-# path from that register in a partition copy, and a missing SPEF must fail the parasitics.
+# path from that register in a partition copy. A missing SPEF must fail the parasitics, and so must the
+# partition's SPEF read at the top, whose nets the top does not have.
 FLAT_BAD_DIR = $(CHECK_DIR)/flat_timing_bad
 
 check-flat-timing-bad: | $(SLOW_LIBS) $(FAST_LIBS)
@@ -111,6 +112,9 @@ check-flat-timing-bad: | $(SLOW_LIBS) $(FAST_LIBS)
 	@$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/missing FLAT_MODES=func FLAT_CORNERS=fast \
 	  FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/none.spef > /dev/null 2>&1; \
 	  $(call check_fails,$(FLAT_BAD_DIR)/missing/flat_timing.log,check-flat-timing-bad,parasitics/func/fast)
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/wrong FLAT_MODES=func FLAT_CORNERS=fast \
+	  FLAT_TOP_SPEF=$(FLAT_PARTITION_SPEF) > /dev/null 2>&1; \
+	  $(call check_fails,$(FLAT_BAD_DIR)/wrong/flat_timing.log,check-flat-timing-bad,parasitics/func/fast)
 
 # SCAN SHIFT SIMULATION
 # Icarus reads the ASAP7 cell models in place and the bench's SRAM models. The netlists are written
