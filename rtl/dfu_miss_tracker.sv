@@ -139,6 +139,7 @@ module dfu_miss_tracker
   logic [N-1:0]                result_final;
   logic [N-1:0]                result_good;
   logic [N-1:0]                settled;
+  logic [N-1:0]                queued;           // waited in the bank's miss queue for its tag line
   logic [N-1:0]                write_out;
   logic [N-1:0]                bank;
   logic [N-1:0][2:0]           count;
@@ -332,6 +333,7 @@ module dfu_miss_tracker
   logic [1:0]        lane_final;
   logic [1:0]        lane_good;
   logic [1:0]        lane_retry;
+  logic [1:0]        lane_queued;
   logic [N-1:0]      lane_entry [2];
 
   always_comb begin
@@ -346,6 +348,7 @@ module dfu_miss_tracker
       lane_final[b] = status_final[b];
       lane_good[b] = result_status[b] == TAG_HIT && result_tag[b] == lane_key;
       lane_retry[b] = result_status[b] == TAG_RETRY;
+      lane_queued[b] = result_status[b] == TAG_MISS;
     end
   end
 
@@ -468,7 +471,9 @@ module dfu_miss_tracker
   logic [N-1:0]      answer_hold;
   logic              answer_behind;
 
-  assign answer_behind = |(planned & ~planned_first & result_final);
+  // Only an answer released by a tag line's beat holds the others, since a lookup that hit a
+  // cached line completes with its own descriptor beat and leaves in a group of its own.
+  assign answer_behind = |(planned & ~planned_first & result_final & queued);
   assign line_select = planned;
 
   always_ff @(posedge clk) begin
@@ -893,6 +898,7 @@ module dfu_miss_tracker
   logic         wait_before;        // its first lookup found the skid full
   logic [N-1:0] result_now;
   logic [N-1:0] retry_now;
+  logic [N-1:0] queued_now;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -901,6 +907,7 @@ module dfu_miss_tracker
       checked[e] = landed[e];
       result_now[e] = lane_entry[0][e] || lane_entry[1][e];
       retry_now[e] = (lane_entry[0][e] && lane_retry[0]) || (lane_entry[1][e] && lane_retry[1]);
+      queued_now[e] = (lane_entry[0][e] && lane_queued[0]) || (lane_entry[1][e] && lane_queued[1]);
     end
   end
 
@@ -1012,6 +1019,7 @@ module dfu_miss_tracker
         result_final[e] <= 1'b0;
         result_good[e] <= 1'b0;
         settled[e] <= 1'b0;
+        queued[e] <= 1'b0;
         count[e] <= 3'd1;
         answered[e] <= '0;
       end else begin
@@ -1021,6 +1029,9 @@ module dfu_miss_tracker
         if (result_now[e] && now_final[e]) begin
           result_final[e] <= 1'b1;
           result_good[e] <= now_good[e];
+        end
+        if (queued_now[e]) begin
+          queued[e] <= 1'b1;
         end
         if (join_entry[e]) begin
           count[e] <= count[e] + 3'd1;
