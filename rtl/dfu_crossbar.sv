@@ -57,7 +57,8 @@ module dfu_crossbar
   // tagq_valid leaves the partition through its reset gating, so every lookup is first taken into
   // its partition's input register and arbitrated from there. A lookup that loses moves to a hold
   // register of its own kind, so that a resent lookup waiting for its bank never holds back the
-  // first lookup behind it.
+  // first lookup behind it. Resent lookups have two hold registers in order, and only the older
+  // one is arbitrated, since a partition can send a second resend before it sees the first held.
   logic [N_PARTITIONS-1:0]             input_valid;
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] input_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] input_slot;
@@ -67,9 +68,13 @@ module dfu_crossbar
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] first_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] first_slot;
 
-  logic [N_PARTITIONS-1:0]             resend_valid;   // held resent lookups
+  logic [N_PARTITIONS-1:0]             resend_valid;   // held resent lookups, older
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] resend_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] resend_slot;
+
+  logic [N_PARTITIONS-1:0]             queued_valid;   // held resent lookups, younger
+  logic [N_PARTITIONS-1:0][PAGE_W-1:0] queued_page;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0] queued_slot;
 
   logic [N_PARTITIONS-1:0]             taken;
 
@@ -202,18 +207,21 @@ module dfu_crossbar
   // HOLD REGISTERS AND READY
 
   // tagq_ready is low while a first lookup is held, while the input register keeps a lookup that
-  // found its hold register full, and for one cycle after a resend is taken while a resend of the
-  // same partition stays held. That resend may have to stay in the input register, so no lookup
-  // is taken behind it. The throttle below makes this rare, but it cannot see a resend on its way
-  // through the partition's pick and output registers.
+  // found its hold registers full, and for one cycle after a resend is taken while both resend
+  // holds of the same partition are full. That resend may have to stay in the input register, so
+  // no lookup is taken behind it. The throttle below makes this rare, but it cannot see a resend
+  // on its way through the partition's pick and output registers.
   logic [N_PARTITIONS-1:0] input_granted;
   logic [N_PARTITIONS-1:0] first_granted;
   logic [N_PARTITIONS-1:0] resend_granted;
   logic [N_PARTITIONS-1:0] input_to_first;
   logic [N_PARTITIONS-1:0] input_to_resend;
+  logic [N_PARTITIONS-1:0] input_to_queued;
+  logic [N_PARTITIONS-1:0] queued_moves;
   logic [N_PARTITIONS-1:0] input_keep;
   logic [N_PARTITIONS-1:0] first_next;
   logic [N_PARTITIONS-1:0] resend_next;
+  logic [N_PARTITIONS-1:0] queued_next;
 
   always_comb begin
     for (int p = 0; p < N_PARTITIONS; p++) begin
@@ -225,10 +233,15 @@ module dfu_crossbar
                        | ((grant_resend[0][p] | grant_resend[1][p]) & ~resend_valid[p]);
       input_lost = input_valid[p] & ~input_granted[p];
       input_to_first[p] = input_lost & ~input_resend[p] & (~first_valid[p] | first_granted[p]);
-      input_to_resend[p] = input_lost & input_resend[p] & (~resend_valid[p] | resend_granted[p]);
-      input_keep[p] = input_lost & ~input_to_first[p] & ~input_to_resend[p];
+      queued_moves[p] = queued_valid[p] & resend_granted[p];
+      input_to_resend[p] = input_lost & input_resend[p] & (~resend_valid[p] | resend_granted[p])
+                         & ~queued_valid[p];
+      input_to_queued[p] = input_lost & input_resend[p] & ~input_to_resend[p]
+                         & (~queued_valid[p] | resend_granted[p]);
+      input_keep[p] = input_lost & ~input_to_first[p] & ~input_to_resend[p] & ~input_to_queued[p];
       first_next[p] = (first_valid[p] & ~first_granted[p]) | input_to_first[p];
-      resend_next[p] = (resend_valid[p] & ~resend_granted[p]) | input_to_resend[p];
+      resend_next[p] = (resend_valid[p] & ~resend_granted[p]) | queued_valid[p] | input_to_resend[p];
+      queued_next[p] = (queued_valid[p] & ~resend_granted[p]) | input_to_queued[p];
     end
   end
 
@@ -237,12 +250,14 @@ module dfu_crossbar
       input_valid <= '0;
       first_valid <= '0;
       resend_valid <= '0;
+      queued_valid <= '0;
       tagq_ready <= '1;
     end else begin
       input_valid <= taken | input_keep;
       first_valid <= first_next;
       resend_valid <= resend_next;
-      tagq_ready <= ~first_next & ~input_keep & ~(taken & tagq_resend & resend_next);
+      queued_valid <= queued_next;
+      tagq_ready <= ~first_next & ~input_keep & ~(taken & tagq_resend & queued_next);
     end
   end
 
@@ -257,9 +272,16 @@ module dfu_crossbar
         first_page[p] <= input_page[p];
         first_slot[p] <= input_slot[p];
       end
-      if (input_to_resend[p]) begin
+      if (queued_moves[p]) begin
+        resend_page[p] <= queued_page[p];
+        resend_slot[p] <= queued_slot[p];
+      end else if (input_to_resend[p]) begin
         resend_page[p] <= input_page[p];
         resend_slot[p] <= input_slot[p];
+      end
+      if (input_to_queued[p]) begin
+        queued_page[p] <= input_page[p];
+        queued_slot[p] <= input_slot[p];
       end
     end
   end
@@ -268,8 +290,8 @@ module dfu_crossbar
   // RESEND THROTTLE
 
   // Each partition sees room in one cycle of four at most, and never while a resend of its own is
-  // in the crossbar, so a second resend seldom finds the first still held. The throttle reads only
-  // the crossbar's own registers.
+  // in the crossbar, so a third resend seldom finds both resend holds full. The throttle reads
+  // only the crossbar's own registers.
   logic [1:0]                   room_phase;
   logic [N_PARTITIONS-1:0][1:0] room_q;
 
@@ -372,6 +394,7 @@ module dfu_crossbar
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(|(input_keep & taken)));   // a kept lookup is never overwritten
+      assert (!(|(queued_valid & ~resend_valid)));   // the younger resend hold fills second
     end
   end
 
