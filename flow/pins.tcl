@@ -98,8 +98,9 @@ proc place_scan_pins {edge chains {from 0.0} {to 1.0}} {
 }
 
 # Places each port that matches patterns on the north or south edge, whichever is nearer to the pin of
-# the block that its net reaches, level with that pin.
-proc place_pins_by_block {patterns} {
+# the block that its net reaches, level with that pin, or at the nearest of the channels given by their
+# centres in um.
+proc place_pins_by_block {patterns {channels {}}} {
   global placed_pins
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -120,6 +121,15 @@ proc place_pins_by_block {patterns} {
     }
     if {$edge eq ""} {
       error "port $name reaches no block pin"
+    }
+    if {[llength $channels]} {
+      set nearest [lindex $channels 0]
+      foreach channel $channels {
+        if {abs($channel - $position) < abs($nearest - $position)} {
+          set nearest $channel
+        }
+      }
+      set position $nearest
     }
     place_on_track $name $edge $position
     incr placed

@@ -17,6 +17,15 @@ foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# CLOCK LAYERS
+# The top routes its clocks on M4 and above, since the tree is sized for M5 wires. On T25's tree, hold
+# repair on global routes stood at -140.8 ps for over 50 rounds with the full layer range (T26), and
+# started from -76.5 ps with M4 to M7 (T27). In the partition M4 and M5 are the busiest layers and
+# carry the straps, and the same limit raised the setup skew on global routes from 249.9 to 303.2 ps
+# and the hold to repair from -52.0 to -207.5 ps (P22, P22b), so the partition keeps M2 to M5.
+set clock_layers [dict create chitwan_dfu M4-M7 dfu_partition M2-M5]
+set_routing_layers -clock [dict get $clock_layers $level]
 pin_access
 # The top's first route (run T20) ended with 27 gcells one track over capacity, scattered single gcells
 # beside the tag banks' macro pins on M4 and M6, and stopped. Detailed routing has room to resolve a
@@ -51,7 +60,9 @@ report_clock_skew -digits 1
 # half a nanosecond here, it would otherwise run for hours.
 repair_design
 repair_timing -setup -repair_tns 10 -max_iterations 500 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+# The iteration bound does not stop hold repair: in T27 it ran 1,550 rounds and ended at its buffer cap
+# (3,630 buffers, RSZ-0064), so the cap is its bound.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/6_congestion_repair.rpt -allow_congestion
@@ -78,14 +89,7 @@ write_db $level_dir/6_route_unfilled.odb
 
 # FILL
 # Each threshold voltage needs its own fillers, since a row takes the implant of the cells beside a gap.
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^FILLER(xp5)?_ASAP7_75t_} [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
+set fillers [masters_matching {^FILLER(xp5)?_ASAP7_75t_}]
 filler_placement $fillers
 check_placement -verbose
 global_connect
