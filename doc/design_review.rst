@@ -13,9 +13,10 @@ including the DR-11 stuck-output signature, the DR-12 parity refill, the DR-7 co
 every reset check of DR-8 and DR-9, and the hit bound and the sustained rate of DR-3 and DR-4 are
 met. Every run still fails on the fill bound or the order of tag-line groups, each listed in
 ``signoff/pending``. Both Murphi models pass, and each rule they cover fails its model when switched
-off. The BIST checks also pass on the synthesized netlists (``make bench-gate``), and the four-state
-reset simulation passes on RTL and on the synthesized netlists. DR-10 has not run, since no level has
-been routed to the end.
+off. The BIST checks also pass on the synthesized netlists and on the final netlists of both levels
+(``make bench-gate``, runs T27 and P21), and the four-state reset simulation passes on RTL, on the
+synthesized netlists and on the final netlists. Both levels are routed, but DR-10 has not run, since
+sign-off's IR check needs the workload run's activity and that run fails.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,7 @@ been routed to the end.
      - The plan's 1.6% for the top left the top's M9 drop without margin.
      - medium
      - 2.0% for the top and 0.4% for a partition at peak, 3% at 1.25 times peak.
-     - sign-off ``ir`` at each level and ``make check-ir-sum`` on both drops (the script runs; no level has a routed grid report yet)
+     - sign-off ``ir`` at each level and ``make check-ir-sum`` on both drops (not run: the IR check needs a passing workload run)
    * - DR-11
      - An XOR fold of a word is zero for every good read in every background, so a macro with
        stuck outputs gives the good signature.

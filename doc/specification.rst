@@ -353,8 +353,10 @@ top routes signals up to M7. Its grid is M8 and M9, fed from a 50 um bump array 
 outline with VDD and VSS in a checkerboard, and it drops to the partitions' M6 pins and its own
 rails.
 
-The outlines follow from the first synthesis and are recorded in the run records. The outline that
-gives 56% utilization becomes a die-area goal at RTL freeze.
+The outlines follow from the first synthesis and are recorded in the run records. At RTL freeze they
+became die-area goals of the sign-off configurations: 163.242 by 163.62 um (26,710 um2) for the
+partition, which gave 57.2% utilization after placement, and 344.52 by 457.11 um (157,484 um2) for
+the top.
 
 Power grid and IR drop
 ----------------------
@@ -365,3 +367,11 @@ the top's M9 between bumps, so we give 2.0% to the top and 0.4% to a partition, 
 Each bump is modelled as feed points on the straps under its pad. The IR analysis adds the estimated
 macro powers: 2.4 mW for each 256x128, 0.9 mW for each 128x64 and 4.5 mW for each 256x256. Figures
 that rest on these estimates are marked as estimates.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit a9181b9. From then on an RTL change is made only for a reason from a
+report, a review finding or a failing test, and its commit names that reason. The layouts recorded
+so far (P21 and T27) come from RTL older than the freeze, so the frozen RTL needs a new layout of
+both levels before their sign-off reads it.

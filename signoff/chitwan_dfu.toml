@@ -92,6 +92,11 @@ reason = "scan_in reaches only the scan muxes' test inputs inside the partitions
 figure = "clock_skew_ns"
 max = 0.030
 
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 157484
+
 # PORTS THAT THE SPECIFICATION LEAVES CONSTANT
 [[allow]]
 what = "constant_output"

@@ -79,6 +79,11 @@ max = 0.030
 figure = "utilisation_pct"
 min = 56
 
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 26710
+
 # PORTS THAT THE SPECIFICATION LEAVES CONSTANT OR UNREAD
 [[allow]]
 what = "constant_output"
