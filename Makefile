@@ -58,6 +58,7 @@ LATE_CORNERS = slow fast
 # The ECO after detailed routing also loads the typical corner, at which sign-off reads clock pin slew.
 ECO_CORNERS  = slow fast typical
 ROUTE_ITERATIONS ?= 64
+ECO_ROUNDS   ?= 1
 GDS_FILES  = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
 export GDS_FILES
 export TMPDIR = /tmp
@@ -112,19 +113,19 @@ build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/cts.md5
 	  $(OPENROAD) -log build/$(1)/5_cts.log $(FLOW_DIR)/cts.tcl
 
 build/$(1)/route.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/route.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTE_ITERATIONS))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/route.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTE_ITERATIONS))
 
 build/$(1)/6_route.odb: build/$(1)/5_cts.odb build/$(1)/route.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -log build/$(1)/6_route.log $(FLOW_DIR)/route.tcl
 
-# The ECO stage stands outside the chain: its incremental global route leaves some changed nets
-# without guides (runs P21E and P21E2), so the final stage still loads the routed database.
+# The ECO stage stands outside the chain until a round of it has been routed and judged better than
+# the routed database it starts from (T27E was not), so the final stage still loads 6_route.
 build/$(1)/eco.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(ECO_CORNERS) $(ROUTE_ITERATIONS))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/eco.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(ECO_CORNERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS))
 
 build/$(1)/6_eco.odb: build/$(1)/6_route.odb build/$(1)/eco.md5
-	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(ECO_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(ECO_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) \
 	  $(OPENROAD) -log build/$(1)/6_eco.log $(FLOW_DIR)/eco.tcl
 
 build/$(1)/final.md5: FORCE
@@ -199,10 +200,10 @@ ci:
 	test $$failed -eq 0
 
 ci-function-partition:
-	signoff run signoff/dfu_partition.toml --only lock,design,bench -j $(THREADS) --out build/ci/dfu_partition-function
+	signoff run signoff/dfu_partition.toml --only lock,design,bench,coverage -j $(THREADS) --out build/ci/dfu_partition-function
 
 ci-function-top:
-	signoff run signoff/chitwan_dfu.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/chitwan_dfu-function
+	signoff run signoff/chitwan_dfu.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/chitwan_dfu-function
 
 ci-place-partition: place-partition
 

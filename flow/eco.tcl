@@ -5,6 +5,9 @@ load_checkpoint 6_route
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 
+# GLOBAL ROUTE SETTINGS
+source $::env(FLOW_DIR)/global_route.tcl
+
 # Extraction rewrites every wire in the database and drops the router's patches, thousands of them, which
 # detailed routing would then have to make again. Each wire is copied aside before extraction and put
 # back after it, so that only the SPEF comes out of it.
@@ -90,8 +93,9 @@ puts [lindex $lines 0]
 set fillers [masters_matching {^FILLER(xp5)?_ASAP7_75t_}]
 
 # ROUNDS
-# A second round runs only if the first leaves a miss after extraction.
-set rounds 2
+# A second round runs only if the first leaves a miss after extraction. ECO_ROUNDS caps them, since each
+# round routes the whole die again, about two hours at the top.
+set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   set start [clock seconds]
   remove_fillers
@@ -149,7 +153,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
       [get_name $cell] [get_name [get_lib_cells -of_objects $inst]] $worst]
   }
 
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+  # Buffers stay in. Repair sees a changed net by its placement estimate, which can run straight over
+  # a partition where the route has to go round it, so a removed buffer can leave a long net that
+  # repair never saw.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
 
   # LEGALIZATION
@@ -170,8 +177,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   check_placement -verbose
 
   # CHANGED NETS
-  # A net is routed again if its pins changed or a cell on it was resized, added or moved.
-  set rerouted {}
+  # A net loses its wires if its pins changed or a cell on it was resized, added or moved.
+  set changed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
@@ -191,48 +198,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      lappend rerouted $net
+      incr changed
     }
   }
-  lappend lines "round $round: [llength $rerouted] nets routed again"
+  lappend lines "round $round: $changed nets routed again"
 
   # ROUTING
-  # Incremental global routing takes its routes from the detailed wires. Started ahead of repair, it
-  # stopped on the first net that repair changed (GRT-0703), so it starts once those nets have lost their
-  # wires, and each of them is reconnected to mark it for routing.
-  global_route -start_incremental
-  foreach net $rerouted {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion
-
-  # The router can stop on a pin without an access point on a net that the ECO left alone (DRT-1231,
-  # seen in the third iteration of P21E). Those nets lose their wires too, and routing starts again once.
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    set stuck [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![string match *DRT-1231* $message] || ![llength $stuck]} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach {match pin} $stuck {
-      set net [[$block findITerm $pin] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental -allow_congestion
-    lappend lines "round $round: [expr {[llength $stuck] / 2}] pins without access points, routed again"
-    detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  }
+  # A new global route gives every net its guides, and the detailed router keeps the wires of the
+  # nets that still have them. Incremental global routing from the detailed wires gave 834 of the
+  # 2,007 changed nets no guides (run P21E2), among them nets between two new hold buffers. Routing
+  # every net again from a new global route (T27E) left setup at -478.0 ps against -235.3 ps before
+  # it, since the new routes were not the ones that repair had seen.
+  file delete -force $level_dir/6_eco_congestion.rpt
+  global_route -congestion_report_file $level_dir/6_eco_congestion.rpt -congestion_iterations 50 -allow_congestion \
+    -verbose
+  check_overflow $level_dir/6_eco_congestion.rpt "round $round global route" $max_overflow_gcells
+  detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   set violations [drt::detailed_route_num_drvs]
 
   # FILL AND CHECKS
