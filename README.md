@@ -7,42 +7,43 @@ read master. It is built in ASAP7 at 1.06 GHz as the top level `chitwan_dfu` aro
 hardened partition `dfu_partition`, with 16 SRAM macros, full scan, and memory BIST started from an
 IEEE 1149.1 TAP.
 
-![Placed top level](runs/chitwan_dfu_place.png)
+![Routed top level, run T27](runs/chitwan_dfu_final.png)
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
-power grids, scan-stitched and placed within 5% of the period. The partition has been routed to GDS
-and views and run through `signoff run` in full (run P21, verdict FAIL, recorded in
-`runs/dfu_partition_signoff.rst`). The top has been routed on P21's views with no gcell over
-capacity and 4 router markers, and written to GDS with the partitions merged (run T27), but it
-misses setup by 145.7 ps on its worst register path and hold by 40.8 ps, and its sign-off run had
-not ended when these records were written. Every open item is listed in `signoff/pending` and the run
-records.
+power grids, scan-stitched, placed within 5% of the period, routed and written to GDS. `signoff run`
+has been run in full on each level: the partition of run P21 (verdict FAIL, `runs/dfu_partition_signoff.rst`)
+and the top of run T27 on P21's views (verdict FAIL, 16 groups passed, `runs/chitwan_dfu_signoff.rst`).
+The bench fails in every run on the fill bound and the completion order, so coverage, mutants, power,
+IR and gate-level simulation cannot be judged, and both levels miss setup, hold, slew and skew.
+Every open item is listed in `signoff/pending` and the run records.
+
+The RTL was frozen at commit a9181b9. The layouts recorded so far come from older RTL, so both levels
+must be laid out again from it before their sign-off reads the frozen RTL.
 
 ## Targets
 
 Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and T23 come
 from the RTL of commit 0520593 and the synthesis script of that time, and T22 to T27 place and route
-the top on P21's routed views. Since P21, the top's RTL registers the R data once for each column of
-partitions (bench logs unchanged, commit 1adce5f), and synthesis maps register arrays to flops before
-the memory passes (commit 80fca99). T24 to T27 come from those, and T27 routes T25's tree with the route stage of commit 029f98d. The
-partition's RTL is unchanged, but its layout predates the synthesis change, so it must be laid out
-again (P22 has reached global routing) before sign-off reads both levels together.
+the top on P21's routed views. T24 to T27 come from the top's RTL of commit 1adce5f, which registers
+the R data once for each column of partitions, and a synthesis that maps register arrays to flops
+before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
+029f98d. Bench figures are from the frozen RTL.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -15.1 ps; routed partition -100.7 ps (sign-off); routed top -145.7 ps between registers and -276.4 ps on a chain output's budget (sign-off's slack group) | P20, T25, P21, T27 | open |
-| hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition (sign-off), -40.8 ps on the routed top (sign-off's slack group) | P21, T27 | open |
-| clock skew | at most 30 ps a level | 92.2 ps in the routed partition (sign-off) | P21 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -15.1 ps; routed partition -100.7 ps (sign-off); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P20, T25, P21, T27 | open |
+| hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P21, T27 | open |
+| clock skew | at most 30 ps a level | 92.2 ps in the routed partition, 193.4 ps at the top (sign-off) | P21, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
-| fill latency | at most 13 edges from the AXI4 R beat | 21 edges during warm-up; the measured window passes | bench `workload` | open |
-| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.229 | bench `workload` | met in the bench |
+| fill latency | at most 13 edges from the AXI4 R beat | 15 edges during warm-up (one fill); the measured window passes | bench `workload` | open |
+| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.236 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.2% after placement, 63.9% routed | P20, P21 | met |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
 | SLVT share | at most 28% of cells | 2.3% after placement, 4.4% routed | P20, P21 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
 | cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 49,000 at synthesis, 70,402 and 53,261 after placement | P20, T25 | planned sizes corrected |
-| MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final partition netlist in the synthesized top | bench `bist`, `make bench-gate`, P21 | top's final netlist not run |
+| MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final netlists of both levels | bench `bist`, `make final-bench-gate`, T27 and P21 | met in the BIST checks; the run fails on the fill bound |
 
 ## Building
 
@@ -62,9 +63,9 @@ by make. `make help` lists the targets.
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have run to the end on the partition
   (runs R2 and P21) and on the top (run T27).
-- `make eco LEVEL=...` runs the ECO stage on the routed database (repair on extracted parasitics and
-  an incremental route). It stands outside the chain, since its incremental global route leaves some
-  changed nets without guides (runs P21E and P21E2).
+- `make eco LEVEL=...` runs the ECO stage on the routed database: repair on extracted parasitics,
+  then the changed nets routed again from a new global route. It stands outside the chain until a
+  round has been judged better than the routed database (run T27E was not).
 - `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
   `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
 - `make bench-probe` runs the eight bench runs on a copy of the bench patched to read the nets
