@@ -212,15 +212,26 @@ module chitwan_dfu_tb;
   logic        axi_arready_last = 1'b0;
   int          read_count [logic [50:0]];
   bit          rready_reported = 1'b0;
-  line_read_t  line_history [2][$];
   localparam longint FAR = 64'h7FFF_FFFF_FFFF;
 
-  // A first lookup reads the bank's directory five edges after its descriptor's beat, and a
-  // missing one takes a miss-queue entry then. Its line read shows at the port five or more edges
-  // later, behind the other sources, and the entry is freed a few edges after the line's beat.
-  localparam int LOOKUP_EDGE = 5;
-  localparam int ISSUE_LAG   = 10;
-  localparam int ANSWER_LAG  = 4;
+  // LINE READ STATE
+  // Reads are kept by serial number, listed by bank and by line, and first lookups by line. A line
+  // is keyed by its bank and address.
+  longint      line_read_serial = 0;
+  line_read_t  line_reads_log [longint];
+  longint      bank_reads [2][$];
+  longint      line_read_list [logic [48:0]][$];
+  longint      open_read [2][8];
+  longint      line_lookups [logic [48:0]][$];
+  localparam longint HISTORY = 4000;
+
+  // A first lookup is granted five edges after its descriptor's beat, and a missing one takes a
+  // miss-queue entry two edges later. The entry's AR reaches the port at least six edges after
+  // the grant. The entry is freed no sooner than three edges after its line's beat, and the next
+  // lookup to take it is granted two edges after its previous read's beat at the soonest.
+  localparam int LOOKUP_EDGE   = 5;
+  localparam int ADDRESS_LAG   = 6;
+  localparam int BANK_WAITERS  = 4;
 
   // COMMAND LINK STATE
   beat_t       cmd_queue [$];
@@ -372,7 +383,7 @@ module chitwan_dfu_tb;
     groups_judged.delete();
     group_judged.delete();
     first_delivery.delete();
-    for (int b = 0; b < 2; b++) line_history[b].delete();
+    forget_line_reads();
     reads.delete();
     for (int i = 0; i < 256; i++) id_busy[i] = 1'b0;
     for (int i = 0; i < 8; i++) in_flight[i] = 0;
@@ -502,28 +513,170 @@ module chitwan_dfu_tb;
     return measure_start >= 0 && at >= measure_start && (measure_end < 0 || at < measure_end);
   endfunction
 
-  // Entries of a bank held by reads of other lines when a lookup reached it.
-  function automatic int entries_held(int bank, logic [47:0] line, longint lookup);
-    bit occupied [8];
-    int count;
-    foreach (occupied[s]) occupied[s] = 1'b0;
-    foreach (line_history[bank][i]) begin
-      if (line_history[bank][i].addr == line || line_history[bank][i].allocation_cycle >= lookup ||
-          line_history[bank][i].beat_cycle + ANSWER_LAG < lookup) continue;
-      occupied[line_history[bank][i].slot] = 1'b1;
+  // LINE READ OF A FILL
+  // The first lookups of a line join its open read in the order in which they reach the bank, up
+  // to four, and the next one reads the line again. They are replayed from the oldest one kept,
+  // each joining the oldest read with room whose beat is not before the lookup and came before
+  // this response. Reads of one line are taken in the order of their ARs. A lookup that no such
+  // read answers was answered from a beat just before it.
+  function automatic line_answer_t line_answer(int bank, logic [47:0] line, longint descriptor_beat);
+    line_answer_t answer;
+    logic [48:0]  key;
+    longint       candidates [$];
+    int           joined [longint];
+    longint       lookup;
+    bit           replayed;
+    replayed = 1'b0;
+    answer.line_beat = -1;
+    answer.read = -1;
+    answer.queue_full = 1'b0;
+    key = {1'(bank), line};
+    lookup = descriptor_beat + LOOKUP_EDGE;
+    if (line_read_list.exists(key)) begin
+      foreach (line_read_list[key][i]) if (line_reads_log.exists(line_read_list[key][i])) candidates.push_back(line_read_list[key][i]);
     end
-    count = 0;
-    foreach (occupied[s]) count += int'(occupied[s]);
-    return count;
+    candidates.sort() with (line_reads_log[item].address_cycle);
+
+    if (line_lookups.exists(key)) begin
+      foreach (line_lookups[key][i]) begin
+        longint grant;
+        longint chosen;
+        longint earliest;
+        grant = line_lookups[key][i];
+        if (grant > lookup) break;
+        chosen = -1;
+        earliest = -1;
+        foreach (candidates[r]) begin
+          longint beat;
+          beat = line_reads_log[candidates[r]].beat_cycle;
+          if (beat < grant) continue;
+          if (earliest < 0 && beat < cycle) earliest = candidates[r];
+          if (chosen < 0 && (!joined.exists(candidates[r]) || joined[candidates[r]] < BANK_WAITERS))
+            chosen = candidates[r];
+        end
+        if (grant == lookup) begin
+          replayed = 1'b1;
+          // A read whose beat had not come before this response cannot have answered it.
+          answer.read = (chosen >= 0 && line_reads_log[chosen].beat_cycle < cycle) ? chosen : earliest;
+          if (answer.read >= 0) begin
+            answer.line_beat = line_reads_log[answer.read].beat_cycle;
+            answer.queue_full = queue_found_full(bank, line, grant, candidates, answer.read) ||
+                                read_taken_later(bank, line, grant, candidates);
+          end
+          break;
+        end
+        if (chosen >= 0) joined[chosen] = (joined.exists(chosen) ? joined[chosen] : 0) + 1;
+      end
+    end
+
+    // A lookup left out of the log is taken by the line's first beat after it.
+    if (answer.read < 0) begin
+      logic [50:0] beat_key_of_line;
+      beat_key_of_line = beat_key(4 + bank, line);
+      if (!replayed) answer.line_beat = first_beat_in(beat_key_of_line, lookup, cycle);
+      if (answer.line_beat < 0) answer.line_beat = last_beat_in(beat_key_of_line, descriptor_beat + 1, lookup - 1);
+    end
+    return answer;
   endfunction
 
-  // A lookup found the queue full when no entry held its line and the other lines held all eight.
-  function automatic bit queue_was_full(int bank, logic [47:0] line, longint lookup);
-    foreach (line_history[bank][i]) begin
-      if (line_history[bank][i].addr == line && line_history[bank][i].allocation_cycle < lookup &&
-          line_history[bank][i].beat_cycle + ANSWER_LAG >= lookup) return 1'b0;
+  // A lookup was retried when a read of its line that was taken after it answered before this
+  // response, so it missed, and no other such read can have been its own: each was taken only
+  // after the read before it in its slot had freed the entry, later than the lookup could take
+  // it, or was already full when it came. A full read alone does not show a miss, because an
+  // earlier read of the line may have installed it in the directory.
+  function automatic bit read_taken_later(int bank, logic [47:0] line, longint grant, longint candidates [$]);
+    bit answered;
+    answered = 1'b0;
+    foreach (candidates[r]) begin
+      line_read_t read;
+      read = line_reads_log[candidates[r]];
+      if (read.beat_cycle < grant || read.beat_cycle >= cycle) continue;
+      if (slot_freed_after(bank, candidates[r], grant)) begin
+        answered = 1'b1;
+        continue;
+      end
+      if (read.beat_cycle > grant && waiters_before(bank, line, candidates[r], grant, candidates) >= BANK_WAITERS) continue;
+      return 1'b0;
     end
-    return entries_held(bank, line, lookup) == 8;
+    return answered;
+  endfunction
+
+  // Waiters that a read certainly had when a lookup came: the lookup that took its entry, at
+  // least six edges before its AR, and every first lookup after that while it was the only read
+  // of its line that can have been open. Such a lookup joined it unless it was already full.
+  function automatic int waiters_before(int bank, logic [47:0] line, longint serial, longint grant,
+                                        longint candidates [$]);
+    line_read_t read;
+    logic [48:0] key;
+    int          waiters;
+    read = line_reads_log[serial];
+    if (read.address_cycle > grant + ADDRESS_LAG - 1) return 0;
+    waiters = 1;
+    key = {1'(bank), line};
+    if (!line_lookups.exists(key)) return waiters;
+    foreach (line_lookups[key][i]) begin
+      longint earlier;
+      bit     alone;
+      earlier = line_lookups[key][i];
+      if (earlier < read.address_cycle - ADDRESS_LAG + 1 || earlier > read.beat_cycle) continue;
+      if (earlier >= grant || waiters >= BANK_WAITERS) break;
+      alone = 1'b1;
+      foreach (candidates[c]) begin
+        if (candidates[c] == serial || line_reads_log[candidates[c]].beat_cycle < earlier) continue;
+        if (!slot_freed_after(bank, candidates[c], earlier)) alone = 1'b0;
+      end
+      if (alone) waiters++;
+    end
+    return waiters;
+  endfunction
+
+  // The entry of a read is free for a new lookup two edges after its previous read's beat at the
+  // soonest.
+  function automatic bit slot_freed_after(int bank, longint serial, longint grant);
+    longint previous;
+    previous = -1;
+    foreach (bank_reads[bank][i]) begin
+      if (bank_reads[bank][i] == serial) break;
+      if (line_reads_log.exists(bank_reads[bank][i]) && line_reads_log[bank_reads[bank][i]].slot == line_reads_log[serial].slot)
+        previous = bank_reads[bank][i];
+    end
+    return previous >= 0 && line_reads_log[previous].beat_cycle >= grant - 1;
+  endfunction
+
+  // A lookup also found the queue full when every entry was certainly taken when it reached the
+  // bank: each slot's read had its AR soon enough to have been taken before the lookup and its
+  // beat late enough to be still held. Its own line's read must have had four waiters and no
+  // beat yet, and the read that answers the fill must be a later one, so the lookup neither
+  // joined an entry nor met a line that the bank held.
+  function automatic bit queue_found_full(int bank, logic [47:0] line, longint grant, longint candidates [$],
+                                          longint answering);
+    for (int slot = 0; slot < 8; slot++) begin
+      bit held;
+      held = 1'b0;
+      foreach (bank_reads[bank][i]) begin
+        line_read_t read;
+        int         waiters;
+        longint     serial;
+        serial = bank_reads[bank][i];
+        if (!line_reads_log.exists(serial)) continue;
+        read = line_reads_log[serial];
+        if (read.slot != slot || read.address_cycle > grant + ADDRESS_LAG - 1) continue;
+        if (read.beat_cycle != FAR && read.beat_cycle < grant - 1) continue;
+        waiters = read.addr == line ? waiters_before(bank, line, serial, grant, candidates) : 0;
+        if (serial == answering || (read.addr == line && (waiters < BANK_WAITERS || read.beat_cycle <= grant))) begin
+          if (trace) $display("TRACE %0d QUEUE NOT FULL bank %0d line %012h lookup %0d open read in slot %0d", cycle, bank,
+                              line, grant, slot);
+          return 1'b0;
+        end
+        held = 1'b1;
+        break;
+      end
+      if (!held) begin
+        if (trace) $display("TRACE %0d QUEUE NOT FULL bank %0d line %012h lookup %0d slot %0d", cycle, bank, line, grant, slot);
+        return 1'b0;
+      end
+    end
+    return line_reads_log[answering].beat_cycle >= grant + ADDRESS_LAG + 1;
   endfunction
 
   function automatic void judge_latency(int n, pending_t record, outcome_t expected);
@@ -533,6 +686,7 @@ module chitwan_dfu_tb;
     longint completing;
     bit     first_of_read;
     bit     queue_full;
+    line_answer_t answer;
     member_t member;
     logic [50:0] descriptor_key;
     logic [50:0] line_key;
@@ -554,11 +708,10 @@ module chitwan_dfu_tb;
           descriptor_beat = earlier;
       end
     end
-    // The tag line's beat is the first one after the lookup reached the bank. A beat a few edges
-    // before that may still have answered it.
+    answer.queue_full = 1'b0;
     if (descriptor_beat >= 0 && expected.has_page) begin
-      line_beat = first_beat_in(line_key, descriptor_beat + LOOKUP_EDGE - 1, cycle);
-      if (line_beat < 0) line_beat = last_beat_in(line_key, descriptor_beat + 1, descriptor_beat + LOOKUP_EDGE - 1);
+      answer = line_answer(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat);
+      line_beat = answer.line_beat;
     end
     first_of_read = descriptor_beat >= 0 && !first_delivery.exists(delivery_key(n, descriptor_beat));
     if (first_of_read) first_delivery[delivery_key(n, descriptor_beat)] = cycle;
@@ -591,10 +744,10 @@ module chitwan_dfu_tb;
     end
     completing = (line_beat > descriptor_beat) ? line_beat : descriptor_beat;
 
-    // Queue-full fills are counted apart and judged by neither the order nor the bound, but they
-    // keep their rank in the group.
-    queue_full = line_beat >= 0 && queue_was_full(bank_source(expected.page) - 4, expected.tag_line_addr,
-                                                   descriptor_beat + LOOKUP_EDGE);
+    // Queue-full fills are counted apart and judged by neither the order nor the bound. Their
+    // resent lookup reached the bank at some time before the response, so they rank last and
+    // raise no other fill's k.
+    queue_full = line_beat >= 0 && answer.queue_full;
     if (queue_full) begin
       queue_full_fills++;
       if (trace) $display("TRACE %0d QUEUE FULL core %0d request %016h descriptor beat %0d", cycle, n, record.request,
@@ -607,6 +760,7 @@ module chitwan_dfu_tb;
 
     member.core = n;
     member.descriptor_beat = descriptor_beat;
+    member.lookup_cycle = queue_full ? cycle : descriptor_beat + LOOKUP_EDGE;
     member.accept_cycle = record.accept_cycle;
     member.transfer_cycle = cycle;
     member.request = record.request;
@@ -622,8 +776,8 @@ module chitwan_dfu_tb;
   localparam longint GROUP_KEEP = 4096;
 
   function automatic bit ranks_before(member_t a, member_t b);
-    return a.descriptor_beat < b.descriptor_beat ||
-           (a.descriptor_beat == b.descriptor_beat && a.accept_cycle < b.accept_cycle);
+    return a.lookup_cycle < b.lookup_cycle ||
+           (a.lookup_cycle == b.lookup_cycle && a.accept_cycle < b.accept_cycle);
   endfunction
 
   // Two responses are held to the group's order when they are in one partition, or when both are
@@ -949,16 +1103,8 @@ module chitwan_dfu_tb;
                           model.memory_response(presented.addr));
       key = beat_key(int'(presented.id[7:5]), presented.addr);
       beat_log[key].push_back(cycle);
-      if (presented.id[7:5] >= 3'd4) begin
-        int bank;
-        bank = int'(presented.id[7:5]) - 4;
-        foreach (line_history[bank][i]) begin
-          if (line_history[bank][i].slot == int'(presented.id[4:0]) && line_history[bank][i].beat_cycle == FAR) begin
-            line_history[bank][i].beat_cycle = cycle;
-            break;
-          end
-        end
-      end
+      if (presented.id[7:5] >= 3'd4) note_line_beat(int'(presented.id[7:5]) - 4, int'(presented.id[2:0]));
+      else note_first_lookup(int'(presented.id[7:5]), presented.addr);
       id_busy[presented.id] = 1'b0;
       in_flight[presented.id[7:5]]--;
       foreach (reads[i]) begin
@@ -997,17 +1143,10 @@ module chitwan_dfu_tb;
       if (!needed_descriptor.exists(key) || needed_descriptor[key] <= 0)
         fail($sformatf("partition %0d read %012h, which no request of core %0d in flight needs", source, axi_araddr, source), "unneeded read");
     end else begin
-      line_read_t line_read;
       line_reads++;
       if (!needed_line.exists(axi_araddr) || needed_line[axi_araddr] <= 0)
         fail($sformatf("tag bank %0d read %012h, which no tag lookup in flight needs", source - 4, axi_araddr), "unneeded read");
-      line_read.addr = axi_araddr;
-      line_read.slot = int'(slot);
-      line_read.allocation_cycle = allocation_of(int'(source), axi_araddr);
-      line_read.beat_cycle = FAR;
-      while (line_history[source - 4].size() > 0 && line_history[source - 4][0].beat_cycle < cycle - 4000)
-        void'(line_history[source - 4].pop_front());
-      line_history[source - 4].push_back(line_read);
+      note_line_read(int'(source) - 4, int'(slot[2:0]), axi_araddr);
     end
     if (trace) $display("TRACE %0d AR id %02h addr %012h", cycle, axi_arid, axi_araddr);
     read.addr = axi_araddr;
@@ -1022,26 +1161,67 @@ module chitwan_dfu_tb;
     release_hold_group();
   endfunction
 
-  // The entry of a line read was taken by the earliest lookup for the line since its previous
-  // beat that found room, among the requests in flight that wait on it; with none found,
-  // ISSUE_LAG before the AR.
-  function automatic longint allocation_of(int source, logic [47:0] line);
-    longint allocation;
-    longint previous;
-    allocation = cycle - ISSUE_LAG;
-    previous = last_beat_in(beat_key(source, line), 0, cycle);
-    foreach (outstanding[key]) begin
-      for (int a = 0; a < outstanding[key].alternatives; a++) begin
+  // LINE READ LOG
+  function automatic void forget_line_reads();
+    line_reads_log.delete();
+    line_read_list.delete();
+    line_lookups.delete();
+    for (int b = 0; b < 2; b++) begin
+      bank_reads[b].delete();
+      for (int slot = 0; slot < 8; slot++) open_read[b][slot] = -1;
+    end
+  endfunction
+
+  function automatic void note_line_read(int bank, int slot, logic [47:0] addr);
+    line_read_t read;
+    logic [48:0] key;
+    read.addr = addr;
+    read.slot = slot;
+    read.address_cycle = cycle;
+    read.beat_cycle = FAR;
+    line_read_serial++;
+    line_reads_log[line_read_serial] = read;
+    bank_reads[bank].push_back(line_read_serial);
+    key = {1'(bank), addr};
+    line_read_list[key].push_back(line_read_serial);
+    open_read[bank][slot] = line_read_serial;
+
+    while (bank_reads[bank].size() > 0 && line_reads_log[bank_reads[bank][0]].beat_cycle < cycle - HISTORY)
+      line_reads_log.delete(bank_reads[bank].pop_front());
+    while (line_read_list[key].size() > 0 && !line_reads_log.exists(line_read_list[key][0]))
+      void'(line_read_list[key].pop_front());
+  endfunction
+
+  function automatic void note_line_beat(int bank, int slot);
+    longint serial;
+    serial = open_read[bank][slot];
+    if (serial < 0 || !line_reads_log.exists(serial)) return;
+    line_reads_log[serial].beat_cycle = cycle;
+    open_read[bank][slot] = -1;
+  endfunction
+
+  // A descriptor's beat sends one lookup for the tag line that its requests in flight expect. A
+  // descriptor whose requests expect two lines, around a tag-table write, is left out.
+  function automatic void note_first_lookup(int n, logic [47:0] addr);
+    logic [48:0] key;
+    bit          found;
+    found = 1'b0;
+    key = '0;
+    foreach (outstanding[entry]) begin
+      if (entry / 65536 != longint'(n)) continue;
+      for (int a = 0; a < outstanding[entry].alternatives; a++) begin
         outcome_t expected;
-        longint   beat;
-        expected = outstanding[key].expected[a];
-        if (!expected.has_page || expected.tag_line_addr != line) continue;
-        beat = last_beat_in(beat_key(int'(key / 65536), expected.descriptor_addr), outstanding[key].accept_cycle - 1000, cycle);
-        if (beat >= 0 && beat + LOOKUP_EDGE > previous && beat + LOOKUP_EDGE < allocation &&
-            entries_held(source - 4, line, beat + LOOKUP_EDGE) < 8) allocation = beat + LOOKUP_EDGE;
+        expected = outstanding[entry].expected[a];
+        if (!expected.fetched || expected.descriptor_addr != addr || !expected.has_page ||
+            expected.cause == CAUSE_APERTURE) continue;
+        if (found && key != {expected.page[6], expected.tag_line_addr}) return;
+        key = {expected.page[6], expected.tag_line_addr};
+        found = 1'b1;
       end
     end
-    return allocation;
+    if (!found) return;
+    line_lookups[key].push_back(cycle + LOOKUP_EDGE);
+    while (line_lookups[key][0] < cycle - HISTORY) void'(line_lookups[key].pop_front());
   endfunction
 
   // A hold group keeps chosen reads until all of them are in flight, then returns them in the
@@ -1571,6 +1751,7 @@ module chitwan_dfu_tb;
                      backpressure_permille: 0, random_pool: 1'b0, fresh_context: 0};
     end
     for (int i = 0; i < 256; i++) id_busy[i] = 1'b0;
+    forget_line_reads();
     for (int i = 0; i < 8; i++) begin
       in_flight[i] = 0;
       in_flight_max[i] = 0;

@@ -55,11 +55,13 @@ package dfu_tb_pkg;
     bit             must_tag_miss;
   } pending_t;
 
-  // One response of a completion group. The group's order is that of the descriptor beats, which
-  // is the order in which the first lookups reached the bank, then acceptance within one entry.
+  // One response of a completion group. The group's order is the order in which the lookups
+  // reached the bank, then acceptance within one entry. A first lookup reaches it a fixed number
+  // of edges after its descriptor's beat.
   typedef struct {
     int          core;
     longint      descriptor_beat;
+    longint      lookup_cycle;
     longint      accept_cycle;
     longint      transfer_cycle;
     logic [63:0] request;
@@ -67,14 +69,21 @@ package dfu_tb_pkg;
     bit          bounded;
   } member_t;
 
-  // A tag-line read as the AXI port saw it; the slot names the bank's miss-queue entry, taken by
-  // the lookup at the allocation cycle.
+  // A tag-line read as the AXI port saw it; the slot names the bank's miss-queue entry.
   typedef struct {
     logic [47:0] addr;
     int          slot;
-    longint      allocation_cycle;
+    longint      address_cycle;
     longint      beat_cycle;
   } line_read_t;
+
+  // The tag-line read that answers a fill, as the ports show it, and whether its first lookup
+  // certainly found the bank's miss queue full.
+  typedef struct {
+    longint line_beat;
+    longint read;
+    bit     queue_full;
+  } line_answer_t;
 
   typedef struct {
     bit enabled;
