@@ -153,7 +153,8 @@ leave in acceptance order. Fills released by one tag line leave in the order in 
 answers them, which is the order in which their lookups reached it. The k-th response of such a group (k from 0) is transferred at most 13 + k edges after
 the beat that completed it. The beat that completes a response is the later of its descriptor's beat
 and its tag line's beat, and k counts the group's responses over all four partitions, since a bank
-answers one lookup a cycle. Each group is held to its own bound. Responses of other groups do not
+answers one lookup a cycle. A fill whose lookup found its line's entry full is completed by the beat of
+the read in the new entry that it joined, not by the first read's. Each group is held to its own bound. Responses of other groups do not
 raise k, even when two tag lines, from one bank or from both, answer into one partition within a few
 cycles, because the requirements bound every fill at 13 edges from its beat. A lookup that found
 the bank's miss queue full waits for room and is sent again. Its fill then meets the bound only if

@@ -232,6 +232,9 @@ module chitwan_dfu_tb;
   localparam int LOOKUP_EDGE   = 5;
   localparam int ADDRESS_LAG   = 6;
   localparam int BANK_WAITERS  = 4;
+  // A line's answer reaches the bank's result register two edges after its beat, and the
+  // partition takes four more edges from there to the transfer.
+  localparam int LINE_EDGES    = 6;
 
   // COMMAND LINK STATE
   beat_t       cmd_queue [$];
@@ -516,8 +519,9 @@ module chitwan_dfu_tb;
   // LINE READ OF A FILL
   // The first lookups of a line join its open read in the order in which they reach the bank, up
   // to four, and the next one reads the line again. They are replayed from the oldest one kept,
-  // each joining the oldest read with room whose beat is not before the lookup and came before
-  // this response. Reads of one line are taken in the order of their ARs. A lookup that no such
+  // each joining a read with room whose beat is not before the lookup and came at least
+  // LINE_EDGES before this response. The bank picks the lowest entry among those already taken,
+  // and otherwise the lookup takes the next read, in the order of the ARs. A lookup that no such
   // read answers was answered from a beat just before it.
   function automatic line_answer_t line_answer(int bank, logic [47:0] line, longint descriptor_beat);
     line_answer_t answer;
@@ -547,17 +551,24 @@ module chitwan_dfu_tb;
         chosen = -1;
         earliest = -1;
         foreach (candidates[r]) begin
-          longint beat;
-          beat = line_reads_log[candidates[r]].beat_cycle;
-          if (beat < grant) continue;
-          if (earliest < 0 && beat < cycle) earliest = candidates[r];
-          if (chosen < 0 && (!joined.exists(candidates[r]) || joined[candidates[r]] < BANK_WAITERS))
+          line_read_t read;
+          bit         room;
+          read = line_reads_log[candidates[r]];
+          if (read.beat_cycle < grant) continue;
+          if (earliest < 0 && read.beat_cycle <= cycle - LINE_EDGES) earliest = candidates[r];
+          room = !joined.exists(candidates[r]) || joined[candidates[r]] < BANK_WAITERS;
+          if (!room) continue;
+          if (read.address_cycle <= grant + ADDRESS_LAG - 1) begin
+            if (chosen < 0 || line_reads_log[chosen].address_cycle > grant + ADDRESS_LAG - 1 ||
+                line_reads_log[chosen].slot > read.slot) chosen = candidates[r];
+          end else if (chosen < 0) begin
             chosen = candidates[r];
+          end
         end
         if (grant == lookup) begin
           replayed = 1'b1;
-          // A read whose beat had not come before this response cannot have answered it.
-          answer.read = (chosen >= 0 && line_reads_log[chosen].beat_cycle < cycle) ? chosen : earliest;
+          // A read whose beat came too late for this response cannot have answered it.
+          answer.read = (chosen >= 0 && line_reads_log[chosen].beat_cycle <= cycle - LINE_EDGES) ? chosen : earliest;
           if (answer.read >= 0) begin
             answer.line_beat = line_reads_log[answer.read].beat_cycle;
             answer.queue_full = queue_found_full(bank, line, grant, candidates, answer.read) ||
@@ -573,24 +584,31 @@ module chitwan_dfu_tb;
     if (answer.read < 0) begin
       logic [50:0] beat_key_of_line;
       beat_key_of_line = beat_key(4 + bank, line);
-      if (!replayed) answer.line_beat = first_beat_in(beat_key_of_line, lookup, cycle);
+      if (!replayed) answer.line_beat = first_beat_in(beat_key_of_line, lookup, cycle - LINE_EDGES + 1);
       if (answer.line_beat < 0) answer.line_beat = last_beat_in(beat_key_of_line, descriptor_beat + 1, lookup - 1);
     end
     return answer;
   endfunction
 
-  // A lookup was retried when a read of its line that was taken after it answered before this
-  // response, so it missed, and no other such read can have been its own: each was taken only
-  // after the read before it in its slot had freed the entry, later than the lookup could take
-  // it, or was already full when it came. A full read alone does not show a miss, because an
-  // earlier read of the line may have installed it in the directory.
+  // A lookup was retried when it missed and no read of its line that can have answered this
+  // response was its own: each was taken only after the read before it in its slot had freed the
+  // entry, later than the lookup could take it, or was already full when it came. The lookup
+  // missed when such a read taken after it answered, or when a full read of its line was open
+  // and no other read of the line had brought it into the directory since that read was taken.
   function automatic bit read_taken_later(int bank, logic [47:0] line, longint grant, longint candidates [$]);
     bit answered;
     answered = 1'b0;
     foreach (candidates[r]) begin
       line_read_t read;
       read = line_reads_log[candidates[r]];
-      if (read.beat_cycle < grant || read.beat_cycle >= cycle) continue;
+      if (answered || read.beat_cycle <= grant || read.address_cycle > grant + ADDRESS_LAG - 1) continue;
+      if (waiters_before(bank, line, candidates[r], grant, candidates) < BANK_WAITERS) continue;
+      answered = line_not_cached(bank, candidates[r], grant, candidates);
+    end
+    foreach (candidates[r]) begin
+      line_read_t read;
+      read = line_reads_log[candidates[r]];
+      if (read.beat_cycle < grant || read.beat_cycle > cycle - LINE_EDGES) continue;
       if (slot_freed_after(bank, candidates[r], grant)) begin
         answered = 1'b1;
         continue;
@@ -630,9 +648,23 @@ module chitwan_dfu_tb;
     return waiters;
   endfunction
 
-  // The entry of a read is free for a new lookup two edges after its previous read's beat at the
-  // soonest.
-  function automatic bit slot_freed_after(int bank, longint serial, longint grant);
+  // No other read of the line had its beat between the soonest that a read was taken and just
+  // after the lookup.
+  function automatic bit line_not_cached(int bank, longint serial, longint grant, longint candidates [$]);
+    longint taken;
+    longint previous;
+    taken = 0;
+    previous = previous_in_slot(bank, serial);
+    if (previous >= 0) taken = line_reads_log[previous].beat_cycle;
+    foreach (candidates[c]) begin
+      longint beat;
+      beat = line_reads_log[candidates[c]].beat_cycle;
+      if (candidates[c] != serial && beat >= taken && beat <= grant + 1) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic longint previous_in_slot(int bank, longint serial);
     longint previous;
     previous = -1;
     foreach (bank_reads[bank][i]) begin
@@ -640,6 +672,14 @@ module chitwan_dfu_tb;
       if (line_reads_log.exists(bank_reads[bank][i]) && line_reads_log[bank_reads[bank][i]].slot == line_reads_log[serial].slot)
         previous = bank_reads[bank][i];
     end
+    return previous;
+  endfunction
+
+  // The entry of a read is free for a new lookup two edges after its previous read's beat at the
+  // soonest.
+  function automatic bit slot_freed_after(int bank, longint serial, longint grant);
+    longint previous;
+    previous = previous_in_slot(bank, serial);
     return previous >= 0 && line_reads_log[previous].beat_cycle >= grant - 1;
   endfunction
 
