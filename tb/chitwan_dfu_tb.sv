@@ -621,7 +621,8 @@ module chitwan_dfu_tb;
 
   // Waiters that a read certainly had when a lookup came: the lookup that took its entry, at
   // least six edges before its AR, and every first lookup after that while it was the only read
-  // of its line that can have been open. Such a lookup joined it unless it was already full.
+  // of its line that can have been open and no other read had brought the line in. Such a lookup
+  // joined it unless it was already full.
   function automatic int waiters_before(int bank, logic [47:0] line, longint serial, longint grant,
                                         longint candidates [$]);
     line_read_t read;
@@ -638,7 +639,7 @@ module chitwan_dfu_tb;
       earlier = line_lookups[key][i];
       if (earlier < read.address_cycle - ADDRESS_LAG + 1 || earlier > read.beat_cycle) continue;
       if (earlier >= grant || waiters >= BANK_WAITERS) break;
-      alone = 1'b1;
+      alone = line_not_cached(bank, serial, earlier, candidates);
       foreach (candidates[c]) begin
         if (candidates[c] == serial || line_reads_log[candidates[c]].beat_cycle < earlier) continue;
         if (!slot_freed_after(bank, candidates[c], earlier)) alone = 1'b0;
