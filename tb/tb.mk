@@ -110,6 +110,34 @@ bench-probe-bad: $(PROBE_DIR)/tb.done
 	@$(call probe_fails,bench_probe_lookup_slot_flipped,workload,lookup grant)
 	@$(call probe_fails,bench_probe_resend_before_first_lookup,workload,first lookup delay)
 
+# BENCH BAD INPUTS
+# RTL patches that the bench's checks must catch: a tag bank that merges two waiters on an entry in
+# place of four, and one that answers a line's waiters in reverse. Each named check must fail more
+# often than on the checkout's RTL in the same run.
+BENCH_BAD_DIR := build/bench_bad
+
+# $(1) is the case, $(2) the run and $(3) the check.
+define bench_fails
+rm -rf $(BENCH_BAD_DIR)/$(1); mkdir -p $(BENCH_BAD_DIR)/$(1); cp -r rtl $(BENCH_BAD_DIR)/$(1)/rtl; \
+patch -s --fuzz=0 -d $(BENCH_BAD_DIR)/$(1) -p1 < tests/cases/$(1).patch || { echo "bench-bad: $(1) does not apply to rtl/"; exit 1; }; \
+$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_BAD_DIR)/$(1) BENCH_RTL_DIR=$(BENCH_BAD_DIR)/$(1)/rtl BENCH_RUNS=$(2) \
+  > $(BENCH_BAD_DIR)/$(1)/make.log 2>&1; \
+bad=$(BENCH_BAD_DIR)/$(1)/logs/$(2).log; \
+grep -q '^SUMMARY run=$(2) .*errors=' $$bad || { echo "bench-bad: $(1): the $(2) run did not finish (log $$bad)"; exit 1; }; \
+count=$$(sed -n 's/^SUMMARY run=$(2) check "$(3)" failed \([0-9]*\) times$$/\1/p' $$bad); \
+good=$$(sed -n 's/^SUMMARY run=$(2) check "$(3)" failed \([0-9]*\) times$$/\1/p' $(BENCH_LOGS)/$(2).log); \
+[ $${count:-0} -gt $${good:-0} ] || { echo "bench-bad: $(1): \"$(3)\" fails $${count:-0} times in $(2), $${good:-0} on the checkout's RTL"; exit 1; }; \
+echo "bench-bad: $(1): \"$(3)\" fails $$count times in $(2) against $${good:-0} on the checkout's RTL, as it must"
+endef
+
+.PHONY: bench-bad
+bench-bad: $(BENCH_BIN)
+	@$(MAKE) --no-print-directory bench BENCH_RUNS=hazards > /dev/null 2>&1; \
+	  grep -q '^SUMMARY run=hazards .*errors=' $(BENCH_LOGS)/hazards.log || \
+	  { echo "bench-bad: the hazards run on the checkout's RTL did not finish"; exit 1; }
+	@$(call bench_fails,bench_bank_two_waiters,hazards,fill latency)
+	@$(call bench_fails,bench_bank_answers_reversed,hazards,completion order)
+
 # FOUR-STATE RESET SIMULATION
 # Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since
 # Icarus cannot read it; FOUR_STATE_NETLIST="TOP PARTITION" simulates netlists with the kit's cell
