@@ -204,16 +204,38 @@ for {set round 1} {$round <= $rounds} {incr round} {
   lappend lines "round $round: $changed nets routed again"
 
   # ROUTING
-  # A new global route gives every net its guides, and the detailed router keeps the wires of the
-  # nets that still have them. Incremental global routing from the detailed wires gave 834 of the
-  # 2,007 changed nets no guides (run P21E2), among them nets between two new hold buffers. Routing
-  # every net again from a new global route (T27E) left setup at -478.0 ps against -235.3 ps before
-  # it, since the new routes were not the ones that repair had seen.
+  # Global routing then routes the nets without wires alone (1,467 nets in 27 s in T27E2), and the
+  # detailed router starts from the wires that are left. Incremental global routing from the detailed
+  # wires gave 834 of the 2,007 changed nets no guides (run P21E2), among them nets between two new
+  # hold buffers. Routing every net again from a new global route (T27E) left setup at -478.0 ps
+  # against -235.3 ps before it, since the new routes were not the ones that repair had seen.
   file delete -force $level_dir/6_eco_congestion.rpt
   global_route -congestion_report_file $level_dir/6_eco_congestion.rpt -congestion_iterations 50 -allow_congestion \
     -verbose
   check_overflow $level_dir/6_eco_congestion.rpt "round $round global route" $max_overflow_gcells
-  detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+  # The router can stop on a pin without an access point on a net that the ECO left alone (DRT-1231,
+  # seen in the third iteration of P21E and of T27E2). Those nets lose their wires too, are routed
+  # globally, and detailed routing starts again once.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set stuck [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || ![llength $stuck]} {
+      error $message
+    }
+    foreach {match pin} $stuck {
+      set net [[$block findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -allow_congestion -verbose
+    lappend lines "round $round: [expr {[llength $stuck] / 2}] pins without access points, routed again"
+    detailed_route -output_drc $level_dir/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
   set violations [drt::detailed_route_num_drvs]
 
   # FILL AND CHECKS
