@@ -87,20 +87,24 @@ bench-probe: $(PROBE_DIR)/tb.done
 # lookups. The check must fail more often than on the checkout's RTL in the same run.
 PROBE_BAD_DIR := build/bench_probe_bad
 
-# $(1) is the case, $(2) the run and $(3) the check.
-define probe_fails
-rm -rf $(PROBE_BAD_DIR)/$(1); mkdir -p $(PROBE_BAD_DIR)/$(1); cp -r rtl $(PROBE_BAD_DIR)/$(1)/rtl; \
-patch -s --fuzz=0 -d $(PROBE_BAD_DIR)/$(1) -p1 < tests/cases/$(1).patch || { echo "bench-probe-bad: $(1) does not apply to rtl/"; exit 1; }; \
-$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_BAD_DIR)/$(1) BENCH_RTL_DIR=$(PROBE_BAD_DIR)/$(1)/rtl BENCH_RUNS=$(2) \
-  $(PROBE_BENCH) > $(PROBE_BAD_DIR)/$(1)/make.log 2>&1; \
-bad=$(PROBE_BAD_DIR)/$(1)/logs/$(2).log; \
-grep -q '^SUMMARY run=$(2) .*errors=' $$bad || { echo "bench-probe-bad: $(1): the $(2) run did not finish (log $$bad)"; exit 1; }; \
-grep '^SUMMARY.*check' $$bad | sed 's/^SUMMARY run=[a-z]* /$(1): /'; \
-count=$$(sed -n 's/^SUMMARY run=$(2) check "$(3)" failed \([0-9]*\) times$$/\1/p' $$bad); \
-good=$$(sed -n 's/^SUMMARY run=$(2) check "$(3)" failed \([0-9]*\) times$$/\1/p' $(PROBE_DIR)/logs/$(2).log); \
-[ $${count:-0} -gt $${good:-0} ] || { echo "bench-probe-bad: $(1): \"$(3)\" fails $${count:-0} times in $(2), $${good:-0} on the checkout's RTL"; exit 1; }; \
-echo "bench-probe-bad: $(1): \"$(3)\" fails $$count times in $(2) against $${good:-0} on the checkout's RTL, as it must"
+# $(1) is the target, $(2) its folder, $(3) the folder of the checkout's logs, $(4) the name of a
+# variable with more settings for the bench, $(5) the case, $(6) the run and $(7) the check.
+define patch_fails
+rm -rf $(2)/$(5); mkdir -p $(2)/$(5); cp -r rtl $(2)/$(5)/rtl; \
+patch -s --fuzz=0 -d $(2)/$(5) -p1 < tests/cases/$(5).patch || { echo "$(1): $(5) does not apply to rtl/"; exit 1; }; \
+$(MAKE) --no-print-directory bench BENCH_DIR=$(2)/$(5) BENCH_RTL_DIR=$(2)/$(5)/rtl BENCH_RUNS=$(6) \
+  $($(4)) > $(2)/$(5)/make.log 2>&1; \
+bad=$(2)/$(5)/logs/$(6).log; \
+grep -q '^SUMMARY run=$(6) .*errors=' $$bad || { echo "$(1): $(5): the $(6) run did not finish (log $$bad)"; exit 1; }; \
+grep '^SUMMARY.*check' $$bad | sed 's/^SUMMARY run=[a-z]* /$(5): /'; \
+count=$$(sed -n 's/^SUMMARY run=$(6) check "$(7)" failed \([0-9]*\) times$$/\1/p' $$bad); \
+good=$$(sed -n 's/^SUMMARY run=$(6) check "$(7)" failed \([0-9]*\) times$$/\1/p' $(3)/$(6).log); \
+[ $${count:-0} -gt $${good:-0} ] || { echo "$(1): $(5): \"$(7)\" fails $${count:-0} times in $(6), $${good:-0} on the checkout's RTL"; exit 1; }; \
+echo "$(1): $(5): \"$(7)\" fails $$count times in $(6) against $${good:-0} on the checkout's RTL, as it must"
 endef
+
+# $(1) is the case, $(2) the run and $(3) the check.
+probe_fails = $(call patch_fails,bench-probe-bad,$(PROBE_BAD_DIR),$(PROBE_DIR)/logs,PROBE_BENCH,$(1),$(2),$(3))
 
 bench-probe-bad: $(PROBE_DIR)/tb.done
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_DIR) BENCH_RUNS=workload $(PROBE_BENCH) > /dev/null 2>&1; \
@@ -117,18 +121,7 @@ bench-probe-bad: $(PROBE_DIR)/tb.done
 BENCH_BAD_DIR := build/bench_bad
 
 # $(1) is the case, $(2) the run and $(3) the check.
-define bench_fails
-rm -rf $(BENCH_BAD_DIR)/$(1); mkdir -p $(BENCH_BAD_DIR)/$(1); cp -r rtl $(BENCH_BAD_DIR)/$(1)/rtl; \
-patch -s --fuzz=0 -d $(BENCH_BAD_DIR)/$(1) -p1 < tests/cases/$(1).patch || { echo "bench-bad: $(1) does not apply to rtl/"; exit 1; }; \
-$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_BAD_DIR)/$(1) BENCH_RTL_DIR=$(BENCH_BAD_DIR)/$(1)/rtl BENCH_RUNS=$(2) \
-  > $(BENCH_BAD_DIR)/$(1)/make.log 2>&1; \
-bad=$(BENCH_BAD_DIR)/$(1)/logs/$(2).log; \
-grep -q '^SUMMARY run=$(2) .*errors=' $$bad || { echo "bench-bad: $(1): the $(2) run did not finish (log $$bad)"; exit 1; }; \
-count=$$(sed -n 's/^SUMMARY run=$(2) check "$(3)" failed \([0-9]*\) times$$/\1/p' $$bad); \
-good=$$(sed -n 's/^SUMMARY run=$(2) check "$(3)" failed \([0-9]*\) times$$/\1/p' $(BENCH_LOGS)/$(2).log); \
-[ $${count:-0} -gt $${good:-0} ] || { echo "bench-bad: $(1): \"$(3)\" fails $${count:-0} times in $(2), $${good:-0} on the checkout's RTL"; exit 1; }; \
-echo "bench-bad: $(1): \"$(3)\" fails $$count times in $(2) against $${good:-0} on the checkout's RTL, as it must"
-endef
+bench_fails = $(call patch_fails,bench-bad,$(BENCH_BAD_DIR),$(BENCH_LOGS),,$(1),$(2),$(3))
 
 .PHONY: bench-bad
 bench-bad: $(BENCH_BIN)
