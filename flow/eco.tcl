@@ -93,8 +93,8 @@ puts [lindex $lines 0]
 set fillers [masters_matching {^FILLER(xp5)?_ASAP7_75t_}]
 
 # ROUNDS
-# A second round runs only if the first leaves a miss after extraction. ECO_ROUNDS caps them, since each
-# round routes the whole die again, about two hours at the top.
+# A second round runs only if the first leaves a miss after extraction. ECO_ROUNDS caps them, since a
+# round's detailed routing goes over the whole die, about two hours a round at the top (T27E).
 set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   set start [clock seconds]
