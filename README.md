@@ -27,7 +27,7 @@ from the RTL of commit 0520593 and the synthesis script of that time, and T22 to
 the top on P21's routed views. T24 to T27 come from the top's RTL of commit 1adce5f, which registers
 the R data once for each column of partitions, and a synthesis that maps register arrays to flops
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
-029f98d. Bench figures are from the frozen RTL.
+029f98d. Bench figures are from the frozen RTL (commit a9181b9) and the bench of commit 21ba8d9.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
