@@ -10,11 +10,11 @@ FLOW_DIR      = flow
 PLATFORM_LIBS = build/platform/lib
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan pdn place cts route eco final views place-partition FORCE
+.PHONY: help synth floorplan pdn place cts groute route eco final views place-partition FORCE
 .DELETE_ON_ERROR:
 
 help:
-	@echo "make synth|floorplan|pdn|place|cts|route|eco|final LEVEL=dfu_partition|chitwan_dfu"
+	@echo "make synth|floorplan|pdn|place|cts|groute|route|eco|final LEVEL=dfu_partition|chitwan_dfu"
 	@echo "                               one stage and the ones before it ($(LEVEL) now)"
 	@echo "make views                     LEF abstract and Liberty models of the routed dfu_partition"
 	@echo "make place-partition           dfu_partition from synthesis through global placement (CI)"
@@ -60,6 +60,8 @@ LATE_CORNERS = slow fast
 ECO_CORNERS  = slow fast typical
 ROUTE_ITERATIONS ?= 64
 ECO_ROUNDS   ?= 1
+ROUTED_dfu_partition ?= 6_route
+ROUTED_chitwan_dfu   ?= 6_route
 GDS_FILES  = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
 export GDS_FILES
 export TMPDIR = /tmp
@@ -113,15 +115,23 @@ build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/cts.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
 	  $(OPENROAD) -log build/$(1)/5_cts.log $(FLOW_DIR)/cts.tcl
 
-build/$(1)/route.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/route.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTE_ITERATIONS))
+build/$(1)/groute.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/groute.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
 
-build/$(1)/6_route.odb: build/$(1)/5_cts.odb build/$(1)/route.md5
+build/$(1)/6_groute.odb: build/$(1)/5_cts.odb build/$(1)/groute.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
+	  $(OPENROAD) -log build/$(1)/6_groute.log $(FLOW_DIR)/groute.tcl
+
+build/$(1)/route.md5: FORCE
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/route.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTE_ITERATIONS))
+
+build/$(1)/6_route.odb: build/$(1)/6_groute.odb build/$(1)/route.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -log build/$(1)/6_route.log $(FLOW_DIR)/route.tcl
 
 # The ECO stage stands outside the chain until a round of it has been routed and judged better than
-# the routed database it starts from (T27E was not), so the final stage still loads 6_route.
+# the routed database it starts from (T27E was not). ROUTED_level names the database that the final
+# stage of that level loads.
 build/$(1)/eco.md5: FORCE
 	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/eco.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(ECO_CORNERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS))
 
@@ -130,10 +140,10 @@ build/$(1)/6_eco.odb: build/$(1)/6_route.odb build/$(1)/eco.md5
 	  $(OPENROAD) -log build/$(1)/6_eco.log $(FLOW_DIR)/eco.tcl
 
 build/$(1)/final.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/final.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/final.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTED_$(1)))
 
-build/$(1)/7_final.odb: build/$(1)/6_route.odb build/$(1)/final.md5
-	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
+build/$(1)/7_final.odb: build/$(1)/$(ROUTED_$(1)).odb build/$(1)/final.md5
+	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" ROUTED=$(ROUTED_$(1)) \
 	  $(OPENROAD) -log build/$(1)/7_final.log $(FLOW_DIR)/final.tcl
 
 build/$(1)/gds.md5: FORCE
@@ -150,6 +160,7 @@ floorplan: build/$(LEVEL)/2_floorplan.odb
 pdn:       build/$(LEVEL)/3_pdn.odb
 place:     build/$(LEVEL)/4_place.odb
 cts:       build/$(LEVEL)/5_cts.odb
+groute:    build/$(LEVEL)/6_groute.odb
 route:     build/$(LEVEL)/6_route.odb
 eco:       build/$(LEVEL)/6_eco.odb
 final:     build/$(LEVEL)/7_final.odb build/$(LEVEL)/7_final.gds

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 set ::clock_tree_built 1
-load_checkpoint 6_route
+load_checkpoint $::env(ROUTED)
 
 set block [ord::get_db_block]
 global_connect
