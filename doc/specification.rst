@@ -161,6 +161,12 @@ the bank's miss queue full waits for room and is sent again. Its fill then meets
 its tag line is read after the resend, so such fills are counted and reported apart. The sustained
 workload must cause none.
 
+This rule and the line buffer disagree in one case, which is still open. A lookup that meets its
+line in the line buffer is answered at once, so its response can leave ahead of the line's earlier
+waiters that are still queued in another partition. The bench counts such a response as an order
+miss. Letting the lookup join the installing entry keeps the order, but a lookup that reaches the
+bank one to four edges ahead of its line's beat then misses the 13 + k bound when k is small.
+
 Pipeline rules
 ~~~~~~~~~~~~~~
 
