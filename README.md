@@ -58,8 +58,9 @@ by make. `make help` lists the targets.
 - `make ci` is the test command that CI runs. It runs the sign-off function checks of both levels,
   the partition through placement with the floorplan check, and the early sign-off of both levels.
 
-- `make cts`, `make route` and `make final LEVEL=dfu_partition` continue with the clock tree, global
-  and detailed routing with fill, and the final database with its GDS, netlist, SPEF and SDC. `make
+- `make cts`, `make groute`, `make route` and `make final LEVEL=dfu_partition` continue with the clock
+  tree, global routing with its repairs, detailed routing with fill, and the final database with its
+  GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have run to the end on the partition
   (runs R2 and P21) and on the top (run T27).
