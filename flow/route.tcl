@@ -5,9 +5,9 @@ load_checkpoint 6_groute
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 
-# The guides give the stage report the global-route parasitics that the repair before it saw.
-read_guides $level_dir/6_groute.guide
-estimate_parasitics -global_routing
+# Guides read back give no parasitics (GRT-0008), so the stage report's timing is on placement
+# estimates. The final stage extracts the routed wires.
+estimate_parasitics -placement
 
 # DETAILED ROUTE
 # ROUTE_ITERATIONS is the last round, counted from 0, and 64 by default as in the router. A quick route
