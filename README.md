@@ -17,8 +17,9 @@ The bench fails in every run on the fill bound and the completion order, so cove
 IR and gate-level simulation cannot be judged, and both levels miss setup, hold, slew and skew.
 Every open item is listed in `signoff/pending` and the run records.
 
-The RTL was frozen at commit a9181b9. The layouts recorded so far come from older RTL, so both levels
-must be laid out again from it before their sign-off reads the frozen RTL.
+The RTL was frozen at commit a9181b9. The partition has been laid out from it through global routing
+(run P23, no gcell over capacity, setup -352.2 ps on a fresh global route), and its detailed routing
+is not yet recorded. The top's layout still comes from older RTL.
 
 ## Targets
 
