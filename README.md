@@ -18,8 +18,8 @@ IR and gate-level simulation cannot be judged, and both levels miss setup, hold,
 Every open item is listed in `signoff/pending` and the run records.
 
 The RTL was frozen at commit a9181b9. The partition has been laid out from it through global routing
-(run P23, no gcell over capacity, setup -352.2 ps on a fresh global route), and its detailed routing
-is not yet recorded. The top's layout still comes from older RTL.
+(run P23, no gcell over capacity, setup -352.2 ps on a fresh global route). Its detailed routing
+stood at 23 markers after eight iterations, and its end is not recorded. The top's layout still comes from older RTL.
 
 ## Targets
 
