@@ -176,3 +176,15 @@ sign-off's IR check needs the workload run's activity and that run fails.
      - A fill's entry stays matchable until its response edge, or the victim is the way that
        already holds the fill's own tag.
      - pipeline model (found there); ``test=hazards``
+   * - DR-24
+     - Tag lines X and Y, one in each bank, have their beats one edge apart, and each has four
+       waiters in partition 1. Their bounds run from 13 to 16 and from 14 to 17 edges after X's
+       beat, and no fill leaves before edge 11, so eight fills need a transfer in the seven cycles
+       from edge 11 to edge 17. A partition transfers one fill a cycle, since each fill uses one
+       emptied input slot, so no order meets every group's own 13 + k.
+     - medium
+     - The lane rule. A partition's bounded fills are taken in the order of their own bounds b, and
+       each must be transferred by B = max(b, B of the fill before + 1). A fill that the lane delays
+       is free of the order against other partitions.
+     - the bench's fill-bound check in every run (checks "fill latency" and "lane bound");
+       ``make bench-bad`` (partition 0's responses an edge late)

@@ -148,24 +148,44 @@ on it, and each answered fill takes a new empty input slot and writes again. The
 from the tag line's beat.
 
 Completion rule. One R beat can complete several responses: the requesters merged on one entry, or
-the fills waiting on one tag line. These are transferred one a cycle. Requesters merged on one entry
-leave in acceptance order. Fills released by one tag line leave in the order in which the bank
-answers them, which is the order in which their lookups reached it. The k-th response of such a group (k from 0) is transferred at most 13 + k edges after
-the beat that completed it. The beat that completes a response is the later of its descriptor's beat
-and its tag line's beat, and k counts the group's responses over all four partitions, since a bank
-answers one lookup a cycle. A fill whose lookup found its line's entry full is completed by the beat of
-the read in the new entry that it joined, not by the first read's. Each group is held to its own bound. Responses of other groups do not
-raise k, even when two tag lines, from one bank or from both, answer into one partition within a few
-cycles, because the requirements bound every fill at 13 edges from its beat. A lookup that found
-the bank's miss queue full waits for room and is sent again. Its fill then meets the bound only if
-its tag line is read after the resend, so such fills are counted and reported apart. The sustained
-workload must cause none.
+the fills waiting on one tag line. These form a group. Requesters merged on one entry leave in
+acceptance order. Fills released by one tag line leave in the order in which the bank answers them,
+which is the order in which their lookups reached it. The beat that completes a response is the
+later of its descriptor's beat and its tag line's beat. A fill whose lookup found its line's entry
+full is completed by the beat of the read in the new entry that it joined, not by the first read's.
+The k-th response of a group (k from 0) has its own bound b of 13 + k edges after that beat, where k
+counts the group's responses over all four partitions, since a bank answers one lookup a cycle.
+Responses of other groups never raise k. A lookup that found the bank's miss queue full waits for
+room and is sent again. Its fill then meets the bound only if its tag line is read after the resend,
+so such fills are counted and reported apart. The sustained workload must cause none.
 
-This rule and the line buffer disagree in one case, which is still open. A lookup that meets its
-line in the line buffer is answered at once, so its response can leave ahead of the line's earlier
-waiters that are still queued in another partition. The bench counts such a response as an order
-miss. Letting the lookup join the installing entry keeps the order, but a lookup that reaches the
-bank one to four edges ahead of its line's beat then misses the 13 + k bound when k is small.
+Line-buffer answers. The bank loads a line into its line buffer two edges after the line's R beat,
+writes the directory five edges and the line macro six edges after the beat, and holds the line in
+the buffer until the line macro is written. No lookup is granted into the cycle of the directory
+write. A line whose beat comes within three edges of the beat of the last line installed in that
+bank finds the buffer busy and is not installed. A lookup whose directory address is latched one to
+four edges after an installed line's beat, which is a fill whose descriptor beat came one to four
+edges before its tag line's beat, misses the directory and is answered at once from the buffer,
+unless a second read of the line has room, which it then joins. Such a lookup is a hit in the tag
+cache and not one of the line's waiters. Its fill forms a group of its own with the requesters
+merged on its entry, so its first response has k = 0 and a bound of 13 edges from the later of its
+descriptor's beat and its line's beat, and it may leave before or after the line's waiters. The
+requirements fix the order only among the requests for one descriptor, and the answer comes at once,
+so the bound is met. A lookup whose directory address is latched at the beat joins the line's
+waiters as the last one, and one latched six or more edges after the beat hits in the directory.
+
+Partition lane. A partition transfers at most one fill a cycle, since each fill uses one emptied
+input slot. Two tag lines, from one bank or from both, can release more fills into one partition
+within a few cycles than one a cycle can serve within each group's own bound. The fills of one
+partition that are held to the bound are therefore taken in the order of their own bounds b, with
+ties in order of rank, and the j-th of them must be transferred by B(j) = max(b(j), B(j - 1) + 1). A
+fill can leave after its own bound only while its partition's lane is taken, one a cycle, by fills
+that each met their bound. Order within one group and one partition is kept in every case, which
+includes the acceptance order of merged requesters that the requirements fix. Between partitions the
+group's order holds unless the lane rule delayed either fill (B(j) > b(j)), because the other
+partition may then rightly go first. The fill latency that the bench reports is the largest transfer
+edge less the completing beat, k and B(j) - b(j), so it is at most 13 while every fill meets its
+B(j).
 
 Pipeline rules
 ~~~~~~~~~~~~~~
