@@ -132,6 +132,8 @@ module chitwan_dfu_tb;
   longint          groups_judged [$];
   bit              group_judged [longint];
   longint          first_delivery [longint];
+  lane_fill_t      lane_fills [4][$];
+  held_order_t     held_orders [$];
   logic [15:0]     next_id [4];
   profile_t        profile [4];
   offer_t          pool [4][$];
@@ -178,6 +180,9 @@ module chitwan_dfu_tb;
   int     in_flight [8];
   int     in_flight_max [8];
   longint queue_full_fills = 0;
+  longint line_buffer_fills = 0;
+  longint lane_delayed_fills = 0;
+  longint lane_freed_orders = 0;
   longint window_lookups = 0;
   longint window_tag_misses = 0;
   longint measure_start = -1;
@@ -223,6 +228,7 @@ module chitwan_dfu_tb;
   longint      line_read_list [logic [48:0]][$];
   longint      open_read [2][8];
   longint      line_lookups [logic [48:0]][$];
+  bank_beat_t  bank_beats [2][$];
   localparam longint HISTORY = 4000;
 
   // A first lookup is granted five edges after its descriptor's beat, and a missing one takes a
@@ -504,10 +510,12 @@ module chitwan_dfu_tb;
   // or joined a read whose beat came before acceptance and whose first response had not gone out
   // when the request was accepted.
   // Its bound counts from the later of that beat and its tag line's beat. The responses that one
-  // beat completes form a group over all partitions, ranked by descriptor beat and then by
-  // acceptance, and the response of rank k must leave within 13 + k edges and after every
-  // response ranked before it. A group is judged once it is GROUP_HORIZON edges old, so that a
-  // response that leaves early still takes its own rank.
+  // beat completes form a group over all partitions, ranked by lookup and then by acceptance. The
+  // response of rank k has its own bound b, 13 + k edges after the beat, and must leave after every
+  // response ranked before it. A fill answered from the bank's line buffer forms a group with the
+  // requesters merged on its own entry only. A group is ranked once it is GROUP_HORIZON edges old,
+  // so that a response that leaves early still takes its own rank, and the bounds are judged in
+  // each partition's lane once every group is ranked.
   function automatic longint delivery_key(int n, longint beat);
     return longint'(n) * 64'h1_0000_0000_0000 + beat;
   endfunction
@@ -720,6 +728,20 @@ module chitwan_dfu_tb;
     return line_reads_log[answering].beat_cycle >= grant + ADDRESS_LAG + 1;
   endfunction
 
+  // LINE BUFFER
+  // The bank installs a line two edges after its beat unless the line buffer still holds the line
+  // of one of its three previous beats, and holds it for four edges. A lookup granted one to four
+  // edges after an installed line's beat misses the directory, meets the line in the buffer and is
+  // answered at once, unless a later read of its line has room, which the replay finds.
+  function automatic longint buffered_beat(int bank, logic [47:0] line, longint lookup);
+    foreach (bank_beats[bank][i]) begin
+      bank_beat_t beat;
+      beat = bank_beats[bank][i];
+      if (beat.installed && beat.addr == line && beat.cycle >= lookup - 4 && beat.cycle < lookup) return beat.cycle;
+    end
+    return -1;
+  endfunction
+
   function automatic void judge_latency(int n, pending_t record, outcome_t expected);
     longint latency;
     longint descriptor_beat;
@@ -727,6 +749,8 @@ module chitwan_dfu_tb;
     longint completing;
     bit     first_of_read;
     bit     queue_full;
+    bit     line_buffer;
+    longint buffered;
     line_answer_t answer;
     member_t member;
     logic [50:0] descriptor_key;
@@ -753,6 +777,14 @@ module chitwan_dfu_tb;
     if (descriptor_beat >= 0 && expected.has_page) begin
       answer = line_answer(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat);
       line_beat = answer.line_beat;
+    end
+    line_buffer = 1'b0;
+    if (descriptor_beat >= 0 && expected.has_page && answer.read < 0) begin
+      buffered = buffered_beat(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat + LOOKUP_EDGE);
+      if (buffered >= 0) begin
+        line_beat = buffered;
+        line_buffer = 1'b1;
+      end
     end
     first_of_read = descriptor_beat >= 0 && !first_delivery.exists(delivery_key(n, descriptor_beat));
     if (first_of_read) first_delivery[delivery_key(n, descriptor_beat)] = cycle;
@@ -781,7 +813,7 @@ module chitwan_dfu_tb;
     fill_total++;
     if (first_of_read && expected.has_page && expected.cause != CAUSE_APERTURE && in_window(descriptor_beat)) begin
       window_lookups++;
-      if (line_beat >= 0) window_tag_misses++;
+      if (line_beat >= 0 && !line_buffer) window_tag_misses++;
     end
     completing = (line_beat > descriptor_beat) ? line_beat : descriptor_beat;
 
@@ -807,6 +839,12 @@ module chitwan_dfu_tb;
     member.request = record.request;
     member.queue_full = queue_full;
     member.bounded = check_latency;
+    member.line_buffer = line_buffer;
+    if (line_buffer) begin
+      line_buffer_fills++;
+      if (trace) $display("TRACE %0d LINE BUFFER core %0d request %016h descriptor beat %0d line beat %0d", cycle, n,
+                          record.request, descriptor_beat, line_beat);
+    end
     if (!group_members.exists(completing)) groups_open.push_back(completing);
     group_members[completing].push_back(member);
     if (group_judged.exists(completing)) judge_group(completing, group_members[completing].size() - 1);
@@ -830,45 +868,77 @@ module chitwan_dfu_tb;
     return first.transfer_cycle > second.transfer_cycle;
   endfunction
 
-  // Judges every member of a group, or only the one that came after the group was judged. Each
-  // response that left ahead of one ranked before it counts once.
+  function automatic bit same_group(member_t a, member_t b);
+    if (!a.line_buffer && !b.line_buffer) return 1'b1;
+    return a.line_buffer && b.line_buffer && a.core == b.core && a.descriptor_beat == b.descriptor_beat;
+  endfunction
+
+  function automatic longint fill_key(int core, longint accept_cycle);
+    return accept_cycle * 4 + longint'(core);
+  endfunction
+
+  function automatic string order_message(longint completing, member_t later, member_t earlier);
+    return $sformatf("responses completed by the beat at cycle %0d left out of order: core %0d request %016h (descriptor beat %0d, accepted at cycle %0d) at cycle %0d, core %0d request %016h (descriptor beat %0d, accepted at cycle %0d) at cycle %0d",
+                     completing, later.core, later.request, later.descriptor_beat, later.accept_cycle,
+                     later.transfer_cycle, earlier.core, earlier.request, earlier.descriptor_beat,
+                     earlier.accept_cycle, earlier.transfer_cycle);
+  endfunction
+
+  // Ranks every member of a group, or only the one that came after the group was ranked. A
+  // response that left against the group's order counts once. Against a response of its own
+  // partition it fails at once. Against other partitions it waits for the lanes, and fails only if
+  // the lane delayed neither response.
   function automatic void judge_group(longint completing, int only = -1);
     member_t members [$];
     members = group_members[completing];
     foreach (members[i]) begin
-      int k;
-      int excess;
-      int passed;
+      int          k;
+      int          size;
+      int          passed;
+      held_order_t held [$];
+      lane_fill_t  fill;
       if (only >= 0 && i != only) continue;
       k = 0;
+      size = 1;
       passed = -1;
       foreach (members[j]) begin
-        if (j == i) continue;
+        bit overtaken;
+        if (j == i || !same_group(members[i], members[j])) continue;
+        size++;
         if (ranks_before(members[j], members[i])) begin
           k++;
-          if (out_of_order(members[j], members[i])) passed = j;
-        end else if (only >= 0 && out_of_order(members[i], members[j])) begin
+          overtaken = out_of_order(members[j], members[i]);
+        end else begin
+          overtaken = only >= 0 && out_of_order(members[i], members[j]);
+        end
+        if (!overtaken) continue;
+        if (members[j].core == members[i].core) begin
           passed = j;
+        end else begin
+          held_order_t order;
+          order.one = fill_key(members[i].core, members[i].accept_cycle);
+          order.other = fill_key(members[j].core, members[j].accept_cycle);
+          order.message = order_message(completing, members[i], members[j]);
+          held.push_back(order);
         end
       end
-      if (passed >= 0)
-        fail($sformatf("responses completed by the beat at cycle %0d left out of order: core %0d request %016h (descriptor beat %0d, accepted at cycle %0d) at cycle %0d, core %0d request %016h (descriptor beat %0d, accepted at cycle %0d) at cycle %0d",
-                       completing, members[i].core, members[i].request, members[i].descriptor_beat,
-                       members[i].accept_cycle, members[i].transfer_cycle, members[passed].core,
-                       members[passed].request, members[passed].descriptor_beat, members[passed].accept_cycle,
-                       members[passed].transfer_cycle), "completion order");
+      if (passed >= 0) fail(order_message(completing, members[i], members[passed]), "completion order");
+      else foreach (held[h]) held_orders.push_back(held[h]);
       if (members[i].queue_full) continue;
       if (!members[i].bounded) continue;
-      excess = int'(members[i].transfer_cycle - completing) - k;
-      if (excess > fill_latency_max) fill_latency_max = excess;
-      if (members[i].transfer_cycle - completing > 13 + k)
-        fail($sformatf("core %0d fill latency %0d edges from the beat at cycle %0d, limit %0d (k = %0d of %0d), request %016h accepted at cycle %0d",
-                       members[i].core, members[i].transfer_cycle - completing, completing, 13 + k, k,
-                       members.size(), members[i].request, members[i].accept_cycle), "fill latency");
+      fill.bound = completing + 13 + longint'(k);
+      fill.rank = k;
+      fill.group_size = size;
+      fill.completing = completing;
+      fill.transfer_cycle = members[i].transfer_cycle;
+      fill.accept_cycle = members[i].accept_cycle;
+      fill.request = members[i].request;
+      lane_fills[members[i].core].push_back(fill);
     end
   endfunction
 
-  // Judges the groups that are old enough, or all of them, and forgets those long judged.
+  // Ranks the groups that are old enough, or all of them and then judges the lanes, and forgets
+  // the groups long ranked.
   function automatic void judge_groups(bit all = 1'b0);
     while (groups_open.size() > 0 && (all || groups_open[0] + GROUP_HORIZON < cycle)) begin
       longint completing;
@@ -877,12 +947,65 @@ module chitwan_dfu_tb;
       group_judged[completing] = 1'b1;
       groups_judged.push_back(completing);
     end
+    if (all) judge_lanes();
     while (groups_judged.size() > 0 && groups_judged[0] + GROUP_KEEP < cycle) begin
       longint completing;
       completing = groups_judged.pop_front();
       group_members.delete(completing);
       group_judged.delete(completing);
     end
+  endfunction
+
+  // LANE RULE
+  // A partition transfers one fill a cycle. Its bounded fills are taken in the order of their own
+  // bounds b, then of rank, and fill j may leave by B = max(b, B of fill j - 1 + 1). A fill that
+  // the lane delays (B > b) frees the order against other partitions.
+  function automatic longint lane_key(lane_fill_t fill);
+    longint spread;
+    spread = fill.transfer_cycle - fill.completing;
+    if (spread < 0) spread = 0;
+    if (spread > 16383) spread = 16383;
+    return (fill.bound << 20) + (longint'(fill.rank) << 14) + spread;
+  endfunction
+
+  function automatic void judge_lanes();
+    bit delayed [longint];
+    bit reported [longint];
+    for (int p = 0; p < 4; p++) begin
+      longint lane_bound;
+      lane_fills[p].sort() with (lane_key(item));
+      lane_bound = -1;
+      foreach (lane_fills[p][j]) begin
+        lane_fill_t fill;
+        int         excess;
+        fill = lane_fills[p][j];
+        lane_bound = fill.bound > lane_bound ? fill.bound : lane_bound + 1;
+        delayed[fill_key(p, fill.accept_cycle)] = lane_bound > fill.bound;
+        if (lane_bound > fill.bound) lane_delayed_fills++;
+        excess = int'(fill.transfer_cycle - fill.completing) - fill.rank - int'(lane_bound - fill.bound);
+        if (excess > fill_latency_max) fill_latency_max = excess;
+        if (fill.transfer_cycle > lane_bound)
+          fail($sformatf("core %0d fill latency %0d edges from the beat at cycle %0d, transferred at cycle %0d against b = %0d and B = %0d (k = %0d of %0d), request %016h accepted at cycle %0d",
+                         p, fill.transfer_cycle - fill.completing, fill.completing, fill.transfer_cycle, fill.bound,
+                         lane_bound, fill.rank, fill.group_size, fill.request, fill.accept_cycle),
+               lane_bound > fill.bound ? "lane bound" : "fill latency");
+      end
+      lane_fills[p].delete();
+    end
+
+    foreach (held_orders[i]) begin
+      held_order_t order;
+      order = held_orders[i];
+      if (reported.exists(order.one)) continue;
+      if ((delayed.exists(order.one) && delayed[order.one]) ||
+          (delayed.exists(order.other) && delayed[order.other])) begin
+        lane_freed_orders++;
+        continue;
+      end
+      reported[order.one] = 1'b1;
+      fail(order.message, "completion order");
+    end
+    held_orders.delete();
   endfunction
 
   // REQUESTS
@@ -1209,6 +1332,7 @@ module chitwan_dfu_tb;
     line_lookups.delete();
     for (int b = 0; b < 2; b++) begin
       bank_reads[b].delete();
+      bank_beats[b].delete();
       for (int slot = 0; slot < 8; slot++) open_read[b][slot] = -1;
     end
   endfunction
@@ -1233,12 +1357,21 @@ module chitwan_dfu_tb;
       void'(line_read_list[key].pop_front());
   endfunction
 
+  // A line in error is never installed.
   function automatic void note_line_beat(int bank, int slot);
-    longint serial;
+    longint     serial;
+    bank_beat_t beat;
     serial = open_read[bank][slot];
     if (serial < 0 || !line_reads_log.exists(serial)) return;
     line_reads_log[serial].beat_cycle = cycle;
     open_read[bank][slot] = -1;
+
+    beat.cycle = cycle;
+    beat.addr = line_reads_log[serial].addr;
+    beat.installed = axi_rresp == RESP_OKAY;
+    foreach (bank_beats[bank][i]) if (bank_beats[bank][i].installed && bank_beats[bank][i].cycle >= cycle - 3) beat.installed = 1'b0;
+    bank_beats[bank].push_back(beat);
+    while (bank_beats[bank][0].cycle < cycle - HISTORY) void'(bank_beats[bank].pop_front());
   endfunction
 
   // A descriptor's beat sends one lookup for the tag line that its requests in flight expect. A
@@ -1765,6 +1898,8 @@ module chitwan_dfu_tb;
     $display("SUMMARY run=%s descriptor_reads=%0d line_reads=%0d beats=%0d stray_beats=%0d acks=%0d hit_latency_max=%0d fill_latency_max=%0d acknowledgement_wait_max=%0d",
              test_name, descriptor_reads, line_reads, beats_total, stray_total, acks_total, hit_latency_max, fill_latency_max,
              ack_wait_max);
+    $display("SUMMARY run=%s line_buffer_fills=%0d lane_delayed_fills=%0d lane_freed_orders=%0d",
+             test_name, line_buffer_fills, lane_delayed_fills, lane_freed_orders);
     $display("FIGURE queue_full_fills %0d", queue_full_fills);
     $display("SUMMARY run=%s reads_in_flight_max=%0d,%0d,%0d,%0d,%0d,%0d errors=%0d",
              test_name, in_flight_max[0], in_flight_max[1], in_flight_max[2], in_flight_max[3], in_flight_max[4],

@@ -67,6 +67,7 @@ package dfu_tb_pkg;
     logic [63:0] request;
     bit          queue_full;
     bit          bounded;
+    bit          line_buffer;
   } member_t;
 
   // A tag-line read as the AXI port saw it; the slot names the bank's miss-queue entry.
@@ -84,6 +85,33 @@ package dfu_tb_pkg;
     longint read;
     bit     queue_full;
   } line_answer_t;
+
+  // A fill held to the bound, in its partition's lane. The bound is 13 + k edges after the
+  // completing beat, and the lane serves one fill a cycle.
+  typedef struct {
+    longint      bound;
+    int          rank;
+    int          group_size;
+    longint      completing;
+    longint      transfer_cycle;
+    longint      accept_cycle;
+    logic [63:0] request;
+  } lane_fill_t;
+
+  // Two responses of one group in different partitions that left against the group's order, by
+  // partition and acceptance. They are an order miss unless the lane rule delayed either of them.
+  typedef struct {
+    longint one;
+    longint other;
+    string  message;
+  } held_order_t;
+
+  // A tag-line beat of one bank, and whether the bank installed the line.
+  typedef struct {
+    longint      cycle;
+    logic [47:0] addr;
+    bit          installed;
+  } bank_beat_t;
 
   typedef struct {
     bit enabled;
