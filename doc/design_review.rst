@@ -187,4 +187,4 @@ sign-off's IR check needs the workload run's activity and that run fails.
        each must be transferred by B = max(b, B of the fill before + 1). A fill that the lane delays
        is free of the order against other partitions.
      - the bench's fill-bound check in every run (checks "fill latency" and "lane bound");
-       ``make bench-bad`` (partition 0's responses an edge late)
+       ``make bench-bad`` (partition 0's responses two edges late)
