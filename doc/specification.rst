@@ -174,18 +174,34 @@ requirements fix the order only among the requests for one descriptor, and the a
 so the bound is met. A lookup whose directory address is latched at the beat joins the line's
 waiters as the last one, and one latched six or more edges after the beat hits in the directory.
 
+Bank lane. A bank answers at most one lookup a cycle over all four partitions, and it answers the
+waiters of its lines oldest line first. The waiters of a line whose beat comes a few edges after
+another line's in the same bank can then be answered only after the earlier line's, so their own
+bounds cannot all be met. The bounded fills that one bank answers are the queued waiters of its
+lines and its line-buffer answers. A fill whose tag word was cached needs no answer from a read and
+is in no bank lane. The bank answers one lookup for all the requesters merged on its entry, so the
+lane has one place for each lookup, with the bound b of its first response. These places are taken
+in the order of b, with ties in order of rank, and the j-th of them gets b'(j) = max(b(j),
+b'(j - 1) + 1). Every response of the lookup's entry is raised by the same b'(j) - b(j), and a fill
+outside every bank lane keeps b' = b. The first fill of a chain of lines thus still meets 13 edges
+from its beat, and each later one follows one a cycle.
+
 Partition lane. A partition transfers at most one fill a cycle, since each fill uses one emptied
 input slot. Two tag lines, from one bank or from both, can release more fills into one partition
 within a few cycles than one a cycle can serve within each group's own bound. The fills of one
-partition that are held to the bound are therefore taken in the order of their own bounds b, with
-ties in order of rank, and the j-th of them must be transferred by B(j) = max(b(j), B(j - 1) + 1). A
-fill can leave after its own bound only while its partition's lane is taken, one a cycle, by fills
-that each met their bound. Order within one group and one partition is kept in every case, which
-includes the acceptance order of merged requesters that the requirements fix. Between partitions the
-group's order holds unless the lane rule delayed either fill (B(j) > b(j)), because the other
-partition may then rightly go first. The fill latency that the bench reports is the largest transfer
-edge less the completing beat, k and B(j) - b(j), so it is at most 13 while every fill meets its
-B(j).
+partition that are held to the bound are therefore taken in the order of b', with ties in order of
+rank, and the j-th of them must be transferred by B(j) = max(b'(j), B(j - 1) + 1). A fill whose
+lookup found the miss queue full is not held to the bound, but it still takes its partition's lane
+in the cycle of its transfer. It enters the partition's list with b' equal to its transfer edge,
+ahead of the bounded fills of the same b', so a bounded fill behind it gets one more cycle. It is
+never reported as a miss itself and has no place in a bank lane, since its answer came from a
+resend whose time the ports cannot always prove. A fill can leave after its own bound only while
+its bank's answers or its partition's lane are taken, one a cycle, by fills that each met their
+bound. Order within one group and one partition is kept in every case, which includes the
+acceptance order of merged requesters that the requirements fix. Between partitions the group's
+order holds unless either lane delayed either fill (B(j) > b(j)), because the other partition may
+then rightly go first. The fill latency that the bench reports is the largest transfer edge less
+the completing beat, k and B(j) - b(j), so it is at most 13 while every fill meets its B(j).
 
 Pipeline rules
 ~~~~~~~~~~~~~~
