@@ -181,6 +181,7 @@ module chitwan_dfu_tb;
   int     in_flight_max [8];
   longint queue_full_fills = 0;
   longint line_buffer_fills = 0;
+  longint bank_delayed_fills = 0;
   longint lane_delayed_fills = 0;
   longint lane_freed_orders = 0;
   longint window_lookups = 0;
@@ -840,6 +841,7 @@ module chitwan_dfu_tb;
     member.queue_full = queue_full;
     member.bounded = check_latency;
     member.line_buffer = line_buffer;
+    member.bank = (line_beat >= 0 && !queue_full) ? bank_source(expected.page) - 4 : -1;
     if (line_buffer) begin
       line_buffer_fills++;
       if (trace) $display("TRACE %0d LINE BUFFER core %0d request %016h descriptor beat %0d line beat %0d", cycle, n,
@@ -924,11 +926,15 @@ module chitwan_dfu_tb;
       end
       if (passed >= 0) fail(order_message(completing, members[i], members[passed]), "completion order");
       else foreach (held[h]) held_orders.push_back(held[h]);
-      if (members[i].queue_full) continue;
       if (!members[i].bounded) continue;
-      fill.bound = completing + 13 + longint'(k);
-      fill.rank = k;
+      fill.queue_full = members[i].queue_full;
+      fill.bound = fill.queue_full ? members[i].transfer_cycle : completing + 13 + longint'(k);
+      fill.bank_bound = fill.bound;
+      fill.rank = fill.queue_full ? -1 : k;
       fill.group_size = size;
+      fill.bank = fill.queue_full ? -1 : members[i].bank;
+      fill.lookup = delivery_key(members[i].core, members[i].descriptor_beat);
+      fill.lookup_cycle = members[i].lookup_cycle;
       fill.completing = completing;
       fill.transfer_cycle = members[i].transfer_cycle;
       fill.accept_cycle = members[i].accept_cycle;
@@ -957,20 +963,73 @@ module chitwan_dfu_tb;
   endfunction
 
   // LANE RULE
-  // A partition transfers one fill a cycle. Its bounded fills are taken in the order of their own
-  // bounds b, then of rank, and fill j may leave by B = max(b, B of fill j - 1 + 1). A fill that
-  // the lane delays (B > b) frees the order against other partitions.
+  // A bank answers one lookup a cycle. The lookups that each bank answered from a line are taken
+  // in the order of the bound b of their first response, then of rank, and lookup j gets
+  // b' = max(b, b' of lookup j - 1 + 1), which raises every response of its entry alike. A
+  // partition transfers one fill a cycle. Its fills are then taken in the order of b', then of
+  // rank, and fill j may leave by B = max(b', B of fill j - 1 + 1). A queue-full fill stands in
+  // its lane with b at its transfer, ahead of the bounded fills of that b. A fill that either
+  // lane delays (B > b) frees the order against other partitions.
   function automatic longint lane_key(lane_fill_t fill);
     longint spread;
     spread = fill.transfer_cycle - fill.completing;
     if (spread < 0) spread = 0;
     if (spread > 16383) spread = 16383;
-    return (fill.bound << 20) + (longint'(fill.rank) << 14) + spread;
+    return (fill.bank_bound << 20) + (longint'(fill.rank + 1) << 14) + spread;
+  endfunction
+
+  // Lookups of one bank by b, then rank, then the cycle in which they reached the bank.
+  function automatic longint answer_key(longint bound, int rank, longint lookup_cycle);
+    return (bound << 22) + (longint'(rank) << 16) + ((lookup_cycle - bound + 32768) & 16'hFFFF);
+  endfunction
+
+  function automatic void raise_by_banks();
+    longint lookup_bound [longint];
+    int     lookup_rank [longint];
+    longint lookup_cycle [longint];
+    longint shift [longint];
+    longint lookups [2][$];
+
+    for (int p = 0; p < 4; p++) begin
+      foreach (lane_fills[p][j]) begin
+        lane_fill_t fill;
+        fill = lane_fills[p][j];
+        if (fill.bank < 0) continue;
+        if (!lookup_bound.exists(fill.lookup)) begin
+          lookups[fill.bank].push_back(fill.lookup);
+          lookup_bound[fill.lookup] = fill.bound;
+          lookup_rank[fill.lookup] = fill.rank;
+          lookup_cycle[fill.lookup] = fill.lookup_cycle;
+        end else if (fill.bound < lookup_bound[fill.lookup]) begin
+          lookup_bound[fill.lookup] = fill.bound;
+          lookup_rank[fill.lookup] = fill.rank;
+        end
+      end
+    end
+
+    for (int b = 0; b < 2; b++) begin
+      longint answer_bound;
+      lookups[b].sort() with (answer_key(lookup_bound[item], lookup_rank[item], lookup_cycle[item]));
+      answer_bound = -1;
+      foreach (lookups[b][j]) begin
+        longint lookup;
+        lookup = lookups[b][j];
+        answer_bound = lookup_bound[lookup] > answer_bound ? lookup_bound[lookup] : answer_bound + 1;
+        shift[lookup] = answer_bound - lookup_bound[lookup];
+      end
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      foreach (lane_fills[p][j]) begin
+        if (lane_fills[p][j].bank >= 0) lane_fills[p][j].bank_bound = lane_fills[p][j].bound + shift[lane_fills[p][j].lookup];
+      end
+    end
   endfunction
 
   function automatic void judge_lanes();
     bit delayed [longint];
     bit reported [longint];
+    raise_by_banks();
     for (int p = 0; p < 4; p++) begin
       longint lane_bound;
       lane_fills[p].sort() with (lane_key(item));
@@ -978,17 +1037,21 @@ module chitwan_dfu_tb;
       foreach (lane_fills[p][j]) begin
         lane_fill_t fill;
         int         excess;
+        string      check;
         fill = lane_fills[p][j];
-        lane_bound = fill.bound > lane_bound ? fill.bound : lane_bound + 1;
+        lane_bound = fill.bank_bound > lane_bound ? fill.bank_bound : lane_bound + 1;
+        if (fill.queue_full) continue;
         delayed[fill_key(p, fill.accept_cycle)] = lane_bound > fill.bound;
+        if (fill.bank_bound > fill.bound) bank_delayed_fills++;
         if (lane_bound > fill.bound) lane_delayed_fills++;
         excess = int'(fill.transfer_cycle - fill.completing) - fill.rank - int'(lane_bound - fill.bound);
         if (excess > fill_latency_max) fill_latency_max = excess;
-        if (fill.transfer_cycle > lane_bound)
-          fail($sformatf("core %0d fill latency %0d edges from the beat at cycle %0d, transferred at cycle %0d against b = %0d and B = %0d (k = %0d of %0d), request %016h accepted at cycle %0d",
-                         p, fill.transfer_cycle - fill.completing, fill.completing, fill.transfer_cycle, fill.bound,
-                         lane_bound, fill.rank, fill.group_size, fill.request, fill.accept_cycle),
-               lane_bound > fill.bound ? "lane bound" : "fill latency");
+        if (fill.transfer_cycle <= lane_bound) continue;
+        check = lane_bound > fill.bank_bound ? "lane bound" : (fill.bank_bound > fill.bound ? "bank lane bound" : "fill latency");
+        fail($sformatf("core %0d fill latency %0d edges from the beat at cycle %0d, transferred at cycle %0d against b = %0d, b' = %0d and B = %0d (k = %0d of %0d), request %016h accepted at cycle %0d",
+                       p, fill.transfer_cycle - fill.completing, fill.completing, fill.transfer_cycle, fill.bound,
+                       fill.bank_bound, lane_bound, fill.rank, fill.group_size, fill.request, fill.accept_cycle),
+             check);
       end
       lane_fills[p].delete();
     end
@@ -1898,8 +1961,8 @@ module chitwan_dfu_tb;
     $display("SUMMARY run=%s descriptor_reads=%0d line_reads=%0d beats=%0d stray_beats=%0d acks=%0d hit_latency_max=%0d fill_latency_max=%0d acknowledgement_wait_max=%0d",
              test_name, descriptor_reads, line_reads, beats_total, stray_total, acks_total, hit_latency_max, fill_latency_max,
              ack_wait_max);
-    $display("SUMMARY run=%s line_buffer_fills=%0d lane_delayed_fills=%0d lane_freed_orders=%0d",
-             test_name, line_buffer_fills, lane_delayed_fills, lane_freed_orders);
+    $display("SUMMARY run=%s line_buffer_fills=%0d bank_delayed_fills=%0d lane_delayed_fills=%0d lane_freed_orders=%0d",
+             test_name, line_buffer_fills, bank_delayed_fills, lane_delayed_fills, lane_freed_orders);
     $display("FIGURE queue_full_fills %0d", queue_full_fills);
     $display("SUMMARY run=%s reads_in_flight_max=%0d,%0d,%0d,%0d,%0d,%0d errors=%0d",
              test_name, in_flight_max[0], in_flight_max[1], in_flight_max[2], in_flight_max[3], in_flight_max[4],

@@ -68,6 +68,7 @@ package dfu_tb_pkg;
     bit          queue_full;
     bit          bounded;
     bit          line_buffer;
+    int          bank;            // bank that answered it from a line, or -1
   } member_t;
 
   // A tag-line read as the AXI port saw it; the slot names the bank's miss-queue entry.
@@ -86,12 +87,18 @@ package dfu_tb_pkg;
     bit     queue_full;
   } line_answer_t;
 
-  // A fill held to the bound, in its partition's lane. The bound is 13 + k edges after the
-  // completing beat, and the lane serves one fill a cycle.
+  // A fill in its partition's lane. A bounded fill's own bound b is 13 + k edges after the
+  // completing beat, and b' is b raised by its bank's lane. A queue-full fill stands in the lane
+  // with b at its transfer and is never judged.
   typedef struct {
     longint      bound;
+    longint      bank_bound;
     int          rank;
     int          group_size;
+    int          bank;
+    longint      lookup;
+    longint      lookup_cycle;
+    bit          queue_full;
     longint      completing;
     longint      transfer_cycle;
     longint      accept_cycle;
