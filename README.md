@@ -74,9 +74,9 @@ by make. `make help` lists the targets.
   between the crossbar and the tag banks (`tb/probe/bench_probe.patch`). Each fill's retries and
   tag-line beat then come from the bank's own answers, and every first lookup's grant is timed. It
   is a development check that sign-off never runs, since sign-off's bench must stay on the ports.
-- `make bench-bad` runs the hazards and config runs on RTL patches from `tests/cases/` that the
-  bench's fill-bound, lane and order checks must catch, and `make bench-probe-bad` does the same for
-  the probed bench's checks.
+- `make bench-bad` runs the hazards, config and resets runs on RTL patches from `tests/cases/` that
+  the bench's fill-bound, lane, bank-lane and order checks must catch, and `make bench-probe-bad`
+  does the same for the probed bench's checks.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers and SLVT share), `make check-flat-timing` (the whole hierarchy
   in OpenSTA with each partition copy's SPEF), `make check-scan-shift` (a shift through all 36
