@@ -1043,6 +1043,10 @@ module chitwan_dfu_tb;
         if (fill.queue_full) continue;
         delayed[fill_key(p, fill.accept_cycle)] = lane_bound > fill.bound;
         if (fill.bank_bound > fill.bound) bank_delayed_fills++;
+        if (trace && fill.bank_bound > fill.bound)
+          $display("TRACE %0d BANK LANE core %0d request %016h bank %0d lookup %0d beat %0d: b = %0d, b' = %0d, B = %0d, transferred %0d",
+                   cycle, p, fill.request, fill.bank, fill.lookup_cycle, fill.completing, fill.bound, fill.bank_bound,
+                   lane_bound, fill.transfer_cycle);
         if (lane_bound > fill.bound) lane_delayed_fills++;
         excess = int'(fill.transfer_cycle - fill.completing) - fill.rank - int'(lane_bound - fill.bound);
         if (excess > fill_latency_max) fill_latency_max = excess;
