@@ -188,3 +188,16 @@ sign-off's IR check needs the workload run's activity and that run fails.
        is free of the order against other partitions.
      - the bench's fill-bound check in every run (checks "fill latency" and "lane bound");
        ``make bench-bad`` (partition 0's responses two edges late)
+   * - DR-25
+     - Bank 1 takes tag-line beats at edges 2020, 2021 and 2022 (``test=resets``) with two, three
+       and two waiters, while it still answers the waiters of its lines of 2016 and 2018. It
+       answers one waiter a cycle, oldest line first, and answers these seven from edge 2023 to
+       2029, so the two waiters of the line of 2022 leave at 2036 and 2037, one edge past their own
+       bounds of 2035 and 2036. No order of the bank's answers meets every group's own 13 + k, and
+       the partition lane does not count them.
+     - medium
+     - The bank lane. The lookups that one bank answers from a line are taken in the order of
+       their own bounds b, and each gets b' = max(b, b' of the lookup before + 1). The partition
+       lane then runs on b'. A queue-full fill takes its partition's lane at its transfer.
+     - the bench's fill-bound check in every run (check "bank lane bound"); ``make bench-bad`` (a
+       bank that answers the next line's waiters an edge late)
