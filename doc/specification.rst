@@ -196,11 +196,10 @@ in the cycle of its transfer. It enters the partition's list with b' equal to it
 ahead of the bounded fills of the same b', so a bounded fill behind it gets one more cycle. It is
 never reported as a miss itself and has no place in a bank lane, since its answer came from a
 resend whose time the ports cannot always prove. A fill can leave after its own bound only while
-its bank's answers or its partition's lane are taken, one a cycle, by fills that each met their
-bound. Order within one group and one partition is kept in every case, which includes the
-acceptance order of merged requesters that the requirements fix. Between partitions the group's
-order holds unless either lane delayed either fill (B(j) > b(j)), because the other partition may
-then rightly go first. The fill latency that the bench reports is the largest transfer edge less
+its bank's answers or its partition's lane are taken, one a cycle, by other fills. Order within
+one group and one partition is kept in every case, which includes the acceptance order of merged
+requesters that the requirements fix. Between partitions the group's order holds unless either lane
+delayed either fill (B(j) > b(j)), because the other partition may then rightly go first. The fill latency that the bench reports is the largest transfer edge less
 the completing beat, k and B(j) - b(j), so it is at most 13 while every fill meets its B(j).
 
 Pipeline rules
