@@ -174,17 +174,25 @@ requirements fix the order only among the requests for one descriptor, and the a
 so the bound is met. A lookup whose directory address is latched at the beat joins the line's
 waiters as the last one, and one latched six or more edges after the beat hits in the directory.
 
-Bank lane. A bank answers at most one lookup a cycle over all four partitions, and it answers the
-waiters of its lines oldest line first. The waiters of a line whose beat comes a few edges after
-another line's in the same bank can then be answered only after the earlier line's, so their own
-bounds cannot all be met. The bounded fills that one bank answers are the queued waiters of its
-lines and its line-buffer answers. A fill whose tag word was cached needs no answer from a read and
-is in no bank lane. The bank answers one lookup for all the requesters merged on its entry, so the
-lane has one place for each lookup, with the bound b of its first response. These places are taken
-in the order of b, with ties in order of rank, and the j-th of them gets b'(j) = max(b(j),
-b'(j - 1) + 1). Every response of the lookup's entry is raised by the same b'(j) - b(j), and a fill
-outside every bank lane keeps b' = b. The first fill of a chain of lines thus still meets 13 edges
-from its beat, and each later one follows one a cycle.
+Bank lane. A bank answers at most one lookup a cycle over all four partitions. It answers the queued
+waiters of its lines oldest line first, and within a line in the order in which they joined. A
+waiter joins before its line's beat, which is therefore its completing beat. A lookup that hits in
+the directory or meets its line in the line buffer is answered from the lookup pipeline, and its
+result takes its partition's result register in that cycle, so a stored answer to that partition
+waits an edge. The waiters of a line whose beat comes a few edges after another line's in the same
+bank can then be answered only after the earlier line's, so their own bounds cannot all be met.
+Every lookup that a bank answers for a bounded fill therefore takes one place in the bank's lane,
+which includes the queued waiters of its lines, its line-buffer answers and its directory hits. The
+bank answers one lookup for all the requesters merged on its entry, so the place has the bound b of
+the lookup's first response, 13 + k edges after its completing beat. The places are taken in the
+order of b, ties go to the older completing beat and then to rank, and the j-th of them gets
+b'(j) = max(b(j), b'(j - 1) + 1). Every response of the lookup's entry is raised by the same b'(j) -
+b(j), and a directory hit's place raises the fills behind it as a stored answer's does. A lookup
+whose fill is not held to the bound has no place, because the ports cannot show when the bank
+answered it. Such a fill is one whose lookup found the miss queue full, since it was answered after
+a resend, or one that leaves while its core holds off responses. A fill that sends no lookup keeps
+b' = b. The first fill of a chain of lines thus still meets 13 edges from its beat, and each later
+one follows one a cycle.
 
 Partition lane. A partition transfers at most one fill a cycle, since each fill uses one emptied
 input slot. Two tag lines, from one bank or from both, can release more fills into one partition
@@ -194,13 +202,13 @@ rank, and the j-th of them must be transferred by B(j) = max(b'(j), B(j - 1) + 1
 lookup found the miss queue full is not held to the bound, but it still takes its partition's lane
 in the cycle of its transfer. It enters the partition's list with b' equal to its transfer edge,
 ahead of the bounded fills of the same b', so a bounded fill behind it gets one more cycle. It is
-never reported as a miss itself and has no place in a bank lane, since its answer came from a
-resend whose time the ports cannot always prove. A fill can leave after its own bound only while
-its bank's answers or its partition's lane are taken, one a cycle, by other fills. Order within
-one group and one partition is kept in every case, which includes the acceptance order of merged
-requesters that the requirements fix. Between partitions the group's order holds unless either lane
-delayed either fill (B(j) > b(j)), because the other partition may then rightly go first. The fill latency that the bench reports is the largest transfer edge less
-the completing beat, k and B(j) - b(j), so it is at most 13 while every fill meets its B(j).
+never reported as a miss itself. A fill can leave after its own bound only while its bank's answers
+or its partition's lane are taken, one a cycle, by other fills. Order within one group and one
+partition is kept in every case, which includes the acceptance order of merged requesters that the
+requirements fix. Between partitions the group's order holds unless either lane delayed either fill
+(B(j) > b(j)), because the other partition may then rightly go first. The fill latency that the
+bench reports is the largest transfer edge less the completing beat, k and B(j) - b(j), so it is at
+most 13 while every fill meets its B(j).
 
 Pipeline rules
 ~~~~~~~~~~~~~~
