@@ -841,7 +841,7 @@ module chitwan_dfu_tb;
     member.queue_full = queue_full;
     member.bounded = check_latency;
     member.line_buffer = line_buffer;
-    member.bank = (line_beat >= 0 && !queue_full) ? bank_source(expected.page) - 4 : -1;
+    member.bank = (expected.has_page && expected.cause != CAUSE_APERTURE && !queue_full) ? bank_source(expected.page) - 4 : -1;
     if (line_buffer) begin
       line_buffer_fills++;
       if (trace) $display("TRACE %0d LINE BUFFER core %0d request %016h descriptor beat %0d line beat %0d", cycle, n,
@@ -963,9 +963,10 @@ module chitwan_dfu_tb;
   endfunction
 
   // LANE RULE
-  // A bank answers one lookup a cycle. The lookups that each bank answered from a line are taken
-  // in the order of the bound b of their first response, then of rank, and lookup j gets
-  // b' = max(b, b' of lookup j - 1 + 1), which raises every response of its entry alike. A
+  // A bank answers one lookup a cycle. Every lookup that a bank answered, directory hits
+  // included, is taken in the order of the bound b of its first response, then of its completing
+  // beat, then of rank, and lookup j gets b' = max(b, b' of lookup j - 1 + 1), which raises every
+  // response of its entry alike. A
   // partition transfers one fill a cycle. Its fills are then taken in the order of b', then of
   // rank, and fill j may leave by B = max(b', B of fill j - 1 + 1). A queue-full fill stands in
   // its lane with b at its transfer, ahead of the bounded fills of that b. A fill that either
@@ -978,15 +979,18 @@ module chitwan_dfu_tb;
     return (fill.bank_bound << 20) + (longint'(fill.rank + 1) << 14) + spread;
   endfunction
 
-  // Lookups of one bank by b, then rank, then the cycle in which they reached the bank.
-  function automatic longint answer_key(longint bound, int rank, longint lookup_cycle);
-    return (bound << 22) + (longint'(rank) << 16) + ((lookup_cycle - bound + 32768) & 16'hFFFF);
+  // Lookups of one bank by b, then the older completing beat, then rank, then the cycle in which
+  // they reached the bank.
+  function automatic longint answer_key(longint bound, longint completing, int rank, longint lookup_cycle);
+    return (bound << 40) + (((completing - bound + 32768) & 16'hFFFF) << 24) + (longint'(rank & 8'hFF) << 16) +
+           ((lookup_cycle - bound + 32768) & 16'hFFFF);
   endfunction
 
   function automatic void raise_by_banks();
     longint lookup_bound [longint];
     int     lookup_rank [longint];
     longint lookup_cycle [longint];
+    longint lookup_completing [longint];
     longint shift [longint];
     longint lookups [2][$];
 
@@ -1000,6 +1004,7 @@ module chitwan_dfu_tb;
           lookup_bound[fill.lookup] = fill.bound;
           lookup_rank[fill.lookup] = fill.rank;
           lookup_cycle[fill.lookup] = fill.lookup_cycle;
+          lookup_completing[fill.lookup] = fill.completing;
         end else if (fill.bound < lookup_bound[fill.lookup]) begin
           lookup_bound[fill.lookup] = fill.bound;
           lookup_rank[fill.lookup] = fill.rank;
@@ -1009,7 +1014,7 @@ module chitwan_dfu_tb;
 
     for (int b = 0; b < 2; b++) begin
       longint answer_bound;
-      lookups[b].sort() with (answer_key(lookup_bound[item], lookup_rank[item], lookup_cycle[item]));
+      lookups[b].sort() with (answer_key(lookup_bound[item], lookup_completing[item], lookup_rank[item], lookup_cycle[item]));
       answer_bound = -1;
       foreach (lookups[b][j]) begin
         longint lookup;

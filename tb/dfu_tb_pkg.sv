@@ -68,7 +68,7 @@ package dfu_tb_pkg;
     bit          queue_full;
     bit          bounded;
     bit          line_buffer;
-    int          bank;            // bank that answered it from a line, or -1
+    int          bank;            // bank that answered its lookup, or -1
   } member_t;
 
   // A tag-line read as the AXI port saw it; the slot names the bank's miss-queue entry.
