@@ -196,8 +196,9 @@ sign-off's IR check needs the workload run's activity and that run fails.
        bounds of 2035 and 2036. No order of the bank's answers meets every group's own 13 + k, and
        the partition lane does not count them.
      - medium
-     - The bank lane. The lookups that one bank answers from a line are taken in the order of
-       their own bounds b, and each gets b' = max(b, b' of the lookup before + 1). The partition
-       lane then runs on b'. A queue-full fill takes its partition's lane at its transfer.
+     - The bank lane. Every lookup that one bank answers for a bounded fill, directory hits
+       included, is taken in the order of its own bound b, then of the older completing beat and
+       of rank, and each gets b' = max(b, b' of the lookup before + 1). The partition lane then
+       runs on b'. A queue-full fill takes its partition's lane at its transfer.
      - the bench's fill-bound check in every run (check "bank lane bound"); ``make bench-bad`` (a
        bank that answers the next line's waiters an edge late)
