@@ -28,7 +28,7 @@ from the RTL of commit 0520593 and the synthesis script of that time, and T22 to
 the top on P21's routed views. T24 to T27 come from the top's RTL of commit 1adce5f, which registers
 the R data once for each column of partitions, and a synthesis that maps register arrays to flops
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
-029f98d. Bench figures are from the frozen RTL (commit a9181b9) and the bench of commit 1c46601.
+029f98d. Bench figures are from the frozen RTL (commit a9181b9) and the bench of commit ea369da.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -36,7 +36,7 @@ before the memory passes (commit 80fca99). T27 routes T25's tree with the route 
 | hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P21, T27 | open |
 | clock skew | at most 30 ps a level | 92.2 ps in the routed partition, 193.4 ps at the top (sign-off) | P21, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
-| fill latency | at most 13 edges from the AXI4 R beat | 15 edges during warm-up (2 fills); the measured window passes | bench `workload` | open |
+| fill latency | at most 13 edges from the AXI4 R beat | 15 edges during warm-up (1 fill); the measured window passes | bench `workload` | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.236 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.2% after placement, 63.9% routed | P20, P21 | met |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
