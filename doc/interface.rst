@@ -245,7 +245,8 @@ Partition ports
 
 ``dfu_partition`` is the hardened block of which the top has four copies (``u_part0`` to
 ``u_part3``). Its ports are the core port of its core, plus these ports to the spine. Every spine
-port is driven from a register and received into a register.
+port is received into a register, and driven from a register or, for ``tagr_notice`` and
+``tagr_notice_slot``, from the tag bank's registers through a few gates.
 
 ====================== ===== ====== ================================================================
 port                   width dir    description
@@ -277,6 +278,8 @@ port                   width dir    description
 ``tagr_room``          2     in     bit b: bank b's miss queue can take a resent lookup; high in
                                    at most one cycle of four, and never while a resend of this
                                    partition is in the crossbar
+``tagr_notice``        2     in     bit b: bank b announces a final result for an entry
+``tagr_notice_slot``   10    in     bits 5b+4:5b, the entry announced by bank b
 ``cfg_valid``          1     in     configuration request, a level
 ``cfg_ack``            1     out    request applied, a level
 ``cfg_op``             2     in     0 context write, 1 invalidate one context, 2 invalidate all
@@ -304,6 +307,12 @@ then not sent, since the partition acts only on the final result), 2 retry (the 
 partition picks the lookup in a cycle with ``tagr_room`` at 1 and sends it again, with
 ``tagq_resend`` set, from its pick register in the next cycle), 3 error (the
 line read failed, and the descriptor is null).
+
+Notices. A notice on lane b names an entry whose final result (hit or error) follows on lane b at the
+next edge or later. A notice stays up while its result waits for the lane, and a line's first waiter
+can be announced a few cycles before its result when older answers are still stored. Every final
+result of a lookup that waited in a miss queue is announced, and results from the bank's pipeline
+are not.
 
 Configuration handshake. The decoder raises ``cfg_valid`` with the operation and holds it and its
 fields until it drops it. The partition stops accepting requests, waits until nothing is in flight,

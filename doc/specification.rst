@@ -74,13 +74,15 @@ Top
   cycle and drive the line macro's address directly. This is the hardest path of the design.
 - An 8-entry miss queue in each bank merges up to four lookups for one line in an entry. The line's
   first waiter reaches the bank's result register two edges after the line's R beat, and the rest
-  follow one a cycle in the order in which they joined, over all four partitions. A lookup that
-  meets its line in the beat register joins as the last waiter, and one that meets it in the line
-  buffer is answered at once as a hit. A lookup that finds its line's entry full reads the line
-  again in a new entry. A tag line whose R beat reaches a
-  bank within three cycles of the previous line's beat for that bank is returned to every lookup
-  waiting on it but is not cached, because the bank's one line buffer still holds the previous
-  line. A later lookup for that line misses and reads it again.
+  follow one a cycle in the order in which they joined, over all four partitions. Each answer is
+  announced to its partition an edge before its result, from the bank's answer register or, for a
+  line's first waiter, from the beat register, so that the partition plans the fill into its
+  pipeline before the result arrives. A lookup that meets its line in the beat register joins as
+  the last waiter, and one that meets it in the line buffer is answered at once as a hit. A lookup
+  that finds its line's entry full reads the line again in a new entry. A tag line whose R beat
+  reaches a bank within three cycles of the previous line's beat for that bank is returned to every
+  lookup waiting on it but is not cached, because the bank's one line buffer still holds the
+  previous line. A later lookup for that line misses and reads it again.
 - A crossbar for lookups from four partitions to two banks, with round-robin arbitration, and results
   back on one lane per bank. It also carries the R data to the partitions.
 - The AXI4 read master: round robin over four descriptor sources and two tag-line sources, one AR a
@@ -146,6 +148,32 @@ On a tag miss the bank reads the tag line. The fill's tag word and data are writ
 bit clear in its first slot. When the line's R beat arrives, the bank answers every lookup waiting
 on it, and each answered fill takes a new empty input slot and writes again. The 13 edges then count
 from the tag line's beat.
+
+==== ================================================================================
+edge fill released by a tag line, from the line's R beat
+==== ================================================================================
+0    R beat in the AXI input register, the entry's waiters read in the bank
+1    line in the bank's beat register, the first waiter's tag selected and its notice
+     sent to the partition
+2    first waiter's result in the bank's result register, its notice in the partition
+3    tag result in the partition, the fill planned into the pipeline, input slot at edge 4
+     emptied
+4    the fill in place of a request in the input register
+5    tag word written with the victim invalid
+7    fill data written
+8    key compare, valid bit set if every check passes
+9    response register
+10   transfer
+==== ================================================================================
+
+With nothing else in the way, the first waiter is transferred 10 edges after the line's beat and
+the k-th 10 + k edges after it, so a released fill has three edges to spare. The partition plans the
+fill from the notice, and the fill takes its result at the key compare. A notice can come early when
+the first waiter waits behind older answers or an answer waits for its lane. A fill that reaches the
+key compare before its result then writes with the valid bit clear and gives its response back, and
+it is planned again from its result. Fills waiting to be planned are taken in the order in which
+their answers were first known, from a notice or a result, so that the fills of one tag line keep
+the bank's order.
 
 Completion rule. One R beat can complete several responses: the requesters merged on one entry, or
 the fills waiting on one tag line. These are transferred one a cycle. Requesters merged on one entry

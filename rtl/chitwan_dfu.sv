@@ -101,6 +101,8 @@ module chitwan_dfu
   logic [N_PARTITIONS-1:0][3:0]           tagr_status;
   logic [N_PARTITIONS-1:0][2*KEY_W-1:0]   tagr_tag;
   logic [N_PARTITIONS-1:0][1:0]           tagr_room;
+  logic [N_PARTITIONS-1:0][1:0]           tagr_notice;
+  logic [N_PARTITIONS-1:0][2*SLOT_W-1:0]  tagr_notice_slot;
 
   // TAG BANKS
   logic [1:0]                               lookup_valid;
@@ -115,6 +117,8 @@ module chitwan_dfu
   logic [1:0][N_PARTITIONS-1:0][SLOT_W-1:0] result_slot;
   logic [1:0][N_PARTITIONS-1:0][1:0]        result_status;
   logic [1:0][N_PARTITIONS-1:0][KEY_W-1:0]  result_tag;
+  logic [1:0][N_PARTITIONS-1:0]             notice_valid;
+  logic [1:0][N_PARTITIONS-1:0][SLOT_W-1:0] notice_slot;
   logic [1:0]                               read_valid;
   logic [1:0]                               read_ready;
   logic [1:0][2:0]                          read_slot;
@@ -229,6 +233,8 @@ module chitwan_dfu
     .tagr_status        (tagr_status[0]),
     .tagr_tag           (tagr_tag[0]),
     .tagr_room          (tagr_room[0]),
+    .tagr_notice        (tagr_notice[0]),
+    .tagr_notice_slot   (tagr_notice_slot[0]),
     .cfg_valid          (cfg_valid[0]),
     .cfg_ack            (cfg_ack[0]),
     .cfg_op             (cfg_op),
@@ -279,6 +285,8 @@ module chitwan_dfu
     .tagr_status        (tagr_status[1]),
     .tagr_tag           (tagr_tag[1]),
     .tagr_room          (tagr_room[1]),
+    .tagr_notice        (tagr_notice[1]),
+    .tagr_notice_slot   (tagr_notice_slot[1]),
     .cfg_valid          (cfg_valid[1]),
     .cfg_ack            (cfg_ack[1]),
     .cfg_op             (cfg_op),
@@ -329,6 +337,8 @@ module chitwan_dfu
     .tagr_status        (tagr_status[2]),
     .tagr_tag           (tagr_tag[2]),
     .tagr_room          (tagr_room[2]),
+    .tagr_notice        (tagr_notice[2]),
+    .tagr_notice_slot   (tagr_notice_slot[2]),
     .cfg_valid          (cfg_valid[2]),
     .cfg_ack            (cfg_ack[2]),
     .cfg_op             (cfg_op),
@@ -379,6 +389,8 @@ module chitwan_dfu
     .tagr_status        (tagr_status[3]),
     .tagr_tag           (tagr_tag[3]),
     .tagr_room          (tagr_room[3]),
+    .tagr_notice        (tagr_notice[3]),
+    .tagr_notice_slot   (tagr_notice_slot[3]),
     .cfg_valid          (cfg_valid[3]),
     .cfg_ack            (cfg_ack[3]),
     .cfg_op             (cfg_op),
@@ -470,6 +482,8 @@ module chitwan_dfu
     .tagr_status      (tagr_status),
     .tagr_tag         (tagr_tag),
     .tagr_room        (tagr_room),
+    .tagr_notice      (tagr_notice),
+    .tagr_notice_slot (tagr_notice_slot),
     .lookup_valid     (lookup_valid),
     .lookup_partition (lookup_partition),
     .lookup_slot      (lookup_slot),
@@ -482,6 +496,8 @@ module chitwan_dfu
     .result_slot      (result_slot),
     .result_status    (result_status),
     .result_tag       (result_tag),
+    .notice_valid     (notice_valid),
+    .notice_slot      (notice_slot),
     .east_valid       (east_valid),
     .east_id          (east_id),
     .east_error       (east_error),
@@ -512,6 +528,8 @@ module chitwan_dfu
     .result_slot      (result_slot[0]),
     .result_status    (result_status[0]),
     .result_tag       (result_tag[0]),
+    .notice_valid     (notice_valid[0]),
+    .notice_slot      (notice_slot[0]),
     .read_valid       (read_valid[0]),
     .read_ready       (read_ready[0]),
     .read_slot        (read_slot[0]),
@@ -550,6 +568,8 @@ module chitwan_dfu
     .result_slot      (result_slot[1]),
     .result_status    (result_status[1]),
     .result_tag       (result_tag[1]),
+    .notice_valid     (notice_valid[1]),
+    .notice_slot      (notice_slot[1]),
     .read_valid       (read_valid[1]),
     .read_ready       (read_ready[1]),
     .read_slot        (read_slot[1]),

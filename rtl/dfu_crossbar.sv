@@ -19,6 +19,8 @@ module dfu_crossbar
   output logic [N_PARTITIONS-1:0][3:0]           tagr_status,
   output logic [N_PARTITIONS-1:0][2*KEY_W-1:0]   tagr_tag,
   output logic [N_PARTITIONS-1:0][1:0]           tagr_room,
+  output logic [N_PARTITIONS-1:0][1:0]           tagr_notice,
+  output logic [N_PARTITIONS-1:0][2*SLOT_W-1:0]  tagr_notice_slot,
 
   // LOOKUPS TO THE BANKS, READ BY THE DIRECTORY IN THE SAME CYCLE
   output logic [1:0]                             lookup_valid,
@@ -35,6 +37,8 @@ module dfu_crossbar
   input  logic [1:0][N_PARTITIONS-1:0][SLOT_W-1:0] result_slot,
   input  logic [1:0][N_PARTITIONS-1:0][1:0]      result_status,
   input  logic [1:0][N_PARTITIONS-1:0][KEY_W-1:0]  result_tag,
+  input  logic [1:0][N_PARTITIONS-1:0]           notice_valid,
+  input  logic [1:0][N_PARTITIONS-1:0][SLOT_W-1:0] notice_slot,
 
   // R BEAT FROM THE EAST EDGE
   input  logic                                   east_valid,
@@ -319,27 +323,37 @@ module dfu_crossbar
       logic [2*SLOT_W-1:0] lane_slot;
       logic [3:0]          lane_status;
       logic [2*KEY_W-1:0]  lane_tag;
+      logic [1:0]          lane_notice;
+      logic [2*SLOT_W-1:0] lane_notice_slot;
 
       for (int b = 0; b < 2; b++) begin
         logic [N_PARTITIONS-1:0]             bank_valid;
         logic [N_PARTITIONS-1:0][SLOT_W-1:0] bank_slot;
         logic [N_PARTITIONS-1:0][1:0]        bank_status;
         logic [N_PARTITIONS-1:0][KEY_W-1:0]  bank_tag;
+        logic [N_PARTITIONS-1:0]             bank_notice;
+        logic [N_PARTITIONS-1:0][SLOT_W-1:0] bank_notice_slot;
 
         bank_valid = result_valid[b];
         bank_slot = result_slot[b];
         bank_status = result_status[b];
         bank_tag = result_tag[b];
+        bank_notice = notice_valid[b];
+        bank_notice_slot = notice_slot[b];
         lane_valid[b] = bank_valid[p];
         lane_slot[b*SLOT_W +: SLOT_W] = bank_slot[p];
         lane_status[b*2 +: 2] = bank_status[p];
         lane_tag[b*KEY_W +: KEY_W] = bank_tag[p];
+        lane_notice[b] = bank_notice[p];
+        lane_notice_slot[b*SLOT_W +: SLOT_W] = bank_notice_slot[p];
       end
       tagr_valid[p] = lane_valid;
       tagr_slot[p] = lane_slot;
       tagr_status[p] = lane_status;
       tagr_tag[p] = lane_tag;
       tagr_room[p] = room_q[p];
+      tagr_notice[p] = lane_notice;
+      tagr_notice_slot[p] = lane_notice_slot;
     end
   end
 

@@ -90,7 +90,9 @@ module dfu_miss_tracker
   input  logic [2*SLOT_W-1:0]            tagr_slot,
   input  logic [3:0]                     tagr_status,
   input  logic [2*KEY_W-1:0]             tagr_tag,
-  input  logic [1:0]                     tagr_room
+  input  logic [1:0]                     tagr_room,
+  input  logic [1:0]                     tagr_notice,      // the result follows at the next edge or later
+  input  logic [2*SLOT_W-1:0]            tagr_notice_slot
 );
 
   localparam int N = TRACKER_DEPTH;
@@ -140,6 +142,7 @@ module dfu_miss_tracker
   logic [N-1:0]                result_good;
   logic [N-1:0]                settled;
   logic [N-1:0]                queued;           // waited in the bank's miss queue for its tag line
+  logic [N-1:0]                noticed;          // its answer from the bank is on its way
   logic [N-1:0]                write_out;
   logic [N-1:0]                bank;
   logic [N-1:0][2:0]           count;
@@ -352,9 +355,24 @@ module dfu_miss_tracker
     end
   end
 
+  // NOTICE
+  // The bank announces an answer a cycle before its result. Both lanes are decoded into one
+  // register, as the results are, and the flag that the entry keeps follows an edge later.
+  logic [N-1:0] notice_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_hit <= '0;
+    end else begin
+      notice_hit <= (tagr_notice[0] ? decode(tagr_notice_slot[0 +: SLOT_W]) : '0)
+                  | (tagr_notice[1] ? decode(tagr_notice_slot[SLOT_W +: SLOT_W]) : '0);
+    end
+  end
+
   // TOKEN CANDIDATES
   logic [N-1:0] now_final;
   logic [N-1:0] now_good;
+  logic [N-1:0] answer_known;
   logic [N-1:0] open_answers;
   logic [N-1:0] want_write;
   logic [N-1:0] want_response;
@@ -379,27 +397,55 @@ module dfu_miss_tracker
     for (int e = 0; e < N; e++) begin
       now_final[e] = (lane_entry[0][e] && lane_final[0]) || (lane_entry[1][e] && lane_final[1]);
       now_good[e] = (lane_entry[0][e] && lane_good[0]) || (lane_entry[1][e] && lane_good[1]);
+      answer_known[e] = result_final[e] || now_final[e] || noticed[e] || notice_hit[e];
       open_answers[e] = planned[e] ? $signed(unplanned[e]) > 4'sd1 : $signed(unplanned[e]) > 4'sd0;
-      want_write[e] = arrived[e] && !first_open[e] && !settled[e] && !write_busy[e]
-                   && (result_final[e] || now_final[e]);
+      want_write[e] = arrived[e] && !first_open[e] && !settled[e] && !write_busy[e] && answer_known[e];
       want_response[e] = arrived[e] && !first_open[e] && open_answers[e]
-                      && (fill_null[e] || result_final[e] || write_busy[e] || now_final[e]);
+                      && (fill_null[e] || write_busy[e] || answer_known[e]);
     end
   end
 
-  // ALLOCATION ORDER
-  // Responses released together leave in acceptance order, and entries are allocated in that
-  // order, so bit (i, j) of the upper triangle records that entry i was allocated before j.
+  // ANSWER ORDER
+  // Fills released by one tag line leave in the order in which the bank answers them. Bit (i, j)
+  // of the upper triangle records that entry i comes before j. An entry takes its place when it is
+  // allocated and again when its final answer is first known, from a notice or a result. The pick
+  // already puts the entries placed in this cycle last, a result ahead of a notice. The order is
+  // made from flops only, so that it reaches the pick no later than the wanting entries do.
   logic [N-1:0] earlier [N];
+  logic [N-1:0] ahead [N];            // the order that the pick sees
+  logic [N-1:0] placed;               // placed in this cycle
+  logic [N-1:0] placed_result;
   logic [N-1:0] more_want;
   logic [N-1:0] more_again;
   logic [N-1:0] more_oldest;
 
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      placed_result[e] = ((result_hit[0][e] && status_final[0]) || (result_hit[1][e] && status_final[1]))
+                      && !noticed[e];
+      placed[e] = placed_result[e] || (notice_hit[e] && !noticed[e]);
+    end
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < N; j++) begin
+        ahead[i][j] = 1'b0;
+        if (j > i) begin
+          if (placed[i] && placed[j]) begin
+            ahead[i][j] = placed_result[i] || !placed_result[j];
+          end else if (placed[i] || placed[j]) begin
+            ahead[i][j] = placed[j];
+          end else begin
+            ahead[i][j] = earlier[i][j];
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
-        if (j > i && (alloc_entry[i] || alloc_entry[j])) begin
-          earlier[i][j] <= alloc_entry[j];
+        if (j > i) begin
+          earlier[i][j] <= (alloc_entry[i] || alloc_entry[j]) ? alloc_entry[j] : ahead[i][j];
         end
       end
     end
@@ -413,10 +459,10 @@ module dfu_miss_tracker
     more_oldest = more_want;
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
-        if (i < j && more_want[i] && earlier[i][j]) begin
+        if (i < j && more_want[i] && ahead[i][j]) begin
           more_oldest[j] = 1'b0;
         end
-        if (i > j && more_want[i] && !earlier[j][i]) begin
+        if (i > j && more_want[i] && !ahead[j][i]) begin
           more_oldest[j] = 1'b0;
         end
       end
@@ -437,7 +483,7 @@ module dfu_miss_tracker
     end
   end
 
-  // Allocation order is total over busy entries, so at most one wanting entry is the oldest and
+  // The answer order is total over busy entries, so at most one wanting entry is the oldest and
   // more_oldest needs no priority pick.
   assign first_ready = |first_urgent ? first_urgent : first_open;
   assign first_pick = lowest(first_ready);
@@ -464,23 +510,25 @@ module dfu_miss_tracker
 
   // ANSWER HOLD
   // A token planned before its tag result may still answer in slot 3 from the result of that very
-  // cycle. When the answer of another entry on its tag line, with a final result, is planned behind
-  // it, its own result came later, so the tokens then in flight only write and give their answers
-  // back, and the entry answers again behind.
+  // cycle. When the answer of another entry on its tag line, with a final result or a notice, is
+  // planned behind it, its own result comes later, so the tokens then in flight only write and give
+  // their answers back, and the entry answers again behind.
   logic [N-1:0][2:0] hold_count;
   logic [N-1:0]      answer_hold;
   logic              answer_behind;
 
   // Only an answer released by a tag line's beat holds the others, since a lookup that hit a
-  // cached line completes with its own descriptor beat and leaves in a group of its own.
-  assign answer_behind = |(planned & ~planned_first & result_final & queued);
+  // cached line completes with its own descriptor beat and leaves in a group of its own. Every
+  // noticed answer was released by a beat.
+  assign answer_behind = |(planned & ~planned_first & ((result_final & queued) | noticed));
   assign line_select = planned;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (!rst_n || alloc_entry[e]) begin
         hold_count[e] <= '0;
-      end else if (answer_behind && same_line[e] && !planned[e] && tokens_out[e] != 3'd0 && !result_final[e]) begin
+      end else if (answer_behind && same_line[e] && !planned[e] && tokens_out[e] != 3'd0 && !result_final[e]
+                   && !noticed[e]) begin
         hold_count[e] <= tokens_out[e] - 3'(slot3_done && slot3_pick[e]);
       end else if (slot3_done && slot3_pick[e] && answer_hold[e]) begin
         hold_count[e] <= hold_count[e] - 3'd1;
@@ -1007,6 +1055,19 @@ module dfu_miss_tracker
         end
         tokens_out[e] <= tokens_out[e] + 3'(take[e]) - 3'(done[e]);
         unplanned[e] <= (done[e] && !slot3_respond) ? unplanned_returned[e] : unplanned_kept[e];
+      end
+    end
+  end
+
+  // NOTICED ANSWERS
+  // A token that leaves slot 3 before the answer gives its place back, and the entry waits for the
+  // result or a new notice.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (alloc_entry[e] || (done[e] && !slot3_final)) begin
+        noticed[e] <= 1'b0;
+      end else if (notice_hit[e]) begin
+        noticed[e] <= 1'b1;
       end
     end
   end

@@ -38,6 +38,8 @@ module dfu_partition
   input  logic [3:0]              tagr_status,
   input  logic [2*KEY_W-1:0]      tagr_tag,
   input  logic [1:0]              tagr_room,
+  input  logic [1:0]              tagr_notice,
+  input  logic [2*SLOT_W-1:0]     tagr_notice_slot,
 
   // CONFIGURATION
   input  logic                    cfg_valid,
@@ -350,7 +352,9 @@ module dfu_partition
     .tagr_slot      (tagr_slot),
     .tagr_status    (tagr_status),
     .tagr_tag       (tagr_tag),
-    .tagr_room      (tagr_room)
+    .tagr_room      (tagr_room),
+    .tagr_notice    (tagr_notice),
+    .tagr_notice_slot (tagr_notice_slot)
   );
 
   // FILL BUFFER

@@ -23,6 +23,8 @@ module dfu_tagbank
   output logic [N_PARTITIONS-1:0][SLOT_W-1:0] result_slot,
   output logic [N_PARTITIONS-1:0][1:0]   result_status,
   output logic [N_PARTITIONS-1:0][KEY_W-1:0]  result_tag,
+  output logic [N_PARTITIONS-1:0]        notice_valid,    // answer register, a result at the next edge or later
+  output logic [N_PARTITIONS-1:0][SLOT_W-1:0] notice_slot,
 
   // LINE READ
   output logic                           read_valid,
@@ -761,6 +763,24 @@ module dfu_tagbank
         answer_failed[p] <= failed;
         answer_tag[p] <= failed ? '0 : tag;
       end
+    end
+  end
+
+  // NOTICE
+  // Each answer is announced to its partition a cycle before it takes its lane, so that the
+  // partition can plan the fill a cycle earlier. The answer register is the notice, and a held
+  // answer keeps it up. While every answer register is empty, the line in the beat register
+  // announces its first waiter, which then goes to its result register at this edge, or to its
+  // answer register behind any stored answers. The notice comes from flops through a few gates,
+  // since it crosses the spine.
+  logic answers_idle;
+
+  assign answers_idle = ~|answer_valid;
+
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      notice_valid[p] = answer_valid[p] | (fill_known & answers_idle & fresh_first_lane[p]);
+      notice_slot[p] = answer_valid[p] ? answer_slot[p] : fresh_waiter[0].slot;
     end
   end
 
