@@ -181,7 +181,8 @@ leave in acceptance order. Fills released by one tag line leave in the order in 
 answers them, which is the order in which their lookups reached it. The k-th response of such a group (k from 0) is transferred at most 13 + k edges after
 the beat that completed it. The beat that completes a response is the later of its descriptor's beat
 and its tag line's beat, and k counts the group's responses over all four partitions, since a bank
-answers one lookup a cycle. Each group is held to its own bound. Responses of other groups do not
+answers one lookup a cycle. A fill whose lookup found its line's entry full is completed by the beat of
+the read in the new entry that it joined, not by the first read's. Each group is held to its own bound. Responses of other groups do not
 raise k, even when two tag lines, from one bank or from both, answer into one partition within a few
 cycles, because the requirements bound every fill at 13 edges from its beat. A lookup that found
 the bank's miss queue full waits for room and is sent again. Its fill then meets the bound only if
@@ -381,8 +382,10 @@ top routes signals up to M7. Its grid is M8 and M9, fed from a 50 um bump array 
 outline with VDD and VSS in a checkerboard, and it drops to the partitions' M6 pins and its own
 rails.
 
-The outlines follow from the first synthesis and are recorded in the run records. The outline that
-gives 56% utilization becomes a die-area goal at RTL freeze.
+The outlines follow from the first synthesis and are recorded in the run records. At RTL freeze they
+became die-area goals of the sign-off configurations: 163.242 by 163.62 um (26,710 um2) for the
+partition, which gave 57.2% utilization after placement, and 344.52 by 457.11 um (157,484 um2) for
+the top.
 
 Power grid and IR drop
 ----------------------
@@ -393,3 +396,11 @@ the top's M9 between bumps, so we give 2.0% to the top and 0.4% to a partition, 
 Each bump is modelled as feed points on the straps under its pad. The IR analysis adds the estimated
 macro powers: 2.4 mW for each 256x128, 0.9 mW for each 128x64 and 4.5 mW for each 256x256. Figures
 that rest on these estimates are marked as estimates.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit a9181b9. From then on an RTL change is made only for a reason from a
+report, a review finding or a failing test, and its commit names that reason. The layouts recorded
+so far (P21 and T27) come from RTL older than the freeze, so the frozen RTL needs a new layout of
+both levels before their sign-off reads it.

@@ -51,6 +51,86 @@ bench-one: $(BENCH_BIN)
 	args="+test=$$test"; if [ -n "$$seed" ]; then args="$$args +seed=$$seed"; fi; \
 	$(BENCH_BIN) $$args +period_ns=$(BENCH_CLOCK)
 
+# PROBED BENCH
+# A development copy of the bench that also reads the top's nets between the crossbar and the tag
+# banks, so each fill's retries and tag-line beat are taken from the bank's own answers. The bench
+# that sign-off reads must stay on the ports, so the probe is kept as a patch to tb/ and is applied
+# to a copy under build/. To change it, edit the copy and diff it against tb/ again.
+PROBE_DIR   := build/bench_probe
+PROBE_TB    := $(PROBE_DIR)/tb
+PROBE_PATCH := tb/probe/bench_probe.patch
+PROBE_SRC   := $(patsubst tb/%,$(PROBE_TB)/%,$(BENCH_SRC))
+PROBE_BENCH  = BENCH_SRC="$(PROBE_SRC)" BENCH_INC=$(PROBE_TB)/chitwan_dfu_runs.svh \
+               VERILATOR_BENCH="$(subst -Itb ,-I$(PROBE_TB) ,$(VERILATOR_BENCH))"
+
+.PHONY: bench-probe bench-probe-bad
+
+$(PROBE_DIR)/tb.done: $(wildcard tb/*.sv tb/*.svh tb/sram/*.sv) $(PROBE_PATCH)
+	@rm -rf $(PROBE_TB)
+	@mkdir -p $(PROBE_DIR)
+	@cp -r tb $(PROBE_TB)
+	@patch -s --fuzz=0 -d $(PROBE_DIR) -p1 < $(PROBE_PATCH) || { echo "bench-probe: $(PROBE_PATCH) does not apply to tb/"; exit 1; }
+	@touch $@
+
+# The table is the one of make bench, followed by the checks that failed in each run.
+bench-probe: $(PROBE_DIR)/tb.done
+	@status=0; \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_DIR) $(PROBE_BENCH) || status=1; \
+	for run in $(BENCH_RUNS); do \
+	  printf '%-12s %s\n' "$$run" "$$(grep '^SUMMARY.*check' $(PROBE_DIR)/logs/$$run.log | sed 's/^SUMMARY run=[a-z]* //' | tr '\n' ' ')"; \
+	done; \
+	exit $$status
+
+# Each bad input is an RTL patch applied to a copy of rtl/, with the run and the probe check that it
+# must fail. The bad tag bank finds room in only four of its eight miss-queue entries, one bad
+# crossbar flips the low bit of every granted slot, and the other grants resends ahead of first
+# lookups. The check must fail more often than on the checkout's RTL in the same run.
+PROBE_BAD_DIR := build/bench_probe_bad
+
+# $(1) is the target, $(2) its folder, $(3) the folder of the checkout's logs, $(4) the name of a
+# variable with more settings for the bench, $(5) the case, $(6) the run and $(7) the check.
+define patch_fails
+rm -rf $(2)/$(5); mkdir -p $(2)/$(5); cp -r rtl $(2)/$(5)/rtl; \
+patch -s --fuzz=0 -d $(2)/$(5) -p1 < tests/cases/$(5).patch || { echo "$(1): $(5) does not apply to rtl/"; exit 1; }; \
+$(MAKE) --no-print-directory bench BENCH_DIR=$(2)/$(5) BENCH_RTL_DIR=$(2)/$(5)/rtl BENCH_RUNS=$(6) \
+  $($(4)) > $(2)/$(5)/make.log 2>&1; \
+bad=$(2)/$(5)/logs/$(6).log; \
+grep -q '^SUMMARY run=$(6) .*errors=' $$bad || { echo "$(1): $(5): the $(6) run did not finish (log $$bad)"; exit 1; }; \
+grep '^SUMMARY.*check' $$bad | sed 's/^SUMMARY run=[a-z]* /$(5): /'; \
+count=$$(sed -n 's/^SUMMARY run=$(6) check "$(7)" failed \([0-9]*\) times$$/\1/p' $$bad); \
+good=$$(sed -n 's/^SUMMARY run=$(6) check "$(7)" failed \([0-9]*\) times$$/\1/p' $(3)/$(6).log); \
+[ $${count:-0} -gt $${good:-0} ] || { echo "$(1): $(5): \"$(7)\" fails $${count:-0} times in $(6), $${good:-0} on the checkout's RTL"; exit 1; }; \
+echo "$(1): $(5): \"$(7)\" fails $$count times in $(6) against $${good:-0} on the checkout's RTL, as it must"
+endef
+
+# $(1) is the case, $(2) the run and $(3) the check.
+probe_fails = $(call patch_fails,bench-probe-bad,$(PROBE_BAD_DIR),$(PROBE_DIR)/logs,PROBE_BENCH,$(1),$(2),$(3))
+
+bench-probe-bad: $(PROBE_DIR)/tb.done
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_DIR) BENCH_RUNS=workload $(PROBE_BENCH) > /dev/null 2>&1; \
+	  grep -q '^SUMMARY run=workload .*errors=' $(PROBE_DIR)/logs/workload.log || \
+	  { echo "bench-probe-bad: the workload run on the checkout's RTL did not finish"; exit 1; }
+	@$(call probe_fails,bench_probe_bank_queue_four_entries,workload,queue full)
+	@$(call probe_fails,bench_probe_lookup_slot_flipped,workload,lookup grant)
+	@$(call probe_fails,bench_probe_resend_before_first_lookup,workload,first lookup delay)
+
+# BENCH BAD INPUTS
+# RTL patches that the bench's checks must catch: a tag bank that merges two waiters on an entry in
+# place of four, and one that answers a line's waiters in reverse. Each named check must fail more
+# often than on the checkout's RTL in the same run.
+BENCH_BAD_DIR := build/bench_bad
+
+# $(1) is the case, $(2) the run and $(3) the check.
+bench_fails = $(call patch_fails,bench-bad,$(BENCH_BAD_DIR),$(BENCH_LOGS),,$(1),$(2),$(3))
+
+.PHONY: bench-bad
+bench-bad: $(BENCH_BIN)
+	@$(MAKE) --no-print-directory bench BENCH_RUNS=hazards > /dev/null 2>&1; \
+	  grep -q '^SUMMARY run=hazards .*errors=' $(BENCH_LOGS)/hazards.log || \
+	  { echo "bench-bad: the hazards run on the checkout's RTL did not finish"; exit 1; }
+	@$(call bench_fails,bench_bank_two_waiters,hazards,fill latency)
+	@$(call bench_fails,bench_bank_answers_reversed,hazards,completion order)
+
 # FOUR-STATE RESET SIMULATION
 # Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since
 # Icarus cannot read it; FOUR_STATE_NETLIST="TOP PARTITION" simulates netlists with the kit's cell
