@@ -17,8 +17,9 @@ The bench fails in every run on the fill bound and the completion order, so cove
 IR and gate-level simulation cannot be judged, and both levels miss setup, hold, slew and skew.
 Every open item is listed in `signoff/pending` and the run records.
 
-The RTL was frozen at commit a9181b9. The layouts recorded so far come from older RTL, so both levels
-must be laid out again from it before their sign-off reads the frozen RTL.
+The RTL was frozen at commit a9181b9. The partition has been laid out from it through global routing
+(run P23, no gcell over capacity, setup -352.2 ps on a fresh global route). Its detailed routing
+stood at 23 markers after eight iterations, and its end is not recorded. The top's layout still comes from older RTL.
 
 ## Targets
 
@@ -58,8 +59,9 @@ by make. `make help` lists the targets.
 - `make ci` is the test command that CI runs. It runs the sign-off function checks of both levels,
   the partition through placement with the floorplan check, and the early sign-off of both levels.
 
-- `make cts`, `make route` and `make final LEVEL=dfu_partition` continue with the clock tree, global
-  and detailed routing with fill, and the final database with its GDS, netlist, SPEF and SDC. `make
+- `make cts`, `make groute`, `make route` and `make final LEVEL=dfu_partition` continue with the clock
+  tree, global routing with its repairs, detailed routing with fill, and the final database with its
+  GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have run to the end on the partition
   (runs R2 and P21) and on the top (run T27).
