@@ -175,6 +175,18 @@ it is planned again from its result. Fills waiting to be planned are taken in th
 their answers were first known, from a notice or a result, so that the fills of one tag line keep
 the bank's order.
 
+A request for a descriptor that is already in flight joins its tracker entry as it leaves slot 4,
+four edges after its acceptance. If its answer were planned only then, a request accepted two to
+four edges after the descriptor's R beat would be transferred 13 edges after its acceptance, later
+than its bound of 13 + k edges from the beat. The tracker therefore plans one answer ahead for an
+entry that a request in slots 2 to 4 is about to join, and the join fills it. The request then
+follows the entry's earlier responses one a cycle, in acceptance order, and one accepted four edges
+after the beat is transferred 14 edges after it (k = 1). An entry plans nothing ahead once it has
+settled, or for a request directly behind a writing token of the same entry, since that token's
+valid-bit write comes too late for the request's compare and the request cannot meet its bound
+anyway. Such a request allocates a new entry if the old one is free by then. A planned answer whose
+request hits after all is given back unused and costs one input slot.
+
 Completion rule. One R beat can complete several responses: the requesters merged on one entry, or
 the fills waiting on one tag line. These are transferred one a cycle. Requesters merged on one entry
 leave in acceptance order. Fills released by one tag line leave in the order in which the bank

@@ -30,6 +30,7 @@ module dfu_lookup
   output logic [35:0]                    miss_key,
   output logic [ID_W-1:0]                miss_id,
   output logic [TRACKER_DEPTH-1:0]       miss_match,
+  output logic [TRACKER_DEPTH-1:0]       approach_match,   // entries that requests in slots 2 to 4 will join
   output logic [61:0]                    miss_word,
   input  logic [TRACKER_DEPTH-1:0]       miss_entry,
   input  logic [TRACKER_DEPTH-1:0]       free_vector,
@@ -170,6 +171,7 @@ module dfu_lookup
   logic [DESC_W-1:0] s4_data;
   logic [N-1:0]      s2_fill_select;     // stage_entry[2], one-hot
   logic [N-1:0]      s3_pick;            // stage_entry[3], one-hot
+  logic [N-1:0]      approach_q;         // entries that requests in slots 2 to 4 will join
 
   // HELD REQUESTS
   // A ring of three, so that a diverted request is written into the free place at the tail whatever
@@ -367,6 +369,7 @@ module dfu_lookup
   assign miss_key = {stage_ctx[4], stage_index[4]};
   assign miss_id = stage_id[4];
   assign miss_match = stage_match[4];
+  assign approach_match = approach_q;
   assign miss_word = stage_word[4];
 
   assign response_valid = (s4_request && (stage_null[4] || s4_hit_ok)) || (s4_token && s4_respond);
@@ -720,6 +723,30 @@ module dfu_lookup
     s4_respond <= slot3_respond;
     s4_good <= slot3_good;
     s4_id <= slot3_id;
+  end
+
+  // REQUESTS ABOUT TO JOIN
+  // Registered as the requests move, so that the tracker plans their answers from flops. A request
+  // right behind a writing token of its own entry is left out, since it cannot meet its bound. A
+  // request diverted in slot 1 is counted for one cycle and costs at most a token.
+  logic [N-1:0] write_ahead;
+  logic         s1_joins;
+  logic         s2_joins;
+  logic         s3_joins;
+
+  assign write_ahead = (stage_valid[2] && stage_token[2] && stage_write[2]) ? s2_fill_select : '0;
+  assign s1_joins = stage_valid[1] && !stage_token[1] && !stage_null[1];
+  assign s2_joins = stage_valid[2] && !stage_token[2] && !stage_null[2] && !s2_hit;
+  assign s3_joins = stage_valid[3] && !stage_token[3] && !stage_null[3] && !s3_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      approach_q <= '0;
+    end else if (advance) begin
+      approach_q <= ((s1_joins ? stage_match[1] & ~write_ahead : '0)
+                  | (s2_joins ? stage_match[2] : '0)
+                  | (s3_joins ? stage_match[3] : '0)) & ~free_vector;
+    end
   end
 
   // DATA REGISTERS

@@ -22,6 +22,7 @@ module dfu_miss_tracker
   input  logic [35:0]                    miss_key,
   input  logic [ID_W-1:0]                miss_id,
   input  logic [TRACKER_DEPTH-1:0]       miss_match,
+  input  logic [TRACKER_DEPTH-1:0]       approach_match,   // a request in slots 2 to 4 will join it, registered
   input  logic [61:0]                    miss_word,
   output logic [TRACKER_DEPTH-1:0]       miss_entry,
   output logic [TRACKER_DEPTH-1:0]       free_vector,
@@ -389,6 +390,12 @@ module dfu_miss_tracker
   logic [N-1:0] first_open;           // first_pending less a planned first slot
   logic [N-1:0] write_busy;           // write_out or a planned write
 
+  // An entry that a request in slots 2 to 4 is about to join plans one answer ahead, which the join
+  // fills, so that a request accepted just after its descriptor's beat meets its bound. A settled
+  // entry plans none, which also keeps a token off an entry that is being freed.
+  logic [N-1:0] approaching;
+
+  assign approaching = approach_match & ~settled;
   assign planned_write = |planned_writes;
   assign first_open = first_pending & ~planned_first;
   assign write_busy = write_out | planned_writes;
@@ -398,7 +405,9 @@ module dfu_miss_tracker
       now_final[e] = (lane_entry[0][e] && lane_final[0]) || (lane_entry[1][e] && lane_final[1]);
       now_good[e] = (lane_entry[0][e] && lane_good[0]) || (lane_entry[1][e] && lane_good[1]);
       answer_known[e] = result_final[e] || now_final[e] || noticed[e] || notice_hit[e];
-      open_answers[e] = planned[e] ? $signed(unplanned[e]) > 4'sd1 : $signed(unplanned[e]) > 4'sd0;
+      open_answers[e] = (planned[e] && !approaching[e] && $signed(unplanned[e]) > 4'sd1)
+                     || (planned[e] == approaching[e] && $signed(unplanned[e]) > 4'sd0)
+                     || (!planned[e] && approaching[e] && $signed(unplanned[e]) > -4'sd1);
       want_write[e] = arrived[e] && !first_open[e] && !settled[e] && !write_busy[e] && answer_known[e];
       want_response[e] = arrived[e] && !first_open[e] && open_answers[e]
                       && (fill_null[e] || write_busy[e] || answer_known[e]);

@@ -128,6 +128,7 @@ module dfu_partition
   logic [35:0]          miss_key;
   logic [ID_W-1:0]      miss_id;
   logic [N-1:0]         miss_match;
+  logic [N-1:0]         approach_match;
   logic [61:0]          miss_word;
   logic [N-1:0]         miss_entry;
   logic [N-1:0]         free_vector;
@@ -206,6 +207,7 @@ module dfu_partition
     .miss_key         (miss_key),
     .miss_id          (miss_id),
     .miss_match       (miss_match),
+    .approach_match   (approach_match),
     .miss_word        (miss_word),
     .miss_entry       (miss_entry),
     .free_vector      (free_vector),
@@ -298,6 +300,7 @@ module dfu_partition
     .miss_key       (miss_key),
     .miss_id        (miss_id),
     .miss_match     (miss_match),
+    .approach_match (approach_match),
     .miss_word      (miss_word),
     .miss_entry     (miss_entry),
     .free_vector    (free_vector),
