@@ -271,6 +271,7 @@ port                   width dir    description
 ``tagq_page``          36    out    page number, base[47:12]
 ``tagq_slot``          5     out    miss-tracker entry
 ``tagq_resend``        1     out    1 for a lookup sent again after a retry answer
+``tagq_extra``         2     out    requesters merged on the entry after the first, at the send
 ``tagr_valid``         2     in     bit b: a result from tag bank b
 ``tagr_slot``          10    in     bits 5b+4:5b, the entry answered by bank b
 ``tagr_status``        4     in     bits 2b+1:2b, result code of bank b

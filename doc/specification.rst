@@ -74,7 +74,10 @@ Top
   cycle and drive the line macro's address directly. This is the hardest path of the design.
 - An 8-entry miss queue in each bank merges up to four lookups for one line in an entry. The line's
   first waiter reaches the bank's result register two edges after the line's R beat, and the rest
-  follow one a cycle in the order in which they joined, over all four partitions. Each answer is
+  follow in the order in which they joined, over all four partitions. Each lookup carries the
+  number of requesters merged on its tracker entry after the first (``tagq_extra``), and the next
+  waiter of the line is answered one cycle after the one before it plus one cycle for each of
+  these, since the partition transfers them first. Other lines are answered meanwhile. Each answer is
   announced to its partition an edge before its result, from the bank's answer register or, for a
   line's first waiter, from the beat register, so that the partition plans the fill into its
   pipeline before the result arrives. A lookup that meets its line in the beat register joins as
@@ -167,7 +170,10 @@ edge fill released by a tag line, from the line's R beat
 ==== ================================================================================
 
 With nothing else in the way, the first waiter is transferred 10 edges after the line's beat and
-the k-th 10 + k edges after it, so a released fill has three edges to spare. The partition plans the
+the k-th 10 + k edges after it, so a released fill has three edges to spare. The requesters merged
+on a waiter's entry count in k, and the bank holds the line's next answer while they leave, so a
+waiter in another partition does not overtake them. Requesters that join after the lookup was sent
+are not counted there. The partition plans the
 fill from the notice, and the fill takes its result at the key compare. A notice can come early when
 the first waiter waits behind older answers or an answer waits for its lane. A fill that reaches the
 key compare before its result then writes with the valid bit clear and gives its response back, and

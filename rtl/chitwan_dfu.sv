@@ -96,6 +96,7 @@ module chitwan_dfu
   logic [N_PARTITIONS-1:0][PAGE_W-1:0]    tagq_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0]    tagq_slot;
   logic [N_PARTITIONS-1:0]                tagq_resend;
+  logic [N_PARTITIONS-1:0][1:0]           tagq_extra;
   logic [N_PARTITIONS-1:0][1:0]           tagr_valid;
   logic [N_PARTITIONS-1:0][2*SLOT_W-1:0]  tagr_slot;
   logic [N_PARTITIONS-1:0][3:0]           tagr_status;
@@ -111,6 +112,7 @@ module chitwan_dfu
   logic [1:0][LINE_OFFSET_W-1:0]            lookup_offset;
   logic [1:0][BANK_SET_W-1:0]               lookup_set;
   logic [1:0][BANK_TAG_W-1:0]               lookup_tag;
+  logic [1:0][1:0]                          lookup_extra;
   logic [1:0]                               lookup_block;
   logic [1:0]                               bank_room;
   logic [1:0][N_PARTITIONS-1:0]             result_valid;
@@ -228,6 +230,7 @@ module chitwan_dfu
     .tagq_page          (tagq_page[0]),
     .tagq_slot          (tagq_slot[0]),
     .tagq_resend        (tagq_resend[0]),
+    .tagq_extra         (tagq_extra[0]),
     .tagr_valid         (tagr_valid[0]),
     .tagr_slot          (tagr_slot[0]),
     .tagr_status        (tagr_status[0]),
@@ -280,6 +283,7 @@ module chitwan_dfu
     .tagq_page          (tagq_page[1]),
     .tagq_slot          (tagq_slot[1]),
     .tagq_resend        (tagq_resend[1]),
+    .tagq_extra         (tagq_extra[1]),
     .tagr_valid         (tagr_valid[1]),
     .tagr_slot          (tagr_slot[1]),
     .tagr_status        (tagr_status[1]),
@@ -332,6 +336,7 @@ module chitwan_dfu
     .tagq_page          (tagq_page[2]),
     .tagq_slot          (tagq_slot[2]),
     .tagq_resend        (tagq_resend[2]),
+    .tagq_extra         (tagq_extra[2]),
     .tagr_valid         (tagr_valid[2]),
     .tagr_slot          (tagr_slot[2]),
     .tagr_status        (tagr_status[2]),
@@ -384,6 +389,7 @@ module chitwan_dfu
     .tagq_page          (tagq_page[3]),
     .tagq_slot          (tagq_slot[3]),
     .tagq_resend        (tagq_resend[3]),
+    .tagq_extra         (tagq_extra[3]),
     .tagr_valid         (tagr_valid[3]),
     .tagr_slot          (tagr_slot[3]),
     .tagr_status        (tagr_status[3]),
@@ -477,6 +483,7 @@ module chitwan_dfu
     .tagq_page        (tagq_page),
     .tagq_slot        (tagq_slot),
     .tagq_resend      (tagq_resend),
+    .tagq_extra       (tagq_extra),
     .tagr_valid       (tagr_valid),
     .tagr_slot        (tagr_slot),
     .tagr_status      (tagr_status),
@@ -490,6 +497,7 @@ module chitwan_dfu
     .lookup_offset    (lookup_offset),
     .lookup_set       (lookup_set),
     .lookup_tag       (lookup_tag),
+    .lookup_extra     (lookup_extra),
     .lookup_block     (lookup_block),
     .bank_room        (bank_room),
     .result_valid     (result_valid),
@@ -522,6 +530,7 @@ module chitwan_dfu
     .lookup_offset    (lookup_offset[0]),
     .lookup_set       (lookup_set[0]),
     .lookup_tag       (lookup_tag[0]),
+    .lookup_extra     (lookup_extra[0]),
     .lookup_block     (lookup_block[0]),
     .room             (bank_room[0]),
     .result_valid     (result_valid[0]),
@@ -562,6 +571,7 @@ module chitwan_dfu
     .lookup_offset    (lookup_offset[1]),
     .lookup_set       (lookup_set[1]),
     .lookup_tag       (lookup_tag[1]),
+    .lookup_extra     (lookup_extra[1]),
     .lookup_block     (lookup_block[1]),
     .room             (bank_room[1]),
     .result_valid     (result_valid[1]),

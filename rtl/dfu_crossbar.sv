@@ -12,6 +12,7 @@ module dfu_crossbar
   input  logic [N_PARTITIONS-1:0][PAGE_W-1:0]    tagq_page,
   input  logic [N_PARTITIONS-1:0][SLOT_W-1:0]    tagq_slot,
   input  logic [N_PARTITIONS-1:0]                tagq_resend,
+  input  logic [N_PARTITIONS-1:0][1:0]           tagq_extra,
 
   // RESULTS TO THE PARTITIONS, LANE B FROM BANK B
   output logic [N_PARTITIONS-1:0][1:0]           tagr_valid,
@@ -29,6 +30,7 @@ module dfu_crossbar
   output logic [1:0][LINE_OFFSET_W-1:0]          lookup_offset,
   output logic [1:0][BANK_SET_W-1:0]             lookup_set,
   output logic [1:0][BANK_TAG_W-1:0]             lookup_tag,
+  output logic [1:0][1:0]                        lookup_extra,
   input  logic [1:0]                             lookup_block,     // no grant in the next cycle
   input  logic [1:0]                             bank_room,
 
@@ -67,18 +69,22 @@ module dfu_crossbar
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] input_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] input_slot;
   logic [N_PARTITIONS-1:0]             input_resend;
+  logic [N_PARTITIONS-1:0][1:0]        input_extra;
 
   logic [N_PARTITIONS-1:0]             first_valid;    // held first lookups
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] first_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] first_slot;
+  logic [N_PARTITIONS-1:0][1:0]        first_extra;
 
   logic [N_PARTITIONS-1:0]             resend_valid;   // held resent lookups, older
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] resend_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] resend_slot;
+  logic [N_PARTITIONS-1:0][1:0]        resend_extra;
 
   logic [N_PARTITIONS-1:0]             queued_valid;   // held resent lookups, younger
   logic [N_PARTITIONS-1:0][PAGE_W-1:0] queued_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0] queued_slot;
+  logic [N_PARTITIONS-1:0][1:0]        queued_extra;
 
   logic [N_PARTITIONS-1:0]             taken;
 
@@ -184,6 +190,7 @@ module dfu_crossbar
       lookup_valid[b] = |(grant_held[b] | grant_first[b] | grant_resend[b]);
       lookup_partition[b] = '0;
       lookup_slot[b] = '0;
+      lookup_extra[b] = '0;
       page = '0;
       for (int p = 0; p < N_PARTITIONS; p++) begin
         logic from_input;
@@ -200,6 +207,9 @@ module dfu_crossbar
         lookup_slot[b] = lookup_slot[b] | ({SLOT_W{grant_held[b][p]}} & first_slot[p])
                                         | ({SLOT_W{from_input}} & input_slot[p])
                                         | ({SLOT_W{from_resend}} & resend_slot[p]);
+        lookup_extra[b] = lookup_extra[b] | ({2{grant_held[b][p]}} & first_extra[p])
+                                          | ({2{from_input}} & input_extra[p])
+                                          | ({2{from_resend}} & resend_extra[p]);
       end
       lookup_offset[b] = LINE_OFFSET_W'(page);
       lookup_set[b] = BANK_SET_W'(page >> (BANK_BIT + 1));
@@ -271,21 +281,26 @@ module dfu_crossbar
         input_page[p] <= tagq_page[p];
         input_slot[p] <= tagq_slot[p];
         input_resend[p] <= tagq_resend[p];
+        input_extra[p] <= tagq_extra[p];
       end
       if (input_to_first[p]) begin
         first_page[p] <= input_page[p];
         first_slot[p] <= input_slot[p];
+        first_extra[p] <= input_extra[p];
       end
       if (queued_moves[p]) begin
         resend_page[p] <= queued_page[p];
         resend_slot[p] <= queued_slot[p];
+        resend_extra[p] <= queued_extra[p];
       end else if (input_to_resend[p]) begin
         resend_page[p] <= input_page[p];
         resend_slot[p] <= input_slot[p];
+        resend_extra[p] <= input_extra[p];
       end
       if (input_to_queued[p]) begin
         queued_page[p] <= input_page[p];
         queued_slot[p] <= input_slot[p];
+        queued_extra[p] <= input_extra[p];
       end
     end
   end

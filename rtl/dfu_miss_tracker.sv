@@ -80,6 +80,7 @@ module dfu_miss_tracker
   output logic [PAGE_W-1:0]              tagq_page,
   output logic [SLOT_W-1:0]              tagq_slot,
   output logic                           tagq_resend,
+  output logic [1:0]                     tagq_extra,       // requesters after the first, at the send
   input  logic                           resend_hold,      // a fill slot is in slot 2
   output logic [TRACKER_DEPTH-1:0]       page_select,
   input  logic [PAGE_W-1:0]              page_data,
@@ -803,6 +804,7 @@ module dfu_miss_tracker
   logic [PAGE_W-1:0]   skid_page;
   logic [SLOT_W-1:0]   skid_slot;
   logic                skid_resend;
+  logic [1:0]          skid_extra;
   logic                tagq_free;
   logic                first_lookup;
   logic [N-1:0]        lookup_ready;
@@ -812,6 +814,7 @@ module dfu_miss_tracker
   logic [PAGE_W-1:0]   send_page;
   logic [SLOT_W-1:0]   send_slot;
   logic                send_resend;
+  logic [1:0]          send_extra;
 
   assign tagq_free = !lookup_out_valid || tagq_ready;
   assign first_lookup = check_valid && !check_null;
@@ -868,6 +871,20 @@ module dfu_miss_tracker
   assign send_slot = check_valid ? check_slot : page_slot;
   assign send_resend = !check_valid && page_resend;
 
+  // The lookup carries the requesters merged on its entry after the first, so that the bank holds
+  // the line's next answer for a cycle each while they leave.
+  always_comb begin
+    logic [N-1:0] send_pick;
+    logic [2:0]   requesters;
+
+    send_pick = check_valid ? decode(check_slot) : page_pick;
+    requesters = '0;
+    for (int e = 0; e < N; e++) begin
+      requesters = requesters | (waiting[e] & {3{send_pick[e]}});
+    end
+    send_extra = requesters == 3'd0 ? 2'd0 : 2'(requesters - 3'd1);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_out_valid <= 1'b0;
@@ -885,11 +902,13 @@ module dfu_miss_tracker
       tagq_page <= skid_valid ? skid_page : send_page;
       tagq_slot <= skid_valid ? skid_slot : send_slot;
       tagq_resend <= skid_valid ? skid_resend : send_resend;
+      tagq_extra <= skid_valid ? skid_extra : send_extra;
     end
     if (!skid_valid) begin
       skid_page <= send_page;
       skid_slot <= send_slot;
       skid_resend <= send_resend;
+      skid_extra <= send_extra;
     end
   end
 

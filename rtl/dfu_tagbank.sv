@@ -15,6 +15,7 @@ module dfu_tagbank
   input  logic [LINE_OFFSET_W-1:0]       lookup_offset,
   input  logic [BANK_SET_W-1:0]          lookup_set,
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
+  input  logic [1:0]                     lookup_extra,    // requesters after the first
   output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
   output logic                           room,
 
@@ -63,6 +64,7 @@ module dfu_tagbank
   typedef struct packed {
     logic [1:0]        partition;
     logic [SLOT_W-1:0] slot;
+    logic [1:0]        extra;        // requesters after the first
   } waiter_t;
 
   typedef enum logic [1:0] {
@@ -135,6 +137,7 @@ module dfu_tagbank
   logic [LINE_OFFSET_W-1:0] probe_offset;
   logic [BANK_SET_W-1:0]    probe_set;
   logic [BANK_TAG_W-1:0]    probe_tag;
+  logic [1:0]               probe_extra;
 
   logic                       s1_valid;      // line being read
   logic [1:0]                 s1_partition;
@@ -142,6 +145,7 @@ module dfu_tagbank
   logic [LINE_OFFSET_W-1:0]   s1_offset;
   logic [BANK_SET_W-1:0]      s1_set;
   logic [BANK_TAG_W-1:0]      s1_tag;
+  logic [1:0]                 s1_extra;
   logic                       s1_hit;
   logic                       s1_way;
   logic [1:0][BANK_TAG_W-1:0] s1_word;
@@ -325,6 +329,7 @@ module dfu_tagbank
     probe_set_high <= set_high(lookup_set);
     probe_set_low <= set_low(lookup_set);
     probe_tag <= lookup_tag;
+    probe_extra <= lookup_extra;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -363,6 +368,7 @@ module dfu_tagbank
     s1_set_high <= probe_set_high;
     s1_set_low <= probe_set_low;
     s1_tag <= probe_tag;
+    s1_extra <= probe_extra;
     s1_way <= way1_hit;
     if (dir_write && fill_set == probe_set) begin
       s1_word <= fill_tags;
@@ -461,7 +467,7 @@ module dfu_tagbank
     end
   end
 
-  assign s1_waiter = {s1_partition, s1_slot};
+  assign s1_waiter = {s1_partition, s1_slot, s1_extra};
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
 
   // WAITERS OF THE LINE IN THE EAST REGISTER
@@ -647,6 +653,8 @@ module dfu_tagbank
   logic                                    fresh_second;   // then the second into its answer register
   logic [N_PARTITIONS-1:0]                 fresh_first_lane;
   logic [N_PARTITIONS-1:0]                 fresh_target;
+  logic [BANK_QUEUE-1:0][1:0]              space;          // cycles before the line's next answer
+  logic [BANK_QUEUE-1:0][1:0]              stored_extra;
 
   function automatic logic arrived_before(logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0] order, int i, int j);
     if (i < j) begin
@@ -681,7 +689,7 @@ module dfu_tagbank
       waiting = waiting | pending[p];
     end
     for (int e = 0; e < BANK_QUEUE; e++) begin
-      holds[e] = |waiting[e];
+      holds[e] = |waiting[e] & (space[e] == 2'd0);
     end
     for (int e = 0; e < BANK_QUEUE; e++) begin
       oldest[e] = holds[e];
@@ -704,6 +712,12 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       stored_target[p] = |(stored_pick & pending[p]);
     end
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      stored_extra[e] = '0;
+      for (int w = 0; w < BANK_WAITERS; w++) begin
+        stored_extra[e] = stored_extra[e] | ({2{stored_pick[e][w]}} & entry_waiter[e][w].extra);
+      end
+    end
   end
 
   // FIRST WAITER OF THE LINE IN THE BEAT REGISTER
@@ -713,7 +727,7 @@ module dfu_tagbank
     end
     fresh_direct = fill_known & ~stored_any & ~|answer_valid
                  & ~(s1_keeps_lane & (s1_partition == fresh_waiter[0].partition));
-    fresh_second = fresh_direct & (fresh_count > COUNT_W'(1));
+    fresh_second = fresh_direct & (fresh_count > COUNT_W'(1)) & (fresh_waiter[0].extra == 2'd0);
     for (int p = 0; p < N_PARTITIONS; p++) begin
       fresh_target[p] = fresh_direct ? (fresh_waiter[1].partition == 2'(p)) : fresh_first_lane[p];
     end
@@ -721,6 +735,33 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       answer_load[p] = stored_any ? (stored_target[p] & answer_free[p])
                                   : ((fresh_pick | fresh_second) & fresh_target[p]);
+    end
+  end
+
+  // SPACING
+  // A waiter releases every requester merged on its entry, one a cycle, so the next answer of its
+  // line waits a cycle for each requester after the first, and other lines are answered meanwhile.
+  // A first waiter that goes straight to its result register is a cycle ahead of the answer
+  // registers, so it holds its line a cycle less.
+  logic stored_loaded;
+
+  assign stored_loaded = stored_any & |(stored_target & answer_free);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      if (!rst_n) begin
+        space[e] <= '0;
+      end else if (stored_loaded && |stored_pick[e]) begin
+        space[e] <= stored_extra[e];
+      end else if (fresh_second && fill_index == QUEUE_W'(e)) begin
+        space[e] <= fresh_waiter[1].extra;
+      end else if (fresh_direct && fill_index == QUEUE_W'(e)) begin
+        space[e] <= fresh_waiter[0].extra == 2'd0 ? 2'd0 : fresh_waiter[0].extra - 2'd1;
+      end else if (fresh_pick && fill_index == QUEUE_W'(e)) begin
+        space[e] <= fresh_waiter[0].extra;
+      end else if (space[e] != 2'd0) begin
+        space[e] <= space[e] - 2'd1;
+      end
     end
   end
 
