@@ -67,6 +67,8 @@ package dfu_tb_pkg;
     logic [63:0] request;
     bit          queue_full;
     bit          bounded;
+    bit          line_buffer;
+    int          bank;            // bank that answered it from a line, or -1
   } member_t;
 
   // A tag-line read as the AXI port saw it; the slot names the bank's miss-queue entry.
@@ -84,6 +86,39 @@ package dfu_tb_pkg;
     longint read;
     bit     queue_full;
   } line_answer_t;
+
+  // A fill in its partition's lane. A bounded fill's own bound b is 13 + k edges after the
+  // completing beat, and b' is b raised by its bank's lane. A queue-full fill stands in the lane
+  // with b at its transfer and is never judged.
+  typedef struct {
+    longint      bound;
+    longint      bank_bound;
+    int          rank;
+    int          group_size;
+    int          bank;
+    longint      lookup;
+    longint      lookup_cycle;
+    bit          queue_full;
+    longint      completing;
+    longint      transfer_cycle;
+    longint      accept_cycle;
+    logic [63:0] request;
+  } lane_fill_t;
+
+  // Two responses of one group in different partitions that left against the group's order, by
+  // partition and acceptance. They are an order miss unless the lane rule delayed either of them.
+  typedef struct {
+    longint one;
+    longint other;
+    string  message;
+  } held_order_t;
+
+  // A tag-line beat of one bank, and whether the bank installed the line.
+  typedef struct {
+    longint      cycle;
+    logic [47:0] addr;
+    bit          installed;
+  } bank_beat_t;
 
   typedef struct {
     bit enabled;
