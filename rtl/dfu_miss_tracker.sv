@@ -526,6 +526,8 @@ module dfu_miss_tracker
   logic [N-1:0][2:0] hold_count;
   logic [N-1:0]      answer_hold;
   logic              answer_behind;
+  logic [N-1:0]      answer_direct;   // final result from the bank's pipeline
+  logic [N-1:0]      line_answer;     // noticed since its allocation
 
   // Only an answer released by a tag line's beat holds the others, since a lookup that hit a
   // cached line completes with its own descriptor beat and leaves in a group of its own. Every
@@ -533,9 +535,29 @@ module dfu_miss_tracker
   assign answer_behind = |(planned & ~planned_first & ((result_final & queued) | noticed));
   assign line_select = planned;
 
+  // A lookup answered from the directory or the line buffer is a tag hit and leaves in a group of
+  // its own, so a final result that no notice announced drops the hold and its token answers. A
+  // notice clears its flag when a token leaves before the result, so the entry keeps a flag of its
+  // own for it here.
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
-      if (!rst_n || alloc_entry[e]) begin
+      if (alloc_entry[e]) begin
+        line_answer[e] <= 1'b0;
+      end else if (notice_hit[e]) begin
+        line_answer[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      answer_direct[e] = now_final[e] && !line_answer[e] && !notice_hit[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (!rst_n || alloc_entry[e] || answer_direct[e]) begin
         hold_count[e] <= '0;
       end else if (answer_behind && same_line[e] && !planned[e] && tokens_out[e] != 3'd0 && !result_final[e]
                    && !noticed[e]) begin
@@ -666,7 +688,7 @@ module dfu_miss_tracker
 
   assign slot3_final = slot3_null || slot3_result_final || slot3_bypass_final;
   assign slot3_good = !slot3_null && (slot3_result_final ? slot3_result_good : slot3_bypass_good);
-  assign slot3_respond = slot3_final && slot3_answered != slot3_count && !(|(answer_hold & slot3_pick));
+  assign slot3_respond = slot3_final && slot3_answered != slot3_count && !(|(answer_hold & ~answer_direct & slot3_pick));
 
   // R BEAT
   // Each entry decodes the beat's slot for itself into the landing flops, which then write the
