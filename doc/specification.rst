@@ -181,6 +181,15 @@ it is planned again from its result. Fills waiting to be planned are taken in th
 their answers were first known, from a notice or a result, so that the fills of one tag line keep
 the bank's order.
 
+A fill whose token was planned before its result could still answer at the key compare ahead of a
+fill of the same line that the bank answered first. So when an answer released by a line's beat is
+planned behind it, the fill's tokens then in flight only write, and it is planned again behind.
+This hold is kept only for an entry whose answer is announced by a notice. A lookup answered from
+the directory or the line buffer gets its result without one, since it is a tag hit in a group of
+its own, so that result ends the hold and the fill answers in the token that meets it. The entry
+keeps a second flag for this, set by a notice and cleared only at allocation, because the flag
+that plans the fill is cleared when a token leaves before the result.
+
 A request for a descriptor that is already in flight joins its tracker entry as it leaves slot 4,
 four edges after its acceptance. If its answer were planned only then, a request accepted two to
 four edges after the descriptor's R beat would be transferred 13 edges after its acceptance, later
