@@ -74,13 +74,18 @@ Top
   cycle and drive the line macro's address directly. This is the hardest path of the design.
 - An 8-entry miss queue in each bank merges up to four lookups for one line in an entry. The line's
   first waiter reaches the bank's result register two edges after the line's R beat, and the rest
-  follow one a cycle in the order in which they joined, over all four partitions. A lookup that
-  meets its line in the beat register joins as the last waiter, and one that meets it in the line
-  buffer is answered at once as a hit. A lookup that finds its line's entry full reads the line
-  again in a new entry. A tag line whose R beat reaches a
-  bank within three cycles of the previous line's beat for that bank is returned to every lookup
-  waiting on it but is not cached, because the bank's one line buffer still holds the previous
-  line. A later lookup for that line misses and reads it again.
+  follow in the order in which they joined, over all four partitions. Each lookup carries the
+  number of requesters merged on its tracker entry after the first (``tagq_extra``), and the next
+  waiter of the line is answered one cycle after the one before it plus one cycle for each of
+  these, since the partition transfers them first. Other lines are answered meanwhile. Each answer is
+  announced to its partition an edge before its result, from the bank's answer register or, for a
+  line's first waiter, from the beat register, so that the partition plans the fill into its
+  pipeline before the result arrives. A lookup that meets its line in the beat register joins as
+  the last waiter, and one that meets it in the line buffer is answered at once as a hit. A lookup
+  that finds its line's entry full reads the line again in a new entry. A tag line whose R beat
+  reaches a bank within three cycles of the previous line's beat for that bank is returned to every
+  lookup waiting on it but is not cached, because the bank's one line buffer still holds the
+  previous line. A later lookup for that line misses and reads it again.
 - A crossbar for lookups from four partitions to two banks, with round-robin arbitration, and results
   back on one lane per bank. It also carries the R data to the partitions.
 - The AXI4 read master: round robin over four descriptor sources and two tag-line sources, one AR a
@@ -146,6 +151,56 @@ On a tag miss the bank reads the tag line. The fill's tag word and data are writ
 bit clear in its first slot. When the line's R beat arrives, the bank answers every lookup waiting
 on it, and each answered fill takes a new empty input slot and writes again. The 13 edges then count
 from the tag line's beat.
+
+==== ================================================================================
+edge fill released by a tag line, from the line's R beat
+==== ================================================================================
+0    R beat in the AXI input register, the entry's waiters read in the bank
+1    line in the bank's beat register, the first waiter's tag selected and its notice
+     sent to the partition
+2    first waiter's result in the bank's result register, its notice in the partition
+3    tag result in the partition, the fill planned into the pipeline, input slot at edge 4
+     emptied
+4    the fill in place of a request in the input register
+5    tag word written with the victim invalid
+7    fill data written
+8    key compare, valid bit set if every check passes
+9    response register
+10   transfer
+==== ================================================================================
+
+With nothing else in the way, the first waiter is transferred 10 edges after the line's beat and
+the k-th 10 + k edges after it, so a released fill has three edges to spare. The requesters merged
+on a waiter's entry count in k, and the bank holds the line's next answer while they leave, so a
+waiter in another partition does not overtake them. Requesters that join after the lookup was sent
+are not counted there. The partition plans the
+fill from the notice, and the fill takes its result at the key compare. A notice can come early when
+the first waiter waits behind older answers or an answer waits for its lane. A fill that reaches the
+key compare before its result then writes with the valid bit clear and gives its response back, and
+it is planned again from its result. Fills waiting to be planned are taken in the order in which
+their answers were first known, from a notice or a result, so that the fills of one tag line keep
+the bank's order.
+
+A fill whose token was planned before its result could still answer at the key compare ahead of a
+fill of the same line that the bank answered first. So when an answer released by a line's beat is
+planned behind it, the fill's tokens then in flight only write, and it is planned again behind.
+This hold is kept only for an entry whose answer is announced by a notice. A lookup answered from
+the directory or the line buffer gets its result without one, since it is a tag hit in a group of
+its own, so that result ends the hold and the fill answers in the token that meets it. The entry
+keeps a second flag for this, set by a notice and cleared only at allocation, because the flag
+that plans the fill is cleared when a token leaves before the result.
+
+A request for a descriptor that is already in flight joins its tracker entry as it leaves slot 4,
+four edges after its acceptance. If its answer were planned only then, a request accepted two to
+four edges after the descriptor's R beat would be transferred 13 edges after its acceptance, later
+than its bound of 13 + k edges from the beat. The tracker therefore plans one answer ahead for an
+entry that a request in slots 2 to 4 is about to join, and the join fills it. The request then
+follows the entry's earlier responses one a cycle, in acceptance order, and one accepted four edges
+after the beat is transferred 14 edges after it (k = 1). An entry plans nothing ahead once it has
+settled, or for a request directly behind a writing token of the same entry, since that token's
+valid-bit write comes too late for the request's compare and the request cannot meet its bound
+anyway. Such a request allocates a new entry if the old one is free by then. A planned answer whose
+request hits after all is given back unused and costs one input slot.
 
 Completion rule. One R beat can complete several responses: the requesters merged on one entry, or
 the fills waiting on one tag line. These form a group. Requesters merged on one entry leave in

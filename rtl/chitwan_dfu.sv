@@ -96,11 +96,14 @@ module chitwan_dfu
   logic [N_PARTITIONS-1:0][PAGE_W-1:0]    tagq_page;
   logic [N_PARTITIONS-1:0][SLOT_W-1:0]    tagq_slot;
   logic [N_PARTITIONS-1:0]                tagq_resend;
+  logic [N_PARTITIONS-1:0][1:0]           tagq_extra;
   logic [N_PARTITIONS-1:0][1:0]           tagr_valid;
   logic [N_PARTITIONS-1:0][2*SLOT_W-1:0]  tagr_slot;
   logic [N_PARTITIONS-1:0][3:0]           tagr_status;
   logic [N_PARTITIONS-1:0][2*KEY_W-1:0]   tagr_tag;
   logic [N_PARTITIONS-1:0][1:0]           tagr_room;
+  logic [N_PARTITIONS-1:0][1:0]           tagr_notice;
+  logic [N_PARTITIONS-1:0][2*SLOT_W-1:0]  tagr_notice_slot;
 
   // TAG BANKS
   logic [1:0]                               lookup_valid;
@@ -109,12 +112,15 @@ module chitwan_dfu
   logic [1:0][LINE_OFFSET_W-1:0]            lookup_offset;
   logic [1:0][BANK_SET_W-1:0]               lookup_set;
   logic [1:0][BANK_TAG_W-1:0]               lookup_tag;
+  logic [1:0][1:0]                          lookup_extra;
   logic [1:0]                               lookup_block;
   logic [1:0]                               bank_room;
   logic [1:0][N_PARTITIONS-1:0]             result_valid;
   logic [1:0][N_PARTITIONS-1:0][SLOT_W-1:0] result_slot;
   logic [1:0][N_PARTITIONS-1:0][1:0]        result_status;
   logic [1:0][N_PARTITIONS-1:0][KEY_W-1:0]  result_tag;
+  logic [1:0][N_PARTITIONS-1:0]             notice_valid;
+  logic [1:0][N_PARTITIONS-1:0][SLOT_W-1:0] notice_slot;
   logic [1:0]                               read_valid;
   logic [1:0]                               read_ready;
   logic [1:0][2:0]                          read_slot;
@@ -224,11 +230,14 @@ module chitwan_dfu
     .tagq_page          (tagq_page[0]),
     .tagq_slot          (tagq_slot[0]),
     .tagq_resend        (tagq_resend[0]),
+    .tagq_extra         (tagq_extra[0]),
     .tagr_valid         (tagr_valid[0]),
     .tagr_slot          (tagr_slot[0]),
     .tagr_status        (tagr_status[0]),
     .tagr_tag           (tagr_tag[0]),
     .tagr_room          (tagr_room[0]),
+    .tagr_notice        (tagr_notice[0]),
+    .tagr_notice_slot   (tagr_notice_slot[0]),
     .cfg_valid          (cfg_valid[0]),
     .cfg_ack            (cfg_ack[0]),
     .cfg_op             (cfg_op),
@@ -274,11 +283,14 @@ module chitwan_dfu
     .tagq_page          (tagq_page[1]),
     .tagq_slot          (tagq_slot[1]),
     .tagq_resend        (tagq_resend[1]),
+    .tagq_extra         (tagq_extra[1]),
     .tagr_valid         (tagr_valid[1]),
     .tagr_slot          (tagr_slot[1]),
     .tagr_status        (tagr_status[1]),
     .tagr_tag           (tagr_tag[1]),
     .tagr_room          (tagr_room[1]),
+    .tagr_notice        (tagr_notice[1]),
+    .tagr_notice_slot   (tagr_notice_slot[1]),
     .cfg_valid          (cfg_valid[1]),
     .cfg_ack            (cfg_ack[1]),
     .cfg_op             (cfg_op),
@@ -324,11 +336,14 @@ module chitwan_dfu
     .tagq_page          (tagq_page[2]),
     .tagq_slot          (tagq_slot[2]),
     .tagq_resend        (tagq_resend[2]),
+    .tagq_extra         (tagq_extra[2]),
     .tagr_valid         (tagr_valid[2]),
     .tagr_slot          (tagr_slot[2]),
     .tagr_status        (tagr_status[2]),
     .tagr_tag           (tagr_tag[2]),
     .tagr_room          (tagr_room[2]),
+    .tagr_notice        (tagr_notice[2]),
+    .tagr_notice_slot   (tagr_notice_slot[2]),
     .cfg_valid          (cfg_valid[2]),
     .cfg_ack            (cfg_ack[2]),
     .cfg_op             (cfg_op),
@@ -374,11 +389,14 @@ module chitwan_dfu
     .tagq_page          (tagq_page[3]),
     .tagq_slot          (tagq_slot[3]),
     .tagq_resend        (tagq_resend[3]),
+    .tagq_extra         (tagq_extra[3]),
     .tagr_valid         (tagr_valid[3]),
     .tagr_slot          (tagr_slot[3]),
     .tagr_status        (tagr_status[3]),
     .tagr_tag           (tagr_tag[3]),
     .tagr_room          (tagr_room[3]),
+    .tagr_notice        (tagr_notice[3]),
+    .tagr_notice_slot   (tagr_notice_slot[3]),
     .cfg_valid          (cfg_valid[3]),
     .cfg_ack            (cfg_ack[3]),
     .cfg_op             (cfg_op),
@@ -465,23 +483,29 @@ module chitwan_dfu
     .tagq_page        (tagq_page),
     .tagq_slot        (tagq_slot),
     .tagq_resend      (tagq_resend),
+    .tagq_extra       (tagq_extra),
     .tagr_valid       (tagr_valid),
     .tagr_slot        (tagr_slot),
     .tagr_status      (tagr_status),
     .tagr_tag         (tagr_tag),
     .tagr_room        (tagr_room),
+    .tagr_notice      (tagr_notice),
+    .tagr_notice_slot (tagr_notice_slot),
     .lookup_valid     (lookup_valid),
     .lookup_partition (lookup_partition),
     .lookup_slot      (lookup_slot),
     .lookup_offset    (lookup_offset),
     .lookup_set       (lookup_set),
     .lookup_tag       (lookup_tag),
+    .lookup_extra     (lookup_extra),
     .lookup_block     (lookup_block),
     .bank_room        (bank_room),
     .result_valid     (result_valid),
     .result_slot      (result_slot),
     .result_status    (result_status),
     .result_tag       (result_tag),
+    .notice_valid     (notice_valid),
+    .notice_slot      (notice_slot),
     .east_valid       (east_valid),
     .east_id          (east_id),
     .east_error       (east_error),
@@ -506,12 +530,15 @@ module chitwan_dfu
     .lookup_offset    (lookup_offset[0]),
     .lookup_set       (lookup_set[0]),
     .lookup_tag       (lookup_tag[0]),
+    .lookup_extra     (lookup_extra[0]),
     .lookup_block     (lookup_block[0]),
     .room             (bank_room[0]),
     .result_valid     (result_valid[0]),
     .result_slot      (result_slot[0]),
     .result_status    (result_status[0]),
     .result_tag       (result_tag[0]),
+    .notice_valid     (notice_valid[0]),
+    .notice_slot      (notice_slot[0]),
     .read_valid       (read_valid[0]),
     .read_ready       (read_ready[0]),
     .read_slot        (read_slot[0]),
@@ -544,12 +571,15 @@ module chitwan_dfu
     .lookup_offset    (lookup_offset[1]),
     .lookup_set       (lookup_set[1]),
     .lookup_tag       (lookup_tag[1]),
+    .lookup_extra     (lookup_extra[1]),
     .lookup_block     (lookup_block[1]),
     .room             (bank_room[1]),
     .result_valid     (result_valid[1]),
     .result_slot      (result_slot[1]),
     .result_status    (result_status[1]),
     .result_tag       (result_tag[1]),
+    .notice_valid     (notice_valid[1]),
+    .notice_slot      (notice_slot[1]),
     .read_valid       (read_valid[1]),
     .read_ready       (read_ready[1]),
     .read_slot        (read_slot[1]),

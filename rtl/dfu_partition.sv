@@ -33,11 +33,14 @@ module dfu_partition
   output logic [PAGE_W-1:0]       tagq_page,
   output logic [SLOT_W-1:0]       tagq_slot,
   output logic                    tagq_resend,
+  output logic [1:0]              tagq_extra,
   input  logic [1:0]              tagr_valid,
   input  logic [2*SLOT_W-1:0]     tagr_slot,
   input  logic [3:0]              tagr_status,
   input  logic [2*KEY_W-1:0]      tagr_tag,
   input  logic [1:0]              tagr_room,
+  input  logic [1:0]              tagr_notice,
+  input  logic [2*SLOT_W-1:0]     tagr_notice_slot,
 
   // CONFIGURATION
   input  logic                    cfg_valid,
@@ -126,6 +129,7 @@ module dfu_partition
   logic [35:0]          miss_key;
   logic [ID_W-1:0]      miss_id;
   logic [N-1:0]         miss_match;
+  logic [N-1:0]         approach_match;
   logic [61:0]          miss_word;
   logic [N-1:0]         miss_entry;
   logic [N-1:0]         free_vector;
@@ -204,6 +208,7 @@ module dfu_partition
     .miss_key         (miss_key),
     .miss_id          (miss_id),
     .miss_match       (miss_match),
+    .approach_match   (approach_match),
     .miss_word        (miss_word),
     .miss_entry       (miss_entry),
     .free_vector      (free_vector),
@@ -296,6 +301,7 @@ module dfu_partition
     .miss_key       (miss_key),
     .miss_id        (miss_id),
     .miss_match     (miss_match),
+    .approach_match (approach_match),
     .miss_word      (miss_word),
     .miss_entry     (miss_entry),
     .free_vector    (free_vector),
@@ -341,6 +347,7 @@ module dfu_partition
     .tagq_page      (tagq_page),
     .tagq_slot      (tagq_slot),
     .tagq_resend    (tagq_resend),
+    .tagq_extra     (tagq_extra),
     .resend_hold    (fill_read_busy),
     .page_select    (page_select),
     .page_data      (page_data),
@@ -350,7 +357,9 @@ module dfu_partition
     .tagr_slot      (tagr_slot),
     .tagr_status    (tagr_status),
     .tagr_tag       (tagr_tag),
-    .tagr_room      (tagr_room)
+    .tagr_room      (tagr_room),
+    .tagr_notice    (tagr_notice),
+    .tagr_notice_slot (tagr_notice_slot)
   );
 
   // FILL BUFFER

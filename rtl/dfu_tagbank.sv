@@ -15,6 +15,7 @@ module dfu_tagbank
   input  logic [LINE_OFFSET_W-1:0]       lookup_offset,
   input  logic [BANK_SET_W-1:0]          lookup_set,
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
+  input  logic [1:0]                     lookup_extra,    // requesters after the first
   output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
   output logic                           room,
 
@@ -23,6 +24,8 @@ module dfu_tagbank
   output logic [N_PARTITIONS-1:0][SLOT_W-1:0] result_slot,
   output logic [N_PARTITIONS-1:0][1:0]   result_status,
   output logic [N_PARTITIONS-1:0][KEY_W-1:0]  result_tag,
+  output logic [N_PARTITIONS-1:0]        notice_valid,    // answer register, a result at the next edge or later
+  output logic [N_PARTITIONS-1:0][SLOT_W-1:0] notice_slot,
 
   // LINE READ
   output logic                           read_valid,
@@ -61,6 +64,7 @@ module dfu_tagbank
   typedef struct packed {
     logic [1:0]        partition;
     logic [SLOT_W-1:0] slot;
+    logic [1:0]        extra;        // requesters after the first
   } waiter_t;
 
   typedef enum logic [1:0] {
@@ -133,6 +137,7 @@ module dfu_tagbank
   logic [LINE_OFFSET_W-1:0] probe_offset;
   logic [BANK_SET_W-1:0]    probe_set;
   logic [BANK_TAG_W-1:0]    probe_tag;
+  logic [1:0]               probe_extra;
 
   logic                       s1_valid;      // line being read
   logic [1:0]                 s1_partition;
@@ -140,6 +145,7 @@ module dfu_tagbank
   logic [LINE_OFFSET_W-1:0]   s1_offset;
   logic [BANK_SET_W-1:0]      s1_set;
   logic [BANK_TAG_W-1:0]      s1_tag;
+  logic [1:0]                 s1_extra;
   logic                       s1_hit;
   logic                       s1_way;
   logic [1:0][BANK_TAG_W-1:0] s1_word;
@@ -323,6 +329,7 @@ module dfu_tagbank
     probe_set_high <= set_high(lookup_set);
     probe_set_low <= set_low(lookup_set);
     probe_tag <= lookup_tag;
+    probe_extra <= lookup_extra;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -361,6 +368,7 @@ module dfu_tagbank
     s1_set_high <= probe_set_high;
     s1_set_low <= probe_set_low;
     s1_tag <= probe_tag;
+    s1_extra <= probe_extra;
     s1_way <= way1_hit;
     if (dir_write && fill_set == probe_set) begin
       s1_word <= fill_tags;
@@ -459,7 +467,7 @@ module dfu_tagbank
     end
   end
 
-  assign s1_waiter = {s1_partition, s1_slot};
+  assign s1_waiter = {s1_partition, s1_slot, s1_extra};
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
 
   // WAITERS OF THE LINE IN THE EAST REGISTER
@@ -645,6 +653,8 @@ module dfu_tagbank
   logic                                    fresh_second;   // then the second into its answer register
   logic [N_PARTITIONS-1:0]                 fresh_first_lane;
   logic [N_PARTITIONS-1:0]                 fresh_target;
+  logic [BANK_QUEUE-1:0][1:0]              space;          // cycles before the line's next answer
+  logic [BANK_QUEUE-1:0][1:0]              stored_extra;
 
   function automatic logic arrived_before(logic [BANK_QUEUE-1:0][BANK_QUEUE-1:0] order, int i, int j);
     if (i < j) begin
@@ -679,7 +689,7 @@ module dfu_tagbank
       waiting = waiting | pending[p];
     end
     for (int e = 0; e < BANK_QUEUE; e++) begin
-      holds[e] = |waiting[e];
+      holds[e] = |waiting[e] & (space[e] == 2'd0);
     end
     for (int e = 0; e < BANK_QUEUE; e++) begin
       oldest[e] = holds[e];
@@ -702,6 +712,12 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       stored_target[p] = |(stored_pick & pending[p]);
     end
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      stored_extra[e] = '0;
+      for (int w = 0; w < BANK_WAITERS; w++) begin
+        stored_extra[e] = stored_extra[e] | ({2{stored_pick[e][w]}} & entry_waiter[e][w].extra);
+      end
+    end
   end
 
   // FIRST WAITER OF THE LINE IN THE BEAT REGISTER
@@ -711,7 +727,7 @@ module dfu_tagbank
     end
     fresh_direct = fill_known & ~stored_any & ~|answer_valid
                  & ~(s1_keeps_lane & (s1_partition == fresh_waiter[0].partition));
-    fresh_second = fresh_direct & (fresh_count > COUNT_W'(1));
+    fresh_second = fresh_direct & (fresh_count > COUNT_W'(1)) & (fresh_waiter[0].extra == 2'd0);
     for (int p = 0; p < N_PARTITIONS; p++) begin
       fresh_target[p] = fresh_direct ? (fresh_waiter[1].partition == 2'(p)) : fresh_first_lane[p];
     end
@@ -719,6 +735,33 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       answer_load[p] = stored_any ? (stored_target[p] & answer_free[p])
                                   : ((fresh_pick | fresh_second) & fresh_target[p]);
+    end
+  end
+
+  // SPACING
+  // A waiter releases every requester merged on its entry, one a cycle, so the next answer of its
+  // line waits a cycle for each requester after the first, and other lines are answered meanwhile.
+  // A first waiter that goes straight to its result register is a cycle ahead of the answer
+  // registers, so it holds its line a cycle less.
+  logic stored_loaded;
+
+  assign stored_loaded = stored_any & |(stored_target & answer_free);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      if (!rst_n) begin
+        space[e] <= '0;
+      end else if (stored_loaded && |stored_pick[e]) begin
+        space[e] <= stored_extra[e];
+      end else if (fresh_second && fill_index == QUEUE_W'(e)) begin
+        space[e] <= fresh_waiter[1].extra;
+      end else if (fresh_direct && fill_index == QUEUE_W'(e)) begin
+        space[e] <= fresh_waiter[0].extra == 2'd0 ? 2'd0 : fresh_waiter[0].extra - 2'd1;
+      end else if (fresh_pick && fill_index == QUEUE_W'(e)) begin
+        space[e] <= fresh_waiter[0].extra;
+      end else if (space[e] != 2'd0) begin
+        space[e] <= space[e] - 2'd1;
+      end
     end
   end
 
@@ -761,6 +804,24 @@ module dfu_tagbank
         answer_failed[p] <= failed;
         answer_tag[p] <= failed ? '0 : tag;
       end
+    end
+  end
+
+  // NOTICE
+  // Each answer is announced to its partition a cycle before it takes its lane, so that the
+  // partition can plan the fill a cycle earlier. The answer register is the notice, and a held
+  // answer keeps it up. While every answer register is empty, the line in the beat register
+  // announces its first waiter, which then goes to its result register at this edge, or to its
+  // answer register behind any stored answers. The notice comes from flops through a few gates,
+  // since it crosses the spine.
+  logic answers_idle;
+
+  assign answers_idle = ~|answer_valid;
+
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      notice_valid[p] = answer_valid[p] | (fill_known & answers_idle & fresh_first_lane[p]);
+      notice_slot[p] = answer_valid[p] ? answer_slot[p] : fresh_waiter[0].slot;
     end
   end
 
