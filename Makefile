@@ -116,7 +116,7 @@ build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/cts.md5
 	  $(OPENROAD) -log build/$(1)/5_cts.log $(FLOW_DIR)/cts.tcl
 
 build/$(1)/groute.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/groute.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/overflow.tcl $(FLOW_DIR)/groute.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
 
 build/$(1)/6_groute.odb: build/$(1)/5_cts.odb build/$(1)/groute.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
@@ -133,7 +133,7 @@ build/$(1)/6_route.odb: build/$(1)/6_groute.odb build/$(1)/route.md5
 # the routed database it starts from (T27E was not). ROUTED_level names the database that the final
 # stage of that level loads.
 build/$(1)/eco.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/eco.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(ECO_CORNERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/overflow.tcl $(FLOW_DIR)/eco.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(ECO_CORNERS) $(ROUTE_ITERATIONS) $(ECO_ROUNDS))
 
 build/$(1)/6_eco.odb: build/$(1)/6_route.odb build/$(1)/eco.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(ECO_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) \

@@ -26,20 +26,5 @@ pin_access
 # beside the tag banks' macro pins on M4 and M6, and stopped. Detailed routing has room to resolve a
 # handful of such gcells, so global routing may finish with congestion, but only up to a bound: more
 # than 100 overflowing gcells means the floorplan or placement is wrong, and the stage fails.
-proc check_overflow {report what bound} {
-  set count 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
-    }
-    close $channel
-  }
-  puts "$what: $count gcells over capacity (at most $bound)"
-  if {$count > $bound} {
-    error "$what left $count gcells over capacity, more than $bound"
-  }
-}
+source $::env(FLOW_DIR)/overflow.tcl
 set max_overflow_gcells 100

@@ -7,10 +7,11 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 
 # GLOBAL ROUTE
 source $::env(FLOW_DIR)/global_route.tcl
-file delete -force $level_dir/6_congestion.rpt $level_dir/6_congestion_repair.rpt
+file delete -force $level_dir/6_congestion.rpt $level_dir/6_congestion_first.rpt
+utl::teeStringBegin
 global_route -congestion_report_file $level_dir/6_congestion.rpt -congestion_iterations 50 -allow_congestion \
   -verbose
-check_overflow $level_dir/6_congestion.rpt "global route" $max_overflow_gcells
+check_overflow $level_dir/6_congestion.rpt "global route" $max_overflow_gcells [utl::teeStringEnd]
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
 
@@ -22,10 +23,16 @@ repair_timing -setup -repair_tns 10 -max_iterations 500 -skip_last_gasp -verbose
 # The iteration bound does not stop hold repair: in T27 it ran 1,550 rounds and ended at its buffer cap
 # (3,630 buffers, RSZ-0064), so the cap is its bound.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_iterations 300 -verbose
+# The incremental route writes its congestion report to the first route's file, so that one is kept
+# under another name.
+if {[file exists $level_dir/6_congestion.rpt]} {
+  file rename $level_dir/6_congestion.rpt $level_dir/6_congestion_first.rpt
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/6_congestion_repair.rpt -allow_congestion
-check_overflow $level_dir/6_congestion_repair.rpt "global route after repair" $max_overflow_gcells
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion
+check_overflow $level_dir/6_congestion.rpt "global route after repair" $max_overflow_gcells [utl::teeStringEnd]
 estimate_parasitics -global_routing
 check_placement -verbose
 

@@ -2,7 +2,7 @@ CHECK_DIR   = build/check
 CHECK_LINES = ^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$
 
 .PHONY: check-floorplan check-flat-timing check-scan-shift check-ir-sum check-selftest \
-        check-floorplan-bad check-flat-timing-bad check-scan-shift-bad check-ir-sum-bad
+        check-floorplan-bad check-flat-timing-bad check-scan-shift-bad check-ir-sum-bad check-overflow-bad
 
 # VERDICTS
 # Each follows the command that wrote the log $(1), with $(2) naming the check. A log without the
@@ -176,12 +176,22 @@ check-ir-sum-bad:
 	  tclsh scripts/ir_drop_sum.tcl > $(CHECK_DIR)/ir_sum_unparsed.log 2>&1; \
 	  $(call check_fails,$(CHECK_DIR)/ir_sum_unparsed.log,check-ir-sum-bad,reports)
 
+# GLOBAL-ROUTE OVERFLOW
+# The flow's overflow check must stop a stage whose route warned of congestion but left no report, and
+# one over its bound, and must let the others go on.
+check-overflow-bad:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DIR=$(CHECK_DIR) tclsh tests/cases/overflow_bad.tcl > $(CHECK_DIR)/overflow_bad.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/overflow_bad.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(CHECK_DIR)/overflow_bad.log | grep -Eq '^[0-9]+ passed, 0 failed$$' || \
+	  { echo "check-overflow-bad fails (log $(CHECK_DIR)/overflow_bad.log)"; exit 1; }
+
 # SELF-TEST
 # Every check of this file, each on its bad input.
 check-selftest:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
-	for step in check-floorplan-bad check-flat-timing-bad check-scan-shift-bad check-ir-sum-bad; do \
+	for step in check-floorplan-bad check-flat-timing-bad check-scan-shift-bad check-ir-sum-bad check-overflow-bad; do \
 	  $(MAKE) --no-print-directory $$step > $(CHECK_DIR)/$$step.log 2>&1 || status=1; \
 	  tail -n 1 $(CHECK_DIR)/$$step.log; \
 	done; \
