@@ -118,7 +118,7 @@ bench-probe-bad: $(PROBE_DIR)/tb.done
 # RTL patches that the bench's checks must catch: a tag bank that merges two waiters on an entry in
 # place of four, one that answers a line's waiters in reverse, a partition whose responses leave
 # two edges late, which the lane bound must catch where the lane delays its fills, and a tag bank
-# that answers the next line's waiters an edge after the last answer of the line before, which the
+# that answers the next line's waiters two edges after the last answer of the line before, which the
 # bank lane bound must catch. Each named check must fail more often than on the checkout's RTL in
 # the same run.
 BENCH_BAD_DIR := build/bench_bad
