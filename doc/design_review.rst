@@ -201,4 +201,4 @@ sign-off's IR check needs the workload run's activity and that run fails.
        of rank, and each gets b' = max(b, b' of the lookup before + 1). The partition lane then
        runs on b'. A queue-full fill takes its partition's lane at its transfer.
      - the bench's fill-bound check in every run (check "bank lane bound"); ``make bench-bad`` (a
-       bank that answers the next line's waiters an edge late)
+       bank that answers the next line's waiters two edges late)
