@@ -1,13 +1,13 @@
 name,figure,value
-dfu_partition,cell_area_um2,12935.9
-dfu_partition,core_area_um2,25316.3
-dfu_partition,die_area_um2,26709.7
+dfu_partition,cell_area_um2,13025.7
+dfu_partition,core_area_um2,25324.9
+dfu_partition,die_area_um2,26718.5
 dfu_partition,excepted_endpoints,32
 dfu_partition,exceptions,6
-dfu_partition,hold_slack_ns,-0.014902
+dfu_partition,hold_slack_ns,-0.030155
 dfu_partition,max_delays_ns,0.943
 dfu_partition,period_ns,0.943
-dfu_partition,setup_slack_ns,-0.112402
-dfu_partition,synth_cells,66830
-dfu_partition,timed_endpoints,100641
-dfu_partition,wire_length_um,643262
+dfu_partition,setup_slack_ns,-0.614017
+dfu_partition,synth_cells,66557
+dfu_partition,timed_endpoints,100785
+dfu_partition,wire_length_um,657494
