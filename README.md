@@ -10,16 +10,23 @@ IEEE 1149.1 TAP.
 ![Routed top level, run T27](runs/chitwan_dfu_final.png)
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
-power grids, scan-stitched, placed within 5% of the period, routed and written to GDS. `signoff run`
-has been run in full on each level: the partition of run P21 (verdict FAIL, `runs/dfu_partition_signoff.rst`)
+power grids, scan-stitched, placed, routed and written to GDS. `signoff run` has been run in full on
+each level: the partition of run P23 (verdict FAIL, 16 groups passed, `runs/dfu_partition_signoff.rst`)
 and the top of run T27 on P21's views (verdict FAIL, 16 groups passed, `runs/chitwan_dfu_signoff.rst`).
-The bench fails in every run on the fill bound and the completion order, so coverage, mutants, power,
-IR and gate-level simulation cannot be judged, and both levels miss setup, hold, slew and skew.
 Every open item is listed in `signoff/pending` and the run records.
 
-The RTL was frozen at commit a9181b9. The partition has been laid out from it through global routing
-(run P23, no gcell over capacity, setup -352.2 ps on a fresh global route). Its detailed routing
-stood at 23 markers after eight iterations, and its end is not recorded. The top's layout still comes from older RTL.
+The specification now settles the completion rule of fills that one beat completes, with line-buffer
+answers as tag hits and one answer a cycle in each tag bank and each partition
+(`doc/specification.rst`, section Fill path). On the RTL of this commit the workload, hazards and
+stalls runs of the bench pass, and the bist, config, tags, errors and resets runs still miss the fill
+bound or the completion order, so the top's coverage and mutants cannot be judged yet.
+
+The RTL was frozen for layout at commit a9181b9 and changed after it at commit ba00c14, because the
+bench failed (the tag bank's notice a cycle ahead and the tracker changes that follow it). The
+layouts come from older RTL. The partition of run P23 is the frozen RTL, routed at -614.0 ps of setup,
+led by nets detoured round gcells that its incremental global route left over capacity in the miss
+tracker's area and that the route stage then failed to count. The top's layout comes from the RTL
+before the freeze.
 
 ## Targets
 
@@ -28,19 +35,20 @@ from the RTL of commit 0520593 and the synthesis script of that time, and T22 to
 the top on P21's routed views. T24 to T27 come from the top's RTL of commit 1adce5f, which registers
 the R data once for each column of partitions, and a synthesis that maps register arrays to flops
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
-029f98d. Bench figures are from the frozen RTL (commit a9181b9) and the bench of commit ea369da.
+029f98d. P23 lays out the frozen RTL (commit a9181b9). Bench figures are from the RTL and the bench of commit
+ba00c14.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -18.0 ps, top -15.1 ps; routed partition -100.7 ps (sign-off); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P20, T25, P21, T27 | open |
-| hold at FF | 8 ps uncertainty | -14.9 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P21, T27 | open |
-| clock skew | at most 30 ps a level | 92.2 ps in the routed partition, 193.4 ps at the top (sign-off) | P21, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -40.2 ps, top -15.1 ps; routed partition -614.0 ps (sign-off); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P23, T25, T27 | open |
+| hold at FF | 8 ps uncertainty | -30.2 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P23, T27 | open |
+| clock skew | at most 30 ps a level | 121.1 ps in the routed partition, 193.4 ps at the top (sign-off) | P23, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
-| fill latency | at most 13 edges from the AXI4 R beat | 15 edges during warm-up (1 fill); the measured window passes | bench `workload` | open |
-| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.236 | bench `workload` | met in the bench |
-| partition utilization | at least 56% | 57.2% after placement, 63.9% routed | P20, P21 | met |
+| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 3 to 7 fills over their bound in each of the bist, config, tags, errors and resets runs | bench | open |
+| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.224 | bench `workload` | met in the bench |
+| partition utilization | at least 56% | 57.2% after placement, 64.3% routed | P23 | met |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
-| SLVT share | at most 28% of cells | 2.3% after placement, 4.4% routed | P20, P21 | met |
+| SLVT share | at most 28% of cells | 5.0% routed | P23 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
 | cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 49,000 at synthesis, 70,402 and 53,261 after placement | P20, T25 | planned sizes corrected |
@@ -64,7 +72,7 @@ by make. `make help` lists the targets.
   GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have run to the end on the partition
-  (runs R2 and P21) and on the top (run T27).
+  (runs R2, P21 and P23) and on the top (run T27).
 - `make eco LEVEL=...` runs the ECO stage on the routed database: repair on extracted parasitics,
   then the changed nets routed again from a new global route. It stands outside the chain until a
   round has been judged better than the routed database (run T27E was not).
@@ -80,8 +88,10 @@ by make. `make help` lists the targets.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers and SLVT share), `make check-flat-timing` (the whole hierarchy
   in OpenSTA with each partition copy's SPEF), `make check-scan-shift` (a shift through all 36
-  chains) and `make check-ir-sum` (top and partition drops against 3% at 1.25 times peak). `make
-  check-selftest` shows each of them failing on its bad input in `tests/cases/`.
+  chains) and `make check-ir-sum` (top and partition drops against 3% at 1.25 times peak). The route
+  stages' overflow check stops a stage whose global route warned of congestion without a report, or
+  went over its bound. `make check-selftest` shows each of them failing on its bad input in
+  `tests/cases/`.
 
 `make signoff` builds both levels to GDS and the partition's views, runs `signoff run` on the
 partition and then on the top, and then the project's own checks on the final databases and netlists.
