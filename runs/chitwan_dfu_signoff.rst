@@ -64,3 +64,21 @@ What follows from it:
 - The top's tree drives the partitions' clock pins with a 414 ps slew at SS, and its registers
   arrive 500 to 720 ps after the clk port. Port skew and clock skew need a tree designed for the
   top, which is not built yet.
+
+Second run, with --record
+-------------------------
+
+``signoff run signoff/chitwan_dfu.toml --record -j 5`` ran again on the same database (T27 with
+P21's views and GDS), from a checkout of commit 7f1f7f1, on 12-25 between 20:21 and 21:45, beside
+the partition's sign-off of run P23. The verdict is::
+
+    SIGNOFF FAIL chitwan_dfu (not signed off): 15 passed; failed: rtl, exceptions, record; open:
+    bench, coverage, mutants, gatesim, routing, power, ir, slack, clocks, electrical, levels, goals
+
+Slack, slew, clocks, routing and every figure read as in the first run, and the record item wrote
+the top's 12 figures to ``runs/signoff.csv``. The exceptions group now passes, so the first run's
+reading was the changed file's, as taken above. Both failures of exceptions and record are pending
+rows that nothing fails under any more, and those rows are gone. The rtl group fails on 400 of 8,001
+registers whose next states differ, and 169 registers of the RTL without a partner, because this
+checkout carries the frozen RTL and T27's netlist comes from the RTL before the freeze. The bench
+runs the bench of that commit on the frozen RTL, and all eight runs fail.

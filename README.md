@@ -12,7 +12,8 @@ IEEE 1149.1 TAP.
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
 power grids, scan-stitched, placed, routed and written to GDS. `signoff run` has been run in full on
 each level: the partition of run P23 (verdict FAIL, 16 groups passed, `runs/dfu_partition_signoff.rst`)
-and the top of run T27 on P21's views (verdict FAIL, 16 groups passed, `runs/chitwan_dfu_signoff.rst`).
+and, twice, the top of run T27 on P21's views (verdict FAIL, `runs/chitwan_dfu_signoff.rst`). Both
+levels' figures are in `runs/signoff.csv`.
 Every open item is listed in `signoff/pending` and the run records.
 
 The specification now settles the completion rule of fills that one beat completes, with line-buffer
@@ -112,5 +113,5 @@ place and never copied. `make model` needs Debian's `rumur`.
 - `doc/design_review.rst`: the faults found in the plan, their fixes and their covers.
 - `model/findings.rst`: what the protocol models check and leave out.
 - `runs/index.rst`: the runs, their figures and what each decided.
-- `runs/dfu_partition_signoff.rst`: the partition's last full sign-off run. `runs/signoff.csv` holds
-  its figures, written by `signoff run signoff/dfu_partition.toml --record`.
+- `runs/dfu_partition_signoff.rst` and `runs/chitwan_dfu_signoff.rst`: the last full sign-off run of
+  each level. `runs/signoff.csv` holds their figures, written by `signoff run ... --record`.
