@@ -41,7 +41,7 @@ ba00c14.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -40.2 ps, top -15.1 ps; routed partition -614.0 ps (sign-off); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P23, T25, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -20.7 ps on the RTL of this commit, -40.2 ps on the frozen RTL, top -15.1 ps; routed partition -614.0 ps (sign-off, frozen RTL); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P25, P23, T25, T27 | open |
 | hold at FF | 8 ps uncertainty | -30.2 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P23, T27 | open |
 | clock skew | at most 30 ps a level | 121.1 ps in the routed partition, 193.4 ps at the top (sign-off) | P23, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
@@ -52,7 +52,7 @@ ba00c14.
 | SLVT share | at most 28% of cells | 5.0% routed | P23 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | about 67,400 and 49,000 at synthesis, 70,402 and 53,261 after placement | P20, T25 | planned sizes corrected |
+| cell estimates | 26,000 a partition, 16,000 at the top | 68,582 and 50,289 at synthesis on the RTL of this commit; 72,367 for the partition and 53,261 for the top (older RTL) after placement | P25, T25, synthesis in the record of pipeline answers out of the answer hold | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final netlists of both levels | bench `bist`, `make final-bench-gate`, T27 and P21 | met in the BIST checks; the run fails on the fill bound |
 
 ## Building
