@@ -182,9 +182,7 @@ check-ir-sum-bad:
 check-overflow-bad:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DIR=$(CHECK_DIR) tclsh tests/cases/overflow_bad.tcl > $(CHECK_DIR)/overflow_bad.log 2>&1; \
-	  status=$$?; cat $(CHECK_DIR)/overflow_bad.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(CHECK_DIR)/overflow_bad.log | grep -Eq '^[0-9]+ passed, 0 failed$$' || \
-	  { echo "check-overflow-bad fails (log $(CHECK_DIR)/overflow_bad.log)"; exit 1; }
+	  $(call check_passes,$(CHECK_DIR)/overflow_bad.log,check-overflow-bad)
 
 # SELF-TEST
 # Every check of this file, each on its bad input.
