@@ -367,6 +367,8 @@ two partitions' lookups to one bank               round robin; a first lookup go
                                                   one
 full tag-bank miss queue                          a missing lookup is answered with retry, so hits
                                                   behind it pass
+resent lookup that joins a line with other        answered after every waiter of the bank that was
+waiters                                           not resent; its order against them is free
 two responses ready in one partition              order is free; the requester ID tells them apart
 ================================================= ===================================================
 

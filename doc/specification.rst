@@ -265,6 +265,12 @@ requirements fix. Between partitions the group's order holds unless either lane 
 bench reports is the largest transfer edge less the completing beat, k and B(j) - b(j), so it is at
 most 13 while every fill meets its B(j).
 
+Resent waiters. A waiter whose lookup was sent again after a full miss queue is answered by its
+bank only in a cycle in which no other stored waiter can be answered, and a line's first waiter in
+the beat register goes ahead of it too. Its fill is not held to the bound and has no place in the
+bank lane, so an answer given to it in its line's turn would delay the waiters of the next lines
+past their b'.
+
 Pipeline rules
 ~~~~~~~~~~~~~~
 

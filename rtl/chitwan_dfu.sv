@@ -113,6 +113,7 @@ module chitwan_dfu
   logic [1:0][BANK_SET_W-1:0]               lookup_set;
   logic [1:0][BANK_TAG_W-1:0]               lookup_tag;
   logic [1:0][1:0]                          lookup_extra;
+  logic [1:0]                               lookup_resend;
   logic [1:0]                               lookup_block;
   logic [1:0]                               bank_room;
   logic [1:0][N_PARTITIONS-1:0]             result_valid;
@@ -498,6 +499,7 @@ module chitwan_dfu
     .lookup_set       (lookup_set),
     .lookup_tag       (lookup_tag),
     .lookup_extra     (lookup_extra),
+    .lookup_resend    (lookup_resend),
     .lookup_block     (lookup_block),
     .bank_room        (bank_room),
     .result_valid     (result_valid),
@@ -531,6 +533,7 @@ module chitwan_dfu
     .lookup_set       (lookup_set[0]),
     .lookup_tag       (lookup_tag[0]),
     .lookup_extra     (lookup_extra[0]),
+    .lookup_resend    (lookup_resend[0]),
     .lookup_block     (lookup_block[0]),
     .room             (bank_room[0]),
     .result_valid     (result_valid[0]),
@@ -572,6 +575,7 @@ module chitwan_dfu
     .lookup_set       (lookup_set[1]),
     .lookup_tag       (lookup_tag[1]),
     .lookup_extra     (lookup_extra[1]),
+    .lookup_resend    (lookup_resend[1]),
     .lookup_block     (lookup_block[1]),
     .room             (bank_room[1]),
     .result_valid     (result_valid[1]),

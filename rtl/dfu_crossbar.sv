@@ -31,6 +31,7 @@ module dfu_crossbar
   output logic [1:0][BANK_SET_W-1:0]             lookup_set,
   output logic [1:0][BANK_TAG_W-1:0]             lookup_tag,
   output logic [1:0][1:0]                        lookup_extra,
+  output logic [1:0]                             lookup_resend,
   input  logic [1:0]                             lookup_block,     // no grant in the next cycle
   input  logic [1:0]                             bank_room,
 
@@ -188,6 +189,7 @@ module dfu_crossbar
       logic [PAGE_W-1:0] page;
 
       lookup_valid[b] = |(grant_held[b] | grant_first[b] | grant_resend[b]);
+      lookup_resend[b] = |grant_resend[b];
       lookup_partition[b] = '0;
       lookup_slot[b] = '0;
       lookup_extra[b] = '0;

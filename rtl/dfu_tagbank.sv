@@ -16,6 +16,7 @@ module dfu_tagbank
   input  logic [BANK_SET_W-1:0]          lookup_set,
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
   input  logic [1:0]                     lookup_extra,    // requesters after the first
+  input  logic                           lookup_resend,   // sent again after the miss queue was full
   output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
   output logic                           room,
 
@@ -65,6 +66,7 @@ module dfu_tagbank
     logic [1:0]        partition;
     logic [SLOT_W-1:0] slot;
     logic [1:0]        extra;        // requesters after the first
+    logic              resend;       // answered after the line's other waiters
   } waiter_t;
 
   typedef enum logic [1:0] {
@@ -138,6 +140,7 @@ module dfu_tagbank
   logic [BANK_SET_W-1:0]    probe_set;
   logic [BANK_TAG_W-1:0]    probe_tag;
   logic [1:0]               probe_extra;
+  logic                     probe_resend;
 
   logic                       s1_valid;      // line being read
   logic [1:0]                 s1_partition;
@@ -146,6 +149,7 @@ module dfu_tagbank
   logic [BANK_SET_W-1:0]      s1_set;
   logic [BANK_TAG_W-1:0]      s1_tag;
   logic [1:0]                 s1_extra;
+  logic                       s1_resend;
   logic                       s1_hit;
   logic                       s1_way;
   logic [1:0][BANK_TAG_W-1:0] s1_word;
@@ -330,6 +334,7 @@ module dfu_tagbank
     probe_set_low <= set_low(lookup_set);
     probe_tag <= lookup_tag;
     probe_extra <= lookup_extra;
+    probe_resend <= lookup_resend;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -369,6 +374,7 @@ module dfu_tagbank
     s1_set_low <= probe_set_low;
     s1_tag <= probe_tag;
     s1_extra <= probe_extra;
+    s1_resend <= probe_resend;
     s1_way <= way1_hit;
     if (dir_write && fill_set == probe_set) begin
       s1_word <= fill_tags;
@@ -467,7 +473,7 @@ module dfu_tagbank
     end
   end
 
-  assign s1_waiter = {s1_partition, s1_slot, s1_extra};
+  assign s1_waiter = {s1_partition, s1_slot, s1_extra, s1_resend};
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
 
   // WAITERS OF THE LINE IN THE EAST REGISTER
@@ -646,6 +652,8 @@ module dfu_tagbank
   logic [N_PARTITIONS-1:0]                 answer_free;
   logic [N_PARTITIONS-1:0]                 answer_load;
   logic                                    stored_any;
+  logic                                    stored_bounded; // a waiter that was not sent again is stored
+  logic                                    stored_use;     // the pick of this cycle is a stored waiter
   logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored_pick;
   logic [N_PARTITIONS-1:0]                 stored_target;
   logic                                    fresh_pick;     // first waiter into its answer register
@@ -679,15 +687,28 @@ module dfu_tagbank
   end
 
   // STORED WAITERS
+  // A waiter whose lookup was sent again after a full miss queue is answered only when no other
+  // waiter can be, since its fill has no bound to meet and every answer it takes delays a later
+  // line's waiters.
   always_comb begin
+    logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored;
+    logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] bounded;
     logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] waiting;
     logic [BANK_QUEUE-1:0]                   holds;
     logic [BANK_QUEUE-1:0]                   oldest;
 
-    waiting = '0;
+    stored = '0;
     for (int p = 0; p < N_PARTITIONS; p++) begin
-      waiting = waiting | pending[p];
+      stored = stored | pending[p];
     end
+    stored_bounded = 1'b0;
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      for (int w = 0; w < BANK_WAITERS; w++) begin
+        bounded[e][w] = stored[e][w] & ~entry_waiter[e][w].resend;
+      end
+      stored_bounded = stored_bounded | (|bounded[e] & (space[e] == 2'd0));
+    end
+    waiting = stored_bounded ? bounded : stored;
     for (int e = 0; e < BANK_QUEUE; e++) begin
       holds[e] = |waiting[e] & (space[e] == 2'd0);
     end
@@ -725,15 +746,17 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       fresh_first_lane[p] = fresh_waiter[0].partition == 2'(p);
     end
-    fresh_direct = fill_known & ~stored_any & ~|answer_valid
+    fresh_direct = fill_known & ~stored_bounded & ~|answer_valid
                  & ~(s1_keeps_lane & (s1_partition == fresh_waiter[0].partition));
-    fresh_second = fresh_direct & (fresh_count > COUNT_W'(1)) & (fresh_waiter[0].extra == 2'd0);
+    fresh_second = fresh_direct & (fresh_count > COUNT_W'(1)) & (fresh_waiter[0].extra == 2'd0)
+                 & ~fresh_waiter[1].resend;
     for (int p = 0; p < N_PARTITIONS; p++) begin
       fresh_target[p] = fresh_direct ? (fresh_waiter[1].partition == 2'(p)) : fresh_first_lane[p];
     end
-    fresh_pick = fill_known & ~stored_any & ~fresh_direct & (|(fresh_first_lane & answer_free));
+    fresh_pick = fill_known & ~stored_bounded & ~fresh_direct & (|(fresh_first_lane & answer_free));
+    stored_use = stored_bounded | (stored_any & ~fresh_pick & ~fresh_direct);
     for (int p = 0; p < N_PARTITIONS; p++) begin
-      answer_load[p] = stored_any ? (stored_target[p] & answer_free[p])
+      answer_load[p] = stored_use ? (stored_target[p] & answer_free[p])
                                   : ((fresh_pick | fresh_second) & fresh_target[p]);
     end
   end
@@ -745,7 +768,7 @@ module dfu_tagbank
   // registers, so it holds its line a cycle less.
   logic stored_loaded;
 
-  assign stored_loaded = stored_any & |(stored_target & answer_free);
+  assign stored_loaded = stored_use & |(stored_target & answer_free);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < BANK_QUEUE; e++) begin
@@ -781,7 +804,7 @@ module dfu_tagbank
     slot = '0;
     failed = 1'b0;
     tag = '0;
-    if (stored_any) begin
+    if (stored_use) begin
       for (int e = 0; e < BANK_QUEUE; e++) begin
         for (int w = 0; w < BANK_WAITERS; w++) begin
           slot = slot | ({SLOT_W{stored_pick[e][w]}} & entry_waiter[e][w].slot);
@@ -836,7 +859,7 @@ module dfu_tagbank
             logic picked;
             logic fresh;
 
-            picked = answer_load[p] & stored_any & stored_pick[e][w];
+            picked = answer_load[p] & stored_use & stored_pick[e][w];
             fresh = fill_known & (fill_index == QUEUE_W'(e))
                   & ((~((fresh_pick | fresh_direct) & (w == 0)) & ~(fresh_second & (w == 1))
                       & (COUNT_W'(w) < fresh_count) & (fresh_waiter[w].partition == 2'(p)))
