@@ -177,9 +177,17 @@ are not counted there. The partition plans the
 fill from the notice, and the fill takes its result at the key compare. A notice can come early when
 the first waiter waits behind older answers or an answer waits for its lane. A fill that reaches the
 key compare before its result then writes with the valid bit clear and gives its response back, and
-it is planned again from its result. Fills waiting to be planned are taken in the order in which
-their answers were first known, from a notice or a result, so that the fills of one tag line keep
-the bank's order.
+it is planned again from its result.
+
+Fills waiting to be planned are taken in the order of their bounds. A fill's first response is
+bound 11 edges after the edge at which its descriptor's beat lands in the tracker, when its own
+beat completes it, and 11 edges after its first notice, when a tag line completes it. An entry
+therefore takes its place in the order when its beat lands and again at its first notice, and the
+fills of one tag line keep the bank's order. A result from the bank's pipeline keeps the place of
+the landing, except for a resent lookup, whose fill has no bound and goes last. Entries placed in
+one cycle are ordered a landing or result first, then a notice. A first slot that has waited two
+cycles goes ahead of every other token, except an entry with a known answer placed before it,
+whose bound is no later.
 
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is

@@ -145,6 +145,7 @@ module dfu_miss_tracker
   logic [N-1:0]                settled;
   logic [N-1:0]                queued;           // waited in the bank's miss queue for its tag line
   logic [N-1:0]                noticed;          // its answer from the bank is on its way
+  logic [N-1:0]                landed;           // R beat taken at the last edge
   logic [N-1:0]                write_out;
   logic [N-1:0]                bank;
   logic [N-1:0][2:0]           count;
@@ -416,11 +417,14 @@ module dfu_miss_tracker
   end
 
   // ANSWER ORDER
-  // Fills released by one tag line leave in the order in which the bank answers them. Bit (i, j)
-  // of the upper triangle records that entry i comes before j. An entry takes its place when it is
-  // allocated and again when its final answer is first known, from a notice or a result. The pick
-  // already puts the entries placed in this cycle last, a result ahead of a notice. The order is
-  // made from flops only, so that it reaches the pick no later than the wanting entries do.
+  // The fills of a partition leave in the order of their bounds. A fill's bound is 11 edges after
+  // it lands when its own beat completes it, and 11 edges after its first notice when a tag line
+  // completes it, so an entry takes its place when it lands and again at its first notice. A
+  // direct result keeps the place of the landing, except for a resent lookup, whose fill has no
+  // bound and goes last. Bit (i, j) of the upper triangle records that entry i comes before j. The
+  // pick already puts the entries placed in this cycle last, a landing or result ahead of a notice.
+  // The order is made from flops only, so that it reaches the pick no later than the wanting
+  // entries do.
   logic [N-1:0] earlier [N];
   logic [N-1:0] ahead [N];            // the order that the pick sees
   logic [N-1:0] placed;               // placed in this cycle
@@ -431,8 +435,9 @@ module dfu_miss_tracker
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      placed_result[e] = ((result_hit[0][e] && status_final[0]) || (result_hit[1][e] && status_final[1]))
-                      && !noticed[e];
+      placed_result[e] = (((result_hit[0][e] && status_final[0]) || (result_hit[1][e] && status_final[1]))
+                          && !noticed[e] && look_resend[e])
+                      || landed[e];
       placed[e] = placed_result[e] || (notice_hit[e] && !noticed[e]);
     end
     for (int i = 0; i < N; i++) begin
@@ -462,8 +467,12 @@ module dfu_miss_tracker
   end
 
   // An entry that answered at the last edge and still has requesters keeps the pick, so that its
-  // requesters leave one a cycle.
+  // requesters leave one a cycle. Tokens planned before the answer is known go behind every entry
+  // whose answer is known, since they answer a later requester of their fill or none at all.
+  logic [N-1:0] known_want;
+
   always_comb begin
+    known_want = (want_write | want_response) & (answer_known | fill_null);
     more_want = want_write | want_response;
     more_again = planned & ~planned_first & want_response;
     more_oldest = more_want;
@@ -483,13 +492,24 @@ module dfu_miss_tracker
   end
 
   // A first fill slot may wait two cycles and still meet the fill latency, so later slots of
-  // other fills go ahead of it until then.
+  // other fills go ahead of it until then. An urgent first slot still waits for a known answer
+  // placed before it, whose bound comes first.
   logic [N-1:0] first_urgent;
+  logic [N-1:0] first_behind;
   logic         take_first;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      first_urgent[e] = first_open[e] && first_wait[e] == 2'd2;
+      first_behind[e] = 1'b0;
+      for (int i = 0; i < N; i++) begin
+        if (i < e && known_want[i] && ahead[i][e]) begin
+          first_behind[e] = 1'b1;
+        end
+        if (i > e && known_want[i] && !ahead[e][i]) begin
+          first_behind[e] = 1'b1;
+        end
+      end
+      first_urgent[e] = first_open[e] && first_wait[e] == 2'd2 && !first_behind[e];
     end
   end
 
@@ -696,7 +716,6 @@ module dfu_miss_tracker
   // expecting any more, so that a stray beat on its ID in the next cycle is dropped.
   logic [N-1:0] expecting;
   logic [N-1:0] fill_landing;
-  logic [N-1:0] landed;
 
   assign expecting = busy & issued & ~arrived & ~landed;
   assign fill_landing = fill_valid ? (decode(fill_slot) & expecting) : '0;
