@@ -257,7 +257,7 @@ port                   width dir    description
 ``core_rsp_*``                      as ``coreN_rsp_*``
 ``fetch_valid``        1     out    descriptor read request
 ``fetch_ready``        1     in     taken by the AXI master; low in the cycle after a ready cycle
-                                   and while the master's input register waits
+                                    and while the master's input register waits
 ``fetch_addr``         48    out    byte address, 32-byte aligned
 ``fetch_slot``         5     out    miss-tracker entry, becomes ARID bits 4:0
 ``fill_valid``         1     in     R beat for this partition, one cycle, never stalled
@@ -266,8 +266,8 @@ port                   width dir    description
 ``fill_error``         1     in     RRESP was not OKAY
 ``tagq_valid``         1     out    region-tag lookup
 ``tagq_ready``         1     in     taken by the crossbar; low while a first lookup is held, and
-                                   for a cycle after a resend is taken while another resend of
-                                   the partition is held
+                                    for a cycle after a resend is taken while another resend of
+                                    the partition is held
 ``tagq_page``          36    out    page number, base[47:12]
 ``tagq_slot``          5     out    miss-tracker entry
 ``tagq_resend``        1     out    1 for a lookup sent again after a retry answer
@@ -277,10 +277,15 @@ port                   width dir    description
 ``tagr_status``        4     in     bits 2b+1:2b, result code of bank b
 ``tagr_tag``           8     in     bits 4b+3:4b, the region tag (with status 0)
 ``tagr_room``          2     in     bit b: bank b's miss queue can take a resent lookup; high in
-                                   at most one cycle of four, and never while a resend of this
-                                   partition is in the crossbar
+                                    at most one cycle of four, and never while a resend of this
+                                    partition is in the crossbar
 ``tagr_notice``        2     in     bit b: bank b announces a final result for an entry
 ``tagr_notice_slot``   10    in     bits 5b+4:5b, the entry announced by bank b
+``tagu_valid``         1     out    a request joined an entry whose lookup was sent and whose
+                                    answer is not yet announced
+``tagu_slot``          5     out    that miss-tracker entry
+``tagu_extra``         2     out    its requesters after the first, with the join
+``tagu_bank``          1     out    the bank that holds its lookup (page bit 6)
 ``cfg_valid``          1     in     configuration request, a level
 ``cfg_ack``            1     out    request applied, a level
 ``cfg_op``             2     in     0 context write, 1 invalidate one context, 2 invalidate all

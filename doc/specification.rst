@@ -172,8 +172,12 @@ edge fill released by a tag line, from the line's R beat
 With nothing else in the way, the first waiter is transferred 10 edges after the line's beat and
 the k-th 10 + k edges after it, so a released fill has three edges to spare. The requesters merged
 on a waiter's entry count in k, and the bank holds the line's next answer while they leave, so a
-waiter in another partition does not overtake them. Requesters that join after the lookup was sent
-are not counted there. The partition plans the
+waiter in another partition does not overtake them. A requester that joins after the lookup was
+sent, and before the entry's answer is announced, is reported to the bank with the entry's new
+count (``tagu_extra``), registered once in the partition and once in the crossbar, and the bank
+raises the count of that waiter, so the line's next answer waits for it too. A report that reaches
+the bank while the lookup still waits in the crossbar is lost, and a requester that joins after the
+notice cannot be counted, so such a requester can still be overtaken. The partition plans the
 fill from the notice, and the fill takes its result at the key compare. A notice can come early when
 the first waiter waits behind older answers or an answer waits for its lane. A fill that reaches the
 key compare before its result then writes with the valid bit clear and gives its response back, and

@@ -97,6 +97,10 @@ module chitwan_dfu
   logic [N_PARTITIONS-1:0][SLOT_W-1:0]    tagq_slot;
   logic [N_PARTITIONS-1:0]                tagq_resend;
   logic [N_PARTITIONS-1:0][1:0]           tagq_extra;
+  logic [N_PARTITIONS-1:0]                tagu_valid;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0]    tagu_slot;
+  logic [N_PARTITIONS-1:0][1:0]           tagu_extra;
+  logic [N_PARTITIONS-1:0]                tagu_bank;
   logic [N_PARTITIONS-1:0][1:0]           tagr_valid;
   logic [N_PARTITIONS-1:0][2*SLOT_W-1:0]  tagr_slot;
   logic [N_PARTITIONS-1:0][3:0]           tagr_status;
@@ -114,6 +118,9 @@ module chitwan_dfu
   logic [1:0][BANK_TAG_W-1:0]               lookup_tag;
   logic [1:0][1:0]                          lookup_extra;
   logic [1:0]                               lookup_resend;
+  logic [1:0][N_PARTITIONS-1:0]             update_valid;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0]      update_slot;
+  logic [N_PARTITIONS-1:0][1:0]             update_extra;
   logic [1:0]                               lookup_block;
   logic [1:0]                               bank_room;
   logic [1:0][N_PARTITIONS-1:0]             result_valid;
@@ -239,6 +246,10 @@ module chitwan_dfu
     .tagr_room          (tagr_room[0]),
     .tagr_notice        (tagr_notice[0]),
     .tagr_notice_slot   (tagr_notice_slot[0]),
+    .tagu_valid         (tagu_valid[0]),
+    .tagu_slot          (tagu_slot[0]),
+    .tagu_extra         (tagu_extra[0]),
+    .tagu_bank          (tagu_bank[0]),
     .cfg_valid          (cfg_valid[0]),
     .cfg_ack            (cfg_ack[0]),
     .cfg_op             (cfg_op),
@@ -292,6 +303,10 @@ module chitwan_dfu
     .tagr_room          (tagr_room[1]),
     .tagr_notice        (tagr_notice[1]),
     .tagr_notice_slot   (tagr_notice_slot[1]),
+    .tagu_valid         (tagu_valid[1]),
+    .tagu_slot          (tagu_slot[1]),
+    .tagu_extra         (tagu_extra[1]),
+    .tagu_bank          (tagu_bank[1]),
     .cfg_valid          (cfg_valid[1]),
     .cfg_ack            (cfg_ack[1]),
     .cfg_op             (cfg_op),
@@ -345,6 +360,10 @@ module chitwan_dfu
     .tagr_room          (tagr_room[2]),
     .tagr_notice        (tagr_notice[2]),
     .tagr_notice_slot   (tagr_notice_slot[2]),
+    .tagu_valid         (tagu_valid[2]),
+    .tagu_slot          (tagu_slot[2]),
+    .tagu_extra         (tagu_extra[2]),
+    .tagu_bank          (tagu_bank[2]),
     .cfg_valid          (cfg_valid[2]),
     .cfg_ack            (cfg_ack[2]),
     .cfg_op             (cfg_op),
@@ -398,6 +417,10 @@ module chitwan_dfu
     .tagr_room          (tagr_room[3]),
     .tagr_notice        (tagr_notice[3]),
     .tagr_notice_slot   (tagr_notice_slot[3]),
+    .tagu_valid         (tagu_valid[3]),
+    .tagu_slot          (tagu_slot[3]),
+    .tagu_extra         (tagu_extra[3]),
+    .tagu_bank          (tagu_bank[3]),
     .cfg_valid          (cfg_valid[3]),
     .cfg_ack            (cfg_ack[3]),
     .cfg_op             (cfg_op),
@@ -485,6 +508,10 @@ module chitwan_dfu
     .tagq_slot        (tagq_slot),
     .tagq_resend      (tagq_resend),
     .tagq_extra       (tagq_extra),
+    .tagu_valid       (tagu_valid),
+    .tagu_slot        (tagu_slot),
+    .tagu_extra       (tagu_extra),
+    .tagu_bank        (tagu_bank),
     .tagr_valid       (tagr_valid),
     .tagr_slot        (tagr_slot),
     .tagr_status      (tagr_status),
@@ -502,6 +529,9 @@ module chitwan_dfu
     .lookup_resend    (lookup_resend),
     .lookup_block     (lookup_block),
     .bank_room        (bank_room),
+    .update_valid     (update_valid),
+    .update_slot      (update_slot),
+    .update_extra     (update_extra),
     .result_valid     (result_valid),
     .result_slot      (result_slot),
     .result_status    (result_status),
@@ -534,6 +564,9 @@ module chitwan_dfu
     .lookup_tag       (lookup_tag[0]),
     .lookup_extra     (lookup_extra[0]),
     .lookup_resend    (lookup_resend[0]),
+    .update_valid     (update_valid[0]),
+    .update_slot      (update_slot),
+    .update_extra     (update_extra),
     .lookup_block     (lookup_block[0]),
     .room             (bank_room[0]),
     .result_valid     (result_valid[0]),
@@ -576,6 +609,9 @@ module chitwan_dfu
     .lookup_tag       (lookup_tag[1]),
     .lookup_extra     (lookup_extra[1]),
     .lookup_resend    (lookup_resend[1]),
+    .update_valid     (update_valid[1]),
+    .update_slot      (update_slot),
+    .update_extra     (update_extra),
     .lookup_block     (lookup_block[1]),
     .room             (bank_room[1]),
     .result_valid     (result_valid[1]),

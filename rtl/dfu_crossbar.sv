@@ -14,6 +14,12 @@ module dfu_crossbar
   input  logic [N_PARTITIONS-1:0]                tagq_resend,
   input  logic [N_PARTITIONS-1:0][1:0]           tagq_extra,
 
+  // JOIN REPORTS FROM THE PARTITIONS
+  input  logic [N_PARTITIONS-1:0]                tagu_valid,
+  input  logic [N_PARTITIONS-1:0][SLOT_W-1:0]    tagu_slot,
+  input  logic [N_PARTITIONS-1:0][1:0]           tagu_extra,
+  input  logic [N_PARTITIONS-1:0]                tagu_bank,
+
   // RESULTS TO THE PARTITIONS, LANE B FROM BANK B
   output logic [N_PARTITIONS-1:0][1:0]           tagr_valid,
   output logic [N_PARTITIONS-1:0][2*SLOT_W-1:0]  tagr_slot,
@@ -34,6 +40,11 @@ module dfu_crossbar
   output logic [1:0]                             lookup_resend,
   input  logic [1:0]                             lookup_block,     // no grant in the next cycle
   input  logic [1:0]                             bank_room,
+
+  // JOIN REPORTS TO THE BANKS, REGISTERED HERE
+  output logic [1:0][N_PARTITIONS-1:0]           update_valid,
+  output logic [N_PARTITIONS-1:0][SLOT_W-1:0]    update_slot,
+  output logic [N_PARTITIONS-1:0][1:0]           update_extra,
 
   // RESULTS FROM THE BANKS
   input  logic [1:0][N_PARTITIONS-1:0]           result_valid,
@@ -57,6 +68,24 @@ module dfu_crossbar
 );
 
   localparam int BANK_BIT = LINE_OFFSET_W;   // page bit 6, bit 0 of the tag-line number
+
+  // ---------------------------------------------------------------------------------------------
+  // JOIN REPORTS
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        update_valid[b] <= '0;
+      end else begin
+        update_valid[b] <= tagu_valid & ~(tagu_bank ^ {N_PARTITIONS{1'(b)}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_slot <= tagu_slot;
+    update_extra <= tagu_extra;
+  end
 
   // ---------------------------------------------------------------------------------------------
   // LOOKUP REGISTERS

@@ -94,7 +94,13 @@ module dfu_miss_tracker
   input  logic [2*KEY_W-1:0]             tagr_tag,
   input  logic [1:0]                     tagr_room,
   input  logic [1:0]                     tagr_notice,      // the result follows at the next edge or later
-  input  logic [2*SLOT_W-1:0]            tagr_notice_slot
+  input  logic [2*SLOT_W-1:0]            tagr_notice_slot,
+
+  // JOIN REPORT
+  output logic                           tagu_valid,
+  output logic [SLOT_W-1:0]              tagu_slot,
+  output logic [1:0]                     tagu_extra,       // requesters after the first, with the join
+  output logic                           tagu_bank
 );
 
   localparam int N = TRACKER_DEPTH;
@@ -467,9 +473,8 @@ module dfu_miss_tracker
   end
 
   // An entry that answered at the last edge and still has requesters keeps the pick, so that its
-  // requesters leave one a cycle. Tokens planned before the answer is known go behind every entry
-  // whose answer is known, since they answer a later requester of their fill or none at all.
-  logic [N-1:0] known_want;
+  // requesters leave one a cycle.
+  logic [N-1:0] known_want;         // wanting entries whose answer is known
 
   always_comb begin
     known_want = (want_write | want_response) & (answer_known | fill_null);
@@ -914,11 +919,13 @@ module dfu_miss_tracker
 
   // The lookup carries the requesters merged on its entry after the first, so that the bank holds
   // the line's next answer for a cycle each while they leave.
+  logic [N-1:0] send_pick;
+
+  assign send_pick = check_valid ? decode(check_slot) : page_pick;
+
   always_comb begin
-    logic [N-1:0] send_pick;
     logic [2:0]   requesters;
 
-    send_pick = check_valid ? decode(check_slot) : page_pick;
     requesters = '0;
     for (int e = 0; e < N; e++) begin
       requesters = requesters | (waiting[e] & {3{send_pick[e]}});
@@ -957,6 +964,46 @@ module dfu_miss_tracker
   // straight from their flops.
   assign fetch_valid = fetch_out_valid;
   assign tagq_valid = lookup_out_valid;
+
+  // JOIN REPORT
+  // A request that joins an entry after its lookup was sent, and before its answer is announced, is
+  // reported to the bank that holds the lookup with the entry's new requester count, so that the
+  // line's next answer waits for this requester too.
+  logic [N-1:0] lookup_out;
+  logic [N-1:0] report;
+  logic [1:0]   report_extra;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (alloc_entry[e]) begin
+        lookup_out[e] <= 1'b0;
+      end else if (lookup_send && send_pick[e]) begin
+        lookup_out[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    report = join_entry & lookup_out & ~result_final & ~noticed & ~notice_hit;
+    report_extra = '0;
+    for (int e = 0; e < N; e++) begin
+      report_extra = report_extra | (waiting[e][1:0] & {2{join_entry[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tagu_valid <= 1'b0;
+    end else begin
+      tagu_valid <= |report;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tagu_slot <= encode(join_entry);
+    tagu_extra <= report_extra;
+    tagu_bank <= |(join_entry & bank);
+  end
 
   // CHECKS
   logic [N-1:0] entry_full;

@@ -41,6 +41,10 @@ module dfu_partition
   input  logic [1:0]              tagr_room,
   input  logic [1:0]              tagr_notice,
   input  logic [2*SLOT_W-1:0]     tagr_notice_slot,
+  output logic                    tagu_valid,
+  output logic [SLOT_W-1:0]       tagu_slot,
+  output logic [1:0]              tagu_extra,
+  output logic                    tagu_bank,
 
   // CONFIGURATION
   input  logic                    cfg_valid,
@@ -359,7 +363,11 @@ module dfu_partition
     .tagr_tag       (tagr_tag),
     .tagr_room      (tagr_room),
     .tagr_notice    (tagr_notice),
-    .tagr_notice_slot (tagr_notice_slot)
+    .tagr_notice_slot (tagr_notice_slot),
+    .tagu_valid       (tagu_valid),
+    .tagu_slot        (tagu_slot),
+    .tagu_extra       (tagu_extra),
+    .tagu_bank        (tagu_bank)
   );
 
   // FILL BUFFER
