@@ -189,9 +189,10 @@ beat completes it, and 11 edges after its first notice, when a tag line complete
 therefore takes its place in the order when its beat lands and again at its first notice, and the
 fills of one tag line keep the bank's order. A result from the bank's pipeline keeps the place of
 the landing, except for a resent lookup, whose fill has no bound and goes last. Entries placed in
-one cycle are ordered a landing or result first, then a notice. A first slot that has waited two
-cycles goes ahead of every other token, except an entry with a known answer placed before it,
-whose bound is no later.
+one cycle are ordered a landing or result first, then a notice. An entry whose lookup was sent
+again has no bound and gets a token only when no other entry wants one. A first slot that has
+waited two cycles goes ahead of every other token, except an entry with a known answer placed
+before it, whose bound is no later.
 
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is

@@ -473,13 +473,16 @@ module dfu_miss_tracker
   end
 
   // An entry that answered at the last edge and still has requesters keeps the pick, so that its
-  // requesters leave one a cycle.
+  // requesters leave one a cycle. An entry whose lookup was sent again has no bound, so it waits
+  // while any other entry wants a token.
   logic [N-1:0] known_want;         // wanting entries whose answer is known
+  logic [N-1:0] bounded_want;
 
   always_comb begin
-    known_want = (want_write | want_response) & (answer_known | fill_null);
-    more_want = want_write | want_response;
-    more_again = planned & ~planned_first & want_response;
+    bounded_want = (want_write | want_response) & ~look_resend;
+    known_want = bounded_want & (answer_known | fill_null);
+    more_want = |bounded_want ? bounded_want : (want_write | want_response);
+    more_again = planned & ~planned_first & want_response & more_want;
     more_oldest = more_want;
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
