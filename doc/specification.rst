@@ -174,10 +174,12 @@ the k-th 10 + k edges after it, so a released fill has three edges to spare. The
 on a waiter's entry count in k, and the bank holds the line's next answer while they leave, so a
 waiter in another partition does not overtake them. A requester that joins after the lookup was
 sent, and before the entry's answer is announced, is reported to the bank with the entry's new
-count (``tagu_extra``), registered once in the partition and once in the crossbar, and the bank
-raises the count of that waiter, so the line's next answer waits for it too. A report that reaches
-the bank while the lookup still waits in the crossbar is lost, and a requester that joins after the
-notice cannot be counted, so such a requester can still be overtaken. The partition plans the
+count (``tagu_extra``). The report is registered in the partition and waits in a register of the
+crossbar until its bank takes it, one report a cycle for each bank, and the bank raises the count
+of that waiter, so the line's next answer waits for it too. A report that reaches the bank while
+the lookup still waits in the crossbar is lost, as is one that a newer report of the same partition
+replaces, and a requester that joins after the notice cannot be counted, so such a requester can
+still be overtaken. The partition plans the
 fill from the notice, and the fill takes its result at the key compare. A notice can come early when
 the first waiter waits behind older answers or an answer waits for its lane. A fill that reaches the
 key compare before its result then writes with the valid bit clear and gives its response back, and

@@ -118,9 +118,10 @@ module chitwan_dfu
   logic [1:0][BANK_TAG_W-1:0]               lookup_tag;
   logic [1:0][1:0]                          lookup_extra;
   logic [1:0]                               lookup_resend;
-  logic [1:0][N_PARTITIONS-1:0]             update_valid;
-  logic [N_PARTITIONS-1:0][SLOT_W-1:0]      update_slot;
-  logic [N_PARTITIONS-1:0][1:0]             update_extra;
+  logic [1:0]                               update_valid;
+  logic [1:0][1:0]                          update_partition;
+  logic [1:0][SLOT_W-1:0]                   update_slot;
+  logic [1:0][1:0]                          update_extra;
   logic [1:0]                               lookup_block;
   logic [1:0]                               bank_room;
   logic [1:0][N_PARTITIONS-1:0]             result_valid;
@@ -530,6 +531,7 @@ module chitwan_dfu
     .lookup_block     (lookup_block),
     .bank_room        (bank_room),
     .update_valid     (update_valid),
+    .update_partition (update_partition),
     .update_slot      (update_slot),
     .update_extra     (update_extra),
     .result_valid     (result_valid),
@@ -565,8 +567,9 @@ module chitwan_dfu
     .lookup_extra     (lookup_extra[0]),
     .lookup_resend    (lookup_resend[0]),
     .update_valid     (update_valid[0]),
-    .update_slot      (update_slot),
-    .update_extra     (update_extra),
+    .update_partition (update_partition[0]),
+    .update_slot      (update_slot[0]),
+    .update_extra     (update_extra[0]),
     .lookup_block     (lookup_block[0]),
     .room             (bank_room[0]),
     .result_valid     (result_valid[0]),
@@ -610,8 +613,9 @@ module chitwan_dfu
     .lookup_extra     (lookup_extra[1]),
     .lookup_resend    (lookup_resend[1]),
     .update_valid     (update_valid[1]),
-    .update_slot      (update_slot),
-    .update_extra     (update_extra),
+    .update_partition (update_partition[1]),
+    .update_slot      (update_slot[1]),
+    .update_extra     (update_extra[1]),
     .lookup_block     (lookup_block[1]),
     .room             (bank_room[1]),
     .result_valid     (result_valid[1]),

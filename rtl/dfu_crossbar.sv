@@ -41,10 +41,11 @@ module dfu_crossbar
   input  logic [1:0]                             lookup_block,     // no grant in the next cycle
   input  logic [1:0]                             bank_room,
 
-  // JOIN REPORTS TO THE BANKS, REGISTERED HERE
-  output logic [1:0][N_PARTITIONS-1:0]           update_valid,
-  output logic [N_PARTITIONS-1:0][SLOT_W-1:0]    update_slot,
-  output logic [N_PARTITIONS-1:0][1:0]           update_extra,
+  // JOIN REPORTS TO THE BANKS, ONE A CYCLE FROM THE REPORT REGISTERS
+  output logic [1:0]                             update_valid,
+  output logic [1:0][1:0]                        update_partition,
+  output logic [1:0][SLOT_W-1:0]                 update_slot,
+  output logic [1:0][1:0]                        update_extra,
 
   // RESULTS FROM THE BANKS
   input  logic [1:0][N_PARTITIONS-1:0]           result_valid,
@@ -71,20 +72,55 @@ module dfu_crossbar
 
   // ---------------------------------------------------------------------------------------------
   // JOIN REPORTS
+  // Each partition's report waits in a register of its own until its bank takes it, lowest
+  // partition first. A newer report of the same partition replaces it, which loses the older one.
+  // Reports are rare, and a lost one costs only an order miss.
+  logic [N_PARTITIONS-1:0]              report_valid;
+  logic [N_PARTITIONS-1:0][SLOT_W-1:0]  report_slot;
+  logic [N_PARTITIONS-1:0][1:0]         report_extra;
+  logic [N_PARTITIONS-1:0]              report_bank;
+  logic [N_PARTITIONS-1:0]              report_taken;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    report_taken = '0;
     for (int b = 0; b < 2; b++) begin
-      if (!rst_n) begin
-        update_valid[b] <= '0;
-      end else begin
-        update_valid[b] <= tagu_valid & ~(tagu_bank ^ {N_PARTITIONS{1'(b)}});
+      logic [N_PARTITIONS-1:0] asking;
+      logic                    found;
+
+      asking = report_valid & ~(report_bank ^ {N_PARTITIONS{1'(b)}});
+      found = 1'b0;
+      update_valid[b] = |asking;
+      update_partition[b] = '0;
+      update_slot[b] = '0;
+      update_extra[b] = '0;
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        if (asking[p] && !found) begin
+          found = 1'b1;
+          report_taken[p] = 1'b1;
+          update_partition[b] = 2'(p);
+          update_slot[b] = report_slot[p];
+          update_extra[b] = report_extra[p];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    update_slot <= tagu_slot;
-    update_extra <= tagu_extra;
+    if (!rst_n) begin
+      report_valid <= '0;
+    end else begin
+      report_valid <= tagu_valid | (report_valid & ~report_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      if (tagu_valid[p]) begin
+        report_slot[p] <= tagu_slot[p];
+        report_extra[p] <= tagu_extra[p];
+        report_bank[p] <= tagu_bank[p];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------------------------

@@ -17,9 +17,10 @@ module dfu_tagbank
   input  logic [BANK_TAG_W-1:0]          lookup_tag,
   input  logic [1:0]                     lookup_extra,    // requesters after the first
   input  logic                           lookup_resend,   // sent again after the miss queue was full
-  input  logic [N_PARTITIONS-1:0]        update_valid,    // a requester joined the entry after its lookup
-  input  logic [N_PARTITIONS-1:0][SLOT_W-1:0] update_slot,
-  input  logic [N_PARTITIONS-1:0][1:0]   update_extra,    // requesters after the first, with the join
+  input  logic                           update_valid,    // a requester joined the entry after its lookup
+  input  logic [1:0]                     update_partition,
+  input  logic [SLOT_W-1:0]              update_slot,
+  input  logic [1:0]                     update_extra,    // requesters after the first, with the join
   output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
   output logic                           room,
 
@@ -377,11 +378,10 @@ module dfu_tagbank
     s1_set_low <= probe_set_low;
     s1_tag <= probe_tag;
     // A join report that meets its lookup in the directory read is taken here.
-    s1_extra <= probe_extra;
-    for (int p = 0; p < N_PARTITIONS; p++) begin
-      if (update_valid[p] && probe_partition == 2'(p) && probe_slot == update_slot[p]) begin
-        s1_extra <= update_extra[p];
-      end
+    if (update_valid && probe_partition == update_partition && probe_slot == update_slot) begin
+      s1_extra <= update_extra;
+    end else begin
+      s1_extra <= probe_extra;
     end
     s1_resend <= probe_resend;
     s1_way <= way1_hit;
@@ -485,19 +485,9 @@ module dfu_tagbank
   assign s1_waiter = {s1_partition, s1_slot, s1_extra, s1_resend};
 
   // A join report that meets its lookup as the waiter is written goes into the new waiter.
-  logic       s1_update_hit;
-  logic [1:0] s1_update_value;
+  logic s1_update_hit;
 
-  always_comb begin
-    s1_update_hit = 1'b0;
-    s1_update_value = '0;
-    for (int p = 0; p < N_PARTITIONS; p++) begin
-      if (update_valid[p] && s1_partition == 2'(p) && s1_slot == update_slot[p]) begin
-        s1_update_hit = 1'b1;
-        s1_update_value = update_extra[p];
-      end
-    end
-  end
+  assign s1_update_hit = update_valid & (s1_partition == update_partition) & (s1_slot == update_slot);
   assign allocate_word = (dir_write && fill_set == s1_set) ? fill_tags : s1_word;
 
   // WAITERS OF THE LINE IN THE EAST REGISTER
@@ -1031,26 +1021,16 @@ module dfu_tagbank
       // A requester that joined the waiter's tracker entry after its lookup raises the waiter's
       // count of requesters, so that the line's next answer waits for it as well.
       logic       update_hit;
-      logic [1:0] update_value;
       logic [1:0] extra_q;
 
-      always_comb begin
-        update_hit = 1'b0;
-        update_value = '0;
-        for (int p = 0; p < N_PARTITIONS; p++) begin
-          if (update_valid[p] && waiter_q.partition == 2'(p) && waiter_q.slot == update_slot[p]) begin
-            update_hit = 1'b1;
-            update_value = update_extra[p];
-          end
-        end
-        update_hit = update_hit & entry_valid[e] & (COUNT_W'(w) < entry_count[e]);
-      end
+      assign update_hit = update_valid & (waiter_q.partition == update_partition) & (waiter_q.slot == update_slot)
+                        & entry_valid[e] & (COUNT_W'(w) < entry_count[e]);
 
       always_ff @(posedge clk) begin
         if (waiter_write) begin
-          extra_q <= s1_update_hit ? s1_update_value : s1_waiter.extra;
+          extra_q <= s1_update_hit ? update_extra : s1_waiter.extra;
         end else if (update_hit) begin
-          extra_q <= update_value;
+          extra_q <= update_extra;
         end
       end
 
