@@ -45,14 +45,14 @@ ba00c14.
 | hold at FF | 8 ps uncertainty | -30.2 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P23, T27 | open |
 | clock skew | at most 30 ps a level | 121.1 ps in the routed partition, 193.4 ps at the top (sign-off) | P23, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
-| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 3 to 7 fills over their bound in each of the bist, config, tags, errors and resets runs | bench | open |
+| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 1 to 7 fills over their bound in each of the bist, config, tags, errors and resets runs, most of them the port bench's own limits | bench | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.224 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.2% after placement, 64.3% routed | P23 | met |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
 | SLVT share | at most 28% of cells | 5.0% routed | P23 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | 68,582 and 50,289 at synthesis on the RTL of this commit; 72,367 for the partition and 53,261 for the top (older RTL) after placement | P25, T25, synthesis in the record of pipeline answers out of the answer hold | planned sizes corrected |
+| cell estimates | 26,000 a partition, 16,000 at the top | 70,411 and 52,739 at synthesis on the RTL of this commit; 72,367 for the partition and 53,261 for the top (older RTL) after placement | P25, T25, synthesis in the record of fills in bound order | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final netlists of both levels | bench `bist`, `make final-bench-gate`, T27 and P21 | met in the BIST checks; the run fails on the fill bound |
 
 ## Building
