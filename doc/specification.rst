@@ -172,14 +172,29 @@ edge fill released by a tag line, from the line's R beat
 With nothing else in the way, the first waiter is transferred 10 edges after the line's beat and
 the k-th 10 + k edges after it, so a released fill has three edges to spare. The requesters merged
 on a waiter's entry count in k, and the bank holds the line's next answer while they leave, so a
-waiter in another partition does not overtake them. Requesters that join after the lookup was sent
-are not counted there. The partition plans the
+waiter in another partition does not overtake them. A requester that joins after the lookup was
+sent, and before the entry's answer is announced, is reported to the bank with the entry's new
+count (``tagu_extra``). The report is registered in the partition and waits in a register of the
+crossbar until its bank takes it, one report a cycle for each bank, and the bank raises the count
+of that waiter, so the line's next answer waits for it too. A report that reaches the bank while
+the lookup still waits in the crossbar is lost, as is one that a newer report of the same partition
+replaces, and a requester that joins after the notice cannot be counted, so such a requester can
+still be overtaken. The partition plans the
 fill from the notice, and the fill takes its result at the key compare. A notice can come early when
 the first waiter waits behind older answers or an answer waits for its lane. A fill that reaches the
 key compare before its result then writes with the valid bit clear and gives its response back, and
-it is planned again from its result. Fills waiting to be planned are taken in the order in which
-their answers were first known, from a notice or a result, so that the fills of one tag line keep
-the bank's order.
+it is planned again from its result.
+
+Fills waiting to be planned are taken in the order of their bounds. A fill's first response is
+bound 11 edges after the edge at which its descriptor's beat lands in the tracker, when its own
+beat completes it, and 11 edges after its first notice, when a tag line completes it. An entry
+therefore takes its place in the order when its beat lands and again at its first notice, and the
+fills of one tag line keep the bank's order. A result from the bank's pipeline keeps the place of
+the landing, except for a resent lookup, whose fill has no bound and goes last. Entries placed in
+one cycle are ordered a landing or result first, then a notice. An entry whose lookup was sent
+again has no bound and gets a token only when no other entry wants one. A first slot that has
+waited two cycles goes ahead of every other token, except an entry with a known answer placed
+before it, whose bound is no later.
 
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is
@@ -264,6 +279,12 @@ requirements fix. Between partitions the group's order holds unless either lane 
 (B(j) > b(j)), because the other partition may then rightly go first. The fill latency that the
 bench reports is the largest transfer edge less the completing beat, k and B(j) - b(j), so it is at
 most 13 while every fill meets its B(j).
+
+Resent waiters. A waiter whose lookup was sent again after a full miss queue is answered by its
+bank only in a cycle in which no other stored waiter can be answered, and a line's first waiter in
+the beat register goes ahead of it too. Its fill is not held to the bound and has no place in the
+bank lane, so an answer given to it in its line's turn would delay the waiters of the next lines
+past their b'.
 
 Pipeline rules
 ~~~~~~~~~~~~~~

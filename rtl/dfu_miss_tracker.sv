@@ -94,7 +94,13 @@ module dfu_miss_tracker
   input  logic [2*KEY_W-1:0]             tagr_tag,
   input  logic [1:0]                     tagr_room,
   input  logic [1:0]                     tagr_notice,      // the result follows at the next edge or later
-  input  logic [2*SLOT_W-1:0]            tagr_notice_slot
+  input  logic [2*SLOT_W-1:0]            tagr_notice_slot,
+
+  // JOIN REPORT
+  output logic                           tagu_valid,
+  output logic [SLOT_W-1:0]              tagu_slot,
+  output logic [1:0]                     tagu_extra,       // requesters after the first, with the join
+  output logic                           tagu_bank
 );
 
   localparam int N = TRACKER_DEPTH;
@@ -145,6 +151,7 @@ module dfu_miss_tracker
   logic [N-1:0]                settled;
   logic [N-1:0]                queued;           // waited in the bank's miss queue for its tag line
   logic [N-1:0]                noticed;          // its answer from the bank is on its way
+  logic [N-1:0]                landed;           // R beat taken at the last edge
   logic [N-1:0]                write_out;
   logic [N-1:0]                bank;
   logic [N-1:0][2:0]           count;
@@ -416,11 +423,14 @@ module dfu_miss_tracker
   end
 
   // ANSWER ORDER
-  // Fills released by one tag line leave in the order in which the bank answers them. Bit (i, j)
-  // of the upper triangle records that entry i comes before j. An entry takes its place when it is
-  // allocated and again when its final answer is first known, from a notice or a result. The pick
-  // already puts the entries placed in this cycle last, a result ahead of a notice. The order is
-  // made from flops only, so that it reaches the pick no later than the wanting entries do.
+  // The fills of a partition leave in the order of their bounds. A fill's bound is 11 edges after
+  // it lands when its own beat completes it, and 11 edges after its first notice when a tag line
+  // completes it, so an entry takes its place when it lands and again at its first notice. A
+  // direct result keeps the place of the landing, except for a resent lookup, whose fill has no
+  // bound and goes last. Bit (i, j) of the upper triangle records that entry i comes before j. The
+  // pick already puts the entries placed in this cycle last, a landing or result ahead of a notice.
+  // The order is made from flops only, so that it reaches the pick no later than the wanting
+  // entries do.
   logic [N-1:0] earlier [N];
   logic [N-1:0] ahead [N];            // the order that the pick sees
   logic [N-1:0] placed;               // placed in this cycle
@@ -431,8 +441,9 @@ module dfu_miss_tracker
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      placed_result[e] = ((result_hit[0][e] && status_final[0]) || (result_hit[1][e] && status_final[1]))
-                      && !noticed[e];
+      placed_result[e] = (((result_hit[0][e] && status_final[0]) || (result_hit[1][e] && status_final[1]))
+                          && !noticed[e] && look_resend[e])
+                      || landed[e];
       placed[e] = placed_result[e] || (notice_hit[e] && !noticed[e]);
     end
     for (int i = 0; i < N; i++) begin
@@ -462,10 +473,16 @@ module dfu_miss_tracker
   end
 
   // An entry that answered at the last edge and still has requesters keeps the pick, so that its
-  // requesters leave one a cycle.
+  // requesters leave one a cycle. An entry whose lookup was sent again has no bound, so it waits
+  // while any other entry wants a token.
+  logic [N-1:0] known_want;         // wanting entries whose answer is known
+  logic [N-1:0] bounded_want;
+
   always_comb begin
-    more_want = want_write | want_response;
-    more_again = planned & ~planned_first & want_response;
+    bounded_want = (want_write | want_response) & ~look_resend;
+    known_want = bounded_want & (answer_known | fill_null);
+    more_want = |bounded_want ? bounded_want : (want_write | want_response);
+    more_again = planned & ~planned_first & want_response & more_want;
     more_oldest = more_want;
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
@@ -483,13 +500,24 @@ module dfu_miss_tracker
   end
 
   // A first fill slot may wait two cycles and still meet the fill latency, so later slots of
-  // other fills go ahead of it until then.
+  // other fills go ahead of it until then. An urgent first slot still waits for a known answer
+  // placed before it, whose bound comes first.
   logic [N-1:0] first_urgent;
+  logic [N-1:0] first_behind;
   logic         take_first;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      first_urgent[e] = first_open[e] && first_wait[e] == 2'd2;
+      first_behind[e] = 1'b0;
+      for (int i = 0; i < N; i++) begin
+        if (i < e && known_want[i] && ahead[i][e]) begin
+          first_behind[e] = 1'b1;
+        end
+        if (i > e && known_want[i] && !ahead[e][i]) begin
+          first_behind[e] = 1'b1;
+        end
+      end
+      first_urgent[e] = first_open[e] && first_wait[e] == 2'd2 && !first_behind[e];
     end
   end
 
@@ -696,7 +724,6 @@ module dfu_miss_tracker
   // expecting any more, so that a stray beat on its ID in the next cycle is dropped.
   logic [N-1:0] expecting;
   logic [N-1:0] fill_landing;
-  logic [N-1:0] landed;
 
   assign expecting = busy & issued & ~arrived & ~landed;
   assign fill_landing = fill_valid ? (decode(fill_slot) & expecting) : '0;
@@ -895,11 +922,13 @@ module dfu_miss_tracker
 
   // The lookup carries the requesters merged on its entry after the first, so that the bank holds
   // the line's next answer for a cycle each while they leave.
+  logic [N-1:0] send_pick;
+
+  assign send_pick = check_valid ? decode(check_slot) : page_pick;
+
   always_comb begin
-    logic [N-1:0] send_pick;
     logic [2:0]   requesters;
 
-    send_pick = check_valid ? decode(check_slot) : page_pick;
     requesters = '0;
     for (int e = 0; e < N; e++) begin
       requesters = requesters | (waiting[e] & {3{send_pick[e]}});
@@ -938,6 +967,46 @@ module dfu_miss_tracker
   // straight from their flops.
   assign fetch_valid = fetch_out_valid;
   assign tagq_valid = lookup_out_valid;
+
+  // JOIN REPORT
+  // A request that joins an entry after its lookup was sent, and before its answer is announced, is
+  // reported to the bank that holds the lookup with the entry's new requester count, so that the
+  // line's next answer waits for this requester too.
+  logic [N-1:0] lookup_out;
+  logic [N-1:0] report;
+  logic [1:0]   report_extra;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (alloc_entry[e]) begin
+        lookup_out[e] <= 1'b0;
+      end else if (lookup_send && send_pick[e]) begin
+        lookup_out[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    report = join_entry & lookup_out & ~result_final & ~noticed & ~notice_hit;
+    report_extra = '0;
+    for (int e = 0; e < N; e++) begin
+      report_extra = report_extra | (waiting[e][1:0] & {2{join_entry[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tagu_valid <= 1'b0;
+    end else begin
+      tagu_valid <= |report;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tagu_slot <= encode(join_entry);
+    tagu_extra <= report_extra;
+    tagu_bank <= |(join_entry & bank);
+  end
 
   // CHECKS
   logic [N-1:0] entry_full;
