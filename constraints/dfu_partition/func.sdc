@@ -42,7 +42,7 @@ set_output_delay {*}$clk_edge -min 0 $core_outputs
 # the spine (up to about 250 um from the centre for the fill and tag paths) and its crossbar.
 set spine_inputs [get_ports {fetch_ready fill_* tagq_ready tagr_* cfg_valid cfg_op* cfg_ctx* cfg_entry_valid
   cfg_heap_* cfg_aperture_* cfg_key* bist_req}]
-set spine_outputs [get_ports {fetch_valid fetch_addr* fetch_slot* tagq_valid tagq_page* tagq_slot* tagq_resend tagq_extra*
+set spine_outputs [get_ports {fetch_valid fetch_addr* fetch_slot* tagq_valid tagq_page* tagq_slot* tagq_resend tagq_extra* tagu_*
   cfg_ack bist_ack bist_done bist_fail* bist_signature*}]
 set_input_delay {*}$clk_edge -max 600 $spine_inputs
 set_input_delay {*}$clk_edge -min 0 $spine_inputs

@@ -86,7 +86,7 @@ place_pin_group north {fetch_*} 0.22 0.30
 place_pin_group north {fill_valid fill_slot* fill_error fill_data*} 0.30 0.49 0 127
 place_pin_group north {clk rst_n scan_en scan_mode} 0.49 0.51
 place_pin_group north {fill_data*} 0.51 0.70 128 255
-place_pin_group north {tagq_* tagr_*} 0.70 0.82
+place_pin_group north {tagq_* tagr_* tagu_*} 0.70 0.82
 place_pin_group north {bist_*} 0.82 0.98
 check_pins_placed
 
