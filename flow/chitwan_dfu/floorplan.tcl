@@ -27,10 +27,14 @@ set dir_height [micron [[$dir0 getMaster] getHeight]]
 
 # OUTLINE
 # Two columns of partitions with 6 um channels between them and to the die edges, and the spine
-# between the rows. Each bank's line macro and directory stand in one column in the spine, 6 um from
+# between the rows. Each bank's line macro and directory stand in one column in the spine, 10 um from
 # the partitions above and below, so the spine is that column's height unless the top's own cells
-# need more room at 60%.
+# need more room at 60%. The macros block M4, so every east-west net of the spine passes a column on
+# M6 or in those two channels. With 6 um, a global route of the placed top left 870 gcells over
+# capacity after 5 rounds, all but 3 of them over bank 1's column, which the AXI4 traffic from the
+# east end has to pass, and 10 um left 11 (runs T29 and T29b).
 set channel 6.0
+set column_channel 10.0
 set utilization 0.60
 set placement_growth 1.05
 set cell_area 0
@@ -42,7 +46,7 @@ foreach inst [$block getInsts] {
 set width [expr {2 * $part_width + 3 * $channel}]
 set column_height [expr {$line_height + $dir_height}]
 set macro_area [expr {2 * $line_width * $line_height + 2 * [micron [micron [[$dir0 getMaster] getArea]]]}]
-set spine_height [expr {max($column_height + 2 * $channel,
+set spine_height [expr {max($column_height + 2 * $column_channel,
                             ($cell_area * $placement_growth / $utilization + $macro_area) / $width)}]
 set row 0.27
 set spine_height [expr {ceil($spine_height / $row) * $row}]
