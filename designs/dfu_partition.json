@@ -55,7 +55,9 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

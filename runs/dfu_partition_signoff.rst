@@ -1,47 +1,53 @@
-Sign-off of the partition (run P23)
+Sign-off of the partition (run P25)
 ===================================
 
 ``signoff run signoff/dfu_partition.toml --record -j 5`` was run once, in full, on the database of run
-P23 (the frozen RTL of commit a9181b9, laid out by the flow of commit 4937a50) from a checkout of
-commit 7f1f7f1, on 12-25 between 20:30 and 21:11. The verdict is::
+P25 (the RTL and flow of commit 142a134) from a checkout of that commit, on 12-26 between 02:29 and
+03:06. The verdict is::
 
-    SIGNOFF FAIL dfu_partition (not signed off): 16 passed; failed: rtl, goals; open: bench, coverage,
-    mutants, gatesim, routing, power, ir, slack, clocks, electrical
+    SIGNOFF FAIL dfu_partition (not signed off): 17 passed; failed: gatesim, rtl, power, ir; open:
+    coverage, mutants, routing, slack, clocks, electrical, goals
 
-Passed: lock, size, placement, structure, grid, design, equiv, lvs, crossings, parasitics, corners,
-macros, drc, exceptions, constrained and sdc. Not applicable: frozen, antenna (the kit has no antenna
-rules), rebuilt, levels, faults and record, which wrote its 12 figures to ``runs/signoff.csv``.
+Passed: lock, size, placement, structure, grid, design, crossings, equiv, bench, lvs, macros,
+parasitics, corners, drc, exceptions, constrained and sdc. Not applicable: frozen, antenna (the kit
+has no antenna rules), rebuilt, levels, faults and record, which wrote its 21 figures to
+``runs/signoff.csv``.
+
+The four failed checks pass in every item of their own. Each fails only because the pending row that
+explained run P23's miss now has nothing under it: the workload run passes on the synthesized and the
+final netlist, its activity gives the power, the drop is within the limit, and the netlist proves
+against its RTL apart from 5 compare points of ``free_entries``, which rest on 20,000 random cycles.
 
 ========== =================================================================================
 check      finding
 ========== =================================================================================
-bench      the workload run fails on the frozen RTL, on a fill of 16 edges against B = 949
-           (request 101f000000000018, beat 935)
-coverage,  cannot be judged, since the workload run fails
-mutants
-gatesim    the workload run fails on the synthesized and the final netlist from every start,
-           with the RTL's first error
-power, ir  no activity, since the workload run fails on the final netlist
-rtl        every register is paired and proved but 5 compare points (``free_entries``), which
-           rest on 20,000 random cycles; the item fails only because the pending row that
-           described run P21's 386 unpaired registers now has nothing under it
+power      33.83 mW on the workload run at TT, of which 14.83 mW in the macros and 6.87 mW
+           in the clock tree
+ir         0.395% on VDD and on VSS (2.77 mV at the tag macro) against 0.4%, fed at the 30
+           M6 pin shapes of each supply
+coverage   branches 83.0% (323 of 389) against 90%, lines pass; the partition has one bench
+           run, the workload
+mutants    14 of 30 caught against 26, and 13 of 20 in control logic against 14; survivors
+           include the LRU touch of the cache state, a BIST slice compare and a context
+           table counter bit, which the workload run does not reach
 routing    the M4 spacing marker at the data macro's ``tag_rdata[0]`` pin (18.868, 86.184 um)
-slack      setup -614.0 ps at SS (479 of 33,166 endpoints, 27.06 ns in all), output setup
-           -121.9 ps on ``fetch_slot[4]``, hold -30.2 ps at FF (96 endpoints)
-clocks     port skew 65.6 ps at SS against 47.2 ps (12 of 2,747 port registers), clock slew
-           77.8 ps at TT on one fill-buffer register against 60 ps
-electrical 367 pins over the 320 ps slew limit at SS (worst 1.399 ns), 2 drivers over their
-           capacitance limit (an INVx1 at 59.8 fF against 46.1 fF)
-goals      die 26,718 um2 against the outline goal of 26,710 um2, and clock skew 121 ps
+slack      setup -116.4 ps at SS (319 of 33,366 endpoints, 5.91 ns in all, worst
+           ``u_miss_tracker/planned_first[17]`` to ``u_lookup/plan_pick_q[11]``), output
+           setup -43.1 ps from ``rst_n`` to ``core_req_ready``, hold -25.3 ps at FF (156
+           endpoints) and -10.5 ps at TT (10 endpoints), the worst of both on scan inputs
+clocks     clock slew 138.6 ps at TT against 60 ps on 5 of 16,417 clock pins (worst
+           ``u_lookup/s4_data[125]``); port skew passes
+electrical 202 pins over the 320 ps slew limit at SS, 5 at TT and 4 at FF, worst 401.6 ps
+           inside the fill buffer; no capacitance miss
+goals      die 27,135 um2 against the outline goal of 26,710 um2, and clock skew 112.0 ps
            against 30 ps
 ========== =================================================================================
 
-Figures of the run: 66,557 cells at synthesis, die 26,718 um2, core 25,325 um2, cell area
-13,026 um2, 657,494 um of wire, 100,785 timed endpoints.
+Figures of the run: 68,579 cells at synthesis, die 27,135 um2, core 25,730 um2, cell area 13,292
+um2, 670,245 um of wire, 101,391 timed endpoints, 3.224 descriptors a cycle, fill latency 13 edges.
 
-Against P21 the structure and rtl findings are gone: the synthesis that maps register arrays to flops
-before the memory passes gives every register its own name, and ``scan_mode`` is now allowed as an
-unread input. Timing is far worse. The slack, slew and capacitance misses are nets in the miss
-tracker's area that the detailed router took around 29 gcells that the incremental global route had
-left over capacity (run record of P23). The outline is derived from the synthesized cell area, and
-this synthesis gives 8.8 um2 more die than P21's outline, the goal that was set at the freeze.
+Against P23 the worst setup slack went from -614.0 to -116.4 ps, since the global route left no gcell
+over capacity and no net was detoured. The RTL of main has changed since commit 142a134 (bound-order
+fills, resent waiters answered last and join reports, with four new partition outputs), so this
+database is not main's partition, and its bench passes the workload run where the top's other runs
+still miss.

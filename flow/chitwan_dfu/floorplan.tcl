@@ -32,7 +32,7 @@ set dir_height [micron [[$dir0 getMaster] getHeight]]
 # need more room at 60%. The macros block M4, so every east-west net of the spine passes a column on
 # M6 or in those two channels. With 6 um, a global route of the placed top left 870 gcells over
 # capacity after 5 rounds, all but 3 of them over bank 1's column, which the AXI4 traffic from the
-# east end has to pass, and 10 um left 11 (runs T29 and T29b).
+# east end has to pass, and 10 um left 11 (runs T30 and T31).
 set channel 6.0
 set column_channel 10.0
 set utilization 0.60

@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
 power grids, scan-stitched, placed, routed and written to GDS. `signoff run` has been run in full on
-each level: the partition of run P23 (verdict FAIL, 16 groups passed, `runs/dfu_partition_signoff.rst`)
+each level: the partition of run P25 (verdict FAIL, 17 groups passed, `runs/dfu_partition_signoff.rst`)
 and, twice, the top of run T27 on P21's views (verdict FAIL, `runs/chitwan_dfu_signoff.rst`). Both
 levels' figures are in `runs/signoff.csv`.
 Every open item is listed in `signoff/pending` and the run records.
@@ -22,12 +22,13 @@ answers as tag hits and one answer a cycle in each tag bank and each partition
 stalls runs of the bench pass, and the bist, config, tags, errors and resets runs still miss the fill
 bound or the completion order, so the top's coverage and mutants cannot be judged yet.
 
-The RTL was frozen for layout at commit a9181b9 and changed after it at commit ba00c14, because the
-bench failed (the tag bank's notice a cycle ahead and the tracker changes that follow it). The
-layouts come from older RTL. The partition of run P23 is the frozen RTL, routed at -614.0 ps of setup,
-led by nets detoured round gcells that its incremental global route left over capacity in the miss
-tracker's area and that the route stage then failed to count. The top's layout comes from the RTL
-before the freeze.
+The RTL was frozen for layout at commit a9181b9 and changed after it at commits ba00c14 and 89283b8,
+because the bench failed (the tag bank's notice a cycle ahead, fills in bound order and join
+reports). The layouts come from older RTL. The partition of run P25 is the RTL of commit 142a134,
+routed at -116.4 ps of setup, and its workload run passes on the final netlist, which gives its power
+(33.83 mW) and drop (0.395%). Main's RTL is placed (run P26) at -45.0 ps, and the top on the merged
+RTL has been placed and globally routed on interim views of P25 (runs T30 and T31), which led to
+wider channels beside the tag banks. The top's routed layout comes from the RTL before the freeze.
 
 ## Targets
 
@@ -36,22 +37,22 @@ from the RTL of commit 0520593 and the synthesis script of that time, and T22 to
 the top on P21's routed views. T24 to T27 come from the top's RTL of commit 1adce5f, which registers
 the R data once for each column of partitions, and a synthesis that maps register arrays to flops
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
-029f98d. P23 lays out the frozen RTL (commit a9181b9). Bench figures are from the RTL and the bench of commit
-ba00c14.
+029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134 and P26 that of
+commit 89283b8. Bench figures are from the RTL and the bench of commit 142a134.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -20.7 ps on the RTL of this commit, -40.2 ps on the frozen RTL, top -15.1 ps; routed partition -614.0 ps (sign-off, frozen RTL); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P25, P23, T25, T27 | open |
-| hold at FF | 8 ps uncertainty | -30.2 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P23, T27 | open |
-| clock skew | at most 30 ps a level | 121.1 ps in the routed partition, 193.4 ps at the top (sign-off) | P23, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -45.0 ps on the RTL of this commit, -20.7 ps on that of commit 142a134, top -7.4 ps on that of commit 142a134; routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P26, P25, T31, T27 | open |
+| hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
+| clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 1 to 7 fills over their bound in each of the bist, config, tags, errors and resets runs, most of them the port bench's own limits | bench | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.224 | bench `workload` | met in the bench |
-| partition utilization | at least 56% | 57.2% after placement, 64.3% routed | P23 | met |
+| partition utilization | at least 56% | 57.3% after placement, 64.3% routed | P25 | met |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
-| SLVT share | at most 28% of cells | 5.0% routed | P23 | met |
+| SLVT share | at most 28% of cells | 4.9% routed | P25 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
-| static IR drop | 3% at 1.25 times peak, over both levels | not measured | none | open |
+| static IR drop | 3% at 1.25 times peak, over both levels | partition 0.395% at the workload's peak, fed at its M6 pins (sign-off); the top not measured on the merged RTL | P25 | open |
 | cell estimates | 26,000 a partition, 16,000 at the top | 70,411 and 52,739 at synthesis on the RTL of this commit; 72,367 for the partition and 53,261 for the top (older RTL) after placement | P25, T25, synthesis in the record of fills in bound order | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final netlists of both levels | bench `bist`, `make final-bench-gate`, T27 and P21 | met in the BIST checks; the run fails on the fill bound |
 
