@@ -38,7 +38,7 @@ the top on P21's routed views. T24 to T27 come from the top's RTL of commit 1adc
 the R data once for each column of partitions, and a synthesis that maps register arrays to flops
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
 029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134 and P26 that of
-commit 89283b8. Bench figures are from the RTL and the bench of commit 142a134.
+commit 89283b8. Bench figures are from the RTL and the bench of commit 89283b8.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -47,7 +47,7 @@ commit 89283b8. Bench figures are from the RTL and the bench of commit 142a134.
 | clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 1 to 7 fills over their bound in each of the bist, config, tags, errors and resets runs, most of them the port bench's own limits | bench | open |
-| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.224 | bench `workload` | met in the bench |
+| sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.255 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.3% after placement, 64.3% routed | P25 | met |
 | top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
 | SLVT share | at most 28% of cells | 4.9% routed | P25 | met |
