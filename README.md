@@ -74,7 +74,7 @@ by make. `make help` lists the targets.
   GDS, netlist, SPEF and SDC. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have run to the end on the partition
-  (runs R2, P21 and P23) and on the top (run T27).
+  (runs R2, P21, P23 and P25) and on the top (run T27).
 - `make eco LEVEL=...` runs the ECO stage on the routed database: repair on extracted parasitics,
   then the changed nets routed again from a new global route. It stands outside the chain until a
   round has been judged better than the routed database (run T27E was not).
