@@ -45,23 +45,64 @@ module dfu_fill_buffer
   end
 
   // READ MULTIPLEXERS
-  logic [ADDR_W-19:0] line_data;
-
   always_comb begin
     read_data = '0;
     page_data = '0;
-    line_data = '0;
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       read_data = read_data | (slot_data[e] & {DESC_W{read_select[e]}});
       page_data = page_data | (slot_data[e][ADDR_W-1:12] & {PAGE_W{page_select[e]}});
-      line_data = line_data | (slot_data[e][ADDR_W-1:18] & {(ADDR_W - 18){line_select[e]}});
     end
   end
 
-  // A tag line holds the tags of 64 pages, so descriptors on one line share base bits 47:18
+  // TAG LINE PAIRS
+  // A tag line holds the tags of 64 pages, so descriptors on one line share base bits 47:18.
+  // The compare of every pair of slots is kept in flops and redone for the slot written at the
+  // last edge, so that the line select only reads a flop per pair. A slot is selected no sooner
+  // than two edges after its write, when its pairs are up to date.
+  localparam int N = TRACKER_DEPTH;
+
+  logic [N-1:0]       written;
+  logic [ADDR_W-19:0] written_line;
+  logic [N-1:0]       written_same;
+  logic [N-1:0]       pair_same [N];
+
+  always_ff @(posedge clk) begin
+    written <= write_en;
+  end
+
   always_comb begin
-    for (int e = 0; e < TRACKER_DEPTH; e++) begin
-      same_line[e] = slot_data[e][ADDR_W-1:18] == line_data;
+    written_line = '0;
+    for (int e = 0; e < N; e++) begin
+      written_line = written_line | (slot_data[e][ADDR_W-1:18] & {(ADDR_W - 18){written[e]}});
+    end
+    for (int e = 0; e < N; e++) begin
+      written_same[e] = slot_data[e][ADDR_W-1:18] == written_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      for (int j = i + 1; j < N; j++) begin
+        if (written[i]) begin
+          pair_same[i][j] <= written_same[j];
+        end else if (written[j]) begin
+          pair_same[i][j] <= written_same[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      same_line[e] = line_select[e];
+      for (int i = 0; i < N; i++) begin
+        if (i < e) begin
+          same_line[e] = same_line[e] | (line_select[i] && pair_same[i][e]);
+        end
+        if (i > e) begin
+          same_line[e] = same_line[e] | (line_select[i] && pair_same[e][i]);
+        end
+      end
     end
   end
 

@@ -1090,6 +1090,13 @@ module dfu_miss_tracker
     wait_before <= first_lookup && skid_valid;
   end
 
+  // The fill buffer compares a written slot's line with the others an edge after the write
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(line_select & checked_before)));
+    end
+  end
+
   // A token that leaves slot 3 without an answer gives its place back, which is known late, so
   // both sums are made ahead.
   logic [N-1:0][3:0] unplanned_kept;
