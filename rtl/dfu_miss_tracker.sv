@@ -781,19 +781,25 @@ module dfu_miss_tracker
   // An entry reads its descriptor only once its tag-word copy is loaded
   assign fetch_pick = fetch_pick_load ? lowest(fetch_pending & copy_ready) : '0;
 
+  // The heap base is selected by the entries' decoded contexts rather than by the key's context
+  // field, which saves the decode after the entry read. With no entry picked the key reads as zero,
+  // so context 0 is selected then.
+  logic [N_CTX-1:0] fetch_ctx;
+
   always_comb begin
     fetch_key = '0;
+    fetch_ctx = '0;
+    fetch_ctx[0] = !(|fetch_pick_select);
     for (int e = 0; e < N; e++) begin
       fetch_key = fetch_key | (key[e] & {36{fetch_pick_select[e]}});
+      fetch_ctx = fetch_ctx | (key_ctx[e] & {N_CTX{fetch_pick_select[e]}});
     end
   end
 
   always_comb begin
     fetch_heap_base = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      if (fetch_key[35:32] == CTX_W'(c)) begin
-        fetch_heap_base = heap_base[c];
-      end
+      fetch_heap_base = fetch_heap_base | (heap_base[c] & {43{fetch_ctx[c]}});
     end
   end
 
