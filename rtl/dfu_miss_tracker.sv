@@ -978,22 +978,38 @@ module dfu_miss_tracker
   // A request that joins an entry after its lookup was sent, and before its answer is announced, is
   // reported to the bank that holds the lookup with the entry's new requester count, so that the
   // line's next answer waits for this requester too.
+  // The send is registered first and marks its entry an edge later, since the aperture check
+  // reaches lookup_send late. Until then the registered send is counted here.
   logic [N-1:0] lookup_out;
+  logic [N-1:0] lookup_out_now;
+  logic         sent_lookup;
+  logic [N-1:0] sent_entry;
   logic [N-1:0] report;
   logic [1:0]   report_extra;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_lookup <= 1'b0;
+    end else begin
+      sent_lookup <= lookup_send;
+    end
+    sent_entry <= send_pick;
+  end
+
+  assign lookup_out_now = lookup_out | (sent_lookup ? sent_entry : '0);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (alloc_entry[e]) begin
         lookup_out[e] <= 1'b0;
-      end else if (lookup_send && send_pick[e]) begin
+      end else if (sent_lookup && sent_entry[e]) begin
         lookup_out[e] <= 1'b1;
       end
     end
   end
 
   always_comb begin
-    report = join_entry & lookup_out & ~result_final & ~noticed & ~notice_hit;
+    report = join_entry & lookup_out_now & ~result_final & ~noticed & ~notice_hit;
     report_extra = '0;
     for (int e = 0; e < N; e++) begin
       report_extra = report_extra | (waiting[e][1:0] & {2{join_entry[e]}});
@@ -1023,6 +1039,7 @@ module dfu_miss_tracker
       assert (!(miss_valid && !joining) || |alloc_entry);    // a miss always finds a free entry
       assert (!(|(join_entry & entry_full)));                // no fifth requester joins
       assert ($onehot0(more_oldest));                        // one oldest among the wanting entries
+      assert (!(lookup_send && |(send_pick & alloc_entry))); // a sending entry is never allocated
       for (int e = 0; e < N; e++) begin
         assert (!busy[e] || unplanned[e] == 4'(waiting[e]) - 4'(tokens_out[e]));
         assert (busy[e] || !arrived[e]);
