@@ -165,14 +165,9 @@ module dfu_miss_tracker
   logic [61:0]                 copy [N];
 
   // Requesters sit in a ring of four slots: the count of joins and of answers run modulo 8,
-  // and at most four requesters wait at any time.
+  // and at most four requesters wait at any time. Their difference is kept in flops of its own,
+  // so that the match count and the lookup's requesters start from flops.
   logic [N-1:0][2:0] waiting;
-
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      waiting[e] = count[e] - answered[e];
-    end
-  end
 
   // Waiting requesters less the tokens out, kept as a signed count of its own so that the token
   // pick compares a flop with a constant. A write token can take it below zero.
@@ -1043,6 +1038,7 @@ module dfu_miss_tracker
       for (int e = 0; e < N; e++) begin
         assert (!busy[e] || unplanned[e] == 4'(waiting[e]) - 4'(tokens_out[e]));
         assert (busy[e] || !arrived[e]);
+        assert (!busy[e] || waiting[e] == count[e] - answered[e]);
       end
     end
   end
@@ -1222,6 +1218,19 @@ module dfu_miss_tracker
   end
 
   // RESULTS AND COUNTS
+  // A join and an answer are both known late, so both steps of the waiting count are made ahead
+  logic [N-1:0][2:0] waiting_up;
+  logic [N-1:0][2:0] waiting_down;
+  logic [N-1:0]      answering;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      waiting_up[e] = waiting[e] + 3'd1;
+      waiting_down[e] = waiting[e] - 3'd1;
+      answering[e] = done[e] && slot3_respond;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (alloc_entry[e]) begin
@@ -1232,7 +1241,11 @@ module dfu_miss_tracker
         queued[e] <= 1'b0;
         count[e] <= 3'd1;
         answered[e] <= '0;
+        waiting[e] <= 3'd1;
       end else begin
+        if (join_entry[e] != answering[e]) begin
+          waiting[e] <= join_entry[e] ? waiting_up[e] : waiting_down[e];
+        end
         if (checked_before[e]) begin
           fill_null[e] <= null_before;
         end
