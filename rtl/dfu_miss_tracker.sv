@@ -165,14 +165,9 @@ module dfu_miss_tracker
   logic [61:0]                 copy [N];
 
   // Requesters sit in a ring of four slots: the count of joins and of answers run modulo 8,
-  // and at most four requesters wait at any time.
+  // and at most four requesters wait at any time. Their difference is kept in flops of its own,
+  // so that the match count and the lookup's requesters start from flops.
   logic [N-1:0][2:0] waiting;
-
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      waiting[e] = count[e] - answered[e];
-    end
-  end
 
   // Waiting requesters less the tokens out, kept as a signed count of its own so that the token
   // pick compares a flop with a constant. A write token can take it below zero.
@@ -781,19 +776,25 @@ module dfu_miss_tracker
   // An entry reads its descriptor only once its tag-word copy is loaded
   assign fetch_pick = fetch_pick_load ? lowest(fetch_pending & copy_ready) : '0;
 
+  // The heap base is selected by the entries' decoded contexts rather than by the key's context
+  // field, which saves the decode after the entry read. With no entry picked the key reads as zero,
+  // so context 0 is selected then.
+  logic [N_CTX-1:0] fetch_ctx;
+
   always_comb begin
     fetch_key = '0;
+    fetch_ctx = '0;
+    fetch_ctx[0] = !(|fetch_pick_select);
     for (int e = 0; e < N; e++) begin
       fetch_key = fetch_key | (key[e] & {36{fetch_pick_select[e]}});
+      fetch_ctx = fetch_ctx | (key_ctx[e] & {N_CTX{fetch_pick_select[e]}});
     end
   end
 
   always_comb begin
     fetch_heap_base = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      if (fetch_key[35:32] == CTX_W'(c)) begin
-        fetch_heap_base = heap_base[c];
-      end
+      fetch_heap_base = fetch_heap_base | (heap_base[c] & {43{fetch_ctx[c]}});
     end
   end
 
@@ -972,22 +973,38 @@ module dfu_miss_tracker
   // A request that joins an entry after its lookup was sent, and before its answer is announced, is
   // reported to the bank that holds the lookup with the entry's new requester count, so that the
   // line's next answer waits for this requester too.
+  // The send is registered first and marks its entry an edge later, since the aperture check
+  // reaches lookup_send late. Until then the registered send is counted here.
   logic [N-1:0] lookup_out;
+  logic [N-1:0] lookup_out_now;
+  logic         sent_lookup;
+  logic [N-1:0] sent_entry;
   logic [N-1:0] report;
   logic [1:0]   report_extra;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_lookup <= 1'b0;
+    end else begin
+      sent_lookup <= lookup_send;
+    end
+    sent_entry <= send_pick;
+  end
+
+  assign lookup_out_now = lookup_out | (sent_lookup ? sent_entry : '0);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (alloc_entry[e]) begin
         lookup_out[e] <= 1'b0;
-      end else if (lookup_send && send_pick[e]) begin
+      end else if (sent_lookup && sent_entry[e]) begin
         lookup_out[e] <= 1'b1;
       end
     end
   end
 
   always_comb begin
-    report = join_entry & lookup_out & ~result_final & ~noticed & ~notice_hit;
+    report = join_entry & lookup_out_now & ~result_final & ~noticed & ~notice_hit;
     report_extra = '0;
     for (int e = 0; e < N; e++) begin
       report_extra = report_extra | (waiting[e][1:0] & {2{join_entry[e]}});
@@ -1017,9 +1034,11 @@ module dfu_miss_tracker
       assert (!(miss_valid && !joining) || |alloc_entry);    // a miss always finds a free entry
       assert (!(|(join_entry & entry_full)));                // no fifth requester joins
       assert ($onehot0(more_oldest));                        // one oldest among the wanting entries
+      assert (!(lookup_send && |(send_pick & alloc_entry))); // a sending entry is never allocated
       for (int e = 0; e < N; e++) begin
         assert (!busy[e] || unplanned[e] == 4'(waiting[e]) - 4'(tokens_out[e]));
         assert (busy[e] || !arrived[e]);
+        assert (!busy[e] || waiting[e] == count[e] - answered[e]);
       end
     end
   end
@@ -1088,6 +1107,13 @@ module dfu_miss_tracker
     end
     null_before <= check_null;
     wait_before <= first_lookup && skid_valid;
+  end
+
+  // The fill buffer compares a written slot's line with the others an edge after the write
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(line_select & checked_before)));
+    end
   end
 
   // A token that leaves slot 3 without an answer gives its place back, which is known late, so
@@ -1192,6 +1218,19 @@ module dfu_miss_tracker
   end
 
   // RESULTS AND COUNTS
+  // A join and an answer are both known late, so both steps of the waiting count are made ahead
+  logic [N-1:0][2:0] waiting_up;
+  logic [N-1:0][2:0] waiting_down;
+  logic [N-1:0]      answering;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      waiting_up[e] = waiting[e] + 3'd1;
+      waiting_down[e] = waiting[e] - 3'd1;
+      answering[e] = done[e] && slot3_respond;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (alloc_entry[e]) begin
@@ -1202,7 +1241,11 @@ module dfu_miss_tracker
         queued[e] <= 1'b0;
         count[e] <= 3'd1;
         answered[e] <= '0;
+        waiting[e] <= 3'd1;
       end else begin
+        if (join_entry[e] != answering[e]) begin
+          waiting[e] <= join_entry[e] ? waiting_up[e] : waiting_down[e];
+        end
         if (checked_before[e]) begin
           fill_null[e] <= null_before;
         end
