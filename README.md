@@ -26,7 +26,7 @@ The RTL was frozen for layout at commit a9181b9 and changed after it at commits 
 because the bench failed (the tag bank's notice a cycle ahead, fills in bound order and join
 reports). The layouts come from older RTL. The partition of run P25 is the RTL of commit 142a134,
 routed at -116.4 ps of setup, and its workload run passes on the final netlist, which gives its power
-(33.83 mW) and drop (0.395%). Main's RTL is placed (run P26) at -45.0 ps, and the top on the merged
+(33.83 mW) and drop (0.395%). Main's RTL is placed (run P27) at -41.5 ps, and the top on the merged
 RTL has been placed and globally routed on interim views of P25 (runs T30 and T31), which led to
 wider channels beside the tag banks. The top's routed layout comes from the RTL before the freeze.
 
@@ -37,12 +37,12 @@ from the RTL of commit 0520593 and the synthesis script of that time, and T22 to
 the top on P21's routed views. T24 to T27 come from the top's RTL of commit 1adce5f, which registers
 the R data once for each column of partitions, and a synthesis that maps register arrays to flops
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
-029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134 and P26 that of
-commit 89283b8. Bench figures are from the RTL and the bench of commit 89283b8.
+029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134, P26 that of
+commit 89283b8 and P27 that of commit 9d32fe7. Bench figures are from the RTL and the bench of commit 89283b8.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -45.0 ps on the RTL of this commit, -20.7 ps on that of commit 142a134, top -7.4 ps on that of commit 142a134; routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P26, P25, T31, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -41.5 ps on the RTL of this commit, -20.7 ps on that of commit 142a134, top -7.4 ps on that of commit 142a134; routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P27, P25, T31, T27 | open |
 | hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
 | clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
@@ -53,7 +53,7 @@ commit 89283b8. Bench figures are from the RTL and the bench of commit 89283b8.
 | SLVT share | at most 28% of cells | 4.9% routed | P25 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | partition 0.395% at the workload's peak, fed at its M6 pins (sign-off); the top not measured on the merged RTL | P25 | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | 70,411 and 52,739 at synthesis on the RTL of this commit; 72,367 for the partition and 53,261 for the top (older RTL) after placement | P25, T25, synthesis in the record of fills in bound order | planned sizes corrected |
+| cell estimates | 26,000 a partition, 16,000 at the top | 72,411 and 52,739 at synthesis on the RTL of this commit; 77,005 for the partition and 53,261 for the top (older RTL) after placement | P27, T25, synthesis in the records of fills in bound order and P27 | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final netlists of both levels | bench `bist`, `make final-bench-gate`, T27 and P21 | met in the BIST checks; the run fails on the fill bound |
 
 ## Building
