@@ -27,14 +27,14 @@ set dir_height [micron [[$dir0 getMaster] getHeight]]
 
 # OUTLINE
 # Two columns of partitions with 6 um channels between them and to the die edges, and the spine
-# between the rows. Each bank's line macro and directory stand in one column in the spine, 10 um from
-# the partitions above and below, so the spine is that column's height unless the top's own cells
-# need more room at 60%. The macros block M4, so every east-west net of the spine passes a column on
-# M6 or in those two channels. With 6 um, a global route of the placed top left 870 gcells over
-# capacity after 5 rounds, all but 3 of them over bank 1's column, which the AXI4 traffic from the
-# east end has to pass, and 10 um left 11 (runs T30 and T31).
+# between the rows. Each bank's line macro and directory stand in one column in the spine, 8 um from
+# the partitions above and below, the widest channel the specification allows, so the spine is that
+# column's height unless the top's own cells need more room at 60%. The macros block M4, so every
+# east-west net of the spine passes a column on M6 or in those two channels. A global route of the
+# placed top at 5 rounds left 870 gcells over capacity with 6 um, all but 3 of them over bank 1's
+# column, which the AXI4 traffic from the east end has to pass, and 34 with 8 um (runs T30 and T32P).
 set channel 6.0
-set column_channel 10.0
+set column_channel 8.0
 set utilization 0.60
 set placement_growth 1.05
 set cell_area 0
