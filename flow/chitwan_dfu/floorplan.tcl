@@ -46,10 +46,9 @@ foreach inst [$block getInsts] {
 set width [expr {2 * $part_width + 3 * $channel}]
 set column_height [expr {$line_height + $dir_height}]
 set macro_area [expr {2 * $line_width * $line_height + 2 * [micron [micron [[$dir0 getMaster] getArea]]]}]
-set spine_height [expr {max($column_height + 2 * $column_channel,
-                            ($cell_area * $placement_growth / $utilization + $macro_area) / $width)}]
 set row 0.27
-set spine_height [expr {ceil($spine_height / $row) * $row}]
+set spine_height [expr {max(floor(($column_height + 2 * $column_channel) / $row) * $row,
+                            ceil(($cell_area * $placement_growth / $utilization + $macro_area) / $width / $row) * $row)}]
 set height [expr {2 * $part_height + $spine_height + 2 * $channel}]
 set width [expr {ceil($width / 0.054) * 0.054}]
 set height [expr {ceil($height / $row) * $row}]
@@ -100,6 +99,15 @@ foreach inst [list $part0 $part1 $part2 $part3 $line0 $dir0 $line1 $dir1] {
   set box [$inst getBBox]
   puts [format "block %s %s at %.3f %.3f %.3f %.3f" [$inst getName] [$inst getOrient] \
     [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+}
+
+# The spine is rounded down to whole rows, so the columns' channels stay within the limit after the
+# grid snap. A spine that the cells make taller would widen them.
+set below [expr {[micron [[$line0 getBBox] yMin]] - [micron [[$part2 getBBox] yMax]]}]
+set above [expr {[micron [[$part0 getBBox] yMin]] - $dir_y - $dir_height}]
+puts [format "column channels: %.3f um below, %.3f um above" $below $above]
+if {max($below, $above) > $column_channel} {
+  error "a tag-bank column stands more than $column_channel um from a partition"
 }
 
 # PINS
