@@ -14,7 +14,9 @@ BENCH_SRC   := tb/sram/dfu_sram_fault_pkg.sv $(sort $(wildcard tb/sram/fake*.sv)
                model/dfu_ref_model.sv tb/dfu_tb_pkg.sv tb/chitwan_dfu_tb.sv
 BENCH_INC   := tb/chitwan_dfu_runs.svh
 
-VERILATOR_BENCH := verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique \
+# The RTL's assertions are compiled in. The first one that fails stops the run with an %Error
+# line, so the run fails.
+VERILATOR_BENCH := verilator --binary --timing --assert -j $(THREADS) --timescale 1ns/1ps --x-initial unique \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Itb --top-module $(BENCH_TOP)
 
 .PHONY: bench bench-one bench-build
