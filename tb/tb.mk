@@ -140,6 +140,32 @@ bench-bad: $(BENCH_BIN)
 	@$(call bench_fails,bench_partition_response_late,config,lane bound)
 	@$(call bench_fails,bench_bank_next_line_late,resets,bank lane bound)
 
+# ASSERTION BAD INPUT
+# An RTL patch that one of the RTL's own assertions must catch: the tracker offers a first fill
+# slot in the cycle that its beat lands, so the fill buffer's line select meets a slot written at
+# the last edge. The workload run must fail, and its first failed assertion must be the tracker's
+# pair assertion, since the run stops there.
+ASSERT_BAD_DIR  := build/bench_assert_bad
+ASSERT_BAD_CASE := bench_assert_first_slot_at_landing
+ASSERT_BAD_LOG  := $(ASSERT_BAD_DIR)/logs/workload.log
+
+.PHONY: bench-assert-bad
+bench-assert-bad:
+	@rm -rf $(ASSERT_BAD_DIR); mkdir -p $(ASSERT_BAD_DIR); cp -r rtl $(ASSERT_BAD_DIR)/rtl; \
+	patch -s --fuzz=0 -d $(ASSERT_BAD_DIR) -p1 < tests/cases/$(ASSERT_BAD_CASE).patch || \
+	  { echo "bench-assert-bad: $(ASSERT_BAD_CASE) does not apply to rtl/"; exit 1; }; \
+	line=$$(grep -n 'assert (!(|(line_select & checked_before)));' rtl/dfu_miss_tracker.sv | cut -d: -f1); \
+	[ -n "$$line" ] || { echo "bench-assert-bad: the pair assertion is missing from rtl/dfu_miss_tracker.sv"; exit 1; }; \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ASSERT_BAD_DIR) BENCH_RTL_DIR=$(ASSERT_BAD_DIR)/rtl BENCH_RUNS=workload \
+	  > $(ASSERT_BAD_DIR)/make.log 2>&1; \
+	grep -q '^workload  *FAIL ' $(ASSERT_BAD_DIR)/make.log || \
+	  { echo "bench-assert-bad: the workload run did not fail (log $(ASSERT_BAD_DIR)/make.log)"; exit 1; }; \
+	first=$$(grep -m 1 'Assertion failed' $(ASSERT_BAD_LOG)); \
+	case "$$first" in \
+	  *"dfu_miss_tracker.sv:$$line: "*) echo "bench-assert-bad: $(ASSERT_BAD_CASE): the workload run stops on dfu_miss_tracker.sv:$$line, as it must";; \
+	  *) echo "bench-assert-bad: $(ASSERT_BAD_CASE): the run did not stop on dfu_miss_tracker.sv:$$line (log $(ASSERT_BAD_LOG))"; exit 1;; \
+	esac
+
 # FOUR-STATE RESET SIMULATION
 # Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since
 # Icarus cannot read it; FOUR_STATE_NETLIST="TOP PARTITION" simulates netlists with the kit's cell
