@@ -57,7 +57,8 @@
     "plusargs": [
       "+test=workload",
       "+test=hazards",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=macros"
     ],
     "timescale": "1ns/1ps"
   },

@@ -255,6 +255,94 @@
     write_run_bit(1'b0);
   endtask
 
+  // PARTITION MACROS
+  // No traffic runs while the engines do, so this run judges done, the fail flags, the signatures
+  // and the reopened ports, and not the fill order. Only the first 65 status bits are shifted out,
+  // since they hold partition 0's macros.
+  localparam int PARTITION_STATUS = 17 + 3 * 16;
+
+  task automatic cache_pool_lines(int count);
+    for (int n = 0; n < 4; n++) for (int i = 0; i < count; i++) offer(n, 0, pool[n][i].index);
+    quiesce();
+  endtask
+
+  task automatic expect_cleared_after_run();
+    quiesce();
+    touched.delete();
+    fork
+      expect_all_lines_invalid(24);
+      expect_status_clear();
+    join
+  endtask
+
+  task automatic run_macros();
+    logic [STATUS_BITS-1:0] captured;
+    realtime                ignored;
+    logic [31:0]            index;
+    int                     macro;
+    int                     stuck_bit;
+    bit                     stuck_value;
+
+    start_run(1'b0);
+    check_latency = 1'b0;
+    latency_random = 1'b1;
+    latency_low = 16;
+    latency_high = 32;
+    max_input_wait = 20000;
+    for (int k = 0; k < 16; k++) good_signature[k] = reference_model::bist_signature(macro_depth(k), macro_width(k), -1, 1'b0);
+    for (int n = 0; n < 4; n++) build_hot_pool(n, 0);
+    tap_reset();
+
+    // GOOD MACROS
+    phase("good macros");
+    cache_pool_lines(24);
+    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS);
+    expect_cleared_after_run();
+
+    // RUN BIT FALLS IN THE MARCH PASSES
+    phase("run bit falls in the march passes");
+    cache_pool_lines(24);
+    write_run_bit(1'b1);
+    cycles(1500);
+    tap_data(1, '0, captured, ignored);
+    expect_cleared_after_run();
+
+    // RUN BIT FALLS IN THE DRAIN
+    // One read is held well past both TAP writes, so that partition 0 is still draining when the
+    // run bit falls.
+    phase("run bit falls in the drain");
+    index = find_index(0, 0, -1, 0);
+    hold_delay = 900;
+    hold_release_cycle = -1;
+    hold_group.push_back(descriptor_addr_of(0, 0, index));
+    offer(0, 0, index);
+    while (hold_release_cycle < 0) @(negedge clk);
+    write_run_bit(1'b1);
+    tap_data(1, '0, captured, ignored);
+    if (cycle >= hold_release_cycle) fail("the held read returned before the run bit fell", "bist");
+    quiesce();
+    fork
+      expect_status_clear();
+      begin
+        for (int n = 0; n < 4; n++) for (int i = 0; i < 8; i++) offer(n, 0, pool[n][i].index);
+        quiesce();
+      end
+    join
+
+    // STUCK OUTPUT
+    phase("stuck output on a partition macro");
+    macro = rng.range(0, 2);
+    stuck_bit = rng.range(0, macro_width(macro) - 1);
+    stuck_value = rng.chance(500);
+    fault_path = macro_path(macro);
+    fault_bit = stuck_bit;
+    fault_kind = stuck_value ? FAULT_READ_STUCK_1 : FAULT_READ_STUCK_0;
+    $display("INFO stuck-at-%0d output bit %0d on macro %0d (%s)", stuck_value, stuck_bit, macro, fault_path);
+    bist_complete_run(macro, stuck_bit, stuck_value, PARTITION_STATUS);
+    fault_kind = FAULT_NONE;
+    expect_cleared_after_run();
+  endtask
+
   // CONFIGURATION
   function automatic context_entry_t variant_entry(int context_number);
     context_entry_t entry;

@@ -318,6 +318,7 @@ module chitwan_dfu_tb;
     case (test_name)
       "workload": limit_us = 40.0;
       "bist":     limit_us = 120.0;
+      "macros":   limit_us = 60.0;
       "resets":   limit_us = 80.0;
       default:    limit_us = 40.0;
     endcase
@@ -2017,6 +2018,7 @@ module chitwan_dfu_tb;
       "hazards":  run_hazards();
       "resets":   run_resets();
       "stalls":   run_stalls();
+      "macros":   run_macros();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
