@@ -58,7 +58,8 @@
       "+test=workload",
       "+test=hazards",
       "+test=stalls",
-      "+test=macros"
+      "+test=macros",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

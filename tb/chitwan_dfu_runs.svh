@@ -1136,3 +1136,263 @@
     cycles(1200);
     quiesce();
   endtask
+
+  // CORNERS
+  // Short cases whose outcome follows from one rule of the cache or of a check, each with every
+  // answer required to hit or to miss where the rule decides it.
+
+  // Every set of every partition takes six fills and four hits. A fill takes an invalid way, else
+  // the way not used last, and both fills and hits count as a use, so each hit below is decided
+  // by the replacement of the fill before it.
+  task automatic replacement_step(logic [31:0] index [4][128], bit must_miss, bit must_hit);
+    for (int n = 0; n < 4; n++) for (int set = 0; set < 128; set++) offer(n, 0, index[n][set], 0, must_miss, must_hit);
+    quiesce();
+  endtask
+
+  task automatic replacement_order();
+    logic [31:0] line [6][4][128];
+    for (int l = 0; l < 6; l++) for (int n = 0; n < 4; n++) for (int set = 0; set < 128; set++) line[l][n][set] = find_index(n, 0, set, 0);
+    replacement_step(line[0], 1'b1, 1'b0);   // A into way 0
+    replacement_step(line[1], 1'b1, 1'b0);   // B into way 1
+    replacement_step(line[2], 1'b1, 1'b0);   // C replaces A
+    replacement_step(line[1], 1'b0, 1'b1);
+    replacement_step(line[2], 1'b0, 1'b1);
+    replacement_step(line[3], 1'b1, 1'b0);   // D replaces B
+    replacement_step(line[4], 1'b1, 1'b0);   // E replaces C
+    replacement_step(line[3], 1'b0, 1'b1);
+    replacement_step(line[5], 1'b1, 1'b0);   // F replaces E, since D was used last
+    replacement_step(line[3], 1'b0, 1'b1);
+  endtask
+
+  // Hits to one set at every offset from a fill to a set that differs from it in one index bit.
+  // The fill takes the way of the resident that is being hit, in its first round an empty way 0
+  // and in its second an empty way 1. Each partition takes one case at a time.
+  task automatic neighbour_fills(int hit_set [4], int fill_set [4]);
+    logic [31:0] resident [4][2];
+    logic [31:0] incoming;
+    void'(send_invalidate(4'hF, 0, 1'b1));
+    wait_command_idle();
+    for (int r = 0; r < 2; r++) begin
+      for (int n = 0; n < 4; n++) begin
+        resident[n][r] = find_index(n, 0, hit_set[n], 0);
+        offer(n, 0, resident[n][r]);
+      end
+      quiesce();
+    end
+    for (int r = 0; r < 2; r++) begin
+      hold_delay = 40;
+      hold_spacing = 1;
+      hold_release_cycle = -1;
+      for (int n = 0; n < 4; n++) begin
+        incoming = find_index(n, 0, fill_set[n], 0);
+        hold_group.push_back(descriptor_addr_of(n, 0, incoming));
+        offer(n, 0, incoming, 0, 1'b1);
+      end
+      while (hold_release_cycle < 0) @(negedge clk);
+      for (int n = 0; n < 4; n++) begin
+        for (int offset = -14; offset <= 16; offset++) offer(n, 0, resident[n][r], hold_release_cycle + offset, 1'b0, 1'b1);
+      end
+      quiesce();
+    end
+  endtask
+
+  // Two descriptors of one set stay in its tag word after an invalidate, so their refills take
+  // their own ways, and their tag writes close together must leave both ways valid.
+  task automatic close_refills(int set, int spacing, bit swap);
+    logic [31:0] first [4];
+    logic [31:0] second [4];
+    void'(send_invalidate(4'hF, 0, 1'b1));
+    wait_command_idle();
+    for (int n = 0; n < 4; n++) begin
+      first[n] = find_index(n, 0, set, 0);
+      second[n] = find_index(n, 0, set, 0);
+      offer(n, 0, first[n]);
+    end
+    quiesce();
+    for (int n = 0; n < 4; n++) offer(n, 0, second[n]);
+    quiesce();
+    void'(send_invalidate(4'hF, 0, 1'b1));
+    wait_command_idle();
+    hold_spacing = spacing;
+    hold_delay = 24;
+    for (int n = 0; n < 4; n++) begin
+      hold_group.push_back(descriptor_addr_of(n, 0, swap ? second[n] : first[n]));
+      hold_group.push_back(descriptor_addr_of(n, 0, swap ? first[n] : second[n]));
+      offer(n, 0, first[n], 0, 1'b1);
+      offer(n, 0, second[n], 0, 1'b1);
+    end
+    quiesce();
+    for (int n = 0; n < 4; n++) begin
+      offer(n, 0, first[n], 0, 1'b0, 1'b1);
+      offer(n, 0, second[n], 0, 1'b0, 1'b1);
+    end
+    quiesce();
+  endtask
+
+  // A descriptor of context 1 found with the standard entry, which it passes, whose last byte is
+  // the last of a granule, or lies d bytes into one. In the second kind a carry lost at bit k of the
+  // limit compare takes 2^(k+1) from the overshoot, so it shows when d < 2^(k+1) and base and
+  // size differ in bit k; the bits that a descriptor shows this way are returned.
+  function automatic logic [31:0] find_extent_end(int n, bit over, logic [11:0] shown_before, output logic [35:0] granule,
+                                                  output logic [11:0] shown);
+    context_entry_t entry;
+    entry = standard_entry(n, 1);
+    for (int tries = 0; tries < 400000; tries++) begin
+      logic [31:0]  index;
+      outcome_t     outcome;
+      logic [255:0] word;
+      logic [48:0]  last;
+      logic [11:0]  differ;
+      fresh_next[n] = fresh_next[n] + 1;
+      index = {8'h0, fresh_next[n][23:0]};
+      outcome = model.evaluate_with(entry, 1, index, model.tag_base, model.tag_generation);
+      if (outcome.null_response || model.placement(outcome.descriptor_addr) != PLACE_WARM) continue;
+      word = model.memory_word(outcome.descriptor_addr);
+      last = {1'b0, word[47:0]} + {17'd0, word[95:64]} - 49'd1;
+      differ = word[11:0] ^ word[75:64];
+      shown = '0;
+      for (int k = 0; k < 12; k++) shown[k] = differ[k] && int'(last[11:0]) < (2 << k);
+      if (over ? (shown & ~shown_before) == '0 : last[11:0] != 12'hFFF) continue;
+      granule = last[47:12];
+      return index;
+    end
+    fail($sformatf("bench found no descriptor of core %0d ending near a granule edge", n));
+    granule = '0;
+    shown = '0;
+    return 32'h0;
+  endfunction
+
+  // A last byte past the limit fails and one on the limit passes. The first kind is drawn until
+  // its descriptors show a lost carry at every one of the low twelve bits. Each descriptor has a
+  // context entry of its own.
+  task automatic aperture_ends();
+    logic [11:0] shown_all;
+    int          cases;
+    shown_all = '0;
+    cases = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int i = 0; i < (kind == 0 ? 12 : 4) && !(kind == 0 && shown_all == 12'hFFF); i++) begin
+        int             n;
+        int             context_number;
+        logic [31:0]    index;
+        logic [35:0]    granule;
+        logic [11:0]    shown;
+        context_entry_t entry;
+        n = cases % 4;
+        context_number = 1 + (cases / 4) % (N_CTX - 1);
+        index = find_extent_end(n, kind == 0, shown_all, granule, shown);
+        if (kind == 0) shown_all = shown_all | shown;
+        entry = standard_entry(n, 1);
+        entry.aperture_limit = kind == 0 ? granule - 36'd1 : granule;
+        void'(send_context_write(4'(1 << n), context_number, entry));
+        wait_command_idle();
+        offer(n, context_number, index, 0, 1'b1);
+        cases++;
+        if (cases % 4 == 0) quiesce();
+      end
+    end
+    quiesce();
+    if (shown_all != 12'hFFF) fail($sformatf("descriptors past the limit show a lost carry only at bits %03h", shown_all));
+  endtask
+
+  // Each context takes a heap count of alternating bits and then its complement, and answers the
+  // last index within it with a descriptor and the first outside with null, so that no count bit
+  // can be lost either way. The heap base puts both indices on valid descriptors.
+  task automatic heap_counts();
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      logic [31:0] count;
+      logic [31:0] last_index [N_CTX];
+      logic [47:0] target;
+      count = pattern == 0 ? 32'hAAAA_AAAA : 32'h5555_5555;
+      target = standard_entry(0, 1).heap_base + 48'h10_0000;
+      for (int c = 0; c < N_CTX; c++) begin
+        context_entry_t entry;
+        context_entry_t probe;
+        entry = standard_entry(0, 1);
+        entry.heap_count = count;
+        do begin
+          target = target + 48'd32;
+          entry.heap_base = target - ({16'd0, count - 32'd1} << 5);
+          probe = entry;
+          probe.heap_count = count + 32'd1;
+        end while (model.evaluate_with(probe, c, count - 32'd1, model.tag_base, model.tag_generation).null_response ||
+                   model.evaluate_with(probe, c, count, model.tag_base, model.tag_generation).null_response ||
+                   model.placement(target) != PLACE_WARM || model.placement(target + 48'd32) != PLACE_WARM);
+        void'(send_context_write(4'hF, c, entry));
+        last_index[c] = count - 32'd1;
+      end
+      wait_command_idle();
+      for (int n = 0; n < 4; n++) begin
+        for (int c = 0; c < N_CTX; c++) begin
+          offer(n, c, last_index[c], 0, 1'b1);
+          offer(n, c, last_index[c] + 32'd1);
+        end
+      end
+      quiesce();
+    end
+  endtask
+
+  // Every tracker entry of every partition takes four requesters, and the fifth request of each
+  // descriptor waits at the input until its fill has answered. Every other descriptor fails its
+  // aperture check, and the second round swaps which, so that each entry also answers null.
+  task automatic full_entries();
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] index [4][TRACKER_DEPTH];
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < TRACKER_DEPTH; i++) index[n][i] = find_index(n, 0, -1, i % 2 == round ? 4 : 0);
+      end
+      latency_random = 1'b0;
+      latency_fixed = 300;
+      for (int r = 0; r <= MAX_REQUESTERS; r++) begin
+        for (int n = 0; n < 4; n++) for (int i = 0; i < TRACKER_DEPTH; i++) offer(n, 0, index[n][i]);
+      end
+      quiesce();
+    end
+    latency_random = 1'b1;
+  endtask
+
+  task automatic run_corners();
+    start_run(1'b0);
+    latency_random = 1'b1;
+    latency_low = 16;
+    latency_high = 32;
+
+    // REPLACEMENT ORDER
+    phase("replacement order");
+    replacement_order();
+
+    // NEIGHBOUR SETS
+    phase("fills to neighbour sets");
+    for (int step = 0; step < 4; step++) begin
+      int hit_set [4];
+      int fill_set [4];
+      for (int n = 0; n < 4; n++) begin
+        int index_bit;
+        int base;
+        index_bit = (4 * step + n) % 7;
+        base = 7'h55 & ~(1 << index_bit);
+        hit_set[n] = step < 2 ? base : base | (1 << index_bit);
+        fill_set[n] = hit_set[n] ^ (1 << index_bit);
+      end
+      neighbour_fills(hit_set, fill_set);
+    end
+
+    // CLOSE REFILLS
+    phase("close refills into both ways");
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      close_refills(20 + spacing, spacing, 1'b0);
+      close_refills(30 + spacing, spacing, 1'b1);
+    end
+
+    // FULL ENTRIES
+    phase("four requesters on every entry");
+    full_entries();
+
+    // APERTURE ENDS
+    phase("aperture ends");
+    aperture_ends();
+
+    // HEAP COUNTS
+    phase("heap counts");
+    heap_counts();
+  endtask

@@ -2019,6 +2019,7 @@ module chitwan_dfu_tb;
       "resets":   run_resets();
       "stalls":   run_stalls();
       "macros":   run_macros();
+      "corners":  run_corners();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
