@@ -1351,6 +1351,30 @@
     latency_random = 1'b1;
   endtask
 
+  // Entries are taken lowest first, so entry e holds the last of e + 1 fresh misses. Its four
+  // requesters come eight cycles apart and its fifth request comes after the joins have been
+  // counted, with the read still in flight, and must wait at the input. The input closes while
+  // fewer than two entries are free, so the last two entries are left out.
+  task automatic fifth_requests();
+    for (int round = 0; round < 6; round++) begin
+      longint start;
+      start = cycle + 40;
+      latency_random = 1'b0;
+      latency_fixed = 160;
+      for (int n = 0; n < 4; n++) begin
+        int          entry;
+        logic [31:0] index;
+        entry = (4 * round + n) % (TRACKER_DEPTH - 2);
+        for (int i = 0; i < entry; i++) offer(n, 0, find_index(n, 0, -1, 2));
+        index = find_index(n, 0, -1, 0);
+        for (int r = 0; r < MAX_REQUESTERS; r++) offer(n, 0, index, start + 8 * r);
+        offer(n, 0, index, start + 8 * MAX_REQUESTERS + 8);
+      end
+      quiesce();
+    end
+    latency_random = 1'b1;
+  endtask
+
   task automatic run_corners();
     start_run(1'b0);
     latency_random = 1'b1;
@@ -1385,8 +1409,9 @@
     end
 
     // FULL ENTRIES
-    phase("four requesters on every entry");
+    phase("four requesters and a fifth on every entry");
     full_entries();
+    fifth_requests();
 
     // APERTURE ENDS
     phase("aperture ends");
