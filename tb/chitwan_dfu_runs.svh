@@ -1229,6 +1229,61 @@
     quiesce();
   endtask
 
+  // Two descriptors cached in one set and invalidated leave their tags in its tag word. A fresh
+  // fill then takes way 0 and a refill of the second right behind it keeps way 1, so the refill's
+  // tag word must carry the fresh tag that the fill before it wrote. The cores hold their
+  // responses meanwhile, so that the pipeline also stops around the two writes, and latency is
+  // not judged until they are taken.
+  task automatic frozen_refills(int set, int spacing);
+    logic [31:0] evicted [4];
+    logic [31:0] kept [4];
+    logic [31:0] fresh [4];
+    logic [31:0] other [4];
+    void'(send_invalidate(4'hF, 0, 1'b1));
+    wait_command_idle();
+    for (int n = 0; n < 4; n++) begin
+      evicted[n] = find_index(n, 0, set, 0);
+      kept[n] = find_index(n, 0, set, 0);
+      fresh[n] = find_index(n, 0, set, 0);
+      other[n] = find_index(n, 0, (set + 64) % 128, 0);
+      offer(n, 0, evicted[n]);
+    end
+    quiesce();
+    for (int n = 0; n < 4; n++) offer(n, 0, kept[n]);
+    quiesce();
+    void'(send_invalidate(4'hF, 0, 1'b1));
+    wait_command_idle();
+    for (int n = 0; n < 4; n++) offer(n, 0, other[n]);
+    quiesce();
+
+    check_latency = 1'b0;
+    for (int n = 0; n < 4; n++) profile[n].backpressure_permille = 500 + 130 * n;
+    hold_spacing = spacing;
+    hold_delay = 40;
+    hold_release_cycle = -1;
+    for (int n = 0; n < 4; n++) begin
+      hold_group.push_back(descriptor_addr_of(n, 0, fresh[n]));
+      hold_group.push_back(descriptor_addr_of(n, 0, kept[n]));
+      offer(n, 0, fresh[n], 0, 1'b1);
+      offer(n, 0, kept[n], 0, 1'b1);
+    end
+    while (hold_release_cycle < 0) @(negedge clk);
+    for (int n = 0; n < 4; n++) begin
+      for (int offset = -40; offset <= 20; offset++) offer(n, 0, other[n], hold_release_cycle + offset);
+    end
+    quiesce();
+    for (int n = 0; n < 4; n++) profile[n].backpressure_permille = 0;
+    cycles(4);
+    check_latency = 1'b1;
+
+    for (int n = 0; n < 4; n++) begin
+      offer(n, 0, fresh[n], 0, 1'b0, 1'b1);
+      offer(n, 0, kept[n], 0, 1'b0, 1'b1);
+      offer(n, 0, evicted[n], 0, 1'b1);
+    end
+    quiesce();
+  endtask
+
   // A descriptor of context 1 found with the standard entry, which it passes, whose last byte is
   // the last of a granule, or lies d bytes into one. In the second kind a carry lost at bit k of the
   // limit compare takes 2^(k+1) from the overshoot, so it shows when d < 2^(k+1) and base and
@@ -1406,6 +1461,13 @@
     for (int spacing = 1; spacing <= 3; spacing++) begin
       close_refills(20 + spacing, spacing, 1'b0);
       close_refills(30 + spacing, spacing, 1'b1);
+    end
+
+    // FROZEN REFILLS
+    phase("refills behind a fill with the pipeline stopped");
+    for (int spacing = 1; spacing <= 2; spacing++) begin
+      frozen_refills(40 + spacing, spacing);
+      frozen_refills(50 + spacing, spacing);
     end
 
     // FULL ENTRIES
