@@ -57,7 +57,9 @@
     "plusargs": [
       "+test=workload",
       "+test=hazards",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=macros",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },
