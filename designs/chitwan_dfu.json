@@ -73,7 +73,9 @@
       "+test=errors",
       "+test=hazards",
       "+test=resets",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=macros",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

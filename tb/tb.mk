@@ -5,7 +5,7 @@ BENCH_LOGS  := $(BENCH_DIR)/logs
 BENCH_CLOCK := 0.943
 
 # Runs as test[:seed], in the order that design.json lists them.
-BENCH_RUNS  := workload bist config tags errors hazards resets stalls
+BENCH_RUNS  := workload bist config tags errors hazards resets stalls macros corners
 
 ICG_MODEL   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL_DIR ?= rtl
