@@ -205,6 +205,13 @@ its own, so that result ends the hold and the fill answers in the token that mee
 keeps a second flag for this, set by a notice and cleared only at allocation, because the flag
 that plans the fill is cleared when a token leaves before the result.
 
+The same can happen between partitions. Each partition plans a line's answers from its own notices,
+and the bank announces them one a cycle in its order, so a token planned before the notice could
+answer a later waiter of the line ahead of an earlier waiter in another partition. The tokens that
+an entry has in flight at its first notice therefore only write, and the fill is planned again from
+the notice. A token planned at the edge that brings the notice still answers, since it cannot
+leave before a fill planned from an earlier notice.
+
 A request for a descriptor that is already in flight joins its tracker entry as it leaves slot 4,
 four edges after its acceptance. If its answer were planned only then, a request accepted two to
 four edges after the descriptor's R beat would be transferred 13 edges after its acceptance, later

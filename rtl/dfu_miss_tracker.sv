@@ -597,6 +597,35 @@ module dfu_miss_tracker
     end
   end
 
+  // NOTICE HOLD
+  // The tokens that an entry has in flight at its first notice were planned before it. One of them
+  // could meet the result and answer ahead of an earlier waiter of the line in another partition,
+  // which plans from its own notice, so they only write and the entry answers again from the notice.
+  // The count is kept apart from the answer hold, whose load is the tracker's longest path.
+  logic [N-1:0][2:0] notice_count;
+  logic [N-1:0]      notice_hold;
+  logic [N-1:0]      first_notice;
+
+  assign first_notice = notice_hit & ~line_answer;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (!rst_n || alloc_entry[e]) begin
+        notice_count[e] <= '0;
+      end else if (first_notice[e]) begin
+        notice_count[e] <= tokens_out[e] - 3'(slot3_done && slot3_pick[e]);
+      end else if (slot3_done && slot3_pick[e] && notice_hold[e]) begin
+        notice_count[e] <= notice_count[e] - 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      notice_hold[e] = notice_count[e] != 3'd0;
+    end
+  end
+
   // TOKEN READS
   // Entry reads are AND-OR multiplexers on a one-hot or decoded entry number. The planned token
   // reads its key and tag-word copy here, so that the copy is registered into slot 0.
@@ -711,7 +740,8 @@ module dfu_miss_tracker
 
   assign slot3_final = slot3_null || slot3_result_final || slot3_bypass_final;
   assign slot3_good = !slot3_null && (slot3_result_final ? slot3_result_good : slot3_bypass_good);
-  assign slot3_respond = slot3_final && slot3_answered != slot3_count && !(|(answer_hold & ~answer_direct & slot3_pick));
+  assign slot3_respond = slot3_final && slot3_answered != slot3_count
+                       && !(|(((answer_hold & ~answer_direct) | notice_hold) & slot3_pick));
 
   // R BEAT
   // Each entry decodes the beat's slot for itself into the landing flops, which then write the
