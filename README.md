@@ -19,8 +19,11 @@ Every open item is listed in `signoff/pending` and the run records.
 The specification now settles the completion rule of fills that one beat completes, with line-buffer
 answers as tag hits and one answer a cycle in each tag bank and each partition
 (`doc/specification.rst`, section Fill path). On the RTL of this commit the workload, hazards and
-stalls runs of the bench pass, and the bist, config, tags, errors and resets runs still miss the fill
-bound or the completion order, so the top's coverage and mutants cannot be judged yet.
+stalls runs of the bench pass, as do the macros and corners runs that drive the partitions' BIST and
+their corner cases, and the bist, config, tags, errors and resets runs still miss the fill bound or
+the completion order, so the top's coverage and mutants cannot be judged yet. The partition's bench
+runs (workload, hazards, stalls, macros and corners) pass, and with them its coverage (99.3% of
+lines, 97.6% of branches) and its mutants (28 of 30, and 15 of 20 in control logic).
 
 The RTL was frozen for layout at commit a9181b9 and changed after it at commits ba00c14 and 89283b8,
 because the bench failed (the tag bank's notice a cycle ahead, fills in bound order and join
@@ -28,7 +31,9 @@ reports). The layouts come from older RTL. The partition of run P25 is the RTL o
 routed at -116.4 ps of setup, and its workload run passes on the final netlist, which gives its power
 (33.83 mW) and drop (0.395%). Main's RTL is placed (run P27) at -41.5 ps, and the top on the merged
 RTL has been placed and globally routed on interim views of P25 (runs T30 and T31), which led to
-wider channels beside the tag banks. The top's routed layout comes from the RTL before the freeze.
+wider channels beside the tag banks, now at the 8 um limit. Main's partition on global routes (runs
+P28 and P28b) led to new layer adjustments and misses by -290.4 ps, so neither level has been routed
+from main's RTL. The top's routed layout comes from the RTL before the freeze.
 
 ## Targets
 
@@ -49,7 +54,7 @@ commit 89283b8 and P27 that of commit 9d32fe7. Bench figures are from the RTL an
 | fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 1 to 7 fills over their bound in each of the bist, config, tags, errors and resets runs, most of them the port bench's own limits | bench | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.255 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.3% after placement, 64.3% routed | P25 | met |
-| top channels | at most 8 um | widest 6.2 um | T1, floorplan check | met at placement |
+| top channels | at most 8 um | widest 7.962 um (tag bank 0 to the partition below it) | T32, floorplan check | met at placement |
 | SLVT share | at most 28% of cells | 4.9% routed | P25 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | partition 0.395% at the workload's peak, fed at its M6 pins (sign-off); the top not measured on the merged RTL | P25 | open |
@@ -63,7 +68,7 @@ by make. `make help` lists the targets.
 
 - `make place LEVEL=dfu_partition` and `make place LEVEL=chitwan_dfu` run synthesis, floorplan, power
   grid and placement. A stage reruns when the content of its inputs changes.
-- `make bench` builds the top-level bench with Verilator and runs its eight runs.
+- `make bench` builds the top-level bench with Verilator and runs its ten runs.
 - `make model` runs the two Murphi models (Debian package `rumur`), outside CI.
 - `make check-floorplan LEVEL=...` holds a placed database to the floorplan and scan targets.
 - `make ci` is the test command that CI runs. It runs the sign-off function checks of both levels,
@@ -80,7 +85,7 @@ by make. `make help` lists the targets.
   round has been judged better than the routed database (run T27E was not).
 - `make bench-gate` runs a bench run (the BIST run by default) on the netlists of both levels, and
   `make four-state` runs the four-state reset simulation in Icarus on the RTL or on netlists.
-- `make bench-probe` runs the eight bench runs on a copy of the bench patched to read the nets
+- `make bench-probe` runs the ten bench runs on a copy of the bench patched to read the nets
   between the crossbar and the tag banks (`tb/probe/bench_probe.patch`). Each fill's retries and
   tag-line beat then come from the bank's own answers, and every first lookup's grant is timed. It
   is a development check that sign-off never runs, since sign-off's bench must stay on the ports.
