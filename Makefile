@@ -123,7 +123,7 @@ build/$(1)/6_groute.odb: build/$(1)/5_cts.odb build/$(1)/groute.md5
 	  $(OPENROAD) -log build/$(1)/6_groute.log $(FLOW_DIR)/groute.tcl
 
 build/$(1)/route.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/route.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTE_ITERATIONS))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/overflow.tcl $(FLOW_DIR)/route.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTE_ITERATIONS))
 
 build/$(1)/6_route.odb: build/$(1)/6_groute.odb build/$(1)/route.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \

@@ -5,9 +5,22 @@ load_checkpoint 6_groute
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 
-# Guides read back give no parasitics (GRT-0008), so the stage report's timing is on placement
-# estimates. The final stage extracts the routed wires.
-estimate_parasitics -placement
+# GLOBAL ROUTE
+# The guides are made again from a fresh route of the repaired placement. The incremental route after
+# repair, whose guides the database keeps, read -290.4 ps on P28b's partition, a fresh route in a
+# session of its own -164.6 ps, and a second global_route in one session -190.5 ps with pins left
+# unrouted, so the fresh route comes first here.
+source $::env(FLOW_DIR)/global_route.tcl
+file delete -force $level_dir/6_route_congestion.rpt
+utl::teeStringBegin
+global_route -congestion_report_file $level_dir/6_route_congestion.rpt -congestion_iterations 50 \
+  -allow_congestion -verbose
+check_overflow $level_dir/6_route_congestion.rpt "global route of the route stage" $max_overflow_gcells \
+  [utl::teeStringEnd]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
 
 # DETAILED ROUTE
 # ROUTE_ITERATIONS is the last round, counted from 0, and 64 by default as in the router. A quick route
