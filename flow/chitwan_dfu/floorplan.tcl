@@ -32,7 +32,8 @@ set dir_height [micron [[$dir0 getMaster] getHeight]]
 # column's height unless the top's own cells need more room at 60%. The macros block M4, so every
 # east-west net of the spine passes a column on M6 or in those two channels. A global route of the
 # placed top at 5 rounds left 870 gcells over capacity with 6 um, all but 3 of them over bank 1's
-# column, which the AXI4 traffic from the east end has to pass, and 34 with 8 um (runs T30 and T32P).
+# column, which the AXI4 traffic from the east end has to pass, and 34 with 8.1 um (runs T30 and
+# T32P).
 set channel 6.0
 set column_channel 8.0
 set utilization 0.60
