@@ -127,15 +127,31 @@ foreach iterm $partition_pins {
   lappend sram_lines [format "%s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] \
     [$best_net getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# CLOCK BALANCE
+# The tree builder balances the gates' branches against the free registers only coarsely. In P28 the
+# registers' clocks spread from 322.0 to 403.9 ps at SS, with the context table's and copy gates'
+# branches up to 57 ps ahead of the free registers. Pads ahead of the early gates bring each gate's
+# latest leaf to within half a pad of the 75th percentile of the free leaves. A pad ahead of a gate
+# moves the gate's own clock pin too, so its enable gains what its registers lose. With them (P28S2)
+# the registers spread from 359.7 to 408.0 ps, the worst enable before repair goes from -240.2 to
+# -217.6 ps, and setup on global routes from -211.7 to -173.3 ps, but this stage's repair now ends at
+# -35.6 ps against -16.3 ps.
+set ::clock_tree_built 1
+read_constraints
 estimate_parasitics -placement
+set pad_cell BUFx4_ASAP7_75t_L
+set pad_delay 27
+set balance_percentile 0.75
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 # LEGALIZATION OF THE TREE
 detailed_placement
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival at the registers, so the constraints are read again
-# with the tree built, which gives every port delay a reference pin. SLVT is allowed from here on.
-set ::clock_tree_built 1
+# with the tree built and balanced, which gives every port delay a reference pin. SLVT is allowed from
+# here on.
 read_constraints
 unset_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
 set_dont_use [get_lib_cells $::env(DONT_USE)]
@@ -164,7 +180,7 @@ global_connect
 utl::redirectStringBegin
 report_clock_skew -digits 1
 set skew [string trim [utl::redirectStringEnd]]
-write_stage_report 5_cts [concat $sram_lines [list $skew]]
+write_stage_report 5_cts [concat $sram_lines [list $balance_line [register_clock_spread $leaves] $skew]]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 -scenes slow > $level_dir/5_cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
