@@ -91,6 +91,9 @@ set pads 0
 for {set round 0} {$round < 12} {incr round} {
   set added 0
   dict for {gate gate_leaves} $gates {
+    if {![llength $gate_leaves]} {
+      continue
+    }
     set latest 0.0
     foreach leaf $gate_leaves {
       set latest [expr {max($latest, [dict get $arrivals $leaf])}]
