@@ -1,7 +1,7 @@
 # CLOCK LEAVES
 # A leaf is a cell whose output clocks registers directly, a tree buffer or a clock gate. Each gate on
 # the clk tree keeps the leaves of its own branch.
-set leaves [dict create]
+set clock_leaves [dict create]
 set gates [dict create]
 set nets [list [list [[$block findBTerm clk] getNet] {}]]
 while {[llength $nets]} {
@@ -35,7 +35,7 @@ while {[llength $nets]} {
       continue
     }
     set leaf [[$driver getInst] getName]
-    dict set leaves $leaf [list $gate $sinks]
+    dict set clock_leaves $leaf [list $gate $sinks]
     if {$gate ne ""} {
       dict lappend gates $gate $leaf
     }
@@ -72,9 +72,9 @@ proc leaf_arrivals {leaves} {
 }
 
 # TARGET
-set arrivals [leaf_arrivals $leaves]
+set arrivals [leaf_arrivals $clock_leaves]
 set ungated {}
-dict for {leaf entry} $leaves {
+dict for {leaf entry} $clock_leaves {
   if {[lindex $entry 0] eq ""} {
     lappend ungated [dict get $arrivals $leaf]
   }
@@ -82,7 +82,7 @@ dict for {leaf entry} $leaves {
 set ungated [lsort -real $ungated]
 set target [lindex $ungated [expr {int($balance_percentile * ([llength $ungated] - 1))}]]
 puts [format "clock balance: %d leaves, %d gates, ungated leaves %.1f to %.1f ps, target %.1f ps" \
-  [dict size $leaves] [dict size $gates] [lindex $ungated 0] [lindex $ungated end] $target]
+  [dict size $clock_leaves] [dict size $gates] [lindex $ungated 0] [lindex $ungated end] $target]
 
 # GATE PADS
 # Each gate is delayed until its latest leaf comes within half a pad of the target, so that its enable
@@ -107,7 +107,7 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
   incr pads $added
-  set arrivals [leaf_arrivals $leaves]
+  set arrivals [leaf_arrivals $clock_leaves]
 }
 
 set means [lsort -real [dict values $arrivals]]

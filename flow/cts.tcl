@@ -137,13 +137,18 @@ foreach iterm $partition_pins {
 # the registers spread from 359.7 to 408.0 ps, the worst enable before repair goes from -240.2 to
 # -217.6 ps, and setup on global routes from -211.7 to -173.3 ps, but this stage's repair now ends at
 # -35.6 ps against -16.3 ps.
+# The top's tree has not been balanced this way, so the top keeps the tree builder's.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-set pad_cell BUFx4_ASAP7_75t_L
-set pad_delay 27
-set balance_percentile 0.75
-source $::env(FLOW_DIR)/clock_balance.tcl
+set balance_lines {}
+if {$level eq "dfu_partition"} {
+  set pad_cell BUFx4_ASAP7_75t_L
+  set pad_delay 27
+  set balance_percentile 0.75
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  lappend balance_lines $balance_line
+}
 
 # LEGALIZATION OF THE TREE
 detailed_placement
@@ -180,7 +185,10 @@ global_connect
 utl::redirectStringBegin
 report_clock_skew -digits 1
 set skew [string trim [utl::redirectStringEnd]]
-write_stage_report 5_cts [concat $sram_lines [list $balance_line [register_clock_spread $leaves] $skew]]
+if {[info exists clock_leaves]} {
+  lappend balance_lines [register_clock_spread $clock_leaves]
+}
+write_stage_report 5_cts [concat $sram_lines $balance_lines [list $skew]]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 -scenes slow > $level_dir/5_cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
