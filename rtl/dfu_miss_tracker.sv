@@ -302,24 +302,36 @@ module dfu_miss_tracker
 
   // TAG RESULT REGISTER
   // The answered entry is registered one-hot, which costs one decode gate at the input and takes
-  // the decode out of the token pick.
+  // the decode out of the token pick. The entry of a final result is registered apart, so that
+  // the pick reads it from a flop of each entry rather than through the fanout of the status flop.
   logic [N-1:0]            result_hit [2];
+  logic [N-1:0]            final_hit [2];    // result_hit of a hit or an error
   logic [1:0]              result_valid;
   logic [1:0][SLOT_W-1:0]  result_slot;
   logic [1:0][1:0]         result_status;
   logic [1:0]              status_final;     // hit or error
+  logic [1:0]              tagr_final;
   logic [1:0][KEY_W-1:0]   result_tag;
   logic [1:0]              room;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      tagr_final[b] = tagr_status[2*b +: 2] == TAG_HIT || tagr_status[2*b +: 2] == TAG_ERROR;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_hit[0] <= '0;
       result_hit[1] <= '0;
+      final_hit[0] <= '0;
+      final_hit[1] <= '0;
       result_valid <= '0;
       room <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         result_hit[b] <= tagr_valid[b] ? decode(tagr_slot[SLOT_W*b +: SLOT_W]) : '0;
+        final_hit[b] <= (tagr_valid[b] && tagr_final[b]) ? decode(tagr_slot[SLOT_W*b +: SLOT_W]) : '0;
       end
       result_valid <= tagr_valid;
       room <= tagr_room;
@@ -330,7 +342,7 @@ module dfu_miss_tracker
     for (int b = 0; b < 2; b++) begin
       result_slot[b] <= tagr_slot[SLOT_W*b +: SLOT_W];
       result_status[b] <= tagr_status[2*b +: 2];
-      status_final[b] <= tagr_status[2*b +: 2] == TAG_HIT || tagr_status[2*b +: 2] == TAG_ERROR;
+      status_final[b] <= tagr_final[b];
       result_tag[b] <= tagr_tag[KEY_W*b +: KEY_W];
     end
   end
@@ -380,7 +392,7 @@ module dfu_miss_tracker
   logic [N-1:0] open_answers;
   logic [N-1:0] want_write;
   logic [N-1:0] want_response;
-  logic [N-1:0] first_ready;
+  logic [N-1:0] wanting;
   logic [N-1:0] first_pick;
   logic [N-1:0] more_pick;
 
@@ -405,7 +417,7 @@ module dfu_miss_tracker
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      now_final[e] = (lane_entry[0][e] && lane_final[0]) || (lane_entry[1][e] && lane_final[1]);
+      now_final[e] = arrived[e] && (final_hit[0][e] || final_hit[1][e]);
       now_good[e] = (lane_entry[0][e] && lane_good[0]) || (lane_entry[1][e] && lane_good[1]);
       answer_known[e] = result_final[e] || now_final[e] || noticed[e] || notice_hit[e];
       open_answers[e] = (planned[e] && !approaching[e] && $signed(unplanned[e]) > 4'sd1)
@@ -415,6 +427,7 @@ module dfu_miss_tracker
       want_response[e] = arrived[e] && !first_open[e] && open_answers[e]
                       && (fill_null[e] || write_busy[e] || answer_known[e]);
     end
+    wanting = want_write | want_response;
   end
 
   // ANSWER ORDER
@@ -428,17 +441,15 @@ module dfu_miss_tracker
   // entries do.
   logic [N-1:0] earlier [N];
   logic [N-1:0] ahead [N];            // the order that the pick sees
+  logic [N-1:0] prior [N];            // the same order over every pair, i before j
   logic [N-1:0] placed;               // placed in this cycle
   logic [N-1:0] placed_result;
-  logic [N-1:0] more_want;
   logic [N-1:0] more_again;
   logic [N-1:0] more_oldest;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      placed_result[e] = (((result_hit[0][e] && status_final[0]) || (result_hit[1][e] && status_final[1]))
-                          && !noticed[e] && look_resend[e])
-                      || landed[e];
+      placed_result[e] = ((final_hit[0][e] || final_hit[1][e]) && !noticed[e] && look_resend[e]) || landed[e];
       placed[e] = placed_result[e] || (notice_hit[e] && !noticed[e]);
     end
     for (int i = 0; i < N; i++) begin
@@ -455,6 +466,11 @@ module dfu_miss_tracker
         end
       end
     end
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < N; j++) begin
+        prior[i][j] = i < j ? ahead[i][j] : (i > j && !ahead[j][i]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -469,29 +485,25 @@ module dfu_miss_tracker
 
   // An entry that answered at the last edge and still has requesters keeps the pick, so that its
   // requesters leave one a cycle. An entry whose lookup was sent again has no bound, so it waits
-  // while any other entry wants a token.
+  // while any other entry wants a token. The oldest is taken over every wanting entry in an order
+  // that puts the resent entries behind the others, which picks the same entry as a pick among the
+  // bounded ones alone and keeps the test for any bounded entry off the order.
   logic [N-1:0] known_want;         // wanting entries whose answer is known
   logic [N-1:0] bounded_want;
 
   always_comb begin
-    bounded_want = (want_write | want_response) & ~look_resend;
+    bounded_want = wanting & ~look_resend;
     known_want = bounded_want & (answer_known | fill_null);
-    more_want = |bounded_want ? bounded_want : (want_write | want_response);
-    more_again = planned & ~planned_first & want_response & more_want;
-    more_oldest = more_want;
-    for (int i = 0; i < N; i++) begin
-      for (int j = 0; j < N; j++) begin
-        if (i < j && more_want[i] && ahead[i][j]) begin
-          more_oldest[j] = 1'b0;
-        end
-        if (i > j && more_want[i] && !ahead[j][i]) begin
+    more_again = planned & ~planned_first & want_response & (~look_resend | {N{!(|bounded_want)}});
+    for (int j = 0; j < N; j++) begin
+      more_oldest[j] = wanting[j];
+      for (int i = 0; i < N; i++) begin
+        if (i != j && wanting[i] && (look_resend[i] == look_resend[j] ? prior[i][j] : !look_resend[i])) begin
           more_oldest[j] = 1'b0;
         end
       end
     end
-    if (|more_again) begin
-      more_oldest = more_again;
-    end
+    more_pick = |more_again ? more_again : more_oldest;
   end
 
   // A first fill slot may wait two cycles and still meet the fill latency, so later slots of
@@ -505,10 +517,7 @@ module dfu_miss_tracker
     for (int e = 0; e < N; e++) begin
       first_behind[e] = 1'b0;
       for (int i = 0; i < N; i++) begin
-        if (i < e && known_want[i] && ahead[i][e]) begin
-          first_behind[e] = 1'b1;
-        end
-        if (i > e && known_want[i] && !ahead[e][i]) begin
+        if (known_want[i] && prior[i][e]) begin
           first_behind[e] = 1'b1;
         end
       end
@@ -517,20 +526,29 @@ module dfu_miss_tracker
   end
 
   // The answer order is total over busy entries, so at most one wanting entry is the oldest and
-  // more_oldest needs no priority pick.
-  assign first_ready = |first_urgent ? first_urgent : first_open;
-  assign first_pick = lowest(first_ready);
-  assign more_pick = more_oldest;
-  assign take_first = |first_urgent || (|first_open && !(|(want_write | want_response)));
-  assign token_valid = |first_open || |(want_write | want_response);
-  assign token_pick = take_first ? first_pick : more_pick;
+  // more_oldest needs no priority pick. The first-slot pick is made both with and without an urgent
+  // slot and selected at the end.
+  logic         urgent_any;
+  logic [N-1:0] urgent_pick;
+  logic [N-1:0] open_pick;
 
+  assign urgent_any = |first_urgent;
+  assign urgent_pick = lowest(first_urgent);
+  assign open_pick = lowest(first_open);
+  assign first_pick = urgent_any ? urgent_pick : open_pick;
+  assign take_first = urgent_any || (|first_open && !(|wanting));
+  assign token_valid = |first_open || |wanting;
+  assign token_pick = urgent_any ? urgent_pick : (more_pick | (open_pick & {N{!(|wanting)}}));
+
+  // Every pick is empty while no token is valid, so the planned flops load on the advance flop kept
+  // here, which equals the lookup's. The lookup's token_take, which waits for the valid flag, then
+  // reaches none of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       planned <= '0;
       planned_first <= '0;
       planned_writes <= '0;
-    end else if (token_take) begin
+    end else if (advance) begin
       planned <= token_pick;
       planned_first <= take_first ? first_pick : '0;
       planned_writes <= take_first ? first_pick : (more_pick & want_write);
@@ -1063,7 +1081,8 @@ module dfu_miss_tracker
       assert (!park_new || |park_push);                      // parking registers never overflow
       assert (!(miss_valid && !joining) || |alloc_entry);    // a miss always finds a free entry
       assert (!(|(join_entry & entry_full)));                // no fifth requester joins
-      assert ($onehot0(more_oldest));                        // one oldest among the wanting entries
+      assert ($onehot0(more_pick));                          // one oldest among the wanting entries
+      assert (token_take == (advance && token_valid));       // the planned flops load on advance
       assert (!(lookup_send && |(send_pick & alloc_entry))); // a sending entry is never allocated
       for (int e = 0; e < N; e++) begin
         assert (!busy[e] || unplanned[e] == 4'(waiting[e]) - 4'(tokens_out[e]));
