@@ -32,8 +32,8 @@ routed at -116.4 ps of setup, and its workload run passes on the final netlist, 
 (33.83 mW) and drop (0.395%). Main's RTL is placed (run P27) at -41.5 ps, and the top on the merged
 RTL has been placed and globally routed on interim views of P25 (runs T30 and T31), which led to
 wider channels beside the tag banks, now at the 8 um limit. Main's partition on global routes (runs
-P28 and P28b) led to new layer adjustments and misses by -290.4 ps, so neither level has been routed
-from main's RTL. The top's routed layout comes from the RTL before the freeze.
+P28, P28b and P28c) led to new layer adjustments, a balanced clock tree and guides from a fresh
+global route, and still misses by -253.2 ps, so neither level has been routed from main's RTL. The top's routed layout comes from the RTL before the freeze.
 
 ## Targets
 
@@ -48,7 +48,7 @@ the notice hold, and P30 that of commit 6e61ba8, which shortens the token pick a
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -35.8 ps on the RTL of this commit, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -290.4 ps (stage report, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P30, P29, P27, P25, T32, T31, P28b, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -35.8 ps on the RTL of this commit, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P30, P29, P27, P25, T32, T31, P28c, T27 | open |
 | hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
 | clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
