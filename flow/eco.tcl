@@ -209,11 +209,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # wires gave 834 of the 2,007 changed nets no guides (run P21E2), among them nets between two new
   # hold buffers. Routing every net again from a new global route (T27E) left setup at -478.0 ps
   # against -235.3 ps before it, since the new routes were not the ones that repair had seen.
-  file delete -force $level_dir/6_eco_congestion.rpt
-  utl::teeStringBegin
-  global_route -congestion_report_file $level_dir/6_eco_congestion.rpt -congestion_iterations 50 -allow_congestion \
-    -verbose
-  check_overflow $level_dir/6_eco_congestion.rpt "round $round global route" $max_overflow_gcells [utl::teeStringEnd]
+  route_globally $level_dir/6_eco_congestion.rpt "round $round global route"
 
   # The router can stop on a pin without an access point on a net that the ECO left alone (DRT-1231,
   # seen in the third iteration of P21E and of T27E2). Those nets lose their wires too, are routed

@@ -7,11 +7,8 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 
 # GLOBAL ROUTE
 source $::env(FLOW_DIR)/global_route.tcl
-file delete -force $level_dir/6_congestion.rpt $level_dir/6_congestion_first.rpt
-utl::teeStringBegin
-global_route -congestion_report_file $level_dir/6_congestion.rpt -congestion_iterations 50 -allow_congestion \
-  -verbose
-check_overflow $level_dir/6_congestion.rpt "global route" $max_overflow_gcells [utl::teeStringEnd]
+file delete -force $level_dir/6_congestion_first.rpt
+route_globally $level_dir/6_congestion.rpt "global route"
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
 

@@ -22,3 +22,12 @@ proc check_overflow {report what bound messages} {
     error "$what left $count gcells over capacity, more than $bound"
   }
 }
+
+# A full global route with congestion rounds, its report written afresh and its overflow checked.
+proc route_globally {report what} {
+  global max_overflow_gcells
+  file delete -force $report
+  utl::teeStringBegin
+  global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion -verbose
+  check_overflow $report $what $max_overflow_gcells [utl::teeStringEnd]
+}

@@ -11,12 +11,7 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 # session of its own -164.6 ps, and a second global_route in one session -190.5 ps with pins left
 # unrouted, so the fresh route comes first here.
 source $::env(FLOW_DIR)/global_route.tcl
-file delete -force $level_dir/6_route_congestion.rpt
-utl::teeStringBegin
-global_route -congestion_report_file $level_dir/6_route_congestion.rpt -congestion_iterations 50 \
-  -allow_congestion -verbose
-check_overflow $level_dir/6_route_congestion.rpt "global route of the route stage" $max_overflow_gcells \
-  [utl::teeStringEnd]
+route_globally $level_dir/6_route_congestion.rpt "global route of the route stage"
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
