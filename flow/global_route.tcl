@@ -1,14 +1,14 @@
 # LAYER ADJUSTMENTS
 # Signals and clocks stay on the layers that the floorplan set, M2 to M5 in the partition, and the
-# database keeps. The M5 and M6 supply straps are obstructions to the router. With 0.25 on every
-# layer, M2 and M3 came out 55% used and M5 15%, and detailed routing left 34,800 markers after its
-# first round, three quarters of them on M2 and M3, so the lower layers are held back harder. With
-# 0.5 on M2 and 0.4 on M3, main's partition (run P28) needed all 50 rounds, still left 5 gcells over
-# capacity, and read -1538.6 ps, where detours had stretched the reset tree's wires to 345 to 477 ps
-# each and a requester gate's branch to 483 ps at the fast corner. With 0.4 and 0.3 the same tree
-# routed at -211.7 ps and -39.7 ps of hold.
+# database keeps. The M5 and M6 supply straps are obstructions to the router. With 0.5 on M2 and 0.4
+# on M3, run P21 routed to one marker, but main's larger partition (run P28) then needed all 50 rounds
+# and read -1538.6 ps from detoured reset wires. With 0.4 and 0.3, run P31's repaired partition routed
+# afresh at -516.9 ps and -87.2 ps of hold, from tracker nets and gated clock leaves stretched to ten
+# times their length around the tracker, while 0.3 and 0.2 gave -59.7 ps and -15.7 ps after 11
+# rounds. Detailed routing then starts with more markers on M2 and M3 (34,800 after the first round
+# at 0.25 on every layer, against 27,990 for P21).
 set tech [ord::get_db_tech]
-foreach {layer adjustment} {M2 0.4 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+foreach {layer adjustment} {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
   set routing_level [[$tech findLayer $layer] getRoutingLevel]
   if {$routing_level >= [$block getMinRoutingLayer] && $routing_level <= [$block getMaxRoutingLayer]} {
     set_global_routing_layer_adjustment $layer $adjustment
