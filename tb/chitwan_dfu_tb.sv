@@ -228,7 +228,7 @@ module chitwan_dfu_tb;
   longint      bank_reads [2][$];
   longint      line_read_list [logic [48:0]][$];
   longint      open_read [2][8];
-  longint      line_lookups [logic [48:0]][$];
+  line_lookup_t line_lookups [logic [48:0]][$];
   bank_beat_t  bank_beats [2][$];
   localparam longint HISTORY = 4000;
 
@@ -556,7 +556,7 @@ module chitwan_dfu_tb;
         longint grant;
         longint chosen;
         longint earliest;
-        grant = line_lookups[key][i];
+        grant = line_lookups[key][i].grant;
         if (grant > lookup) break;
         chosen = -1;
         earliest = -1;
@@ -564,7 +564,7 @@ module chitwan_dfu_tb;
           line_read_t read;
           bit         room;
           read = line_reads_log[candidates[r]];
-          if (read.beat_cycle < grant) continue;
+          if (read.beat_cycle < grant || answered_before(line_lookups[key][i].fill, read.beat_cycle)) continue;
           if (earliest < 0 && read.beat_cycle <= cycle - LINE_EDGES) earliest = candidates[r];
           room = !joined.exists(candidates[r]) || joined[candidates[r]] < BANK_WAITERS;
           if (!room) continue;
@@ -646,8 +646,9 @@ module chitwan_dfu_tb;
     foreach (line_lookups[key][i]) begin
       longint earlier;
       bit     alone;
-      earlier = line_lookups[key][i];
+      earlier = line_lookups[key][i].grant;
       if (earlier < read.address_cycle - ADDRESS_LAG + 1 || earlier > read.beat_cycle) continue;
+      if (answered_before(line_lookups[key][i].fill, read.beat_cycle)) continue;
       if (earlier >= grant || waiters >= BANK_WAITERS) break;
       alone = line_not_cached(bank, serial, earlier, candidates);
       foreach (candidates[c]) begin
@@ -692,6 +693,13 @@ module chitwan_dfu_tb;
     longint previous;
     previous = previous_in_slot(bank, serial);
     return previous >= 0 && line_reads_log[previous].beat_cycle >= grant - 1;
+  endfunction
+
+  // A lookup whose fill left before a read's beat could answer it did not wait on that read and
+  // takes no room in it. This keeps the directory hits of a cached line out of a later read of
+  // the same line.
+  function automatic bit answered_before(longint fill, longint beat);
+    return first_delivery.exists(fill) && first_delivery[fill] < beat + LINE_EDGES;
   endfunction
 
   // A lookup also found the queue full when every entry was certainly taken when it reached the
@@ -1450,8 +1458,9 @@ module chitwan_dfu_tb;
   // A descriptor's beat sends one lookup for the tag line that its requests in flight expect. A
   // descriptor whose requests expect two lines, around a tag-table write, is left out.
   function automatic void note_first_lookup(int n, logic [47:0] addr);
-    logic [48:0] key;
-    bit          found;
+    logic [48:0]  key;
+    bit           found;
+    line_lookup_t lookup;
     found = 1'b0;
     key = '0;
     foreach (outstanding[entry]) begin
@@ -1467,8 +1476,10 @@ module chitwan_dfu_tb;
       end
     end
     if (!found) return;
-    line_lookups[key].push_back(cycle + LOOKUP_EDGE);
-    while (line_lookups[key][0] < cycle - HISTORY) void'(line_lookups[key].pop_front());
+    lookup.grant = cycle + LOOKUP_EDGE;
+    lookup.fill = delivery_key(n, cycle);
+    line_lookups[key].push_back(lookup);
+    while (line_lookups[key][0].grant < cycle - HISTORY) void'(line_lookups[key].pop_front());
   endfunction
 
   // A hold group keeps chosen reads until all of them are in flight, then returns them in the

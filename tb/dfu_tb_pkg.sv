@@ -87,6 +87,12 @@ package dfu_tb_pkg;
     bit     queue_full;
   } line_answer_t;
 
+  // A first lookup of a tag line and the key of the fill that sent it.
+  typedef struct {
+    longint grant;
+    longint fill;
+  } line_lookup_t;
+
   // A fill in its partition's lane. A bounded fill's own bound b is 13 + k edges after the
   // completing beat, and b' is b raised by its bank's lane. A queue-full fill stands in the lane
   // with b at its transfer and is never judged.
