@@ -119,10 +119,11 @@ bench-probe-bad: $(PROBE_DIR)/tb.done
 # BENCH BAD INPUTS
 # RTL patches that the bench's checks must catch: a tag bank that merges two waiters on an entry in
 # place of four, one that answers a line's waiters in reverse, a partition whose responses leave
-# two edges late, which the lane bound must catch where the lane delays its fills, and a tag bank
+# two edges late, which the lane bound must catch where the lane delays its fills, a tag bank
 # that answers the next line's waiters two edges after the last answer of the line before, which the
-# bank lane bound must catch. Each named check must fail more often than on the checkout's RTL in
-# the same run.
+# bank lane bound must catch, and a tag bank that gives a failed line's beat to the neighbouring
+# entry when both wait on that line, so one read's waiters are answered from the other's beat. Each
+# named check must fail more often than on the checkout's RTL in the same run.
 BENCH_BAD_DIR := build/bench_bad
 
 # $(1) is the case, $(2) the run and $(3) the check.
@@ -130,8 +131,8 @@ bench_fails = $(call patch_fails,bench-bad,$(BENCH_BAD_DIR),$(BENCH_LOGS),,$(1),
 
 .PHONY: bench-bad
 bench-bad: $(BENCH_BIN)
-	@$(MAKE) --no-print-directory bench BENCH_RUNS="hazards config resets" > /dev/null 2>&1; \
-	  for run in hazards config resets; do \
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="hazards config resets errors" > /dev/null 2>&1; \
+	  for run in hazards config resets errors; do \
 	    grep -q "^SUMMARY run=$$run .*errors=" $(BENCH_LOGS)/$$run.log || \
 	    { echo "bench-bad: the $$run run on the checkout's RTL did not finish"; exit 1; }; \
 	  done
@@ -139,6 +140,7 @@ bench-bad: $(BENCH_BIN)
 	@$(call bench_fails,bench_bank_answers_reversed,hazards,completion order)
 	@$(call bench_fails,bench_partition_response_late,config,lane bound)
 	@$(call bench_fails,bench_bank_next_line_late,resets,bank lane bound)
+	@$(call bench_fails,bench_bank_error_beats_swapped,errors,fill latency)
 
 # ASSERTION BAD INPUT
 # An RTL patch that one of the RTL's own assertions must catch: the tracker offers a first fill
