@@ -151,6 +151,7 @@ module chitwan_dfu_tb;
   logic            previous_ready [4];
   longint          rise_log [4][$];
   longint          tag_ack_cycle = -1;
+  longint          directory_clear_cycle = -1;
   bit              reopen_check_pending = 1'b0;
   logic            previous_rsp_valid [4];
   logic [255:0]    previous_rsp_data [4];
@@ -239,9 +240,11 @@ module chitwan_dfu_tb;
   localparam int LOOKUP_EDGE   = 5;
   localparam int ADDRESS_LAG   = 6;
   localparam int BANK_WAITERS  = 4;
-  // A line's answer reaches the bank's result register two edges after its beat, and the
-  // partition takes four more edges from there to the transfer.
-  localparam int LINE_EDGES    = 6;
+  // A line's answer reaches the bank's result register two edges after its beat at the soonest,
+  // and its fill takes eight more edges from there to the transfer.
+  localparam int LINE_EDGES    = 10;
+  // A lookup latched six or more edges after its line was installed hits in the directory.
+  localparam int DIRECTORY_EDGES = 6;
 
   // COMMAND LINK STATE
   beat_t       cmd_queue [$];
@@ -337,6 +340,7 @@ module chitwan_dfu_tb;
     else if (edges_since_release < 1000000) edges_since_release++;
 
     if (judging) check_idle_in_reset();
+    if (!trst_n) directory_clear_cycle = cycle;
 
     if (!rst_n) begin
       if (!reset_handled) forget_on_reset();
@@ -577,8 +581,12 @@ module chitwan_dfu_tb;
         end
         if (grant == lookup) begin
           replayed = 1'b1;
-          // A read whose beat came too late for this response cannot have answered it.
-          answer.read = (chosen >= 0 && line_reads_log[chosen].beat_cycle <= cycle - LINE_EDGES) ? chosen : earliest;
+          // A read whose beat came too late for this response cannot have answered it, unless the
+          // lookup met the read at its beat with room left, which makes it the read's last waiter.
+          // A line cached from an earlier beat answers such a lookup from the directory instead.
+          if (chosen >= 0 && line_reads_log[chosen].beat_cycle <= cycle - LINE_EDGES) answer.read = chosen;
+          else if (chosen >= 0 && line_reads_log[chosen].beat_cycle == grant && !cached_at(bank, line, grant)) answer.read = chosen;
+          else answer.read = earliest;
           if (answer.read >= 0) begin
             answer.line_beat = line_reads_log[answer.read].beat_cycle;
             answer.queue_full = queue_found_full(bank, line, grant, candidates, answer.read) ||
@@ -750,6 +758,20 @@ module chitwan_dfu_tb;
       if (beat.installed && beat.addr == line && beat.cycle >= lookup - 4 && beat.cycle < lookup) return beat.cycle;
     end
     return -1;
+  endfunction
+
+  // The ports do not show an eviction, so a line counts as cached from its installed beat until
+  // the next tag barrier, BIST run or TAP reset, each of which may clear the directories. This is
+  // used only where the lookup's fill left too soon to have waited on a later read.
+  function automatic bit cached_at(int bank, logic [47:0] line, longint lookup);
+    foreach (bank_beats[bank][i]) begin
+      bank_beat_t beat;
+      beat = bank_beats[bank][i];
+      if (beat.installed && beat.addr == line && beat.cycle <= lookup - DIRECTORY_EDGES &&
+          beat.cycle > directory_clear_cycle)
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic void judge_latency(int n, pending_t record, outcome_t expected);
@@ -1608,6 +1630,7 @@ module chitwan_dfu_tb;
         acks_total++;
         if (packets[beat.packet].kind == PACKET_INVALIDATE_TAGS || packets[beat.packet].kind == PACKET_SET_TAG_BASE) begin
           tag_ack_cycle = cycle;
+          directory_clear_cycle = cycle;
           reopen_check_pending = 1'b1;
         end
       end
@@ -1946,6 +1969,7 @@ module chitwan_dfu_tb;
     realtime                ignored;
     tap_instruction(IR_MBIST_CTRL);
     tap_data(1, STATUS_BITS'(value), captured, ignored);
+    directory_clear_cycle = cycle;
   endtask
 
   task automatic read_status(output logic [STATUS_BITS-1:0] status);
