@@ -121,9 +121,11 @@ bench-probe-bad: $(PROBE_DIR)/tb.done
 # place of four, one that answers a line's waiters in reverse, a partition whose responses leave
 # two edges late, which the lane bound must catch where the lane delays its fills, a tag bank
 # that answers the next line's waiters two edges after the last answer of the line before, which the
-# bank lane bound must catch, and a tag bank that gives a failed line's beat to the neighbouring
-# entry when both wait on that line, so one read's waiters are answered from the other's beat. Each
-# named check must fail more often than on the checkout's RTL in the same run.
+# bank lane bound must catch, a tag bank that gives a failed line's beat to the neighbouring entry
+# when both wait on that line, so one read's waiters are answered from the other's beat, and one
+# that answers a lookup meeting its line's beat at once although the line's entry has room, ahead
+# of the line's waiters. Each named check must fail more often than on the checkout's RTL in the
+# same run.
 BENCH_BAD_DIR := build/bench_bad
 
 # $(1) is the case, $(2) the run and $(3) the check.
@@ -141,6 +143,7 @@ bench-bad: $(BENCH_BIN)
 	@$(call bench_fails,bench_partition_response_late,config,lane bound)
 	@$(call bench_fails,bench_bank_next_line_late,resets,bank lane bound)
 	@$(call bench_fails,bench_bank_error_beats_swapped,errors,fill latency)
+	@$(call bench_fails,bench_bank_beat_lookup_answered_at_once,hazards,completion order)
 
 # ASSERTION BAD INPUT
 # An RTL patch that one of the RTL's own assertions must catch: the tracker offers a first fill
