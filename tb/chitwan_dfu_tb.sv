@@ -151,7 +151,7 @@ module chitwan_dfu_tb;
   logic            previous_ready [4];
   longint          rise_log [4][$];
   longint          tag_ack_cycle = -1;
-  longint          directory_clear_cycle = -1;
+  longint          directory_clears [$];
   bit              reopen_check_pending = 1'b0;
   logic            previous_rsp_valid [4];
   logic [255:0]    previous_rsp_data [4];
@@ -340,7 +340,7 @@ module chitwan_dfu_tb;
     else if (edges_since_release < 1000000) edges_since_release++;
 
     if (judging) check_idle_in_reset();
-    if (!trst_n) directory_clear_cycle = cycle;
+    if (!trst_n) note_directory_clear();
 
     if (!rst_n) begin
       if (!reset_handled) forget_on_reset();
@@ -568,7 +568,7 @@ module chitwan_dfu_tb;
           line_read_t read;
           bit         room;
           read = line_reads_log[candidates[r]];
-          if (read.beat_cycle < grant || answered_before(line_lookups[key][i].fill, read.beat_cycle)) continue;
+          if (read.beat_cycle < grant || answered_before(bank, line, line_lookups[key][i], read)) continue;
           if (earliest < 0 && read.beat_cycle <= cycle - LINE_EDGES) earliest = candidates[r];
           room = !joined.exists(candidates[r]) || joined[candidates[r]] < BANK_WAITERS;
           if (!room) continue;
@@ -656,7 +656,7 @@ module chitwan_dfu_tb;
       bit     alone;
       earlier = line_lookups[key][i].grant;
       if (earlier < read.address_cycle - ADDRESS_LAG + 1 || earlier > read.beat_cycle) continue;
-      if (answered_before(line_lookups[key][i].fill, read.beat_cycle)) continue;
+      if (answered_before(bank, line, line_lookups[key][i], read)) continue;
       if (earlier >= grant || waiters >= BANK_WAITERS) break;
       alone = line_not_cached(bank, serial, earlier, candidates);
       foreach (candidates[c]) begin
@@ -703,11 +703,18 @@ module chitwan_dfu_tb;
     return previous >= 0 && line_reads_log[previous].beat_cycle >= grant - 1;
   endfunction
 
-  // A lookup whose fill left before a read's beat could answer it did not wait on that read and
-  // takes no room in it. This keeps the directory hits of a cached line out of a later read of
-  // the same line.
-  function automatic bit answered_before(longint fill, longint beat);
-    return first_delivery.exists(fill) && first_delivery[fill] < beat + LINE_EDGES;
+  // A lookup whose fill left before a read's beat could answer it takes no room in that read if
+  // the fill left even before the read's AR, or if its line was cached or buffered, so that the
+  // bank answered it at once. This keeps the directory hits of a cached line out of a later read
+  // of the same line. Any other lookup keeps its place, so a bank that answers a read's waiters
+  // from another read's beat is still caught.
+  function automatic bit answered_before(int bank, logic [47:0] line, line_lookup_t lookup, line_read_t read);
+    longint delivered;
+    if (!first_delivery.exists(lookup.fill)) return 1'b0;
+    delivered = first_delivery[lookup.fill];
+    if (delivered >= read.beat_cycle + LINE_EDGES) return 1'b0;
+    if (delivered < read.address_cycle) return 1'b1;
+    return cached_at(bank, line, lookup.grant) || buffered_beat(bank, line, lookup.grant) >= 0;
   endfunction
 
   // A lookup also found the queue full when every entry was certainly taken when it reached the
@@ -766,12 +773,18 @@ module chitwan_dfu_tb;
   function automatic bit cached_at(int bank, logic [47:0] line, longint lookup);
     foreach (bank_beats[bank][i]) begin
       bank_beat_t beat;
+      bit         cleared;
       beat = bank_beats[bank][i];
-      if (beat.installed && beat.addr == line && beat.cycle <= lookup - DIRECTORY_EDGES &&
-          beat.cycle > directory_clear_cycle)
-        return 1'b1;
+      if (!beat.installed || beat.addr != line || beat.cycle > lookup - DIRECTORY_EDGES) continue;
+      cleared = 1'b0;
+      foreach (directory_clears[c]) if (directory_clears[c] > beat.cycle && directory_clears[c] <= lookup) cleared = 1'b1;
+      if (!cleared) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  function automatic void note_directory_clear();
+    if (directory_clears.size() == 0 || directory_clears[$] < cycle) directory_clears.push_back(cycle);
   endfunction
 
   function automatic void judge_latency(int n, pending_t record, outcome_t expected);
@@ -1433,6 +1446,7 @@ module chitwan_dfu_tb;
     line_reads_log.delete();
     line_read_list.delete();
     line_lookups.delete();
+    directory_clears.delete();
     for (int b = 0; b < 2; b++) begin
       bank_reads[b].delete();
       bank_beats[b].delete();
@@ -1630,7 +1644,7 @@ module chitwan_dfu_tb;
         acks_total++;
         if (packets[beat.packet].kind == PACKET_INVALIDATE_TAGS || packets[beat.packet].kind == PACKET_SET_TAG_BASE) begin
           tag_ack_cycle = cycle;
-          directory_clear_cycle = cycle;
+          note_directory_clear();
           reopen_check_pending = 1'b1;
         end
       end
@@ -1969,7 +1983,7 @@ module chitwan_dfu_tb;
     realtime                ignored;
     tap_instruction(IR_MBIST_CTRL);
     tap_data(1, STATUS_BITS'(value), captured, ignored);
-    directory_clear_cycle = cycle;
+    note_directory_clear();
   endtask
 
   task automatic read_status(output logic [STATUS_BITS-1:0] status);
