@@ -151,6 +151,7 @@ module chitwan_dfu_tb;
   logic            previous_ready [4];
   longint          rise_log [4][$];
   longint          tag_ack_cycle = -1;
+  longint          directory_clears [$];
   bit              reopen_check_pending = 1'b0;
   logic            previous_rsp_valid [4];
   logic [255:0]    previous_rsp_data [4];
@@ -228,7 +229,7 @@ module chitwan_dfu_tb;
   longint      bank_reads [2][$];
   longint      line_read_list [logic [48:0]][$];
   longint      open_read [2][8];
-  longint      line_lookups [logic [48:0]][$];
+  line_lookup_t line_lookups [logic [48:0]][$];
   bank_beat_t  bank_beats [2][$];
   localparam longint HISTORY = 4000;
 
@@ -239,9 +240,11 @@ module chitwan_dfu_tb;
   localparam int LOOKUP_EDGE   = 5;
   localparam int ADDRESS_LAG   = 6;
   localparam int BANK_WAITERS  = 4;
-  // A line's answer reaches the bank's result register two edges after its beat, and the
-  // partition takes four more edges from there to the transfer.
-  localparam int LINE_EDGES    = 6;
+  // A line's answer reaches the bank's result register two edges after its beat at the soonest,
+  // and its fill takes eight more edges from there to the transfer.
+  localparam int LINE_EDGES    = 10;
+  // A lookup latched six or more edges after its line was installed hits in the directory.
+  localparam int DIRECTORY_EDGES = 6;
 
   // COMMAND LINK STATE
   beat_t       cmd_queue [$];
@@ -337,6 +340,7 @@ module chitwan_dfu_tb;
     else if (edges_since_release < 1000000) edges_since_release++;
 
     if (judging) check_idle_in_reset();
+    if (!trst_n) note_directory_clear();
 
     if (!rst_n) begin
       if (!reset_handled) forget_on_reset();
@@ -556,7 +560,7 @@ module chitwan_dfu_tb;
         longint grant;
         longint chosen;
         longint earliest;
-        grant = line_lookups[key][i];
+        grant = line_lookups[key][i].grant;
         if (grant > lookup) break;
         chosen = -1;
         earliest = -1;
@@ -564,7 +568,7 @@ module chitwan_dfu_tb;
           line_read_t read;
           bit         room;
           read = line_reads_log[candidates[r]];
-          if (read.beat_cycle < grant) continue;
+          if (read.beat_cycle < grant || answered_before(bank, line, line_lookups[key][i], read)) continue;
           if (earliest < 0 && read.beat_cycle <= cycle - LINE_EDGES) earliest = candidates[r];
           room = !joined.exists(candidates[r]) || joined[candidates[r]] < BANK_WAITERS;
           if (!room) continue;
@@ -577,8 +581,12 @@ module chitwan_dfu_tb;
         end
         if (grant == lookup) begin
           replayed = 1'b1;
-          // A read whose beat came too late for this response cannot have answered it.
-          answer.read = (chosen >= 0 && line_reads_log[chosen].beat_cycle <= cycle - LINE_EDGES) ? chosen : earliest;
+          // A read whose beat came too late for this response cannot have answered it, unless the
+          // lookup met the read at its beat with room left, which makes it the read's last waiter.
+          // A line cached from an earlier beat answers such a lookup from the directory instead.
+          if (chosen >= 0 && line_reads_log[chosen].beat_cycle <= cycle - LINE_EDGES) answer.read = chosen;
+          else if (chosen >= 0 && line_reads_log[chosen].beat_cycle == grant && !cached_at(bank, line, grant)) answer.read = chosen;
+          else answer.read = earliest;
           if (answer.read >= 0) begin
             answer.line_beat = line_reads_log[answer.read].beat_cycle;
             answer.queue_full = queue_found_full(bank, line, grant, candidates, answer.read) ||
@@ -646,8 +654,9 @@ module chitwan_dfu_tb;
     foreach (line_lookups[key][i]) begin
       longint earlier;
       bit     alone;
-      earlier = line_lookups[key][i];
+      earlier = line_lookups[key][i].grant;
       if (earlier < read.address_cycle - ADDRESS_LAG + 1 || earlier > read.beat_cycle) continue;
+      if (answered_before(bank, line, line_lookups[key][i], read)) continue;
       if (earlier >= grant || waiters >= BANK_WAITERS) break;
       alone = line_not_cached(bank, serial, earlier, candidates);
       foreach (candidates[c]) begin
@@ -692,6 +701,20 @@ module chitwan_dfu_tb;
     longint previous;
     previous = previous_in_slot(bank, serial);
     return previous >= 0 && line_reads_log[previous].beat_cycle >= grant - 1;
+  endfunction
+
+  // A lookup whose fill left before a read's beat could answer it takes no room in that read if
+  // the fill left even before the read's AR, or if its line was cached or buffered, so that the
+  // bank answered it at once. This keeps the directory hits of a cached line out of a later read
+  // of the same line. Any other lookup keeps its place, so a bank that answers a read's waiters
+  // from another read's beat is still caught.
+  function automatic bit answered_before(int bank, logic [47:0] line, line_lookup_t lookup, line_read_t read);
+    longint delivered;
+    if (!first_delivery.exists(lookup.fill)) return 1'b0;
+    delivered = first_delivery[lookup.fill];
+    if (delivered >= read.beat_cycle + LINE_EDGES) return 1'b0;
+    if (delivered < read.address_cycle) return 1'b1;
+    return cached_at(bank, line, lookup.grant) || buffered_beat(bank, line, lookup.grant) >= 0;
   endfunction
 
   // A lookup also found the queue full when every entry was certainly taken when it reached the
@@ -742,6 +765,26 @@ module chitwan_dfu_tb;
       if (beat.installed && beat.addr == line && beat.cycle >= lookup - 4 && beat.cycle < lookup) return beat.cycle;
     end
     return -1;
+  endfunction
+
+  // The ports do not show an eviction, so a line counts as cached from its installed beat until
+  // the next tag barrier, BIST run or TAP reset, each of which may clear the directories. This is
+  // used only where the lookup's fill left too soon to have waited on a later read.
+  function automatic bit cached_at(int bank, logic [47:0] line, longint lookup);
+    foreach (bank_beats[bank][i]) begin
+      bank_beat_t beat;
+      bit         cleared;
+      beat = bank_beats[bank][i];
+      if (!beat.installed || beat.addr != line || beat.cycle > lookup - DIRECTORY_EDGES) continue;
+      cleared = 1'b0;
+      foreach (directory_clears[c]) if (directory_clears[c] > beat.cycle && directory_clears[c] <= lookup) cleared = 1'b1;
+      if (!cleared) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void note_directory_clear();
+    if (directory_clears.size() == 0 || directory_clears[$] < cycle) directory_clears.push_back(cycle);
   endfunction
 
   function automatic void judge_latency(int n, pending_t record, outcome_t expected);
@@ -1403,6 +1446,7 @@ module chitwan_dfu_tb;
     line_reads_log.delete();
     line_read_list.delete();
     line_lookups.delete();
+    directory_clears.delete();
     for (int b = 0; b < 2; b++) begin
       bank_reads[b].delete();
       bank_beats[b].delete();
@@ -1450,8 +1494,9 @@ module chitwan_dfu_tb;
   // A descriptor's beat sends one lookup for the tag line that its requests in flight expect. A
   // descriptor whose requests expect two lines, around a tag-table write, is left out.
   function automatic void note_first_lookup(int n, logic [47:0] addr);
-    logic [48:0] key;
-    bit          found;
+    logic [48:0]  key;
+    bit           found;
+    line_lookup_t lookup;
     found = 1'b0;
     key = '0;
     foreach (outstanding[entry]) begin
@@ -1467,8 +1512,10 @@ module chitwan_dfu_tb;
       end
     end
     if (!found) return;
-    line_lookups[key].push_back(cycle + LOOKUP_EDGE);
-    while (line_lookups[key][0] < cycle - HISTORY) void'(line_lookups[key].pop_front());
+    lookup.grant = cycle + LOOKUP_EDGE;
+    lookup.fill = delivery_key(n, cycle);
+    line_lookups[key].push_back(lookup);
+    while (line_lookups[key][0].grant < cycle - HISTORY) void'(line_lookups[key].pop_front());
   endfunction
 
   // A hold group keeps chosen reads until all of them are in flight, then returns them in the
@@ -1597,6 +1644,7 @@ module chitwan_dfu_tb;
         acks_total++;
         if (packets[beat.packet].kind == PACKET_INVALIDATE_TAGS || packets[beat.packet].kind == PACKET_SET_TAG_BASE) begin
           tag_ack_cycle = cycle;
+          note_directory_clear();
           reopen_check_pending = 1'b1;
         end
       end
@@ -1935,6 +1983,7 @@ module chitwan_dfu_tb;
     realtime                ignored;
     tap_instruction(IR_MBIST_CTRL);
     tap_data(1, STATUS_BITS'(value), captured, ignored);
+    note_directory_clear();
   endtask
 
   task automatic read_status(output logic [STATUS_BITS-1:0] status);
