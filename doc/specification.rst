@@ -196,6 +196,14 @@ again has no bound and gets a token only when no other entry wants one. A first 
 waited two cycles goes ahead of every other token, except an entry with a known answer placed
 before it, whose bound is no later.
 
+A token planned before its entry's answer is known takes the place of the landing, which is right
+only if the lookup hits. Such a token can take the cycle in which another entry has its first
+notice. The announced fill then goes ahead of every token in the next cycle, an urgent first slot
+included. The line's next waiter in another partition is planned from its own notice a cycle
+later at the earliest, so a second cycle of delay would let it leave first. Of two first notices
+in one cycle the lower entry is taken. The entry of the token keeps the pick if it still has a
+requester to plan, and the announced fill can then still be overtaken.
+
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is
 planned behind it, the fill's tokens then in flight only write, and it is planned again behind.

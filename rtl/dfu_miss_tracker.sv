@@ -491,10 +491,43 @@ module dfu_miss_tracker
   logic [N-1:0] known_want;         // wanting entries whose answer is known
   logic [N-1:0] bounded_want;
 
+  // DISPLACED NOTICE
+  // A token planned before its entry's answer is known can take the cycle of another entry's
+  // first notice. The announced fill then goes ahead of the urgent first slot and of the order in
+  // the next cycle, since the line's next waiter in another partition is planned from its own
+  // notice and would otherwise leave first. The token's own entry keeps the pick if it still has
+  // requesters. The token of the last edge is judged from flops of that edge, so that nothing here
+  // waits for the pick.
+  logic [N-1:0] unknown_before;     // arrived, not null and no answer known, at the last edge
+  logic [N-1:0] kept_before;        // kept the pick at the last edge
+  logic [N-1:0] notice_before;      // lowest first notice at the last edge
+  logic         unknown_planned;    // the token planned at the last edge had no known answer
+  logic         displaced;          // that notice's fill wants a response and the token's entry none
+
+  always_ff @(posedge clk) begin
+    unknown_before <= arrived & ~fill_null & ~answer_known;
+    kept_before <= planned & ~planned_first;
+  end
+
+  // With no first slot planned at the last edge, an entry wants a response as below, which leaves
+  // the planned first-slot flops out of this test.
+  logic [N-1:0] response_open;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      response_open[e] = arrived[e] && !first_pending[e] && open_answers[e] && !look_resend[e]
+                      && (fill_null[e] || write_busy[e] || answer_known[e]);
+    end
+  end
+
+  assign unknown_planned = |(planned & unknown_before & ~kept_before) && !(|planned_first);
+  assign displaced = unknown_planned && |(notice_before & response_open) && !(|(planned & response_open));
+
   always_comb begin
     bounded_want = wanting & ~look_resend;
     known_want = bounded_want & (answer_known | fill_null);
-    more_again = planned & ~planned_first & want_response & (~look_resend | {N{!(|bounded_want)}});
+    more_again = (notice_before & {N{displaced}})
+               | (planned & ~planned_first & want_response & (~look_resend | {N{!(|bounded_want)}}));
     for (int j = 0; j < N; j++) begin
       more_oldest[j] = wanting[j];
       for (int i = 0; i < N; i++) begin
@@ -521,7 +554,7 @@ module dfu_miss_tracker
           first_behind[e] = 1'b1;
         end
       end
-      first_urgent[e] = first_open[e] && first_wait[e] == 2'd2 && !first_behind[e];
+      first_urgent[e] = first_open[e] && first_wait[e] == 2'd2 && !first_behind[e] && !displaced;
     end
   end
 
@@ -625,6 +658,10 @@ module dfu_miss_tracker
   logic [N-1:0]      first_notice;
 
   assign first_notice = notice_hit & ~line_answer;
+
+  always_ff @(posedge clk) begin
+    notice_before <= lowest(first_notice);
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
@@ -1083,6 +1120,7 @@ module dfu_miss_tracker
       assert (!(|(join_entry & entry_full)));                // no fifth requester joins
       assert ($onehot0(more_pick));                          // one oldest among the wanting entries
       assert (token_take == (advance && token_valid));       // the planned flops load on advance
+      assert (!(advance && displaced) || token_pick == notice_before);   // a displaced fill goes next
       assert (!(lookup_send && |(send_pick & alloc_entry))); // a sending entry is never allocated
       for (int e = 0; e < N; e++) begin
         assert (!busy[e] || unplanned[e] == 4'(waiting[e]) - 4'(tokens_out[e]));
