@@ -145,31 +145,36 @@ bench-bad: $(BENCH_BIN)
 	@$(call bench_fails,bench_bank_error_beats_swapped,errors,fill latency)
 	@$(call bench_fails,bench_bank_beat_lookup_answered_at_once,hazards,completion order)
 
-# ASSERTION BAD INPUT
-# An RTL patch that one of the RTL's own assertions must catch: the tracker offers a first fill
-# slot in the cycle that its beat lands, so the fill buffer's line select meets a slot written at
-# the last edge. The workload run must fail, and its first failed assertion must be the tracker's
-# pair assertion, since the run stops there.
-ASSERT_BAD_DIR  := build/bench_assert_bad
-ASSERT_BAD_CASE := bench_assert_first_slot_at_landing
-ASSERT_BAD_LOG  := $(ASSERT_BAD_DIR)/logs/workload.log
+# ASSERTION BAD INPUTS
+# RTL patches that the RTL's own assertions must catch. In the first the tracker offers a first fill
+# slot in the cycle that its beat lands, so the fill buffer's line select meets a slot written at the
+# last edge, and the tracker's pair assertion must stop the workload run. In the second an urgent
+# first slot may take the cycle after a displaced notice, and the displaced-fill assertion must stop
+# the bist run. The first failed assertion is the one that counts, since the run stops there.
+ASSERT_BAD_DIR := build/bench_assert_bad
+
+# $(1) patch in tests/cases, $(2) run, $(3) the assertion's text in rtl/dfu_miss_tracker.sv
+define assert_stops
+rm -rf $(ASSERT_BAD_DIR)/$(1); mkdir -p $(ASSERT_BAD_DIR)/$(1); cp -r rtl $(ASSERT_BAD_DIR)/$(1)/rtl; \
+patch -s --fuzz=0 -d $(ASSERT_BAD_DIR)/$(1) -p1 < tests/cases/$(1).patch || \
+  { echo "bench-assert-bad: $(1) does not apply to rtl/"; exit 1; }; \
+line=$$(grep -n -F '$(3)' rtl/dfu_miss_tracker.sv | cut -d: -f1); \
+[ -n "$$line" ] || { echo "bench-assert-bad: the assertion of $(1) is missing from rtl/dfu_miss_tracker.sv"; exit 1; }; \
+$(MAKE) --no-print-directory bench BENCH_DIR=$(ASSERT_BAD_DIR)/$(1) BENCH_RTL_DIR=$(ASSERT_BAD_DIR)/$(1)/rtl BENCH_RUNS=$(2) \
+  > $(ASSERT_BAD_DIR)/$(1)/make.log 2>&1; \
+grep -q '^$(2)  *FAIL ' $(ASSERT_BAD_DIR)/$(1)/make.log || \
+  { echo "bench-assert-bad: $(1): the $(2) run did not fail (log $(ASSERT_BAD_DIR)/$(1)/make.log)"; exit 1; }; \
+first=$$(grep -m 1 'Assertion failed' $(ASSERT_BAD_DIR)/$(1)/logs/$(2).log); \
+case "$$first" in \
+  *"dfu_miss_tracker.sv:$$line: "*) echo "bench-assert-bad: $(1): the $(2) run stops on dfu_miss_tracker.sv:$$line, as it must";; \
+  *) echo "bench-assert-bad: $(1): the run did not stop on dfu_miss_tracker.sv:$$line (log $(ASSERT_BAD_DIR)/$(1)/logs/$(2).log)"; exit 1;; \
+esac
+endef
 
 .PHONY: bench-assert-bad
 bench-assert-bad:
-	@rm -rf $(ASSERT_BAD_DIR); mkdir -p $(ASSERT_BAD_DIR); cp -r rtl $(ASSERT_BAD_DIR)/rtl; \
-	patch -s --fuzz=0 -d $(ASSERT_BAD_DIR) -p1 < tests/cases/$(ASSERT_BAD_CASE).patch || \
-	  { echo "bench-assert-bad: $(ASSERT_BAD_CASE) does not apply to rtl/"; exit 1; }; \
-	line=$$(grep -n 'assert (!(|(line_select & checked_before)));' rtl/dfu_miss_tracker.sv | cut -d: -f1); \
-	[ -n "$$line" ] || { echo "bench-assert-bad: the pair assertion is missing from rtl/dfu_miss_tracker.sv"; exit 1; }; \
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(ASSERT_BAD_DIR) BENCH_RTL_DIR=$(ASSERT_BAD_DIR)/rtl BENCH_RUNS=workload \
-	  > $(ASSERT_BAD_DIR)/make.log 2>&1; \
-	grep -q '^workload  *FAIL ' $(ASSERT_BAD_DIR)/make.log || \
-	  { echo "bench-assert-bad: the workload run did not fail (log $(ASSERT_BAD_DIR)/make.log)"; exit 1; }; \
-	first=$$(grep -m 1 'Assertion failed' $(ASSERT_BAD_LOG)); \
-	case "$$first" in \
-	  *"dfu_miss_tracker.sv:$$line: "*) echo "bench-assert-bad: $(ASSERT_BAD_CASE): the workload run stops on dfu_miss_tracker.sv:$$line, as it must";; \
-	  *) echo "bench-assert-bad: $(ASSERT_BAD_CASE): the run did not stop on dfu_miss_tracker.sv:$$line (log $(ASSERT_BAD_LOG))"; exit 1;; \
-	esac
+	@$(call assert_stops,bench_assert_first_slot_at_landing,workload,assert (!(|(line_select & checked_before)));)
+	@$(call assert_stops,bench_assert_displaced_notice,bist,assert (!(advance && displaced) || token_pick == notice_before);)
 
 # FOUR-STATE RESET SIMULATION
 # Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since

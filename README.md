@@ -90,11 +90,12 @@ by make. `make help` lists the targets.
   between the crossbar and the tag banks (`tb/probe/bench_probe.patch`). Each fill's retries and
   tag-line beat then come from the bank's own answers, and every first lookup's grant is timed. It
   is a development check that sign-off never runs, since sign-off's bench must stay on the ports.
-- `make bench-bad` runs the hazards, config and resets runs on RTL patches from `tests/cases/` that
-  the bench's fill-bound, lane, bank-lane and order checks must catch, and `make bench-probe-bad`
-  does the same for the probed bench's checks. The bench is built with the RTL's 13 assertions
-  (Verilator `--assert`), and `make bench-assert-bad` shows the miss tracker's pair assertion stopping
-  a patched RTL that offers a first fill slot as its beat lands.
+- `make bench-bad` runs the hazards, config, resets and errors runs on RTL patches from `tests/cases/`
+  that the bench's fill-bound, lane, bank-lane and order checks must catch, and `make bench-probe-bad`
+  does the same for the probed bench's checks. The bench is built with the RTL's 15 assertions
+  (Verilator `--assert`), and `make bench-assert-bad` shows two of the miss tracker's assertions
+  stopping patched RTL: the pair assertion on a first fill slot offered as its beat lands, and the
+  displaced-fill assertion on an urgent first slot taken after a displaced notice.
 - The project's own checks are `make check-floorplan` (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers and SLVT share), `make check-flat-timing` (the whole hierarchy
   in OpenSTA with each partition copy's SPEF), `make check-scan-shift` (a shift through all 36
