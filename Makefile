@@ -10,7 +10,7 @@ FLOW_DIR      = flow
 PLATFORM_LIBS = build/platform/lib
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan pdn place cts groute route eco final views place-partition FORCE
+.PHONY: help synth floorplan pdn place cts groute route eco final views place-partition clock-arrivals FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -19,6 +19,7 @@ help:
 	@echo "make views                     LEF abstract and Liberty models of the routed dfu_partition"
 	@echo "make place-partition           dfu_partition from synthesis through global placement (CI)"
 	@echo "make signoff                   every level to GDS, sign-off of each level and the own checks"
+	@echo "make clock-arrivals            the top's clock arrivals at SS and FF (ARRIVALS_DATABASE=...)"
 	@echo "make runs/LEVEL_place.png      placed layout picture of a level"
 	@echo "make runs/LEVEL_final.png      routed layout picture of a level"
 	@echo "variables: THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) RTL_FILES=... (default: rtl/*.sv)"
@@ -181,6 +182,17 @@ build/dfu_partition/views.done: build/dfu_partition/7_final.odb build/dfu_partit
 	touch $@
 
 views: build/dfu_partition/views.done
+
+# CLOCK ARRIVALS
+# The top's clock arrivals at its registers, SRAMs and partitions, with each partition's own tree taken
+# from its view, one corner a session on placement estimates.
+ARRIVALS_DATABASE ?= build/chitwan_dfu/5_cts.odb
+clock-arrivals:
+	for corner in slow fast; do \
+	  LEVEL=chitwan_dfu LEVEL_DIR=build/chitwan_dfu BLOCKS=dfu_partition CORNER=$$corner DATABASE=$(ARRIVALS_DATABASE) \
+	    $(OPENROAD) -log build/chitwan_dfu/clock_arrivals_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
+	  sed -n '/^clock arrivals at/,$$p' build/chitwan_dfu/clock_arrivals_$$corner.log; \
+	done
 
 # LAYOUT PICTURES
 # Placement saves build/LEVEL/4_place.png. The copy in runs/ is cut to 700 pixels and 64 colours to
