@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 
 # PARTITION CLOCK PINS
 # At the top the tree builder put the partitions and the 178 clock gates on one macro tree with
-# clusters 324 um wide, and read 3.1 ns of skew. The partitions leave the tree too, and since their
-# own tree already has about 380 ps of insertion delay, each is joined near the root afterwards.
+# clusters 324 um wide, and read 3.1 ns of skew. The partitions leave the tree too, and are joined
+# once it is built, at the net whose arrival with the partition's own tree meets the top's registers.
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
@@ -90,44 +90,6 @@ foreach {iterm clock_net} $sram_pins {
     [$best_net getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# Each partition takes the net of the nearest buffer on the tree's second level, two buffers from the
-# clk port.
-set nets [list [[$block findBTerm clk] getNet]]
-for {set depth 0} {$depth < 2} {incr depth} {
-  set next {}
-  foreach net $nets {
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend next $output
-        }
-      }
-    }
-  }
-  set nets $next
-}
-foreach iterm $partition_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best_net NULL
-  set best_distance 0
-  foreach net $nets {
-    lassign [[$net getFirstOutput] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_net eq "NULL" || $distance < $best_distance} {
-      set best_net $net
-      set best_distance $distance
-    }
-  }
-  if {$best_net eq "NULL"} {
-    error "no second-level net of the clock tree for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best_net
-  lappend sram_lines [format "%s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [$best_net getName] [expr {$best_distance / double($dbu)}]]
-}
-
 # CLOCK BALANCE
 # The tree builder balances the gates' branches against the free registers only coarsely. In P28 the
 # registers' clocks spread from 322.0 to 403.9 ps at SS, with the context table's and copy gates'
@@ -142,6 +104,10 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set balance_lines {}
+if {[llength $partition_pins]} {
+  source $::env(FLOW_DIR)/partition_clocks.tcl
+  set balance_lines $partition_lines
+}
 if {$level eq "dfu_partition"} {
   set pad_cell BUFx4_ASAP7_75t_L
   set pad_delay 27
@@ -188,7 +154,14 @@ set skew [string trim [utl::redirectStringEnd]]
 if {[info exists clock_leaves]} {
   lappend balance_lines [register_clock_spread $clock_leaves]
 }
-write_stage_report 5_cts [concat $sram_lines $balance_lines [list $skew]]
+set partition_skew {}
+if {[llength $partition_pins]} {
+  lappend balance_lines [partition_clock_line $blocks $partition_pins $partition_latency]
+  utl::redirectStringBegin
+  report_clock_skew -include_internal_latency -digits 1
+  set partition_skew [list "with the partitions' own trees:" [string trim [utl::redirectStringEnd]]]
+}
+write_stage_report 5_cts [concat $sram_lines $balance_lines [list $skew] $partition_skew]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 -scenes slow > $level_dir/5_cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
