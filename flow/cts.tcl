@@ -90,6 +90,18 @@ foreach {iterm clock_net} $sram_pins {
     [$best_net getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# PROPAGATED CLOCKS
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set balance_lines {}
+
+# PARTITION JOIN
+if {[llength $partition_pins]} {
+  source $::env(FLOW_DIR)/partition_clocks.tcl
+  set balance_lines $partition_lines
+}
+
 # CLOCK BALANCE
 # The tree builder balances the gates' branches against the free registers only coarsely. In P28 the
 # registers' clocks spread from 322.0 to 403.9 ps at SS, with the context table's and copy gates'
@@ -100,14 +112,6 @@ foreach {iterm clock_net} $sram_pins {
 # -217.6 ps, and setup on global routes from -211.7 to -173.3 ps, but this stage's repair now ends at
 # -35.6 ps against -16.3 ps.
 # The top's tree has not been balanced this way, so the top keeps the tree builder's.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-set balance_lines {}
-if {[llength $partition_pins]} {
-  source $::env(FLOW_DIR)/partition_clocks.tcl
-  set balance_lines $partition_lines
-}
 if {$level eq "dfu_partition"} {
   set pad_cell BUFx4_ASAP7_75t_L
   set pad_delay 27
