@@ -96,12 +96,6 @@ read_constraints
 estimate_parasitics -placement
 set balance_lines {}
 
-# PARTITION JOIN
-if {[llength $partition_pins]} {
-  source $::env(FLOW_DIR)/partition_clocks.tcl
-  set balance_lines $partition_lines
-}
-
 # CLOCK BALANCE
 # The tree builder balances the gates' branches against the free registers only coarsely. In P28 the
 # registers' clocks spread from 322.0 to 403.9 ps at SS, with the context table's and copy gates'
@@ -111,13 +105,19 @@ if {[llength $partition_pins]} {
 # the registers spread from 359.7 to 408.0 ps, the worst enable before repair goes from -240.2 to
 # -217.6 ps, and setup on global routes from -211.7 to -173.3 ps, but this stage's repair now ends at
 # -35.6 ps against -16.3 ps.
-# The top's tree has not been balanced this way, so the top keeps the tree builder's.
-if {$level eq "dfu_partition"} {
-  set pad_cell BUFx4_ASAP7_75t_L
-  set pad_delay 27
-  set balance_percentile 0.75
-  source $::env(FLOW_DIR)/clock_balance.tcl
-  lappend balance_lines $balance_line
+# At the top the same pads (136 in T33d) bring the registers from 481.6 to 625.7 ps at SS down to
+# 508.2 to 602.3 ps and the port registers' spread from 96.0 to 45.8 ps, on placement estimates. The
+# balance comes ahead of the partition join, which aims at the registers' mean.
+set pad_cell BUFx4_ASAP7_75t_L
+set pad_delay 27
+set balance_percentile 0.75
+source $::env(FLOW_DIR)/clock_balance.tcl
+lappend balance_lines $balance_line
+
+# PARTITION JOIN
+if {[llength $partition_pins]} {
+  source $::env(FLOW_DIR)/partition_clocks.tcl
+  set balance_lines [concat $balance_lines $partition_lines]
 }
 
 # LEGALIZATION OF THE TREE
