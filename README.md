@@ -72,6 +72,8 @@ by make. `make help` lists the targets.
 - `make bench` builds the top-level bench with Verilator and runs its ten runs.
 - `make model` runs the two Murphi models (Debian package `rumur`), outside CI.
 - `make check-floorplan LEVEL=...` holds a placed database to the floorplan and scan targets.
+- `make clock-arrivals` reports the top's clock arrivals at its registers, SRAMs and partitions at SS
+  and FF, with each partition's own tree taken from its view.
 - `make ci` is the test command that CI runs. It runs the sign-off function checks of both levels,
   the partition through placement with the floorplan check, and the early sign-off of both levels.
 
