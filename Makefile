@@ -10,7 +10,7 @@ FLOW_DIR      = flow
 PLATFORM_LIBS = build/platform/lib
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan pdn place cts groute route eco final views place-partition FORCE
+.PHONY: help synth floorplan pdn place cts groute route eco final views place-partition clock-arrivals FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -19,6 +19,7 @@ help:
 	@echo "make views                     LEF abstract and Liberty models of the routed dfu_partition"
 	@echo "make place-partition           dfu_partition from synthesis through global placement (CI)"
 	@echo "make signoff                   every level to GDS, sign-off of each level and the own checks"
+	@echo "make clock-arrivals            the top's clock arrivals at SS and FF (ARRIVALS_DATABASE=...)"
 	@echo "make runs/LEVEL_place.png      placed layout picture of a level"
 	@echo "make runs/LEVEL_final.png      routed layout picture of a level"
 	@echo "variables: THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) RTL_FILES=... (default: rtl/*.sv)"
@@ -109,7 +110,7 @@ build/$(1)/4_place.odb: build/$(1)/3_pdn.odb build/$(1)/place.md5
 	  $(OPENROAD) -log build/$(1)/4_place.log $(FLOW_DIR)/place.tcl
 
 build/$(1)/cts.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/partition_clocks.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
 
 build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/cts.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \
@@ -181,6 +182,17 @@ build/dfu_partition/views.done: build/dfu_partition/7_final.odb build/dfu_partit
 	touch $@
 
 views: build/dfu_partition/views.done
+
+# CLOCK ARRIVALS
+# The top's clock arrivals at its registers, SRAMs and partitions, with each partition's own tree taken
+# from its view, one corner a session on placement estimates.
+ARRIVALS_DATABASE ?= build/chitwan_dfu/5_cts.odb
+clock-arrivals:
+	for corner in slow fast; do \
+	  LEVEL=chitwan_dfu LEVEL_DIR=build/chitwan_dfu BLOCKS=dfu_partition CORNER=$$corner DATABASE=$(ARRIVALS_DATABASE) \
+	    $(OPENROAD) -log build/chitwan_dfu/clock_arrivals_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
+	  sed -n '/^clock arrivals at/,$$p' build/chitwan_dfu/clock_arrivals_$$corner.log; \
+	done
 
 # LAYOUT PICTURES
 # Placement saves build/LEVEL/4_place.png. The copy in runs/ is cut to 700 pixels and 64 colours to
