@@ -18,10 +18,13 @@ Every open item is listed in `signoff/pending` and the run records.
 
 The specification now settles the completion rule of fills that one beat completes, with line-buffer
 answers as tag hits and one answer a cycle in each tag bank and each partition
-(`doc/specification.rst`, section Fill path). On the RTL of this commit the workload, hazards and
-stalls runs of the bench pass, as do the macros and corners runs that drive the partitions' BIST and
-their corner cases, and the bist, config, tags, errors and resets runs still miss the fill bound or
-the completion order, so the top's coverage and mutants cannot be judged yet. The partition's bench
+(`doc/specification.rst`, section Fill path). On the RTL of this commit the workload, errors,
+hazards and stalls runs of the bench pass, as do the macros and corners runs that drive the
+partitions' BIST and their corner cases. The bist, config, tags and resets runs still miss the fill
+bound (11 fills) or the completion order (2 groups) on seed 1. Of these, only config's fill
+18f1000000000026 is the design's own: the others are fills that their bank retried, which the
+specification exempts but no top-level port shows, so the bench holds them to the checks. The probed bench (`make bench-probe`) counts one order
+miss of its own, in the hazards run. The top's coverage and mutants cannot be judged until every run passes. The partition's bench
 runs (workload, hazards, stalls, macros and corners) pass, and with them its coverage (99.3% of
 lines, 97.6% of branches) and its mutants (28 of 30, and 15 of 20 in control logic).
 
@@ -52,7 +55,7 @@ the notice hold, and P30 that of commit 6e61ba8, which shortens the token pick a
 | hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
 | clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
-| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 1 to 7 fills over their bound in each of the bist, config, tags, errors and resets runs, most of them the port bench's own limits | bench | open |
+| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 1 to 7 fills over their bound in each of the bist, config, tags and resets runs, all but one of them fills that their bank retried, which the ports cannot show | bench | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.255 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.3% after placement, 64.3% routed | P25 | met |
 | top channels | at most 8 um | widest 7.962 um (tag bank 0 to the partition below it) | T32, floorplan check | met at placement |
