@@ -1,18 +1,9 @@
 # PARTITION LATENCY
-# A partition's own tree stands in its slow view as the clock pin's shortest and longest clock tree
-# paths. Its registers are taken midway between the two.
+# The partition's registers are taken midway between the shortest and longest paths of its tree.
+source $::env(FLOW_DIR)/view_latency.tcl
 set partition [lindex $blocks 0]
-set view_file build/$partition/${partition}_slow.lib
-set view [open $view_file]
-set view_text [read $view]
-close $view
-foreach side {min max} {
-  set pattern [string map [list SIDE $side] {pin\("clk"\).*?SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
-  if {![regexp $pattern $view_text -> view_latency($side)]} {
-    error "$view_file gives no ${side}_clock_tree_path at the clk pin"
-  }
-}
-set partition_latency [expr {($view_latency(min) + $view_latency(max)) / 2.0}]
+lassign [view_clock_latency build/$partition/${partition}_slow.lib] shortest longest
+set partition_latency [expr {($shortest + $longest) / 2.0}]
 
 # TARGET
 # Each partition's registers are to meet the mean arrival at slow of the top's own registers, the SRAMs

@@ -46,19 +46,9 @@ proc db_inst {block name} {
 }
 
 # PARTITION VIEW
-# The partition's own tree stands in its timing view as the clock pin's shortest and longest clock
-# tree paths at this corner. Its registers are taken midway between the two.
+source $::env(FLOW_DIR)/view_latency.tcl
 set partition [lindex $blocks 0]
-set view_file build/$partition/${partition}_$corner.lib
-set view [open $view_file]
-set text [read $view]
-close $view
-foreach side {min max} {
-  set pattern [string map [list SIDE $side] {pin\("clk"\).*?SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
-  if {![regexp $pattern $text -> view_latency($side)]} {
-    error "$view_file gives no ${side}_clock_tree_path at the clk pin"
-  }
-}
+lassign [view_clock_latency build/$partition/${partition}_$corner.lib] view_latency(min) view_latency(max)
 set view_mid [expr {($view_latency(min) + $view_latency(max)) / 2.0}]
 
 # REGISTERS
