@@ -28,15 +28,19 @@ miss of its own, in the hazards run. The top's coverage and mutants cannot be ju
 runs (workload, hazards, stalls, macros and corners) pass, and with them its coverage (99.3% of
 lines, 97.6% of branches) and its mutants (28 of 30, and 15 of 20 in control logic).
 
-The RTL was frozen for layout at commit a9181b9 and changed after it at commits ba00c14 and 89283b8,
-because the bench failed (the tag bank's notice a cycle ahead, fills in bound order and join
-reports). The layouts come from older RTL. The partition of run P25 is the RTL of commit 142a134,
-routed at -116.4 ps of setup, and its workload run passes on the final netlist, which gives its power
-(33.83 mW) and drop (0.395%). Main's RTL is placed (run P27) at -41.5 ps, and the top on the merged
-RTL has been placed and globally routed on interim views of P25 (runs T30 and T31), which led to
-wider channels beside the tag banks, now at the 8 um limit. Main's partition on global routes (runs
-P28, P28b and P28c) led to new layer adjustments, a balanced clock tree and guides from a fresh
-global route, and still misses by -253.2 ps, so neither level has been routed from main's RTL. The top's routed layout comes from the RTL before the freeze.
+The RTL was frozen for layout at commit a9181b9 and changed after it, each time because the bench
+failed: the tag bank's notice a cycle ahead, fills in bound order and join reports (commits ba00c14
+and 89283b8), the notice hold (4a4c030), and an announced fill displaced at its first notice
+(5dc5803, 72 flops in the miss tracker). The layouts come from older RTL. The partition of run P25
+is the RTL of commit 142a134, routed at -116.4 ps of setup, and its workload run passes on the final
+netlist, which gives its power (33.83 mW) and drop (0.395%). Main's partition before the last change
+(run P31, commit 6e61ba8) has been taken through the balanced tree and global routing, where the
+tracker's nets detoured around its crowded half of the core until the router's layer adjustments
+were eased. Its fresh global route then read -59.7 ps and hold -15.7 ps, and detailed routing came
+down to 122 markers in eight rounds before the kernel stopped it for memory, so neither level has
+been routed from main's RTL. The top's tree now joins each partition by a buffer chain timed from
+the partition's view, tried on interim views only (T33a to T33d). The top's routed layout comes
+from the RTL before the freeze.
 
 ## Targets
 
@@ -47,11 +51,11 @@ the R data once for each column of partitions, and a synthesis that maps registe
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
 029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134, P26 that of
 commit 89283b8, P27, P28 and T32 that of commit 9d32fe7, P29 that of commit 4a4c030, which adds
-the notice hold, and P30 that of commit 6e61ba8, which shortens the token pick and is this commit's RTL. Bench figures are from the RTL and the bench of this commit.
+the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the token pick. This commit's RTL adds the displaced-notice rule of commit 5dc5803 and has not been laid out. Bench figures are from the RTL and the bench of this commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -35.8 ps on the RTL of this commit, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P30, P29, P27, P25, T32, T31, P28c, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -35.8 ps on the RTL of this commit, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P30, P29, P27, P25, T32, T31, P31, P28c, T27 | open |
 | hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
 | clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
