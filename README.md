@@ -51,11 +51,11 @@ the R data once for each column of partitions, and a synthesis that maps registe
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
 029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134, P26 that of
 commit 89283b8, P27, P28 and T32 that of commit 9d32fe7, P29 that of commit 4a4c030, which adds
-the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the token pick. This commit's RTL adds the displaced-notice rule of commit 5dc5803 and has not been laid out. Bench figures are from the RTL and the bench of this commit.
+the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the token pick. This commit's RTL adds the displaced-notice rule of commit 5dc5803, and P32 places it. Bench figures are from the RTL and the bench of this commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -35.8 ps on the RTL of this commit, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P30, P29, P27, P25, T32, T31, P31, P28c, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -37.1 ps on the RTL of this commit, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P32, P30, P29, P27, P25, T32, T31, P31, P28c, T27 | open |
 | hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
 | clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
@@ -66,7 +66,7 @@ the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the toke
 | SLVT share | at most 28% of cells | 4.9% routed | P25 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | partition 0.395% at the workload's peak, fed at its M6 pins (sign-off); the top not measured on the merged RTL | P25 | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | 72,374 and 52,739 at synthesis on the RTL of this commit; 76,830 for the partition and 57,658 for the top after placement | P30, T32 | planned sizes corrected |
+| cell estimates | 26,000 a partition, 16,000 at the top | 72,935 for the partition at synthesis and 77,455 after placement on the RTL of this commit; 52,739 for the top at synthesis and 57,658 after placement, whose own RTL has not changed since commit 9d32fe7 | P32, T32 | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final netlists of both levels | bench `bist`, `make final-bench-gate`, T27 and P21 | met in the BIST checks; the run fails on the fill bound |
 
 ## Building
