@@ -55,7 +55,7 @@ the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the toke
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -37.1 ps on the RTL of this commit, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P32, P30, P29, P27, P25, T32, T31, P31, P28c, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -37.1 ps on the RTL of this commit, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -36.7 ps at the end of setup repair on the RTL of this commit (hold repair not finished), -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P32, P30, P29, P27, P25, T32, T31, P31, P28c, T27 | open |
 | hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
 | clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
