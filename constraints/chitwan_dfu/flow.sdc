@@ -18,3 +18,12 @@ set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 # scan_mode opens the synchronizer's bypass, which runs through the same gates and wires.
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n] \
   -to [get_ports {core*_req_ready core*_rsp_valid cmd_ready axi_arvalid axi_rready}]
+
+# TEST CONTROL SETUP
+# scan_en and scan_mode are 0 in func and mbist and change only in shift, whose 10 ns period leaves
+# 8 ns after the 2 ns port budget. Eight functional periods (7,544 ps) fit inside that, so the flow
+# times their setup over eight cycles and keeps their hold at the launch edge. Timed in one cycle,
+# scan_en into u_part3 stopped the tree stage's repair at -94.6 ps for over 500 rounds. Sign-off holds
+# both ports constant in every mode, so it judges no path from them.
+set_multicycle_path -setup 8 -from [get_ports {scan_en scan_mode}]
+set_multicycle_path -hold 7 -from [get_ports {scan_en scan_mode}]
