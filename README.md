@@ -33,13 +33,14 @@ failed: the tag bank's notice a cycle ahead, fills in bound order and join repor
 and 89283b8), the notice hold (4a4c030), and an announced fill displaced at its first notice
 (5dc5803, 72 flops in the miss tracker). The layouts come from older RTL. The partition of run P25
 is the RTL of commit 142a134, routed at -116.4 ps of setup, and its workload run passes on the final
-netlist, which gives its power (33.83 mW) and drop (0.395%). Main's partition before the last change
-(run P31, commit 6e61ba8) has been taken through the balanced tree and global routing, where the
-tracker's nets detoured around its crowded half of the core until the router's layer adjustments
-were eased. Its fresh global route then read -59.7 ps and hold -15.7 ps, and detailed routing came
-down to 122 markers in eight rounds before the kernel stopped it for memory, so neither level has
-been routed from main's RTL. The top's tree now joins each partition by a buffer chain timed from
-the partition's view, tried on interim views only (T33a to T33d). The top's routed layout comes
+netlist, which gives its power (33.83 mW) and drop (0.395%). Main's partition (run P32, commit 5dc5803)
+has been taken through the balanced tree, the global route stage (-36.7 ps at the end of setup
+repair, -29.0 ps of hold left after 3,491 hold buffers) and the route stage's fresh global route
+(-87.1 ps, hold -44.7 ps). Its detailed route came down to 10 markers in 17 rounds and then held
+there, so neither level has been routed from main's RTL. The top's tree joins each partition by a
+buffer chain timed from the partition's view, tried on interim views only (T33a to T33d, T35). The
+top's flow now times `scan_en` and `scan_mode` over eight cycles, since they change only in shift
+mode, and main's top then places at -8.4 ps on interim views of P32 (T35). The top's routed layout comes
 from the RTL before the freeze.
 
 ## Targets
@@ -51,18 +52,18 @@ the R data once for each column of partitions, and a synthesis that maps registe
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
 029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134, P26 that of
 commit 89283b8, P27, P28 and T32 that of commit 9d32fe7, P29 that of commit 4a4c030, which adds
-the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the token pick. This commit's RTL adds the displaced-notice rule of commit 5dc5803, and P32 places it. Bench figures are from the RTL and the bench of this commit.
+the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the token pick. This commit's RTL adds the displaced-notice rule of commit 5dc5803, P32 lays it out through global routing, and T35 places its top on interim views of P32. Bench figures are from the RTL and the bench of this commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -37.1 ps on the RTL of this commit, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -36.7 ps at the end of setup repair on the RTL of this commit (hold repair not finished), -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P32, P30, P29, P27, P25, T32, T31, P31, P28c, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -37.1 ps on the RTL of this commit, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -8.4 ps on the RTL of this commit (interim views, T35), -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -36.7 ps at the end of setup repair and -87.1 ps on the route stage's fresh route on the RTL of this commit, -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P32, P30, P29, P27, P25, T35, T32, T31, P31, P28c, T27 | open |
 | hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
 | clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 1 to 7 fills over their bound in each of the bist, config, tags and resets runs, all but one of them fills that their bank retried, which the ports cannot show | bench | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.255 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.3% after placement, 64.3% routed | P25 | met |
-| top channels | at most 8 um | widest 7.962 um (tag bank 0 to the partition below it) | T32, floorplan check | met at placement |
+| top channels | at most 8 um | widest 7.968 um on main's top, 7.962 um on that of commit 9d32fe7 (tag bank 0 to the partition below it) | T35, T32, floorplan check | met at placement |
 | SLVT share | at most 28% of cells | 4.9% routed | P25 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | partition 0.395% at the workload's peak, fed at its M6 pins (sign-off); the top not measured on the merged RTL | P25 | open |
