@@ -470,6 +470,11 @@ and four at the top, 36 in all. ``scan_mode`` bypasses the reset synchronizer. F
 ``tck`` and the synchronizers' flops, which reset asynchronously, are left out of the chains, and no chain ends on a
 synchronizer's first stage.
 
+``scan_en`` and ``scan_mode`` are 0 in func and mbist and change only in shift, where a port has 8 ns
+of the 10 ns period after its 2 ns budget. The layout flow, which frees both ports so that shift
+paths get hold repair, therefore times their setup over eight functional periods (7,544 ps) and their
+hold at the launch edge. Sign-off holds them constant in each mode.
+
 Floorplan
 ---------
 
