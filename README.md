@@ -36,8 +36,8 @@ is the RTL of commit 142a134, routed at -116.4 ps of setup, and its workload run
 netlist, which gives its power (33.83 mW) and drop (0.395%). Main's partition (run P32, commit 5dc5803)
 has been taken through the balanced tree, the global route stage (-36.7 ps at the end of setup
 repair, -29.0 ps of hold left after 3,491 hold buffers) and the route stage's fresh global route
-(-87.1 ps, hold -44.7 ps). Its detailed route came down to 10 markers in 17 rounds and then held
-there, so neither level has been routed from main's RTL. The top's tree joins each partition by a
+(-87.1 ps, hold -44.7 ps). Its detailed route came down to 7 markers by round 29 and held there to
+round 38, where it was stopped, so neither level has been routed from main's RTL. The top's tree joins each partition by a
 buffer chain timed from the partition's view, tried on interim views only (T33a to T33d, T35). The
 top's flow now times `scan_en` and `scan_mode` over eight cycles, since they change only in shift
 mode, and main's top then places at -8.4 ps on interim views of P32 (T35). The top's routed layout comes
