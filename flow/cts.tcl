@@ -132,6 +132,13 @@ unset_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# A run with TREE_CHECKPOINT set stops here and keeps the tree before repair, for reading its paths.
+if {[info exists ::env(TREE_CHECKPOINT)]} {
+  save_checkpoint 5_cts_tree
+  exit
+}
+
 repair_design
 
 # Setup is missed by about a nanosecond, and unbounded repair works through every failing endpoint for
