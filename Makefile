@@ -110,7 +110,7 @@ build/$(1)/4_place.odb: build/$(1)/3_pdn.odb build/$(1)/place.md5
 	  $(OPENROAD) -log build/$(1)/4_place.log $(FLOW_DIR)/place.tcl
 
 build/$(1)/cts.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/partition_clocks.tcl $(FLOW_DIR)/view_latency.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/$(1)/tree_*.tcl) $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/partition_clocks.tcl $(FLOW_DIR)/view_latency.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS))
 
 build/$(1)/5_cts.odb: build/$(1)/4_place.odb build/$(1)/cts.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" \

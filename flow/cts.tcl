@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 # The root is the clk port. LVT BUFx12 through the tree keeps the insertion delay near 300 ps.
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets
+set tree_lines {}
+if {$level eq "chitwan_dfu"} {
+  source $::env(FLOW_DIR)/chitwan_dfu/tree_gates.tcl
+  lappend tree_lines $gate_line
+}
 
 # Each SRAM takes the leaf net of the nearest tree buffer that clocks flops. Only buffers reached from
 # the clk port through other buffers count, since a leaf behind a clock gate would gate the SRAM too.
@@ -145,13 +150,25 @@ repair_design
 # hours without closing it. The WNS phase is held to 1,500 moves, and the TNS phase after it takes one
 # round for each of the worst tenth of the failing endpoints, about a quarter of an hour together here. The
 # last-gasp sweep over all failing endpoints is skipped for the same reason.
-repair_timing -setup -repair_tns 10 -max_iterations 1500 -skip_last_gasp -verbose
+# At the top the bound is 600 moves, since T35's repair gained nothing after its 510th and a move
+# takes three to six seconds there.
+set setup_moves [expr {$level eq "chitwan_dfu" ? 600 : 1500}]
+repair_timing -setup -repair_tns 10 -max_iterations $setup_moves -skip_last_gasp -verbose
 
 # Hold is repaired at the fast corner with a 10 ps margin, since hold inside the block reads 4 to 6 ps
 # worse in flat timing with the top. Repair keeps setup from getting worse, so paths that miss both keep
 # their hold miss. The scan chains and the 256-bit fill inputs need most of the buffers: P13 stopped at
 # the cap of 10% of the cells (7,746 buffers) with 4.5 ps still missing, so the cap is 20%.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+set hold_margin 10
+set hold_buffer_percent 20
+if {$level eq "chitwan_dfu"} {
+  source $::env(FLOW_DIR)/chitwan_dfu/tree_hold.tcl
+  lappend tree_lines $hold_line
+  # The iteration bound does not stop hold repair, so the top's is a cap of 3% of the cells, about
+  # 1,800 buffers or three quarters of an hour at two buffers a round.
+  set hold_buffer_percent 3
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
 # LEGALIZATION
 detailed_placement
@@ -172,7 +189,7 @@ if {[llength $partition_pins]} {
   report_clock_skew -include_internal_latency -digits 1
   set partition_skew [list "with the partitions' own trees:" [string trim [utl::redirectStringEnd]]]
 }
-write_stage_report 5_cts [concat $sram_lines $balance_lines [list $skew] $partition_skew]
+write_stage_report 5_cts [concat $sram_lines $tree_lines $balance_lines [list $skew] $partition_skew]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 -scenes slow > $level_dir/5_cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
