@@ -150,9 +150,9 @@ repair_design
 # hours without closing it. The WNS phase is held to 1,500 moves, and the TNS phase after it takes one
 # round for each of the worst tenth of the failing endpoints, about a quarter of an hour together here. The
 # last-gasp sweep over all failing endpoints is skipped for the same reason.
-# At the top the bound is 600 moves, since T35's repair gained nothing after its 510th and a move
-# takes three to six seconds there.
-set setup_moves [expr {$level eq "chitwan_dfu" ? 600 : 1500}]
+# At the top the bound is 300 moves. T36a's repair on the top's own gate leaves stood at -55.2 ps
+# from its 250th move to its 686th, and its 686 moves took an hour and a half beside a partition route.
+set setup_moves [expr {$level eq "chitwan_dfu" ? 300 : 1500}]
 repair_timing -setup -repair_tns 10 -max_iterations $setup_moves -skip_last_gasp -verbose
 
 # Hold is repaired at the fast corner with a 10 ps margin, since hold inside the block reads 4 to 6 ps
@@ -164,8 +164,8 @@ set hold_buffer_percent 20
 if {$level eq "chitwan_dfu"} {
   source $::env(FLOW_DIR)/chitwan_dfu/tree_hold.tcl
   lappend tree_lines $hold_line
-  # The iteration bound does not stop hold repair, so the top's is a cap of 3% of the cells, about
-  # 1,800 buffers or three quarters of an hour at two buffers a round.
+  # The iteration bound does not stop hold repair, so the top's bound is a cap of 3% of the cells.
+  # After the hold delays, repair on T35's tree needed 25 buffers and under a minute (T36b).
   set hold_buffer_percent 3
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose

@@ -57,5 +57,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
   }
 }
+# The new buffers and nets need parasitics before repair reads them (EST-0104 otherwise).
+estimate_parasitics -placement
 set hold_line [format "hold delays: %d buffers at %d flop and SRAM inputs" $delays_added $delay_endpoints]
 puts $hold_line
