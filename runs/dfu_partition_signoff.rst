@@ -1,3 +1,49 @@
+Sign-off of the partition (run P33)
+===================================
+
+``signoff run signoff/dfu_partition.toml --record -j 5`` was run once, in full, on the database of run
+P33 (main's RTL of commit 5dc5803, routed in 20 rounds, no ECO round) from a checkout of commit
+cf2cb9d, on 12-27 between 04:51 and 05:44. The verdict is::
+
+    SIGNOFF FAIL dfu_partition (not signed off): 20 passed; failed: gatesim, ir, lvs; open: routing,
+    slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, size, structure, grid, placement, design, equiv, bench, coverage, macros, crossings, rtl,
+parasitics, corners, power, drc, mutants, exceptions, constrained and sdc. The record check wrote its
+21 figures to ``runs/signoff.csv``. Against run P25's sign-off, coverage, mutants and rtl now pass on
+main's RTL, and lvs, gatesim and ir fail on findings of their own:
+
+========== =================================================================================
+check      finding
+========== =================================================================================
+lvs        2 M2 shorts in the miss tracker between the root nets of two entries' key clock
+           gates and signal nets, left by the router's 20 rounds
+gatesim    the macros run fails on the synthesized and the final netlist with every seed
+           (macro 0 fail flag 0 where 1 is expected, under a stuck output on u_part0's
+           ``u_data_lo``); it passes on the RTL, and the cause has not been traced
+ir         0.413% on VDD (2.89 mV at ``clkbuf_leaf_85_clk_regs``) against 0.4%, at 35.51 mW
+           on the workload run at TT; VSS passes
+routing    the M4 spacing marker at the data macro's ``tag_rdata[0]`` pin and the two shorts
+slack      setup -99.4 ps at SS from ``rst_n`` into the miss tracker's resets (881 of 34,610
+           endpoints, 21.14 ns in all), output setup -14.9 ps from ``rst_n`` to
+           ``core_req_ready``, hold -11.0, -31.7 and -44.3 ps at SS, TT and FF (7, 161 and
+           482 endpoints), the worst on a fill-buffer scan hop
+clocks     clock slew 103 ps at TT against 60 ps on 23 of 17,039 clock pins (worst
+           ``u_miss_tracker/g_entry[15].key_id_q[0]``); port skew passes
+electrical 184 pins over the 320 ps slew limit at SS, 4 at TT and 2 at FF, worst 416.9 ps
+           in the miss tracker
+goals      die 28,204 um2 against the outline goal of 26,710 um2, and clock skew 98.7 ps
+           against 30 ps
+========== =================================================================================
+
+The DRC deck ran on 58 of the die's 289 windows, as the check draws them, and its 24,741 markers in
+rules that stock blocks break too are not judged. Figures of the run: 72,932 cells at synthesis, die
+28,204 um2, core 26,772 um2, cell area 13,825 um2, 703,134 um of wire, 105,150 timed endpoints, 3.255
+descriptors a cycle, fill latency 13 edges.
+
+The next step is an ECO round on the routed database, which should route the tracker's spot again
+and take the reset tree and hold, before the partition's views are written once more.
+
 Sign-off of the partition (run P25)
 ===================================
 

@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
 power grids, scan-stitched, placed, routed and written to GDS. `signoff run` has been run in full on
-each level: the partition of run P25 (verdict FAIL, 17 groups passed, `runs/dfu_partition_signoff.rst`)
+each level: main's routed partition of run P33 (verdict FAIL, 20 groups passed, failed lvs, gatesim and ir, `runs/dfu_partition_signoff.rst`), before it the partition of run P25
 and, twice, the top of run T27 on P21's views (verdict FAIL, `runs/chitwan_dfu_signoff.rst`). Both
 levels' figures are in `runs/signoff.csv`.
 Every open item is listed in `signoff/pending` and the run records.
@@ -31,17 +31,14 @@ lines, 97.6% of branches) and its mutants (28 of 30, and 15 of 20 in control log
 The RTL was frozen for layout at commit a9181b9 and changed after it, each time because the bench
 failed: the tag bank's notice a cycle ahead, fills in bound order and join reports (commits ba00c14
 and 89283b8), the notice hold (4a4c030), and an announced fill displaced at its first notice
-(5dc5803, 72 flops in the miss tracker). The layouts come from older RTL. The partition of run P25
-is the RTL of commit 142a134, routed at -116.4 ps of setup, and its workload run passes on the final
-netlist, which gives its power (33.83 mW) and drop (0.395%). Main's partition (run P32, commit 5dc5803)
-has been taken through the balanced tree, the global route stage (-36.7 ps at the end of setup
-repair, -29.0 ps of hold left after 3,491 hold buffers) and the route stage's fresh global route
-(-87.1 ps, hold -44.7 ps). Its detailed route came down to 7 markers by round 29 and held there to
-round 38, where it was stopped, so neither level has been routed from main's RTL. The top's tree joins each partition by a
-buffer chain timed from the partition's view, tried on interim views only (T33a to T33d, T35). The
-top's flow now times `scan_en` and `scan_mode` over eight cycles, since they change only in shift
-mode, and main's top then places at -8.4 ps on interim views of P32 (T35). The top's routed layout comes
-from the RTL before the freeze.
+(5dc5803, 72 flops in the miss tracker). Main's partition is routed (run P33, the RTL of commit
+5dc5803): 20 rounds of detailed routing leave 10 markers, two of them M2 shorts in the miss tracker,
+and the final database reads -112.4 ps of setup and -44.3 ps of hold, with no ECO round yet. Its
+sign-off is recorded in `runs/dfu_partition_signoff.rst`. Main's top places on P33's views at +1.4 ps
+with ideal clocks (run T37), and its tree stage has not been run on them. The top's tree stage now
+drives small gates' registers from the gate itself and puts delay buffers ahead of hold repair (runs
+T36a to T36c on interim views), and no full stage has run with it. The top's routed layout comes from
+the RTL before the freeze (run T27).
 
 ## Targets
 
@@ -52,21 +49,21 @@ the R data once for each column of partitions, and a synthesis that maps registe
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
 029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134, P26 that of
 commit 89283b8, P27, P28 and T32 that of commit 9d32fe7, P29 that of commit 4a4c030, which adds
-the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the token pick. This commit's RTL adds the displaced-notice rule of commit 5dc5803, P32 lays it out through global routing, and T35 places its top on interim views of P32. Bench figures are from the RTL and the bench of this commit.
+the notice hold, and P30 and P31 that of commit 6e61ba8, which shortens the token pick. This commit's RTL adds the displaced-notice rule of commit 5dc5803, P32 lays it out through global routing, P33 routes it, and T37 places its top on P33's views. Bench figures are from the RTL and the bench of this commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -37.1 ps on the RTL of this commit, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top -8.4 ps on the RTL of this commit (interim views, T35), -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -36.7 ps at the end of setup repair and -87.1 ps on the route stage's fresh route on the RTL of this commit, -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -116.4 ps (sign-off, commit 142a134); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P32, P30, P29, P27, P25, T35, T32, T31, P31, P28c, T27 | open |
-| hold at FF | 8 ps uncertainty | -25.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P25, T27 | open |
-| clock skew | at most 30 ps a level | 112.0 ps in the routed partition, 193.4 ps at the top (sign-off) | P25, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -37.1 ps on the RTL of this commit, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top +1.4 ps on the RTL of this commit (P33's views, T37), -8.4 ps on interim views (T35), -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition on global routes -36.7 ps at the end of setup repair and -87.1 ps on the route stage's fresh route on the RTL of this commit, -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -99.4 ps on the RTL of this commit and -116.4 ps on that of commit 142a134 (sign-off); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P33, P32, P30, P29, P27, P25, T37, T35, T32, T31, P31, P28c, T27 | open |
+| hold at FF | 8 ps uncertainty | -44.3 ps on the routed partition of this commit's RTL, -25.3 ps on that of commit 142a134, -40.8 ps on the routed top (sign-off) | P33, P25, T27 | open |
+| clock skew | at most 30 ps a level | 98.7 ps in the routed partition of this commit's RTL, 112.0 ps in that of commit 142a134, 193.4 ps at the top (sign-off) | P33, P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 1 to 7 fills over their bound in each of the bist, config, tags and resets runs, all but one of them fills that their bank retried, which the ports cannot show | bench | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.255 | bench `workload` | met in the bench |
-| partition utilization | at least 56% | 57.3% after placement, 64.3% routed | P25 | met |
-| top channels | at most 8 um | widest 7.968 um on main's top, 7.962 um on that of commit 9d32fe7 (tag bank 0 to the partition below it) | T35, T32, floorplan check | met at placement |
-| SLVT share | at most 28% of cells | 4.9% routed | P25 | met |
+| partition utilization | at least 56% | 57.5% after placement and 63.8% routed on the RTL of this commit, 57.3% and 64.3% on that of commit 142a134 | P32, P33, P25 | met |
+| top channels | at most 8 um | widest 7.968 um on main's top (T37 and T35), 7.962 um on that of commit 9d32fe7 (tag bank 0 to the partition below it) | T37, T35, T32, floorplan check | met at placement |
+| SLVT share | at most 28% of cells | 4.4% routed on the RTL of this commit, 4.9% on that of commit 142a134 | P33, P25 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
-| static IR drop | 3% at 1.25 times peak, over both levels | partition 0.395% at the workload's peak, fed at its M6 pins (sign-off); the top not measured on the merged RTL | P25 | open |
+| static IR drop | 3% at 1.25 times peak, over both levels | partition 0.413% at the workload's peak on the RTL of this commit, against its 0.4% share, and 0.395% on that of commit 142a134, fed at its M6 pins (sign-off); the top not measured on the merged RTL | P33, P25 | open |
 | cell estimates | 26,000 a partition, 16,000 at the top | 72,935 for the partition at synthesis and 77,455 after placement on the RTL of this commit; 52,739 for the top at synthesis and 57,658 after placement, whose own RTL has not changed since commit 9d32fe7 | P32, T32 | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final netlists of both levels | bench `bist`, `make final-bench-gate`, T27 and P21 | met in the BIST checks; the run fails on the fill bound |
 
