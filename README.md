@@ -33,8 +33,8 @@ failed: the tag bank's notice a cycle ahead, fills in bound order and join repor
 and 89283b8), the notice hold (4a4c030), and an announced fill displaced at its first notice
 (5dc5803, 72 flops in the miss tracker). Main's partition is routed (run P33, the RTL of commit
 5dc5803): 20 rounds of detailed routing leave 10 markers, two of them M2 shorts in the miss tracker,
-and the final database reads -112.4 ps of setup and -44.3 ps of hold, with no ECO round yet. Its
-sign-off is recorded in `runs/dfu_partition_signoff.rst`. Main's top places on P33's views at +1.4 ps
+and its sign-off reads -99.4 ps of setup at SS and -44.3 ps of hold at FF (the final stage's own
+extraction -112.4 ps), with no ECO round yet. The sign-off is recorded in `runs/dfu_partition_signoff.rst`. Main's top places on P33's views at +1.4 ps
 with ideal clocks (run T37), and its tree stage has not been run on them. The top's tree stage now
 drives small gates' registers from the gate itself and puts delay buffers ahead of hold repair (runs
 T36a to T36c on interim views), and no full stage has run with it. The top's routed layout comes from
