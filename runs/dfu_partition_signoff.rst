@@ -21,8 +21,9 @@ lvs        2 M2 shorts in the miss tracker between the root nets of two entries'
 gatesim    the macros run fails on the synthesized and the final netlist with every seed
            (macro 0 fail flag 0 where 1 is expected, under a stuck output on u_part0's
            ``u_data_lo``); it passes on the RTL; the flattened netlist that the check
-           simulates names the macro ``u_u_data_lo.u_macro``, so the bench's fault path
-           matches no macro model and the stuck output is never applied
+           simulates names the macro ``u_u_data_lo.u_macro``, and the model applies a
+           fault only under the RTL's name, so the stuck output is most likely never
+           applied (not checked against macro 0's good signature)
 ir         0.413% on VDD (2.89 mV at ``clkbuf_leaf_85_clk_regs``) against 0.4%, at 35.51 mW
            on the workload run at TT; VSS passes
 routing    the M4 spacing marker at the data macro's ``tag_rdata[0]`` pin and the two shorts
