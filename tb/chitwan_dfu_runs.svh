@@ -1113,6 +1113,21 @@
     sweep_transfer(1'b1, 1'b1);
     expect_status_clear();
     quiesce();
+
+    // SCAN-MODE BYPASS
+    // With scan_mode high the pin reaches the ports and the partitions without the synchronizer,
+    // and fills must complete as in func mode.
+    phase("rst_n through the scan-mode bypass");
+    scan_mode = 1'b1;
+    first_cycle_accesses();
+    pulse_rst_n(4, 1'b1);
+    wait_command_idle();
+    for (int n = 0; n < 4; n++) begin
+      offer(n, 0, find_index(n, 0, -1, 0));
+      offer(n, 0, find_index(n, 0, -1, 0));
+    end
+    quiesce(2000);
+    scan_mode = 1'b0;
   endtask
 
   // STALLS
@@ -1430,6 +1445,61 @@
     latency_random = 1'b1;
   endtask
 
+  // The input takes the last entry but one only while every lower entry waits, and then closes
+  // until one of them is freed. Its read is held until the lower entries have answered, so that
+  // three more requesters can join it.
+  task automatic last_entry_requesters();
+    longint start;
+    latency_random = 1'b0;
+    latency_fixed = 100;
+    hold_spacing = 1;
+    hold_delay = 400;
+    start = cycle + 300;
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] index;
+      for (int i = 0; i < TRACKER_DEPTH - 2; i++) offer(n, 0, find_index(n, 0, -1, 2));
+      index = find_index(n, 0, -1, 0);
+      hold_group.push_back(descriptor_addr_of(n, 0, index));
+      offer(n, 0, index);
+      for (int r = 1; r < MAX_REQUESTERS; r++) offer(n, 0, index, start + 8 * r);
+    end
+    quiesce();
+    latency_random = 1'b1;
+  endtask
+
+  // A fill of four requesters in entry 15 waits on a missing tag line. Two fills on a cached line
+  // land before that line's beat, one of four requesters and then one of a single requester, so
+  // the single fill is ready while the first one's requesters leave. The waiting entry takes its
+  // place in the answer order at its notice, behind both, so the single fill leaves next and the
+  // waiting entry's four follow it. The entries below wait on their own reads meanwhile.
+  task automatic notice_order();
+    offer(0, 0, find_index(0, 0, -1, 5, 0));
+    quiesce();
+    latency_random = 1'b0;
+    latency_fixed = 40;
+    hold_delay = 20;
+    hold_spacing = 2;
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] waiting;
+      logic [31:0] merged;
+      logic [31:0] single;
+      outcome_t    outcome;
+      waiting = find_index(n, 0, -1, 1);
+      merged = find_index(n, 0, -1, 5, 0);
+      single = find_index(n, 0, -1, 5, 0);
+      outcome = outcome_of(n, 0, waiting);
+      hold_group.push_back(descriptor_addr_of(n, 0, merged));
+      hold_group.push_back(descriptor_addr_of(n, 0, single));
+      hold_group.push_back(outcome.tag_line_addr);
+      for (int i = 0; i < 15; i++) offer(n, 0, find_index(n, 0, -1, 0));
+      for (int r = 0; r < MAX_REQUESTERS; r++) offer(n, 0, waiting);
+      for (int r = 0; r < MAX_REQUESTERS; r++) offer(n, 0, merged);
+      offer(n, 0, single);
+    end
+    quiesce();
+    latency_random = 1'b1;
+  endtask
+
   task automatic run_corners();
     start_run(1'b0);
     latency_random = 1'b1;
@@ -1474,6 +1544,7 @@
     phase("four requesters and a fifth on every entry");
     full_entries();
     fifth_requests();
+    last_entry_requesters();
 
     // APERTURE ENDS
     phase("aperture ends");
@@ -1482,4 +1553,8 @@
     // HEAP COUNTS
     phase("heap counts");
     heap_counts();
+
+    // NOTICE ORDER
+    phase("a fill landing just before a waiting entry's notice");
+    notice_order();
   endtask

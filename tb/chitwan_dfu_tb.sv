@@ -17,6 +17,7 @@ module chitwan_dfu_tb;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
+  logic scan_mode = 1'b0;
   logic [35:0] scan_out;
 
   // CORE PORTS
@@ -54,7 +55,7 @@ module chitwan_dfu_tb;
     .tdi             (tdi),
     .tdo             (tdo),
     .scan_en         (1'b0),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_in         (36'h0),
     .scan_out        (scan_out),
     .core0_req_valid (req_valid[0]),
@@ -411,10 +412,11 @@ module chitwan_dfu_tb;
 
   // RESET CHECKS
   // Every ready and valid output reads 0 at each edge while rst_n is low and at the two edges of
-  // the synchronizer's release.
+  // the synchronizer's release. Scan mode bypasses the synchronizer, so the ports may open at the
+  // first edge after the release.
   function automatic void check_idle_in_reset();
     bit busy;
-    if (edges_since_release > 2) return;
+    if (edges_since_release > (scan_mode ? 0 : 2)) return;
     busy = axi_arvalid || axi_rready || cmd_ready;
     for (int n = 0; n < 4; n++) busy = busy || req_ready[n] || rsp_valid[n];
     if (busy) begin
