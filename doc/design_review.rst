@@ -57,7 +57,9 @@ sign-off's IR check needs the workload run's activity and that run fails.
        about edge 18.
      - medium
      - The completion rule: the k-th response of a group takes at most 13 + k edges, in acceptance
-       order. An entry holds four requesters and a fifth is held at the input.
+       order. An entry holds four requesters. A fifth is accepted and held in the partition,
+       ``req_ready`` then stays low until the fill has answered one of the four, and the fifth is
+       answered after them.
      - ``test=hazards`` (merges of one to five, many fills on one missing line)
    * - DR-6
      - 16 tracker entries held 83 cycles accept 0.78 a cycle at 15% tag misses.

@@ -58,7 +58,7 @@ Request fields:
 field      bits  meaning
 ========== ===== ===========================================================
 index      31:0  heap index of the descriptor
-context    35:32 context table entry, entries at or above ``N_CTX`` give null
+context    35:32 context table entry, entries at or above ``N_CTX`` (6) give null
 reserved   47:36 ignored
 requester  63:48 returned unchanged on ``coreN_rsp_id``
 ========== ===== ===========================================================
@@ -74,8 +74,9 @@ size    95:64  size of the resource in bytes
 
 All other descriptor bits are carried unread.
 
-Responses leave in any order, and the requester ID identifies them. The block does not check that
-requester IDs in flight are different.
+Requests for one descriptor leave in acceptance order when one fill answers them; otherwise their
+order is free, and the requester ID identifies them. The block does not check that requester IDs in
+flight are different.
 
 Command link
 ~~~~~~~~~~~~
@@ -131,7 +132,7 @@ miss goes through these steps, and any failure returns the null descriptor (``rs
    failed tag-line read fails the descriptor. The tag must equal the entry's key ID.
 
 The tag table holds 64 four-bit tags in each 32-byte line. Page P has its tag in the line at tag base
-+ 32 x (P / 64), bits 4 x (P mod 64) + 3 down to 4 x (P mod 64).
++ 32 x (P / 64), taken modulo 2^48, bits 4 x (P mod 64) + 3 down to 4 x (P mod 64).
 
 A descriptor is cached only when every check passes. Requests that fail steps 1 or 2 are answered
 without a read, on the hit path's timing.
@@ -149,7 +150,7 @@ opcode        55:48  operation, table below
 length        47:40  payload beats that follow (0 to 255)
 partitions    39:36  bit p names partition p
 context       35:32  context entry
-all           31     invalidate every context
+all           31     invalidate every context, opcode 8'h02 only
 reserved      30:0   ignored
 ============= ====== ==============================================================
 
@@ -209,7 +210,8 @@ nets, so EXTEST and SAMPLE/PRELOAD are not implemented and their codes select BY
 instruction    code   length    data register
 ============== ====== ========= ========================================================
 IDCODE         0001   32        32'h1DF0_0001, selected in Test-Logic-Reset
-MBIST_CTRL     1000   1         run bit, written in Update-DR, cleared by ``trst_n``
+MBIST_CTRL     1000   1         run bit, captures the run bit in Capture-DR, written in
+                                Update-DR, cleared in Test-Logic-Reset, by ``trst_n`` or by TMS
 MBIST_STATUS   1001   273       read only, captured in Capture-DR
 BYPASS         1111   1         every other code too
 ============== ====== ========= ========================================================
@@ -235,9 +237,12 @@ macro     memory
 Running the BIST. Write 1 to MBIST_CTRL. On the rising edge of the run bit, seen in the ``clk``
 domain after its synchronizer, the block closes every core port and the command link, lets
 everything in flight complete, and runs the March test on all 16 macros. Then it clears every valid
-bit of both levels and sets done. The ports stay closed until software writes 0 to MBIST_CTRL. Done
-clears when run falls, and the ports reopen once the engines have stopped and every valid bit is
-clear. A run bit that falls in mid-run aborts the run in the same way. A new run needs a new rising
+bit of both levels and sets done. The context entries and the tag base are kept. The ports stay
+closed until software writes 0 to MBIST_CTRL. Done clears when run falls, and the ports reopen once
+the engines have stopped and every valid bit is clear. A run bit that falls in mid-run aborts the
+run in the same way. A partition whose engine had not started when the run bit fell keeps its valid
+bits. The core ports close within 8 ``clk`` cycles of the Update-DR that raises the run bit, and
+every port reopens within 16 ``clk`` cycles of the Update-DR that clears it. A new run needs a new rising
 edge of the run bit after the block has reopened.
 
 Partition ports
@@ -321,7 +326,8 @@ result of a lookup that waited in a miss queue is announced, and results from th
 are not.
 
 Configuration handshake. The decoder raises ``cfg_valid`` with the operation and holds it and its
-fields until it drops it. The partition stops accepting requests, waits until nothing is in flight,
+fields until it drops it. The partition stops accepting requests, waits until nothing is in flight
+(a response waiting for ``rsp_ready`` does not count),
 applies the operation (an entry write and a walk of the 128 sets, or a clear of every valid bit),
 and raises ``cfg_ack``. It stays closed while ``cfg_valid`` is 1. The decoder drops ``cfg_valid``
 once every unit it named has acknowledged, and the partition then drops ``cfg_ack`` and accepts
@@ -340,9 +346,11 @@ case                                              outcome
 ================================================= ===================================================
 two requests for one descriptor, fetch in flight  one AXI read; both are answered from the fill, in
                                                   acceptance order
-five or more requests for one descriptor          an entry holds four requesters; the fifth is held
-                                                  at the input (``req_ready`` low) until the fill
-                                                  completes
+five or more requests for one descriptor          an entry holds four requesters; a fifth is
+                                                  accepted and held in the partition (up to three
+                                                  such requests), ``req_ready`` then stays low until
+                                                  the fill has answered one of the four, and the
+                                                  fifth is answered after them
 request for a descriptor whose fill is being      the request misses and joins the entry or reads
 written                                           again; either way it gets the same descriptor,
                                                   and whether a second read is issued is free
@@ -398,4 +406,5 @@ reset      minimum       effect
 reset edge is the second rising edge of ``clk`` after ``rst_n`` rises. Every ready and valid output
 (``coreN_req_ready``, ``coreN_rsp_valid``, ``cmd_ready``, ``axi_arvalid``, ``axi_rready``) is 0 from
 the moment ``rst_n`` falls until the synchronizer releases, so no port transfers while the logic
-behind it is in reset. A port may accept a transfer in the first cycle after release.
+behind it is in reset. ``axi_rready`` is 1 from the first cycle after release, and the core ports
+and the command link accept from the second.

@@ -46,7 +46,7 @@ Partition
 ~~~~~~~~~
 
 - Request input register and field decode.
-- Context table of ``N_CTX`` entries (8, within the accepted 6 to 12). An entry holds valid, heap
+- Context table of ``N_CTX`` entries (6, within the accepted 6 to 12). An entry holds valid, heap
   base, heap count, aperture base and limit in 4 KiB granules, and a 4-bit key ID.
 - Descriptor cache of two ways and 128 sets. The set is index bits 6:0. One 64-bit word of the tag
   macro (``fakeram7_128x64``) holds both ways, each with a 29-bit tag (context and index bits 31:7)
@@ -54,8 +54,9 @@ Partition
   descriptor bits 127:0 and 255:128 at address {way, set}. Valid and LRU bits are flip-flops, so a
   reset or a flush clears them in one cycle.
 - Miss tracker of 24 entries, matched on (context, index). A request for a descriptor already in
-  flight joins its entry, up to four requesters. A fifth is held at the input until the fill
-  completes.
+  flight joins its entry, up to four requesters. A fifth is accepted and held in the partition (up
+  to three such requests), ``req_ready`` then stays low until the fill has answered one of the four,
+  and the fifth is answered after them.
 - Fill buffer of 24 slots of 256 bits, one per tracker entry, reserved when the read is issued so
   that the AXI R channel is never stalled.
 - Tag-word copy. The macros have no write mask, so a fill rewrites both ways of its set. Each tracker
@@ -240,7 +241,8 @@ later of its descriptor's beat and its tag line's beat. A fill whose lookup foun
 full is completed by the beat of the read in the new entry that it joined, not by the first read's.
 The k-th response of a group (k from 0) has its own bound b of 13 + k edges after that beat, where k
 counts the group's responses over all four partitions, since a bank answers one lookup a cycle.
-Responses of other groups never raise k. A lookup that found the bank's miss queue full waits for
+Responses of other groups never raise k. A request accepted five or more edges after its
+descriptor's beat is not held to the bound. A lookup that found the bank's miss queue full waits for
 room and is sent again. Its fill then meets the bound only if its tag line is read after the resend,
 so such fills are counted and reported apart. The sustained workload must cause none.
 
@@ -255,8 +257,8 @@ unless a second read of the line has room, which it then joins. Such a lookup is
 cache and not one of the line's waiters. Its fill forms a group of its own with the requesters
 merged on its entry, so its first response has k = 0 and a bound of 13 edges from the later of its
 descriptor's beat and its line's beat, and it may leave before or after the line's waiters. The
-requirements fix the order only among the requests for one descriptor, and the answer comes at once,
-so the bound is met. A lookup whose directory address is latched at the beat joins the line's
+order among requests for one descriptor is fixed only when one fill answers them, and the answer
+comes at once, so the bound is met. A lookup whose directory address is latched at the beat joins the line's
 waiters as the last one, and one latched six or more edges after the beat hits in the directory.
 
 Bank lane. A bank answers at most one lookup a cycle over all four partitions. It answers the queued
@@ -275,7 +277,9 @@ b'(j) = max(b(j), b'(j - 1) + 1). Every response of the lookup's entry is raised
 b(j), and a directory hit's place raises the fills behind it as a stored answer's does. A lookup
 whose fill is not held to the bound has no place, because the ports cannot show when the bank
 answered it. Such a fill is one whose lookup found the miss queue full, since it was answered after
-a resend, or one that leaves while its core holds off responses. A fill that sends no lookup keeps
+a resend. A fill is not held to the bound when its core held ``rsp_ready`` low at an edge between its
+completing beat and its transfer, or when fills that waited so are still leaving its partition ahead
+of it. A fill that sends no lookup keeps
 b' = b. The first fill of a chain of lines thus still meets 13 edges from its beat, and each later
 one follows one a cycle.
 
@@ -378,7 +382,8 @@ completes first, and every tracker, bank and the AXI master drain before the eng
 macros. When the run ends every valid bit is cleared, because the March passes leave patterns in
 every macro. The ports stay closed until run falls, and done is cleared only then. A run bit that
 falls in mid-run (software or ``trst_n``) aborts the engines; the ports reopen and done clears only
-once the engines have stopped and every valid bit is clear, and no new run starts until then.
+once the engines have stopped and every valid bit is clear, and no new run starts until then. A
+partition whose engine had not started when the run bit fell keeps its valid bits.
 
 Clocks, resets and modes
 ------------------------
