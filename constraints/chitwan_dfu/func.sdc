@@ -9,8 +9,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAMs have a typical view alone, so their delays get 10% each way.
-set macros [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64}]
+# The SRAMs have a typical view alone, so their delays get 10% each way. The partitions' data macros
+# are listed too, for flat timing of the whole hierarchy.
+set macros [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
