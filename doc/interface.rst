@@ -396,6 +396,9 @@ reset      minimum       effect
 
 ``rst_n`` asserts asynchronously and is released through a two-stage synchronizer, so the last
 reset edge is the second rising edge of ``clk`` after ``rst_n`` rises. Every ready and valid output
-(``coreN_req_ready``, ``coreN_rsp_valid``, ``cmd_ready``, ``axi_arvalid``, ``axi_rready``) is 0 from
-the moment ``rst_n`` falls until the synchronizer releases, so no port transfers while the logic
-behind it is in reset. A port may accept a transfer in the first cycle after release.
+(``coreN_req_ready``, ``coreN_rsp_valid``, ``cmd_ready``, ``axi_arvalid``, ``axi_rready``) is gated
+by the synchronizer, so it falls shortly after ``rst_n`` and stays 0 until the synchronizer releases.
+A ``clk`` edge that comes at least one period (943 ps) after ``rst_n`` falls at its pin sees all of
+them at 0, with each port's output budget left to the receiver. An edge that comes sooner may still
+complete a transfer, and a request, command beat or read taken that way is forgotten with the rest
+of the traffic in flight. A port may accept a transfer in the first cycle after release.

@@ -401,8 +401,8 @@ shift     scan shift on ``clk`` at 10 ns, ``scan_en`` and ``scan_mode`` at 1
 
 ``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is released through a two-stage
 synchronizer at the top, and the partitions take the synchronized reset on their own ``rst_n``.
-Every ready and valid output is gated by the synchronizer's output, which asserts at once, so no
-port transfers in the edge after ``rst_n`` falls. The gating and the partitions' ``rst_n`` hang on a
+Every ready and valid output is gated by the synchronizer's output, which asserts at once. The
+gating and the partitions' ``rst_n`` hang on a
 net of their own from the synchronizer, and the top's registers take the reset through a buffer, so
 the one-cycle assertion path does not run through the top's reset tree. In the partition,
 ``core_req_ready`` is gated beside its pin. The AXI slave and the command-link sender share

@@ -11,13 +11,11 @@ set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max 380 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 
-# RESET ASSERTION
-# Every ready and valid output must be 0 at the receiver's first edge after rst_n falls. For a reset
-# launched on a clk edge that is one cycle from the pin to the receiver, its input budget included.
-# The timer does not trace the synchronizer's clear arc, so the bound is set here, where the freed
-# scan_mode opens the synchronizer's bypass, which runs through the same gates and wires.
-set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n] \
-  -to [get_ports {core*_req_ready core*_rsp_valid cmd_ready axi_arvalid axi_rready}]
+# RESET BYPASS
+# The freed scan_mode opens the synchronizer's bypass from rst_n to every register and gated output.
+# Shift, where the bypass is in use, gives those paths two cycles, and so does the flow. The assertion
+# through the synchronizer keeps the bounds of func.sdc, which name the clear pins and the flop.
+set_max_delay -ignore_clock_latency 1886 -from [get_ports rst_n]
 
 # TEST CONTROL SETUP
 # scan_en and scan_mode are 0 in func and mbist and change only in shift, whose 10 ns period leaves

@@ -72,11 +72,21 @@ set_output_delay {*}$tck_edge -max 5000 [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
-# rst_n asserts the clk domain through the synchronizer's clear and the output gating, and trst_n clears
-# the TAP. Their release is timed by the synchronizers, so hold is not checked from the pins.
-# The flops, the partitions' included, take the reset at an edge. rst_n stays low for at least four
-# cycles, so two cycles from the pin still leave every flop two edges in reset.
-set_max_delay -ignore_clock_latency 1886 -from [get_ports rst_n]
+# rst_n clears the synchronizer's two flops, and trst_n clears the TAP. Their release is timed by the
+# synchronizers, so hold is not checked from the pins. The registers, the partitions' included, take
+# the synchronized reset on paths that the clock check times from the synchronizer's last flop.
+# The timer ends a path at a clear pin, checks it only at release and does not follow the flop's
+# clear arc, so the assertion of rst_n is bounded in two parts. The first reaches the synchronizer's
+# clear pins, whose wire and buffers carry both edges, and nothing else, since case analysis closes
+# the bypass beside them.
+set_max_delay -ignore_clock_latency 60 -from [get_ports rst_n] -to [get_pins u_reset_sync/u_sync/sync_stage*/RESETN]
+# The second starts at the synchronizer's last flop and reaches the fall of every ready and valid
+# output through its gating, the partitions' included, with the output budget counted in. The flop's
+# clock arc stands in for its clear arc, which Liberty makes at most 30 ps slower at SS, and the
+# timer credits the clear pins with their recovery time (18 ps at SS). The two parts then add up to
+# at most 930 ps, so a clk edge that comes a period after rst_n falls sees the outputs at 0.
+set gated_outputs [get_ports {core*_req_ready core*_rsp_valid cmd_ready axi_arvalid axi_rready}]
+set_max_delay -ignore_clock_latency 820 -from [get_cells u_reset_sync/u_sync/sync_stage2*] -fall_to $gated_outputs
 # trst_n keeps one cycle, which its short path into the TAP meets with room.
 set_max_delay -ignore_clock_latency 943 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
