@@ -32,7 +32,7 @@ endef
 
 # FLOORPLAN AND CELL TARGETS
 CHECK_DATABASE  = build/$(LEVEL)/4_place.odb
-CHECK_BAD_ITEMS = macro_data_lo pin_sides keep_out scan_chains slvt_share
+CHECK_BAD_ITEMS = utilization macro_data_lo pin_sides keep_out scan_chains slvt_share
 
 check-floorplan:
 	@mkdir -p $(CHECK_DIR)
@@ -40,8 +40,8 @@ check-floorplan:
 	  $(call check_passes,$(CHECK_DIR)/$(LEVEL).log,check-floorplan: $(LEVEL))
 
 # The bad partition has its west data macro at R0, a core pin on the north edge, a cell in the tag
-# macro's keep-out, one scan input cut and half its RVT cells in SLVT, and each of these must fail
-# its item.
+# macro's keep-out, one scan input cut, half its RVT cells in SLVT, and logic cut to 50% of the core
+# with fill and decap on every free site, and each of these must fail its item.
 check-floorplan-bad:
 	@mkdir -p $(CHECK_DIR)
 	GOOD_DATABASE=build/dfu_partition/4_place.odb BAD_DATABASE=$(CHECK_DIR)/dfu_partition_bad.odb \

@@ -65,14 +65,17 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
+# Fill and decap are left out, as in the stage reports. Once they are placed they cover every free
+# site, and the sum would read close to 100% whatever the logic.
 if {$level eq "dfu_partition"} {
   set cell_area 0
   set macro_area 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set macro_area [expr {$macro_area + [[$inst getMaster] getArea]}]
-    } else {
-      set cell_area [expr {$cell_area + [[$inst getMaster] getArea]}]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [$master getArea]}]
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set cell_area [expr {$cell_area + [$master getArea]}]
     }
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / [$core area]}]

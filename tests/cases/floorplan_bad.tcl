@@ -46,4 +46,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LOGIC UNDER TARGET, FILLED
+# Logic cells other than flops and the intruder above are removed until the cells fill 50% of the
+# core, and fill and decap then cover every free site, as the route stage leaves them.
+set target [expr {0.50 * [$core area]}]
+set area 0
+foreach inst [$block getInsts] {
+  set area [expr {$area + [[$inst getMaster] getArea]}]
+}
+foreach inst [$block getInsts] {
+  if {$area <= $target} {
+    break
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [regexp {^(BUFx2_|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  set area [expr {$area - [$master getArea]}]
+  odb::dbInst_destroy $inst
+}
+set fill {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(DECAPx(10|4|1)|FILLER(xp5)?)_ASAP7_75t_} [$master getName]]} {
+      lappend fill [$master getName]
+    }
+  }
+}
+filler_placement $fill
+
 write_db $::env(BAD_DATABASE)
