@@ -1,30 +1,34 @@
 read_db $::env(GOOD_DATABASE)
 set block [ord::get_db_block]
 
-# Scan flops of a chain in shift order, through the buffers that repair put between them. A flop
-# output that also feeds a buffer of the logic leads to the scan input beside it.
+# Scan input that a net reaches, at once or through buffers that repair put in, which may also feed
+# the logic. NULL where the net reaches none.
+proc scan_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_input [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+# Scan flops of a chain in shift order.
 proc chain_flops {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
-  while {$net ne "NULL"} {
-    set flop "NULL"
-    set buffer "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set flop $inst
-      } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set buffer $inst
-      }
-    }
-    if {$flop ne "NULL"} {
-      lappend flops $flop
-      set net [[$flop findITerm QN] getNet]
-    } elseif {$buffer ne "NULL"} {
-      set net [[$buffer findITerm Y] getNet]
-    } else {
-      set net "NULL"
-    }
+  while {[set input [scan_input $net]] ne "NULL"} {
+    set flop [$input getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
   }
   return $flops
 }
