@@ -63,6 +63,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ROUNDS   ?= 1
 ROUTED_dfu_partition ?= 6_route
 ROUTED_chitwan_dfu   ?= 6_route
+HANDOFF_MODES = func mbist shift
 GDS_FILES  = $(foreach vt,$(ALL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
 export GDS_FILES
 export TMPDIR = /tmp
@@ -140,12 +141,18 @@ build/$(1)/6_eco.odb: build/$(1)/6_route.odb build/$(1)/eco.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(ECO_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS) \
 	  $(OPENROAD) -log build/$(1)/6_eco.log $(FLOW_DIR)/eco.tcl
 
+# The hand-off constraints are the sign-off modes, each written in a session of its own from the final
+# database as 7_final_MODE.sdc.
 build/$(1)/final.md5: FORCE
-	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/final.tcl constraints/$(1)/func.sdc constraints/$(1)/flow.sdc,$(LATE_CORNERS) $(ROUTED_$(1)))
+	$$(call stamp,$(FLOW_DIR)/platform.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/handoff.tcl constraints/$(1)/flow.sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc),$(LATE_CORNERS) $(ROUTED_$(1)))
 
 build/$(1)/7_final.odb: build/$(1)/$(ROUTED_$(1)).odb build/$(1)/final.md5
 	LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" ROUTED=$(ROUTED_$(1)) \
 	  $(OPENROAD) -log build/$(1)/7_final.log $(FLOW_DIR)/final.tcl
+	for mode in $(HANDOFF_MODES); do \
+	  LEVEL=$(1) LEVEL_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" CORNERS="$(LATE_CORNERS)" MODE=$$$$mode \
+	    $(OPENROAD) -log build/$(1)/7_final_$$$$mode.log $(FLOW_DIR)/handoff.tcl || exit 1; \
+	done
 
 build/$(1)/gds.md5: FORCE
 	$$(call stamp,$(FLOW_DIR)/gds.py,$(GDS_FILES) $(foreach block,$(BLOCKS_$(1)),build/$(block)/7_final.gds))

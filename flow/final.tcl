@@ -31,9 +31,6 @@ foreach corner $corners {
   read_spef -corner $corner $level_dir/7_final.spef
 }
 
-# CONSTRAINTS
-write_sdc -no_timestamp $level_dir/7_final.sdc
-
 # REPORTS
 utl::redirectStringBegin
 report_clock_skew -digits 1

@@ -84,7 +84,11 @@ by make. `make help` lists the targets.
 
 - `make cts`, `make groute`, `make route` and `make final LEVEL=dfu_partition` continue with the clock
   tree, global routing with its repairs, detailed routing with fill, and the final database with its
-  GDS, netlist, SPEF and SDC. `make
+  GDS, netlist and SPEF. The constraints handed off with it are the sign-off modes, each read alone
+  on the final database and written as `7_final_func.sdc`, `7_final_mbist.sdc` and
+  `7_final_shift.sdc`, with port delays against the built tree. The flow's own constraints (func
+  without its case analysis, with the flow's bounds and the multicycle on `scan_en` and `scan_mode`)
+  are not handed off. That step has not yet run on a routed database. `make
   views` writes the partition's LEF abstract and its Liberty models, one corner a session, from the
   final database, and the top's placement reads them. These stages have run to the end on the partition
   (runs R2, P21, P23 and P25) and on the top (run T27).
