@@ -40,6 +40,14 @@ drives small gates' registers from the gate itself and puts delay buffers ahead 
 T36a to T36c on interim views), and no full stage has run with it. The top's routed layout comes from
 the RTL before the freeze (run T27).
 
+The top's func and mbist constraints bound the assertion of `rst_n` on paths that the timer traces:
+60 ps to the reset synchronizer's clear pins, and 820 ps from its last flop to the fall of every ready
+and valid output, the output budget included. Together they close those ports for every `clk` edge
+that comes a period after `rst_n` falls. The synthesized netlists meet both at SS without wires
+(`axi_arvalid`, the closest, by 17.3 ps). No layout has been timed against them yet, and T37 was
+placed with the flow's earlier bound through the synchronizer's bypass, which left out the
+synchronizer's own cells (563 ps from the pin to a core port, 473 ps to an AXI output).
+
 ## Targets
 
 Figures come from the runs named, which are recorded in `runs/index.rst`. P20, P21, T22 and T23 come
