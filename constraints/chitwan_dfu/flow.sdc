@@ -13,8 +13,8 @@ set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 
 # RESET BYPASS
 # The freed scan_mode opens the synchronizer's bypass from rst_n to every register and gated output.
-# Shift, where the bypass is in use, gives those paths two cycles, and so does the flow. The assertion
-# through the synchronizer keeps the bounds of func.sdc, which name the clear pins and the flop.
+# Shift, where the bypass is in use, gives those paths two cycles, and so does the flow. The bounds of
+# func.sdc on the assertion through the synchronizer name their ends as well, so they take precedence.
 set_max_delay -ignore_clock_latency 1886 -from [get_ports rst_n]
 
 # TEST CONTROL SETUP
