@@ -82,8 +82,12 @@ sign-off's IR check needs the workload run's activity and that run fails.
    * - DR-9
      - ``rst_n`` falls 300 ps after edge k; ``req_ready`` is still 1 at edge k+1 and a request is lost.
      - medium
-     - Every ready and valid output is gated by the synchronizer's output.
-     - ``test=resets`` (random reset phases, no transfer while ``rst_n`` is low)
+     - Every ready and valid output is gated by the synchronizer's output, and func and mbist bound
+       the gating so that an edge one period or more after ``rst_n`` falls sees the outputs at 0. An
+       edge sooner, as edge k+1 here, may still take a transfer, which the reset forgets with the
+       traffic in flight (interface note, Resets).
+     - ``test=resets`` (random reset phases, no transfer while ``rst_n`` is low); the bound is met on
+       the synthesized netlists and not yet timed on a layout
    * - DR-10
      - The plan's 1.6% for the top left the top's M9 drop without margin.
      - medium
