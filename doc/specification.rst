@@ -55,7 +55,9 @@ Partition
   reset or a flush clears them in one cycle.
 - Miss tracker of 24 entries, matched on (context, index). A request for a descriptor already in
   flight joins its entry, up to four requesters. A fifth is held at the input until the fill
-  completes.
+  completes. Descriptor reads leave the entries in round robin, from the entry after the last one
+  read, because a freed entry is allocated again at once and a fixed priority would starve the
+  high entries while the AR channel is busy.
 - Fill buffer of 24 slots of 256 bits, one per tracker entry, reserved when the read is issued so
   that the AXI R channel is never stalled.
 - Tag-word copy. The macros have no write mask, so a fill rewrites both ways of its set. Each tracker
@@ -338,7 +340,11 @@ rate), so the tracker costs less than the margin. The sustained workload in the 
 tag misses.
 
 The AXI master carries about 0.64 descriptor reads a cycle plus tag-line reads, with at most 112
-reads in flight (24 a partition and 8 a bank). The peak workload offers four requests a cycle with a
+reads in flight (24 a partition and 8 a bank). It grants its six sources in round robin, so while
+``axi_arready`` is high a partition's read waits at most six cycles at the master, and a miss waits
+for at most 23 reads of its own partition. The read wait, from a request's acceptance to its
+descriptor's AR, is therefore at most 160 edges: 23 reads of six cycles and the pipeline from the
+input register through the master's AR buffer. The peak workload offers four requests a cycle with a
 quarter missing. A partition then accepts at most 1 / 1.25 = 0.8 a cycle, so the AR channel carries
 about 0.8 reads a cycle, and peak power is taken at the rate the design sustains under that load.
 

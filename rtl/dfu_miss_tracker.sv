@@ -120,6 +120,22 @@ module dfu_miss_tracker
     lowest = request & (~request + N'(1));
   endfunction
 
+  // Round-robin pick from a registered mask of the entries above the last pick. The requests
+  // above it stand below the others in a vector of twice the width, so that one carry chain gives
+  // the pick, in the low half of the result, and the entries above it, the next mask, in the high.
+  function automatic logic [2*N-1:0] rotate(input logic [N-1:0] request, input logic [N-1:0] after);
+    logic [2*N-1:0] both;
+    logic [2*N-1:0] negated;
+    logic [2*N-1:0] first;
+    logic [2*N-1:0] beyond;
+
+    both = {request, request & after};
+    negated = ~both + (2*N)'(1);
+    first = both & negated;
+    beyond = (both | negated) & ~first;
+    rotate = {|(request & after) ? beyond[N-1:0] : beyond[2*N-1:N], first[2*N-1:N] | first[N-1:0]};
+  endfunction
+
   function automatic logic [N-1:0] decode(input logic [SLOT_W-1:0] entry);
     decode = '0;
     for (int e = 0; e < N; e++) begin
@@ -858,8 +874,26 @@ module dfu_miss_tracker
   assign fetch_move = fetch_key_valid && !fetch_skid_valid;
   assign fetch_key_load = !fetch_key_valid || fetch_move;
   assign fetch_pick_load = !fetch_pick_valid || fetch_key_load;
-  // An entry reads its descriptor only once its tag-word copy is loaded
-  assign fetch_pick = fetch_pick_load ? lowest(fetch_pending & copy_ready) : '0;
+  // An entry reads its descriptor only once its tag-word copy is loaded. The reads go round robin,
+  // because a freed low entry is allocated again at once and a fixed priority starves the high ones
+  // while the AR channel is busy.
+  logic [N-1:0] fetch_want;
+  logic [N-1:0] fetch_after;
+  logic [N-1:0] fetch_next;
+  logic [N-1:0] fetch_next_after;
+
+  assign fetch_want = fetch_pending & copy_ready;
+  assign fetch_pick = fetch_pick_load ? fetch_next : '0;
+
+  assign {fetch_next_after, fetch_next} = rotate(fetch_want, fetch_after);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_after <= '0;
+    end else if (fetch_pick_load && |fetch_want) begin
+      fetch_after <= fetch_next_after;
+    end
+  end
 
   // The heap base is selected by the entries' decoded contexts rather than by the key's context
   // field, which saves the decode after the entry read. With no entry picked the key reads as zero,
@@ -894,7 +928,7 @@ module dfu_miss_tracker
       fetch_done <= 1'b0;
     end else begin
       if (fetch_pick_load) begin
-        fetch_pick_valid <= |fetch_pick;
+        fetch_pick_valid <= |fetch_want;
       end
       if (fetch_key_load) begin
         fetch_key_valid <= fetch_pick_valid;

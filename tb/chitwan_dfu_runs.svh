@@ -59,6 +59,21 @@
     end
     quiesce();
 
+    // READ ORDER
+    phase("read order");
+    // Each core offers a fresh miss on a cached tag line every cycle, and AXI answers in 30
+    // cycles with arready held high, so the AR channel is busy throughout. Every miss must reach
+    // the AR channel within the specification's read wait.
+    latency_fixed = 30;
+    read_wait_limit = READ_WAIT;
+    read_wait_max = 0;
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 160; i++) offer(n, 0, find_index(n, 0, -1, 0));
+    end
+    quiesce();
+    read_wait_limit = 0;
+    $display("INFO read order: longest wait from acceptance to AR %0d edges", read_wait_max);
+
     tag_miss_rate = window_lookups > 0 ? 100.0 * real'(window_tag_misses) / real'(window_lookups) : 0.0;
     $display("FIGURE tag_miss_percent %0.2f", tag_miss_rate);
     $display("INFO workload window: %0d of %0d tag lookups waited on a tag-line read", window_tag_misses, window_lookups);

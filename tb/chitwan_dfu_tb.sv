@@ -218,6 +218,12 @@ module chitwan_dfu_tb;
   logic [7:0]  previous_arid = '0;
   logic        axi_arready_last = 1'b0;
   int          read_count [logic [50:0]];
+  // The specification's read wait, from a request's acceptance to its descriptor's AR while
+  // axi_arready is held high. A directed phase sets the limit, and 0 leaves it unchecked.
+  localparam int READ_WAIT = 160;
+  longint      needed_since [logic [50:0]];
+  int          read_wait_limit = 0;
+  int          read_wait_max = 0;
   bit          rready_reported = 1'b0;
   localparam longint FAR = 64'h7FFF_FFFF_FFFF;
 
@@ -391,6 +397,7 @@ module chitwan_dfu_tb;
     forgotten_total += outstanding.size();
     outstanding.delete();
     needed_descriptor.delete();
+    needed_since.delete();
     needed_line.delete();
     judge_groups(1'b1);
     group_members.delete();
@@ -1131,6 +1138,8 @@ module chitwan_dfu_tb;
         logic [50:0] key;
         key = beat_key(n, record.expected[a].descriptor_addr);
         needed_descriptor[key] = (needed_descriptor.exists(key) ? needed_descriptor[key] : 0) + delta;
+        if (delta > 0 && !needed_since.exists(key)) needed_since[key] = cycle;
+        if (needed_descriptor[key] <= 0) needed_since.delete(key);
       end
       if (record.expected[a].has_page) begin
         logic [47:0] line;
@@ -1422,6 +1431,16 @@ module chitwan_dfu_tb;
       read_count[key] = (read_count.exists(key) ? read_count[key] : 0) + 1;
       if (!needed_descriptor.exists(key) || needed_descriptor[key] <= 0)
         fail($sformatf("partition %0d read %012h, which no request of core %0d in flight needs", source, axi_araddr, source), "unneeded read");
+      // The wait counts from the first request that needed the read since the last one
+      if (read_wait_limit > 0 && needed_since.exists(key)) begin
+        longint wait_edges;
+        wait_edges = cycle - needed_since[key];
+        if (wait_edges > read_wait_max) read_wait_max = int'(wait_edges);
+        if (wait_edges > read_wait_limit)
+          fail($sformatf("partition %0d read %012h %0d edges after core %0d's request for it was accepted, limit %0d",
+                         source, axi_araddr, wait_edges, source, read_wait_limit), "read wait");
+      end
+      needed_since.delete(key);
     end else begin
       line_reads++;
       if (!needed_line.exists(axi_araddr) || needed_line[axi_araddr] <= 0)
