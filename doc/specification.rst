@@ -208,7 +208,9 @@ requester to plan, and the announced fill can then still be overtaken.
 
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is
-planned behind it, the fill's tokens then in flight only write, and it is planned again behind.
+planned behind it, the fill's tokens then in flight only write, and it is planned again behind. A
+null fill sent no lookup and waits for no result, so it is never held, even when its base lies on
+the line.
 This hold is kept only for an entry whose answer is announced by a notice. A lookup answered from
 the directory or the line buffer gets its result without one, since it is a tag hit in a group of
 its own, so that result ends the hold and the fill answers in the token that meets it. The entry

@@ -612,7 +612,8 @@ module dfu_miss_tracker
   // A token planned before its tag result may still answer in slot 3 from the result of that very
   // cycle. When the answer of another entry on its tag line, with a final result or a notice, is
   // planned behind it, its own result comes later, so the tokens then in flight only write and give
-  // their answers back, and the entry answers again behind.
+  // their answers back, and the entry answers again behind. A null fill sent no lookup and waits
+  // for no result, although its base may lie on the line, so it is never held.
   logic [N-1:0][2:0] hold_count;
   logic [N-1:0]      answer_hold;
   logic              answer_behind;
@@ -650,7 +651,7 @@ module dfu_miss_tracker
       if (!rst_n || alloc_entry[e] || answer_direct[e]) begin
         hold_count[e] <= '0;
       end else if (answer_behind && same_line[e] && !planned[e] && tokens_out[e] != 3'd0 && !result_final[e]
-                   && !noticed[e]) begin
+                   && !noticed[e] && !fill_null[e]) begin
         hold_count[e] <= tokens_out[e] - 3'(slot3_done && slot3_pick[e]);
       end else if (slot3_done && slot3_pick[e] && answer_hold[e]) begin
         hold_count[e] <= hold_count[e] - 3'd1;

@@ -826,6 +826,39 @@
     end
   endtask
 
+  // Three fills of core n wait on one cold tag line L, with their beats at t, t + 2 and t + 4 and
+  // L's beat at T = t + 60. A descriptor of size zero whose base lies on a page of L fails the
+  // aperture check and sends no lookup. Its beat comes at T - offset, and it must still leave
+  // within 13 edges of that beat.
+  task automatic null_fill_beside_waiters(int n, int offset);
+    logic [31:0] waiter [3];
+    logic [31:0] empty;
+    logic [47:0] line;
+    outcome_t    outcome;
+    longint      t;
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    do begin
+      empty = find_index(n, 0, -1, 4);
+      outcome = outcome_of(n, 0, empty);
+    end while (model.placement(outcome.descriptor_addr) != PLACE_SIZE_ZERO);
+    line = outcome.tag_line_addr;
+    for (int i = 0; i < 3; i++) begin
+      outcome_t candidate;
+      do begin
+        waiter[i] = find_index(n, 0, -1, 0);
+        candidate = outcome_of(n, 0, waiter[i]);
+      end while (candidate.tag_line_addr != line);
+    end
+    t = cycle + 40;
+    for (int i = 0; i < 3; i++) beat_plan[descriptor_addr_of(n, 0, waiter[i])] = t + 2 * i;
+    beat_plan[line] = t + 60;
+    beat_plan[outcome.descriptor_addr] = t + 60 - offset;
+    for (int i = 0; i < 3; i++) offer(n, 0, waiter[i]);
+    offer(n, 0, empty);
+    quiesce();
+  endtask
+
   task automatic run_hazards();
     int orders2 [2][2] = '{'{0, 1}, '{1, 0}};
     int orders3 [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
@@ -935,6 +968,10 @@
       for (int i = 0; i < 4; i++) offer(n, 0, find_index(n, 0, -1, 2, 6), 0, 1'b0, 1'b0, 1'b1);
     end
     quiesce();
+
+    // NULL FILL BESIDE A TAG LINE'S WAITERS
+    phase("null fill beside a tag line's waiters");
+    for (int offset = 1; offset <= 2; offset++) null_fill_beside_waiters(1, offset);
   endtask
 
   // RESETS

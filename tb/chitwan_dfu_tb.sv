@@ -213,6 +213,7 @@ module chitwan_dfu_tb;
   int          hold_spacing = 1;
   int          hold_delay = 30;
   longint      hold_release_cycle = -1;
+  longint      beat_plan [logic [47:0]];      // a read's due cycle, set ahead by a directed phase
   logic        previous_arvalid = 1'b0;
   logic [47:0] previous_araddr = '0;
   logic [7:0]  previous_arid = '0;
@@ -412,6 +413,7 @@ module chitwan_dfu_tb;
     presenting = 1'b0;
     presenting_stray = 1'b0;
     hold_group.delete();
+    beat_plan.delete();
     cmd_queue.delete();
     cmd_wait = 0;
     tag_window = 1'b0;
@@ -825,13 +827,15 @@ module chitwan_dfu_tb;
           descriptor_beat = earlier;
       end
     end
+    // A descriptor that fails the aperture check sends no lookup, so no tag line completes it
     answer.queue_full = 1'b0;
-    if (descriptor_beat >= 0 && expected.has_page) begin
+    answer.read = -1;
+    if (descriptor_beat >= 0 && expected.has_page && expected.cause != CAUSE_APERTURE) begin
       answer = line_answer(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat);
       line_beat = answer.line_beat;
     end
     line_buffer = 1'b0;
-    if (descriptor_beat >= 0 && expected.has_page && answer.read < 0) begin
+    if (descriptor_beat >= 0 && expected.has_page && expected.cause != CAUSE_APERTURE && answer.read < 0) begin
       buffered = buffered_beat(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat + LOOKUP_EDGE);
       if (buffered >= 0) begin
         line_beat = buffered;
@@ -1453,6 +1457,10 @@ module chitwan_dfu_tb;
     read.accept_cycle = cycle;
     read.due = cycle + (latency_random ? rng.range(latency_low, latency_high) : latency_fixed);
     foreach (hold_group[i]) if (hold_group[i] == axi_araddr) read.due = FAR;
+    if (beat_plan.exists(axi_araddr)) begin
+      read.due = beat_plan[axi_araddr];
+      beat_plan.delete(axi_araddr);
+    end
     reads.push_back(read);
     id_busy[axi_arid] = 1'b1;
     in_flight[source]++;
