@@ -56,7 +56,9 @@ Partition
 - Miss tracker of 24 entries, matched on (context, index). A request for a descriptor already in
   flight joins its entry, up to four requesters. A fifth is accepted and held in the partition (up
   to three such requests), ``req_ready`` then stays low until the fill has answered one of the four,
-  and the fifth is answered after them.
+  and the fifth is answered after them. Descriptor reads leave the entries in round robin, from the
+  entry after the last one read, because a freed entry is allocated again at once and a fixed
+  priority would starve the high entries while the AR channel is busy.
 - Fill buffer of 24 slots of 256 bits, one per tracker entry, reserved when the read is issued so
   that the AXI R channel is never stalled.
 - Tag-word copy. The macros have no write mask, so a fill rewrites both ways of its set. Each tracker
@@ -207,7 +209,9 @@ requester to plan, and the announced fill can then still be overtaken.
 
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is
-planned behind it, the fill's tokens then in flight only write, and it is planned again behind.
+planned behind it, the fill's tokens then in flight only write, and it is planned again behind. A
+null fill sent no lookup and waits for no result, so it is never held, even when its base lies on
+the line.
 This hold is kept only for an entry whose answer is announced by a notice. A lookup answered from
 the directory or the line buffer gets its result without one, since it is a tag hit in a group of
 its own, so that result ends the hold and the fill answers in the token that meets it. The entry
@@ -342,7 +346,11 @@ rate), so the tracker costs less than the margin. The sustained workload in the 
 tag misses.
 
 The AXI master carries about 0.64 descriptor reads a cycle plus tag-line reads, with at most 112
-reads in flight (24 a partition and 8 a bank). The peak workload offers four requests a cycle with a
+reads in flight (24 a partition and 8 a bank). It grants its six sources in round robin, so while
+``axi_arready`` is high a partition's read waits at most six cycles at the master, and a miss waits
+for at most 23 reads of its own partition. The read wait, from a request's acceptance to its
+descriptor's AR, is therefore at most 160 edges: 23 reads of six cycles and the pipeline from the
+input register through the master's AR buffer. The peak workload offers four requests a cycle with a
 quarter missing. A partition then accepts at most 1 / 1.25 = 0.8 a cycle, so the AR channel carries
 about 0.8 reads a cycle, and peak power is taken at the rate the design sustains under that load.
 

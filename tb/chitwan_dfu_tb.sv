@@ -213,11 +213,18 @@ module chitwan_dfu_tb;
   int          hold_spacing = 1;
   int          hold_delay = 30;
   longint      hold_release_cycle = -1;
+  longint      beat_plan [logic [47:0]];      // a read's due cycle, set ahead by a directed phase
   logic        previous_arvalid = 1'b0;
   logic [47:0] previous_araddr = '0;
   logic [7:0]  previous_arid = '0;
   logic        axi_arready_last = 1'b0;
   int          read_count [logic [50:0]];
+  // The specification's read wait, from a request's acceptance to its descriptor's AR while
+  // axi_arready is held high. A directed phase sets the limit, and 0 leaves it unchecked.
+  localparam int READ_WAIT = 160;
+  longint      needed_since [logic [50:0]];
+  int          read_wait_limit = 0;
+  int          read_wait_max = 0;
   bit          rready_reported = 1'b0;
   localparam longint FAR = 64'h7FFF_FFFF_FFFF;
 
@@ -391,6 +398,7 @@ module chitwan_dfu_tb;
     forgotten_total += outstanding.size();
     outstanding.delete();
     needed_descriptor.delete();
+    needed_since.delete();
     needed_line.delete();
     judge_groups(1'b1);
     group_members.delete();
@@ -405,6 +413,7 @@ module chitwan_dfu_tb;
     presenting = 1'b0;
     presenting_stray = 1'b0;
     hold_group.delete();
+    beat_plan.delete();
     cmd_queue.delete();
     cmd_wait = 0;
     tag_window = 1'b0;
@@ -818,13 +827,15 @@ module chitwan_dfu_tb;
           descriptor_beat = earlier;
       end
     end
+    // A descriptor that fails the aperture check sends no lookup, so no tag line completes it
     answer.queue_full = 1'b0;
-    if (descriptor_beat >= 0 && expected.has_page) begin
+    answer.read = -1;
+    if (descriptor_beat >= 0 && expected.has_page && expected.cause != CAUSE_APERTURE) begin
       answer = line_answer(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat);
       line_beat = answer.line_beat;
     end
     line_buffer = 1'b0;
-    if (descriptor_beat >= 0 && expected.has_page && answer.read < 0) begin
+    if (descriptor_beat >= 0 && expected.has_page && expected.cause != CAUSE_APERTURE && answer.read < 0) begin
       buffered = buffered_beat(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat + LOOKUP_EDGE);
       if (buffered >= 0) begin
         line_beat = buffered;
@@ -1131,6 +1142,8 @@ module chitwan_dfu_tb;
         logic [50:0] key;
         key = beat_key(n, record.expected[a].descriptor_addr);
         needed_descriptor[key] = (needed_descriptor.exists(key) ? needed_descriptor[key] : 0) + delta;
+        if (delta > 0 && !needed_since.exists(key)) needed_since[key] = cycle;
+        if (needed_descriptor[key] <= 0) needed_since.delete(key);
       end
       if (record.expected[a].has_page) begin
         logic [47:0] line;
@@ -1422,6 +1435,16 @@ module chitwan_dfu_tb;
       read_count[key] = (read_count.exists(key) ? read_count[key] : 0) + 1;
       if (!needed_descriptor.exists(key) || needed_descriptor[key] <= 0)
         fail($sformatf("partition %0d read %012h, which no request of core %0d in flight needs", source, axi_araddr, source), "unneeded read");
+      // The wait counts from the first request that needed the read since the last one
+      if (read_wait_limit > 0 && needed_since.exists(key)) begin
+        longint wait_edges;
+        wait_edges = cycle - needed_since[key];
+        if (wait_edges > read_wait_max) read_wait_max = int'(wait_edges);
+        if (wait_edges > read_wait_limit)
+          fail($sformatf("partition %0d read %012h %0d edges after core %0d's request for it was accepted, limit %0d",
+                         source, axi_araddr, wait_edges, source, read_wait_limit), "read wait");
+      end
+      needed_since.delete(key);
     end else begin
       line_reads++;
       if (!needed_line.exists(axi_araddr) || needed_line[axi_araddr] <= 0)
@@ -1434,6 +1457,10 @@ module chitwan_dfu_tb;
     read.accept_cycle = cycle;
     read.due = cycle + (latency_random ? rng.range(latency_low, latency_high) : latency_fixed);
     foreach (hold_group[i]) if (hold_group[i] == axi_araddr) read.due = FAR;
+    if (beat_plan.exists(axi_araddr)) begin
+      read.due = beat_plan[axi_araddr];
+      beat_plan.delete(axi_araddr);
+    end
     reads.push_back(read);
     id_busy[axi_arid] = 1'b1;
     in_flight[source]++;
