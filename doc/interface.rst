@@ -330,7 +330,9 @@ again. All named partitions therefore reopen in the same cycle.
 BIST handshake. The same four phases apply to ``bist_req`` and ``bist_ack``. After raising
 ``bist_ack`` the partition runs its engine and raises ``bist_done`` once the engine has finished and
 every valid bit is clear. When ``bist_req`` falls the partition stops the engine if it is still
-running, clears every valid bit, then drops ``bist_done`` and ``bist_ack`` and accepts again.
+running, clears every valid bit, then drops ``bist_done`` and ``bist_ack`` and accepts again. The
+input stays closed while ``bist_req`` is 1, also while the BIST control waits for a configuration
+handshake to end.
 
 Where requests meet
 -------------------

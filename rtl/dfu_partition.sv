@@ -115,12 +115,15 @@ module dfu_partition
   logic open;
   logic cfg_request;
   logic cfg_active;
+  logic bist_request;
   logic bist_active;
   logic cfg_clear_all;
   logic bist_clear_all;
 
   assign idle = lookup_idle && !tracker_busy;
-  assign open = !cfg_active && !bist_active;
+  // The registered BIST request closes the input at once, since the BIST control may wait in idle
+  // behind a configuration change and leave it some cycles after that change has reopened the port.
+  assign open = !cfg_active && !bist_request && !bist_active;
 
   // LOOKUP PIPELINE
   logic                 request_ready;
@@ -509,6 +512,7 @@ module dfu_partition
     .idle           (idle),
     .cfg_request    (cfg_request),
     .cfg_active     (cfg_active),
+    .request        (bist_request),
     .active         (bist_active),
     .clear_all      (bist_clear_all),
     .bist_en        (bist_en),

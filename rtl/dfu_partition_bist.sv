@@ -14,6 +14,7 @@ module dfu_partition_bist (
   input  logic          idle,
   input  logic          cfg_request,      // cfg_valid as registered by the configuration port
   input  logic          cfg_active,
+  output logic          request,          // bist_req, registered
   output logic          active,
   output logic          clear_all,
 
@@ -47,7 +48,6 @@ module dfu_partition_bist (
   } bist_state_t;
 
   bist_state_t state;
-  logic        request;
   logic        start;
   logic        abort;
   logic [2:0]  engine_busy;

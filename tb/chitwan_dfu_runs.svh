@@ -126,6 +126,15 @@
     quiesce();
   endtask
 
+  // PACKET IN PROGRESS AT THE START
+  // The packet may still transfer, and every other port must stay closed.
+  task automatic finish_packet_in_run(int limit);
+    ports_closed = 1'b1;
+    packet_finishing = 1'b1;
+    wait_command_idle(limit);
+    packet_finishing = 1'b0;
+  endtask
+
   // Traffic stops while the ports are closed, so that the lines touched after the run are known.
   // Every status bit costs a tck cycle of 21 clk cycles, so only the run with the stuck output
   // reads all 16 signatures; the run under traffic reads done, the fail flags and the first.
@@ -170,6 +179,26 @@
       expect_all_lines_invalid(24);
       expect_status_clear();
     join
+
+    // CORE PORTS AT THE END OF A BARRIER
+    // Every partition waits for misses whose reads take 300 cycles before it applies a context
+    // write, and the run bit rises while the packet's last beat waits. Every core keeps a request
+    // presented, and no core port may take one until the run bit falls.
+    phase("core ports at the end of a barrier");
+    latency_random = 1'b0;
+    latency_fixed = 300;
+    for (int n = 0; n < 4; n++) set_profile(n, 200, 0, 0, 0, 1'b1);
+    cycles(20);
+    void'(send_context_write(4'hF, 1, variant_entry(1)));
+    write_run_bit(1'b1);
+    if (cmd_queue.size() == 0) fail("context write acknowledged before the run bit rose", "bist");
+    finish_packet_in_run(6000);
+    cycles(20);
+    stop_traffic();
+    latency_random = 1'b1;
+    release_ports_at_update = 1'b1;
+    write_run_bit(1'b0);
+    quiesce();
 
     // RST_N DURING THE DRAIN AND DURING THE TEST
     // The run bit stays set in the TAP, and no run may start after the reset. The first reset

@@ -255,6 +255,7 @@ module chitwan_dfu_tb;
   bit          cmd_immediate_check = 1'b1;
   longint      last_ack_cycle = -1;
   int          acks_total = 0;
+  bit          packet_finishing = 1'b0;    // a packet in progress at a BIST start may still transfer
 
   // REPORTING
   int errors_printed = 6;
@@ -1694,7 +1695,7 @@ module chitwan_dfu_tb;
   function automatic void check_closed_ports();
     if (!ports_closed) return;
     for (int n = 0; n < 4; n++) if (req_ready[n]) fail($sformatf("core %0d port open during a BIST run", n), "closed ports");
-    if (cmd_ready) fail("command link open during a BIST run", "closed ports");
+    if (cmd_ready && !packet_finishing) fail("command link open during a BIST run", "closed ports");
   endfunction
 
   // PACKETS
