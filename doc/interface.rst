@@ -233,7 +233,8 @@ macro     memory
 ========= =============================================
 
 Running the BIST. Write 1 to MBIST_CTRL. On the rising edge of the run bit, seen in the ``clk``
-domain after its synchronizer, the block closes every core port and the command link, lets
+domain after its synchronizer, the block closes every core port, closes the command link after the
+packet in progress, lets
 everything in flight complete, and runs the March test on all 16 macros. Then it clears every valid
 bit of both levels and sets done. The ports stay closed until software writes 0 to MBIST_CTRL. Done
 clears when run falls, and the ports reopen once the engines have stopped and every valid bit is
@@ -334,6 +335,12 @@ running, clears every valid bit, then drops ``bist_done`` and ``bist_ack`` and a
 input stays closed while ``bist_req`` is 1, also while the BIST control waits for a configuration
 handshake to end.
 
+A configuration request goes ahead of a BIST request. While ``cfg_valid`` is 1 the partition's BIST
+control stays in or returns to idle, after stopping the engine and clearing every valid bit if the
+engine had started, so ``bist_ack`` and ``bist_done`` are 0. The partition applies the change and,
+once ``cfg_valid`` and then ``cfg_ack`` have fallen, starts the BIST handshake again with a new run
+of its engine.
+
 Where requests meet
 -------------------
 
@@ -364,7 +371,10 @@ invalidate tags or set tag base, cached lines     all partitions and both banks 
                                                   are clear, then the packet is acknowledged
 BIST start and traffic                            every port closes, traffic in flight completes,
                                                   then the macros are tested
-BIST start and a packet in progress               the packet completes first
+BIST start and a packet in progress, one whose   the packet completes first: its remaining beats
+header has been taken                             are taken as they come, its change is applied
+                                                  before the March that sets done, and the link
+                                                  closes after its last beat
 command beat during a BIST run                    held until the ports reopen
 R beat with an ID that has nothing in flight      accepted and dropped
 AXI error on a descriptor read                    null for every requester of that entry

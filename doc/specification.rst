@@ -373,8 +373,12 @@ sees the new ones.
 
 Memory BIST start is a barrier too. The run bit is taken on its rising edge, seen after the
 synchronizer, and the edge detector's previous value resets to 1, so a run bit held across
-``rst_n`` does not start a run. The core ports and the command link close, a packet in progress
-completes first, and every tracker, bank and the AXI master drain before the engines take the
+``rst_n`` does not start a run. The core ports close at once. A packet in progress, whose header has
+been taken, completes first. Its remaining beats are taken as they come, and the command link
+closes after its last beat. A partition puts a configuration request ahead of its BIST request. An
+engine that had already started is stopped, the partition clears its valid bits and applies the
+change, and the engine runs again from the start, so the March that sets done always follows the
+change. Every tracker, bank and the AXI master drain before the engines take the
 macros. When the run ends every valid bit is cleared, because the March passes leave patterns in
 every macro. The ports stay closed until run falls, and done is cleared only then. A run bit that
 falls in mid-run (software or ``trst_n``) aborts the engines; the ports reopen and done clears only

@@ -107,21 +107,24 @@ module dfu_cmd_decoder
 
   logic transfer;
   logic peek;
+  logic header_peek;
   logic acknowledged;
 
   // cmd_ready is a register, so a header and the last beat of an applied packet are read while
-  // ready is low and taken one cycle later or once the change is applied.
+  // ready is low and taken one cycle later or once the change is applied. A held link starts no
+  // new packet, but the packet in progress runs to its last beat.
   assign transfer = cmd_valid & ready_q;
-  assign peek = cmd_valid & ~ready_q & ~cmd_hold;
+  assign peek = cmd_valid & ~ready_q;
+  assign header_peek = peek & ~cmd_hold;
   assign acknowledged = (cfg_ack & named) == named;
 
   always_comb begin
     state_next = state;
     unique case (state)
       HEADER: begin
-        if (peek && header_apply && header_length == 8'd0) begin
+        if (header_peek && header_apply && header_length == 8'd0) begin
           state_next = START;
-        end else if (peek) begin
+        end else if (header_peek) begin
           state_next = HEADER_TAKE;
         end
       end
@@ -182,16 +185,15 @@ module dfu_cmd_decoder
       state <= state_next;
       ready_q <= (state_next == HEADER_TAKE)
                | (state_next == RELEASE)
-               | ((state_next == PAYLOAD) & ~cmd_hold);
+               | (state_next == PAYLOAD);
     end
   end
 
   assign cmd_ready = ready_q & port_rst_n;
 
-  // A held link is idle once no configuration handshake is open and no beat can transfer.
+  // A held link is idle once it waits for a header and no configuration handshake is open.
   assign cmd_idle = cmd_hold
-                  & ~ready_q
-                  & ((state == HEADER) | (state == PAYLOAD) | (state == LAST))
+                  & (state == HEADER)
                   & (cfg_ack == '0);
 
   // ---------------------------------------------------------------------------------------------
@@ -206,7 +208,7 @@ module dfu_cmd_decoder
       remaining <= '0;
       beat <= '0;
     end else begin
-      if (state == HEADER && peek) begin
+      if (state == HEADER && header_peek) begin
         apply <= header_apply;
         tag_barrier <= header_tags;
         load_base <= header_opcode == OP_SET_TAG_BASE;
@@ -221,7 +223,7 @@ module dfu_cmd_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (state == HEADER && peek && header_apply) begin
+    if (state == HEADER && header_peek && header_apply) begin
       cfg_op <= header_op;
       cfg_ctx <= header_ctx;
     end

@@ -58,9 +58,15 @@ module dfu_partition_bist (
   logic        ack;
   logic        done;
   logic        drained;
+  logic        hand_back;
+
+  // A configuration request goes ahead of the engines, since a packet in progress at the BIST start
+  // completes first. It sends the control back to idle, through the abort and a clear of every
+  // valid bit once the engines have started, and the March runs again after the change.
+  assign hand_back = !request || cfg_request;
 
   assign active = state != BIST_IDLE;
-  assign start = state == BIST_DRAIN && drained && request;
+  assign start = state == BIST_DRAIN && drained && !hand_back;
   assign abort = state == BIST_ABORT;
   assign bist_en = state == BIST_RUN || state == BIST_ABORT;
   assign clear_all = state == BIST_FINISH || state == BIST_STOP;
@@ -113,7 +119,7 @@ module dfu_partition_bist (
           end
         end
         BIST_DRAIN: begin
-          if (!request) begin
+          if (hand_back) begin
             state <= BIST_IDLE;
           end else if (drained) begin
             state <= BIST_RUN;
@@ -121,7 +127,7 @@ module dfu_partition_bist (
           end
         end
         BIST_RUN: begin
-          if (!request) begin
+          if (hand_back) begin
             state <= BIST_ABORT;
           end else if (&finished) begin
             state <= BIST_FINISH;
@@ -132,7 +138,7 @@ module dfu_partition_bist (
           done <= 1'b1;
         end
         BIST_DONE: begin
-          if (!request) begin
+          if (hand_back) begin
             state <= BIST_STOP;
           end
         end

@@ -135,13 +135,48 @@
     packet_finishing = 1'b0;
   endtask
 
+  // The packet goes out from the end of the run bit's shift, so that the run bit rises 32 clk
+  // cycles later with most of it still to come: 120 payload beats of another unit's packet, one
+  // in three cycles, or the last three beats of a context write, one in 25. Each beat must be taken
+  // as it comes, and every port must then stay closed.
+  task automatic write_run_bit_in_packet(bit context_write);
+    bit immediate_check;
+    int beats_left;
+    immediate_check = cmd_immediate_check;
+    cmd_immediate_check = 1'b1;
+    wait_command_idle();
+    fork
+      write_run_bit(1'b1);
+      begin
+        @(shift_done);
+        if (context_write) begin
+          cmd_gap = 24;
+          void'(send_context_write(4'hF, 1, variant_entry(1)));
+        end else begin
+          logic [63:0] payload [$];
+          for (int i = 0; i < 120; i++) payload.push_back({32'hD0D0_0000, 32'(i)});
+          cmd_gap = 2;
+          void'(send_dropped(header_word(8'h2A, OP_CONTEXT_WRITE, 8'd120, 4'hF, 4'h0, 1'b0), payload));
+        end
+      end
+    join
+    beats_left = cmd_queue.size();
+    if (context_write ? beats_left != 3 : beats_left < 9)
+      fail($sformatf("%0d beats of the packet left when the run bit rose", beats_left), "bist");
+    finish_packet_in_run(2000);
+    cmd_gap = 0;
+    cmd_immediate_check = immediate_check;
+  endtask
+
   // Traffic stops while the ports are closed, so that the lines touched after the run are known.
   // Every status bit costs a tck cycle of 21 clk cycles, so only the run with the stuck output
   // reads all 16 signatures; the run under traffic reads done, the fail flags and the first.
-  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS);
+  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS,
+                                   bit in_packet = 1'b0);
     logic [STATUS_BITS-1:0] status;
     realtime                ignored;
-    write_run_bit(1'b1);
+    if (in_packet) write_run_bit_in_packet(1'b1);
+    else write_run_bit(1'b1);
     poll_done();
     ports_closed = 1'b1;
     stop_traffic();
@@ -179,6 +214,16 @@
       expect_all_lines_invalid(24);
       expect_status_clear();
     join
+
+    // PACKET IN PROGRESS AT THE START
+    // The run is aborted once a packet queued behind the finished one has been held for a while.
+    phase("packet in progress at the start");
+    write_run_bit_in_packet(1'b0);
+    void'(send_invalidate(4'h1, 0, 1'b0));
+    cycles(100);
+    release_ports_at_update = 1'b1;
+    write_run_bit(1'b0);
+    quiesce();
 
     // CORE PORTS AT THE END OF A BARRIER
     // Every partition waits for misses whose reads take 300 cycles before it applies a context
@@ -323,9 +368,10 @@
     tap_reset();
 
     // GOOD MACROS
+    // The run bit rises with three beats of a context write still to come.
     phase("good macros");
     cache_pool_lines(24);
-    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS);
+    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS, 1'b1);
     expect_cleared_after_run();
 
     // RUN BIT FALLS IN THE MARCH PASSES

@@ -255,6 +255,8 @@ module chitwan_dfu_tb;
   bit          cmd_immediate_check = 1'b1;
   longint      last_ack_cycle = -1;
   int          acks_total = 0;
+  int          cmd_gap = 0;                // idle cycles after each beat
+  int          cmd_gap_left = 0;
   bit          packet_finishing = 1'b0;    // a packet in progress at a BIST start may still transfer
 
   // REPORTING
@@ -1659,14 +1661,19 @@ module chitwan_dfu_tb;
       return;
     end
     if (cmd_valid && cmd_ready) begin
-      if (cmd_queue.size() > 0) begin
+      if (cmd_queue.size() > 0 && cmd_gap == 0) begin
         cmd_data <= cmd_queue[0].data;
       end else begin
         cmd_valid <= 1'b0;
+        cmd_gap_left = cmd_gap > 0 ? cmd_gap - 1 : 0;
       end
     end else if (!cmd_valid && cmd_queue.size() > 0 && edges_since_release >= 2) begin
-      cmd_valid <= 1'b1;
-      cmd_data <= cmd_queue[0].data;
+      if (cmd_gap_left > 0) begin
+        cmd_gap_left--;
+      end else begin
+        cmd_valid <= 1'b1;
+        cmd_data <= cmd_queue[0].data;
+      end
     end
   endfunction
 
