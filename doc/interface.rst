@@ -218,7 +218,9 @@ The instruction register is 4 bits long and captures 0001 in Capture-IR.
 
 MBIST_STATUS layout. Bit 0 is done, bits 16:1 are the sticky fail flags of macros 0 to 15, and
 bits 17 + 16k + 15 down to 17 + 16k hold the signature of macro k. The register captures all zeros
-while done is 0, so a signature is read only once done has been seen.
+while done is 0, so a signature is read only once done has been seen. The fail flags and signatures
+are cleared when a run starts and are kept through ``rst_n``. A capture in the two ``tck`` cycles
+after ``rst_n`` in which the TAP still sees done therefore reads the finished run's whole result.
 
 ========= =============================================
 macro     memory

@@ -434,8 +434,10 @@ the clocks, because both sides of the run and done handshake hold levels: the ru
 ends.
 
 The TAP drives the BIST with levels. The run bit crosses to ``clk`` through a two-flop synchronizer
-and done returns the same way. The fail flags and signatures are held while done is 1, and the TAP
-captures them only when its synchronized done is 1.
+and done returns the same way. The fail flags and signatures are cleared only when a run starts, so
+they are held while done is 1 and through ``rst_n``. The TAP captures them only when its
+synchronized done is 1, which it can still be for two ``tck`` edges after ``rst_n`` has cleared
+done, and such a capture reads the finished run's whole result.
 
 Memory BIST
 -----------

@@ -160,8 +160,10 @@ module dfu_mbist_macro #(
   end
 
   // RESULTS
+  // Only a start clears them. After rst_n the TAP's done synchronizer, which trst_n alone resets,
+  // reads 1 for two more tck edges, and a capture in them must see the finished run's results.
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (start) begin
       fail <= 1'b0;
       signature <= '0;
     end else if (read_valid_2) begin

@@ -112,7 +112,9 @@ module chitwan_dfu_four_state_tb;
 
   // CONTROL SIGNALS
   // Top ports, then the control ports of each partition in both directions, which the netlists
-  // keep as the ports of the hardened block.
+  // keep as the ports of the hardened block. The BIST fail flags are left out: they hold the last
+  // run's results through rst_n and are unknown until the first run starts, and the TAP reads them
+  // only behind done.
   localparam integer SIGNALS = 6 + 15 * 4;
 
   reg [SIGNALS-1:0] unknown;
@@ -131,7 +133,7 @@ module chitwan_dfu_four_state_tb;
     unknown[base + 4]  = !known(dut.u_part``p``.cfg_ack); \
     unknown[base + 5]  = !known(dut.u_part``p``.bist_ack); \
     unknown[base + 6]  = !known(dut.u_part``p``.bist_done); \
-    unknown[base + 7]  = !known(dut.u_part``p``.bist_fail); \
+    unknown[base + 7]  = !known(dut.u_part``p``.tagu_valid); \
     unknown[base + 8]  = !known(dut.u_part``p``.fetch_ready); \
     unknown[base + 9]  = !known(dut.u_part``p``.fill_valid); \
     unknown[base + 10] = !known(dut.u_part``p``.tagq_ready); \
@@ -174,7 +176,7 @@ module chitwan_dfu_four_state_tb;
       signal_name[base + 4]  = "cfg_ack";
       signal_name[base + 5]  = "bist_ack";
       signal_name[base + 6]  = "bist_done";
-      signal_name[base + 7]  = "bist_fail";
+      signal_name[base + 7]  = "tagu_valid";
       signal_name[base + 8]  = "fetch_ready";
       signal_name[base + 9]  = "fill_valid";
       signal_name[base + 10] = "tagq_ready";

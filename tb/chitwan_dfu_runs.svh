@@ -188,6 +188,29 @@
     write_run_bit(1'b0);
   endtask
 
+  // RST_N AT A STATUS CAPTURE
+  // rst_n falls 3.5 ns before the tck edge that captures MBIST_STATUS and stays low for five clk
+  // cycles. The TAP's done synchronizer still reads 1 then, so the capture must hold the finished
+  // run's whole result, unless it reads zeros.
+  task automatic rst_n_at_status_capture(int faulty, int stuck_bit, bit stuck_value, int length = 33);
+    logic [STATUS_BITS-1:0] status;
+    realtime                ignored;
+    fork
+      tap_data(length, '0, status, ignored);
+      begin
+        @(negedge tck);
+        repeat (2) @(posedge tck);
+        #(20.0 - 3.5);
+        rst_n = 1'b0;
+        #(5.0 * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    while (edges_since_release < 2) @(posedge clk);
+    if (status[0]) check_status(status, faulty, stuck_bit, stuck_value, length);
+    else if (status != '0) fail($sformatf("MBIST_STATUS reads %0h with done 0", status), "bist");
+  endtask
+
   task automatic run_bist();
     int macro;
     int stuck_bit;
@@ -317,7 +340,7 @@
     phase("rst_n with done set");
     ports_closed = 1'b0;
     max_input_wait = 400;
-    pulse_rst_n(4);
+    rst_n_at_status_capture(macro, stuck_bit, 1'b1);
     fork
       expect_status_clear();
       begin
