@@ -141,13 +141,57 @@
     quiesce();
   endtask
 
+  // PACKET IN PROGRESS AT THE START
+  // The packet may still transfer, and every other port must stay closed.
+  task automatic finish_packet_in_run(int limit);
+    ports_closed = 1'b1;
+    packet_finishing = 1'b1;
+    wait_command_idle(limit);
+    packet_finishing = 1'b0;
+  endtask
+
+  // The packet goes out from the end of the run bit's shift, so that the run bit rises 32 clk
+  // cycles later with most of it still to come: 120 payload beats of another unit's packet, one
+  // in three cycles, or the last three beats of a context write, one in 25. Each beat must be taken
+  // as it comes, and every port must then stay closed.
+  task automatic write_run_bit_in_packet(bit context_write);
+    bit immediate_check;
+    int beats_left;
+    immediate_check = cmd_immediate_check;
+    cmd_immediate_check = 1'b1;
+    wait_command_idle();
+    fork
+      write_run_bit(1'b1);
+      begin
+        @(shift_done);
+        if (context_write) begin
+          cmd_gap = 24;
+          void'(send_context_write(4'hF, 1, variant_entry(1)));
+        end else begin
+          logic [63:0] payload [$];
+          for (int i = 0; i < 120; i++) payload.push_back({32'hD0D0_0000, 32'(i)});
+          cmd_gap = 2;
+          void'(send_dropped(header_word(8'h2A, OP_CONTEXT_WRITE, 8'd120, 4'hF, 4'h0, 1'b0), payload));
+        end
+      end
+    join
+    beats_left = cmd_queue.size();
+    if (context_write ? beats_left != 3 : beats_left < 9)
+      fail($sformatf("%0d beats of the packet left when the run bit rose", beats_left), "bist");
+    finish_packet_in_run(2000);
+    cmd_gap = 0;
+    cmd_immediate_check = immediate_check;
+  endtask
+
   // Traffic stops while the ports are closed, so that the lines touched after the run are known.
   // Every status bit costs a tck cycle of 21 clk cycles, so only the run with the stuck output
   // reads all 16 signatures; the run under traffic reads done, the fail flags and the first.
-  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS);
+  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS,
+                                   bit in_packet = 1'b0);
     logic [STATUS_BITS-1:0] status;
     realtime                ignored;
-    write_run_bit(1'b1);
+    if (in_packet) write_run_bit_in_packet(1'b1);
+    else write_run_bit(1'b1);
     poll_done();
     ports_closed = 1'b1;
     stop_traffic();
@@ -157,6 +201,29 @@
     touched.delete();
     release_ports_at_update = 1'b1;
     write_run_bit(1'b0);
+  endtask
+
+  // RST_N AT A STATUS CAPTURE
+  // rst_n falls 3.5 ns before the tck edge that captures MBIST_STATUS and stays low for five clk
+  // cycles. The TAP's done synchronizer still reads 1 then, so the capture must hold the finished
+  // run's whole result, unless it reads zeros.
+  task automatic rst_n_at_status_capture(int faulty, int stuck_bit, bit stuck_value, int length = 33);
+    logic [STATUS_BITS-1:0] status;
+    realtime                ignored;
+    fork
+      tap_data(length, '0, status, ignored);
+      begin
+        @(negedge tck);
+        repeat (2) @(posedge tck);
+        #(20.0 - 3.5);
+        rst_n = 1'b0;
+        #(5.0 * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    while (edges_since_release < 2) @(posedge clk);
+    if (status[0]) check_status(status, faulty, stuck_bit, stuck_value, length);
+    else if (status != '0) fail($sformatf("MBIST_STATUS reads %0h with done 0", status), "bist");
   endtask
 
   task automatic run_bist();
@@ -185,6 +252,36 @@
       expect_all_lines_invalid(24);
       expect_status_clear();
     join
+
+    // PACKET IN PROGRESS AT THE START
+    // The run is aborted once a packet queued behind the finished one has been held for a while.
+    phase("packet in progress at the start");
+    write_run_bit_in_packet(1'b0);
+    void'(send_invalidate(4'h1, 0, 1'b0));
+    cycles(100);
+    release_ports_at_update = 1'b1;
+    write_run_bit(1'b0);
+    quiesce();
+
+    // CORE PORTS AT THE END OF A BARRIER
+    // Every partition waits for misses whose reads take 300 cycles before it applies a context
+    // write, and the run bit rises while the packet's last beat waits. Every core keeps a request
+    // presented, and no core port may take one until the run bit falls.
+    phase("core ports at the end of a barrier");
+    latency_random = 1'b0;
+    latency_fixed = 300;
+    for (int n = 0; n < 4; n++) set_profile(n, 200, 0, 0, 0, 1'b1);
+    cycles(20);
+    void'(send_context_write(4'hF, 1, variant_entry(1)));
+    write_run_bit(1'b1);
+    if (cmd_queue.size() == 0) fail("context write acknowledged before the run bit rose", "bist");
+    finish_packet_in_run(6000);
+    cycles(20);
+    stop_traffic();
+    latency_random = 1'b1;
+    release_ports_at_update = 1'b1;
+    write_run_bit(1'b0);
+    quiesce();
 
     // RST_N DURING THE DRAIN AND DURING THE TEST
     // The run bit stays set in the TAP, and no run may start after the reset. The first reset
@@ -258,7 +355,7 @@
     phase("rst_n with done set");
     ports_closed = 1'b0;
     max_input_wait = 400;
-    pulse_rst_n(4);
+    rst_n_at_status_capture(macro, stuck_bit, 1'b1);
     fork
       expect_status_clear();
       begin
@@ -309,9 +406,10 @@
     tap_reset();
 
     // GOOD MACROS
+    // The run bit rises with three beats of a context write still to come.
     phase("good macros");
     cache_pool_lines(24);
-    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS);
+    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS, 1'b1);
     expect_cleared_after_run();
 
     // RUN BIT FALLS IN THE MARCH PASSES
