@@ -11,20 +11,20 @@ module fakeram_256x128 (
   import dfu_sram_fault_pkg::*;
 
   logic [127:0] memory [256];
-  string        instance_path;
+  string        instance_key;
 
-  initial instance_path = dotted_path($sformatf("%m"));
+  initial instance_key = macro_key($sformatf("%m"));
 
   // FAULT HOOK
   function automatic logic flip_due();
-    return fault_path == instance_path && fault_kind == FAULT_FLIP_ON_WRITE && int'(addr_in) == fault_addr;
+    return fault_at(instance_key, FAULT_FLIP_ON_WRITE) && int'(addr_in) == fault_addr;
   endfunction
 
   function automatic logic [127:0] faulty_read(input logic [127:0] word);
     logic [127:0] result;
     result = word;
-    if (fault_path == instance_path && fault_kind == FAULT_READ_STUCK_0) result[fault_bit] = 1'b0;
-    if (fault_path == instance_path && fault_kind == FAULT_READ_STUCK_1) result[fault_bit] = 1'b1;
+    if (fault_at(instance_key, FAULT_READ_STUCK_0)) result[fault_bit] = 1'b0;
+    if (fault_at(instance_key, FAULT_READ_STUCK_1)) result[fault_bit] = 1'b1;
     return result;
   endfunction
 
