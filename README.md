@@ -24,7 +24,10 @@ groups) on seed 1, and the bench holds each of them to a ceiling of those two co
 other failure in them, or one more miss, fails the run. The misses are listed in `signoff/pending`
 (rows `bench_fill_bound_misses` and `bench_completion_order_misses`). The specification exempts a
 fill that its bank retried, but no top-level port shows a retry, so the bench holds every such fill
-to the checks. With every run passing, the top's coverage and mutants are judged in CI. The
+to the checks. The probed bench (`make bench-probe`), which sees the bank's retries, counts one
+fill-bound miss (config) and four order misses (bist 1, config 1, errors 2) on seed 1. With every run
+passing, the top's coverage and mutants are judged in CI: coverage passes, and 23 of 30 mutants are
+caught against the 26 that sign-off asks for. The
 partition's checks pass on its bench runs (workload, hazards, stalls, macros and corners), with its
 coverage (99.35% of lines, 97.59% of branches) and its mutants (27 of 30, and 15 of 20 in control
 logic).
