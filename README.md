@@ -122,7 +122,8 @@ by make. `make help` lists the targets.
   tag-line beat then come from the bank's own answers, and every first lookup's grant is timed. It
   is a development check that sign-off never runs, since sign-off's bench must stay on the ports.
 - `make bench-bad` runs the hazards, config, resets and errors runs on RTL patches from `tests/cases/`
-  that the bench's fill-bound, lane, bank-lane and order checks must catch, and `make bench-probe-bad`
+  that the bench's fill-bound, lane, bank-lane and order checks must catch (one case no longer
+  fails, see `signoff/pending`), and `make bench-probe-bad`
   does the same for the probed bench's checks. The bench is built with the RTL's 15 assertions
   (Verilator `--assert`), and `make bench-assert-bad` shows two of the miss tracker's assertions
   stopping patched RTL: the pair assertion on a first fill slot offered as its beat lands, and the
