@@ -58,7 +58,7 @@ Request fields:
 field      bits  meaning
 ========== ===== ===========================================================
 index      31:0  heap index of the descriptor
-context    35:32 context table entry, entries at or above ``N_CTX`` give null
+context    35:32 context table entry, entries at or above ``N_CTX`` (6) give null
 reserved   47:36 ignored
 requester  63:48 returned unchanged on ``coreN_rsp_id``
 ========== ===== ===========================================================
@@ -74,8 +74,9 @@ size    95:64  size of the resource in bytes
 
 All other descriptor bits are carried unread.
 
-Responses leave in any order, and the requester ID identifies them. The block does not check that
-requester IDs in flight are different.
+Requests for one descriptor leave in acceptance order when one fill answers them; otherwise their
+order is free, and the requester ID identifies them. The block does not check that requester IDs in
+flight are different.
 
 Command link
 ~~~~~~~~~~~~
@@ -131,7 +132,7 @@ miss goes through these steps, and any failure returns the null descriptor (``rs
    failed tag-line read fails the descriptor. The tag must equal the entry's key ID.
 
 The tag table holds 64 four-bit tags in each 32-byte line. Page P has its tag in the line at tag base
-+ 32 x (P / 64), bits 4 x (P mod 64) + 3 down to 4 x (P mod 64).
++ 32 x (P / 64), taken modulo 2^48, bits 4 x (P mod 64) + 3 down to 4 x (P mod 64).
 
 A descriptor is cached only when every check passes. Requests that fail steps 1 or 2 are answered
 without a read, on the hit path's timing.
@@ -149,7 +150,7 @@ opcode        55:48  operation, table below
 length        47:40  payload beats that follow (0 to 255)
 partitions    39:36  bit p names partition p
 context       35:32  context entry
-all           31     invalidate every context
+all           31     invalidate every context, opcode 8'h02 only
 reserved      30:0   ignored
 ============= ====== ==============================================================
 
@@ -209,7 +210,8 @@ nets, so EXTEST and SAMPLE/PRELOAD are not implemented and their codes select BY
 instruction    code   length    data register
 ============== ====== ========= ========================================================
 IDCODE         0001   32        32'h1DF0_0001, selected in Test-Logic-Reset
-MBIST_CTRL     1000   1         run bit, written in Update-DR, cleared by ``trst_n``
+MBIST_CTRL     1000   1         run bit, captures the run bit in Capture-DR, written in
+                                Update-DR, cleared in Test-Logic-Reset, by ``trst_n`` or by TMS
 MBIST_STATUS   1001   273       read only, captured in Capture-DR
 BYPASS         1111   1         every other code too
 ============== ====== ========= ========================================================
@@ -218,7 +220,9 @@ The instruction register is 4 bits long and captures 0001 in Capture-IR.
 
 MBIST_STATUS layout. Bit 0 is done, bits 16:1 are the sticky fail flags of macros 0 to 15, and
 bits 17 + 16k + 15 down to 17 + 16k hold the signature of macro k. The register captures all zeros
-while done is 0, so a signature is read only once done has been seen.
+while done is 0, so a signature is read only once done has been seen. The fail flags and signatures
+are cleared when a run starts and are kept through ``rst_n``. A capture in the two ``tck`` cycles
+after ``rst_n`` in which the TAP still sees done therefore reads the finished run's whole result.
 
 ========= =============================================
 macro     memory
@@ -233,11 +237,15 @@ macro     memory
 ========= =============================================
 
 Running the BIST. Write 1 to MBIST_CTRL. On the rising edge of the run bit, seen in the ``clk``
-domain after its synchronizer, the block closes every core port and the command link, lets
+domain after its synchronizer, the block closes every core port, closes the command link after the
+packet in progress, lets
 everything in flight complete, and runs the March test on all 16 macros. Then it clears every valid
-bit of both levels and sets done. The ports stay closed until software writes 0 to MBIST_CTRL. Done
-clears when run falls, and the ports reopen once the engines have stopped and every valid bit is
-clear. A run bit that falls in mid-run aborts the run in the same way. A new run needs a new rising
+bit of both levels and sets done. The context entries and the tag base are kept. The ports stay
+closed until software writes 0 to MBIST_CTRL. Done clears when run falls, and the ports reopen once
+the engines have stopped and every valid bit is clear. A run bit that falls in mid-run aborts the
+run in the same way. A partition whose engine had not started when the run bit fell keeps its valid
+bits. The core ports close within 8 ``clk`` cycles of the Update-DR that raises the run bit, and
+every port reopens within 16 ``clk`` cycles of the Update-DR that clears it. A new run needs a new rising
 edge of the run bit after the block has reopened.
 
 Partition ports
@@ -321,7 +329,8 @@ result of a lookup that waited in a miss queue is announced, and results from th
 are not.
 
 Configuration handshake. The decoder raises ``cfg_valid`` with the operation and holds it and its
-fields until it drops it. The partition stops accepting requests, waits until nothing is in flight,
+fields until it drops it. The partition stops accepting requests, waits until nothing is in flight
+(a response waiting for ``rsp_ready`` does not count),
 applies the operation (an entry write and a walk of the 128 sets, or a clear of every valid bit),
 and raises ``cfg_ack``. It stays closed while ``cfg_valid`` is 1. The decoder drops ``cfg_valid``
 once every unit it named has acknowledged, and the partition then drops ``cfg_ack`` and accepts
@@ -330,7 +339,15 @@ again. All named partitions therefore reopen in the same cycle.
 BIST handshake. The same four phases apply to ``bist_req`` and ``bist_ack``. After raising
 ``bist_ack`` the partition runs its engine and raises ``bist_done`` once the engine has finished and
 every valid bit is clear. When ``bist_req`` falls the partition stops the engine if it is still
-running, clears every valid bit, then drops ``bist_done`` and ``bist_ack`` and accepts again.
+running, clears every valid bit, then drops ``bist_done`` and ``bist_ack`` and accepts again. The
+input stays closed while ``bist_req`` is 1, also while the BIST control waits for a configuration
+handshake to end.
+
+A configuration request goes ahead of a BIST request. While ``cfg_valid`` is 1 the partition's BIST
+control stays in or returns to idle, after stopping the engine and clearing every valid bit if the
+engine had started, so ``bist_ack`` and ``bist_done`` are 0. The partition applies the change and,
+once ``cfg_valid`` and then ``cfg_ack`` have fallen, starts the BIST handshake again with a new run
+of its engine.
 
 Where requests meet
 -------------------
@@ -340,9 +357,11 @@ case                                              outcome
 ================================================= ===================================================
 two requests for one descriptor, fetch in flight  one AXI read; both are answered from the fill, in
                                                   acceptance order
-five or more requests for one descriptor          an entry holds four requesters; the fifth is held
-                                                  at the input (``req_ready`` low) until the fill
-                                                  completes
+five or more requests for one descriptor          an entry holds four requesters; a fifth is
+                                                  accepted and held in the partition (up to three
+                                                  such requests), ``req_ready`` then stays low until
+                                                  the fill has answered one of the four, and the
+                                                  fifth is answered after them
 request for a descriptor whose fill is being      the request misses and joins the entry or reads
 written                                           again; either way it gets the same descriptor,
                                                   and whether a second read is issued is free
@@ -362,7 +381,10 @@ invalidate tags or set tag base, cached lines     all partitions and both banks 
                                                   are clear, then the packet is acknowledged
 BIST start and traffic                            every port closes, traffic in flight completes,
                                                   then the macros are tested
-BIST start and a packet in progress               the packet completes first
+BIST start and a packet in progress, one whose   the packet completes first: its remaining beats
+header has been taken                             are taken as they come, its change is applied
+                                                  before the March that sets done, and the link
+                                                  closes after its last beat
 command beat during a BIST run                    held until the ports reopen
 R beat with an ID that has nothing in flight      accepted and dropped
 AXI error on a descriptor read                    null for every requester of that entry
@@ -396,6 +418,10 @@ reset      minimum       effect
 
 ``rst_n`` asserts asynchronously and is released through a two-stage synchronizer, so the last
 reset edge is the second rising edge of ``clk`` after ``rst_n`` rises. Every ready and valid output
-(``coreN_req_ready``, ``coreN_rsp_valid``, ``cmd_ready``, ``axi_arvalid``, ``axi_rready``) is 0 from
-the moment ``rst_n`` falls until the synchronizer releases, so no port transfers while the logic
-behind it is in reset. A port may accept a transfer in the first cycle after release.
+(``coreN_req_ready``, ``coreN_rsp_valid``, ``cmd_ready``, ``axi_arvalid``, ``axi_rready``) is gated
+by the synchronizer, so it falls shortly after ``rst_n`` and stays 0 until the synchronizer releases.
+A ``clk`` edge that comes at least one period (943 ps) after ``rst_n`` falls at its pin sees all of
+them at 0, with each port's output budget left to the receiver. An edge that comes sooner may still
+complete a transfer, and a request, command beat or read taken that way is forgotten with the rest
+of the traffic in flight. ``axi_rready`` is 1 from the first cycle after release, and the core ports
+and the command link accept from the second.

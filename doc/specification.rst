@@ -46,7 +46,7 @@ Partition
 ~~~~~~~~~
 
 - Request input register and field decode.
-- Context table of ``N_CTX`` entries (8, within the accepted 6 to 12). An entry holds valid, heap
+- Context table of ``N_CTX`` entries (6, within the accepted 6 to 12). An entry holds valid, heap
   base, heap count, aperture base and limit in 4 KiB granules, and a 4-bit key ID.
 - Descriptor cache of two ways and 128 sets. The set is index bits 6:0. One 64-bit word of the tag
   macro (``fakeram7_128x64``) holds both ways, each with a 29-bit tag (context and index bits 31:7)
@@ -54,8 +54,11 @@ Partition
   descriptor bits 127:0 and 255:128 at address {way, set}. Valid and LRU bits are flip-flops, so a
   reset or a flush clears them in one cycle.
 - Miss tracker of 24 entries, matched on (context, index). A request for a descriptor already in
-  flight joins its entry, up to four requesters. A fifth is held at the input until the fill
-  completes.
+  flight joins its entry, up to four requesters. A fifth is accepted and held in the partition (up
+  to three such requests), ``req_ready`` then stays low until the fill has answered one of the four,
+  and the fifth is answered after them. Descriptor reads leave the entries in round robin, from the
+  entry after the last one read, because a freed entry is allocated again at once and a fixed
+  priority would starve the high entries while the AR channel is busy.
 - Fill buffer of 24 slots of 256 bits, one per tracker entry, reserved when the read is issued so
   that the AXI R channel is never stalled.
 - Tag-word copy. The macros have no write mask, so a fill rewrites both ways of its set. Each tracker
@@ -206,7 +209,9 @@ requester to plan, and the announced fill can then still be overtaken.
 
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is
-planned behind it, the fill's tokens then in flight only write, and it is planned again behind.
+planned behind it, the fill's tokens then in flight only write, and it is planned again behind. A
+null fill sent no lookup and waits for no result, so it is never held, even when its base lies on
+the line.
 This hold is kept only for an entry whose answer is announced by a notice. A lookup answered from
 the directory or the line buffer gets its result without one, since it is a tag hit in a group of
 its own, so that result ends the hold and the fill answers in the token that meets it. The entry
@@ -240,7 +245,8 @@ later of its descriptor's beat and its tag line's beat. A fill whose lookup foun
 full is completed by the beat of the read in the new entry that it joined, not by the first read's.
 The k-th response of a group (k from 0) has its own bound b of 13 + k edges after that beat, where k
 counts the group's responses over all four partitions, since a bank answers one lookup a cycle.
-Responses of other groups never raise k. A lookup that found the bank's miss queue full waits for
+Responses of other groups never raise k. A request accepted five or more edges after its
+descriptor's beat is not held to the bound. A lookup that found the bank's miss queue full waits for
 room and is sent again. Its fill then meets the bound only if its tag line is read after the resend,
 so such fills are counted and reported apart. The sustained workload must cause none.
 
@@ -255,8 +261,8 @@ unless a second read of the line has room, which it then joins. Such a lookup is
 cache and not one of the line's waiters. Its fill forms a group of its own with the requesters
 merged on its entry, so its first response has k = 0 and a bound of 13 edges from the later of its
 descriptor's beat and its line's beat, and it may leave before or after the line's waiters. The
-requirements fix the order only among the requests for one descriptor, and the answer comes at once,
-so the bound is met. A lookup whose directory address is latched at the beat joins the line's
+order among requests for one descriptor is fixed only when one fill answers them, and the answer
+comes at once, so the bound is met. A lookup whose directory address is latched at the beat joins the line's
 waiters as the last one, and one latched six or more edges after the beat hits in the directory.
 
 Bank lane. A bank answers at most one lookup a cycle over all four partitions. It answers the queued
@@ -275,7 +281,9 @@ b'(j) = max(b(j), b'(j - 1) + 1). Every response of the lookup's entry is raised
 b(j), and a directory hit's place raises the fills behind it as a stored answer's does. A lookup
 whose fill is not held to the bound has no place, because the ports cannot show when the bank
 answered it. Such a fill is one whose lookup found the miss queue full, since it was answered after
-a resend, or one that leaves while its core holds off responses. A fill that sends no lookup keeps
+a resend. A fill is not held to the bound when its core held ``rsp_ready`` low at an edge between its
+completing beat and its transfer, or when fills that waited so are still leaving its partition ahead
+of it. A fill that sends no lookup keeps
 b' = b. The first fill of a chain of lines thus still meets 13 edges from its beat, and each later
 one follows one a cycle.
 
@@ -338,7 +346,11 @@ rate), so the tracker costs less than the margin. The sustained workload in the 
 tag misses.
 
 The AXI master carries about 0.64 descriptor reads a cycle plus tag-line reads, with at most 112
-reads in flight (24 a partition and 8 a bank). The peak workload offers four requests a cycle with a
+reads in flight (24 a partition and 8 a bank). It grants its six sources in round robin, so while
+``axi_arready`` is high a partition's read waits at most six cycles at the master, and a miss waits
+for at most 23 reads of its own partition. The read wait, from a request's acceptance to its
+descriptor's AR, is therefore at most 160 edges: 23 reads of six cycles and the pipeline from the
+input register through the master's AR buffer. The peak workload offers four requests a cycle with a
 quarter missing. A partition then accepts at most 1 / 1.25 = 0.8 a cycle, so the AR channel carries
 about 0.8 reads a cycle, and peak power is taken at the rate the design sustains under that load.
 
@@ -373,12 +385,17 @@ sees the new ones.
 
 Memory BIST start is a barrier too. The run bit is taken on its rising edge, seen after the
 synchronizer, and the edge detector's previous value resets to 1, so a run bit held across
-``rst_n`` does not start a run. The core ports and the command link close, a packet in progress
-completes first, and every tracker, bank and the AXI master drain before the engines take the
+``rst_n`` does not start a run. The core ports close at once. A packet in progress, whose header has
+been taken, completes first. Its remaining beats are taken as they come, and the command link
+closes after its last beat. A partition puts a configuration request ahead of its BIST request. An
+engine that had already started is stopped, the partition clears its valid bits and applies the
+change, and the engine runs again from the start, so the March that sets done always follows the
+change. Every tracker, bank and the AXI master drain before the engines take the
 macros. When the run ends every valid bit is cleared, because the March passes leave patterns in
 every macro. The ports stay closed until run falls, and done is cleared only then. A run bit that
 falls in mid-run (software or ``trst_n``) aborts the engines; the ports reopen and done clears only
-once the engines have stopped and every valid bit is clear, and no new run starts until then.
+once the engines have stopped and every valid bit is clear, and no new run starts until then. A
+partition whose engine had not started when the run bit fell keeps its valid bits.
 
 Clocks, resets and modes
 ------------------------
@@ -401,8 +418,8 @@ shift     scan shift on ``clk`` at 10 ns, ``scan_en`` and ``scan_mode`` at 1
 
 ``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is released through a two-stage
 synchronizer at the top, and the partitions take the synchronized reset on their own ``rst_n``.
-Every ready and valid output is gated by the synchronizer's output, which asserts at once, so no
-port transfers in the edge after ``rst_n`` falls. The gating and the partitions' ``rst_n`` hang on a
+Every ready and valid output is gated by the synchronizer's output, which asserts at once. The
+gating and the partitions' ``rst_n`` hang on a
 net of their own from the synchronizer, and the top's registers take the reset through a buffer, so
 the one-cycle assertion path does not run through the top's reset tree. In the partition,
 ``core_req_ready`` is gated beside its pin. The AXI slave and the command-link sender share
@@ -430,8 +447,10 @@ the clocks, because both sides of the run and done handshake hold levels: the ru
 ends.
 
 The TAP drives the BIST with levels. The run bit crosses to ``clk`` through a two-flop synchronizer
-and done returns the same way. The fail flags and signatures are held while done is 1, and the TAP
-captures them only when its synchronized done is 1.
+and done returns the same way. The fail flags and signatures are cleared only when a run starts, so
+they are held while done is 1 and through ``rst_n``. The TAP captures them only when its
+synchronized done is 1, which it can still be for two ``tck`` edges after ``rst_n`` has cleared
+done, and such a capture reads the finished run's whole result.
 
 Memory BIST
 -----------

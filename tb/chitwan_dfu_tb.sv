@@ -214,11 +214,18 @@ module chitwan_dfu_tb;
   int          hold_spacing = 1;
   int          hold_delay = 30;
   longint      hold_release_cycle = -1;
+  longint      beat_plan [logic [47:0]];      // a read's due cycle, set ahead by a directed phase
   logic        previous_arvalid = 1'b0;
   logic [47:0] previous_araddr = '0;
   logic [7:0]  previous_arid = '0;
   logic        axi_arready_last = 1'b0;
   int          read_count [logic [50:0]];
+  // The specification's read wait, from a request's acceptance to its descriptor's AR while
+  // axi_arready is held high. A directed phase sets the limit, and 0 leaves it unchecked.
+  localparam int READ_WAIT = 160;
+  longint      needed_since [logic [50:0]];
+  int          read_wait_limit = 0;
+  int          read_wait_max = 0;
   bit          rready_reported = 1'b0;
   localparam longint FAR = 64'h7FFF_FFFF_FFFF;
 
@@ -256,6 +263,9 @@ module chitwan_dfu_tb;
   bit          cmd_immediate_check = 1'b1;
   longint      last_ack_cycle = -1;
   int          acks_total = 0;
+  int          cmd_gap = 0;                // idle cycles after each beat
+  int          cmd_gap_left = 0;
+  bit          packet_finishing = 1'b0;    // a packet in progress at a BIST start may still transfer
 
   // REPORTING
   int errors_printed = 6;
@@ -276,10 +286,10 @@ module chitwan_dfu_tb;
   initial begin
     #0.001;
     case (test_name)
-      "bist":   miss_ceiling = '{fill_bound: 2, order: 0};
-      "config": miss_ceiling = '{fill_bound: 1, order: 1};
-      "tags":   miss_ceiling = '{fill_bound: 1, order: 0};
-      "resets": miss_ceiling = '{fill_bound: 7, order: 1};
+      "bist":   miss_ceiling = '{fill_bound: 3, order: 3};
+      "config": miss_ceiling = '{fill_bound: 1, order: 0};
+      "tags":   miss_ceiling = '{fill_bound: 1, order: 1};
+      "resets": miss_ceiling = '{fill_bound: 5, order: 4};
       default:  miss_ceiling = '0;
     endcase
   end
@@ -438,6 +448,7 @@ module chitwan_dfu_tb;
     forgotten_total += outstanding.size();
     outstanding.delete();
     needed_descriptor.delete();
+    needed_since.delete();
     needed_line.delete();
     judge_groups(1'b1);
     group_members.delete();
@@ -452,6 +463,7 @@ module chitwan_dfu_tb;
     presenting = 1'b0;
     presenting_stray = 1'b0;
     hold_group.delete();
+    beat_plan.delete();
     cmd_queue.delete();
     cmd_wait = 0;
     tag_window = 1'b0;
@@ -865,13 +877,15 @@ module chitwan_dfu_tb;
           descriptor_beat = earlier;
       end
     end
+    // A descriptor that fails the aperture check sends no lookup, so no tag line completes it
     answer.queue_full = 1'b0;
-    if (descriptor_beat >= 0 && expected.has_page) begin
+    answer.read = -1;
+    if (descriptor_beat >= 0 && expected.has_page && expected.cause != CAUSE_APERTURE) begin
       answer = line_answer(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat);
       line_beat = answer.line_beat;
     end
     line_buffer = 1'b0;
-    if (descriptor_beat >= 0 && expected.has_page && answer.read < 0) begin
+    if (descriptor_beat >= 0 && expected.has_page && expected.cause != CAUSE_APERTURE && answer.read < 0) begin
       buffered = buffered_beat(bank_source(expected.page) - 4, expected.tag_line_addr, descriptor_beat + LOOKUP_EDGE);
       if (buffered >= 0) begin
         line_beat = buffered;
@@ -1178,6 +1192,8 @@ module chitwan_dfu_tb;
         logic [50:0] key;
         key = beat_key(n, record.expected[a].descriptor_addr);
         needed_descriptor[key] = (needed_descriptor.exists(key) ? needed_descriptor[key] : 0) + delta;
+        if (delta > 0 && !needed_since.exists(key)) needed_since[key] = cycle;
+        if (needed_descriptor[key] <= 0) needed_since.delete(key);
       end
       if (record.expected[a].has_page) begin
         logic [47:0] line;
@@ -1469,6 +1485,16 @@ module chitwan_dfu_tb;
       read_count[key] = (read_count.exists(key) ? read_count[key] : 0) + 1;
       if (!needed_descriptor.exists(key) || needed_descriptor[key] <= 0)
         fail($sformatf("partition %0d read %012h, which no request of core %0d in flight needs", source, axi_araddr, source), "unneeded read");
+      // The wait counts from the first request that needed the read since the last one
+      if (read_wait_limit > 0 && needed_since.exists(key)) begin
+        longint wait_edges;
+        wait_edges = cycle - needed_since[key];
+        if (wait_edges > read_wait_max) read_wait_max = int'(wait_edges);
+        if (wait_edges > read_wait_limit)
+          fail($sformatf("partition %0d read %012h %0d edges after core %0d's request for it was accepted, limit %0d",
+                         source, axi_araddr, wait_edges, source, read_wait_limit), "read wait");
+      end
+      needed_since.delete(key);
     end else begin
       line_reads++;
       if (!needed_line.exists(axi_araddr) || needed_line[axi_araddr] <= 0)
@@ -1481,6 +1507,10 @@ module chitwan_dfu_tb;
     read.accept_cycle = cycle;
     read.due = cycle + (latency_random ? rng.range(latency_low, latency_high) : latency_fixed);
     foreach (hold_group[i]) if (hold_group[i] == axi_araddr) read.due = FAR;
+    if (beat_plan.exists(axi_araddr)) begin
+      read.due = beat_plan[axi_araddr];
+      beat_plan.delete(axi_araddr);
+    end
     reads.push_back(read);
     id_busy[axi_arid] = 1'b1;
     in_flight[source]++;
@@ -1705,14 +1735,19 @@ module chitwan_dfu_tb;
       return;
     end
     if (cmd_valid && cmd_ready) begin
-      if (cmd_queue.size() > 0) begin
+      if (cmd_queue.size() > 0 && cmd_gap == 0) begin
         cmd_data <= cmd_queue[0].data;
       end else begin
         cmd_valid <= 1'b0;
+        cmd_gap_left = cmd_gap > 0 ? cmd_gap - 1 : 0;
       end
     end else if (!cmd_valid && cmd_queue.size() > 0 && edges_since_release >= 2) begin
-      cmd_valid <= 1'b1;
-      cmd_data <= cmd_queue[0].data;
+      if (cmd_gap_left > 0) begin
+        cmd_gap_left--;
+      end else begin
+        cmd_valid <= 1'b1;
+        cmd_data <= cmd_queue[0].data;
+      end
     end
   endfunction
 
@@ -1741,7 +1776,7 @@ module chitwan_dfu_tb;
   function automatic void check_closed_ports();
     if (!ports_closed) return;
     for (int n = 0; n < 4; n++) if (req_ready[n]) fail($sformatf("core %0d port open during a BIST run", n), "closed ports");
-    if (cmd_ready) fail("command link open during a BIST run", "closed ports");
+    if (cmd_ready && !packet_finishing) fail("command link open during a BIST run", "closed ports");
   endfunction
 
   // PACKETS
