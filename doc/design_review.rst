@@ -183,11 +183,13 @@ sign-off's IR check needs the workload run's activity and that run fails.
        from edge 11 to edge 17. A partition transfers one fill a cycle, since each fill uses one
        emptied input slot, so no order meets every group's own 13 + k.
      - medium
-     - The lane rule. A partition's bounded fills are taken in the order of their own bounds b, and
-       each must be transferred by B = max(b, B of the fill before + 1). A fill that the lane delays
-       is free of the order against other partitions.
+     - The lane rule. A partition's bounded responses are taken one by one in the order of their
+       own bounds b, ties by rank, every requester merged on an entry with its own bound, and each
+       must be transferred by B = max(b, B of the response before + 1). A response that the lane
+       delays is free of the order against other partitions.
      - the bench's fill-bound check in every run (checks "fill latency" and "lane bound");
-       ``make bench-bad`` (partition 0's responses two edges late)
+       ``make bench-bad`` (partition 0's responses two edges late); ``test=hazards`` (a merged
+       entry of one line and the first waiter of another in one partition)
    * - DR-25
      - Bank 1 takes tag-line beats at edges 2020, 2021 and 2022 (``test=resets``) with two, three
        and two waiters, while it still answers the waiters of its lines of 2016 and 2018. It

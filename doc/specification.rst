@@ -187,35 +187,42 @@ the first waiter waits behind older answers or an answer waits for its lane. A f
 key compare before its result then writes with the valid bit clear and gives its response back, and
 it is planned again from its result.
 
-Fills waiting to be planned are taken in the order of their bounds. A fill's first response is
-bound 11 edges after the edge at which its descriptor's beat lands in the tracker, when its own
-beat completes it, and 11 edges after its first notice, when a tag line completes it. An entry
-therefore takes its place in the order when its beat lands and again at its first notice, and the
-fills of one tag line keep the bank's order. A result from the bank's pipeline keeps the place of
-the landing, except for a resent lookup, whose fill has no bound and goes last. Entries placed in
-one cycle are ordered a landing or result first, then a notice. An entry whose lookup was sent
-again has no bound and gets a token only when no other entry wants one. A first slot that has
-waited two cycles goes ahead of every other token, except an entry with a known answer placed
-before it, whose bound is no later.
+Responses waiting to be planned are taken in the order of their own bounds. A fill's first response
+is bound 11 edges after the edge at which its descriptor's beat lands in the tracker, when its own
+beat completes it, and 11 edges after its first notice, when a tag line completes it, and each
+further requester merged on its entry is bound one edge after the one before. An entry therefore
+takes its place in the order when its beat lands and again at its first notice, and every token
+planned for it moves it behind each response whose bound is earlier than its next one. Of two
+responses with one bound the one already ahead stays ahead, which keeps the bank's order between the
+entries of one tag line even for a requester that the bank did not count. No waiting response is due
+later than a first response placed in the present cycle, so entries placed in one cycle go last, a
+landing or result first, then a notice. The fills of one tag line keep the bank's order. A result
+from the bank's pipeline keeps the place of the landing, except for a resent lookup, whose fill has
+no bound and goes last. The tracker counts up to two cycles since each entry's next response fell
+due, and two entries that are both that late keep their order. An entry whose lookup was sent again
+has no bound and gets a token only when no other entry wants one. A first slot that has waited two
+cycles goes ahead of every other token, except an entry with a known answer ordered before it, whose
+bound is no later.
 
 A token planned before its entry's answer is known takes the place of the landing, which is right
 only if the lookup hits. Such a token can take the cycle in which another entry has its first
 notice. The announced fill then goes ahead of every token in the next cycle, an urgent first slot
 included. The line's next waiter in another partition is planned from its own notice a cycle
 later at the earliest, so a second cycle of delay would let it leave first. Of two first notices
-in one cycle the lower entry is taken. The entry of the token keeps the pick if it still has a
-requester to plan, and the announced fill can then still be overtaken.
+in one cycle the lower entry is taken. The announced fill keeps its place in the order instead
+while the token's entry still has a response to plan, or had a token at the edge before as well,
+since the lane then serves that entry's responses, whose bounds are no later, and the announced
+fill can then still be overtaken.
 
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is
-planned behind it, the fill's tokens then in flight only write, and it is planned again behind. A
-null fill sent no lookup and waits for no result, so it is never held, even when its base lies on
-the line.
+planned behind it, the fill's tokens then in flight only write, and it is planned again behind.
 This hold is kept only for an entry whose answer is announced by a notice. A lookup answered from
 the directory or the line buffer gets its result without one, since it is a tag hit in a group of
 its own, so that result ends the hold and the fill answers in the token that meets it. The entry
 keeps a second flag for this, set by a notice and cleared only at allocation, because the flag
-that plans the fill is cleared when a token leaves before the result.
+that plans the fill is cleared when a token leaves before the result. A null fill sent no lookup
+and waits for no result, so it is never held, even when its base lies on the line.
 
 The same can happen between partitions. Each partition plans a line's answers from its own notices,
 and the bank announces them one a cycle in its order, so a token planned before the notice could
@@ -229,16 +236,17 @@ four edges after its acceptance. If its answer were planned only then, a request
 four edges after the descriptor's R beat would be transferred 13 edges after its acceptance, later
 than its bound of 13 + k edges from the beat. The tracker therefore plans one answer ahead for an
 entry that a request in slots 2 to 4 is about to join, and the join fills it. The request then
-follows the entry's earlier responses one a cycle, in acceptance order, and one accepted four edges
-after the beat is transferred 14 edges after it (k = 1). An entry plans nothing ahead once it has
-settled, or for a request directly behind a writing token of the same entry, since that token's
-valid-bit write comes too late for the request's compare and the request cannot meet its bound
-anyway. Such a request allocates a new entry if the old one is free by then. A planned answer whose
-request hits after all is given back unused and costs one input slot.
+follows the entry's earlier responses in acceptance order, and with nothing else in the way one
+accepted four edges after the beat is transferred 14 edges after it (k = 1). An entry plans nothing
+ahead once it has settled, or for a request directly behind a writing token of the same entry,
+since that token's valid-bit write comes too late for the request's compare and the request cannot
+meet its bound anyway. Such a request allocates a new entry if the old one is free by then. A
+planned answer whose request hits after all is given back unused and costs one input slot.
 
 Completion rule. One R beat can complete several responses: the requesters merged on one entry, or
 the fills waiting on one tag line. These form a group. Requesters merged on one entry leave in
-acceptance order. Fills released by one tag line leave in the order in which the bank answers them,
+acceptance order, each as a response of its own, so a response of another group can leave between
+them. Fills released by one tag line leave in the order in which the bank answers them,
 which is the order in which their lookups reached it. The beat that completes a response is the
 later of its descriptor's beat and its tag line's beat. A fill whose lookup found its line's entry
 full is completed by the beat of the read in the new entry that it joined, not by the first read's.
@@ -285,9 +293,10 @@ one follows one a cycle.
 
 Partition lane. A partition transfers at most one fill a cycle, since each fill uses one emptied
 input slot. Two tag lines, from one bank or from both, can release more fills into one partition
-within a few cycles than one a cycle can serve within each group's own bound. The fills of one
-partition that are held to the bound are therefore taken in the order of b', with ties in order of
-rank, and the j-th of them must be transferred by B(j) = max(b'(j), B(j - 1) + 1). A fill whose
+within a few cycles than one a cycle can serve within each group's own bound. The responses of one
+partition that are held to the bound are therefore taken one by one in the order of b', with ties in
+order of rank, every requester merged on an entry with its own b' and rank, and the j-th of them
+must be transferred by B(j) = max(b'(j), B(j - 1) + 1). A fill whose
 lookup found the miss queue full is not held to the bound, but it still takes its partition's lane
 in the cycle of its transfer. It enters the partition's list with b' equal to its transfer edge,
 ahead of the bounded fills of the same b', so a bounded fill behind it gets one more cycle. It is

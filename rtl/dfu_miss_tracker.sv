@@ -447,20 +447,26 @@ module dfu_miss_tracker
   end
 
   // ANSWER ORDER
-  // The fills of a partition leave in the order of their bounds. A fill's bound is 11 edges after
-  // it lands when its own beat completes it, and 11 edges after its first notice when a tag line
-  // completes it, so an entry takes its place when it lands and again at its first notice. A
-  // direct result keeps the place of the landing, except for a resent lookup, whose fill has no
-  // bound and goes last. Bit (i, j) of the upper triangle records that entry i comes before j. The
-  // pick already puts the entries placed in this cycle last, a landing or result ahead of a notice.
-  // The order is made from flops only, so that it reaches the pick no later than the wanting
-  // entries do.
+  // Responses leave in the order of their bounds. The first response of a fill is bound 11 edges
+  // after it lands when its own beat completes it, and 11 edges after its first notice when a tag
+  // line completes it, and each further requester of its entry one edge later. An entry takes its
+  // place when it lands and again at its first notice, and each token planned for it moves it
+  // behind the responses due before its next one. A direct result keeps the place of the landing,
+  // except for a resent lookup, whose fill has no bound and goes last. Bit (i, j) of the upper
+  // triangle records that entry i comes before j.
+  //
+  // No response is due later than the present cycle, so the entries placed in this cycle go last,
+  // a landing or result ahead of a notice. Of two responses due in one cycle the one ahead stays
+  // ahead, which keeps the bank's order on one tag line for a requester that the bank did not
+  // count. The move of the last token's entry is made from flops, so that the order reaches the
+  // pick no later than the wanting entries do.
   logic [N-1:0] earlier [N];
   logic [N-1:0] ahead [N];            // the order that the pick sees
   logic [N-1:0] prior [N];            // the same order over every pair, i before j
   logic [N-1:0] placed;               // placed in this cycle
   logic [N-1:0] placed_result;
-  logic [N-1:0] more_again;
+  logic [N-1:0][1:0] overdue;         // cycles since the next response fell due, before the last token
+  logic [N-1:0] ahead_after [N];      // (i, j): i is still due no later than j after a token of i
   logic [N-1:0] more_oldest;
 
   always_comb begin
@@ -470,12 +476,21 @@ module dfu_miss_tracker
     end
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
+        ahead_after[i][j] = (overdue[i][0] && !overdue[j][0]) || (overdue[i][1] && !overdue[j][1]);
+      end
+    end
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < N; j++) begin
         ahead[i][j] = 1'b0;
         if (j > i) begin
           if (placed[i] && placed[j]) begin
             ahead[i][j] = placed_result[i] || !placed_result[j];
           end else if (placed[i] || placed[j]) begin
             ahead[i][j] = placed[j];
+          end else if (planned[i] && !(overdue[i][1] && overdue[j][1])) begin
+            ahead[i][j] = ahead_after[i][j];
+          end else if (planned[j] && !(overdue[i][1] && overdue[j][1])) begin
+            ahead[i][j] = !ahead_after[j][i];
           end else begin
             ahead[i][j] = earlier[i][j];
           end
@@ -499,11 +514,24 @@ module dfu_miss_tracker
     end
   end
 
-  // An entry that answered at the last edge and still has requesters keeps the pick, so that its
-  // requesters leave one a cycle. An entry whose lookup was sent again has no bound, so it waits
-  // while any other entry wants a token. The oldest is taken over every wanting entry in an order
-  // that puts the resent entries behind the others, which picks the same entry as a pick among the
-  // bounded ones alone and keeps the test for any bounded entry off the order.
+  // A token moves its entry's next response on by one cycle, as time does, so the count holds.
+  // It saturates at two, and two entries that are both that late keep their order.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (!rst_n || alloc_entry[e]) begin
+        overdue[e] <= '0;
+      end else if (placed[e]) begin
+        overdue[e] <= 2'b01;
+      end else if (!planned[e]) begin
+        overdue[e] <= {overdue[e][0], 1'b1};
+      end
+    end
+  end
+
+  // An entry whose lookup was sent again has no bound, so it waits while any other entry wants a
+  // token. The oldest is taken over every wanting entry in an order that puts the resent entries
+  // behind the others, which picks the same entry as a pick among the bounded ones alone and keeps
+  // the test for any bounded entry off the order.
   logic [N-1:0] known_want;         // wanting entries whose answer is known
   logic [N-1:0] bounded_want;
 
@@ -511,18 +539,20 @@ module dfu_miss_tracker
   // A token planned before its entry's answer is known can take the cycle of another entry's
   // first notice. The announced fill then goes ahead of the urgent first slot and of the order in
   // the next cycle, since the line's next waiter in another partition is planned from its own
-  // notice and would otherwise leave first. The token's own entry keeps the pick if it still has
-  // requesters. The token of the last edge is judged from flops of that edge, so that nothing here
-  // waits for the pick.
+  // notice and would otherwise leave first. Not so while the token's entry still has a response to
+  // plan, or had a token at the edge before as well, since the lane then serves that entry's
+  // responses, whose bounds are no later, and an urgent first slot must not wait for the notice.
+  // The token of the last edge is judged from flops of that edge, so that nothing here waits for
+  // the pick.
   logic [N-1:0] unknown_before;     // arrived, not null and no answer known, at the last edge
-  logic [N-1:0] kept_before;        // kept the pick at the last edge
+  logic [N-1:0] again_before;       // planned at the last edge, not as a first slot
   logic [N-1:0] notice_before;      // lowest first notice at the last edge
   logic         unknown_planned;    // the token planned at the last edge had no known answer
   logic         displaced;          // that notice's fill wants a response and the token's entry none
 
   always_ff @(posedge clk) begin
     unknown_before <= arrived & ~fill_null & ~answer_known;
-    kept_before <= planned & ~planned_first;
+    again_before <= planned & ~planned_first;
   end
 
   // With no first slot planned at the last edge, an entry wants a response as below, which leaves
@@ -536,14 +566,12 @@ module dfu_miss_tracker
     end
   end
 
-  assign unknown_planned = |(planned & unknown_before & ~kept_before) && !(|planned_first);
+  assign unknown_planned = |(planned & unknown_before & ~again_before) && !(|planned_first);
   assign displaced = unknown_planned && |(notice_before & response_open) && !(|(planned & response_open));
 
   always_comb begin
     bounded_want = wanting & ~look_resend;
     known_want = bounded_want & (answer_known | fill_null);
-    more_again = (notice_before & {N{displaced}})
-               | (planned & ~planned_first & want_response & (~look_resend | {N{!(|bounded_want)}}));
     for (int j = 0; j < N; j++) begin
       more_oldest[j] = wanting[j];
       for (int i = 0; i < N; i++) begin
@@ -552,7 +580,7 @@ module dfu_miss_tracker
         end
       end
     end
-    more_pick = |more_again ? more_again : more_oldest;
+    more_pick = displaced ? notice_before : more_oldest;
   end
 
   // A first fill slot may wait two cycles and still meet the fill latency, so later slots of

@@ -859,6 +859,41 @@
     quiesce();
   endtask
 
+  // Tag lines L1 of bank 0 and L2 of bank 1 are cold. Core 0 asks four times for D1 on L1, which
+  // merge on one entry, and once for D2 on L2, and cores 1 and 2 ask once each for a descriptor on
+  // L2. The descriptor beats come at t (D1) and at t + 3 to t + 5 (D2 and the two others), L2's
+  // beat at T = t + 60 and L1's lead edges before it. D2 is L2's first waiter and its bound ties
+  // that of D1's second requester, so it leaves second, ahead of the other partitions' waiters.
+  task automatic waiters_of_two_lines(int lead);
+    logic [31:0] merged;
+    logic [31:0] waiter [3];
+    logic [47:0] line [2];
+    outcome_t    outcome;
+    longint      t;
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    merged = find_index(0, 0, -1, 0, -1, 0);
+    outcome = outcome_of(0, 0, merged);
+    line[0] = outcome.tag_line_addr;
+    waiter[0] = find_index(0, 0, -1, 0, -1, 1);
+    outcome = outcome_of(0, 0, waiter[0]);
+    line[1] = outcome.tag_line_addr;
+    for (int n = 1; n < 3; n++) begin
+      do begin
+        waiter[n] = find_index(n, 0, -1, 0, -1, 1);
+        outcome = outcome_of(n, 0, waiter[n]);
+      end while (outcome.tag_line_addr != line[1]);
+    end
+    t = cycle + 40;
+    beat_plan[descriptor_addr_of(0, 0, merged)] = t;
+    for (int n = 0; n < 3; n++) beat_plan[descriptor_addr_of(n, 0, waiter[n])] = t + 3 + n;
+    beat_plan[line[0]] = t + 60 - lead;
+    beat_plan[line[1]] = t + 60;
+    for (int r = 0; r < 4; r++) offer(0, 0, merged);
+    for (int n = 0; n < 3; n++) offer(n, 0, waiter[n]);
+    quiesce();
+  endtask
+
   task automatic run_hazards();
     int orders2 [2][2] = '{'{0, 1}, '{1, 0}};
     int orders3 [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
@@ -972,6 +1007,10 @@
     // NULL FILL BESIDE A TAG LINE'S WAITERS
     phase("null fill beside a tag line's waiters");
     for (int offset = 1; offset <= 2; offset++) null_fill_beside_waiters(1, offset);
+
+    // DR-24 WAITERS OF TWO LINES IN ONE PARTITION
+    phase("dr-24 waiters of two lines in one partition");
+    for (int lead = 1; lead <= 2; lead++) waiters_of_two_lines(lead);
   endtask
 
   // RESETS

@@ -150,7 +150,8 @@ bench-bad: $(BENCH_BIN)
 # slot in the cycle that its beat lands, so the fill buffer's line select meets a slot written at the
 # last edge, and the tracker's pair assertion must stop the workload run. In the second an urgent
 # first slot may take the cycle after a displaced notice, and the displaced-fill assertion must stop
-# the bist run. The first failed assertion is the one that counts, since the run stops there.
+# the errors run of seed 4, where that case occurs. The first failed assertion is the one that
+# counts, since the run stops there.
 ASSERT_BAD_DIR := build/bench_assert_bad
 
 # $(1) patch in tests/cases, $(2) run, $(3) the assertion's text in rtl/dfu_miss_tracker.sv
@@ -174,7 +175,7 @@ endef
 .PHONY: bench-assert-bad
 bench-assert-bad:
 	@$(call assert_stops,bench_assert_first_slot_at_landing,workload,assert (!(|(line_select & checked_before)));)
-	@$(call assert_stops,bench_assert_displaced_notice,bist,assert (!(advance && displaced) || token_pick == notice_before);)
+	@$(call assert_stops,bench_assert_displaced_notice,errors:4,assert (!(advance && displaced) || token_pick == notice_before);)
 
 # FOUR-STATE RESET SIMULATION
 # Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since
