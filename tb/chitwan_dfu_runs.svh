@@ -894,6 +894,33 @@
     quiesce();
   endtask
 
+  // Cores 0 to 2 wait on one cold tag line L, with their descriptor beats at t to t + 2 and L's
+  // beat at T = t + 60. Core 3's descriptor on L has its beat at T - 5, so its lookup reaches L's
+  // directory at L's beat and joins L's waiters as the last one: it must leave after the others.
+  task automatic lookup_at_line_beat();
+    logic [31:0] waiter [4];
+    logic [47:0] line;
+    outcome_t    outcome;
+    longint      t;
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    waiter[0] = find_index(0, 0, -1, 0);
+    outcome = outcome_of(0, 0, waiter[0]);
+    line = outcome.tag_line_addr;
+    for (int n = 1; n < 4; n++) begin
+      do begin
+        waiter[n] = find_index(n, 0, -1, 0);
+        outcome = outcome_of(n, 0, waiter[n]);
+      end while (outcome.tag_line_addr != line);
+    end
+    t = cycle + 40;
+    for (int n = 0; n < 3; n++) beat_plan[descriptor_addr_of(n, 0, waiter[n])] = t + n;
+    beat_plan[line] = t + 60;
+    beat_plan[descriptor_addr_of(3, 0, waiter[3])] = t + 60 - LOOKUP_EDGE;
+    for (int n = 0; n < 4; n++) offer(n, 0, waiter[n]);
+    quiesce();
+  endtask
+
   task automatic run_hazards();
     int orders2 [2][2] = '{'{0, 1}, '{1, 0}};
     int orders3 [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
@@ -1011,6 +1038,10 @@
     // DR-24 WAITERS OF TWO LINES IN ONE PARTITION
     phase("dr-24 waiters of two lines in one partition");
     for (int lead = 1; lead <= 2; lead++) waiters_of_two_lines(lead);
+
+    // LOOKUP AT ITS LINE'S BEAT
+    phase("lookup at its line's beat");
+    lookup_at_line_beat();
   endtask
 
   // RESETS
