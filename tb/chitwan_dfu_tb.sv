@@ -285,9 +285,9 @@ module chitwan_dfu_tb;
   initial begin
     #0.001;
     case (test_name)
-      "bist":   miss_ceiling = '{fill_bound: 3, order: 3};
+      "bist":   miss_ceiling = '{fill_bound: 3, order: 2};
       "config": miss_ceiling = '{fill_bound: 1, order: 0};
-      "tags":   miss_ceiling = '{fill_bound: 1, order: 1};
+      "tags":   miss_ceiling = '{fill_bound: 1, order: 0};
       "resets": miss_ceiling = '{fill_bound: 5, order: 4};
       default:  miss_ceiling = '0;
     endcase

@@ -19,15 +19,13 @@ Every open item is listed in `signoff/pending` and the run records.
 The specification now settles the completion rule of fills that one beat completes, with line-buffer
 answers as tag hits and one answer a cycle in each tag bank and each partition
 (`doc/specification.rst`, section Fill path). On the RTL of this commit all ten bench runs pass. The
-bist, config, tags and resets runs still miss the fill bound (10 fills) or the completion order (8
+bist, config, tags and resets runs still miss the fill bound (10 fills) or the completion order (6
 groups) on seed 1, and the bench holds each of them to a ceiling of those two counts, so that any
 other failure in them, or one more miss, fails the run. The misses are listed in `signoff/pending`
 (rows `bench_fill_bound_misses` and `bench_completion_order_misses`). The specification exempts a
 fill that its bank retried, but no top-level port shows a retry, so the bench holds every such fill
-to the checks. The probed bench (`make bench-probe`), which sees the bank's retries, counts one
-fill-bound miss (config) and four order misses (bist 1, config 1, errors 2) on seed 1. With every run
-passing, the top's coverage and mutants are judged in CI: coverage passes, and 23 of 30 mutants are
-caught against the 26 that sign-off asks for. The
+to the checks. The probed bench (`make bench-probe`), which sees the bank's retries, has not been
+run on this commit. With every run passing, the top's coverage and mutants are judged in CI. The
 partition's checks pass on its bench runs (workload, hazards, stalls, macros and corners), with its
 coverage (99.35% of lines, 97.59% of branches) and its mutants (27 of 30, and 15 of 20 in control
 logic).
@@ -40,10 +38,12 @@ ports: the tracker reads descriptors from its entries in round robin, so that no
 bound for its AR (commit b32c980); a null fill is kept out of a tag line's answer hold (08b84c8); a
 packet in progress completes before a BIST run closes the command link, and a configuration goes
 ahead of a partition's BIST (9ed3081); the core input stays closed while a partition's BIST request
-is registered (5938c5f); and the BIST results are kept through `rst_n` and cleared by a run's start
-(dd48a13). Two faults of the same kind are still open: a lookup that its bank retried can wait
-without bound while first lookups keep missing, and a tag line's first waiter can leave after later
-waiters of its line. This RTL is placed (runs P34 and P35) and has not been routed. The routed
+is registered (5938c5f); the BIST results are kept through `rst_n` and cleared by a run's start
+(dd48a13); and each response takes its own place in the tracker's answer order, so that a tag
+line's first waiter no longer leaves after later waiters of its line (e697892). One fault of the
+same kind is still open: a lookup that its bank retried can wait without bound while first lookups
+keep missing. Runs P34 and P35 place the RTL before the answer-order repair, and this commit's RTL
+has not been laid out. The routed
 partition of run P33 comes from the RTL of commit 5dc5803: 20 rounds of detailed routing leave 10 markers, two of them M2 shorts in the miss tracker,
 and its sign-off reads -99.4 ps of setup at SS and -44.3 ps of hold at FF (the final stage's own
 extraction -112.4 ps), with no ECO round yet. The sign-off is recorded in `runs/dfu_partition_signoff.rst`. The top of that RTL places on P33's views at +1.4 ps
@@ -69,7 +69,7 @@ the R data once for each column of partitions, and a synthesis that maps registe
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
 029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134, P26 that of
 commit 89283b8, P27, P28 and T32 that of commit 9d32fe7, P29 that of commit 4a4c030, which adds
-the notice hold, P30 and P31 that of commit 6e61ba8, which shortens the token pick, and P32 that of commit 5dc5803, which adds the displaced-notice rule. P33 routes P32, and T37 places its top on P33's views. P34 places the RTL of commit 9bbb4c3, with the round-robin reads and the null-fill repair, and P35 the RTL of this commit. Bench figures are from the RTL and the bench of this commit.
+the notice hold, P30 and P31 that of commit 6e61ba8, which shortens the token pick, and P32 that of commit 5dc5803, which adds the displaced-notice rule. P33 routes P32, and T37 places its top on P33's views. P34 places the RTL of commit 9bbb4c3, with the round-robin reads and the null-fill repair, and P35 that of commit dc64025, with the BIST repairs. Bench figures are from the RTL and the bench of this commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -122,8 +122,7 @@ by make. `make help` lists the targets.
   tag-line beat then come from the bank's own answers, and every first lookup's grant is timed. It
   is a development check that sign-off never runs, since sign-off's bench must stay on the ports.
 - `make bench-bad` runs the hazards, config, resets and errors runs on RTL patches from `tests/cases/`
-  that the bench's fill-bound, lane, bank-lane and order checks must catch (one case no longer
-  fails, see `signoff/pending`), and `make bench-probe-bad`
+  that the bench's fill-bound, lane, bank-lane and order checks must catch, and `make bench-probe-bad`
   does the same for the probed bench's checks. The bench is built with the RTL's 15 assertions
   (Verilator `--assert`), and `make bench-assert-bad` shows two of the miss tracker's assertions
   stopping patched RTL: the pair assertion on a first fill slot offered as its beat lands, and the
