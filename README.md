@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 The design is **not signed off**. Both levels are synthesized at full size, floorplanned, given their
 power grids, scan-stitched, placed, routed and written to GDS. `signoff run` has been run in full on
-each level: main's routed partition of run P33 (verdict FAIL, 20 groups passed, failed lvs, gatesim and ir, `runs/dfu_partition_signoff.rst`), before it the partition of run P25
+each level: the routed partition of run P33 on the RTL of commit 5dc5803 (verdict FAIL, 20 groups passed, failed lvs, gatesim and ir, `runs/dfu_partition_signoff.rst`), before it the partition of run P25
 and, twice, the top of run T27 on P21's views (verdict FAIL, `runs/chitwan_dfu_signoff.rst`). Both
 levels' figures are in `runs/signoff.csv`.
 Every open item is listed in `signoff/pending` and the run records.
@@ -29,13 +29,13 @@ run on this commit. With every run passing, the top's coverage and mutants are j
 coverage passes, and 23 of 30 mutants drawn over all modules are caught against the 26 that
 sign-off asks for (the control draw passes). The
 partition's checks pass on its bench runs (workload, hazards, stalls, macros and corners), with its
-coverage (99.35% of lines, 97.59% of branches) and its mutants (27 of 30, and 15 of 20 in control
-logic).
+coverage (99.35% of lines, 97.59% of branches), and its mutants pass on the RTL before the
+answer-order repair (27 of 30, and 15 of 20 in control logic).
 
 The RTL was frozen for layout at commit a9181b9 and changed after it, each time because the bench
 failed: the tag bank's notice a cycle ahead, fills in bound order and join reports (commits ba00c14
 and 89283b8), the notice hold (4a4c030), and an announced fill displaced at its first notice
-(5dc5803, 72 flops in the miss tracker). This commit's RTL repairs five faults that were seen at the
+(5dc5803, 72 flops in the miss tracker). This commit's RTL repairs six faults that were seen at the
 ports: the tracker reads descriptors from its entries in round robin, so that no entry waits without
 bound for its AR (commit b32c980); a null fill is kept out of a tag line's answer hold (08b84c8); a
 packet in progress completes before a BIST run closes the command link, and a configuration goes
