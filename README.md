@@ -29,8 +29,8 @@ run on this commit. With every run passing, the top's coverage and mutants are j
 coverage passes, and 23 of 30 mutants drawn over all modules are caught against the 26 that
 sign-off asks for (the control draw passes). The
 partition's checks pass on its bench runs (workload, hazards, stalls, macros and corners), with its
-coverage (99.35% of lines, 97.59% of branches), and its mutants pass on the RTL before the
-answer-order repair (27 of 30, and 15 of 20 in control logic).
+coverage (99.19% of lines, 97.41% of branches, CI on this commit), and its mutants pass on the RTL
+before the answer-order repair (27 of 30, and 15 of 20 in control logic).
 
 The RTL was frozen for layout at commit a9181b9 and changed after it, each time because the bench
 failed: the tag bank's notice a cycle ahead, fills in bound order and join reports (commits ba00c14
