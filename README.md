@@ -26,7 +26,7 @@ other failure in them, or one more miss, fails the run. The misses are listed in
 fill that its bank retried, but no top-level port shows a retry, so the bench holds every such fill
 to the checks. The probed bench (`make bench-probe`), which sees the bank's retries, has not been
 run on this commit. With every run passing, the top's coverage and mutants are judged in CI:
-coverage passes, and 23 of 30 mutants drawn over all modules are caught against the 26 that
+coverage passes (99.08% of lines, 96.73% of branches), and 23 of 30 mutants drawn over all modules are caught against the 26 that
 sign-off asks for (the control draw passes). The
 partition's checks pass on its bench runs (workload, hazards, stalls, macros and corners), with its
 coverage (99.19% of lines, 97.41% of branches, CI on this commit), and its mutants pass on the RTL
