@@ -44,8 +44,8 @@ is registered (5938c5f); the BIST results are kept through `rst_n` and cleared b
 (dd48a13); and each response takes its own place in the tracker's answer order, so that a tag
 line's first waiter no longer leaves after later waiters of its line (e697892). One fault of the
 same kind is still open: a lookup that its bank retried can wait without bound while first lookups
-keep missing. Runs P34 and P35 place the RTL before the answer-order repair, and this commit's RTL
-has not been laid out. The routed
+keep missing. Runs P34 and P35 place the RTL before the answer-order repair, and P36 places this
+commit's RTL at -30.7 ps with ideal clocks, on a core of 27,233 um2; it has not been routed. The routed
 partition of run P33 comes from the RTL of commit 5dc5803: 20 rounds of detailed routing leave 10 markers, two of them M2 shorts in the miss tracker,
 and its sign-off reads -99.4 ps of setup at SS and -44.3 ps of hold at FF (the final stage's own
 extraction -112.4 ps), with no ECO round yet. The sign-off is recorded in `runs/dfu_partition_signoff.rst`. The top of that RTL places on P33's views at +1.4 ps
