@@ -38,8 +38,12 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # The root is the clk port. LVT BUFx12 through the tree keeps the insertion delay near 300 ps.
+# The tree's nets keep the default rule. The builder gave 378 root and gate nets double spacing, and in
+# P33 nine of the ten markers left by detailed routing lay where the key clock gates' nets of the miss
+# tracker cross its signal nets on M2.
 set tree_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr none
 set tree_lines {}
 if {$level eq "chitwan_dfu"} {
   source $::env(FLOW_DIR)/chitwan_dfu/tree_gates.tcl
