@@ -587,7 +587,82 @@
       end
     end
     quiesce();
+
+    // RESENDS UNDER A STREAM OF NEW LINES
+    phase("resends under a stream of new lines");
+    resends_under_new_lines();
   endtask
+
+  // Cores 0 to 2 keep two misses on new lines of bank 0 queued, and tag lines return 200 cycles
+  // after their AR, so that every entry that the bank frees meets first lookups that miss. Core 3
+  // then sends six misses on new lines of that bank, which find the queue full, and a context
+  // write to partition 3 alone. Request i of core 3 must have its line read within 4i + 11 of the
+  // bank's line reads after its descriptor's beat, and the packet must be acknowledged while the
+  // other cores still keep the queue full. Most fills here were retried, which the ports cannot
+  // show, so the fill bound is not judged.
+  task automatic resends_under_new_lines();
+    logic [47:0] line [6];
+    logic [47:0] descriptor [6];
+    longint      offered;
+    longint      stop;
+
+    check_latency = 1'b0;
+    latency_random = 1'b0;
+    latency_fixed = 10;
+    line_latency = 200;
+    stop = cycle + 1600;
+    offered = cycle + 300;
+    while (cycle < stop) begin
+      for (int n = 0; n < 3; n++) begin
+        while (offer_queue[n].size() < 2) offer(n, 0, find_index(n, 0, -1, 1, -1, 0));
+      end
+      if (cycle == offered) begin
+        for (int i = 0; i < 6; i++) begin
+          logic [31:0] index;
+          index = find_index(3, 0, -1, 1, -1, 0);
+          line[i] = outcome_of(3, 0, index).tag_line_addr;
+          descriptor[i] = outcome_of(3, 0, index).descriptor_addr;
+          offer(3, 0, index);
+        end
+      end
+      if (cycle == offered + 20) void'(send_context_write(4'b1000, 0, standard_entry(3, 0)));
+      cycles(1);
+    end
+
+    for (int i = 0; i < 6; i++) begin
+      longint beat;
+      int     ahead;
+      beat = first_beat_in(beat_key(3, descriptor[i]), offered, cycle);
+      ahead = line_reads_ahead(0, line[i], beat < 0 ? offered : beat);
+      $display("INFO core 3 request %0d, descriptor beat at cycle %0d: %0d line reads of bank 0 before its own",
+               i, beat, ahead);
+      if (ahead > 4 * i + 11)
+        fail($sformatf("core 3 request %0d on tag line %012h, descriptor beat at cycle %0d, had %0d of bank 0's line reads before its own, limit %0d",
+                       i, line[i], beat, ahead, 4 * i + 11), "resend wait");
+    end
+    if (last_ack_cycle < offered)
+      fail($sformatf("context write to partition 3 sent at cycle %0d not acknowledged by cycle %0d, while cores 0 to 2 kept bank 0's miss queue full",
+                     offered, cycle), "resend wait");
+    quiesce();
+    line_latency = 0;
+    check_latency = 1'b1;
+  endtask
+
+  // The bank's line reads from the port after a cycle, up to the first read of a line, or all of
+  // them if the line was not read.
+  function automatic int line_reads_ahead(int bank, logic [47:0] line, longint since);
+    int count;
+    count = 0;
+    foreach (bank_reads[bank][i]) begin
+      line_read_t read;
+      if (!line_reads_log.exists(bank_reads[bank][i])) continue;
+      read = line_reads_log[bank_reads[bank][i]];
+      if (read.address_cycle <= since) continue;
+      if (read.addr == line) break;
+      count++;
+    end
+    return count;
+  endfunction
 
   // ERRORS
   task automatic wait_answer(int n);

@@ -204,6 +204,7 @@ module chitwan_dfu_tb;
   bit          presenting_stray = 1'b0;
   read_t       presented;
   int          latency_fixed = 64;
+  int          line_latency = 0;       // tag-line reads, 0 for the descriptors' latency
   int          latency_low = 20;
   int          latency_high = 120;
   bit          latency_random = 1'b0;
@@ -1433,6 +1434,7 @@ module chitwan_dfu_tb;
     read.id = axi_arid;
     read.accept_cycle = cycle;
     read.due = cycle + (latency_random ? rng.range(latency_low, latency_high) : latency_fixed);
+    if (source >= 4 && line_latency > 0) read.due = cycle + line_latency;
     foreach (hold_group[i]) if (hold_group[i] == axi_araddr) read.due = FAR;
     reads.push_back(read);
     id_busy[axi_arid] = 1'b1;
