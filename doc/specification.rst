@@ -145,7 +145,7 @@ waits and a fill never waits for a hit.
 
 A first lookup is never delayed in the crossbar. R beats arrive one a cycle, and every partition
 sends its lookup three edges after its beat, so at most one first lookup reaches the crossbar in a
-cycle. Resent lookups go behind first lookups.
+cycle.
 
 On a tag miss the bank reads the tag line. The fill's tag word and data are written with the valid
 bit clear in its first slot. When the line's R beat arrives, the bank answers every lookup waiting
@@ -240,8 +240,8 @@ later of its descriptor's beat and its tag line's beat. A fill whose lookup foun
 full is completed by the beat of the read in the new entry that it joined, not by the first read's.
 The k-th response of a group (k from 0) has its own bound b of 13 + k edges after that beat, where k
 counts the group's responses over all four partitions, since a bank answers one lookup a cycle.
-Responses of other groups never raise k. A lookup that found the bank's miss queue full waits for
-room and is sent again. Its fill then meets the bound only if its tag line is read after the resend,
+Responses of other groups never raise k. A lookup that its bank retried waits for its turn and is
+sent again. Its fill then meets the bound only if its tag line is read after the resend,
 so such fills are counted and reported apart. The sustained workload must cause none.
 
 Line-buffer answers. The bank loads a line into its line buffer two edges after the line's R beat,
@@ -274,8 +274,8 @@ order of b, ties go to the older completing beat and then to rank, and the j-th 
 b'(j) = max(b(j), b'(j - 1) + 1). Every response of the lookup's entry is raised by the same b'(j) -
 b(j), and a directory hit's place raises the fills behind it as a stored answer's does. A lookup
 whose fill is not held to the bound has no place, because the ports cannot show when the bank
-answered it. Such a fill is one whose lookup found the miss queue full, since it was answered after
-a resend, or one that leaves while its core holds off responses. A fill that sends no lookup keeps
+answered it. Such a fill is one whose lookup was retried, since it was answered after a resend, or
+one that leaves while its core holds off responses. A fill that sends no lookup keeps
 b' = b. The first fill of a chain of lines thus still meets 13 edges from its beat, and each later
 one follows one a cycle.
 
@@ -284,7 +284,7 @@ input slot. Two tag lines, from one bank or from both, can release more fills in
 within a few cycles than one a cycle can serve within each group's own bound. The fills of one
 partition that are held to the bound are therefore taken in the order of b', with ties in order of
 rank, and the j-th of them must be transferred by B(j) = max(b'(j), B(j - 1) + 1). A fill whose
-lookup found the miss queue full is not held to the bound, but it still takes its partition's lane
+lookup was retried is not held to the bound, but it still takes its partition's lane
 in the cycle of its transfer. It enters the partition's list with b' equal to its transfer edge,
 ahead of the bounded fills of the same b', so a bounded fill behind it gets one more cycle. It is
 never reported as a miss itself. A fill can leave after its own bound only while its bank's answers
@@ -295,11 +295,40 @@ requirements fix. Between partitions the group's order holds unless either lane 
 bench reports is the largest transfer edge less the completing beat, k and B(j) - b(j), so it is at
 most 13 while every fill meets its B(j).
 
-Resent waiters. A waiter whose lookup was sent again after a full miss queue is answered by its
-bank only in a cycle in which no other stored waiter can be answered, and a line's first waiter in
-the beat register goes ahead of it too. Its fill is not held to the bound and has no place in the
-bank lane, so an answer given to it in its line's turn would delay the waiters of the next lines
-past their b'.
+Retried lookups. A lookup that misses the directory and can neither join an entry of its line nor
+be answered from the beat register or the line buffer takes a free miss-queue entry if it may.
+Otherwise the bank answers retry, and the partition sends the lookup again, as a resend, in a cycle
+in which the bank shows it room (``tagr_room``). The bank counts for each partition the lookups that
+it has retried and not yet seen again. Once one partition's resends have been retried four times in
+a row, the bank keeps resends from starving until that count is zero in every partition: a lookup
+may then take an entry only while two are free after the edge before, and the last free entry is
+kept for the resend of the partition whose turn it is. A first lookup that misses without an entry
+is retried too. The turn passes to the
+next partition in order when a resend of the partition whose turn it is takes an entry, when that
+partition owes nothing, or when an entry has been free for 32 cycles of its turn. The last case
+keeps a partition whose own lookups and fills hold its resend back from leaving the bank's entries
+idle. While it keeps resends from starving, the bank shows room to the partition whose turn it is
+and, while two entries are free, to every partition. The crossbar passes room on in the partition's
+cycle of four, unless a resend of the partition is in the crossbar or was granted in the four cycles
+before, since the bank's room shows the entry taken only that much later. Because first lookups are
+never delayed, a resend waits in the crossbar for a cycle that brings no first lookup for its bank,
+and the entry kept for it stays free meanwhile.
+
+A partition that sends its resend in its turn therefore takes at least one of every four entries
+that the bank gives out by turn, and it sends its resends lowest tracker entry first. While a
+queue that keeps resends from starving frees one entry at a time, a retried lookup with i resends
+of lower tracker entries of its partition for the same bank still to go takes one of the next
+4(i + 1) entries that the bank gives out. With 200-cycle tag-line reads, at most 4i + 11 of the
+bank's line reads then come between the lookup's descriptor beat and its own line read at the AXI
+port, eight of them for entries taken before the retry.
+
+Resent waiters. A waiter whose lookup was resent goes behind the bank's other stored waiters and the
+first waiter of the line in the beat register, since its fill is not held to the bound and has no
+place in the bank lane. Once the bank has given 63 answers to others while a resent waiter was
+ready, the resent waiter of the oldest line takes the next answer, so that a stream of lines cannot
+hold it back for ever. That answer takes the bank lane's place at its own edge, and the bounded
+answers behind it move by one edge. A resent waiter is thus answered within 64 of its bank's
+answers for each resent waiter ahead of it.
 
 Pipeline rules
 ~~~~~~~~~~~~~~

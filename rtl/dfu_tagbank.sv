@@ -22,7 +22,7 @@ module dfu_tagbank
   input  logic [SLOT_W-1:0]              update_slot,
   input  logic [1:0]                     update_extra,    // requesters after the first, with the join
   output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
-  output logic                           room,
+  output logic [N_PARTITIONS-1:0]        room,            // bit p: partition p may send a resend
 
   // RESULTS, ONE LANE PER PARTITION
   output logic [N_PARTITIONS-1:0]        result_valid,
@@ -404,6 +404,10 @@ module dfu_tagbank
   // leaves behind the line's other waiters. A lookup that finds every entry of its line full, that
   // misses a line after the install, or that misses a line that was not cached, reads the line
   // again in a new entry.
+  //
+  // A lookup that misses and can neither join nor take an entry is answered with retry. While any
+  // retried lookup has not yet come back, the free entries are kept for resent lookups, and only
+  // the resend of the partition whose turn it is may take one.
   logic [BANK_QUEUE-1:0] entry_joinable;
   logic [BANK_QUEUE-1:0] entry_match;
   logic [BANK_QUEUE-1:0] entry_full;
@@ -420,6 +424,8 @@ module dfu_tagbank
   logic                  lookup_miss;
   logic                  join_entry;
   logic                  allocate;
+  logic                  entitled;         // this lookup may take a free entry
+  logic                  retry;
   logic                  direct_fresh;
   logic                  direct_install;
   logic                  direct;
@@ -468,17 +474,122 @@ module dfu_tagbank
   assign direct_install = direct & ~direct_fresh;
   assign join_entry = lookup_miss & (any_open | join_fresh);
   assign join_index = any_open ? match_index : fill_index;
-  assign allocate = lookup_miss & ~any_open & ~live_match & free_found;
+  assign allocate = lookup_miss & ~any_open & ~live_match & free_found & entitled;
+  assign retry = lookup_miss & ~direct & ~join_entry & ~allocate;
 
   always_comb begin
     if (s1_hit) begin
       s1_status = TAG_HIT;
     end else if (direct) begin
       s1_status = (direct_fresh && fill_error) ? TAG_ERROR : TAG_HIT;
-    end else if (join_entry || allocate) begin
-      s1_status = TAG_MISS;
-    end else begin
+    end else if (retry) begin
       s1_status = TAG_RETRY;
+    end else begin
+      s1_status = TAG_MISS;
+    end
+  end
+
+  // RETRIED LOOKUPS
+  // Each partition's count of lookups answered with retry and not yet sent again. Once one
+  // partition's resends have been retried four times in a row, the bank is starving its resends
+  // rather than just full. Until every retried lookup has come back, the last free entry is then
+  // kept for the resend of the partition whose turn it is, and only while two are free can any
+  // lookup take one. The turn passes to the next partition once that partition's resend takes an
+  // entry or it owes nothing, so every partition with a resend takes one of every four entries
+  // given by turn. A partition whose own traffic keeps its resend back loses the turn after
+  // TURN_WAIT cycles with an entry free, so that it cannot hold the bank's free entries idle.
+  //
+  // The flag for two free entries is registered, and counts this cycle's entry taken, so that the
+  // entry choice gains only two gates.
+  localparam int          OWED_W    = $clog2(TRACKER_DEPTH + 1);
+  localparam logic [4:0]  TURN_WAIT = 5'd31;
+
+  logic [N_PARTITIONS-1:0][OWED_W-1:0] owed;
+  logic [N_PARTITIONS-1:0]             owing;
+  logic [N_PARTITIONS-1:0][1:0]        losses;           // resends retried in a row
+  logic                                starving;
+  logic                                several;          // two entries free after this edge
+  logic [1:0]                          turn;
+  logic                                turn_taken;
+  logic                                turn_pass;
+  logic [4:0]                          turn_wait;
+
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      owing[p] = owed[p] != '0;
+    end
+  end
+
+  assign entitled = ~starving | several | (s1_resend & (s1_partition == turn));
+
+  always_ff @(posedge clk) begin
+    logic [3:0] free_count;
+
+    free_count = '0;
+    for (int e = 0; e < BANK_QUEUE; e++) begin
+      free_count = free_count + 4'(!entry_valid[e]);
+    end
+    several <= (free_count >= 4'd3) | ((free_count == 4'd2) & ~allocate);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else if (s1_valid) begin
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        if (s1_partition == 2'(p) && retry && !s1_resend) begin
+          owed[p] <= owed[p] + OWED_W'(1);
+        end else if (s1_partition == 2'(p) && !retry && s1_resend) begin
+          owed[p] <= owed[p] - OWED_W'(1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      losses <= '0;
+    end else if (s1_valid && s1_resend) begin
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        if (s1_partition == 2'(p) && !retry) begin
+          losses[p] <= '0;
+        end else if (s1_partition == 2'(p) && losses[p] != 2'd3) begin
+          losses[p] <= losses[p] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(|owing)) begin
+      starving <= 1'b0;
+    end else if (s1_valid && s1_resend && retry && losses[s1_partition] == 2'd3) begin
+      starving <= 1'b1;
+    end
+  end
+
+  assign turn_taken = allocate & s1_resend & (s1_partition == turn);
+  assign turn_pass = starving & (~owing[turn] | turn_taken | (turn_wait == TURN_WAIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (turn_pass) begin
+      turn <= turn + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !starving || turn_pass) begin
+      turn_wait <= '0;
+    end else if (free_found) begin
+      turn_wait <= turn_wait + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(s1_valid && s1_resend && !owing[s1_partition]));   // a resend follows its retry
     end
   end
 
@@ -666,7 +777,7 @@ module dfu_tagbank
   logic [N_PARTITIONS-1:0]                 answer_free;
   logic [N_PARTITIONS-1:0]                 answer_load;
   logic                                    stored_any;
-  logic                                    stored_bounded; // a waiter that was not sent again is stored
+  logic                                    stored_first;   // a stored waiter goes ahead of the beat register
   logic                                    stored_use;     // the pick of this cycle is a stored waiter
   logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored_pick;
   logic [N_PARTITIONS-1:0]                 stored_target;
@@ -701,12 +812,23 @@ module dfu_tagbank
   end
 
   // STORED WAITERS
-  // A waiter whose lookup was sent again after a full miss queue is answered only when no other
-  // waiter can be, since its fill has no bound to meet and every answer it takes delays a later
-  // line's waiters.
+  // A waiter whose lookup was sent again after a retry goes behind the other stored waiters and
+  // the line in the beat register, since its fill has no bound to meet and every answer it takes
+  // delays a later line's waiters. Once the bank has given RESENT_PASSES answers to others while
+  // such a waiter was ready, the oldest line's resent waiter takes the next answer, so that a
+  // steady stream of lines cannot hold it back for ever.
+  localparam logic [5:0] RESENT_PASSES = 6'd63;
+
+  logic       bounded_ready;
+  logic       resent_ready;
+  logic       resent_first;
+  logic       resent_picked;
+  logic [5:0] resent_passed;
+
   always_comb begin
     logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored;
     logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] bounded;
+    logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] resent;
     logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] waiting;
     logic [BANK_QUEUE-1:0]                   holds;
     logic [BANK_QUEUE-1:0]                   oldest;
@@ -715,14 +837,25 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       stored = stored | pending[p];
     end
-    stored_bounded = 1'b0;
+    bounded_ready = 1'b0;
+    resent_ready = 1'b0;
     for (int e = 0; e < BANK_QUEUE; e++) begin
       for (int w = 0; w < BANK_WAITERS; w++) begin
         bounded[e][w] = stored[e][w] & ~entry_waiter[e][w].resend;
+        resent[e][w] = stored[e][w] & entry_waiter[e][w].resend;
       end
-      stored_bounded = stored_bounded | (|bounded[e] & (space[e] == 2'd0));
+      bounded_ready = bounded_ready | (|bounded[e] & (space[e] == 2'd0));
+      resent_ready = resent_ready | (|resent[e] & (space[e] == 2'd0));
     end
-    waiting = stored_bounded ? bounded : stored;
+    resent_first = resent_ready & (resent_passed == RESENT_PASSES);
+    stored_first = bounded_ready | resent_first;
+    if (resent_first) begin
+      waiting = resent;
+    end else if (bounded_ready) begin
+      waiting = bounded;
+    end else begin
+      waiting = stored;
+    end
     for (int e = 0; e < BANK_QUEUE; e++) begin
       holds[e] = |waiting[e] & (space[e] == 2'd0);
     end
@@ -747,6 +880,7 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       stored_target[p] = |(stored_pick & pending[p]);
     end
+    resent_picked = |(stored_pick & resent);
     for (int e = 0; e < BANK_QUEUE; e++) begin
       stored_extra[e] = '0;
       for (int w = 0; w < BANK_WAITERS; w++) begin
@@ -760,15 +894,15 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       fresh_first_lane[p] = fresh_waiter[0].partition == 2'(p);
     end
-    fresh_direct = fill_known & ~stored_bounded & ~|answer_valid
+    fresh_direct = fill_known & ~stored_first & ~|answer_valid
                  & ~(s1_keeps_lane & (s1_partition == fresh_waiter[0].partition));
     fresh_second = fresh_direct & (fresh_count > COUNT_W'(1)) & (fresh_waiter[0].extra == 2'd0)
                  & ~fresh_waiter[1].resend;
     for (int p = 0; p < N_PARTITIONS; p++) begin
       fresh_target[p] = fresh_direct ? (fresh_waiter[1].partition == 2'(p)) : fresh_first_lane[p];
     end
-    fresh_pick = fill_known & ~stored_bounded & ~fresh_direct & (|(fresh_first_lane & answer_free));
-    stored_use = stored_bounded | (stored_any & ~fresh_pick & ~fresh_direct);
+    fresh_pick = fill_known & ~stored_first & ~fresh_direct & (|(fresh_first_lane & answer_free));
+    stored_use = stored_first | (stored_any & ~fresh_pick & ~fresh_direct);
     for (int p = 0; p < N_PARTITIONS; p++) begin
       answer_load[p] = stored_use ? (stored_target[p] & answer_free[p])
                                   : ((fresh_pick | fresh_second) & fresh_target[p]);
@@ -783,6 +917,14 @@ module dfu_tagbank
   logic stored_loaded;
 
   assign stored_loaded = stored_use & |(stored_target & answer_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (stored_loaded && resent_picked)) begin
+      resent_passed <= '0;
+    end else if (resent_ready && (|answer_load || fresh_direct) && resent_passed != RESENT_PASSES) begin
+      resent_passed <= resent_passed + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < BANK_QUEUE; e++) begin
@@ -1060,9 +1202,11 @@ module dfu_tagbank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= 1'b1;
+      room <= '0;
     end else begin
-      room <= free_found;
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        room[p] <= free_found & (~starving | several | (turn == 2'(p)));
+      end
     end
   end
 

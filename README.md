@@ -99,7 +99,7 @@ by make. `make help` lists the targets.
   is a development check that sign-off never runs, since sign-off's bench must stay on the ports.
 - `make bench-bad` runs the hazards, config, resets and errors runs on RTL patches from `tests/cases/`
   that the bench's fill-bound, lane, bank-lane and order checks must catch, and `make bench-probe-bad`
-  does the same for the probed bench's checks. The bench is built with the RTL's 15 assertions
+  does the same for the probed bench's checks. The bench is built with the RTL's 16 assertions
   (Verilator `--assert`), and `make bench-assert-bad` shows two of the miss tracker's assertions
   stopping patched RTL: the pair assertion on a first fill slot offered as its beat lands, and the
   displaced-fill assertion on an urgent first slot taken after a displaced notice.
