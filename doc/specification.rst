@@ -46,7 +46,7 @@ Partition
 ~~~~~~~~~
 
 - Request input register and field decode.
-- Context table of ``N_CTX`` entries (8, within the accepted 6 to 12). An entry holds valid, heap
+- Context table of ``N_CTX`` entries (6, within the accepted 6 to 12). An entry holds valid, heap
   base, heap count, aperture base and limit in 4 KiB granules, and a 4-bit key ID.
 - Descriptor cache of two ways and 128 sets. The set is index bits 6:0. One 64-bit word of the tag
   macro (``fakeram7_128x64``) holds both ways, each with a 29-bit tag (context and index bits 31:7)
@@ -54,8 +54,11 @@ Partition
   descriptor bits 127:0 and 255:128 at address {way, set}. Valid and LRU bits are flip-flops, so a
   reset or a flush clears them in one cycle.
 - Miss tracker of 24 entries, matched on (context, index). A request for a descriptor already in
-  flight joins its entry, up to four requesters. A fifth is held at the input until the fill
-  completes.
+  flight joins its entry, up to four requesters. A fifth is accepted and held in the partition (up
+  to three such requests), ``req_ready`` then stays low until the fill has answered one of the four,
+  and the fifth is answered after them. Descriptor reads leave the entries in round robin, from the
+  entry after the last one read, because a freed entry is allocated again at once and a fixed
+  priority would starve the high entries while the AR channel is busy.
 - Fill buffer of 24 slots of 256 bits, one per tracker entry, reserved when the read is issued so
   that the AXI R channel is never stalled.
 - Tag-word copy. The macros have no write mask, so a fill rewrites both ways of its set. Each tracker
@@ -185,24 +188,32 @@ the first waiter waits behind older answers or an answer waits for its lane. A f
 key compare before its result then writes with the valid bit clear and gives its response back, and
 it is planned again from its result.
 
-Fills waiting to be planned are taken in the order of their bounds. A fill's first response is
-bound 11 edges after the edge at which its descriptor's beat lands in the tracker, when its own
-beat completes it, and 11 edges after its first notice, when a tag line completes it. An entry
-therefore takes its place in the order when its beat lands and again at its first notice, and the
-fills of one tag line keep the bank's order. A result from the bank's pipeline keeps the place of
-the landing, except for a resent lookup, whose fill has no bound and goes last. Entries placed in
-one cycle are ordered a landing or result first, then a notice. An entry whose lookup was sent
-again has no bound and gets a token only when no other entry wants one. A first slot that has
-waited two cycles goes ahead of every other token, except an entry with a known answer placed
-before it, whose bound is no later.
+Responses waiting to be planned are taken in the order of their own bounds. A fill's first response
+is bound 11 edges after the edge at which its descriptor's beat lands in the tracker, when its own
+beat completes it, and 11 edges after its first notice, when a tag line completes it, and each
+further requester merged on its entry is bound one edge after the one before. An entry therefore
+takes its place in the order when its beat lands and again at its first notice, and every token
+planned for it moves it behind each response whose bound is earlier than its next one. Of two
+responses with one bound the one already ahead stays ahead, which keeps the bank's order between the
+entries of one tag line even for a requester that the bank did not count. No waiting response is due
+later than a first response placed in the present cycle, so entries placed in one cycle go last, a
+landing or result first, then a notice. The fills of one tag line keep the bank's order. A result
+from the bank's pipeline keeps the place of the landing, except for a resent lookup, whose fill has
+no bound and goes last. The tracker counts up to two cycles since each entry's next response fell
+due, and two entries that are both that late keep their order. An entry whose lookup was sent again
+has no bound and gets a token only when no other entry wants one. A first slot that has waited two
+cycles goes ahead of every other token, except an entry with a known answer ordered before it, whose
+bound is no later.
 
 A token planned before its entry's answer is known takes the place of the landing, which is right
 only if the lookup hits. Such a token can take the cycle in which another entry has its first
 notice. The announced fill then goes ahead of every token in the next cycle, an urgent first slot
 included. The line's next waiter in another partition is planned from its own notice a cycle
 later at the earliest, so a second cycle of delay would let it leave first. Of two first notices
-in one cycle the lower entry is taken. The entry of the token keeps the pick if it still has a
-requester to plan, and the announced fill can then still be overtaken.
+in one cycle the lower entry is taken. The announced fill keeps its place in the order instead
+while the token's entry still has a response to plan, or had a token at the edge before as well,
+since the lane then serves that entry's responses, whose bounds are no later, and the announced
+fill can then still be overtaken.
 
 A fill whose token was planned before its result could still answer at the key compare ahead of a
 fill of the same line that the bank answered first. So when an answer released by a line's beat is
@@ -211,7 +222,8 @@ This hold is kept only for an entry whose answer is announced by a notice. A loo
 the directory or the line buffer gets its result without one, since it is a tag hit in a group of
 its own, so that result ends the hold and the fill answers in the token that meets it. The entry
 keeps a second flag for this, set by a notice and cleared only at allocation, because the flag
-that plans the fill is cleared when a token leaves before the result.
+that plans the fill is cleared when a token leaves before the result. A null fill sent no lookup
+and waits for no result, so it is never held, even when its base lies on the line.
 
 The same can happen between partitions. Each partition plans a line's answers from its own notices,
 and the bank announces them one a cycle in its order, so a token planned before the notice could
@@ -225,22 +237,24 @@ four edges after its acceptance. If its answer were planned only then, a request
 four edges after the descriptor's R beat would be transferred 13 edges after its acceptance, later
 than its bound of 13 + k edges from the beat. The tracker therefore plans one answer ahead for an
 entry that a request in slots 2 to 4 is about to join, and the join fills it. The request then
-follows the entry's earlier responses one a cycle, in acceptance order, and one accepted four edges
-after the beat is transferred 14 edges after it (k = 1). An entry plans nothing ahead once it has
-settled, or for a request directly behind a writing token of the same entry, since that token's
-valid-bit write comes too late for the request's compare and the request cannot meet its bound
-anyway. Such a request allocates a new entry if the old one is free by then. A planned answer whose
-request hits after all is given back unused and costs one input slot.
+follows the entry's earlier responses in acceptance order, and with nothing else in the way one
+accepted four edges after the beat is transferred 14 edges after it (k = 1). An entry plans nothing
+ahead once it has settled, or for a request directly behind a writing token of the same entry,
+since that token's valid-bit write comes too late for the request's compare and the request cannot
+meet its bound anyway. Such a request allocates a new entry if the old one is free by then. A
+planned answer whose request hits after all is given back unused and costs one input slot.
 
 Completion rule. One R beat can complete several responses: the requesters merged on one entry, or
 the fills waiting on one tag line. These form a group. Requesters merged on one entry leave in
-acceptance order. Fills released by one tag line leave in the order in which the bank answers them,
+acceptance order, each as a response of its own, so a response of another group can leave between
+them. Fills released by one tag line leave in the order in which the bank answers them,
 which is the order in which their lookups reached it. The beat that completes a response is the
 later of its descriptor's beat and its tag line's beat. A fill whose lookup found its line's entry
 full is completed by the beat of the read in the new entry that it joined, not by the first read's.
 The k-th response of a group (k from 0) has its own bound b of 13 + k edges after that beat, where k
 counts the group's responses over all four partitions, since a bank answers one lookup a cycle.
-Responses of other groups never raise k. A lookup that its bank retried waits for its turn and is
+Responses of other groups never raise k. A request accepted five or more edges after its
+descriptor's beat is not held to the bound. A lookup that its bank retried waits for its turn and is
 sent again. Its fill then meets the bound only if its tag line is read after the resend,
 so such fills are counted and reported apart. The sustained workload must cause none.
 
@@ -255,8 +269,8 @@ unless a second read of the line has room, which it then joins. Such a lookup is
 cache and not one of the line's waiters. Its fill forms a group of its own with the requesters
 merged on its entry, so its first response has k = 0 and a bound of 13 edges from the later of its
 descriptor's beat and its line's beat, and it may leave before or after the line's waiters. The
-requirements fix the order only among the requests for one descriptor, and the answer comes at once,
-so the bound is met. A lookup whose directory address is latched at the beat joins the line's
+order among requests for one descriptor is fixed only when one fill answers them, and the answer
+comes at once, so the bound is met. A lookup whose directory address is latched at the beat joins the line's
 waiters as the last one, and one latched six or more edges after the beat hits in the directory.
 
 Bank lane. A bank answers at most one lookup a cycle over all four partitions. It answers the queued
@@ -274,16 +288,19 @@ order of b, ties go to the older completing beat and then to rank, and the j-th 
 b'(j) = max(b(j), b'(j - 1) + 1). Every response of the lookup's entry is raised by the same b'(j) -
 b(j), and a directory hit's place raises the fills behind it as a stored answer's does. A lookup
 whose fill is not held to the bound has no place, because the ports cannot show when the bank
-answered it. Such a fill is one whose lookup was retried, since it was answered after a resend, or
-one that leaves while its core holds off responses. A fill that sends no lookup keeps
+answered it. Such a fill is one whose lookup was retried, since it was answered after a resend. A
+fill is not held to the bound when its core held ``rsp_ready`` low at an edge between its
+completing beat and its transfer, or when fills that waited so are still leaving its partition ahead
+of it. A fill that sends no lookup keeps
 b' = b. The first fill of a chain of lines thus still meets 13 edges from its beat, and each later
 one follows one a cycle.
 
 Partition lane. A partition transfers at most one fill a cycle, since each fill uses one emptied
 input slot. Two tag lines, from one bank or from both, can release more fills into one partition
-within a few cycles than one a cycle can serve within each group's own bound. The fills of one
-partition that are held to the bound are therefore taken in the order of b', with ties in order of
-rank, and the j-th of them must be transferred by B(j) = max(b'(j), B(j - 1) + 1). A fill whose
+within a few cycles than one a cycle can serve within each group's own bound. The responses of one
+partition that are held to the bound are therefore taken one by one in the order of b', with ties in
+order of rank, every requester merged on an entry with its own b' and rank, and the j-th of them
+must be transferred by B(j) = max(b'(j), B(j - 1) + 1). A fill whose
 lookup was retried is not held to the bound, but it still takes its partition's lane
 in the cycle of its transfer. It enters the partition's list with b' equal to its transfer edge,
 ahead of the bounded fills of the same b', so a bounded fill behind it gets one more cycle. It is
@@ -367,7 +384,11 @@ rate), so the tracker costs less than the margin. The sustained workload in the 
 tag misses.
 
 The AXI master carries about 0.64 descriptor reads a cycle plus tag-line reads, with at most 112
-reads in flight (24 a partition and 8 a bank). The peak workload offers four requests a cycle with a
+reads in flight (24 a partition and 8 a bank). It grants its six sources in round robin, so while
+``axi_arready`` is high a partition's read waits at most six cycles at the master, and a miss waits
+for at most 23 reads of its own partition. The read wait, from a request's acceptance to its
+descriptor's AR, is therefore at most 160 edges: 23 reads of six cycles and the pipeline from the
+input register through the master's AR buffer. The peak workload offers four requests a cycle with a
 quarter missing. A partition then accepts at most 1 / 1.25 = 0.8 a cycle, so the AR channel carries
 about 0.8 reads a cycle, and peak power is taken at the rate the design sustains under that load.
 
@@ -402,12 +423,17 @@ sees the new ones.
 
 Memory BIST start is a barrier too. The run bit is taken on its rising edge, seen after the
 synchronizer, and the edge detector's previous value resets to 1, so a run bit held across
-``rst_n`` does not start a run. The core ports and the command link close, a packet in progress
-completes first, and every tracker, bank and the AXI master drain before the engines take the
+``rst_n`` does not start a run. The core ports close at once. A packet in progress, whose header has
+been taken, completes first. Its remaining beats are taken as they come, and the command link
+closes after its last beat. A partition puts a configuration request ahead of its BIST request. An
+engine that had already started is stopped, the partition clears its valid bits and applies the
+change, and the engine runs again from the start, so the March that sets done always follows the
+change. Every tracker, bank and the AXI master drain before the engines take the
 macros. When the run ends every valid bit is cleared, because the March passes leave patterns in
 every macro. The ports stay closed until run falls, and done is cleared only then. A run bit that
 falls in mid-run (software or ``trst_n``) aborts the engines; the ports reopen and done clears only
-once the engines have stopped and every valid bit is clear, and no new run starts until then.
+once the engines have stopped and every valid bit is clear, and no new run starts until then. A
+partition whose engine had not started when the run bit fell keeps its valid bits.
 
 Clocks, resets and modes
 ------------------------
@@ -430,8 +456,8 @@ shift     scan shift on ``clk`` at 10 ns, ``scan_en`` and ``scan_mode`` at 1
 
 ``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is released through a two-stage
 synchronizer at the top, and the partitions take the synchronized reset on their own ``rst_n``.
-Every ready and valid output is gated by the synchronizer's output, which asserts at once, so no
-port transfers in the edge after ``rst_n`` falls. The gating and the partitions' ``rst_n`` hang on a
+Every ready and valid output is gated by the synchronizer's output, which asserts at once. The
+gating and the partitions' ``rst_n`` hang on a
 net of their own from the synchronizer, and the top's registers take the reset through a buffer, so
 the one-cycle assertion path does not run through the top's reset tree. In the partition,
 ``core_req_ready`` is gated beside its pin. The AXI slave and the command-link sender share
@@ -459,8 +485,10 @@ the clocks, because both sides of the run and done handshake hold levels: the ru
 ends.
 
 The TAP drives the BIST with levels. The run bit crosses to ``clk`` through a two-flop synchronizer
-and done returns the same way. The fail flags and signatures are held while done is 1, and the TAP
-captures them only when its synchronized done is 1.
+and done returns the same way. The fail flags and signatures are cleared only when a run starts, so
+they are held while done is 1 and through ``rst_n``. The TAP captures them only when its
+synchronized done is 1, which it can still be for two ``tck`` edges after ``rst_n`` has cleared
+done, and such a capture reads the finished run's whole result.
 
 Memory BIST
 -----------

@@ -120,6 +120,22 @@ module dfu_miss_tracker
     lowest = request & (~request + N'(1));
   endfunction
 
+  // Round-robin pick from a registered mask of the entries above the last pick. The requests
+  // above it stand below the others in a vector of twice the width, so that one carry chain gives
+  // the pick, in the low half of the result, and the entries above it, the next mask, in the high.
+  function automatic logic [2*N-1:0] rotate(input logic [N-1:0] request, input logic [N-1:0] after);
+    logic [2*N-1:0] both;
+    logic [2*N-1:0] negated;
+    logic [2*N-1:0] first;
+    logic [2*N-1:0] beyond;
+
+    both = {request, request & after};
+    negated = ~both + (2*N)'(1);
+    first = both & negated;
+    beyond = (both | negated) & ~first;
+    rotate = {|(request & after) ? beyond[N-1:0] : beyond[2*N-1:N], first[2*N-1:N] | first[N-1:0]};
+  endfunction
+
   function automatic logic [N-1:0] decode(input logic [SLOT_W-1:0] entry);
     decode = '0;
     for (int e = 0; e < N; e++) begin
@@ -431,20 +447,26 @@ module dfu_miss_tracker
   end
 
   // ANSWER ORDER
-  // The fills of a partition leave in the order of their bounds. A fill's bound is 11 edges after
-  // it lands when its own beat completes it, and 11 edges after its first notice when a tag line
-  // completes it, so an entry takes its place when it lands and again at its first notice. A
-  // direct result keeps the place of the landing, except for a resent lookup, whose fill has no
-  // bound and goes last. Bit (i, j) of the upper triangle records that entry i comes before j. The
-  // pick already puts the entries placed in this cycle last, a landing or result ahead of a notice.
-  // The order is made from flops only, so that it reaches the pick no later than the wanting
-  // entries do.
+  // Responses leave in the order of their bounds. The first response of a fill is bound 11 edges
+  // after it lands when its own beat completes it, and 11 edges after its first notice when a tag
+  // line completes it, and each further requester of its entry one edge later. An entry takes its
+  // place when it lands and again at its first notice, and each token planned for it moves it
+  // behind the responses due before its next one. A direct result keeps the place of the landing,
+  // except for a resent lookup, whose fill has no bound and goes last. Bit (i, j) of the upper
+  // triangle records that entry i comes before j.
+  //
+  // No response is due later than the present cycle, so the entries placed in this cycle go last,
+  // a landing or result ahead of a notice. Of two responses due in one cycle the one ahead stays
+  // ahead, which keeps the bank's order on one tag line for a requester that the bank did not
+  // count. The move of the last token's entry is made from flops, so that the order reaches the
+  // pick no later than the wanting entries do.
   logic [N-1:0] earlier [N];
   logic [N-1:0] ahead [N];            // the order that the pick sees
   logic [N-1:0] prior [N];            // the same order over every pair, i before j
   logic [N-1:0] placed;               // placed in this cycle
   logic [N-1:0] placed_result;
-  logic [N-1:0] more_again;
+  logic [N-1:0][1:0] overdue;         // cycles since the next response fell due, before the last token
+  logic [N-1:0] ahead_after [N];      // (i, j): i is still due no later than j after a token of i
   logic [N-1:0] more_oldest;
 
   always_comb begin
@@ -454,12 +476,21 @@ module dfu_miss_tracker
     end
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
+        ahead_after[i][j] = (overdue[i][0] && !overdue[j][0]) || (overdue[i][1] && !overdue[j][1]);
+      end
+    end
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < N; j++) begin
         ahead[i][j] = 1'b0;
         if (j > i) begin
           if (placed[i] && placed[j]) begin
             ahead[i][j] = placed_result[i] || !placed_result[j];
           end else if (placed[i] || placed[j]) begin
             ahead[i][j] = placed[j];
+          end else if (planned[i] && !(overdue[i][1] && overdue[j][1])) begin
+            ahead[i][j] = ahead_after[i][j];
+          end else if (planned[j] && !(overdue[i][1] && overdue[j][1])) begin
+            ahead[i][j] = !ahead_after[j][i];
           end else begin
             ahead[i][j] = earlier[i][j];
           end
@@ -483,11 +514,24 @@ module dfu_miss_tracker
     end
   end
 
-  // An entry that answered at the last edge and still has requesters keeps the pick, so that its
-  // requesters leave one a cycle. An entry whose lookup was sent again has no bound, so it waits
-  // while any other entry wants a token. The oldest is taken over every wanting entry in an order
-  // that puts the resent entries behind the others, which picks the same entry as a pick among the
-  // bounded ones alone and keeps the test for any bounded entry off the order.
+  // A token moves its entry's next response on by one cycle, as time does, so the count holds.
+  // It saturates at two, and two entries that are both that late keep their order.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (!rst_n || alloc_entry[e]) begin
+        overdue[e] <= '0;
+      end else if (placed[e]) begin
+        overdue[e] <= 2'b01;
+      end else if (!planned[e]) begin
+        overdue[e] <= {overdue[e][0], 1'b1};
+      end
+    end
+  end
+
+  // An entry whose lookup was sent again has no bound, so it waits while any other entry wants a
+  // token. The oldest is taken over every wanting entry in an order that puts the resent entries
+  // behind the others, which picks the same entry as a pick among the bounded ones alone and keeps
+  // the test for any bounded entry off the order.
   logic [N-1:0] known_want;         // wanting entries whose answer is known
   logic [N-1:0] bounded_want;
 
@@ -495,18 +539,20 @@ module dfu_miss_tracker
   // A token planned before its entry's answer is known can take the cycle of another entry's
   // first notice. The announced fill then goes ahead of the urgent first slot and of the order in
   // the next cycle, since the line's next waiter in another partition is planned from its own
-  // notice and would otherwise leave first. The token's own entry keeps the pick if it still has
-  // requesters. The token of the last edge is judged from flops of that edge, so that nothing here
-  // waits for the pick.
+  // notice and would otherwise leave first. Not so while the token's entry still has a response to
+  // plan, or had a token at the edge before as well, since the lane then serves that entry's
+  // responses, whose bounds are no later, and an urgent first slot must not wait for the notice.
+  // The token of the last edge is judged from flops of that edge, so that nothing here waits for
+  // the pick.
   logic [N-1:0] unknown_before;     // arrived, not null and no answer known, at the last edge
-  logic [N-1:0] kept_before;        // kept the pick at the last edge
+  logic [N-1:0] again_before;       // planned at the last edge, not as a first slot
   logic [N-1:0] notice_before;      // lowest first notice at the last edge
   logic         unknown_planned;    // the token planned at the last edge had no known answer
   logic         displaced;          // that notice's fill wants a response and the token's entry none
 
   always_ff @(posedge clk) begin
     unknown_before <= arrived & ~fill_null & ~answer_known;
-    kept_before <= planned & ~planned_first;
+    again_before <= planned & ~planned_first;
   end
 
   // With no first slot planned at the last edge, an entry wants a response as below, which leaves
@@ -520,14 +566,12 @@ module dfu_miss_tracker
     end
   end
 
-  assign unknown_planned = |(planned & unknown_before & ~kept_before) && !(|planned_first);
+  assign unknown_planned = |(planned & unknown_before & ~again_before) && !(|planned_first);
   assign displaced = unknown_planned && |(notice_before & response_open) && !(|(planned & response_open));
 
   always_comb begin
     bounded_want = wanting & ~look_resend;
     known_want = bounded_want & (answer_known | fill_null);
-    more_again = (notice_before & {N{displaced}})
-               | (planned & ~planned_first & want_response & (~look_resend | {N{!(|bounded_want)}}));
     for (int j = 0; j < N; j++) begin
       more_oldest[j] = wanting[j];
       for (int i = 0; i < N; i++) begin
@@ -536,7 +580,7 @@ module dfu_miss_tracker
         end
       end
     end
-    more_pick = |more_again ? more_again : more_oldest;
+    more_pick = displaced ? notice_before : more_oldest;
   end
 
   // A first fill slot may wait two cycles and still meet the fill latency, so later slots of
@@ -596,7 +640,8 @@ module dfu_miss_tracker
   // A token planned before its tag result may still answer in slot 3 from the result of that very
   // cycle. When the answer of another entry on its tag line, with a final result or a notice, is
   // planned behind it, its own result comes later, so the tokens then in flight only write and give
-  // their answers back, and the entry answers again behind.
+  // their answers back, and the entry answers again behind. A null fill sent no lookup and waits
+  // for no result, although its base may lie on the line, so it is never held.
   logic [N-1:0][2:0] hold_count;
   logic [N-1:0]      answer_hold;
   logic              answer_behind;
@@ -634,7 +679,7 @@ module dfu_miss_tracker
       if (!rst_n || alloc_entry[e] || answer_direct[e]) begin
         hold_count[e] <= '0;
       end else if (answer_behind && same_line[e] && !planned[e] && tokens_out[e] != 3'd0 && !result_final[e]
-                   && !noticed[e]) begin
+                   && !noticed[e] && !fill_null[e]) begin
         hold_count[e] <= tokens_out[e] - 3'(slot3_done && slot3_pick[e]);
       end else if (slot3_done && slot3_pick[e] && answer_hold[e]) begin
         hold_count[e] <= hold_count[e] - 3'd1;
@@ -858,8 +903,26 @@ module dfu_miss_tracker
   assign fetch_move = fetch_key_valid && !fetch_skid_valid;
   assign fetch_key_load = !fetch_key_valid || fetch_move;
   assign fetch_pick_load = !fetch_pick_valid || fetch_key_load;
-  // An entry reads its descriptor only once its tag-word copy is loaded
-  assign fetch_pick = fetch_pick_load ? lowest(fetch_pending & copy_ready) : '0;
+  // An entry reads its descriptor only once its tag-word copy is loaded. The reads go round robin,
+  // because a freed low entry is allocated again at once and a fixed priority starves the high ones
+  // while the AR channel is busy.
+  logic [N-1:0] fetch_want;
+  logic [N-1:0] fetch_after;
+  logic [N-1:0] fetch_next;
+  logic [N-1:0] fetch_next_after;
+
+  assign fetch_want = fetch_pending & copy_ready;
+  assign fetch_pick = fetch_pick_load ? fetch_next : '0;
+
+  assign {fetch_next_after, fetch_next} = rotate(fetch_want, fetch_after);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_after <= '0;
+    end else if (fetch_pick_load && |fetch_want) begin
+      fetch_after <= fetch_next_after;
+    end
+  end
 
   // The heap base is selected by the entries' decoded contexts rather than by the key's context
   // field, which saves the decode after the entry read. With no entry picked the key reads as zero,
@@ -894,7 +957,7 @@ module dfu_miss_tracker
       fetch_done <= 1'b0;
     end else begin
       if (fetch_pick_load) begin
-        fetch_pick_valid <= |fetch_pick;
+        fetch_pick_valid <= |fetch_want;
       end
       if (fetch_key_load) begin
         fetch_key_valid <= fetch_pick_valid;

@@ -59,6 +59,21 @@
     end
     quiesce();
 
+    // READ ORDER
+    phase("read order");
+    // Each core offers a fresh miss on a cached tag line every cycle, and AXI answers in 30
+    // cycles with arready held high, so the AR channel is busy throughout. Every miss must reach
+    // the AR channel within the specification's read wait.
+    latency_fixed = 30;
+    read_wait_limit = READ_WAIT;
+    read_wait_max = 0;
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 160; i++) offer(n, 0, find_index(n, 0, -1, 0));
+    end
+    quiesce();
+    read_wait_limit = 0;
+    $display("INFO read order: longest wait from acceptance to AR %0d edges", read_wait_max);
+
     tag_miss_rate = window_lookups > 0 ? 100.0 * real'(window_tag_misses) / real'(window_lookups) : 0.0;
     $display("FIGURE tag_miss_percent %0.2f", tag_miss_rate);
     $display("INFO workload window: %0d of %0d tag lookups waited on a tag-line read", window_tag_misses, window_lookups);
@@ -126,13 +141,57 @@
     quiesce();
   endtask
 
+  // PACKET IN PROGRESS AT THE START
+  // The packet may still transfer, and every other port must stay closed.
+  task automatic finish_packet_in_run(int limit);
+    ports_closed = 1'b1;
+    packet_finishing = 1'b1;
+    wait_command_idle(limit);
+    packet_finishing = 1'b0;
+  endtask
+
+  // The packet goes out from the end of the run bit's shift, so that the run bit rises 32 clk
+  // cycles later with most of it still to come: 120 payload beats of another unit's packet, one
+  // in three cycles, or the last three beats of a context write, one in 25. Each beat must be taken
+  // as it comes, and every port must then stay closed.
+  task automatic write_run_bit_in_packet(bit context_write);
+    bit immediate_check;
+    int beats_left;
+    immediate_check = cmd_immediate_check;
+    cmd_immediate_check = 1'b1;
+    wait_command_idle();
+    fork
+      write_run_bit(1'b1);
+      begin
+        @(shift_done);
+        if (context_write) begin
+          cmd_gap = 24;
+          void'(send_context_write(4'hF, 1, variant_entry(1)));
+        end else begin
+          logic [63:0] payload [$];
+          for (int i = 0; i < 120; i++) payload.push_back({32'hD0D0_0000, 32'(i)});
+          cmd_gap = 2;
+          void'(send_dropped(header_word(8'h2A, OP_CONTEXT_WRITE, 8'd120, 4'hF, 4'h0, 1'b0), payload));
+        end
+      end
+    join
+    beats_left = cmd_queue.size();
+    if (context_write ? beats_left != 3 : beats_left < 9)
+      fail($sformatf("%0d beats of the packet left when the run bit rose", beats_left), "bist");
+    finish_packet_in_run(2000);
+    cmd_gap = 0;
+    cmd_immediate_check = immediate_check;
+  endtask
+
   // Traffic stops while the ports are closed, so that the lines touched after the run are known.
   // Every status bit costs a tck cycle of 21 clk cycles, so only the run with the stuck output
   // reads all 16 signatures; the run under traffic reads done, the fail flags and the first.
-  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS);
+  task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS,
+                                   bit in_packet = 1'b0);
     logic [STATUS_BITS-1:0] status;
     realtime                ignored;
-    write_run_bit(1'b1);
+    if (in_packet) write_run_bit_in_packet(1'b1);
+    else write_run_bit(1'b1);
     poll_done();
     ports_closed = 1'b1;
     stop_traffic();
@@ -142,6 +201,29 @@
     touched.delete();
     release_ports_at_update = 1'b1;
     write_run_bit(1'b0);
+  endtask
+
+  // RST_N AT A STATUS CAPTURE
+  // rst_n falls 3.5 ns before the tck edge that captures MBIST_STATUS and stays low for five clk
+  // cycles. The TAP's done synchronizer still reads 1 then, so the capture must hold the finished
+  // run's whole result, unless it reads zeros.
+  task automatic rst_n_at_status_capture(int faulty, int stuck_bit, bit stuck_value, int length = 33);
+    logic [STATUS_BITS-1:0] status;
+    realtime                ignored;
+    fork
+      tap_data(length, '0, status, ignored);
+      begin
+        @(negedge tck);
+        repeat (2) @(posedge tck);
+        #(20.0 - 3.5);
+        rst_n = 1'b0;
+        #(5.0 * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    while (edges_since_release < 2) @(posedge clk);
+    if (status[0]) check_status(status, faulty, stuck_bit, stuck_value, length);
+    else if (status != '0) fail($sformatf("MBIST_STATUS reads %0h with done 0", status), "bist");
   endtask
 
   task automatic run_bist();
@@ -170,6 +252,36 @@
       expect_all_lines_invalid(24);
       expect_status_clear();
     join
+
+    // PACKET IN PROGRESS AT THE START
+    // The run is aborted once a packet queued behind the finished one has been held for a while.
+    phase("packet in progress at the start");
+    write_run_bit_in_packet(1'b0);
+    void'(send_invalidate(4'h1, 0, 1'b0));
+    cycles(100);
+    release_ports_at_update = 1'b1;
+    write_run_bit(1'b0);
+    quiesce();
+
+    // CORE PORTS AT THE END OF A BARRIER
+    // Every partition waits for misses whose reads take 300 cycles before it applies a context
+    // write, and the run bit rises while the packet's last beat waits. Every core keeps a request
+    // presented, and no core port may take one until the run bit falls.
+    phase("core ports at the end of a barrier");
+    latency_random = 1'b0;
+    latency_fixed = 300;
+    for (int n = 0; n < 4; n++) set_profile(n, 200, 0, 0, 0, 1'b1);
+    cycles(20);
+    void'(send_context_write(4'hF, 1, variant_entry(1)));
+    write_run_bit(1'b1);
+    if (cmd_queue.size() == 0) fail("context write acknowledged before the run bit rose", "bist");
+    finish_packet_in_run(6000);
+    cycles(20);
+    stop_traffic();
+    latency_random = 1'b1;
+    release_ports_at_update = 1'b1;
+    write_run_bit(1'b0);
+    quiesce();
 
     // RST_N DURING THE DRAIN AND DURING THE TEST
     // The run bit stays set in the TAP, and no run may start after the reset. The first reset
@@ -243,7 +355,7 @@
     phase("rst_n with done set");
     ports_closed = 1'b0;
     max_input_wait = 400;
-    pulse_rst_n(4);
+    rst_n_at_status_capture(macro, stuck_bit, 1'b1);
     fork
       expect_status_clear();
       begin
@@ -294,9 +406,10 @@
     tap_reset();
 
     // GOOD MACROS
+    // The run bit rises with three beats of a context write still to come.
     phase("good macros");
     cache_pool_lines(24);
-    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS);
+    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS, 1'b1);
     expect_cleared_after_run();
 
     // RUN BIT FALLS IN THE MARCH PASSES
@@ -886,6 +999,101 @@
     end
   endtask
 
+  // Three fills of core n wait on one cold tag line L, with their beats at t, t + 2 and t + 4 and
+  // L's beat at T = t + 60. A descriptor of size zero whose base lies on a page of L fails the
+  // aperture check and sends no lookup. Its beat comes at T - offset, and it must still leave
+  // within 13 edges of that beat.
+  task automatic null_fill_beside_waiters(int n, int offset);
+    logic [31:0] waiter [3];
+    logic [31:0] empty;
+    logic [47:0] line;
+    outcome_t    outcome;
+    longint      t;
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    do begin
+      empty = find_index(n, 0, -1, 4);
+      outcome = outcome_of(n, 0, empty);
+    end while (model.placement(outcome.descriptor_addr) != PLACE_SIZE_ZERO);
+    line = outcome.tag_line_addr;
+    for (int i = 0; i < 3; i++) begin
+      outcome_t candidate;
+      do begin
+        waiter[i] = find_index(n, 0, -1, 0);
+        candidate = outcome_of(n, 0, waiter[i]);
+      end while (candidate.tag_line_addr != line);
+    end
+    t = cycle + 40;
+    for (int i = 0; i < 3; i++) beat_plan[descriptor_addr_of(n, 0, waiter[i])] = t + 2 * i;
+    beat_plan[line] = t + 60;
+    beat_plan[outcome.descriptor_addr] = t + 60 - offset;
+    for (int i = 0; i < 3; i++) offer(n, 0, waiter[i]);
+    offer(n, 0, empty);
+    quiesce();
+  endtask
+
+  // Tag lines L1 of bank 0 and L2 of bank 1 are cold. Core 0 asks four times for D1 on L1, which
+  // merge on one entry, and once for D2 on L2, and cores 1 and 2 ask once each for a descriptor on
+  // L2. The descriptor beats come at t (D1) and at t + 3 to t + 5 (D2 and the two others), L2's
+  // beat at T = t + 60 and L1's lead edges before it. D2 is L2's first waiter and its bound ties
+  // that of D1's second requester, so it leaves second, ahead of the other partitions' waiters.
+  task automatic waiters_of_two_lines(int lead);
+    logic [31:0] merged;
+    logic [31:0] waiter [3];
+    logic [47:0] line [2];
+    outcome_t    outcome;
+    longint      t;
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    merged = find_index(0, 0, -1, 0, -1, 0);
+    outcome = outcome_of(0, 0, merged);
+    line[0] = outcome.tag_line_addr;
+    waiter[0] = find_index(0, 0, -1, 0, -1, 1);
+    outcome = outcome_of(0, 0, waiter[0]);
+    line[1] = outcome.tag_line_addr;
+    for (int n = 1; n < 3; n++) begin
+      do begin
+        waiter[n] = find_index(n, 0, -1, 0, -1, 1);
+        outcome = outcome_of(n, 0, waiter[n]);
+      end while (outcome.tag_line_addr != line[1]);
+    end
+    t = cycle + 40;
+    beat_plan[descriptor_addr_of(0, 0, merged)] = t;
+    for (int n = 0; n < 3; n++) beat_plan[descriptor_addr_of(n, 0, waiter[n])] = t + 3 + n;
+    beat_plan[line[0]] = t + 60 - lead;
+    beat_plan[line[1]] = t + 60;
+    for (int r = 0; r < 4; r++) offer(0, 0, merged);
+    for (int n = 0; n < 3; n++) offer(n, 0, waiter[n]);
+    quiesce();
+  endtask
+
+  // Cores 0 to 2 wait on one cold tag line L, with their descriptor beats at t to t + 2 and L's
+  // beat at T = t + 60. Core 3's descriptor on L has its beat at T - 5, so its lookup reaches L's
+  // directory at L's beat and joins L's waiters as the last one: it must leave after the others.
+  task automatic lookup_at_line_beat();
+    logic [31:0] waiter [4];
+    logic [47:0] line;
+    outcome_t    outcome;
+    longint      t;
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    waiter[0] = find_index(0, 0, -1, 0);
+    outcome = outcome_of(0, 0, waiter[0]);
+    line = outcome.tag_line_addr;
+    for (int n = 1; n < 4; n++) begin
+      do begin
+        waiter[n] = find_index(n, 0, -1, 0);
+        outcome = outcome_of(n, 0, waiter[n]);
+      end while (outcome.tag_line_addr != line);
+    end
+    t = cycle + 40;
+    for (int n = 0; n < 3; n++) beat_plan[descriptor_addr_of(n, 0, waiter[n])] = t + n;
+    beat_plan[line] = t + 60;
+    beat_plan[descriptor_addr_of(3, 0, waiter[3])] = t + 60 - LOOKUP_EDGE;
+    for (int n = 0; n < 4; n++) offer(n, 0, waiter[n]);
+    quiesce();
+  endtask
+
   task automatic run_hazards();
     int orders2 [2][2] = '{'{0, 1}, '{1, 0}};
     int orders3 [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
@@ -995,6 +1203,18 @@
       for (int i = 0; i < 4; i++) offer(n, 0, find_index(n, 0, -1, 2, 6), 0, 1'b0, 1'b0, 1'b1);
     end
     quiesce();
+
+    // NULL FILL BESIDE A TAG LINE'S WAITERS
+    phase("null fill beside a tag line's waiters");
+    for (int offset = 1; offset <= 2; offset++) null_fill_beside_waiters(1, offset);
+
+    // DR-24 WAITERS OF TWO LINES IN ONE PARTITION
+    phase("dr-24 waiters of two lines in one partition");
+    for (int lead = 1; lead <= 2; lead++) waiters_of_two_lines(lead);
+
+    // LOOKUP AT ITS LINE'S BEAT
+    phase("lookup at its line's beat");
+    lookup_at_line_beat();
   endtask
 
   // RESETS
@@ -1188,6 +1408,21 @@
     sweep_transfer(1'b1, 1'b1);
     expect_status_clear();
     quiesce();
+
+    // SCAN-MODE BYPASS
+    // With scan_mode high the pin reaches the ports and the partitions without the synchronizer,
+    // and fills must complete as in func mode.
+    phase("rst_n through the scan-mode bypass");
+    scan_mode = 1'b1;
+    first_cycle_accesses();
+    pulse_rst_n(4, 1'b1);
+    wait_command_idle();
+    for (int n = 0; n < 4; n++) begin
+      offer(n, 0, find_index(n, 0, -1, 0));
+      offer(n, 0, find_index(n, 0, -1, 0));
+    end
+    quiesce(2000);
+    scan_mode = 1'b0;
   endtask
 
   // STALLS
@@ -1505,6 +1740,61 @@
     latency_random = 1'b1;
   endtask
 
+  // The input takes the last entry but one only while every lower entry waits, and then closes
+  // until one of them is freed. Its read is held until the lower entries have answered, so that
+  // three more requesters can join it.
+  task automatic last_entry_requesters();
+    longint start;
+    latency_random = 1'b0;
+    latency_fixed = 100;
+    hold_spacing = 1;
+    hold_delay = 400;
+    start = cycle + 300;
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] index;
+      for (int i = 0; i < TRACKER_DEPTH - 2; i++) offer(n, 0, find_index(n, 0, -1, 2));
+      index = find_index(n, 0, -1, 0);
+      hold_group.push_back(descriptor_addr_of(n, 0, index));
+      offer(n, 0, index);
+      for (int r = 1; r < MAX_REQUESTERS; r++) offer(n, 0, index, start + 8 * r);
+    end
+    quiesce();
+    latency_random = 1'b1;
+  endtask
+
+  // A fill of four requesters in entry 15 waits on a missing tag line. Two fills on a cached line
+  // land before that line's beat, one of four requesters and then one of a single requester, so
+  // the single fill is ready while the first one's requesters leave. The waiting entry takes its
+  // place in the answer order at its notice, behind both, so the single fill leaves next and the
+  // waiting entry's four follow it. The entries below wait on their own reads meanwhile.
+  task automatic notice_order();
+    offer(0, 0, find_index(0, 0, -1, 5, 0));
+    quiesce();
+    latency_random = 1'b0;
+    latency_fixed = 40;
+    hold_delay = 20;
+    hold_spacing = 2;
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] waiting;
+      logic [31:0] merged;
+      logic [31:0] single;
+      outcome_t    outcome;
+      waiting = find_index(n, 0, -1, 1);
+      merged = find_index(n, 0, -1, 5, 0);
+      single = find_index(n, 0, -1, 5, 0);
+      outcome = outcome_of(n, 0, waiting);
+      hold_group.push_back(descriptor_addr_of(n, 0, merged));
+      hold_group.push_back(descriptor_addr_of(n, 0, single));
+      hold_group.push_back(outcome.tag_line_addr);
+      for (int i = 0; i < 15; i++) offer(n, 0, find_index(n, 0, -1, 0));
+      for (int r = 0; r < MAX_REQUESTERS; r++) offer(n, 0, waiting);
+      for (int r = 0; r < MAX_REQUESTERS; r++) offer(n, 0, merged);
+      offer(n, 0, single);
+    end
+    quiesce();
+    latency_random = 1'b1;
+  endtask
+
   task automatic run_corners();
     start_run(1'b0);
     latency_random = 1'b1;
@@ -1549,6 +1839,7 @@
     phase("four requesters and a fifth on every entry");
     full_entries();
     fifth_requests();
+    last_entry_requesters();
 
     // APERTURE ENDS
     phase("aperture ends");
@@ -1557,4 +1848,8 @@
     // HEAP COUNTS
     phase("heap counts");
     heap_counts();
+
+    // NOTICE ORDER
+    phase("a fill landing just before a waiting entry's notice");
+    notice_order();
   endtask
