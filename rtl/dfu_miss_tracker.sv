@@ -532,8 +532,33 @@ module dfu_miss_tracker
   // token. The oldest is taken over every wanting entry in an order that puts the resent entries
   // behind the others, which picks the same entry as a pick among the bounded ones alone and keeps
   // the test for any bounded entry off the order.
+  //
+  // Once a resent entry has wanted a token for RESENT_WAIT cycles in a row, every resent entry
+  // takes its place in the order by its result, as a bounded one does, so that a steady stream of
+  // bounded fills cannot hold it back for ever. The order reads its own flops (resent_last), which
+  // keeps the pick as deep as before.
+  localparam logic [5:0] RESENT_WAIT = 6'd47;
+
   logic [N-1:0] known_want;         // wanting entries whose answer is known
   logic [N-1:0] bounded_want;
+  logic [N-1:0] resent_last;        // a resent entry still behind the bounded ones
+  logic         resent_wants;
+  logic [5:0]   resent_waited;
+  logic         resent_release;
+
+  assign resent_release = resent_wants && resent_waited == RESENT_WAIT;
+
+  always_ff @(posedge clk) begin
+    resent_wants <= |(wanting & resent_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !resent_wants || resent_release) begin
+      resent_waited <= '0;
+    end else begin
+      resent_waited <= resent_waited + 6'd1;
+    end
+  end
 
   // DISPLACED NOTICE
   // A token planned before its entry's answer is known can take the cycle of another entry's
@@ -575,7 +600,7 @@ module dfu_miss_tracker
     for (int j = 0; j < N; j++) begin
       more_oldest[j] = wanting[j];
       for (int i = 0; i < N; i++) begin
-        if (i != j && wanting[i] && (look_resend[i] == look_resend[j] ? prior[i][j] : !look_resend[i])) begin
+        if (i != j && wanting[i] && (resent_last[i] == resent_last[j] ? prior[i][j] : !resent_last[i])) begin
           more_oldest[j] = 1'b0;
         end
       end
@@ -1031,6 +1056,12 @@ module dfu_miss_tracker
   // only the sent flag; until then it is masked here.
   // A resend is picked in the one cycle that room is seen, so the send checks only that the pick
   // still waits. The spine gives room one cycle in four, so checking room again never sends it.
+  //
+  // A resend that three other resends have gone ahead of is picked by turn, so that new retries in
+  // lower entries cannot hold it back for ever. The resend whose turn it is goes ahead of the other
+  // resends, though not of a waiting first lookup. The turn moves to the next entry when that
+  // resend is sent, or at once when the entry holds no such resend. Any other resend keeps the
+  // lowest-entry pick, since its fill can still meet its bound if it goes at once.
   logic [N-1:0]      page_pick;
   logic [SLOT_W-1:0] page_slot;
   logic              page_resend;
@@ -1039,10 +1070,39 @@ module dfu_miss_tracker
   logic              sent_valid;
   logic [N-1:0]      sent_pick;
   logic [N-1:0]      waiting_ready;
+  logic [N-1:0]      resend_turn;     // one-hot
+  logic [N-1:0][1:0] resend_passes;   // other resends sent while this one waited, up to three
+  logic [N-1:0]      resend_passed;
+  logic              turn_first;
 
   assign lookup_pick = sent_valid ? sent_pick : '0;
   assign waiting_ready = lookup_ready & ~lookup_pick;
-  assign page_next = lowest(waiting_ready);
+  assign turn_first = |(resend_turn & waiting_ready & resend_passed) && !(|(waiting_ready & ~look_resend));
+  assign page_next = turn_first ? resend_turn : lowest(waiting_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resend_turn <= N'(1);
+    end else if (!(|(resend_turn & look_pending & resend_passed)) || |(lookup_pick & resend_turn)) begin
+      resend_turn <= {resend_turn[N-2:0], resend_turn[N-1]};
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      resend_passed[e] = resend_passes[e] == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (!rst_n || !(look_pending[e] && look_resend[e]) || lookup_pick[e]) begin
+        resend_passes[e] <= '0;
+      end else if (|(lookup_pick & look_resend) && !resend_passed[e]) begin
+        resend_passes[e] <= resend_passes[e] + 2'd1;
+      end
+    end
+  end
   assign page_valid = |(page_pick & look_pending & ~lookup_pick);
   assign page_select = page_pick;
 
@@ -1309,6 +1369,7 @@ module dfu_miss_tracker
         first_pending[e] <= 1'b0;
         look_pending[e] <= 1'b0;
         look_resend[e] <= 1'b0;
+        resent_last[e] <= 1'b0;
         write_out[e] <= 1'b0;
         tokens_out[e] <= '0;
         unplanned[e] <= 4'd1;
@@ -1326,14 +1387,19 @@ module dfu_miss_tracker
         end
 
         // Tag lookup
+        if (resent_release) begin
+          resent_last[e] <= 1'b0;
+        end
         if (checked_before[e] && wait_before) begin
           look_pending[e] <= 1'b1;
           look_resend[e] <= 1'b0;
+          resent_last[e] <= 1'b0;
         end else if (lookup_pick[e]) begin
           look_pending[e] <= 1'b0;
         end else if (retry_now[e]) begin
           look_pending[e] <= 1'b1;
           look_resend[e] <= 1'b1;
+          resent_last[e] <= 1'b1;
         end
 
         // Tokens
