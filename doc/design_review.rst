@@ -149,13 +149,9 @@ sign-off's IR check needs the workload run's activity and that run fails.
      - Eight missing lookups fill a bank's queue; a ninth waits in the input register and blocks a
        hit behind it for a whole line read, about 60 edges.
      - medium
-     - A lookup that finds no free entry it may take is answered with retry, and the partition
-       resends it. Once one partition's resends have been retried four times in a row, the bank
-       keeps its last free entry for resends and gives it to the partitions in turn until every
-       retried lookup has come back, so first lookups that keep missing cannot take every entry
-       that frees.
-     - ``test=tags`` (full queue after a tag invalidate, resends under a stream of new lines);
-       message model
+     - A lookup that finds no queue room is answered with retry, and the partition resends it when
+       the bank signals room, behind first lookups.
+     - ``test=tags`` (full queue after a tag invalidate); message model
    * - DR-20
      - The plan's port table gives a 7-bit AXI ID, but 24 tracker entries need 5 slot bits beside 3
        source bits.

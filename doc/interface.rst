@@ -284,10 +284,9 @@ port                   width dir    description
 ``tagr_slot``          10    in     bits 5b+4:5b, the entry answered by bank b
 ``tagr_status``        4     in     bits 2b+1:2b, result code of bank b
 ``tagr_tag``           8     in     bits 4b+3:4b, the region tag (with status 0)
-``tagr_room``          2     in     bit b: bank b has a free miss-queue entry that a resend of
-                                    this partition may take; high in at most one cycle of four, and
-                                    never while a resend of this partition is in the crossbar or in
-                                    the four cycles after one is granted
+``tagr_room``          2     in     bit b: bank b's miss queue can take a resent lookup; high in
+                                    at most one cycle of four, and never while a resend of this
+                                    partition is in the crossbar
 ``tagr_notice``        2     in     bit b: bank b announces a final result for an entry
 ``tagr_notice_slot``   10    in     bits 5b+4:5b, the entry announced by bank b
 ``tagu_valid``         1     out    a request joined an entry whose lookup was sent and whose
@@ -318,10 +317,10 @@ port                   width dir    description
 
 Tag result codes: 0 hit (``tagr_tag`` is valid), 1 miss (the line is being read and a second result
 for the same entry follows on the same lane; a miss result gives way to an answer on its lane and is
-then not sent, since the partition acts only on the final result), 2 retry (the lookup missed and
-found no miss-queue entry that it may take, so the partition picks it in a cycle with ``tagr_room``
-at 1 and sends it again, with ``tagq_resend`` set, from its pick register in the next cycle), 3
-error (the line read failed, and the descriptor is null).
+then not sent, since the partition acts only on the final result), 2 retry (the bank's miss queue had no room, so the
+partition picks the lookup in a cycle with ``tagr_room`` at 1 and sends it again, with
+``tagq_resend`` set, from its pick register in the next cycle), 3 error (the
+line read failed, and the descriptor is null).
 
 Notices. A notice on lane b names an entry whose final result (hit or error) follows on lane b at the
 next edge or later. A notice stays up while its result waits for the lane, and a line's first waiter
@@ -391,16 +390,15 @@ R beat with an ID that has nothing in flight      accepted and dropped
 AXI error on a descriptor read                    null for every requester of that entry
 AXI error on a tag-line read                      null for every descriptor waiting on the line; the
                                                   line is not cached
-two partitions' lookups to one bank               each first lookup is granted as it comes; resent
-                                                  ones take the other cycles, round robin
+two partitions' lookups to one bank               round robin; a first lookup goes ahead of a resent
+                                                  one
 full tag-bank miss queue                          a missing lookup is answered with retry, so hits
                                                   behind it pass
-last free miss-queue entry after one partition's  kept for the resend of the partition whose turn
-resends were retried four times in a row          it is, the partitions taking turns in order, until
-                                                  every retried lookup has come back
 resent lookup that joins a line with other        answered after the bank's waiters that were not
 waiters                                           resent, or after 63 of their answers once it is
                                                   ready; its order against them is free
+several resends waiting in one partition          lowest tracker entry first; one that three others
+                                                  were sent past goes by a turn of the entries
 two responses ready in one partition              order is free; the requester ID tells them apart
 ================================================= ===================================================
 

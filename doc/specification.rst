@@ -148,7 +148,7 @@ waits and a fill never waits for a hit.
 
 A first lookup is never delayed in the crossbar. R beats arrive one a cycle, and every partition
 sends its lookup three edges after its beat, so at most one first lookup reaches the crossbar in a
-cycle.
+cycle. Resent lookups go behind first lookups.
 
 On a tag miss the bank reads the tag line. The fill's tag word and data are written with the valid
 bit clear in its first slot. When the line's R beat arrives, the bank answers every lookup waiting
@@ -201,7 +201,9 @@ landing or result first, then a notice. The fills of one tag line keep the bank'
 from the bank's pipeline keeps the place of the landing, except for a resent lookup, whose fill has
 no bound and goes last. The tracker counts up to two cycles since each entry's next response fell
 due, and two entries that are both that late keep their order. An entry whose lookup was sent again
-has no bound and gets a token only when no other entry wants one. A first slot that has waited two
+has no bound and gets a token only when no other entry wants one, until such an entry has wanted a
+token for 47 cycles in a row. Every resent entry then takes its place in the order by its result, as
+a bounded entry does, so its fill waits only for the entries placed before that result. A first slot that has waited two
 cycles goes ahead of every other token, except an entry with a known answer ordered before it, whose
 bound is no later.
 
@@ -254,8 +256,8 @@ full is completed by the beat of the read in the new entry that it joined, not b
 The k-th response of a group (k from 0) has its own bound b of 13 + k edges after that beat, where k
 counts the group's responses over all four partitions, since a bank answers one lookup a cycle.
 Responses of other groups never raise k. A request accepted five or more edges after its
-descriptor's beat is not held to the bound. A lookup that its bank retried waits for its turn and is
-sent again. Its fill then meets the bound only if its tag line is read after the resend,
+descriptor's beat is not held to the bound. A lookup that found the bank's miss queue full waits for
+room and is sent again. Its fill then meets the bound only if its tag line is read after the resend,
 so such fills are counted and reported apart. The sustained workload must cause none.
 
 Line-buffer answers. The bank loads a line into its line buffer two edges after the line's R beat,
@@ -288,8 +290,8 @@ order of b, ties go to the older completing beat and then to rank, and the j-th 
 b'(j) = max(b(j), b'(j - 1) + 1). Every response of the lookup's entry is raised by the same b'(j) -
 b(j), and a directory hit's place raises the fills behind it as a stored answer's does. A lookup
 whose fill is not held to the bound has no place, because the ports cannot show when the bank
-answered it. Such a fill is one whose lookup was retried, since it was answered after a resend. A
-fill is not held to the bound when its core held ``rsp_ready`` low at an edge between its
+answered it. Such a fill is one whose lookup found the miss queue full, since it was answered after
+a resend. A fill is not held to the bound when its core held ``rsp_ready`` low at an edge between its
 completing beat and its transfer, or when fills that waited so are still leaving its partition ahead
 of it. A fill that sends no lookup keeps
 b' = b. The first fill of a chain of lines thus still meets 13 edges from its beat, and each later
@@ -301,7 +303,7 @@ within a few cycles than one a cycle can serve within each group's own bound. Th
 partition that are held to the bound are therefore taken one by one in the order of b', with ties in
 order of rank, every requester merged on an entry with its own b' and rank, and the j-th of them
 must be transferred by B(j) = max(b'(j), B(j - 1) + 1). A fill whose
-lookup was retried is not held to the bound, but it still takes its partition's lane
+lookup found the miss queue full is not held to the bound, but it still takes its partition's lane
 in the cycle of its transfer. It enters the partition's list with b' equal to its transfer edge,
 ahead of the bounded fills of the same b', so a bounded fill behind it gets one more cycle. It is
 never reported as a miss itself. A fill can leave after its own bound only while its bank's answers
@@ -312,32 +314,21 @@ requirements fix. Between partitions the group's order holds unless either lane 
 bench reports is the largest transfer edge less the completing beat, k and B(j) - b(j), so it is at
 most 13 while every fill meets its B(j).
 
-Retried lookups. A lookup that misses the directory and can neither join an entry of its line nor
-be answered from the beat register or the line buffer takes a free miss-queue entry if it may.
-Otherwise the bank answers retry, and the partition sends the lookup again, as a resend, in a cycle
-in which the bank shows it room (``tagr_room``). The bank counts for each partition the lookups that
-it has retried and not yet seen again. Once one partition's resends have been retried four times in
-a row, the bank keeps resends from starving until that count is zero in every partition: a lookup
-may then take an entry only while two are free after the edge before, and the last free entry is
-kept for the resend of the partition whose turn it is. A first lookup that misses without an entry
-is retried too. The turn passes to the
-next partition in order when a resend of the partition whose turn it is takes an entry, when that
-partition owes nothing, or when an entry has been free for 32 cycles of its turn. The last case
-keeps a partition whose own lookups and fills hold its resend back from leaving the bank's entries
-idle. While it keeps resends from starving, the bank shows room to the partition whose turn it is
-and, while two entries are free, to every partition. The crossbar passes room on in the partition's
-cycle of four, unless a resend of the partition is in the crossbar or was granted in the four cycles
-before, since the bank's room shows the entry taken only that much later. Because first lookups are
-never delayed, a resend waits in the crossbar for a cycle that brings no first lookup for its bank,
-and the entry kept for it stays free meanwhile.
+Retried lookups. A lookup that misses the directory while every miss-queue entry is taken, and that
+can join no entry of its line, is answered with retry. The partition then sends it again, as a
+resend, from its pick register in the cycle after it picked it in a cycle with ``tagr_room`` set.
+Waiting resends are picked lowest tracker entry first, except that a resend that three other resends
+of its partition were sent past goes by turn. A turn walks the tracker entries, moves on when the
+resend whose turn it is has been sent, and skips an entry that holds no such resend at once, so it
+comes round to every entry within 24 moves. The resend whose turn it is goes ahead of every other
+resend of its partition, though never ahead of a first lookup. A retried lookup is thus sent again
+after at most three sends of its partition's other resends and then, at the latest, once each of
+the other 23 entries has had its turn. The bank takes a resend into a free entry like any other
+missing lookup, and a first lookup granted in the same cycle goes ahead of it.
 
-A partition that sends its resend in its turn therefore takes at least one of every four entries
-that the bank gives out by turn, and it sends its resends lowest tracker entry first. While a
-queue that keeps resends from starving frees one entry at a time, a retried lookup with i resends
-of lower tracker entries of its partition for the same bank still to go takes one of the next
-4(i + 1) entries that the bank gives out. With 200-cycle tag-line reads, at most 4i + 11 of the
-bank's line reads then come between the lookup's descriptor beat and its own line read at the AXI
-port, eight of them for entries taken before the retry.
+With the bench's stream of new lines (six misses of each core in flight on new lines of bank 0,
+200-cycle tag-line reads), at most 90 of the bank's line reads come between a request's descriptor
+beat and its own line read, while the stream goes on.
 
 Resent waiters. A waiter whose lookup was resent goes behind the bank's other stored waiters and the
 first waiter of the line in the beat register, since its fill is not held to the bound and has no

@@ -39,7 +39,7 @@ module dfu_crossbar
   output logic [1:0][1:0]                        lookup_extra,
   output logic [1:0]                             lookup_resend,
   input  logic [1:0]                             lookup_block,     // no grant in the next cycle
-  input  logic [1:0][N_PARTITIONS-1:0]           bank_room,        // bank b, partition p may resend
+  input  logic [1:0]                             bank_room,
 
   // JOIN REPORTS TO THE BANKS, ONE A CYCLE FROM THE REPORT REGISTERS
   output logic [1:0]                             update_valid,
@@ -375,32 +375,23 @@ module dfu_crossbar
   // ---------------------------------------------------------------------------------------------
   // RESEND THROTTLE
 
-  // A bank shows room to the partition whose turn it is to resend. Each partition sees it in one
-  // cycle of four at most, and never while a resend of its own is in the crossbar, so a third
-  // resend seldom finds both resend holds full. Nor does it see room in the four cycles after its
-  // resend is granted, since the bank's room takes that long to show the entry taken, and a second
-  // resend sent on it would only be retried. The throttle reads only registers.
+  // Each partition sees room in one cycle of four at most, and never while a resend of its own is
+  // in the crossbar, so a third resend seldom finds both resend holds full. The throttle reads
+  // only the crossbar's own registers.
   logic [1:0]                   room_phase;
   logic [N_PARTITIONS-1:0][1:0] room_q;
-  logic [N_PARTITIONS-1:0][2:0] room_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room_phase <= '0;
       room_q <= '0;
-      room_hold <= '0;
     end else begin
       room_phase <= room_phase + 2'd1;
       for (int p = 0; p < N_PARTITIONS; p++) begin
         logic resend_inside;
 
-        resend_inside = resend_next[p] | (input_valid[p] & input_resend[p]) | (room_hold[p] != '0);
-        room_q[p] <= {bank_room[1][p], bank_room[0][p]} & {2{(room_phase == 2'(p)) & ~resend_inside}};
-        if (grant_resend[0][p] || grant_resend[1][p]) begin
-          room_hold[p] <= 3'd4;
-        end else if (room_hold[p] != '0) begin
-          room_hold[p] <= room_hold[p] - 3'd1;
-        end
+        resend_inside = resend_next[p] | (input_valid[p] & input_resend[p]);
+        room_q[p] <= bank_room & {2{(room_phase == 2'(p)) & ~resend_inside}};
       end
     end
   end

@@ -22,7 +22,7 @@ module dfu_tagbank
   input  logic [SLOT_W-1:0]              update_slot,
   input  logic [1:0]                     update_extra,    // requesters after the first, with the join
   output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
-  output logic [N_PARTITIONS-1:0]        room,            // bit p: partition p may send a resend
+  output logic                           room,
 
   // RESULTS, ONE LANE PER PARTITION
   output logic [N_PARTITIONS-1:0]        result_valid,
@@ -404,10 +404,6 @@ module dfu_tagbank
   // leaves behind the line's other waiters. A lookup that finds every entry of its line full, that
   // misses a line after the install, or that misses a line that was not cached, reads the line
   // again in a new entry.
-  //
-  // A lookup that misses and can neither join nor take an entry is answered with retry. While any
-  // retried lookup has not yet come back, the free entries are kept for resent lookups, and only
-  // the resend of the partition whose turn it is may take one.
   logic [BANK_QUEUE-1:0] entry_joinable;
   logic [BANK_QUEUE-1:0] entry_match;
   logic [BANK_QUEUE-1:0] entry_full;
@@ -424,8 +420,6 @@ module dfu_tagbank
   logic                  lookup_miss;
   logic                  join_entry;
   logic                  allocate;
-  logic                  entitled;         // this lookup may take a free entry
-  logic                  retry;
   logic                  direct_fresh;
   logic                  direct_install;
   logic                  direct;
@@ -474,122 +468,17 @@ module dfu_tagbank
   assign direct_install = direct & ~direct_fresh;
   assign join_entry = lookup_miss & (any_open | join_fresh);
   assign join_index = any_open ? match_index : fill_index;
-  assign allocate = lookup_miss & ~any_open & ~live_match & free_found & entitled;
-  assign retry = lookup_miss & ~direct & ~join_entry & ~allocate;
+  assign allocate = lookup_miss & ~any_open & ~live_match & free_found;
 
   always_comb begin
     if (s1_hit) begin
       s1_status = TAG_HIT;
     end else if (direct) begin
       s1_status = (direct_fresh && fill_error) ? TAG_ERROR : TAG_HIT;
-    end else if (retry) begin
-      s1_status = TAG_RETRY;
-    end else begin
+    end else if (join_entry || allocate) begin
       s1_status = TAG_MISS;
-    end
-  end
-
-  // RETRIED LOOKUPS
-  // Each partition's count of lookups answered with retry and not yet sent again. Once one
-  // partition's resends have been retried four times in a row, the bank is starving its resends
-  // rather than just full. Until every retried lookup has come back, the last free entry is then
-  // kept for the resend of the partition whose turn it is, and only while two are free can any
-  // lookup take one. The turn passes to the next partition once that partition's resend takes an
-  // entry or it owes nothing, so every partition with a resend takes one of every four entries
-  // given by turn. A partition whose own traffic keeps its resend back loses the turn after
-  // TURN_WAIT cycles with an entry free, so that it cannot hold the bank's free entries idle.
-  //
-  // The flag for two free entries is registered, and counts this cycle's entry taken, so that the
-  // entry choice gains only two gates.
-  localparam int          OWED_W    = $clog2(TRACKER_DEPTH + 1);
-  localparam logic [4:0]  TURN_WAIT = 5'd31;
-
-  logic [N_PARTITIONS-1:0][OWED_W-1:0] owed;
-  logic [N_PARTITIONS-1:0]             owing;
-  logic [N_PARTITIONS-1:0][1:0]        losses;           // resends retried in a row
-  logic                                starving;
-  logic                                several;          // two entries free after this edge
-  logic [1:0]                          turn;
-  logic                                turn_taken;
-  logic                                turn_pass;
-  logic [4:0]                          turn_wait;
-
-  always_comb begin
-    for (int p = 0; p < N_PARTITIONS; p++) begin
-      owing[p] = owed[p] != '0;
-    end
-  end
-
-  assign entitled = ~starving | several | (s1_resend & (s1_partition == turn));
-
-  always_ff @(posedge clk) begin
-    logic [3:0] free_count;
-
-    free_count = '0;
-    for (int e = 0; e < BANK_QUEUE; e++) begin
-      free_count = free_count + 4'(!entry_valid[e]);
-    end
-    several <= (free_count >= 4'd3) | ((free_count == 4'd2) & ~allocate);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owed <= '0;
-    end else if (s1_valid) begin
-      for (int p = 0; p < N_PARTITIONS; p++) begin
-        if (s1_partition == 2'(p) && retry && !s1_resend) begin
-          owed[p] <= owed[p] + OWED_W'(1);
-        end else if (s1_partition == 2'(p) && !retry && s1_resend) begin
-          owed[p] <= owed[p] - OWED_W'(1);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      losses <= '0;
-    end else if (s1_valid && s1_resend) begin
-      for (int p = 0; p < N_PARTITIONS; p++) begin
-        if (s1_partition == 2'(p) && !retry) begin
-          losses[p] <= '0;
-        end else if (s1_partition == 2'(p) && losses[p] != 2'd3) begin
-          losses[p] <= losses[p] + 2'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !(|owing)) begin
-      starving <= 1'b0;
-    end else if (s1_valid && s1_resend && retry && losses[s1_partition] == 2'd3) begin
-      starving <= 1'b1;
-    end
-  end
-
-  assign turn_taken = allocate & s1_resend & (s1_partition == turn);
-  assign turn_pass = starving & (~owing[turn] | turn_taken | (turn_wait == TURN_WAIT));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      turn <= '0;
-    end else if (turn_pass) begin
-      turn <= turn + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !starving || turn_pass) begin
-      turn_wait <= '0;
-    end else if (free_found) begin
-      turn_wait <= turn_wait + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(s1_valid && s1_resend && !owing[s1_partition]));   // a resend follows its retry
+    end else begin
+      s1_status = TAG_RETRY;
     end
   end
 
@@ -1202,11 +1091,9 @@ module dfu_tagbank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= '0;
+      room <= 1'b1;
     end else begin
-      for (int p = 0; p < N_PARTITIONS; p++) begin
-        room[p] <= free_found & (~starving | several | (turn == 2'(p)));
-      end
+      room <= free_found;
     end
   end
 

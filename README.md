@@ -130,7 +130,7 @@ by make. `make help` lists the targets.
 - `make bench-bad` runs the hazards, config, resets and errors runs on RTL patches from `tests/cases/`
   that the bench's fill-bound, lane, bank-lane and order checks must catch, each failing its run, so
   the config and resets cases go over those runs' ceilings, and `make bench-probe-bad`
-  does the same for the probed bench's checks. The bench is built with the RTL's 16 assertions
+  does the same for the probed bench's checks. The bench is built with the RTL's 15 assertions
   (Verilator `--assert`), and `make bench-assert-bad` shows two of the miss tracker's assertions
   stopping patched RTL: the pair assertion on a first fill slot offered as its beat lands, and the
   displaced-fill assertion on an urgent first slot taken after a displaced notice.
