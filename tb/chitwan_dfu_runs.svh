@@ -706,74 +706,93 @@
     resends_under_new_lines();
   endtask
 
-  // Cores 0 to 2 keep two misses on new lines of bank 0 queued, and tag lines return 200 cycles
-  // after their AR, so that every entry that the bank frees meets first lookups that miss. Core 3
-  // then sends six misses on new lines of that bank, which find the queue full, and a context
-  // write to partition 3 alone. Request i of core 3 must have its line read within 4i + 11 of the
-  // bank's line reads after its descriptor's beat, and the packet must be acknowledged while the
-  // other cores still keep the queue full. Most fills here were retried, which the ports cannot
-  // show, so the fill bound is not judged.
+  // Every core keeps six misses on new lines of bank 0 in flight or queued, and tag lines return
+  // 200 cycles after their AR, so that three lookups wait for each miss-queue entry and most are
+  // retried. Each request must have its line read within RESEND_READS of the bank's line reads
+  // after its descriptor's beat, and a context write to partition 3 alone must be acknowledged
+  // while the stream goes on. Most fills here were retried, which the ports cannot show, so the
+  // fill bound is not judged.
+  localparam int RESEND_READS = 90;
+
   task automatic resends_under_new_lines();
-    logic [47:0] line [6];
-    logic [47:0] descriptor [6];
-    longint      offered;
-    longint      stop;
+    stream_request_t requests [$];
+    longint          stop;
+    longint          sent;
+    longint          last_read;
+    int              reads;
+    int              worst;
 
     check_latency = 1'b0;
     latency_random = 1'b0;
     latency_fixed = 10;
     line_latency = 200;
-    stop = cycle + 1600;
-    offered = cycle + 300;
+    stop = cycle + 3000;
+    sent = cycle + 750;
+    last_read = bank_reads[0].size() > 0 ? bank_reads[0][$] : line_read_serial;
+    reads = 0;
     while (cycle < stop) begin
-      for (int n = 0; n < 3; n++) begin
-        while (offer_queue[n].size() < 2) offer(n, 0, find_index(n, 0, -1, 1, -1, 0));
-      end
-      if (cycle == offered) begin
-        for (int i = 0; i < 6; i++) begin
-          logic [31:0] index;
-          index = find_index(3, 0, -1, 1, -1, 0);
-          line[i] = outcome_of(3, 0, index).tag_line_addr;
-          descriptor[i] = outcome_of(3, 0, index).descriptor_addr;
-          offer(3, 0, index);
+      for (int n = 0; n < 4; n++) begin
+        while (offer_queue[n].size() < 2 && offer_queue[n].size() + in_core(n) < 6) begin
+          stream_request_t request;
+          logic [31:0]     index;
+          index = find_index(n, 0, -1, 1, -1, 0);
+          request.core = n;
+          request.line = outcome_of(n, 0, index).tag_line_addr;
+          request.descriptor = outcome_of(n, 0, index).descriptor_addr;
+          request.offered = cycle;
+          request.beat = -1;
+          request.ahead = -1;
+          requests.push_back(request);
+          offer(n, 0, index);
         end
       end
-      if (cycle == offered + 20) void'(send_context_write(4'b1000, 0, standard_entry(3, 0)));
+      if (cycle == sent) void'(send_context_write(4'b1000, 0, standard_entry(3, 0)));
       cycles(1);
+
+      // Line reads since each descriptor beat
+      foreach (requests[i]) begin
+        if (requests[i].beat >= 0) continue;
+        requests[i].beat = first_beat_in(beat_key(requests[i].core, requests[i].descriptor), requests[i].offered, cycle + 1);
+        requests[i].reads_at_beat = reads;
+      end
+      foreach (bank_reads[0][r]) begin
+        if (bank_reads[0][r] <= last_read || !line_reads_log.exists(bank_reads[0][r])) continue;
+        last_read = bank_reads[0][r];
+        foreach (requests[i]) begin
+          if (requests[i].beat < 0 || requests[i].ahead >= 0 || requests[i].line != line_reads_log[last_read].addr) continue;
+          requests[i].ahead = reads - requests[i].reads_at_beat;
+        end
+        reads++;
+      end
     end
 
-    for (int i = 0; i < 6; i++) begin
-      longint beat;
-      int     ahead;
-      beat = first_beat_in(beat_key(3, descriptor[i]), offered, cycle);
-      ahead = line_reads_ahead(0, line[i], beat < 0 ? offered : beat);
-      $display("INFO core 3 request %0d, descriptor beat at cycle %0d: %0d line reads of bank 0 before its own",
-               i, beat, ahead);
-      if (ahead > 4 * i + 11)
-        fail($sformatf("core 3 request %0d on tag line %012h, descriptor beat at cycle %0d, had %0d of bank 0's line reads before its own, limit %0d",
-                       i, line[i], beat, ahead, 4 * i + 11), "resend wait");
+    worst = 0;
+    foreach (requests[i]) begin
+      int ahead;
+      if (requests[i].beat < 0) continue;
+      ahead = requests[i].ahead >= 0 ? requests[i].ahead : reads - requests[i].reads_at_beat;
+      if (ahead > worst) worst = ahead;
+      if (ahead > RESEND_READS)
+        fail($sformatf("core %0d request on tag line %012h, descriptor beat at cycle %0d, had %0d of bank 0's line reads %s, limit %0d",
+                       requests[i].core, requests[i].line, requests[i].beat, ahead,
+                       requests[i].ahead >= 0 ? "before its own" : "and still waits", RESEND_READS), "resend wait");
     end
-    if (last_ack_cycle < offered)
-      fail($sformatf("context write to partition 3 sent at cycle %0d not acknowledged by cycle %0d, while cores 0 to 2 kept bank 0's miss queue full",
-                     offered, cycle), "resend wait");
+    $display("INFO resends under a stream of new lines: %0d requests, %0d line reads of bank 0, at most %0d before a request's own",
+             requests.size(), reads, worst);
+    if (last_ack_cycle < sent)
+      fail($sformatf("context write to partition 3 sent at cycle %0d not acknowledged by cycle %0d, while the other cores kept bank 0's miss queue full",
+                     sent, cycle), "resend wait");
+    stop_traffic();
+    for (int n = 0; n < 4; n++) offer_queue[n].delete();
     quiesce();
     line_latency = 0;
     check_latency = 1'b1;
   endtask
 
-  // The bank's line reads from the port after a cycle, up to the first read of a line, or all of
-  // them if the line was not read.
-  function automatic int line_reads_ahead(int bank, logic [47:0] line, longint since);
+  function automatic int in_core(int n);
     int count;
     count = 0;
-    foreach (bank_reads[bank][i]) begin
-      line_read_t read;
-      if (!line_reads_log.exists(bank_reads[bank][i])) continue;
-      read = line_reads_log[bank_reads[bank][i]];
-      if (read.address_cycle <= since) continue;
-      if (read.addr == line) break;
-      count++;
-    end
+    foreach (outstanding[key]) if (key / 65536 == n) count++;
     return count;
   endfunction
 

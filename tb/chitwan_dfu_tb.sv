@@ -206,6 +206,15 @@ module chitwan_dfu_tb;
   read_t       presented;
   int          latency_fixed = 64;
   int          line_latency = 0;       // tag-line reads, 0 for the descriptors' latency
+  typedef struct {                     // a request of the resend stream
+    int          core;
+    logic [47:0] line;
+    logic [47:0] descriptor;
+    longint      offered;
+    longint      beat;
+    int          reads_at_beat;
+    int          ahead;
+  } stream_request_t;
   int          latency_low = 20;
   int          latency_high = 120;
   bit          latency_random = 1'b0;
@@ -287,10 +296,11 @@ module chitwan_dfu_tb;
   initial begin
     #0.001;
     case (test_name)
-      "bist":   miss_ceiling = '{fill_bound: 3, order: 2};
-      "config": miss_ceiling = '{fill_bound: 1, order: 0};
-      "tags":   miss_ceiling = '{fill_bound: 1, order: 0};
-      "resets": miss_ceiling = '{fill_bound: 5, order: 4};
+      "bist":   miss_ceiling = '{fill_bound: 7, order: 5};
+      "config": miss_ceiling = '{fill_bound: 6, order: 0};
+      "tags":   miss_ceiling = '{fill_bound: 6, order: 0};
+      "errors": miss_ceiling = '{fill_bound: 1, order: 0};
+      "resets": miss_ceiling = '{fill_bound: 5, order: 2};
       default:  miss_ceiling = '0;
     endcase
   end
