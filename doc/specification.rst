@@ -324,11 +324,9 @@ comes round to every entry within 24 moves. The resend whose turn it is goes ahe
 resend of its partition, though never ahead of a first lookup. A retried lookup is thus sent again
 after at most three sends of its partition's other resends and then, at the latest, once each of
 the other 23 entries has had its turn. The bank takes a resend into a free entry like any other
-missing lookup, and a first lookup granted in the same cycle goes ahead of it.
-
-With the bench's stream of new lines (six misses of each core in flight on new lines of bank 0,
-200-cycle tag-line reads), at most 90 of the bank's line reads come between a request's descriptor
-beat and its own line read, while the stream goes on.
+missing lookup, and a first lookup granted in the same cycle goes ahead of it. Other missing
+lookups can therefore take every entry that frees, and the design sets no bound on the number of
+line reads that come before a retried lookup's own.
 
 Resent waiters. A waiter whose lookup was resent goes behind the bank's other stored waiters and the
 first waiter of the line in the beat register, since its fill is not held to the bound and has no

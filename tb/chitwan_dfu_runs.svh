@@ -712,6 +712,12 @@
   // after its descriptor's beat, and a context write to partition 3 alone must be acknowledged
   // while the stream goes on. Most fills here were retried, which the ports cannot show, so the
   // fill bound is not judged.
+  //
+  // RESEND_READS is empirical. The tracker sends a retried lookup again within a bounded number of
+  // its partition's other resends, but the bank gives a freed miss-queue entry to whichever missing
+  // lookup reaches it first, so the RTL sets no bound on the line reads ahead of a request's own.
+  // The limit lies between the 82 reads measured on seed 1 with the tracker's resend turn and the
+  // 109 of the earlier lowest-entry pick, whose requests were still waiting when the stream ended.
   localparam int RESEND_READS = 90;
 
   task automatic resends_under_new_lines();
