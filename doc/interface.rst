@@ -394,8 +394,11 @@ two partitions' lookups to one bank               round robin; a first lookup go
                                                   one
 full tag-bank miss queue                          a missing lookup is answered with retry, so hits
                                                   behind it pass
-resent lookup that joins a line with other        answered after every waiter of the bank that was
-waiters                                           not resent; its order against them is free
+resent lookup that joins a line with other        answered after the bank's waiters that were not
+waiters                                           resent, or after 63 of their answers once it is
+                                                  ready; its order against them is free
+several resends waiting in one partition          lowest tracker entry first; one that three others
+                                                  were sent past goes by a turn of the entries
 two responses ready in one partition              order is free; the requester ID tells them apart
 ================================================= ===================================================
 

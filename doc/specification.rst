@@ -201,7 +201,9 @@ landing or result first, then a notice. The fills of one tag line keep the bank'
 from the bank's pipeline keeps the place of the landing, except for a resent lookup, whose fill has
 no bound and goes last. The tracker counts up to two cycles since each entry's next response fell
 due, and two entries that are both that late keep their order. An entry whose lookup was sent again
-has no bound and gets a token only when no other entry wants one. A first slot that has waited two
+has no bound and gets a token only when no other entry wants one, until such an entry has wanted a
+token for 47 cycles in a row. Every resent entry then takes its place in the order by its result, as
+a bounded entry does, so its fill waits only for the entries placed before that result. A first slot that has waited two
 cycles goes ahead of every other token, except an entry with a known answer ordered before it, whose
 bound is no later.
 
@@ -312,11 +314,27 @@ requirements fix. Between partitions the group's order holds unless either lane 
 bench reports is the largest transfer edge less the completing beat, k and B(j) - b(j), so it is at
 most 13 while every fill meets its B(j).
 
-Resent waiters. A waiter whose lookup was sent again after a full miss queue is answered by its
-bank only in a cycle in which no other stored waiter can be answered, and a line's first waiter in
-the beat register goes ahead of it too. Its fill is not held to the bound and has no place in the
-bank lane, so an answer given to it in its line's turn would delay the waiters of the next lines
-past their b'.
+Retried lookups. A lookup that misses the directory while every miss-queue entry is taken, and that
+can join no entry of its line, is answered with retry. The partition then sends it again, as a
+resend, from its pick register in the cycle after it picked it in a cycle with ``tagr_room`` set.
+Waiting resends are picked lowest tracker entry first, except that a resend that three other resends
+of its partition were sent past goes by turn. A turn walks the tracker entries, moves on when the
+resend whose turn it is has been sent, and skips an entry that holds no such resend at once, so it
+comes round to every entry within 24 moves. The resend whose turn it is goes ahead of every other
+resend of its partition, though never ahead of a first lookup. A retried lookup is thus sent again
+after at most three sends of its partition's other resends and then, at the latest, once each of
+the other 23 entries has had its turn. The bank takes a resend into a free entry like any other
+missing lookup, and a first lookup granted in the same cycle goes ahead of it. Other missing
+lookups can therefore take every entry that frees, and the design sets no bound on the number of
+line reads that come before a retried lookup's own.
+
+Resent waiters. A waiter whose lookup was resent goes behind the bank's other stored waiters and the
+first waiter of the line in the beat register, since its fill is not held to the bound and has no
+place in the bank lane. Once the bank has given 63 answers to others while a resent waiter was
+ready, the resent waiter of the oldest line takes the next answer, so that a stream of lines cannot
+hold it back for ever. That answer takes the bank lane's place at its own edge, and the bounded
+answers behind it move by one edge. A resent waiter is thus answered within 64 of its bank's
+answers for each resent waiter ahead of it.
 
 Pipeline rules
 ~~~~~~~~~~~~~~

@@ -666,7 +666,7 @@ module dfu_tagbank
   logic [N_PARTITIONS-1:0]                 answer_free;
   logic [N_PARTITIONS-1:0]                 answer_load;
   logic                                    stored_any;
-  logic                                    stored_bounded; // a waiter that was not sent again is stored
+  logic                                    stored_first;   // a stored waiter goes ahead of the beat register
   logic                                    stored_use;     // the pick of this cycle is a stored waiter
   logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored_pick;
   logic [N_PARTITIONS-1:0]                 stored_target;
@@ -701,12 +701,23 @@ module dfu_tagbank
   end
 
   // STORED WAITERS
-  // A waiter whose lookup was sent again after a full miss queue is answered only when no other
-  // waiter can be, since its fill has no bound to meet and every answer it takes delays a later
-  // line's waiters.
+  // A waiter whose lookup was sent again after a retry goes behind the other stored waiters and
+  // the line in the beat register, since its fill has no bound to meet and every answer it takes
+  // delays a later line's waiters. Once the bank has given RESENT_PASSES answers to others while
+  // such a waiter was ready, the oldest line's resent waiter takes the next answer, so that a
+  // steady stream of lines cannot hold it back for ever.
+  localparam logic [5:0] RESENT_PASSES = 6'd63;
+
+  logic       bounded_ready;
+  logic       resent_ready;
+  logic       resent_first;
+  logic       resent_picked;
+  logic [5:0] resent_passed;
+
   always_comb begin
     logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] stored;
     logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] bounded;
+    logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] resent;
     logic [BANK_QUEUE-1:0][BANK_WAITERS-1:0] waiting;
     logic [BANK_QUEUE-1:0]                   holds;
     logic [BANK_QUEUE-1:0]                   oldest;
@@ -715,14 +726,25 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       stored = stored | pending[p];
     end
-    stored_bounded = 1'b0;
+    bounded_ready = 1'b0;
+    resent_ready = 1'b0;
     for (int e = 0; e < BANK_QUEUE; e++) begin
       for (int w = 0; w < BANK_WAITERS; w++) begin
         bounded[e][w] = stored[e][w] & ~entry_waiter[e][w].resend;
+        resent[e][w] = stored[e][w] & entry_waiter[e][w].resend;
       end
-      stored_bounded = stored_bounded | (|bounded[e] & (space[e] == 2'd0));
+      bounded_ready = bounded_ready | (|bounded[e] & (space[e] == 2'd0));
+      resent_ready = resent_ready | (|resent[e] & (space[e] == 2'd0));
     end
-    waiting = stored_bounded ? bounded : stored;
+    resent_first = resent_ready & (resent_passed == RESENT_PASSES);
+    stored_first = bounded_ready | resent_first;
+    if (resent_first) begin
+      waiting = resent;
+    end else if (bounded_ready) begin
+      waiting = bounded;
+    end else begin
+      waiting = stored;
+    end
     for (int e = 0; e < BANK_QUEUE; e++) begin
       holds[e] = |waiting[e] & (space[e] == 2'd0);
     end
@@ -747,6 +769,7 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       stored_target[p] = |(stored_pick & pending[p]);
     end
+    resent_picked = |(stored_pick & resent);
     for (int e = 0; e < BANK_QUEUE; e++) begin
       stored_extra[e] = '0;
       for (int w = 0; w < BANK_WAITERS; w++) begin
@@ -760,15 +783,15 @@ module dfu_tagbank
     for (int p = 0; p < N_PARTITIONS; p++) begin
       fresh_first_lane[p] = fresh_waiter[0].partition == 2'(p);
     end
-    fresh_direct = fill_known & ~stored_bounded & ~|answer_valid
+    fresh_direct = fill_known & ~stored_first & ~|answer_valid
                  & ~(s1_keeps_lane & (s1_partition == fresh_waiter[0].partition));
     fresh_second = fresh_direct & (fresh_count > COUNT_W'(1)) & (fresh_waiter[0].extra == 2'd0)
                  & ~fresh_waiter[1].resend;
     for (int p = 0; p < N_PARTITIONS; p++) begin
       fresh_target[p] = fresh_direct ? (fresh_waiter[1].partition == 2'(p)) : fresh_first_lane[p];
     end
-    fresh_pick = fill_known & ~stored_bounded & ~fresh_direct & (|(fresh_first_lane & answer_free));
-    stored_use = stored_bounded | (stored_any & ~fresh_pick & ~fresh_direct);
+    fresh_pick = fill_known & ~stored_first & ~fresh_direct & (|(fresh_first_lane & answer_free));
+    stored_use = stored_first | (stored_any & ~fresh_pick & ~fresh_direct);
     for (int p = 0; p < N_PARTITIONS; p++) begin
       answer_load[p] = stored_use ? (stored_target[p] & answer_free[p])
                                   : ((fresh_pick | fresh_second) & fresh_target[p]);
@@ -783,6 +806,14 @@ module dfu_tagbank
   logic stored_loaded;
 
   assign stored_loaded = stored_use & |(stored_target & answer_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (stored_loaded && resent_picked)) begin
+      resent_passed <= '0;
+    end else if (resent_ready && (|answer_load || fresh_direct) && resent_passed != RESENT_PASSES) begin
+      resent_passed <= resent_passed + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < BANK_QUEUE; e++) begin

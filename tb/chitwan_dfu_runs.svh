@@ -700,7 +700,107 @@
       end
     end
     quiesce();
+
+    // RESENDS UNDER A STREAM OF NEW LINES
+    phase("resends under a stream of new lines");
+    resends_under_new_lines();
   endtask
+
+  // Every core keeps six misses on new lines of bank 0 in flight or queued, and tag lines return
+  // 200 cycles after their AR, so that three lookups wait for each miss-queue entry and most are
+  // retried. Each request must have its line read within RESEND_READS of the bank's line reads
+  // after its descriptor's beat, and a context write to partition 3 alone must be acknowledged
+  // while the stream goes on. Most fills here were retried, which the ports cannot show, so the
+  // fill bound is not judged.
+  //
+  // RESEND_READS is empirical. The tracker sends a retried lookup again within a bounded number of
+  // its partition's other resends, but the bank gives a freed miss-queue entry to whichever missing
+  // lookup reaches it first, so the RTL sets no bound on the line reads ahead of a request's own.
+  // The limit lies between the 82 reads measured on seed 1 with the tracker's resend turn and the
+  // 109 of the earlier lowest-entry pick, whose requests were still waiting when the stream ended.
+  localparam int RESEND_READS = 90;
+
+  task automatic resends_under_new_lines();
+    stream_request_t requests [$];
+    longint          stop;
+    longint          sent;
+    longint          last_read;
+    int              reads;
+    int              worst;
+
+    check_latency = 1'b0;
+    latency_random = 1'b0;
+    latency_fixed = 10;
+    line_latency = 200;
+    stop = cycle + 3000;
+    sent = cycle + 750;
+    last_read = bank_reads[0].size() > 0 ? bank_reads[0][$] : line_read_serial;
+    reads = 0;
+    while (cycle < stop) begin
+      for (int n = 0; n < 4; n++) begin
+        while (offer_queue[n].size() < 2 && offer_queue[n].size() + in_core(n) < 6) begin
+          stream_request_t request;
+          logic [31:0]     index;
+          index = find_index(n, 0, -1, 1, -1, 0);
+          request.core = n;
+          request.line = outcome_of(n, 0, index).tag_line_addr;
+          request.descriptor = outcome_of(n, 0, index).descriptor_addr;
+          request.offered = cycle;
+          request.beat = -1;
+          request.ahead = -1;
+          requests.push_back(request);
+          offer(n, 0, index);
+        end
+      end
+      if (cycle == sent) void'(send_context_write(4'b1000, 0, standard_entry(3, 0)));
+      cycles(1);
+
+      // Line reads since each descriptor beat
+      foreach (requests[i]) begin
+        if (requests[i].beat >= 0) continue;
+        requests[i].beat = first_beat_in(beat_key(requests[i].core, requests[i].descriptor), requests[i].offered, cycle + 1);
+        requests[i].reads_at_beat = reads;
+      end
+      foreach (bank_reads[0][r]) begin
+        if (bank_reads[0][r] <= last_read || !line_reads_log.exists(bank_reads[0][r])) continue;
+        last_read = bank_reads[0][r];
+        foreach (requests[i]) begin
+          if (requests[i].beat < 0 || requests[i].ahead >= 0 || requests[i].line != line_reads_log[last_read].addr) continue;
+          requests[i].ahead = reads - requests[i].reads_at_beat;
+        end
+        reads++;
+      end
+    end
+
+    worst = 0;
+    foreach (requests[i]) begin
+      int ahead;
+      if (requests[i].beat < 0) continue;
+      ahead = requests[i].ahead >= 0 ? requests[i].ahead : reads - requests[i].reads_at_beat;
+      if (ahead > worst) worst = ahead;
+      if (ahead > RESEND_READS)
+        fail($sformatf("core %0d request on tag line %012h, descriptor beat at cycle %0d, had %0d of bank 0's line reads %s, limit %0d",
+                       requests[i].core, requests[i].line, requests[i].beat, ahead,
+                       requests[i].ahead >= 0 ? "before its own" : "and still waits", RESEND_READS), "resend wait");
+    end
+    $display("INFO resends under a stream of new lines: %0d requests, %0d line reads of bank 0, at most %0d before a request's own",
+             requests.size(), reads, worst);
+    if (last_ack_cycle < sent)
+      fail($sformatf("context write to partition 3 sent at cycle %0d not acknowledged by cycle %0d, while the other cores kept bank 0's miss queue full",
+                     sent, cycle), "resend wait");
+    stop_traffic();
+    for (int n = 0; n < 4; n++) offer_queue[n].delete();
+    quiesce();
+    line_latency = 0;
+    check_latency = 1'b1;
+  endtask
+
+  function automatic int in_core(int n);
+    int count;
+    count = 0;
+    foreach (outstanding[key]) if (key / 65536 == n) count++;
+    return count;
+  endfunction
 
   // ERRORS
   task automatic wait_answer(int n);

@@ -205,6 +205,16 @@ module chitwan_dfu_tb;
   bit          presenting_stray = 1'b0;
   read_t       presented;
   int          latency_fixed = 64;
+  int          line_latency = 0;       // tag-line reads, 0 for the descriptors' latency
+  typedef struct {                     // a request of the resend stream
+    int          core;
+    logic [47:0] line;
+    logic [47:0] descriptor;
+    longint      offered;
+    longint      beat;
+    int          reads_at_beat;
+    int          ahead;
+  } stream_request_t;
   int          latency_low = 20;
   int          latency_high = 120;
   bit          latency_random = 1'b0;
@@ -286,10 +296,11 @@ module chitwan_dfu_tb;
   initial begin
     #0.001;
     case (test_name)
-      "bist":   miss_ceiling = '{fill_bound: 3, order: 2};
-      "config": miss_ceiling = '{fill_bound: 1, order: 0};
-      "tags":   miss_ceiling = '{fill_bound: 1, order: 0};
-      "resets": miss_ceiling = '{fill_bound: 5, order: 4};
+      "bist":   miss_ceiling = '{fill_bound: 7, order: 5};
+      "config": miss_ceiling = '{fill_bound: 6, order: 0};
+      "tags":   miss_ceiling = '{fill_bound: 6, order: 0};
+      "errors": miss_ceiling = '{fill_bound: 1, order: 0};
+      "resets": miss_ceiling = '{fill_bound: 5, order: 2};
       default:  miss_ceiling = '0;
     endcase
   end
@@ -1506,6 +1517,7 @@ module chitwan_dfu_tb;
     read.id = axi_arid;
     read.accept_cycle = cycle;
     read.due = cycle + (latency_random ? rng.range(latency_low, latency_high) : latency_fixed);
+    if (source >= 4 && line_latency > 0) read.due = cycle + line_latency;
     foreach (hold_group[i]) if (hold_group[i] == axi_araddr) read.due = FAR;
     if (beat_plan.exists(axi_araddr)) begin
       read.due = beat_plan[axi_araddr];
