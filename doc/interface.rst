@@ -362,8 +362,8 @@ five or more requests for one descriptor          an entry holds four requesters
                                                   such requests), ``req_ready`` then stays low until
                                                   the fill has answered one of the four, and the
                                                   fifth is answered after them
-request for a descriptor whose fill is being      the request misses and joins the entry or reads
-written                                           again; either way it gets the same descriptor,
+request for a descriptor being filled             the request misses and joins the entry or reads
+                                                  again; either way it gets the same descriptor,
                                                   and whether a second read is issued is free
 fill and hit on one set                           the hit returns the whole old line or misses,
                                                   never data of another descriptor
@@ -381,8 +381,8 @@ invalidate tags or set tag base, cached lines     all partitions and both banks 
                                                   are clear, then the packet is acknowledged
 BIST start and traffic                            every port closes, traffic in flight completes,
                                                   then the macros are tested
-BIST start and a packet in progress, one whose   the packet completes first: its remaining beats
-header has been taken                             are taken as they come, its change is applied
+BIST start during a packet past its header        the packet completes first: its remaining beats
+                                                  are taken as they come, its change is applied
                                                   before the March that sets done, and the link
                                                   closes after its last beat
 command beat during a BIST run                    held until the ports reopen
@@ -394,8 +394,8 @@ two partitions' lookups to one bank               round robin; a first lookup go
                                                   one
 full tag-bank miss queue                          a missing lookup is answered with retry, so hits
                                                   behind it pass
-resent lookup that joins a line with other        answered after the bank's waiters that were not
-waiters                                           resent, or after 63 of their answers once it is
+resent lookup joining a line with waiters         answered after the bank's waiters that were not
+                                                  resent, or after 63 of their answers once it is
                                                   ready; its order against them is free
 several resends waiting in one partition          lowest tracker entry first; one that three others
                                                   were sent past goes by a turn of the entries
