@@ -52,6 +52,12 @@ to others (commits f7577bd and 8d8b1c8). In the tags run's stream of new lines a
 at most 82 of its bank's line reads, against 109 and still waiting before, and the bench's limit of
 90 is empirical. The bank still gives a freed miss-queue entry to whichever missing lookup reaches
 it first, so no bound on a resend's wait follows from the RTL, and that part of the fault is open.
+Neither release comes into play in any bench run on seed 1 (the tracker's wait count peaks at 4 of
+47 and the bank's at 5 of 63), so both are untested. By reading, a release during a backlog puts the
+resent fills at their old result, ahead of bounded fills already due, which the specification's
+partition lane rule for a retried fill does not allow; a directed test is needed before either rule
+changes. The workload run on seed 2 misses one lane bound, on a fill whose lookup its bank retried
+(the probed bench exempts it), on this RTL and the one before.
 Runs P34 and P35 place the RTL before the answer-order repair, P36 and P37 the RTL before the resend
 repair, and P38 this commit's partition, none of them routed. The routed
 partition of run P33 comes from the RTL of commit 5dc5803: 20 rounds of detailed routing leave 10 markers, two of them M2 shorts in the miss tracker,
