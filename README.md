@@ -27,12 +27,14 @@ specification exempts a fill that its bank retried, but no top-level port shows 
 bench holds every such fill to the checks. The probed bench (`make bench-probe`), which sees the
 bank's retries, passes the bist, tags and resets runs on the RTL of the resend repair, and traces
 three of the fill-bound misses in config and errors to the tracker's order rules. The resend repair
-raised the counts from 10 fills and 6 groups, mostly with fills that their bank retried. The top's
-coverage (99.08% of lines, 96.85% of branches) and mutants (26 of 30 drawn over all modules and 17
-of 20 in control logic) passed in CI on the RTL before the resend repair. The
+raised the counts from 10 fills and 6 groups, mostly with fills that their bank retried. With every
+run passing, the top's coverage and mutants are judged in CI, and on this RTL both pass: 98.96% of
+lines and 96.79% of branches, and 26 of 30 mutants drawn over all modules and 18 of 20 in control
+logic. The
 partition's checks pass on its bench runs (workload, hazards, stalls, macros and corners), with its
-coverage (99.19% of lines, 97.41% of branches, CI on this commit), and its mutants pass on the RTL
-before the answer-order repair (27 of 30, and 15 of 20 in control logic).
+coverage (98.95% of lines, 97.25% of branches, CI on the RTL of the resend repair, which leaves the
+tracker's release of resent fills uncovered), and its mutants pass on the RTL before the
+answer-order repair (27 of 30, and 15 of 20 in control logic).
 
 The RTL was frozen for layout at commit a9181b9 and changed after it, each time because the bench
 failed: the tag bank's notice a cycle ahead, fills in bound order and join reports (commits ba00c14
