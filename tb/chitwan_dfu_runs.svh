@@ -738,7 +738,7 @@
     reads = 0;
     while (cycle < stop) begin
       for (int n = 0; n < 4; n++) begin
-        while (offer_queue[n].size() < 2 && offer_queue[n].size() + in_core(n) < 6) begin
+        while (offer_queue[n].size() < 2 && offer_queue[n].size() + core_in_flight(n) < 6) begin
           stream_request_t request;
           logic [31:0]     index;
           index = find_index(n, 0, -1, 1, -1, 0);
@@ -794,13 +794,6 @@
     line_latency = 0;
     check_latency = 1'b1;
   endtask
-
-  function automatic int in_core(int n);
-    int count;
-    count = 0;
-    foreach (outstanding[key]) if (key / 65536 == n) count++;
-    return count;
-  endfunction
 
   // ERRORS
   task automatic wait_answer(int n);
