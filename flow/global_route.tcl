@@ -1,14 +1,14 @@
 # LAYER ADJUSTMENTS
 # Signals and clocks stay on the layers that the floorplan set, M2 to M5 in the partition, and the
-# database keeps. The M5 and M6 supply straps are obstructions to the router. With 0.5 on M2 and 0.4
-# on M3, run P21 routed to one marker, but main's larger partition (run P28) then needed all 50 rounds
-# and read -1538.6 ps from detoured reset wires. With 0.4 and 0.3, run P31's repaired partition routed
-# afresh at -516.9 ps and -87.2 ps of hold, from tracker nets and gated clock leaves stretched to ten
-# times their length around the tracker, while 0.3 and 0.2 gave -59.7 ps and -15.7 ps after 11
-# rounds. Detailed routing then starts with more markers on M2 and M3 (34,800 after the first round
-# at 0.25 on every layer, against 27,990 for P21).
+# database keeps. The M5 and M6 supply straps are obstructions to the router. The miss tracker below
+# the north edge is the partition's densest routing, and where its gcells run out the router takes
+# nets round it, up to ten times their pins' span, without reporting overflow. With 0.3 on M2 and 0.2
+# on M3, P38's placement routed at -398.4 ps with ideal clocks, and at -151.1 ps with 0.2 and 0.1
+# (run P39); on P38's tree the repair on global routes then ended at -36.5 ps against -104.1 ps, and
+# the route stage's fresh route read -131.1 ps against -513.9 ps. Detailed routing starts with more
+# demand on M2 and M3 than at P33's 0.3 and 0.2, which P21's 0.5 and 0.4 had eased.
 set tech [ord::get_db_tech]
-foreach {layer adjustment} {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+foreach {layer adjustment} {M2 0.2 M3 0.1 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
   set routing_level [[$tech findLayer $layer] getRoutingLevel]
   if {$routing_level >= [$block getMinRoutingLayer] && $routing_level <= [$block getMaxRoutingLayer]} {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -87,11 +87,11 @@ the R data once for each column of partitions, and a synthesis that maps registe
 before the memory passes (commit 80fca99). T27 routes T25's tree with the route stage of commit
 029f98d. P23 lays out the frozen RTL (commit a9181b9), P25 the RTL of commit 142a134, P26 that of
 commit 89283b8, P27, P28 and T32 that of commit 9d32fe7, P29 that of commit 4a4c030, which adds
-the notice hold, P30 and P31 that of commit 6e61ba8, which shortens the token pick, and P32 that of commit 5dc5803, which adds the displaced-notice rule. P33 routes P32, and T37 places its top on P33's views. P34 places the RTL of commit 9bbb4c3, with the round-robin reads and the null-fill repair, and P35 that of commit dc64025, with the BIST repairs. P37 takes the RTL of commit 2a61f3e to global routing, and P38 this commit's partition RTL (the resend turn of commit f7577bd). Bench figures are from the RTL and the bench of this commit.
+the notice hold, P30 and P31 that of commit 6e61ba8, which shortens the token pick, and P32 that of commit 5dc5803, which adds the displaced-notice rule. P33 routes P32, and T37 places its top on P33's views. P34 places the RTL of commit 9bbb4c3, with the round-robin reads and the null-fill repair, and P35 that of commit dc64025, with the BIST repairs. P37 takes the RTL of commit 2a61f3e to global routing, and P38 this commit's partition RTL (the resend turn of commit f7577bd). P39 takes P38's placement and tree through global routing with the router's eased layer adjustments. Bench figures are from the RTL and the bench of this commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -46.3 ps on the RTL of commit f7577bd (-58.7 ps on rst_n with the flow's 60 ps margin), and -513.9 ps on a fresh global route of it with detoured tracker nets (P38), against -132.1 ps on that of commit 2a61f3e (P37); -35.2 ps on the RTL of commit 9bbb4c3, -37.1 ps on that of commit 5dc5803, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top +1.4 ps on that of commit 5dc5803 (P33's views, T37), -8.4 ps on interim views (T35), -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition after the tree -29.9 ps on the RTL of commit 9bbb4c3; on global routes -36.7 ps at the end of setup repair and -87.1 ps on the route stage's fresh route on that of commit 5dc5803, -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -99.4 ps on the RTL of commit 5dc5803 and -116.4 ps on that of commit 142a134 (sign-off); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P38, P37, P34, P33, P32, P30, P29, P27, P25, T37, T35, T32, T31, P31, P28c, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | placed, ideal clocks: partition -46.3 ps on the RTL of commit f7577bd (-58.7 ps on rst_n with the flow's 60 ps margin), and -513.9 ps on a fresh global route of it with detoured tracker nets (P38), -131.1 ps with the global router's eased layer adjustments on the same tree (P39), against -132.1 ps on that of commit 2a61f3e (P37); -35.2 ps on the RTL of commit 9bbb4c3, -37.1 ps on that of commit 5dc5803, -35.8 ps before the displaced notice, -52.8 ps before the shorter token pick, -41.5 ps before the notice hold, -20.7 ps on that of commit 142a134, top +1.4 ps on that of commit 5dc5803 (P33's views, T37), -8.4 ps on interim views (T35), -57.6 ps on that of commit 9d32fe7 (interim views) and -7.4 ps on that of commit 142a134; partition after the tree -29.9 ps on the RTL of commit 9bbb4c3; on global routes -36.7 ps at the end of setup repair and -87.1 ps on the route stage's fresh route on that of commit 5dc5803, -59.7 ps (the route stage's fresh route with eased layer adjustments, commit 6e61ba8) and -253.2 ps (stage report with the balanced tree, commit 9d32fe7); routed partition -99.4 ps on the RTL of commit 5dc5803 and -116.4 ps on that of commit 142a134 (sign-off); routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P39, P38, P37, P34, P33, P32, P30, P29, P27, P25, T37, T35, T32, T31, P31, P28c, T27 | open |
 | hold at FF | 8 ps uncertainty | -44.3 ps on the routed partition of commit 5dc5803's RTL, -25.3 ps on that of commit 142a134, -40.8 ps on the routed top (sign-off) | P33, P25, T27 | open |
 | clock skew | at most 30 ps a level | 98.7 ps in the routed partition of commit 5dc5803's RTL, 112.0 ps in that of commit 142a134, 193.4 ps at the top (sign-off) | P33, P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
