@@ -95,7 +95,7 @@ the notice hold, P30 and P31 that of commit 6e61ba8, which shortens the token pi
 | hold at FF | 8 ps uncertainty | -44.3 ps on the routed partition of commit 5dc5803's RTL, -25.3 ps on that of commit 142a134, -40.8 ps on the routed top (sign-off) | P33, P25, T27 | open |
 | clock skew | at most 30 ps a level | 98.7 ps in the routed partition of commit 5dc5803's RTL, 112.0 ps in that of commit 142a134, 193.4 ps at the top (sign-off) | P33, P25, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
-| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 10 fills over their bound in the bist, config, tags and resets runs (3, 1, 1 and 5), which the bench holds to those counts | bench | open |
+| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 25 fills over their bound in the bist, config, tags, errors and resets runs (7, 6, 6, 1 and 5) and 7 completion groups out of order in the bist and resets runs (5 and 2), which the bench holds to those counts | bench | open |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.255 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.6% after placement on the RTL of commit 9bbb4c3; 57.5% after placement and 63.8% routed on that of commit 5dc5803, 57.3% and 64.3% on that of commit 142a134 | P34, P32, P33, P25 | met |
 | top channels | at most 8 um | widest 7.968 um on main's top (T37 and T35), 7.962 um on that of commit 9d32fe7 (tag bank 0 to the partition below it) | T37, T35, T32, floorplan check | met at placement |
