@@ -4,9 +4,9 @@
 # the north edge is the partition's densest routing, and where its gcells run out the router takes
 # nets round it, up to ten times their pins' span, without reporting overflow. With 0.3 on M2 and 0.2
 # on M3, P38's placement routed at -398.4 ps with ideal clocks, and at -151.1 ps with 0.2 and 0.1
-# (run P39); on P38's tree the repair on global routes then ended at -36.5 ps against -104.1 ps, and
-# the route stage's fresh route read -131.1 ps against -513.9 ps. Detailed routing starts with more
-# demand on M2 and M3 than at P33's 0.3 and 0.2, which P21's 0.5 and 0.4 had eased.
+# (run P39), and the route stage's fresh route on P38's tree at -131.1 ps against -513.9 ps. Detailed
+# routing has not been run at these values. It gets more demand on M2 and M3 than at 0.3 and 0.2,
+# with which P33 routed to 10 markers.
 set tech [ord::get_db_tech]
 foreach {layer adjustment} {M2 0.2 M3 0.1 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
   set routing_level [[$tech findLayer $layer] getRoutingLevel]
