@@ -701,98 +701,189 @@
     end
     quiesce();
 
-    // RESENDS UNDER A STREAM OF NEW LINES
-    phase("resends under a stream of new lines");
-    resends_under_new_lines();
+    // RESENDS UNDER STREAMS OF NEW LINES
+    resend_scale = 1;
+    void'($value$plusargs("resend_scale=%d", resend_scale));
+    phase("resends under the sustained workload with slow tag lines");
+    resend_stream(RESEND_WORKLOAD, 12000 * resend_scale, 64, 500);
+    phase("resends under new lines of bank 0");
+    resend_stream(RESEND_BANK0, 24000 * resend_scale, 10, 200);
+    phase("resends under new lines of both banks");
+    resend_stream(RESEND_BOTH, 6000 * resend_scale, 10, 40);
   endtask
 
-  // Every core keeps six misses on new lines of bank 0 in flight or queued, and tag lines return
-  // 200 cycles after their AR, so that three lookups wait for each miss-queue entry and most are
-  // retried. Each request must have its line read within RESEND_READS of the bank's line reads
-  // after its descriptor's beat, and a context write to partition 3 alone must be acknowledged
-  // while the stream goes on. Most fills here were retried, which the ports cannot show, so the
-  // fill bound is not judged.
+  // Each stream keeps two requests queued at every core and records, for every request on a tag
+  // line never read before, the line reads of that line's bank from its descriptor's beat to its
+  // line's own read. Most of these lookups find the miss queue full and are retried, which the
+  // ports cannot show, so the fill bound is not judged. The specification bounds a retried
+  // lookup's wait in line reads and not in time, so a core's input may stay closed for up to the
+  // stream's length, while its partition waits for a kept entry or drains for a context write.
   //
-  // RESEND_READS is empirical. The tracker sends a retried lookup again within a bounded number of
-  // its partition's other resends, but the bank gives a freed miss-queue entry to whichever missing
-  // lookup reaches it first, so the RTL sets no bound on the line reads ahead of a request's own.
-  // The limit lies between the 82 reads measured on seed 1 with the tracker's resend turn and the
-  // 109 of the earlier lowest-entry pick, whose requests were still waiting when the stream ended.
-  localparam int RESEND_READS = 90;
+  // The specification's limit, counting the line's own read, from the kept entries' bound.
+  localparam int RESEND_READS = 309;
 
-  task automatic resends_under_new_lines();
+  typedef enum int {
+    RESEND_WORKLOAD,   // hits on 64 cached descriptors, a fifth misses, one miss in five on a new line
+    RESEND_BANK0,      // every request on a new line of bank 0, a context write a third of the way in
+    RESEND_BOTH        // every request on a new line of either bank
+  } resend_load_t;
+
+  int resend_scale = 1;   // stream length factor, 1 in every configured run
+
+  task automatic resend_stream(resend_load_t load, int length, int descriptor_latency, int tag_latency);
     stream_request_t requests [$];
+    int              open_line [logic [47:0]];
+    longint          last_read [2];
+    int              reads [2];
+    int              request_bank [$];
+    int              before_beat [$];
+    offer_t          hot [4][$];
     longint          stop;
     longint          sent;
-    longint          last_read;
-    int              reads;
-    int              worst;
+    longint          drain;
+    int              worst_reads;
+    longint          worst_edges;
+    int              waiting;
+    int              sent_id;
+    string           name;
+    string           key;
 
+    case (load)
+      RESEND_WORKLOAD: begin name = "the sustained workload"; key = "workload"; end
+      RESEND_BANK0:    begin name = "new lines of bank 0"; key = "bank0"; end
+      default:         begin name = "new lines of both banks"; key = "both"; end
+    endcase
     check_latency = 1'b0;
+    max_input_wait = length;
     latency_random = 1'b0;
-    latency_fixed = 10;
-    line_latency = 200;
-    stop = cycle + 3000;
-    sent = cycle + 750;
-    last_read = bank_reads[0].size() > 0 ? bank_reads[0][$] : line_read_serial;
-    reads = 0;
-    while (cycle < stop) begin
+    latency_fixed = descriptor_latency;
+    line_latency = tag_latency;
+    if (load == RESEND_WORKLOAD) begin
+      stop_traffic();
+      quiesce();
       for (int n = 0; n < 4; n++) begin
-        while (offer_queue[n].size() < 2 && offer_queue[n].size() + core_in_flight(n) < 6) begin
-          stream_request_t request;
-          logic [31:0]     index;
-          index = find_index(n, 0, -1, 1, -1, 0);
-          request.core = n;
-          request.line = outcome_of(n, 0, index).tag_line_addr;
-          request.descriptor = outcome_of(n, 0, index).descriptor_addr;
-          request.offered = cycle;
-          request.beat = -1;
-          request.ahead = -1;
-          requests.push_back(request);
-          offer(n, 0, index);
+        for (int i = 0; i < pool[n].size() && hot[n].size() < 64; i++) begin
+          if (!outcome_of(n, 0, pool[n][i].index).null_response) hot[n].push_back(pool[n][i]);
+        end
+        foreach (hot[n][i]) offer(n, 0, hot[n][i].index);
+      end
+      quiesce();
+    end
+    for (int b = 0; b < 2; b++) begin
+      last_read[b] = bank_reads[b].size() > 0 ? bank_reads[b][$] : line_read_serial;
+      reads[b] = 0;
+    end
+    stop = cycle + length;
+    sent = load == RESEND_BANK0 ? cycle + length / 3 : -1;
+    sent_id = -1;
+    drain = 0;
+    waiting = 0;
+    while (cycle < stop || waiting > 0) begin
+      if (cycle < stop) begin
+        for (int n = 0; n < 4; n++) begin
+          while (offer_queue[n].size() < 2) begin
+            logic [31:0] index;
+            bit          tracked;
+            tracked = 1'b1;
+            if (load == RESEND_WORKLOAD && rng.chance(800)) begin
+              int choice;
+              choice = int'(rng.next() % 32'(hot[n].size()));
+              index = hot[n][choice].index;
+              tracked = 1'b0;
+            end else if (load == RESEND_WORKLOAD && !rng.chance(200)) begin
+              index = find_index(n, 0, -1, 0);
+              tracked = 1'b0;
+            end else begin
+              index = find_index(n, 0, -1, 1, -1, load == RESEND_BANK0 ? 0 : -1);
+            end
+            if (tracked) begin
+              stream_request_t request;
+              request.core = n;
+              request.line = outcome_of(n, 0, index).tag_line_addr;
+              request.descriptor = outcome_of(n, 0, index).descriptor_addr;
+              request.offered = cycle;
+              request.beat = -1;
+              request.ahead = -1;
+              open_line[request.line] = requests.size();
+              before_beat.push_back(requests.size());
+              request_bank.push_back(int'(outcome_of(n, 0, index).page[6]));
+              requests.push_back(request);
+              waiting++;
+            end
+            offer(n, 0, index);
+          end
+        end
+        if (cycle == sent) sent_id = send_context_write(4'b1000, 0, standard_entry(3, 0));
+      end else begin
+        drain++;
+        if (drain > 20000) begin
+          fail($sformatf("%0d requests of the stream under %s still wait for their line read 20000 cycles after it", waiting, name), "resend wait");
+          break;
         end
       end
-      if (cycle == sent) void'(send_context_write(4'b1000, 0, standard_entry(3, 0)));
       cycles(1);
 
-      // Line reads since each descriptor beat
-      foreach (requests[i]) begin
-        if (requests[i].beat >= 0) continue;
+      // Descriptor beats and line reads
+      for (int k = before_beat.size() - 1; k >= 0; k--) begin
+        int i;
+        i = before_beat[k];
         requests[i].beat = first_beat_in(beat_key(requests[i].core, requests[i].descriptor), requests[i].offered, cycle + 1);
-        requests[i].reads_at_beat = reads;
+        requests[i].reads_at_beat = reads[request_bank[i]];
+        if (requests[i].beat >= 0) before_beat.delete(k);
       end
-      foreach (bank_reads[0][r]) begin
-        if (bank_reads[0][r] <= last_read || !line_reads_log.exists(bank_reads[0][r])) continue;
-        last_read = bank_reads[0][r];
-        foreach (requests[i]) begin
-          if (requests[i].beat < 0 || requests[i].ahead >= 0 || requests[i].line != line_reads_log[last_read].addr) continue;
-          requests[i].ahead = reads - requests[i].reads_at_beat;
+      for (int b = 0; b < 2; b++) begin
+        int first;
+        first = bank_reads[b].size();
+        while (first > 0 && bank_reads[b][first - 1] > last_read[b]) first--;
+        for (int r = first; r < bank_reads[b].size(); r++) begin
+          longint serial;
+          serial = bank_reads[b][r];
+          last_read[b] = serial;
+          if (!line_reads_log.exists(serial)) continue;
+          if (open_line.exists(line_reads_log[serial].addr)) begin
+            int i;
+            i = open_line[line_reads_log[serial].addr];
+            open_line.delete(line_reads_log[serial].addr);
+            if (requests[i].beat < 0)
+              fail($sformatf("core %0d line %012h read before its descriptor's beat", requests[i].core, requests[i].line), "resend wait");
+            requests[i].ahead = reads[b] - requests[i].reads_at_beat;
+            requests[i].beat = line_reads_log[serial].address_cycle - requests[i].beat;
+            waiting--;
+          end
+          reads[b]++;
         end
-        reads++;
       end
     end
 
-    worst = 0;
+    // The beat field now holds the edges from the descriptor's beat to the line's AR.
+    worst_reads = 0;
+    worst_edges = 0;
     foreach (requests[i]) begin
-      int ahead;
-      if (requests[i].beat < 0) continue;
-      ahead = requests[i].ahead >= 0 ? requests[i].ahead : reads - requests[i].reads_at_beat;
-      if (ahead > worst) worst = ahead;
-      if (ahead > RESEND_READS)
-        fail($sformatf("core %0d request on tag line %012h, descriptor beat at cycle %0d, had %0d of bank 0's line reads %s, limit %0d",
-                       requests[i].core, requests[i].line, requests[i].beat, ahead,
-                       requests[i].ahead >= 0 ? "before its own" : "and still waits", RESEND_READS), "resend wait");
+      if (requests[i].ahead < 0) continue;
+      if (requests[i].ahead > worst_reads) worst_reads = requests[i].ahead;
+      if (requests[i].beat > worst_edges) worst_edges = requests[i].beat;
+      if (requests[i].ahead + 1 > RESEND_READS)
+        fail($sformatf("core %0d request on tag line %012h had its line read as bank %0d's read %0d after its descriptor's beat, limit %0d",
+                       requests[i].core, requests[i].line, request_bank[i], requests[i].ahead + 1, RESEND_READS), "resend wait");
     end
-    $display("INFO resends under a stream of new lines: %0d requests, %0d line reads of bank 0, at most %0d before a request's own",
-             requests.size(), reads, worst);
-    if (last_ack_cycle < sent)
-      fail($sformatf("context write to partition 3 sent at cycle %0d not acknowledged by cycle %0d, while the other cores kept bank 0's miss queue full",
-                     sent, cycle), "resend wait");
+    $display("INFO resends under %s: %0d requests on new lines over %0d cycles, %0d and %0d line reads of banks 0 and 1",
+             name, requests.size(), length, reads[0], reads[1]);
+    $display("FIGURE resend_reads_%s %0d", key, worst_reads + 1);
+    $display("FIGURE resend_edges_%s %0d", key, worst_edges);
+    if (load == RESEND_BANK0) begin
+      if (last_ack_cycle < sent)
+        fail($sformatf("context write to partition 3 sent at cycle %0d not acknowledged by cycle %0d, while the other cores kept bank 0's miss queue full",
+                       sent, cycle), "resend wait");
+      else
+        $display("INFO context write to partition 3 sent at cycle %0d, acknowledged %0d cycles later", sent, last_ack_cycle - sent);
+    end
     stop_traffic();
     for (int n = 0; n < 4; n++) offer_queue[n].delete();
     quiesce();
     line_latency = 0;
+    latency_fixed = 64;
     check_latency = 1'b1;
+    max_input_wait = 3000;
   endtask
 
   // ERRORS

@@ -389,6 +389,7 @@ module chitwan_dfu_tb;
       "workload": limit_us = 40.0;
       "bist":     limit_us = 120.0;
       "macros":   limit_us = 60.0;
+      "tags":     limit_us = 100.0;
       "resets":   limit_us = 80.0;
       default:    limit_us = 40.0;
     endcase
