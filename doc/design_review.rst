@@ -150,8 +150,11 @@ sign-off's IR check needs the workload run's activity and that run fails.
        hit behind it for a whole line read, about 60 edges.
      - medium
      - A lookup that finds no queue room is answered with retry, and the partition resends it when
-       the bank signals room, behind first lookups.
-     - ``test=tags`` (full queue after a tag invalidate); message model
+       the bank signals room, behind first lookups. Once 96 entries have been taken while a
+       retried lookup waits, the bank keeps free entries for the lookups then retried, so other
+       lookups take at most 286 entries before a retried one takes its own.
+     - ``test=tags`` (full queue after a tag invalidate, and the three resend streams); message
+       model
    * - DR-20
      - The plan's port table gives a 7-bit AXI ID, but 24 tracker entries need 5 slot bits beside 3
        source bits.

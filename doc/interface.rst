@@ -284,9 +284,9 @@ port                   width dir    description
 ``tagr_slot``          10    in     bits 5b+4:5b, the entry answered by bank b
 ``tagr_status``        4     in     bits 2b+1:2b, result code of bank b
 ``tagr_tag``           8     in     bits 4b+3:4b, the region tag (with status 0)
-``tagr_room``          2     in     bit b: bank b's miss queue can take a resent lookup; high in
-                                    at most one cycle of four, and never while a resend of this
-                                    partition is in the crossbar
+``tagr_room``          2     in     bit b: bank b's miss queue has an entry that a resend of this
+                                    partition may take; high in at most one cycle of four, and
+                                    never while a resend of this partition is in the crossbar
 ``tagr_notice``        2     in     bit b: bank b announces a final result for an entry
 ``tagr_notice_slot``   10    in     bits 5b+4:5b, the entry announced by bank b
 ``tagu_valid``         1     out    a request joined an entry whose lookup was sent and whose
@@ -390,15 +390,20 @@ R beat with an ID that has nothing in flight      accepted and dropped
 AXI error on a descriptor read                    null for every requester of that entry
 AXI error on a tag-line read                      null for every descriptor waiting on the line; the
                                                   line is not cached
-two partitions' lookups to one bank               round robin; a first lookup goes ahead of a resent
-                                                  one
+two partitions' lookups to one bank               first lookups by partition, then resent ones in
+                                                  round robin; either takes a free entry only while
+                                                  the bank keeps none for retried lookups
 full tag-bank miss queue                          a missing lookup is answered with retry, so hits
                                                   behind it pass
+lookups retried while a bank keeps entries        the kept set's resends take the free entries in any
+                                                  order; later retries wait for the next set, each
+                                                  within 286 entries that others take
 resent lookup joining a line with waiters         answered after the bank's waiters that were not
                                                   resent, or after 63 of their answers once it is
                                                   ready; its order against them is free
 several resends waiting in one partition          lowest tracker entry first; one that three others
-                                                  were sent past goes by a turn of the entries
+                                                  were sent past goes by its bank's turn of the
+                                                  entries
 two responses ready in one partition              order is free; the requester ID tells them apart
 ================================================= ===================================================
 

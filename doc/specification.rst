@@ -318,15 +318,33 @@ Retried lookups. A lookup that misses the directory while every miss-queue entry
 can join no entry of its line, is answered with retry. The partition then sends it again, as a
 resend, from its pick register in the cycle after it picked it in a cycle with ``tagr_room`` set.
 Waiting resends are picked lowest tracker entry first, except that a resend that three other resends
-of its partition were sent past goes by turn. A turn walks the tracker entries, moves on when the
-resend whose turn it is has been sent, and skips an entry that holds no such resend at once, so it
-comes round to every entry within 24 moves. The resend whose turn it is goes ahead of every other
-resend of its partition, though never ahead of a first lookup. A retried lookup is thus sent again
-after at most three sends of its partition's other resends and then, at the latest, once each of
-the other 23 entries has had its turn. The bank takes a resend into a free entry like any other
-missing lookup, and a first lookup granted in the same cycle goes ahead of it. Other missing
-lookups can therefore take every entry that frees, and the design sets no bound on the number of
-line reads that come before a retried lookup's own.
+of its partition were sent past goes by its bank's turn. Each bank's turn walks the tracker entries,
+moves on when the resend to that bank whose turn it is has been sent, and skips at once an entry
+that holds no such resend, so it comes round to every entry within 24 moves. The resend whose turn
+it is goes ahead of every other resend of its partition, though never ahead of a first lookup, and
+when both banks' turns hold a ready resend they go first in alternation. A retried lookup is thus
+sent again after at most three sends of its partition's other resends and then, at the latest, once
+each of the other 23 entries has had its bank's turn. A resend that waits for one bank's room
+therefore never holds back the other bank's resends.
+
+Kept entries. A bank marks every lookup that it answers with retry, by partition and tracker entry,
+until it answers a lookup of that entry otherwise. While no entry is kept, a free entry goes to the
+first missing lookup that reaches it, and the bank counts the entries taken while any mark stands.
+At the 96th it takes the marked lookups as its kept set. Until each of them has been answered
+otherwise, a free entry goes only to a resend in the set, ``tagr_room`` for that bank is shown only
+to the set's partitions, and every other missing lookup is answered with retry. Once the set has
+been served the count starts again. At most 96 lookups are marked at once, one for each tracker entry, so after a
+lookup's first retry other lookups take at most 95 entries while the set of the moment is served,
+96 before the next set is taken, and 95 while that set, which holds the lookup, is served. Other
+lookups therefore take at most 286 entries of its bank's miss queue before it takes one.
+
+The bank issues its reads lowest entry first, so up to eight entries taken before the retry and
+seven taken after the lookup's own can still be read before its line. A first lookup is answered
+seven edges after its descriptor's beat unless the crossbar holds it, and the bank takes at most one
+entry a cycle. A request on a tag line that no read has fetched thus has its line read within 309
+of its bank's line reads after its descriptor's beat (286 + 8 + 7 + 7, and its own). The bound counts entries and reads, not
+time. A kept set waits for its resends, which wait for ``tagr_room`` and for a crossbar cycle with no
+first lookup for their bank, and entries stay free meanwhile.
 
 Resent waiters. A waiter whose lookup was resent goes behind the bank's other stored waiters and the
 first waiter of the line in the beat register, since its fill is not held to the bound and has no

@@ -123,7 +123,7 @@ module chitwan_dfu
   logic [1:0][SLOT_W-1:0]                   update_slot;
   logic [1:0][1:0]                          update_extra;
   logic [1:0]                               lookup_block;
-  logic [1:0]                               bank_room;
+  logic [1:0][N_PARTITIONS-1:0]             bank_room;
   logic [1:0][N_PARTITIONS-1:0]             result_valid;
   logic [1:0][N_PARTITIONS-1:0][SLOT_W-1:0] result_slot;
   logic [1:0][N_PARTITIONS-1:0][1:0]        result_status;

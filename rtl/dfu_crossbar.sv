@@ -39,7 +39,7 @@ module dfu_crossbar
   output logic [1:0][1:0]                        lookup_extra,
   output logic [1:0]                             lookup_resend,
   input  logic [1:0]                             lookup_block,     // no grant in the next cycle
-  input  logic [1:0]                             bank_room,
+  input  logic [1:0][N_PARTITIONS-1:0]           bank_room,        // by bank and partition
 
   // JOIN REPORTS TO THE BANKS, ONE A CYCLE FROM THE REPORT REGISTERS
   output logic [1:0]                             update_valid,
@@ -391,7 +391,7 @@ module dfu_crossbar
         logic resend_inside;
 
         resend_inside = resend_next[p] | (input_valid[p] & input_resend[p]);
-        room_q[p] <= bank_room & {2{(room_phase == 2'(p)) & ~resend_inside}};
+        room_q[p] <= {bank_room[1][p], bank_room[0][p]} & {2{(room_phase == 2'(p)) & ~resend_inside}};
       end
     end
   end

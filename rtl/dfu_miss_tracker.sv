@@ -1058,33 +1058,59 @@ module dfu_miss_tracker
   // still waits. The spine gives room one cycle in four, so checking room again never sends it.
   //
   // A resend that three other resends have gone ahead of is picked by turn, so that new retries in
-  // lower entries cannot hold it back for ever. The resend whose turn it is goes ahead of the other
-  // resends, though not of a waiting first lookup. The turn moves to the next entry when that
-  // resend is sent, or at once when the entry holds no such resend. Any other resend keeps the
-  // lowest-entry pick, since its fill can still meet its bound if it goes at once.
-  logic [N-1:0]      page_pick;
-  logic [SLOT_W-1:0] page_slot;
-  logic              page_resend;
-  logic              page_valid;
-  logic [N-1:0]      page_next;
-  logic              sent_valid;
-  logic [N-1:0]      sent_pick;
-  logic [N-1:0]      waiting_ready;
-  logic [N-1:0]      resend_turn;     // one-hot
-  logic [N-1:0][1:0] resend_passes;   // other resends sent while this one waited, up to three
-  logic [N-1:0]      resend_passed;
-  logic              turn_first;
+  // lower entries cannot hold it back for ever. Each bank has its own turn over the entries whose
+  // lookup goes to it, so that a resend waiting for one bank's room never holds the other bank's
+  // turn, which a bank that keeps its entries for certain retried lookups relies on. The resend
+  // whose turn it is goes ahead of the other resends, though not of a waiting first lookup, and
+  // the two banks' turns go first in alternation. A turn moves to the next entry when that resend
+  // is sent, or at once when the entry holds no such resend for its bank. Any other resend keeps
+  // the lowest-entry pick, since its fill can still meet its bound if it goes at once.
+  logic [N-1:0]         page_pick;
+  logic [SLOT_W-1:0]    page_slot;
+  logic                 page_resend;
+  logic                 page_valid;
+  logic [N-1:0]         page_next;
+  logic                 sent_valid;
+  logic [N-1:0]         sent_pick;
+  logic [N-1:0]         waiting_ready;
+  logic [1:0][N-1:0]    resend_turn;     // one-hot, by bank
+  logic [1:0][N-1:0]    turn_held;       // the turn's entry holds a passed resend of its bank
+  logic [1:0]           turn_ready;
+  logic                 turn_bank;       // bank whose turn goes first
+  logic                 turn_choice;
+  logic [N-1:0][1:0]    resend_passes;   // other resends sent while this one waited, up to three
+  logic [N-1:0]         resend_passed;
+  logic                 turn_first;
 
   assign lookup_pick = sent_valid ? sent_pick : '0;
   assign waiting_ready = lookup_ready & ~lookup_pick;
-  assign turn_first = |(resend_turn & waiting_ready & resend_passed) && !(|(waiting_ready & ~look_resend));
-  assign page_next = turn_first ? resend_turn : lowest(waiting_ready);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      turn_held[b] = resend_turn[b] & look_pending & look_resend & resend_passed & (b == 1 ? bank : ~bank);
+      turn_ready[b] = |(turn_held[b] & waiting_ready);
+    end
+  end
+
+  assign turn_first = |turn_ready && !(|(waiting_ready & ~look_resend));
+  assign turn_choice = turn_ready[turn_bank] ? turn_bank : ~turn_bank;
+  assign page_next = turn_first ? resend_turn[turn_choice] : lowest(waiting_ready);
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        resend_turn[b] <= N'(1);
+      end else if (!(|turn_held[b]) || |(lookup_pick & resend_turn[b])) begin
+        resend_turn[b] <= {resend_turn[b][N-2:0], resend_turn[b][N-1]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      resend_turn <= N'(1);
-    end else if (!(|(resend_turn & look_pending & resend_passed)) || |(lookup_pick & resend_turn)) begin
-      resend_turn <= {resend_turn[N-2:0], resend_turn[N-1]};
+      turn_bank <= 1'b0;
+    end else if (|(lookup_pick & turn_held[turn_bank])) begin
+      turn_bank <= ~turn_bank;
     end
   end
 

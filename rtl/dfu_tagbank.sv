@@ -22,7 +22,7 @@ module dfu_tagbank
   input  logic [SLOT_W-1:0]              update_slot,
   input  logic [1:0]                     update_extra,    // requesters after the first, with the join
   output logic                           lookup_block,    // no grant in the next cycle, the directory is written then
-  output logic                           room,
+  output logic [N_PARTITIONS-1:0]        room,            // by partition, a free entry that it may take
 
   // RESULTS, ONE LANE PER PARTITION
   output logic [N_PARTITIONS-1:0]        result_valid,
@@ -420,6 +420,7 @@ module dfu_tagbank
   logic                  lookup_miss;
   logic                  join_entry;
   logic                  allocate;
+  logic                  allocate_allowed;
   logic                  direct_fresh;
   logic                  direct_install;
   logic                  direct;
@@ -468,7 +469,7 @@ module dfu_tagbank
   assign direct_install = direct & ~direct_fresh;
   assign join_entry = lookup_miss & (any_open | join_fresh);
   assign join_index = any_open ? match_index : fill_index;
-  assign allocate = lookup_miss & ~any_open & ~live_match & free_found;
+  assign allocate = lookup_miss & ~any_open & ~live_match & free_found & allocate_allowed;
 
   always_comb begin
     if (s1_hit) begin
@@ -1089,11 +1090,84 @@ module dfu_tagbank
     end
   end
 
+  // ---------------------------------------------------------------------------------------------
+  // ENTRIES KEPT FOR RETRIED LOOKUPS
+
+  // Every lookup answered with retry is marked by partition and slot until a lookup of that slot
+  // is answered otherwise. Once RETRY_GRACE entries have been allocated while any mark stood, the
+  // marks are copied as the kept set, and until each lookup of that set has been answered a free
+  // entry goes only to a resend in it. A lookup retried later waits for the next round, so a
+  // partition whose first lookups keep missing cannot hold the entries for itself.
+  localparam int          SLOTS       = TRACKER_DEPTH;
+  localparam logic [6:0]  RETRY_GRACE = 7'd96;
+
+  logic [N_PARTITIONS-1:0][SLOTS-1:0] retried;
+  logic [N_PARTITIONS-1:0][SLOTS-1:0] retried_next;
+  logic [N_PARTITIONS-1:0][SLOTS-1:0] kept;
+  logic [N_PARTITIONS-1:0][SLOTS-1:0] kept_next;
+  logic [N_PARTITIONS-1:0][SLOTS-1:0] s1_lookup;        // one-hot partition and slot
+  logic [6:0]                         passed;           // entries allocated since a mark stood
+  logic                               kept_empty;
+  logic                               kept_start;
+  logic                               s1_retry;
+  logic                               s1_answered;
+
+  always_comb begin
+    for (int p = 0; p < N_PARTITIONS; p++) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        s1_lookup[p][e] = (s1_partition == 2'(p)) & (s1_slot == SLOT_W'(e));
+      end
+    end
+  end
+
+  assign kept_empty = ~|kept;
+  assign kept_start = kept_empty & (passed == RETRY_GRACE);
+  assign allocate_allowed = kept_empty ? ~kept_start : (s1_resend & |(kept & s1_lookup));
+  assign s1_retry = s1_valid & (s1_status == TAG_RETRY);
+  assign s1_answered = s1_valid & (s1_status != TAG_RETRY);
+
+  always_comb begin
+    retried_next = retried;
+    kept_next = kept;
+    if (s1_retry) begin
+      retried_next = retried | s1_lookup;
+    end
+    if (s1_answered) begin
+      retried_next = retried & ~s1_lookup;
+      kept_next = kept & ~s1_lookup;
+    end
+    if (kept_start) begin
+      kept_next = retried_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      retried <= '0;
+      kept <= '0;
+    end else begin
+      retried <= retried_next;
+      kept <= kept_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || kept_start || !kept_empty || !(|retried)) begin
+      passed <= '0;
+    end else if (allocate) begin
+      passed <= passed + 7'd1;
+    end
+  end
+
+  // Room is shown to every partition while no entry is kept, and only to the kept set's own
+  // partitions while one is. It follows the set a cycle late, and a resend sent on it is retried.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= 1'b1;
+      room <= '1;
     end else begin
-      room <= free_found;
+      for (int p = 0; p < N_PARTITIONS; p++) begin
+        room[p] <= free_found & (kept_empty ? ~kept_start : |kept[p]);
+      end
     end
   end
 
@@ -1242,5 +1316,12 @@ module dfu_tagbank
     .mem_wdata (dir_bist_wdata),
     .mem_rdata (dir_rdata)
   );
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(kept & ~retried)));   // every kept lookup is still marked
+    end
+  end
 
 endmodule

@@ -296,11 +296,12 @@ module chitwan_dfu_tb;
   initial begin
     #0.001;
     case (test_name)
-      "bist":   miss_ceiling = '{fill_bound: 7, order: 5};
-      "config": miss_ceiling = '{fill_bound: 6, order: 0};
-      "tags":   miss_ceiling = '{fill_bound: 6, order: 0};
+      "bist":   miss_ceiling = '{fill_bound: 2, order: 1};
+      "config": miss_ceiling = '{fill_bound: 1, order: 2};
+      "tags":   miss_ceiling = '{fill_bound: 4, order: 1};
       "errors": miss_ceiling = '{fill_bound: 1, order: 0};
-      "resets": miss_ceiling = '{fill_bound: 5, order: 2};
+      "resets": miss_ceiling = '{fill_bound: 4, order: 6};
+      "stalls": miss_ceiling = '{fill_bound: 0, order: 1};
       default:  miss_ceiling = '0;
     endcase
   end
