@@ -1,6 +1,7 @@
 const
   -- RULES UNDER TEST
   RETRY_WHEN_FULL: true;            -- a missing lookup that finds the miss queue full is answered retry
+  KEEP_FOR_RETRIED: true;           -- after GRACE entries taken, free entries go only to the kept retried lookups
   HOLD_UNTIL_RELEASE: true;         -- a unit that acknowledged a packet stays closed until the request falls
   PARTITION_DRAIN: true;            -- a partition applies a packet only with no miss in flight
   TAG_BARRIER_IN_PARTITIONS: true;  -- a tag packet clears every partition's valid bits
@@ -16,6 +17,9 @@ const
   QUEUE: 1;
   PACKETS: 3;
   FRESH: PACKETS;
+  GRACE: 1;                         -- entries taken while a mark stands before the marks are kept
+  LOOKUPS: PARTITIONS * DESCRIPTORS;
+  PASS_BOUND: 2 * (LOOKUPS - 1) + GRACE;
 
 type
   Part: scalarset(PARTITIONS);
@@ -84,6 +88,10 @@ type
     base: Gen;                      -- packet not yet applied to the tag base
     line: array[Desc] of TagLine;
     queue: array[Slot] of QueueEntry;
+    marked: array[Part] of array[Desc] of boolean;   -- answered retry, not yet answered otherwise
+    kept: array[Part] of array[Desc] of boolean;
+    taken: 0..GRACE;                -- entries taken while a mark stood
+    passed: array[Part] of array[Desc] of 0..PASS_BOUND + 1;   -- entries others took while marked
   end;
 
   PacketKind: enum { ContextPacket, TagPacket };
@@ -150,6 +158,22 @@ end;
 function room(): boolean;
 begin
   return exists s: Slot do !bank.queue[s].busy end;
+end;
+
+function keeping(): boolean;
+begin
+  return exists p: Part do exists d: Desc do bank.kept[p][d] end end;
+end;
+
+-- A free entry that this lookup may take, and the room that its partition is shown.
+function may_take(p: Part; d: Desc): boolean;
+begin
+  return !KEEP_FOR_RETRIED | (keeping() -> bank.kept[p][d]);
+end;
+
+function room_for(p: Part): boolean;
+begin
+  return room() & (!KEEP_FOR_RETRIED | !keeping() | exists d: Desc do bank.kept[p][d] end);
 end;
 
 function named_part(p: Part): boolean;
@@ -266,6 +290,13 @@ begin
   end;
 end;
 
+procedure answered(p: Part; d: Desc);
+begin
+  bank.marked[p][d] := false;
+  bank.kept[p][d] := false;
+  bank.passed[p][d] := 0;
+end;
+
 -- INITIAL STATE
 
 startstate
@@ -299,6 +330,12 @@ begin
   for s: Slot do
     free_slot(bank.queue[s]);
   end;
+  for p: Part do
+    for d: Desc do
+      answered(p, d);
+    end;
+  end;
+  bank.taken := 0;
 
   decoder.phase := Idle;
   undefine decoder.kind;
@@ -373,15 +410,38 @@ ruleset p: Part; d: Desc do
 
     if bank.line[d].present then
       assert !bank.line[d].pattern "tag lookup hits a BIST pattern";
+      answered(p, d);
       send_result(p, d, Hit, bank.line[d].gen);
     elsif exists s: Slot do bank.queue[s].busy & bank.queue[s].line = d end then
+      answered(p, d);
       for s: Slot do
         if bank.queue[s].busy & bank.queue[s].line = d then
           bank.queue[s].waiters[p] := true;
         end;
       end;
       send_result(p, d, Miss, FRESH);
-    elsif room() then
+    elsif room() & may_take(p, d) then
+      for q: Part do
+        for x: Desc do
+          if bank.marked[q][x] & !(q = p & x = d) then
+            assert bank.passed[q][x] < PASS_BOUND "retried lookup passed by more entries than the bound";
+            bank.passed[q][x] := bank.passed[q][x] + 1;
+          end;
+        end;
+      end;
+      if KEEP_FOR_RETRIED & !keeping() & exists q: Part do exists x: Desc do bank.marked[q][x] end end then
+        if bank.taken = GRACE - 1 then
+          bank.taken := 0;
+          for q: Part do
+            for x: Desc do
+              bank.kept[q][x] := bank.marked[q][x] & !(q = p & x = d);
+            end;
+          end;
+        else
+          bank.taken := bank.taken + 1;
+        end;
+      end;
+      answered(p, d);
       placed := false;
       for s: Slot do
         if !placed & !bank.queue[s].busy then
@@ -395,6 +455,7 @@ ruleset p: Part; d: Desc do
       send_result(p, d, Miss, FRESH);
     else
       assert RETRY_WHEN_FULL "missing tag lookup finds the miss queue full";
+      bank.marked[p][d] := true;
       send_result(p, d, Retry, FRESH);
     end;
   end;
@@ -470,7 +531,7 @@ end;
 -- The partition keeps the fill and resends its lookup once the bank's miss queue has room.
 ruleset p: Part; d: Desc do
   rule "lookup resent"
-    part[p].entry[d].state = Retrying & room()
+    part[p].entry[d].state = Retrying & room_for(p)
   ==>
   begin
     part[p].entry[d].state := Looking;

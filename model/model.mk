@@ -9,6 +9,7 @@ MODEL_RUMUR := rumur --deadlock-detection stuttering
 # Each of these runs switches one rule off and must fail with the message given below.
 MODEL_COUNTEREXAMPLES := \
   dfu_messages-RETRY_WHEN_FULL \
+  dfu_messages-KEEP_FOR_RETRIED \
   dfu_messages-HOLD_UNTIL_RELEASE \
   dfu_messages-PARTITION_DRAIN \
   dfu_messages-TAG_BARRIER_IN_PARTITIONS \
@@ -25,6 +26,7 @@ MODEL_COUNTEREXAMPLES := \
 
 model_stale := request accepted after an acknowledgement gets old values
 $(MODEL_BUILD)/dfu_messages-RETRY_WHEN_FULL.cex: MODEL_EXPECT = missing tag lookup finds the miss queue full
+$(MODEL_BUILD)/dfu_messages-KEEP_FOR_RETRIED.cex: MODEL_EXPECT = retried lookup passed by more entries than the bound
 $(MODEL_BUILD)/dfu_messages-HOLD_UNTIL_RELEASE.cex: MODEL_EXPECT = $(model_stale)
 $(MODEL_BUILD)/dfu_messages-PARTITION_DRAIN.cex: MODEL_EXPECT = $(model_stale)
 $(MODEL_BUILD)/dfu_messages-TAG_BARRIER_IN_PARTITIONS.cex: MODEL_EXPECT = $(model_stale)
