@@ -390,9 +390,9 @@ R beat with an ID that has nothing in flight      accepted and dropped
 AXI error on a descriptor read                    null for every requester of that entry
 AXI error on a tag-line read                      null for every descriptor waiting on the line; the
                                                   line is not cached
-two partitions' lookups to one bank               first lookups by partition, then resent ones in
-                                                  round robin; either takes a free entry only while
-                                                  the bank keeps none for retried lookups
+two partitions' lookups to one bank               first lookups lowest partition first, then resent
+                                                  ones in round robin; either takes a free entry
+                                                  only while the bank keeps none for retried lookups
 full tag-bank miss queue                          a missing lookup is answered with retry, so hits
                                                   behind it pass
 lookups retried while a bank keeps entries        the kept set's resends take the free entries in any
