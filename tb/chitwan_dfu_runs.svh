@@ -153,10 +153,12 @@
   // The packet goes out from the end of the run bit's shift, so that the run bit rises 32 clk
   // cycles later with most of it still to come: 120 payload beats of another unit's packet, one
   // in three cycles, or the last three beats of a context write, one in 25. Each beat must be taken
-  // as it comes, and every port must then stay closed.
-  task automatic write_run_bit_in_packet(bit context_write);
-    bit immediate_check;
-    int beats_left;
+  // as it comes, and every port must then stay closed. A context write's last beat can be held
+  // until last_beat_lead cycles after the shift, into the March passes.
+  task automatic write_run_bit_in_packet(bit context_write, int last_beat_lead = 0);
+    bit     immediate_check;
+    int     beats_left;
+    longint shifted;
     immediate_check = cmd_immediate_check;
     cmd_immediate_check = 1'b1;
     wait_command_idle();
@@ -175,10 +177,15 @@
         end
       end
     join
+    shifted = cycle;
     beats_left = cmd_queue.size();
     if (context_write ? beats_left != 3 : beats_left < 9)
       fail($sformatf("%0d beats of the packet left when the run bit rose", beats_left), "bist");
-    finish_packet_in_run(2000);
+    if (last_beat_lead > 0) begin
+      while (cmd_queue.size() > 1) @(negedge clk);
+      cmd_gap_left = int'(shifted + longint'(last_beat_lead) - cycle);
+    end
+    finish_packet_in_run(2000 + last_beat_lead);
     cmd_gap = 0;
     cmd_immediate_check = immediate_check;
   endtask
@@ -186,13 +193,18 @@
   // Traffic stops while the ports are closed, so that the lines touched after the run are known.
   // Every status bit costs a tck cycle of 21 clk cycles, so only the run with the stuck output
   // reads all 16 signatures; the run under traffic reads done, the fail flags and the first.
+  // A change applied in the March passes stops the engines, which then run again from the start,
+  // so done comes a whole March of the largest macro after the acknowledgement at the soonest.
   task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS,
-                                   bit in_packet = 1'b0);
+                                   bit in_packet = 1'b0, int last_beat_lead = 0);
     logic [STATUS_BITS-1:0] status;
     realtime                ignored;
-    if (in_packet) write_run_bit_in_packet(1'b1);
+    if (in_packet) write_run_bit_in_packet(1'b1, last_beat_lead);
     else write_run_bit(1'b1);
     poll_done();
+    if (last_beat_lead > 0 && cycle - last_ack_cycle < MARCH_CYCLES)
+      fail($sformatf("BIST done seen %0d cycles after the change applied in the March passes, a March takes %0d",
+                     cycle - last_ack_cycle, MARCH_CYCLES), "bist");
     ports_closed = 1'b1;
     stop_traffic();
     tap_instruction(IR_MBIST_STATUS);
@@ -372,6 +384,12 @@
   // and the reopened ports, and not the fill order. Only the first 65 status bits are shifted out,
   // since they hold partition 0's macros.
   localparam int PARTITION_STATUS = 17 + 3 * 16;
+  localparam int MARCH_CYCLES = 15 * 256;
+
+  // The context write's last beat comes 2,400 cycles after the run bit's shift, 480 after the tag
+  // macro's March has ended (1,920 cycles) and 1,440 before the data macros' ends (3,840), so that
+  // each partition stops its engines with only some of them busy.
+  localparam int MARCH_LEAD = 2400;
 
   task automatic cache_pool_lines(int count);
     for (int n = 0; n < 4; n++) for (int i = 0; i < count; i++) offer(n, 0, pool[n][i].index);
@@ -406,10 +424,12 @@
     tap_reset();
 
     // GOOD MACROS
-    // The run bit rises with three beats of a context write still to come.
-    phase("good macros");
+    // The run bit rises with three beats of a context write to every partition still to come, and
+    // the last one comes in the March passes. The change goes ahead, every engine stops, and the
+    // March that sets done runs after the change.
+    phase("good macros, configuration in the march passes");
     cache_pool_lines(24);
-    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS, 1'b1);
+    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS, 1'b1, MARCH_LEAD);
     expect_cleared_after_run();
 
     // RUN BIT FALLS IN THE MARCH PASSES
