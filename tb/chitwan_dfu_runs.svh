@@ -1132,7 +1132,117 @@
     quiesce();
   endtask
 
+  function automatic string after_t(longint at, longint t);
+    return at >= t ? $sformatf("t + %0d", at - t) : $sformatf("t - %0d", t - at);
+  endfunction
+
+  // Core n asks four times for a descriptor X whose extent fails the aperture check, which merge
+  // on one entry and send no lookup, and then once for a descriptor Y whose tag line is in the
+  // directory. X's beat comes at t and Y's at t + d. In the control X is a directory hit as well.
+  // Nothing else runs in the partition, so the lane holds these five responses alone. Each must
+  // leave by its own B(j), taken in the order of b' and then of rank, and after every response
+  // with a smaller (b', rank). A miss here always fails the run.
+  task automatic null_fill_ahead_of_hit(int n, int d, bit control);
+    logic [31:0]  index [2];
+    logic [47:0]  addr [2];
+    logic [47:0]  line;
+    outcome_t     outcome;
+    longint       t;
+    longint       beat [2];
+    longint       bound [$];
+    int           rank [$];
+    transfer_t    response [$];
+    int           order [$];
+    longint       lane_bound;
+    string        shown;
+    string        name [5] = '{"X0", "X1", "X2", "X3", "Y"};
+    string        label;
+
+    label = $sformatf("directed lane case d = %0d", d);
+    if (control) label = {label, ", X a directory hit"};
+    index[1] = find_index(n, 0, -1, 0);
+    outcome = outcome_of(n, 0, index[1]);
+    line = outcome.tag_line_addr;
+    begin
+      logic [31:0] companion;
+      do begin
+        companion = find_index(n, 0, -1, 0);
+        outcome = outcome_of(n, 0, companion);
+      end while (outcome.tag_line_addr != line);
+      offer(n, 0, companion);
+      quiesce();
+    end
+    if (control) begin
+      do begin
+        index[0] = find_index(n, 0, -1, 0);
+        outcome = outcome_of(n, 0, index[0]);
+      end while (outcome.tag_line_addr != line);
+    end else begin
+      index[0] = find_index(n, 0, -1, 4);
+    end
+    cycles(20);
+
+    for (int i = 0; i < 2; i++) addr[i] = descriptor_addr_of(n, 0, index[i]);
+    t = cycle + 40;
+    beat_plan[addr[0]] = t;
+    beat_plan[addr[1]] = t + d;
+    directed_transfers.delete();
+    directed_phase = 1'b1;
+    for (int r = 0; r < 4; r++) offer(n, 0, index[0]);
+    offer(n, 0, index[1]);
+    quiesce();
+    directed_phase = 1'b0;
+
+    for (int i = 0; i < 2; i++) beat[i] = first_beat_in(beat_key(n, addr[i]), t - 40, cycle);
+    if (beat[0] != t || beat[1] != t + d || directed_transfers.size() != 5) begin
+      directed_miss($sformatf("%s: beats at %0d and %0d against %0d and %0d, %0d responses of 5", label, beat[0],
+                              beat[1], t, t + d, directed_transfers.size()));
+      return;
+    end
+
+    // X's requesters take ranks 0 to 3 in acceptance order, and Y rank 0.
+    directed_transfers.sort() with (item.accept_cycle);
+    foreach (directed_transfers[i]) begin
+      bit is_x;
+      is_x = directed_transfers[i].request[31:0] == index[0];
+      response.push_back(directed_transfers[i]);
+      bound.push_back(is_x ? t + 13 + longint'(rank.size()) : t + d + 13);
+      rank.push_back(is_x ? rank.size() : 0);
+    end
+    if (response[4].request[31:0] != index[1]) begin
+      directed_miss($sformatf("%s: Y accepted ahead of X's requesters", label));
+      return;
+    end
+    foreach (response[i]) order.push_back(i);
+    order.sort() with (bound[item] * 8 + rank[item]);
+
+    shown = "";
+    lane_bound = -1;
+    foreach (order[j]) begin
+      int i;
+      i = order[j];
+      lane_bound = bound[i] > lane_bound ? bound[i] : lane_bound + 1;
+      shown = {shown, $sformatf(" %s at %s (b' %s, B %s)", name[i], after_t(response[i].transfer_cycle, t),
+                                after_t(bound[i], t), after_t(lane_bound, t))};
+      if (response[i].transfer_cycle > lane_bound)
+        directed_miss($sformatf("%s: %s request %016h left at %s, after its lane bound B = %s (b' = %s, rank %0d), t = %0d",
+                                label, name[i], response[i].request, after_t(response[i].transfer_cycle, t),
+                                after_t(lane_bound, t), after_t(bound[i], t), rank[i], t));
+      foreach (order[e]) begin
+        int k;
+        k = order[e];
+        if (e >= j || (bound[k] == bound[i] && rank[k] == rank[i])) continue;
+        if (response[k].transfer_cycle > response[i].transfer_cycle)
+          directed_miss($sformatf("%s: %s (b' = %s, rank %0d) left at %s, ahead of %s (b' = %s, rank %0d) at %s",
+                                  label, name[i], after_t(bound[i], t), rank[i], after_t(response[i].transfer_cycle, t),
+                                  name[k], after_t(bound[k], t), rank[k], after_t(response[k].transfer_cycle, t)));
+      end
+    end
+    $display("INFO %s:%s", label, shown);
+  endtask
+
   task automatic run_hazards();
+    int leads [5] = '{-1, 1, 2, 3, 4};
     int orders2 [2][2] = '{'{0, 1}, '{1, 0}};
     int orders3 [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
     int order [$];
@@ -1253,6 +1363,11 @@
     // LOOKUP AT ITS LINE'S BEAT
     phase("lookup at its line's beat");
     lookup_at_line_beat();
+
+    // NULL FILL AHEAD OF A DIRECTORY HIT
+    phase("null fill ahead of a directory hit");
+    foreach (leads[i]) null_fill_ahead_of_hit(1, leads[i], 1'b0);
+    null_fill_ahead_of_hit(1, 1, 1'b1);
   endtask
 
   // RESETS

@@ -53,6 +53,7 @@ package dfu_tb_pkg;
     bit             must_miss;
     bit             must_hit;
     bit             must_tag_miss;
+    bit             directed;
   } pending_t;
 
   // One response of a completion group. The group's order is the order in which the lookups
@@ -68,6 +69,7 @@ package dfu_tb_pkg;
     bit          queue_full;
     bit          bounded;
     bit          line_buffer;
+    bit          directed;
     int          bank;            // bank that answered its lookup, or -1
   } member_t;
 
@@ -95,8 +97,9 @@ package dfu_tb_pkg;
 
   // A fill in its partition's lane. A bounded fill's own bound b is 13 + k edges after the
   // completing beat, and b' is b raised by its bank's lane. A queue-full fill stands in the lane
-  // with b at its transfer and is never judged.
+  // with b at its transfer and is never judged. A directed fill is judged by its own phase.
   typedef struct {
+    longint      group;
     longint      bound;
     longint      bank_bound;
     int          rank;
@@ -109,7 +112,16 @@ package dfu_tb_pkg;
     longint      transfer_cycle;
     longint      accept_cycle;
     logic [63:0] request;
+    bit          directed;
   } lane_fill_t;
+
+  // A response of a directed phase.
+  typedef struct {
+    int          core;
+    logic [63:0] request;
+    longint      accept_cycle;
+    longint      transfer_cycle;
+  } transfer_t;
 
   // Two responses of one group in different partitions that left against the group's order, by
   // partition and acceptance. They are an order miss unless the lane rule delayed either of them.
