@@ -153,10 +153,12 @@
   // The packet goes out from the end of the run bit's shift, so that the run bit rises 32 clk
   // cycles later with most of it still to come: 120 payload beats of another unit's packet, one
   // in three cycles, or the last three beats of a context write, one in 25. Each beat must be taken
-  // as it comes, and every port must then stay closed.
-  task automatic write_run_bit_in_packet(bit context_write);
-    bit immediate_check;
-    int beats_left;
+  // as it comes, and every port must then stay closed. A context write's last beat can be held
+  // until last_beat_lead cycles after the shift, into the March passes.
+  task automatic write_run_bit_in_packet(bit context_write, int last_beat_lead = 0);
+    bit     immediate_check;
+    int     beats_left;
+    longint shifted;
     immediate_check = cmd_immediate_check;
     cmd_immediate_check = 1'b1;
     wait_command_idle();
@@ -175,10 +177,15 @@
         end
       end
     join
+    shifted = cycle;
     beats_left = cmd_queue.size();
     if (context_write ? beats_left != 3 : beats_left < 9)
       fail($sformatf("%0d beats of the packet left when the run bit rose", beats_left), "bist");
-    finish_packet_in_run(2000);
+    if (last_beat_lead > 0) begin
+      while (cmd_queue.size() > 1) @(negedge clk);
+      cmd_gap_left = int'(shifted + longint'(last_beat_lead) - cycle);
+    end
+    finish_packet_in_run(2000 + last_beat_lead);
     cmd_gap = 0;
     cmd_immediate_check = immediate_check;
   endtask
@@ -186,13 +193,18 @@
   // Traffic stops while the ports are closed, so that the lines touched after the run are known.
   // Every status bit costs a tck cycle of 21 clk cycles, so only the run with the stuck output
   // reads all 16 signatures; the run under traffic reads done, the fail flags and the first.
+  // A change applied in the March passes stops the engines, which then run again from the start,
+  // so done comes a whole March of the largest macro after the acknowledgement at the soonest.
   task automatic bist_complete_run(int faulty, int stuck_bit, bit stuck_value, int length = STATUS_BITS,
-                                   bit in_packet = 1'b0);
+                                   bit in_packet = 1'b0, int last_beat_lead = 0);
     logic [STATUS_BITS-1:0] status;
     realtime                ignored;
-    if (in_packet) write_run_bit_in_packet(1'b1);
+    if (in_packet) write_run_bit_in_packet(1'b1, last_beat_lead);
     else write_run_bit(1'b1);
     poll_done();
+    if (last_beat_lead > 0 && cycle - last_ack_cycle < MARCH_CYCLES)
+      fail($sformatf("BIST done seen %0d cycles after the change applied in the March passes, a March takes %0d",
+                     cycle - last_ack_cycle, MARCH_CYCLES), "bist");
     ports_closed = 1'b1;
     stop_traffic();
     tap_instruction(IR_MBIST_STATUS);
@@ -372,6 +384,12 @@
   // and the reopened ports, and not the fill order. Only the first 65 status bits are shifted out,
   // since they hold partition 0's macros.
   localparam int PARTITION_STATUS = 17 + 3 * 16;
+  localparam int MARCH_CYCLES = 15 * 256;
+
+  // The context write's last beat comes 2,400 cycles after the run bit's shift, 480 after the tag
+  // macro's March has ended (1,920 cycles) and 1,440 before the data macros' ends (3,840), so that
+  // each partition stops its engines with only some of them busy.
+  localparam int MARCH_LEAD = 2400;
 
   task automatic cache_pool_lines(int count);
     for (int n = 0; n < 4; n++) for (int i = 0; i < count; i++) offer(n, 0, pool[n][i].index);
@@ -406,10 +424,12 @@
     tap_reset();
 
     // GOOD MACROS
-    // The run bit rises with three beats of a context write still to come.
-    phase("good macros");
+    // The run bit rises with three beats of a context write to every partition still to come, and
+    // the last one comes in the March passes. The change goes ahead, every engine stops, and the
+    // March that sets done runs after the change.
+    phase("good macros, configuration in the march passes");
     cache_pool_lines(24);
-    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS, 1'b1);
+    bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS, 1'b1, MARCH_LEAD);
     expect_cleared_after_run();
 
     // RUN BIT FALLS IN THE MARCH PASSES
@@ -1203,7 +1223,117 @@
     quiesce();
   endtask
 
+  function automatic string after_t(longint at, longint t);
+    return at >= t ? $sformatf("t + %0d", at - t) : $sformatf("t - %0d", t - at);
+  endfunction
+
+  // Core n asks four times for a descriptor X whose extent fails the aperture check, which merge
+  // on one entry and send no lookup, and then once for a descriptor Y whose tag line is in the
+  // directory. X's beat comes at t and Y's at t + d. In the control X is a directory hit as well.
+  // Nothing else runs in the partition, so the lane holds these five responses alone. Each must
+  // leave by its own B(j), taken in the order of b' and then of rank, and after every response
+  // with a smaller (b', rank). A miss here always fails the run.
+  task automatic null_fill_ahead_of_hit(int n, int d, bit control);
+    logic [31:0]  index [2];
+    logic [47:0]  addr [2];
+    logic [47:0]  line;
+    outcome_t     outcome;
+    longint       t;
+    longint       beat [2];
+    longint       bound [$];
+    int           rank [$];
+    transfer_t    response [$];
+    int           order [$];
+    longint       lane_bound;
+    string        shown;
+    string        name [5] = '{"X0", "X1", "X2", "X3", "Y"};
+    string        label;
+
+    label = $sformatf("directed lane case d = %0d", d);
+    if (control) label = {label, ", X a directory hit"};
+    index[1] = find_index(n, 0, -1, 0);
+    outcome = outcome_of(n, 0, index[1]);
+    line = outcome.tag_line_addr;
+    begin
+      logic [31:0] companion;
+      do begin
+        companion = find_index(n, 0, -1, 0);
+        outcome = outcome_of(n, 0, companion);
+      end while (outcome.tag_line_addr != line);
+      offer(n, 0, companion);
+      quiesce();
+    end
+    if (control) begin
+      do begin
+        index[0] = find_index(n, 0, -1, 0);
+        outcome = outcome_of(n, 0, index[0]);
+      end while (outcome.tag_line_addr != line);
+    end else begin
+      index[0] = find_index(n, 0, -1, 4);
+    end
+    cycles(20);
+
+    for (int i = 0; i < 2; i++) addr[i] = descriptor_addr_of(n, 0, index[i]);
+    t = cycle + 40;
+    beat_plan[addr[0]] = t;
+    beat_plan[addr[1]] = t + d;
+    directed_transfers.delete();
+    directed_phase = 1'b1;
+    for (int r = 0; r < 4; r++) offer(n, 0, index[0]);
+    offer(n, 0, index[1]);
+    quiesce();
+    directed_phase = 1'b0;
+
+    for (int i = 0; i < 2; i++) beat[i] = first_beat_in(beat_key(n, addr[i]), t - 40, cycle);
+    if (beat[0] != t || beat[1] != t + d || directed_transfers.size() != 5) begin
+      directed_miss($sformatf("%s: beats at %0d and %0d against %0d and %0d, %0d responses of 5", label, beat[0],
+                              beat[1], t, t + d, directed_transfers.size()));
+      return;
+    end
+
+    // X's requesters take ranks 0 to 3 in acceptance order, and Y rank 0.
+    directed_transfers.sort() with (item.accept_cycle);
+    foreach (directed_transfers[i]) begin
+      bit is_x;
+      is_x = directed_transfers[i].request[31:0] == index[0];
+      response.push_back(directed_transfers[i]);
+      bound.push_back(is_x ? t + 13 + longint'(rank.size()) : t + d + 13);
+      rank.push_back(is_x ? rank.size() : 0);
+    end
+    if (response[4].request[31:0] != index[1]) begin
+      directed_miss($sformatf("%s: Y accepted ahead of X's requesters", label));
+      return;
+    end
+    foreach (response[i]) order.push_back(i);
+    order.sort() with (bound[item] * 8 + rank[item]);
+
+    shown = "";
+    lane_bound = -1;
+    foreach (order[j]) begin
+      int i;
+      i = order[j];
+      lane_bound = bound[i] > lane_bound ? bound[i] : lane_bound + 1;
+      shown = {shown, $sformatf(" %s at %s (b' %s, B %s)", name[i], after_t(response[i].transfer_cycle, t),
+                                after_t(bound[i], t), after_t(lane_bound, t))};
+      if (response[i].transfer_cycle > lane_bound)
+        directed_miss($sformatf("%s: %s request %016h left at %s, after its lane bound B = %s (b' = %s, rank %0d), t = %0d",
+                                label, name[i], response[i].request, after_t(response[i].transfer_cycle, t),
+                                after_t(lane_bound, t), after_t(bound[i], t), rank[i], t));
+      foreach (order[e]) begin
+        int k;
+        k = order[e];
+        if (e >= j || (bound[k] == bound[i] && rank[k] == rank[i])) continue;
+        if (response[k].transfer_cycle > response[i].transfer_cycle)
+          directed_miss($sformatf("%s: %s (b' = %s, rank %0d) left at %s, ahead of %s (b' = %s, rank %0d) at %s",
+                                  label, name[i], after_t(bound[i], t), rank[i], after_t(response[i].transfer_cycle, t),
+                                  name[k], after_t(bound[k], t), rank[k], after_t(response[k].transfer_cycle, t)));
+      end
+    end
+    $display("INFO %s:%s", label, shown);
+  endtask
+
   task automatic run_hazards();
+    int leads [5] = '{-1, 1, 2, 3, 4};
     int orders2 [2][2] = '{'{0, 1}, '{1, 0}};
     int orders3 [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
     int order [$];
@@ -1324,6 +1454,11 @@
     // LOOKUP AT ITS LINE'S BEAT
     phase("lookup at its line's beat");
     lookup_at_line_beat();
+
+    // NULL FILL AHEAD OF A DIRECTORY HIT
+    phase("null fill ahead of a directory hit");
+    foreach (leads[i]) null_fill_ahead_of_hit(1, leads[i], 1'b0);
+    null_fill_ahead_of_hit(1, 1, 1'b1);
   endtask
 
   // RESETS
