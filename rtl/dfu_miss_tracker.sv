@@ -159,7 +159,6 @@ module dfu_miss_tracker
   logic [N-1:0]                arrived;
   logic [N-1:0]                fill_null;
   logic [N-1:0]                first_pending;
-  logic [N-1:0][1:0]           first_wait;       // cycles the first fill slot has waited
   logic [N-1:0]                look_pending;
   logic [N-1:0]                look_resend;
   logic [N-1:0]                result_final;
@@ -447,50 +446,62 @@ module dfu_miss_tracker
   end
 
   // ANSWER ORDER
-  // Responses leave in the order of their bounds. The first response of a fill is bound 11 edges
-  // after it lands when its own beat completes it, and 11 edges after its first notice when a tag
-  // line completes it, and each further requester of its entry one edge later. An entry takes its
-  // place when it lands and again at its first notice, and each token planned for it moves it
-  // behind the responses due before its next one. A direct result keeps the place of the landing,
-  // except for a resent lookup, whose fill has no bound and goes last. Bit (i, j) of the upper
-  // triangle records that entry i comes before j.
+  // Responses leave in the order of their bounds, and of their ranks where bounds are equal. The
+  // first response of a fill is bound 11 edges after it lands when its own beat completes it, and
+  // 11 edges after its first notice when a tag line completes it, and each further requester of
+  // its entry one edge later at the next rank. An entry takes its place when it lands and again at
+  // its first notice, and each token planned for it moves it to its next response. A direct result
+  // keeps the place of the landing, except for a resent lookup, whose fill has no bound and is
+  // placed anew. Bit (i, j) of the upper triangle records that entry i comes before j.
   //
-  // No response is due later than the present cycle, so the entries placed in this cycle go last,
-  // a landing or result ahead of a notice. Of two responses due in one cycle the one ahead stays
-  // ahead, which keeps the bank's order on one tag line for a requester that the bank did not
-  // count. The move of the last token's entry is made from flops, so that the order reaches the
-  // pick no later than the wanting entries do.
+  // Each entry counts the cycles since it was placed less its tokens (late), so that of two
+  // entries the later count is due first, and the rank of its next response. Only the pairs of the
+  // last token's entry and of a placed entry change, and each is judged from flops. An entry
+  // placed in this cycle is due after every other response except one of that same bound and a
+  // later rank, and of entries placed together a landing or result goes ahead of a notice.
+  localparam logic [3:0] LATE_MAX = 4'd15;
+
   logic [N-1:0] earlier [N];
   logic [N-1:0] ahead [N];            // the order that the pick sees
   logic [N-1:0] prior [N];            // the same order over every pair, i before j
   logic [N-1:0] placed;               // placed in this cycle
   logic [N-1:0] placed_result;
-  logic [N-1:0][1:0] overdue;         // cycles since the next response fell due, before the last token
-  logic [N-1:0] ahead_after [N];      // (i, j): i is still due no later than j after a token of i
+  logic [N-1:0][3:0] late;            // before the last token
+  logic [N-1:0][1:0] rank;            // before the last token
+  logic [3:0]   token_late;           // the last token's entry
+  logic [1:0]   token_rank;
+  logic [N-1:0] stays;                // the last token's entry is still due before this one
+  logic [N-1:0] ties_later;           // due with a placement of this cycle, at a later rank
   logic [N-1:0] more_oldest;
 
   always_comb begin
+    token_late = '0;
+    token_rank = '0;
     for (int e = 0; e < N; e++) begin
       placed_result[e] = ((final_hit[0][e] || final_hit[1][e]) && !noticed[e] && look_resend[e]) || landed[e];
       placed[e] = placed_result[e] || (notice_hit[e] && !noticed[e]);
+      token_late = token_late | (late[e] & {4{planned[e]}});
+      token_rank = token_rank | (rank[e] & {2{planned[e]}});
     end
-    for (int i = 0; i < N; i++) begin
-      for (int j = 0; j < N; j++) begin
-        ahead_after[i][j] = (overdue[i][0] && !overdue[j][0]) || (overdue[i][1] && !overdue[j][1]);
-      end
+    for (int e = 0; e < N; e++) begin
+      stays[e] = {1'b0, token_late} > {1'b0, late[e]} + 5'd1
+              || ({1'b0, token_late} == {1'b0, late[e]} + 5'd1 && token_rank < rank[e]);
+      ties_later[e] = planned[e] && late[e] == 4'd0;
     end
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
         ahead[i][j] = 1'b0;
         if (j > i) begin
           if (placed[i] && placed[j]) begin
-            ahead[i][j] = placed_result[i] || !placed_result[j];
-          end else if (placed[i] || placed[j]) begin
-            ahead[i][j] = placed[j];
-          end else if (planned[i] && !(overdue[i][1] && overdue[j][1])) begin
-            ahead[i][j] = ahead_after[i][j];
-          end else if (planned[j] && !(overdue[i][1] && overdue[j][1])) begin
-            ahead[i][j] = !ahead_after[j][i];
+            ahead[i][j] = !placed_result[i] || placed_result[j];
+          end else if (placed[i]) begin
+            ahead[i][j] = ties_later[j];
+          end else if (placed[j]) begin
+            ahead[i][j] = !ties_later[i];
+          end else if (planned[i]) begin
+            ahead[i][j] = stays[j];
+          end else if (planned[j]) begin
+            ahead[i][j] = !stays[i];
           end else begin
             ahead[i][j] = earlier[i][j];
           end
@@ -514,22 +525,22 @@ module dfu_miss_tracker
     end
   end
 
-  // A token moves its entry's next response on by one cycle, as time does, so the count holds.
-  // It saturates at two, and two entries that are both that late keep their order.
+  // A token holds its entry's count, as it moves the entry on by one cycle as time does
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
-      if (!rst_n || alloc_entry[e]) begin
-        overdue[e] <= '0;
-      end else if (placed[e]) begin
-        overdue[e] <= 2'b01;
-      end else if (!planned[e]) begin
-        overdue[e] <= {overdue[e][0], 1'b1};
+      if (!rst_n || alloc_entry[e] || placed[e]) begin
+        late[e] <= '0;
+        rank[e] <= '0;
+      end else if (planned[e]) begin
+        rank[e] <= rank[e] + 2'(rank[e] != 2'd3);
+      end else begin
+        late[e] <= late[e] + 4'(late[e] != LATE_MAX);
       end
     end
   end
 
   // An entry whose lookup was sent again has no bound, so it waits while any other entry wants a
-  // token. The oldest is taken over every wanting entry in an order that puts the resent entries
+  // token. The oldest is taken over every candidate in an order that puts the resent entries
   // behind the others, which picks the same entry as a pick among the bounded ones alone and keeps
   // the test for any bounded entry off the order.
   //
@@ -539,8 +550,6 @@ module dfu_miss_tracker
   // keeps the pick as deep as before.
   localparam logic [5:0] RESENT_WAIT = 6'd47;
 
-  logic [N-1:0] known_want;         // wanting entries whose answer is known
-  logic [N-1:0] bounded_want;
   logic [N-1:0] resent_last;        // a resent entry still behind the bounded ones
   logic         resent_wants;
   logic [5:0]   resent_waited;
@@ -562,13 +571,12 @@ module dfu_miss_tracker
 
   // DISPLACED NOTICE
   // A token planned before its entry's answer is known can take the cycle of another entry's
-  // first notice. The announced fill then goes ahead of the urgent first slot and of the order in
-  // the next cycle, since the line's next waiter in another partition is planned from its own
-  // notice and would otherwise leave first. Not so while the token's entry still has a response to
-  // plan, or had a token at the edge before as well, since the lane then serves that entry's
-  // responses, whose bounds are no later, and an urgent first slot must not wait for the notice.
-  // The token of the last edge is judged from flops of that edge, so that nothing here waits for
-  // the pick.
+  // first notice. The announced fill then goes ahead of the order in the next cycle, since the
+  // line's next waiter in another partition is planned from its own notice and would otherwise
+  // leave first. Not so while the token's entry still has a response to plan, or had a token at
+  // the edge before as well, since the lane then serves that entry's responses, whose bounds are no
+  // later. The token of the last edge is judged from flops of that edge, so that nothing here waits
+  // for the pick.
   logic [N-1:0] unknown_before;     // arrived, not null and no answer known, at the last edge
   logic [N-1:0] again_before;       // planned at the last edge, not as a first slot
   logic [N-1:0] notice_before;      // lowest first notice at the last edge
@@ -594,13 +602,22 @@ module dfu_miss_tracker
   assign unknown_planned = |(planned & unknown_before & ~again_before) && !(|planned_first);
   assign displaced = unknown_planned && |(notice_before & response_open) && !(|(planned & response_open));
 
+  // TOKEN PICK
+  // Open first slots and wanting entries are taken in one answer order, so a first slot waits
+  // only for responses due before it. A resent entry's first slot keeps the place of its landing.
+  // The order is total over the candidates, so at most one is the oldest and no priority pick is
+  // needed.
+  logic [N-1:0] candidate;
+  logic [N-1:0] order_last;         // resent entries behind the bounded ones
+
+  assign candidate = wanting | first_open;
+  assign order_last = resent_last & ~first_open;
+
   always_comb begin
-    bounded_want = wanting & ~look_resend;
-    known_want = bounded_want & (answer_known | fill_null);
     for (int j = 0; j < N; j++) begin
-      more_oldest[j] = wanting[j];
+      more_oldest[j] = candidate[j];
       for (int i = 0; i < N; i++) begin
-        if (i != j && wanting[i] && (resent_last[i] == resent_last[j] ? prior[i][j] : !resent_last[i])) begin
+        if (i != j && candidate[i] && (order_last[i] == order_last[j] ? prior[i][j] : !order_last[i])) begin
           more_oldest[j] = 1'b0;
         end
       end
@@ -608,39 +625,9 @@ module dfu_miss_tracker
     more_pick = displaced ? notice_before : more_oldest;
   end
 
-  // A first fill slot may wait two cycles and still meet the fill latency, so later slots of
-  // other fills go ahead of it until then. An urgent first slot still waits for a known answer
-  // placed before it, whose bound comes first.
-  logic [N-1:0] first_urgent;
-  logic [N-1:0] first_behind;
-  logic         take_first;
-
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      first_behind[e] = 1'b0;
-      for (int i = 0; i < N; i++) begin
-        if (known_want[i] && prior[i][e]) begin
-          first_behind[e] = 1'b1;
-        end
-      end
-      first_urgent[e] = first_open[e] && first_wait[e] == 2'd2 && !first_behind[e] && !displaced;
-    end
-  end
-
-  // The answer order is total over busy entries, so at most one wanting entry is the oldest and
-  // more_oldest needs no priority pick. The first-slot pick is made both with and without an urgent
-  // slot and selected at the end.
-  logic         urgent_any;
-  logic [N-1:0] urgent_pick;
-  logic [N-1:0] open_pick;
-
-  assign urgent_any = |first_urgent;
-  assign urgent_pick = lowest(first_urgent);
-  assign open_pick = lowest(first_open);
-  assign first_pick = urgent_any ? urgent_pick : open_pick;
-  assign take_first = urgent_any || (|first_open && !(|wanting));
-  assign token_valid = |first_open || |wanting;
-  assign token_pick = urgent_any ? urgent_pick : (more_pick | (open_pick & {N{!(|wanting)}}));
+  assign first_pick = more_pick & first_open;
+  assign token_valid = |candidate;
+  assign token_pick = more_pick;
 
   // Every pick is empty while no token is valid, so the planned flops load on the advance flop kept
   // here, which equals the lookup's. The lookup's token_take, which waits for the valid flag, then
@@ -652,8 +639,8 @@ module dfu_miss_tracker
       planned_writes <= '0;
     end else if (advance) begin
       planned <= token_pick;
-      planned_first <= take_first ? first_pick : '0;
-      planned_writes <= take_first ? first_pick : (more_pick & want_write);
+      planned_first <= first_pick;
+      planned_writes <= more_pick & (first_open | want_write);
     end else begin
       planned <= '0;
       planned_first <= '0;
@@ -1241,7 +1228,8 @@ module dfu_miss_tracker
       assert (!park_new || |park_push);                      // parking registers never overflow
       assert (!(miss_valid && !joining) || |alloc_entry);    // a miss always finds a free entry
       assert (!(|(join_entry & entry_full)));                // no fifth requester joins
-      assert ($onehot0(more_pick));                          // one oldest among the wanting entries
+      assert ($onehot0(more_pick));                          // one oldest among the candidates
+      assert (!token_valid || |token_pick);                  // no cycle in the answer order
       assert (token_take == (advance && token_valid));       // the planned flops load on advance
       assert (!(advance && displaced) || token_pick == notice_before);   // a displaced fill goes next
       assert (!(lookup_send && |(send_pick & alloc_entry))); // a sending entry is never allocated
@@ -1489,11 +1477,8 @@ module dfu_miss_tracker
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (checked[e]) begin
-        first_wait[e] <= '0;
         parity[e] <= check_parity;
         bank[e] <= check_page[6];
-      end else if (first_pending[e] && first_wait[e] != 2'd2) begin
-        first_wait[e] <= first_wait[e] + 2'd1;
       end
     end
   end
