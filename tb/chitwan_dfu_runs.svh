@@ -154,14 +154,14 @@
   // cycles later with most of it still to come: 120 payload beats of another unit's packet, one
   // in three cycles, or the last three beats of a context write, one in 25. Each beat must be taken
   // as it comes, and every port must then stay closed. A context write's last beat can be held
-  // until last_beat_lead cycles after the shift, into the March passes.
+  // until last_beat_lead cycles after core 1's input closed, into the March passes.
   task automatic write_run_bit_in_packet(bit context_write, int last_beat_lead = 0);
     bit     immediate_check;
     int     beats_left;
-    longint shifted;
     immediate_check = cmd_immediate_check;
     cmd_immediate_check = 1'b1;
     wait_command_idle();
+    close_cycle[1] = -1;
     fork
       write_run_bit(1'b1);
       begin
@@ -177,13 +177,12 @@
         end
       end
     join
-    shifted = cycle;
     beats_left = cmd_queue.size();
     if (context_write ? beats_left != 3 : beats_left < 9)
       fail($sformatf("%0d beats of the packet left when the run bit rose", beats_left), "bist");
     if (last_beat_lead > 0) begin
-      while (cmd_queue.size() > 1) @(negedge clk);
-      cmd_gap_left = int'(shifted + longint'(last_beat_lead) - cycle);
+      while (cmd_queue.size() > 1 || close_cycle[1] < 0) @(negedge clk);
+      cmd_gap_left = int'(close_cycle[1] + longint'(last_beat_lead) - cycle - 1);
     end
     finish_packet_in_run(2000 + last_beat_lead);
     cmd_gap = 0;
@@ -386,10 +385,13 @@
   localparam int PARTITION_STATUS = 17 + 3 * 16;
   localparam int MARCH_CYCLES = 15 * 256;
 
-  // The context write's last beat comes 2,400 cycles after the run bit's shift, 480 after the tag
-  // macro's March has ended (1,920 cycles) and 1,440 before the data macros' ends (3,840), so that
-  // each partition stops its engines with only some of them busy.
-  localparam int MARCH_LEAD = 2400;
+  // The context write's last beat comes 3,840 cycles after core 1's input closes. A partition's
+  // engines start a cycle after its input closes when nothing is in flight, and the configuration
+  // reaches its BIST control four cycles after the beat. It then meets the two or three cycles at
+  // the end of the data macros' March (3,840 cycles) in which every engine has stopped and the
+  // run has not yet ended, and one cycle more or less still does. The lead comes from the
+  // partition's pipeline, since no port shows the engines' start.
+  localparam int MARCH_LEAD = 3840;
 
   task automatic cache_pool_lines(int count);
     for (int n = 0; n < 4; n++) for (int i = 0; i < count; i++) offer(n, 0, pool[n][i].index);
@@ -425,9 +427,9 @@
 
     // GOOD MACROS
     // The run bit rises with three beats of a context write to every partition still to come, and
-    // the last one comes in the March passes. The change goes ahead, every engine stops, and the
-    // March that sets done runs after the change.
-    phase("good macros, configuration in the march passes");
+    // the last one comes at the end of the March passes. The change goes ahead, and the March that
+    // sets done runs after the change.
+    phase("good macros, configuration at the end of the march passes");
     cache_pool_lines(24);
     bist_complete_run(-1, -1, 1'b0, PARTITION_STATUS, 1'b1, MARCH_LEAD);
     expect_cleared_after_run();

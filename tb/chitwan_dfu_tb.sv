@@ -151,6 +151,7 @@ module chitwan_dfu_tb;
   int unsigned     tag_window_generation = 0;
   logic            previous_ready [4];
   longint          rise_log [4][$];
+  longint          close_cycle [4] = '{-1, -1, -1, -1};
   longint          tag_ack_cycle = -1;
   longint          directory_clears [$];
   bit              reopen_check_pending = 1'b0;
@@ -1843,6 +1844,7 @@ module chitwan_dfu_tb;
         rise_log[n].push_back(cycle);
         if (rise_log[n].size() > 64) void'(rise_log[n].pop_front());
       end
+      if (!req_ready[n] && previous_ready[n]) close_cycle[n] = cycle;
       previous_ready[n] = req_ready[n];
     end
     if (reopen_check_pending && cycle >= tag_ack_cycle + 8) begin
