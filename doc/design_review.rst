@@ -210,3 +210,12 @@ sign-off's IR check needs the workload run's activity and that run fails.
        runs on b'. A queue-full fill takes its partition's lane at its transfer.
      - the bench's fill-bound check in every run (check "bank lane bound"); ``make bench-bad`` (a
        bank that answers the next line's waiters two edges late)
+   * - DR-26
+     - In one partition a null fill X with four merged requesters has its beat at edge t and a
+       directory hit Y at t + 1. Y is due at t + 14 with rank 0, but X's further requesters, due at
+       t + 14 to t + 16, take the lane first and Y leaves at t + 15.
+     - medium
+     - Open first slots and wanting responses are taken in one answer order, by bound and then rank,
+       and a notice goes ahead of a landing of its cycle.
+     - ``test=hazards`` (a null fill beside a directory hit, Y's beat 1 to 4 edges after X's and one
+       before, with X a directory hit as a control); the bench's lane-order check in every run

@@ -74,8 +74,9 @@ size    95:64  size of the resource in bytes
 
 All other descriptor bits are carried unread.
 
-Requests for one descriptor leave in acceptance order when one fill answers them; otherwise their
-order is free, and the requester ID identifies them. The block does not check that requester IDs in
+Requests for one descriptor leave in acceptance order when one fill answers them. The fills of
+one partition leave in the order of the specification's Partition lane, earlier b' first and ties
+by rank, and the requester ID identifies them. The block does not check that requester IDs in
 flight are different.
 
 Command link
@@ -399,7 +400,8 @@ resent lookup joining a line with waiters         answered after the bank's wait
                                                   ready; its order against them is free
 several resends waiting in one partition          lowest tracker entry first; one that three others
                                                   were sent past goes by a turn of the entries
-two responses ready in one partition              order is free; the requester ID tells them apart
+two responses ready in one partition              earlier b' first, ties by rank, merged
+                                                  requesters in acceptance order
 ================================================= ===================================================
 
 Resets

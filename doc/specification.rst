@@ -188,28 +188,25 @@ the first waiter waits behind older answers or an answer waits for its lane. A f
 key compare before its result then writes with the valid bit clear and gives its response back, and
 it is planned again from its result.
 
-Responses waiting to be planned are taken in the order of their own bounds. A fill's first response
-is bound 11 edges after the edge at which its descriptor's beat lands in the tracker, when its own
-beat completes it, and 11 edges after its first notice, when a tag line completes it, and each
-further requester merged on its entry is bound one edge after the one before. An entry therefore
-takes its place in the order when its beat lands and again at its first notice, and every token
-planned for it moves it behind each response whose bound is earlier than its next one. Of two
-responses with one bound the one already ahead stays ahead, which keeps the bank's order between the
-entries of one tag line even for a requester that the bank did not count. No waiting response is due
-later than a first response placed in the present cycle, so entries placed in one cycle go last, a
-landing or result first, then a notice. The fills of one tag line keep the bank's order. A result
-from the bank's pipeline keeps the place of the landing, except for a resent lookup, whose fill has
-no bound and goes last. The tracker counts up to two cycles since each entry's next response fell
-due, and two entries that are both that late keep their order. An entry whose lookup was sent again
-has no bound and gets a token only when no other entry wants one, until such an entry has wanted a
-token for 47 cycles in a row. Every resent entry then takes its place in the order by its result, as
-a bounded entry does, so its fill waits only for the entries placed before that result. A first slot that has waited two
-cycles goes ahead of every other token, except an entry with a known answer ordered before it, whose
-bound is no later.
+Responses waiting to be planned, and the first fill slots still open, are taken in one answer
+order, that of the Partition lane below. A fill's first response is bound 11 edges after the edge
+at which its descriptor's beat lands in the tracker, when its own beat completes it, and 11 edges
+after its first notice, when a tag line completes it, and each further requester merged on its
+entry is bound one edge after the one before, at the next rank. An entry therefore takes its place
+in the order when its beat lands and again at its first notice, at rank 0, and every token planned
+for it moves it to its next response. Each entry counts the cycles since its placement less its
+tokens, up to 15, and the rank of its next response. Of entries placed in one cycle a notice goes
+first, since a bank that answers late leaves a notice less than its 11 edges, then a landing or
+result. A result from the bank's pipeline keeps the place of the landing, except for a resent
+lookup, whose fill has no bound and is placed anew. An entry whose lookup was sent again gets a
+token only when no other entry wants one, until such an entry has wanted a token for 47 cycles in a
+row. Every resent entry then takes its place in the order by its result, as a bounded entry does,
+so its fill waits only for the entries placed before that result. A first slot has no precedence
+of its own and waits only for responses ordered before it.
 
 A token planned before its entry's answer is known takes the place of the landing, which is right
 only if the lookup hits. Such a token can take the cycle in which another entry has its first
-notice. The announced fill then goes ahead of every token in the next cycle, an urgent first slot
+notice. The announced fill then goes ahead of every token in the next cycle, an open first slot
 included. The line's next waiter in another partition is planned from its own notice a cycle
 later at the earliest, so a second cycle of delay would let it leave first. Of two first notices
 in one cycle the lower entry is taken. The announced fill keeps its place in the order instead
@@ -300,9 +297,10 @@ one follows one a cycle.
 Partition lane. A partition transfers at most one fill a cycle, since each fill uses one emptied
 input slot. Two tag lines, from one bank or from both, can release more fills into one partition
 within a few cycles than one a cycle can serve within each group's own bound. The responses of one
-partition that are held to the bound are therefore taken one by one in the order of b', with ties in
-order of rank, every requester merged on an entry with its own b' and rank, and the j-th of them
-must be transferred by B(j) = max(b'(j), B(j - 1) + 1). A fill whose
+partition that are held to the bound are therefore taken one by one in the order of b', every requester merged on an entry with its own b' and rank, and the j-th of them
+must be transferred by B(j) = max(b'(j), B(j - 1) + 1). Of two responses with one b' the one of
+lower rank goes first, also where the other is already ahead, and requesters merged on one entry
+keep their acceptance order. A fill whose
 lookup found the miss queue full is not held to the bound, but it still takes its partition's lane
 in the cycle of its transfer. It enters the partition's list with b' equal to its transfer edge,
 ahead of the bounded fills of the same b', so a bounded fill behind it gets one more cycle. It is
