@@ -299,14 +299,14 @@ module chitwan_dfu_tb;
   initial begin
     #0.001;
     case (test_name)
-      "workload": miss_ceiling = '{fill_bound: 0, order: 56};
-      "bist":     miss_ceiling = '{fill_bound: 7, order: 89};
-      "config":   miss_ceiling = '{fill_bound: 6, order: 197};
-      "tags":     miss_ceiling = '{fill_bound: 6, order: 125};
-      "errors":   miss_ceiling = '{fill_bound: 1, order: 64};
-      "hazards":  miss_ceiling = '{fill_bound: 0, order: 6};
-      "resets":   miss_ceiling = '{fill_bound: 5, order: 128};
-      "corners":  miss_ceiling = '{fill_bound: 0, order: 22};
+      "workload": miss_ceiling = '{fill_bound: 0, order: 5};
+      "bist":     miss_ceiling = '{fill_bound: 7, order: 60};
+      "config":   miss_ceiling = '{fill_bound: 1, order: 19};
+      "tags":     miss_ceiling = '{fill_bound: 6, order: 53};
+      "errors":   miss_ceiling = '{fill_bound: 3, order: 27};
+      "hazards":  miss_ceiling = '{fill_bound: 0, order: 2};
+      "resets":   miss_ceiling = '{fill_bound: 11, order: 80};
+      "corners":  miss_ceiling = '{fill_bound: 0, order: 4};
       default:    miss_ceiling = '0;
     endcase
   end

@@ -148,9 +148,11 @@ bench-bad: $(BENCH_BIN)
 # ASSERTION BAD INPUTS
 # RTL patches that the RTL's own assertions must catch. In the first the tracker offers a first fill
 # slot in the cycle that its beat lands, so the fill buffer's line select meets a slot written at the
-# last edge, and the tracker's pair assertion must stop the workload run. In the second an urgent
-# first slot may take the cycle after a displaced notice, and the displaced-fill assertion must stop
-# the errors run of seed 4, where that case occurs. The first failed assertion is the one that
+# last edge, and the tracker's pair assertion must stop the workload run. In the second the pick
+# ignores a displaced notice, and the displaced-fill assertion must stop the errors run of seed 4,
+# where that case occurs. In the third the last token's entry is judged against the wrong side of
+# its pairs, so the answer order can hold a cycle, and the empty-pick assertion must stop the
+# workload run. The first failed assertion is the one that
 # counts, since the run stops there.
 ASSERT_BAD_DIR := build/bench_assert_bad
 
@@ -176,6 +178,7 @@ endef
 bench-assert-bad:
 	@$(call assert_stops,bench_assert_first_slot_at_landing,workload,assert (!(|(line_select & checked_before)));)
 	@$(call assert_stops,bench_assert_displaced_notice,errors:4,assert (!(advance && displaced) || token_pick == notice_before);)
+	@$(call assert_stops,bench_assert_order_cycle,workload,assert (!token_valid || |token_pick);)
 
 # FOUR-STATE RESET SIMULATION
 # Icarus from an all-X start. The RTL is elaborated by slang into one flat module a level, since
