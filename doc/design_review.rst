@@ -11,8 +11,8 @@ Murphi models are the message model and the pipeline model that ``make model`` r
 State of the covers. Every bench run named below exists and runs in CI. Their content checks pass,
 including the DR-11 stuck-output signature, the DR-12 parity refill, the DR-7 common reopening and
 every reset check of DR-8 and DR-9, and the hit bound and the sustained rate of DR-3 and DR-4 are
-met. Every run passes. The bist, config, tags and resets runs are each held to a ceiling of
-fill-bound and completion-order misses, listed in ``signoff/pending``. Both Murphi models pass, and each rule they cover fails its model when switched
+met. Every run passes. The workload, bist, config, tags, errors, hazards, resets and corners runs
+are each held to a ceiling of fill-bound and order misses, listed in ``signoff/pending``. Both Murphi models pass, and each rule they cover fails its model when switched
 off. The BIST checks also pass on the synthesized netlists and on the final netlists of both levels
 (``make bench-gate``, runs T27 and P21), and the four-state reset simulation passes on RTL, on the
 synthesized netlists and on the final netlists. Both levels are routed, but DR-10 has not run, since
