@@ -32,19 +32,22 @@ Neither layout holds the RTL repairs made since:
 | BIST fail flags and signatures kept through `rst_n` and cleared by a run's start | dd48a13 | lacks | lacks |
 | each response ordered by its own bound | e697892 | lacks | lacks |
 | the tracker's resend turn and the bank's answer to a resent waiter | f7577bd, 8d8b1c8 | lacks | lacks |
-| kept entries for retried lookups and per-bank resend turns | this commit | lacks | lacks |
-| one answer order in the tracker, by b' and then rank | this commit | lacks | lacks |
+| kept entries for retried lookups and per-bank resend turns | f61a026 | lacks | lacks |
+| one answer order in the tracker, by b' and then rank | 18a271c | lacks | lacks |
 
 Run P39 took the partition RTL of commit f7577bd through global routing (-131.1 ps of setup and
 -42.6 ps of hold on a fresh global route). This commit changes the partition's RTL again, so the
-partition restarts from synthesis. Run P40 places it: {P40_SUMMARY} The tree, routing and sign-off
-of this RTL have not run, and the top of this RTL has not been placed.
+partition restarts from synthesis. Run P40 places it: 78,220 cells at synthesis and 83,053 placed,
+at 57.5% utilization, with -77.8 ps of setup at SS with ideal clocks (the flow's margin on `rst_n`)
+and -73.7 ps on the first path between registers, in the tracker's answer order. The tree, routing
+and sign-off of this RTL have not run, and the top of this RTL has not been placed.
 
 These constraints and flow steps are in the tree and have not yet been met in a layout:
 
 - the top's func and mbist bounds on `rst_n`, 60 ps to the reset synchronizer's clear pins and
-  820 ps from its last flop to the fall of every gated ready and valid output (only the synthesized
-  netlists meet them, `axi_arvalid` by 17.3 ps at SS without wires);
+  820 ps from its last flop to the fall of every gated ready and valid output (the synthesized
+  netlists of the RTL before this commit met them at SS without wires, `axi_arvalid` by 17.3 ps, and
+  this commit's netlists have not been timed against them);
 - the floorplan check's utilization without fill and decap cells, not yet run on a final database;
 - the hand-off of the func, mbist and shift constraints as the SDC views, not yet run on a routed
   database;
@@ -53,7 +56,13 @@ These constraints and flow steps are in the tree and have not yet been met in a 
 
 ## Function
 
-The bench (`tb/chitwan_dfu_tb.sv`, ten runs) passes on this commit's RTL, with {COVERAGE}
+The bench (`tb/chitwan_dfu_tb.sv`, ten runs) passes on this commit's RTL. The partition's coverage
+is 99.13% of lines and 97.44% of branches, and the top's {TOP_COVERAGE}. Of the top's mutants, 26 of
+30 drawn over all modules are killed (86.7%, against at least 85%) and 17 of 20 in control logic
+(85%, against at least 70%). The survivors are the decoder's wait for `cfg_ack` (below), two terms
+of the tracker's answer order (`placed` and `placed_result` in `ahead`), the tracker's `queued` flag
+at allocation, and in control logic the tracker's `first_notice`, and the tag bank's LRU update and
+waiter `update_hit`. They need better tests.
 
 This commit's RTL mends two faults seen at the ports:
 
@@ -67,7 +76,7 @@ This commit's RTL mends two faults seen at the ports:
 - A bounded response could leave after its partition-lane bound, behind later responses of a
   merged entry. The tracker now takes open first slots and wanting responses in one answer order, by
   b' and then rank, as the specification's Partition lane states. The hazards run's directed phase
-  (a null fill with four requesters beside a directory hit, one to four edges apart) meets every
+  (a null fill with four requesters beside a directory hit, from one edge before it to four after) meets every
   bound, where the RTL before this commit missed by one edge.
 
 | resend stream (tags run) | line reads, worst | edges from beat to line read, worst | before this commit |
@@ -78,10 +87,10 @@ This commit's RTL mends two faults seen at the ports:
 
 The limit is 309 line reads. At three times the stream lengths (`+resend_scale=3`, outside CI) the
 worst waits stay under it (154, 264 and 197 reads, and 10,006, 7,172 and 1,472 edges), but grow in
-two of the streams. The bound counts line reads, not time, so at
-500-cycle tag lines it allows about 19,000 edges. During the streams the core input may stay closed
-for up to the stream's length, beyond the bench's usual 3,000-cycle limit, since a context write under
-the bank-0 stream is acknowledged 3,043 cycles after it is sent.
+two of the streams. The bound counts line reads, not time, so at 500-cycle tag lines it allows about
+19,000 edges. During the streams the core input may stay closed for up to the stream's length,
+beyond the bench's usual 3,000-cycle limit, since a context write under the bank-0 stream is
+acknowledged 3,043 cycles after it is sent.
 
 The bench still counts misses, and each run is held to a ceiling of its own counts, so that one more
 miss fails it (`signoff/pending`, rows `bench_fill_bound_misses` and `bench_completion_order_misses`):
@@ -118,19 +127,19 @@ f7577bd and P40 this commit's. Bench figures are from this commit's RTL and benc
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | partition placed with ideal clocks {P40_WNS}; -131.1 ps on a fresh global route of commit f7577bd's RTL; routed partition -99.4 ps and routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P40, P39, P33, T27 | open |
+| clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | partition placed with ideal clocks -77.8 ps on this commit's RTL, -73.7 ps between registers, in the tracker's answer order (-58.7 and -46.3 ps on commit f7577bd's RTL); -131.1 ps on a fresh global route of commit f7577bd's RTL; routed partition -99.4 ps and routed top -145.7 ps between registers and -34.3 ps on a chain output (sign-off) | P40, P39, P33, T27 | open |
 | hold at FF | 8 ps uncertainty | -42.6 ps on a fresh global route of commit f7577bd's RTL; -44.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P39, P33, T27 | open |
 | clock skew | at most 30 ps a level | 98.7 ps in the routed partition, 193.4 ps at the top (sign-off) | P33, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
 | fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 21 fills over their bound in the bist, config, tags, errors and resets runs (5, 3, 3, 1 and 9) and 229 order misses (workload 3, bist 64, config 56, tags 21, errors 16, hazards 2, resets 63, corners 4), which the bench holds to those counts | bench | open |
 | retried lookup | its tag line read within 309 of its bank's line reads after its descriptor's beat | at most 264 in the tags run's resend streams | bench `tags` | met in the bench |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.229 | bench `workload` | met in the bench |
-| partition utilization | at least 56% | {P40_UTIL} 57.5% placed and 63.8% routed on the RTL of commit 5dc5803 | P40, P33 | met at placement |
+| partition utilization | at least 56% | 57.5% placed on this commit's RTL; 57.5% placed and 63.8% routed on the RTL of commit 5dc5803 | P40, P33 | met at placement |
 | top channels | at most 8 um | widest 7.968 um on the top of commit cf2cb9d | T37, floorplan check | met at placement |
 | SLVT share | at most 28% of cells | 4.4% routed | P33 | met |
 | scan chains | 8 a partition, 4 at the top | 8 of 2,036 or 2,037 flops in the routed partition; all 36 chains shifted on the final netlists of both levels | P21, T27, `make check-scan-shift` | met on P21's layout |
 | static IR drop | 3% at 1.25 times peak, over both levels | partition 0.413% at the workload's peak, against its 0.4% share, fed at its M6 pins (sign-off); the top not measured on the merged RTL | P33 | open |
-| cell estimates | 26,000 a partition, 16,000 at the top | partition {P40_CELLS}; top 52,739 at synthesis and 57,658 after placement on the top RTL of commit 9d32fe7 | P40, T32 | planned sizes corrected |
+| cell estimates | 26,000 a partition, 16,000 at the top | partition 78,220 at synthesis and 83,053 after placement on this commit's RTL; top 52,739 at synthesis and 57,658 after placement on the top RTL of commit 9d32fe7 | P40, T32 | planned sizes corrected |
 | MBIST | March over three backgrounds, 16-bit signature, from the TAP | signatures and fail flags match the model on RTL, on the synthesized netlists and on the final netlists of both levels | bench `bist`, `make final-bench-gate`, T27 and P21 | met in the BIST checks |
 
 ## Building
