@@ -150,10 +150,9 @@ bench-bad: $(BENCH_BIN)
 # slot in the cycle that its beat lands, so the fill buffer's line select meets a slot written at the
 # last edge, and the tracker's pair assertion must stop the workload run. In the second the pick
 # ignores a displaced notice, and the displaced-fill assertion must stop the errors run of seed 4,
-# where that case occurs. In the third the last token's entry is judged against the wrong side of
-# its pairs, so the answer order can hold a cycle, and the empty-pick assertion must stop the
-# workload run. The first failed assertion is the one that
-# counts, since the run stops there.
+# where that case occurs. In the third every entry is placed before every other, so the answer
+# order holds a cycle as soon as two entries want a token, and the empty-pick assertion must stop
+# the workload run. The first failed assertion is the one that counts, since the run stops there.
 ASSERT_BAD_DIR := build/bench_assert_bad
 
 # $(1) patch in tests/cases, $(2) run, $(3) the assertion's text in rtl/dfu_miss_tracker.sv

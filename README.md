@@ -57,7 +57,7 @@ These constraints and flow steps are in the tree and have not yet been met in a 
 ## Function
 
 The bench (`tb/chitwan_dfu_tb.sv`, ten runs) passes on this commit's RTL. The partition's coverage
-is 99.13% of lines and 97.44% of branches, and the top's {TOP_COVERAGE}. Of the top's mutants, 26 of
+is 99.13% of lines and 97.44% of branches, and the top's 98.98% and 96.83%. Of the top's mutants, 26 of
 30 drawn over all modules are killed (86.7%, against at least 85%) and 17 of 20 in control logic
 (85%, against at least 70%). The survivors are the decoder's wait for `cfg_ack` (below), two terms
 of the tracker's answer order (`placed` and `placed_result` in `ahead`), the tracker's `queued` flag
@@ -95,20 +95,30 @@ acknowledged 3,043 cycles after it is sent.
 The bench still counts misses, and each run is held to a ceiling of its own counts, so that one more
 miss fails it (`signoff/pending`, rows `bench_fill_bound_misses` and `bench_completion_order_misses`):
 
-- 21 fills over the fill bound (bist 5, config 3, tags 3, errors 1, resets 9). Among them are fifth
-  requesters whose entry was freed after four tokens back to back, so that they read their
-  descriptor again and leave 100 to 136 edges late.
-- 229 order misses (workload 3, bist 64, config 56, tags 21, errors 16, hazards 2, resets 63,
-  corners 4). Seven are completion groups out of the bank's order. Of the other 222, 112 pass a
-  response already past its own b', 46 are a higher rank ahead of a rank 0 of the same b', and 64 a
-  later b' ahead while both meet their b'.
+| misses | port bench | probed bench |
+|---|---|---|
+| fills over the fill bound | 21 (bist 5, config 3, tags 3, errors 1, resets 9) | 2 (config 1, errors 1) |
+| completion groups out of the bank's order | 7 | 1 |
+| responses out of the partition lane's order | 222 | 150 |
 
-The port bench cannot see a retry, which exempts a fill, so some of these are retried fills. Other
-weaknesses found and not mended:
+The port bench cannot see a retry, which exempts a fill, and the probed bench (`make bench-probe`)
+exempts the 31 fills that their bank retried. Its two fill-bound misses are fifth requesters of an
+entry, which the partition answers from a second read of the descriptor. Each leaves 11 edges after
+that read's beat, but the bench judges it from the first beat after its acceptance, so both are
+misses of the bench, as are the 35 lane-order misses of fills that left while those two waited. The
+other 116 are misses of the RTL, though every fill meets its own bound. One is a requester merged on
+an entry after its lookup that leaves one edge behind a later lookup's fill of the same line. The
+other 115 leave 1 to 6 edges out of the lane's order, 62 of them a higher rank ahead of a lower rank
+of the same b'.
+
+Other weaknesses found and not mended:
 
 - the tracker places an entry announced by a notice at rank 0, covers a notice that comes more than
   one cycle late only in part, and moves an entry's count and rank on write-only and given-back
   tokens, and two entries whose counts saturate at 15 no longer compare;
+- in the tracker's answer order, the last token's entry judged on the wrong side of a lower entry
+  leaves the workload run's figures and misses unchanged, and two terms of `ahead` survive as
+  mutants, so the bench does not pin that part of the order down;
 - a kept set's resends still wait for a crossbar cycle with no first lookup for their bank, and the
   tracker's bound of three sends and 23 turns is not asserted;
 - the message model keeps one retried lookup where the RTL keeps up to 96, and leaves out the
@@ -131,7 +141,7 @@ f7577bd and P40 this commit's. Bench figures are from this commit's RTL and benc
 | hold at FF | 8 ps uncertainty | -42.6 ps on a fresh global route of commit f7577bd's RTL; -44.3 ps on the routed partition, -40.8 ps on the routed top (sign-off) | P39, P33, T27 | open |
 | clock skew | at most 30 ps a level | 98.7 ps in the routed partition, 193.4 ps at the top (sign-off) | P33, T27 | open |
 | hit latency | at most 8 edges | 6 edges | bench `workload` | met in the bench |
-| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 21 fills over their bound in the bist, config, tags, errors and resets runs (5, 3, 3, 1 and 9) and 229 order misses (workload 3, bist 64, config 56, tags 21, errors 16, hazards 2, resets 63, corners 4), which the bench holds to those counts | bench | open |
+| fill latency | at most 13 edges from the AXI4 R beat, with the completion rule's allowance for shared beats and lanes | 13 edges in the workload run; 21 fills over their bound in the bist, config, tags, errors and resets runs (5, 3, 3, 1 and 9) and 229 order misses (workload 3, bist 64, config 56, tags 21, errors 16, hazards 2, resets 63, corners 4), which the bench holds to those counts; the probed bench, which exempts retried fills, counts 2 fills over their bound, both misses of the bench, and 151 order misses, 116 of them of the RTL with every fill within its bound | bench, `make bench-probe` | open |
 | retried lookup | its tag line read within 309 of its bank's line reads after its descriptor's beat | at most 264 in the tags run's resend streams | bench `tags` | met in the bench |
 | sustained throughput | 3.2 descriptors a cycle at 20% misses, 64-cycle AXI latency | 3.229 | bench `workload` | met in the bench |
 | partition utilization | at least 56% | 57.5% placed on this commit's RTL; 57.5% placed and 63.8% routed on the RTL of commit 5dc5803 | P40, P33 | met at placement |
@@ -158,8 +168,8 @@ by make. `make help` lists the targets.
   and FF, with each partition's own tree taken from its view.
 - `make ci` is the test command that CI runs. It runs the sign-off function checks of both levels,
   the partition through placement with the floorplan check, and the early sign-off of both levels.
-  The top's function checks (design, bench, coverage and mutants) take 34 to 42 minutes at three
-  threads, most of it in the mutants.
+  The top's function checks (design, bench, coverage and mutants) took 37 minutes at six threads
+  on this RTL, 26 of them in the mutants.
 
 - `make cts`, `make groute`, `make route` and `make final LEVEL=dfu_partition` continue with the clock
   tree, global routing with its repairs, detailed routing with fill, and the final database with its
