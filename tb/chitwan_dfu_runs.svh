@@ -1720,6 +1720,54 @@
     replacement_step(line[3], 1'b0, 1'b1);
   endtask
 
+  // Valid descriptors of core 0 on three cold tag lines of bank 1 that share one directory set
+  function automatic void find_directory_lines(output logic [31:0] index [3]);
+    logic [35:0] page [3];
+    int          found;
+    found = 0;
+    for (int tries = 0; tries < 400000 && found < 3; tries++) begin
+      logic [31:0] candidate;
+      outcome_t    outcome;
+      bit          fresh;
+      fresh_next[0] = fresh_next[0] + 1;
+      candidate = {8'h0, fresh_next[0][23:0]};
+      outcome = outcome_of(0, 0, candidate);
+      if (outcome.null_response || model.placement(outcome.descriptor_addr) != PLACE_COLD) continue;
+      if (outcome.page[6] != 1'b1 || seen_line.exists(outcome.tag_line_addr)) continue;
+      if (found > 0 && outcome.page[13:7] != page[0][13:7]) continue;
+      fresh = 1'b1;
+      for (int i = 0; i < found; i++) if (outcome.page[35:6] == page[i][35:6]) fresh = 1'b0;
+      if (!fresh) continue;
+      seen_line[outcome.tag_line_addr] = 1'b1;
+      page[found] = outcome.page;
+      index[found] = candidate;
+      found++;
+    end
+    if (found < 3) fail("bench found no three cold tag lines in one directory set of bank 1");
+  endfunction
+
+  // Core 0 forgets its descriptors first, so that every step sends one lookup
+  task automatic directory_step(logic [31:0] index, bit must_read);
+    void'(send_invalidate(4'h1, 0, 1'b1));
+    wait_command_idle();
+    offer(0, 0, index, 0, 1'b1, 1'b0, must_read, !must_read);
+    quiesce();
+  endtask
+
+  // A miss in the directory is no use of the set, so C must replace A, the way not used last
+  task automatic directory_replacement();
+    logic [31:0] line [3];
+    find_directory_lines(line);
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    directory_step(line[0], 1'b1);   // A into way 0
+    directory_step(line[1], 1'b1);   // B into way 1
+    directory_step(line[1], 1'b0);
+    directory_step(line[2], 1'b1);   // C replaces A
+    directory_step(line[1], 1'b0);
+    directory_step(line[0], 1'b1);   // A replaces C
+  endtask
+
   // Hits to one set at every offset from a fill to a set that differs from it in one index bit.
   // The fill takes the way of the resident that is being hit, in its first round an empty way 0
   // and in its second an empty way 1. Each partition takes one case at a time.
@@ -2098,4 +2146,8 @@
     // NOTICE ORDER
     phase("a fill landing just before a waiting entry's notice");
     notice_order();
+
+    // DIRECTORY REPLACEMENT
+    phase("directory replacement order");
+    directory_replacement();
   endtask

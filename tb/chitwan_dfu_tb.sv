@@ -932,6 +932,9 @@ module chitwan_dfu_tb;
     if (record.must_tag_miss && (descriptor_beat < 0 || first_beat_in(line_key, record.accept_cycle, cycle) < 0))
       fail($sformatf("core %0d request %016h accepted at cycle %0d found its tag line cached, but it must have been read",
                      n, record.request, record.accept_cycle), "must read tag line");
+    if (record.must_tag_hit && (descriptor_beat < 0 || first_beat_in(line_key, record.accept_cycle, cycle) >= 0))
+      fail($sformatf("core %0d request %016h accepted at cycle %0d read its tag line, but the line must have been cached",
+                     n, record.request, record.accept_cycle), "must find tag line");
 
     last_was_fill[n] = descriptor_beat >= 0;
     if (descriptor_beat < 0) begin
@@ -1327,6 +1330,7 @@ module chitwan_dfu_tb;
         record.must_miss = current_offer[n].must_miss;
         record.must_hit = current_offer[n].must_hit;
         record.must_tag_miss = current_offer[n].must_tag_miss;
+        record.must_tag_hit = current_offer[n].must_tag_hit;
         record.directed = directed_phase;
         key = entry_key(n, req_data[n][63:48]);
         if (outstanding.exists(key)) fail($sformatf("bench reused requester ID %04h on core %0d", req_data[n][63:48], n));
@@ -1457,6 +1461,7 @@ module chitwan_dfu_tb;
     offer.must_miss = 1'b0;
     offer.must_hit = 1'b0;
     offer.must_tag_miss = 1'b0;
+    offer.must_tag_hit = 1'b0;
     return offer;
   endfunction
 
@@ -2072,12 +2077,14 @@ module chitwan_dfu_tb;
   endtask
 
   function automatic void offer(int n, int context_number, logic [31:0] index, longint earliest = 0,
-                                bit must_miss = 1'b0, bit must_hit = 1'b0, bit must_tag_miss = 1'b0);
+                                bit must_miss = 1'b0, bit must_hit = 1'b0, bit must_tag_miss = 1'b0,
+                                bit must_tag_hit = 1'b0);
     offer_t o;
     o = make_offer(context_number, index, earliest);
     o.must_miss = must_miss;
     o.must_hit = must_hit;
     o.must_tag_miss = must_tag_miss;
+    o.must_tag_hit = must_tag_hit;
     offer_queue[n].push_back(o);
   endfunction
 

@@ -40,6 +40,7 @@ package dfu_tb_pkg;
     bit          must_miss;
     bit          must_hit;
     bit          must_tag_miss;
+    bit          must_tag_hit;
   } offer_t;
 
   typedef struct {
@@ -53,6 +54,7 @@ package dfu_tb_pkg;
     bit             must_miss;
     bit             must_hit;
     bit             must_tag_miss;
+    bit             must_tag_hit;
     bit             directed;
   } pending_t;
 
