@@ -1720,6 +1720,42 @@
     replacement_step(line[3], 1'b0, 1'b1);
   endtask
 
+  // Caches the tag line of a descriptor through another descriptor on that line
+  function automatic void cache_line_of(int n, logic [31:0] index);
+    logic [31:0] companion;
+    outcome_t    outcome;
+    logic [47:0] line;
+    outcome = outcome_of(n, 0, index);
+    line = outcome.tag_line_addr;
+    do begin
+      companion = find_index(n, 0, -1, 0);
+      outcome = outcome_of(n, 0, companion);
+    end while (outcome.tag_line_addr != line);
+    offer(n, 0, companion);
+  endfunction
+
+  // Core 2 takes nine single misses in entries 0 to 8 and then four requesters of one descriptor
+  // in entry 9, all on cached tag lines. Entry 9's beat comes first and the others follow one a
+  // cycle from two cycles later, so entry 9's requesters stay ahead of the later fills in the
+  // lane and each meets its own bound.
+  task automatic lane_behind_early_entry();
+    logic [31:0] single [9];
+    logic [31:0] merged;
+    longint      t;
+    for (int i = 0; i < 9; i++) single[i] = find_index(2, 0, -1, 0);
+    merged = find_index(2, 0, -1, 0);
+    for (int i = 0; i < 9; i++) cache_line_of(2, single[i]);
+    cache_line_of(2, merged);
+    quiesce();
+    profile[2].backpressure_permille = 0;
+    t = cycle + 80;
+    beat_plan[descriptor_addr_of(2, 0, merged)] = t;
+    for (int i = 0; i < 9; i++) beat_plan[descriptor_addr_of(2, 0, single[i])] = t + 2 + i;
+    for (int i = 0; i < 9; i++) offer(2, 0, single[i]);
+    for (int r = 0; r < MAX_REQUESTERS; r++) offer(2, 0, merged);
+    quiesce();
+  endtask
+
   // Valid descriptors of core 0 on three cold tag lines of bank 1 that share one directory set
   function automatic void find_directory_lines(output logic [31:0] index [3]);
     logic [35:0] page [3];
@@ -2146,6 +2182,10 @@
     // NOTICE ORDER
     phase("a fill landing just before a waiting entry's notice");
     notice_order();
+
+    // LANE BEHIND AN EARLY ENTRY
+    phase("fills behind the requesters of an earlier entry");
+    lane_behind_early_entry();
 
     // DIRECTORY REPLACEMENT
     phase("directory replacement order");
