@@ -1756,6 +1756,80 @@
     quiesce();
   endtask
 
+  // Core 0 takes a fill X on a cached tag line, a fill Y on a line that the directory has lost,
+  // and four requesters of a fill Z on a cached line, whose beat comes two cycles before X's, so
+  // X and Y wait behind Z in the lane. Core 1's lookup on Y's line comes first, so Y's notice
+  // comes three edges after the line's beat at t + d, and X lands at t + 2. The fill placed first
+  // leaves first, and of two placed in one cycle the notice goes first. A miss here always fails
+  // the run.
+  task automatic notice_beside_landing(int d);
+    logic [31:0] index [3];
+    logic [31:0] first;
+    logic [47:0] addr [3];
+    logic [47:0] line;
+    outcome_t    outcome;
+    longint      t;
+    longint      left [2];
+    bit          notice_first;
+    logic [47:0] cached [2];
+    outcome_t    other;
+
+    index[0] = find_index(0, 0, -1, 0);
+    index[2] = find_index(0, 0, -1, 0);
+    outcome = outcome_of(0, 0, index[0]);
+    cached[0] = outcome.tag_line_addr;
+    outcome = outcome_of(0, 0, index[2]);
+    cached[1] = outcome.tag_line_addr;
+    do begin
+      index[1] = find_index(0, 0, -1, 0);
+      outcome = outcome_of(0, 0, index[1]);
+      line = outcome.tag_line_addr;
+    end while (line == cached[0] || line == cached[1]);
+    do begin
+      first = find_index(1, 0, -1, 0);
+      other = outcome_of(1, 0, first);
+    end while (other.tag_line_addr != line);
+    for (int i = 0; i < 3; i++) addr[i] = descriptor_addr_of(0, 0, index[i]);
+    for (int n = 0; n < 2; n++) profile[n].backpressure_permille = 0;
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    cache_line_of(0, index[0]);
+    cache_line_of(0, index[2]);
+    quiesce();
+
+    t = cycle + 80;
+    beat_plan[descriptor_addr_of(1, 0, first)] = t - 20;
+    beat_plan[addr[1]] = t - 18;
+    beat_plan[addr[2]] = t - 2;
+    beat_plan[line] = t + d;
+    beat_plan[addr[0]] = t;
+    directed_transfers.delete();
+    directed_phase = 1'b1;
+    offer(1, 0, first);
+    offer(0, 0, index[0]);
+    offer(0, 0, index[1]);
+    for (int r = 0; r < MAX_REQUESTERS; r++) offer(0, 0, index[2]);
+    quiesce();
+    directed_phase = 1'b0;
+
+    if (first_beat_in(beat_key(bank_source(outcome.page), line), t - 40, cycle) != t + d) begin
+      directed_miss($sformatf("notice beside a landing, d = %0d: the line's beat missed its plan, t = %0d", d, t));
+      return;
+    end
+    left[0] = -1;
+    left[1] = -1;
+    foreach (directed_transfers[i]) begin
+      for (int x = 0; x < 2; x++) begin
+        if (directed_transfers[i].core == 0 && directed_transfers[i].request[31:0] == index[x])
+          left[x] = directed_transfers[i].transfer_cycle;
+      end
+    end
+    notice_first = d + 3 <= 2;
+    if (left[0] < 0 || left[1] < 0 || (notice_first ? left[1] >= left[0] : left[0] >= left[1]))
+      directed_miss($sformatf("notice beside a landing, d = %0d: X left at %s and Y at %s, t = %0d", d,
+                              after_t(left[0], t), after_t(left[1], t), t));
+  endtask
+
   // Valid descriptors of core 0 on three cold tag lines of bank 1 that share one directory set
   function automatic void find_directory_lines(output logic [31:0] index [3]);
     logic [35:0] page [3];
@@ -2186,6 +2260,10 @@
     // LANE BEHIND AN EARLY ENTRY
     phase("fills behind the requesters of an earlier entry");
     lane_behind_early_entry();
+
+    // NOTICE BESIDE A LANDING
+    phase("a notice and a landing in one cycle");
+    for (int d = -3; d <= 1; d += 2) notice_beside_landing(d);
 
     // DIRECTORY REPLACEMENT
     phase("directory replacement order");
