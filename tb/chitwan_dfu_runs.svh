@@ -1878,6 +1878,89 @@
     directory_step(line[0], 1'b1);   // A replaces C
   endtask
 
+  // Cores 0 to 3 each miss one descriptor on a warm tag line of bank 1 that the directory has
+  // lost. Their beats come two cycles apart, so the lookups reach the bank in core order and
+  // core 2's is the line's third waiter. Core 2 asks four times before its beat, and the bank
+  // holds the line's next answer while those four leave, so core 3 must not overtake them. A
+  // miss here always fails the run.
+  task automatic merged_waiter_order();
+    logic [31:0] index [4];
+    logic [47:0] addr [4];
+    logic [47:0] line;
+    outcome_t    outcome;
+    longint      t;
+    longint      line_beat;
+    longint      first [4];
+    longint      last [4];
+    int          k;
+
+    index[0] = find_index(0, 0, -1, 0, -1, 1);
+    outcome = outcome_of(0, 0, index[0]);
+    line = outcome.tag_line_addr;
+    for (int n = 1; n < 4; n++) begin
+      do begin
+        index[n] = find_index(n, 0, -1, 0, -1, 1);
+        outcome = outcome_of(n, 0, index[n]);
+      end while (outcome.tag_line_addr != line);
+    end
+    for (int n = 0; n < 4; n++) begin
+      addr[n] = descriptor_addr_of(n, 0, index[n]);
+      profile[n].backpressure_permille = 0;
+    end
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    cycles(20);
+
+    t = cycle + 60;
+    for (int n = 0; n < 4; n++) beat_plan[addr[n]] = t + 2 * n;
+    beat_plan[line] = t + 40;
+    directed_transfers.delete();
+    directed_phase = 1'b1;
+    offer(0, 0, index[0]);
+    offer(1, 0, index[1]);
+    for (int r = 0; r < MAX_REQUESTERS; r++) offer(2, 0, index[2]);
+    offer(3, 0, index[3]);
+    quiesce();
+    directed_phase = 1'b0;
+
+    line_beat = first_beat_in(beat_key(5, line), t, cycle);
+    for (int n = 0; n < 4; n++) begin
+      if (first_beat_in(beat_key(n, addr[n]), t - 60, cycle) != t + 2 * n) begin
+        directed_miss($sformatf("merged waiter order: core %0d's beat missed its plan at t + %0d, t = %0d", n, 2 * n, t));
+        return;
+      end
+    end
+    if (line_beat != t + 40 || directed_transfers.size() != 3 + MAX_REQUESTERS) begin
+      directed_miss($sformatf("merged waiter order: line beat at %s against t + 40, %0d responses of %0d",
+                              after_t(line_beat, t), directed_transfers.size(), 3 + MAX_REQUESTERS));
+      return;
+    end
+
+    // Core n's responses take ranks k in core order, and each leaves by 13 + k edges after the line's beat
+    for (int n = 0; n < 4; n++) begin
+      first[n] = -1;
+      last[n] = -1;
+    end
+    directed_transfers.sort() with (item.transfer_cycle);
+    k = 0;
+    foreach (directed_transfers[i]) begin
+      int n;
+      n = directed_transfers[i].core;
+      if (first[n] < 0) first[n] = directed_transfers[i].transfer_cycle;
+      last[n] = directed_transfers[i].transfer_cycle;
+      if (directed_transfers[i].transfer_cycle > line_beat + 13 + k)
+        directed_miss($sformatf("merged waiter order: core %0d request %016h left at %s, after its bound %s (rank %0d), t = %0d",
+                                n, directed_transfers[i].request, after_t(directed_transfers[i].transfer_cycle, t),
+                                after_t(line_beat + 13 + k, t), k, t));
+      k++;
+    end
+    for (int n = 1; n < 4; n++) begin
+      if (first[n] < last[n - 1])
+        directed_miss($sformatf("merged waiter order: core %0d left at %s, ahead of core %0d's last response at %s, t = %0d",
+                                n, after_t(first[n], t), n - 1, after_t(last[n - 1], t), t));
+    end
+  endtask
+
   // Hits to one set at every offset from a fill to a set that differs from it in one index bit.
   // The fill takes the way of the resident that is being hit, in its first round an empty way 0
   // and in its second an empty way 1. Each partition takes one case at a time.
@@ -2268,4 +2351,8 @@
     // DIRECTORY REPLACEMENT
     phase("directory replacement order");
     directory_replacement();
+
+    // MERGED WAITER
+    phase("a waiter's merged requesters ahead of the line's next waiter");
+    merged_waiter_order();
   endtask
