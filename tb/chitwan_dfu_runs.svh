@@ -1720,6 +1720,247 @@
     replacement_step(line[3], 1'b0, 1'b1);
   endtask
 
+  // Caches the tag line of a descriptor through another descriptor on that line
+  function automatic void cache_line_of(int n, logic [31:0] index);
+    logic [31:0] companion;
+    outcome_t    outcome;
+    logic [47:0] line;
+    outcome = outcome_of(n, 0, index);
+    line = outcome.tag_line_addr;
+    do begin
+      companion = find_index(n, 0, -1, 0);
+      outcome = outcome_of(n, 0, companion);
+    end while (outcome.tag_line_addr != line);
+    offer(n, 0, companion);
+  endfunction
+
+  // Core 2 takes nine single misses in entries 0 to 8 and then four requesters of one descriptor
+  // in entry 9, all on cached tag lines. Entry 9's beat comes first and the others follow one a
+  // cycle from two cycles later, so entry 9's requesters stay ahead of the later fills in the
+  // lane and each meets its own bound.
+  task automatic lane_behind_early_entry();
+    logic [31:0] single [9];
+    logic [31:0] merged;
+    longint      t;
+    for (int i = 0; i < 9; i++) single[i] = find_index(2, 0, -1, 0);
+    merged = find_index(2, 0, -1, 0);
+    for (int i = 0; i < 9; i++) cache_line_of(2, single[i]);
+    cache_line_of(2, merged);
+    quiesce();
+    profile[2].backpressure_permille = 0;
+    t = cycle + 80;
+    beat_plan[descriptor_addr_of(2, 0, merged)] = t;
+    for (int i = 0; i < 9; i++) beat_plan[descriptor_addr_of(2, 0, single[i])] = t + 2 + i;
+    for (int i = 0; i < 9; i++) offer(2, 0, single[i]);
+    for (int r = 0; r < MAX_REQUESTERS; r++) offer(2, 0, merged);
+    quiesce();
+  endtask
+
+  // Core 0 takes a fill X on a cached tag line, a fill Y on a line that the directory has lost,
+  // and four requesters of a fill Z on a cached line, whose beat comes two cycles before X's, so
+  // X and Y wait behind Z in the lane. Core 1's lookup on Y's line comes first, so Y's notice
+  // comes three edges after the line's beat at t + d, and X lands at t + 2. The fill placed first
+  // leaves first, and of two placed in one cycle the notice goes first. A miss here always fails
+  // the run.
+  task automatic notice_beside_landing(int d);
+    logic [31:0] index [3];
+    logic [31:0] first;
+    logic [47:0] addr [3];
+    logic [47:0] line;
+    outcome_t    outcome;
+    longint      t;
+    longint      left [2];
+    bit          notice_first;
+    logic [47:0] cached [2];
+    outcome_t    other;
+
+    index[0] = find_index(0, 0, -1, 0);
+    index[2] = find_index(0, 0, -1, 0);
+    outcome = outcome_of(0, 0, index[0]);
+    cached[0] = outcome.tag_line_addr;
+    outcome = outcome_of(0, 0, index[2]);
+    cached[1] = outcome.tag_line_addr;
+    do begin
+      index[1] = find_index(0, 0, -1, 0);
+      outcome = outcome_of(0, 0, index[1]);
+      line = outcome.tag_line_addr;
+    end while (line == cached[0] || line == cached[1]);
+    do begin
+      first = find_index(1, 0, -1, 0);
+      other = outcome_of(1, 0, first);
+    end while (other.tag_line_addr != line);
+    for (int i = 0; i < 3; i++) addr[i] = descriptor_addr_of(0, 0, index[i]);
+    for (int n = 0; n < 2; n++) profile[n].backpressure_permille = 0;
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    cache_line_of(0, index[0]);
+    cache_line_of(0, index[2]);
+    quiesce();
+
+    t = cycle + 80;
+    beat_plan[descriptor_addr_of(1, 0, first)] = t - 20;
+    beat_plan[addr[1]] = t - 18;
+    beat_plan[addr[2]] = t - 2;
+    beat_plan[line] = t + d;
+    beat_plan[addr[0]] = t;
+    directed_transfers.delete();
+    directed_phase = 1'b1;
+    offer(1, 0, first);
+    offer(0, 0, index[0]);
+    offer(0, 0, index[1]);
+    for (int r = 0; r < MAX_REQUESTERS; r++) offer(0, 0, index[2]);
+    quiesce();
+    directed_phase = 1'b0;
+
+    if (first_beat_in(beat_key(bank_source(outcome.page), line), t - 40, cycle) != t + d) begin
+      directed_miss($sformatf("notice beside a landing, d = %0d: the line's beat missed its plan, t = %0d", d, t));
+      return;
+    end
+    left[0] = -1;
+    left[1] = -1;
+    foreach (directed_transfers[i]) begin
+      for (int x = 0; x < 2; x++) begin
+        if (directed_transfers[i].core == 0 && directed_transfers[i].request[31:0] == index[x])
+          left[x] = directed_transfers[i].transfer_cycle;
+      end
+    end
+    notice_first = d + 3 <= 2;
+    if (left[0] < 0 || left[1] < 0 || (notice_first ? left[1] >= left[0] : left[0] >= left[1]))
+      directed_miss($sformatf("notice beside a landing, d = %0d: X left at %s and Y at %s, t = %0d", d,
+                              after_t(left[0], t), after_t(left[1], t), t));
+  endtask
+
+  // Valid descriptors of core 0 on three cold tag lines of bank 1 that share one directory set
+  function automatic void find_directory_lines(output logic [31:0] index [3]);
+    logic [35:0] page [3];
+    int          found;
+    found = 0;
+    for (int tries = 0; tries < 400000 && found < 3; tries++) begin
+      logic [31:0] candidate;
+      outcome_t    outcome;
+      bit          fresh;
+      fresh_next[0] = fresh_next[0] + 1;
+      candidate = {8'h0, fresh_next[0][23:0]};
+      outcome = outcome_of(0, 0, candidate);
+      if (outcome.null_response || model.placement(outcome.descriptor_addr) != PLACE_COLD) continue;
+      if (outcome.page[6] != 1'b1 || seen_line.exists(outcome.tag_line_addr)) continue;
+      if (found > 0 && outcome.page[13:7] != page[0][13:7]) continue;
+      fresh = 1'b1;
+      for (int i = 0; i < found; i++) if (outcome.page[35:6] == page[i][35:6]) fresh = 1'b0;
+      if (!fresh) continue;
+      seen_line[outcome.tag_line_addr] = 1'b1;
+      page[found] = outcome.page;
+      index[found] = candidate;
+      found++;
+    end
+    if (found < 3) fail("bench found no three cold tag lines in one directory set of bank 1");
+  endfunction
+
+  // Core 0 forgets its descriptors first, so that every step sends one lookup
+  task automatic directory_step(logic [31:0] index, bit must_read);
+    void'(send_invalidate(4'h1, 0, 1'b1));
+    wait_command_idle();
+    offer(0, 0, index, 0, 1'b1, 1'b0, must_read, !must_read);
+    quiesce();
+  endtask
+
+  // A miss in the directory is no use of the set, so C must replace A, the way not used last
+  task automatic directory_replacement();
+    logic [31:0] line [3];
+    find_directory_lines(line);
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    directory_step(line[0], 1'b1);   // A into way 0
+    directory_step(line[1], 1'b1);   // B into way 1
+    directory_step(line[1], 1'b0);
+    directory_step(line[2], 1'b1);   // C replaces A
+    directory_step(line[1], 1'b0);
+    directory_step(line[0], 1'b1);   // A replaces C
+  endtask
+
+  // Cores 0 to 3 each miss one descriptor on a warm tag line of bank 1 that the directory has
+  // lost. Their beats come two cycles apart, so the lookups reach the bank in core order and
+  // core 2's is the line's third waiter. Core 2 asks four times before its beat, and the bank
+  // holds the line's next answer while those four leave, so core 3 must not overtake them. A
+  // miss here always fails the run.
+  task automatic merged_waiter_order();
+    logic [31:0] index [4];
+    logic [47:0] addr [4];
+    logic [47:0] line;
+    outcome_t    outcome;
+    longint      t;
+    longint      line_beat;
+    longint      first [4];
+    longint      last [4];
+    int          k;
+
+    index[0] = find_index(0, 0, -1, 0, -1, 1);
+    outcome = outcome_of(0, 0, index[0]);
+    line = outcome.tag_line_addr;
+    for (int n = 1; n < 4; n++) begin
+      do begin
+        index[n] = find_index(n, 0, -1, 0, -1, 1);
+        outcome = outcome_of(n, 0, index[n]);
+      end while (outcome.tag_line_addr != line);
+    end
+    for (int n = 0; n < 4; n++) begin
+      addr[n] = descriptor_addr_of(n, 0, index[n]);
+      profile[n].backpressure_permille = 0;
+    end
+    void'(send_invalidate_tags());
+    wait_command_idle();
+    cycles(20);
+
+    t = cycle + 60;
+    for (int n = 0; n < 4; n++) beat_plan[addr[n]] = t + 2 * n;
+    beat_plan[line] = t + 40;
+    directed_transfers.delete();
+    directed_phase = 1'b1;
+    offer(0, 0, index[0]);
+    offer(1, 0, index[1]);
+    for (int r = 0; r < MAX_REQUESTERS; r++) offer(2, 0, index[2]);
+    offer(3, 0, index[3]);
+    quiesce();
+    directed_phase = 1'b0;
+
+    line_beat = first_beat_in(beat_key(5, line), t, cycle);
+    for (int n = 0; n < 4; n++) begin
+      if (first_beat_in(beat_key(n, addr[n]), t - 60, cycle) != t + 2 * n) begin
+        directed_miss($sformatf("merged waiter order: core %0d's beat missed its plan at t + %0d, t = %0d", n, 2 * n, t));
+        return;
+      end
+    end
+    if (line_beat != t + 40 || directed_transfers.size() != 3 + MAX_REQUESTERS) begin
+      directed_miss($sformatf("merged waiter order: line beat at %s against t + 40, %0d responses of %0d",
+                              after_t(line_beat, t), directed_transfers.size(), 3 + MAX_REQUESTERS));
+      return;
+    end
+
+    // Core n's responses take ranks k in core order, and each leaves by 13 + k edges after the line's beat
+    for (int n = 0; n < 4; n++) begin
+      first[n] = -1;
+      last[n] = -1;
+    end
+    directed_transfers.sort() with (item.transfer_cycle);
+    k = 0;
+    foreach (directed_transfers[i]) begin
+      int n;
+      n = directed_transfers[i].core;
+      if (first[n] < 0) first[n] = directed_transfers[i].transfer_cycle;
+      last[n] = directed_transfers[i].transfer_cycle;
+      if (directed_transfers[i].transfer_cycle > line_beat + 13 + k)
+        directed_miss($sformatf("merged waiter order: core %0d request %016h left at %s, after its bound %s (rank %0d), t = %0d",
+                                n, directed_transfers[i].request, after_t(directed_transfers[i].transfer_cycle, t),
+                                after_t(line_beat + 13 + k, t), k, t));
+      k++;
+    end
+    for (int n = 1; n < 4; n++) begin
+      if (first[n] < last[n - 1])
+        directed_miss($sformatf("merged waiter order: core %0d left at %s, ahead of core %0d's last response at %s, t = %0d",
+                                n, after_t(first[n], t), n - 1, after_t(last[n - 1], t), t));
+    end
+  endtask
+
   // Hits to one set at every offset from a fill to a set that differs from it in one index bit.
   // The fill takes the way of the resident that is being hit, in its first round an empty way 0
   // and in its second an empty way 1. Each partition takes one case at a time.
@@ -2098,4 +2339,20 @@
     // NOTICE ORDER
     phase("a fill landing just before a waiting entry's notice");
     notice_order();
+
+    // LANE BEHIND AN EARLY ENTRY
+    phase("fills behind the requesters of an earlier entry");
+    lane_behind_early_entry();
+
+    // NOTICE BESIDE A LANDING
+    phase("a notice and a landing in one cycle");
+    for (int d = -3; d <= 1; d += 2) notice_beside_landing(d);
+
+    // DIRECTORY REPLACEMENT
+    phase("directory replacement order");
+    directory_replacement();
+
+    // MERGED WAITER
+    phase("a waiter's merged requesters ahead of the line's next waiter");
+    merged_waiter_order();
   endtask
