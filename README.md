@@ -57,12 +57,15 @@ These constraints and flow steps are in the tree and have not yet been met in a 
 ## Function
 
 The bench (`tb/chitwan_dfu_tb.sv`, ten runs) passes on this commit's RTL. The partition's coverage
-is 99.13% of lines and 97.44% of branches, and the top's 98.98% and 96.83%. Of the top's mutants, 26 of
-30 drawn over all modules are killed (86.7%, against at least 85%) and 17 of 20 in control logic
-(85%, against at least 70%). The survivors are the decoder's wait for `cfg_ack` (below), two terms
-of the tracker's answer order (`placed` and `placed_result` in `ahead`), the tracker's `queued` flag
-at allocation, and in control logic the tracker's `first_notice`, and the tag bank's LRU update and
-waiter `update_hit`. They need better tests.
+is 99.13% of lines and 97.44% of branches, and the top's 98.98% and 96.83%. Of the top's mutants, 27
+of 30 drawn over all modules are killed (90%, against at least 85%) and 18 of 20 in control logic
+(90%, against at least 70%). The survivors are the decoder's wait for `cfg_ack` (below), the
+`placed_result` term of the tracker's `ahead`, the tracker's `queued` flag at allocation, and in
+control logic the tracker's `first_notice` and the tag bank's LRU update. The corners run has
+directed phases for two terms of `ahead`, for a waiter's `update_hit` and for the LRU update, each
+seen to fail on its fault made by hand in the RTL (the tracker's in all four partitions). The drawn
+mutants of the `placed` term and of `update_hit` are now killed, but those of `placed_result` and of
+the LRU update survive, and no test found kills `queued` or `first_notice`. They need better tests.
 
 This commit's RTL mends two faults seen at the ports:
 
@@ -168,8 +171,8 @@ by make. `make help` lists the targets.
   and FF, with each partition's own tree taken from its view.
 - `make ci` is the test command that CI runs. It runs the sign-off function checks of both levels,
   the partition through placement with the floorplan check, and the early sign-off of both levels.
-  The top's function checks (design, bench, coverage and mutants) took 37 minutes at six threads
-  on this RTL, 26 of them in the mutants.
+  The top's function checks (design, bench, coverage and mutants) took 31 minutes at eight threads
+  on this RTL, 20 of them in the mutants.
 
 - `make cts`, `make groute`, `make route` and `make final LEVEL=dfu_partition` continue with the clock
   tree, global routing with its repairs, detailed routing with fill, and the final database with its
